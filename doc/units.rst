@@ -1,0 +1,248 @@
+Ortler-NBM units and internal interfaces
+========================================
+
+This chapter of the specification gives each module's ports and the rules that the units
+keep between them. The function and the arithmetic are in the interface manual, which is
+the reference for every figure here. ``L`` is ``LANES``.
+
+Resets inside the core domain
+-----------------------------
+
+=================  ==========================================================================
+Signal             Use
+=================  ==========================================================================
+``core_arst_n``    core reset, asserted asynchronously, released on an ungated core edge.
+                   Resets the capture reader, the search control and the lanes.
+``core_srst_n``    the clocked copy: asserted on the first or second core edge after
+                   ``core_arst_n``, released on the same edge as ``core_arst_n``. Used as a
+                   synchronous reset by the peak merge, the history unit and every register
+                   that drives an SRAM enable or a signal into the block-reset group.
+``block_rst_n``    block reset, from a register on the ungated core clock. Asynchronous
+                   reset of the block-reset group: configuration, request queue, scheduler
+                   (buffer ownership, search numbering, tune handshake), report queue,
+                   the core end of the AHB bridge and the sweep counters.
+``smp_rst_n_s``    sample reset, synchronized to ``smp_clk``.
+``fab_rst_n_s``    fabric reset, synchronized to ``fab_clk``.
+=================  ==========================================================================
+
+Data that leaves asynchronously reset registers for the peak merge, the history unit, an SRAM
+write or the block-reset group passes two registers that ``core_srst_n`` resets before it is
+used. A write captured in the cycle of an asynchronous core reset assertion is then cleared
+before it reaches a pin. All reset synchronizers of the core clock run on the ungated branch.
+
+Module list
+-----------
+
+=====================  ======================================================================
+Module                 Contents
+=====================  ======================================================================
+``ortler_nbm``         top: instances and wiring only
+``clock_reset``        three ``clock_mux``, the root ``clock_gate``, the reset synchronizers,
+                       the block-reset detector, ``core_srst_n``
+``stop_control``       gate enable, stop handshake, wake synchronizers (ungated core clock)
+``ahb_slave``          AHB-Lite decode, the fabric ends of the core and sample bridges
+``capture``            sample front end, port A of ``cap_mem0`` to ``cap_mem3``, the sample end
+                       of the sample bridge
+``capture_reader``     port B reads, broadcast of samples to the lanes
+``search_control``     ``uw_mem`` and ``hyp_mem`` owner, search sequence, lane loading
+``lane``               ``nco``, ``rotator``, ``correlator``, metric and peak (``L`` copies)
+``peak_merge``         ``peak_mem0`` and ``peak_mem1`` owner, best hypothesis, peak sweep
+``history``            ``hist_mem0`` to ``hist_mem2`` owner, filters, rank, history sweep
+``scheduler``          request queue, buffer table, search numbers, tune handshake, grants
+``report_out``         4-entry report queue, ``rpt_*``
+``config_regs``        core end of the AHB bridge, registers, software memory port
+``sram_*``             macro wrappers with registered outputs
+``clock_mux``          wrapper of a ``sg13g2_mux2_2`` for clocks
+``clock_gate``         wrapper of ``sg13g2_slgcp_1``
+``sync_bit``           two-register synchronizer
+``reset_sync``         reset synchronizer: asynchronous assertion, release after two edges
+=====================  ======================================================================
+
+Clock and reset wrappers
+------------------------
+
+``clock_mux (input clk0, input clk1, input select, output clk)``: ``clk = select ? clk1 : clk0``.
+
+``clock_gate (input clk, input enable, input test_enable, output gated_clk)``: latch-based
+gate, ``test_enable`` forces it open.
+
+``sync_bit #(RESET_VALUE = 0) (input clk, input rst_n, input d, output q)``: two registers,
+asynchronous clear to RESET_VALUE.
+
+``reset_sync (input clk, input rst_n, input test_mode, output rst_n_sync)``: ``rst_n_sync``
+falls with ``rst_n`` and rises on the second ``clk`` edge after ``rst_n`` rises.
+``test_mode`` high holds the output high.
+
+SRAM wrappers
+-------------
+
+Every wrapper ties ``*_DLY`` to 1 and the BIST inputs to 0, registers the read data in a
+register at the macro pins (no logic in front) and passes the other inputs straight through.
+Read data appears on ``rdata`` two edges after the edge that samples ``enable`` with
+``write`` low: the macro's edge and the output register's edge. ``rdata`` holds between
+reads.
+
+``sram_1p_512x64 (clk, enable, write, [8:0] address, [63:0] wdata, [63:0] mask, [63:0] rdata)``,
+likewise ``sram_1p_256x64`` (8 address bits) and ``sram_1p_256x32`` (8 address bits, 32 data
+bits). ``sram_2p_512x32`` has one such set of ports for port A (``a_*``, ``a_clk``) and one for
+port B (``b_*``, ``b_clk``), each 32 bits wide, with the mask tied to all ones inside.
+
+Software memory port
+--------------------
+
+``config_regs`` forwards each software access to a memory over one port to the owning unit.
+The request holds until the unit answers in the cycle of ``sw_ack``.
+
+===============  =====  ==========  =======================================================
+Signal           Width  From        Meaning
+===============  =====  ==========  =======================================================
+``sw_req``       1      config      one per unit (``sw_req_search``, ``sw_req_peak``,
+                                    ``sw_req_hist``)
+``sw_write``     1      config      write
+``sw_select``    2      config      memory of the unit: search 0 ``uw_mem``, 1 ``hyp_mem``;
+                                    peak 0 ``peak_mem0``, 1 ``peak_mem1``; history 0 to 2
+``sw_index``     10     config      64-bit memories: word index * 2 + half; ``uw_mem``: word
+``sw_wdata``     32     config      write data
+``sw_ack``       1      unit        one cycle; for a read ``sw_rdata`` is valid in it
+``sw_refused``   1      unit        with ``sw_ack``: not executed (the unit is in core reset)
+``sw_rdata``     32     unit        read data
+===============  =====  ==========  =======================================================
+
+A unit answers within 12 core cycles: it gives software the SRAM at least one cycle in every 8.
+While ``core_srst_n`` is low it answers every request at once with ``sw_refused``.
+
+Buffer grant (core to sample)
+-----------------------------
+
+Levels, so that a reset of either side returns both to a consistent state.
+
+===============  =====  ==========  =======================================================
+Signal           Width  From        Meaning
+===============  =====  ==========  =======================================================
+``arm``          2      scheduler   buffer k is granted to the sample side; at most one bit
+                                    is high at a time
+``filled``       2      capture     buffer k holds a complete capture; rises one smp cycle
+                                    after the last write, falls when ``arm[k]`` is seen low
+===============  =====  ==========  =======================================================
+
+The scheduler raises ``arm[k]`` only with ``filled[k]`` seen low, and lowers it once it sees
+``filled[k]`` high, which is the capture done. A sample reset clears ``filled`` and the capture
+in progress. Since ``arm[k]`` is still high, the sample side captures again from the next idle
+slot. ``capture`` also takes ``core_enable`` (``CTRL.ENABLE``, synchronized) to refuse buffer
+reads, and the scheduler takes ``smp_in_reset`` (synchronized).
+
+Scheduler to search control
+---------------------------
+
+===================  =====  ==========  ====================================================
+Signal               Width  From        Meaning
+===================  =====  ==========  ====================================================
+``search_valid``     1      scheduler   a full buffer waits for its search
+``search_buffer``    1      scheduler   its buffer
+``search_beam``      6      scheduler   its beam
+``search_number``    16     scheduler   its search number
+``search_take``      1      search      one cycle: search control starts it; the buffer is
+                                        now under search
+``lookup_valid``     1      scheduler   read TUNE_FREQ of ``lookup_beam``
+``lookup_beam``      6      scheduler
+``lookup_done``      1      search      one cycle, with ``lookup_freq`` (24 bits)
+===================  =====  ==========  ====================================================
+
+``history`` gives the scheduler ``report_push`` (the report of the search under search is
+queued, so its buffer is freed). When ``core_srst_n`` falls while a buffer is under search, the
+scheduler frees it, counts the drop in DROPPED and records its number.
+
+Search control to capture reader and lanes
+------------------------------------------
+
+===================  ========  ==========  ================================================
+Signal               Width     From        Meaning
+===================  ========  ==========  ================================================
+``read_start``       1         search      one cycle: start reading
+``read_buffer``      1         search      buffer to read
+``read_first``       10        search      first sample index (WINDOW_START)
+``read_count``       11        search      samples a pass (effective length + 31)
+``read_passes``      2         search      passes, ceil(HYP_COUNT / L)
+``read_busy``        1         reader      passes in progress
+``lane_taps``        64        search      taps of the search, stable during it
+``lane_load``        L         search      one-hot: load ``lane_inc`` as the lane's next increment
+``lane_inc``         32        search
+``smp_valid``        1         reader      a sample for the lanes
+``smp_first``        1         reader      first sample of a pass: NCO phase 0, next increment
+                                           becomes current
+``smp_last``         1         reader      last sample of a pass
+``smp_pass``         2         reader      pass number
+``smp_i``, ``smp_q`` 16 each   reader      the sample
+===================  ========  ==========  ================================================
+
+The lanes take the next increment on ``smp_first``. The search control loads the increments
+of pass p + 1 during pass p, after the lanes have taken pass p's first sample. The reader sends
+the passes back to back with no idle cycle.
+
+Lanes to peak merge
+-------------------
+
+Each lane gives, one cycle after its last correlation of a pass, ``result_valid`` with
+``result_metric`` (32), ``result_timing`` (10), ``result_inc`` (32) and ``result_pass`` (2).
+All lanes give their results in the same cycle. The search control gives ``search_meta``
+(beam, search number, HYP_COUNT, WINDOW_START, passes) stable from ``search_take`` until the
+peak merge answers ``merge_taken`` for the last pass.
+
+Peak merge to history to report
+-------------------------------
+
+``peak_merge`` gives ``best_valid`` (one cycle), ``best_beam``, ``best_search``, ``best_hyp``
+(4), ``best_timing`` (10), ``best_metric`` (32), ``best_inc`` (32). ``history`` gives
+``report_valid`` and ``report_data`` (64) to ``report_out``, holding until ``report_ready``.
+The cycle with both high is ``report_push``.
+
+Stop control
+------------
+
+``stop_control`` runs on the ungated core clock. It takes ``core_busy`` (any unit has work:
+queue not empty, buffer granted or full or under search, sweep, tune handshake, report queue
+not empty, bridge access open, reset release), ``bridge_busy``, ``rpt_valid`` and the
+synchronized wake levels (AHB request from the fabric side, ``filled``), and gives
+``gate_enable``, ``stop_ack``, ``stopping`` (no new report offer, bridge refuses new
+accesses). It keeps the gate open while any core-clock reset is active or being released.
+
+AHB bridges
+-----------
+
+``ahb_slave`` has one four-phase handshake to the core end (``config_regs``) and one to the
+sample end (inside ``capture``). Each carries one access at a time.
+
+================  =====  ======  ==============================================================
+Signal            Width  From    Meaning
+================  =====  ======  ==============================================================
+``*_req``         1      fabric  an access is forwarded; fields below stable while high
+``*_tag``         2      fabric  counts the forwarded accesses of this domain
+``*_write``       1      fabric
+``*_address``     20     fabric  ``ahb_haddr[19:0]``
+``*_wdata``       32     fabric
+``*_ack``         1      target  rises after the access, falls after ``*_req`` is seen low
+``*_ack_tag``     2      target  tag of the access answered
+``*_error``       1      target  the access was refused and had no effect
+``*_rdata``       32     target  read data, stable while ``*_ack`` is high
+================  =====  ======  ==============================================================
+
+The fabric side keeps ``*_req`` high until it sees ``*_ack``, also after it has answered the bus
+with ERROR on a timeout; until the handshake is complete, every further access to that domain
+ends in ERROR at once. An acknowledge whose tag or timing no longer matches an open bus
+access is dropped. The fabric side also takes synchronized status levels: ``core_stopped``
+(``stop_ack``), ``core_in_reset``, ``smp_in_reset``.
+
+The core end refuses (``*_error``, no effect) every access that it sees while ``stopping`` is
+high. ``stopping`` rises with the synchronized ``stop_req`` and falls four core cycles after the
+gate has opened again at the end of a stop, so that an access forwarded just as ``stop_ack``
+rose is refused after the restart and never executed.
+
+Core reset and the root gate
+----------------------------
+
+``core_arst_n`` and ``core_srst_n`` stay asserted after ``core_rst_n`` rises until the root
+gate has been open for two cycles with both asserted, so that the gated registers with a
+synchronous reset see every core reset, also one given while a stop holds the gate closed.
+Both are then released on the same edge. ``stop_control`` opens the gate for a core reset
+unless ``stop_ack`` is high. ``stop_control`` and ``clock_reset`` are reset by the block reset
+only.

@@ -1,0 +1,38 @@
+module sram_1p_256x64 (
+    input  logic        clk,
+    input  logic        enable,
+    input  logic        write,
+    input  logic [7:0]  address,
+    input  logic [63:0] wdata,
+    input  logic [63:0] mask,
+    output logic [63:0] rdata
+);
+
+    logic [63:0] macro_dout;
+
+    RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
+        .A_CLK       (clk),
+        .A_MEN       (enable),
+        .A_WEN       (write),
+        .A_REN       (~write),
+        .A_ADDR      (address),
+        .A_DIN       (wdata),
+        .A_DLY       (1'b1),
+        .A_DOUT      (macro_dout),
+        .A_BM        (mask),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (8'd0),
+        .A_BIST_DIN  (64'd0),
+        .A_BIST_BM   (64'd0)
+    );
+
+    // read register at the macro pins
+    always_ff @(posedge clk) begin
+        rdata <= macro_dout;
+    end
+
+endmodule
