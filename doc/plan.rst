@@ -1,0 +1,279 @@
+Ortler-NBM plan
+===============
+
+Ortler-NBM is the neighbor-beam monitor of the terminal chip. In each receive slot that the
+terminal's own TDMA frame leaves idle it captures 1,024 complex samples of one candidate
+beam's broadcast burst, searches the capture for that beam's unique word over a timing window
+and up to 16 Doppler hypotheses, keeps the peaks and a filtered history of 64 beams, ranks the
+beam and sends one report a search. The block is built in IHP SG13G2 as one hardened level,
+``ortler_nbm``, and closes at 128 MHz at the slow corner (1.08 V, 125 C).
+
+This plan is the specification of the block's construction. What is seen at the ports and
+registers, and the bit-exact arithmetic, are in the interface manual. The module ports and
+internal handshakes are in the chapter on units and internal interfaces, and the resets and
+clock stops in the reset and clock-stop specification.
+
+Search sequence
+---------------
+
+A search passes through the units in this order: scheduler, tune request, capture front end,
+capture reader, lanes, peak merge, history, report output.
+
+1. The scheduler pops a request when a buffer is free and no capture is open, numbers the
+   search and runs the tune handshake with the beam's frequency word.
+2. It grants the buffer to the sample side, which captures from the next idle slot.
+3. When the buffer is full, the search control reads the beam table and the hypothesis table,
+   loads the lanes and starts the capture reader.
+4. The reader sends the window's samples, one a core cycle, to every lane. Each lane derotates
+   the sample by its hypothesis, correlates it against the 32-symbol unique word and keeps the
+   largest metric of the pass.
+5. With ``LANES`` = 8 a search of 16 hypotheses takes two passes. The second pass follows the
+   first with no gap, because every lane takes its next increment on the pass's first sample.
+6. The peak merge writes each hypothesis's peak and finds the best hypothesis. The history
+   unit updates the beam's three filters, ranks the beam and queues the report, which frees
+   the buffer.
+
+Cycle budget
+~~~~~~~~~~~~
+
+The testbench reports the worst search of its sustained workload, counted in core cycles from
+the edge that writes the capture's last sample to the acceptance of the report with
+``rpt_ready`` high. The limit is 2,200 cycles, the 2,100 of the requirements plus 5%.
+
+=====================================================  =======
+Step                                                   Cycles
+=====================================================  =======
+capture done: sample register, synchronizer, table     4
+beam and hypothesis table reads, lane loads            8
+two passes of 1,024 samples                            2,048
+reader, broadcast, rotator, correlator, metric, peak   about 16
+peak merge input stages, writes, best hypothesis       about 8
+history read, filters, write                           about 8
+rank scan of 63 beams                                  about 70
+report queue to ``rpt_valid``                          2
+total                                                  about 2,165
+=====================================================  =======
+
+A capture lasts 1,024 sample cycles, 4,266 core cycles at the nominal rate, so a search ends
+well before the other buffer fills, and the buffer ping-pong sustains one search a slot.
+
+``LANES`` is the sizing parameter. A pass takes ``LANES`` hypotheses, so fewer than eight lanes
+need a third pass of 1,024 cycles and miss the limit. After the first synthesis ``LANES`` is set
+to whichever of 8, 9 and 10 gives the cell count nearest 105,000. If 8 lanes are still well over
+105,000, the planned size is corrected here and the design is neither padded nor cut.
+
+Datapath widths
+---------------
+
+=====================  ========  ===============================================================
+Value                  Bits      Note
+=====================  ========  ===============================================================
+capture sample I, Q    12 (16)   stored sign-extended to 16 bits
+NCO phase, increment   32        angle index is the top 8 bits
+sine, cosine           12        2047 full scale
+rotated sample         13        the rounded product sum never leaves 13 bits
+correlation CI, CQ     19        32 terms of at most 2 x 4,095
+metric                 32        two 16-bit squares
+filter state           64        measurement times 256, 8 fraction bits
+=====================  ========  ===============================================================
+
+Pipelining
+~~~~~~~~~~
+
+The arithmetic is pipelined for 7.8125 ns at the slow corner. After 0.23 ns of uncertainty,
+about 0.45 ns of clock-to-output and setup, and 5% of derate, about 6.6 ns remain for logic and
+wire in a stage, and the stages are cut for 6.0 ns. The rotator's 16 x 12 multipliers and the
+metric's squarers take two stages each, and the correlator's 64-term adder tree takes four.
+Every SRAM output is registered in its wrapper with no logic in front (see SRAM timing).
+
+Memories
+--------
+
+All eleven SRAMs are the kit's macros behind wrappers. ``A_DLY`` and ``B_DLY`` are tied to 1,
+the BIST inputs are tied inactive, and the bit masks are tied to all ones where a memory never
+writes part of a word.
+
+=================  ==================================  ================  ===========  ===================
+Instance           Macro                               Size (um)         Owner        Contents
+=================  ==================================  ================  ===========  ===================
+``cap_mem0``-``3`` RM_IHPSG13_2P_512x32_c2_bm_bist     685.49 x 219.77   capture,     capture buffers
+                                                                         reader
+``peak_mem0``,     RM_IHPSG13_1P_512x64_c2_bm_bist     784.48 x 191.34   peak merge   peak table
+``peak_mem1``
+``hyp_mem``        RM_IHPSG13_1P_512x64_c2_bm_bist     784.48 x 191.34   search       hypothesis table
+``hist_mem0``-``2``RM_IHPSG13_1P_256x64_c2_bm_bist     784.48 x 118.78   history      history
+``uw_mem``         RM_IHPSG13_1P_256x32_c2_bm_bist     416.64 x 118.78   search       beam table
+=================  ==================================  ================  ===========  ===================
+
+The macros cover 1.382 mm2. Buffer 0 is ``cap_mem0`` (samples 0 to 511) and ``cap_mem1``
+(512 to 1,023), buffer 1 is ``cap_mem2`` and ``cap_mem3``. Port A of each buffer memory is the
+sample side's (writes, and software reads), port B the core side's (the reader). SRAM contents
+are never reset. They power up random, so the block clears the peak table and the history by a
+sweep after the block reset, and software writes the beam and hypothesis tables before it sets
+``CTRL.ENABLE``. The owning unit gives software a cycle at least every 8 cycles, sweeps
+included.
+
+SRAM timing
+~~~~~~~~~~~
+
+The 512-word macros give read data 6.42 to 6.73 ns after the clock at the slow corner, over
+the Liberty tables' range of slews and loads. With 5% derate, 0.23 ns of uncertainty and the
+register's setup, about 0.5 ns is left, so the read register sits at the macro pins with no
+logic in front, and the macro's clock must not arrive later than that register's. The clock
+tree treats each SRAM clock pin as a sink of the register tree.
+
+The macros want 0.85 to 1.4 ns of input hold at the slow corner, depending on slews. Hold is
+budgeted at 1.0 to 1.4 ns on every SRAM input and is met with delay cells in the data path,
+which has several nanoseconds of setup slack on every SRAM input. A launch on the falling edge
+would move the SRAM controls' reset release off the lanes' edge, so it is not used.
+
+Clocks and modes
+----------------
+
+=============  ===========  ===========================  ============  ========  ==============================
+Clock          Period (ns)  Setup / hold uncert. (ns)    Insertion     Skew      Sinks
+=============  ===========  ===========================  ============  ========  ==============================
+``core_clk``   7.8125       0.23 / 0.05                  3.0 ns max    0.6 ns    core registers, port B of the
+                                                                                 capture buffers, 7 1P SRAMs
+``smp_clk``    32.552       0.9 / 0.05                   2.7 ns max    0.6 ns    capture front end, port A
+``fab_clk``    20.0         0.6 / 0.05                   2.7 ns max    0.6 ns    AHB slave
+``scan_clk``   40.0         0.23 / 0.05                  2.7 ns max    0.6 ns    every register and SRAM clock
+                                                                                 pin, shift mode only
+=============  ===========  ===========================  ============  ========  ==============================
+
+The three functional clocks are mutually asynchronous. Each passes a clock mux at its root,
+which selects ``scan_clk`` when ``test_mode`` is high. The core clock then passes the root gate,
+a ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with its test enable tied to
+``test_mode``. The root gate drives every core register and the 11 SRAM clock pins. The stop
+control and the core reset synchronizers, about 30 registers, run on the ungated core clock,
+because they must see wake events and release resets while the gate is closed. Their branch is
+delayed to match the gate and the gated tree, so that the core domain's skew and the
+port-register rule hold for them too.
+
+In ``shift`` every sink is on ``scan_clk``, one domain, so the three trees together must meet
+2.7 ns of insertion from the ``scan_clk`` pin and 0.6 ns of skew. The core tree is therefore built
+to about 2.5 ns from its pin, ``scan_clk`` enters beside ``core_clk`` at the middle of the west
+edge with the core mux by the pins, and the sample and fabric trees are balanced to the core
+tree's latency. Insertion delay is measured from the clock port to each sink, and skew over each
+domain's registers and SRAM clock pins, in each mode at every corner.
+
+There are two modes, ``func`` and ``shift``, with one SDC each in ``constraints/``. In ``func``,
+``test_mode`` and ``scan_en`` are held at 0 by case analysis. In ``shift`` both are held at 1,
+only ``scan_clk`` is defined and the functional clock ports reach nothing. Capture is not a timed
+mode.
+
+Scan
+~~~~
+
+Every register is replaced by its scan twin after the floorplan and stitched into 16 chains by
+location after a first global placement: 14 in the core domain, one in the sample domain and one
+in the fabric domain, balanced within each domain. Each chain stays within one clock tree, so no
+chain needs a lockup latch, and no chain ends on the first stage of a synchronizer. ``scan_en``
+gets a buffer tree.
+
+Port budgets
+------------
+
+=============================  ===========  ======================================================
+Ports                          Clock        Budget and reason
+=============================  ===========  ======================================================
+``iq_*``                       ``smp_clk``  1.0 ns min and 14.6 ns max from ``smp_clk`` at the pin,
+                                            because the clock arrives with the data. The sample
+                                            tree is balanced to the core tree for shift mode, so
+                                            the 1.0 ns hold is met with delay in the data path,
+                                            which has about 17 ns of setup slack.
+``rpt_*``                      ``core_clk`` 3.5 ns in and out, from the mean clock arrival at the
+                                            registers, because the chip's tree balances the
+                                            neighbor with this block.
+``ahb_*``                      ``fab_clk``  10 ns in, 9 ns out, from the mean clock arrival.
+=============================  ===========  ======================================================
+
+Sign-off holds the registers on port paths to within 300 ps of their domain's mean clock
+arrival. The report and AHB registers sit at the south edge while most core registers lie north,
+so the trees are balanced to the mean and the port registers get no useful skew. The
+asynchronous inputs (resets, ``stop_req``, ``tune_ack``) and every crossing between clocks are
+bounded by ``set_max_delay`` of one period of the receiving clock, ignoring clock latency, with
+the hold check removed, and each has a listed synchronizer scheme.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+=====================================================  ===========
+Item                                                   Area (mm2)
+=====================================================  ===========
+cells from synthesis, planned                          1.90
+scan, clock tree, hold and timing repair               0.35
+macros                                                 1.382
+total placed                                           3.63
+core at 62% utilization                                5.86
+=====================================================  ===========
+
+A core of 1.6:1 with the long side south then measures 3,061 x 1,913 um. The first outline is a
+core of 3,060 x 1,910 um (5.84 mm2) inside a die of 3,100 x 1,950 um, with 20 um on every side
+for the power ring. The outline is set again at RTL freeze from the measured area.
+
+Macros keep R0 (pins south) or MX (pins north) and are never turned by 90 degrees, because their
+pins lie on one long edge on Metal2 and the SRAMs block Metal1 to Metal4.
+
+=====================  =============================================================================
+Place                  Macros and logic
+=====================  =============================================================================
+south-west corner      ``cap_mem0`` and ``cap_mem1`` (MX, pins north) under ``cap_mem2`` and
+                       ``cap_mem3`` (R0, pins south), facing a 100 um channel that holds the write
+                       and read registers. The cluster is 1,431 x 540 um. The I/Q pins and
+                       ``smp_clk`` sit on the south edge just east of it, with the sample front end
+                       at the channel's east mouth.
+north edge             ``peak_mem0``, ``peak_mem1``, ``hyp_mem`` and ``uw_mem`` in a row (R0, pins
+                       south toward the core), 80 um apart, with a strip of about
+                       150 um below them for the peak merge and the lane loaders.
+east edge              ``hist_mem0`` to ``hist_mem2`` stacked under the north strip with 80 um
+                       channels (785 x 516 um), pins facing the history unit, which sits below the
+                       stack by its pins.
+centre                 the lane array, two rows of regions of about 525 x 500 um, four columns for
+                       eight lanes (five narrower ones for nine or ten), between the capture
+                       cluster and the north strip. A 60 um channel between the middle columns
+                       carries the core clock trunk, the root gate and the core reset release stage.
+south middle and east  scheduler and report output by the report pins, AHB slave and configuration
+                       by the AHB pins.
+=====================  =============================================================================
+
+The north row is 784.48 x 3 + 416.64 + 3 x 80 = 3,010 um long, which fits the 3,060 um core.
+Its macros are 191.34 um high. The east stack takes 3 x 118.78 + 2 x 80 = 516 um below the
+north strip, and the lane rows take 2 x 500 um between the capture cluster's top (540 um) and
+the north strip (1,910 - 191 - 150 = 1,569 um), which leaves about 30 um of margin for channels.
+
+Pins
+~~~~
+
+South edge, west to east, bits ascending: sample group (``smp_clk``, ``iq_i``, ``iq_q``,
+``iq_valid``, ``iq_slot``), report group (``rpt_data``, ``rpt_valid``, ``rpt_ready``), AHB group
+(``fab_clk``, ``ahb_*``). West edge, south to north: resets, ``core_clk`` and ``scan_clk`` at the
+middle, the stop handshake, the tune request, the rest of the scan ports.
+
+Power grid
+----------
+
+Metal1 carries the cell rails. Metal5 carries horizontal straps, which also cross the SRAMs'
+Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``), and TopMetal1 carries vertical straps,
+which are the block's supply pins. TopMetal2 belongs to the chip and holds no shape of this block.
+Signals use Metal1 to Metal5, so Metal5 over the SRAMs is shared by the power straps and the
+signals that cross them.
+
+The static drop is at most 3% per rail. The chip feeds the block where its TopMetal2 straps cross
+the block's TopMetal1 straps, at the pitch that the integration notes state. The drop of the
+chip's own grid comes on top of the block's, so the 3% is the block's share, measured from those
+feed points.
+
+Known risks
+-----------
+
+- The pinned south edge carries three asynchronous crossings and the capture write ports.
+- The lanes, history banks and peak merge spread north, so the report bus and the one-edge core
+  reset release must span the block, and the core reset tree is timed for recovery in one core
+  cycle across the die.
+- The core root gate drives every core register and 11 SRAM clock pins within 3.0 ns.
+- The SRAMs block Metal1 to Metal4 and have pins on one edge, so their orientation decides the
+  channels.
