@@ -228,7 +228,7 @@ Word  Bits   Field
 ====  =====  ======================================================================
 0     31:0   unique-word taps 0 to 15, two bits a tap (bit 2k sign of I, 2k+1 sign of Q)
 1     31:0   unique-word taps 16 to 31
-2     9:0    WINDOW_START, first timing of the window, at most 992
+2     9:0    WINDOW_START, first timing of the window; above 992 reads as 992
 2     25:16  WINDOW_LENGTH, number of timings, 1 to 993; 0 reads as 1
 3     23:0   TUNE_FREQ, sent on ``tune_freq``
 3     28:24  HYP_COUNT, number of hypotheses, 1 to 16; 0 reads as 1, above 16 as 16
@@ -305,14 +305,16 @@ The measurements are the best timing, the best hypothesis's phase increment read
 * ``m * 256`` if the update count is 0 or n = 0,
 * else ``s + ((m * 256 - s) >> n)``.
 
-The state is kept as a 64-bit two's-complement number. The update count then increments,
-held at 65,535.
+The state is kept as a 64-bit two's-complement number, and the difference and the sum are
+taken modulo 2**64. Each memory keeps its own update count in its word 4b + 1, which then
+increments, held at 65,535. The timing is stored zero-extended, the increment as its 32 raw
+bits, and the metric as is.
 
 Rank
 ~~~~
 
 After the update, RANK is the number of other beams whose power state (history memory 2,
-word 4b + 0) is greater than the beam's new power state, plus the number of lower-numbered
+word 4b + 0, compared as signed 64-bit numbers) is greater than the beam's new power state, plus the number of lower-numbered
 beams whose state equals it. Beams never searched hold state 0 after the sweep.
 
 Where requests meet

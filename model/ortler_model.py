@@ -1,0 +1,254 @@
+import math
+from typing import NamedTuple
+
+import numpy as np
+
+SAMPLES = 1024
+TAPS = 32
+TIMINGS = SAMPLES - TAPS + 1
+BEAMS = 64
+HYPOTHESES = 16
+HISTORY_MEMORIES = 3
+TIMING_MEMORY = 0
+FREQUENCY_MEMORY = 1
+POWER_MEMORY = 2
+
+TABLE_AMPLITUDE = 2047
+ROTATOR_SHIFT = 11
+METRIC_SHIFT = 3
+MEASUREMENT_SCALE = 256
+COUNT_MAX = 65535
+REPORT_METRIC_SHIFT = 10
+
+# a start above 992 is outside the beam table's range, read here as 992 like the other
+# fields that read as their nearest legal value
+WINDOW_START_MAX = TIMINGS - 1
+
+# the filter difference and sum wrap at 64 bits, as in the interface manual
+FILTER_DIFFERENCE_WRAPS = True
+
+# the power states are ranked as signed 64-bit numbers, as they are kept
+RANK_SIGNED = True
+
+MASK10 = (1 << 10) - 1
+MASK16 = (1 << 16) - 1
+MASK22 = (1 << 22) - 1
+MASK32 = (1 << 32) - 1
+MASK64 = (1 << 64) - 1
+
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def angle_table(function):
+    return np.array(
+        [math.floor(TABLE_AMPLITUDE * function(2 * math.pi * a / 256) + 0.5) for a in range(256)],
+        dtype=np.int64,
+    )
+
+
+COS_TABLE = angle_table(math.cos)
+SIN_TABLE = angle_table(math.sin)
+
+
+# nco and rotator
+
+def nco_angles(count, inc):
+    k = np.arange(count, dtype=np.int64)
+    increments = np.asarray(inc, dtype=np.int64)[..., None] & MASK32
+    return ((k * increments) & MASK32) >> 24
+
+
+def rotate(samples, inc):
+    samples = np.asarray(samples, dtype=np.int64)
+    angles = nco_angles(samples.shape[0], inc)
+    cosine = COS_TABLE[angles]
+    sine = SIN_TABLE[angles]
+    x_i = samples[:, 0]
+    x_q = samples[:, 1]
+    rounding = 1 << (ROTATOR_SHIFT - 1)
+    y_i = (x_i * cosine + x_q * sine + rounding) >> ROTATOR_SHIFT
+    y_q = (x_q * cosine - x_i * sine + rounding) >> ROTATOR_SHIFT
+    return np.stack([y_i, y_q], axis=-1)
+
+
+# correlator and metric
+
+def tap_signs(taps):
+    bits = np.array([(int(taps) >> bit) & 1 for bit in range(2 * TAPS)], dtype=np.int64)
+    signs = 1 - 2 * bits
+    return signs[0::2], signs[1::2]
+
+
+def correlate(y, taps):
+    y = np.asarray(y, dtype=np.int64)
+    sign_i, sign_q = tap_signs(taps)
+    window_i = np.lib.stride_tricks.sliding_window_view(y[..., 0], TAPS, axis=-1)
+    window_q = np.lib.stride_tricks.sliding_window_view(y[..., 1], TAPS, axis=-1)
+    ci = window_i @ sign_i + window_q @ sign_q
+    cq = window_q @ sign_i - window_i @ sign_q
+    return ci, cq
+
+
+def metric(ci, cq):
+    ci = np.asarray(ci, dtype=np.int64) >> METRIC_SHIFT
+    cq = np.asarray(cq, dtype=np.int64) >> METRIC_SHIFT
+    return (ci * ci + cq * cq) & MASK32
+
+
+# table words
+
+class BeamSettings(NamedTuple):
+    taps: int
+    window_start: int
+    window_length: int
+    tune_freq: int
+    hyp_count: int
+
+
+def decode_beam(beam_words):
+    words = [int(word) & MASK32 for word in beam_words]
+    taps = words[0] | (words[1] << 32)
+    start = min(words[2] & MASK10, WINDOW_START_MAX)
+    length = max((words[2] >> 16) & MASK10, 1)
+    length = min(length, TIMINGS - start)
+    tune_freq = words[3] & ((1 << 24) - 1)
+    hyp_count = min(max((words[3] >> 24) & 0x1F, 1), HYPOTHESES)
+    return BeamSettings(taps, start, length, tune_freq, hyp_count)
+
+
+def encode_beam(taps, window_start, window_length, tune_freq, hyp_count):
+    return [
+        taps & MASK32,
+        (taps >> 32) & MASK32,
+        (window_start & MASK10) | ((window_length & MASK10) << 16),
+        (tune_freq & ((1 << 24) - 1)) | ((hyp_count & 0x1F) << 24),
+    ]
+
+
+def decode_hypotheses(hyp_words):
+    increments = []
+    for word in hyp_words:
+        increments.append(int(word) & MASK32)
+        increments.append((int(word) >> 32) & MASK32)
+    return increments
+
+
+def encode_hypotheses(increments):
+    increments = [int(inc) & MASK32 for inc in increments]
+    increments += [0] * (HYPOTHESES - len(increments))
+    return [increments[2 * w] | (increments[2 * w + 1] << 32) for w in range(HYPOTHESES // 2)]
+
+
+def peak_word(metric_value, timing, search_number=0):
+    return (metric_value & MASK32) | ((timing & MASK10) << 32) | ((search_number & MASK16) << 48)
+
+
+def report_word(search_number, beam, hyp, timing, rank, metric_value):
+    return (
+        ((search_number & MASK16) << 48)
+        | ((beam & 0x3F) << 42)
+        | ((hyp & 0xF) << 38)
+        | ((timing & MASK10) << 28)
+        | ((rank & 0x3F) << 22)
+        | ((metric_value >> REPORT_METRIC_SHIFT) & MASK22)
+    )
+
+
+# search
+
+class Best(NamedTuple):
+    hyp: int
+    timing: int
+    metric: int
+    inc: int
+
+
+class SearchResult(NamedTuple):
+    settings: BeamSettings
+    peaks: list
+    best: Best
+
+
+def search(capture, beam_words, hyp_words):
+    settings = decode_beam(beam_words)
+    increments = decode_hypotheses(hyp_words)[: settings.hyp_count]
+    capture = np.asarray(capture, dtype=np.int64)
+    start = settings.window_start
+    samples = capture[start : start + settings.window_length + TAPS - 1]
+
+    y = rotate(samples, increments)
+    ci, cq = correlate(y, settings.taps)
+    metrics = metric(ci, cq)
+
+    # argmax keeps the first of equal values: earliest timing, lowest hypothesis
+    offsets = np.argmax(metrics, axis=1)
+    peak_metrics = metrics[np.arange(settings.hyp_count), offsets]
+    peaks = [(int(peak_metrics[h]), start + int(offsets[h])) for h in range(settings.hyp_count)]
+    hyp = int(np.argmax(peak_metrics))
+    best = Best(hyp, peaks[hyp][1], peaks[hyp][0], increments[hyp])
+    return SearchResult(settings, peaks, best)
+
+
+# history filters and rank
+
+def filter_step(state, measurement, count, filter_shift):
+    scaled = measurement * MEASUREMENT_SCALE
+    if count == 0 or filter_shift == 0:
+        return scaled
+    difference = scaled - state
+    if FILTER_DIFFERENCE_WRAPS:
+        difference = to_signed(difference, 64)
+    return to_signed(state + (difference >> filter_shift), 64)
+
+
+class History:
+    def __init__(self):
+        self.memories = [[0] * (4 * BEAMS) for _ in range(HISTORY_MEMORIES)]
+
+    def state(self, memory, beam):
+        return to_signed(self.memories[memory][4 * beam], 64)
+
+    def count(self, memory, beam):
+        return self.memories[memory][4 * beam + 1] >> 48
+
+    def rank(self, beam):
+        if RANK_SIGNED:
+            states = [self.state(POWER_MEMORY, other) for other in range(BEAMS)]
+        else:
+            states = [self.memories[POWER_MEMORY][4 * other] for other in range(BEAMS)]
+        own = states[beam]
+        greater = sum(1 for other in range(BEAMS) if other != beam and states[other] > own)
+        equal_lower = sum(1 for other in range(beam) if states[other] == own)
+        return greater + equal_lower
+
+    def update(self, beam, search_number, best, filter_shift):
+        if not 0 <= filter_shift <= 7:
+            raise ValueError("filter shift must be 0 to 7")
+        measurements = [best.timing, to_signed(best.inc, 32), best.metric]
+        words = []
+        for memory, measurement in enumerate(measurements):
+            count = self.count(memory, beam)
+            state = filter_step(self.state(memory, beam), measurement, count, filter_shift)
+            state_word = state & MASK64
+            info_word = (
+                (measurement & MASK32)
+                | ((search_number & MASK16) << 32)
+                | (min(count + 1, COUNT_MAX) << 48)
+            )
+            self.memories[memory][4 * beam] = state_word
+            self.memories[memory][4 * beam + 1] = info_word
+            words.append((state_word, info_word))
+        return self.rank(beam), words
+
+    def image(self):
+        return [
+            self.memories[memory][4 * beam + k]
+            for memory in range(HISTORY_MEMORIES)
+            for beam in range(BEAMS)
+            for k in range(2)
+        ]
