@@ -1,0 +1,157 @@
+module capture_reader (
+    input  logic        clk,
+    input  logic        arst_n,
+    input  logic        srst_n,
+
+    input  logic        read_start,
+    input  logic        read_buffer,
+    input  logic [9:0]  read_first,
+    input  logic [10:0] read_count,
+    input  logic [1:0]  read_passes,
+    output logic        read_busy,
+
+    output logic [3:0]  cap_b_enable,
+    output logic [8:0]  cap_b_address,
+    input  logic [31:0] cap_b_rdata0,
+    input  logic [31:0] cap_b_rdata1,
+    input  logic [31:0] cap_b_rdata2,
+    input  logic [31:0] cap_b_rdata3,
+
+    output logic        smp_valid,
+    output logic        smp_first,
+    output logic        smp_last,
+    output logic [1:0]  smp_pass,
+    output logic [15:0] smp_i,
+    output logic [15:0] smp_q
+);
+
+    logic            buffer;
+    logic [9:0]      first_index;
+    logic [9:0]      last_index;
+    logic [1:0]      last_pass;
+    logic [9:0]      index;
+    logic [1:0]      pass;
+    logic            pass_open;
+    logic            pass_done;
+    logic [1:0]      bank;
+    logic [2:0]      tag_valid;
+    logic [2:0]      tag_first;
+    logic [2:0]      tag_last;
+    logic [2:0][1:0] tag_pass;
+    logic [2:0][1:0] tag_bank;
+    logic [31:0]     word;
+    logic            near_valid;
+    logic            near_first;
+    logic            near_last;
+    logic [1:0]      near_pass;
+    logic [31:0]     near_word;
+
+    assign pass_done = (index == last_index);
+
+    // buffer k is cap_mem 2k for samples 0 to 511 and cap_mem 2k + 1 above
+    assign bank = {buffer, index[9]};
+
+    // read sequence, where read_passes = 0 stands for four passes
+    always_ff @(posedge clk) begin
+        if (read_start) begin
+            buffer <= read_buffer;
+            first_index <= read_first;
+            last_index <= 10'(read_first + read_count - 11'd1);
+            last_pass <= read_passes - 2'd1;
+            index <= read_first;
+        end else if (read_busy) begin
+            index <= pass_done ? first_index : index + 10'd1;
+        end
+    end
+
+    always_ff @(posedge clk or negedge arst_n) begin
+        if (!arst_n) begin
+            read_busy <= 1'b0;
+            pass <= 2'd0;
+            pass_open <= 1'b0;
+        end else if (read_start) begin
+            read_busy <= 1'b1;
+            pass <= 2'd0;
+            pass_open <= 1'b1;
+        end else if (read_busy) begin
+            pass_open <= pass_done;
+            if (pass_done) begin
+                pass <= pass + 2'd1;
+                if (pass == last_pass) begin
+                    read_busy <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // the enable is cleared on a clock edge, so a reset never cuts an access short
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            cap_b_enable <= 4'd0;
+        end else begin
+            cap_b_enable <= read_busy ? 4'd1 << bank : 4'd0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        cap_b_address <= index[8:0];
+    end
+
+    // tags at the address, after the macro and after the read register
+    always_ff @(posedge clk or negedge arst_n) begin
+        if (!arst_n) begin
+            tag_valid <= 3'd0;
+            tag_first <= 3'd0;
+            tag_last <= 3'd0;
+            tag_pass <= '0;
+        end else begin
+            tag_valid <= {tag_valid[1:0], read_busy};
+            tag_first <= {tag_first[1:0], read_busy && pass_open};
+            tag_last <= {tag_last[1:0], read_busy && pass_done};
+            tag_pass <= {tag_pass[1:0], pass};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        tag_bank <= {tag_bank[1:0], bank};
+    end
+
+    always_comb begin
+        case (tag_bank[2])
+            2'd0: word = cap_b_rdata0;
+            2'd1: word = cap_b_rdata1;
+            2'd2: word = cap_b_rdata2;
+            default: word = cap_b_rdata3;
+        endcase
+    end
+
+    // two register stages carry the sample across the lane array
+    always_ff @(posedge clk or negedge arst_n) begin
+        if (!arst_n) begin
+            near_valid <= 1'b0;
+            near_first <= 1'b0;
+            near_last <= 1'b0;
+            near_pass <= 2'd0;
+            smp_valid <= 1'b0;
+            smp_first <= 1'b0;
+            smp_last <= 1'b0;
+            smp_pass <= 2'd0;
+        end else begin
+            near_valid <= tag_valid[2];
+            near_first <= tag_first[2];
+            near_last <= tag_last[2];
+            near_pass <= tag_pass[2];
+            smp_valid <= near_valid;
+            smp_first <= near_first;
+            smp_last <= near_last;
+            smp_pass <= near_pass;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        near_word <= word;
+        smp_i <= near_word[31:16];
+        smp_q <= near_word[15:0];
+    end
+
+endmodule
