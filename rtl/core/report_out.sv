@@ -1,0 +1,109 @@
+module report_out (
+    input  logic        clk,
+    input  logic        block_rst_n,
+    input  logic        stopping,
+
+    input  logic        report_valid,
+    input  logic [63:0] report_data,
+    output logic        report_ready,
+
+    output logic        rpt_valid,
+    output logic [63:0] rpt_data,
+    input  logic        rpt_ready,
+
+    output logic [2:0]  report_count,
+    output logic [31:0] reported
+);
+
+    // three entries wait behind the output register, four reports in all
+    logic [63:0] entries [3];
+    logic [1:0]  write_pointer;
+    logic [1:0]  read_pointer;
+    logic [63:0] head;
+    logic [1:0]  waiting;
+    logic        waiting_any;
+    logic        push;
+    logic        output_open;
+    logic        load_waiting;
+    logic        load_direct;
+    logic        store;
+
+    assign waiting_any = (waiting != 2'd0);
+    assign report_ready = (waiting != 2'd3);
+    assign push = report_valid && report_ready;
+
+    // while stopping, no new report is offered and an offered one stays until taken
+    assign output_open = (!rpt_valid || rpt_ready) && !stopping;
+    assign load_waiting = output_open && waiting_any;
+    assign load_direct = output_open && !waiting_any && push;
+    assign store = push && !load_direct;
+
+    assign report_count = {1'b0, waiting} + {2'b00, rpt_valid};
+
+    // every push writes the slot at write_pointer, which is free, to keep rpt_ready off these enables
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < 3; k++) begin
+            if (push && (write_pointer == 2'(k))) begin
+                entries[k] <= report_data;
+            end
+        end
+    end
+
+    always_comb begin
+        case (read_pointer)
+            2'd0: head = entries[0];
+            2'd1: head = entries[1];
+            default: head = entries[2];
+        endcase
+    end
+
+    always_ff @(posedge clk or negedge block_rst_n) begin
+        if (!block_rst_n) begin
+            write_pointer <= 2'd0;
+            read_pointer <= 2'd0;
+            waiting <= 2'd0;
+        end else begin
+            if (store) begin
+                write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
+            end
+            if (load_waiting) begin
+                read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
+            end
+            if (store && !load_waiting) begin
+                waiting <= waiting + 2'd1;
+            end else if (load_waiting && !store) begin
+                waiting <= waiting - 2'd1;
+            end
+        end
+    end
+
+    // report bus
+    always_ff @(posedge clk or negedge block_rst_n) begin
+        if (!block_rst_n) begin
+            rpt_valid <= 1'b0;
+            rpt_data <= 64'd0;
+        end else begin
+            if (load_waiting) begin
+                rpt_data <= head;
+            end else if (load_direct) begin
+                rpt_data <= report_data;
+            end
+
+            if (load_waiting || load_direct) begin
+                rpt_valid <= 1'b1;
+            end else if (rpt_ready) begin
+                rpt_valid <= 1'b0;
+            end
+        end
+    end
+
+    // reports pushed
+    always_ff @(posedge clk or negedge block_rst_n) begin
+        if (!block_rst_n) begin
+            reported <= 32'd0;
+        end else if (push) begin
+            reported <= reported + 32'd1;
+        end
+    end
+
+endmodule

@@ -1,0 +1,253 @@
+module scheduler (
+    input  logic        clk,
+    input  logic        block_rst_n,
+    input  logic        srst_n,
+    input  logic        enable,
+
+    input  logic        push_valid,
+    input  logic [5:0]  push_beam,
+    output logic        queue_full,
+    output logic [3:0]  queue_count,
+
+    output logic        lookup_valid,
+    output logic [5:0]  lookup_beam,
+    input  logic        lookup_done,
+    input  logic [23:0] lookup_freq,
+
+    output logic        tune_req,
+    output logic [5:0]  tune_beam,
+    output logic [23:0] tune_freq,
+    input  logic        tune_ack,
+
+    output logic [1:0]  arm,
+    input  logic [1:0]  filled,
+
+    output logic        search_valid,
+    output logic        search_buffer,
+    output logic [5:0]  search_beam,
+    output logic [15:0] search_number,
+    input  logic        search_take,
+    input  logic        report_push,
+
+    output logic [1:0]  buffer0_state,
+    output logic [1:0]  buffer1_state,
+    output logic        searching,
+    output logic        tuning,
+    output logic [15:0] next_search,
+    output logic [15:0] dropped_count,
+    output logic [15:0] dropped_last,
+    output logic        busy
+);
+
+    localparam logic [1:0] FREE = 2'd0;
+    localparam logic [1:0] GRANTED = 2'd1;
+    localparam logic [1:0] FULL = 2'd2;
+    localparam logic [1:0] SEARCHING = 2'd3;
+
+    typedef enum logic [2:0] {
+        TUNE_IDLE,
+        TUNE_LOOKUP,
+        TUNE_SETUP,
+        TUNE_REQUEST,
+        TUNE_HOLD,
+        TUNE_RELEASE
+    } tune_step_t;
+
+    tune_step_t  tune_step;
+    logic        ack_sync;
+    logic [1:0]  filled_sync;
+    logic        queue_empty;
+    logic [5:0]  head_beam;
+    logic        pop;
+    logic        pop_buffer;
+    logic        target_buffer;
+    logic        newest_buffer;
+    logic [1:0]  buffer_state [2];
+    logic [5:0]  buffer_beam [2];
+    logic [15:0] buffer_number [2];
+    logic [1:0]  ready;
+    logic [1:0]  granted;
+    logic [1:0]  full;
+    logic        searching_buffer;
+    logic        drop;
+
+    // crossings
+    sync_bit u_ack_sync (
+        .clk   (clk),
+        .rst_n (block_rst_n),
+        .d     (tune_ack),
+        .q     (ack_sync)
+    );
+
+    sync_bit u_filled0_sync (
+        .clk   (clk),
+        .rst_n (block_rst_n),
+        .d     (filled[0]),
+        .q     (filled_sync[0])
+    );
+
+    sync_bit u_filled1_sync (
+        .clk   (clk),
+        .rst_n (block_rst_n),
+        .d     (filled[1]),
+        .q     (filled_sync[1])
+    );
+
+    // request queue
+    request_queue u_queue (
+        .clk         (clk),
+        .block_rst_n (block_rst_n),
+        .push        (push_valid),
+        .push_beam   (push_beam),
+        .pop         (pop),
+        .head_beam   (head_beam),
+        .count       (queue_count),
+        .full        (queue_full),
+        .empty       (queue_empty)
+    );
+
+    // buffer summary
+    always_comb begin
+        for (int k = 0; k < 2; k++) begin
+            ready[k] = (buffer_state[k] == FREE) && !filled_sync[k];
+            granted[k] = (buffer_state[k] == GRANTED);
+            full[k] = (buffer_state[k] == FULL);
+        end
+    end
+
+    assign searching = (buffer_state[0] == SEARCHING) || (buffer_state[1] == SEARCHING);
+    assign searching_buffer = (buffer_state[1] == SEARCHING);
+    assign buffer0_state = buffer_state[0];
+    assign buffer1_state = buffer_state[1];
+
+    // pop only with no capture open and the previous tune handshake closed
+    assign pop = enable
+        && !queue_empty
+        && (tune_step == TUNE_IDLE)
+        && !(granted[0] || granted[1])
+        && (ready[0] || ready[1]);
+    assign pop_buffer = !ready[0];
+
+    // search offer, oldest full buffer first
+    assign search_valid = (full[0] || full[1]) && !searching;
+    assign search_buffer = (full[0] && full[1]) ? !newest_buffer : full[1];
+    assign search_beam = buffer_beam[search_buffer];
+    assign search_number = buffer_number[search_buffer];
+
+    // a report pushed in the first cycle of a core reset still frees its buffer without a drop
+    assign drop = searching && !srst_n && !report_push;
+
+    assign lookup_valid = (tune_step == TUNE_LOOKUP);
+    assign lookup_beam = tune_beam;
+    assign tuning = (tune_step != TUNE_IDLE);
+    assign busy = !queue_empty || tuning || (buffer_state[0] != FREE) || (buffer_state[1] != FREE);
+
+    // tune handshake
+    always_ff @(posedge clk or negedge block_rst_n) begin
+        if (!block_rst_n) begin
+            tune_step <= TUNE_IDLE;
+            tune_req <= 1'b0;
+            tune_beam <= 6'd0;
+            tune_freq <= 24'd0;
+            target_buffer <= 1'b0;
+            newest_buffer <= 1'b0;
+            next_search <= 16'd0;
+        end else begin
+            case (tune_step)
+                TUNE_IDLE: begin
+                    if (pop) begin
+                        tune_beam <= head_beam;
+                        target_buffer <= pop_buffer;
+                        newest_buffer <= pop_buffer;
+                        next_search <= next_search + 16'd1;
+                        tune_step <= TUNE_LOOKUP;
+                    end
+                end
+                TUNE_LOOKUP: begin
+                    if (lookup_done) begin
+                        tune_freq <= lookup_freq;
+                        tune_step <= TUNE_SETUP;
+                    end
+                end
+                // tune_freq settles a cycle ahead of tune_req because the receiver reads it asynchronously
+                TUNE_SETUP: begin
+                    tune_req <= 1'b1;
+                    tune_step <= TUNE_REQUEST;
+                end
+                TUNE_REQUEST: begin
+                    if (ack_sync) begin
+                        tune_step <= TUNE_HOLD;
+                    end
+                end
+                TUNE_HOLD: begin
+                    tune_req <= 1'b0;
+                    tune_step <= TUNE_RELEASE;
+                end
+                TUNE_RELEASE: begin
+                    if (!ack_sync) begin
+                        tune_step <= TUNE_IDLE;
+                    end
+                end
+                default: begin
+                    tune_step <= TUNE_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // buffer table
+    always_ff @(posedge clk or negedge block_rst_n) begin
+        if (!block_rst_n) begin
+            for (int k = 0; k < 2; k++) begin
+                buffer_state[k] <= FREE;
+                buffer_beam[k] <= 6'd0;
+                buffer_number[k] <= 16'd0;
+            end
+            arm <= 2'b00;
+        end else begin
+            for (int k = 0; k < 2; k++) begin
+                if (pop && (pop_buffer == k[0])) begin
+                    buffer_beam[k] <= head_beam;
+                    buffer_number[k] <= next_search;
+                end
+
+                case (buffer_state[k])
+                    FREE: begin
+                        if ((tune_step == TUNE_HOLD) && (target_buffer == k[0])) begin
+                            buffer_state[k] <= GRANTED;
+                            arm[k] <= 1'b1;
+                        end
+                    end
+                    GRANTED: begin
+                        if (filled_sync[k]) begin
+                            buffer_state[k] <= FULL;
+                            arm[k] <= 1'b0;
+                        end
+                    end
+                    FULL: begin
+                        if (search_take && (search_buffer == k[0])) begin
+                            buffer_state[k] <= SEARCHING;
+                        end
+                    end
+                    default: begin
+                        if (report_push || !srst_n) begin
+                            buffer_state[k] <= FREE;
+                        end
+                    end
+                endcase
+            end
+        end
+    end
+
+    // dropped searches
+    always_ff @(posedge clk or negedge block_rst_n) begin
+        if (!block_rst_n) begin
+            dropped_count <= 16'd0;
+            dropped_last <= 16'd0;
+        end else if (drop) begin
+            dropped_count <= dropped_count + 16'd1;
+            dropped_last <= buffer_number[searching_buffer];
+        end
+    end
+
+endmodule
