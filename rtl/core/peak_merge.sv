@@ -1,0 +1,394 @@
+module peak_merge #(
+    parameter int LANES = 8
+) (
+    input  logic                   clk,
+    input  logic                   srst_n,
+    input  logic                   block_rst_n,
+
+    input  logic                   sw_req_peak,
+    input  logic                   sw_write,
+    input  logic [1:0]             sw_select,
+    input  logic [9:0]             sw_index,
+    input  logic [31:0]            sw_wdata,
+    output logic                   sw_ack,
+    output logic                   sw_refused,
+    output logic [31:0]            sw_rdata,
+
+    input  logic [LANES-1:0]       result_valid,
+    input  logic [LANES-1:0][31:0] result_metric,
+    input  logic [LANES-1:0][9:0]  result_timing,
+    input  logic [LANES-1:0][31:0] result_inc,
+    input  logic [LANES-1:0][1:0]  result_pass,
+    input  logic [28:0]            search_meta,
+    output logic                   merge_taken,
+
+    output logic                   best_valid,
+    output logic [5:0]             best_beam,
+    output logic [15:0]            best_search,
+    output logic [3:0]             best_hyp,
+    output logic [9:0]             best_timing,
+    output logic [31:0]            best_metric,
+    output logic [31:0]            best_inc,
+
+    output logic                   sweeping
+);
+
+    localparam int PAIRS = (LANES + 1) / 2;
+    localparam int PAIR_BITS = $clog2(PAIRS + 1);
+    localparam int PAIR_SLOTS = 1 << PAIR_BITS;
+    localparam int GROUPS = (LANES + 3) / 4;
+    localparam int DATA_BITS = 46;
+
+    typedef struct packed {
+        logic        valid;
+        logic [3:0]  hyp;
+        logic [9:0]  timing;
+        logic [31:0] metric;
+    } entry_t;
+
+    // memories
+    logic [1:0]  mem_enable;
+    logic        mem_write;
+    logic [8:0]  mem_address [2];
+    logic [63:0] mem_wdata [2];
+    logic        mask_high;
+    logic        mask_low;
+    logic [63:0] mem_mask;
+    logic [63:0] mem_rdata [2];
+
+    assign mem_mask = {{32{mask_high}}, {32{mask_low}}};
+
+    sram_1p_512x64 u_peak_mem0 (
+        .clk     (clk),
+        .enable  (mem_enable[0]),
+        .write   (mem_write),
+        .address (mem_address[0]),
+        .wdata   (mem_wdata[0]),
+        .mask    (mem_mask),
+        .rdata   (mem_rdata[0])
+    );
+
+    sram_1p_512x64 u_peak_mem1 (
+        .clk     (clk),
+        .enable  (mem_enable[1]),
+        .write   (mem_write),
+        .address (mem_address[1]),
+        .wdata   (mem_wdata[1]),
+        .mask    (mem_mask),
+        .rdata   (mem_rdata[1])
+    );
+
+    // software port
+    logic sw_grant;
+    logic sw_read_memory;
+    logic sw_read_high;
+    logic unit_request;
+
+    sw_port_arbiter u_sw_port (
+        .clk          (clk),
+        .block_rst_n  (block_rst_n),
+        .srst_n       (srst_n),
+        .sw_req       (sw_req_peak),
+        .sw_write     (sw_write),
+        .unit_request (unit_request),
+        .grant        (sw_grant),
+        .sw_ack       (sw_ack),
+        .sw_refused   (sw_refused)
+    );
+
+    always_ff @(posedge clk) begin
+        if (sw_grant) begin
+            sw_read_memory <= sw_select[0];
+            sw_read_high <= sw_index[0];
+        end
+    end
+
+    assign sw_rdata = sw_read_high ? mem_rdata[sw_read_memory][63:32] : mem_rdata[sw_read_memory][31:0];
+
+    // lane results and search fields, each through two registers on the
+    // synchronous reset before use
+    logic [5:0]             meta_beam;
+    logic [15:0]            meta_search;
+    logic [4:0]             meta_hyp_count;
+    logic [1:0]             meta_passes;
+    logic [LANES-1:0]       lane_valid;
+    logic                   result_event;
+    logic                   result_last;
+
+    assign meta_beam = search_meta[5:0];
+    assign meta_search = search_meta[21:6];
+    assign meta_hyp_count = search_meta[26:22];
+    assign meta_passes = search_meta[28:27];
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_valid[lane] = result_valid[lane] & (6'(result_pass[lane] * LANES + lane) < {1'b0, meta_hyp_count});
+        end
+    end
+
+    assign result_event = |result_valid;
+    assign result_last = ({1'b0, result_pass[0]} + 3'd1) == {1'b0, meta_passes};
+
+    logic                   a_event;
+    logic                   b_event;
+    logic [LANES-1:0]       a_valid;
+    logic [LANES-1:0]       b_valid;
+    logic [LANES-1:0][31:0] a_metric;
+    logic [LANES-1:0][31:0] b_metric;
+    logic [LANES-1:0][9:0]  a_timing;
+    logic [LANES-1:0][9:0]  b_timing;
+    logic [LANES-1:0][31:0] a_inc;
+    logic [LANES-1:0][31:0] b_inc;
+    logic                   a_second;
+    logic                   b_second;
+    logic                   a_last;
+    logic                   b_last;
+    logic [5:0]             a_beam;
+    logic [5:0]             b_beam;
+    logic [15:0]            a_search;
+    logic [15:0]            b_search;
+
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            a_event <= 1'b0;
+            b_event <= 1'b0;
+            merge_taken <= 1'b0;
+        end else begin
+            a_event <= result_event;
+            b_event <= a_event;
+            merge_taken <= result_event & result_last;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (result_event) begin
+            a_valid <= lane_valid;
+            a_metric <= result_metric;
+            a_timing <= result_timing;
+            a_inc <= result_inc;
+            a_second <= result_pass[0] != 2'd0;
+            a_last <= result_last;
+            a_beam <= meta_beam;
+            a_search <= meta_search;
+        end
+
+        if (a_event) begin
+            b_valid <= a_valid;
+            b_metric <= a_metric;
+            b_timing <= a_timing;
+            b_inc <= a_inc;
+            b_second <= a_second;
+            b_last <= a_last;
+            b_beam <= a_beam;
+            b_search <= a_search;
+        end
+    end
+
+    // hypothesis of each lane in the pass held in b
+    logic [LANES-1:0][3:0]  b_hyp;
+    logic                   b_swap;
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            b_hyp[lane] = 4'(b_second ? LANES + lane : lane);
+        end
+    end
+
+    assign b_swap = b_second & 1'(LANES % 2);
+
+    // peak table writes, one lane pair a cycle, since consecutive hypotheses go
+    // to opposite memories
+    logic                        write_active;
+    logic [PAIR_BITS-1:0]        write_pair;
+    logic                        write_step;
+    logic                        write_end;
+    entry_t [2*PAIR_SLOTS-1:0]   pair_entry;
+    entry_t                      even_entry;
+    entry_t                      odd_entry;
+    entry_t                      write_entry [2];
+    logic                        sweep_active;
+    logic [8:0]                  sweep_address;
+    logic                        sweep_step;
+
+    always_comb begin
+        pair_entry = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+            pair_entry[lane] = {b_valid[lane], b_hyp[lane], b_timing[lane], b_metric[lane]};
+        end
+    end
+
+    assign even_entry = pair_entry[2 * write_pair];
+    assign odd_entry = pair_entry[2 * write_pair + 1];
+    assign write_entry[0] = b_swap ? odd_entry : even_entry;
+    assign write_entry[1] = b_swap ? even_entry : odd_entry;
+
+    assign sweep_step = sweep_active & srst_n & !sw_grant;
+    assign write_step = write_active & !sweep_active & !sw_grant;
+    assign write_end = write_pair == PAIR_BITS'(PAIRS - 1);
+    assign unit_request = sweep_active | write_active;
+
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            write_active <= 1'b0;
+            write_pair <= '0;
+        end else if (a_event) begin
+            write_active <= 1'b1;
+            write_pair <= '0;
+        end else if (write_step) begin
+            write_active <= !write_end;
+            write_pair <= write_pair + 1'b1;
+        end
+    end
+
+    // sweep after the block reset, which a core reset only pauses
+    always_ff @(posedge clk or negedge block_rst_n) begin
+        if (!block_rst_n) begin
+            sweep_active <= 1'b1;
+            sweep_address <= 9'd0;
+        end else if (sweep_step) begin
+            sweep_active <= sweep_address != 9'd511;
+            sweep_address <= sweep_address + 9'd1;
+        end
+    end
+
+    assign sweeping = sweep_active;
+
+    // memory inputs
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            mem_enable <= 2'b00;
+            mem_write <= 1'b0;
+        end else if (sw_grant) begin
+            mem_enable[0] <= sw_select == 2'd0;
+            mem_enable[1] <= sw_select == 2'd1;
+            mem_write <= sw_write;
+        end else begin
+            mem_enable[0] <= sweep_step | (write_step & write_entry[0].valid);
+            mem_enable[1] <= sweep_step | (write_step & write_entry[1].valid);
+            mem_write <= 1'b1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (sw_grant) begin
+            mask_high <= sw_index[0];
+            mask_low <= !sw_index[0];
+        end else begin
+            mask_high <= 1'b1;
+            mask_low <= 1'b1;
+        end
+
+        for (int m = 0; m < 2; m++) begin
+            if (sw_grant) begin
+                mem_address[m] <= sw_index[9:1];
+                mem_wdata[m] <= {sw_wdata, sw_wdata};
+            end else if (sweep_active) begin
+                mem_address[m] <= sweep_address;
+                mem_wdata[m] <= 64'd0;
+            end else begin
+                mem_address[m] <= {b_beam, write_entry[m].hyp[3:1]};
+                mem_wdata[m] <= {b_search, 6'd0, write_entry[m].timing, write_entry[m].metric};
+            end
+        end
+    end
+
+    // best hypothesis over groups of four lanes, then over the groups, then
+    // against the earlier pass, each in a compare stage and a select stage
+    logic [4:0]                            stage_event;
+    logic [LANES-1:0][DATA_BITS-1:0]       lane_data;
+    logic [GROUPS-1:0]                     group_valid;
+    logic [GROUPS-1:0][31:0]               group_metric;
+    logic [GROUPS-1:0][DATA_BITS-1:0]      group_data;
+    logic                                  pass_valid;
+    logic [31:0]                           pass_metric;
+    logic [DATA_BITS-1:0]                  pass_data;
+    logic                                  pass_better;
+    logic                                  running_valid;
+    logic [31:0]                           running_metric;
+    logic [DATA_BITS-1:0]                  running_data;
+
+    always_comb begin
+        for (int lane = 0; lane < LANES; lane++) begin
+            lane_data[lane] = {b_hyp[lane], b_timing[lane], b_inc[lane]};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!srst_n) begin
+            stage_event <= 5'd0;
+            best_valid <= 1'b0;
+        end else begin
+            stage_event <= {stage_event[3:0], b_event};
+            best_valid <= stage_event[4] & b_last;
+        end
+    end
+
+    for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        localparam int FIRST = 4 * group;
+        localparam int COUNT = (LANES - FIRST < 4) ? LANES - FIRST : 4;
+
+        // a lone lane is taken as it stands, since b holds until the pass is merged
+        if (COUNT == 1) begin : g_lone
+            assign group_valid[group] = b_valid[FIRST];
+            assign group_metric[group] = b_metric[FIRST];
+            assign group_data[group] = lane_data[FIRST];
+        end else begin : g_select
+            peak_select #(
+                .COUNT (COUNT),
+                .WIDTH (DATA_BITS)
+            ) u_select (
+                .clk              (clk),
+                .compare_enable   (b_event),
+                .select_enable    (stage_event[0]),
+                .candidate_valid  (b_valid[FIRST +: COUNT]),
+                .candidate_metric (b_metric[FIRST +: COUNT]),
+                .candidate_data   (lane_data[FIRST +: COUNT]),
+                .best_valid       (group_valid[group]),
+                .best_metric      (group_metric[group]),
+                .best_data        (group_data[group])
+            );
+        end
+    end
+
+    peak_select #(
+        .COUNT (GROUPS),
+        .WIDTH (DATA_BITS)
+    ) u_select_pass (
+        .clk              (clk),
+        .compare_enable   (stage_event[1]),
+        .select_enable    (stage_event[2]),
+        .candidate_valid  (group_valid),
+        .candidate_metric (group_metric),
+        .candidate_data   (group_data),
+        .best_valid       (pass_valid),
+        .best_metric      (pass_metric),
+        .best_data        (pass_data)
+    );
+
+    // an earlier pass holds the lower hypotheses and keeps a tie
+    always_ff @(posedge clk) begin
+        if (stage_event[3]) begin
+            pass_better <= pass_valid & (!running_valid | (pass_metric > running_metric));
+        end
+
+        if (stage_event[4]) begin
+            if (!b_second | pass_better) begin
+                running_valid <= pass_valid;
+                running_metric <= pass_metric;
+                running_data <= pass_data;
+            end
+            best_beam <= b_beam;
+            best_search <= b_search;
+        end
+    end
+
+    assign best_hyp = running_data[45:42];
+    assign best_timing = running_data[41:32];
+    assign best_inc = running_data[31:0];
+    assign best_metric = running_metric;
+
+    // checks
+    pass_spacing: assert property (@(posedge clk) disable iff (!srst_n)
+        result_event |-> !(a_event | b_event | write_active | (|stage_event)));
+
+endmodule

@@ -1,0 +1,74 @@
+module peak_select #(
+    parameter int COUNT = 4,
+    parameter int WIDTH = 46
+) (
+    input  logic                        clk,
+    input  logic                        compare_enable,
+    input  logic                        select_enable,
+    input  logic [COUNT-1:0]            candidate_valid,
+    input  logic [COUNT-1:0][31:0]      candidate_metric,
+    input  logic [COUNT-1:0][WIDTH-1:0] candidate_data,
+    output logic                        best_valid,
+    output logic [31:0]                 best_metric,
+    output logic [WIDTH-1:0]            best_data
+);
+
+    // the candidates hold from compare_enable until select_enable, and the lower
+    // index wins a tie; COUNT is at least 2
+    localparam int PAIRS = COUNT * (COUNT - 1) / 2;
+
+    function automatic int pair_index(input int lower, input int upper);
+        int index;
+        index = 0;
+        for (int row = 0; row < lower; row++) begin
+            index = index + COUNT - 1 - row;
+        end
+        return index + upper - lower - 1;
+    endfunction
+
+    logic [PAIRS-1:0] at_least;
+    logic [COUNT-1:0] wins;
+    logic [31:0]      chosen_metric;
+    logic [WIDTH-1:0] chosen_data;
+
+    // metric comparisons, one stage
+    always_ff @(posedge clk) begin
+        if (compare_enable) begin
+            for (int lower = 0; lower < COUNT; lower++) begin
+                for (int upper = lower + 1; upper < COUNT; upper++) begin
+                    at_least[pair_index(lower, upper)] <= candidate_metric[lower] >= candidate_metric[upper];
+                end
+            end
+        end
+    end
+
+    // one-hot choice, the next stage
+    always_comb begin
+        for (int index = 0; index < COUNT; index++) begin
+            wins[index] = candidate_valid[index];
+            for (int other = 0; other < COUNT; other++) begin
+                if (other < index) begin
+                    wins[index] = wins[index] & (!candidate_valid[other] | !at_least[pair_index(other, index)]);
+                end else if (other > index) begin
+                    wins[index] = wins[index] & (!candidate_valid[other] | at_least[pair_index(index, other)]);
+                end
+            end
+        end
+
+        chosen_metric = '0;
+        chosen_data = '0;
+        for (int index = 0; index < COUNT; index++) begin
+            chosen_metric = chosen_metric | ({32{wins[index]}} & candidate_metric[index]);
+            chosen_data = chosen_data | ({WIDTH{wins[index]}} & candidate_data[index]);
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (select_enable) begin
+            best_valid <= |wins;
+            best_metric <= chosen_metric;
+            best_data <= chosen_data;
+        end
+    end
+
+endmodule

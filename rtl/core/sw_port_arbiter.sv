@@ -1,0 +1,53 @@
+module sw_port_arbiter (
+    input  logic clk,
+    input  logic block_rst_n,
+    input  logic srst_n,
+    input  logic sw_req,
+    input  logic sw_write,
+    input  logic unit_request,
+    output logic grant,
+    output logic sw_ack,
+    output logic sw_refused
+);
+
+    logic       busy;
+    logic       pending;
+    logic       refuse;
+    logic [2:0] wait_count;
+    logic [1:0] read_flight;
+
+    assign pending = sw_req & !busy;
+
+    // the unit keeps the memory for at most six cycles of a waiting request
+    assign grant = pending & srst_n & (!unit_request | (wait_count == 3'd6));
+    assign refuse = pending & !srst_n;
+
+    // the answer is kept in the block-reset group, so that a core reset never
+    // turns an executed write into a refusal
+    always_ff @(posedge clk or negedge block_rst_n) begin
+        if (!block_rst_n) begin
+            busy <= 1'b0;
+            wait_count <= 3'd0;
+            read_flight <= 2'b00;
+            sw_ack <= 1'b0;
+            sw_refused <= 1'b0;
+        end else begin
+            if (grant | refuse) begin
+                busy <= 1'b1;
+            end else if (!sw_req) begin
+                busy <= 1'b0;
+            end
+
+            if (pending & !grant & !refuse) begin
+                wait_count <= wait_count + 3'd1;
+            end else begin
+                wait_count <= 3'd0;
+            end
+
+            read_flight <= {read_flight[0], grant & !sw_write};
+            sw_ack <= (grant & sw_write) | read_flight[1] | refuse;
+            sw_refused <= refuse;
+        end
+    end
+
+endmodule

@@ -1,0 +1,487 @@
+#!/usr/bin/env python3
+"""Unit test of search control, peak merge and history.
+
+Writes a command stream and the lane results for tb_search_path.sv, runs the
+simulator and compares its log with the interface manual's arithmetic computed
+here (window clipping, peak table words, best hypothesis, history filters,
+rank and report word).
+"""
+
+import argparse
+import os
+import random
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+MASK64 = (1 << 64) - 1
+
+UNIT_SEARCH = 0
+UNIT_PEAK = 1
+UNIT_HIST = 2
+
+
+def signed64(value):
+    value &= MASK64
+    return value - (1 << 64) if value >> 63 else value
+
+
+def signed32(value):
+    value &= 0xFFFFFFFF
+    return value - (1 << 32) if value >> 31 else value
+
+
+class Model:
+    def __init__(self, lanes, seed):
+        self.lanes = lanes
+        self.random = random.Random(seed)
+        self.uw = [0] * 256
+        self.hyp = [0] * 512
+        self.peak = [[0] * 512 for _ in range(2)]
+        self.hist = [[0] * 256 for _ in range(3)]
+        self.shift = 3
+        self.commands = []
+        self.planted = []
+        self.expect_read = []
+        self.expect_inc = {}
+        self.expect_lookup = []
+        self.expect_report = []
+        self.number = 0
+
+    # command stream
+    def sw_write(self, unit, select, index, data):
+        self.commands.append((1 << 60) | (unit << 56) | (select << 52) | (index << 40) | (data & 0xFFFFFFFF))
+        if unit == UNIT_SEARCH and select == 0:
+            self.uw[index & 0xFF] = data
+        elif unit == UNIT_SEARCH and select == 1:
+            word = index >> 1
+            if index & 1:
+                self.hyp[word] = (self.hyp[word] & 0xFFFFFFFF) | (data << 32)
+            else:
+                self.hyp[word] = (self.hyp[word] & ~0xFFFFFFFF) | data
+        elif unit == UNIT_HIST:
+            word = index >> 1
+            if index & 1:
+                self.hist[select][word] = (self.hist[select][word] & 0xFFFFFFFF) | (data << 32)
+            else:
+                self.hist[select][word] = (self.hist[select][word] & ~0xFFFFFFFF & MASK64) | data
+
+    def hist_write64(self, memory, word, value):
+        self.sw_write(UNIT_HIST, memory, 2 * word, value & 0xFFFFFFFF)
+        self.sw_write(UNIT_HIST, memory, 2 * word + 1, (value >> 32) & 0xFFFFFFFF)
+
+    def lookup(self, beam):
+        self.commands.append((2 << 60) | beam)
+        self.expect_lookup.append((beam, self.uw[4 * beam + 3] & 0xFFFFFF))
+
+    def wait(self):
+        self.commands.append(4 << 60)
+
+    def delay(self, cycles):
+        self.commands.append((5 << 60) | cycles)
+
+    def dump(self):
+        self.commands.append(6 << 60)
+
+    def set_shift(self, shift):
+        self.commands.append((7 << 60) | shift)
+        self.shift = shift
+
+    def core_reset(self, cycles):
+        self.commands.append((8 << 60) | cycles)
+
+    def sweep_wait(self):
+        self.commands.append(9 << 60)
+
+    def ready_random(self, enable):
+        self.commands.append((10 << 60) | int(enable))
+
+    def read_check(self, unit, select, index):
+        if unit == UNIT_SEARCH and select == 0:
+            value = self.uw[index & 0xFF]
+        elif unit == UNIT_SEARCH:
+            value = (self.hyp[index >> 1] >> (32 * (index & 1))) & 0xFFFFFFFF
+        else:
+            raise ValueError("only the tables are checked on the fly")
+        self.commands.append((11 << 60) | (unit << 56) | (select << 52) | (index << 40) | value)
+
+    def wait_start(self, search, cycles):
+        self.commands.append((12 << 60) | (search << 32) | cycles)
+
+    # the block's function
+    def settings(self, beam):
+        word2 = self.uw[4 * beam + 2]
+        word3 = self.uw[4 * beam + 3]
+        window = min(word2 & 0x3FF, 992)
+        length = max((word2 >> 16) & 0x3FF, 1)
+        length = min(length, 993 - window)
+        count_raw = (word3 >> 24) & 0x1F
+        hyp_count = 1 if count_raw == 0 else min(count_raw, 16)
+        passes = -(-hyp_count // self.lanes)
+        taps = self.uw[4 * beam] | (self.uw[4 * beam + 1] << 32)
+        return window, length + 31, passes, hyp_count, taps
+
+    def increment(self, beam, hyp):
+        word = self.hyp[8 * beam + hyp // 2]
+        return (word >> 32) & 0xFFFFFFFF if hyp & 1 else word & 0xFFFFFFFF
+
+    def search(self, beam, results, dropped=False):
+        index = len(self.expect_read)
+        number = self.number
+        self.number += 1
+        self.commands.append((3 << 60) | (number << 16) | beam)
+        window, count, passes, hyp_count, taps = self.settings(beam)
+        meta = (passes << 27) | (hyp_count << 22) | (number << 6) | beam
+        self.expect_read.append((index, number & 1, window, count, passes, taps, window, meta))
+
+        planted = []
+        for hyp in range(16):
+            timing, metric = results[hyp]
+            planted.append((timing << 32) | metric)
+        self.planted.extend(planted)
+
+        for pass_number in range(1 if dropped else passes):
+            for lane in range(self.lanes):
+                hyp = pass_number * self.lanes + lane
+                if hyp < hyp_count:
+                    self.expect_inc[(index, pass_number, lane)] = self.increment(beam, hyp)
+        if dropped:
+            return index
+
+        best = 0
+        for hyp in range(hyp_count):
+            timing, metric = results[hyp]
+            word = (number << 48) | (timing << 32) | metric
+            self.peak[hyp & 1][8 * beam + hyp // 2] = word
+            if metric > results[best][1]:
+                best = hyp
+        timing, metric = results[best]
+        inc = self.increment(beam, best)
+        rank = self.history_update(beam, number, timing, signed32(inc), metric)
+        report = (number << 48) | (beam << 42) | (best << 38) | (timing << 28) | (rank << 22) | (metric >> 10)
+        self.expect_report.append(report)
+        return index
+
+    def history_update(self, beam, number, timing, inc, metric):
+        measured = [timing, inc, metric]
+        for memory in range(3):
+            state = signed64(self.hist[memory][4 * beam])
+            count = self.hist[memory][4 * beam + 1] >> 48
+            scaled = measured[memory] * 256
+            if count == 0:
+                new = scaled
+            else:
+                new = state + ((scaled - state) >> self.shift)
+            self.hist[memory][4 * beam] = new & MASK64
+            count = min(count + 1, 65535)
+            self.hist[memory][4 * beam + 1] = (count << 48) | (number << 32) | (measured[memory] & 0xFFFFFFFF)
+        own = signed64(self.hist[2][4 * beam])
+        rank = 0
+        for other in range(64):
+            if other == beam:
+                continue
+            state = signed64(self.hist[2][4 * other])
+            if state > own or (state == own and other < beam):
+                rank += 1
+        return rank
+
+
+def random_results(model, hyp_count, tie=None, zero=False):
+    results = []
+    for hyp in range(16):
+        timing = model.random.randrange(1024)
+        if zero:
+            metric = 0
+        else:
+            metric = model.random.randrange(1 << 31)
+        if hyp >= hyp_count:
+            metric = 0xFFFFFFFF - model.random.randrange(16)
+        results.append((timing, metric))
+    if tie is not None:
+        top = max(metric for timing, metric in results[:hyp_count]) + 5
+        for hyp in tie:
+            results[hyp] = (results[hyp][0], top)
+    return results
+
+
+BEAMS = [
+    (0, 993, 16),
+    (0, 993, 16),
+    (100, 50, 3),
+    (400, 300, 9),
+    (900, 200, 8),
+    (992, 5, 1),
+    (1000, 10, 10),
+    (10, 0, 0),
+    (0, 1023, 17),
+    (500, 493, 31),
+    (300, 494, 11),
+    (5, 40, 10),
+    (7, 33, 15),
+    (50, 60, 2),
+    (0, 993, 16),
+    (123, 456, 12),
+]
+
+
+def build(model):
+    rnd = model.random
+
+    # tables, written while the sweeps run
+    for beam in range(64):
+        window, length, count = BEAMS[beam] if beam < len(BEAMS) else (rnd.randrange(993), rnd.randrange(1024), rnd.randrange(32))
+        junk2 = rnd.randrange(1 << 32) & 0xFC00FC00
+        junk3 = rnd.randrange(8) << 29
+        model.sw_write(UNIT_SEARCH, 0, 4 * beam + 0, rnd.randrange(1 << 32))
+        model.sw_write(UNIT_SEARCH, 0, 4 * beam + 1, rnd.randrange(1 << 32))
+        model.sw_write(UNIT_SEARCH, 0, 4 * beam + 2, junk2 | (length << 16) | window)
+        model.sw_write(UNIT_SEARCH, 0, 4 * beam + 3, junk3 | (count << 24) | rnd.randrange(1 << 24))
+    for word in range(512):
+        model.sw_write(UNIT_SEARCH, 1, 2 * word, rnd.randrange(1 << 32))
+        model.sw_write(UNIT_SEARCH, 1, 2 * word + 1, rnd.randrange(1 << 32))
+
+    # history contents that the filters and the rank must handle
+    model.sweep_wait()
+    model.hist_write64(2, 4 * 20, 0x0000_0100_0000_0000)
+    model.hist_write64(2, 4 * 20 + 1, 5 << 48)
+    for memory in range(3):
+        model.hist_write64(memory, 4 * 5, rnd.randrange(1 << 40))
+        model.hist_write64(memory, 4 * 5 + 1, 0xFFFF << 48)
+    model.hist_write64(1, 4 * 6, 1 << 63)
+    model.hist_write64(1, 4 * 6 + 1, 1 << 48)
+    model.hist_write64(2, 4 * 6, (-5) & MASK64)
+    model.hist_write64(2, 4 * 6 + 1, 1 << 48)
+    model.hist_write64(0, 4 * 9 + 2, 0x1234_5678_9ABC_DEF0)
+
+    model.ready_random(False)
+
+    # full searches back to back, fetched ahead from the lookups
+    plan = [
+        (0, {}), (1, {"tie": (3, 11)}), (14, {}), (0, {"tie": (1, 2)}),
+        (2, {}), (13, {}), (3, {}), (4, {"zero": True}), (5, {}), (6, {}),
+        (7, {}), (8, {"tie": (9, 12)}), (9, {}), (10, {}), (11, {}), (12, {}), (15, {}),
+    ]
+    model.lookup(plan[0][0])
+    model.delay(60)
+    for step, (beam, options) in enumerate(plan):
+        hyp_count = model.settings(beam)[3]
+        results = random_results(model, hyp_count, **options)
+        if beam == 13:
+            results = [(timing, metric) for timing, metric in results]
+            results[0] = (results[0][0], rank_tie_metric)
+            for hyp in range(1, 16):
+                if hyp < hyp_count:
+                    results[hyp] = (results[hyp][0], rank_tie_metric - 1 - hyp)
+        if beam == 2:
+            rank_tie_metric = max(metric for timing, metric in results[:hyp_count])
+        model.search(beam, results)
+        if step + 1 < len(plan):
+            model.delay((0, 300, 30, 2500)[step % 4])
+            model.lookup(plan[step + 1][0])
+            model.delay((5, 40, 900, 2500)[step % 4])
+    model.wait()
+
+    # table reads by software while searches run
+    for _ in range(12):
+        model.read_check(UNIT_SEARCH, rnd.randrange(2), rnd.randrange(1024))
+
+    # searches without a lookup, a lookup of another beam, and a search offered
+    # while its fetch still runs
+    model.ready_random(True)
+    model.set_shift(0)
+    model.search(1, random_results(model, 16))
+    for _ in range(6):
+        model.read_check(UNIT_SEARCH, rnd.randrange(2), rnd.randrange(1024))
+    model.lookup(7)
+    model.search(2, random_results(model, 3))
+    model.wait()
+    model.lookup(9)
+    model.search(9, random_results(model, 16))
+    model.wait()
+    model.set_shift(7)
+
+    # a table written while its fetch runs must be read again
+    model.lookup(11)
+    model.sw_write(UNIT_SEARCH, 1, 2 * (8 * 11 + 2), 0x7FFF0001)
+    model.sw_write(UNIT_SEARCH, 0, 4 * 11 + 3, (9 << 24) | 0x00C0DE)
+    model.search(11, random_results(model, 9))
+    model.wait()
+
+    # a table written while its fetch is ready must be read again
+    model.lookup(3)
+    model.delay(200)
+    model.sw_write(UNIT_SEARCH, 0, 4 * 3 + 2, (0x120 << 16) | 0x40)
+    model.sw_write(UNIT_SEARCH, 0, 4 * 3 + 3, (16 << 24) | 0x5A5A5A)
+    model.sw_write(UNIT_SEARCH, 1, 2 * (8 * 3 + 0), 0xDEADBEEF)
+    model.sw_write(UNIT_SEARCH, 1, 2 * (8 * 3 + 7) + 1, 0x80000001)
+    model.search(3, random_results(model, 16))
+    model.wait()
+
+    # a core reset while idle keeps tables and history
+    model.core_reset(12)
+
+    # a core reset in the first pass drops that search alone
+    model.lookup(0)
+    model.delay(100)
+    dropped = model.search(0, random_results(model, 16), dropped=True)
+    model.wait_start(dropped, 300)
+    model.core_reset(6)
+    model.search(14, random_results(model, 16))
+    model.wait()
+    model.set_shift(2)
+    for beam in (0, 1, 3, 0):
+        model.search(beam, random_results(model, model.settings(beam)[3]))
+        model.lookup(beam)
+    model.wait()
+    model.dump()
+    model.commands.append(15 << 60)
+
+
+def write_run(model, run_dir):
+    os.makedirs(run_dir, exist_ok=True)
+    with open(os.path.join(run_dir, "commands.hex"), "w") as handle:
+        for word in model.commands:
+            handle.write(f"{word:016x}\n")
+    with open(os.path.join(run_dir, "planted.hex"), "w") as handle:
+        for word in model.planted:
+            handle.write(f"{word:011x}\n")
+
+
+def run_simulator(simulator, lanes, run_dir):
+    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
+    sources = [
+        os.path.join(kit, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
+        os.path.join(kit, "RM_IHPSG13_1P_256x32_c2_bm_bist.v"),
+        os.path.join(kit, "RM_IHPSG13_1P_512x64_c2_bm_bist.v"),
+        os.path.join(kit, "RM_IHPSG13_1P_256x64_c2_bm_bist.v"),
+    ]
+    sources += [os.path.join(ROOT, "rtl", "lib", name) for name in ("sram_1p_256x32.sv", "sram_1p_512x64.sv", "sram_1p_256x64.sv")]
+    sources += [os.path.join(ROOT, "rtl", "core", name) for name in ("sw_port_arbiter.sv", "peak_select.sv", "search_control.sv", "peak_merge.sv", "history.sv")]
+    sources.append(os.path.join(ROOT, "tests", "unit", "ctrl_a", "tb_search_path.sv"))
+    build_dir = os.path.join(run_dir, "obj")
+    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--assert",
+               "--x-assign", "unique", "--x-initial", "unique",
+               "-j", "2", "--top-module", "tb_search_path", f"-GLANES={lanes}", f'-GRUN_DIR="{run_dir}"',
+               "--Mdir", build_dir, "-o", "tb"] + sources
+    with open(os.path.join(run_dir, "build.log"), "w") as log:
+        subprocess.run(command, check=True, stdout=log, stderr=subprocess.STDOUT)
+    # registers and memories start random, so that a word the sweep misses shows
+    subprocess.run([os.path.join(build_dir, "tb"), "+verilator+rand+reset+2", "+verilator+seed+7"], check=True, cwd=run_dir)
+
+
+def compare(model, run_dir):
+    failures = []
+    reads = []
+    incs = {}
+    lookups = []
+    reports = []
+    peak = {}
+    hist = {}
+    starts = []
+    latencies = []
+    ended = False
+    with open(os.path.join(run_dir, "sim.log")) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields:
+                continue
+            kind = fields[0]
+            if kind == "ERROR":
+                failures.append(line.strip())
+            elif kind == "READ":
+                reads.append((int(fields[1]), int(fields[2]), int(fields[3]), int(fields[4]), int(fields[5]),
+                              int(fields[6], 16), int(fields[7]), int(fields[8], 16)))
+            elif kind == "INC":
+                incs[(int(fields[1]), int(fields[2]), int(fields[3]))] = int(fields[4], 16)
+            elif kind == "LOOKUP":
+                lookups.append((int(fields[1]), int(fields[2], 16)))
+            elif kind == "REPORT":
+                reports.append(int(fields[1], 16))
+                latencies.append(int(fields[2]))
+            elif kind == "START":
+                starts.append(int(fields[2]))
+            elif kind == "PEAK":
+                peak[(int(fields[1]), int(fields[2]))] = int(fields[3], 16)
+            elif kind == "HIST":
+                hist[(int(fields[1]), int(fields[2]))] = int(fields[3], 16)
+            elif kind == "SWMAX":
+                print(f"  worst software answer (search, peak, history): {fields[1]}, {fields[2]}, {fields[3]} cycles")
+            elif kind == "END":
+                ended = True
+
+    if not ended:
+        failures.append("simulation did not finish")
+    if reads != model.expect_read:
+        for index, (got, want) in enumerate(zip(reads, model.expect_read)):
+            if got != want:
+                failures.append(f"search {index}: read fields {got} expected {want}")
+                break
+        if len(reads) != len(model.expect_read):
+            failures.append(f"{len(reads)} searches read, {len(model.expect_read)} expected")
+    for key, want in model.expect_inc.items():
+        if incs.get(key) != want:
+            failures.append(f"increment search {key[0]} pass {key[1]} lane {key[2]}: {incs.get(key)} expected {want:08x}")
+    if lookups != model.expect_lookup:
+        failures.append(f"lookups {lookups} expected {model.expect_lookup}")
+    for index, want in enumerate(model.expect_report):
+        got = reports[index] if index < len(reports) else None
+        if got != want:
+            failures.append(f"report {index}: {got if got is None else hex(got)} expected {want:016x}")
+    if len(reports) != len(model.expect_report):
+        failures.append(f"{len(reports)} reports, {len(model.expect_report)} expected")
+    for memory in range(2):
+        for word in range(512):
+            if peak.get((memory, word)) != model.peak[memory][word]:
+                failures.append(f"peak_mem{memory} word {word}: {peak.get((memory, word))} expected {model.peak[memory][word]:016x}")
+    for memory in range(3):
+        for word in range(256):
+            if hist.get((memory, word)) != model.hist[memory][word]:
+                failures.append(f"hist_mem{memory} word {word}: {hist.get((memory, word))} expected {model.hist[memory][word]:016x}")
+
+    if starts:
+        fast = sum(1 for start in starts if start <= 2)
+        print(f"  idle with a search offered to read_start: {min(starts)} to {max(starts)} cycles, {fast} of {len(starts)} within 2")
+        if starts[0] > 2:
+            failures.append(f"first search started {starts[0]} cycles after it could, its beam was fetched ahead")
+    if latencies:
+        print(f"  search offer to report, rpt_ready random or high: {min(latencies)} to {max(latencies)} cycles")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--lanes", type=int, nargs="+", default=[8, 9, 10])
+    parser.add_argument("--simulator", choices=("verilator",), default="verilator")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "ctrl_a", "unit"))
+    arguments = parser.parse_args()
+
+    if shutil.which(arguments.simulator) is None:
+        print(f"FAIL: {arguments.simulator} not found")
+        return 1
+
+    status = 0
+    for lanes in arguments.lanes:
+        run_dir = os.path.abspath(os.path.join(arguments.out, f"{arguments.simulator}_lanes{lanes}"))
+        model = Model(lanes, arguments.seed)
+        build(model)
+        write_run(model, run_dir)
+        print(f"LANES={lanes}: {len(model.expect_report)} searches, {arguments.simulator}")
+        try:
+            run_simulator(arguments.simulator, lanes, run_dir)
+        except subprocess.CalledProcessError as error:
+            print(f"FAIL: simulator run ended with {error.returncode}")
+            status = 1
+            continue
+        failures = compare(model, run_dir)
+        for line in failures[:20]:
+            print("  " + line)
+        print(f"  {'PASS' if not failures else 'FAIL'} ({len(failures)} mismatches)")
+        if failures:
+            status = 1
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
