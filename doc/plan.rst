@@ -72,8 +72,8 @@ capture sample I, Q    12 (16)   stored sign-extended to 16 bits
 NCO phase, increment   32        angle index is the top 8 bits
 sine, cosine           12        2047 full scale
 rotated sample         13        the rounded product sum never leaves 13 bits
-correlation CI, CQ     19        32 terms of at most 2 x 4,095
-metric                 32        two 16-bit squares
+correlation CI, CQ     18        32 terms of the form +-(yI +- yQ), at most 2 x 4,094 each
+metric                 32        two squares of 15-bit values, so below 2**29
 filter state           64        measurement times 256, 8 fraction bits
 =====================  ========  ===============================================================
 
@@ -82,8 +82,11 @@ Pipelining
 
 The arithmetic is pipelined for 7.8125 ns at the slow corner. After 0.23 ns of uncertainty,
 about 0.45 ns of clock-to-output and setup, and 5% of derate, about 6.6 ns remain for logic and
-wire in a stage, and the stages are cut for 6.0 ns. The rotator's 16 x 12 multipliers and the
-metric's squarers take two stages each, and the correlator's 64-term adder tree takes four.
+wire in a stage, and the stages are cut for 6.0 ns. The rotator's multipliers and the metric's
+squarers take two stages each. The capture holds 12-bit samples sign-extended to 16 bits, so the
+multipliers take the 12 significant bits. Each tap adds +-(yI + yQ) to one correlation output and
++-(yI - yQ) to the other, so forming those two sums once leaves 32 terms an output, and the
+correlator takes three stages.
 Every SRAM output is registered in its wrapper with no logic in front (see SRAM timing).
 
 Memories

@@ -39,20 +39,27 @@ module correlator (
         end
     end
 
+    // the taps come across the die from the search control, so each lane takes
+    // its own registered copy of the tap controls
+    always_ff @(posedge clk) begin
+        for (int tap = 0; tap < 32; tap++) begin
+            swap[tap] <= taps[2 * tap] ^ taps[2 * tap + 1];
+            negate_i[tap] <= taps[2 * tap];
+            negate_q[tap] <= !taps[2 * tap + 1];
+        end
+    end
+
     // tap k meets line position 31 - k. With ak = bk, CI takes the sum and CQ the
     // difference, else the other way round. A negated term enters as its complement.
     always_comb begin
         for (int tap = 0; tap < 32; tap++) begin
-            swap[tap] = taps[2 * tap] ^ taps[2 * tap + 1];
-            negate_i[tap] = taps[2 * tap];
-            negate_q[tap] = !taps[2 * tap + 1];
             term_i[tap] = (swap[tap] ? line_difference[31 - tap] : line_sum[31 - tap]) ^ {13{negate_i[tap]}};
             term_q[tap] = (swap[tap] ? line_sum[31 - tap] : line_difference[31 - tap]) ^ {13{negate_q[tap]}};
         end
     end
 
     // ones missing from the complemented terms. The taps hold for a whole search,
-    // so the count may lag them by a cycle.
+    // so the count may lag them by two cycles.
     always_comb begin
         count_i = 6'd0;
         count_q = 6'd0;
