@@ -1,0 +1,181 @@
+Ortler-NBM design review
+========================
+
+The plan was reviewed against the requirements by reviewers who had no part in it. Each
+finding below came with a failing case, and the plan was fixed before the RTL was written.
+The second table holds the cases of a second reading of the plan. Bench runs are named by
+their ``+test`` argument (see the verification chapter).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A stop closed the root gate with a report offered, so the neighbor took the report on
+       every edge while the gate was closed and once more after the restart. A wake event during
+       a stop could reopen the gate after ``stop_ack``.
+     - critical
+     - The stop waits until the offered report is taken and the bridge is idle, offers no new
+       report, then closes the gate and raises ``stop_ack``. No wake event opens the gate while
+       ``stop_ack`` is high.
+     - ``stop_restart`` with ``stop_req`` rising while a report is offered and ``rpt_ready``
+       low; assertion that ``rpt_valid`` is low while ``stop_ack`` is high; the scoreboard
+       counts each search number once.
+   * - R2
+     - A core reset lost or repeated finished searches: a buffer release still waiting at the
+       sample side was returned to idle, and queued reports were cleared.
+     - critical
+     - Buffer ownership, search numbering and the report queue are in the block-reset group.
+       A core reset drops only the search not yet queued, and frees its buffer.
+     - ``core_reset``: reset after a report's acceptance with ``smp_clk`` stopped, and with
+       four reports queued under ``rpt_ready`` low.
+   * - R3
+     - A sample reset freed or erased buffers that were not its own, so a buffer under search
+       was rewritten and a completed capture lost.
+     - critical
+     - The sample side captures only into a buffer granted to it. A sample reset clears only the
+       capture being written; the grant is a level and survives, so the capture restarts.
+     - ``smp_reset``: reset in each cycle of the capture-done transfer, and while one buffer is
+       searched and the other captures.
+   * - R4
+     - A fabric reset dropped queued searches and erased the history of all 64 beams.
+     - critical
+     - The fabric reset clears only the AHB slave and the fabric ends of the bridges.
+     - ``fab_reset`` with three requests queued: all three report, ranks unchanged.
+   * - R5
+     - After a fabric reset of an idle block, the configuration reset could not be released,
+       because its synchronizer ran on the gated clock with the gate closed.
+     - major
+     - Every reset synchronizer of the core clock runs on the ungated branch, and a reset
+       release or sweep keeps the gate open.
+     - ``idle_reset``: each reset with the gate closed, then an access in the first cycle after.
+   * - R6
+     - A timed-out AHB access stayed in the crossing and ran after the sample clock restarted; a
+       queue push answered ERROR just before ``stop_ack`` ran later, and a retry searched twice.
+     - major
+     - One forwarded access per domain, later ones ERROR at once; status-level ERROR for a
+       stopped or reset domain; no core-side execution while stopping; a read-only sample window;
+       tagged acknowledges.
+     - ``ahb_errors``: writes and reads to a stopped and a reset core and a stopped sample
+       domain end in ERROR within 16 fabric cycles, with no effect after the restart.
+   * - R7
+     - An asynchronous core reset inside an SRAM's sampling window could drop the address of a
+       write already enabled, corrupting tables that are never rewritten.
+     - major
+     - SRAM enables and signals into the block-reset group come from registers that the
+       clocked copy of the core reset clears, two stages after any asynchronously reset data;
+       SRAM address and data registers have no reset.
+     - ``sram_reset``: core reset at each cycle offset of memory writes from AHB and from the
+       history unit, tables read back.
+   * - R8
+     - In shift mode ``scan_clk`` drives every core sink through the core tree, so a core tree
+       that meets 3.0 ns can fail the 2.7 ns of ``scan_clk``, and an early sample branch breaks
+       the 0.6 ns skew of the single shift domain.
+     - major
+     - The core tree is built to about 2.5 ns, ``scan_clk`` enters beside ``core_clk``, the
+       sample and fabric trees are balanced to the core's latency, and the I/Q hold is met
+       with data-path delay.
+     - The insertion and skew script on every routed layout, per mode and corner.
+   * - R9
+     - The ungated stop-control registers arrived about 1 ns before the gated registers,
+       breaking the core skew and the 300 ps rule for the ``stop_ack`` register.
+     - major
+     - The ungated branch is delayed to match the gate and the gated tree.
+     - The insertion and skew script; sign-off's clocks check.
+   * - R10
+     - A software access to a capture buffer under search, or to a table during its sweep,
+       waited hundreds of cycles and ended in ERROR although the domain ran.
+     - major
+     - Capture buffers are read only while the block is disabled; every other owner gives
+       software a cycle at least every 8 cycles, sweeps included.
+     - ``mem_access``: reads of every memory during searches and sweeps end OKAY within 16
+       fabric cycles.
+   * - R11
+     - The sizing rule could pick 7 lanes (three passes, about 3,130 cycles) or 9 lanes, which
+       did not fit the four-column floorplan.
+     - major
+     - ``LANES`` is chosen among 8, 9 and 10, and the lane regions are drawn from ``LANES``.
+     - The first synthesis's cell count and the choice of ``LANES`` in the run records.
+   * - R12
+     - The middle band was over-full: 99 um between the north row and the lanes, 75 um for the
+       history unit, and the root gate inside a lane region.
+     - minor
+     - Lane regions of about 525 x 500 um, history logic below its stack, a 60 um channel
+       between the middle lane columns for trunk, root gate and reset release.
+     - The floorplan check in CI and the committed layout picture.
+   * - R13
+     - The SRAM input hold was understated (0.92 to 1.4 ns at real slews), and the offered
+       falling-edge launch would move the SRAM controls' reset release off the lanes' edge.
+     - minor
+     - Hold delay on every SRAM input, budgeted at 1.0 to 1.4 ns at the slow corner; no
+       falling-edge launch.
+     - Sign-off hold at the slow and fast corners on every SRAM input.
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Test or run
+   * - S1
+     - A sample reset while ``core_clk`` is stopped, or a core reset while a stop holds the
+       gate closed, is never seen by the gated bookkeeping, so a buffer stays granted or
+       under search for good.
+     - critical
+     - The buffer grant and the filled flag are levels, so a sample reset leaves the grant in
+       place and the capture restarts. The core reset is held inside until the gate has been
+       open for two cycles with it asserted, so the gated registers always see it.
+     - ``reset_min`` and ``idle_reset``: resets while the other clock is stopped or the gate is
+       closed.
+   * - S2
+     - An asynchronous core reset just before an edge can let an enable register capture 1
+       while the address register captures partly cleared bits, so an SRAM writes a wrong
+       word before the clocked copy acts.
+     - major
+     - Writers of SRAMs and of the block group are reset only by the clocked copy, and data
+       from asynchronously reset registers passes two of their stages first, which is longer
+       than the clocked copy's detection delay.
+     - ``sram_reset``.
+   * - S3
+     - Nothing tells the block which receive slots are idle, so it could tune and capture
+       during the terminal's own traffic.
+     - major
+     - Settled in the interface manual: ``iq_slot`` marks only idle slots, driven by the
+       terminal's frame timing, and the tune request for a search is issued only after the
+       previous capture is complete.
+     - The receiver model of the bench pulses ``iq_slot`` only in idle slots; the rule is part
+       of the integration notes.
+   * - S4
+     - A capture interrupted by a sample clock stop joins samples from two different bursts,
+       and the block reports a normal search.
+     - major
+     - Open. The capture resumes with the next samples after the stop, as the plan states.
+       Detecting the stop needs a watchdog on the core side that withdraws the grant.
+     - Listed as open in the README.
+   * - S5
+     - An AHB write can take effect and still be answered ERROR when a core reset returns the
+       bridge to idle before the acknowledge crosses, and a retry then searches twice.
+     - critical
+     - The core end of the bridge is in the block-reset group and answers every access that it
+       has executed with OKAY; the fabric side answers a forwarded access from that result.
+     - ``core_reset`` and ``ahb_errors``: core reset right after a forwarded queue push.
+   * - S6
+     - ``stop_req`` arriving with an AHB access while the gate is closed can deadlock the stop.
+     - major
+     - Wake events are ignored only once ``stop_ack`` is high. Until then a forwarded access
+       opens the gate and is refused, and only then does the gate close.
+     - ``stop_restart``: ``stop_req`` rising together with an access to the idle block.
