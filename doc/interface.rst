@@ -159,9 +159,9 @@ ERROR is answered, with no effect, when
 * the target domain is stopped (``stop_ack`` high, for the core window) or in reset, as the
   fabric side sees it through synchronized status levels,
 * another access to the same domain is still unacknowledged,
-* the target domain has not acknowledged within 13 ``fab_clk`` cycles of the forwarding (in
-  practice a read of the sample window while ``smp_clk`` is stopped, because a running core
-  always answers in time),
+* the target domain has not acknowledged in time, so that the ERROR response ends in the
+  16th cycle after the address phase (in practice a read of the sample window while
+  ``smp_clk`` is stopped, because a running core always answers in time),
 * a write to a read-only register, a push to a full request queue, or any access to a capture
   buffer while ``CTRL.ENABLE`` is 1 or the buffer is granted for capture.
 
@@ -182,7 +182,8 @@ Offset              Domain   Contents
 0x20000 - 0x20FFC   core     hypothesis table ``hyp_mem``, 512 words of 64 bits
 0x30000 - 0x31FFC   core     peak table ``peak_mem0`` and ``peak_mem1``
 0x40000 - 0x417FC   core     history ``hist_mem0`` to ``hist_mem2``
-0x50000 - 0x53FFC   sample   capture buffers, read only
+0x50000 - 0x50FFC   sample   capture buffer 0, read only
+0x52000 - 0x52FFC   sample   capture buffer 1, read only
 0x58000 - 0x58004   sample   sample-domain status, read only
 ==================  =======  =========================================================
 

@@ -129,7 +129,8 @@ The scheduler raises ``arm[k]`` only with ``filled[k]`` seen low, and lowers it 
 ``filled[k]`` high, which is the capture done. A sample reset clears ``filled`` and the capture
 in progress. Since ``arm[k]`` is still high, the sample side captures again from the next idle
 slot. ``capture`` also takes ``core_enable`` (``CTRL.ENABLE``, synchronized) to refuse buffer
-reads, and the scheduler takes ``smp_in_reset`` (synchronized).
+reads. ``filled[k]`` rises one ``smp_clk`` cycle after the edge on which the SRAM writes the last
+sample.
 
 Scheduler to search control
 ---------------------------
@@ -209,8 +210,11 @@ accesses). It keeps the gate open while any core-clock reset is active or being 
 AHB bridges
 -----------
 
-``ahb_slave`` has one four-phase handshake to the core end (``config_regs``) and one to the
-sample end (inside ``capture``). Each carries one access at a time.
+``ahb_slave`` has one four-phase handshake to the core end (``config_regs``) and one
+two-phase handshake to the sample end (inside ``capture``). Each carries one access at a time.
+The sample end is read only, so it has no write or write-data signals, and its request and
+acknowledge toggle once an access: a four-phase return to idle across ``smp_clk`` would make
+back-to-back sample reads take about 16 fabric cycles.
 
 ================  =====  ======  ==============================================================
 Signal            Width  From    Meaning
@@ -226,9 +230,15 @@ Signal            Width  From    Meaning
 ``*_rdata``       32     target  read data, stable while ``*_ack`` is high
 ================  =====  ======  ==============================================================
 
-The fabric side keeps ``*_req`` high until it sees ``*_ack``, also after it has answered the bus
-with ERROR on a timeout; until the handshake is complete, every further access to that domain
-ends in ERROR at once. An acknowledge whose tag or timing no longer matches an open bus
+The fabric side keeps ``core_req`` high until it sees ``core_ack``, also after it has answered
+the bus with ERROR on a timeout; while it is high, every further access to the core ends in
+ERROR at once. After an answered access, the next core access waits (wait states) until the
+handshake has returned to idle. On the sample side an access that is not acknowledged leaves
+the toggles unequal, and every further sample access ends in ERROR at once until the
+acknowledge arrives. The timeout counts from the address phase, so that an unanswered access
+ends its ERROR response in the 16th data cycle. For 7 fabric cycles after a fabric reset the
+status levels read as in reset, and an access in that window waits for them to settle instead
+of ending in ERROR. An acknowledge whose tag or timing no longer matches an open bus
 access is dropped. The fabric side also takes synchronized status levels: ``core_stopped``
 (``stop_ack``), ``core_in_reset``, ``smp_in_reset``.
 

@@ -1,0 +1,235 @@
+module capture (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic [11:0] iq_i,
+    input  logic [11:0] iq_q,
+    input  logic        iq_valid,
+    input  logic        iq_slot,
+
+    input  logic [1:0]  arm,
+    output logic [1:0]  filled,
+    input  logic        core_enable,
+
+    output logic [3:0]  cap_a_enable,
+    output logic [3:0]  cap_a_write,
+    output logic [8:0]  cap_a_address0,
+    output logic [8:0]  cap_a_address1,
+    output logic [31:0] cap_a_wdata,
+    input  logic [31:0] cap_a_rdata0,
+    input  logic [31:0] cap_a_rdata1,
+    input  logic [31:0] cap_a_rdata2,
+    input  logic [31:0] cap_a_rdata3,
+
+    input  logic        smp_req,
+    input  logic [1:0]  smp_tag,
+    input  logic [19:0] smp_address,
+    output logic        smp_ack,
+    output logic [1:0]  smp_ack_tag,
+    output logic        smp_error,
+    output logic [31:0] smp_rdata
+);
+
+    localparam logic [31:0] STATUS_ID = 32'h534D_5000;
+
+    logic [11:0] sample_i;
+    logic [11:0] sample_q;
+    logic        sample_valid;
+    logic        slot;
+
+    logic [1:0]  arm_sync;
+    logic        enable_sync;
+
+    logic [1:0]  free;
+    logic        slot_taken;
+    logic        slot_buffer;
+    logic        sample_taken;
+    logic        write_buffer;
+    logic        capturing;
+    logic        capture_buffer;
+    logic [9:0]  sample_count;
+    logic [3:0]  write_enable;
+    logic [8:0]  write_address;
+    logic [31:0] write_data;
+    logic [1:0]  finishing;
+    logic [1:0]  finished;
+
+    logic        request_sync;
+    logic        accept;
+    logic        status_access;
+    logic        read_buffer;
+    logic [1:0]  read_memory;
+    logic        refuse;
+    logic        read_now;
+    logic        answer_pending;
+    logic        answer_status;
+    logic [1:0]  answer_memory;
+    logic [31:0] status_word;
+    logic [31:0] memory_rdata;
+
+    // input registers
+    always_ff @(posedge clk) begin
+        sample_i <= iq_i;
+        sample_q <= iq_q;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sample_valid <= 1'b0;
+            slot <= 1'b0;
+        end else begin
+            sample_valid <= iq_valid;
+            slot <= iq_slot;
+        end
+    end
+
+    // core levels
+    sync_bit u_arm0_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (arm[0]),
+        .q     (arm_sync[0])
+    );
+
+    sync_bit u_arm1_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (arm[1]),
+        .q     (arm_sync[1])
+    );
+
+    sync_bit u_enable_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (core_enable),
+        .q     (enable_sync)
+    );
+
+    // capture sequence
+    assign free = arm_sync & ~filled;
+    assign slot_taken = slot && !capturing && (free != 2'b00);
+    assign slot_buffer = !free[0];
+    assign sample_taken = sample_valid && (capturing || slot_taken);
+    assign write_buffer = capturing ? capture_buffer : slot_buffer;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            capturing <= 1'b0;
+            capture_buffer <= 1'b0;
+            sample_count <= 10'd0;
+            write_enable <= 4'b0000;
+            finishing <= 2'b00;
+            finished <= 2'b00;
+            filled <= 2'b00;
+        end else begin
+            write_enable <= 4'b0000;
+            finishing <= 2'b00;
+            finished <= finishing;
+
+            if (slot_taken) begin
+                capturing <= 1'b1;
+                capture_buffer <= slot_buffer;
+            end
+
+            if (sample_taken) begin
+                write_enable[{write_buffer, sample_count[9]}] <= 1'b1;
+                sample_count <= sample_count + 10'd1;
+                if (sample_count == 10'd1023) begin
+                    capturing <= 1'b0;
+                    finishing[write_buffer] <= 1'b1;
+                end
+            end
+
+            for (int k = 0; k < 2; k++) begin
+                if (finished[k]) begin
+                    filled[k] <= 1'b1;
+                end else if (!arm_sync[k]) begin
+                    filled[k] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (sample_taken) begin
+            write_address <= sample_count[8:0];
+            write_data <= {{4{sample_i[11]}}, sample_i, {4{sample_q[11]}}, sample_q};
+        end
+    end
+
+    // port A
+    // A software read enables the macro straight from the request synchronizer, to keep
+    // the answer well inside the fabric timeout.
+    assign status_access = smp_address[15];
+    assign read_buffer = smp_address[13];
+    assign read_memory = {smp_address[13], smp_address[11]};
+    assign refuse = enable_sync || arm_sync[read_buffer] || (capturing && (capture_buffer == read_buffer));
+    assign read_now = accept && !status_access && !refuse;
+
+    always_comb begin
+        for (int m = 0; m < 4; m++) begin
+            cap_a_enable[m] = write_enable[m] || (read_now && (read_memory == 2'(m)));
+        end
+    end
+
+    assign cap_a_write = write_enable;
+    assign cap_a_address0 = (read_now && !read_buffer) ? smp_address[10:2] : write_address;
+    assign cap_a_address1 = (read_now && read_buffer) ? smp_address[10:2] : write_address;
+    assign cap_a_wdata = write_data;
+
+    // sample end of the sample bridge
+    // The request and the acknowledge toggle, one change for each access.
+    sync_bit u_request_sync (
+        .clk   (clk),
+        .rst_n (rst_n),
+        .d     (smp_req),
+        .q     (request_sync)
+    );
+
+    assign accept = (request_sync != smp_ack) && !answer_pending;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            answer_pending <= 1'b0;
+            smp_ack <= 1'b0;
+            smp_ack_tag <= 2'd0;
+            smp_error <= 1'b0;
+            answer_status <= 1'b0;
+            answer_memory <= 2'd0;
+        end else begin
+            answer_pending <= accept;
+            if (accept) begin
+                smp_ack_tag <= smp_tag;
+                smp_error <= !status_access && refuse;
+                answer_status <= status_access;
+                answer_memory <= read_memory;
+            end
+            if (answer_pending) begin
+                smp_ack <= !smp_ack;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (accept) begin
+            if (smp_address[2]) begin
+                status_word <= STATUS_ID;
+            end else begin
+                status_word <= {6'd0, sample_count, 11'd0, capturing, filled, arm_sync};
+            end
+        end
+    end
+
+    // the macro output registers hold between reads, so the answer needs no copy
+    always_comb begin
+        case (answer_memory)
+            2'd0: memory_rdata = cap_a_rdata0;
+            2'd1: memory_rdata = cap_a_rdata1;
+            2'd2: memory_rdata = cap_a_rdata2;
+            default: memory_rdata = cap_a_rdata3;
+        endcase
+    end
+
+    assign smp_rdata = answer_status ? status_word : memory_rdata;
+
+endmodule
