@@ -1,0 +1,90 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import shutil
+import sys
+from pathlib import Path
+
+
+def drop_output(text, top, port):
+    header = re.search(r"module\s+\\?%s\s*\((.*?)\);" % re.escape(top), text, re.S)
+    if not header:
+        sys.exit(f"eqcheck_job: no module {top} in the netlist")
+    names = [name.strip() for name in header.group(1).split(",")]
+    if port not in names:
+        sys.exit(f"eqcheck_job: {top} has no port {port}")
+    names.remove(port)
+    text = text[:header.start(1)] + ", ".join(names) + text[header.end(1):]
+
+    # the port's nets stay as a plain wire, so its drivers still connect
+    declaration = re.compile(r"^(\s*)output(\s+(?:wire\s+)?(?:\[[^\]]*\]\s*)?)%s\s*;" % re.escape(port), re.M)
+    text, count = declaration.subn(r"\1wire\2%s;" % port, text, count=1)
+    if count != 1:
+        sys.exit(f"eqcheck_job: no output declaration of {port}")
+    return text
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--work", type=Path, required=True)
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--netlist", type=Path, required=True)
+    parser.add_argument("--reference", type=Path, required=True)
+    parser.add_argument("--stages", type=Path, required=True)
+    parser.add_argument("--liberty", action="append", default=[])
+    parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--constant", action="append", default=[])
+    parser.add_argument("--remove-port", action="append", default=[])
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--budget", type=int, default=1800)
+    arguments = parser.parse_args()
+
+    # eqcheck refuses links and inputs in its own folder
+    work = arguments.work.resolve()
+    inputs = work / "in"
+    inputs.mkdir(parents=True, exist_ok=True)
+
+    netlist = arguments.netlist.read_text()
+    for port in arguments.remove_port:
+        netlist = drop_output(netlist, arguments.top, port)
+    (inputs / "netlist.v").write_text(netlist)
+
+    stages = inputs / "stages"
+    if stages.exists():
+        shutil.rmtree(stages)
+    shutil.copytree(arguments.stages.resolve(), stages)
+
+    reference = arguments.reference.resolve()
+    if reference.parent != inputs:
+        sys.exit(f"eqcheck_job: the reference must lie in {inputs}")
+    boxes = reference.with_name(reference.name + ".boxes")
+
+    def quoted(items):
+        return "[" + ", ".join(f"'{item}'" for item in items) + "]"
+
+    constants = dict(item.split("=", 1) for item in arguments.constant)
+    lines = [
+        "input_paths:",
+        f"  - ['in/{reference.name}', 'in/{boxes.name}']",
+        f"  - ['in/netlist.v', 'in/{boxes.name}']",
+        f"verilog_design1_top: '{arguments.top}'",
+        f"verilog_design2_top: '{arguments.top}'",
+        f"liberty_files: {quoted(str(Path(path).resolve()) for path in arguments.liberty)}",
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        f"clock: {quoted(arguments.clock)}",
+        "control_rule: off",
+        "constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}",
+        "hints: ['in/stages']",
+        f"threads: {arguments.threads}",
+        f"budget_wall_s: {arguments.budget}",
+        "report_json: report.json",
+        "log_file: eqcheck.log",
+    ]
+    (work / "job.yaml").write_text("\n".join(lines) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

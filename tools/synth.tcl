@@ -1,0 +1,90 @@
+lassign $argv out file_list sdc
+set parameters [lrange $argv 3 end]
+file mkdir $out
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# libraries, macros last
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach macro $::env(SRAM_MACROS) {
+    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+}
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# wires from the layers, not from a wire-load model
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach macro $::env(SRAM_MACROS) {
+    read_lef $kit/sg13g2_sram/lef/$macro.lef
+}
+
+# registers keep their names and polarity, and constant or equal ones stay, because the sign-off
+# check against the RTL pairs registers by name
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# sources
+set sources {}
+set list [open $file_list]
+foreach line [split [read $list] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string match "#*" $line] || [string match "//*" $line]} continue
+    lappend sources $line
+}
+close $list
+set options [list -top $::env(TOP) -ignore_assertions]
+foreach parameter $parameters {
+    lappend options -parameter $parameter
+}
+read_rtl {*}$options $sources
+
+# constraints of the functional mode
+read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $sdc
+
+synthesize -stages $out/stages
+
+# reports
+report_results > $out/results.txt
+report_cell_usage > $out/cell_usage.txt
+report_estimate > $out/estimate.txt
+report_memories > $out/memories.txt
+
+# cell count, with and without buffers and ties
+set cells 0
+set buffers 0
+set ties 0
+set macros 0
+set cell_area 0.0
+set logic_area 0.0
+set macro_area 0.0
+foreach cell [get_cells *] {
+    set area [get_property $cell area]
+    if {[get_property $cell is_macro]} {
+        incr macros
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[get_property $cell is_buffer]} {
+        incr buffers
+    } elseif {[string match sg13g2_tie* [get_property $cell ref_name]]} {
+        incr ties
+    } else {
+        set logic_area [expr {$logic_area + $area}]
+    }
+}
+set counts [open $out/counts.txt w]
+puts $counts "cells $cells"
+puts $counts "logic_cells [expr {$cells - $buffers - $ties}]"
+puts $counts "buffers $buffers"
+puts $counts "ties $ties"
+puts $counts "macros $macros"
+puts $counts "cell_area_um2 [format %.1f $cell_area]"
+puts $counts "logic_area_um2 [format %.1f $logic_area]"
+puts $counts "macro_area_um2 [format %.1f $macro_area]"
+close $counts
+
+write_netlist $out/$::env(TOP).v

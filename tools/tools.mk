@@ -1,0 +1,35 @@
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# runs repeat exactly at a fixed thread count, so the counts are pinned
+SYNTH_THREADS := 4
+PNR_THREADS := 4
+EQUIV_THREADS := 4
+EQUIV_BUDGET_S := 1800
+
+# synthesis: OUT, FILELIST, SDC, PARAMETER=VALUE list, LOG
+synthesize = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SIGNOFF_SDC_DIR=$(SIGNOFF_HOME) \
+    $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1
+
+# the summary line of a synthesis log, and a clock missed by far, which relaxes the whole clock
+synth_summary = grep -h "FLOW-040" $(1)
+synth_missed = grep -h "FLOW-042" $(1)
+
+# one stage script of the layout, run from the project root: LOG, SCRIPT
+pnr_run = $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(1) $(2)
+
+# simulation of a file list; the check scripts add LIST --top TOP
+SIMULATE = $(SIM) sim --seed 1 -f
+simulate = $(SIMULATE) $(1) --top $(2)
+
+# equivalence: the reference is the RTL as read, without the scan outputs that layout rewires
+equiv_reference = $(SYNTH) ref --top $(TOP) --ignore-assertions --threads $(EQUIV_THREADS) \
+    $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) $(addprefix -G ,$(PARAMETERS)) \
+    -f $(1) -o $(2) --findings $(2).findings
+equiv_job = $(PYTHON) tools/eqcheck_job.py --top $(TOP) --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S) \
+    $(addprefix --liberty ,$(SLOW_LIBS)) $(addprefix --clock ,$(CLOCK_PORTS)) \
+    $(addprefix --constant ,$(SCAN_CONSTANTS)) $(addprefix --remove-port ,$(SCAN_OUTPUTS))
+EQUIV_RUN = $(EQUIV) --config job.yaml
+equiv_verdict = grep "Verdict" $(1)
