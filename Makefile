@@ -1,0 +1,203 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+TOP := ortler_nbm
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_HOME ?= /opt/signoff
+OPENROAD ?= openroad
+LANES ?=
+PDK_ROOT ?= /opt/pdk
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+PNR_DIR := $(BUILD)/pnr
+EQUIV_DIR := $(BUILD)/equiv
+UNIT_DIR := $(BUILD)/unit
+CHECK_DIR := $(BUILD)/checks
+
+RTL_LIST := rtl/files.f
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
+    RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+# synthesis leaves out the root clock gates (instantiated only), scan flops and delay cells, which
+# layout puts in, and the cells that only layout or the pad ring place
+SYNTH_DONT_USE := sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* \
+    sg13g2_dlygate* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_IOPad*
+
+CLOCK_PORTS := core_clk smp_clk fab_clk scan_clk
+SCAN_OUTPUTS := scan_out
+SCAN_CONSTANTS := scan_en=0
+
+PARAMETERS := $(if $(LANES),LANES=$(LANES))
+
+include tools/tools.mk
+
+export TOP PDK_ROOT SRAM_MACROS LANES
+
+RTL_SOURCES = $(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST) 2>/dev/null)
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+PLACED_DEF := $(PNR_DIR)/place.def
+PLACED_NETLIST := $(PNR_DIR)/place.v
+FINAL_LAYOUT := $(PNR_DIR)/final
+EQUIV_NETLIST ?= $(PLACED_NETLIST)
+CHECKED_NETLIST ?= $(PLACED_NETLIST)
+
+.PHONY: all model cases unit bench synth floorplan scan pdn place cts groute route picture early early-synth \
+    layout-check floorplan-check slack-check scan-check reset-check clock-check equiv ci signoff clean
+
+all: synth
+
+# reference model and test cases
+model:
+	$(PYTHON) -m pytest -q model
+
+cases:
+	$(PYTHON) model/make_cases.py --output tests/cases --quiet
+
+# unit benches, one file list each, named after its bench module
+unit:
+	passed=0; failed=0; \
+	for list in tests/unit/*/*.f; do \
+	    bench=tb_$$(basename $$list .f); \
+	    log=$(UNIT_DIR)/$$bench.log; \
+	    mkdir -p $(UNIT_DIR); \
+	    if $(call simulate,$$list,$$bench) > $$log 2>&1 && grep -q "^PASS $$bench" $$log; then \
+	        passed=$$((passed + 1)); echo "PASS $$bench"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL $$bench (see $$log)"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(RTL_LIST) $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(call synthesize,$(SYNTH_DIR),$(RTL_LIST),$(FUNC_SDC),$(PARAMETERS),$(SYNTH_DIR)/synth.log) \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(call synth_summary,$(SYNTH_DIR)/synth.log)
+	cat $(SYNTH_DIR)/counts.txt
+	! $(call synth_missed,$(SYNTH_DIR)/synth.log)
+
+# layout stages
+PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) OUT=$(PNR_DIR)
+PNR_COMMON := flow/settings.tcl
+pnr_stage = $(PNR_ENV) $(call pnr_run,$(PNR_DIR)/$(1).log,flow/$(2).tcl) > /dev/null \
+    || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }
+
+floorplan: $(PNR_DIR)/floorplan.odb
+scan: $(PNR_DIR)/scan.odb
+pdn: $(PNR_DIR)/pdn.odb
+place: $(PLACED_DEF)
+cts: $(PNR_DIR)/cts.odb
+groute: $(PNR_DIR)/groute.odb
+route: $(FINAL_LAYOUT).def
+
+$(PNR_DIR)/floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/lane_groups.tcl $(PNR_COMMON)
+	mkdir -p $(PNR_DIR)
+	$(call pnr_stage,floorplan,floorplan)
+
+$(PNR_DIR)/scan.odb: $(PNR_DIR)/floorplan.odb flow/scan_swap.tcl $(PNR_COMMON)
+	$(call pnr_stage,scan,scan_swap)
+
+$(PNR_DIR)/pdn.odb: $(PNR_DIR)/scan.odb flow/pdn.tcl $(PNR_COMMON)
+	$(call pnr_stage,pdn,pdn)
+
+$(PLACED_DEF): $(PNR_DIR)/pdn.odb flow/place.tcl flow/lane_groups.tcl flow/scan_stitch.tcl flow/scan_trace.tcl \
+    flow/report.tcl $(PNR_COMMON) $(FUNC_SDC)
+	$(call pnr_stage,place,place)
+
+$(PLACED_NETLIST): $(PLACED_DEF) ;
+
+PNR_TIMED := flow/scenes.tcl flow/timing_report.tcl $(PNR_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+
+$(PNR_DIR)/cts.odb: $(PLACED_DEF) flow/cts.tcl $(PNR_TIMED)
+	$(call pnr_stage,cts,cts)
+
+$(PNR_DIR)/groute.odb: $(PNR_DIR)/cts.odb flow/global_route.tcl $(PNR_TIMED)
+	$(call pnr_stage,groute,global_route)
+
+$(FINAL_LAYOUT).def: $(PNR_DIR)/groute.odb flow/route.tcl $(PNR_TIMED)
+	$(call pnr_stage,route,route)
+
+$(FINAL_LAYOUT).v: $(FINAL_LAYOUT).def ;
+
+picture: $(PLACED_DEF)
+	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) IMAGE=$(PNR_DIR)/placed.png OUT=$(PNR_DIR) \
+	    $(OPENROAD) -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
+
+# checks of the placed design
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+
+early-synth: $(SYNTH_NETLIST)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early-synth
+
+# placement, macros, supply connections, netlist structure and crossings of the placed design
+layout-check: $(PLACED_DEF)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,structure,crossings \
+	    -D layout=$(basename $(PLACED_DEF)) --out $(BUILD)/signoff-layout
+
+floorplan-check: $(PLACED_DEF)
+	DEF=$(PLACED_DEF) $(call pnr_stage,check_floorplan,check_floorplan)
+	tail -1 $(PNR_DIR)/check_floorplan.log
+
+# scan shift through every chain, and no unknown control output after the block reset
+scan-check: $(CHECKED_NETLIST)
+	tests/scan/scan_shift.sh $(CHECKED_NETLIST) $(PNR_DIR)/scan_chains.txt $(CHECK_DIR)/scan $(SIMULATE)
+
+reset-check: $(CHECKED_NETLIST)
+	tests/reset/reset_x.sh $(RTL_LIST) $(CHECK_DIR)/reset_rtl $(SIMULATE)
+	tests/reset/reset_x.sh $(CHECKED_NETLIST) $(CHECK_DIR)/reset $(SIMULATE)
+
+# insertion delay and skew of every clock tree, in each mode at each corner
+clock-check: $(FINAL_LAYOUT).def
+	DEF=$(FINAL_LAYOUT).def SPEF=$(FINAL_LAYOUT).spef $(call pnr_stage,clock_check,clock_check)
+
+# negative setup slack after placement fails unless signoff/pending lists place_setup_CLOCK
+slack-check: $(PLACED_DEF)
+	awk -v pending=signoff/pending ' \
+	    BEGIN { while ((getline line < pending) > 0) { split(line, word); listed[word[1]] = 1 } } \
+	    /^clock +WNS/ { table = 1; next } \
+	    table && NF == 4 && $$2 ~ /^-?[0-9.]+$$/ { \
+	        key = "place_setup_" $$1; \
+	        if ($$2 < 0 && !(key in listed)) { print "FAIL  " key " " $$2 " ns, not in " pending; failed = 1 } \
+	        else print "ok    " key " " $$2 " ns" } \
+	    table && NF == 0 { table = 0 } \
+	    END { exit failed }' $(PNR_DIR)/reports/place.rpt
+
+# equivalence of the last netlist of the flow with the RTL
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(call equiv_reference,$(RTL_LIST),$(EQUIV_DIR)/in/reference.v) > $(EQUIV_DIR)/reference.log 2>&1 \
+	    || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
+	$(equiv_job) --work $(EQUIV_DIR) --netlist $(EQUIV_NETLIST) --reference $(EQUIV_DIR)/in/reference.v \
+	    --stages $(SYNTH_DIR)/stages
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	$(call equiv_verdict,$(EQUIV_DIR)/run.log)
+
+ci: model unit bench synth place early layout-check floorplan-check slack-check scan-check reset-check equiv
+
+# the whole sign-off, on the routed layout
+signoff: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds
+	$(MAKE) scan-check reset-check clock-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --out $(BUILD)/signoff
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(UNIT_DIR) $(CHECK_DIR) $(BUILD)/signoff $(BUILD)/signoff-*
