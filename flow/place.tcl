@@ -1,0 +1,111 @@
+source flow/settings.tcl
+source flow/lane_groups.tcl
+
+foreach lef $lef_files {
+    read_lef $lef
+}
+define_corners {*}$timing_corners
+foreach corner $timing_corners {
+    foreach lib $corner_libs($corner) {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $out_dir/pdn.odb
+read_sdc $sdc_file
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set groups {}
+foreach group [$block getGroups] {
+    dict set groups [$group getName] $group
+}
+
+# first placement, for the scan order
+set stage_start [clock seconds]
+global_placement -timing_driven -density $place_density
+puts "global placement: [expr { [clock seconds] - $stage_start }] s"
+
+source flow/scan_stitch.tcl
+buffer_ports
+
+# buffers on inputs that nothing reads
+foreach bterm [$block getBTerms] {
+    if { [$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL" } {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        set buffer [$iterm getInst]
+        set output [$buffer getFirstOutput]
+        if { [string match *buf* [[$buffer getMaster] getName]] && $output ne "NULL"
+                && [$output getNet] ne "NULL" && [[$output getNet] getITermCount] == 1
+                && [[$output getNet] getBTermCount] == 0 } {
+            set net [$output getNet]
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
+set stage_start [clock seconds]
+global_placement -incremental -timing_driven -density $place_density
+puts "incremental global placement: [expr { [clock seconds] - $stage_start }] s"
+
+# electrical repair; the scan enable gets its buffer tree here
+set stage_start [clock seconds]
+estimate_parasitics -placement
+repair_design
+puts "repair_design: [expr { [clock seconds] - $stage_start }] s"
+
+# buffers that repair put inside a lane join its fence
+set reach [expr { round($lane_channel * [[ord::get_db_tech] getDbUnitsPerMicron]) }]
+set joined [assign_lane_cells $block $groups $lane_spread_fanout $reach]
+puts "lane groups: $joined buffers and cells joined after repair"
+
+set stage_start [clock seconds]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+puts "detailed placement: [expr { [clock seconds] - $stage_start }] s"
+
+# scan enable tree, which repair builds from the fanout limit
+set level 0
+set widest 0
+set reached 0
+set nets [list [[$block findBTerm $scan_enable_port] getNet]]
+while { [llength $nets] > 0 } {
+    incr level
+    set next {}
+    foreach net $nets {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if { ![$iterm isInputSignal] } {
+                continue
+            }
+            incr loads
+            if { [[$iterm getMTerm] getName] eq "SCE" } {
+                incr reached
+            } else {
+                set output [[$iterm getInst] getFirstOutput]
+                if { $output ne "NULL" && [$output getNet] ne "NULL" } {
+                    lappend next [$output getNet]
+                }
+            }
+        }
+        set widest [expr { max($widest, $loads) }]
+    }
+    set nets $next
+}
+puts "scan enable tree: $reached scan pins in $level levels, largest fanout $widest"
+if { $reached != [dict size $domains] } {
+    error "the scan enable reaches $reached of [dict size $domains] scan registers"
+}
+
+estimate_parasitics -placement
+set report_stage place
+source flow/report.tcl
+
+write_db $out_dir/place.odb
+write_def $out_dir/place.def
+write_verilog $out_dir/place.v

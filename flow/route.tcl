@@ -1,0 +1,53 @@
+source flow/settings.tcl
+source flow/timing_report.tcl
+set ::clock_tree_built 1
+set input_stage groute
+source flow/scenes.tcl
+load_mode func
+load_mode shift
+
+set block [ord::get_db_block]
+read_guides $out_dir/groute.guide
+
+# detailed routing only on a layout that nearly meets the core clock
+estimate_parasitics -global_routing
+lassign [slack_summary core_clk func_[lindex $timing_corners 0] max] worst
+if { $worst < $route_slack_limit } {
+    error [format "core_clk misses by %.3f ns at global route, beyond %.2f ns: not routed" $worst $route_slack_limit]
+}
+
+set stage_start [clock seconds]
+detailed_route -output_drc $out_dir/reports/route_drc.rpt
+puts "detailed_route: [expr { [clock seconds] - $stage_start }] s"
+
+write_db $out_dir/route.odb
+write_def $out_dir/route.def
+
+# plain fill; decap cells next to the rails break rule M1.b
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+set antenna_faults [check_antennas -report_file $out_dir/reports/antenna.rpt]
+puts "antenna violations: $antenna_faults"
+set route_faults 0
+if { [file exists $out_dir/reports/route_drc.rpt] } {
+    set report [open $out_dir/reports/route_drc.rpt]
+    while { [gets $report line] >= 0 } {
+        if { [string match "violation type:*" $line] } {
+            incr route_faults
+        }
+    }
+    close $report
+}
+puts "router violations: $route_faults"
+
+write_db $out_dir/final.odb
+write_def $out_dir/final.def
+write_verilog -remove_cells $fill_cells $out_dir/final.v
+
+# timing on extracted wires, after the databases are written
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/final.spef
+read_spef $out_dir/final.spef
+stage_report route
