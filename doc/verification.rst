@@ -1,0 +1,214 @@
+Ortler-NBM verification
+=======================
+
+Testbench
+---------
+
+The block is verified at its ports by the self-checking testbench ``ortler_nbm_tb``, written
+from the interface manual and the reset and clock-stop specification without reference to the
+RTL. The design stands once, as ``dut``, with its parameters at their defaults. The bench
+never looks inside it, writes no file and calls nothing outside SystemVerilog. It runs in
+Verilator (``--binary --timing``) from the project's root, once for each ``+test`` argument,
+and passes when its last line is ``BENCH PASS``. Every error prints a line that starts with
+``BENCH FAIL``, and the run stops after 20 of them.
+
+==================  ===============================================================================
+File                Contents
+==================  ===============================================================================
+tb/ortler_nbm_tb.sv top: clocks, resets, the design, the bus tasks and the tests
+tb/ahb_master.sv    AHB-Lite master for single transfers, with a pipelined pair for back-to-back access
+tb/receiver.sv      receiver: tune handshake and the TDMA frame with its idle slots
+tb/neighbor.sv      report sink with its ``rpt_ready`` policy and the report-bus checks
+tb/bench_pkg.sv     test inputs, the model of the history and the peak table, the scoreboard
+==================  ===============================================================================
+
+``core_clk`` takes its period from ``+period_ns`` (7.8125 ns). ``smp_clk`` runs at 32.552 ns
+and ``fab_clk`` at 20 ns. Each of the three stops low and restarts when a test tells it to.
+``scan_clk``, ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0. ``+seed`` seeds the
+random choices (1 by default), and ``+watchdog_us`` overrides the watchdog of 3 ms of
+simulated time.
+
+Test inputs
+~~~~~~~~~~~
+
+The inputs are the reference model's cases in ``tests/cases``, read with ``$readmemh``. A file
+that is missing fails the run.
+
+=========================  =====================================================================
+File                       Use
+=========================  =====================================================================
+beam_table.hex             ``uw_mem`` image, written through AHB for the beams that a run uses
+hyp_table.hex              ``hyp_mem`` image, likewise
+captures.hex               capture of each of the beams 0 to 15
+peaks.hex                  peak of each beam and hypothesis, for the peak table and the filters
+best.hex                   BEAM, HYP, TIME and METRIC of a search of each beam
+workload.hex               beams of the 12 searches of the workload
+workload_captures.hex      capture of each search of the workload
+workload_reports.hex       report words of the workload
+workload_history.hex       history memories after the workload
+=========================  =====================================================================
+
+At the start of every run the bench's own filters and ranks are run on the first eight searches
+of the workload and on the second update of beam 2, and must give the reference words. They are
+then trusted for runs that the reference does not cover.
+
+Receiver and neighbor
+~~~~~~~~~~~~~~~~~~~~~
+
+The receiver answers ``tune_req`` after 20 to 160 ns, lowers ``tune_ack`` as long after
+``tune_req`` falls (30 to 45 us in ``backpressure``), and is then tuned to ``tune_beam``. Its
+frame repeats an idle slot and a stretch of the terminal's own traffic. ``iq_slot`` marks the
+idle slot, whose first valid sample follows it by up to two cycles. The slot then carries the
+1,024 samples of the tuned beam's capture, with about 1.5% of the cycles invalid, and up to 8
+further samples. The traffic between slots lasts 24 to 56 cycles and holds random valid
+samples without a slot strobe, so a capture outside an idle slot gives wrong results. Every
+idle slot starts the capture from sample 0, so a capture that the block restarts sees the same
+burst. The receiver is clocked by ``smp_clk`` and pauses with it.
+
+In ``stop_restart``, ``mem_access`` and ``backpressure``, 40% of the slots carry a second
+strobe between samples 64 and 960, with the burst going on, which the block must ignore. It is
+sent only in a slot that began at least 20 cycles after the last tune, so that the block is
+either capturing or not granted a buffer.
+
+The searches are numbered by the tunes since the block reset. In the workload run each slot
+carries the capture of the search whose tune it follows. ``core_reset``, ``fab_reset`` and
+``backpressure`` search beam 2 twice, the second time on the capture of workload search 10, so
+that its filters move and their FILTER_SHIFT (5, 7 and 0) shows in the history.
+
+The neighbor samples the report bus on every ``core_clk`` edge and takes a report when
+``rpt_valid`` and ``rpt_ready`` are both high. ``rpt_ready`` is held high, held low, or drawn
+at random (half the cycles), as each test sets it.
+
+Checks
+~~~~~~
+
+Checks start once the first block reset has been released, and pause from the assertion of
+each later block reset until two ``fab_clk`` edges after its release, so that no output is
+judged before a reset has acted (a netlist may start from random or all-ones states).
+
+================  ===============================================================================
+Interface         Check
+================  ===============================================================================
+Report bus        ``rpt_valid`` and ``rpt_data`` hold until the edge with ``rpt_ready`` high, also
+                  during a core reset. ``rpt_valid`` is low at every ``core_clk`` edge, rising
+                  and falling, at which ``stop_ack`` is high.
+Reports           Search numbers rise strictly, so each appears at most once. Requests are
+                  numbered in the order of their OKAY pushes, and BEAM is the beam of that
+                  request. HYP, TIME and METRIC equal ``best.hex``, or the workload's report
+                  for a search on a workload capture. RANK is one that the bench's history
+                  model allows. In the workload run the whole word equals
+                  ``workload_reports.hex``.
+End of a run      The block is idle (STATUS), NEXT_SEARCH counts the requests popped, every
+                  number below it was reported or is counted in DROPPED (count and last number),
+                  REPORTED equals the reports taken, and a search goes unreported only where a
+                  core reset was given.
+History, peaks    Read back through AHB after resets and traffic. A word must hold a value that
+                  the model allows: a search that a core reset dropped may have written any of
+                  its words, so both values stay candidates until a read settles them.
+AHB               Every transfer ends within 16 ``fab_clk`` cycles of its address phase, has at
+                  least one wait state, and an ERROR takes two cycles. Its effect matches its
+                  answer: scratch words (history words 4b + 2 and 4b + 3 of beams 60 to 63,
+                  which the block never uses) and queue pushes are read back. During the fabric
+                  reset ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
+Tune              ``tune_beam`` and ``tune_freq`` hold while ``tune_req`` is high, and
+                  ``tune_freq`` equals the beam's TUNE_FREQ. ``tune_req`` rises only with
+                  ``tune_ack`` low and falls only with it high. It does not rise again before an
+                  idle slot that began after the previous tune has delivered its 1,024th sample.
+Stop              ``stop_ack`` rises only with ``stop_req`` high and falls only after
+                  ``stop_req`` has fallen. A stop completes within 40 us.
+================  ===============================================================================
+
+The bus address carries 0x4A00_0000 above the 20 decoded bits.
+
+Resets and the first access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Resets are given at the minimum lengths of the reset and clock-stop specification, or up to
+100 ns longer: ``core_rst_n`` 100 ns, ``smp_rst_n`` 130.21 ns (4 cycles), ``fab_rst_n`` 80 ns
+(4 cycles), and all three together 130.21 ns for the block reset. The first block reset lasts
+200 ns, and ``ahb_errors`` holds a reset while it makes its accesses. The bench holds the bus
+during a fabric or block reset, except where a test places the reset inside a transfer.
+
+After a core or sample reset, the first access has its address phase on the first ``fab_clk``
+edge after the reset port rises. It must end within 16 cycles with an effect that matches its
+answer, and an access to the same domain must be answered OKAY within 1 us. A fabric reset is
+released just after a ``fab_clk`` edge, and the first access has its address phase on the third
+edge, the first after the two-edge release. It must end in OKAY and take effect.
+
+Search time
+~~~~~~~~~~~
+
+The workload run prints ``FIGURE search_cycles N``, the worst of its 12 searches. For each
+search the bench counts the ``core_clk`` rising edges after the ``smp_clk`` edge that samples
+the capture's last (1,024th) valid sample, up to and including the ``core_clk`` edge at which
+``rpt_valid`` and ``rpt_ready`` are both high for its report, with ``rpt_ready`` held high.
+The capture is the last idle slot completed before the report, and it must carry the report's
+beam. The limit is 2,200 cycles.
+
+Runs
+~~~~
+
+Each run is selected by ``+test=NAME``. Runs other than the workload use the beams with short
+windows where throughput is not the subject. FILTER_SHIFT is 3 unless the table gives another.
+
+============  =====================================================================  ========
+Run           Sequence                                                               Covers
+============  =====================================================================  ========
+workload      Block reset, tables of the workload's beams, 12 searches back to back  cycle
+              with ``rpt_ready`` high, whole report words, history and peak table    budget,
+              read back. Prints the search time. Its activity is the one for power.  power
+stop_restart  Eight searches while ``stop_req`` rises with a report offered and      R1, S6
+              ``rpt_ready`` low, then high; six episodes that stop the core (by the
+              handshake), ``smp_clk`` (at random points, mid-capture too) and
+              ``fab_clk`` (with the bus idle) in each of the six orders and restart
+              them in each order; then ``stop_req`` from two cycles before to six
+              cycles into an access to the idle block.
+core_reset    Core reset during a search (dropped and counted), right after a        R2, S5
+              report's acceptance with ``smp_clk`` stopped, with four reports
+              queued under ``rpt_ready`` low, and right after two queue pushes
+              (FILTER_SHIFT 5). A first access after each.
+smp_reset     Sample reset from one cycle before the capture's last sample to five    R3
+              cycles after it, and while one buffer is searched and the other
+              captures. Each search is reported once.
+fab_reset     Fabric reset with three requests queued: all five searches report      R4
+              with the ranks of an intact history, which is read back (FILTER_SHIFT
+              7). A first access.
+idle_reset    Fabric, core and sample reset of the idle block with its gate closed,  R5, S1
+              core reset during a stop with ``core_clk`` stopped, block reset, each
+              followed by a first access; reset values; a search after them.
+reset_min     Core reset and fabric reset in each of the first 10 cycles of an       S1, S5
+              access or push, sample reset in each of the first 8 cycles of a
+              sample read, block reset at its minimum; core reset in each of the
+              first 5 cycles after capture done, sample reset in each of the first
+              5 cycles of the buffer grant, a random pair or single reset at a
+              random time of each capture; sample reset while ``core_clk`` is
+              stopped; core reset during a search while a stop holds the gate
+              closed.
+ahb_errors    Writes to read-only registers and windows, sizes other than a word,    R6, S5
+              unaligned and unmapped addresses, capture buffers while enabled;
+              core stopped (clock running and stopped), core in reset, sample
+              domain in reset, ``smp_clk`` stopped with an access right after the
+              timed-out one; capture buffers while disabled; core reset in each of
+              the first 8 cycles of a queue push; a push to a full queue.
+mem_access    Reads of every memory during the sweep after the first block reset,    R10
+              during five searches (values that the model allows), and during the
+              sweep after a later block reset (old value or zero).
+backpressure  ``rpt_ready`` low until four reports wait, both buffers are full and   queues
+              eight requests queue; a push to the full queue, no tune for 20 us;
+              then release with random ``rpt_ready`` (FILTER_SHIFT 0). The slow
+              ``tune_ack`` release makes the next ``tune_req`` wait for it.
+sram_reset    Core reset in each of the first 32 core cycles of a write to every     R7, S2
+              table; core reset at a lead before the report found by bisection on
+              whether the history was written, then around that edge, then 1 to 6
+              cycles before the report (FILTER_SHIFT 1). Tables and history read back.
+============  =====================================================================  ========
+
+A second ``reset_min`` run with ``+seed=2`` draws other times and reset pairs.
+
+Not covered
+~~~~~~~~~~~
+
+The bench does not exercise the scan ports or shift mode, beams above 15, or a change of
+FILTER_SHIFT while searches are in flight. A capture that a ``smp_clk`` stop splits is judged
+only with the receiver paused by the same stop, so it does not show the open case S4 of the
+design review.
