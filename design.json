@@ -32,15 +32,43 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.8125, "target_ns": 7.8125},
-    {"port": "smp_clk", "period_ns": 32.552, "target_ns": 32.552},
-    {"port": "fab_clk", "period_ns": 20.0, "target_ns": 20.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 40.0}
+    {
+      "port": "core_clk",
+      "period_ns": 7.8125,
+      "target_ns": 7.8125
+    },
+    {
+      "port": "smp_clk",
+      "period_ns": 32.552,
+      "target_ns": 32.552
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "smp_rst_n", "active": "low", "sync": false},
-    {"port": "fab_rst_n", "active": "low", "sync": false}
+    {
+      "port": "smp_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ortler_nbm_tb",
@@ -52,7 +80,9 @@
       "tb/ortler_nbm_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=stop_restart",
@@ -64,7 +94,8 @@
       "+test=ahb_errors",
       "+test=mem_access",
       "+test=backpressure",
-      "+test=sram_reset"
+      "+test=sram_reset",
+      "+test=reset_min +seed=2"
     ]
   },
   "spec": "doc/plan.rst",
@@ -76,7 +107,18 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_search_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_search_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

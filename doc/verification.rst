@@ -4,28 +4,28 @@ Ortler-NBM verification
 Testbench
 ---------
 
-The block is verified at its ports by the self-checking testbench ``ortler_nbm_tb``, written
-from the interface manual and the reset and clock-stop specification without reference to the
-RTL. The design stands once, as ``dut``, with its parameters at their defaults. The bench
+The block is verified at its ports by the self-checking testbench ``ortler_nbm_tb``. Its
+checks are taken from the interface manual and the reset and clock-stop specification, not
+from the RTL. The design stands once, as ``dut``, with its parameters at their defaults. The bench
 never looks inside it, writes no file and calls nothing outside SystemVerilog. It runs in
 Verilator (``--binary --timing``) from the project's root, once for each ``+test`` argument,
 and passes when its last line is ``BENCH PASS``. Every error prints a line that starts with
 ``BENCH FAIL``, and the run stops after 20 of them.
 
-==================  ===============================================================================
-File                Contents
-==================  ===============================================================================
-tb/ortler_nbm_tb.sv top: clocks, resets, the design, the bus tasks and the tests
-tb/ahb_master.sv    AHB-Lite master for single transfers, with a pipelined pair for back-to-back access
-tb/receiver.sv      receiver: tune handshake and the TDMA frame with its idle slots
-tb/neighbor.sv      report sink with its ``rpt_ready`` policy and the report-bus checks
-tb/bench_pkg.sv     test inputs, the model of the history and the peak table, the scoreboard
-==================  ===============================================================================
+====================  =============================================================================
+File                  Contents
+====================  =============================================================================
+tb/ortler_nbm_tb.sv   top: clocks, resets, the design, the bus tasks and the tests
+tb/ahb_master.sv      AHB-Lite master for single transfers, and a pipelined pair for back-to-back use
+tb/receiver.sv        receiver: tune handshake and the TDMA frame with its idle slots
+tb/neighbor.sv        report sink with its ``rpt_ready`` policy and the report-bus checks
+tb/bench_pkg.sv       test inputs, the model of the history and the peak table, the scoreboard
+====================  =============================================================================
 
 ``core_clk`` takes its period from ``+period_ns`` (7.8125 ns). ``smp_clk`` runs at 32.552 ns
 and ``fab_clk`` at 20 ns. Each of the three stops low and restarts when a test tells it to.
 ``scan_clk``, ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0. ``+seed`` seeds the
-random choices (1 by default), and ``+watchdog_us`` overrides the watchdog of 3 ms of
+choices of the test sequence (1 by default), and ``+watchdog_us`` overrides the watchdog of 3 ms of
 simulated time.
 
 Test inputs
@@ -63,7 +63,9 @@ idle slot, whose first valid sample follows it by up to two cycles. The slot the
 further samples. The traffic between slots lasts 24 to 56 cycles and holds random valid
 samples without a slot strobe, so a capture outside an idle slot gives wrong results. Every
 idle slot starts the capture from sample 0, so a capture that the block restarts sees the same
-burst. The receiver is clocked by ``smp_clk`` and pauses with it.
+burst. The receiver is clocked by ``smp_clk`` and pauses with it. Each cycle's values reach the
+pins at a random time between 1.0 and 14.6 ns after the ``smp_clk`` edge, the input delays of
+the interface manual.
 
 In ``stop_restart``, ``mem_access`` and ``backpressure``, 40% of the slots carry a second
 strobe between samples 64 and 960, with the burst going on, which the block must ignore. It is
@@ -151,59 +153,77 @@ Runs
 Each run is selected by ``+test=NAME``. Runs other than the workload use the beams with short
 windows where throughput is not the subject. FILTER_SHIFT is 3 unless the table gives another.
 
-============  =====================================================================  ========
-Run           Sequence                                                               Covers
-============  =====================================================================  ========
-workload      Block reset, tables of the workload's beams, 12 searches back to back  cycle
-              with ``rpt_ready`` high, whole report words, history and peak table    budget,
-              read back. Prints the search time. Its activity is the one for power.  power
-stop_restart  Eight searches while ``stop_req`` rises with a report offered and      R1, S6
-              ``rpt_ready`` low, then high; six episodes that stop the core (by the
-              handshake), ``smp_clk`` (at random points, mid-capture too) and
-              ``fab_clk`` (with the bus idle) in each of the six orders and restart
-              them in each order; then ``stop_req`` from two cycles before to six
-              cycles into an access to the idle block.
-core_reset    Core reset during a search (dropped and counted), right after a        R2, S5
-              report's acceptance with ``smp_clk`` stopped, with four reports
-              queued under ``rpt_ready`` low, and right after two queue pushes
-              (FILTER_SHIFT 5). A first access after each.
-smp_reset     Sample reset from one cycle before the capture's last sample to five    R3
-              cycles after it, and while one buffer is searched and the other
-              captures. Each search is reported once.
-fab_reset     Fabric reset with three requests queued: all five searches report      R4
-              with the ranks of an intact history, which is read back (FILTER_SHIFT
-              7). A first access.
-idle_reset    Fabric, core and sample reset of the idle block with its gate closed,  R5, S1
-              core reset during a stop with ``core_clk`` stopped, block reset, each
-              followed by a first access; reset values; a search after them.
-reset_min     Core reset and fabric reset in each of the first 10 cycles of an       S1, S5
-              access or push, sample reset in each of the first 8 cycles of a
-              sample read, block reset at its minimum; core reset in each of the
-              first 5 cycles after capture done, sample reset in each of the first
-              5 cycles of the buffer grant, a random pair or single reset at a
-              random time of each capture; sample reset while ``core_clk`` is
-              stopped; core reset during a search while a stop holds the gate
-              closed.
-ahb_errors    Writes to read-only registers and windows, sizes other than a word,    R6, S5
-              unaligned and unmapped addresses, capture buffers while enabled;
-              core stopped (clock running and stopped), core in reset, sample
-              domain in reset, ``smp_clk`` stopped with an access right after the
-              timed-out one; capture buffers while disabled; core reset in each of
-              the first 8 cycles of a queue push; a push to a full queue.
-mem_access    Reads of every memory during the sweep after the first block reset,    R10
-              during five searches (values that the model allows), and during the
-              sweep after a later block reset (old value or zero).
-backpressure  ``rpt_ready`` low until four reports wait, both buffers are full and   queues
-              eight requests queue; a push to the full queue, no tune for 20 us;
-              then release with random ``rpt_ready`` (FILTER_SHIFT 0). The slow
-              ``tune_ack`` release makes the next ``tune_req`` wait for it.
-sram_reset    Core reset in each of the first 32 core cycles of a write to every     R7, S2
-              table; core reset at a lead before the report found by bisection on
-              whether the history was written, then around that edge, then 1 to 6
-              cycles before the report (FILTER_SHIFT 1). Tables and history read back.
-============  =====================================================================  ========
+.. list-table::
+   :header-rows: 1
+   :widths: 14 72 14
 
-A second ``reset_min`` run with ``+seed=2`` draws other times and reset pairs.
+   * - Run
+     - Sequence
+     - Covers
+   * - ``workload``
+     - Block reset, tables of the workload's beams, 12 searches back to back with ``rpt_ready``
+       high, whole report words, history and peak table read back. Prints the search time. Its
+       activity is the one for power.
+     - cycle budget, power
+   * - ``stop_restart``
+     - Eight searches while ``stop_req`` rises with a report offered and ``rpt_ready`` low, then
+       high; six episodes that stop the core (by the handshake), ``smp_clk`` (at random points,
+       mid-capture too) and ``fab_clk`` (with the bus idle) in each of the six orders and
+       restart them in each order; then ``stop_req`` from two cycles before to six cycles into
+       an access to the idle block.
+     - R1, S6
+   * - ``core_reset``
+     - Core reset during a search (dropped and counted), right after a report's acceptance with
+       ``smp_clk`` stopped, with four reports queued under ``rpt_ready`` low (then released with
+       random ``rpt_ready``), and right after two queue pushes (FILTER_SHIFT 5). A first access
+       after each.
+     - R2, S5
+   * - ``smp_reset``
+     - Sample reset from one cycle before the capture's last sample to five cycles after it, and
+       while one buffer is searched and the other captures. Each search is reported once.
+     - R3
+   * - ``fab_reset``
+     - Fabric reset with three requests queued: all five searches report with the ranks of an
+       intact history, which is read back (FILTER_SHIFT 7). A first access.
+     - R4
+   * - ``idle_reset``
+     - Fabric, core and sample reset of the idle block with its gate closed, core reset during a
+       stop with ``core_clk`` stopped, block reset, each followed by a first access; reset
+       values; a search after them.
+     - R5, S1
+   * - ``reset_min``
+     - Core reset and fabric reset in each of the first 10 cycles of an access or push, sample
+       reset in each of the first 8 cycles of a sample read, block reset at its minimum; core
+       reset in each of the first 5 cycles after capture done, sample reset in each of the first
+       5 cycles of the buffer grant, a random single or paired reset at a random time of each
+       capture; sample reset while ``core_clk`` is stopped; core reset during a search while a
+       stop holds the gate closed.
+     - S1, S5
+   * - ``ahb_errors``
+     - Writes to read-only registers and windows, sizes other than a word, unaligned and
+       unmapped addresses, capture buffers while enabled; core stopped (clock running and
+       stopped), core in reset, sample domain in reset, ``smp_clk`` stopped with an access right
+       after the timed-out one; capture buffers while disabled; core reset in each of the first
+       8 cycles of a queue push; a push to a full queue.
+     - R6, S5
+   * - ``mem_access``
+     - Reads of every memory during the sweep after the first block reset, during five searches
+       (values that the model allows), and during the sweep after a later block reset (old value
+       or zero). Both levels written and read through every data bit of every memory.
+     - R10
+   * - ``backpressure``
+     - ``rpt_ready`` low until four reports wait, both buffers are full and eight requests
+       queue; a push to the full queue, no tune for 20 us; then release with ``rpt_ready`` high
+       (FILTER_SHIFT 0). The slow ``tune_ack`` release makes the next ``tune_req`` wait for it.
+     - queue limits
+   * - ``sram_reset``
+     - Core reset in each of the first 32 core cycles after the address phase of a table write,
+       each memory but the capture buffers in turn; core reset ahead of the report by a number
+       of cycles found by bisection on whether the history was written, then around that edge,
+       then 1 to 6 cycles ahead (FILTER_SHIFT 1). Tables and history read back.
+     - R7, S2
+
+A run of ``reset_min`` with another ``+seed`` draws other times and reset pairs.
 
 Not covered
 ~~~~~~~~~~~
