@@ -18,7 +18,7 @@ synth_summary = grep -h "FLOW-040" $(1)
 synth_missed = grep -h "FLOW-042" $(1)
 
 # one stage script of the layout, run from the project root: LOG, SCRIPT
-pnr_run = $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(1) $(2)
+pnr_run = FLOW_HOOKS=tools/pnr_hooks.tcl $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(1) $(2)
 
 # simulation of a file list; the check scripts add LIST --top TOP
 SIMULATE = $(SIM) sim --seed 1 -f
