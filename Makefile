@@ -4,6 +4,8 @@ SHELL := bash
 
 TOP := ortler_nbm
 PYTHON ?= python3
+# the Python that has KLayout's module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF ?= signoff
 SIGNOFF_HOME ?= /opt/signoff
 OPENROAD ?= openroad
@@ -52,6 +54,7 @@ EQUIV_NETLIST ?= $(PLACED_NETLIST)
 CHECKED_NETLIST ?= $(PLACED_NETLIST)
 
 .PHONY: all model cases unit bench synth floorplan scan pdn place cts groute route picture early early-synth \
+    gds routed-picture topmetal2-check check-tests route-slack-check \
     layout-check floorplan-check slack-check scan-check reset-check clock-check equiv ci signoff clean
 
 all: synth
@@ -80,7 +83,7 @@ unit:
 	test $$failed -eq 0 -a $$passed -gt 0
 
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -124,22 +127,49 @@ $(PLACED_DEF): $(PNR_DIR)/pdn.odb flow/place.tcl flow/lane_groups.tcl flow/scan_
 
 $(PLACED_NETLIST): $(PLACED_DEF) ;
 
-PNR_TIMED := flow/scenes.tcl flow/timing_report.tcl $(PNR_COMMON) $(FUNC_SDC) $(SHIFT_SDC)
+PNR_TIMED := flow/scenes.tcl flow/timing_report.tcl $(PNR_COMMON) $(FUNC_SDC) $(SHIFT_SDC) tools/pnr_hooks.tcl
 
-$(PNR_DIR)/cts.odb: $(PLACED_DEF) flow/cts.tcl $(PNR_TIMED)
+$(PNR_DIR)/cts.odb: $(PLACED_DEF) flow/cts.tcl flow/clock_tree.tcl $(PNR_TIMED)
 	$(call pnr_stage,cts,cts)
 
-$(PNR_DIR)/groute.odb: $(PNR_DIR)/cts.odb flow/global_route.tcl $(PNR_TIMED)
-	$(call pnr_stage,groute,global_route)
+# a global route that misses its gate leaves groute_failed.def, drawn as the congestion picture
+$(PNR_DIR)/groute.odb: $(PNR_DIR)/cts.odb flow/global_route.tcl flow/clock_tree.tcl $(PNR_TIMED)
+	rm -f $(PNR_DIR)/groute_failed.def
+	$(PNR_ENV) $(call pnr_run,$(PNR_DIR)/groute.log,flow/global_route.tcl) > /dev/null || { \
+	    tail -30 $(PNR_DIR)/groute.log; \
+	    if [ -f $(PNR_DIR)/groute_failed.def ]; then QT_QPA_PLATFORM=offscreen DEF=$(PNR_DIR)/groute_failed.def \
+	        IMAGE=$(PNR_DIR)/congestion.png OUT=$(PNR_DIR) $(OPENROAD) -exit flow/picture.tcl > /dev/null 2>&1; fi; \
+	    exit 1; }
 
 $(FINAL_LAYOUT).def: $(PNR_DIR)/groute.odb flow/route.tcl $(PNR_TIMED)
 	$(call pnr_stage,route,route)
 
 $(FINAL_LAYOUT).v: $(FINAL_LAYOUT).def ;
 
+$(FINAL_LAYOUT).spef: $(FINAL_LAYOUT).def ;
+
+gds: $(FINAL_LAYOUT).gds
+
+$(FINAL_LAYOUT).gds: $(FINAL_LAYOUT).def flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $< --top $(TOP) --out $@
+
 picture: $(PLACED_DEF)
 	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) IMAGE=$(PNR_DIR)/placed.png OUT=$(PNR_DIR) \
 	    $(OPENROAD) -exit flow/picture.tcl > $(PNR_DIR)/picture.log 2>&1
+
+routed-picture: $(FINAL_LAYOUT).def
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(PNR_DIR)/routed.png OUT=$(PNR_DIR) \
+	    $(OPENROAD) -exit flow/picture.tcl > $(PNR_DIR)/picture_routed.log 2>&1
+
+# no shape on TopMetal2, and the kit's TM2.bR measured
+topmetal2-check: $(FINAL_LAYOUT).gds
+	$(KLAYOUT_PYTHON) flow/check_topmetal2.py $< --top $(TOP)
+
+# the project's own checks, each seen failing on its bad cases
+check-tests:
+	tests/check_floorplan_test.sh
+	tests/clock_check_test.sh
+	tests/topmetal2_check_test.sh $(KLAYOUT_PYTHON)
 
 # checks of the placed design
 early: $(PLACED_DEF)
@@ -192,11 +222,30 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	$(call equiv_verdict,$(EQUIV_DIR)/run.log)
 
-ci: model unit bench synth place early layout-check floorplan-check slack-check scan-check reset-check equiv
+# negative setup or hold slack after routing fails unless signoff/pending lists route_SETUP-OR-HOLD_SCENE_CLOCK
+route-slack-check: $(FINAL_LAYOUT).def
+	awk -v pending=signoff/pending ' \
+	    BEGIN { while ((getline line < pending) > 0) { split(line, word); listed[word[1]] = 1 } } \
+	    /^scene +clock +setup WNS/ { table = 1; next } \
+	    table && NF == 8 && $$3 ~ /^-?[0-9.]+$$/ { \
+	        for (kind = 0; kind < 2; kind++) { \
+	            value = kind ? $$6 : $$3; key = "route_" (kind ? "hold" : "setup") "_" $$1 "_" $$2; \
+	            if (value < 0 && !(key in listed)) { print "FAIL  " key " " value " ns, not in " pending; failed = 1 } \
+	            else print "ok    " key " " value " ns" } \
+	        next } \
+	    table && NF < 8 { table = 0 } \
+	    END { exit failed }' $(PNR_DIR)/reports/route.rpt
+	grep -q "^scene *clock *setup WNS" $(PNR_DIR)/reports/route.rpt
+
+# the flow through detailed routing, its checks, and equivalence of the routed netlist
+ci: model unit check-tests bench synth place early layout-check floorplan-check slack-check route route-slack-check \
+    gds topmetal2-check clock-check
+	$(MAKE) scan-check reset-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
+	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_LAYOUT).v
 
 # the whole sign-off, on the routed layout
 signoff: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds
-	$(MAKE) scan-check reset-check clock-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
+	$(MAKE) scan-check reset-check clock-check topmetal2-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --out $(BUILD)/signoff
 
 clean:

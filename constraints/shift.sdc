@@ -21,14 +21,19 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# the scan budgets count from the mean clock arrival at the registers, like the functional ones.
+# Before the clock tree is built at_mean_arrival gives the plain clock
+source /opt/signoff/sdc.tcl
+set scan_outside [at_mean_arrival scan_clk]
+
 # scan ports
-set_input_delay -clock scan_clk 10.0 [get_ports {scan_in[*]}]
-set_output_delay -clock scan_clk 10.0 [get_ports {scan_out[*]}]
+set_input_delay {*}$scan_outside 10.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$scan_outside 10.0 [get_ports {scan_out[*]}]
 
 # functional ports
 # every register runs on scan_clk in shift mode, so the functional ports are timed against it with
 # the scan budget. Their values are neither used nor observed while the chains shift
 set functional_inputs [get_ports -filter "direction == input" {iq_* rpt_ready ahb_* stop_req tune_ack}]
 set functional_outputs [get_ports -filter "direction == output" {rpt_* ahb_* tune_* stop_ack}]
-set_input_delay -clock scan_clk 10.0 $functional_inputs
-set_output_delay -clock scan_clk 10.0 $functional_outputs
+set_input_delay {*}$scan_outside 10.0 $functional_inputs
+set_output_delay {*}$scan_outside 10.0 $functional_outputs

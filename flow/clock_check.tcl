@@ -13,7 +13,7 @@ if { $scene eq "" } {
     set lines {}
     foreach mode [dict keys $mode_sdc] {
         foreach corner $corners {
-            set command [list [info nameofexecutable] -no_splash -exit [info script]]
+            set command [list [info nameofexecutable] -threads 2 -no_splash -exit [info script]]
             if { [catch { exec env CLOCK_SCENE=${mode}_$corner {*}$command 2>@1 } output] } {
                 puts $output
                 puts "FAIL  $mode $corner: the timing session ended in an error"
@@ -102,38 +102,43 @@ foreach line [split [read $sdc] \n] {
 }
 close $sdc
 if { $slew_limit ne "" } {
-    set block [ord::get_db_block]
     array set is_sink {}
     foreach pin [all_registers -clock_pins] {
         set is_sink([get_full_name $pin]) 1
     }
     foreach clock [lsort [array names arrivals]] {
-        set source [lindex [get_property [get_clocks $clock] sources] 0]
-        set pending [list [[$block findBTerm [get_full_name $source]] getNet]]
+        # the net that carries a port keeps the port's name
+        set source [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+        set pending [get_nets -quiet $source]
+        if { [llength $pending] == 0 } {
+            puts "FAIL $mode $corner $clock: no net $source to trace the tree from"
+            continue
+        }
         set worst 0.0
         set worst_pin ""
         array unset seen
         while { [llength $pending] > 0 } {
             set net [lindex $pending 0]
             set pending [lrange $pending 1 end]
-            if { [info exists seen($net)] } {
+            if { [info exists seen([get_full_name $net])] } {
                 continue
             }
-            set seen($net) 1
-            foreach iterm [$net getITerms] {
-                set pin [sta::db_to_sta_pin $iterm]
+            set seen([get_full_name $net]) 1
+            foreach pin [get_pins -quiet -of_objects $net] {
+                # instance pins only; the port itself has no slew of the tree
+                if { [string first / [get_full_name $pin]] < 0 } {
+                    continue
+                }
                 set slew [get_property $pin slew_max]
                 if { $slew ne "" && $slew > $worst } {
                     set worst $slew
                     set worst_pin [get_full_name $pin]
                 }
-                if { ![$iterm isInputSignal] || [info exists is_sink([get_full_name $pin])] } {
+                if { [get_property $pin direction] ne "input" || [info exists is_sink([get_full_name $pin])] } {
                     continue
                 }
-                foreach output [[$iterm getInst] getITerms] {
-                    if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
-                        lappend pending [$output getNet]
-                    }
+                foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+                    lappend pending {*}[get_nets -quiet -of_objects $output]
                 }
             }
         }

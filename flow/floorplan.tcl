@@ -102,7 +102,7 @@ set strip_bottom [expr { $north_bottom - $north_strip }]
 
 # history stack on the east edge under the strip, pins south
 lassign [macro_size $macro(hist_mem0)] hist_width hist_height
-set hist_x [snap [expr { $core_x1 - $history_east_gap - $hist_width }] $core_x0 $site_width down]
+set hist_x [snap [expr { $core_x1 - $hist_width }] $core_x0 $site_width down]
 set top $strip_bottom
 foreach role $history_order {
     set y [snap [expr { $top - $hist_height }] $core_y0 $row_height down]

@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/timing_report.tcl
+source flow/clock_tree.tcl
 set ::clock_tree_built 1
 set input_stage cts
 source flow/scenes.tcl
@@ -39,15 +40,45 @@ puts "gcell edges over their adjusted capacity: [congested_edges $congestion_fil
 estimate_parasitics -global_routing
 stage_report groute
 
-# repair on the routes' parasitics
-set stage_start [clock seconds]
+# SRAM clock pins and scan branches on the routes' parasitics, which price long clock wires
+# near the routed result where the placement's estimate is well off. Repairs follow, so that
+# shift paths between domains get hold repair against the balanced tree.
+set block [ord::get_db_block]
+proc refresh_parasitics {} {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
+clock_network
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-file delete $congestion_file
-global_route -end_incremental -congestion_report_file $congestion_file
-puts "gcell edges over their adjusted capacity after repair: [congested_edges $congestion_file]"
+lead_sram_pins func_[lindex $timing_corners 0]
+balance_scan_branches shift_[lindex $timing_corners 0]
+report_clock_groups [list func_[lindex $timing_corners 0] shift_[lindex $timing_corners 0]]
+
+# repair on the routes' parasitics, slew and load first; the routes of repaired nets can come out
+# longer than their estimate, so another round follows while an end still misses
+set stage_start [clock seconds]
+hook repair_options
+for { set round 1 } { $round <= $repair_rounds } { incr round } {
+    if { $round > 1 } {
+        global_route -start_incremental
+    }
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    file delete $congestion_file
+    global_route -end_incremental -congestion_report_file $congestion_file
+    estimate_parasitics -global_routing
+    set setup_worst [worst_slack max]
+    set hold_worst [worst_slack min]
+    puts [format "repair round %d: worst setup %.3f ns, hold %.3f ns, %d gcell edges over their adjusted capacity" \
+        $round $setup_worst $hold_worst [congested_edges $congestion_file]]
+    if { $setup_worst >= 0 && $hold_worst >= 0 } {
+        break
+    }
+}
 puts "repair at global route: [expr { [clock seconds] - $stage_start }] s"
 
 set stage_start [clock seconds]
@@ -60,4 +91,3 @@ stage_report groute_repaired
 
 write_db $out_dir/groute.odb
 write_def $out_dir/groute.def
-write_guides $out_dir/groute.guide

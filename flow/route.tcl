@@ -6,9 +6,6 @@ source flow/scenes.tcl
 load_mode func
 load_mode shift
 
-set block [ord::get_db_block]
-read_guides $out_dir/groute.guide
-
 # detailed routing only on a layout that nearly meets the core clock
 estimate_parasitics -global_routing
 lassign [slack_summary core_clk func_[lindex $timing_corners 0] max] worst
@@ -51,3 +48,7 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/final.spef
 read_spef $out_dir/final.spef
 stage_report route
+
+if { $route_faults > 0 || $antenna_faults > 0 } {
+    error "$route_faults router and $antenna_faults antenna violations left"
+}

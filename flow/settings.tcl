@@ -87,7 +87,6 @@ set capture_gap 60.0
 set north_row_gap 80.0
 set north_strip 150.0
 set history_channel 150.0
-set history_east_gap 40.0
 
 # the north row runs west to east in this order, peak memories next to the history stack
 set north_row_order {uw_mem hyp_mem peak_mem0 peak_mem1}
@@ -162,21 +161,24 @@ set place_density 0.68
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 
-# clock trees; the gate's free branch and the scan branches are
-# set by delay cells to within the tolerance of the tree they are balanced against
+# clock trees; delay cells bring the gate's free branch, the scan branches and the SRAM read
+# registers to within the tolerance of their targets
 set cts_cluster_size 8
 set insertion_limits {core_clk 3.0 * 2.7}
 set skew_limit 0.6
 set balance_tolerance 0.1
+set sram_clock_lead {core_clk 0.05 smp_clk 0.0}
+set read_delay_cells {sg13g2_buf_4 sg13g2_buf_2}
 set scan_clock_port scan_clk
 set scan_repeater_cell sg13g2_buf_16
 set scan_repeater_step 600.0
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
-set setup_margin 0.05
-set hold_margin 0.1
+set setup_margin 0.3
+set hold_margin 0.15
 
 # global routing
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set repair_rounds 3
 
 # detailed routing and fill; the core clock may miss by this much at global route
 set route_slack_limit -0.4

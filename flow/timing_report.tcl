@@ -1,4 +1,4 @@
-# slack of every clock in every scene, area and the worst paths, into reports/STAGE.rpt
+# worst slack, total negative slack and failing ends of a path group
 proc slack_summary { group scene side } {
     set worst ""
     set total 0.0
@@ -17,6 +17,22 @@ proc slack_summary { group scene side } {
     return [list $worst $total $failing]
 }
 
+# worst slack over every scene and path group
+proc worst_slack { side } {
+    global scenes
+    set worst ""
+    foreach scene $scenes {
+        foreach path_end [find_timing_paths -scene $scene -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+            set slack [get_property $path_end slack]
+            if { $worst eq "" || $slack < $worst } {
+                set worst $slack
+            }
+        }
+    }
+    return $worst
+}
+
+# area, slack of every clock in every scene and the worst paths, into reports/STAGE.rpt
 proc stage_report { stage } {
     global out_dir scenes
     file mkdir $out_dir/reports

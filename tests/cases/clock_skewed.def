@@ -1,0 +1,50 @@
+# written by tests/cases/make_layout_check_cases.py
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN clock_case ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 200000 200000 ) ;
+COMPONENTS 18 ;
+- u_mux sg13g2_mux2_2 + PLACED ( 20000 100000 ) N ;
+- u_root sg13g2_buf_8 + PLACED ( 40000 100000 ) N ;
+- u_leaf0 sg13g2_buf_4 + PLACED ( 80000 60000 ) N ;
+- u_leaf1 sg13g2_buf_4 + PLACED ( 80000 140000 ) N ;
+- r0_0 sg13g2_dfrbpq_1 + PLACED ( 100000 40000 ) N ;
+- r0_1 sg13g2_dfrbpq_1 + PLACED ( 112000 40000 ) N ;
+- r0_2 sg13g2_dfrbpq_1 + PLACED ( 124000 40000 ) N ;
+- r0_3 sg13g2_dfrbpq_1 + PLACED ( 136000 40000 ) N ;
+- r1_0 sg13g2_dfrbpq_1 + PLACED ( 100000 120000 ) N ;
+- r1_1 sg13g2_dfrbpq_1 + PLACED ( 112000 120000 ) N ;
+- r1_2 sg13g2_dfrbpq_1 + PLACED ( 124000 120000 ) N ;
+- r1_3 sg13g2_dfrbpq_1 + PLACED ( 136000 120000 ) N ;
+- u_delay0 sg13g2_dlygate4sd3_1 + PLACED ( 60000 180000 ) N ;
+- u_delay1 sg13g2_dlygate4sd3_1 + PLACED ( 75000 180000 ) N ;
+- u_delay2 sg13g2_dlygate4sd3_1 + PLACED ( 90000 180000 ) N ;
+- u_delay3 sg13g2_dlygate4sd3_1 + PLACED ( 105000 180000 ) N ;
+- u_delay4 sg13g2_dlygate4sd3_1 + PLACED ( 120000 180000 ) N ;
+- r_late sg13g2_dfrbpq_1 + PLACED ( 160000 180000 ) N ;
+END COMPONENTS
+PINS 3 ;
+- core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
+  + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 0 90000 ) E ;
+- scan_clk + NET scan_clk + DIRECTION INPUT + USE SIGNAL
+  + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 0 100000 ) E ;
+- test_mode + NET test_mode + DIRECTION INPUT + USE SIGNAL
+  + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 0 110000 ) E ;
+END PINS
+NETS 12 ;
+- core_clk ( PIN core_clk ) ( u_mux A0 ) ;
+- scan_clk ( PIN scan_clk ) ( u_mux A1 ) ;
+- test_mode ( PIN test_mode ) ( u_mux S ) ;
+- clock_root ( u_mux X ) ( u_root A ) ;
+- clock_trunk ( u_root X ) ( u_leaf0 A ) ( u_leaf1 A ) ( u_delay0 A ) ;
+- clock_leaf0 ( u_leaf0 X ) ( r0_0 CLK ) ( r0_1 CLK ) ( r0_2 CLK ) ( r0_3 CLK ) ;
+- clock_leaf1 ( u_leaf1 X ) ( r1_0 CLK ) ( r1_1 CLK ) ( r1_2 CLK ) ( r1_3 CLK ) ;
+- clock_delay0 ( u_delay0 X ) ( u_delay1 A ) ;
+- clock_delay1 ( u_delay1 X ) ( u_delay2 A ) ;
+- clock_delay2 ( u_delay2 X ) ( u_delay3 A ) ;
+- clock_delay3 ( u_delay3 X ) ( u_delay4 A ) ;
+- clock_delay4 ( u_delay4 X ) ( r_late CLK ) ;
+END NETS
+END DESIGN

@@ -1,0 +1,34 @@
+#!/usr/bin/env bash
+# The arguments are the command that runs a layout Tcl script; OpenROAD serves by default.
+set -u
+cd "$(dirname "$0")/.."
+run=("$@")
+if ((${#run[@]} == 0)); then
+    run=(openroad -no_splash -exit)
+fi
+log=$(mktemp)
+trap 'rm -f "$log"' EXIT
+failed=0
+
+expect() {
+    local case=$1 sdc=$2 status=$3 message=$4
+    DEF=tests/cases/$case.def SDC=tests/cases/$sdc.sdc SHIFT_SDC=tests/cases/clock_shift.sdc SPEF=none \
+        "${run[@]}" flow/clock_check.tcl > "$log" 2>&1
+    local got=$?
+    if [[ $got -ne $status ]]; then
+        echo "FAIL $case with $sdc: exit $got, expected $status"
+        tail -5 "$log"
+        failed=1
+    elif ! grep -qE -- "$message" "$log"; then
+        echo "FAIL $case with $sdc: no line matching '$message'"
+        failed=1
+    else
+        echo "PASS $case with $sdc"
+    fi
+}
+
+expect clock_balanced clock_func 0 "^clock check: passed"
+expect clock_skewed clock_func 1 "^FAIL func  slow core_clk +9 sinks  skew 2\.[0-9]+ ns"
+expect clock_skewed clock_func 1 "^FAIL func  slow core_clk +9 sinks  insertion 3\.[0-9]+ ns"
+expect clock_balanced clock_func_slew 1 "^FAIL func  slow core_clk slew"
+exit $failed
