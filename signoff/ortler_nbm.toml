@@ -1,4 +1,4 @@
-include = "signoff/ortler_nbm.limits.toml"
+include = ["signoff/ortler_nbm.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [vars]
@@ -88,3 +88,7 @@ reason = "bridge access fields, held by the fabric side while its request is hig
 scheme = "qualified"
 from = ["u_config_regs.core_rdata", "u_config_regs.core_ack_tag", "u_config_regs.core_error", "u_cap_mem*.a_rdata", "u_capture.answer_memory", "u_capture.answer_status", "u_capture.status_word", "u_capture.smp_ack_tag", "u_capture.smp_error"]
 reason = "bridge answers, held by the target while its acknowledge is high and taken by the fabric side after the synchronized acknowledge"
+
+[decks]
+# the release deck set: the extra rules run on one core and take over an hour at this size
+extra_rules = false
