@@ -306,7 +306,8 @@ module ahb_slave (
         if (!rst_n) begin
             smp_tag <= 2'd0;
         end else if (smp_forward) begin
-            smp_tag <= smp_tag + 2'd1;
+            // tag 0 is what the sample end answers with after its reset, so no access gets it
+            smp_tag <= (smp_tag == 2'd3) ? 2'd1 : smp_tag + 2'd1;
         end
     end
 
