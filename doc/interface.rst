@@ -306,8 +306,9 @@ The measurements are the best timing, the best hypothesis's phase increment read
 * ``m * 256`` if the update count is 0 or n = 0,
 * else ``s + ((m * 256 - s) >> n)``.
 
-The state is kept as a 64-bit two's-complement number, and the difference and the sum are
-taken modulo 2**64. Each memory keeps its own update count in its word 4b + 1, which then
+The state is kept as a 64-bit two's-complement number. The difference ``m * 256 - s`` is
+formed exactly, without a wrap, so the new state always lies between the old state and
+``m * 256`` and fits 64 bits. Each memory keeps its own update count in its word 4b + 1, which then
 increments, held at 65,535. The timing is stored zero-extended, the increment as its 32 raw
 bits, and the metric as is.
 

@@ -24,8 +24,9 @@ REPORT_METRIC_SHIFT = 10
 # fields that read as their nearest legal value
 WINDOW_START_MAX = TIMINGS - 1
 
-# the filter difference and sum wrap at 64 bits, as in the interface manual
-FILTER_DIFFERENCE_WRAPS = True
+# the filter difference is formed exactly, as in the interface manual, so the new state lies
+# between the old state and the measurement
+FILTER_DIFFERENCE_WRAPS = False
 
 # the power states are ranked as signed 64-bit numbers, as they are kept
 RANK_SIGNED = True

@@ -343,8 +343,8 @@ def test_filter_negative_increment():
 
 
 def test_filter_state_near_limit():
-    # the difference wraps at 64 bits: 256,000 + 2**63 reads as -2**63 + 256,000
-    assert model.filter_step(-(1 << 63), 1000, 1, 1) == (1 << 62) + 128000
+    # the difference is exact, so the state moves halfway toward the measurement
+    assert model.filter_step(-(1 << 63), 1000, 1, 1) == -(1 << 62) + 128000
 
 
 def test_update_count_held():
