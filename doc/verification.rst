@@ -46,7 +46,19 @@ workload.hex               beams of the 12 searches of the workload
 workload_captures.hex      capture of each search of the workload
 workload_reports.hex       report words of the workload
 workload_history.hex       history memories after the workload
+nco_beam_table.hex         ``uw_mem`` words of the NCO case, written as beam 16
+nco_hyp_table.hex          ``hyp_mem`` words of the NCO case
+nco_capture.hex            capture of the NCO case
+nco_peaks.hex              peak of each hypothesis of the NCO case
+nco_best.hex               BEAM, HYP, TIME and METRIC of a search of the NCO case
 =========================  =====================================================================
+
+The NCO case is a beam of its own, with a unique word planted at a separate timing for each of
+its 16 hypotheses. Every increment is odd, and its low 24 bits are (m * 2**24 - 1) / q for
+hypotheses 0 to 7 and (m * 2**24 + 1) / q for 8 to 15, with q from 3 to 17. Every q-th phase
+of the pass then lies one step below or above an angle boundary, so an error in the low phase
+bits of any lane moves angles inside the peak's own correlation and changes its peak entry.
+The reference model checks this when it writes the case.
 
 At the start of every run the bench's own filters and ranks are run on the first eight searches
 of the workload and on the second update of beam 2, and must give the reference words. They are
@@ -60,12 +72,15 @@ The receiver answers ``tune_req`` after 20 to 160 ns, lowers ``tune_ack`` as lon
 frame repeats an idle slot and a stretch of the terminal's own traffic. ``iq_slot`` marks the
 idle slot, whose first valid sample follows it by up to two cycles. The slot then carries the
 1,024 samples of the tuned beam's capture, with about 1.5% of the cycles invalid, and up to 8
-further samples. The traffic between slots lasts 24 to 56 cycles and holds random valid
-samples without a slot strobe, so a capture outside an idle slot gives wrong results. Every
-idle slot starts the capture from sample 0, so a capture that the block restarts sees the same
-burst. The receiver is clocked by ``smp_clk`` and pauses with it. Each cycle's values reach the
-pins at a random time between 1.0 and 14.6 ns after the ``smp_clk`` edge, the input delays of
-the interface manual.
+further samples. The traffic between slots lasts 24 to 56 cycles and holds random valid samples
+without a slot strobe, so a capture outside an idle slot gives wrong results. Every idle slot
+starts the capture from sample 0, so a capture that the block restarts sees the same burst. A
+test can hold the frame in its traffic, with no idle slot, so that a granted buffer stays empty.
+The receiver is clocked by ``smp_clk`` and pauses with it. Each cycle's values reach the pins at
+a random time between 1.0 and 14.6 ns after the ``smp_clk`` edge, the input delays of the
+interface manual. The interface manual gives no duty cycle for ``smp_clk``, so in ``smp_reset``
+it is high for 40% of the period (13.0 ns). Values that arrive later than that must still be
+taken on the following rising edge.
 
 In ``stop_restart``, ``mem_access`` and ``backpressure``, 40% of the slots carry a second
 strobe between samples 64 and 960, with the burst going on, which the block must ignore. It is
@@ -106,7 +121,16 @@ End of a run      The block is idle (STATUS), NEXT_SEARCH counts the requests po
                   core reset was given.
 History, peaks    Read back through AHB after resets and traffic. A word must hold a value that
                   the model allows: a search that a core reset dropped may have written any of
-                  its words, so both values stay candidates until a read settles them.
+                  its words, so both values stay candidates until a read settles them. Peak
+                  entries are compared whole, with the search number and bits 47:42 at 0.
+Capture buffers   Read while ``CTRL.ENABLE`` is 0, every sample must equal the receiver's
+                  sample in the format of the interface manual. A read of a buffer that is
+                  granted for capture, or of any buffer while ``CTRL.ENABLE`` is 1, ends in
+                  ERROR.
+Sample status     0x58004 reads 0x534D_5000. 0x58000 reads 0 in bits 15:0 with no buffer
+                  granted, the granted buffer alone in bits 1:0 before its capture, and during
+                  the capture CAPTURING with a sample count that never falls. Bits 15:5 and
+                  31:26 read 0.
 AHB               Every transfer ends within 16 ``fab_clk`` cycles of its address phase, has at
                   least one wait state, and an ERROR takes two cycles. Its effect matches its
                   answer: scratch words (history words 4b + 2 and 4b + 3 of beams 60 to 63,
@@ -135,7 +159,9 @@ After a core or sample reset, the first access has its address phase on the firs
 edge after the reset port rises. It must end within 16 cycles with an effect that matches its
 answer, and an access to the same domain must be answered OKAY within 1 us. A fabric reset is
 released just after a ``fab_clk`` edge, and the first access has its address phase on the third
-edge, the first after the two-edge release. It must end in OKAY and take effect.
+edge, the first after the two-edge release. It must end in OKAY and take effect. If the fabric
+reset ends inside a core or a sample reset, that first access must instead end in ERROR within
+16 cycles with no effect.
 
 Search time
 ~~~~~~~~~~~
@@ -181,19 +207,23 @@ windows where throughput is not the subject. FILTER_SHIFT is 3 unless the table 
    * - ``smp_reset``
      - Sample reset from one cycle before the capture's last sample to five cycles after it, and
        while one buffer is searched and the other captures. Each search is reported once.
+       ``smp_clk`` runs at 40% duty.
      - R3
    * - ``fab_reset``
      - Fabric reset with three requests queued: all five searches report with the ranks of an
        intact history, which is read back (FILTER_SHIFT 7). A first access.
      - R4
    * - ``idle_reset``
-     - Fabric, core and sample reset of the idle block with its gate closed, core reset during a
-       stop with ``core_clk`` stopped, block reset, each followed by a first access; reset
-       values; a search after them.
+     - Fabric, core and sample reset of the idle block with its gate closed, a fabric reset
+       inside a core reset and inside a sample reset (ERROR), and one inside a sample reset
+       that ends during the first access, core reset during a stop with ``core_clk`` stopped,
+       block reset, each followed by a first access; reset values; a search after them.
      - R5, S1
    * - ``reset_min``
      - Core reset and fabric reset in each of the first 10 cycles of an access or push, sample
-       reset in each of the first 8 cycles of a sample read, block reset at its minimum; core
+       reset in each of the first 8 cycles of a sample read, four times each and after a random
+       number of other sample reads, so that the bridge's access numbers all meet the reset
+       (an OKAY read must return the sample-domain identity); block reset at its minimum; core
        reset in each of the first 5 cycles after capture done, sample reset in each of the first
        5 cycles of the buffer grant, a random single or paired reset at a random time of each
        capture; sample reset while ``core_clk`` is stopped; core reset during a search while a
@@ -203,13 +233,18 @@ windows where throughput is not the subject. FILTER_SHIFT is 3 unless the table 
      - Writes to read-only registers and windows, sizes other than a word, unaligned and
        unmapped addresses, capture buffers while enabled; core stopped (clock running and
        stopped), core in reset, sample domain in reset, ``smp_clk`` stopped with an access right
-       after the timed-out one; capture buffers while disabled; core reset in each of the first
-       8 cycles of a queue push; a push to a full queue.
+       after the timed-out one; every sample of both capture buffers while disabled, read
+       alternately from both buffers and halves; a buffer granted while disabled (ERROR, the
+       other buffer served), the sample status before and during its capture, the buffer after
+       it; core reset in each of the first 8 cycles of a queue push; a push to a full queue.
      - R6, S5
    * - ``mem_access``
-     - Reads of every memory during the sweep after the first block reset, during five searches
-       (values that the model allows), and during the sweep after a later block reset (old value
-       or zero). Both levels written and read through every data bit of every memory.
+     - Reads of every memory during the sweep after the first block reset, during six searches
+       including the NCO case (values that the model allows, table words written again with
+       their own values), and during the sweep after a later block reset (old value or zero).
+       History words written by software with update counts of 65,534 and 65,535 and states at
+       both signed limits, then a search of that beam. Both levels written and read through
+       every data bit of every memory.
      - R10
    * - ``backpressure``
      - ``rpt_ready`` low until four reports wait, both buffers are full and eight requests
@@ -228,7 +263,29 @@ A run of ``reset_min`` with another ``+seed`` draws other times and reset pairs.
 Not covered
 ~~~~~~~~~~~
 
-The bench does not exercise the scan ports or shift mode, beams above 15, or a change of
+The bench does not exercise the scan ports or shift mode, beams above 16, or a change of
 FILTER_SHIFT while searches are in flight. A capture that a ``smp_clk`` stop splits is judged
 only with the receiver paused by the same stop, so it does not show the open case S4 of the
-design review.
+design review. No run reaches search number 512, so bits 9 and up of the SEARCH field are set in
+the peak table only by the software patterns of ``mem_access``, and never in a report.
+
+Some faults cannot show at the ports in functional mode, and the mutant check of the sign-off
+leaves them alive:
+
+* ``test_enable`` of the core root gate held at 0. ``test_mode`` is 0 in every run, and the RTL
+  has no scan chain to shift.
+* The read enable of a peak memory held high during writes. The wrapper's output register then
+  changes after a write, but no unit and no software read takes ``rdata`` before the next read.
+* The memory number of a capture buffer answer (``answer_memory`` in ``capture``) loaded in every
+  cycle except the accept. The fabric side holds the address from before the request toggles
+  until it has taken the answer, so the register holds the same number either way.
+* The core bridge answer taken one fabric cycle late (``core_req`` inverted in ``core_answer``).
+  ``core_rdata`` holds until the next access, so the only effect is one more wait state. The
+  interface manual bounds an access only by 16 cycles, and every core access of the runs still
+  ends within 11.
+
+Some branches of the RTL are not reached by any run and cannot be reached from the ports: a
+software history access granted in the cycle in which an update starts (only possible during
+the sweep, which no search outlasts), the choice between two full buffers with neither under
+search, the default state of the tune sequence, and ``stop_req`` falling in the one cycle
+between the gate closing and ``stop_ack``, which the stop handshake does not define.

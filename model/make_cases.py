@@ -69,6 +69,17 @@ REPEAT_PLAN = {
     11: (820, 11, 1000.0),
 }
 
+# The NCO case is a beam of its own with its own draws, so the files above stay as they are.
+# Each hypothesis has a unique word at its own timing and an odd increment whose low 24 bits
+# are (m * 2**24 - 1) / q (hypotheses 0 to 7) or (m * 2**24 + 1) / q (8 to 15). Every q-th
+# phase sum then lies one step from an angle boundary, where a slip of the low phase bits
+# moves the angle.
+NCO_SEED = 20251
+NCO_BEAM = 16
+NCO_DIVISORS = [3, 5, 7, 9, 11, 13, 15, 17]
+NCO_TIMING_STEP = 61
+NCO_TUNE_FREQ = 0x5A1C3E
+
 
 # every draw comes from random(), the one stream that Python keeps fixed across versions
 class Draws:
@@ -290,6 +301,63 @@ def make_cases(output):
     return beams, results, workload_results, reports
 
 
+def nco_increments():
+    increments = []
+    for hyp in range(model.HYPOTHESES):
+        divisor = NCO_DIVISORS[hyp % 8]
+        offset = -1 if hyp < 8 else 1
+        multiple = next(m for m in range(1, divisor) if (m * 2**24 + offset) % divisor == 0)
+        coarse = (8 * hyp - 60) & 0xFF
+        increments.append((coarse << 24) + (multiple * 2**24 + offset) // divisor)
+    return increments
+
+
+# samples k of a pass whose phase sum, for an odd increment, lies within k - 1 of an angle
+def nco_slips(increment, count):
+    low = increment & ((1 << 24) - 1)
+    k = np.arange(count, dtype=np.int64)
+    phase = (k * low) & ((1 << 24) - 1)
+    return (phase >= (1 << 24) - (k - 1)) | (phase < k - 1)
+
+
+def make_nco_case(output):
+    draws = Draws(NCO_SEED)
+    taps = draws.bits(64)
+    increments = nco_increments()
+    timings = [8 + NCO_TIMING_STEP * hyp for hyp in range(model.HYPOTHESES)]
+    signal = draws.normal(NOISE_SIGMA, model.SAMPLES) + 1j * draws.normal(NOISE_SIGMA, model.SAMPLES)
+    for hyp, timing in enumerate(timings):
+        amplitude = 600.0 + 25.0 * ((5 * hyp) % 16)
+        plant(signal, taps, timing, increments[hyp], 0, amplitude, draws.uniform(0, 2 * math.pi))
+    capture = quantize(signal)
+
+    beam_words = model.encode_beam(taps, 0, model.TIMINGS, NCO_TUNE_FREQ, model.HYPOTHESES)
+    hyp_words = model.encode_hypotheses(increments)
+    result = model.search(capture, beam_words, hyp_words)
+
+    # each peak stands at its own unique word, and its window holds phase sums near a boundary
+    for hyp, (_, timing) in enumerate(result.peaks):
+        assert timing == timings[hyp], (hyp, result.peaks)
+        slips = nco_slips(increments[hyp], model.SAMPLES)
+        assert slips[timing : timing + model.TAPS].any(), hyp
+
+    best = result.best
+    output.mkdir(parents=True, exist_ok=True)
+    write_hex(output / "nco_beam_table.hex",
+              f"uw_mem words of the NCO case, to be written as beam {NCO_BEAM}", beam_words, 8)
+    write_hex(output / "nco_hyp_table.hex",
+              f"hyp_mem words of the NCO case, to be written as beam {NCO_BEAM}", hyp_words, 16)
+    write_hex(output / "nco_capture.hex",
+              "capture of the NCO case, {iq_i[11:0], iq_q[11:0]}", capture_words([capture]), 6)
+    write_hex(output / "nco_peaks.hex",
+              "peak of the NCO case, hypothesis h at line h, {22'b0, timing[9:0], metric[31:0]}",
+              [model.peak_word(m, t) for m, t in result.peaks], 16)
+    write_hex(output / "nco_best.hex",
+              "report word of a search of the NCO case, SEARCH 0 and RANK 0",
+              [model.report_word(0, NCO_BEAM, best.hyp, best.timing, 0, best.metric)], 16)
+    return result
+
+
 def main():
     parser = argparse.ArgumentParser()
     default = Path(__file__).resolve().parent.parent / "tests" / "cases"
@@ -298,6 +366,7 @@ def main():
     arguments = parser.parse_args()
 
     beams, results, workload_results, reports = make_cases(arguments.output)
+    nco_result = make_nco_case(arguments.output)
     if arguments.quiet:
         return 0
 
@@ -312,6 +381,8 @@ def main():
         print(f"search {search_number:2d} beam {(word >> 42) & 0x3F:2d} "
               f"best hyp {best.hyp:2d} timing {best.timing:3d} metric {best.metric:10d} "
               f"rank {(word >> 22) & 0x3F:2d} report {word:016x}")
+    best = nco_result.best
+    print(f"nco case best hyp {best.hyp:2d} timing {best.timing:3d} metric {best.metric}")
     return 0
 
 
