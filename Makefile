@@ -54,7 +54,7 @@ EQUIV_NETLIST ?= $(PLACED_NETLIST)
 CHECKED_NETLIST ?= $(PLACED_NETLIST)
 
 .PHONY: all model cases unit bench synth floorplan scan pdn place cts groute route picture early early-synth \
-    gds routed-picture topmetal2-check check-tests route-slack-check power-sources \
+    gds routed-picture figure topmetal2-check check-tests route-slack-check power-sources \
     layout-check floorplan-check slack-check scan-check reset-check clock-check equiv ci signoff clean
 
 all: synth
@@ -164,6 +164,11 @@ routed-picture: $(FINAL_LAYOUT).def
 # no shape on TopMetal2, and the kit's TM2.bR measured
 topmetal2-check: $(FINAL_LAYOUT).gds
 	$(KLAYOUT_PYTHON) flow/check_topmetal2.py $< --top $(TOP)
+
+# the README's layout picture, small and with few colours
+figure: routed-picture
+	mkdir -p doc/figures
+	convert $(PNR_DIR)/routed.png -resize 640x -colors 32 doc/figures/layout.png
 
 # feed points of the drop analysis, written into the committed sign-off file
 power-sources: $(FINAL_LAYOUT).def
