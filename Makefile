@@ -54,7 +54,7 @@ EQUIV_NETLIST ?= $(PLACED_NETLIST)
 CHECKED_NETLIST ?= $(PLACED_NETLIST)
 
 .PHONY: all model cases unit bench synth floorplan scan pdn place cts groute route picture early early-synth \
-    gds routed-picture figure topmetal2-check check-tests route-slack-check power-sources \
+    gds routed-picture figure topmetal2-check latency-check check-tests route-slack-check power-sources \
     layout-check floorplan-check slack-check scan-check reset-check clock-check equiv ci signoff clean
 
 all: synth
@@ -174,11 +174,16 @@ figure: routed-picture
 power-sources: $(FINAL_LAYOUT).def
 	$(PYTHON) flow/power_sources.py $< signoff/power_sources.toml
 
+# capture done to the first read data of its search, at most one sample cycle plus 7 core cycles
+latency-check:
+	tests/latency/capture_latency.sh $(BUILD)/latency $(SIMULATE)
+
 # the project's own checks, each seen failing on its bad cases
 check-tests:
 	tests/check_floorplan_test.sh
 	tests/clock_check_test.sh
 	tests/topmetal2_check_test.sh $(KLAYOUT_PYTHON)
+	tests/latency_test.sh $(SIMULATE)
 
 # checks of the placed design
 early: $(PLACED_DEF)
@@ -248,13 +253,13 @@ route-slack-check: $(FINAL_LAYOUT).def
 
 # the flow through detailed routing, its checks, and equivalence of the routed netlist
 ci: model unit check-tests bench synth place early layout-check floorplan-check slack-check route route-slack-check \
-    gds topmetal2-check clock-check
+    gds topmetal2-check clock-check latency-check
 	$(MAKE) scan-check reset-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_LAYOUT).v
 
 # the whole sign-off, on the routed layout
 signoff: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds
-	$(MAKE) scan-check reset-check clock-check topmetal2-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
+	$(MAKE) scan-check reset-check clock-check topmetal2-check latency-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --out $(BUILD)/signoff
 
 clean:

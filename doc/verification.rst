@@ -289,3 +289,54 @@ software history access granted in the cycle in which an update starts (only pos
 the sweep, which no search outlasts), the choice between two full buffers with neither under
 search, the default state of the tune sequence, and ``stop_req`` falling in the one cycle
 between the gate closing and ``stop_ack``, which the stop handshake does not define.
+
+Capture latency check
+---------------------
+
+The first registered read data of a capture must follow its capture-done strobe by at most one
+sample cycle plus 7 core cycles, 87.24 ns at the nominal clocks. The strobe is the ``smp_clk``
+edge on which ``filled[k]`` of ``capture`` rises, one sample cycle after the edge that writes the
+last sample. The read data is taken at the ``core_clk`` edge after which the port B read register
+of the capture memory (``b_rdata`` of ``sram_2p_512x32``) first holds sample WINDOW_START of that
+capture.
+
+Both events are inside the block, so the check has a bench of its own,
+``tests/latency/tb_capture_latency.sv``, which runs the RTL of ``ortler_nbm`` and probes them by
+hierarchical reference. After the block reset the bench writes beams 8 and 11 from
+``beam_table.hex`` and ``hyp_table.hex``, sets ``CTRL.ENABLE``, queues nine requests and holds
+``rpt_ready`` high. It answers every tune and gives an idle slot of 1,024 valid samples about nine
+sample cycles after ``tune_req`` falls. The upper bits of Q number the capture, so a read register
+never holds the awaited word before the read. The beams (WINDOW_START 100 and 900) change after
+every second capture, and the buffers alternate, so all four capture memories are read.
+
+Before each slot one low phase of ``smp_clk`` is stretched to set the phase of the strobe against
+``core_clk``. The first capture runs at the phase it finds and gives the offset from the slot to
+the strobe. The other eight place the strobe 0.05 ns after a ``core_clk`` edge plus 0 to 7 eighths
+of a core period. The strobe just after an edge is the worst case, because the synchronizer then
+waits almost a whole core cycle. Each previous search has ended before the next strobe, as at the
+nominal rates.
+
+The root gate is open at every strobe. A granted buffer keeps the scheduler busy, so only a stop
+can close the gate during a capture, and the read then waits for the end of the stop. The bench
+counts the core cycles with the gate closed during the captures and prints them.
+
+``tests/latency/capture_latency.sh`` runs the bench with the simulator command, and
+``make latency-check`` calls it. Each capture prints its phase and latency. The run prints the
+worst time from the last sample write for information, and the line
+``latency worst X ns, limit 87.24 ns``. The check fails, with a line that starts with ``FAIL``,
+when
+
+* the worst latency is over the limit,
+* a capture is not read within 256 core cycles of its strobe,
+* a strobe misses its planned phase by more than 1 ps,
+* fewer captures are measured than were given, or none at all.
+
+=================  ==========================================================
+Plusarg            Effect
+=================  ==========================================================
+``+limit_ns=R``    limit in ns instead of 87.24
+``+captures=N``    number of captures, 9 by default and at most 63
+=================  ==========================================================
+
+The script passes the plusargs in ``LATENCY_PLUSARGS``. ``tests/latency_test.sh`` runs the check
+as it stands, with a limit of 40 ns and with no capture, and expects the two failures.
