@@ -207,7 +207,7 @@ Outline
 =====================================================  ===========
 Item                                                   Area (mm2)
 =====================================================  ===========
-cells from synthesis, planned                          1.90
+cells from synthesis, planned (1.86 measured)          1.90
 scan, clock tree, hold and timing repair               0.35
 macros                                                 1.382
 total placed                                           3.63
@@ -232,10 +232,10 @@ south-west corner      ``cap_mem0`` and ``cap_mem1`` (MX, pins north) under ``ca
 north edge             ``peak_mem0``, ``peak_mem1``, ``hyp_mem`` and ``uw_mem`` in a row (R0, pins
                        south toward the core), 80 um apart, with a strip of about
                        150 um below them for the peak merge and the lane loaders.
-east edge              ``hist_mem0`` to ``hist_mem2`` stacked under the north strip with 80 um
-                       channels (785 x 516 um), pins facing the history unit, which sits below the
-                       stack by its pins.
-centre                 the lane array, two rows of regions of about 525 x 500 um, four columns for
+east edge              ``hist_mem0`` to ``hist_mem2`` stacked under the north strip with 150 um
+                       channels (785 x 656 um), pins south, with the history unit in the channels
+                       and below the stack by its pins.
+centre                 the lane array, two rows of regions of 541 x 491 um, four columns for
                        eight lanes (five narrower ones for nine or ten), between the capture
                        cluster and the north strip. A 60 um channel between the middle columns
                        carries the core clock trunk, the root gate and the core reset release stage.
@@ -244,9 +244,17 @@ south middle and east  scheduler and report output by the report pins, AHB slave
 =====================  =============================================================================
 
 The north row is 784.48 x 3 + 416.64 + 3 x 80 = 3,010 um long, which fits the 3,060 um core.
-Its macros are 191.34 um high. The east stack takes 3 x 118.78 + 2 x 80 = 516 um below the
-north strip, and the lane rows take 2 x 500 um between the capture cluster's top (540 um) and
-the north strip (1,910 - 191 - 150 = 1,569 um), which leaves about 30 um of margin for channels.
+Its macros are 191.34 um high. The east stack takes 3 x 118.78 + 2 x 150 = 656 um below the
+north strip, and the lane rows take 2 x 491 um between the capture cluster's top (540 um) and
+the north strip (1,910 - 191 - 150 = 1,569 um), which leaves about 45 um for channels.
+
+The history channels were first 80 um wide. At that width the history unit's read path
+crossed the crowded channel mouths and missed by 0.86 ns at global route, so they are 150 um.
+The lanes came to about 12,600 cells each instead of the planned 8,750, which fills their
+regions to about 80% at placement while the south-east of the core stays sparse. The first
+synthesis gave 123,377 cells at eight lanes, 17% over the planned 105,000, so the planned size
+of the block is 123,000 cells at eight lanes: the lanes' arithmetic is fixed by the interface
+manual, and eight is the fewest lanes that meet the cycle budget.
 
 Pins
 ~~~~
