@@ -1,0 +1,38 @@
+Ortler-NBM runs
+===============
+
+Each row is one run of the flow at full size, ``LANES`` = 8 unless stated, at the slow corner
+(1.08 V, 125 C) with 5% derate and the specification's uncertainty. Setup WNS and TNS are for
+``core_clk`` (the sample and fabric clocks keep more than 5 ns of slack in every row). Hold is
+the worst hold slack at the fast corner. Overflow counts global-route tracks over capacity; "adj." marks tracks over the adjusted
+capacity (the layer adjustments of the global router) with no gcell edge short of real tracks.
+DRC is the router's count. Area is the standard-cell area without macros. The records below the
+table explain the runs that decided something.
+
+======  ===========================  ============  ==========  ==========  ===========  ==========  =====  ============
+Run     Change                       Stage         WNS (ns)    TNS (ns)    Hold (ns)    Overflow    DRC    Area (mm2)
+======  ===========================  ============  ==========  ==========  ===========  ==========  =====  ============
+r01     sizing, LANES 8 / 9 / 10     synthesis     +0.12 est.  --          --           --          --     1.82 / 2.07 / 2.28
+r02     plan outline, first fences   placement     -1.519      -43.2       --           --          --     2.19
+r03     tap controls per lane        placement     +0.293      0           --           --          --     2.19
+r04     80 um history channels       global route  -0.86       --          --           3,414       --     2.23
+r05     150 um history channels      clock tree    +0.201      0           +0.141       --          --     2.21
+r05     (same run)                   global route  +0.255      0           +0.146       0           --     2.23
+r05     (same run)                   detail route  +0.297      0           +0.058       0           0      2.24
+r06     clean build by make          global route  +0.192      0           -0.052 (slow) 2,190 adj.  --     2.23
+r06     (same run)                   detail route  +0.304      0           +0.054       --          0      2.24
+r07     sign-off of r06              extracted     +0.310      0           +0.039       --          0      2.24
+======  ===========================  ============  ==========  ==========  ===========  ==========  =====  ============
+
+The synthesis figure of r01 is the synthesis tool's own estimate of the layout. Runs r02 and r03
+used the first synthesis netlist (121,566 cells), r04 and r05 the netlist with the tap registers
+(123,458 cells).
+
+.. toctree::
+
+   r01_sizing
+   r02_first_placement
+   r04_history_channels
+   r05_first_route
+   r06_clean_build
+   r07_signoff
