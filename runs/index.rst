@@ -36,3 +36,4 @@ used the first synthesis netlist (121,566 cells), r04 and r05 the netlist with t
    r05_first_route
    r06_clean_build
    r07_signoff
+   r08_rtl_freeze

@@ -50,6 +50,12 @@ Figures marked flow come from the flow's own timing on the extracted routed layo
 others come from the sign-off command or the project's own checks, as the run column says.
 The SRAM timing rests on the kit's Liberty views, which are characterized per corner.
 
+### RTL freeze
+
+The RTL is frozen at commit eb4cabf. The routed cells cover 2.244 mm2 and the macros 1.382 mm2,
+so 62% utilization at 1.6:1 gives a core of 3,059 x 1,912 um; the core in use, 3,059.5 x
+1,905.1 um inside a die of 3,100 x 1,950 um, is kept (run r08).
+
 ### Closed
 
 - The whole RTL at full size (8 lanes, 11 SRAMs), the bit-exact reference model and the
