@@ -99,7 +99,7 @@ top-level bench with coverage and mutants under the sign-off command, synthesis,
 through detailed routing and GDS, the early sign-off on the placed layout, the layout and
 floorplan checks, the slack gates after placement and routing, the clock and TopMetal2 checks,
 the scan shift and reset checks on the routed netlist, and equivalence of the routed netlist
-with the RTL. It takes about 25 minutes on 15 cores.
+with the RTL. It took 17 minutes on 15 cores in a clean clone.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and runs the project's own
 checks and the whole sign-off. `make figure` draws the picture above, `make power-sources`
