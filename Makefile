@@ -54,7 +54,7 @@ EQUIV_NETLIST ?= $(PLACED_NETLIST)
 CHECKED_NETLIST ?= $(PLACED_NETLIST)
 
 .PHONY: all model cases unit bench synth floorplan scan pdn place cts groute route picture early early-synth \
-    gds routed-picture figure topmetal2-check latency-check check-tests route-slack-check power-sources \
+    gds routed-picture figure congestion signoff-release signoff-extra topmetal2-check latency-check check-tests route-slack-check power-sources \
     layout-check floorplan-check slack-check scan-check reset-check clock-check equiv ci signoff clean
 
 all: synth
@@ -261,6 +261,24 @@ ci: model unit check-tests bench synth place early layout-check floorplan-check 
 signoff: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds
 	$(MAKE) scan-check reset-check clock-check topmetal2-check latency-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --out $(BUILD)/signoff
+
+# the release bars, on the same layout
+signoff-release: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --release --out $(BUILD)/signoff-release
+
+# the whole sign-off with the kit's extra DRC rules, which the committed configuration leaves out
+# for their time (over an hour on one core); the copy keeps the configuration's name
+EXTRA_CONFIG := $(BUILD)/extra/$(TOP).toml
+signoff-extra: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds
+	mkdir -p $(dir $(EXTRA_CONFIG))
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(EXTRA_CONFIG)
+	grep -q '^extra_rules = true$$' $(EXTRA_CONFIG)
+	$(SIGNOFF) run $(EXTRA_CONFIG) -D layout=$(FINAL_LAYOUT) --out $(BUILD)/signoff-extra
+
+# tracks over capacity at the history channel mouths and the east margin after global route
+congestion: $(PNR_DIR)/groute.odb
+	$(PYTHON) flow/congestion_map.py $(PNR_DIR)/reports/congestion.rpt $(PNR_DIR)/groute.def \
+	    --image $(PNR_DIR)/congestion.png
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(UNIT_DIR) $(CHECK_DIR) $(BUILD)/signoff $(BUILD)/signoff-*
