@@ -10,9 +10,13 @@ sends one 64-bit report a search. It has four clocks (`core_clk`, `smp_clk`, `fa
 
 ![Routed layout](doc/figures/layout.png)
 
-The picture is the routed layout of commit 0c3db21 (run r06): capture buffers in the south-west, the
-peak, hypothesis and beam tables along the north edge, the history stack in the east, and the
-eight lane regions between them.
+The picture is the routed layout of commit 0c3db21 (run r07), drawn by `make figure` together
+with a [larger copy](doc/figures/layout_large.png): capture buffers in the south-west, the peak,
+hypothesis and beam tables along the north edge, the history stack in the east, and the eight
+lane regions between them. Cells are coloured by unit, and logic that synthesis left unnamed
+takes the unit of its neighbours. The `core_clk` trunk runs from the root mux on the west edge
+through the root gate in the channel between the lane columns and is drawn down six buffer
+levels. Supply straps and signal routing are left out.
 
 ## Status
 
