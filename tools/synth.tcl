@@ -20,9 +20,18 @@ foreach macro $::env(SRAM_MACROS) {
 }
 
 # registers keep their names and polarity, and constant or equal ones stay, because the sign-off
-# check against the RTL pairs registers by name
-set_register_policy keep
-set_keep_registers
+# check against the RTL pairs registers by name. SYNTH_REGISTERS=free drops the keeping, only to
+# measure what it costs, and that netlist must not go to layout.
+set registers keep
+if {[info exists ::env(SYNTH_REGISTERS)] && $::env(SYNTH_REGISTERS) ne ""} {
+    set registers $::env(SYNTH_REGISTERS)
+}
+if {$registers eq "keep"} {
+    set_register_policy keep
+    set_keep_registers
+} elseif {$registers ne "free"} {
+    error "SYNTH_REGISTERS is keep or free, not $registers"
+}
 set_design_rules -same_polarity
 
 # sources

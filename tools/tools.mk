@@ -10,8 +10,9 @@ EQUIV_THREADS := 4
 EQUIV_BUDGET_S := 1800
 
 # synthesis: OUT, FILELIST, SDC, PARAMETER=VALUE list, LOG
-synthesize = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SIGNOFF_SDC_DIR=$(SIGNOFF_HOME) \
-    $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1
+SYNTH_REGISTERS ?= keep
+synthesize = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_REGISTERS=$(SYNTH_REGISTERS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+    SIGNOFF_SDC_DIR=$(SIGNOFF_HOME) $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1
 
 # the summary line of a synthesis log, and a clock missed by far, which relaxes the whole clock
 synth_summary = grep -h "FLOW-040" $(1)
