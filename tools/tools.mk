@@ -18,6 +18,9 @@ synthesize = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_REGISTERS=$(SYNTH_REGISTERS) S
 synth_summary = grep -h "FLOW-040" $(1)
 synth_missed = grep -h "FLOW-042" $(1)
 
+# registers that only the keeping holds, by unit, and what they cost: KEEP-OUT, FREE-OUT
+kept_registers = $(PYTHON) tools/kept_registers.py --keep $(1) --free $(2)
+
 # one stage script of the layout, run from the project root: LOG, SCRIPT
 pnr_run = FLOW_HOOKS=tools/pnr_hooks.tcl $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(1) $(2)
 
