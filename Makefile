@@ -53,7 +53,7 @@ FINAL_LAYOUT := $(PNR_DIR)/final
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
 CHECKED_NETLIST ?= $(PLACED_NETLIST)
 
-.PHONY: all model cases unit bench synth floorplan scan pdn place cts groute route picture early early-synth \
+.PHONY: all model cases unit bench synth kept-registers floorplan scan pdn place cts groute route picture early early-synth \
     gds routed-picture figure topmetal2-check latency-check check-tests route-slack-check power-sources \
     layout-check floorplan-check slack-check scan-check reset-check clock-check equiv ci signoff clean
 
@@ -96,6 +96,11 @@ $(SYNTH_NETLIST): $(RTL_LIST) $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl
 	$(call synth_summary,$(SYNTH_DIR)/synth.log)
 	cat $(SYNTH_DIR)/counts.txt
 	! $(call synth_missed,$(SYNTH_DIR)/synth.log)
+
+# registers that synthesis keeps only for the sign-off's pairing by name, against a build without it
+kept-registers: $(SYNTH_NETLIST)
+	$(MAKE) synth SYNTH_DIR=$(BUILD)/synth-free SYNTH_REGISTERS=free
+	$(call kept_registers,$(SYNTH_DIR),$(BUILD)/synth-free)
 
 # layout stages
 PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) OUT=$(PNR_DIR)
