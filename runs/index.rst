@@ -22,11 +22,14 @@ r05     (same run)                   detail route  +0.297      0           +0.05
 r06     clean build by make          global route  +0.192      0           -0.052 (slow) 2,190 adj.  --     2.23
 r06     (same run)                   detail route  +0.304      0           +0.054       --          0      2.24
 r07     sign-off of r06              extracted     +0.310      0           +0.039       --          0      2.24
+r09     registers kept (committed)   synthesis     +0.29 est.  --          --           --          --     1.87
+r09     (same run) not kept          synthesis     +0.18 est.  --          --           --          --     1.77
 ======  ===========================  ============  ==========  ==========  ===========  ==========  =====  ============
 
 The synthesis figure of r01 is the synthesis tool's own estimate of the layout. Runs r02 and r03
 used the first synthesis netlist (121,566 cells), r04 and r05 the netlist with the tap registers
-(123,458 cells).
+(123,458 cells). The synthesis figures of r09 are the same estimate, and its second row is a
+netlist that never went to layout.
 
 .. toctree::
 
@@ -37,3 +40,4 @@ used the first synthesis netlist (121,566 cells), r04 and r05 the netlist with t
    r06_clean_build
    r07_signoff
    r08_rtl_freeze
+   r09_kept_registers
