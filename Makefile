@@ -18,6 +18,7 @@ PNR_DIR := $(BUILD)/pnr
 EQUIV_DIR := $(BUILD)/equiv
 UNIT_DIR := $(BUILD)/unit
 CHECK_DIR := $(BUILD)/checks
+HANDOFF_DIR := $(BUILD)/handoff
 
 RTL_LIST := rtl/files.f
 FUNC_SDC := constraints/func.sdc
@@ -51,11 +52,15 @@ PLACED_DEF := $(PNR_DIR)/place.def
 PLACED_NETLIST := $(PNR_DIR)/place.v
 FINAL_LAYOUT := $(PNR_DIR)/final
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
+# the routed database that the hand-off views are written from. FINAL_LAYOUT itself must stay,
+# since the routing and GDS rules write to it
+HANDOFF_LAYOUT ?= $(FINAL_LAYOUT)
 CHECKED_NETLIST ?= $(PLACED_NETLIST)
 
 .PHONY: all model cases unit bench synth floorplan scan pdn place cts groute route picture early early-synth \
     gds routed-picture figure topmetal2-check latency-check check-tests route-slack-check power-sources \
-    layout-check floorplan-check slack-check scan-check reset-check clock-check equiv ci signoff clean
+    layout-check floorplan-check slack-check scan-check reset-check clock-check equiv ci signoff clean \
+    handoff handoff-views
 
 all: synth
 
@@ -147,6 +152,8 @@ $(FINAL_LAYOUT).def: $(PNR_DIR)/groute.odb flow/route.tcl $(PNR_TIMED)
 $(FINAL_LAYOUT).v: $(FINAL_LAYOUT).def ;
 
 $(FINAL_LAYOUT).spef: $(FINAL_LAYOUT).def ;
+
+$(FINAL_LAYOUT).odb: $(FINAL_LAYOUT).def ;
 
 gds: $(FINAL_LAYOUT).gds
 
@@ -251,9 +258,65 @@ route-slack-check: $(FINAL_LAYOUT).def
 	    END { exit failed }' $(PNR_DIR)/reports/route.rpt
 	grep -q "^scene *clock *setup WNS" $(PNR_DIR)/reports/route.rpt
 
+# hand-off views of the routed block, each corner's timing in a session of its own
+HANDOFF_VIEWS := func_slow func_typ func_fast shift_slow shift_fast
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_JOBS ?= 5
+HANDOFF_LOG_DIR := $(HANDOFF_DIR)/logs
+# capacitance of the nominal extraction at each corner, as the sign-off scales it
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_typ := 1
+SPEF_SCALE_fast := 0.88
+HANDOFF_ENV = LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
+handoff_run = $(HANDOFF_ENV) $(3) $(call pnr_run,$(HANDOFF_LOG_DIR)/$(1).log,flow/$(2).tcl) > /dev/null \
+    || { tail -20 $(HANDOFF_LOG_DIR)/$(1).log; exit 1; }
+view_mode = $(firstword $(subst _, ,$(1)))
+view_corner = $(lastword $(subst _, ,$(1)))
+
+HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_pg.v \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
+    $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/$(TOP)_$(view).lib $(HANDOFF_DIR)/$(TOP)_$(view).sdc)
+
+handoff:
+	$(MAKE) -j $(HANDOFF_JOBS) handoff-views
+
+handoff-views: $(HANDOFF_FILES)
+
+$(HANDOFF_LOG_DIR):
+	mkdir -p $@
+
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT).gds
+	mkdir -p $(HANDOFF_DIR)
+	cp $< $@
+
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_LAYOUT).spef
+	mkdir -p $(HANDOFF_DIR)
+	grep -m 1 -q '^\*C_UNIT 1 PF$$' $<
+	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@
+
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_LAYOUT).odb flow/handoff_abstract.tcl $(PNR_COMMON) | $(HANDOFF_LOG_DIR)
+	$(call handoff_run,abstract,handoff_abstract)
+
+$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_pg.v: $(HANDOFF_DIR)/$(TOP).lef ;
+
+# the timing views come from the constraints without their input drivers
+$(HANDOFF_DIR)/work/%_undriven.sdc: constraints/%.sdc
+	mkdir -p $(HANDOFF_DIR)/work
+	grep -v '^\s*set_driving_cell' $< > $@
+
+define handoff_view
+$(HANDOFF_DIR)/$(TOP)_$(1).lib: $(HANDOFF_LAYOUT).odb $(HANDOFF_DIR)/$(TOP)_$(call view_corner,$(1)).spef \
+    $(HANDOFF_DIR)/work/$(call view_mode,$(1))_undriven.sdc flow/handoff_timing.tcl $(PNR_COMMON) | $(HANDOFF_LOG_DIR)
+	$$(call handoff_run,timing_$(1),handoff_timing,MODE=$(call view_mode,$(1)) CORNER=$(call view_corner,$(1)))
+
+$(HANDOFF_DIR)/$(TOP)_$(1).sdc: $(HANDOFF_DIR)/$(TOP)_$(1).lib ;
+
+endef
+$(foreach view,$(HANDOFF_VIEWS),$(eval $(call handoff_view,$(view))))
+
 # the flow through detailed routing, its checks, and equivalence of the routed netlist
 ci: model unit check-tests bench synth place early layout-check floorplan-check slack-check route route-slack-check \
-    gds topmetal2-check clock-check latency-check
+    gds handoff topmetal2-check clock-check latency-check
 	$(MAKE) scan-check reset-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_LAYOUT).v
 
@@ -263,4 +326,4 @@ signoff: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --out $(BUILD)/signoff
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(UNIT_DIR) $(CHECK_DIR) $(BUILD)/signoff $(BUILD)/signoff-*
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(UNIT_DIR) $(CHECK_DIR) $(HANDOFF_DIR) $(BUILD)/signoff $(BUILD)/signoff-*
