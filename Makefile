@@ -60,7 +60,7 @@ CHECKED_NETLIST ?= $(PLACED_NETLIST)
 .PHONY: all model cases unit bench synth floorplan scan pdn place cts groute route picture early early-synth \
     gds routed-picture figure topmetal2-check latency-check check-tests route-slack-check power-sources \
     layout-check floorplan-check slack-check scan-check reset-check clock-check equiv ci signoff clean \
-    handoff handoff-views
+    handoff handoff-views handoff-checks handoff-layout-check handoff-netlist-check handoff-sdc-check
 
 all: synth
 
@@ -278,7 +278,7 @@ HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_D
     $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/$(TOP)_$(view).lib $(HANDOFF_DIR)/$(TOP)_$(view).sdc)
 
 handoff:
-	$(MAKE) -j $(HANDOFF_JOBS) handoff-views
+	$(MAKE) -j $(HANDOFF_JOBS) handoff-checks
 
 handoff-views: $(HANDOFF_FILES)
 
@@ -311,8 +311,28 @@ $(HANDOFF_DIR)/$(TOP)_$(1).lib: $(HANDOFF_LAYOUT).odb $(HANDOFF_DIR)/$(TOP)_$(ca
 
 $(HANDOFF_DIR)/$(TOP)_$(1).sdc: $(HANDOFF_DIR)/$(TOP)_$(1).lib ;
 
+handoff-check-$(1): $(HANDOFF_FILES) | $(HANDOFF_LOG_DIR)
+	$$(call handoff_run,check_$(1),handoff_check,MODE=$(call view_mode,$(1)) CORNER=$(call view_corner,$(1)))
+	grep -E '^(ok|FAIL|note|hand-off)' $(HANDOFF_LOG_DIR)/check_$(1).log
 endef
 $(foreach view,$(HANDOFF_VIEWS),$(eval $(call handoff_view,$(view))))
+.PHONY: $(foreach view,$(HANDOFF_VIEWS),handoff-check-$(view))
+
+handoff-layout-check: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).gds
+	$(KLAYOUT_PYTHON) flow/check_handoff_layout.py --lef $(HANDOFF_DIR)/$(TOP).lef --gds $(HANDOFF_DIR)/$(TOP).gds --top $(TOP)
+
+handoff-netlist-check: $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_pg.v | $(HANDOFF_LOG_DIR)
+	$(call handoff_run,check_netlists,check_handoff_netlists)
+	grep -E '^(ok|FAIL|hand-off)' $(HANDOFF_LOG_DIR)/check_netlists.log
+
+# the SDC must stand alone at the chip: no sourced file and no path of this machine
+handoff-sdc-check: $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/$(TOP)_$(view).sdc)
+	tests/handoff_sdc_check.sh $^
+
+handoff-checks: handoff-layout-check handoff-netlist-check handoff-sdc-check \
+    $(foreach view,$(HANDOFF_VIEWS),handoff-check-$(view))
+	for file in $(HANDOFF_FILES); do test -s $$file || { echo "FAIL  $$file missing or empty"; exit 1; }; done
+	ls -l $(HANDOFF_FILES)
 
 # the flow through detailed routing, its checks, and equivalence of the routed netlist
 ci: model unit check-tests bench synth place early layout-check floorplan-check slack-check route route-slack-check \
