@@ -60,7 +60,7 @@ CHECKED_NETLIST ?= $(PLACED_NETLIST)
 .PHONY: all model cases unit bench synth floorplan scan pdn place cts groute route picture early early-synth \
     gds routed-picture figure topmetal2-check latency-check check-tests route-slack-check power-sources \
     layout-check floorplan-check slack-check scan-check reset-check clock-check equiv ci signoff clean \
-    handoff handoff-views handoff-checks handoff-layout-check handoff-netlist-check handoff-sdc-check
+    handoff handoff-views handoff-checks handoff-layout-check handoff-netlist-check handoff-sdc-check handoff-check-tests
 
 all: synth
 
@@ -334,9 +334,14 @@ handoff-checks: handoff-layout-check handoff-netlist-check handoff-sdc-check \
 	for file in $(HANDOFF_FILES); do test -s $$file || { echo "FAIL  $$file missing or empty"; exit 1; }; done
 	ls -l $(HANDOFF_FILES)
 
+# the hand-off checks, each seen failing on a spoilt copy of the views
+handoff-check-tests: handoff-views
+	HANDOFF_VIEWS_DIR=$(HANDOFF_DIR) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) \
+	    tests/handoff_check_test.sh env $(call pnr_run,/dev/null,)
+
 # the flow through detailed routing, its checks, and equivalence of the routed netlist
 ci: model unit check-tests bench synth place early layout-check floorplan-check slack-check route route-slack-check \
-    gds handoff topmetal2-check clock-check latency-check
+    gds handoff handoff-check-tests topmetal2-check clock-check latency-check
 	$(MAKE) scan-check reset-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_LAYOUT).v
 
