@@ -8,9 +8,174 @@ specification.
 Views
 -----
 
-``make handoff`` builds the views that the chip reads: the GDS, the LEF abstract, Liberty views
-at the slow, typical and fast corners, the final netlist, the SPEF of each corner and the SDC
-of both modes. The block is one hardened level, ``ortler_nbm``, with its eleven SRAMs inside.
+The block is one hardened level, ``ortler_nbm``, with its eleven SRAMs inside. ``make handoff``
+writes its views into ``build/handoff`` from the flow's final routed database
+(``build/pnr/final``), and checks that each of them reads back. ``make ci`` builds and checks
+them after routing and GDS. To write them from another routed database, give its path without
+the extension as ``HANDOFF_LAYOUT``. ``FINAL_LAYOUT`` must not be changed for this, because the
+routing and GDS rules write to it.
+
+==============================  ===================================================================
+File                            Contents
+==============================  ===================================================================
+``ortler_nbm.gds``              the stream that the sign-off reads, copied from the flow
+``ortler_nbm.lef``              abstract with outline, signal and supply pins and obstructions
+``ortler_nbm.v``                routed netlist without supply connections
+``ortler_nbm_pg.v``             routed netlist with ``VDD`` and ``VSS`` on every cell and SRAM
+``ortler_nbm_CORNER.spef``      parasitics of the routed wires at ``slow``, ``typ`` and ``fast``
+``ortler_nbm_MODE_CORNER.lib``  Liberty timing model of ``func`` at ``slow``, ``typ`` and ``fast``,
+                                ``shift`` at ``slow`` and ``fast``
+``ortler_nbm_MODE_CORNER.sdc``  constraints of the same five modes and corners
+==============================  ===================================================================
+
+Both netlists leave out the fill cells, which have no pins but the supplies.
+
+Abstract
+~~~~~~~~
+
+The LEF gives the die of 3,100 x 1,950 um with its origin at the lower left corner. The 281
+signal pins lie on the die's edge, on Metal2 along the south edge and on Metal3 along the west
+edge, in the order of the pin section below, and carry the antenna areas of the wires behind
+them. ``VDD`` and ``VSS`` are pins on the TopMetal1 straps, 254 shapes in all. Metal1 to Metal5
+are obstructed over the whole die. TopMetal1 carries no obstruction, because the straps are its
+only shapes and they are pins, and TopMetal2 is left to the chip.
+
+Corners and parasitics
+~~~~~~~~~~~~~~~~~~~~~~
+
+======  ================================  ========================  ===========================
+Corner  Standard cells                    SRAMs                     Capacitance of the wires
+======  ================================  ========================  ===========================
+slow    ``slow_1p08V_125C``               ``slow_1p08V_125C``       1.12 times nominal
+typ     ``typ_1p20V_25C``                 ``typ_1p20V_25C``         nominal
+fast    ``fast_1p32V_m40C``               ``fast_1p32V_m55C``       0.88 times nominal
+======  ================================  ========================  ===========================
+
+The flow extracts the routed layout once, with the platform's rules (``IHP_rcx_patterns.rules``,
+which the kit also ships for OpenRCX). These rules are nominal only. The kit's other rule sets
+(``ihp-sg13g2.min``, ``nom`` and ``max.magic.rules``) are made by open tools and spread about 12%
+either way in capacitance, so the slow and fast SPEF take the nominal extraction with its
+capacitance unit scaled by 1.12 and 0.88, as the sign-off's timing does. Resistance is nominal at
+every corner. The typical SPEF is the flow's extraction unchanged.
+
+Timing models and constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each Liberty model is written from the routed database with the corner's cell and SRAM views,
+the corner's SPEF and the mode's constraints, in a timing session that loads that one corner
+alone. With several corners loaded, a fast model would take slow clock-to-output delays. The
+constraints are read without their ``set_driving_cell`` lines, because a driver at the clock
+port would be counted into every arc of the model. The models contain the clock tree, so the
+chip's clock arrives at the block's clock pins as ideal.
+
+The SDC of each mode and corner is written by the timing engine from the same session. It
+contains every clock with its uncertainty, the case analysis, the derates, the loads and fanout
+limit, the port budgets and every exception, and it sources no file. The port budgets of the
+interface manual count from the mean clock arrival at the block's registers, which the block's
+own constraints find through a reference register. The SDC resolves that reference to a number
+at its corner. An input budget adds the late arrival of the reference register for ``-max`` and
+the early arrival for ``-min``, which is exactly how the timer counts it, and an output budget
+subtracts the mean of the two. The register and its arrivals are named in a comment above the
+first budget that uses them. Since the arrivals differ between corners, each corner has its own
+SDC. The SDC sets no input drivers.
+
+The early and late arrivals at the reference registers, in ns, are:
+
+============  ======================================  =====================
+Mode, corner  ``core_clk`` (``scan_clk`` in shift)    ``fab_clk``
+============  ======================================  =====================
+func, slow    1.788, 1.976                            0.726, 0.803
+func, typ     1.122, 1.240                            0.457, 0.505
+func, fast    0.750, 0.829                            0.307, 0.340
+shift, slow   1.873, 2.070                            --
+shift, fast   0.791, 0.874                            --
+============  ======================================  =====================
+
+Read-back checks
+~~~~~~~~~~~~~~~~
+
+``make handoff`` fails when a view is missing or empty, or when one of these checks fails:
+
+=============================  ==================================================================
+Check                          What must hold
+=============================  ==================================================================
+LEF against GDS                the same outline, the same signal pins with equal shapes on equal
+                               layers and each GDS label inside its pin, every signal pin on the
+                               die's edge, the TopMetal1 supply shapes equal to the GDS pins of
+                               ``VDD`` and ``VSS``, obstructions covering the die on Metal1 to
+                               Metal5 and on no other layer, and no LEF statement left unread
+netlists                       both link against the cell and SRAM views with the same number of
+                               instances, the plain one has no supply connection, and in the
+                               other every supply pin is tied to its rail
+SDC text                       no ``source``, no reference pin, no absolute path, a clock and
+                               numeric port budgets
+timing, each mode and corner   the four sessions below run, and their slacks agree
+=============================  ==================================================================
+
+The timing check runs four sessions for each of the five modes and corners and compares the
+worst setup and hold slack of every path group (each clock, ``asynchronous`` and the paths
+under ``set_max_delay``), over the ends inside the block, from the inputs and at the outputs.
+
+======================  ======================================================================
+Session                 Reads
+======================  ======================================================================
+flow                    the routed database, the corner's SPEF and the committed constraints,
+                        one corner and mode alone, as the sign-off times them
+undriven                the same, with the constraints that the views are written from
+view                    the hand-off netlist, SPEF and SDC
+model                   the Liberty model in a wrapper with the block's ports, under the
+                        hand-off SDC
+======================  ======================================================================
+
+==================  ==========  =================================================================
+Comparison          Limit       Reason
+==================  ==========  =================================================================
+undriven and view   1 ps        the SDC is written with six digits and the netlist and SPEF are
+                                those of the routed database
+undriven and view,  100 ps      the timer credits each output path with the clock path that its
+at the outputs                  launch shares with the reference register, which one number can't
+                                carry, and the mean lies within half the early to late spread of the
+                                reference register (94 ps for ``core_clk`` at the slow corner,
+                                25 ps measured at most)
+flow and view       200 ps      the views drop the ``sg13g2_buf_4`` that the committed constraints
+                                put on every input, whose delay reached 151 ps on the reset inputs
+                                at the slow corner
+view and model      10 ps       the model interpolates its tables (5 ps measured at most), and is
+                                judged on the port paths of each clock
+==================  ==========  =================================================================
+
+Each check is seen failing in ``make handoff-check-tests`` on spoilt copies of the views: a
+truncated LEF, a LEF pin moved by 1 um, a shorter core clock in the SDC, a truncated and a
+missing Liberty model, a supply pin tied to the wrong rail, an SDC that sources a file, and a
+flow limit of 20 ps.
+
+Results
+~~~~~~~
+
+The figures come from the routed database of the flow and from one run of ``make handoff``
+on it. Slack is in ns, worst over all path groups. The flow column reads the committed
+constraints, the view column the hand-off netlist, SPEF and SDC. At the slow corner in
+functional mode the worst setup and hold paths are in the core domain. At the typical and fast
+corners the worst setup path starts at ``rpt_ready``, where the input driver shows.
+
+============  ===========  ===========  ==========  ==========  ===================  ==================
+Mode, corner  Setup, flow  Setup, view  Hold, flow  Hold, view  Port setup, view /   Port hold, view /
+                                                                model                model
+============  ===========  ===========  ==========  ==========  ===================  ==================
+func, slow    0.289        0.289        0.225       0.225       1.353 / 1.353        0.352 / 0.352
+func, typ     2.340        2.411        0.106       0.106       2.411 / 2.411        0.196 / 0.196
+func, fast    2.972        3.010        0.035       0.035       3.010 / 3.010        0.117 / 0.117
+shift, slow   25.643       25.754       0.225       0.225       25.754 / 25.754      10.250 / 10.250
+shift, fast   28.220       28.253       0.035       0.035       28.253 / 28.252      10.052 / 10.052
+============  ===========  ===========  ==========  ==========  ===================  ==================
+
+Note that the Liberty models do not hold the paths under ``set_max_delay -ignore_clock_latency``
+correctly: the resets, ``stop_req``, ``tune_ack`` and ``scan_in`` in functional mode, and the
+``tune_*``, ``stop_ack`` and ``scan_out`` outputs. The model's arcs contain the clock tree, which
+these exceptions leave out. At the slow corner the model gives 6.676 ns of setup slack from such
+inputs where the netlist gives 4.913 ns, and 2.033 ns to such outputs where the netlist gives
+4.189 ns. The recovery checks from the reset ports have no path group in the model. The chip
+must time these paths on the netlist and SPEF.
 
 Placement and power
 -------------------

@@ -98,8 +98,14 @@ It runs the reference model's tests, the unit benches, the project's own check t
 top-level bench with coverage and mutants under the sign-off command, synthesis, the whole flow
 through detailed routing and GDS, the early sign-off on the placed layout, the layout and
 floorplan checks, the slack gates after placement and routing, the clock and TopMetal2 checks,
-the scan shift and reset checks on the routed netlist, and equivalence of the routed netlist
-with the RTL. It took 17 minutes on 15 cores in a clean clone.
+the scan shift and reset checks on the routed netlist, the hand-off views with their read-back
+checks, and equivalence of the routed netlist with the RTL. It took 17 minutes on 15 cores in a
+clean clone, before the hand-off views were added.
+
+`make handoff` writes the views that the chip reads (GDS, LEF abstract, Liberty models, netlists,
+SPEF and SDC) into `build/handoff` and checks that they read back. The integration notes list
+them. On the routed database of the current layout it took 37 seconds, the five timing corners
+running side by side.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and runs the project's own
 checks and the whole sign-off. `make figure` draws the picture above, `make power-sources`
