@@ -104,8 +104,8 @@ clean clone, before the hand-off views were added.
 
 `make handoff` writes the views that the chip reads (GDS, LEF abstract, Liberty models, netlists,
 SPEF and SDC) into `build/handoff` and checks that they read back. The integration notes list
-them. On the routed database of the current layout it took 37 seconds, the five timing corners
-running side by side.
+them. On the routed database of the current layout it took 20 to 37 seconds over three runs, the
+five timing corners running side by side.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and runs the project's own
 checks and the whole sign-off. `make figure` draws the picture above, `make power-sources`
