@@ -55,10 +55,13 @@ module ortler_nbm #(
     logic fab_rst_n_s;
     logic gate_enable;
     logic stopping;
+    logic resumed;
 
     // buffer grant
     logic [1:0] arm;
     logic [1:0] filled;
+    logic [1:0] arm_echo;
+    logic       heartbeat;
 
     // bridges
     logic        core_req;
@@ -227,7 +230,8 @@ module ortler_nbm #(
         .core_reset_waiting (core_reset_waiting),
         .gate_enable        (gate_enable),
         .stop_ack           (stop_ack),
-        .stopping           (stopping)
+        .stopping           (stopping),
+        .resumed            (resumed)
     );
 
     ahb_slave u_ahb_slave (
@@ -273,6 +277,8 @@ module ortler_nbm #(
         .iq_slot        (iq_slot),
         .arm            (arm),
         .filled         (filled),
+        .arm_echo       (arm_echo),
+        .heartbeat      (heartbeat),
         .core_enable    (enable),
         .cap_a_enable   (cap_a_enable),
         .cap_a_write    (cap_a_write),
@@ -517,6 +523,9 @@ module ortler_nbm #(
         .tune_ack      (tune_ack),
         .arm           (arm),
         .filled        (filled),
+        .arm_echo      (arm_echo),
+        .heartbeat     (heartbeat),
+        .resumed       (resumed),
         .search_valid  (search_valid),
         .search_buffer (search_buffer),
         .search_beam   (search_beam),

@@ -76,6 +76,11 @@ reason = "levels between domains: buffer grants and filled flags, the synchroniz
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_capture.heartbeat", "u_capture.arm_echo"]
+reason = "levels from the sample side to the scheduler: the heartbeat that its watchdog follows and the echo of each buffer grant"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_ahb_slave.core_req", "u_ahb_slave.smp_req", "u_config_regs.core_ack", "u_capture.smp_ack"]
 reason = "four-phase request and acknowledge of the core and sample bridges"
 

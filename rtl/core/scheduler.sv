@@ -21,6 +21,9 @@ module scheduler (
 
     output logic [1:0]  arm,
     input  logic [1:0]  filled,
+    input  logic [1:0]  arm_echo,
+    input  logic        heartbeat,
+    input  logic        resumed,
 
     output logic        search_valid,
     output logic        search_buffer,
@@ -44,6 +47,9 @@ module scheduler (
     localparam logic [1:0] FULL = 2'd2;
     localparam logic [1:0] SEARCHING = 2'd3;
 
+    // eight core cycles without a heartbeat change (see the reset and clock-stop chapter)
+    localparam logic [3:0] QUIET_LIMIT = 4'd8;
+
     typedef enum logic [2:0] {
         TUNE_IDLE,
         TUNE_LOOKUP,
@@ -56,6 +62,11 @@ module scheduler (
     tune_step_t  tune_step;
     logic        ack_sync;
     logic [1:0]  filled_sync;
+    logic [1:0]  echo_sync;
+    logic        heartbeat_sync;
+    logic        heartbeat_seen;
+    logic [3:0]  quiet_cycles;
+    logic        heartbeat_lost;
     logic        queue_empty;
     logic [5:0]  head_beam;
     logic        pop;
@@ -68,6 +79,9 @@ module scheduler (
     logic [1:0]  ready;
     logic [1:0]  granted;
     logic [1:0]  full;
+    logic [1:0]  withdrawn;
+    logic [1:0]  withdraw;
+    logic        repeat_tune;
     logic        searching_buffer;
     logic        drop;
 
@@ -93,6 +107,44 @@ module scheduler (
         .q     (filled_sync[1])
     );
 
+    sync_bit u_echo0_sync (
+        .clk   (clk),
+        .rst_n (block_rst_n),
+        .d     (arm_echo[0]),
+        .q     (echo_sync[0])
+    );
+
+    sync_bit u_echo1_sync (
+        .clk   (clk),
+        .rst_n (block_rst_n),
+        .d     (arm_echo[1]),
+        .q     (echo_sync[1])
+    );
+
+    sync_bit u_heartbeat_sync (
+        .clk   (clk),
+        .rst_n (block_rst_n),
+        .d     (heartbeat),
+        .q     (heartbeat_sync)
+    );
+
+    // sample clock watchdog
+    always_ff @(posedge clk or negedge block_rst_n) begin
+        if (!block_rst_n) begin
+            heartbeat_seen <= 1'b0;
+            quiet_cycles <= 4'd0;
+        end else begin
+            heartbeat_seen <= heartbeat_sync;
+            if (heartbeat_sync != heartbeat_seen) begin
+                quiet_cycles <= 4'd0;
+            end else if (!heartbeat_lost) begin
+                quiet_cycles <= quiet_cycles + 4'd1;
+            end
+        end
+    end
+
+    assign heartbeat_lost = (quiet_cycles == QUIET_LIMIT);
+
     // request queue
     request_queue u_queue (
         .clk         (clk),
@@ -112,8 +164,13 @@ module scheduler (
             ready[k] = (buffer_state[k] == FREE) && !filled_sync[k];
             granted[k] = (buffer_state[k] == GRANTED);
             full[k] = (buffer_state[k] == FULL);
+            withdraw[k] = granted[k] && !withdrawn[k] && (heartbeat_lost || resumed);
         end
     end
+
+    // a withdrawn grant is tuned again once the sample side has dropped it
+    assign repeat_tune = granted[target_buffer] && withdrawn[target_buffer] && !arm[target_buffer]
+        && !echo_sync[target_buffer] && !filled_sync[target_buffer];
 
     assign searching = (buffer_state[0] == SEARCHING) || (buffer_state[1] == SEARCHING);
     assign searching_buffer = (buffer_state[1] == SEARCHING);
@@ -161,6 +218,8 @@ module scheduler (
                         newest_buffer <= pop_buffer;
                         next_search <= next_search + 16'd1;
                         tune_step <= TUNE_LOOKUP;
+                    end else if (repeat_tune) begin
+                        tune_step <= TUNE_SETUP;
                     end
                 end
                 TUNE_LOOKUP: begin
@@ -204,6 +263,7 @@ module scheduler (
                 buffer_number[k] <= 16'd0;
             end
             arm <= 2'b00;
+            withdrawn <= 2'b00;
         end else begin
             for (int k = 0; k < 2; k++) begin
                 if (pop && (pop_buffer == k[0])) begin
@@ -218,10 +278,19 @@ module scheduler (
                             arm[k] <= 1'b1;
                         end
                     end
+                    // A withdrawn grant stays high until its echo is seen, so that the sample
+                    // side sees it fall even when the grant reached it only through a clock stop.
                     GRANTED: begin
-                        if (filled_sync[k]) begin
+                        if (withdraw[k]) begin
+                            withdrawn[k] <= 1'b1;
+                        end else if (!withdrawn[k] && filled_sync[k]) begin
                             buffer_state[k] <= FULL;
                             arm[k] <= 1'b0;
+                        end else if (withdrawn[k] && arm[k] && echo_sync[k]) begin
+                            arm[k] <= 1'b0;
+                        end else if (withdrawn[k] && (tune_step == TUNE_HOLD) && (target_buffer == k[0])) begin
+                            arm[k] <= 1'b1;
+                            withdrawn[k] <= 1'b0;
                         end
                     end
                     FULL: begin
@@ -236,6 +305,13 @@ module scheduler (
                     end
                 endcase
             end
+        end
+    end
+
+    // a repeated tune is always for the buffer of the last pop
+    always_ff @(posedge clk) begin
+        if (block_rst_n && (tune_step == TUNE_IDLE) && !pop && repeat_tune) begin
+            assert (buffer_beam[target_buffer] == tune_beam);
         end
     end
 

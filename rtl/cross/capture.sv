@@ -9,6 +9,8 @@ module capture (
 
     input  logic [1:0]  arm,
     output logic [1:0]  filled,
+    output logic [1:0]  arm_echo,
+    output logic        heartbeat,
     input  logic        core_enable,
 
     output logic [3:0]  cap_a_enable,
@@ -47,6 +49,7 @@ module capture (
     logic        write_buffer;
     logic        capturing;
     logic        capture_buffer;
+    logic        abort;
     logic [9:0]  sample_count;
     logic [3:0]  write_enable;
     logic [8:0]  write_address;
@@ -105,12 +108,26 @@ module capture (
         .q     (enable_sync)
     );
 
+    // heartbeat and grant echo
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            heartbeat <= 1'b0;
+            arm_echo <= 2'b00;
+        end else begin
+            heartbeat <= !heartbeat;
+            arm_echo <= arm_sync;
+        end
+    end
+
     // capture sequence
+    // A grant withdrawn during its capture aborts it, and the next grant starts again from
+    // sample 0.
     assign free = arm_sync & ~filled;
     assign slot_taken = slot && !capturing && (free != 2'b00);
     assign slot_buffer = !free[0];
     assign sample_taken = sample_valid && (capturing || slot_taken);
     assign write_buffer = capturing ? capture_buffer : slot_buffer;
+    assign abort = capturing && !arm_sync[capture_buffer];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -124,14 +141,17 @@ module capture (
         end else begin
             write_enable <= 4'b0000;
             finishing <= 2'b00;
-            finished <= finishing;
+            finished <= finishing & arm_sync;
 
             if (slot_taken) begin
                 capturing <= 1'b1;
                 capture_buffer <= slot_buffer;
             end
 
-            if (sample_taken) begin
+            if (abort) begin
+                capturing <= 1'b0;
+                sample_count <= 10'd0;
+            end else if (sample_taken) begin
                 write_enable[{write_buffer, sample_count[9]}] <= 1'b1;
                 sample_count <= sample_count + 10'd1;
                 if (sample_count == 10'd1023) begin
@@ -141,10 +161,10 @@ module capture (
             end
 
             for (int k = 0; k < 2; k++) begin
-                if (finished[k]) begin
-                    filled[k] <= 1'b1;
-                end else if (!arm_sync[k]) begin
+                if (!arm_sync[k]) begin
                     filled[k] <= 1'b0;
+                end else if (finished[k]) begin
+                    filled[k] <= 1'b1;
                 end
             end
         end

@@ -13,7 +13,8 @@ module stop_control #(
     input  logic                  core_reset_waiting,
     output logic                  gate_enable,
     output logic                  stop_ack,
-    output logic                  stopping
+    output logic                  stopping,
+    output logic                  resumed
 );
 
     localparam int HOLD_CYCLES = 15;
@@ -119,6 +120,17 @@ module stop_control #(
             stop_edges <= 3'd0;
         end else begin
             gate_enable <= ~idle;
+        end
+    end
+
+    // first gated edge after a stop
+    // Set while the gate is closed for a stop and cleared one cycle after it opens, so the
+    // gated units see it on exactly the first edge that the gate passes.
+    always_ff @(posedge clk or negedge block_rst_n) begin
+        if (!block_rst_n) begin
+            resumed <= 1'b0;
+        end else begin
+            resumed <= stopping & ~gate_enable;
         end
     end
 

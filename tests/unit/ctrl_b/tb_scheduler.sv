@@ -22,6 +22,9 @@ module tb_scheduler;
     logic        tune_ack = 1'b0;
     logic [1:0]  arm;
     logic [1:0]  filled = 2'b00;
+    logic [1:0]  arm_echo;
+    logic        heartbeat = 1'b0;
+    logic        resumed = 1'b0;
     logic        search_valid;
     logic        search_buffer;
     logic [5:0]  search_beam;
@@ -50,6 +53,13 @@ module tb_scheduler;
     logic abort_search = 1'b0;
 
     always #4 clk = ~clk;
+
+    // sample side: a heartbeat of a 32 ns clock, and the grant echoed about three sample edges late
+    always #16 heartbeat = ~heartbeat;
+
+    always @(arm) begin
+        arm_echo <= #90 arm;
+    end
 
     initial begin
         #2000000;
