@@ -55,7 +55,6 @@ module capture (
     logic [8:0]  write_address;
     logic [31:0] write_data;
     logic [1:0]  finishing;
-    logic [1:0]  finished;
 
     logic        request_sync;
     logic        accept;
@@ -121,7 +120,9 @@ module capture (
 
     // capture sequence
     // A grant withdrawn during its capture aborts it, and the next grant starts again from
-    // sample 0.
+    // sample 0. filled rises on the edge that writes the last sample. The core takes that word
+    // only after the filled synchronizer and the start of the search, at least three core
+    // cycles later, and software only after the grant has fallen.
     assign free = arm_sync & ~filled;
     assign slot_taken = slot && !capturing && (free != 2'b00);
     assign slot_buffer = !free[0];
@@ -136,12 +137,10 @@ module capture (
             sample_count <= 10'd0;
             write_enable <= 4'b0000;
             finishing <= 2'b00;
-            finished <= 2'b00;
             filled <= 2'b00;
         end else begin
             write_enable <= 4'b0000;
             finishing <= 2'b00;
-            finished <= finishing & arm_sync;
 
             if (slot_taken) begin
                 capturing <= 1'b1;
@@ -163,7 +162,7 @@ module capture (
             for (int k = 0; k < 2; k++) begin
                 if (!arm_sync[k]) begin
                     filled[k] <= 1'b0;
-                end else if (finished[k]) begin
+                end else if (finishing[k]) begin
                     filled[k] <= 1'b1;
                 end
             end
