@@ -57,7 +57,8 @@ module tb_capture_latency;
     int    gate_closed_cycles = 0;
     bit    capturing = 1'b0;
     real   worst = 0.0;
-    real   worst_from_write = 0.0;
+    real   best = 1.0e9;
+    real   worst_filled_lag = 0.0;
     int    worst_capture = -1;
 
     // clocks
@@ -231,7 +232,7 @@ module tb_capture_latency;
                 @(posedge smp_clk);
             end
 
-            // the offset from the slot edge to the rise of filled is taken from the previous
+            // the offset from the slot edge to the last sample write is taken from the previous
             // capture, so the first capture runs at the phase it finds
             if (capture > 0) begin
                 target = planned_phase(capture);
@@ -265,16 +266,17 @@ module tb_capture_latency;
         end
     end
 
-    // edges of the last sample writes
-    always @(posedge dut.u_capture.finished[0]) begin
-        write_time[0] = $realtime;
+    // the sample clock edge that writes the last sample of a buffer, address 511 of its upper half
+    always @(posedge dut.smp_root_clk) begin
+        if (dut.cap_a_enable[1] && dut.cap_a_write[1] && dut.cap_a_address0 == 9'd511) begin
+            write_time[0] = $realtime;
+        end
+        if (dut.cap_a_enable[3] && dut.cap_a_write[3] && dut.cap_a_address1 == 9'd511) begin
+            write_time[1] = $realtime;
+        end
     end
 
-    always @(posedge dut.u_capture.finished[1]) begin
-        write_time[1] = $realtime;
-    end
-
-    // capture done to the first read of WINDOW_START
+    // last sample write to the first read of WINDOW_START
     task automatic measure(int buffer);
         forever begin
             int capture;
@@ -288,18 +290,18 @@ module tb_capture_latency;
             real latency;
             real phase;
             real target;
-            real from_write;
+            real filled_lag;
             bit seen;
             bit gate_open;
 
             @(posedge dut.filled[buffer]);
-            done = $realtime;
+            done = write_time[buffer];
+            filled_lag = $realtime - done;
             phase = wrap(done - last_core_edge);
             gate_open = dut.gate_enable;
             capture = filled_count;
             filled_count++;
             filled_time.push_back(done);
-            from_write = done - write_time[buffer];
             if (capture >= captures) begin
                 fail($sformatf("capture done in buffer %0d without a capture", buffer));
                 continue;
@@ -327,10 +329,9 @@ module tb_capture_latency;
                 continue;
             end
             latency = read - done;
-            from_write += latency;
             cycles = int'($ceil(latency / CORE_PERIOD - 1.0e-6));
-            $display("capture %0d beam %0d buffer %0d memory %0d: phase %0.3f ns, latency %0.3f ns (%0d core edges), from the last write %0.3f ns, gate %s",
-                     capture, beam, buffer, memory, phase, latency, cycles, from_write,
+            $display("capture %0d beam %0d buffer %0d memory %0d: phase %0.3f ns, latency %0.3f ns (%0d core edges), filled %0.3f ns after the write, gate %s",
+                     capture, beam, buffer, memory, phase, latency, cycles, filled_lag,
                      gate_open ? "open" : "closed");
             if (capture > 0) begin
                 target = planned_phase(capture);
@@ -342,8 +343,11 @@ module tb_capture_latency;
                 worst = latency;
                 worst_capture = capture;
             end
-            if (from_write > worst_from_write) begin
-                worst_from_write = from_write;
+            if (latency < best) begin
+                best = latency;
+            end
+            if (filled_lag > worst_filled_lag) begin
+                worst_filled_lag = filled_lag;
             end
             measured++;
         end
@@ -443,7 +447,8 @@ module tb_capture_latency;
                  measured, (measured > 1) ? measured - 1 : 0, CORE_PERIOD / PHASES, FIRST_PHASE);
         $display("info gate closed at %0d of %0d capture done strobes, and in %0d core cycles during the captures",
                  gate_closed_at_done, filled_count, gate_closed_cycles);
-        $display("info from the last sample write: worst %0.2f ns", worst_from_write);
+        $display("info filled rises at most %0.2f ns after the last sample write, the first read follows it by at least %0.2f ns",
+                 worst_filled_lag, best);
         $display("latency worst %0.2f ns, limit %0.2f ns", worst, limit_ns);
         if (measured == 0) begin
             fail("no measurement");
