@@ -195,6 +195,16 @@ def search(capture, beam_words, hyp_words):
     return SearchResult(settings, peaks, best)
 
 
+# A capture that went on across a stop of smp_clk keeps samples 0 to STOP_AT - 1 of the
+# burst and then the burst from STOP_AT + LOST on, because the receiver goes on during the
+# stop. The block discards such a capture, and the testbench uses this to show why.
+def joined_capture(burst, stop_at, lost):
+    burst = np.asarray(burst)
+    if not 0 <= stop_at <= SAMPLES or lost < 0 or len(burst) < SAMPLES + lost:
+        raise ValueError("the burst must hold the capture and the samples lost in the stop")
+    return np.concatenate([burst[:stop_at], burst[stop_at + lost : SAMPLES + lost]])
+
+
 # history filters and rank
 
 def filter_step(state, measurement, count, filter_shift):

@@ -215,6 +215,33 @@ def test_search_planted_window():
     assert len(result.peaks) == 5
 
 
+def test_joined_capture_samples():
+    burst = np.arange(2 * (model.SAMPLES + 30)).reshape(-1, 2)
+    joined = model.joined_capture(burst, 100, 30)
+    assert len(joined) == model.SAMPLES
+    assert np.array_equal(joined[:100], burst[:100])
+    assert np.array_equal(joined[100:], burst[130 : model.SAMPLES + 30])
+    assert np.array_equal(model.joined_capture(burst, 1024, 30), burst[: model.SAMPLES])
+    with pytest.raises(ValueError):
+        model.joined_capture(burst[: model.SAMPLES], 100, 30)
+
+
+# a stop ahead of the unique word moves or hides the peak; one behind the window leaves the
+# report alone, so the report fields cannot tell every joined capture
+def test_joined_capture_search():
+    rng = np.random.default_rng(4)
+    taps = int(rng.integers(0, 1 << 63))
+    increments = [((h - 8) * (3 << 24)) & model.MASK32 for h in range(16)]
+    capture = planted_capture(rng, taps, 437, increments[9], 850 * math.sqrt(2), 200)
+    burst = np.concatenate([capture, random_capture(rng)[:20]])
+    whole = search_of(capture, taps, 0, 993, 16, increments).best
+    early = search_of(model.joined_capture(burst, 300, 20), taps, 0, 993, 16, increments).best
+    late = search_of(model.joined_capture(burst, 700, 20), taps, 0, 993, 16, increments).best
+    assert (whole.hyp, whole.timing) == (9, 437)
+    assert (early.hyp, early.timing) == (9, 417)
+    assert late == whole
+
+
 def test_peak_earliest_timing():
     taps = 0x0123456789ABCDEF
     symbols = make_cases.qpsk_symbols(taps)
