@@ -136,9 +136,11 @@ Second reading
        gate closed, is never seen by the gated bookkeeping, so a buffer stays granted or
        under search for good.
      - critical
-     - The buffer grant and the filled flag are levels, so a sample reset leaves the grant in
-       place and the capture restarts. The core reset is held inside until the gate has been
-       open for two cycles with it asserted, so the gated registers always see it.
+     - The buffer grant and the filled flag are levels, so a sample reset leaves both sides
+       consistent. The grant is withdrawn by the sample clock watchdog, or on the first gated
+       edge after the stop, and the capture is taken again under the same number (S4). The core
+       reset is held inside until the gate has been open for two cycles with it asserted, so the
+       gated registers always see it.
      - ``reset_min`` and ``idle_reset``: resets while the other clock is stopped or the gate is
        closed.
    * - S2
@@ -163,9 +165,17 @@ Second reading
      - A capture interrupted by a sample clock stop joins samples from two different bursts,
        and the block reports a normal search.
      - major
-     - Open. The capture resumes with the next samples after the stop, as the plan states.
-       Detecting the stop needs a watchdog on the core side that withdraws the grant.
-     - Listed as open in the README.
+     - Fixed. The sample side sends a heartbeat and an echo of each grant. The scheduler
+       withdraws an open grant after eight core cycles without a heartbeat change, and on the
+       first gated edge after every stop handshake. The sample side aborts a capture whose
+       grant falls, and the scheduler repeats the tune for the same search and grants the
+       buffer again once the echo has risen and fallen, so a new grant never merges with the
+       old one. A stop that removes two or more rising edges of ``smp_clk`` is always seen.
+     - ``stop_restart``: 21 captures stopped at a random sample and in the first and last
+       eight samples, for each order of core and sample clock stops and with two missing
+       ``smp_clk`` edges; the receiver runs on through the stops, every report word is checked
+       and every report must come from an uninterrupted capture. The run fails on the RTL
+       before the fix.
    * - S5
      - An AHB write can take effect and still be answered ERROR when a core reset returns the
        bridge to idle before the acknowledge crosses, and a retry then searches twice.

@@ -62,6 +62,10 @@ request for a search only after the previous capture is complete, so it never re
 receiver during a capture or captures during the terminal's own traffic. ``tune_ack`` and
 ``stop_req`` are asynchronous and synchronized inside.
 
+A capture that a stop of ``smp_clk``, a stop of the core or a sample reset may have split is
+discarded, and the block tunes the receiver again to the same beam. The receiver must then send
+that beam's burst again from its start at its next idle slot.
+
 Test
 ----
 

@@ -99,8 +99,10 @@ the terminal's own traffic is never captured. A capture starts with the first cy
 ``iq_slot`` in which ``iq_valid`` is high, in a buffer that the core has granted, and takes the
 next 1,024 cycles with ``iq_valid`` high. Sample n (0 to 1,023) of the capture is stored as
 ``{sign-extended iq_i, sign-extended iq_q}`` (I in bits 31:16). A slot strobe during a capture
-is ignored. A capture that the sample reset interrupts starts again at the next ``iq_slot``
-under the same search number.
+is ignored. A capture that a sample reset, a stop of ``smp_clk`` or a stop of the core may
+have split is discarded. The block then tunes the receiver again for the same search and
+captures it from sample 0 in a later idle slot, under the same search number (reset and
+clock-stop specification, Interrupted captures).
 
 Tune handshake
 --------------
@@ -109,8 +111,13 @@ Four-phase. ``tune_req`` rises with ``tune_beam`` and ``tune_freq`` stable, and 
 stable while ``tune_req`` is high. The receiver raises ``tune_ack`` once tuned, the block lowers
 ``tune_req`` (at least two core cycles after the synchronized ``tune_ack``), and the receiver
 lowers ``tune_ack``. The next ``tune_req`` rises only after ``tune_ack`` has been seen low. The
-tune request for a search is issued only after the previous capture has completed, so the
-receiver is never retuned during a capture.
+tune request for a new search is issued only after the previous capture has completed, so the
+receiver is never retuned to another beam during a capture.
+
+A search whose capture was discarded is tuned again, ahead of every other search, with the
+same ``tune_beam`` and ``tune_freq``. The receiver then sees two or more tunes of one beam in
+a row and must start that beam's burst again at its next idle slot. A repeated tune takes no
+request from the queue and no new search number, and the search still gives one report.
 
 Report bus
 ----------
@@ -210,7 +217,8 @@ Offset   Name           Access  Reset        Fields
 0x18     ID             RO      0x4E42_4D00  7:0 LANES
 =======  =============  ======  ===========  ===================================================
 
-BUFFERn codes: 0 free, 1 granted for capture, 2 full, 3 under search. Writes to read-only
+BUFFERn codes: 0 free, 1 granted for capture, 2 full, 3 under search. A buffer whose capture
+is discarded reads 1 until its capture completes. TUNING is 1 during a repeated tune too. Writes to read-only
 registers end in ERROR with no effect. Every register is in the block-reset group: only the
 block reset sets it to its reset value. Clearing ``CTRL.ENABLE`` stops the scheduler from
 popping new requests. A search already popped runs to its report.

@@ -42,8 +42,12 @@ Core reset
     it holds and answers it from its own result.
 
 Sample reset
-    Clears the capture being written. The buffer stays granted, so the capture starts again at
-    the next idle slot under the same search number. Full buffers and searches are not touched.
+    Clears the capture being written and the filled flags, and holds the heartbeat still. A
+    buffer granted for capture is therefore withdrawn by the watchdog (or by the stop rule if
+    ``core_clk`` is stopped), and its search is tuned and captured again under the same search
+    number, as described under Interrupted captures. A capture that the core has already seen
+    filled stays full. Either way the search gives exactly one report. Full buffers and searches
+    are not touched.
 
 Fabric reset
     Clears the AHB slave and the fabric ends of the bridges. No search is dropped. An access
@@ -86,8 +90,9 @@ Reset              Minimum length              Derivation
 ``smp_rst_n``      4 ``smp_clk`` cycles        The sample synchronizer needs 2 cycles to hold
                    (130.2 ns)                  the release; the fabric side sees
                                                ``smp_in_reset`` within 3 fabric cycles (60 ns).
-                                               The core side needs to see nothing, because the
-                                               grant is a level.
+                                               The heartbeat then stands still for at least
+                                               195 ns, so a granted capture is always
+                                               withdrawn and captured again.
 ``fab_rst_n``      4 ``fab_clk`` cycles        The fabric synchronizer needs 2 cycles, and the
                    (80 ns)                     AHB-Lite reset itself needs the bus to see
                                                ``ahb_hreadyout`` high.
@@ -126,17 +131,113 @@ The chip clock unit stops ``core_clk`` only after ``stop_ack``.
 5. After ``core_clk`` runs again and ``stop_req`` falls, the block opens the gate and lowers
    ``stop_ack``. Four core cycles later it lowers ``stopping``, so that an access forwarded just
    as ``stop_ack`` rose is refused after the restart and never executed. The search continues
-   where it stopped.
+   where it stopped. A buffer granted for capture is withdrawn on the first gated edge, and its
+   search is captured again (Interrupted captures).
 
 Clock stops
 -----------
 
-``smp_clk`` may stop at any time, with the receiver. A capture in progress resumes with the
-next samples when the clock restarts. A sample read from software that is stranded by the stop
-ends in ERROR after the bridge timeout and has no effect, because the sample window is read
-only.
+``smp_clk`` may stop at any time, with the receiver. A buffer granted for capture is then
+withdrawn and its search captured again in a later idle slot (Interrupted captures). A sample
+read from software that is stranded by the stop ends in ERROR after the bridge timeout and has
+no effect, because the sample window is read only.
 
 ``fab_clk`` stops only while the AHB bus is idle. The bridges hold their state and go on when the
 clock restarts.
 
 ``core_clk`` stops only through the stop handshake above.
+
+Interrupted captures
+--------------------
+
+A capture must hold 1,024 consecutive samples of one burst. The receiver goes on in time while
+``smp_clk`` is stopped, so a capture that resumed after a stop would join samples from two
+different times. The block therefore discards every capture that a stop or a sample reset may
+have split and captures the search again from sample 0, under the same search number. The
+receiver sees the tune of that search repeated, and exactly one report follows.
+
+Signals
+~~~~~~~
+
+=================  ================  ===========================================================
+Signal             From              Meaning
+=================  ================  ===========================================================
+``heartbeat``      ``capture``       toggles on every ``smp_clk`` edge, 0 in the sample reset
+``arm_echo[k]``    ``capture``       ``arm[k]`` as the sample side has taken it, one edge after
+                                     its synchronizer
+``resumed``        ``stop_control``  high on the first gated edge after a stop
+``arm[k]``         ``scheduler``     the grant of buffer k
+``filled[k]``      ``capture``       the capture of buffer k is complete, set only while the
+                                     grant is seen high
+=================  ================  ===========================================================
+
+``heartbeat`` and ``arm_echo`` reach the scheduler through two-register synchronizers.
+
+Withdrawal
+~~~~~~~~~~
+
+An open grant is withdrawn when
+
+* the watchdog sees no heartbeat change for eight core cycles, or
+* the gate opens after a stop handshake. A core that was stopped cannot tell whether
+  ``smp_clk`` stopped and restarted meanwhile, so every open grant is withdrawn on the first
+  gated edge. ``stop_control`` holds ``resumed`` while the gate is closed for a stop and clears it
+  one cycle after the gate opens. The gate's latch passes the enable of one cycle to the next
+  edge, so the gated registers see ``resumed`` on exactly one edge.
+
+A withdrawal takes priority over a filled flag seen in the same cycle. From then on the
+scheduler ignores ``filled[k]`` of that grant and takes these steps:
+
+1. It keeps ``arm[k]`` high until ``arm_echo[k]`` is seen high, then lowers it.
+2. It waits until ``arm_echo[k]`` and ``filled[k]`` are both seen low. The sample side has then
+   seen the grant fall, aborted the capture (``capturing`` cleared, the sample count back to
+   0, no filled flag) and cleared ``filled[k]``.
+3. It repeats the tune handshake with the same ``tune_beam`` and ``tune_freq``, pops no request
+   and takes no new search number.
+4. It raises ``arm[k]`` again at the end of the handshake, and the capture starts from the next
+   idle slot.
+
+The buffer stays in the granted state throughout, so no request is popped and the root gate
+stays open. Step 1 closes a hole that a bare wait for a low echo would leave. If ``smp_clk``
+stops within the first edges of a grant, or the stop rule withdraws a grant whose echo is still
+held in the stopped core's synchronizer, the echo reads low while the grant is already in the
+sample side's synchronizer. A new grant could then follow the old one without a low level that
+the sample side sees, and the two would merge. A high echo proves that the sample side has
+taken the grant, so it will also see the grant fall. While ``smp_clk`` stays stopped the buffer
+waits, as a granted buffer did before.
+
+Watchdog limit
+~~~~~~~~~~~~~~
+
+A heartbeat change at time t is seen at a core edge more than two and at most four core cycles
+after t: up to one cycle to the first synchronizer edge, one more if that register resolves
+late, and the two registers. The spacing of two seen changes therefore
+differs from the spacing of the two ``smp_clk`` edges by less than two core cycles
+(``T_core`` = 7.8125 ns). The scheduler counts the core edges without a change and withdraws
+when eight follow each other, which needs seen changes at least nine cycles apart.
+
+================================  ======================  ============================
+Rising edges of ``smp_clk``       Spacing in core cycles  Seen spacing, core cycles
+================================  ======================  ============================
+running, 32.552 ns apart          4.17                    at most 6, never withdrawn
+up to 54.7 ns apart               up to 7                 at most 8, never withdrawn
+78.1 ns apart or more             10 or more              at least 9, always withdrawn
+================================  ======================  ============================
+
+A running clock leaves three cycles of margin. The shortest stop that is always detected
+leaves 78.1 ns between two rising edges of ``smp_clk``, which every stop that removes two
+rising edges (97.7 ns) does. A stop that removes a single edge (65.1 ns) may pass unseen, and
+the capture then lacks one sample. The limit is counted in core cycles, so these times hold at
+the nominal ``core_clk`` of 128 MHz.
+
+A sample reset holds the heartbeat at 0. From its assertion to the first change after its
+release at least 195 ns pass (the 130.2 ns minimum and two release edges), so a sample reset
+during an open grant always trips the watchdog.
+
+Rules that follow
+~~~~~~~~~~~~~~~~~
+
+* A capture that gives a report was taken with ``smp_clk`` running, ``smp_rst_n`` high and the
+  core not stopped, from the end of its search's last tune to its last sample.
+* A search keeps its number through any number of repeated tunes.
+* A stop or sample reset while no buffer is granted withdraws nothing.

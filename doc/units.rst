@@ -116,21 +116,34 @@ Buffer grant (core to sample)
 
 Levels, so that a reset of either side returns both to a consistent state.
 
-===============  =====  ==========  =======================================================
-Signal           Width  From        Meaning
-===============  =====  ==========  =======================================================
-``arm``          2      scheduler   buffer k is granted to the sample side; at most one bit
-                                    is high at a time
-``filled``       2      capture     buffer k holds a complete capture; rises one smp cycle
-                                    after the last write, falls when ``arm[k]`` is seen low
-===============  =====  ==========  =======================================================
+================  =====  ==========  =======================================================
+Signal            Width  From        Meaning
+================  =====  ==========  =======================================================
+``arm``           2      scheduler   buffer k is granted to the sample side; at most one bit
+                                     is high at a time
+``filled``        2      capture     buffer k holds a complete capture; rises on the edge that
+                                     writes the last sample while the grant is seen high,
+                                     falls when ``arm[k]`` is seen low
+``arm_echo``      2      capture     ``arm[k]`` one edge after the sample side's synchronizer
+``heartbeat``     1      capture     toggles on every ``smp_clk`` edge, 0 in the sample reset
+``resumed``       1      stop        high on the first gated edge after a stop
+                         control
+================  =====  ==========  =======================================================
 
 The scheduler raises ``arm[k]`` only with ``filled[k]`` seen low, and lowers it once it sees
-``filled[k]`` high, which is the capture done. A sample reset clears ``filled`` and the capture
-in progress. Since ``arm[k]`` is still high, the sample side captures again from the next idle
-slot. ``capture`` also takes ``core_enable`` (``CTRL.ENABLE``, synchronized) to refuse buffer
-reads. ``filled[k]`` rises one ``smp_clk`` cycle after the edge on which the SRAM writes the last
-sample.
+``filled[k]`` high, which is the capture done. ``capture`` aborts a capture whose grant falls
+(``capturing`` cleared, sample count back to 0, no filled flag), so the next grant captures
+from sample 0. A sample reset clears ``filled``, the capture in progress, the echo and the
+heartbeat. ``capture`` also takes ``core_enable`` (``CTRL.ENABLE``, synchronized) to refuse
+buffer reads.
+
+The scheduler's watchdog counts core cycles without a heartbeat change (``quiet_cycles``). An
+open grant is withdrawn after eight of them, or when ``resumed`` is high. The withdrawn buffer
+stays GRANTED with ``withdrawn[k]`` set, keeps ``arm[k]`` until ``arm_echo[k]`` is seen high,
+then waits for the echo and ``filled[k]`` to be seen low and repeats the tune handshake from
+TUNE_SETUP, with ``tune_beam``, ``tune_freq`` and ``target_buffer`` unchanged, before it raises
+``arm[k]`` again. Since the buffer is GRANTED, no request is popped and ``busy`` stays high
+meanwhile. The reset and clock-stop specification gives the rule and the watchdog limit.
 
 Scheduler to search control
 ---------------------------
@@ -205,7 +218,9 @@ queue not empty, buffer granted or full or under search, sweep, tune handshake, 
 not empty, bridge access open, reset release), ``bridge_busy``, ``rpt_valid`` and the
 synchronized wake levels (AHB request from the fabric side, ``filled``), and gives
 ``gate_enable``, ``stop_ack``, ``stopping`` (no new report offer, bridge refuses new
-accesses). It keeps the gate open while any core-clock reset is active or being released.
+accesses) and ``resumed``. It keeps the gate open while any core-clock reset is active or being
+released. ``resumed`` is set while ``stopping`` holds the gate closed and cleared one cycle after
+the gate opens.
 
 AHB bridges
 -----------

@@ -24,6 +24,8 @@ tb/bench_pkg.sv       test inputs, the model of the history and the peak table, 
 
 ``core_clk`` takes its period from ``+period_ns`` (7.8125 ns). ``smp_clk`` runs at 32.552 ns
 and ``fab_clk`` at 20 ns. Each of the three stops low and restarts when a test tells it to.
+``smp_clk`` is gated from a clock that never stops, the receiver's own time, and its gate
+changes only while that clock is low.
 ``scan_clk``, ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0. ``+seed`` seeds the
 choices of the test sequence (1 by default), and ``+watchdog_us`` overrides the watchdog of 3 ms of
 simulated time.
@@ -74,11 +76,17 @@ idle slot, whose first valid sample follows it by up to two cycles. The slot the
 1,024 samples of the tuned beam's capture, with about 1.5% of the cycles invalid, and up to 8
 further samples. The traffic between slots lasts 24 to 56 cycles and holds random valid samples
 without a slot strobe, so a capture outside an idle slot gives wrong results. Every idle slot
-starts the capture from sample 0, so a capture that the block restarts sees the same burst. A
-test can hold the frame in its traffic, with no idle slot, so that a granted buffer stays empty.
-The receiver is clocked by ``smp_clk`` and pauses with it. Each cycle's values reach the pins at
-a random time between 1.0 and 14.6 ns after the ``smp_clk`` edge, the input delays of the
-interface manual. The interface manual gives no duty cycle for ``smp_clk``, so in ``smp_reset``
+starts the burst of the tuned beam from sample 0, so a capture that the block takes again after
+a repeated tune sees the whole burst. A test can hold the frame in its traffic, with no idle
+slot, so that a granted buffer stays empty. The receiver runs on its own time and goes on while
+``smp_clk`` is stopped, so the samples of a stop are lost to the block and a capture joined
+across a stop holds samples from two times. The reference model's ``joined_capture`` gives the
+samples of such a capture. Its tests show that a stop ahead of the unique word moves the
+reported timing, while a stop behind the timing window leaves the report as it is, so the
+reports alone cannot show every joined capture and the bench also checks that each reported
+capture was whole. Each cycle's values
+reach the pins at a random time between 1.0 and 14.6 ns after the ``smp_clk`` edge, the input
+delays of the interface manual. The interface manual gives no duty cycle for ``smp_clk``, so in ``smp_reset``
 it is high for 40% of the period (13.0 ns). Values that arrive later than that must still be
 taken on the following rising edge.
 
@@ -87,8 +95,11 @@ strobe between samples 64 and 960, with the burst going on, which the block must
 sent only in a slot that began at least 20 cycles after the last tune, so that the block is
 either capturing or not granted a buffer.
 
-The searches are numbered by the tunes since the block reset. In the workload run each slot
-carries the capture of the search whose tune it follows. ``core_reset``, ``fab_reset`` and
+The searches are numbered by the tunes since the block reset. A tune of the previous tune's
+beam counts as a repeat of that search when the previous capture is still pending or when a
+stop of ``smp_clk``, a sample reset or ``stop_ack`` fell since the previous tune; runs with such
+events queue no beam twice in a row. In the workload run each slot carries the capture of the
+search whose tune it follows. ``core_reset``, ``fab_reset`` and
 ``backpressure`` search beam 2 twice, the second time on the capture of workload search 10, so
 that its filters move and their FILTER_SHIFT (5, 7 and 0) shows in the history.
 
@@ -114,7 +125,11 @@ Reports           Search numbers rise strictly, so each appears at most once. Re
                   request. HYP, TIME and METRIC equal ``best.hex``, or the workload's report
                   for a search on a workload capture. RANK is one that the bench's history
                   model allows. In the workload run the whole word equals
-                  ``workload_reports.hex``.
+                  ``workload_reports.hex``. In ``stop_restart``, ``smp_reset`` and
+                  ``core_reset`` the first idle slot after the search's last tune must have
+                  reached the block whole: ``smp_clk`` at every edge of the receiver's time,
+                  ``smp_rst_n`` high and ``stop_ack`` low from the end of the tune to its last
+                  sample.
 End of a run      The block is idle (STATUS), NEXT_SEARCH counts the requests popped, every
                   number below it was reported or is counted in DROPPED (count and last number),
                   REPORTED equals the reports taken, and a search goes unreported only where a
@@ -138,8 +153,9 @@ AHB               Every transfer ends within 16 ``fab_clk`` cycles of its addres
                   reset ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
 Tune              ``tune_beam`` and ``tune_freq`` hold while ``tune_req`` is high, and
                   ``tune_freq`` equals the beam's TUNE_FREQ. ``tune_req`` rises only with
-                  ``tune_ack`` low and falls only with it high. It does not rise again before an
-                  idle slot that began after the previous tune has delivered its 1,024th sample.
+                  ``tune_ack`` low and falls only with it high. It does not rise for another
+                  beam before an idle slot that began after the previous tune has delivered
+                  its 1,024th sample.
 Stop              ``stop_ack`` rises only with ``stop_req`` high and falls only after
                   ``stop_req`` has fallen. A stop completes within 40 us.
 ================  ===============================================================================
@@ -195,9 +211,15 @@ windows where throughput is not the subject. FILTER_SHIFT is 3 unless the table 
      - Eight searches while ``stop_req`` rises with a report offered and ``rpt_ready`` low, then
        high; six episodes that stop the core (by the handshake), ``smp_clk`` (at random points,
        mid-capture too) and ``fab_clk`` (with the bus idle) in each of the six orders and
-       restart them in each order; then ``stop_req`` from two cycles before to six cycles into
-       an access to the idle block.
-     - R1, S6
+       restart them in each order; 21 searches whose capture is stopped at a random sample,
+       in its first eight and in its last eight samples, by ``smp_clk`` alone, the core alone
+       (by the handshake), the core stopped before ``smp_clk`` and restarted first,
+       ``smp_clk`` stopped and restarted inside a core stop, the core stopped after
+       ``smp_clk`` and restarted after it, the core stopped and restarted inside a
+       ``smp_clk`` stop, and ``smp_clk`` stopped for two rising edges; at least 21 repeated
+       tunes; then ``stop_req`` from two cycles before to six cycles into an access to the idle
+       block.
+     - R1, S4, S6
    * - ``core_reset``
      - Core reset during a search (dropped and counted), right after a report's acceptance with
        ``smp_clk`` stopped, with four reports queued under ``rpt_ready`` low (then released with
@@ -264,10 +286,10 @@ Not covered
 ~~~~~~~~~~~
 
 The bench does not exercise the scan ports or shift mode, beams above 16, or a change of
-FILTER_SHIFT while searches are in flight. A capture that a ``smp_clk`` stop splits is judged
-only with the receiver paused by the same stop, so it does not show the open case S4 of the
-design review. No run reaches search number 512, so bits 9 and up of the SEARCH field are set in
-the peak table only by the software patterns of ``mem_access``, and never in a report.
+FILTER_SHIFT while searches are in flight. No run stops ``smp_clk`` for a single edge, which
+the watchdog need not see. No run reaches search number 512, so bits 9 and up of the SEARCH
+field are set in the peak table only by the software patterns of ``mem_access``, and never in a
+report.
 
 Some faults cannot show at the ports in functional mode, and the mutant check of the sign-off
 leaves them alive:
@@ -295,8 +317,9 @@ Capture latency check
 
 The first registered read data of a capture must follow its capture-done strobe by at most one
 sample cycle plus 7 core cycles, 87.24 ns at the nominal clocks. The strobe is the ``smp_clk``
-edge on which ``filled[k]`` of ``capture`` rises, one sample cycle after the edge that writes the
-last sample. The read data is taken at the ``core_clk`` edge after which the port B read register
+edge that writes the capture's last sample into the SRAM, found as the edge at which port A of
+the buffer's upper memory is enabled for a write at address 511. ``filled[k]`` of ``capture``
+rises on the same edge, and the bench prints how long after the strobe it rose. The read data is taken at the ``core_clk`` edge after which the port B read register
 of the capture memory (``b_rdata`` of ``sram_2p_512x32``) first holds sample WINDOW_START of that
 capture.
 
@@ -321,9 +344,9 @@ can close the gate during a capture, and the read then waits for the end of the 
 counts the core cycles with the gate closed during the captures and prints them.
 
 ``tests/latency/capture_latency.sh`` runs the bench with the simulator command, and
-``make latency-check`` calls it. Each capture prints its phase and latency. The run prints the
-worst time from the last sample write for information, and the line
-``latency worst X ns, limit 87.24 ns``. The check fails, with a line that starts with ``FAIL``,
+``make latency-check`` calls it. Each capture prints its phase, its latency and the delay of
+``filled`` after the strobe. The run prints the latest ``filled`` and the earliest read for
+information, and the line ``latency worst X ns, limit 87.24 ns``. The check fails, with a line that starts with ``FAIL``,
 when
 
 * the worst latency is over the limit,
@@ -340,3 +363,17 @@ Plusarg            Effect
 
 The script passes the plusargs in ``LATENCY_PLUSARGS``. ``tests/latency_test.sh`` runs the check
 as it stands, with a limit of 40 ns and with no capture, and expects the two failures.
+
+=================================  ===========  ============  ======================
+RTL                                Worst        Earliest      ``filled`` after the
+                                   latency      read          strobe
+=================================  ===========  ============  ======================
+``filled`` one sample cycle late   94.68 ns     87.84 ns      32.55 ns, FAIL
+``filled`` on the write edge       62.45 ns     55.61 ns      0 ns, PASS
+=================================  ===========  ============  ======================
+
+Both rows come from the check as it stands, nine captures with the default seed, run on the
+RTL of commit 67db434 and of commit 58df345, which moved ``filled`` to the write edge. The write of the last sample and
+the rise of ``filled`` then share an edge. The core reads that word only after the ``filled``
+synchronizer, the buffer table and the search start, and the earliest first read came 55.61 ns
+after the strobe. Software reads a buffer only after its grant has fallen.
