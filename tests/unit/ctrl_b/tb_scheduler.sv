@@ -54,11 +54,42 @@ module tb_scheduler;
 
     always #4 clk = ~clk;
 
-    // sample side: a heartbeat of a 32 ns clock, and the grant echoed about three sample edges late
-    always #16 heartbeat = ~heartbeat;
+    // sample side: a heartbeat of a 32 ns clock that pauses for 12 to 40 core cycles now and
+    // then, the grant echoed about three sample edges late, and now and then a restart
+    logic heartbeat_hold = 1'b0;
+
+    always #16 begin
+        if (!heartbeat_hold) begin
+            heartbeat = ~heartbeat;
+        end
+    end
 
     always @(arm) begin
         arm_echo <= #90 arm;
+    end
+
+    initial begin
+        forever begin
+            repeat ($urandom_range(300, 900)) begin
+                @(negedge clk);
+            end
+            heartbeat_hold = 1'b1;
+            repeat ($urandom_range(12, 40)) begin
+                @(negedge clk);
+            end
+            heartbeat_hold = 1'b0;
+        end
+    end
+
+    initial begin
+        forever begin
+            repeat ($urandom_range(500, 1500)) begin
+                @(negedge clk);
+            end
+            resumed = 1'b1;
+            @(negedge clk);
+            resumed = 1'b0;
+        end
     end
 
     initial begin
@@ -139,6 +170,8 @@ module tb_scheduler;
     logic [23:0] tune_freq_held;
     logic        tune_req_before = 1'b0;
     int          ack_edges = 0;
+    int          repeated_tunes = 0;
+    logic [5:0]  last_tune_beam = 6'd0;
 
     always @(posedge clk) begin
         if (tune_req && !tune_req_before) begin
@@ -150,6 +183,13 @@ module tb_scheduler;
             if (arm != 2'b00) begin
                 fail("tune_req rose during a capture");
             end
+            if ((buffer0_state == 2'd1) || (buffer1_state == 2'd1)) begin
+                repeated_tunes++;
+                if (tune_beam !== last_tune_beam) begin
+                    fail($sformatf("repeated tune for beam %0d after beam %0d", tune_beam, last_tune_beam));
+                end
+            end
+            last_tune_beam = tune_beam;
             if (tune_freq !== freq_of(tune_beam)) begin
                 fail($sformatf("tune_freq %h for beam %0d", tune_freq, tune_beam));
             end
@@ -177,8 +217,10 @@ module tb_scheduler;
                     @(negedge clk);
                 end
                 #0.7;
-                filled[k] = 1'b1;
-                @(negedge arm[k]);
+                if (arm[k]) begin
+                    filled[k] = 1'b1;
+                    @(negedge arm[k]);
+                end
                 repeat ((k == 1) ? $urandom_range(2, 400) : 2) begin
                     @(negedge clk);
                 end
@@ -359,13 +401,13 @@ module tb_scheduler;
         if ((buffer0_state != 2'd0) || (buffer1_state != 2'd0) || busy || tuning || searching) begin
             fail("not idle at the end");
         end
-        if ((stale_pushes == 0) || (filled_waits == 0) || (both_full == 0)) begin
-            fail($sformatf("corner cases not reached: %0d stale pushes, %0d filled waits, %0d both full",
-                stale_pushes, filled_waits, both_full));
+        if ((stale_pushes == 0) || (filled_waits == 0) || (both_full == 0) || (repeated_tunes == 0)) begin
+            fail($sformatf("corner cases not reached: %0d stale pushes, %0d filled waits, %0d both full, %0d repeated tunes",
+                stale_pushes, filled_waits, both_full, repeated_tunes));
         end
         if (errors == 0) begin
-            $display("PASS tb_scheduler: %0d searches, %0d reports, %0d dropped, %0d filled waits, %0d both full",
-                taken, reports, drops, filled_waits, both_full);
+            $display("PASS tb_scheduler: %0d searches, %0d reports, %0d dropped, %0d filled waits, %0d both full, %0d repeated tunes",
+                taken, reports, drops, filled_waits, both_full, repeated_tunes);
         end else begin
             $fatal(1, "FAIL tb_scheduler: %0d errors", errors);
         end
