@@ -53,7 +53,7 @@ FINAL_LAYOUT := $(PNR_DIR)/final
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
 CHECKED_NETLIST ?= $(PLACED_NETLIST)
 
-.PHONY: all model cases unit bench synth floorplan scan pdn place cts groute route picture early early-synth \
+.PHONY: all model cases unit bench bench-sim synth floorplan scan pdn place cts groute route picture early early-synth \
     gds routed-picture figure topmetal2-check latency-check check-tests route-slack-check power-sources \
     layout-check floorplan-check slack-check scan-check reset-check clock-check equiv ci signoff clean
 
@@ -84,6 +84,30 @@ unit:
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
+
+# every run of the testbench under the simulator, with the kit's cell models
+BENCH_SIM_DIR := $(BUILD)/bench-sim
+
+bench-sim:
+	mkdir -p $(BENCH_SIM_DIR)
+	{ tests/kit_models.sh; echo "-f $(RTL_LIST)"; \
+	    $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'; \
+	} > $(BENCH_SIM_DIR)/files.f
+	$(PYTHON) -c 'import json; d = json.load(open("design.json")); \
+	    print("\n".join(a + " +period_ns=%g" % d["clocks"][0]["period_ns"] for a in d["bench"]["plusargs"]))' \
+	    > $(BENCH_SIM_DIR)/runs.txt
+	passed=0; failed=0; \
+	while read -r args; do \
+	    log=$(BENCH_SIM_DIR)/$$(echo "$$args" | tr -c 'a-z0-9_\n' '_').log; \
+	    if $(call simulate,$(BENCH_SIM_DIR)/files.f,ortler_nbm_tb) $$args > $$log 2>&1 \
+	        && [[ $$(tail -1 $$log) == "BENCH PASS" ]]; then \
+	        passed=$$((passed + 1)); echo "PASS $$args"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL $$args (see $$log)"; \
+	    fi; \
+	done < $(BENCH_SIM_DIR)/runs.txt; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
 
 # synthesis
 synth: $(SYNTH_NETLIST)

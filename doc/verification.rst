@@ -9,7 +9,9 @@ checks are taken from the interface manual and the reset and clock-stop specific
 from the RTL. The design stands once, as ``dut``, with its parameters at their defaults. The bench
 never looks inside it, writes no file and calls nothing outside SystemVerilog. It runs in
 Verilator (``--binary --timing``) from the project's root, once for each ``+test`` argument,
-and passes when its last line is ``BENCH PASS``. Every error prints a line that starts with
+and passes when its last line is ``BENCH PASS``. ``make bench-sim`` runs the same list of runs
+under the simulator, with the kit's cell and SRAM models, and fails when any run does not end
+in ``BENCH PASS``. Every error prints a line that starts with
 ``BENCH FAIL``, and the run stops after 20 of them.
 
 ====================  =============================================================================
