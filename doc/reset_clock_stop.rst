@@ -241,3 +241,6 @@ Rules that follow
   core not stopped, from the end of its search's last tune to its last sample.
 * A search keeps its number through any number of repeated tunes.
 * A stop or sample reset while no buffer is granted withdraws nothing.
+* Every stop handshake during a grant costs the capture, even when ``smp_clk`` ran through it.
+  A chip that stops the core more often than once a capture (about 35 us with the tune and the
+  wait for the slot) keeps a granted search from ever completing.
