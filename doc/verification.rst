@@ -9,9 +9,9 @@ checks are taken from the interface manual and the reset and clock-stop specific
 from the RTL. The design stands once, as ``dut``, with its parameters at their defaults. The bench
 never looks inside it, writes no file and calls nothing outside SystemVerilog. It runs in
 Verilator (``--binary --timing``) from the project's root, once for each ``+test`` argument,
-and passes when its last line is ``BENCH PASS``. ``make bench-sim`` runs the same list of runs
-under the simulator, with the kit's cell and SRAM models, and fails when any run does not end
-in ``BENCH PASS``. Every error prints a line that starts with
+and passes when its last line is ``BENCH PASS``. ``make bench-sim`` runs the same list under
+the simulator, with the kit's cell and SRAM models, and fails when a run does not end in
+``BENCH PASS``. Every error prints a line that starts with
 ``BENCH FAIL``, and the run stops after 20 of them.
 
 ====================  =============================================================================
@@ -86,9 +86,9 @@ across a stop holds samples from two times. The reference model's ``joined_captu
 samples of such a capture. Its tests show that a stop ahead of the unique word moves the
 reported timing, while a stop behind the timing window leaves the report as it is, so the
 reports alone cannot show every joined capture and the bench also checks that each reported
-capture was whole. Each cycle's values
-reach the pins at a random time between 1.0 and 14.6 ns after the ``smp_clk`` edge, the input
-delays of the interface manual. The interface manual gives no duty cycle for ``smp_clk``, so in ``smp_reset``
+capture was whole. Each cycle's values reach the pins at a random time between 1.0 and
+14.6 ns after the ``smp_clk`` edge, the input delays of the interface manual. The interface
+manual gives no duty cycle for ``smp_clk``, so in ``smp_reset``
 it is high for 40% of the period (13.0 ns). Values that arrive later than that must still be
 taken on the following rising edge.
 
@@ -321,7 +321,8 @@ The first registered read data of a capture must follow its capture-done strobe 
 sample cycle plus 7 core cycles, 87.24 ns at the nominal clocks. The strobe is the ``smp_clk``
 edge that writes the capture's last sample into the SRAM, found as the edge at which port A of
 the buffer's upper memory is enabled for a write at address 511. ``filled[k]`` of ``capture``
-rises on the same edge, and the bench prints how long after the strobe it rose. The read data is taken at the ``core_clk`` edge after which the port B read register
+rises on the same edge, and the bench prints how long after the strobe it rose. The read data
+is taken at the ``core_clk`` edge after which the port B read register
 of the capture memory (``b_rdata`` of ``sram_2p_512x32``) first holds sample WINDOW_START of that
 capture.
 
@@ -348,7 +349,8 @@ counts the core cycles with the gate closed during the captures and prints them.
 ``tests/latency/capture_latency.sh`` runs the bench with the simulator command, and
 ``make latency-check`` calls it. Each capture prints its phase, its latency and the delay of
 ``filled`` after the strobe. The run prints the latest ``filled`` and the earliest read for
-information, and the line ``latency worst X ns, limit 87.24 ns``. The check fails, with a line that starts with ``FAIL``,
+information, and the line ``latency worst X ns, limit 87.24 ns``. The check fails, with a
+line that starts with ``FAIL``,
 when
 
 * the worst latency is over the limit,
@@ -375,7 +377,8 @@ RTL                                Worst        Earliest      ``filled`` after t
 =================================  ===========  ============  ======================
 
 Both rows come from the check as it stands, nine captures with the default seed, run on the
-RTL of commit 67db434 and of commit 58df345, which moved ``filled`` to the write edge. The write of the last sample and
-the rise of ``filled`` then share an edge. The core reads that word only after the ``filled``
-synchronizer, the buffer table and the search start, and the earliest first read came 55.61 ns
-after the strobe. Software reads a buffer only after its grant has fallen.
+RTL of commit 67db434 and of commit 58df345, which moved ``filled`` to the write edge. The
+write of the last sample and the rise of ``filled`` then share an edge. The core reads the last
+sample only after the ``filled`` synchronizer, the buffer table and the search start, and the
+earliest first read of a capture came 55.61 ns after its strobe. Software reads a buffer only
+after its grant has fallen.
