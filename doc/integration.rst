@@ -231,10 +231,83 @@ A capture that a stop of ``smp_clk``, a stop of the core or a sample reset may h
 discarded, and the block tunes the receiver again to the same beam. The receiver must then send
 that beam's burst again from its start at its next idle slot.
 
+Port budgets
+------------
+
+The budgets below are those of the interface manual, as the constraints give them. Budgets on
+``core_clk``, ``fab_clk`` and ``scan_clk`` count from the mean clock arrival at the block's
+registers of that clock, so the chip's tree must deliver the neighbor's clock with this block's
+mean insertion delay (the early and late arrivals are in the table of the timing models above).
+The I/Q budget counts from ``smp_clk`` at the pin.
+
+=====================================  ========  ===============  =====================================
+Ports                                  Mode      Clock            Budget outside the block
+=====================================  ========  ===============  =====================================
+``iq_i``, ``iq_q``, ``iq_valid``,      func      ``smp_clk``      input delay 1.0 ns min, 14.6 ns max,
+``iq_slot``                                      at the pin
+``rpt_ready``                          func      ``core_clk``     input delay 0 min, 3.5 ns max
+``rpt_data``, ``rpt_valid``            func      ``core_clk``     output delay 0 min, 3.5 ns max
+``ahb_*`` inputs                       func      ``fab_clk``      input delay 0 min, 10.0 ns max
+``ahb_hreadyout``, ``ahb_hresp``,      func      ``fab_clk``      output delay 0 min, 9.0 ns max
+``ahb_hrdata``
+resets, ``stop_req``, ``tune_ack``     func      none             wire and buffers at most 7.8125 ns to
+                                                                  the first synchronizer stage
+``tune_req``, ``tune_beam``,           func      none             at most 7.8125 ns from the core
+``tune_freq``, ``stop_ack``                                       registers to the pin
+``scan_in``, ``scan_out``              shift     ``scan_clk``     10 ns input and output delay
+every functional port                  shift     ``scan_clk``     10 ns input and output delay
+=====================================  ========  ===============  =====================================
+
+Every input is timed with a ``sg13g2_buf_4`` driver and every output with a 10 fF load. The
+hand-off SDC leaves the driver out, so the chip adds its own.
+
+Resets and stops
+----------------
+
+Each domain's reset is asserted asynchronously and released inside by a synchronizer on its
+own clock. The minimum lengths come from the reset and clock-stop specification:
+
+=================  =========================================================================
+Reset              Minimum length
+=================  =========================================================================
+``core_rst_n``     100 ns
+``smp_rst_n``      4 ``smp_clk`` cycles (130.2 ns)
+``fab_rst_n``      4 ``fab_clk`` cycles (80 ns)
+block reset        all three low together for 4 ``core_clk`` cycles, each at least its own
+                   minimum, with every clock running
+=================  =========================================================================
+
+The chip clock unit must stop ``core_clk`` only while ``stop_ack`` is high, and lower
+``stop_req`` only after ``core_clk`` runs again. ``fab_clk`` may stop only while the AHB bus
+is idle. ``smp_clk`` may stop at any time; a stop that removes two rising edges or more is
+always seen by the block, and the capture that it splits is repeated.
+
 Test
 ----
 
-In shift mode ``test_mode`` and ``scan_en`` are high, and ``scan_clk`` drives every register
-and SRAM clock pin through the root muxes. The 16 chains are listed in the run records with
-their lengths: 14 in the core domain, one in the sample domain and one in the fabric domain.
-The SRAMs' BIST ports are tied inactive and are not brought out.
+In shift mode ``test_mode`` and ``scan_en`` are high, ``scan_clk`` drives every register and
+SRAM clock pin through the root muxes, the core root gate is forced open and every reset is
+held inactive. In functional mode both pins must be low. A chain runs from ``scan_in[i]`` to
+``scan_out[i]``. The registers of each chain are ordered by place, and the falling-edge registers
+of a chain come first, so a chain changes clock edge once. No chain ends on the first stage of
+a synchronizer.
+
+=========  ==============  =========  ==========================================================
+Chains     Registers of    Length     First and last register
+=========  ==============  =========  ==========================================================
+0 to 13    ``core_clk``    1,170 or   chain 0 starts at ``u_cap_mem0.b_rdata[4]``; chains 3, 6,
+                           1,171      10 and 13 hold 1,171
+14         ``smp_clk``     268        the capture front end and the A-port read registers
+15         ``fab_clk``     127        from ``u_ahb_slave.ahb_hrdata[13]`` to
+                                      ``u_clock_reset.u_fab_reset.held_n``
+=========  ==============  =========  ==========================================================
+
+The flow writes the full order of every chain into ``build/pnr/scan_chains.txt``, which the
+scan shift check reads. A whole shift takes 1,171 ``scan_clk`` cycles.
+
+SRAMs
+-----
+
+The eleven SRAMs are the kit's macros. Their ``A_DLY`` and ``B_DLY`` pins are tied high, as the
+kit's datasheet asks, and their BIST ports are tied inactive (enables low, data and addresses
+zero) inside the block; no BIST port is brought out.

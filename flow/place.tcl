@@ -102,6 +102,25 @@ if { $reached != [dict size $domains] } {
     error "the scan enable reaches $reached of [dict size $domains] scan registers"
 }
 
+# port buffers, sized by now, stay through the timing repair of later stages
+# Setup repair takes out buffers that it finds slow, and once took the buffer of fab_rst_n,
+# which left the port driving logic directly. The buffer next to each signal port is kept.
+set kept 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if { [string match *_buf_* [[$inst getMaster] getName]] } {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+}
+puts "port buffers kept through repair: $kept"
+
 estimate_parasitics -placement
 set report_stage place
 source flow/report.tcl
