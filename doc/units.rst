@@ -87,6 +87,14 @@ likewise ``sram_1p_256x64`` (8 address bits) and ``sram_1p_256x32`` (8 address b
 bits). ``sram_2p_512x32`` has one such set of ports for port A (``a_*``, ``a_clk``) and one for
 port B (``b_*``, ``b_clk``), each 32 bits wide, with the mask tied to all ones inside.
 
+The enables at the macro pins must be consistent at every clock edge. In a cycle with
+``A_MEN`` high the macro either writes (``A_WEN`` high, ``A_REN`` low) or reads (``A_WEN`` low,
+``A_REN`` high), so ``A_REN`` is never high in a cycle in which the macro writes. The macro would
+otherwise pass the written word to ``A_DOUT`` (write-through), and ``rdata`` would change
+although no read was made. ``A_BIST_EN`` is always low, because the BIST inputs would
+otherwise take over the port. The same holds for each port of ``sram_2p_512x32``, whose port B
+never writes.
+
 Software memory port
 --------------------
 

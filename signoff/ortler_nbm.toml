@@ -42,6 +42,13 @@ modes = ["shift"]
 input_ns = [10.0, 10.0]
 output_ns = [10.0, 10.0]
 
+# the SRAM pin rules are bound into the macros, which the main bench may not reach, so a copy
+# of the bench carries them through the runs that write every memory and reset around writes
+[[extra_bench]]
+top = "ortler_nbm_tb"
+files = ["tb/bench_pkg.sv", "tb/ahb_master.sv", "tb/neighbor.sv", "tb/receiver.sv", "tb/ortler_nbm_tb.sv", "tb/sram_rules.sv"]
+plusargs = ["+test=mem_access", "+test=sram_reset"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
