@@ -53,7 +53,7 @@ FINAL_LAYOUT := $(PNR_DIR)/final
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
 CHECKED_NETLIST ?= $(PLACED_NETLIST)
 
-.PHONY: all model cases unit bench synth floorplan scan pdn place cts groute route picture early early-synth \
+.PHONY: all model cases unit bench bench-sim synth floorplan scan pdn place cts groute route picture early early-synth \
     gds routed-picture figure topmetal2-check latency-check check-tests route-slack-check power-sources \
     layout-check floorplan-check slack-check scan-check reset-check clock-check equiv ci signoff clean
 
@@ -84,6 +84,27 @@ unit:
 
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
+
+# every run of the top-level bench under the simulator, with the SRAM pin rules bound in
+BENCH_SIM_DIR := $(BUILD)/bench-sim
+
+bench-sim:
+	mkdir -p $(BENCH_SIM_DIR)
+	{ tests/kit_models.sh; echo "-f $(RTL_LIST)"; \
+	    $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'; \
+	    echo tb/sram_rules.sv; } > $(BENCH_SIM_DIR)/files.f
+	passed=0; failed=0; \
+	while read -r plusargs; do \
+	    log=$(BENCH_SIM_DIR)/$$(echo "$$plusargs" | sed 's/+//g; s/ /,/g').log; \
+	    if $(call simulate,$(BENCH_SIM_DIR)/files.f,ortler_nbm_tb) $$plusargs > $$log 2>&1 \
+	        && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	        passed=$$((passed + 1)); echo "PASS $$plusargs $$(grep -h "^ahb error worst" $$log)"; \
+	    else \
+	        failed=$$((failed + 1)); echo "FAIL $$plusargs (see $$log)"; \
+	    fi; \
+	done < <($(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0 -a $$passed -gt 0
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -252,7 +273,7 @@ route-slack-check: $(FINAL_LAYOUT).def
 	grep -q "^scene *clock *setup WNS" $(PNR_DIR)/reports/route.rpt
 
 # the flow through detailed routing, its checks, and equivalence of the routed netlist
-ci: model unit check-tests bench synth place early layout-check floorplan-check slack-check route route-slack-check \
+ci: model unit check-tests bench bench-sim synth place early layout-check floorplan-check slack-check route route-slack-check \
     gds topmetal2-check clock-check latency-check
 	$(MAKE) scan-check reset-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_LAYOUT).v
