@@ -9,8 +9,9 @@ checks are taken from the interface manual and the reset and clock-stop specific
 from the RTL. The design stands once, as ``dut``, with its parameters at their defaults. The bench
 never looks inside it, writes no file and calls nothing outside SystemVerilog. It runs in
 Verilator (``--binary --timing``) from the project's root, once for each ``+test`` argument,
-and passes when its last line is ``BENCH PASS``. Every error prints a line that starts with
-``BENCH FAIL``, and the run stops after 20 of them.
+and under the simulator with ``make bench-sim``. A run passes when its last line is
+``BENCH PASS``. Every error prints a line that starts with ``BENCH FAIL``, and the run stops
+after 20 of them.
 
 ====================  =============================================================================
 File                  Contents
@@ -20,11 +21,13 @@ tb/ahb_master.sv      AHB-Lite master for single transfers, and a pipelined pair
 tb/receiver.sv        receiver: tune handshake and the TDMA frame with its idle slots
 tb/neighbor.sv        report sink with its ``rpt_ready`` policy and the report-bus checks
 tb/bench_pkg.sv       test inputs, the model of the history and the peak table, the scoreboard
+tb/sram_rules.sv      rules of the SRAM macro pins, bound into every macro (not in the main bench)
 ====================  =============================================================================
 
 ``core_clk`` takes its period from ``+period_ns`` (7.8125 ns). ``smp_clk`` runs at 32.552 ns
 and ``fab_clk`` at 20 ns. Each of the three stops low and restarts when a test tells it to.
-``scan_clk``, ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0. ``+seed`` seeds the
+``scan_en`` and ``scan_in`` are held at 0. ``test_mode`` and ``scan_clk`` are 0 except in the
+scan clock phase of ``idle_reset``, where ``scan_clk`` runs at 40 ns. ``+seed`` seeds the
 choices of the test sequence (1 by default), and ``+watchdog_us`` overrides the watchdog of 3 ms of
 simulated time.
 
@@ -135,7 +138,11 @@ AHB               Every transfer ends within 16 ``fab_clk`` cycles of its addres
                   least one wait state, and an ERROR takes two cycles. Its effect matches its
                   answer: scratch words (history words 4b + 2 and 4b + 3 of beams 60 to 63,
                   which the block never uses) and queue pushes are read back. During the fabric
-                  reset ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
+                  reset ``ahb_hreadyout`` is high and ``ahb_hresp`` low. A run with an ERROR
+                  answer prints the longest one, from the address phase to the end of the
+                  ERROR response, as ``ahb error worst N fabric cycles (limit 16)``, and fails
+                  above 16. In ``ahb_errors`` the sample read that times out with ``smp_clk``
+                  stopped must end in exactly the 16th cycle.
 Tune              ``tune_beam`` and ``tune_freq`` hold while ``tune_req`` is high, and
                   ``tune_freq`` equals the beam's TUNE_FREQ. ``tune_req`` rises only with
                   ``tune_ack`` low and falls only with it high. It does not rise again before an
@@ -145,6 +152,25 @@ Stop              ``stop_ack`` rises only with ``stop_req`` high and falls only 
 ================  ===============================================================================
 
 The bus address carries 0x4A00_0000 above the 20 decoded bits.
+
+SRAM pin rules
+~~~~~~~~~~~~~~
+
+The enable rules of the SRAM wrappers (units chapter, section SRAM wrappers) concern pins
+inside the block. ``sram_port_rules`` in ``tb/sram_rules.sv`` checks them and is bound into each
+SRAM macro, one instance for every port: the seven single-port macros, which are the whole of
+the ``sram_1p_*`` wrapper instances, and both ports of the four capture memories. Binding to the
+macro instead of the wrapper keeps the names valid in a netlist. At each rising edge of the
+port's clock, once the checks have started, an enabled port must have its read enable equal to
+the complement of its write enable, and its BIST enable must be low. A violation prints a
+``BENCH FAIL`` line that names the macro.
+
+The sign-off's design rules keep the main bench at the ports, so a bind is refused there. The
+rules therefore run in an extra bench of the sign-off configuration, the main bench with
+``tb/sram_rules.sv`` added, on ``mem_access`` and ``sram_reset``, which write every memory and
+reset the core around table writes. The extra bench counts for coverage and mutants, but not
+at a release. ``make bench-sim`` runs every run of ``design.json`` under the simulator with the
+rules bound, and prints each run's result and its longest ERROR answer.
 
 Resets and the first access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -217,8 +243,9 @@ windows where throughput is not the subject. FILTER_SHIFT is 3 unless the table 
      - Fabric, core and sample reset of the idle block with its gate closed, a fabric reset
        inside a core reset and inside a sample reset (ERROR), and one inside a sample reset
        that ends during the first access, core reset during a stop with ``core_clk`` stopped,
-       block reset, each followed by a first access; reset values; a search after them.
-     - R5, S1
+       block reset, each followed by a first access; reset values; a search after them. Then
+       the scan clock phase (below).
+     - R5, S1, root gate in test mode
    * - ``reset_min``
      - Core reset and fabric reset in each of the first 10 cycles of an access or push, sample
        reset in each of the first 8 cycles of a sample read, four times each and after a random
@@ -260,29 +287,92 @@ windows where throughput is not the subject. FILTER_SHIFT is 3 unless the table 
 
 A run of ``reset_min`` with another ``+seed`` draws other times and reset pairs.
 
+Scan clock phase
+~~~~~~~~~~~~~~~~
+
+With ``test_mode`` high the three root muxes select ``scan_clk``, and the root gate must pass
+it also while a stop holds the gate closed, because the scan flops that layout inserts in the
+core are clocked through it. The sign-off allows the bench 12 runs, so this phase ends the
+``idle_reset`` run instead of having a run of its own.
+
+Two searches of beam 9 are queued, and a stop closes the gate during the first capture, which
+completes behind it. The scheduler therefore still owes the tune of the second search. The
+frame is then held in its traffic, and ``smp_clk``, ``fab_clk`` and ``core_clk`` are stopped
+low, so that the muxes switch without a pulse. ``tune_req`` must still be low. With
+``test_mode`` high and ``scan_clk`` running at 40 ns, ``tune_req`` must rise within 64
+``scan_clk`` cycles and fall again after ``tune_ack``, while ``stop_ack`` stays high and
+``rpt_valid`` low. It rose after 10 cycles in ``idle_reset`` under Verilator and under the
+simulator. ``test_mode`` then falls, the clocks restart, the stop ends, and both searches must
+report.
+
+The sign-off's netlist runs have not yet run the phase. Under the simulator, ``idle_reset``
+passed with it on the synthesized netlist of the frozen RTL, from an unknown start and from two
+random starts.
+
+Checks seen failing
+~~~~~~~~~~~~~~~~~~~
+
+Each new check was seen failing once on a local copy of the RTL with the fault below. The
+copies were not committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - Fault
+     - Run
+     - Result
+   * - ``A_REN`` tied to ``enable`` in ``sram_1p_512x64``
+     - ``workload``, ``ahb_errors`` (Verilator)
+     - ``peak_mem0`` and ``peak_mem1`` fail at 379.6 ns, in the sweep after the block reset
+   * - ``A_REN`` tied to ``enable`` in ``sram_1p_256x32``
+     - ``mem_access`` (simulator)
+     - ``uw_mem`` fails at 48.06 us, at a software write of the beam table
+   * - ``A_REN`` and ``B_REN`` tied to the enables in ``sram_2p_512x32``
+     - ``ahb_errors`` (simulator)
+     - port A of ``cap_mem0`` fails at 37.42 us, at a capture write
+   * - ``test_enable`` of the core root gate tied to 0
+     - ``idle_reset`` (Verilator)
+     - ``tune_req stays low for 64 scan_clk cycles with test_mode high``
+   * - fabric timeout one cycle later (``TIMEOUT_COUNT`` 14)
+     - ``ahb_errors`` (simulator)
+     - the timed-out sample read ends after 17 cycles, ``ahb error worst 17 fabric cycles``
+   * - fabric timeout one cycle earlier (``TIMEOUT_COUNT`` 12)
+     - ``ahb_errors`` (simulator)
+     - the timed-out sample read ends after 15 cycles, not in the 16th
+
 Not covered
 ~~~~~~~~~~~
 
-The bench does not exercise the scan ports or shift mode, beams above 16, or a change of
-FILTER_SHIFT while searches are in flight. A capture that a ``smp_clk`` stop splits is judged
-only with the receiver paused by the same stop, so it does not show the open case S4 of the
-design review. No run reaches search number 512, so bits 9 and up of the SEARCH field are set in
-the peak table only by the software patterns of ``mem_access``, and never in a report.
+The bench does not shift: ``scan_en`` and ``scan_in`` stay at 0, and the RTL has no scan chain.
+``test_mode`` is raised only in the scan clock phase, with the functional paths clocked by
+``scan_clk``. Beams above 16 and a change of FILTER_SHIFT while searches are in flight are not
+used. A capture that a ``smp_clk`` stop splits is judged only with the receiver paused by the
+same stop, so it does not show the open case S4 of the design review. No run reaches search
+number 512, so bits 9 and up of the SEARCH field are set in the peak table only by the software
+patterns of ``mem_access``, and never in a report.
 
-Some faults cannot show at the ports in functional mode, and the mutant check of the sign-off
-leaves them alive:
+``make bench`` at commit a2ed970 reached 99.6% of the lines and 99.0% of the branches, and
+caught 30 of 30 mutants and 18 of 20 control mutants (100% and 85% by the main bench alone).
+The mutant numbers below are those of its draw. Two faults cannot show at the ports, and no
+rule that the documents state shows them inside the block, so they survive:
 
-* ``test_enable`` of the core root gate held at 0. ``test_mode`` is 0 in every run, and the RTL
-  has no scan chain to shift.
-* The read enable of a peak memory held high during writes. The wrapper's output register then
-  changes after a write, but no unit and no software read takes ``rdata`` before the next read.
-* The memory number of a capture buffer answer (``answer_memory`` in ``capture``) loaded in every
-  cycle except the accept. The fabric side holds the address from before the request toggles
-  until it has taken the answer, so the register holds the same number either way.
-* The core bridge answer taken one fabric cycle late (``core_req`` inverted in ``core_answer``).
-  ``core_rdata`` holds until the next access, so the only effect is one more wait state. The
-  interface manual bounds an access only by 16 cycles, and every core access of the runs still
-  ends within 11.
+* Mutant 90, the memory number of a capture buffer answer (``answer_memory`` in ``capture``)
+  loaded in every cycle except the accept. The fabric side holds the address from before the
+  request toggles until it has taken the answer, so the register holds the same number whenever
+  the answer is read. The number changes only once the next request's address is set, two
+  sample cycles before the sample end sees the request. A rule that the sample end holds its
+  answer until it sees the next request would show it, but the fabric side needs the answer
+  only until it has taken it, so that rule would describe this implementation, not the bridge.
+* Mutant 99, the core bridge answer taken one fabric cycle late (``core_req`` inverted in
+  ``core_answer``). ``core_rdata`` holds until the next access, so the only effect is one more
+  wait state. The interface manual bounds an access only by 16 cycles, and every core access of
+  the runs still ends within 11.
+
+Mutant 112, the read enable of a peak memory held high, is caught only by the SRAM pin rules,
+which run in the extra bench. A release leaves the extra bench out, and it then survives with
+85% of the control mutants caught. Mutant 24, ``test_enable`` of the core root gate held at 0,
+is caught by the scan clock phase of ``idle_reset``.
 
 Some branches of the RTL are not reached by any run and cannot be reached from the ports: a
 software history access granted in the cycle in which an update starts (only possible during

@@ -43,7 +43,8 @@ RTL, constraint or layout script. The open items below remain.
 | Antenna violations | 0 | 0 | r07 sign-off |
 | Signal layers, TopMetal2 | Metal1 to Metal5, no TopMetal2 | met; no TopMetal2 shape | r07 sign-off, TopMetal2 check |
 | Line and branch coverage | >= 90% | 99.6%, 99.0% | r07 sign-off |
-| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 85% | r07 sign-off |
+| Mutants caught, all and control | >= 85%, >= 70% | 100%, 90% (main bench alone 100%, 85%) | `make bench` at a2ed970 |
+| AHB access to a stopped or reset domain, address phase to end of ERROR | <= 16 fabric cycles | 16 | bench `ahb_errors` at a2ed970 |
 | Scan chains | 16, each in one clock tree | 14 core, 1 sample, 1 fabric; shift check passes | r06 scan check |
 
 Figures marked flow come from the flow's own timing on the extracted routed layout; the
@@ -60,7 +61,10 @@ so 62% utilization at 1.6:1 gives a core of 3,059 x 1,912 um; the core in use, 3
 
 - The whole RTL at full size (8 lanes, 11 SRAMs), the bit-exact reference model and the
   self-checking testbench with 12 runs, which pass on the RTL and, under the sign-off command,
-  on the synthesized and routed netlists from random and all-ones starts.
+  on the synthesized and routed netlists from random and all-ones starts (run r07, before the
+  scan clock phase of `idle_reset` was added).
+- The SRAM enable rules, bound into every macro port and run in all 12 runs under the
+  simulator and in the sign-off's extra bench, and the core root gate in test mode.
 - The flow from synthesis through floorplan, scan (16 chains), power grid, placement, clock
   trees, routing and GDS, rebuilt by `make` from committed files.
 - The whole sign-off of the routed layout: timing in both modes at the slow, typical and fast
@@ -83,8 +87,9 @@ so 62% utilization at 1.6:1 gives a core of 3,059 x 1,912 um; the core in use, 3
   earlier, the same design gives 95.0 ns against the 87.24 ns limit.
 - The sign-off ran the kit's DRC without its extra rules (the release set over 10,000 cells),
   and checked no density, since the block adds no fill layers.
-- Four mutants survive (the verification chapter gives the reasons), and 2,166 of 53,521
-  compare points of the RTL check rest on random cycles.
+- Two mutants survive (the verification chapter gives the reasons). A third, the read enable
+  of a peak memory, is caught only by the extra bench, which a release leaves out. 2,166 of
+  53,521 compare points of the RTL check rest on random cycles.
 - The cell count, 123,551 at eight lanes, is 18% over the requirements' 105,000; the plan's
   planned size is corrected, since eight is the fewest lanes that meet the cycle budget.
 
@@ -95,7 +100,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the reference model's tests, the unit benches, the project's own check tests, the
-top-level bench with coverage and mutants under the sign-off command, synthesis, the whole flow
+top-level bench with coverage and mutants under the sign-off command, every bench run under
+the simulator with the SRAM pin rules (`make bench-sim`), synthesis, the whole flow
 through detailed routing and GDS, the early sign-off on the placed layout, the layout and
 floorplan checks, the slack gates after placement and routing, the clock and TopMetal2 checks,
 the scan shift and reset checks on the routed netlist, and equivalence of the routed netlist
