@@ -91,14 +91,15 @@ unit:
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
-# every run of the testbench under the simulator, with the kit's cell models
+# every run of the top-level bench under the simulator, with the kit's cell models and the SRAM pin
+# rules bound in
 BENCH_SIM_DIR := $(BUILD)/bench-sim
 
 bench-sim:
 	mkdir -p $(BENCH_SIM_DIR)
 	{ tests/kit_models.sh; echo "-f $(RTL_LIST)"; \
 	    $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'; \
-	} > $(BENCH_SIM_DIR)/files.f
+	    echo tb/sram_rules.sv; } > $(BENCH_SIM_DIR)/files.f
 	$(PYTHON) -c 'import json; d = json.load(open("design.json")); \
 	    print("\n".join(a + " +period_ns=%g" % d["clocks"][0]["period_ns"] for a in d["bench"]["plusargs"]))' \
 	    > $(BENCH_SIM_DIR)/runs.txt
@@ -106,8 +107,8 @@ bench-sim:
 	while read -r args; do \
 	    log=$(BENCH_SIM_DIR)/$$(echo "$$args" | tr -c 'a-z0-9_\n' '_').log; \
 	    if $(call simulate,$(BENCH_SIM_DIR)/files.f,ortler_nbm_tb) $$args > $$log 2>&1 \
-	        && [[ $$(tail -1 $$log) == "BENCH PASS" ]]; then \
-	        passed=$$((passed + 1)); echo "PASS $$args"; \
+	        && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
+	        passed=$$((passed + 1)); echo "PASS $$args $$(grep -h "^ahb error worst" $$log)"; \
 	    else \
 	        failed=$$((failed + 1)); echo "FAIL $$args (see $$log)"; \
 	    fi; \
@@ -382,8 +383,8 @@ handoff-check-tests: handoff-views
 	    tests/handoff_check_test.sh env $(call pnr_run,/dev/null,)
 
 # the flow through detailed routing, its checks, and equivalence of the routed netlist
-ci: model unit check-tests bench synth place early layout-check floorplan-check slack-check route route-slack-check \
-    gds handoff handoff-check-tests topmetal2-check clock-check latency-check
+ci: model unit check-tests bench bench-sim synth place early layout-check floorplan-check slack-check route \
+    route-slack-check gds handoff handoff-check-tests topmetal2-check clock-check latency-check
 	$(MAKE) scan-check reset-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_LAYOUT).v
 
