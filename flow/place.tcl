@@ -104,11 +104,13 @@ if { $reached != [dict size $domains] } {
 
 # port buffers, sized by now, stay through the timing repair of later stages
 # Setup repair takes out buffers that it finds slow, and once took the buffer of fab_rst_n,
-# which left the port driving logic directly. The buffer next to each signal port is kept.
+# which left the port driving logic directly. The buffer next to each signal port is kept; the
+# clock ports are left to the tree stage, which rebuilds the scan clock's branch.
+set clock_ports [concat [dict values $clock_roots] $scan_clock_port]
 set kept 0
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports } {
         continue
     }
     foreach iterm [$net getITerms] {
