@@ -52,6 +52,34 @@ set stage_start [clock seconds]
 global_placement -incremental -timing_driven -density $place_density
 puts "incremental global placement: [expr { [clock seconds] - $stage_start }] s"
 
+# port buffers at their pins
+# The placer pulls a port's buffer towards its loads, and the port then drives the long wire
+# (fab_rst_n, which enters on the west edge for logic in the south-east, carried 162 fF). Each
+# signal port's buffer is moved next to its pin, and repair buffers the wire behind it.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if { $net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$bterm getBPins]] == 0 } {
+        continue
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if { ![string match *_buf_* [$master getName]] } {
+            continue
+        }
+        set x [expr { ([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2 }]
+        set y [expr { ([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2 }]
+        set x [expr { max([$core xMin], min($x, [$core xMax] - [$master getWidth])) }]
+        set y [expr { max([$core yMin], min($y, [$core yMax] - [$master getHeight])) }]
+        $inst setLocation $x $y
+        incr moved
+    }
+}
+puts "port buffers moved to their pins: $moved"
+
 # electrical repair; the scan enable gets its buffer tree here
 set stage_start [clock seconds]
 estimate_parasitics -placement
@@ -102,10 +130,12 @@ if { $reached != [dict size $domains] } {
     error "the scan enable reaches $reached of [dict size $domains] scan registers"
 }
 
-# port buffers, sized by now, stay through the timing repair of later stages
+# port buffers, sized by now, stay in place through the timing repair of later stages
 # Setup repair takes out buffers that it finds slow, and once took the buffer of fab_rst_n,
-# which left the port driving logic directly. The buffer next to each signal port is kept; the
-# clock ports are left to the tree stage, which rebuilds the scan clock's branch.
+# which left the port driving logic directly. It also moves cells towards their loads, which
+# pulled the buffer of rpt_ready 380 um away from its pin. The buffer next to each signal port is
+# kept and fixed; the clock ports are left to the tree stage, which rebuilds the scan clock's
+# branch.
 set clock_ports [concat [dict values $clock_roots] $scan_clock_port]
 set kept 0
 foreach bterm [$block getBTerms] {
@@ -117,6 +147,7 @@ foreach bterm [$block getBTerms] {
         set inst [$iterm getInst]
         if { [string match *_buf_* [[$inst getMaster] getName]] } {
             $inst setDoNotTouch 1
+            $inst setPlacementStatus FIRM
             incr kept
         }
     }
