@@ -46,7 +46,13 @@ write_verilog -remove_cells $fill_cells $out_dir/final.v
 # timing on extracted wires, after the databases are written
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/final.spef
-read_spef $out_dir/final.spef
+foreach scene $scenes {
+    set corner [lindex [split $scene _] end]
+    set scale [dict get $wire_capacitance_scale $corner]
+    exec sed "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $out_dir/final.spef > $out_dir/final_$corner.spef
+    exec grep -q "^\\*C_UNIT $scale PF\$" $out_dir/final_$corner.spef
+    read_spef -corner $scene $out_dir/final_$corner.spef
+}
 stage_report route
 
 if { $route_faults > 0 || $antenna_faults > 0 } {

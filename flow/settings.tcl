@@ -64,6 +64,8 @@ foreach {corner cell_corner sram_corner} {
     }
 }
 set timing_corners {slow fast}
+# wire capacitance against the platform's nominal values, as the sign-off extracts each corner
+set wire_capacitance_scale {slow 1.12 fast 0.88}
 set report_corner slow
 
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
