@@ -79,16 +79,16 @@ subtracts the mean of the two. The register and its arrivals are named in a comm
 first budget that uses them. Since the arrivals differ between corners, each corner has its own
 SDC. The SDC sets no input drivers.
 
-The early and late arrivals at the reference registers, in ns, are:
+The early and late arrivals at the reference registers of run r12, in ns, are:
 
 ============  ======================================  =====================
 Mode, corner  ``core_clk`` (``scan_clk`` in shift)    ``fab_clk``
 ============  ======================================  =====================
-func, slow    1.788, 1.976                            0.726, 0.803
-func, typ     1.122, 1.240                            0.457, 0.505
-func, fast    0.750, 0.829                            0.307, 0.340
-shift, slow   1.873, 2.070                            --
-shift, fast   0.791, 0.874                            --
+func, slow    1.821, 2.012                            0.658, 0.727
+func, typ     1.146, 1.267                            0.415, 0.458
+func, fast    0.767, 0.847                            0.280, 0.310
+shift, slow   1.909, 2.110                            --
+shift, fast   0.809, 0.894                            --
 ============  ======================================  =====================
 
 Read-back checks
@@ -152,29 +152,29 @@ flow limit of 20 ps.
 Results
 ~~~~~~~
 
-The figures come from the routed database of the flow and from one run of ``make handoff``
-on it. Slack is in ns, worst over all path groups. The flow column reads the committed
-constraints, the view column the hand-off netlist, SPEF and SDC. At the slow corner in
-functional mode the worst setup and hold paths are in the core domain. At the typical and fast
-corners the worst setup path starts at ``rpt_ready``, where the input driver shows.
+The figures come from one run of ``make handoff`` on the routed database of commit f33e279
+(run r12). Slack is in ns, worst over all path groups. The flow column reads the committed
+constraints, the view column the hand-off netlist, SPEF and SDC. The largest difference between
+the two for any path group was 54 ps (shift, slow), and between view and model 2 ps. At the slow
+corner in functional mode the worst setup and hold paths are in the core domain.
 
 ============  ===========  ===========  ==========  ==========  ===================  ==================
 Mode, corner  Setup, flow  Setup, view  Hold, flow  Hold, view  Port setup, view /   Port hold, view /
                                                                 model                model
 ============  ===========  ===========  ==========  ==========  ===================  ==================
-func, slow    0.289        0.289        0.225       0.225       1.353 / 1.353        0.352 / 0.352
-func, typ     2.340        2.411        0.106       0.106       2.411 / 2.411        0.196 / 0.196
-func, fast    2.972        3.010        0.035       0.035       3.010 / 3.010        0.117 / 0.117
-shift, slow   25.643       25.754       0.225       0.225       25.754 / 25.754      10.250 / 10.250
-shift, fast   28.220       28.253       0.035       0.035       28.253 / 28.252      10.052 / 10.052
+func, slow    0.256        0.256        0.257       0.257       1.299 / 1.299        0.436 / 0.436
+func, typ     2.346        2.371        0.156       0.156       2.371 / 2.371        0.250 / 0.250
+func, fast    2.964        2.979        0.066       0.066       2.979 / 2.979        0.144 / 0.144
+shift, slow   25.960       26.014       0.257       0.257       26.014 / 26.013      10.239 / 10.239
+shift, fast   28.306       28.321       0.066       0.066       28.321 / 28.320      10.044 / 10.044
 ============  ===========  ===========  ==========  ==========  ===================  ==================
 
 Note that the Liberty models do not hold the paths under ``set_max_delay -ignore_clock_latency``
 correctly: the resets, ``stop_req``, ``tune_ack`` and ``scan_in`` in functional mode, and the
 ``tune_*``, ``stop_ack`` and ``scan_out`` outputs. The model's arcs contain the clock tree, which
-these exceptions leave out. At the slow corner the model gives 6.676 ns of setup slack from such
-inputs where the netlist gives 4.913 ns, and 2.033 ns to such outputs where the netlist gives
-4.189 ns. The recovery checks from the reset ports have no path group in the model. The chip
+these exceptions leave out. At the slow corner of run r12 the model gives 6.268 ns of setup slack
+from such inputs where the netlist gives 4.462 ns, and 2.520 ns to such outputs where the
+netlist gives 4.569 ns. The recovery checks from the reset ports have no path group in the model. The chip
 must time these paths on the netlist and SPEF.
 
 Placement and power

@@ -24,12 +24,20 @@ r06     (same run)                   detail route  +0.304      0           +0.05
 r07     sign-off of r06              extracted     +0.310      0           +0.039       --          0      2.24
 r09     registers kept (committed)   synthesis     +0.29 est.  --          --           --          --     1.87
 r09     (same run) not kept          synthesis     +0.18 est.  --          --           --          --     1.77
+r10     interrupted-capture RTL      detail route  +0.263      0           +0.117       --          0      2.25
+r10     (same RTL) port buffers kept detail route  +0.279      0           +0.060       --          0      2.25
+r11     port buffers at their pins   detail route  +0.296      0           +0.073       --          0      2.25
+r11     sign-off of that layout      extracted     +0.205      0           +0.050       --          0      2.25
+r12     corner-scaled capacitance    global route  +0.295      0           +0.142       3,516 adj.  --     2.26
+r12     (same run)                   detail route  +0.256      0           +0.066       --          0      2.26
+r12     sign-off of r12              extracted     +0.273      0           +0.065       --          0      2.26
 ======  ===========================  ============  ==========  ==========  ===========  ==========  =====  ============
 
 The synthesis figure of r01 is the synthesis tool's own estimate of the layout. Runs r02 and r03
 used the first synthesis netlist (121,566 cells), r04 and r05 the netlist with the tap registers
 (123,458 cells). The synthesis figures of r09 are the same estimate, and its second row is a
-netlist that never went to layout.
+netlist that never went to layout. From r12 on the flow times the slow corner with the
+sign-off's 1.12 times the nominal wire capacitance; the earlier rows used the nominal values.
 
 .. toctree::
 
@@ -41,3 +49,6 @@ netlist that never went to layout.
    r07_signoff
    r08_rtl_freeze
    r09_kept_registers
+   r10_port_buffers
+   r11_nominal_capacitance
+   r12_closure

@@ -10,7 +10,7 @@ sends one 64-bit report a search. It has four clocks (`core_clk`, `smp_clk`, `fa
 
 ![Routed layout](doc/figures/layout.png)
 
-The picture is the routed layout of commit 0c3db21 (run r07), drawn by `make figure` together
+The picture is the routed layout of commit f33e279 (run r12), drawn by `make figure` together
 with a [larger copy](doc/figures/layout_large.png): capture buffers in the south-west, the peak,
 hypothesis and beam tables along the north edge, the history stack in the east, and the eight
 lane regions between them. Cells are coloured by unit, and logic that synthesis left unnamed
@@ -20,82 +20,92 @@ levels. Supply straps and signal routing are left out.
 
 ## Status
 
-The whole sign-off gave **SIGNOFF PASS** on the routed layout of commit 0c3db21 (run r07), and
-the project's own checks passed on it. The figures below come from that commit unless the run
-column says otherwise; the later commits add documents, checks and run records, and change no
-RTL, constraint or layout script. The open items below remain.
+The whole sign-off gave **SIGNOFF PASS** (29 passed) on the routed layout of commit f33e279
+(run r12), and the project's own checks passed on it. The figures below come from that commit
+and run unless the run column says otherwise; later commits add documents and run records and
+change no RTL, constraint or layout script.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup slack, func, slow corner (1.08 V, 125 C), 0.23 ns uncertainty, 5% OCV | >= 0 | +0.310 ns | r07 sign-off |
-| Hold slack, every mode and corner, 0.05 ns uncertainty | >= 0 | +0.039 ns (fast corner) | r07 sign-off |
-| Recovery and removal on every reset tree, both corners | >= 0 | met (inside the slack figures) | r07 sign-off |
-| Sample and fabric setup slack, slow corner | >= 0 | +16.5 ns, +5.5 ns | r06 flow |
-| Core insertion delay from the pin | <= 3.0 ns | 2.07 ns (slow) | r06 clock check |
-| Sample, fabric insertion | <= 2.7 ns | 0.94 ns, 0.78 ns (slow) | r06 clock check |
-| Scan clock insertion in shift mode, all sinks | <= 2.7 ns | 2.35 ns (slow) | r06 clock check |
-| Skew per domain | <= 0.6 ns | 0.28 core, 0.15 sample, 0.01 fabric, 0.34 scan (slow) | r06 clock check |
-| Port registers from the mean clock arrival | <= 0.3 ns | 0.175 ns | r07 sign-off |
-| Clock-pin slew at the typical corner | <= 150 ps | 61 ps | r07 sign-off |
-| Worst search, capture done to report taken | <= 2,200 cycles | 2,163 cycles | r07 sign-off (bench) |
-| Capture-done strobe to first registered read data | <= 87.24 ns | 62.45 ns | latency check at 0784f36 |
-| Static IR drop per rail | <= 3% | 0.11% (1.37 mV) at 174.4 mW | r07 sign-off |
-| Utilization | 62% | 62.2% | r07 sign-off |
-| Outline | about 1.6:1, long side south, <= 7 mm2 | die 3,100 x 1,950 um (1.59:1), 6.05 mm2 | r07 sign-off |
-| Cells | about 105,000 planned | 123,551 synthesized at 8 lanes (plan corrected) | r01, r07 |
-| Router and DRC deck violations, LVS | 0 | 0, 0, clean | r07 sign-off |
-| Antenna violations | 0 | 0 | r07 sign-off |
-| Signal layers, TopMetal2 | Metal1 to Metal5, no TopMetal2 | met; no TopMetal2 shape | r07 sign-off, TopMetal2 check |
-| Line and branch coverage | >= 90% | 99.6%, 99.0% | r07 sign-off |
-| Mutants caught, all and control | >= 85%, >= 70% | 100%, 90% (main bench alone 100%, 85%) | `make bench` at a2ed970 |
-| AHB access to a stopped or reset domain, address phase to end of ERROR | <= 16 fabric cycles | 16 | bench `ahb_errors` at a2ed970 |
-| Scan chains | 16, each in one clock tree | 14 core, 1 sample, 1 fabric; shift check passes | r06 scan check |
+| Setup slack, func, slow corner (1.08 V, 125 C), 0.23 ns uncertainty, 5% OCV | >= 0 | +0.273 ns | r12 sign-off |
+| Hold slack, every mode and corner, 0.05 ns uncertainty | >= 0 | +0.065 ns (fast corner) | r12 sign-off |
+| Recovery and removal on every reset tree, both corners | >= 0 | +2.48 ns recovery (slow), met | r12 sign-off |
+| Core reset release reaches every lane and SRAM control on one edge | one core cycle | released by one register, recovery +2.48 ns against 7.81 ns | r12 sign-off |
+| Sample and fabric setup slack, slow corner | >= 0 | +16.6 ns, +5.7 ns | r12 sign-off |
+| Core insertion delay from the pin | <= 3.0 ns | 2.07 ns (slow) | r12 clock check |
+| Sample, fabric insertion | <= 2.7 ns | 1.13 ns, 0.71 ns (slow) | r12 clock check |
+| Scan clock insertion in shift mode, all sinks | <= 2.7 ns | 2.36 ns (slow) | r12 clock check |
+| Skew per domain | <= 0.6 ns | 0.26 core, 0.19 sample, 0.02 fabric, 0.26 scan (slow) | r12 clock check |
+| Port registers from the mean clock arrival | <= 0.5 ns core, 0.6 fabric | 0.032 ns, 0.005 ns (slow) | r12 sign-off |
+| Clock-pin slew at the typical corner | <= 150 ps | 57 ps | r12 sign-off |
+| Worst search, capture done to report taken | <= 2,200 cycles | 2,159 cycles | r12 sign-off (bench) |
+| Capture done (last sample written) to first registered read data | <= 87.24 ns | 62.45 ns | latency check on f33e279 |
+| AHB access to a stopped or reset domain ends in ERROR | <= 16 fabric cycles | 16 cycles worst (`ahb_errors`, `idle_reset`, `reset_min`, `stop_restart`) | r12 sign-off (bench) |
+| Stopping and restarting each domain in every order loses and repeats no report | none lost or repeated | 21 captures stopped in 7 orders, every report word against the model, 28 repeated tunes (`stop_restart`) | r12 sign-off (bench) |
+| A domain reset drops only the search in progress | one search | passes (`core_reset`, `smp_reset`, `fab_reset`, `idle_reset`, `reset_min`) | r12 sign-off (bench) |
+| Static IR drop per rail | <= 3% | 0.11% (1.32 mV) at 175.0 mW | r12 sign-off |
+| Utilization | 62% | 62.4% | r12 sign-off |
+| Outline | about 1.6:1, long side south, <= 6.05 mm2 | die 3,100 x 1,950 um (1.59:1), 6.045 mm2 | r12 sign-off |
+| Cells | about 105,000 planned | 123,630 synthesized at 8 lanes (plan corrected) | r01, r12 |
+| Router and DRC deck violations, LVS | 0 | 0, 0, clean | r12 sign-off |
+| Antenna violations | 0 | 0 | r12 sign-off |
+| Signal layers, TopMetal2 | Metal1 to Metal5, no TopMetal2 | met; no TopMetal2 shape | r12 sign-off, TopMetal2 check |
+| Line and branch coverage | >= 90% | 99.6%, 99.0% | r12 sign-off |
+| Mutants caught, all and control | >= 85%, >= 70% | 100%, 90% | r12 sign-off |
+| Scan chains | 16, each in one clock tree | 14 core, 1 sample, 1 fabric; shift check passes | r12 scan check |
 
-Figures marked flow come from the flow's own timing on the extracted routed layout; the
-others come from the sign-off command or the project's own checks, as the run column says.
-The SRAM timing rests on the kit's Liberty views, which are characterized per corner.
+Figures marked clock check, scan check and latency check come from the project's own scripts on
+the same layout; the others come from the sign-off command. The SRAM timing rests on the kit's
+Liberty views, which are characterized per corner. The run records in `runs/` compare r12 with
+r07, the earlier sign-off, figure by figure.
 
 ### RTL freeze
 
-The RTL is frozen at commit eb4cabf. The routed cells cover 2.244 mm2 and the macros 1.382 mm2,
-so 62% utilization at 1.6:1 gives a core of 3,059 x 1,912 um; the core in use, 3,059.5 x
-1,905.1 um inside a die of 3,100 x 1,950 um, is kept (run r08).
+The RTL froze at commit eb4cabf and was changed once more (commits 456dcc1 and 58df345,
+merged at e96d033) for review case S4 (the heartbeat, the grant echo, the watchdog and the
+withdrawal of a split capture) and for the capture latency target (`filled` on the edge that
+writes the last sample), each with its reason in the commit and in the design review table.
+The routed cells cover 2.257 mm2 and the macros 1.382 mm2, so the core of 3,059.5 x 1,905.1 um
+inside a die of 3,100 x 1,950 um is kept (run r08).
 
 ### Closed
 
 - The whole RTL at full size (8 lanes, 11 SRAMs), the bit-exact reference model and the
   self-checking testbench with 12 runs, which pass on the RTL and, under the sign-off command,
-  on the synthesized and routed netlists from random and all-ones starts (run r07, before the
-  scan clock phase of `idle_reset` was added).
-- The SRAM enable rules, bound into every macro port and run in all 12 runs under the
-  simulator and in the sign-off's extra bench, and the core root gate in test mode.
+  on the synthesized and routed netlists from random and all-ones starts.
+- Review case S4: a capture that a `smp_clk` stop, a stop of the core or a sample reset may
+  have split is discarded, and the search is tuned and captured again under the same number
+  (reset and clock-stop specification, section Interrupted captures; `stop_restart`).
+- The capture latency counted from the `smp_clk` edge that writes the last sample.
+- The SRAM enable rule and the root gate's test enable, each shown by a bench check.
 - The flow from synthesis through floorplan, scan (16 chains), power grid, placement, clock
   trees, routing and GDS, rebuilt by `make` from committed files.
-- The whole sign-off of the routed layout: timing in both modes at the slow, typical and fast
-  corners, clocks, electrical rules, crossings, equivalence, routing, antennas, power and static
-  drop, DRC and LVS (run r07).
-- The project's own checks: scan shift through every chain, no unknown control output after
-  reset, insertion and skew of every tree in each mode and corner, no TopMetal2 shape and the
-  kit's TM2.bR, the floorplan and scan targets, capture latency. Each is seen failing on a bad
-  input in `make check-tests`.
-- The design review's findings R1 to R13 and the second reading's S1 to S3, S5 and S6, each
-  with its test or run (`doc/design_review.rst`).
+- The whole sign-off of the routed layout (run r12) and the project's own checks: scan shift
+  through every chain, no unknown control output after reset, insertion and skew of every tree,
+  no TopMetal2 shape and the kit's TM2.bR, the floorplan and scan targets, capture latency, and
+  the hand-off views with their read-back.
+- The design review's findings R1 to R13 and S1 to S6, each with its test or run
+  (`doc/design_review.rst`).
 
 ### Open
 
-- Review case S4: a capture interrupted by a sample clock stop resumes with the next samples,
-  so its buffer joins two bursts. Detecting the stop needs a core-side watchdog that withdraws
-  the grant and captures again; it is not built.
-- The capture latency is measured from the rise of the capture's filled flag, which the plan
-  calls the capture done. Counted from the edge that writes the last sample, one sample cycle
-  earlier, the same design gives 95.0 ns against the 87.24 ns limit.
-- The sign-off ran the kit's DRC without its extra rules (the release set over 10,000 cells),
-  and checked no density, since the block adds no fill layers.
-- Two mutants survive (the verification chapter gives the reasons). A third, the read enable
-  of a peak memory, is caught only by the extra bench, which a release leaves out. 2,166 of
-  53,521 compare points of the RTL check rest on random cycles.
-- The cell count, 123,551 at eight lanes, is 18% over the requirements' 105,000; the plan's
+- The sign-off of r12 ran the kit's DRC without its extra rules (the release set over 10,000
+  cells), and checked no density, since the block adds no fill layers. The extra rules passed
+  on the layout of r07 (`--only drc`, 52 minutes).
+- Two mutants survive in the bridges' answer logic, where the only effect is one wait state or
+  an answer register that holds the same value (verification chapter), and the read enable of a
+  peak memory held high is caught only by the SRAM pin rules of the extra bench. 2,170 of 53,566
+  compare points of the RTL check rest on random cycles.
+- A `smp_clk` stop that removes a single rising edge may pass the watchdog unseen, and the
+  capture then lacks one sample; every stop of two edges or more is caught.
+- Synthesis keeps 1,181 registers that are constant or equal to another (90 constant, 1,090
+  equal, 1 complementary), for the sign-off's pairing of registers by name; they cost 5,527
+  cells and 95,374 um2 of cell area (run r09). Removing them is later work.
+- The cell count, 123,630 at eight lanes, is 18% over the requirements' 105,000; the plan's
   planned size is corrected, since eight is the fewest lanes that meet the cycle budget.
+- Setup slack is 37 ps below r07's, from the capture memories' read clocking; global routing
+  crowds the mouth between `hist_mem2` and `hist_mem1` (1,693 tracks over the adjusted capacity,
+  all with free tracks). Run r12 says what would be tried next.
 
 ## Building and testing
 
@@ -118,8 +128,12 @@ them. On the routed database of the current layout it took 20 to 37 seconds over
 five timing corners running side by side.
 
 `make signoff` rebuilds everything from a clean checkout to GDS and runs the project's own
-checks and the whole sign-off. `make figure` draws the picture above, `make power-sources`
-writes the drop analysis's feed points.
+checks and the whole sign-off. `make signoff-release` runs the sign-off's release bars on the
+same layout, and `make signoff-extra` the whole sign-off with the kit's extra DRC rules, which
+the committed configuration leaves out for their time (about an hour on one core).
+`make figure` draws the picture above, `make congestion` sums the global route's crowding by
+region and draws it, `make power-sources` writes the drop analysis's feed points, and
+`make kept-registers` compares synthesis with and without the kept registers.
 
 The project needs these tools on the machine:
 
