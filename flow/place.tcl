@@ -86,11 +86,6 @@ estimate_parasitics -placement
 repair_design
 puts "repair_design: [expr { [clock seconds] - $stage_start }] s"
 
-# setup repair on the placement's estimate, so that the tree stage starts from a met placement
-set stage_start [clock seconds]
-repair_timing -setup -setup_margin $setup_margin
-puts "repair_timing: [expr { [clock seconds] - $stage_start }] s"
-
 # buffers that repair put inside a lane join its fence
 set reach [expr { round($lane_channel * [[ord::get_db_tech] getDbUnitsPerMicron]) }]
 set joined [assign_lane_cells $block $groups $lane_spread_fanout $reach]
