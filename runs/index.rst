@@ -31,6 +31,9 @@ r11     sign-off of that layout      extracted     +0.205      0           +0.05
 r12     corner-scaled capacitance    global route  +0.295      0           +0.142       3,516 adj.  --     2.26
 r12     (same run)                   detail route  +0.256      0           +0.066       --          0      2.26
 r12     sign-off of r12              extracted     +0.273      0           +0.065       --          0      2.26
+r13     setup repair at placement    placement     +0.296      0           --           --          --     2.19
+r13     (same run)                   detail route  +0.232      0           +0.023       --          0      2.27
+r13     sign-off of r13 (taken out)  extracted     +0.126      0           +0.011       --          0      2.27
 ======  ===========================  ============  ==========  ==========  ===========  ==========  =====  ============
 
 The synthesis figure of r01 is the synthesis tool's own estimate of the layout. Runs r02 and r03
@@ -52,3 +55,4 @@ sign-off's 1.12 times the nominal wire capacitance; the earlier rows used the no
    r10_port_buffers
    r11_nominal_capacitance
    r12_closure
+   r13_placement_repair

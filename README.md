@@ -103,6 +103,10 @@ inside a die of 3,100 x 1,950 um is kept (run r08).
   cells and 95,374 um2 of cell area (run r09). Removing them is later work.
 - The cell count, 123,630 at eight lanes, is 18% over the requirements' 105,000; the plan's
   planned size is corrected, since eight is the fewest lanes that meet the cycle budget.
+- The placement's own estimate of `core_clk`, before any timing repair, reads -2.688 ns at 12
+  ends of the history carry logic, so it stands in `signoff/pending` and the CI gate after
+  placement passes on it alone. The tree stage's repair closes it; a setup repair at placement
+  met it but deepened the clock tree past the scan insertion limit (run r13).
 - Setup slack is 37 ps below r07's, from the capture memories' read clocking; global routing
   crowds the mouth between `hist_mem2` and `hist_mem1` (1,693 tracks over the adjusted capacity,
   all with free tracks). Run r12 says what would be tried next.
