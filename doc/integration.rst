@@ -153,7 +153,8 @@ Results
 ~~~~~~~
 
 The figures come from one run of ``make handoff`` on the routed database of commit f33e279
-(run r12). Slack is in ns, worst over all path groups. The flow column reads the committed
+(run r12). Release 1.0, commit f2cc92c, rebuilds the same layout, and its views were written and
+passed every read-back check in a clean checkout (run r14). Slack is in ns, worst over all path groups. The flow column reads the committed
 constraints, the view column the hand-off netlist, SPEF and SDC. The largest difference between
 the two for any path group was 54 ps (shift, slow), and between view and model 2 ps. At the slow
 corner in functional mode the worst setup and hold paths are in the core domain.

@@ -20,10 +20,15 @@ levels. Supply straps and signal routing are left out.
 
 ## Status
 
-The whole sign-off gave **SIGNOFF PASS** (29 passed) on the routed layout of commit f33e279
-(run r12), and the project's own checks passed on it. The figures below come from that commit
-and run unless the run column says otherwise; later commits add documents and run records and
-change no RTL, constraint or layout script.
+**Release 1.0** is commit f2cc92c. A clean checkout of it, rebuilt by `make signoff`, gave
+**SIGNOFF PASS** (30 passed) with the project's own checks passing, and the release bars
+(`signoff run signoff/ortler_nbm.toml --release`) passed too (run r14). The rebuilt layout is
+the layout of run r12 (commit f33e279, the same DEF and routed netlist), so the figures below
+come from r12 and r14 as the run column says; the commits after f2cc92c add run records and
+documents only. The chip reads the hand-off views that `make handoff` writes (GDS, LEF, Liberty
+at each corner and mode, netlists, SPEF and SDC), and the
+[integration notes](doc/integration.rst) say what each covers and what the chip must provide.
+The open items below remain.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -47,11 +52,11 @@ change no RTL, constraint or layout script.
 | Utilization | 62% | 62.4% | r12 sign-off |
 | Outline | about 1.6:1, long side south, <= 6.05 mm2 | die 3,100 x 1,950 um (1.59:1), 6.045 mm2 | r12 sign-off |
 | Cells | about 105,000 planned | 123,630 synthesized at 8 lanes (plan corrected) | r01, r12 |
-| Router and DRC deck violations, LVS | 0 | 0, 0, clean | r12 sign-off |
+| Router and DRC deck violations, LVS | 0 | 0, 0, clean | r12, r14 release |
 | Antenna violations | 0 | 0 | r12 sign-off |
 | Signal layers, TopMetal2 | Metal1 to Metal5, no TopMetal2 | met; no TopMetal2 shape | r12 sign-off, TopMetal2 check |
 | Line and branch coverage | >= 90% | 99.6%, 99.0% | r12 sign-off |
-| Mutants caught, all and control | >= 85%, >= 70% | 100%, 90% | r12 sign-off |
+| Mutants caught, all and control | >= 85%, >= 70% | 100%, 90% (100%, 85% without the extra bench) | r12, r14 release |
 | Scan chains | 16, each in one clock tree | 14 core, 1 sample, 1 fabric; shift check passes | r12 scan check |
 
 Figures marked clock check, scan check and latency check come from the project's own scripts on
@@ -123,8 +128,8 @@ the simulator with the SRAM pin rules (`make bench-sim`), synthesis, the whole f
 through detailed routing and GDS, the early sign-off on the placed layout, the layout and
 floorplan checks, the slack gates after placement and routing, the clock and TopMetal2 checks,
 the scan shift and reset checks on the routed netlist, the hand-off views with their read-back
-checks, and equivalence of the routed netlist with the RTL. It took 17 minutes on 15 cores in a
-clean clone, before the hand-off views were added.
+checks, and equivalence of the routed netlist with the RTL. It took 17.1 minutes on 15 cores in
+a clean clone of commit f2cc92c with an empty `HOME` (run r14).
 
 `make handoff` writes the views that the chip reads (GDS, LEF abstract, Liberty models, netlists,
 SPEF and SDC) into `build/handoff` and checks that they read back. The integration notes list
