@@ -35,6 +35,7 @@ r13     setup repair at placement    placement     +0.296      0           --   
 r13     (same run)                   detail route  +0.232      0           +0.023       --          0      2.27
 r13     sign-off of r13 (taken out)  extracted     +0.126      0           +0.011       --          0      2.27
 r14     release 1.0, clean checkout  extracted     +0.273      0           +0.065       --          0      2.26
+r15     extra DRC rules on r14       extracted     +0.273      0           +0.065       --          0      2.26
 ======  ===========================  ============  ==========  ==========  ===========  ==========  =====  ============
 
 The synthesis figure of r01 is the synthesis tool's own estimate of the layout. Runs r02 and r03
@@ -58,3 +59,4 @@ sign-off's 1.12 times the nominal wire capacitance; the earlier rows used the no
    r12_closure
    r13_placement_repair
    r14_release
+   r15_extra_rules

@@ -52,7 +52,7 @@ The open items below remain.
 | Utilization | 62% | 62.4% | r12 sign-off |
 | Outline | about 1.6:1, long side south, <= 6.05 mm2 | die 3,100 x 1,950 um (1.59:1), 6.045 mm2 | r12 sign-off |
 | Cells | about 105,000 planned | 123,630 synthesized at 8 lanes (plan corrected) | r01, r12 |
-| Router and DRC deck violations, LVS | 0 | 0, 0, clean | r12, r14 release |
+| Router and DRC deck violations, LVS | 0 | 0, 0 (with the extra rules too), clean | r12, r14 release, r15 |
 | Antenna violations | 0 | 0 | r12 sign-off |
 | Signal layers, TopMetal2 | Metal1 to Metal5, no TopMetal2 | met; no TopMetal2 shape | r12 sign-off, TopMetal2 check |
 | Line and branch coverage | >= 90% | 99.6%, 99.0% | r12 sign-off |
@@ -94,12 +94,14 @@ inside a die of 3,100 x 1,950 um is kept (run r08).
 
 ### Open
 
-- The sign-off of r12 ran the kit's DRC without its extra rules (the release set over 10,000
-  cells), and checked no density, since the block adds no fill layers. The extra rules passed
-  on the layout of r07 (`--only drc`, 52 minutes).
+- The committed configuration leaves the kit's extra DRC rules out for their time, as the
+  release bars do above 10,000 cells. The whole sign-off with them (`make signoff-extra`) last
+  ran on the layout of release 1.0 and passed with no marker (run r15, 46 minutes). Density was
+  not checked, since the block adds no fill layers.
 - Two mutants survive in the bridges' answer logic, where the only effect is one wait state or
   an answer register that holds the same value (verification chapter), and the read enable of a
-  peak memory held high is caught only by the SRAM pin rules of the extra bench. 2,170 of 53,566
+  peak memory held high is caught only by the SRAM pin rules of the extra bench, so it survives
+at the release bars, which leave that bench out (r14). 2,170 of 53,566
   compare points of the RTL check rest on random cycles.
 - A `smp_clk` stop that removes a single rising edge may pass the watchdog unseen, and the
   capture then lacks one sample; every stop of two edges or more is caught.
