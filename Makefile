@@ -57,7 +57,7 @@ EQUIV_NETLIST ?= $(PLACED_NETLIST)
 HANDOFF_LAYOUT ?= $(FINAL_LAYOUT)
 CHECKED_NETLIST ?= $(PLACED_NETLIST)
 
-.PHONY: all model cases unit bench bench-sim synth kept-registers floorplan scan pdn place cts groute route picture \
+.PHONY: all model cases unit bench bench-sim synth kept-registers eco-source eco-synth floorplan scan pdn place cts groute route picture \
     early early-synth gds routed-picture figure congestion signoff-release signoff-extra topmetal2-check \
     latency-check check-tests route-slack-check power-sources \
     layout-check floorplan-check slack-check scan-check reset-check clock-check equiv ci signoff clean \
@@ -132,6 +132,33 @@ $(SYNTH_NETLIST): $(RTL_LIST) $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl
 kept-registers: $(SYNTH_NETLIST)
 	$(MAKE) synth SYNTH_DIR=$(BUILD)/synth-free SYNTH_REGISTERS=free
 	$(call kept_registers,$(SYNTH_DIR),$(BUILD)/synth-free)
+
+# the ECO of release 1.1: a patched copy of the RTL and bench, synthesized like the release
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_RTL_LIST := $(ECO_SRC)/rtl/files.f
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+eco-source: $(ECO_DESIGN)
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_DESIGN): design.json $(RTL_LIST) $(RTL_SOURCES) $(BENCH_SOURCES) tb/sram_rules.sv $(ECO_PATCHES) eco/source.py
+	mkdir -p $(ECO_DIR)
+	$(PYTHON) eco/source.py --out $(ECO_SRC) --design $@ $(ECO_PATCHES)
+
+$(ECO_RTL_LIST): $(ECO_DESIGN) ;
+
+$(ECO_SYNTH_NETLIST): $(ECO_DESIGN) $(FUNC_SDC) tools/synth.tcl
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_LIST),$(FUNC_SDC),$(PARAMETERS),$(ECO_SYNTH_DIR)/synth.log) \
+	    || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	$(call synth_summary,$(ECO_SYNTH_DIR)/synth.log)
+	! $(call synth_missed,$(ECO_SYNTH_DIR)/synth.log)
 
 # layout stages
 PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) OUT=$(PNR_DIR)
