@@ -57,7 +57,7 @@ EQUIV_NETLIST ?= $(PLACED_NETLIST)
 HANDOFF_LAYOUT ?= $(FINAL_LAYOUT)
 CHECKED_NETLIST ?= $(PLACED_NETLIST)
 
-.PHONY: all model cases unit bench bench-sim synth kept-registers eco-source eco-synth floorplan scan pdn place cts groute route picture \
+.PHONY: all model cases unit bench bench-sim synth kept-registers eco-source eco-synth eco floorplan scan pdn place cts groute route picture \
     early early-synth gds routed-picture figure congestion signoff-release signoff-extra topmetal2-check \
     latency-check check-tests route-slack-check power-sources \
     layout-check floorplan-check slack-check scan-check reset-check clock-check equiv ci signoff clean \
@@ -159,6 +159,35 @@ $(ECO_SYNTH_NETLIST): $(ECO_DESIGN) $(FUNC_SDC) tools/synth.tcl
 	    || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
 	$(call synth_summary,$(ECO_SYNTH_DIR)/synth.log)
 	! $(call synth_missed,$(ECO_SYNTH_DIR)/synth.log)
+
+# the ECO stage on the routed release database: the patch of the changed registers' cones, the
+# new cells on free sites beside them, and only the changed nets routed again
+FLOW_HOME ?= /opt/orfs/flow
+ECO_LAYOUT := $(ECO_DIR)/final
+ECO_START := $(ECO_DIR)/start_netlist.txt
+ECO_PATCH := $(ECO_DIR)/patch.tcl
+ECO_ENV = START_DB=$(FINAL_LAYOUT).odb PATCH=$(ECO_PATCH) ECO_OUT=$(ECO_DIR) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
+
+eco: $(ECO_LAYOUT).gds
+
+$(ECO_START): $(FINAL_LAYOUT).odb flow/eco_dump.tcl $(PNR_COMMON)
+	mkdir -p $(ECO_DIR)
+	START_DB=$(FINAL_LAYOUT).odb DUMP=$@ $(call pnr_run,$(ECO_DIR)/dump.log,flow/eco_dump.tcl) > /dev/null \
+	    || { tail -20 $(ECO_DIR)/dump.log; exit 1; }
+
+$(ECO_PATCH): $(ECO_START) $(ECO_SYNTH_NETLIST) $(FINAL_LAYOUT).def flow/eco_patch.py
+	$(PYTHON) flow/eco_patch.py --start $(ECO_START) --synth $(ECO_SYNTH_NETLIST) --def $(FINAL_LAYOUT).def \
+	    --liberty $(firstword $(SLOW_LIBS)) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	    --inserted-port '$(SCAN_OUTPUTS)*' --patch $@ --summary $(ECO_DIR)/patch_summary.txt
+
+$(ECO_LAYOUT).def: $(ECO_PATCH) $(FINAL_LAYOUT).odb flow/eco.tcl $(PNR_TIMED)
+	$(ECO_ENV) $(call pnr_run,$(ECO_DIR)/eco.log,flow/eco.tcl) > /dev/null || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
+	grep -E "^(eco: [0-9]|antenna violations|router violations)" $(ECO_DIR)/eco.log
+
+$(ECO_LAYOUT).v $(ECO_LAYOUT).odb $(ECO_LAYOUT).spef: $(ECO_LAYOUT).def ;
+
+$(ECO_LAYOUT).gds: $(ECO_LAYOUT).def flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $< --top $(TOP) --out $@
 
 # layout stages
 PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) OUT=$(PNR_DIR)

@@ -105,3 +105,36 @@ reason = "bridge answers, held by the target while its acknowledge is high and t
 [decks]
 # the release deck set: the extra rules run on one core and take over an hour at this size
 extra_rules = false
+
+# the ECO starts from the routed release database and keeps all that the patch does not need
+[frozen]
+start = "build/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["_109525_", "_135500_", "_135511_", "_135512_", "_135513_", "_135514_", "_135516_", "_135519_", "_135520_", "_166968_", "_167377_", "_167378_", "_169686_", "_182789_", "_182792_", "_182800_", "_182801_", "_182802_", "_182803_", "_182805_", "_182806_", "_182807_", "_186123_", "_186124_", "_186125_"]
+reason = "the gates of the old watchdog cone that the patch leaves without loads; build/eco/patch_summary.txt lists them"
+
+# the patch as derived from the changed registers' cones before routing (flow/eco_patch.py):
+# 9 register inputs change, 32 gates are added beside them, 25 gates lose every load and go,
+# and 102 nets change (32 new, 25 removed, 45 with new or fewer pins)
+[[goal]]
+figure = "cells_added"
+min = 32
+max = 32
+
+[[goal]]
+figure = "cells_removed"
+min = 25
+max = 25
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+min = 102
+max = 102
