@@ -189,3 +189,14 @@ Second reading
      - Wake events are ignored only once ``stop_ack`` is high. Until then a forwarded access
        opens the gate and is refused, and only then does the gate close.
      - ``stop_restart``: ``stop_req`` rising together with an access to the idle block.
+   * - S7
+     - A stop of ``smp_clk`` that removes a single rising edge (65.1 ns between edges, 8.33 core
+       cycles) can pass a watchdog that withdraws only after eight quiet core cycles, since the
+       synchronizer may shorten the seen spacing to seven. The capture then lacks one sample
+       and its search is reported as whole.
+     - major
+     - Fixed in release 1.1 by an ECO of the scheduler: the watchdog withdraws after six quiet
+       cycles. A running clock is seen at most six cycles apart and one lost edge at least
+       seven (reset and clock-stop specification, section Watchdog limit).
+     - ``stop_restart`` with one, two and three rising edges removed at random samples and in
+       the first and last eight samples; it fails on release 1.0 (``make eco-bench-release``).

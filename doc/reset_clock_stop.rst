@@ -178,7 +178,7 @@ Withdrawal
 
 An open grant is withdrawn when
 
-* the watchdog sees no heartbeat change for eight core cycles, or
+* the watchdog sees no heartbeat change for six core cycles, or
 * the gate opens after a stop handshake. A core that was stopped cannot tell whether
   ``smp_clk`` stopped and restarted meanwhile, so every open grant is withdrawn on the first
   gated edge. ``stop_control`` holds ``resumed`` while the gate is closed for a stop and clears it
@@ -209,26 +209,43 @@ waits, as a granted buffer did before.
 Watchdog limit
 ~~~~~~~~~~~~~~
 
+Every stop of ``smp_clk`` during an open grant must be seen, down to one lost rising edge, and a
+running clock must never be. The watchdog measures the time between two heartbeat changes as
+the core sees them.
+
 A heartbeat change at time t is seen at a core edge more than two and at most four core cycles
 after t: up to one cycle to the first synchronizer edge, one more if that register resolves
-late, and the two registers. The spacing of two seen changes therefore
-differs from the spacing of the two ``smp_clk`` edges by less than two core cycles
-(``T_core`` = 7.8125 ns). The scheduler counts the core edges without a change and withdraws
-when eight follow each other, which needs seen changes at least nine cycles apart.
+late, and the two registers. The uncertainty of the synchronizer is therefore just under two
+core cycles, and the spacing of two seen changes differs from the spacing of the two
+``smp_clk`` edges by less than two core cycles (``T_core`` = 7.8125 ns). The scheduler counts
+the core edges without a change and withdraws when six follow each other, which needs seen
+changes at least seven cycles apart.
 
 ================================  ======================  ============================
 Rising edges of ``smp_clk``       Spacing in core cycles  Seen spacing, core cycles
 ================================  ======================  ============================
 running, 32.552 ns apart          4.17                    at most 6, never withdrawn
-up to 54.7 ns apart               up to 7                 at most 8, never withdrawn
-78.1 ns apart or more             10 or more              at least 9, always withdrawn
+up to 39.06 ns apart              up to 5                 at most 6, never withdrawn
+one edge lost, 65.1 ns apart      8.33                    at least 7, always withdrawn
+62.5 ns apart or more             8 or more               at least 7, always withdrawn
 ================================  ======================  ============================
 
-A running clock leaves three cycles of margin. The shortest stop that is always detected
-leaves 78.1 ns between two rising edges of ``smp_clk``, which every stop that removes two
-rising edges (97.7 ns) does. A stop that removes a single edge (65.1 ns) may pass unseen, and
-the capture then lacks one sample. The limit is counted in core cycles, so these times hold at
-the nominal ``core_clk`` of 128 MHz.
+A running clock is never withdrawn while its edges are at most five core cycles apart, so it
+has 0.83 cycles (6.5 ns) of margin. A single lost edge is always withdrawn while two sample
+periods span at least eight core cycles, so it has 0.33 cycles (2.6 ns) of margin. Every longer
+stop leaves more time between the edges (97.7 ns for two lost edges) and is withdrawn too.
+
+Both margins hold while the ratio of the two periods lies between 4.0 and 5.0 (4.17 nominal).
+With ``core_clk`` at 128 MHz that allows ``smp_clk`` from 25.6 to 32.0 MHz (30.72 MHz nominal,
+4.1% fast to 16.7% slow). With ``smp_clk`` at 30.72 MHz it allows ``core_clk`` from 123.0 to
+153.6 MHz (3.9% slow to 20% fast). The limit is counted in core cycles, so the rule assumes
+that ``core_clk`` stays within 3.9% below its nominal 128 MHz while a grant is open. Clocks taken
+from the terminal's reference oscillator differ from nominal by parts per million, well inside
+these bounds.
+
+Release 1.0 withdrew after eight cycles, which needs seen changes nine cycles apart, and let a
+stop that removed a single edge pass unseen in some phases. Release 1.1 lowers the limit to six
+by an ECO of the scheduler.
 
 A sample reset holds the heartbeat at 0. From its assertion to the first change after its
 release at least 195 ns pass (the 130.2 ns minimum and two release edges), so a sample reset

@@ -146,12 +146,13 @@ heartbeat. ``capture`` also takes ``core_enable`` (``CTRL.ENABLE``, synchronized
 buffer reads.
 
 The scheduler's watchdog counts core cycles without a heartbeat change (``quiet_cycles``). An
-open grant is withdrawn after eight of them, or when ``resumed`` is high. The withdrawn buffer
-stays GRANTED with ``withdrawn[k]`` set, keeps ``arm[k]`` until ``arm_echo[k]`` is seen high,
-then waits for the echo and ``filled[k]`` to be seen low and repeats the tune handshake from
-TUNE_SETUP, with ``tune_beam``, ``tune_freq`` and ``target_buffer`` unchanged, before it raises
-``arm[k]`` again. Since the buffer is GRANTED, no request is popped and ``busy`` stays high
-meanwhile. The reset and clock-stop specification gives the rule and the watchdog limit.
+open grant is withdrawn after six of them (eight in release 1.0), or when ``resumed`` is high.
+The withdrawn buffer stays GRANTED with ``withdrawn[k]`` set, keeps ``arm[k]`` until
+``arm_echo[k]`` is seen high, then waits for the echo and ``filled[k]`` to be seen low and
+repeats the tune handshake from TUNE_SETUP, with ``tune_beam``, ``tune_freq`` and
+``target_buffer`` unchanged, before it raises ``arm[k]`` again. Since the buffer is GRANTED, no
+request is popped and ``busy`` stays high meanwhile. The reset and clock-stop specification
+gives the rule and the watchdog limit.
 
 Scheduler to search control
 ---------------------------

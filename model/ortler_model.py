@@ -205,6 +205,33 @@ def joined_capture(burst, stop_at, lost):
     return np.concatenate([burst[:stop_at], burst[stop_at + lost : SAMPLES + lost]])
 
 
+# sample clock watchdog
+# The core sees a heartbeat change two to four core cycles after the smp_clk edge, so the seen
+# spacing of two changes is within two cycles of theirs, both ends open. Six quiet cycles
+# withdraw a grant, which takes seen changes seven cycles apart.
+CORE_PERIOD_NS = 7.8125
+SAMPLE_PERIOD_NS = 32.552
+SYNCHRONIZER_SPREAD = 2
+WATCHDOG_LIMIT = 6
+
+
+def seen_spacings(spacing_ns, core_period_ns=CORE_PERIOD_NS):
+    cycles = spacing_ns / core_period_ns
+    low = math.floor(cycles - SYNCHRONIZER_SPREAD) + 1
+    high = math.ceil(cycles + SYNCHRONIZER_SPREAD) - 1
+    return range(max(low, 1), high + 1)
+
+
+# True: always withdrawn; False: never; None: it depends on the phase of the two clocks
+def watchdog_withdraws(spacing_ns, limit=WATCHDOG_LIMIT, core_period_ns=CORE_PERIOD_NS):
+    seen = seen_spacings(spacing_ns, core_period_ns)
+    if seen[0] > limit:
+        return True
+    if seen[-1] <= limit:
+        return False
+    return None
+
+
 # history filters and rank
 
 def filter_step(state, measurement, count, filter_shift):
