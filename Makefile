@@ -54,10 +54,11 @@ FINAL_LAYOUT := $(PNR_DIR)/final
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
 # the routed database that the hand-off views are written from. FINAL_LAYOUT itself must stay,
 # since the routing and GDS rules write to it
-HANDOFF_LAYOUT ?= $(FINAL_LAYOUT)
+HANDOFF_LAYOUT ?= $(ECO_LAYOUT)
 CHECKED_NETLIST ?= $(PLACED_NETLIST)
 
-.PHONY: all model cases unit bench bench-sim synth kept-registers eco-source eco-synth eco floorplan scan pdn place cts groute route picture \
+.PHONY: all model cases unit bench bench-sim synth kept-registers eco-source eco-synth eco eco-bench eco-equiv \
+    eco-checks eco-slack-check floorplan scan pdn place cts groute route picture \
     early early-synth gds routed-picture figure congestion signoff-release signoff-extra topmetal2-check \
     latency-check check-tests route-slack-check power-sources \
     layout-check floorplan-check slack-check scan-check reset-check clock-check equiv ci signoff clean \
@@ -188,6 +189,40 @@ $(ECO_LAYOUT).v $(ECO_LAYOUT).odb $(ECO_LAYOUT).spef: $(ECO_LAYOUT).def ;
 
 $(ECO_LAYOUT).gds: $(ECO_LAYOUT).def flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py --def $< --top $(TOP) --out $@
+
+# the ECO configuration's bench on the patched RTL and bench
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+
+eco-bench: $(ECO_DESIGN)
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-eco-bench
+
+# equivalence of the ECO netlist with the patched RTL
+ECO_EQUIV_DIR := $(BUILD)/eco-equiv
+
+eco-equiv: $(ECO_LAYOUT).v $(ECO_SYNTH_NETLIST)
+	rm -rf $(ECO_EQUIV_DIR)
+	mkdir -p $(ECO_EQUIV_DIR)/in
+	$(call equiv_reference,$(ECO_RTL_LIST),$(ECO_EQUIV_DIR)/in/reference.v) > $(ECO_EQUIV_DIR)/reference.log 2>&1 \
+	    || { tail -20 $(ECO_EQUIV_DIR)/reference.log; exit 1; }
+	$(equiv_job) --work $(ECO_EQUIV_DIR) --netlist $(ECO_LAYOUT).v --reference $(ECO_EQUIV_DIR)/in/reference.v \
+	    --stages $(ECO_SYNTH_DIR)/stages
+	cd $$(realpath $(ECO_EQUIV_DIR)) && $(EQUIV_RUN) > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	$(call equiv_verdict,$(ECO_EQUIV_DIR)/run.log)
+
+# the project's own checks on the ECO layout and the patched RTL
+ECO_CHECK_DIR := $(BUILD)/eco-checks
+
+eco-checks: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
+	$(MAKE) scan-check CHECKED_NETLIST=$(ECO_LAYOUT).v CHECK_DIR=$(ECO_CHECK_DIR)
+	tests/reset/reset_x.sh $(ECO_RTL_LIST) $(ECO_CHECK_DIR)/reset_rtl $(SIMULATE)
+	tests/reset/reset_x.sh $(ECO_LAYOUT).v $(ECO_CHECK_DIR)/reset $(SIMULATE)
+	$(MAKE) clock-check CLOCK_LAYOUT=$(ECO_LAYOUT)
+	$(KLAYOUT_PYTHON) flow/check_topmetal2.py $(ECO_LAYOUT).gds --top $(TOP)
+	RTL_LIST=$(ECO_RTL_LIST) tests/latency/capture_latency.sh $(ECO_CHECK_DIR)/latency $(SIMULATE)
+
+# negative slack of the ECO layout fails as after routing
+eco-slack-check: $(ECO_LAYOUT).def
+	$(MAKE) route-slack-check ROUTE_REPORT=$(ECO_DIR)/reports/eco.rpt
 
 # layout stages
 PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) OUT=$(PNR_DIR)
@@ -342,6 +377,8 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	$(call equiv_verdict,$(EQUIV_DIR)/run.log)
 
+ROUTE_REPORT ?= $(PNR_DIR)/reports/route.rpt
+
 # negative setup or hold slack after routing fails unless signoff/pending lists route_SETUP-OR-HOLD_SCENE_CLOCK
 route-slack-check: $(FINAL_LAYOUT).def
 	awk -v pending=signoff/pending ' \
@@ -354,8 +391,8 @@ route-slack-check: $(FINAL_LAYOUT).def
 	            else print "ok    " key " " value " ns" } \
 	        next } \
 	    table && NF < 8 { table = 0 } \
-	    END { exit failed }' $(PNR_DIR)/reports/route.rpt
-	grep -q "^scene *clock *setup WNS" $(PNR_DIR)/reports/route.rpt
+	    END { exit failed }' $(ROUTE_REPORT)
+	grep -q "^scene *clock *setup WNS" $(ROUTE_REPORT)
 
 # hand-off views of the routed block, each corner's timing in a session of its own
 HANDOFF_VIEWS := func_slow func_typ func_fast shift_slow shift_fast
@@ -438,20 +475,24 @@ handoff-check-tests: handoff-views
 	HANDOFF_VIEWS_DIR=$(HANDOFF_DIR) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) \
 	    tests/handoff_check_test.sh env $(call pnr_run,/dev/null,)
 
-# the flow through detailed routing, its checks, and equivalence of the routed netlist
+# the flow through detailed routing, its checks, and equivalence of the routed netlist; then the
+# ECO on the routed database, its bench and its equivalence with the patched RTL
 ci: model unit check-tests bench bench-sim synth place early layout-check floorplan-check slack-check route \
     route-slack-check gds handoff handoff-check-tests topmetal2-check clock-check latency-check
 	$(MAKE) scan-check reset-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_LAYOUT).v
+	$(MAKE) eco eco-slack-check eco-bench eco-equiv
 
-# the whole sign-off, on the routed layout
-signoff: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds
+# the whole sign-off of the release layout and of the ECO layout
+signoff: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
 	$(MAKE) scan-check reset-check clock-check topmetal2-check latency-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --out $(BUILD)/signoff
+	$(MAKE) eco-checks
+	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff-eco
 
-# the release bars, on the same layout
-signoff-release: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --release --out $(BUILD)/signoff-release
+# the release bars, on the ECO layout of release 1.1
+signoff-release: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
+	$(SIGNOFF) run $(ECO_CONFIG) --release --out $(BUILD)/signoff-release
 
 # the whole sign-off with the kit's extra DRC rules, which the committed configuration leaves out
 # for their time (over an hour on one core); the copy keeps the configuration's name
