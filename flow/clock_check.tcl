@@ -3,16 +3,28 @@
 source flow/settings.tcl
 
 set def_file [setting DEF $out_dir/final.def]
-set spef_file [setting SPEF $out_dir/final.spef]
+set spef_files [dict create \
+    slow [setting SPEF_SLOW $out_dir/final_slow.spef] \
+    typ [setting SPEF_TYP $out_dir/final.spef] \
+    fast [setting SPEF_FAST $out_dir/final_fast.spef]]
+# wires are estimated only on request, for layouts that have no extraction
+set parasitics [setting PARASITICS spef]
+if { $parasitics ni {spef estimate} } {
+    error "PARASITICS must be spef or estimate, not $parasitics"
+}
 set mode_sdc [list func [setting SDC $sdc_file] shift [setting SHIFT_SDC $shift_sdc_file]]
 set corners [setting CLOCK_CORNERS {slow typ fast}]
 set scene [setting CLOCK_SCENE ""]
 
 if { $scene eq "" } {
     set failures 0
-    set lines {}
     foreach mode [dict keys $mode_sdc] {
         foreach corner $corners {
+            if { $parasitics eq "spef" && ![file isfile [dict get $spef_files $corner]] } {
+                puts "FAIL  $mode $corner: no SPEF [dict get $spef_files $corner]"
+                incr failures
+                continue
+            }
             set command [list [info nameofexecutable] -threads 2 -no_splash -exit [info script]]
             if { [catch { exec env CLOCK_SCENE=${mode}_$corner {*}$command 2>@1 } output] } {
                 puts $output
@@ -50,18 +62,34 @@ read_def $def_file
 set sdc_name [dict get $mode_sdc $mode]
 read_sdc $sdc_name
 set_propagated_clock [all_clocks]
-if { [file exists $spef_file] } {
-    read_spef $spef_file
-    set wires "extracted wires"
-} else {
+
+if { $parasitics eq "estimate" } {
     source $platform_dir/setRC.tcl
     estimate_parasitics -placement
     set wires "wires estimated from the placement"
+} else {
+    set spef_file [dict get $spef_files $corner]
+    if { ![file isfile $spef_file] } {
+        error "no SPEF $spef_file"
+    }
+    # the corner's scaling stands in the header, so the log shows which extraction was read
+    set spef [open $spef_file]
+    set unit ""
+    for { set count 0 } { $unit eq "" && $count < 50 && [gets $spef line] >= 0 } { incr count } {
+        regexp {^\*C_UNIT\s+(.*\S)} $line -> unit
+    }
+    close $spef
+    if { $unit eq "" } {
+        error "no *C_UNIT in the header of $spef_file"
+    }
+    read_spef $spef_file
+    set wires "$spef_file, capacitance in $unit"
 }
 puts "note $mode $corner: $def_file, $wires"
 
 # arrival at each sink, midway between early and late, so that derates do not count as skew
 array set arrivals {}
+array set sink_slews {}
 foreach pin [all_registers -clock_pins] {
     foreach clock [get_property $pin clocks] {
         set early [get_property $pin arrival_min_rise]
@@ -70,7 +98,37 @@ foreach pin [all_registers -clock_pins] {
             continue
         }
         lappend arrivals([get_name $clock]) [list [expr { ($early + $late) / 2.0 }] [get_full_name $pin]]
+        lappend sink_slews([get_name $clock]) [list [get_property $pin slew_max] [get_full_name $pin]]
     }
+}
+
+# slew limit on clock paths, where the constraints give one
+set slew_limit ""
+set sdc [open $sdc_name]
+foreach line [split [read $sdc] \n] {
+    if { [regexp {^\s*set_max_transition\s} $line] && [regexp {\s-clock_path\s} $line] } {
+        foreach word [regexp -all -inline {\S+} $line] {
+            if { [string is double -strict $word] } {
+                set slew_limit $word
+                break
+            }
+        }
+    }
+}
+close $sdc
+
+proc slew_verdict { slew } {
+    global slew_limit
+    if { $slew_limit eq "" } {
+        return [list note "no limit"]
+    }
+    return [list [expr { $slew <= $slew_limit ? "ok  " : "FAIL" }] [format "limit %.3f" $slew_limit]]
+}
+
+set timing_scene [sta::cmd_scene]
+array set is_sink {}
+foreach pin [all_registers -clock_pins] {
+    set is_sink([get_full_name $pin]) 1
 }
 
 foreach clock [lsort [array names arrivals]] {
@@ -85,64 +143,65 @@ foreach clock [lsort [array names arrivals]] {
         [expr { $last <= $limit ? "ok  " : "FAIL" }] $prefix $last $limit $last_pin]
     puts [format "%s %s  skew %.3f ns, limit %.1f (%s at %.3f)" \
         [expr { $skew <= $skew_limit ? "ok  " : "FAIL" }] $prefix $skew $skew_limit $first_pin $first]
-}
 
-# slew along the trees, where the constraints bound it on clock paths
-set slew_limit ""
-set sdc [open $sdc_name]
-foreach line [split [read $sdc] \n] {
-    if { [regexp {^\s*set_max_transition\s} $line] && [regexp {\s-clock_path\s} $line] } {
-        foreach word [regexp -all -inline {\S+} $line] {
-            if { [string is double -strict $word] } {
-                set slew_limit $word
-                break
-            }
-        }
+    lassign [lindex [lsort -real -index 0 $sink_slews($clock)] end] worst worst_pin
+    lassign [slew_verdict $worst] verdict limit_text
+    puts [format "%-4s %s  slew %.3f ns, %s (%s)" $verdict $prefix $worst $limit_text $worst_pin]
+
+    # slew along the tree, from the net that keeps the port's name
+    set source [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+    set pending [get_nets -quiet $source]
+    if { [llength $pending] == 0 } {
+        puts "FAIL $mode $corner $clock: no net $source to trace the tree from"
+        continue
     }
-}
-close $sdc
-if { $slew_limit ne "" } {
-    array set is_sink {}
-    foreach pin [all_registers -clock_pins] {
-        set is_sink([get_full_name $pin]) 1
-    }
-    foreach clock [lsort [array names arrivals]] {
-        # the net that carries a port keeps the port's name
-        set source [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
-        set pending [get_nets -quiet $source]
-        if { [llength $pending] == 0 } {
-            puts "FAIL $mode $corner $clock: no net $source to trace the tree from"
+    set worst 0.0
+    set worst_pin ""
+    set unannotated {}
+    array unset seen
+    while { [llength $pending] > 0 } {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if { [info exists seen([get_full_name $net])] } {
             continue
         }
-        set worst 0.0
-        set worst_pin ""
-        array unset seen
-        while { [llength $pending] > 0 } {
-            set net [lindex $pending 0]
-            set pending [lrange $pending 1 end]
-            if { [info exists seen([get_full_name $net])] } {
+        set seen([get_full_name $net]) 1
+        foreach pin [get_pins -quiet -of_objects $net] {
+            set name [get_full_name $pin]
+            set direction [get_property $pin direction]
+            set is_port [expr { [string first / $name] < 0 }]
+            if { $parasitics eq "spef" && ($direction eq "output" || ($is_port && $direction eq "input"))
+                && ![sta::parasitics_annotated $pin $timing_scene] } {
+                lappend unannotated [get_full_name $net]
+            }
+            # the port itself has no slew of the tree
+            if { $is_port } {
                 continue
             }
-            set seen([get_full_name $net]) 1
-            foreach pin [get_pins -quiet -of_objects $net] {
-                # instance pins only; the port itself has no slew of the tree
-                if { [string first / [get_full_name $pin]] < 0 } {
-                    continue
-                }
-                set slew [get_property $pin slew_max]
-                if { $slew ne "" && $slew > $worst } {
-                    set worst $slew
-                    set worst_pin [get_full_name $pin]
-                }
-                if { [get_property $pin direction] ne "input" || [info exists is_sink([get_full_name $pin])] } {
-                    continue
-                }
-                foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+            set slew [get_property $pin slew_max]
+            if { $slew ne "" && $slew > $worst } {
+                set worst $slew
+                set worst_pin $name
+            }
+            if { $direction ne "input" || [info exists is_sink($name)] } {
+                continue
+            }
+            # a cell that takes the clock as data, such as a synchronizer, ends the tree
+            foreach output [get_pins -quiet -of_objects [get_cells -of_objects $pin] -filter "direction == output"] {
+                if { [llength [get_property $output clocks]] > 0 } {
                     lappend pending {*}[get_nets -quiet -of_objects $output]
                 }
             }
         }
-        puts [format "%s %-5s %-4s %-8s slew %.3f ns, limit %.3f (%s)" \
-            [expr { $worst <= $slew_limit ? "ok  " : "FAIL" }] $mode $corner $clock $worst $slew_limit $worst_pin]
+    }
+    lassign [slew_verdict $worst] verdict limit_text
+    puts [format "%-4s %-5s %-4s %-8s slew %.3f ns along %d nets, %s (%s)" \
+        $verdict $mode $corner $clock $worst [array size seen] $limit_text $worst_pin]
+
+    # a SPEF of another layout leaves tree nets without parasitics, and their delays would be
+    # taken as zero wire
+    if { [llength $unannotated] > 0 } {
+        puts [format "FAIL %-5s %-4s %-8s %d tree nets not in the SPEF (%s)" \
+            $mode $corner $clock [llength $unannotated] [lindex $unannotated 0]]
     }
 }

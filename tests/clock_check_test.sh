@@ -10,10 +10,12 @@ log=$(mktemp)
 trap 'rm -f "$log"' EXIT
 failed=0
 
+# the cases have no extraction of their own, so wires are estimated unless a case names SPEF files
 expect() {
     local case=$1 sdc=$2 status=$3 message=$4
-    DEF=tests/cases/$case.def SDC=tests/cases/$sdc.sdc SHIFT_SDC=tests/cases/clock_shift.sdc SPEF=none \
-        "${run[@]}" flow/clock_check.tcl > "$log" 2>&1
+    shift 4
+    env DEF=tests/cases/$case.def SDC=tests/cases/$sdc.sdc SHIFT_SDC=tests/cases/clock_shift.sdc PARASITICS=estimate \
+        "$@" "${run[@]}" flow/clock_check.tcl > "$log" 2>&1
     local got=$?
     if [[ $got -ne $status ]]; then
         echo "FAIL $case with $sdc: exit $got, expected $status"
@@ -23,7 +25,7 @@ expect() {
         echo "FAIL $case with $sdc: no line matching '$message'"
         failed=1
     else
-        echo "PASS $case with $sdc"
+        echo "PASS $case with $sdc: $message"
     fi
 }
 
@@ -31,4 +33,10 @@ expect clock_balanced clock_func 0 "^clock check: passed"
 expect clock_skewed clock_func 1 "^FAIL func  slow core_clk +9 sinks  skew 2\.[0-9]+ ns"
 expect clock_skewed clock_func 1 "^FAIL func  slow core_clk +9 sinks  insertion 3\.[0-9]+ ns"
 expect clock_balanced clock_func_slew 1 "^FAIL func  slow core_clk slew"
+
+spef=tests/cases/clock_balanced.spef
+extracted=(PARASITICS=spef SPEF_SLOW=$spef SPEF_TYP=$spef SPEF_FAST=$spef)
+expect clock_balanced clock_func 0 "^clock check: passed" "${extracted[@]}"
+expect clock_balanced clock_func 1 "^FAIL  func fast: no SPEF" "${extracted[@]}" SPEF_FAST=tests/cases/missing_fast.spef
+expect clock_skewed clock_func 1 "^FAIL func  slow core_clk 5 tree nets not in the SPEF" "${extracted[@]}"
 exit $failed

@@ -8,9 +8,10 @@ The second form writes only the TopMetal2 cases, as GDS into FOLDER, since no GD
 the repository; the TopMetal2 check's test makes them afresh each time.
 
 Clock cases: a clock mux, a root buffer and two leaf buffers with four registers each, once
-balanced and once with one register behind a chain of delay cells, and the constraints of
-both modes, once with a limit on clock-path slew that no tree meets. TopMetal2 cases: a
-cell with TopMetal1 only, and one with two wide TopMetal2 lines 3 um apart.
+balanced and once with one register behind a chain of delay cells, the balanced layout's
+parasitics as a SPEF, and the constraints of both modes, once with a limit on clock-path slew
+that no tree meets. TopMetal2 cases: a cell with TopMetal1 only, and one with two wide
+TopMetal2 lines 3 um apart.
 """
 import pathlib
 import sys
@@ -26,12 +27,16 @@ def component(name, master, x, y):
     return f"- {name} {master} + PLACED ( {int(x * DBU)} {int(y * DBU)} ) N ;"
 
 
-def clock_def(delay_stages):
-    components = [
-        component("u_mux", "sg13g2_mux2_2", 20, 100),
-        component("u_root", "sg13g2_buf_8", 40, 100),
-        component("u_leaf0", "sg13g2_buf_4", 80, 60),
-        component("u_leaf1", "sg13g2_buf_4", 80, 140),
+# input pins on the west edge, by their height in um
+PORT_Y = {"core_clk": 90, "scan_clk": 100, "test_mode": 110}
+
+
+def clock_layout(delay_stages):
+    cells = [
+        ("u_mux", "sg13g2_mux2_2", 20, 100),
+        ("u_root", "sg13g2_buf_8", 40, 100),
+        ("u_leaf0", "sg13g2_buf_4", 80, 60),
+        ("u_leaf1", "sg13g2_buf_4", 80, 140),
     ]
     nets = {
         "core_clk": ["( PIN core_clk )", "( u_mux A0 )"],
@@ -45,7 +50,7 @@ def clock_def(delay_stages):
     for leaf in range(2):
         for bit in range(4):
             name = f"r{leaf}_{bit}"
-            components.append(component(name, "sg13g2_dfrbpq_1", 100 + 12 * bit, 40 + 80 * leaf))
+            cells.append((name, "sg13g2_dfrbpq_1", 100 + 12 * bit, 40 + 80 * leaf))
             nets[f"clock_leaf{leaf}"].append(f"( {name} CLK )")
 
     # the late register hangs on its own chain of delay cells from the trunk
@@ -53,17 +58,23 @@ def clock_def(delay_stages):
         driver = "( u_root X )"
         nets["clock_trunk"].append("( u_delay0 A )")
         for stage in range(delay_stages):
-            components.append(component(f"u_delay{stage}", "sg13g2_dlygate4sd3_1", 60 + 15 * stage, 180))
+            cells.append((f"u_delay{stage}", "sg13g2_dlygate4sd3_1", 60 + 15 * stage, 180))
             if stage:
                 nets[f"clock_delay{stage - 1}"].append(f"( u_delay{stage} A )")
             nets[f"clock_delay{stage}"] = [f"( u_delay{stage} X )"]
-        components.append(component("r_late", "sg13g2_dfrbpq_1", 160, 180))
+        cells.append(("r_late", "sg13g2_dfrbpq_1", 160, 180))
         nets[f"clock_delay{delay_stages - 1}"].append("( r_late CLK )")
 
+    return cells, nets
+
+
+def clock_def(delay_stages):
+    cells, nets = clock_layout(delay_stages)
+    components = [component(*cell) for cell in cells]
     pins = []
-    for index, name in enumerate(("core_clk", "scan_clk", "test_mode")):
+    for name, y in PORT_Y.items():
         pins.append(f"- {name} + NET {name} + DIRECTION INPUT + USE SIGNAL\n"
-                    f"  + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 0 {(90 + 10 * index) * DBU} ) E ;")
+                    f"  + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 0 {y * DBU} ) E ;")
     lines = [HEADER.rstrip(), "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN clock_case ;",
              f"UNITS DISTANCE MICRONS {DBU} ;", f"DIEAREA ( 0 0 ) ( {200 * DBU} {200 * DBU} ) ;",
              f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS",
@@ -72,6 +83,48 @@ def clock_def(delay_stages):
     for name, connections in nets.items():
         lines.append(f"- {name} {' '.join(connections)} ;")
     lines += ["END NETS", "END DESIGN", ""]
+    return "\n".join(lines)
+
+
+# a resistor from the driver to each load, with the wire's capacitance at the load
+OHM_PER_UM = 0.5
+PF_PER_UM = 0.0002
+
+
+def clock_spef(delay_stages):
+    cells, nets = clock_layout(delay_stages)
+    places = {name: (x, y) for name, _, x, y in cells}
+    places.update({port: (0, y) for port, y in PORT_Y.items()})
+
+    def node(connection):
+        words = connection.strip("() ").split()
+        return words[1] if words[0] == "PIN" else f"{words[0]}:{words[1]}"
+
+    def place(connection):
+        words = connection.strip("() ").split()
+        return places[words[1] if words[0] == "PIN" else words[0]]
+
+    lines = ["// " + HEADER[2:].rstrip(), '*SPEF "IEEE 1481-1998"', '*DESIGN "clock_case"',
+             '*DATE ""', '*VENDOR ""', '*PROGRAM "make_layout_check_cases.py"', '*VERSION ""',
+             '*DESIGN_FLOW ""', "*DIVIDER /", "*DELIMITER :", "*BUS_DELIMITER [ ]",
+             "*T_UNIT 1 NS", "*C_UNIT 1 PF", "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY", "",
+             "*PORTS", *(f"{port} I" for port in PORT_Y), ""]
+    for name, connections in nets.items():
+        driver, loads = connections[0], connections[1:]
+        if not loads:
+            continue
+        lengths = [sum(abs(a - b) for a, b in zip(place(driver), place(load))) for load in loads]
+        total = sum(lengths) * PF_PER_UM
+        lines += [f"*D_NET {name} {total:.6f}", "*CONN"]
+        lines += [f"*P {node(driver)} I" if "PIN" in driver else f"*I {node(driver)} O"]
+        lines += [f"*I {node(load)} I" for load in loads]
+        lines += ["*CAP"]
+        lines += [f"{index + 1} {node(load)} {length * PF_PER_UM:.6f}" for index, (load, length) in
+                  enumerate(zip(loads, lengths))]
+        lines += ["*RES"]
+        lines += [f"{index + 1} {node(driver)} {node(load)} {length * OHM_PER_UM:.3f}" for index, (load, length) in
+                  enumerate(zip(loads, lengths))]
+        lines += ["*END", ""]
     return "\n".join(lines)
 
 
@@ -105,6 +158,7 @@ def main():
         return
     (HERE / "clock_balanced.def").write_text(clock_def(0))
     (HERE / "clock_skewed.def").write_text(clock_def(5))
+    (HERE / "clock_balanced.spef").write_text(clock_spef(0))
     (HERE / "clock_func.sdc").write_text(HEADER + FUNC_SDC)
     (HERE / "clock_shift.sdc").write_text(HEADER + SHIFT_SDC)
     (HERE / "clock_func_slew.sdc").write_text(HEADER + SLEW_SDC)
