@@ -286,9 +286,24 @@ reset-check: $(CHECKED_NETLIST)
 	tests/reset/reset_x.sh $(RTL_LIST) $(CHECK_DIR)/reset_rtl $(SIMULATE)
 	tests/reset/reset_x.sh $(CHECKED_NETLIST) $(CHECK_DIR)/reset $(SIMULATE)
 
-# insertion delay and skew of every clock tree, in each mode at each corner
-clock-check: $(FINAL_LAYOUT).def
-	DEF=$(FINAL_LAYOUT).def SPEF=$(FINAL_LAYOUT).spef $(call pnr_stage,clock_check,clock_check)
+# insertion delay, skew and slew of every clock tree, in each mode at each corner, on the
+# extraction scaled as the sign-off scales it. CLOCK_LAYOUT measures another routed layout without
+# rebuilding FINAL_LAYOUT, and CLOCK_SPEF_DIR reads the sign-off's own parasitics folder instead
+CLOCK_LAYOUT ?= $(FINAL_LAYOUT)
+CLOCK_SPEF_DIR ?=
+CLOCK_LOG ?= $(PNR_DIR)/clock_check.log
+CLOCK_SPEFS = $(if $(CLOCK_SPEF_DIR), \
+    SPEF_SLOW=$(CLOCK_SPEF_DIR)/slow_1p08V_125C.spef SPEF_TYP=$(CLOCK_SPEF_DIR)/typ_1p20V_25C.spef \
+    SPEF_FAST=$(CLOCK_SPEF_DIR)/fast_1p32V_m40C.spef, \
+    SPEF_SLOW=$(CLOCK_LAYOUT)_slow.spef SPEF_TYP=$(CLOCK_LAYOUT).spef SPEF_FAST=$(CLOCK_LAYOUT)_fast.spef)
+
+clock-check: $(CLOCK_LAYOUT).def
+	mkdir -p $(dir $(CLOCK_LOG))
+	status=0; \
+	$(PNR_ENV) DEF=$< PARASITICS=spef $(CLOCK_SPEFS) $(call pnr_run,$(CLOCK_LOG),flow/clock_check.tcl) > /dev/null \
+	    || status=$$?; \
+	grep -E '^(ok|FAIL|note) |^clock check:' $(CLOCK_LOG) || tail -30 $(CLOCK_LOG); \
+	exit $$status
 
 # negative setup slack after placement fails unless signoff/pending lists place_setup_CLOCK
 slack-check: $(PLACED_DEF)

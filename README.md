@@ -138,6 +138,12 @@ SPEF and SDC) into `build/handoff` and checks that they read back. The integrati
 them. On the routed database of the current layout it took 20 to 37 seconds over three runs, the
 five timing corners running side by side.
 
+`make clock-check` times every clock tree in both modes at the three corners on the route
+stage's extraction, scaled for each corner as the sign-off scales it (`final_slow.spef`,
+`final.spef`, `final_fast.spef`), and fails where a corner's SPEF is missing. `CLOCK_LAYOUT`
+names another routed layout by its path without the extension, and `CLOCK_SPEF_DIR` a sign-off
+output's `parasitics` folder, whose SPEF files are then read instead.
+
 `make signoff` rebuilds everything from a clean checkout to GDS and runs the project's own
 checks and the whole sign-off. `make signoff-release` runs the sign-off's release bars on the
 same layout, and `make signoff-extra` the whole sign-off with the kit's extra DRC rules, which
