@@ -60,3 +60,4 @@ sign-off's 1.12 times the nominal wire capacitance; the earlier rows used the no
    r13_placement_repair
    r14_release
    r15_extra_rules
+   r16_clock_parasitics
