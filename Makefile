@@ -216,7 +216,7 @@ eco-checks: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
 	$(MAKE) scan-check CHECKED_NETLIST=$(ECO_LAYOUT).v CHECK_DIR=$(ECO_CHECK_DIR)
 	tests/reset/reset_x.sh $(ECO_RTL_LIST) $(ECO_CHECK_DIR)/reset_rtl $(SIMULATE)
 	tests/reset/reset_x.sh $(ECO_LAYOUT).v $(ECO_CHECK_DIR)/reset $(SIMULATE)
-	$(MAKE) clock-check CLOCK_LAYOUT=$(ECO_LAYOUT)
+	$(MAKE) clock-check CLOCK_LAYOUT=$(ECO_LAYOUT) CLOCK_LOG=$(ECO_CHECK_DIR)/clock_check.log
 	$(KLAYOUT_PYTHON) flow/check_topmetal2.py $(ECO_LAYOUT).gds --top $(TOP)
 	RTL_LIST=$(ECO_RTL_LIST) tests/latency/capture_latency.sh $(ECO_CHECK_DIR)/latency $(SIMULATE)
 
@@ -502,8 +502,11 @@ ci: model unit check-tests bench bench-sim synth place early layout-check floorp
 signoff: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
 	$(MAKE) scan-check reset-check clock-check topmetal2-check latency-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --out $(BUILD)/signoff
+	$(MAKE) clock-check CLOCK_SPEF_DIR=$(BUILD)/signoff/parasitics CLOCK_LOG=$(CHECK_DIR)/clock_signoff.log
 	$(MAKE) eco-checks
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff-eco
+	$(MAKE) clock-check CLOCK_LAYOUT=$(ECO_LAYOUT) CLOCK_SPEF_DIR=$(BUILD)/signoff-eco/parasitics \
+	    CLOCK_LOG=$(ECO_CHECK_DIR)/clock_signoff.log
 
 # the release bars, on the ECO layout of release 1.1
 signoff-release: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds

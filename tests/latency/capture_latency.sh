@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Arguments: WORK, then the command that simulates a file list, which is called as
 # COMMAND LIST --top tb_capture_latency PLUSARGS. LATENCY_PLUSARGS adds plusargs to the run
-# (+limit_ns=R, +captures=N).
+# (+limit_ns=R, +captures=N), and RTL_LIST names another RTL file list.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -19,7 +19,7 @@ mkdir -p "$work" || fail "cannot make $work"
 
 {
     tests/kit_models.sh
-    echo "-f rtl/files.f"
+    echo "-f ${RTL_LIST:-rtl/files.f}"
     echo tests/latency/tb_capture_latency.sv
 } > "$work/files.f" || fail "no file list"
 
