@@ -152,6 +152,11 @@ $(ECO_DESIGN): design.json $(RTL_LIST) $(RTL_SOURCES) $(BENCH_SOURCES) tb/sram_r
 
 $(ECO_RTL_LIST): $(ECO_DESIGN) ;
 
+# the patched bench on the release 1.0 RTL, which must keep a capture that lost a single edge
+.PHONY: eco-bench-release
+eco-bench-release: $(ECO_DESIGN)
+	tests/eco/edge_loss.sh $(ECO_DIR)/edge-loss $(ECO_DESIGN) $(RTL_LIST) $(SIMULATE)
+
 $(ECO_SYNTH_NETLIST): $(ECO_DESIGN) $(FUNC_SDC) tools/synth.tcl
 	rm -rf $(ECO_SYNTH_DIR)
 	mkdir -p $(ECO_SYNTH_DIR)
