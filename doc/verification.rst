@@ -331,6 +331,28 @@ The sign-off's netlist runs have not yet run the phase. Under the simulator, ``i
 passed with it on the synthesized netlist of the frozen RTL, from an unknown start and from two
 random starts.
 
+Edge loss (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 lowers the watchdog limit to six core cycles, so that a stop of ``smp_clk`` that
+removes a single rising edge is always seen. Its bench patch adds 12 searches to the capture
+stops of ``stop_restart``. In each, the receiver holds ``smp_clk`` low for exactly one, two or
+three rising edges while its frame goes on, at a random sample and in the first and the last
+eight samples, with the single edge twice in each place. Each of these searches must be tuned
+again under its own number and report the fields of ``best.hex`` from a whole capture, and the
+run must count at least 33 repeated tunes. A kept capture, a missing report and wrong fields
+of these searches each give an error that names the case, for example
+``edge loss of search 23 (beam 10, 1 rising edge of smp_clk removed at sample 296): reported as
+001728d90100061f without a new tune``.
+
+``make eco-bench-release`` runs the patched ``stop_restart`` under the simulator on the release
+1.0 RTL and passes only when the run reaches its verdict with such a kept capture as its first
+error. It fails on a run that passes, hangs or first fails on anything else, as it did on the
+release 1.1 RTL and on a copy with a watchdog limit of 13. Release 1.0 kept a capture after a
+single lost edge with the default seed under the simulator and under Verilator, and with seeds
+2 to 9 under the simulator, where release 1.1 passed. In Verilator the first such capture lost
+sample 797 and still reported the right fields, so only the missing tune showed it.
+
 Checks seen failing
 ~~~~~~~~~~~~~~~~~~~
 
@@ -369,9 +391,10 @@ Not covered
 The bench does not shift: ``scan_en`` and ``scan_in`` stay at 0, and the RTL has no scan chain.
 ``test_mode`` is raised only in the scan clock phase, with the functional paths clocked by
 ``scan_clk``. Beams above 16 and a change of FILTER_SHIFT while searches are in flight are not
-used. No run stops ``smp_clk`` for a single edge, which the watchdog need not see. No run reaches
-search number 512, so bits 9 and up of the SEARCH field are set in the peak table only by the
-software patterns of ``mem_access``, and never in a report.
+used. The release 1.0 bench stops ``smp_clk`` for no single edge, which the release 1.0
+watchdog need not see (see Edge loss). No run reaches search number 512, so bits 9 and up of
+the SEARCH field are set in the peak table only by the software patterns of ``mem_access``,
+and never in a report.
 
 ``make bench`` at commit a2ed970 reached 99.6% of the lines and 99.0% of the branches, and
 caught 30 of 30 mutants and 18 of 20 control mutants (100% and 85% by the main bench alone).
