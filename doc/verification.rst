@@ -30,7 +30,7 @@ and ``fab_clk`` at 20 ns. Each of the three stops low and restarts when a test t
 changes only while that clock is low. ``scan_en`` and ``scan_in`` are held at 0. ``test_mode``
 and ``scan_clk`` are 0 except in the scan clock phase of ``idle_reset``, where ``scan_clk`` runs
 at 40 ns. ``+seed`` seeds the
-choices of the test sequence (1 by default), and ``+watchdog_us`` overrides the watchdog of 3 ms of
+choices of the test sequence (1 by default), and ``+watchdog_us`` overrides the watchdog of 5 ms of
 simulated time.
 
 Test inputs
