@@ -454,6 +454,8 @@ def main():
     parser.add_argument("--summary", required=True)
     parser.add_argument("--def", dest="def_file", required=True, help="the routed database as DEF")
     parser.add_argument("--lef", required=True, help="the cells' LEF")
+    parser.add_argument("--max-fanout", type=int, default=8, help="the library's fanout limit")
+    parser.add_argument("--buffer-cell", default="sg13g2_buf_1")
     parser.add_argument("--inserted-port", action="append", default=[],
                         help="an output that layout rewires (scan), left out of the comparison")
     arguments = parser.parse_args()
@@ -621,6 +623,46 @@ def main():
             if instance and start.instances[instance]["master"] == ANTENNA:
                 diodes.add(instance)
 
+    # a net that the patch takes past the library's fanout limit passes its new loads through a
+    # buffer, and hands it as many of its old loads as the limit needs
+    moved_away = {(name, pin) for name, pin, _, _ in reconnect}
+    new_load_pins = defaultdict(list)
+    for cell_name, cell in added.items():
+        for pin, net in cell["pins"].items():
+            if pin in cells[cell["master"]]["inputs"]:
+                new_load_pins[net].append((cell_name, pin))
+    for index, (name, pin, old_net, result) in enumerate(reconnect):
+        new_load_pins[result].append(("reconnect", index))
+    buffer_input, buffer_output = cells[arguments.buffer_cell]["inputs"][0], \
+        next(iter(cells[arguments.buffer_cell]["outputs"]))
+    moved_loads = []
+    for net in sorted(new_load_pins):
+        if net not in start.drivers:
+            continue
+        existing = [load for load in start.loads.get(net, []) if load[0] not in removed and load[0] not in diodes
+                    and load not in moved_away]
+        if len(existing) + len(new_load_pins[net]) <= arguments.max_fanout:
+            continue
+        cell_name = f"eco_cell_{len(added)}"
+        buffered = f"eco_net_{len(added_nets)}"
+        added_nets.append(buffered)
+        added[cell_name] = {"master": arguments.buffer_cell, "pins": {buffer_input: net, buffer_output: buffered},
+                            "source": f"fanout of {net}"}
+        for owner, pin in new_load_pins[net]:
+            if owner == "reconnect":
+                name, sink_pin, old_net, _ = reconnect[pin]
+                reconnect[pin] = (name, sink_pin, old_net, buffered)
+            else:
+                added[owner]["pins"][pin] = buffered
+        surplus = len(existing) + 1 - arguments.max_fanout
+        if surplus > 0:
+            if len(new_load_pins[net]) + surplus > arguments.max_fanout:
+                sys.exit(f"eco patch: {net} cannot share its loads within a fanout of {arguments.max_fanout}")
+            movable = [load for load in existing if load[0] and start.instances[load[0]]["master"] != ANTENNA
+                       and not start.instances[load[0]]["fixed"]]
+            for load in movable[-surplus:]:
+                moved_loads.append((load[0], load[1], buffered))
+
     # places: each new cell between the cells that it connects
     places = {}
     neighbours = defaultdict(list)
@@ -670,6 +712,8 @@ def main():
                 patch.write(f"eco_connect {cell_name} {pin} {{{database_name(net)}}}\n")
         for name, pin, old_net, result in reconnect:
             patch.write(f"eco_connect {{{database_name(name)}}} {pin} {{{database_name(result)}}}\n")
+        for name, pin, net in moved_loads:
+            patch.write(f"eco_connect {{{database_name(name)}}} {pin} {{{database_name(net)}}}\n")
         for net in sorted(touched):
             patch.write(f"eco_touched_net {{{database_name(net)}}}\n")
 
@@ -682,6 +726,9 @@ def main():
     summary.append(f"cells removed {len(removed) + len(diodes)} ({len(removed)} logic, {len(diodes)} antenna diodes)")
     for instance in sorted(removed | diodes):
         summary.append(f"  removed {instance} {start.instances[instance]['master']}")
+    summary.append(f"old loads moved behind a fanout buffer {len(moved_loads)}")
+    for name, pin, net in moved_loads:
+        summary.append(f"  moved {name}/{pin} to {net}")
     summary.append(f"nets reused {len(reused)}")
     summary.append(f"nets added {len(added_nets)}")
     summary.append(f"nets removed {len(dead_nets)}")

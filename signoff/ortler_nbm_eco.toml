@@ -114,12 +114,13 @@ except = ["_109525_", "_135500_", "_135511_", "_135512_", "_135513_", "_135514_"
 reason = "the gates of the old watchdog cone that the patch leaves without loads; build/eco/patch_summary.txt lists them"
 
 # the patch as derived from the changed registers' cones before routing (flow/eco_patch.py):
-# 9 register inputs change, 32 gates are added beside them, 25 gates lose every load and go,
-# and 102 nets change (32 new, 25 removed, 45 with new or fewer pins)
+# 9 register inputs change, 32 gates are added beside them and 2 buffers keep two register
+# outputs within the fanout limit, 25 gates lose every load and go, and 104 nets change (34 new,
+# 25 removed, 45 with new or fewer pins)
 [[goal]]
 figure = "cells_added"
-min = 32
-max = 32
+min = 34
+max = 34
 
 [[goal]]
 figure = "cells_removed"
@@ -136,5 +137,5 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-min = 102
-max = 102
+min = 104
+max = 104
