@@ -9,11 +9,11 @@ Views
 -----
 
 The block is one hardened level, ``ortler_nbm``, with its eleven SRAMs inside. ``make handoff``
-writes its views into ``build/handoff`` from the flow's final routed database
-(``build/pnr/final``), and checks that each of them reads back. ``make ci`` builds and checks
-them after routing and GDS. To write them from another routed database, give its path without
-the extension as ``HANDOFF_LAYOUT``. ``FINAL_LAYOUT`` must not be changed for this, because the
-routing and GDS rules write to it.
+writes its views into ``build/handoff`` from the routed database of release 1.1, which the ECO
+stage writes (``build/eco/final``), and checks that each of them reads back. ``make ci`` builds
+and checks them after the ECO. To write them from another routed database, such as the release
+1.0 layout (``build/pnr/final``), give its path without the extension as ``HANDOFF_LAYOUT``.
+``FINAL_LAYOUT`` must not be changed for this, because the routing and GDS rules write to it.
 
 ==============================  ===================================================================
 File                            Contents
@@ -57,6 +57,12 @@ which the kit also ships for OpenRCX). These rules are nominal only. The kit's o
 either way in capacitance, so the slow and fast SPEF take the nominal extraction with its
 capacitance unit scaled by 1.12 and 0.88, as the sign-off's timing does. Resistance is nominal at
 every corner. The typical SPEF is the flow's extraction unchanged.
+
+Note that the sign-off command's own extraction of the same layout gives the clock nets about
+five times the resistance of the flow's SPEF and 7% less capacitance (run r16), so the hand-off
+SPEF reads the clock trees 66 to 97 ps early at the slow corner. The chip should extract the
+block from its GDS with the kit's rules where these margins count. The clock figures in the
+README come from the sign-off's parasitics.
 
 Timing models and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -152,12 +158,12 @@ flow limit of 20 ps.
 Results
 ~~~~~~~
 
-The figures come from one run of ``make handoff`` on the routed database of commit f33e279
-(run r12). Release 1.0, commit f2cc92c, rebuilds the same layout, and its views were written and
-passed every read-back check in a clean checkout (run r14). Slack is in ns, worst over all path groups. The flow column reads the committed
-constraints, the view column the hand-off netlist, SPEF and SDC. The largest difference between
-the two for any path group was 54 ps (shift, slow), and between view and model 2 ps. At the slow
-corner in functional mode the worst setup and hold paths are in the core domain.
+The figures come from one run of ``make handoff`` on the ECO database of release 1.1 (run r17).
+They equal those of the release 1.0 database of run r12 in every cell of the table, since the ECO's
+34 cells lie off the worst paths. Slack is in ns, worst over all path groups. The flow column reads
+the committed constraints, the view column the hand-off netlist, SPEF and SDC. The largest
+difference between the two for any path group was 54 ps (shift, slow), and between view and model 2
+ps. At the slow corner in functional mode the worst setup and hold paths are in the core domain.
 
 ============  ===========  ===========  ==========  ==========  ===================  ==================
 Mode, corner  Setup, flow  Setup, view  Hold, flow  Hold, view  Port setup, view /   Port hold, view /
