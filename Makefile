@@ -509,7 +509,7 @@ ci: model unit check-tests bench bench-sim synth place early layout-check floorp
     route-slack-check gds handoff handoff-check-tests topmetal2-check clock-check latency-check
 	$(MAKE) scan-check reset-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_LAYOUT).v
-	$(MAKE) eco eco-slack-check eco-bench eco-equiv
+	$(MAKE) eco eco-slack-check eco-bench eco-bench-release eco-equiv
 
 # the whole sign-off of the release layout and of the ECO layout
 signoff: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
