@@ -36,6 +36,8 @@ r13     (same run)                   detail route  +0.232      0           +0.02
 r13     sign-off of r13 (taken out)  extracted     +0.126      0           +0.011       --          0      2.27
 r14     release 1.0, clean checkout  extracted     +0.273      0           +0.065       --          0      2.26
 r15     extra DRC rules on r14       extracted     +0.273      0           +0.065       --          0      2.26
+r17     watchdog ECO on r14          ECO route     +0.256      0           +0.066       --          0      2.26
+r17     sign-off of the ECO          extracted     +0.273      0           +0.065       --          0      2.26
 ======  ===========================  ============  ==========  ==========  ===========  ==========  =====  ============
 
 The synthesis figure of r01 is the synthesis tool's own estimate of the layout. Runs r02 and r03
@@ -61,3 +63,4 @@ sign-off's 1.12 times the nominal wire capacitance; the earlier rows used the no
    r14_release
    r15_extra_rules
    r16_clock_parasitics
+   r17_watchdog_eco

@@ -20,49 +20,66 @@ levels. Supply straps and signal routing are left out.
 
 ## Status
 
-**Release 1.0** is commit f2cc92c. A clean checkout of it, rebuilt by `make signoff`, gave
-**SIGNOFF PASS** (30 passed) with the project's own checks passing, and the release bars
-(`signoff run signoff/ortler_nbm.toml --release`) passed too (run r14). The rebuilt layout is
-the layout of run r12 (commit f33e279, the same DEF and routed netlist), so the figures below
-come from r12 and r14 as the run column says; the commits after f2cc92c add run records and
-documents only. The chip reads the hand-off views that `make handoff` writes (GDS, LEF, Liberty
-at each corner and mode, netlists, SPEF and SDC), and the
-[integration notes](doc/integration.rst) say what each covers and what the chip must provide.
-The open items below remain.
+**Release 1.1** is the release 1.0 layout with an ECO of the scheduler's watchdog. Release 1.0
+(commit f2cc92c, runs r12 and r14) could keep a capture from which a `smp_clk` stop had removed
+a single rising edge, because its watchdog withdrew a grant only after eight quiet core cycles.
+Release 1.1 withdraws after six, which catches every lost edge and never a running clock (reset
+and clock-stop specification, section Watchdog limit; review case S7). The change was made as
+an ECO on the routed release 1.0 database (run r17): the RTL and bench changes are patches in
+`eco/`, the ECO stage brings the changed registers' cones into the database, and
+`signoff/ortler_nbm_eco.toml` signs it off with a frozen table and its own goals. The release
+1.0 RTL, scripts and configuration are unchanged, so `make` still rebuilds and signs off that
+database too.
+
+The ECO layout gave **SIGNOFF PASS** (30 passed) in run r17, with 34 cells added, 25 removed,
+none resized or moved and 104 nets rerouted, each equal to the goal derived from the patch
+before routing. The figures below are those of the ECO layout; where they come from release
+1.0 the run column says so, and r17 compares the two figure by figure. The chip reads the
+hand-off views that `make handoff` writes from the ECO database (GDS, LEF, Liberty at each
+corner and mode, netlists, SPEF and SDC), and the [integration notes](doc/integration.rst) say
+what each covers and what the chip must provide.
+
+![Watchdog ECO](doc/figures/eco.png)
+
+The ECO in the scheduler's area (`make eco-figure`, run r17): the 34 added cells in red, the 25
+removed ones as black frames, the rerouted nets by layer (Metal2 green, Metal3 purple, Metal4
+orange, Metal5 cyan) and the cells around them in grey.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup slack, func, slow corner (1.08 V, 125 C), 0.23 ns uncertainty, 5% OCV | >= 0 | +0.273 ns | r12 sign-off |
-| Hold slack, every mode and corner, 0.05 ns uncertainty | >= 0 | +0.065 ns (fast corner) | r12 sign-off |
-| Recovery and removal on every reset tree, both corners | >= 0 | +2.48 ns recovery (slow), met | r12 sign-off |
-| Core reset release reaches every lane and SRAM control on one edge | one core cycle | released by one register, recovery +2.48 ns against 7.81 ns | r12 sign-off |
-| Sample and fabric setup slack, slow corner | >= 0 | +16.6 ns, +5.7 ns | r12 sign-off |
-| Core insertion delay from the pin | <= 3.0 ns | 2.07 ns (slow) | r12 clock check |
-| Sample, fabric insertion | <= 2.7 ns | 1.13 ns, 0.71 ns (slow) | r12 clock check |
-| Scan clock insertion in shift mode, all sinks | <= 2.7 ns | 2.36 ns (slow) | r12 clock check |
-| Skew per domain | <= 0.6 ns | 0.26 core, 0.19 sample, 0.02 fabric, 0.26 scan (slow) | r12 clock check |
-| Port registers from the mean clock arrival | <= 0.5 ns core, 0.6 fabric | 0.032 ns, 0.005 ns (slow) | r12 sign-off |
-| Clock-pin slew at the typical corner | <= 150 ps | 57 ps | r12 sign-off |
-| Worst search, capture done to report taken | <= 2,200 cycles | 2,159 cycles | r12 sign-off (bench) |
+| Setup slack, func, slow corner (1.08 V, 125 C), 0.23 ns uncertainty, 5% OCV | >= 0 | +0.273 ns | r17 sign-off |
+| Hold slack, every mode and corner, 0.05 ns uncertainty | >= 0 | +0.065 ns (fast corner) | r17 sign-off |
+| Recovery and removal on every reset tree, both corners | >= 0 | +2.48 ns recovery (slow), +0.216 ns removal (fast), met | r17 sign-off |
+| Core reset release reaches every lane and SRAM control on one edge | one core cycle | released by one register, recovery +2.48 ns against 7.81 ns | r17 sign-off |
+| Sample and fabric setup slack, slow corner | >= 0 | +16.6 ns, +5.7 ns | r17 ECO stage |
+| Core insertion delay from the pin, on the sign-off's parasitics | <= 3.0 ns | 2.207 ns (slow), 1.435 (typical), 0.999 (fast) | r17 clock check |
+| Sample, fabric insertion, on the sign-off's parasitics | <= 2.7 ns | 1.171 ns, 0.748 ns (slow) | r17 clock check |
+| Scan clock insertion in shift mode, all sinks, on the sign-off's parasitics | <= 2.7 ns | 2.508 ns (slow) | r17 clock check |
+| Skew per domain, on the sign-off's parasitics | <= 0.6 ns | 0.267 core, 0.192 sample, 0.012 fabric, 0.267 scan (slow); 0.201 core (typical) | r17 clock check |
+| Port registers from the mean clock arrival | <= 0.5 ns core, 0.6 fabric | 0.032 ns, 0.005 ns (slow) | r17 sign-off |
+| Clock-pin slew at the typical corner | <= 150 ps | 57 ps at registers (sign-off); 71 ps at an SRAM clock pin, 115 ps at the slow corner (clock check) | r17 sign-off, clock check |
+| Worst search, capture done to report taken | <= 2,200 cycles | 2,159 cycles | r17 sign-off (bench) |
 | Capture done (last sample written) to first registered read data | <= 87.24 ns | 62.45 ns | latency check on f33e279 |
 | AHB access to a stopped or reset domain ends in ERROR | <= 16 fabric cycles | 16 cycles worst (`ahb_errors`, `idle_reset`, `reset_min`, `stop_restart`) | r12 sign-off (bench) |
-| Stopping and restarting each domain in every order loses and repeats no report | none lost or repeated | 21 captures stopped in 7 orders, every report word against the model, 28 repeated tunes (`stop_restart`) | r12 sign-off (bench) |
-| A domain reset drops only the search in progress | one search | passes (`core_reset`, `smp_reset`, `fab_reset`, `idle_reset`, `reset_min`) | r12 sign-off (bench) |
-| Static IR drop per rail | <= 3% | 0.11% (1.32 mV) at 175.0 mW | r12 sign-off |
-| Utilization | 62% | 62.4% | r12 sign-off |
-| Outline | about 1.6:1, long side south, <= 6.05 mm2 | die 3,100 x 1,950 um (1.59:1), 6.045 mm2 | r12 sign-off |
-| Cells | about 105,000 planned | 123,630 synthesized at 8 lanes (plan corrected) | r01, r12 |
-| Router and DRC deck violations, LVS | 0 | 0, 0 (with the extra rules too), clean | r12, r14 release, r15 |
-| Antenna violations | 0 | 0 | r12 sign-off |
-| Signal layers, TopMetal2 | Metal1 to Metal5, no TopMetal2 | met; no TopMetal2 shape | r12 sign-off, TopMetal2 check |
-| Line and branch coverage | >= 90% | 99.6%, 99.0% | r12 sign-off |
-| Mutants caught, all and control | >= 85%, >= 70% | 100%, 90% (100%, 85% without the extra bench) | r12, r14 release |
-| Scan chains | 16, each in one clock tree | 14 core, 1 sample, 1 fabric; shift check passes | r12 scan check |
+| Stopping and restarting each domain in every order loses and repeats no report | none lost or repeated | 33 captures stopped in 7 orders and by 1, 2 and 3 lost `smp_clk` edges, every report word against the model, 40 repeated tunes (`stop_restart`); release 1.0 fails it on a single lost edge | r17 sign-off (bench) |
+| A domain reset drops only the search in progress | one search | passes (`core_reset`, `smp_reset`, `fab_reset`, `idle_reset`, `reset_min`) | r17 sign-off (bench) |
+| Static IR drop per rail | <= 3% | 0.11% (1.32 mV) at 175.0 mW | r17 sign-off |
+| Utilization | 62% | 62.4% | r17 sign-off |
+| Outline | about 1.6:1, long side south, <= 6.05 mm2 | die 3,100 x 1,950 um (1.59:1), 6.045 mm2 | r17 sign-off |
+| Cells | about 105,000 planned | 123,657 synthesized from the patched RTL at 8 lanes (plan corrected) | r01, r17 |
+| ECO frozen figures | the patch's own goals | 34 added, 25 removed, 0 resized, 0 moved, 104 nets rerouted; ports, pins, pin order, outline, clock tree and every other cell's place unchanged | r17 sign-off |
+| Router and DRC deck violations, LVS | 0 | 0, 0, clean (the extra rules ran on release 1.0 only) | r17, r15 |
+| Antenna violations | 0 | 0 | r17 sign-off |
+| Signal layers, TopMetal2 | Metal1 to Metal5, no TopMetal2 | met; no TopMetal2 shape | r17 sign-off, TopMetal2 check |
+| Line and branch coverage | >= 90% | 99.6%, 99.0% | r17 sign-off |
+| Mutants caught, all and control | >= 85%, >= 70% | 100%, 90% (100%, 85% without the extra bench) | r17 sign-off |
+| Scan chains | 16, each in one clock tree | 14 core, 1 sample, 1 fabric; shift check passes | r17 scan check |
 
 Figures marked clock check, scan check and latency check come from the project's own scripts on
-the same layout; the others come from the sign-off command. The SRAM timing rests on the kit's
-Liberty views, which are characterized per corner. The run records in `runs/` compare r12 with
-r07, the earlier sign-off, figure by figure.
+the same layout; the others come from the sign-off command. The clock check reads the
+parasitics that the sign-off extracted (run r16 showed that the flow's own SPEF, whose wire
+resistance is about a fifth of the sign-off's on the clock nets, reads the trees up to 97 ps
+early). The SRAM timing rests on the kit's Liberty views, which are characterized per corner.
 
 ### RTL freeze
 
@@ -70,6 +87,7 @@ The RTL froze at commit eb4cabf and was changed once more (commits 456dcc1 and 5
 merged at e96d033) for review case S4 (the heartbeat, the grant echo, the watchdog and the
 withdrawal of a split capture) and for the capture latency target (`filled` on the edge that
 writes the last sample), each with its reason in the commit and in the design review table.
+Release 1.0 froze it again; release 1.1 changes it only through `eco/rtl.patch`.
 The routed cells cover 2.257 mm2 and the macros 1.382 mm2, so the core of 3,059.5 x 1,905.1 um
 inside a die of 3,100 x 1,950 um is kept (run r08).
 
@@ -89,8 +107,14 @@ inside a die of 3,100 x 1,950 um is kept (run r08).
   through every chain, no unknown control output after reset, insertion and skew of every tree,
   no TopMetal2 shape and the kit's TM2.bR, the floorplan and scan targets, capture latency, and
   the hand-off views with their read-back.
-- The design review's findings R1 to R13 and S1 to S6, each with its test or run
+- The design review's findings R1 to R13 and S1 to S7, each with its test or run
   (`doc/design_review.rst`).
+- Review case S7 in release 1.1: every `smp_clk` stop during a grant, down to one lost edge, is
+  withdrawn and captured again; `stop_restart` removes one, two and three edges and fails on
+  release 1.0 (`make eco-bench-release`).
+- The ECO stage on the routed release database (`make eco`), its sign-off configuration with a
+  frozen table and goals, and equivalence of the ECO netlist with the patched RTL.
+- The clock check on the sign-off's parasitics at every corner and mode, for both layouts.
 
 ### Open
 
@@ -101,14 +125,21 @@ inside a die of 3,100 x 1,950 um is kept (run r08).
 - Two mutants survive in the bridges' answer logic, where the only effect is one wait state or
   an answer register that holds the same value (verification chapter), and the read enable of a
   peak memory held high is caught only by the SRAM pin rules of the extra bench, so it survives
-at the release bars, which leave that bench out (r14). 2,170 of 53,566
-  compare points of the RTL check rest on random cycles.
-- A `smp_clk` stop that removes a single rising edge may pass the watchdog unseen, and the
-  capture then lacks one sample; every stop of two edges or more is caught.
+  at the release bars, which leave that bench out (r14). 2,169 of 53,566 compare points of the
+  RTL check rest on random cycles (r17).
+- The watchdog's margin against the synchronizer (0.33 core cycles for a lost edge, 0.83 for a
+  running clock) is derived in the specification and in the model's `watchdog_withdraws`, not
+  simulated: RTL simulation resolves no synchronizer late, so the bench passes with a limit of
+  five, six or seven alike (r17). The rule assumes `core_clk` no more than 3.9% below 128 MHz
+  while a grant is open.
+- The flow's extraction gives the clock nets about a fifth of the sign-off's wire resistance
+  (r16). The flow's and the sign-off's setup slack still agree within 17 ps, but the hand-off
+  SPEF carries the flow's values, so the integration notes ask the chip to extract the block
+  itself where this counts.
 - Synthesis keeps 1,181 registers that are constant or equal to another (90 constant, 1,090
   equal, 1 complementary), for the sign-off's pairing of registers by name; they cost 5,527
   cells and 95,374 um2 of cell area (run r09). Removing them is later work.
-- The cell count, 123,630 at eight lanes, is 18% over the requirements' 105,000; the plan's
+- The cell count, 123,657 at eight lanes, is 18% over the requirements' 105,000; the plan's
   planned size is corrected, since eight is the fewest lanes that meet the cycle budget.
 - The placement's own estimate of `core_clk`, before any timing repair, reads -2.688 ns at 12
   ends of the history carry logic, so it stands in `signoff/pending` and the CI gate after
@@ -130,8 +161,20 @@ the simulator with the SRAM pin rules (`make bench-sim`), synthesis, the whole f
 through detailed routing and GDS, the early sign-off on the placed layout, the layout and
 floorplan checks, the slack gates after placement and routing, the clock and TopMetal2 checks,
 the scan shift and reset checks on the routed netlist, the hand-off views with their read-back
-checks, and equivalence of the routed netlist with the RTL. It took 17.1 minutes on 15 cores in
-a clean clone of commit f2cc92c with an empty `HOME` (run r14).
+checks, and equivalence of the routed netlist with the RTL. Then it runs the ECO: the patched
+copy and its synthesis, the ECO stage on the routed database with its slack gate, the ECO
+configuration's lock, design and bench checks, the patched bench against the release 1.0 RTL
+(which must fail on a single lost edge), and equivalence of the ECO netlist with the patched
+RTL. Release 1.0's `make ci` took 17.1 minutes on 15 cores in a clean clone with an empty
+`HOME` (run r14); the ECO part adds about 9 minutes (r17).
+
+The ECO has these targets of its own: `make eco-source` applies the patches in `eco/` to a copy
+of `rtl/` and `tb/` in `build/eco/src`, `make eco-synth` synthesizes it, `make eco` runs the ECO
+stage on the routed release database (`flow/eco_dump.tcl`, `flow/eco_patch.py`, `flow/eco.tcl`)
+and streams its GDS, `make eco-bench`, `eco-equiv`, `eco-checks` and `eco-slack-check` check it,
+`make eco-bench-release` shows the patched bench failing on release 1.0, and `make eco-figure`
+draws the ECO picture. `build/eco/patch_summary.txt` lists the changed register inputs and the
+cells that the patch adds and removes.
 
 `make handoff` writes the views that the chip reads (GDS, LEF abstract, Liberty models, netlists,
 SPEF and SDC) into `build/handoff` and checks that they read back. The integration notes list
@@ -144,11 +187,13 @@ stage's extraction, scaled for each corner as the sign-off scales it (`final_slo
 names another routed layout by its path without the extension, and `CLOCK_SPEF_DIR` a sign-off
 output's `parasitics` folder, whose SPEF files are then read instead.
 
-`make signoff` rebuilds everything from a clean checkout to GDS and runs the project's own
-checks and the whole sign-off. `make signoff-release` runs the sign-off's release bars on the
-same layout, and `make signoff-extra` the whole sign-off with the kit's extra DRC rules, which
-the committed configuration leaves out for their time (about an hour on one core).
-`make figure` draws the picture above, `make congestion` sums the global route's crowding by
+`make signoff` rebuilds both layouts from a clean checkout to GDS, release 1.0's and the ECO's,
+and runs the project's own checks and the whole sign-off of each configuration
+(`signoff/ortler_nbm.toml`, `signoff/ortler_nbm_eco.toml`), with the clock check on each
+sign-off's parasitics. `make signoff-release` runs the release bars on the ECO layout, and
+`make signoff-extra` the whole sign-off of the release 1.0 layout with the kit's extra DRC
+rules, which the committed configuration leaves out for their time (about an hour on one core).
+`make figure` draws the layout picture above, `make congestion` sums the global route's crowding by
 region and draws it, `make power-sources` writes the drop analysis's feed points, and
 `make kept-registers` compares synthesis with and without the kept registers.
 
@@ -169,6 +214,7 @@ The project needs these tools on the machine:
 | `doc/` | the plan, the interface manual, units, resets and clock stops, verification, integration notes, the design review |
 | `rtl/` | SystemVerilog, one module per file; `rtl/lib` holds the SRAM, clock and synchronizer wrappers |
 | `tb/` | the top-level testbench |
+| `eco/` | the patches of release 1.1 to the RTL and bench, and the script that applies them to a copy |
 | `model/` | the bit-exact reference model and the generator of `tests/cases` |
 | `tests/` | test inputs, unit benches and the project's own checks with their failing cases |
 | `constraints/` | `func.sdc` and `shift.sdc` |
