@@ -28,7 +28,7 @@ faults. The whole sign-off, run with ``--record``, took 14.5 minutes and ended i
 The project's own checks passed on the same layout: scan shift through all 16 chains (2,406
 shifts), no unknown control output after reset on the RTL and the routed netlist, the clock
 check, no TopMetal2 shape, the capture latency (62.45 ns from the last sample's write edge,
-limit 87.24 ns), the hand-off views and their read-back, and eqcheck of the routed netlist.
+limit 87.24 ns), the hand-off views and their read-back, and the equivalence check of the routed netlist.
 
 Against r07
 -----------
