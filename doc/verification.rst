@@ -353,6 +353,12 @@ single lost edge with the default seed under the simulator and under Verilator, 
 2 to 9 under the simulator, where release 1.1 passed. In Verilator the first such capture lost
 sample 797 and still reported the right fields, so only the missing tune showed it.
 
+The bench cannot tell a limit of six from five or seven. Its synchronizers never resolve late,
+so a single lost edge is always seen eight or nine core cycles after the previous change, and
+copies of the RTL with limits of five and seven pass while four hangs and eight fails. The
+margin of the limit against the synchronizer rests on the reset and clock-stop specification
+(section Watchdog limit) and on the model's ``watchdog_withdraws``.
+
 Checks seen failing
 ~~~~~~~~~~~~~~~~~~~
 
