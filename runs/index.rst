@@ -38,6 +38,7 @@ r14     release 1.0, clean checkout  extracted     +0.273      0           +0.06
 r15     extra DRC rules on r14       extracted     +0.273      0           +0.065       --          0      2.26
 r17     watchdog ECO on r14          ECO route     +0.256      0           +0.066       --          0      2.26
 r17     sign-off of the ECO          extracted     +0.273      0           +0.065       --          0      2.26
+r18     release 1.1, clean checkout  extracted     +0.273      0           +0.065       --          0      2.26
 ======  ===========================  ============  ==========  ==========  ===========  ==========  =====  ============
 
 The synthesis figure of r01 is the synthesis tool's own estimate of the layout. Runs r02 and r03
@@ -64,3 +65,4 @@ sign-off's 1.12 times the nominal wire capacitance; the earlier rows used the no
    r15_extra_rules
    r16_clock_parasitics
    r17_watchdog_eco
+   r18_release

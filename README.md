@@ -20,7 +20,13 @@ levels. Supply straps and signal routing are left out.
 
 ## Status
 
-**Release 1.1** is the release 1.0 layout with an ECO of the scheduler's watchdog. Release 1.0
+**Release 1.1** is commit f1c6e30. A clean checkout of it, rebuilt by `make signoff`, gave
+**SIGNOFF PASS** for both configurations (release 1.0's layout, 30 passed, and the ECO layout,
+31 passed) with the project's own checks passing on both, and the ECO configuration passed the
+release bars (run r18). Both layouts came out byte for byte as in r12 and r17. The commits
+after f1c6e30 add run records and documents only.
+
+Release 1.1 is the release 1.0 layout with an ECO of the scheduler's watchdog. Release 1.0
 (commit f2cc92c, runs r12 and r14) could keep a capture from which a `smp_clk` stop had removed
 a single rising edge, because its watchdog withdrew a grant only after eight quiet core cycles.
 Release 1.1 withdraws after six, which catches every lost edge and never a running clock (reset
@@ -52,7 +58,7 @@ orange, Metal5 cyan) and the cells around them in grey.
 | Recovery and removal on every reset tree, both corners | >= 0 | +2.48 ns recovery (slow), +0.216 ns removal (fast), met | r17 sign-off |
 | Core reset release reaches every lane and SRAM control on one edge | one core cycle | released by one register, recovery +2.48 ns against 7.81 ns | r17 sign-off |
 | Sample and fabric setup slack, slow corner | >= 0 | +16.6 ns, +5.7 ns | r17 ECO stage |
-| Core insertion delay from the pin, on the sign-off's parasitics | <= 3.0 ns | 2.207 ns (slow), 1.435 (typical), 0.999 (fast) | r17 clock check |
+| Core insertion delay from the pin, on the sign-off's parasitics | <= 3.0 ns | 2.207 ns (slow), 1.435 (typical), 0.999 (fast) | r17, r18 clock check |
 | Sample, fabric insertion, on the sign-off's parasitics | <= 2.7 ns | 1.171 ns, 0.748 ns (slow) | r17 clock check |
 | Scan clock insertion in shift mode, all sinks, on the sign-off's parasitics | <= 2.7 ns | 2.508 ns (slow) | r17 clock check |
 | Skew per domain, on the sign-off's parasitics | <= 0.6 ns | 0.267 core, 0.192 sample, 0.012 fabric, 0.267 scan (slow); 0.201 core (typical) | r17 clock check |
@@ -165,8 +171,8 @@ checks, and equivalence of the routed netlist with the RTL. Then it runs the ECO
 copy and its synthesis, the ECO stage on the routed database with its slack gate, the ECO
 configuration's lock, design and bench checks, the patched bench against the release 1.0 RTL
 (which must fail on a single lost edge), and equivalence of the ECO netlist with the patched
-RTL. Release 1.0's `make ci` took 17.1 minutes on 15 cores in a clean clone with an empty
-`HOME` (run r14); the ECO part adds about 9 minutes (r17).
+RTL. It took 23.8 minutes on 15 cores in a clean clone of commit f1c6e30 with an empty `HOME`,
+while a sign-off ran beside it (run r18); release 1.0's took 17.1 minutes alone (r14).
 
 The ECO has these targets of its own: `make eco-source` applies the patches in `eco/` to a copy
 of `rtl/` and `tb/` in `build/eco/src`, `make eco-synth` synthesizes it, `make eco` runs the ECO
