@@ -126,12 +126,13 @@ inside a die of 3,100 x 1,950 um is kept (run r08).
 
 - The committed configuration leaves the kit's extra DRC rules out for their time, as the
   release bars do above 10,000 cells. The whole sign-off with them (`make signoff-extra`) last
-  ran on the layout of release 1.0 and passed with no marker (run r15, 46 minutes). Density was
-  not checked, since the block adds no fill layers.
+  ran on the layout of release 1.0 and passed with no marker (run r15, 46 minutes); it was not
+  run on the ECO layout of release 1.1. Density was not checked, since the block adds no fill
+  layers.
 - Two mutants survive in the bridges' answer logic, where the only effect is one wait state or
   an answer register that holds the same value (verification chapter), and the read enable of a
   peak memory held high is caught only by the SRAM pin rules of the extra bench, so it survives
-  at the release bars, which leave that bench out (r14). 2,169 of 53,566 compare points of the
+  at the release bars, which leave that bench out (r14, r18). 2,169 of 53,566 compare points of the
   RTL check rest on random cycles (r17).
 - The watchdog's margin against the synchronizer (0.33 core cycles for a lost edge, 0.83 for a
   running clock) is derived in the specification and in the model's `watchdog_withdraws`, not
