@@ -54,11 +54,11 @@ FINAL_LAYOUT := $(PNR_DIR)/final
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
 # the routed database that the hand-off views are written from. FINAL_LAYOUT itself must stay,
 # since the routing and GDS rules write to it
-HANDOFF_LAYOUT ?= $(ECO_LAYOUT)
+HANDOFF_LAYOUT ?= $(FINAL_LAYOUT)
 CHECKED_NETLIST ?= $(PLACED_NETLIST)
+BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: all model cases unit bench bench-sim synth kept-registers eco-source eco-synth eco eco-bench eco-equiv \
-    eco-checks eco-slack-check eco-figure floorplan scan pdn place cts groute route picture \
+.PHONY: all model cases unit bench bench-sim synth kept-registers edge-loss-check floorplan scan pdn place cts groute route picture \
     early early-synth gds routed-picture figure congestion signoff-release signoff-extra topmetal2-check \
     latency-check check-tests route-slack-check power-sources \
     layout-check floorplan-check slack-check scan-check reset-check clock-check equiv ci signoff clean \
@@ -133,101 +133,6 @@ $(SYNTH_NETLIST): $(RTL_LIST) $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl
 kept-registers: $(SYNTH_NETLIST)
 	$(MAKE) synth SYNTH_DIR=$(BUILD)/synth-free SYNTH_REGISTERS=free
 	$(call kept_registers,$(SYNTH_DIR),$(BUILD)/synth-free)
-
-# the ECO of release 1.1: a patched copy of the RTL and bench, synthesized like the release
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_RTL_LIST := $(ECO_SRC)/rtl/files.f
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-
-eco-source: $(ECO_DESIGN)
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-$(ECO_DESIGN): design.json $(RTL_LIST) $(RTL_SOURCES) $(BENCH_SOURCES) tb/sram_rules.sv $(ECO_PATCHES) eco/source.py
-	mkdir -p $(ECO_DIR)
-	$(PYTHON) eco/source.py --out $(ECO_SRC) --design $@ $(ECO_PATCHES)
-
-$(ECO_RTL_LIST): $(ECO_DESIGN) ;
-
-# the patched bench on the release 1.0 RTL, which must keep a capture that lost a single edge
-.PHONY: eco-bench-release
-eco-bench-release: $(ECO_DESIGN)
-	tests/eco/edge_loss.sh $(ECO_DIR)/edge-loss $(ECO_DESIGN) $(RTL_LIST) $(SIMULATE)
-
-$(ECO_SYNTH_NETLIST): $(ECO_DESIGN) $(FUNC_SDC) tools/synth.tcl
-	rm -rf $(ECO_SYNTH_DIR)
-	mkdir -p $(ECO_SYNTH_DIR)
-	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_LIST),$(FUNC_SDC),$(PARAMETERS),$(ECO_SYNTH_DIR)/synth.log) \
-	    || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	$(call synth_summary,$(ECO_SYNTH_DIR)/synth.log)
-	! $(call synth_missed,$(ECO_SYNTH_DIR)/synth.log)
-
-# the ECO stage on the routed release database: the patch of the changed registers' cones, the
-# new cells on free sites beside them, and only the changed nets routed again
-FLOW_HOME ?= /opt/orfs/flow
-ECO_LAYOUT := $(ECO_DIR)/final
-ECO_START := $(ECO_DIR)/start_netlist.txt
-ECO_PATCH := $(ECO_DIR)/patch.tcl
-ECO_ENV = START_DB=$(FINAL_LAYOUT).odb PATCH=$(ECO_PATCH) ECO_OUT=$(ECO_DIR) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
-
-eco: $(ECO_LAYOUT).gds
-
-$(ECO_START): $(FINAL_LAYOUT).odb flow/eco_dump.tcl $(PNR_COMMON)
-	mkdir -p $(ECO_DIR)
-	START_DB=$(FINAL_LAYOUT).odb DUMP=$@ $(call pnr_run,$(ECO_DIR)/dump.log,flow/eco_dump.tcl) > /dev/null \
-	    || { tail -20 $(ECO_DIR)/dump.log; exit 1; }
-
-$(ECO_PATCH): $(ECO_START) $(ECO_SYNTH_NETLIST) $(FINAL_LAYOUT).def flow/eco_patch.py
-	$(PYTHON) flow/eco_patch.py --start $(ECO_START) --synth $(ECO_SYNTH_NETLIST) --def $(FINAL_LAYOUT).def \
-	    --liberty $(firstword $(SLOW_LIBS)) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
-	    --inserted-port '$(SCAN_OUTPUTS)*' --patch $@ --summary $(ECO_DIR)/patch_summary.txt
-
-$(ECO_LAYOUT).def: $(ECO_PATCH) $(FINAL_LAYOUT).odb flow/eco.tcl $(PNR_TIMED)
-	$(ECO_ENV) $(call pnr_run,$(ECO_DIR)/eco.log,flow/eco.tcl) > /dev/null || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
-	grep -E "^(eco: [0-9]|antenna violations|router violations)" $(ECO_DIR)/eco.log
-
-$(ECO_LAYOUT).v $(ECO_LAYOUT).odb $(ECO_LAYOUT).spef: $(ECO_LAYOUT).def ;
-
-$(ECO_LAYOUT).gds: $(ECO_LAYOUT).def flow/gds.py
-	$(KLAYOUT_PYTHON) flow/gds.py --def $< --top $(TOP) --out $@
-
-# the ECO configuration's bench on the patched RTL and bench
-ECO_CONFIG := signoff/$(TOP)_eco.toml
-
-eco-bench: $(ECO_DESIGN)
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-eco-bench
-
-# equivalence of the ECO netlist with the patched RTL
-ECO_EQUIV_DIR := $(BUILD)/eco-equiv
-
-eco-equiv: $(ECO_LAYOUT).v $(ECO_SYNTH_NETLIST)
-	rm -rf $(ECO_EQUIV_DIR)
-	mkdir -p $(ECO_EQUIV_DIR)/in
-	$(call equiv_reference,$(ECO_RTL_LIST),$(ECO_EQUIV_DIR)/in/reference.v) > $(ECO_EQUIV_DIR)/reference.log 2>&1 \
-	    || { tail -20 $(ECO_EQUIV_DIR)/reference.log; exit 1; }
-	$(equiv_job) --work $(ECO_EQUIV_DIR) --netlist $(ECO_LAYOUT).v --reference $(ECO_EQUIV_DIR)/in/reference.v \
-	    --stages $(ECO_SYNTH_DIR)/stages
-	cd $$(realpath $(ECO_EQUIV_DIR)) && $(EQUIV_RUN) > run.log 2>&1 || { tail -20 run.log; exit 1; }
-	$(call equiv_verdict,$(ECO_EQUIV_DIR)/run.log)
-
-# the project's own checks on the ECO layout and the patched RTL
-ECO_CHECK_DIR := $(BUILD)/eco-checks
-
-eco-checks: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
-	$(MAKE) scan-check CHECKED_NETLIST=$(ECO_LAYOUT).v CHECK_DIR=$(ECO_CHECK_DIR)
-	tests/reset/reset_x.sh $(ECO_RTL_LIST) $(ECO_CHECK_DIR)/reset_rtl $(SIMULATE)
-	tests/reset/reset_x.sh $(ECO_LAYOUT).v $(ECO_CHECK_DIR)/reset $(SIMULATE)
-	$(MAKE) clock-check CLOCK_LAYOUT=$(ECO_LAYOUT) CLOCK_LOG=$(ECO_CHECK_DIR)/clock_check.log
-	$(KLAYOUT_PYTHON) flow/check_topmetal2.py $(ECO_LAYOUT).gds --top $(TOP)
-	RTL_LIST=$(ECO_RTL_LIST) tests/latency/capture_latency.sh $(ECO_CHECK_DIR)/latency $(SIMULATE)
-
-# negative slack of the ECO layout fails as after routing
-eco-slack-check: $(ECO_LAYOUT).def
-	$(MAKE) route-slack-check ROUTE_REPORT=$(ECO_DIR)/reports/eco.rpt
 
 # layout stages
 PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) OUT=$(PNR_DIR)
@@ -316,14 +221,6 @@ figure: $(FIGURE_LAYOUT).def flow/floorplan_picture.py
 	        -define png:exclude-chunks=date,time PNG8:doc/figures/$$name.png; \
 	done
 
-# the ECO's cells and rerouted nets over the cells around them
-eco-figure: $(ECO_LAYOUT).def flow/eco_picture.py
-	mkdir -p $(BUILD)/figures doc/figures
-	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/eco_picture.py --start $(FINAL_LAYOUT).def \
-	    --eco $(ECO_LAYOUT).def --patch $(ECO_PATCH) --width 400 --out $(BUILD)/figures/eco.png
-	convert $(BUILD)/figures/eco.png -colors 32 -set comment "generated by make eco-figure" \
-	    -define png:exclude-chunks=date,time PNG8:doc/figures/eco.png
-
 # feed points of the drop analysis, written into the committed sign-off file
 power-sources: $(FINAL_LAYOUT).def
 	$(PYTHON) flow/power_sources.py $< signoff/power_sources.toml
@@ -331,6 +228,13 @@ power-sources: $(FINAL_LAYOUT).def
 # capture done to the first read data of its search, at most one sample cycle plus 7 core cycles
 latency-check:
 	tests/latency/capture_latency.sh $(BUILD)/latency $(SIMULATE)
+
+# the stop_restart run of the bench on a copy of the RTL with the first watchdog limit (eight
+# quiet core cycles), which must keep a capture that lost a single smp_clk edge
+EDGE_LOSS_DIR := $(BUILD)/edge-loss
+
+edge-loss-check: $(RTL_LIST) $(RTL_SOURCES) $(BENCH_SOURCES)
+	tests/watchdog/edge_loss.sh $(EDGE_LOSS_DIR) 8 $(SIMULATE)
 
 # the project's own checks, each seen failing on its bad cases
 check-tests:
@@ -503,27 +407,22 @@ handoff-check-tests: handoff-views
 	HANDOFF_VIEWS_DIR=$(HANDOFF_DIR) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) \
 	    tests/handoff_check_test.sh env $(call pnr_run,/dev/null,)
 
-# the flow through detailed routing, its checks, and equivalence of the routed netlist; then the
-# ECO on the routed database, its bench and its equivalence with the patched RTL
-ci: model unit check-tests bench bench-sim synth place early layout-check floorplan-check slack-check route \
-    route-slack-check gds handoff handoff-check-tests topmetal2-check clock-check latency-check
+# the flow through detailed routing, its checks, and equivalence of the routed netlist
+ci: model unit check-tests bench bench-sim edge-loss-check synth place early layout-check floorplan-check \
+    slack-check route route-slack-check gds handoff handoff-check-tests topmetal2-check clock-check latency-check
 	$(MAKE) scan-check reset-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_LAYOUT).v
-	$(MAKE) eco eco-slack-check eco-bench eco-bench-release eco-equiv
 
-# the whole sign-off of the release layout and of the ECO layout
-signoff: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
+# the whole sign-off of the layout, with the own checks, and the clock check on the sign-off's
+# parasitics
+signoff: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds
 	$(MAKE) scan-check reset-check clock-check topmetal2-check latency-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --out $(BUILD)/signoff
 	$(MAKE) clock-check CLOCK_SPEF_DIR=$(BUILD)/signoff/parasitics CLOCK_LOG=$(CHECK_DIR)/clock_signoff.log
-	$(MAKE) eco-checks
-	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff-eco
-	$(MAKE) clock-check CLOCK_LAYOUT=$(ECO_LAYOUT) CLOCK_SPEF_DIR=$(BUILD)/signoff-eco/parasitics \
-	    CLOCK_LOG=$(ECO_CHECK_DIR)/clock_signoff.log
 
-# the release bars, on the ECO layout of release 1.1
-signoff-release: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
-	$(SIGNOFF) run $(ECO_CONFIG) --release --out $(BUILD)/signoff-release
+# the release bars
+signoff-release: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --release --out $(BUILD)/signoff-release
 
 # the whole sign-off with the kit's extra DRC rules, which the committed configuration leaves out
 # for their time (over an hour on one core); the copy keeps the configuration's name

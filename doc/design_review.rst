@@ -199,4 +199,4 @@ Second reading
        cycles. A running clock is seen at most six cycles apart and one lost edge at least
        seven (reset and clock-stop specification, section Watchdog limit).
      - ``stop_restart`` with one, two and three rising edges removed at random samples and in
-       the first and last eight samples; it fails on release 1.0 (``make eco-bench-release``).
+       the first and last eight samples; it fails with release 1.0's limit (``make edge-loss-check``).

@@ -9,10 +9,9 @@ Views
 -----
 
 The block is one hardened level, ``ortler_nbm``, with its eleven SRAMs inside. ``make handoff``
-writes its views into ``build/handoff`` from the routed database of release 1.1, which the ECO
-stage writes (``build/eco/final``), and checks that each of them reads back. ``make ci`` builds
-and checks them after the ECO. To write them from another routed database, such as the release
-1.0 layout (``build/pnr/final``), give its path without the extension as ``HANDOFF_LAYOUT``.
+writes its views into ``build/handoff`` from the routed database (``build/pnr/final``) and
+checks that each of them reads back. ``make ci`` builds and checks them after routing. To write
+them from another routed database, give its path without the extension as ``HANDOFF_LAYOUT``.
 ``FINAL_LAYOUT`` must not be changed for this, because the routing and GDS rules write to it.
 
 ==============================  ===================================================================

@@ -335,7 +335,7 @@ Edge loss (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.1 lowers the watchdog limit to six core cycles, so that a stop of ``smp_clk`` that
-removes a single rising edge is always seen. Its bench patch adds 12 searches to the capture
+removes a single rising edge is always seen. Its bench adds 12 searches to the capture
 stops of ``stop_restart``. In each, the receiver holds ``smp_clk`` low for exactly one, two or
 three rising edges while its frame goes on, at a random sample and in the first and the last
 eight samples, with the single edge twice in each place. Each of these searches must be tuned
@@ -345,10 +345,11 @@ of these searches each give an error that names the case, for example
 ``edge loss of search 23 (beam 10, 1 rising edge of smp_clk removed at sample 296): reported as
 001728d90100061f without a new tune``.
 
-``make eco-bench-release`` runs the patched ``stop_restart`` under the simulator on the release
-1.0 RTL and passes only when the run reaches its verdict with such a kept capture as its first
-error. It fails on a run that passes, hangs or first fails on anything else, as it did on the
-release 1.1 RTL and on a copy with a watchdog limit of 13. Release 1.0 kept a capture after a
+``make edge-loss-check`` runs ``stop_restart`` under the simulator on a copy of the RTL whose
+watchdog limit is set back to release 1.0's eight cycles, and passes only when the run reaches
+its verdict with such a kept capture as its first error. It fails on a run that passes, hangs
+or first fails on anything else, as it did with the limit left at six and on a copy with a
+limit of 13. Release 1.0 kept a capture after a
 single lost edge with the default seed under the simulator and under Verilator, and with seeds
 2 to 9 under the simulator, where release 1.1 passed. In Verilator the first such capture lost
 sample 797 and still reported the right fields, so only the missing tune showed it.

@@ -57,7 +57,7 @@ behind it where the net would still be over.
 
 The new cells lie in the scheduler's area between x = 2254 and 2331 um and y = 571 and 862 um,
 at the west side of the mouth between ``hist_mem2`` and ``hist_mem1``. Their nets run mostly
-north-south on Metal2 to Metal4 (``doc/figures/eco.png``). The stage took about 100 s, of which
+north-south on Metal2 to Metal4 (``runs/figures/r17_eco.png``, drawn by ``make eco-figure`` at commit f1c6e30). The stage took about 100 s, of which
 detailed routing 4 s, with 0 router and 0 antenna violations.
 
 Sign-off

@@ -13,17 +13,3 @@ ortler_nbm,setup_slack_ns,0.272522
 ortler_nbm,synth_cells,123630
 ortler_nbm,timed_endpoints,70330
 ortler_nbm,wire_length_um,8.22216e+06
-ortler_nbm-eco,bench_search_cycles,2159
-ortler_nbm-eco,cell_area_um2,2.25752e+06
-ortler_nbm-eco,core_area_um2,5.82875e+06
-ortler_nbm-eco,die_area_um2,6.045e+06
-ortler_nbm-eco,excepted_endpoints,510
-ortler_nbm-eco,exceptions,15
-ortler_nbm-eco,hold_slack_ns,0.065031
-ortler_nbm-eco,max_delays_ns,7.8125
-ortler_nbm-eco,period_ns,7.8125
-ortler_nbm-eco,power_mw,175.001
-ortler_nbm-eco,setup_slack_ns,0.272522
-ortler_nbm-eco,synth_cells,123657
-ortler_nbm-eco,timed_endpoints,70330
-ortler_nbm-eco,wire_length_um,8.22276e+06

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
-# Arguments: WORK, the design file of the patched copy, an RTL file list, then the command that
-# simulates a file list, called as COMMAND LIST --top ortler_nbm_tb PLUSARGS. Passes only when
-# the patched bench's stop_restart run fails on that RTL through a single lost smp_clk edge.
+# Arguments: WORK, a watchdog limit in quiet core cycles, then the command that simulates a file
+# list, called as COMMAND LIST --top ortler_nbm_tb PLUSARGS. Copies the RTL with the scheduler's
+# limit set to that value, and passes only when the bench's stop_restart run fails on the copy
+# through a single lost smp_clk edge (the first limit, eight, leaves such a loss unseen).
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -10,22 +11,29 @@ fail() {
     exit 1
 }
 
-if (($# < 4)); then
-    fail "usage: $0 WORK DESIGN RTL_LIST COMMAND..."
+if (($# < 3)); then
+    fail "usage: $0 WORK LIMIT COMMAND..."
 fi
 work=$1
-design=$2
-rtl_list=$3
-shift 3
-[[ -f $design ]] || fail "no design file $design"
-[[ -f $rtl_list ]] || fail "no RTL list $rtl_list"
-mkdir -p "$work" || fail "cannot make $work"
+limit_cycles=$2
+shift 2
+[[ $limit_cycles =~ ^[0-9]+$ ]] && ((limit_cycles < 16)) || fail "limit $limit_cycles is not 0 to 15"
+rm -rf "$work" && mkdir -p "$work" || fail "cannot make $work"
+cp -r rtl "$work/rtl" || fail "cannot copy the RTL"
+
+# the one constant of the watchdog, which must be found exactly once
+scheduler=$work/rtl/core/scheduler.sv
+pattern="localparam logic \[3:0\] QUIET_LIMIT = 4'd[0-9]+;"
+(($(grep -c -E "$pattern" "$scheduler") == 1)) || fail "QUIET_LIMIT not found once in $scheduler"
+sed -i -E "s/$pattern/localparam logic [3:0] QUIET_LIMIT = 4'd$limit_cycles;/" "$scheduler"
+grep -q "QUIET_LIMIT = 4'd$limit_cycles;" "$scheduler" || fail "QUIET_LIMIT not set in $scheduler"
 
 {
     tests/kit_models.sh
-    echo "-f $rtl_list"
-    python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' "$design"
+    sed -E "s|^(rtl/)|$work/\1|" rtl/files.f
+    python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'
 } > "$work/files.f" || fail "no file list"
+grep -q "^$work/rtl/core/scheduler.sv" "$work/files.f" || fail "the file list does not name the copy"
 
 log=$work/stop_restart.log
 limit=${SIM_TIMEOUT:-600}

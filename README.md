@@ -20,36 +20,45 @@ levels. Supply straps and signal routing are left out.
 
 ## Status
 
+The head builds release 1.1's function from its own sources: the RTL and bench changes of the
+release 1.1 ECO are folded into `rtl/` and `tb/`, so `make` synthesizes and lays out the
+watchdog of six cycles from scratch. The figures below are still those of the release 1.1
+layout (runs r17 and r18). Each release is rebuilt from its own commit:
+
+| Release | Commit | Runs | Rebuilt by |
+| --- | --- | --- | --- |
+| 1.0 | f2cc92c | r12, r14 | `git checkout f2cc92c && make signoff` |
+| 1.1 | f1c6e30 | r17, r18 | `git checkout f1c6e30 && make signoff signoff-release` (both layouts, the ECO's last) |
+
+The testbench, its test cases and an open pending list were locked after release 1.1. A
+rebuild of release 1.0 or 1.1 is judged against the locked limits of its time: under the
+current lock, `signoff lock` fails on both commits, because their `tb/` holds the bench before
+release 1.1's changes (1.1 carries them as a patch).
+
 **Release 1.1** is commit f1c6e30. A clean checkout of it, rebuilt by `make signoff`, gave
 **SIGNOFF PASS** for both configurations (release 1.0's layout, 30 passed, and the ECO layout,
 31 passed) with the project's own checks passing on both, and the ECO configuration passed the
-release bars (run r18). Both layouts came out byte for byte as in r12 and r17. The commits
-after f1c6e30 add run records and documents only.
+release bars (run r18). Both layouts came out byte for byte as in r12 and r17.
 
 Release 1.1 is the release 1.0 layout with an ECO of the scheduler's watchdog. Release 1.0
 (commit f2cc92c, runs r12 and r14) could keep a capture from which a `smp_clk` stop had removed
 a single rising edge, because its watchdog withdrew a grant only after eight quiet core cycles.
 Release 1.1 withdraws after six, which catches every lost edge and never a running clock (reset
 and clock-stop specification, section Watchdog limit; review case S7). The change was made as
-an ECO on the routed release 1.0 database (run r17): the RTL and bench changes are patches in
-`eco/`, the ECO stage brings the changed registers' cones into the database, and
-`signoff/ortler_nbm_eco.toml` signs it off with a frozen table and its own goals. The release
-1.0 RTL, scripts and configuration are unchanged, so `make` still rebuilds and signs off that
-database too.
+an ECO on the routed release 1.0 database (run r17): at commit f1c6e30 the RTL and bench
+changes are patches in `eco/`, an ECO stage brings the changed registers' cones into the
+database, and `signoff/ortler_nbm_eco.toml` signs it off with a frozen table and its own goals.
+The head no longer holds that stage, its scripts or its configuration, since the patches are
+now part of the sources.
 
 The ECO layout gave **SIGNOFF PASS** (30 passed) in run r17, with 34 cells added, 25 removed,
 none resized or moved and 104 nets rerouted, each equal to the goal derived from the patch
 before routing. The figures below are those of the ECO layout; where they come from release
-1.0 the run column says so, and r17 compares the two figure by figure. The chip reads the
-hand-off views that `make handoff` writes from the ECO database (GDS, LEF, Liberty at each
-corner and mode, netlists, SPEF and SDC), and the [integration notes](doc/integration.rst) say
-what each covers and what the chip must provide.
-
-![Watchdog ECO](doc/figures/eco.png)
-
-The ECO in the scheduler's area (`make eco-figure`, run r17): the 34 added cells in red, the 25
-removed ones as black frames, the rerouted nets by layer (Metal2 green, Metal3 purple, Metal4
-orange, Metal5 cyan) and the cells around them in grey.
+1.0 the run column says so, and r17 compares the two figure by figure. At the head, `make handoff` writes the
+hand-off views (GDS, LEF, Liberty at each corner and mode, netlists, SPEF and SDC) from the
+routed database, and the [integration notes](doc/integration.rst) say what each covers and
+what the chip must provide. The ECO's picture is kept with its record
+(`runs/figures/r17_eco.png`).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -93,7 +102,8 @@ The RTL froze at commit eb4cabf and was changed once more (commits 456dcc1 and 5
 merged at e96d033) for review case S4 (the heartbeat, the grant echo, the watchdog and the
 withdrawal of a split capture) and for the capture latency target (`filled` on the edge that
 writes the last sample), each with its reason in the commit and in the design review table.
-Release 1.0 froze it again; release 1.1 changes it only through `eco/rtl.patch`.
+Release 1.0 froze it again; release 1.1 changed one constant of the scheduler, first as a
+patch and now in `rtl/`.
 The routed cells cover 2.257 mm2 and the macros 1.382 mm2, so the core of 3,059.5 x 1,905.1 um
 inside a die of 3,100 x 1,950 um is kept (run r08).
 
@@ -117,10 +127,11 @@ inside a die of 3,100 x 1,950 um is kept (run r08).
   (`doc/design_review.rst`).
 - Review case S7 in release 1.1: every `smp_clk` stop during a grant, down to one lost edge, is
   withdrawn and captured again; `stop_restart` removes one, two and three edges and fails on
-  release 1.0 (`make eco-bench-release`).
-- The ECO stage on the routed release database (`make eco`), its sign-off configuration with a
-  frozen table and goals, and equivalence of the ECO netlist with the patched RTL.
-- The clock check on the sign-off's parasitics at every corner and mode, for both layouts.
+  release 1.0's limit (`make edge-loss-check`).
+- The ECO stage of release 1.1 on the routed release database, its sign-off configuration with
+  a frozen table and goals, and equivalence of the ECO netlist with the patched RTL (commit
+  f1c6e30; not at the head).
+- The clock check on the sign-off's parasitics at every corner and mode.
 
 ### Open
 
@@ -168,20 +179,10 @@ the simulator with the SRAM pin rules (`make bench-sim`), synthesis, the whole f
 through detailed routing and GDS, the early sign-off on the placed layout, the layout and
 floorplan checks, the slack gates after placement and routing, the clock and TopMetal2 checks,
 the scan shift and reset checks on the routed netlist, the hand-off views with their read-back
-checks, and equivalence of the routed netlist with the RTL. Then it runs the ECO: the patched
-copy and its synthesis, the ECO stage on the routed database with its slack gate, the ECO
-configuration's lock, design and bench checks, the patched bench against the release 1.0 RTL
-(which must fail on a single lost edge), and equivalence of the ECO netlist with the patched
-RTL. It took 23.8 minutes on 15 cores in a clean clone of commit f1c6e30 with an empty `HOME`,
+checks, and equivalence of the routed netlist with the RTL. `make edge-loss-check` runs
+`stop_restart` on a copy of the RTL with release 1.0's watchdog limit, which must fail on a
+single lost edge. At commit f1c6e30 CI also ran the ECO stage and its checks; it took 23.8 minutes on 15 cores in a clean clone of commit f1c6e30 with an empty `HOME`,
 while a sign-off ran beside it (run r18); release 1.0's took 17.1 minutes alone (r14).
-
-The ECO has these targets of its own: `make eco-source` applies the patches in `eco/` to a copy
-of `rtl/` and `tb/` in `build/eco/src`, `make eco-synth` synthesizes it, `make eco` runs the ECO
-stage on the routed release database (`flow/eco_dump.tcl`, `flow/eco_patch.py`, `flow/eco.tcl`)
-and streams its GDS, `make eco-bench`, `eco-equiv`, `eco-checks` and `eco-slack-check` check it,
-`make eco-bench-release` shows the patched bench failing on release 1.0, and `make eco-figure`
-draws the ECO picture. `build/eco/patch_summary.txt` lists the changed register inputs and the
-cells that the patch adds and removes.
 
 `make handoff` writes the views that the chip reads (GDS, LEF abstract, Liberty models, netlists,
 SPEF and SDC) into `build/handoff` and checks that they read back. The integration notes list
@@ -194,12 +195,10 @@ stage's extraction, scaled for each corner as the sign-off scales it (`final_slo
 names another routed layout by its path without the extension, and `CLOCK_SPEF_DIR` a sign-off
 output's `parasitics` folder, whose SPEF files are then read instead.
 
-`make signoff` rebuilds both layouts from a clean checkout to GDS, release 1.0's and the ECO's,
-and runs the project's own checks and the whole sign-off of each configuration
-(`signoff/ortler_nbm.toml`, `signoff/ortler_nbm_eco.toml`), with the clock check on each
-sign-off's parasitics. `make signoff-release` runs the release bars on the ECO layout, and
-`make signoff-extra` the whole sign-off of the release 1.0 layout with the kit's extra DRC
-rules, which the committed configuration leaves out for their time (about an hour on one core).
+`make signoff` rebuilds the layout from a clean checkout to GDS and runs the project's own
+checks and the whole sign-off (`signoff/ortler_nbm.toml`), with the clock check on the
+sign-off's parasitics. `make signoff-release` runs the release bars, and `make signoff-extra`
+the whole sign-off with the kit's extra DRC rules, which the committed configuration leaves out for their time (about an hour on one core).
 `make figure` draws the layout picture above, `make congestion` sums the global route's crowding by
 region and draws it, `make power-sources` writes the drop analysis's feed points, and
 `make kept-registers` compares synthesis with and without the kept registers.
@@ -221,7 +220,6 @@ The project needs these tools on the machine:
 | `doc/` | the plan, the interface manual, units, resets and clock stops, verification, integration notes, the design review |
 | `rtl/` | SystemVerilog, one module per file; `rtl/lib` holds the SRAM, clock and synchronizer wrappers |
 | `tb/` | the top-level testbench |
-| `eco/` | the patches of release 1.1 to the RTL and bench, and the script that applies them to a copy |
 | `model/` | the bit-exact reference model and the generator of `tests/cases` |
 | `tests/` | test inputs, unit benches and the project's own checks with their failing cases |
 | `constraints/` | `func.sdc` and `shift.sdc` |
