@@ -413,10 +413,11 @@ ci: model unit check-tests bench bench-sim edge-loss-check synth place early lay
 	$(MAKE) scan-check reset-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_LAYOUT).v
 
-# the whole sign-off of the layout, with the own checks, and the clock check on the sign-off's
-# parasitics
+# the whole sign-off of the layout, with the own checks, the drop analysis's feed points written
+# from the layout, and the clock check on the sign-off's parasitics
 signoff: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds
 	$(MAKE) scan-check reset-check clock-check topmetal2-check latency-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
+	$(MAKE) power-sources
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --out $(BUILD)/signoff
 	$(MAKE) clock-check CLOCK_SPEF_DIR=$(BUILD)/signoff/parasitics CLOCK_LOG=$(CHECK_DIR)/clock_signoff.log
 
