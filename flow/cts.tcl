@@ -29,6 +29,7 @@ set cts_options [list -sink_clustering_size $cts_cluster_size]
 hook cts_options
 clock_tree_synthesis {*}$cts_options
 puts "clock_tree_synthesis: [expr { [clock seconds] - $stage_start }] s"
+foreach inst [$block getInsts] { if { [string match spare_* [$inst getName]] } { $inst setDoNotTouch 1 } }
 report_cts
 estimate_parasitics -placement
 

@@ -79,6 +79,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "port buffers moved to their pins: $moved"
+source flow/spares.tcl
 
 # electrical repair; the scan enable gets its buffer tree here
 set stage_start [clock seconds]
