@@ -3,7 +3,7 @@ source flow/scan_trace.tcl
 
 # layout and parts to check
 set def_file [setting DEF $out_dir/place.def]
-set checks [setting CHECKS {outline utilization macros pins lanes scan layers}]
+set checks [setting CHECKS {outline utilization macros pins lanes scan layers spares}]
 
 foreach lef $lef_files {
     read_lef $lef
@@ -261,20 +261,30 @@ if { "lanes" in $checks } {
         set count 0
         set outside 0
         set area 0.0
+        set spare_area 0.0
         foreach group [$region getGroups] {
             foreach inst [$group getInsts] {
                 incr count
                 set box [$inst getBBox]
-                set area [expr { $area + [$box dx] * double([$box dy]) }]
+                if { [string match spare_* [$inst getName]] } {
+                    set spare_area [expr { $spare_area + [$box getDX] * double([$box getDY]) }]
+                } else {
+                    set area [expr { $area + [$box getDX] * double([$box getDY]) }]
+                }
                 if { [$box xMin] < $x0 || [$box yMin] < $y0 || [$box xMax] > $x1 || [$box yMax] > $y1 } {
                     incr outside
                 }
             }
         }
-        set fill [expr { 100.0 * $area / (($x1 - $x0) * double($y1 - $y0)) }]
+
+        # The limit holds for the lane's own logic, and the spare cells' share is shown beside it.
+        # Spares carry no wire until a change takes one.
+        set fence_area [expr { ($x1 - $x0) * double($y1 - $y0) }]
+        set fill [expr { 100.0 * $area / $fence_area }]
         result [expr { $count > 0 && $outside == 0 && $fill <= $lane_fill_limit }] \
-            [format "lane %d: %d cells in a fence of %.0f x %.0f um, %.1f%% full, %d outside" \
-                $lane $count [um [expr { $x1 - $x0 }]] [um [expr { $y1 - $y0 }]] $fill $outside]
+            [format "lane %d: %d cells in a fence of %.0f x %.0f um, %.1f%% full (%.1f%% with spare cells), %d outside" \
+                $lane $count [um [expr { $x1 - $x0 }]] [um [expr { $y1 - $y0 }]] $fill \
+                [expr { 100.0 * ($area + $spare_area) / $fence_area }] $outside]
     }
 }
 
@@ -399,6 +409,315 @@ if { "layers" in $checks } {
     }
     close $def
     result [expr { $high_wires == 0 }] "signal wiring within Metal1 to Metal5 ($wired segments read, $high_wires above)"
+}
+
+# spares: clusters by kind and region, their reach over the standard-cell area, ties and clocks
+set spare_reach 200.0
+set spare_sample_step 10.0
+set tie_fanout_limit 8
+set spare_kinds {
+    flop sg13g2_dfrbp_*
+    nand sg13g2_nand2_*
+    nor  sg13g2_nor2_*
+    aoi  sg13g2_a*oi_*
+    oai  sg13g2_o*ai_*
+    mux  sg13g2_mux2_*
+    xnor sg13g2_xnor2_*
+    inv  sg13g2_inv_*
+    buf  sg13g2_buf_*
+    tie  sg13g2_tie*
+}
+set spare_units {
+    scheduler  {u_scheduler}               core
+    history    {u_history}                 core
+    peak_merge {u_peak_merge}              core
+    capture    {u_capture}                 sample
+    ahb_config {u_ahb_slave u_config_regs} fabric
+}
+set unit_reach 50.0
+set unit_cells 8
+
+proc listed { items } {
+    if { [llength $items] == 0 } {
+        return ""
+    }
+    return " ([llength $items] not: [join [lrange $items 0 4] {, }][expr { [llength $items] > 5 ? ", ..." : "" }])"
+}
+
+proc spare_kind { master_name } {
+    foreach {kind pattern} $::spare_kinds {
+        if { [string match $pattern $master_name] } {
+            return $kind
+        }
+    }
+    return ""
+}
+
+proc clock_domain { net } {
+    if { $net eq "NULL" } {
+        return ""
+    }
+    lassign [clock_root $net] port inverted
+    foreach {domain root} $::clock_roots {
+        if { $port eq $root } {
+            return $domain
+        }
+    }
+    return ""
+}
+
+if { "spares" in $checks } {
+    array set cluster_cells {}
+    array set cluster_kinds {}
+    array set cluster_x {}
+    array set cluster_y {}
+    array set cluster_domains {}
+    set spare_area 0.0
+    set cell_area 0.0
+    set strays {}
+    set unclocked {}
+    set untied {}
+    set driving {}
+    foreach inst [$block getInsts] {
+        if { [$inst isBlock] } {
+            continue
+        }
+        set box [$inst getBBox]
+        set area [expr { [um [$box getDX]] * [um [$box getDY]] }]
+        set cell_area [expr { $cell_area + $area }]
+        if { ![regexp {^spare_([^_]+)_} [$inst getName] -> cluster] } {
+            continue
+        }
+        set spare_area [expr { $spare_area + $area }]
+        set kind [spare_kind [[$inst getMaster] getName]]
+        if { $kind eq "" } {
+            lappend strays [$inst getName]
+            continue
+        }
+        lappend cluster_cells($cluster) $inst
+        dict incr cluster_kinds($cluster) $kind
+        lappend cluster_x($cluster) [um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+        lappend cluster_y($cluster) [um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+        foreach iterm [$inst getITerms] {
+            if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+                continue
+            }
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if { $kind eq "flop" && $pin eq "CLK" } {
+                set domain [clock_domain $net]
+                if { $domain eq "" } {
+                    lappend unclocked [$inst getName]
+                } else {
+                    dict incr cluster_domains($cluster) $domain
+                }
+            } elseif { [$iterm isInputSignal] } {
+                set driver [expr { $net eq "NULL" ? "NULL" : [$net getFirstOutput] }]
+                if { $driver eq "NULL" || [spare_kind [[[$driver getInst] getMaster] getName]] ne "tie" } {
+                    lappend untied "[$inst getName]/$pin"
+                }
+            } elseif { $kind ne "tie" && $net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1 } {
+                lappend driving [$inst getName]
+            }
+        }
+    }
+    set clusters [lsort -dictionary [array names cluster_cells]]
+    result [expr { [llength $clusters] > 0 }] [format "%d spare clusters, %d cells, %.0f um2, %.2f%% of the other cells' area" \
+        [llength $clusters] [expr { [llength [concat {*}[array get cluster_cells]]] - [llength $clusters] }] $spare_area \
+        [expr { $cell_area > $spare_area ? 100.0 * $spare_area / ($cell_area - $spare_area) : 0.0 }]]
+    result [expr { [llength $strays] == 0 }] "every spare cell of a kind of the mix[listed $strays]"
+
+    # mix and clock of each cluster
+    array set totals {}
+    set incomplete {}
+    foreach cluster $clusters {
+        set xs $cluster_x($cluster)
+        set ys $cluster_y($cluster)
+        set cluster_x($cluster) [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+        set cluster_y($cluster) [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+        set missing {}
+        foreach {kind pattern} $spare_kinds {
+            if { ![dict exists $cluster_kinds($cluster) $kind] } {
+                lappend missing $kind
+            } else {
+                incr totals($kind) [dict get $cluster_kinds($cluster) $kind]
+            }
+        }
+        if { [llength $missing] > 0 } {
+            lappend incomplete "$cluster (no [join $missing {, }])"
+        }
+        set domains [expr { [info exists cluster_domains($cluster)] ? [dict keys $cluster_domains($cluster)] : {} }]
+        puts [format "      cluster %-4s at (%7.1f, %7.1f) um: %s; flops on %s" $cluster $cluster_x($cluster) \
+            $cluster_y($cluster) [join [lmap {kind count} $cluster_kinds($cluster) { format "%s %d" $kind $count }] ", "] \
+            [expr { [llength $domains] ? [join $domains ", "] : "no clock" }]]
+    }
+    puts "      spare cells by kind: [join [lmap {kind pattern} $spare_kinds { format "%s %d" $kind \
+        [expr { [info exists totals($kind)] ? $totals($kind) : 0 }] }] {, }]"
+    result [expr { [llength $incomplete] == 0 }] "every spare cluster holds every kind of the mix[listed $incomplete]"
+    result [expr { [llength $unclocked] == 0 }] "every spare flop on a functional clock[listed $unclocked]"
+    result [expr { [llength $untied] == 0 }] "every spare input but the clock held by a tie cell[listed $untied]"
+    result [expr { [llength $driving] == 0 }] "every spare output open[listed $driving]"
+
+    # ties: at most the library's fanout limit each, spare or not
+    set ties 0
+    set overloaded {}
+    set largest 0
+    foreach inst [$block getInsts] {
+        if { [spare_kind [[$inst getMaster] getName]] ne "tie" } {
+            continue
+        }
+        incr ties
+        set net [[$inst getFirstOutput] getNet]
+        set loads [expr { $net eq "NULL" ? 0 : [$net getITermCount] - 1 + [$net getBTermCount] }]
+        set largest [expr { max($largest, $loads) }]
+        if { $loads > $tie_fanout_limit } {
+            lappend overloaded "[$inst getName] ($loads)"
+        }
+    }
+    result [expr { [llength $overloaded] == 0 }] \
+        "$ties tie cells drive at most $tie_fanout_limit inputs each, largest $largest[listed $overloaded]"
+
+    # regions: lanes by their fences, the other units by where their own cells lie
+    set regions {}
+    foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        set inside {}
+        foreach cluster $clusters {
+            set x [expr { round($cluster_x($cluster) * $dbu) }]
+            set y [expr { round($cluster_y($cluster) * $dbu) }]
+            if { $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax] } {
+                lappend inside $cluster
+            }
+        }
+        lappend regions [list [$region getName] "" $inside]
+    }
+    array set unit_points {}
+    foreach inst [$block getInsts] {
+        set name [plain_name $inst]
+        foreach {unit prefixes domain} $spare_units {
+            foreach prefix $prefixes {
+                if { [string first "$prefix." $name] == 0 } {
+                    set box [$inst getBBox]
+                    lappend unit_points($unit) [list [um [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
+                        [um [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
+                }
+            }
+        }
+    }
+    foreach {unit prefixes domain} $spare_units {
+        set near {}
+        if { [info exists unit_points($unit)] } {
+            foreach cluster $clusters {
+                set count 0
+                foreach point $unit_points($unit) {
+                    if { hypot([lindex $point 0] - $cluster_x($cluster), [lindex $point 1] - $cluster_y($cluster)) <= $unit_reach } {
+                        incr count
+                    }
+                }
+                if { $count >= $unit_cells } {
+                    lappend near $cluster
+                }
+            }
+        }
+        lappend regions [list $unit $domain $near]
+    }
+    foreach entry $regions {
+        lassign $entry region domain near
+        set cells 0
+        set own_clock 0
+        foreach cluster $near {
+            incr cells [llength $cluster_cells($cluster)]
+            if { [info exists cluster_domains($cluster)] && [dict exists $cluster_domains($cluster) $domain] } {
+                set own_clock 1
+            }
+        }
+        if { [llength $near] == 0 } {
+            result 0 "region $region: no spare cluster"
+        } elseif { $domain ne "" && !$own_clock } {
+            result 0 "region $region: spare clusters [join $near {, }], none with flops on the $domain clock"
+        } else {
+            result 1 [format "region %s: %d spare cluster%s (%s), %d cells%s" $region [llength $near] \
+                [expr { [llength $near] > 1 ? "s" : "" }] [join $near {, }] $cells \
+                [expr { $domain eq "" ? "" : ", flops on the $domain clock" }]]
+        }
+    }
+
+    # reach: every sample of the rows within 200 um of a cluster
+    array set segments {}
+    set area_x0 1e12
+    set area_y0 1e12
+    set area_x1 -1e12
+    set area_y1 -1e12
+    set row_height 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set row_height [$box dy]
+        lappend segments([$box yMin]) [list [$box xMin] [$box xMax]]
+        set area_x0 [expr { min($area_x0, [$box xMin]) }]
+        set area_y0 [expr { min($area_y0, [$box yMin]) }]
+        set area_x1 [expr { max($area_x1, [$box xMax]) }]
+        set area_y1 [expr { max($area_y1, [$box yMax]) }]
+    }
+    # clusters binned by the reach: a sample farther than the reach from every cluster of its own
+    # and the neighbouring bins is farther from all
+    array set cluster_bins {}
+    foreach cluster $clusters {
+        lappend cluster_bins([expr { int(floor($cluster_x($cluster) / $spare_reach)) }],[expr { int(floor($cluster_y($cluster) / $spare_reach)) }]) $cluster
+    }
+    set step [expr { round($spare_sample_step * $dbu) }]
+    set samples 0
+    set far 0
+    set worst 0.0
+    set worst_at ""
+    for { set y [expr { $area_y0 + $step / 2 }] } { $y < $area_y1 } { incr y $step } {
+        set row_y [expr { $area_y0 + ($y - $area_y0) / $row_height * $row_height }]
+        if { ![info exists segments($row_y)] } {
+            continue
+        }
+        for { set x [expr { $area_x0 + $step / 2 }] } { $x < $area_x1 } { incr x $step } {
+            set in_row 0
+            foreach segment $segments($row_y) {
+                if { $x >= [lindex $segment 0] && $x <= [lindex $segment 1] } {
+                    set in_row 1
+                    break
+                }
+            }
+            if { !$in_row } {
+                continue
+            }
+            incr samples
+            set sample_x [um $x]
+            set sample_y [um $y]
+            set column [expr { int(floor($sample_x / $spare_reach)) }]
+            set bin_row [expr { int(floor($sample_y / $spare_reach)) }]
+            set nearby {}
+            for { set i [expr { $column - 1 }] } { $i <= $column + 1 } { incr i } {
+                for { set j [expr { $bin_row - 1 }] } { $j <= $bin_row + 1 } { incr j } {
+                    if { [info exists cluster_bins($i,$j)] } {
+                        lappend nearby {*}$cluster_bins($i,$j)
+                    }
+                }
+            }
+            set nearest 1e12
+            foreach cluster [expr { [llength $nearby] ? $nearby : $clusters }] {
+                set nearest [expr { min($nearest, hypot($sample_x - $cluster_x($cluster), $sample_y - $cluster_y($cluster))) }]
+            }
+            if { $nearest > $spare_reach && [llength $nearby] } {
+                foreach cluster $clusters {
+                    set nearest [expr { min($nearest, hypot($sample_x - $cluster_x($cluster), $sample_y - $cluster_y($cluster))) }]
+                }
+            }
+            if { $nearest > $spare_reach } {
+                incr far
+            }
+            if { $nearest > $worst } {
+                set worst $nearest
+                set worst_at [format "(%.0f, %.0f) um" [um $x] [um $y]]
+            }
+        }
+    }
+    result [expr { $samples > 0 && $far == 0 }] [format "%d samples of the standard-cell area on a %.0f um grid, %d farther than %.0f um from a spare cluster, farthest %.1f um at %s" \
+        $samples $spare_sample_step $far $spare_reach $worst $worst_at]
 }
 
 puts ""
