@@ -278,6 +278,115 @@ the block's TopMetal1 straps, at the pitch that the integration notes state. The
 chip's own grid comes on top of the block's, so the 3% is the block's share, measured from those
 feed points.
 
+Spare cells
+-----------
+
+Clusters of spare cells stand over the whole standard-cell area, so that a change after the
+release can be made in the metal layers alone, with the base layers, the placement and the clock
+trees frozen. Every cluster holds the same mix of kit cells, named here without their
+``sg13g2_`` prefix.
+
+==================  ============  =====  =================================================
+Kind                Cell          Count  Inputs
+==================  ============  =====  =================================================
+flip-flop           dfrbp_1       3      ``D`` low, ``RESET_B`` high, ``CLK`` on a clock
+NAND2               nand2_1       3      low
+NOR2                nor2_1        3      low
+AOI21               a21oi_1       1      low
+OAI21               o21ai_1       1      low
+MUX2                mux2_1        1      low
+XNOR2               xnor2_1       2      low
+inverter            inv_2         2      low
+buffer              buf_2         1      low
+tie low             tielo         4      drives the 31 low inputs
+tie high            tiehi         1      drives the 3 reset pins
+==================  ============  =====  =================================================
+
+A cluster is 22 cells of 326.6 um2 on four rows, about 22 x 15 um. Its flip-flops and gates
+hold a 3-bit state machine with its next-state logic, or an equality compare of two bits, or of
+six bits against a constant. A wider function takes the cells of two neighbouring clusters.
+Each tie drives at most 8 inputs, the library's fanout limit, and stays inside its cluster.
+Outputs are left open. A change cuts an input from its tie and leaves the tie driving the rest.
+
+Placement
+~~~~~~~~~
+
+The clusters are placed by ``flow/spares.tcl`` after the first global placement, once the scan
+chains are stitched, and before electrical repair. Their places are derived at run time from
+the rows of the floorplan, never from fixed coordinates, so that they follow a changed outline:
+
+1. A triangular grid with a reach of 190 um is laid over the rows. Each grid point moves to the
+   nearest point of the rows among those that lie closer to it than to any other grid point.
+2. Points of the rows that the grid leaves farther than 190 um get a cluster of their own, and
+   clusters whose points the others reach too are dropped.
+3. Each cluster takes the nearest free place of whole rows, inside one lane fence or outside all.
+   Slivers of rows between the capture memories take a cluster of eight rows or of one column.
+4. Points farther than 192 um from a cluster as placed get a cluster of their own.
+5. Every region below gets a cluster where none stands yet.
+
+The 8 um left below 200 um cover the moves of detailed placement. A cluster inside a lane fence
+joins the lane's group, because detailed placement keeps every other cell out of the fence.
+
+=====================  ==================================================================
+Region                 A cluster stands in it when
+=====================  ==================================================================
+each lane              its cells' centre lies in the lane's fence
+scheduler              8 or more cells named ``u_scheduler.*`` lie within 50 um of it
+history                the same for ``u_history.*``
+peak merge             the same for ``u_peak_merge.*``
+capture side           the same for ``u_capture.*``, with flip-flops on ``smp_clk``
+AHB and configuration  the same for ``u_ahb_slave.*`` or ``u_config_regs.*``, with
+                       flip-flops on ``fab_clk``
+=====================  ==================================================================
+
+Synthesis names registers after their unit and gates by number, so a unit's region is where its
+registers and named cells lie. The script places the region's cluster at the densest 50 um
+square of the unit's registers on the region's clock, and counts a grid cluster only with twice
+the cells above.
+
+The present floorplan takes 86 clusters (83 from the grid, 3 for regions), 1,892 cells and
+28,087 um2, which is 1.28% of the other cells' area at placement (2.19 mm2). The lanes hold 3 to
+6 clusters each, and every point of the rows lies within 190 um of a cluster. The spares must
+stay within 1 to 1.5% of the cell area. A floorplan that needs more is corrected in the mix,
+not in the reach.
+
+Clocks and reset
+~~~~~~~~~~~~~~~~
+
+The flip-flops are connected to a clock before the clock trees are built, so that the tree
+builder takes them as sinks and a later change finds them on a leaf of the tree. Each cluster's
+flip-flops take the clock of most registers within 60 um of it, on the net that most registers of
+that domain use. For the core domain this is the output of the root clock gate. The clusters of
+the capture side and of the AHB slave are on ``smp_clk`` and ``fab_clk``, all others on the
+gated core clock. At present 246 spare flip-flops are on the core clock, 9 on ``fab_clk`` and
+3 on ``smp_clk``. ``RESET_B`` is tied high, so a spare flip-flop never resets, and a change that
+needs a reset connects it to the domain's reset net.
+
+The gates, the ties and the tie nets are dont_touch from the start, so repair and resizing leave
+them alone. The flip-flops become dont_touch right after ``clock_tree_synthesis``, because the
+tree builder refuses a sink that is dont_touch (ODB-0370).
+
+Scan
+~~~~
+
+The spare flip-flops are plain ``sg13g2_dfrbp_1`` cells. They are created after the scan swap
+and the stitching, are in no chain and do not appear in ``scan_chains.txt``. The scan shift check
+counts only scan flip-flops against the chain file, so it is unchanged. This is acceptable
+because a spare flip-flop with its data tied and its output open has no fault that any output
+can see. A flip-flop that a change takes into use is then not scan tested, which the change's
+record must state.
+
+Check
+~~~~~
+
+The floorplan check (``make floorplan-check``) counts the spare cells by cluster, kind and
+region, and fails on a region without a cluster, on a sample of the rows on a 10 um grid
+farther than 200 um from a cluster's centre, on a cluster without one of the kinds, on a tie
+with more than 8 loads, on a spare flip-flop whose clock pin does not trace back to a functional
+clock port, and on a spare input not held by a tie or an output in use. The lane fill limit of
+80% holds for the lane's own cells, and the spares' share is printed beside it (up to 0.8% of a
+fence).
+
 Known risks
 -----------
 
