@@ -457,7 +457,6 @@ set anchors {}
 foreach key [lsort -dictionary [array names nearest]] {
     lappend anchors [lrange $nearest($key) 1 2]
 }
-set grid_anchors [llength $anchors]
 lappend anchors {*}[spare_patch $anchors $spare_plan_reach]
 set anchors [spare_prune $anchors $spare_plan_reach]
 foreach anchor $anchors {
