@@ -384,8 +384,8 @@ region, and fails on a region without a cluster, on a sample of the rows on a 10
 farther than 200 um from a cluster's centre, on a cluster without one of the kinds, on a tie
 with more than 8 loads, on a spare flip-flop whose clock pin does not trace back to a functional
 clock port, and on a spare input not held by a tie or an output in use. The lane fill limit of
-80% holds for the lane's own cells, and the spares' share is printed beside it (up to 0.8% of a
-fence).
+80% counts the spare cells with the lane's own, because the fences are sized with them (section
+Outline), and the spares' share is printed beside it (up to 0.8% of a fence).
 
 Known risks
 -----------

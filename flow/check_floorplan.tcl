@@ -277,14 +277,13 @@ if { "lanes" in $checks } {
             }
         }
 
-        # The limit holds for the lane's own logic, and the spare cells' share is shown beside it.
-        # Spares carry no wire until a change takes one.
+        # the spare cells count, since the fences are sized with them
         set fence_area [expr { ($x1 - $x0) * double($y1 - $y0) }]
-        set fill [expr { 100.0 * $area / $fence_area }]
+        set fill [expr { 100.0 * ($area + $spare_area) / $fence_area }]
         result [expr { $count > 0 && $outside == 0 && $fill <= $lane_fill_limit }] \
-            [format "lane %d: %d cells in a fence of %.0f x %.0f um, %.1f%% full (%.1f%% with spare cells), %d outside" \
+            [format "lane %d: %d cells in a fence of %.0f x %.0f um, %.1f%% full (%.1f%% spare cells), %d outside" \
                 $lane $count [um [expr { $x1 - $x0 }]] [um [expr { $y1 - $y0 }]] $fill \
-                [expr { 100.0 * ($area + $spare_area) / $fence_area }] $outside]
+                [expr { 100.0 * $spare_area / $fence_area }] $outside]
     }
 }
 
