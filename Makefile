@@ -164,7 +164,7 @@ $(PLACED_DEF): $(PNR_DIR)/pdn.odb flow/place.tcl flow/lane_groups.tcl flow/scan_
 
 $(PLACED_NETLIST): $(PLACED_DEF) ;
 
-PNR_TIMED := flow/scenes.tcl flow/timing_report.tcl $(PNR_COMMON) $(FUNC_SDC) $(SHIFT_SDC) tools/pnr_hooks.tcl
+PNR_TIMED := flow/scenes.tcl flow/parasitics.tcl flow/timing_report.tcl $(PNR_COMMON) $(FUNC_SDC) $(SHIFT_SDC) tools/pnr_hooks.tcl
 
 $(PNR_DIR)/cts.odb: $(PLACED_DEF) flow/cts.tcl flow/clock_tree.tcl $(PNR_TIMED)
 	$(call pnr_stage,cts,cts)

@@ -44,14 +44,9 @@ write_def $out_dir/final.def
 write_verilog -remove_cells $fill_cells $out_dir/final.v
 
 # timing on extracted wires, after the databases are written
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/final.spef
+write_extraction $out_dir/final
 foreach scene $scenes {
-    set corner [lindex [split $scene _] end]
-    set scale [dict get $wire_capacitance_scale $corner]
-    exec sed "0,/^\\*C_UNIT 1 PF\$/s//*C_UNIT $scale PF/" $out_dir/final.spef > $out_dir/final_$corner.spef
-    exec grep -q "^\\*C_UNIT $scale PF\$" $out_dir/final_$corner.spef
-    read_spef -corner $scene $out_dir/final_$corner.spef
+    read_spef -corner $scene $out_dir/final_[lindex [split $scene _] end].spef
 }
 stage_report route
 
