@@ -60,7 +60,7 @@ BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 
 .PHONY: all model cases unit bench bench-sim synth kept-registers edge-loss-check floorplan scan pdn place cts groute route picture \
     early early-synth gds routed-picture figure congestion signoff-release signoff-extra topmetal2-check \
-    latency-check check-tests route-slack-check power-sources \
+    latency-check check-tests route-slack-check power-sources parasitics-check \
     layout-check floorplan-check slack-check scan-check reset-check clock-check equiv ci signoff clean \
     handoff handoff-views handoff-checks handoff-layout-check handoff-netlist-check handoff-sdc-check handoff-check-tests
 
@@ -240,6 +240,7 @@ edge-loss-check: $(RTL_LIST) $(RTL_SOURCES) $(BENCH_SOURCES)
 check-tests:
 	tests/check_floorplan_test.sh
 	tests/clock_check_test.sh
+	tests/parasitics_check_test.sh
 	tests/topmetal2_check_test.sh $(KLAYOUT_PYTHON)
 	tests/latency_test.sh $(SIMULATE)
 
@@ -284,6 +285,54 @@ clock-check: $(CLOCK_LAYOUT).def
 	$(PNR_ENV) DEF=$< PARASITICS=spef $(CLOCK_SPEFS) $(call pnr_run,$(CLOCK_LOG),flow/clock_check.tcl) > /dev/null \
 	    || status=$$?; \
 	grep -E '^(ok|FAIL|note) |^clock check:' $(CLOCK_LOG) || tail -30 $(CLOCK_LOG); \
+	exit $$status
+
+# the flow's extraction of a routed layout against the sign-off's parasitics of it, at each corner:
+# wire resistance and capacitance, every clock sink's arrival and the worst setup and hold slack,
+# timed alike on both. It fails beyond PARASITICS_ARRIVAL_LIMIT and PARASITICS_SLACK_LIMIT (ns)
+# unless PARASITICS_REPORT_ONLY=1, and always on a missing or unreadable input.
+# PARASITICS_EXTRACT=1 extracts CLOCK_LAYOUT.odb anew with the flow's present extraction
+PARASITICS_DIR := $(BUILD)/parasitics
+PARASITICS_SIGNOFF_DIR ?= $(or $(CLOCK_SPEF_DIR),$(BUILD)/signoff/parasitics)
+PARASITICS_EXTRACT ?=
+PARASITICS_REPORT_ONLY ?=
+PARASITICS_ARRIVAL_LIMIT ?= 0.010
+PARASITICS_SLACK_LIMIT ?= 0.010
+PARASITICS_FLOW = $(if $(PARASITICS_EXTRACT),$(PARASITICS_DIR)/flow,$(CLOCK_LAYOUT))
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+
+parasitics-check: $(CLOCK_LAYOUT).def
+	mkdir -p $(PARASITICS_DIR)
+	if [ -n "$(PARASITICS_EXTRACT)" ]; then \
+	    LAYOUT=$(CLOCK_LAYOUT) EXTRACTION=$(PARASITICS_DIR)/flow \
+	        $(call pnr_run,$(PARASITICS_DIR)/extract.log,flow/extract.tcl) > /dev/null \
+	        || { tail -20 $(PARASITICS_DIR)/extract.log; exit 1; }; \
+	fi
+	status=0; \
+	for corner in slow typ fast; do \
+	    flow_spef=$(PARASITICS_FLOW)$$([ $$corner = typ ] || echo _$$corner).spef; \
+	    signoff_spef=$(PARASITICS_SIGNOFF_DIR)/$$(case $$corner in slow) echo $(SIGNOFF_CORNER_slow);; \
+	        typ) echo $(SIGNOFF_CORNER_typ);; fast) echo $(SIGNOFF_CORNER_fast);; esac).spef; \
+	    for side in flow signoff; do \
+	        for mode in func shift; do \
+	            spef=$$([ $$side = flow ] && echo $$flow_spef || echo $$signoff_spef); \
+	            table=$(PARASITICS_DIR)/$${side}_$${mode}_$$corner.tsv; \
+	            rm -f $$table; \
+	            [ -f $$spef ] || continue; \
+	            $(PNR_ENV) DEF=$< SPEF=$$spef MODE=$$mode CORNER=$$corner TABLE=$$table \
+	                $(call pnr_run,$(PARASITICS_DIR)/$${side}_$${mode}_$$corner.log,flow/parasitics_timing.tcl) > /dev/null \
+	                || tail -5 $(PARASITICS_DIR)/$${side}_$${mode}_$$corner.log; \
+	        done; \
+	    done; \
+	    $(PYTHON) flow/compare_parasitics.py --corner $$corner --flow-spef $$flow_spef --signoff-spef $$signoff_spef \
+	        --flow-timing $(PARASITICS_DIR)/flow_{func,shift}_$$corner.tsv \
+	        --signoff-timing $(PARASITICS_DIR)/signoff_{func,shift}_$$corner.tsv \
+	        --arrival-limit $(PARASITICS_ARRIVAL_LIMIT) --slack-limit $(PARASITICS_SLACK_LIMIT) \
+	        $(if $(PARASITICS_REPORT_ONLY),--report-only) | tee $(PARASITICS_DIR)/compare_$$corner.txt \
+	        || status=1; \
+	done; \
 	exit $$status
 
 # negative setup slack after placement fails unless signoff/pending lists place_setup_CLOCK
