@@ -57,11 +57,16 @@ either way in capacitance, so the slow and fast SPEF take the nominal extraction
 capacitance unit scaled by 1.12 and 0.88, as the sign-off's timing does. Resistance is nominal at
 every corner. The typical SPEF is the flow's extraction unchanged.
 
-Note that the sign-off command's own extraction of the same layout gives the clock nets about
-five times the resistance of the flow's SPEF and 7% less capacitance (run r16), so the hand-off
-SPEF reads the clock trees 66 to 97 ps early at the slow corner. The chip should extract the
-block from its GDS with the kit's rules where these margins count. The clock figures in the
-README come from the sign-off's parasitics.
+Each via counts with the cut resistance of the kit's LEF (20 ohm on Via1 to Via4), as in the
+sign-off's extraction. On the release 1.1 layout the flow's extraction and the sign-off's agree
+within 0.5% in resistance over the clock nets and over all nets. The flow's extraction has 7.5%
+more capacitance on the clock nets and 3% more over all nets, because it also counts the via
+landings and pin access patches. Timed on both, every clock pin arrives later on the hand-off SPEF,
+by at most 23 ps (slow), 13 ps (typical) and 8 ps (fast). The worst setup slack of each mode
+differs by at most 45 ps (slow), 25 ps (typical) and 13 ps (fast), and hold agrees within 8 ps at
+every corner (run r19). Where these margins count, the chip should extract the block from its GDS
+with the kit's rules. ``make parasitics-check`` repeats the comparison for a routed layout and a
+sign-off parasitics folder.
 
 Timing models and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

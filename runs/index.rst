@@ -39,6 +39,7 @@ r15     extra DRC rules on r14       extracted     +0.273      0           +0.06
 r17     watchdog ECO on r14          ECO route     +0.256      0           +0.066       --          0      2.26
 r17     sign-off of the ECO          extracted     +0.273      0           +0.065       --          0      2.26
 r18     release 1.1, clean checkout  extracted     +0.273      0           +0.065       --          0      2.26
+r19     kit's via resistance         detail route  +0.294      0           +0.099       --          0      2.27
 ======  ===========================  ============  ==========  ==========  ===========  ==========  =====  ============
 
 The synthesis figure of r01 is the synthesis tool's own estimate of the layout. Runs r02 and r03
@@ -66,3 +67,4 @@ sign-off's 1.12 times the nominal wire capacitance; the earlier rows used the no
    r16_clock_parasitics
    r17_watchdog_eco
    r18_release
+   r19_parasitics
