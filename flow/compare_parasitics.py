@@ -21,12 +21,11 @@ class InputError(Exception):
 
 
 class Net:
-    __slots__ = ("capacitance", "resistance", "resistors", "ground", "coupling")
+    __slots__ = ("capacitance", "resistance", "ground", "coupling")
 
     def __init__(self, capacitance):
         self.capacitance = capacitance
         self.resistance = 0.0
-        self.resistors = 0
         self.ground = 0.0
         self.coupling = 0.0
 
@@ -75,14 +74,11 @@ def read_spef(path):
                 elif section == "*CONN" and keyword in ("*P", "*I") and len(words) >= 3:
                     pass
                 elif section == "*CAP" and len(words) == 3:
-                    value = float(words[2]) * capacitance_unit
-                    net.ground += value
+                    net.ground += float(words[2]) * capacitance_unit
                 elif section == "*CAP" and len(words) == 4:
-                    value = float(words[3]) * capacitance_unit
-                    net.coupling += value
+                    net.coupling += float(words[3]) * capacitance_unit
                 elif section == "*RES" and len(words) == 4:
                     net.resistance += float(words[3]) * resistance_unit
-                    net.resistors += 1
                 else:
                     raise InputError(f"{path}:{number}: line not understood: {line.strip()[:80]}")
             except (ValueError, IndexError, KeyError):
@@ -155,6 +151,12 @@ def wire_lines(label, names, flow, signoff):
             f"sign-off {signoff_total * scale:10.3f} {unit}  ratio {signoff_total / flow_total:.3f}  "
             f"per net {quantile(values, 0.01):.3f} / {statistics.median(values):.3f} / {quantile(values, 0.99):.3f} "
             f"(1 %, median, 99 %), furthest {worst_ratio:.3f} ({worst_name})")
+    shares = []
+    for side in (flow, signoff):
+        coupling = sum(side[name].coupling for name in names)
+        ground = sum(side[name].ground for name in names)
+        shares.append(100.0 * coupling / (coupling + ground) if coupling + ground > 0 else 0.0)
+    lines.append(f"note {label:<7} coupling {shares[0]:.0f} % of the flow's capacitance, {shares[1]:.0f} % of the sign-off's")
     return lines
 
 
