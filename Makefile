@@ -159,7 +159,7 @@ $(PNR_DIR)/pdn.odb: $(PNR_DIR)/scan.odb flow/pdn.tcl $(PNR_COMMON)
 	$(call pnr_stage,pdn,pdn)
 
 $(PLACED_DEF): $(PNR_DIR)/pdn.odb flow/place.tcl flow/lane_groups.tcl flow/scan_stitch.tcl flow/scan_trace.tcl \
-    flow/spares.tcl flow/report.tcl $(PNR_COMMON) $(FUNC_SDC)
+    flow/spares.tcl flow/report.tcl flow/parasitics.tcl $(PNR_COMMON) $(FUNC_SDC)
 	$(call pnr_stage,place,place)
 
 $(PLACED_NETLIST): $(PLACED_DEF) ;

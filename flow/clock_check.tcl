@@ -64,7 +64,8 @@ read_sdc $sdc_name
 set_propagated_clock [all_clocks]
 
 if { $parasitics eq "estimate" } {
-    source $platform_dir/setRC.tcl
+    source flow/parasitics.tcl
+    set_wire_values 1.0
     estimate_parasitics -placement
     set wires "wires estimated from the placement"
 } else {

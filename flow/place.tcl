@@ -12,7 +12,8 @@ foreach corner $timing_corners {
 }
 read_db $out_dir/pdn.odb
 read_sdc $sdc_file
-source $platform_dir/setRC.tcl
+source flow/parasitics.tcl
+set_wire_values 1.0
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -13,7 +13,8 @@ if { ![info exists report_stage] } {
     }
     read_db $out_dir/$report_stage.odb
     read_sdc $sdc_file
-    source $platform_dir/setRC.tcl
+    source flow/parasitics.tcl
+    set_wire_values 1.0
     estimate_parasitics -placement
 }
 
