@@ -104,9 +104,12 @@ set strip_bottom [expr { $north_bottom - $north_strip }]
 lassign [macro_size $macro(hist_mem0)] hist_width hist_height
 set hist_x [snap [expr { $core_x1 - $hist_width }] $core_x0 $site_width down]
 set top $strip_bottom
+set history_channels {}
 foreach role $history_order {
     set y [snap [expr { $top - $hist_height }] $core_y0 $row_height down]
     put_macro $macro($role) $hist_x $y R0
+    lappend history_channels [snap [expr { $y - $history_channel + $macro_halo }] $core_y0 $row_height up] \
+        [snap [expr { $y - $macro_halo }] $core_y0 $row_height down]
     set top [expr { $y - $history_channel }]
 }
 
@@ -171,8 +174,35 @@ dict for {inst lane} $lane_of_inst {
     [dict get $groups lane$lane] addInst $inst
 }
 set seeded [dict size $lane_of_inst]
+
+# history fences: each filter's datapath in the pin channel of its memory
+# The fences are exclusive, so the scheduler, configuration and report logic that the placer
+# pulled into the channels stays out, and a filter's registers cannot drift to the far side of
+# its neighbour memory, where their wires detour round the macro.
+foreach role $history_order {y0 y1} $history_channels {
+    regexp {([0-9]+)$} $role -> filter
+    set region [odb::dbRegion_create $block history$filter]
+    $region setRegionType EXCLUSIVE
+    odb::dbBox_create $region [expr { round($hist_x * $dbu) }] [expr { round($y0 * $dbu) }] \
+        [expr { round($core_x1 * $dbu) }] [expr { round($y1 * $dbu) }]
+    dict set groups history$filter [odb::dbGroup_create $region history$filter]
+    puts [format "history%d fence %.2f %.2f %.2f %.2f" $filter $hist_x $y0 $core_x1 $y1]
+}
+foreach inst [$block getInsts] {
+    if { [$inst isBlock] } {
+        continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    dict for {filter pattern} $history_filters {
+        if { [regexp $pattern $name] } {
+            [dict get $groups history$filter] addInst $inst
+            incr seeded
+            break
+        }
+    }
+}
 set joined [assign_lane_cells $block $groups $lane_spread_fanout]
-puts "lane groups: $seeded cells by name, $joined more by connection"
+puts "lane and history groups: $seeded cells by name, $joined more by connection"
 dict for {name group} $groups {
     set area 0.0
     foreach inst [$group getInsts] {

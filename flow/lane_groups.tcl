@@ -1,6 +1,7 @@
-# Cells join the placement group of a lane when every labelled neighbour over
-# nets of low fanout belongs to that lane. Registers outside the lanes, macros
-# and cells that meet two lanes are labelled shared and stay outside the fences.
+# Cells join the placement group of a lane or history filter when every
+# labelled neighbour over nets of low fanout belongs to that group. Registers
+# outside the groups, macros and cells that meet two groups are labelled shared
+# and stay outside the fences.
 # Labels spread one logic level a round from both sides, so a path between a
 # lane and shared logic is split near its middle. Once cells are placed, a cell
 # joins a lane only if it already lies within reach of the fence.

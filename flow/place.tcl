@@ -86,7 +86,7 @@ estimate_parasitics -placement
 repair_design
 puts "repair_design: [expr { [clock seconds] - $stage_start }] s"
 
-# buffers that repair put inside a lane join its fence
+# buffers that repair put inside a fence join its group
 set reach [expr { round($lane_channel * [[ord::get_db_tech] getDbUnitsPerMicron]) }]
 set joined [assign_lane_cells $block $groups $lane_spread_fanout $reach]
 puts "lane groups: $joined buffers and cells joined after repair"
