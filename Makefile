@@ -58,7 +58,8 @@ HANDOFF_LAYOUT ?= $(FINAL_LAYOUT)
 CHECKED_NETLIST ?= $(PLACED_NETLIST)
 BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: all model cases unit bench bench-sim synth kept-registers edge-loss-check floorplan scan pdn place cts groute route picture \
+.PHONY: all model cases unit bench bench-sim synth kept-registers edge-loss-check outline floorplan scan pdn place cts groute \
+    route picture \
     early early-synth gds routed-picture figure congestion signoff-release signoff-extra topmetal2-check \
     latency-check check-tests route-slack-check power-sources \
     layout-check floorplan-check slack-check scan-check reset-check clock-check equiv ci signoff clean \
@@ -140,6 +141,16 @@ PNR_COMMON := flow/settings.tcl
 pnr_stage = $(PNR_ENV) $(call pnr_run,$(PNR_DIR)/$(1).log,flow/$(2).tcl) > /dev/null \
     || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }
 
+# die and lane fences from the measured areas in flow/outline.json; make outline measures them
+# again on the placed layout and the one after global route, then derives the settings
+flow/outline.tcl: flow/outline.json flow/outline.py signoff/$(TOP).limits.toml
+	$(PYTHON) flow/outline.py derive
+
+outline: $(PLACED_DEF) $(PNR_DIR)/groute.odb
+	$(PYTHON) flow/outline.py measure --place $(PLACED_DEF) --final $(PNR_DIR)/groute.def \
+	    --note "layout of commit $(shell git rev-parse --short HEAD), placed and after global route"
+	$(PYTHON) flow/outline.py derive
+
 floorplan: $(PNR_DIR)/floorplan.odb
 scan: $(PNR_DIR)/scan.odb
 pdn: $(PNR_DIR)/pdn.odb
@@ -148,7 +159,7 @@ cts: $(PNR_DIR)/cts.odb
 groute: $(PNR_DIR)/groute.odb
 route: $(FINAL_LAYOUT).def
 
-$(PNR_DIR)/floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/lane_groups.tcl $(PNR_COMMON)
+$(PNR_DIR)/floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/lane_groups.tcl flow/outline.tcl $(PNR_COMMON)
 	mkdir -p $(PNR_DIR)
 	$(call pnr_stage,floorplan,floorplan)
 

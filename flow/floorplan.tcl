@@ -144,21 +144,33 @@ set lanes_x0 [expr { $core_x0 + $lane_margin }]
 set lanes_x1 [expr { $hist_x - $macro_halo }]
 set lanes_y0 [expr { $capture_top + $macro_halo }]
 set lanes_y1 $strip_bottom
-set lane_width [expr { ($lanes_x1 - $lanes_x0 - $lane_trunk_channel - ($columns - 2) * $lane_channel) / $columns }]
-set lane_height [expr { ($lanes_y1 - $lanes_y0 - ($lane_rows - 1) * $lane_channel) / $lane_rows }]
+
+# fences of the derived size from the band's south-west corner; channels round up to the grid
+set lane_gap [expr { ceil($lane_channel / $site_width - 1e-6) * $site_width }]
+set trunk_gap [expr { ceil($lane_trunk_channel / $site_width - 1e-6) * $site_width }]
+set row_gap [expr { ceil($lane_channel / $row_height - 1e-6) * $row_height }]
+set fences_x0 [snap $lanes_x0 $core_x0 $site_width up]
+set fences_y0 [snap $lanes_y0 $core_y0 $row_height up]
+set fences_x1 [expr { $fences_x0 + $columns * $lane_width + ($columns - 2) * $lane_gap + $trunk_gap }]
+set fences_y1 [expr { $fences_y0 + $lane_rows * $lane_height + ($lane_rows - 1) * $row_gap }]
+if { $fences_x1 > $lanes_x1 + 1e-3 || $fences_y1 > $lanes_y1 + 1e-3 } {
+    error [format "lane fences of %.2f x %.2f um need a band of %.2f x %.2f um, the outline leaves %.2f x %.2f" \
+        $lane_width $lane_height [expr { $fences_x1 - $lanes_x0 }] [expr { $fences_y1 - $lanes_y0 }] \
+        [expr { $lanes_x1 - $lanes_x0 }] [expr { $lanes_y1 - $lanes_y0 }]]
+}
 set groups {}
 for { set lane 0 } { $lane < $lane_count } { incr lane } {
     set column [expr { $lane % $columns }]
     set row [expr { $lane / $columns }]
-    set x0 [expr { $lanes_x0 + $column * ($lane_width + $lane_channel) }]
+    set x0 [expr { $fences_x0 + $column * ($lane_width + $lane_gap) }]
     if { $column > $trunk_after } {
-        set x0 [expr { $x0 + $lane_trunk_channel - $lane_channel }]
+        set x0 [expr { $x0 + $trunk_gap - $lane_gap }]
     }
-    set y0 [expr { $lanes_y0 + $row * ($lane_height + $lane_channel) }]
-    set x1 [snap [expr { $x0 + $lane_width }] $core_x0 $site_width down]
-    set y1 [snap [expr { $y0 + $lane_height }] $core_y0 $row_height down]
+    set y0 [expr { $fences_y0 + $row * ($lane_height + $row_gap) }]
     set x0 [snap $x0 $core_x0 $site_width up]
     set y0 [snap $y0 $core_y0 $row_height up]
+    set x1 [snap [expr { $x0 + $lane_width }] $core_x0 $site_width down]
+    set y1 [snap [expr { $y0 + $lane_height }] $core_y0 $row_height down]
     set region [odb::dbRegion_create $block lane$lane]
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
@@ -297,9 +309,9 @@ foreach port {core_clk smp_clk fab_clk} {
         }
         foreach load [[[$mux getFirstOutput] getNet] getITerms] {
             if { [[$load getMTerm] getName] eq "CLK" && [[[$load getInst] getMaster] findMTerm GCLK] ne "NULL" } {
-                set trunk_x [expr { $lanes_x0 + ($trunk_after + 1) * ($lane_width + $lane_channel) - $lane_channel
-                    + $lane_trunk_channel / 2.0 }]
-                put_cell [$load getInst] $trunk_x [expr { ($lanes_y0 + $lanes_y1) / 2.0 }]
+                set trunk_x [expr { $fences_x0 + ($trunk_after + 1) * ($lane_width + $lane_gap) - $lane_gap
+                    + $trunk_gap / 2.0 }]
+                put_cell [$load getInst] $trunk_x [expr { ($fences_y0 + $fences_y1) / 2.0 }]
                 puts "root gate [[$load getInst] getName] placed in the trunk channel"
             }
         }

@@ -72,8 +72,13 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # floorplan
 set site_name CoreSite
-set die_width [setting DIE_WIDTH 3100.0]
-set die_height [setting DIE_HEIGHT 1950.0]
+# die and lane fences come from flow/outline.py, which sizes them from a measured layout
+set utilization_aim 62.0
+set aspect_aim 1.6
+set lane_fill_aim 79.5
+source flow/outline.tcl
+set die_width [setting DIE_WIDTH $die_width]
+set die_height [setting DIE_HEIGHT $die_height]
 set core_margin 20.0
 set utilization_band {55.0 68.0}
 
