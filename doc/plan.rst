@@ -204,19 +204,52 @@ Floorplan
 Outline
 ~~~~~~~
 
-=====================================================  ===========
-Item                                                   Area (mm2)
-=====================================================  ===========
-cells from synthesis, planned (1.86 measured)          1.90
-scan, clock tree, hold and timing repair               0.35
-macros                                                 1.382
-total placed                                           3.63
-core at 62% utilization                                5.86
-=====================================================  ===========
+The die and the lane fences are derived from a measured layout by ``flow/outline.py``, which
+writes them into ``flow/outline.tcl`` for the floorplan. ``make outline`` measures the placed
+layout (the cell area inside each lane fence, with scan flops, placement repair and spare cells)
+and the layout after global route (all cells, with the clock trees and timing and hold repair),
+keeps the figures in ``flow/outline.json`` and derives the outline from them. The fixed parts come
+from the floorplan settings and the macro sizes: the capture cluster (2 x 219.77 + 100 um), the
+north row (3,010 um long, 191.34 um high) with its 150 um strip, the history stack (784.48 um
+wide) with its halo, the trunk and lane channels, and 20 um of core margin on every side.
 
-A core of 1.6:1 with the long side south then measures 3,061 x 1,913 um. The first outline is a
-core of 3,060 x 1,910 um (5.84 mm2) inside a die of 3,100 x 1,950 um, with 20 um on every side
-for the power ring. The outline is set again at RTL freeze from the measured area.
+The derivation takes two outlines and keeps the one that holds the lanes:
+
+1. The die for 62% utilization at 1.6:1, no larger than the locked die area of 6.05 mm2. The
+   band between the capture cluster, the north strip and the history stack then gives the fences.
+2. If the fullest lane would fill those fences beyond 79.5%, the fences are sized from the
+   fullest lane at 79.5% instead, and the die is the smallest that holds them near 1.6:1.
+
+The fill aim stays half a point under the floorplan check's limit of 80%, because repair at
+placement adds a few hundred square microns to a lane that the measurement did not see. The
+macros and channels keep their size when the cells shrink, so the fences take the whole change
+of the cell area in the lanes.
+
+==========================================  =========================  =========================
+Figure                                      Release 2.0 netlist with   Projection of the
+                                            kept registers (measured)  derivative
+==========================================  =========================  =========================
+fullest lane at placement                   211,742 um2 (``lane4``)    203,742 um2
+cells after global route                    2,250,081 um2              2,182,081 um2
+macros                                      1,381,938 um2              1,381,938 um2
+die at 62% and 1.6:1                        3,114 x 1,946 um, over     3,085 x 1,928 um
+                                            6.05 mm2, held to
+                                            3,111 x 1,944 um
+its fences, fill of the fullest lane        543.84 x 487.62 um, 79.8%  537.12 x 480.06 um, 79.0%
+outline set by                              fullest lane               62% utilization
+lane fence                                  540.00 x 495.18 um, 79.2%  537.12 x 480.06 um, 79.0%
+core                                        3,055.68 x 1,908.90 um     3,044.64 x 1,882.44 um
+die                                         3,096 x 1,952 um,          3,085 x 1,928 um,
+                                            6.043 mm2, 1.59:1          5.948 mm2, 1.60:1
+utilization after global route              62.3%                      62.2%
+==========================================  =========================  =========================
+
+The projection takes 95,000 um2 of cells out (10,000 um2 from each lane) and adds 27,000 um2 of
+spare cells (1.25% of the cell area, 2,000 um2 in each lane). Its outline at 62% leaves fences
+of 257,850 um2, which hold a lane of at most 204,990 um2 at 79.5%. If the fullest lane keeps more
+than that, so loses less than 6,750 um2 net of its spare cells, the lanes set the outline and the
+utilization falls below 62%. The outline is therefore derived again from the placed derivative
+before its floorplan is frozen.
 
 Macros keep R0 (pins south) or MX (pins north) and are never turned by 90 degrees, because their
 pins lie on one long edge on Metal2 and the SRAMs block Metal1 to Metal4.
@@ -233,23 +266,47 @@ north edge             ``peak_mem0``, ``peak_mem1``, ``hyp_mem`` and ``uw_mem`` 
                        south toward the core), 80 um apart, with a strip of about
                        150 um below them for the peak merge and the lane loaders.
 east edge              ``hist_mem0`` to ``hist_mem2`` stacked under the north strip with 150 um
-                       channels (785 x 656 um), pins south, with the history unit in the channels
-                       and below the stack by its pins.
-centre                 the lane array, two rows of regions of 541 x 491 um, four columns for
-                       eight lanes (five narrower ones for nine or ten), between the capture
-                       cluster and the north strip. A 60 um channel between the middle columns
-                       carries the core clock trunk, the root gate and the core reset release stage.
+                       channels (785 x 806 um with the channel under ``hist_mem2``), pins south.
+                       Each filter of the history unit is fenced into the channel under its own
+                       memory, and the history control lies below the stack.
+centre                 the lane array, two rows of fences of the derived size (see Outline), four
+                       columns for eight lanes (five narrower ones for nine or ten), between the
+                       capture cluster and the north strip. A 60 um channel between the middle
+                       columns carries the core clock trunk, the root gate and the core reset
+                       release stage.
 south middle and east  scheduler and report output by the report pins, AHB slave and configuration
                        by the AHB pins.
 =====================  =============================================================================
 
-The north row is 784.48 x 3 + 416.64 + 3 x 80 = 3,010 um long, which fits the 3,060 um core.
-Its macros are 191.34 um high. The east stack takes 3 x 118.78 + 2 x 150 = 656 um below the
-north strip, and the lane rows take 2 x 491 um between the capture cluster's top (540 um) and
-the north strip (1,910 - 191 - 150 = 1,569 um), which leaves about 45 um for channels.
+The north row is 784.48 x 3 + 416.64 + 3 x 80 = 3,010 um long, which bounds the core's width
+from below. Its macros are 191.34 um high. The east stack takes 3 x 118.78 + 2 x 150 = 656 um
+below the north strip. The lane fences start 20 um above the capture cluster and 10 um inside
+the west edge, and whatever the band leaves beyond them lies east of the fences, in front of the
+history stack, and under the north strip.
 
 The history channels were first 80 um wide. At that width the history unit's read path
 crossed the crowded channel mouths and missed by 0.86 ns at global route, so they are 150 um.
+The fences in the channels are exclusive (see Place). Without them the placer pulled the
+scheduler's search numbers and counters, the report flags and the search metadata into the
+mouth between ``hist_mem2`` and ``hist_mem1``, beside lane 7, and left a filter's carry
+registers under ``hist_mem2`` while its adder sat above it, so that the carry wires detoured
+round the macro.
+
+Place
+~~~~~
+
+Placement keeps each lane's cells in its fence and each history filter's cells in the channel
+under its memory. A cell joins a group by name (``g_lane[N]`` for the lanes, the filter's state,
+carries, counts, memory read and write data and measurement for the history, as
+``history_filters`` in the settings lists them) or by connection over nets of at most 12 loads
+when all its grouped neighbours belong to that group. Repair buffers join a group after
+electrical repair when they lie within 10 um of its fence. The fences come off before the clock
+tree, because the legalizer would keep the tree's buffers out of them.
+
+Electrical repair at placement keeps to the library's slew, load and fanout limits, and timing
+repair waits for the tree stage. A setup repair at placement deepened the core tree by two levels
+(run r13), and a wire-length limit of 800 um put its buffers outside the history fences, which
+sent the filters' control wires round the stack twice (run r21).
 The lanes came to about 12,600 cells each instead of the planned 8,750, which fills their
 regions to about 80% at placement while the south-east of the core stays sparse. The first
 synthesis gave 123,377 cells at eight lanes, 17% over the planned 105,000, so the planned size
