@@ -22,10 +22,16 @@ foreach region [$block getRegions] {
 
 estimate_parasitics -placement
 
+# The tree builder picks its cell families itself unless it is given a list. On the derived
+# outline it kept to buffers, with a size 1 buffer ahead of the core gate, and the core tree
+# came out 0.55 ns later than with inverters. Sizes 1 and 2 are left out because the builder
+# used them for the stage that drives the gate and for chains of single loads.
+set clock_tree_cells {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # trees of the functional clocks; the shift mode comes in afterwards, so that the scan clock's
 # way to the muxes gets no tree of its own and is balanced below
 set stage_start [clock seconds]
-set cts_options [list -sink_clustering_size $cts_cluster_size]
+set cts_options [list -sink_clustering_size $cts_cluster_size -buf_list $clock_tree_cells]
 hook cts_options
 clock_tree_synthesis {*}$cts_options
 puts "clock_tree_synthesis: [expr { [clock seconds] - $stage_start }] s"
