@@ -79,7 +79,8 @@ set_mode shift
 set_propagated_clock [all_clocks]
 
 # Placement buffered the scan clock's ways to the muxes as data, with small cells on long
-# wires. They are replaced by a buffer chain to each mux.
+# wires. They are replaced by a buffer chain to each mux, whose first buffer is placed at the
+# pin, so that the port's outside driver sees three buffer inputs and no wire.
 set scan_net [[$block findBTerm $scan_clock_port] getNet]
 set repeaters {}
 set scan_loads {}
@@ -123,7 +124,7 @@ foreach load $scan_loads {
     set stages [expr { max(1, int(ceil($length / $scan_repeater_step))) }]
     set current $load
     for { set stage 0 } { $stage < $stages } { incr stage } {
-        set share [expr { double($stage) / $stages }]
+        set share [expr { double($stage + 1) / $stages }]
         incr chain_count
         set inst [insert_buffer -buffer_cell $scan_repeater_cell -load_pins [sta::db_to_sta_pin $current] \
             -location [list [expr { $load_x + $share * ($port_x - $load_x) }] [expr { $load_y + $share * ($port_y - $load_y) }]] \
