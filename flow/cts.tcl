@@ -162,6 +162,13 @@ optimize_mirroring
 check_placement -verbose
 puts "detailed placement: [expr { [clock seconds] - $stage_start }] s"
 
+# Legalization moves the hold buffers off the places that repair chose, which took up to 11 ps
+# of hold at the SRAM data inputs. A second hold pass on the legal placement restores it.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
 estimate_parasitics -placement
 stage_report cts
 
