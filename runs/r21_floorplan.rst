@@ -88,14 +88,85 @@ whole die                              3,516 (1,128)   2,908 (827)     808 (492)
 What is left lies scattered over the lane array and at the gap between ``cap_mem2`` and
 ``cap_mem3``, as in r12.
 
+Clock tree
+----------
+
+The core clock enters at ``u_clock_reset.u_core_mux`` on the west edge and runs about 1,150 um
+to the root gate ``u_clock_reset.u_core_gate.u_gate`` near the middle of the core. Below the
+gate lie 16,358 sinks, and beside it a free branch of 37. On the derived outline the tree
+builder, left to choose its own cells, built the core tree from buffers alone. The trunk had
+``sg13g2_buf_8``, ``sg13g2_buf_8`` and ``sg13g2_buf_1`` and reached the gate at 0.844 ns, where
+the release outline's ``sg13g2_buf_16``, ``sg13g2_inv_16`` and ``sg13g2_inv_4`` reached it at
+0.545 ns. Below the gate a buffer level cost 0.16 to 0.28 ns and an inverter level 0.10 to
+0.19 ns, so the gated tree took 1.56 ns over eight levels instead of 1.20 ns over ten. The free
+branch was balanced by a chain of nine single-load buffers at the gate. Late arrivals on the way
+to the latest gated sink at the tree stage, slow corner:
+
+::
+
+    clkbuf_0__000692_          sg13g2_buf_8    (  33,  842)   0.431
+    clkbuf_2_0__f__000692_     sg13g2_buf_8    ( 592,  990)   0.650
+    clkbuf_leaf_0__000692_     sg13g2_buf_1    (1158, 1092)   0.844
+    u_core_gate.u_gate         sg13g2_slgcp_1  (1150, 1084)   1.047
+    clkbuf_2_0_0__000689_      sg13g2_buf_16   (1440, 1039)   1.399
+    clkbuf_3_4_0__000689_      sg13g2_buf_16   (2182, 1009)   1.675
+    clkbuf_leaf_1954__000689_  sg13g2_buf_4    (2076,  748)   2.610
+
+On the same placement with inverters allowed, the core sinks arrive at 1.868 to 1.942 ns, so
+the choice of cells accounts for 0.55 ns of the 0.66 ns and the placement for the rest. The
+tree stage now gives the builder its cells: inverters and buffers of sizes 4, 8 and 16. Sizes 1
+and 2 are left out, because the builder had used them for the stage that drives the gate and
+for the chains of single loads. With this list the core sinks arrived at 1.868 to 1.942 ns on
+the derived placement, 1.752 to 1.840 ns on a fenced placement of the release outline, and
+2.055 to 2.145 ns on the head's placement (tree built alone, without the rest of the stage).
+
+The scan clock reached the core mux 0.37 ns after the core clock. The first buffers of its
+chains to the sample and fabric muxes lay 470 and 510 um from the pin, and the port's outside
+driver (``sg13g2_buf_4`` in the constraints) took 0.17 ns to drive that wire and three
+``sg13g2_buf_16`` inputs. Each chain now starts with a buffer at the pin, which leaves the scan
+clock 0.19 ns behind the core clock.
+
+The tree stage's legalization moved the hold buffers and took up to 11 ps of hold (+0.139 ns at
+the SRAM data inputs). A second hold pass after it adds 11 buffers and restores +0.150 ns.
+
+The release outline was run from commit 534f900 (fences, 3,100 x 1,950 um) with the new tree
+stage, since the derived lane fences do not fit that die.
+
+=============================================  ==============  ==============  ==============
+Figure                                         Derived,        Derived,        Release
+                                               builder's own   named cells     outline, named
+                                               cells                           cells
+=============================================  ==============  ==============  ==============
+``core_clk`` gated sinks, tree stage, slow     2.407-2.487 ns  1.868-1.942 ns  1.752-1.840 ns
+``core_clk`` skew, tree stage, slow            80 ps           74 ps           88 ps
+``scan_clk`` core sinks, tree stage, slow      2.755-2.836 ns  2.062-2.135 ns  1.945-2.033 ns
+``scan_clk`` sample sinks, tree stage, slow    2.788-2.796 ns  2.146-2.167 ns  2.018-2.040 ns
+``scan_clk`` fabric sinks, tree stage, slow    2.844-2.850 ns  2.190-2.195 ns  2.178-2.184 ns
+``smp_clk`` sinks, tree stage, slow            0.936-0.945 ns  0.823-0.843 ns  0.894-0.916 ns
+``fab_clk`` sinks, tree stage, slow            0.853-0.859 ns  0.736-0.741 ns  0.724-0.731 ns
+cells in clock trees after the tree stage      2,584           2,594           2,593
+after the tree: setup, func, slow              +0.189 ns       +0.226 ns       +0.209 ns
+after the tree: hold, fast                     +0.147 ns       +0.150 ns       +0.150 ns
+``core_clk`` gated sinks, global route, slow   2.461-2.737 ns  1.841-2.124 ns  1.781-2.126 ns
+``scan_clk`` core sinks, global route, slow    2.766-3.042 ns  2.032-2.315 ns  1.976-2.322 ns
+global route after repair: setup, slow         +0.204 ns       +0.215 ns       +0.316 ns
+global route after repair: hold, fast          +0.134 ns       +0.120 ns       +0.150 ns
+gcell edges over adjusted capacity             529             541             500
+=============================================  ==============  ==============  ==============
+
+At global route the SRAM read registers are delayed behind their clock pins, which widens the
+core range as before. The derived layout's worst hold there (+0.120 ns) is a sample SRAM data
+input, ``u_cap_mem3.u_macro/A_DIN[6]``, which global routing took from the repair's +0.150 ns.
+The builder still warns that the ways to two registers differ in 17 cells, which the timing
+sign-off does not count. The clock check on extracted parasitics was not run.
+
 Open
 ----
 
-- On the derived outline the core tree came out 0.66 ns later at the tree stage, with the same
-  15 levels, and its scan insertion (2.836 ns at the tree stage, 3.042 ns after global route) is
-  over the 2.7 ns limit. The fences alone on the release outline gave 2.180 and 2.373 ns. The tree builder's insertion moves this much with a
-  change of 4 um in the die, so the tree stage needs a bound on the core tree's insertion
-  before the derivative's outline is frozen.
+- On the derived outline the core tree first came out 0.66 ns later at the tree stage, and its
+  scan insertion (2.836 ns at the tree stage, 3.042 ns after global route) was over the 2.7 ns
+  limit. Section Clock tree gives the cause and the fix. The scan insertion on extracted
+  parasitics is still to be read.
 - The worst placement ends are now the filters' control wires from ``u_history.shift`` and
   ``u_history.return_valid`` under the stack to the channels above ``hist_mem2``, which still
   detour round it (+0.012 ns, 185 fF at 2.39 ns slew on one of them).
