@@ -22,10 +22,16 @@ foreach region [$block getRegions] {
 
 estimate_parasitics -placement
 
+# The tree builder picks its cell families itself unless it is given a list. On the derived
+# outline it kept to buffers, with a size 1 buffer ahead of the core gate, and the core tree
+# came out 0.55 ns later than with inverters. Sizes 1 and 2 are left out because the builder
+# used them for the stage that drives the gate and for chains of single loads.
+set clock_tree_cells {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
 # trees of the functional clocks; the shift mode comes in afterwards, so that the scan clock's
 # way to the muxes gets no tree of its own and is balanced below
 set stage_start [clock seconds]
-set cts_options [list -sink_clustering_size $cts_cluster_size]
+set cts_options [list -sink_clustering_size $cts_cluster_size -buf_list $clock_tree_cells]
 hook cts_options
 clock_tree_synthesis {*}$cts_options
 puts "clock_tree_synthesis: [expr { [clock seconds] - $stage_start }] s"
@@ -74,7 +80,8 @@ set_mode shift
 set_propagated_clock [all_clocks]
 
 # Placement buffered the scan clock's ways to the muxes as data, with small cells on long
-# wires. They are replaced by a buffer chain to each mux.
+# wires. They are replaced by a buffer chain to each mux, whose first buffer is placed at the
+# pin, so that the port's outside driver sees three buffer inputs and no wire.
 set scan_net [[$block findBTerm $scan_clock_port] getNet]
 set repeaters {}
 set scan_loads {}
@@ -118,7 +125,7 @@ foreach load $scan_loads {
     set stages [expr { max(1, int(ceil($length / $scan_repeater_step))) }]
     set current $load
     for { set stage 0 } { $stage < $stages } { incr stage } {
-        set share [expr { double($stage) / $stages }]
+        set share [expr { double($stage + 1) / $stages }]
         incr chain_count
         set inst [insert_buffer -buffer_cell $scan_repeater_cell -load_pins [sta::db_to_sta_pin $current] \
             -location [list [expr { $load_x + $share * ($port_x - $load_x) }] [expr { $load_y + $share * ($port_y - $load_y) }]] \
@@ -155,6 +162,13 @@ detailed_placement
 optimize_mirroring
 check_placement -verbose
 puts "detailed placement: [expr { [clock seconds] - $stage_start }] s"
+
+# Legalization moves the hold buffers off the places that repair chose, which took up to 11 ps
+# of hold at the SRAM data inputs. A second hold pass on the legal placement restores it.
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
 
 estimate_parasitics -placement
 stage_report cts

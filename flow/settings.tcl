@@ -72,8 +72,13 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # floorplan
 set site_name CoreSite
-set die_width [setting DIE_WIDTH 3100.0]
-set die_height [setting DIE_HEIGHT 1950.0]
+# die and lane fences come from flow/outline.py, which sizes them from a measured layout
+set utilization_aim 62.0
+set aspect_aim 1.6
+set lane_fill_aim 79.5
+source flow/outline.tcl
+set die_width [setting DIE_WIDTH $die_width]
+set die_height [setting DIE_HEIGHT $die_height]
 set core_margin 20.0
 set utilization_band {55.0 68.0}
 
@@ -89,6 +94,14 @@ set capture_gap 60.0
 set north_row_gap 80.0
 set north_strip 150.0
 set history_channel 150.0
+
+# registers of each history filter: its state, its memory's read and write data, and its
+# measurement (0 timing, 1 frequency, 2 power)
+set history_filters {
+    0 {^u_history\.((partial|carries|new_count|mem_wdata)\[0\]|(carry|first_update)\[0\]\$|u_hist_mem0\.|timing\[)}
+    1 {^u_history\.((partial|carries|new_count|mem_wdata)\[1\]|(carry|first_update)\[1\]\$|u_hist_mem1\.|inc\[)}
+    2 {^u_history\.((partial|carries|new_count|mem_wdata)\[2\]|(carry|first_update)\[2\]\$|u_hist_mem2\.|metric\[)}
+}
 
 # the north row runs west to east in this order, peak memories next to the history stack
 set north_row_order {uw_mem hyp_mem peak_mem0 peak_mem1}
