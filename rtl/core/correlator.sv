@@ -10,8 +10,10 @@ module correlator (
     localparam int GROUPS = 4;
     localparam int GROUP_TAPS = 32 / GROUPS;
 
+    logic signed [12:0] difference_in;
     logic signed [12:0] line_sum [32];
-    logic signed [12:0] line_difference [32];
+    logic [12:1]        line_difference [32];
+    logic signed [12:0] difference [32];
     logic [31:0]        swap;
     logic [31:0]        negate_i;
     logic [31:0]        negate_q;
@@ -30,12 +32,22 @@ module correlator (
 
     // every tap adds +-(yI + yQ) to one output and +-(yI - yQ) to the other, so
     // the line holds the sum and the difference. Both fit 13 bits for 12-bit samples.
+    // They have the same low bit, so the difference line keeps bits 12:1 and takes
+    // bit 0 from the sum line.
+    assign difference_in = 13'(y_i - y_q);
+
     always_ff @(posedge clk) begin
         line_sum[0] <= 13'(y_i + y_q);
-        line_difference[0] <= 13'(y_i - y_q);
+        line_difference[0] <= difference_in[12:1];
         for (int position = 1; position < 32; position++) begin
             line_sum[position] <= line_sum[position - 1];
             line_difference[position] <= line_difference[position - 1];
+        end
+    end
+
+    always_comb begin
+        for (int position = 0; position < 32; position++) begin
+            difference[position] = {line_difference[position], line_sum[position][0]};
         end
     end
 
@@ -53,8 +65,8 @@ module correlator (
     // difference, else the other way round. A negated term enters as its complement.
     always_comb begin
         for (int tap = 0; tap < 32; tap++) begin
-            term_i[tap] = (swap[tap] ? line_difference[31 - tap] : line_sum[31 - tap]) ^ {13{negate_i[tap]}};
-            term_q[tap] = (swap[tap] ? line_sum[31 - tap] : line_difference[31 - tap]) ^ {13{negate_q[tap]}};
+            term_i[tap] = (swap[tap] ? difference[31 - tap] : line_sum[31 - tap]) ^ {13{negate_i[tap]}};
+            term_q[tap] = (swap[tap] ? line_sum[31 - tap] : difference[31 - tap]) ^ {13{negate_q[tap]}};
         end
     end
 
