@@ -170,7 +170,7 @@ module ortler_nbm #(
 
     // lane results
     logic [LANES-1:0]       result_valid;
-    logic [LANES-1:0][31:0] result_metric;
+    logic [LANES-1:0][28:0] result_metric;
     logic [LANES-1:0][9:0]  result_timing;
     logic [LANES-1:0][31:0] result_inc;
     logic [LANES-1:0][1:0]  result_pass;
@@ -181,7 +181,7 @@ module ortler_nbm #(
     logic [15:0] best_search;
     logic [3:0]  best_hyp;
     logic [9:0]  best_timing;
-    logic [31:0] best_metric;
+    logic [28:0] best_metric;
     logic [31:0] best_inc;
     logic        report_valid;
     logic [63:0] report_data;
@@ -359,7 +359,10 @@ module ortler_nbm #(
         .b_rdata   (cap_b_rdata3)
     );
 
-    capture_reader u_capture_reader (
+    // the search control runs one or two passes
+    capture_reader #(
+        .MAX_PASSES (2)
+    ) u_capture_reader (
         .clk           (core_gated_clk),
         .arst_n        (core_arst_n),
         .srst_n        (core_srst_n),
@@ -542,7 +545,11 @@ module ortler_nbm #(
         .busy          (scheduler_busy)
     );
 
-    report_out u_report_out (
+    // report bits 21:19 carry metric bits 31:29, which are always 0
+    report_out #(
+        .ZERO_FIRST (19),
+        .ZERO_BITS  (3)
+    ) u_report_out (
         .clk          (core_gated_clk),
         .block_rst_n  (block_rst_n),
         .stopping     (stopping),

@@ -18,7 +18,7 @@ module history (
     input  logic [15:0] best_search,
     input  logic [3:0]  best_hyp,
     input  logic [9:0]  best_timing,
-    input  logic [31:0] best_metric,
+    input  logic [28:0] best_metric,
     input  logic [31:0] best_inc,
 
     output logic        report_valid,
@@ -158,7 +158,7 @@ module history (
     logic [15:0]    search;
     logic [3:0]     hyp;
     logic [9:0]     timing;
-    logic [31:0]    metric;
+    logic [28:0]    metric;
     logic [31:0]    inc;
     logic [2:0]     shift;
     logic [5:0]     rank;
@@ -264,7 +264,7 @@ module history (
 
     assign measured[0] = {54'd0, timing};
     assign measured[1] = {{32{inc[31]}}, inc};
-    assign measured[2] = {32'd0, metric};
+    assign measured[2] = {35'd0, metric};
 
     always_comb begin
         for (int m = 0; m < 3; m++) begin
@@ -488,7 +488,7 @@ module history (
     end
 
     // report
-    assign report_data = {search, beam, hyp, timing, rank, metric[31:10]};
+    assign report_data = {search, beam, hyp, timing, rank, 3'd0, metric[28:10]};
     assign report_push = report_valid & report_ready;
 
     // checks

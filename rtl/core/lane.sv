@@ -15,7 +15,7 @@ module lane (
     input  logic [9:0]  window_start,
 
     output logic        result_valid,
-    output logic [31:0] result_metric,
+    output logic [28:0] result_metric,
     output logic [9:0]  result_timing,
     output logic [31:0] result_inc,
     output logic [1:0]  result_pass
@@ -152,7 +152,7 @@ module lane (
         end
     end
 
-    assign result_metric = {3'd0, best_metric};
+    assign result_metric = best_metric;
 
     always_ff @(posedge clk) begin
         if (finish) begin

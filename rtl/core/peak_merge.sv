@@ -15,7 +15,7 @@ module peak_merge #(
     output logic [31:0]            sw_rdata,
 
     input  logic [LANES-1:0]       result_valid,
-    input  logic [LANES-1:0][31:0] result_metric,
+    input  logic [LANES-1:0][28:0] result_metric,
     input  logic [LANES-1:0][9:0]  result_timing,
     input  logic [LANES-1:0][31:0] result_inc,
     input  logic [LANES-1:0][1:0]  result_pass,
@@ -27,7 +27,7 @@ module peak_merge #(
     output logic [15:0]            best_search,
     output logic [3:0]             best_hyp,
     output logic [9:0]             best_timing,
-    output logic [31:0]            best_metric,
+    output logic [28:0]            best_metric,
     output logic [31:0]            best_inc,
 
     output logic                   sweeping
@@ -38,18 +38,28 @@ module peak_merge #(
     localparam int PAIR_SLOTS = 1 << PAIR_BITS;
     localparam int GROUPS = (LANES + 3) / 4;
     localparam int DATA_BITS = 46;
+    // a lane's metric fits 29 bits, and the peak table stores it zero-extended
+    localparam int METRIC_BITS = 29;
 
     typedef struct packed {
-        logic        valid;
-        logic [3:0]  hyp;
-        logic [9:0]  timing;
-        logic [31:0] metric;
+        logic                   valid;
+        logic [3:0]             hyp;
+        logic [9:0]             timing;
+        logic [METRIC_BITS-1:0] metric;
     } entry_t;
 
-    // memories
+    // memories. With an even lane count the two hypotheses of a pair differ in bit 0 alone,
+    // so both memories take one address. The search number and the bits above the metric
+    // and the timing are written alike to both.
+    localparam int ADDRESSES = (LANES % 2 == 0) ? 1 : 2;
+
     logic [1:0]  mem_enable;
     logic        mem_write;
-    logic [8:0]  mem_address [2];
+    logic [8:0]  mem_address [ADDRESSES];
+    logic [21:0] wdata_upper;
+    logic [2:0]  wdata_metric_upper;
+    logic [9:0]  wdata_timing [2];
+    logic [28:0] wdata_metric [2];
     logic [63:0] mem_wdata [2];
     logic        mask_high;
     logic        mask_low;
@@ -72,7 +82,7 @@ module peak_merge #(
         .clk     (clk),
         .enable  (mem_enable[1]),
         .write   (mem_write),
-        .address (mem_address[1]),
+        .address (mem_address[ADDRESSES - 1]),
         .wdata   (mem_wdata[1]),
         .mask    (mem_mask),
         .rdata   (mem_rdata[1])
@@ -133,8 +143,8 @@ module peak_merge #(
     logic                   b_event;
     logic [LANES-1:0]       a_valid;
     logic [LANES-1:0]       b_valid;
-    logic [LANES-1:0][31:0] a_metric;
-    logic [LANES-1:0][31:0] b_metric;
+    logic [LANES-1:0][28:0] a_metric;
+    logic [LANES-1:0][28:0] b_metric;
     logic [LANES-1:0][9:0]  a_timing;
     logic [LANES-1:0][9:0]  b_timing;
     logic [LANES-1:0][31:0] a_inc;
@@ -278,17 +288,44 @@ module peak_merge #(
             mask_low <= 1'b1;
         end
 
-        for (int m = 0; m < 2; m++) begin
+        for (int m = 0; m < ADDRESSES; m++) begin
             if (sw_grant) begin
                 mem_address[m] <= sw_index[9:1];
-                mem_wdata[m] <= {sw_wdata, sw_wdata};
             end else if (sweep_active) begin
                 mem_address[m] <= sweep_address;
-                mem_wdata[m] <= 64'd0;
             end else begin
                 mem_address[m] <= {b_beam, write_entry[m].hyp[3:1]};
-                mem_wdata[m] <= {b_search, 6'd0, write_entry[m].timing, write_entry[m].metric};
             end
+        end
+
+        if (sw_grant) begin
+            wdata_upper <= sw_wdata[31:10];
+            wdata_metric_upper <= sw_wdata[31:29];
+        end else if (sweep_active) begin
+            wdata_upper <= 22'd0;
+            wdata_metric_upper <= 3'd0;
+        end else begin
+            wdata_upper <= {b_search, 6'd0};
+            wdata_metric_upper <= 3'd0;
+        end
+
+        for (int m = 0; m < 2; m++) begin
+            if (sw_grant) begin
+                wdata_timing[m] <= sw_wdata[9:0];
+                wdata_metric[m] <= sw_wdata[28:0];
+            end else if (sweep_active) begin
+                wdata_timing[m] <= 10'd0;
+                wdata_metric[m] <= 29'd0;
+            end else begin
+                wdata_timing[m] <= write_entry[m].timing;
+                wdata_metric[m] <= write_entry[m].metric;
+            end
+        end
+    end
+
+    always_comb begin
+        for (int m = 0; m < 2; m++) begin
+            mem_wdata[m] = {wdata_upper, wdata_timing[m], wdata_metric_upper, wdata_metric[m]};
         end
     end
 
@@ -297,14 +334,14 @@ module peak_merge #(
     logic [4:0]                            stage_event;
     logic [LANES-1:0][DATA_BITS-1:0]       lane_data;
     logic [GROUPS-1:0]                     group_valid;
-    logic [GROUPS-1:0][31:0]               group_metric;
+    logic [GROUPS-1:0][METRIC_BITS-1:0]    group_metric;
     logic [GROUPS-1:0][DATA_BITS-1:0]      group_data;
     logic                                  pass_valid;
-    logic [31:0]                           pass_metric;
+    logic [METRIC_BITS-1:0]                pass_metric;
     logic [DATA_BITS-1:0]                  pass_data;
     logic                                  pass_better;
     logic                                  running_valid;
-    logic [31:0]                           running_metric;
+    logic [METRIC_BITS-1:0]                running_metric;
     logic [DATA_BITS-1:0]                  running_data;
 
     always_comb begin
@@ -334,8 +371,9 @@ module peak_merge #(
             assign group_data[group] = lane_data[FIRST];
         end else begin : g_select
             peak_select #(
-                .COUNT (COUNT),
-                .WIDTH (DATA_BITS)
+                .COUNT       (COUNT),
+                .METRIC_BITS (METRIC_BITS),
+                .WIDTH       (DATA_BITS)
             ) u_select (
                 .clk              (clk),
                 .compare_enable   (b_event),
@@ -351,8 +389,9 @@ module peak_merge #(
     end
 
     peak_select #(
-        .COUNT (GROUPS),
-        .WIDTH (DATA_BITS)
+        .COUNT       (GROUPS),
+        .METRIC_BITS (METRIC_BITS),
+        .WIDTH       (DATA_BITS)
     ) u_select_pass (
         .clk              (clk),
         .compare_enable   (stage_event[1]),

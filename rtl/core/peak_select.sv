@@ -1,16 +1,17 @@
 module peak_select #(
     parameter int COUNT = 4,
+    parameter int METRIC_BITS = 29,
     parameter int WIDTH = 46
 ) (
-    input  logic                        clk,
-    input  logic                        compare_enable,
-    input  logic                        select_enable,
-    input  logic [COUNT-1:0]            candidate_valid,
-    input  logic [COUNT-1:0][31:0]      candidate_metric,
-    input  logic [COUNT-1:0][WIDTH-1:0] candidate_data,
-    output logic                        best_valid,
-    output logic [31:0]                 best_metric,
-    output logic [WIDTH-1:0]            best_data
+    input  logic                              clk,
+    input  logic                              compare_enable,
+    input  logic                              select_enable,
+    input  logic [COUNT-1:0]                  candidate_valid,
+    input  logic [COUNT-1:0][METRIC_BITS-1:0] candidate_metric,
+    input  logic [COUNT-1:0][WIDTH-1:0]       candidate_data,
+    output logic                              best_valid,
+    output logic [METRIC_BITS-1:0]            best_metric,
+    output logic [WIDTH-1:0]                  best_data
 );
 
     // the candidates hold from compare_enable until select_enable, and the lower
@@ -26,10 +27,10 @@ module peak_select #(
         return index + upper - lower - 1;
     endfunction
 
-    logic [PAIRS-1:0] at_least;
-    logic [COUNT-1:0] wins;
-    logic [31:0]      chosen_metric;
-    logic [WIDTH-1:0] chosen_data;
+    logic [PAIRS-1:0]       at_least;
+    logic [COUNT-1:0]       wins;
+    logic [METRIC_BITS-1:0] chosen_metric;
+    logic [WIDTH-1:0]       chosen_data;
 
     // metric comparisons, one stage
     always_ff @(posedge clk) begin
@@ -58,7 +59,7 @@ module peak_select #(
         chosen_metric = '0;
         chosen_data = '0;
         for (int index = 0; index < COUNT; index++) begin
-            chosen_metric = chosen_metric | ({32{wins[index]}} & candidate_metric[index]);
+            chosen_metric = chosen_metric | ({METRIC_BITS{wins[index]}} & candidate_metric[index]);
             chosen_data = chosen_data | ({WIDTH{wins[index]}} & candidate_data[index]);
         end
     end

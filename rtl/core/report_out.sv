@@ -1,4 +1,7 @@
-module report_out (
+module report_out #(
+    parameter int ZERO_FIRST = 1,
+    parameter int ZERO_BITS = 0
+) (
     input  logic        clk,
     input  logic        block_rst_n,
     input  logic        stopping,
@@ -15,11 +18,31 @@ module report_out (
     output logic [31:0] reported
 );
 
+    // Report bits ZERO_FIRST + ZERO_BITS - 1 to ZERO_FIRST, which the source holds at 0, are
+    // left out of the queue and put back on the report bus
+    localparam int STORED_BITS = 64 - ZERO_BITS;
+    localparam int ZERO_END = ZERO_FIRST + ZERO_BITS;
+
+    typedef logic [STORED_BITS-1:0] stored_t;
+
+    function automatic stored_t stored(input logic [63:0] report);
+        return {report[63:ZERO_END], report[ZERO_FIRST-1:0]};
+    endfunction
+
+    function automatic logic [63:0] expanded(input stored_t entry);
+        logic [63:0] report;
+        report = '0;
+        report[63:ZERO_END] = entry[STORED_BITS-1:ZERO_FIRST];
+        report[ZERO_FIRST-1:0] = entry[ZERO_FIRST-1:0];
+        return report;
+    endfunction
+
     // three entries wait behind the output register, four reports in all
-    logic [63:0] entries [3];
+    stored_t     entries [3];
+    stored_t     rpt_stored;
     logic [1:0]  write_pointer;
     logic [1:0]  read_pointer;
-    logic [63:0] head;
+    stored_t     head;
     logic [1:0]  waiting;
     logic        waiting_any;
     logic        push;
@@ -44,7 +67,7 @@ module report_out (
     always_ff @(posedge clk) begin
         for (int k = 0; k < 3; k++) begin
             if (push && (write_pointer == 2'(k))) begin
-                entries[k] <= report_data;
+                entries[k] <= stored(report_data);
             end
         end
     end
@@ -81,12 +104,12 @@ module report_out (
     always_ff @(posedge clk or negedge block_rst_n) begin
         if (!block_rst_n) begin
             rpt_valid <= 1'b0;
-            rpt_data <= 64'd0;
+            rpt_stored <= '0;
         end else begin
             if (load_waiting) begin
-                rpt_data <= head;
+                rpt_stored <= head;
             end else if (load_direct) begin
-                rpt_data <= report_data;
+                rpt_stored <= stored(report_data);
             end
 
             if (load_waiting || load_direct) begin
@@ -96,6 +119,8 @@ module report_out (
             end
         end
     end
+
+    assign rpt_data = expanded(rpt_stored);
 
     // reports pushed
     always_ff @(posedge clk or negedge block_rst_n) begin
