@@ -34,6 +34,14 @@ module capture (
 
     localparam logic [31:0] STATUS_ID = 32'h534D_5000;
 
+    typedef struct packed {
+        logic       id;
+        logic [9:0] sample_count;
+        logic       capturing;
+        logic [1:0] filled;
+        logic [1:0] arm;
+    } status_t;
+
     logic [11:0] sample_i;
     logic [11:0] sample_q;
     logic        sample_valid;
@@ -53,7 +61,7 @@ module capture (
     logic [9:0]  sample_count;
     logic [3:0]  write_enable;
     logic [8:0]  write_address;
-    logic [31:0] write_data;
+    logic [23:0] write_data;
     logic [1:0]  finishing;
 
     logic        request_sync;
@@ -66,7 +74,8 @@ module capture (
     logic        answer_pending;
     logic        answer_status;
     logic [1:0]  answer_memory;
-    logic [31:0] status_word;
+    status_t     status_word;
+    logic [31:0] status_rdata;
     logic [31:0] memory_rdata;
 
     // input registers
@@ -172,7 +181,7 @@ module capture (
     always_ff @(posedge clk) begin
         if (sample_taken) begin
             write_address <= sample_count[8:0];
-            write_data <= {{4{sample_i[11]}}, sample_i, {4{sample_q[11]}}, sample_q};
+            write_data <= {sample_i, sample_q};
         end
     end
 
@@ -194,7 +203,7 @@ module capture (
     assign cap_a_write = write_enable;
     assign cap_a_address0 = (read_now && !read_buffer) ? smp_address[10:2] : write_address;
     assign cap_a_address1 = (read_now && read_buffer) ? smp_address[10:2] : write_address;
-    assign cap_a_wdata = write_data;
+    assign cap_a_wdata = {{4{write_data[23]}}, write_data[23:12], {4{write_data[11]}}, write_data[11:0]};
 
     // sample end of the sample bridge
     // The request and the acknowledge toggle, one change for each access.
@@ -229,15 +238,15 @@ module capture (
         end
     end
 
+    // the status word holds its live fields, and the answer forms the identifier from a flag
     always_ff @(posedge clk) begin
         if (accept) begin
-            if (smp_address[2]) begin
-                status_word <= STATUS_ID;
-            end else begin
-                status_word <= {6'd0, sample_count, 11'd0, capturing, filled, arm_sync};
-            end
+            status_word <= '{smp_address[2], sample_count, capturing, filled, arm_sync};
         end
     end
+
+    assign status_rdata = status_word.id ? STATUS_ID
+        : {6'd0, status_word.sample_count, 11'd0, status_word.capturing, status_word.filled, status_word.arm};
 
     // the macro output registers hold between reads, so the answer needs no copy
     always_comb begin
@@ -249,6 +258,6 @@ module capture (
         endcase
     end
 
-    assign smp_rdata = answer_status ? status_word : memory_rdata;
+    assign smp_rdata = answer_status ? status_rdata : memory_rdata;
 
 endmodule
