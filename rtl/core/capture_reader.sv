@@ -1,4 +1,6 @@
-module capture_reader (
+module capture_reader #(
+    parameter int MAX_PASSES = 4
+) (
     input  logic        clk,
     input  logic        arst_n,
     input  logic        srst_n,
@@ -25,10 +27,12 @@ module capture_reader (
     output logic [15:0] smp_q
 );
 
+    localparam int PASS_BITS = $clog2(MAX_PASSES);
+
+    logic [PASS_BITS-1:0] last_pass;
     logic            buffer;
     logic [9:0]      first_index;
     logic [9:0]      last_index;
-    logic [1:0]      last_pass;
     logic [9:0]      index;
     logic [1:0]      pass;
     logic            pass_open;
@@ -51,13 +55,13 @@ module capture_reader (
     // buffer k is cap_mem 2k for samples 0 to 511 and cap_mem 2k + 1 above
     assign bank = {buffer, index[9]};
 
-    // read sequence, where read_passes = 0 stands for four passes
+    // read sequence, where read_passes = 0 stands for four passes and MAX_PASSES bounds it
     always_ff @(posedge clk) begin
         if (read_start) begin
             buffer <= read_buffer;
             first_index <= read_first;
             last_index <= 10'(read_first + read_count - 11'd1);
-            last_pass <= read_passes - 2'd1;
+            last_pass <= PASS_BITS'(read_passes - 2'd1);
             index <= read_first;
         end else if (read_busy) begin
             index <= pass_done ? first_index : index + 10'd1;
@@ -77,7 +81,7 @@ module capture_reader (
             pass_open <= pass_done;
             if (pass_done) begin
                 pass <= pass + 2'd1;
-                if (pass == last_pass) begin
+                if (pass == 2'(last_pass)) begin
                     read_busy <= 1'b0;
                 end
             end

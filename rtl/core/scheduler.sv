@@ -72,7 +72,6 @@ module scheduler (
     logic        pop;
     logic        pop_buffer;
     logic        target_buffer;
-    logic        newest_buffer;
     logic [1:0]  buffer_state [2];
     logic [5:0]  buffer_beam [2];
     logic [15:0] buffer_number [2];
@@ -185,9 +184,9 @@ module scheduler (
         && (ready[0] || ready[1]);
     assign pop_buffer = !ready[0];
 
-    // search offer, oldest full buffer first
+    // search offer, oldest full buffer first, where the last pop filled the newest
     assign search_valid = (full[0] || full[1]) && !searching;
-    assign search_buffer = (full[0] && full[1]) ? !newest_buffer : full[1];
+    assign search_buffer = (full[0] && full[1]) ? !target_buffer : full[1];
     assign search_beam = buffer_beam[search_buffer];
     assign search_number = buffer_number[search_buffer];
 
@@ -207,7 +206,6 @@ module scheduler (
             tune_beam <= 6'd0;
             tune_freq <= 24'd0;
             target_buffer <= 1'b0;
-            newest_buffer <= 1'b0;
             next_search <= 16'd0;
         end else begin
             case (tune_step)
@@ -215,7 +213,6 @@ module scheduler (
                     if (pop) begin
                         tune_beam <= head_beam;
                         target_buffer <= pop_buffer;
-                        newest_buffer <= pop_buffer;
                         next_search <= next_search + 16'd1;
                         tune_step <= TUNE_LOOKUP;
                     end else if (repeat_tune) begin

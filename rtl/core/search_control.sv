@@ -65,21 +65,20 @@ module search_control #(
     logic        uw_enable;
     logic        uw_write;
     logic [7:0]  uw_address;
-    logic [31:0] uw_wdata;
     logic [31:0] uw_rdata;
     logic        hyp_enable;
     logic        hyp_write;
     logic [8:0]  hyp_address;
-    logic [31:0] hyp_wdata;
     logic        hyp_write_high;
     logic [63:0] hyp_rdata;
+    logic [31:0] table_wdata;
 
     sram_1p_256x32 u_uw_mem (
         .clk     (clk),
         .enable  (uw_enable),
         .write   (uw_write),
         .address (uw_address),
-        .wdata   (uw_wdata),
+        .wdata   (table_wdata),
         .mask    (32'hFFFF_FFFF),
         .rdata   (uw_rdata)
     );
@@ -89,7 +88,7 @@ module search_control #(
         .enable  (hyp_enable),
         .write   (hyp_write),
         .address (hyp_address),
-        .wdata   ({hyp_wdata, hyp_wdata}),
+        .wdata   ({table_wdata, table_wdata}),
         .mask    ({{32{hyp_write_high}}, {32{!hyp_write_high}}}),
         .rdata   (hyp_rdata)
     );
@@ -134,7 +133,6 @@ module search_control #(
     logic       lookup_accept;
     logic       lookup_grant;
     logic [1:0] lookup_flight;
-    logic [5:0] lookup_address_beam;
 
     assign lookup_accept = lookup_valid & !lookup_pending & !(|lookup_flight) & !lookup_done;
     assign lookup_grant = lookup_pending & !sw_uw;
@@ -152,12 +150,6 @@ module search_control #(
             end
             lookup_flight <= {lookup_flight[0], lookup_grant};
             lookup_done <= lookup_flight[1];
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (lookup_accept) begin
-            lookup_address_beam <= lookup_beam;
         end
     end
 
@@ -185,10 +177,11 @@ module search_control #(
     logic [63:0]   taps;
     logic [9:0]    window;
     logic [10:0]   count_length;
-    logic [10:0]   count_limit;
     logic          count_pending;
     logic [10:0]   count;
+    logic [10:0]   count_limit;
     logic [4:0]    hyp_count;
+    logic          two_passes;
     logic [1:0]    passes;
 
     logic          take;
@@ -223,7 +216,7 @@ module search_control #(
     assign hyp_issue = (load_hyp < load_end) & !fetch_begin & !sw_hyp;
 
     // increments of the second pass, once the lanes have taken the first pass's own
-    assign pass_load = (search_state == SEARCH_RUN) & smp_first & (smp_pass == 2'd0) & (passes == 2'd2);
+    assign pass_load = (search_state == SEARCH_RUN) & smp_first & (smp_pass == 2'd0) & two_passes;
     assign load_base = load_second ? 5'(LANES) : 5'd0;
     assign load_end = load_second ? 5'(HYPOTHESES) : 5'(LANES);
 
@@ -367,11 +360,10 @@ module search_control #(
                 2'd2: begin
                     window <= window_clipped;
                     count_length <= (length_read == 10'd0) ? 11'd32 : {1'b0, length_read} + 11'd31;
-                    count_limit <= 11'd1024 - {1'b0, window_clipped};
                 end
                 default: begin
                     hyp_count <= hyp_count_clipped;
-                    passes <= (hyp_count_clipped > 5'(LANES)) ? 2'd2 : 2'd1;
+                    two_passes <= hyp_count_clipped > 5'(LANES);
                 end
             endcase
         end
@@ -380,6 +372,9 @@ module search_control #(
             count <= (count_length < count_limit) ? count_length : count_limit;
         end
     end
+
+    assign count_limit = 11'd1024 - {1'b0, window};
+    assign passes = two_passes ? 2'd2 : 2'd1;
 
     // memory inputs
     always_ff @(posedge clk) begin
@@ -400,7 +395,8 @@ module search_control #(
         if (sw_uw) begin
             uw_address <= sw_index[7:0];
         end else if (lookup_grant) begin
-            uw_address <= {lookup_address_beam, 2'd3};
+            // next_beam holds the beam of the lookup until lookup_done
+            uw_address <= {next_beam, 2'd3};
         end else begin
             uw_address <= {fetch_beam, uw_step[1:0]};
         end
@@ -412,8 +408,7 @@ module search_control #(
         end
 
         if (sw_grant) begin
-            uw_wdata <= sw_wdata;
-            hyp_wdata <= sw_wdata;
+            table_wdata <= sw_wdata;
             hyp_write_high <= sw_index[0];
         end
     end
