@@ -12,6 +12,9 @@ INSTANCE_LINE = re.compile(r"^  (\w+) (\\\S+|[\w$]+) +\($")
 USAGE_LINE = re.compile(r"^\s+(\d+)\s+([0-9.]+)\s+(\S+)$")
 LANE = re.compile(r"^g_lane\[\d+\]\.u_lane\.")
 CLASSES = ("constant", "equal", "complement", "unread")
+OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "L_HI", "L_LO", "GCLK", "A_DOUT", "B_DOUT"}
+PIN = re.compile(r"\.(\w+)\(")
+NET = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?")
 
 
 class ParseError(Exception):
@@ -96,6 +99,85 @@ def read_registers(path):
     return registers
 
 
+def read_cells(path):
+    """Every cell of the netlist: name, cell, input nets and output nets."""
+    cells = []
+    lines = read_lines(path)
+    number = 0
+    while number < len(lines):
+        match = INSTANCE_LINE.match(lines[number])
+        number += 1
+        if not match or match[1] in ("module", "input", "output", "wire"):
+            continue
+        cell, instance = match[1], match[2].lstrip("\\")
+        body = []
+        while number < len(lines) and not lines[number].strip().startswith(");"):
+            body.append(lines[number])
+            number += 1
+        if number == len(lines):
+            raise ParseError(f"{path}: {instance} not closed")
+        inputs, outputs = set(), set()
+        text = " ".join(body)
+        starts = [(found.start(), found[1]) for found in PIN.finditer(text)] + [(len(text), None)]
+        for (start, pin), (end, _next) in zip(starts, starts[1:]):
+            nets = {net.rstrip() for net in NET.findall(text[start + len(pin) + 2:end])}
+            (outputs if pin in OUTPUT_PINS else inputs).update(nets)
+        cells.append((instance, cell, inputs, outputs))
+    if not cells:
+        raise ParseError(f"{path}: no cells")
+    return cells
+
+
+def unit_figures(build):
+    """Cells, registers, logic cells (registers too, as in counts.txt), buffers and area by unit.
+    A cell whose name has no unit goes to the nearest unit whose named cells its output reaches."""
+    cells = read_cells(build / f"{TOP}.v")
+    areas = read_cell_areas(build / "cell_usage.txt")
+    driver = {}
+    for index, (_instance, _cell, _inputs, outputs) in enumerate(cells):
+        for net in outputs:
+            driver[net] = index
+    owner = [unit_of(instance) if "." in instance else None for instance, _c, _i, _o in cells]
+    front = [index for index, unit in enumerate(owner) if unit]
+    while front:
+        reached = []
+        for index in front:
+            for net in cells[index][2]:
+                source = driver.get(net)
+                if source is not None and owner[source] is None:
+                    owner[source] = owner[index]
+                    reached.append(source)
+        front = reached
+    table = defaultdict(Counter)
+    for (instance, cell, _inputs, _outputs), unit in zip(cells, owner):
+        if cell.startswith("RM_"):
+            continue
+        row = table[unit or "(top)"]
+        row["cells"] += 1
+        row["area"] += areas[cell]
+        if REGISTER_CELL.match(cell):
+            row["registers"] += 1
+        if cell.startswith("sg13g2_buf_"):
+            row["buffers"] += 1
+        elif not cell.startswith("sg13g2_tie"):
+            row["logic"] += 1
+    return table
+
+
+def print_units(build):
+    table = unit_figures(build)
+    keys = ("cells", "registers", "logic", "buffers")
+    print(f"by unit in {build}")
+    print("%-20s %9s %9s %9s %9s %12s" % (("unit",) + keys + ("area um2",)))
+    total = Counter()
+    for unit in sorted(table):
+        row = table[unit]
+        total.update(row)
+        print("%-20s %9d %9d %9d %9d %12.1f" % ((unit,) + tuple(row[key] for key in keys) + (row["area"],)))
+    print("%-20s %9d %9d %9d %9d %12.1f" % (("all",) + tuple(total[key] for key in keys) + (total["area"],)))
+    print()
+
+
 def unit_of(name):
     if LANE.match(name):
         return "g_lane[*].u_lane"
@@ -128,6 +210,7 @@ def main():
     parser = argparse.ArgumentParser(description="Registers that synthesis keeps only under the register policy keep.")
     parser.add_argument("--keep", type=Path, default=Path("build/synth"))
     parser.add_argument("--free", type=Path, default=Path("build/synth-free"))
+    parser.add_argument("--units", action="store_true", help="also print the cells of each build by unit")
     options = parser.parse_args()
 
     keep_ladder = read_ladder(options.keep / "stages/ladder.txt")
@@ -182,6 +265,10 @@ def main():
         keep, free = keep_counts[key], free_counts[key]
         form = "%-16s %12.1f %12.1f %12.1f" if key.endswith("um2") else "%-16s %12d %12d %12d"
         print(form % (key, keep, free, keep - free))
+    if options.units:
+        print()
+        print_units(options.keep)
+        print_units(options.free)
     return 0
 
 

@@ -19,10 +19,10 @@ foreach macro $::env(SRAM_MACROS) {
     read_lef $kit/sg13g2_sram/lef/$macro.lef
 }
 
-# registers keep their names and polarity, and constant or equal ones stay, because the sign-off
-# check against the RTL pairs registers by name. SYNTH_REGISTERS=free drops the keeping, only to
-# measure what it costs, and that netlist must not go to layout.
-set registers keep
+# registers keep their polarity, since the equivalence checks pair each with its source.
+# SYNTH_REGISTERS=keep also keeps constant and equal registers, only to measure what the sign-off's
+# old pairing by name cost, and that netlist must not go to layout.
+set registers free
 if {[info exists ::env(SYNTH_REGISTERS)] && $::env(SYNTH_REGISTERS) ne ""} {
     set registers $::env(SYNTH_REGISTERS)
 }
@@ -48,6 +48,24 @@ foreach parameter $parameters {
     lappend options -parameter $parameter
 }
 read_rtl {*}$options $sources
+
+# Every lane keeps its own copy of the registers below, which hold the same value in all lanes.
+# Joined, one register drives readers in every lane region, and the placed block then missed setup
+# by 1.7 ns after the clock tree. Each lane has a list of its own, because registers that one list
+# names all together may still be joined.
+set lane_copies {u_correlator.negate_i u_correlator.negate_q u_correlator.correction_i
+    u_correlator.correction_q u_rotator.sample_i u_rotator.sample_q result_pass tag_last}
+set lanes 8
+if {[info exists ::env(LANES)] && $::env(LANES) ne ""} {
+    set lanes $::env(LANES)
+}
+for {set lane 0} {$lane < $lanes} {incr lane} {
+    set copies {}
+    foreach name $lane_copies {
+        lappend copies "g_lane\[$lane\].u_lane.$name\[*\]*"
+    }
+    set_dont_touch [get_cells $copies]
+}
 
 # constraints of the functional mode
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $sdc

@@ -10,7 +10,7 @@ EQUIV_THREADS := 4
 EQUIV_BUDGET_S := 1800
 
 # synthesis: OUT, FILELIST, SDC, PARAMETER=VALUE list, LOG
-SYNTH_REGISTERS ?= keep
+SYNTH_REGISTERS ?= free
 synthesize = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_REGISTERS=$(SYNTH_REGISTERS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
     SIGNOFF_SDC_DIR=$(SIGNOFF_HOME) $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1
 
@@ -19,7 +19,7 @@ synth_summary = grep -h "FLOW-040" $(1)
 synth_missed = grep -h "FLOW-042" $(1)
 
 # registers that only the keeping holds, by unit, and what they cost: KEEP-OUT, FREE-OUT
-kept_registers = $(PYTHON) tools/kept_registers.py --keep $(1) --free $(2)
+kept_registers = $(PYTHON) tools/kept_registers.py --keep $(1) --free $(2) --units
 
 # one stage script of the layout, run from the project root: LOG, SCRIPT
 pnr_run = FLOW_HOOKS=tools/pnr_hooks.tcl $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(1) $(2)
