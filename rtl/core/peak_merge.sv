@@ -143,8 +143,8 @@ module peak_merge #(
     logic                   b_event;
     logic [LANES-1:0]       a_valid;
     logic [LANES-1:0]       b_valid;
-    logic [LANES-1:0][28:0] a_metric;
-    logic [LANES-1:0][28:0] b_metric;
+    logic [LANES-1:0][28:0] a_lane_metric;
+    logic [LANES-1:0][28:0] b_lane_metric;
     logic [LANES-1:0][9:0]  a_timing;
     logic [LANES-1:0][9:0]  b_timing;
     logic [LANES-1:0][31:0] a_inc;
@@ -173,7 +173,7 @@ module peak_merge #(
     always_ff @(posedge clk) begin
         if (result_event) begin
             a_valid <= lane_valid;
-            a_metric <= result_metric;
+            a_lane_metric <= result_metric;
             a_timing <= result_timing;
             a_inc <= result_inc;
             a_second <= result_pass[0] != 2'd0;
@@ -184,7 +184,7 @@ module peak_merge #(
 
         if (a_event) begin
             b_valid <= a_valid;
-            b_metric <= a_metric;
+            b_lane_metric <= a_lane_metric;
             b_timing <= a_timing;
             b_inc <= a_inc;
             b_second <= a_second;
@@ -223,7 +223,7 @@ module peak_merge #(
     always_comb begin
         pair_entry = '0;
         for (int lane = 0; lane < LANES; lane++) begin
-            pair_entry[lane] = {b_valid[lane], b_hyp[lane], b_timing[lane], b_metric[lane]};
+            pair_entry[lane] = {b_valid[lane], b_hyp[lane], b_timing[lane], b_lane_metric[lane]};
         end
     end
 
@@ -367,7 +367,7 @@ module peak_merge #(
         // a lone lane is taken as it stands, since b holds until the pass is merged
         if (COUNT == 1) begin : g_lone
             assign group_valid[group] = b_valid[FIRST];
-            assign group_metric[group] = b_metric[FIRST];
+            assign group_metric[group] = b_lane_metric[FIRST];
             assign group_data[group] = lane_data[FIRST];
         end else begin : g_select
             peak_select #(
@@ -379,7 +379,7 @@ module peak_merge #(
                 .compare_enable   (b_event),
                 .select_enable    (stage_event[0]),
                 .candidate_valid  (b_valid[FIRST +: COUNT]),
-                .candidate_metric (b_metric[FIRST +: COUNT]),
+                .candidate_metric (b_lane_metric[FIRST +: COUNT]),
                 .candidate_data   (lane_data[FIRST +: COUNT]),
                 .best_valid       (group_valid[group]),
                 .best_metric      (group_metric[group]),

@@ -38,7 +38,7 @@ module report_out #(
     endfunction
 
     // three entries wait behind the output register, four reports in all
-    stored_t     entries [3];
+    stored_t     slots [3];
     stored_t     rpt_stored;
     logic [1:0]  write_pointer;
     logic [1:0]  read_pointer;
@@ -67,16 +67,16 @@ module report_out #(
     always_ff @(posedge clk) begin
         for (int k = 0; k < 3; k++) begin
             if (push && (write_pointer == 2'(k))) begin
-                entries[k] <= stored(report_data);
+                slots[k] <= stored(report_data);
             end
         end
     end
 
     always_comb begin
         case (read_pointer)
-            2'd0: head = entries[0];
-            2'd1: head = entries[1];
-            default: head = entries[2];
+            2'd0: head = slots[0];
+            2'd1: head = slots[1];
+            default: head = slots[2];
         endcase
     end
 

@@ -179,7 +179,8 @@ module search_control #(
     logic [10:0]   count_length;
     logic          count_pending;
     logic [10:0]   count;
-    logic [10:0]   count_limit;
+    logic [10:1]   count_limit;
+    logic [10:0]   window_limit;
     logic [4:0]    hyp_count;
     logic          two_passes;
     logic [1:0]    passes;
@@ -338,6 +339,7 @@ module search_control #(
     // a WINDOW_START above 992 is taken as 992
     logic [9:0]  window_read;
     logic [9:0]  window_clipped;
+    logic [10:0] limit_clipped;
     logic [9:0]  length_read;
     logic [4:0]  hyp_count_read;
     logic [4:0]  hyp_count_clipped;
@@ -346,6 +348,7 @@ module search_control #(
     assign length_read = uw_rdata[25:16];
     assign hyp_count_read = uw_rdata[28:24];
     assign window_clipped = (window_read > 10'd992) ? 10'd992 : window_read;
+    assign limit_clipped = 11'd1024 - {1'b0, window_clipped};
     assign hyp_count_clipped = (hyp_count_read == 5'd0) ? 5'd1 : (hyp_count_read > 5'd16) ? 5'd16 : hyp_count_read;
 
     always_ff @(posedge clk) begin
@@ -360,6 +363,7 @@ module search_control #(
                 2'd2: begin
                     window <= window_clipped;
                     count_length <= (length_read == 10'd0) ? 11'd32 : {1'b0, length_read} + 11'd31;
+                    count_limit <= limit_clipped[10:1];
                 end
                 default: begin
                     hyp_count <= hyp_count_clipped;
@@ -369,11 +373,12 @@ module search_control #(
         end
 
         if (count_pending) begin
-            count <= (count_length < count_limit) ? count_length : count_limit;
+            count <= (count_length < window_limit) ? count_length : window_limit;
         end
     end
 
-    assign count_limit = 11'd1024 - {1'b0, window};
+    // 1024 - WINDOW_START has the window's bit 0
+    assign window_limit = {count_limit, window[0]};
     assign passes = two_passes ? 2'd2 : 2'd1;
 
     // memory inputs

@@ -34,12 +34,12 @@ module capture (
 
     localparam logic [31:0] STATUS_ID = 32'h534D_5000;
 
-    typedef struct packed {
+    // Of the word read, bits 31:26, 15:13 and 11:5 are 0 or copy bit 12, the identifier flag,
+    // in both answers, so the register holds bit 12 and the two fields that vary.
+    typedef struct {
         logic       id;
-        logic [9:0] sample_count;
-        logic       capturing;
-        logic [1:0] filled;
-        logic [1:0] arm;
+        logic [9:0] high;
+        logic [4:0] low;
     } status_t;
 
     logic [11:0] sample_i;
@@ -61,7 +61,8 @@ module capture (
     logic [9:0]  sample_count;
     logic [3:0]  write_enable;
     logic [8:0]  write_address;
-    logic [23:0] write_data;
+    logic [11:0] write_i;
+    logic [11:0] write_q;
     logic [1:0]  finishing;
 
     logic        request_sync;
@@ -74,6 +75,7 @@ module capture (
     logic        answer_pending;
     logic        answer_status;
     logic [1:0]  answer_memory;
+    logic [31:0] status_next;
     status_t     status_word;
     logic [31:0] status_rdata;
     logic [31:0] memory_rdata;
@@ -181,7 +183,8 @@ module capture (
     always_ff @(posedge clk) begin
         if (sample_taken) begin
             write_address <= sample_count[8:0];
-            write_data <= {sample_i, sample_q};
+            write_i <= sample_i;
+            write_q <= sample_q;
         end
     end
 
@@ -203,7 +206,7 @@ module capture (
     assign cap_a_write = write_enable;
     assign cap_a_address0 = (read_now && !read_buffer) ? smp_address[10:2] : write_address;
     assign cap_a_address1 = (read_now && read_buffer) ? smp_address[10:2] : write_address;
-    assign cap_a_wdata = {{4{write_data[23]}}, write_data[23:12], {4{write_data[11]}}, write_data[11:0]};
+    assign cap_a_wdata = {{4{write_i[11]}}, write_i, {4{write_q[11]}}, write_q};
 
     // sample end of the sample bridge
     // The request and the acknowledge toggle, one change for each access.
@@ -238,15 +241,18 @@ module capture (
         end
     end
 
-    // the status word holds its live fields, and the answer forms the identifier from a flag
+    assign status_next = smp_address[2] ? STATUS_ID : {6'd0, sample_count, 11'd0, capturing, filled, arm_sync};
+
     always_ff @(posedge clk) begin
         if (accept) begin
-            status_word <= '{smp_address[2], sample_count, capturing, filled, arm_sync};
+            status_word.id <= smp_address[2];
+            status_word.high <= status_next[25:16];
+            status_word.low <= status_next[4:0];
         end
     end
 
-    assign status_rdata = status_word.id ? STATUS_ID
-        : {6'd0, status_word.sample_count, 11'd0, status_word.capturing, status_word.filled, status_word.arm};
+    assign status_rdata = {1'b0, status_word.id, 1'b0, status_word.id, 2'b00, status_word.high,
+                           1'b0, status_word.id, 1'b0, status_word.id, 7'd0, status_word.low};
 
     // the macro output registers hold between reads, so the answer needs no copy
     always_comb begin
