@@ -36,7 +36,7 @@ module capture (
 
     // Of the word read, bits 31:26, 15:13 and 11:5 are 0 or copy bit 12, the identifier flag,
     // in both answers, so the register holds bit 12 and the two fields that vary.
-    typedef struct {
+    typedef struct packed {
         logic       id;
         logic [9:0] high;
         logic [4:0] low;
