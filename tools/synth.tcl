@@ -50,9 +50,9 @@ foreach parameter $parameters {
 read_rtl {*}$options $sources
 
 # Every lane keeps its own copy of the registers below, which hold the same value in all lanes.
-# Joined, one register drives readers in every lane region, and the placed block then missed setup
-# by 1.7 ns after the clock tree. Each lane has a list of its own, because registers that one list
-# names all together may still be joined.
+# Joined, one register drives readers in every lane region, and the placed block then had 31 to 45%
+# more wire and missed setup after the clock tree in three of four runs, by up to 3.2 ns. Each lane
+# has a list of its own, because registers that one list names all together may still be joined.
 set lane_copies {u_correlator.negate_i u_correlator.negate_q u_correlator.correction_i
     u_correlator.correction_q u_rotator.sample_i u_rotator.sample_q result_pass tag_last}
 set lanes 8
