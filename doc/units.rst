@@ -43,13 +43,15 @@ Module                 Contents
 ``ahb_slave``          AHB-Lite decode, the fabric ends of the core and sample bridges
 ``capture``            sample front end, port A of ``cap_mem0`` to ``cap_mem3``, the sample end
                        of the sample bridge
-``capture_reader``     port B reads, broadcast of samples to the lanes
+``capture_reader``     port B reads, broadcast of samples to the lanes, up to ``MAX_PASSES``
+                       passes (2 at the top)
 ``search_control``     ``uw_mem`` and ``hyp_mem`` owner, search sequence, lane loading
 ``lane``               ``nco``, ``rotator``, ``correlator``, metric and peak (``L`` copies)
 ``peak_merge``         ``peak_mem0`` and ``peak_mem1`` owner, best hypothesis, peak sweep
 ``history``            ``hist_mem0`` to ``hist_mem2`` owner, filters, rank, history sweep
 ``scheduler``          request queue, buffer table, search numbers, tune handshake, grants
-``report_out``         4-entry report queue, ``rpt_*``
+``report_out``         4-entry report queue, ``rpt_*``, without the report bits that
+                       ``ZERO_FIRST`` and ``ZERO_BITS`` name (21:19 at the top)
 ``config_regs``        core end of the AHB bridge, registers, software memory port
 ``sram_*``             macro wrappers with registered outputs
 ``clock_mux``          wrapper of a ``sg13g2_mux2_2`` for clocks
@@ -178,25 +180,25 @@ scheduler frees it, counts the drop in DROPPED and records its number.
 Search control to capture reader and lanes
 ------------------------------------------
 
-===================  ========  ==========  ================================================
-Signal               Width     From        Meaning
-===================  ========  ==========  ================================================
-``read_start``       1         search      one cycle: start reading
-``read_buffer``      1         search      buffer to read
-``read_first``       10        search      first sample index (WINDOW_START)
-``read_count``       11        search      samples a pass (effective length + 31)
-``read_passes``      2         search      passes, ceil(HYP_COUNT / L)
-``read_busy``        1         reader      passes in progress
-``lane_taps``        64        search      taps of the search, stable during it
-``lane_load``        L         search      one-hot: load ``lane_inc`` as the lane's next increment
-``lane_inc``         32        search
-``smp_valid``        1         reader      a sample for the lanes
-``smp_first``        1         reader      first sample of a pass: NCO phase 0, next increment
-                                           becomes current
-``smp_last``         1         reader      last sample of a pass
-``smp_pass``         2         reader      pass number
-``smp_i``, ``smp_q`` 16 each   reader      the sample
-===================  ========  ==========  ================================================
+=====================  ========  ==========  ================================================
+Signal                 Width     From        Meaning
+=====================  ========  ==========  ================================================
+``read_start``         1         search      one cycle: start reading
+``read_buffer``        1         search      buffer to read
+``read_first``         10        search      first sample index (WINDOW_START)
+``read_count``         11        search      samples a pass (effective length + 31)
+``read_passes``        2         search      passes, ceil(HYP_COUNT / L), 1 or 2
+``read_busy``          1         reader      passes in progress
+``lane_taps``          64        search      taps of the search, stable during it
+``lane_load``          L         search      one-hot: load ``lane_inc`` as the lane's next increment
+``lane_inc``           32        search
+``smp_valid``          1         reader      a sample for the lanes
+``smp_first``          1         reader      first sample of a pass: NCO phase 0, next increment
+                                             becomes current
+``smp_last``           1         reader      last sample of a pass
+``smp_pass``           2         reader      pass number
+``smp_i``, ``smp_q``   16 each   reader      the sample
+=====================  ========  ==========  ================================================
 
 The lanes take the next increment on ``smp_first``. The search control loads the increments
 of pass p + 1 during pass p, after the lanes have taken pass p's first sample. The reader sends
@@ -206,16 +208,31 @@ Lanes to peak merge
 -------------------
 
 Each lane gives, one cycle after its last correlation of a pass, ``result_valid`` with
-``result_metric`` (32), ``result_timing`` (10), ``result_inc`` (32) and ``result_pass`` (2).
+``result_metric`` (29), ``result_timing`` (10), ``result_inc`` (32) and ``result_pass`` (2).
 All lanes give their results in the same cycle. The search control gives ``search_meta``
 (beam, search number, HYP_COUNT, WINDOW_START, passes) stable from ``search_take`` until the
 peak merge answers ``merge_taken`` for the last pass.
+
+The metric M of the interface manual is a 32-bit field whose bits 31:29 are always 0, because
+the squares of the scaled correlator outputs sum to less than 2^29. The units carry it as 29
+bits. The peak table and the history memory store it zero-extended, and the report queue holds
+report bits 21:19 (metric bits 31:29) as constant 0.
+
+Lane copies
+-----------
+
+Every lane has its own copy of the registers that take the same value in all lanes: the
+correlator's negate flags, taken from ``lane_taps``, the two corrections counted from them, the
+rotator's input samples, ``result_pass`` and the last-sample tag. A single register would drive
+readers in every lane region, which the layout places apart, so synthesis keeps the copies by
+name (tools notes, section Synthesis). The correlator's delay line holds every sum yI + yQ in 13
+bits and every difference yI - yQ in bits 12:1 alone, because both have the same low bit.
 
 Peak merge to history to report
 -------------------------------
 
 ``peak_merge`` gives ``best_valid`` (one cycle), ``best_beam``, ``best_search``, ``best_hyp``
-(4), ``best_timing`` (10), ``best_metric`` (32), ``best_inc`` (32). ``history`` gives
+(4), ``best_timing`` (10), ``best_metric`` (29), ``best_inc`` (32). ``history`` gives
 ``report_valid`` and ``report_data`` (64) to ``report_out``, holding until ``report_ready``.
 The cycle with both high is ``report_push``.
 
