@@ -130,10 +130,10 @@ $(SYNTH_NETLIST): $(RTL_LIST) $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl
 	cat $(SYNTH_DIR)/counts.txt
 	! $(call synth_missed,$(SYNTH_DIR)/synth.log)
 
-# registers that synthesis keeps only for the sign-off's pairing by name, against a build without it
+# registers that the former blanket keeping would hold, against the committed synthesis
 kept-registers: $(SYNTH_NETLIST)
-	$(MAKE) synth SYNTH_DIR=$(BUILD)/synth-free SYNTH_REGISTERS=free
-	$(call kept_registers,$(SYNTH_DIR),$(BUILD)/synth-free)
+	$(MAKE) synth SYNTH_DIR=$(BUILD)/synth-keep SYNTH_REGISTERS=keep
+	$(call kept_registers,$(BUILD)/synth-keep,$(SYNTH_DIR))
 
 # layout stages
 PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) OUT=$(PNR_DIR)

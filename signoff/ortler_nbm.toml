@@ -65,6 +65,11 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "only HTRANS[1] tells a transfer (NONSEQ, SEQ) from IDLE and BUSY, because bursts are served as single transfers"
 
+[[allow]]
+what = "constant_output"
+names = ["rpt_data[19]", "rpt_data[20]", "rpt_data[21]"]
+reason = "report bits 21 to 19 carry metric bits 31 to 29, which are always 0 because the metric fits in 29 bits"
+
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "smp_rst_n", "fab_rst_n"]
