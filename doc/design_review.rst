@@ -3,8 +3,9 @@ Ortler-NBM design review
 
 The plan was reviewed against the requirements by reviewers who had no part in it. Each
 finding below came with a failing case, and the plan was fixed before the RTL was written.
-The second table holds the cases of a second reading of the plan. Bench runs are named by
-their ``+test`` argument (see the verification chapter).
+The second table holds the cases of a second reading of the plan, and the third those of the
+review of the release 2.0 plan. Bench runs are named by their ``+test`` argument (see the
+verification chapter).
 
 First review
 ------------
@@ -200,3 +201,73 @@ Second reading
        seven (reset and clock-stop specification, section Watchdog limit).
      - ``stop_restart`` with one, two and three rising edges removed at random samples and in
        the first and last eight samples; it fails with release 1.0's limit (``make edge-loss-check``).
+
+Release 2.0 plan review
+-----------------------
+
+The plan of the release 2.0 derivative (release 1.1 folded into the sources, the kept registers
+removed, spare cells added, the flow's extraction corrected and the outline derived again) was
+read once more against the requirements, the plan, the README and the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - A gate after placement at -0.39 ns (5% of the period) would pass an estimate of -0.30 ns
+       with no pending row, although CI fails on any unlisted negative slack. The only measured
+       way to raise the estimate, the setup repair at placement of r13, pushed the scan
+       insertion to 2.791 ns against 2.7 ns.
+     - major
+     - The gate stays at zero. The estimate is raised at its cause, the history carry logic
+       behind long unbuffered wires, and ``place_setup_core_clk`` stays in ``signoff/pending``
+       with its current figure until the estimate reaches zero.
+     - ``make slack-check`` in CI; the scan insertion of the clock check on the sign-off's
+       parasitics (r21, r22).
+   * - D2
+     - Once the ECO patches are folded into ``rtl/`` and ``tb/``, the patch step of the ECO
+       fails, which breaks ``make ci``, ``make signoff`` and ``make handoff``. Releases 1.0 and
+       1.1 hold the bench before the patch, so their lock check fails under the new testbench
+       lock.
+     - major
+     - The folding commit takes the ECO targets out of ``ci``, ``signoff`` and ``handoff``, and
+       the single-edge test of release 1.0's limit becomes ``make edge-loss-check``. The
+       README's table of releases gives each release's commit and rebuild, judged against the
+       locked limits of its time.
+     - ``make ci`` at the release commit (r22); the table of releases.
+   * - D3
+     - An outline scaled from the total area at 62% shrinks the lane fences by about 2.6% while
+       the macros and channels keep their size. The fences are already 79 to 80% full against
+       the floorplan check's 80%, and a spare cluster adds about 1.25%, so the fullest fence
+       fails the check.
+     - major
+     - The fences are derived from the fullest lane, spares included, within the check's limit,
+       and the outline from the fences, the north row and the channels. The resulting
+       utilization is stated with the region that decides it.
+     - The floorplan check in CI, which counts spare cells in the lane fill; the derivation in
+       the plan, section Outline (r21, r22).
+   * - D4
+     - Nothing would show that the spares can serve a metal-only ECO. A spare flop with a tied
+       clock is no tree sink, so using it later adds one, which a frozen ``clock_tree`` counts,
+       and a dont_touch on spare flops stops the tree builder.
+     - major
+     - Spare flops are clocked from the start by a leaf of their domain's tree, the plan says
+       how scan treats them, and they are protected only once the tree is built. Release 2.1
+       is to be a metal-only ECO on these spares with ``base_layers``, ``placement`` and
+       ``clock_tree`` frozen.
+     - The floorplan check's spare count by region, kind, tie load and clock, seen failing on
+       a layout without the clusters of lane 5 (``make check-tests``); the spare flops on tree
+       leaves in the clock check (r22).
+   * - D5
+     - Files written from the release 1.1 database would fail the 2.0 sign-off: the drop
+       analysis's feed points lie past the new core edge, and ``runs/signoff.csv`` holds
+       123,630 cells against about 118,000, outside the record check's 2%.
+     - major
+     - Both are written again from the 2.0 database, the feed points by ``make signoff`` before
+       the sign-off, and the figures by a run with ``--record``.
+     - ``make signoff`` in a clean checkout of the release commit (r22).
