@@ -213,8 +213,16 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set joined [assign_lane_cells $block $groups $lane_spread_fanout]
-puts "lane and history groups: $seeded cells by name, $joined more by connection"
+
+set filters [lmap filter [dict keys $history_filters] { string cat history $filter }]
+set cones [assign_filter_cones $groups $filters fanout]
+incr cones [assign_filter_cones $groups $filters fanin]
+
+# The spread by neighbours would label shared history control by the first filter that it meets
+# and send it through that filter's fence, so it serves the lanes alone.
+set lanes [dict filter $groups key lane*]
+set joined [assign_lane_cells $block $lanes $lane_spread_fanout]
+puts "lane and history groups: $seeded cells by name, $cones in filter cones, $joined more in lanes by connection"
 dict for {name group} $groups {
     set area 0.0
     foreach inst [$group getInsts] {

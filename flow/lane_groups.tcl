@@ -1,6 +1,6 @@
-# Cells join the placement group of a lane or history filter when every
-# labelled neighbour over nets of low fanout belongs to that group. Registers
-# outside the groups, macros and cells that meet two groups are labelled shared
+# Cells join the placement group of a lane when every labelled neighbour over
+# nets of low fanout belongs to that group. Registers outside the lanes, macros,
+# members of other groups and cells that meet two groups are labelled shared
 # and stay outside the fences.
 # Labels spread one logic level a round from both sides, so a path between a
 # lane and shared logic is split near its middle. Once cells are placed, a cell
@@ -10,9 +10,9 @@ proc assign_lane_cells { block groups max_fanout { reach -1 } } {
     array set neighbours {}
     foreach inst [$block getInsts] {
         set group [$inst getGroup]
-        if { $group ne "NULL" } {
+        if { $group ne "NULL" && [dict exists $groups [$group getName]] } {
             set label($inst) [$group getName]
-        } elseif { [$inst isBlock] || [is_register $inst] } {
+        } elseif { $group ne "NULL" || [$inst isBlock] || [is_register $inst] } {
             set label($inst) shared
         }
     }
@@ -98,4 +98,126 @@ proc near_fence { inst group reach } {
         }
     }
     return 0
+}
+
+# A history filter's group takes the logic that serves that filter alone: cells whose loads all
+# lie in the filter (fanout) and cells fed only by it (fanin), however deep behind the shared
+# control. Repair rebuilds inverter trees and can give a gate of one filter the loads of another,
+# so on the fanout side such a gate moves to the group of its loads. Cells in no group join only
+# within reach of the fence.
+proc assign_filter_cones { groups names side { reach -1 } } {
+    set back [expr { $side eq "fanout" ? "cell_drivers" : "cell_loads" }]
+    set ahead [expr { $side eq "fanout" ? "cell_loads" : "cell_drivers" }]
+    array set owner {}
+    foreach name $names {
+        set group [dict get $groups $name]
+        set frontier [$group getInsts]
+        while { [llength $frontier] > 0 } {
+            set next {}
+            foreach inst $frontier {
+                foreach cell [$back $inst] {
+                    if { $cell eq "port" } {
+                        continue
+                    }
+                    set current [$cell getGroup]
+                    if { [[$cell getMaster] getType] ne "CORE" || [is_register $cell] || ($current ne "NULL"
+                            && ($side eq "fanin" || [$current getName] ni $names)) } {
+                        continue
+                    }
+                    if { ![info exists owner($cell)] } {
+                        set owner($cell) $name
+                        if { $current eq "NULL" && $reach >= 0 && ![near_fence $cell $group $reach] } {
+                            set owner($cell) shared
+                        }
+                        lappend next $cell
+                    } elseif { $owner($cell) ne $name && $owner($cell) ne "shared" } {
+                        set owner($cell) shared
+                        lappend next $cell
+                    }
+                }
+            }
+            set frontier $next
+        }
+    }
+
+    # drop cells that meet logic outside their filter until none is left
+    set changed 1
+    while { $changed } {
+        set changed 0
+        foreach cell [array names owner] {
+            set name $owner($cell)
+            if { $name eq "shared" } {
+                continue
+            }
+            foreach other [$ahead $cell] {
+                if { $other eq "port" } {
+                    set keep 0
+                } elseif { [info exists owner($other)] } {
+                    set keep [expr { $owner($other) eq $name }]
+                } else {
+                    set group [$other getGroup]
+                    set keep [expr { $group ne "NULL" && [$group getName] eq $name }]
+                }
+                if { !$keep } {
+                    set owner($cell) shared
+                    set changed 1
+                    break
+                }
+            }
+        }
+    }
+
+    set added 0
+    foreach cell [array names owner] {
+        set name $owner($cell)
+        set current [$cell getGroup]
+        if { $name eq "shared" || ($current ne "NULL" && [$current getName] eq $name) } {
+            continue
+        }
+        if { $current ne "NULL" } {
+            $current removeInst $cell
+        }
+        [dict get $groups $name] addInst $cell
+        incr added
+    }
+    return $added
+}
+
+# cells on the signal nets into and out of a cell; a port stands as "port"
+proc cell_drivers { inst } {
+    set cells {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { ![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" } {
+            continue
+        }
+        if { [$net getBTermCount] > 0 } {
+            lappend cells port
+        }
+        foreach other [$net getITerms] {
+            if { [$other isOutputSignal] } {
+                lappend cells [$other getInst]
+            }
+        }
+    }
+    return $cells
+}
+
+proc cell_loads { inst } {
+    set cells {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { ![$iterm isOutputSignal] || $net eq "NULL" } {
+            continue
+        }
+        if { [$net getBTermCount] > 0 } {
+            lappend cells port
+        }
+        foreach other [$net getITerms] {
+            if { [$other isInputSignal] } {
+                lappend cells [$other getInst]
+            }
+        }
+    }
+    return $cells
 }

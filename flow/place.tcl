@@ -90,8 +90,12 @@ puts "repair_design: [expr { [clock seconds] - $stage_start }] s"
 
 # buffers that repair put inside a fence join its group
 set reach [expr { round($lane_channel * [[ord::get_db_tech] getDbUnitsPerMicron]) }]
-set joined [assign_lane_cells $block $groups $lane_spread_fanout $reach]
-puts "lane groups: $joined buffers and cells joined after repair"
+set filters [lmap filter [dict keys $history_filters] { string cat history $filter }]
+set cones [assign_filter_cones $groups $filters fanout $reach]
+incr cones [assign_filter_cones $groups $filters fanin $reach]
+set lanes [dict filter $groups key lane*]
+set joined [assign_lane_cells $block $lanes $lane_spread_fanout $reach]
+puts "groups after repair: $cones buffers and cells in filter cones, $joined in lanes"
 
 set stage_start [clock seconds]
 detailed_placement
