@@ -174,3 +174,60 @@ Open
   the post-route setup against release 1.1's +0.273 ns and the sign-off were not run.
 - The floorplan check's good case in ``tests/cases`` has the release outline, so its outline
   line fails on the derived die until the cases are written again from the new floorplan.
+
+History carry logic at placement
+--------------------------------
+
+With the kit's via and wire resistance in the estimates (r19), the placement's estimate of
+``core_clk`` fell to -6.457 ns at 98 ends, all in the carry logic of filter 1 and started at
+``u_history.shift``. The carry gates were in no fence. The neighbour spread gives a cell a
+filter's label only when no other label meets it, and the shared shift amount enters the
+shifters at their first level, so the whole shifter and adder cone stayed unlabelled. The
+legalizer then put those gates and their repair buffers outside the exclusive fences, below the
+stack or in the one row under the next fence, and the cone ran between them::
+
+     1    0.182    0.220    0.343    6.279 v load_slew21748/X (sg13g2_buf_4)       y =  741 um
+     2    0.200    2.988    2.584    8.862 ^ _138682_/Y (sg13g2_o21ai_1)          y =  741 um
+     1    0.179    2.263    3.019   11.881 v _138683_/Y (sg13g2_a22oi_1)          y = 1062 um
+     2    0.196    0.258    0.875   12.756 v load_slew21891/X (sg13g2_buf_4)      y =  790 um
+                   0.191    0.001   13.659 ^ u_history.carries[1][33]$_DFFE_PP_/D
+
+The moved buffers left ``_138682_`` at 2.99 ns, over the library's 2.507 ns limit.
+
+Each filter's group now takes, after the registers named in ``history_filters``, every cell
+whose loads all lie in the filter and every cell fed only by that filter. Both are taken again
+after the placement's repair, and a gate already in one filter's group moves to another when
+repair has given it only that filter's loads, because repair rebuilds the netlist's inverter
+trees without regard to the fences. The neighbour spread now serves the lanes alone. It had
+labelled shared control by the first filter it met, so the path from ``u_history.state`` to
+``u_history.u_sw_port.wait_count`` ran under the stack, through the fences of filters 1 and 0 and
+back (-0.868 ns). The shared registers and the gates that feed several filters are now placed
+together below the stack.
+
+=============================================  ==============  ==============
+Figure                                         Before          After
+=============================================  ==============  ==============
+placement estimate, ``core_clk``               -6.457 ns       -0.025 ns
+failing ends, TNS                              98, -226.6 ns   2, -0.048 ns
+worst history end at placement                 -6.457 ns       +0.22 ns
+history fences at placement                    40, 44, 46%     40, 45, 47%
+lane fill at placement, fullest                79.8%           79.9%
+``core_clk`` gated sinks, tree stage, slow     2.000-2.039 ns  2.063-2.125 ns
+``core_clk`` tree levels, buffers              13, 2,907       16, 3,375
+``scan_clk`` core sinks, tree stage, slow      2.190-2.228 ns  2.253-2.336 ns
+after the tree: setup, func, slow              +0.242 ns       +0.262 ns
+after the tree: hold, fast                     +0.150 ns       +0.150 ns
+=============================================  ==============  ==============
+
+The two ends left are ``u_peak_merge.g_group[1].g_select.u_select.best_data``, behind a select
+tree that repair built from ``sg13g2_inv_1`` at 1.0 to 1.2 ns slew. The tree stage's repair
+closes them, so ``place_setup_core_clk`` stays in ``signoff/pending``.
+
+A slew limit of 1 ns for the placement's repair alone (``set_max_transition`` before
+``repair_design``) was tried and not kept. On the head's grouping it gave -1.438 ns at 6 ends,
+because the legalizer still moved the buffers out of the fences. With the new groups it gave
++0.218 ns, but it added 1,472 cells (13,850 um2), filled lane 0 to 80.0%, and after legalization
+65 pins were still over the 1 ns limit.
+
+The deeper core tree (16 levels against 13) was not traced. The scan insertion keeps 0.36 ns
+under its 2.7 ns limit. Global route, detailed routing and the sign-off were not run.
