@@ -58,7 +58,7 @@ HANDOFF_LAYOUT ?= $(FINAL_LAYOUT)
 CHECKED_NETLIST ?= $(PLACED_NETLIST)
 BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: all model cases unit bench bench-sim synth kept-registers edge-loss-check outline floorplan scan pdn place cts groute \
+.PHONY: all model cases unit bench bench-sim synth kept-registers edge-loss-check outline outline-check floorplan scan pdn place cts groute \
     route picture \
     early early-synth gds routed-picture figure congestion signoff-release signoff-extra topmetal2-check \
     latency-check check-tests route-slack-check power-sources parasitics-check \
@@ -145,6 +145,12 @@ pnr_stage = $(PNR_ENV) $(call pnr_run,$(PNR_DIR)/$(1).log,flow/$(2).tcl) > /dev/
 # again on the placed layout and the one after global route, then derives the settings
 flow/outline.tcl: flow/outline.json flow/outline.py signoff/$(TOP).limits.toml
 	$(PYTHON) flow/outline.py derive
+
+# the committed outline must be what the derivation gives from the committed measurement
+outline-check:
+	mkdir -p $(BUILD)/outline
+	$(PYTHON) flow/outline.py derive --out $(BUILD)/outline/outline.tcl
+	diff flow/outline.tcl $(BUILD)/outline/outline.tcl
 
 outline: $(PLACED_DEF) $(PNR_DIR)/groute.odb
 	$(PYTHON) flow/outline.py measure --place $(PLACED_DEF) --final $(PNR_DIR)/groute.def \
@@ -468,7 +474,7 @@ handoff-check-tests: handoff-views
 	    tests/handoff_check_test.sh env $(call pnr_run,/dev/null,)
 
 # the flow through detailed routing, its checks, and equivalence of the routed netlist
-ci: model unit check-tests bench bench-sim edge-loss-check synth place early layout-check floorplan-check \
+ci: model unit check-tests bench bench-sim edge-loss-check outline-check synth place early layout-check floorplan-check \
     slack-check route route-slack-check gds handoff handoff-check-tests topmetal2-check clock-check latency-check
 	$(MAKE) scan-check reset-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_LAYOUT).v
