@@ -12,7 +12,7 @@ module correlator (
 
     logic signed [12:0] difference_in;
     logic signed [12:0] line_sum [32];
-    logic [12:1]        line_difference [32];
+    logic [11:0]        line_difference [32];
     logic signed [12:0] difference [32];
     logic [31:0]        swap;
     logic [31:0]        negate_i;
@@ -32,8 +32,8 @@ module correlator (
 
     // every tap adds +-(yI + yQ) to one output and +-(yI - yQ) to the other, so
     // the line holds the sum and the difference. Both fit 13 bits for 12-bit samples.
-    // They have the same low bit, so the difference line keeps bits 12:1 and takes
-    // bit 0 from the sum line.
+    // They have the same low bit, so the difference line keeps bits 12:1 (as 11:0)
+    // and takes bit 0 from the sum line.
     assign difference_in = 13'(y_i - y_q);
 
     always_ff @(posedge clk) begin
