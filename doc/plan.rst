@@ -401,9 +401,9 @@ registers and named cells lie. The script places the region's cluster at the den
 square of the unit's registers on the region's clock, and counts a grid cluster only with twice
 the cells above.
 
-The present floorplan takes 86 clusters (83 from the grid, 3 for regions), 1,892 cells and
-28,087 um2, which is 1.28% of the other cells' area at placement (2.19 mm2). The lanes hold 3 to
-6 clusters each, and every point of the rows lies within 190 um of a cluster. The spares must
+The release 2.0 floorplan takes 85 clusters, 1,870 cells and 27,760 um2, which is 1.29% of the
+other cells' area at placement (run r22). The lanes hold 3 to 6 clusters each, and every point of
+the rows lies within 192 um of a cluster. The spares must
 stay within 1 to 1.5% of the cell area. A floorplan that needs more is corrected in the mix,
 not in the reach.
 
