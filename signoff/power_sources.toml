@@ -240,8 +240,8 @@ sources.VDD = [
     ["TopMetal1", 1356.760, 1575.000],
     ["TopMetal1", 1356.760, 1725.000],
     ["TopMetal1", 1356.760, 1875.000],
-    ["TopMetal1", 1381.040, 1725.000],
-    ["TopMetal1", 1381.040, 1875.000],
+    ["TopMetal1", 1385.600, 1725.000],
+    ["TopMetal1", 1385.600, 1875.000],
     ["TopMetal1", 1432.360, 75.000],
     ["TopMetal1", 1432.360, 225.000],
     ["TopMetal1", 1432.360, 375.000],
@@ -621,7 +621,7 @@ sources.VSS = [
     ["TopMetal1", 487.360, 1575.000],
     ["TopMetal1", 487.360, 1725.000],
     ["TopMetal1", 487.360, 1875.000],
-    ["TopMetal1", 516.920, 1875.000],
+    ["TopMetal1", 514.640, 1875.000],
     ["TopMetal1", 562.960, 75.000],
     ["TopMetal1", 562.960, 225.000],
     ["TopMetal1", 562.960, 375.000],
@@ -925,8 +925,8 @@ sources.VSS = [
     ["TopMetal1", 2226.160, 1575.000],
     ["TopMetal1", 2226.160, 1725.000],
     ["TopMetal1", 2226.160, 1875.000],
-    ["TopMetal1", 2254.280, 1725.000],
-    ["TopMetal1", 2254.280, 1875.000],
+    ["TopMetal1", 2249.720, 1725.000],
+    ["TopMetal1", 2249.720, 1875.000],
     ["TopMetal1", 2301.760, 75.000],
     ["TopMetal1", 2301.760, 225.000],
     ["TopMetal1", 2301.760, 375.000],
