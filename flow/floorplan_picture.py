@@ -26,6 +26,7 @@ UNITS = [
     ("scheduler", "scheduler, config", "#bcbd22", r"u_(scheduler|config_regs)"),
     ("ahb", "AHB slave", "#e15acf", r"u_ahb_slave"),
     ("control", "clocks, stop", "#6b2737", r"u_(clock_reset|stop_control)"),
+    ("spare", "spare cells", "#000000", r"spare_"),
 ]
 SRAM_COLOUR = "#8a8a8a"
 OTHER_COLOUR = "#dadada"
@@ -257,8 +258,11 @@ def draw(design, sizes, label, mux, gate, trunk, args):
     columns = len(column_starts)
     entries = [("SRAM", "sram")] + [(text, key) for key, text, _, _ in UNITS] + [("clock buffers", "other")]
     rows = (len(entries) + columns - 1) // columns + 1
+    # the run's name goes beside a last row of one or two units, else on a row of its own
+    run_row = rows - 1
     if len(entries) % columns not in (1, 2):
-        sys.exit("the legend's last row of units must leave room for the run's name")
+        rows += 1
+        run_row = rows - 1
     row_height = 16 * scale
     legend_height = (rows + 1) * row_height
     box = db.DBox(die.left - margin, die.bottom - margin - legend_height, die.right + margin, die.top + margin)
@@ -323,7 +327,7 @@ def draw(design, sizes, label, mux, gate, trunk, args):
         shapes[key].insert(db.DBox(x, y - swatch / 2, x + swatch, y + swatch / 2))
         picture.text(texts, text, x + swatch * 1.5, y)
     if args.run:
-        picture.text(texts, args.run, die.right, top - (rows - 1) * row_height, "right")
+        picture.text(texts, args.run, die.right, top - run_row * row_height, "right")
     y = top - rows * row_height
     for lane in range(len(LANE_COLOURS)):
         x = die.left + lane * swatch
