@@ -4,21 +4,21 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN ortler_nbm ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 3100000 1950000 ) ;
-ROW ROW_BOTTOM CoreSite 20160 22680 N DO 6374 BY 1 STEP 480 0 ;
-ROW ROW_TOP CoreSite 20160 1924020 FS DO 6374 BY 1 STEP 480 0 ;
+DIEAREA ( 0 0 ) ( 3104000 1945000 ) ;
+ROW ROW_BOTTOM CoreSite 20160 22680 N DO 6383 BY 1 STEP 480 0 ;
+ROW ROW_TOP CoreSite 20160 1920240 N DO 6383 BY 1 STEP 480 0 ;
 COMPONENTS 11 ;
     - u_cap_mem0.u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 20160 22680 ) FS + HALO 20000 20000 20000 20000 ;
     - u_cap_mem1.u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 766080 22680 ) FS + HALO 20000 20000 20000 20000 ;
     - u_cap_mem2.u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 20160 343980 ) E + HALO 20000 20000 20000 20000 ;
     - u_cap_mem3.u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 766080 343980 ) N + HALO 20000 20000 20000 20000 ;
-    - u_history.u_hist_mem0.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 2294880 1462860 ) N + HALO 20000 20000 20000 20000 ;
-    - u_history.u_hist_mem1.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 2294880 1262520 ) N + HALO 20000 20000 20000 20000 ;
-    - u_history.u_hist_mem2.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 2294880 1062180 ) N + HALO 20000 20000 20000 20000 ;
-    - u_peak_merge.u_peak_mem0.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 1430400 1735020 ) N + HALO 20000 20000 20000 20000 ;
-    - u_peak_merge.u_peak_mem1.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 2294880 1735020 ) N + HALO 20000 20000 20000 20000 ;
-    - u_search_control.u_hyp_mem.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 565920 1735020 ) N + HALO 20000 20000 20000 20000 ;
-    - u_search_control.u_uw_mem.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 69120 1806840 ) N + HALO 20000 20000 20000 20000 ;
+    - u_history.u_hist_mem0.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 2299200 1459080 ) N + HALO 20000 20000 20000 20000 ;
+    - u_history.u_hist_mem1.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 2299200 1186920 ) N + HALO 20000 20000 20000 20000 ;
+    - u_history.u_hist_mem2.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 2299200 914760 ) N + HALO 20000 20000 20000 20000 ;
+    - u_peak_merge.u_peak_mem0.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 1434720 1731240 ) N + HALO 20000 20000 20000 20000 ;
+    - u_peak_merge.u_peak_mem1.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 2299200 1731240 ) N + HALO 20000 20000 20000 20000 ;
+    - u_search_control.u_hyp_mem.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 570240 1731240 ) N + HALO 20000 20000 20000 20000 ;
+    - u_search_control.u_uw_mem.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 73440 1803060 ) N + HALO 20000 20000 20000 20000 ;
 END COMPONENTS
 PINS 281 ;
     - ahb_haddr[0] + NET ahb_haddr[0] + DIRECTION INPUT + USE SIGNAL
@@ -480,11 +480,11 @@ PINS 281 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 959700 ) N ;
+        + FIXED ( 500 957180 ) N ;
     - core_rst_n + NET core_rst_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 899640 ) N ;
+        + FIXED ( 500 897120 ) N ;
     - fab_clk + NET fab_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal2 ( -100 -500 ) ( 100 500 )
@@ -492,7 +492,7 @@ PINS 281 ;
     - fab_rst_n + NET fab_rst_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 919800 ) N ;
+        + FIXED ( 500 917280 ) N ;
     - iq_i[0] + NET iq_i[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal2 ( -100 -500 ) ( 100 500 )
@@ -864,139 +864,139 @@ PINS 281 ;
     - scan_clk + NET scan_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 989940 ) N ;
+        + FIXED ( 500 987420 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1347780 ) N ;
+        + FIXED ( 500 1345260 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1355760 ) N ;
+        + FIXED ( 500 1353240 ) N ;
     - scan_in[10] + NET scan_in[10] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1435980 ) N ;
+        + FIXED ( 500 1433460 ) N ;
     - scan_in[11] + NET scan_in[11] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1443960 ) N ;
+        + FIXED ( 500 1441440 ) N ;
     - scan_in[12] + NET scan_in[12] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1451940 ) N ;
+        + FIXED ( 500 1449420 ) N ;
     - scan_in[13] + NET scan_in[13] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1459920 ) N ;
+        + FIXED ( 500 1457400 ) N ;
     - scan_in[14] + NET scan_in[14] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1467900 ) N ;
+        + FIXED ( 500 1465380 ) N ;
     - scan_in[15] + NET scan_in[15] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1475880 ) N ;
+        + FIXED ( 500 1473360 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1363740 ) N ;
+        + FIXED ( 500 1361220 ) N ;
     - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1371720 ) N ;
+        + FIXED ( 500 1369200 ) N ;
     - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1379700 ) N ;
+        + FIXED ( 500 1377180 ) N ;
     - scan_in[4] + NET scan_in[4] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1387680 ) N ;
+        + FIXED ( 500 1385160 ) N ;
     - scan_in[5] + NET scan_in[5] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1395660 ) N ;
+        + FIXED ( 500 1393140 ) N ;
     - scan_in[6] + NET scan_in[6] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1403640 ) N ;
+        + FIXED ( 500 1401120 ) N ;
     - scan_in[7] + NET scan_in[7] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1411620 ) N ;
+        + FIXED ( 500 1409100 ) N ;
     - scan_in[8] + NET scan_in[8] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1419600 ) N ;
+        + FIXED ( 500 1417500 ) N ;
     - scan_in[9] + NET scan_in[9] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1428000 ) N ;
+        + FIXED ( 500 1425480 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1483860 ) N ;
+        + FIXED ( 500 1481340 ) N ;
     - scan_out[10] + NET scan_out[10] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1563660 ) N ;
+        + FIXED ( 500 1561140 ) N ;
     - scan_out[11] + NET scan_out[11] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1571640 ) N ;
+        + FIXED ( 500 1569120 ) N ;
     - scan_out[12] + NET scan_out[12] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1579620 ) N ;
+        + FIXED ( 500 1577100 ) N ;
     - scan_out[13] + NET scan_out[13] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1587600 ) N ;
+        + FIXED ( 500 1585500 ) N ;
     - scan_out[14] + NET scan_out[14] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1596000 ) N ;
+        + FIXED ( 500 1593480 ) N ;
     - scan_out[15] + NET scan_out[15] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1603980 ) N ;
+        + FIXED ( 500 1601460 ) N ;
     - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1491840 ) N ;
+        + FIXED ( 500 1489320 ) N ;
     - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1499820 ) N ;
+        + FIXED ( 500 1497300 ) N ;
     - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1507800 ) N ;
+        + FIXED ( 500 1505280 ) N ;
     - scan_out[4] + NET scan_out[4] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1515780 ) N ;
+        + FIXED ( 500 1513260 ) N ;
     - scan_out[5] + NET scan_out[5] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1523760 ) N ;
+        + FIXED ( 500 1521240 ) N ;
     - scan_out[6] + NET scan_out[6] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1531740 ) N ;
+        + FIXED ( 500 1529220 ) N ;
     - scan_out[7] + NET scan_out[7] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1539720 ) N ;
+        + FIXED ( 500 1537200 ) N ;
     - scan_out[8] + NET scan_out[8] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1547700 ) N ;
+        + FIXED ( 500 1545180 ) N ;
     - scan_out[9] + NET scan_out[9] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1555680 ) N ;
+        + FIXED ( 500 1553160 ) N ;
     - smp_clk + NET smp_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal2 ( -100 -500 ) ( 100 500 )
@@ -1004,146 +1004,146 @@ PINS 281 ;
     - smp_rst_n + NET smp_rst_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 909720 ) N ;
+        + FIXED ( 500 907200 ) N ;
     - stop_ack + NET stop_ack + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1037820 ) N ;
+        + FIXED ( 500 1035300 ) N ;
     - stop_req + NET stop_req + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1029840 ) N ;
+        + FIXED ( 500 1027320 ) N ;
     - test_mode + NET test_mode + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1339800 ) N ;
+        + FIXED ( 500 1337280 ) N ;
     - tune_ack + NET tune_ack + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1307880 ) N ;
+        + FIXED ( 500 1305360 ) N ;
     - tune_beam[0] + NET tune_beam[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1067640 ) N ;
+        + FIXED ( 500 1065120 ) N ;
     - tune_beam[1] + NET tune_beam[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1075620 ) N ;
+        + FIXED ( 500 1073100 ) N ;
     - tune_beam[2] + NET tune_beam[2] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1083600 ) N ;
+        + FIXED ( 500 1081500 ) N ;
     - tune_beam[3] + NET tune_beam[3] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1092000 ) N ;
+        + FIXED ( 500 1089480 ) N ;
     - tune_beam[4] + NET tune_beam[4] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1099980 ) N ;
+        + FIXED ( 500 1097460 ) N ;
     - tune_beam[5] + NET tune_beam[5] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1107960 ) N ;
+        + FIXED ( 500 1105440 ) N ;
     - tune_freq[0] + NET tune_freq[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1115940 ) N ;
+        + FIXED ( 500 1113420 ) N ;
     - tune_freq[10] + NET tune_freq[10] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1195740 ) N ;
+        + FIXED ( 500 1193220 ) N ;
     - tune_freq[11] + NET tune_freq[11] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1203720 ) N ;
+        + FIXED ( 500 1201200 ) N ;
     - tune_freq[12] + NET tune_freq[12] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1211700 ) N ;
+        + FIXED ( 500 1209180 ) N ;
     - tune_freq[13] + NET tune_freq[13] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1219680 ) N ;
+        + FIXED ( 500 1217160 ) N ;
     - tune_freq[14] + NET tune_freq[14] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1227660 ) N ;
+        + FIXED ( 500 1225140 ) N ;
     - tune_freq[15] + NET tune_freq[15] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1235640 ) N ;
+        + FIXED ( 500 1233120 ) N ;
     - tune_freq[16] + NET tune_freq[16] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1243620 ) N ;
+        + FIXED ( 500 1241100 ) N ;
     - tune_freq[17] + NET tune_freq[17] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1251600 ) N ;
+        + FIXED ( 500 1249500 ) N ;
     - tune_freq[18] + NET tune_freq[18] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1260000 ) N ;
+        + FIXED ( 500 1257480 ) N ;
     - tune_freq[19] + NET tune_freq[19] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1267980 ) N ;
+        + FIXED ( 500 1265460 ) N ;
     - tune_freq[1] + NET tune_freq[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1123920 ) N ;
+        + FIXED ( 500 1121400 ) N ;
     - tune_freq[20] + NET tune_freq[20] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1275960 ) N ;
+        + FIXED ( 500 1273440 ) N ;
     - tune_freq[21] + NET tune_freq[21] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1283940 ) N ;
+        + FIXED ( 500 1281420 ) N ;
     - tune_freq[22] + NET tune_freq[22] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1291920 ) N ;
+        + FIXED ( 500 1289400 ) N ;
     - tune_freq[23] + NET tune_freq[23] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1299900 ) N ;
+        + FIXED ( 500 1297380 ) N ;
     - tune_freq[2] + NET tune_freq[2] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1131900 ) N ;
+        + FIXED ( 500 1129380 ) N ;
     - tune_freq[3] + NET tune_freq[3] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1139880 ) N ;
+        + FIXED ( 500 1137360 ) N ;
     - tune_freq[4] + NET tune_freq[4] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1147860 ) N ;
+        + FIXED ( 500 1145340 ) N ;
     - tune_freq[5] + NET tune_freq[5] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1155840 ) N ;
+        + FIXED ( 500 1153320 ) N ;
     - tune_freq[6] + NET tune_freq[6] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1163820 ) N ;
+        + FIXED ( 500 1161300 ) N ;
     - tune_freq[7] + NET tune_freq[7] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1171800 ) N ;
+        + FIXED ( 500 1169280 ) N ;
     - tune_freq[8] + NET tune_freq[8] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1179780 ) N ;
+        + FIXED ( 500 1177260 ) N ;
     - tune_freq[9] + NET tune_freq[9] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1187760 ) N ;
+        + FIXED ( 500 1185240 ) N ;
     - tune_req + NET tune_req + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1059660 ) N ;
+        + FIXED ( 500 1057140 ) N ;
 END PINS
 END DESIGN
