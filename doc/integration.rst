@@ -5,6 +5,47 @@ These notes give what the chip needs to place, connect and time Ortler-NBM. The 
 their protocols are in the interface manual, the resets and stops in the reset and clock-stop
 specification.
 
+Changes in release 2.0
+----------------------
+
+Release 2.0 keeps the function, the ports, the pin edges and pin order and the eleven SRAMs of
+release 1.1. The watchdog of release 1.1 is now part of the RTL, and registers that repeated
+another register or held a constant were removed from it. What changes for the chip, with the
+figures of the release 2.0 layout (run r22):
+
+===================  ============================  ============================
+Item                 Release 1.1                   Release 2.0
+===================  ============================  ============================
+die                  3,100 x 1,950 um, 6.045 mm2   3,104 x 1,945 um, 6.037 mm2
+``rpt_data[21:19]``  registered, always 0          constant 0 from a tie cell
+spare cells          none                          87 clusters, 1,914 cells
+hand-off SPEF        vias at 2 ohm per cut         vias at 20 ohm per cut
+===================  ============================  ============================
+
+The outline is derived from the placed release 2.0 netlist. The fullest lane sets the lane
+fences, and the die is the smallest near 1.6:1 that holds them (plan, section Outline).
+
+Every pin keeps its edge, layer, shape and order. The pins of the south edge keep their
+coordinates. The 73 pins of the west edge lie 2.52 um further south, except ``tune_beam[2]``,
+``tune_freq[17]``, ``scan_in[8]`` and ``scan_out[13]``, which lie 2.10 um further south. These
+figures compare the pin positions in the DEF of the two routed layouts.
+
+``rpt_data[21:19]`` were always 0 in release 1.1. They are now driven low from a tie cell through
+a buffer, and the Liberty models give them no timing arc, so the chip's timer finds no path to
+them.
+
+The spare-cell clusters of 22 cells stand over the whole standard-cell area, 3 to 6 in each lane
+fence, and every point of that area lies within about 192 um of one. They take 28,414 um2, 1.32%
+of the area of the other cells. The chip sees none of them. They connect to no port, are in no
+scan chain, have their inputs tied and their outputs open, and give no arc in the Liberty models.
+They do appear in both netlists (``spare_*``), and their flip-flops are sinks of the clock
+trees (249 on ``core_clk``, 6 on ``fab_clk`` and 6 on ``smp_clk``), which the arrivals in these
+notes include.
+
+The hand-off SPEF now comes from the corrected extraction, which counts each via with the cut
+resistance of the kit's LEF (section Corners and parasitics). On the release 1.1 layout this gave
+5.1 times the resistance on the clock nets and 4.4 times over the signal nets (run r19).
+
 Views
 -----
 
@@ -32,7 +73,7 @@ Both netlists leave out the fill cells, which have no pins but the supplies.
 Abstract
 ~~~~~~~~
 
-The LEF gives the die of 3,100 x 1,950 um with its origin at the lower left corner. The 281
+The LEF gives the die of 3,104 x 1,945 um with its origin at the lower left corner. The 281
 signal pins lie on the die's edge, on Metal2 along the south edge and on Metal3 along the west
 edge, in the order of the pin section below, and carry the antenna areas of the wires behind
 them. ``VDD`` and ``VSS`` are pins on the TopMetal1 straps, 254 shapes in all. Metal1 to Metal5
@@ -58,15 +99,27 @@ capacitance unit scaled by 1.12 and 0.88, as the sign-off's timing does. Resista
 every corner. The typical SPEF is the flow's extraction unchanged.
 
 Each via counts with the cut resistance of the kit's LEF (20 ohm on Via1 to Via4), as in the
-sign-off's extraction. On the release 1.1 layout the flow's extraction and the sign-off's agree
-within 0.5% in resistance over the clock nets and over all nets. The flow's extraction has 7.5%
-more capacitance on the clock nets and 3% more over all nets, because it also counts the via
-landings and pin access patches. Timed on both, every clock pin arrives later on the hand-off SPEF,
-by at most 23 ps (slow), 13 ps (typical) and 8 ps (fast). The worst setup slack of each mode
-differs by at most 45 ps (slow), 25 ps (typical) and 13 ps (fast), and hold agrees within 8 ps at
-every corner (run r19). Where these margins count, the chip should extract the block from its GDS
-with the kit's rules. ``make parasitics-check`` repeats the comparison for a routed layout and a
-sign-off parasitics folder.
+sign-off's extraction. On the release 2.0 layout (run r22) the flow's extraction and the
+sign-off's agree within 0.5% in resistance over the clock nets and over all nets. The flow's
+extraction has 7.7% more capacitance on the 2,756 clock nets and 3.0% more over all nets, because
+it also counts the via landings and pin access patches. Timed on both with the same constraints,
+every clock pin arrives later on the hand-off SPEF. The flow's figure minus the sign-off's, in ps,
+is:
+
+======  ===============  ===============  ===============  ==========  ===========  ==========
+Corner  Clock pin        ``core_clk``     ``core_clk``     Worst       Worst        Worst hold
+        arrival          insertion        skew             setup func  setup shift
+======  ===============  ===============  ===============  ==========  ===========  ==========
+slow    +2 to +20        +15              +6               +1.2        -47.5        +7.7
+typ     +1 to +12        +9               +3               -13.1       -29.2        +7.2
+fast    +1 to +8         +5               0                -6.2        -17.3        +1.4
+======  ===============  ===============  ===============  ==========  ===========  ==========
+
+``scan_clk`` differs from ``core_clk`` by 1 ps at most. The worst setup slack of a single path
+group differs by up to 53 ps (the asynchronous paths at the slow corner), and hold agrees within
+8 ps for every path group at every corner. Where these margins count, the chip should extract the
+block from its GDS with the kit's rules. ``make parasitics-check`` repeats the comparison for a
+routed layout and a sign-off parasitics folder.
 
 Timing models and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -89,16 +142,17 @@ subtracts the mean of the two. The register and its arrivals are named in a comm
 first budget that uses them. Since the arrivals differ between corners, each corner has its own
 SDC. The SDC sets no input drivers.
 
-The early and late arrivals at the reference registers of run r12, in ns, are:
+The early and late arrivals at the reference registers of the release 2.0 layout (run r22), in
+ns, are:
 
 ============  ======================================  =====================
 Mode, corner  ``core_clk`` (``scan_clk`` in shift)    ``fab_clk``
 ============  ======================================  =====================
-func, slow    1.821, 2.012                            0.658, 0.727
-func, typ     1.146, 1.267                            0.415, 0.458
-func, fast    0.767, 0.847                            0.280, 0.310
-shift, slow   1.909, 2.110                            --
-shift, fast   0.809, 0.894                            --
+func, slow    1.876, 2.074                            0.658, 0.727
+func, typ     1.219, 1.347                            0.423, 0.467
+func, fast    0.843, 0.932                            0.293, 0.323
+shift, slow   1.962, 2.169                            --
+shift, fast   0.883, 0.976                            --
 ============  ======================================  =====================
 
 Read-back checks
@@ -145,12 +199,12 @@ undriven and view   1 ps        the SDC is written with six digits and the netli
 undriven and view,  100 ps      the timer credits each output path with the clock path that its
 at the outputs                  launch shares with the reference register, which one number can't
                                 carry, and the mean lies within half the early to late spread of the
-                                reference register (94 ps for ``core_clk`` at the slow corner,
-                                25 ps measured at most)
+                                reference register (99 ps for ``core_clk`` at the slow corner,
+                                13 ps measured at most)
 flow and view       200 ps      the views drop the ``sg13g2_buf_4`` that the committed constraints
-                                put on every input, whose delay reached 151 ps on the reset inputs
-                                at the slow corner
-view and model      10 ps       the model interpolates its tables (5 ps measured at most), and is
+                                put on every input, with its delay and the slew that it gives
+                                the input wire (35 ps measured at most)
+view and model      10 ps       the model interpolates its tables (7 ps measured at most), and is
                                 judged on the port paths of each clock
 ==================  ==========  =================================================================
 
@@ -162,30 +216,30 @@ flow limit of 20 ps.
 Results
 ~~~~~~~
 
-The figures come from one run of ``make handoff`` on the ECO database of release 1.1 (run r17).
-They equal those of the release 1.0 database of run r12 in every cell of the table, since the ECO's
-34 cells lie off the worst paths. Slack is in ns, worst over all path groups. The flow column reads
-the committed constraints, the view column the hand-off netlist, SPEF and SDC. The largest
-difference between the two for any path group was 54 ps (shift, slow), and between view and model 2
-ps. At the slow corner in functional mode the worst setup and hold paths are in the core domain.
+The figures come from the run of ``make handoff`` on the release 2.0 layout (run r22). Slack is
+in ns, worst over all path groups. The flow column reads the committed constraints, the view
+column the hand-off netlist, SPEF and SDC. The largest difference between the two for any path
+group was 35 ps (``core_clk`` inputs, func, slow), and between view and model 7 ps (outputs,
+shift, slow). At the slow corner in functional mode the worst setup and hold paths are in the core
+domain.
 
 ============  ===========  ===========  ==========  ==========  ===================  ==================
 Mode, corner  Setup, flow  Setup, view  Hold, flow  Hold, view  Port setup, view /   Port hold, view /
                                                                 model                model
 ============  ===========  ===========  ==========  ==========  ===================  ==================
-func, slow    0.256        0.256        0.257       0.257       1.299 / 1.299        0.436 / 0.436
-func, typ     2.346        2.371        0.156       0.156       2.371 / 2.371        0.250 / 0.250
-func, fast    2.964        2.979        0.066       0.066       2.979 / 2.979        0.144 / 0.144
-shift, slow   25.960       26.014       0.257       0.257       26.014 / 26.013      10.239 / 10.239
-shift, fast   28.306       28.321       0.066       0.066       28.321 / 28.320      10.044 / 10.044
+func, slow    0.271        0.271        0.279       0.279       1.636 / 1.636        0.340 / 0.340
+func, typ     2.568        2.589        0.171       0.171       2.589 / 2.589        0.191 / 0.191
+func, fast    3.114        3.129        0.096       0.096       3.129 / 3.129        0.098 / 0.098
+shift, slow   25.866       25.900       0.279       0.279       25.900 / 25.899      10.098 / 10.098
+shift, fast   28.245       28.257       0.096       0.096       28.257 / 28.255      10.025 / 10.025
 ============  ===========  ===========  ==========  ==========  ===================  ==================
 
 Note that the Liberty models do not hold the paths under ``set_max_delay -ignore_clock_latency``
 correctly: the resets, ``stop_req``, ``tune_ack`` and ``scan_in`` in functional mode, and the
 ``tune_*``, ``stop_ack`` and ``scan_out`` outputs. The model's arcs contain the clock tree, which
-these exceptions leave out. At the slow corner of run r12 the model gives 6.268 ns of setup slack
-from such inputs where the netlist gives 4.462 ns, and 2.520 ns to such outputs where the
-netlist gives 4.569 ns. The recovery checks from the reset ports have no path group in the model. The chip
+these exceptions leave out. At the slow corner of the release 2.0 layout (run r22) the model gives
+6.154 ns of setup slack from such inputs where the netlist gives 4.240 ns, and 2.531 ns to such
+outputs where the netlist gives 4.712 ns. The recovery checks from the reset ports have no path group in the model. The chip
 must time these paths on the netlist and SPEF.
 
 Placement and power
@@ -218,7 +272,7 @@ Clocks
 Clock           What the chip provides
 ==============  =========================================================================
 ``core_clk``    128 MHz from the chip clock unit, stopped only after ``stop_ack``; the
-                block's tree takes about 2.5 ns from the pin
+                block's tree takes about 2.2 ns from the pin at the slow corner
 ``smp_clk``     30.72 MHz from the down-converter, with the I/Q data; may stop at any time
 ``fab_clk``     50 MHz; may stop only while the AHB bus is idle
 ``scan_clk``    25 MHz in shift mode only; enters beside ``core_clk``
@@ -299,22 +353,23 @@ Test
 In shift mode ``test_mode`` and ``scan_en`` are high, ``scan_clk`` drives every register and
 SRAM clock pin through the root muxes, the core root gate is forced open and every reset is
 held inactive. In functional mode both pins must be low. A chain runs from ``scan_in[i]`` to
-``scan_out[i]``. The registers of each chain are ordered by place, and the falling-edge registers
-of a chain come first, so a chain changes clock edge once. No chain ends on the first stage of
-a synchronizer.
+``scan_out[i]``. The registers of each chain are ordered by place, and all of them take the
+rising edge. No chain ends on the first stage of a synchronizer, and the spare flip-flops are in
+no chain.
 
 =========  ==============  =========  ==========================================================
 Chains     Registers of    Length     First and last register
 =========  ==============  =========  ==========================================================
-0 to 13    ``core_clk``    1,170 or   chain 0 starts at ``u_cap_mem0.b_rdata[4]``; chains 3, 6,
-                           1,171      10 and 13 hold 1,171
-14         ``smp_clk``     268        the capture front end and the A-port read registers
-15         ``fab_clk``     127        from ``u_ahb_slave.ahb_hrdata[13]`` to
+0 to 13    ``core_clk``    1,141 or   chain 0 starts at ``u_cap_mem0.b_rdata[0]``; chains 6 and
+                           1,142      13 hold 1,142
+14         ``smp_clk``     244        the capture front end and the A-port read registers, from
+                                      ``u_capture.sample_i[11]`` to ``u_capture.arm_echo[0]``
+15         ``fab_clk``     127        from ``u_ahb_slave.core_wdata[28]`` to
                                       ``u_clock_reset.u_fab_reset.held_n``
 =========  ==============  =========  ==========================================================
 
 The flow writes the full order of every chain into ``build/pnr/scan_chains.txt``, which the
-scan shift check reads. A whole shift takes 1,171 ``scan_clk`` cycles.
+scan shift check reads. A whole shift takes 1,142 ``scan_clk`` cycles.
 
 SRAMs
 -----
