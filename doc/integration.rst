@@ -239,8 +239,8 @@ correctly: the resets, ``stop_req``, ``tune_ack`` and ``scan_in`` in functional 
 ``tune_*``, ``stop_ack`` and ``scan_out`` outputs. The model's arcs contain the clock tree, which
 these exceptions leave out. At the slow corner of the release 2.0 layout (run r22) the model gives
 6.154 ns of setup slack from such inputs where the netlist gives 4.240 ns, and 2.531 ns to such
-outputs where the netlist gives 4.712 ns. The recovery checks from the reset ports have no path group in the model. The chip
-must time these paths on the netlist and SPEF.
+outputs where the netlist gives 4.712 ns. The recovery checks from the reset ports have no path
+group in the model. The chip must time these paths on the netlist and SPEF.
 
 Placement and power
 -------------------
