@@ -18,7 +18,7 @@ Item                 Release 1.1                   Release 2.0
 ===================  ============================  ============================
 die                  3,100 x 1,950 um, 6.045 mm2   3,104 x 1,945 um, 6.037 mm2
 ``rpt_data[21:19]``  registered, always 0          constant 0 from a tie cell
-spare cells          none                          87 clusters, 1,914 cells
+spare cells          none                          85 clusters, 1,870 cells
 hand-off SPEF        vias at 2 ohm per cut         vias at 20 ohm per cut
 ===================  ============================  ============================
 
@@ -35,11 +35,11 @@ a buffer, and the Liberty models give them no timing arc, so the chip's timer fi
 them.
 
 The spare-cell clusters of 22 cells stand over the whole standard-cell area, 3 to 6 in each lane
-fence, and every point of that area lies within about 192 um of one. They take 28,414 um2, 1.32%
+fence, and every point of that area lies within about 191 um of one. They take 27,760 um2, 1.29%
 of the area of the other cells. The chip sees none of them. They connect to no port, are in no
 scan chain, have their inputs tied and their outputs open, and give no arc in the Liberty models.
 They do appear in both netlists (``spare_*``), and their flip-flops are sinks of the clock
-trees (249 on ``core_clk``, 6 on ``fab_clk`` and 6 on ``smp_clk``), which the arrivals in these
+trees (246 on ``core_clk``, 3 on ``fab_clk`` and 6 on ``smp_clk``), which the arrivals in these
 notes include.
 
 The hand-off SPEF now comes from the corrected extraction, which counts each via with the cut
@@ -76,7 +76,7 @@ Abstract
 The LEF gives the die of 3,104 x 1,945 um with its origin at the lower left corner. The 281
 signal pins lie on the die's edge, on Metal2 along the south edge and on Metal3 along the west
 edge, in the order of the pin section below, and carry the antenna areas of the wires behind
-them. ``VDD`` and ``VSS`` are pins on the TopMetal1 straps, 254 shapes in all. Metal1 to Metal5
+them. ``VDD`` and ``VSS`` are pins on the TopMetal1 straps, 256 shapes in all. Metal1 to Metal5
 are obstructed over the whole die. TopMetal1 carries no obstruction, because the straps are its
 only shapes and they are pins, and TopMetal2 is left to the chip.
 
@@ -101,23 +101,23 @@ every corner. The typical SPEF is the flow's extraction unchanged.
 Each via counts with the cut resistance of the kit's LEF (20 ohm on Via1 to Via4), as in the
 sign-off's extraction. On the release 2.0 layout (run r22) the flow's extraction and the
 sign-off's agree within 0.5% in resistance over the clock nets and over all nets. The flow's
-extraction has 7.7% more capacitance on the 2,756 clock nets and 3.0% more over all nets, because
+extraction has 6.9% more capacitance on the 3,061 clock nets and 1.6% more over all nets, because
 it also counts the via landings and pin access patches. Timed on both with the same constraints,
-every clock pin arrives later on the hand-off SPEF. The flow's figure minus the sign-off's, in ps,
-is:
+the clock pins arrive up to 12 ps later on the hand-off SPEF and at most 1 ps earlier. The flow's
+figure minus the sign-off's, in ps, is:
 
 ======  ===============  ===============  ===============  ==========  ===========  ==========
 Corner  Clock pin        ``core_clk``     ``core_clk``     Worst       Worst        Worst hold
         arrival          insertion        skew             setup func  setup shift
 ======  ===============  ===============  ===============  ==========  ===========  ==========
-slow    +2 to +20        +15              +6               +1.2        -47.5        +7.7
-typ     +1 to +12        +9               +3               -13.1       -29.2        +7.2
-fast    +1 to +8         +5               0                -6.2        -17.3        +1.4
+slow    0 to +12         +6               +2               -5.8        -32.7        +2.8
+typ     -1 to +7         +4               +1               -12.8       -18.2        +5.0
+fast    -1 to +6         +1               0                -8.0        -9.7         +2.0
 ======  ===============  ===============  ===============  ==========  ===========  ==========
 
 ``scan_clk`` differs from ``core_clk`` by 1 ps at most. The worst setup slack of a single path
-group differs by up to 53 ps (the asynchronous paths at the slow corner), and hold agrees within
-8 ps for every path group at every corner. Where these margins count, the chip should extract the
+group differs by up to 44 ps (the asynchronous paths at the slow corner), and hold agrees within
+7 ps for every path group at every corner. Where these margins count, the chip should extract the
 block from its GDS with the kit's rules. ``make parasitics-check`` repeats the comparison for a
 routed layout and a sign-off parasitics folder.
 
@@ -148,11 +148,11 @@ ns, are:
 ============  ======================================  =====================
 Mode, corner  ``core_clk`` (``scan_clk`` in shift)    ``fab_clk``
 ============  ======================================  =====================
-func, slow    1.876, 2.074                            0.658, 0.727
-func, typ     1.219, 1.347                            0.423, 0.467
-func, fast    0.843, 0.932                            0.293, 0.323
-shift, slow   1.962, 2.169                            --
-shift, fast   0.883, 0.976                            --
+func, slow    1.604, 1.773                            0.675, 0.746
+func, typ     1.051, 1.162                            0.434, 0.479
+func, fast    0.740, 0.817                            0.297, 0.329
+shift, slow   1.690, 1.868                            --
+shift, fast   0.779, 0.862                            --
 ============  ======================================  =====================
 
 Read-back checks
@@ -199,12 +199,12 @@ undriven and view   1 ps        the SDC is written with six digits and the netli
 undriven and view,  100 ps      the timer credits each output path with the clock path that its
 at the outputs                  launch shares with the reference register, which one number can't
                                 carry, and the mean lies within half the early to late spread of the
-                                reference register (99 ps for ``core_clk`` at the slow corner,
+                                reference register (84 ps for ``core_clk`` at the slow corner,
                                 13 ps measured at most)
 flow and view       200 ps      the views drop the ``sg13g2_buf_4`` that the committed constraints
                                 put on every input, with its delay and the slew that it gives
-                                the input wire (35 ps measured at most)
-view and model      10 ps       the model interpolates its tables (7 ps measured at most), and is
+                                the input wire (44 ps measured at most)
+view and model      10 ps       the model interpolates its tables (2 ps measured at most), and is
                                 judged on the port paths of each clock
 ==================  ==========  =================================================================
 
@@ -219,27 +219,27 @@ Results
 The figures come from the run of ``make handoff`` on the release 2.0 layout (run r22). Slack is
 in ns, worst over all path groups. The flow column reads the committed constraints, the view
 column the hand-off netlist, SPEF and SDC. The largest difference between the two for any path
-group was 35 ps (``core_clk`` inputs, func, slow), and between view and model 7 ps (outputs,
-shift, slow). At the slow corner in functional mode the worst setup and hold paths are in the core
-domain.
+group was 44 ps (``core_clk`` inputs, func, slow), and between view and model 2 ps (``fab_clk``
+outputs, func, slow). At the slow corner in functional mode the worst setup and hold paths are in
+the core domain.
 
 ============  ===========  ===========  ==========  ==========  ===================  ==================
 Mode, corner  Setup, flow  Setup, view  Hold, flow  Hold, view  Port setup, view /   Port hold, view /
                                                                 model                model
 ============  ===========  ===========  ==========  ==========  ===================  ==================
-func, slow    0.271        0.271        0.279       0.279       1.636 / 1.636        0.340 / 0.340
-func, typ     2.568        2.589        0.171       0.171       2.589 / 2.589        0.191 / 0.191
-func, fast    3.114        3.129        0.096       0.096       3.129 / 3.129        0.098 / 0.098
-shift, slow   25.866       25.900       0.279       0.279       25.900 / 25.899      10.098 / 10.098
-shift, fast   28.245       28.257       0.096       0.096       28.257 / 28.255      10.025 / 10.025
+func, slow    0.235        0.235        0.238       0.238       1.341 / 1.341        0.355 / 0.355
+func, typ     2.399        2.424        0.158       0.158       2.424 / 2.424        0.192 / 0.192
+func, fast    2.994        3.009        0.082       0.082       3.009 / 3.009        0.097 / 0.097
+shift, slow   25.857       25.895       0.238       0.238       25.895 / 25.895      10.168 / 10.168
+shift, fast   28.226       28.238       0.082       0.082       28.238 / 28.237      10.034 / 10.034
 ============  ===========  ===========  ==========  ==========  ===================  ==================
 
 Note that the Liberty models do not hold the paths under ``set_max_delay -ignore_clock_latency``
 correctly: the resets, ``stop_req``, ``tune_ack`` and ``scan_in`` in functional mode, and the
 ``tune_*``, ``stop_ack`` and ``scan_out`` outputs. The model's arcs contain the clock tree, which
 these exceptions leave out. At the slow corner of the release 2.0 layout (run r22) the model gives
-6.154 ns of setup slack from such inputs where the netlist gives 4.240 ns, and 2.531 ns to such
-outputs where the netlist gives 4.712 ns. The recovery checks from the reset ports have no path
+6.509 ns of setup slack from such inputs where the netlist gives 4.899 ns, and 3.011 ns to such
+outputs where the netlist gives 4.805 ns. The recovery checks from the reset ports have no path
 group in the model. The chip must time these paths on the netlist and SPEF.
 
 Placement and power
@@ -272,7 +272,7 @@ Clocks
 Clock           What the chip provides
 ==============  =========================================================================
 ``core_clk``    128 MHz from the chip clock unit, stopped only after ``stop_ack``; the
-                block's tree takes about 2.2 ns from the pin at the slow corner
+                block's tree takes about 1.7 ns from the pin at the slow corner
 ``smp_clk``     30.72 MHz from the down-converter, with the I/Q data; may stop at any time
 ``fab_clk``     50 MHz; may stop only while the AHB bus is idle
 ``scan_clk``    25 MHz in shift mode only; enters beside ``core_clk``
@@ -360,11 +360,11 @@ no chain.
 =========  ==============  =========  ==========================================================
 Chains     Registers of    Length     First and last register
 =========  ==============  =========  ==========================================================
-0 to 13    ``core_clk``    1,141 or   chain 0 starts at ``u_cap_mem0.b_rdata[0]``; chains 6 and
+0 to 13    ``core_clk``    1,141 or   chain 0 starts at ``u_cap_mem0.b_rdata[5]``; chains 6 and
                            1,142      13 hold 1,142
 14         ``smp_clk``     244        the capture front end and the A-port read registers, from
-                                      ``u_capture.sample_i[11]`` to ``u_capture.arm_echo[0]``
-15         ``fab_clk``     127        from ``u_ahb_slave.core_wdata[28]`` to
+                                      ``u_capture.sample_i[6]`` to ``u_capture.heartbeat``
+15         ``fab_clk``     127        from ``u_ahb_slave.core_wdata[11]`` to
                                       ``u_clock_reset.u_fab_reset.held_n``
 =========  ==============  =========  ==========================================================
 
