@@ -226,7 +226,8 @@ read once more against the requirements, the plan, the README and the run record
      - major
      - The gate stays at zero. The estimate is raised at its cause, the history carry logic
        behind long unbuffered wires, and ``place_setup_core_clk`` stays in ``signoff/pending``
-       with its current figure until the estimate reaches zero.
+       with its current figure until the estimate reaches zero. On the release 2.0 layout it
+       reads +0.297 ns, and the row has left the list.
      - ``make slack-check`` in CI; the scan insertion of the clock check on the sign-off's
        parasitics (r21, r22).
    * - D2

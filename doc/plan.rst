@@ -225,31 +225,34 @@ placement adds a few hundred square microns to a lane that the measurement did n
 macros and channels keep their size when the cells shrink, so the fences take the whole change
 of the cell area in the lanes.
 
+The committed outline comes from the placed derivative (``flow/outline.json``), beside the first
+measurement, which still had the kept registers and no spare cells:
+
 ==========================================  =========================  =========================
-Figure                                      Release 2.0 netlist with   Projection of the
-                                            kept registers (measured)  derivative
+Figure                                      Netlist with kept          Release 2.0 (measured,
+                                            registers, no spares       with spare cells)
 ==========================================  =========================  =========================
-fullest lane at placement                   211,742 um2 (``lane4``)    203,742 um2
-cells after global route                    2,250,081 um2              2,182,081 um2
+fullest lane at placement                   211,742 um2 (``lane4``)    211,499 um2 (``lane0``)
+cells after global route                    2,250,081 um2              2,238,260 um2
 macros                                      1,381,938 um2              1,381,938 um2
-die at 62% and 1.6:1                        3,114 x 1,946 um, over     3,085 x 1,928 um
+die at 62% and 1.6:1                        3,114 x 1,946 um, over     3,109 x 1,943 um
                                             6.05 mm2, held to
                                             3,111 x 1,944 um
-its fences, fill of the fullest lane        543.84 x 487.62 um, 79.8%  537.12 x 480.06 um, 79.0%
-outline set by                              fullest lane               62% utilization
-lane fence                                  540.00 x 495.18 um, 79.2%  537.12 x 480.06 um, 79.0%
-core                                        3,055.68 x 1,908.90 um     3,044.64 x 1,882.44 um
-die                                         3,096 x 1,952 um,          3,085 x 1,928 um,
-                                            6.043 mm2, 1.59:1          5.948 mm2, 1.60:1
-utilization after global route              62.3%                      62.2%
+its fences, fill of the fullest lane        543.84 x 487.62 um, 79.8%  543.36 x 487.62 um, 79.8%
+outline set by                              fullest lane               fullest lane
+lane fence                                  540.00 x 495.18 um, 79.2%  541.92 x 491.40 um, 79.4%
+core                                        3,055.68 x 1,908.90 um     3,063.84 x 1,901.34 um
+die                                         3,096 x 1,952 um,          3,104 x 1,945 um,
+                                            6.043 mm2, 1.59:1          6.037 mm2, 1.60:1
+utilization after global route              62.3%                      62.1%
 ==========================================  =========================  =========================
 
-The projection takes 95,000 um2 of cells out (10,000 um2 from each lane) and adds 27,000 um2 of
-spare cells (1.25% of the cell area, 2,000 um2 in each lane). Its outline at 62% leaves fences
-of 257,850 um2, which hold a lane of at most 204,990 um2 at 79.5%. If the fullest lane keeps more
-than that, so loses less than 6,750 um2 net of its spare cells, the lanes set the outline and the
-utilization falls below 62%. The outline is therefore derived again from the placed derivative
-before its floorplan is frozen.
+The fullest lane of the derivative is as large as before: the register recovery took 32
+registers out of each lane's correlator, and the spare clusters and the 749 lane copies that
+synthesis keeps (run r20) took the room back. The lanes therefore set the outline, and the
+utilization stays at 62.1% after global route (62.2% at sign-off, run r22). A die scaled to
+62% would fill the fullest fence to 79.8%, over the fill aim. The sign-off configuration holds
+the derived die as a goal on ``die_area_um2``.
 
 Macros keep R0 (pins south) or MX (pins north) and are never turned by 90 degrees, because their
 pins lie on one long edge on Metal2 and the SRAMs block Metal1 to Metal4.

@@ -425,6 +425,19 @@ which run in the extra bench. A release leaves the extra bench out, and it then 
 85% of the control mutants caught. Mutant 24, ``test_enable`` of the core root gate held at 0,
 is caught by the scan clock phase of ``idle_reset``.
 
+The sign-off of release 2.0 (run r22), whose RTL holds fewer registers, caught 30 of 30
+mutants and 16 of 20 control mutants, 100% and 80% by the main bench alone, in a draw of its
+own. Its survivors 90 and 100 are the two faults above. Two are new, and both sit on registers
+that release 2.0 merged or narrowed:
+
+* Mutant 99, the capture status word loaded in every cycle (``accept`` stuck at 1 in
+  ``status_rdata``). The word now holds only its live fields.
+* Mutant 111, the search control's table write data loaded when the software port is not
+  granted (``sw_grant`` inverted for ``table_wdata``). One register now serves both tables.
+
+Why no run of the bench sees these two was not worked out in full. The testbench is locked for
+release 2.0, so no test was added, and both stay listed.
+
 Some branches of the RTL are not reached by any run and cannot be reached from the ports: a
 software history access granted in the cycle in which an update starts (only possible during
 the sweep, which no search outlasts), the choice between two full buffers with neither under

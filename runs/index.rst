@@ -40,6 +40,11 @@ r17     watchdog ECO on r14          ECO route     +0.256      0           +0.06
 r17     sign-off of the ECO          extracted     +0.273      0           +0.065       --          0      2.26
 r18     release 1.1, clean checkout  extracted     +0.273      0           +0.065       --          0      2.26
 r19     kit's via resistance         detail route  +0.294      0           +0.099       --          0      2.27
+r20     lane copies one a lane       clock tree    +0.211      0           +0.145       --          --     2.21
+r20     (same RTL) copies shared     clock tree    -0.196      --          +0.139       --          --     2.18
+r21     history fences, derived die  global route  +0.215      0           +0.120       818 adj.    --     --
+r22     release 2.0                  detail route  +0.235      0           +0.082       --          0      2.24
+r22     sign-off of release 2.0      extracted     +0.240      0           +0.080       --          0      2.24
 ======  ===========================  ============  ==========  ==========  ===========  ==========  =====  ============
 
 The synthesis figure of r01 is the synthesis tool's own estimate of the layout. Runs r02 and r03
@@ -68,3 +73,6 @@ sign-off's 1.12 times the nominal wire capacitance; the earlier rows used the no
    r17_watchdog_eco
    r18_release
    r19_parasitics
+   r20_area_recovery
+   r21_floorplan
+   r22_release

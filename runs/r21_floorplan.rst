@@ -231,3 +231,12 @@ because the legalizer still moved the buffers out of the fences. With the new gr
 
 The deeper core tree (16 levels against 13) was not traced. The scan insertion keeps 0.36 ns
 under its 2.7 ns limit. Global route, detailed routing and the sign-off were not run.
+
+After this run
+--------------
+
+The release 2.0 layout of run r22 took the cones above, the smaller netlist of r20 and the spare
+cells, and was measured again for its outline (``make outline``): 3,104 x 1,945 um. Its
+placement estimate of ``core_clk`` reads +0.297 ns, the scan insertion on the sign-off's
+parasitics 2.072 ns, the hist_mem2/hist_mem1 mouth has no track over the adjusted capacity,
+and the floorplan check's cases were written again from its floorplan.
