@@ -447,6 +447,17 @@ clock port, and on a spare input not held by a tie or an output in use. The lane
 80% counts the spare cells with the lane's own, because the fences are sized with them (section
 Outline), and the spares' share is printed beside it (up to 0.8% of a fence).
 
+Sign-off
+~~~~~~~~
+
+The sign-off's configuration has no entry for spare cells outside a frozen comparison. Tied
+inputs and open outputs raise no structure item, and the checks against the RTL and the
+synthesized netlist pass the spare flip-flops, so release 2.0 declares nothing. A metal-only
+change on them names the spares under ``except`` of its ``[frozen]`` table, with the reason
+that the change rewires spare cells from their ties, and keeps ``base_layers``, ``placement``
+and ``clock_tree``. A trial rewiring of one spare NAND input on a placed layout passed such a
+table.
+
 Known risks
 -----------
 
