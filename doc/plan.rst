@@ -453,10 +453,11 @@ Sign-off
 The sign-off's configuration has no entry for spare cells outside a frozen comparison. Tied
 inputs and open outputs raise no structure item, and the checks against the RTL and the
 synthesized netlist pass the spare flip-flops, so release 2.0 declares nothing. A metal-only
-change on them names the spares under ``except`` of its ``[frozen]`` table, with the reason
-that the change rewires spare cells from their ties, and keeps ``base_layers``, ``placement``
-and ``clock_tree``. A trial rewiring of one spare NAND input on a placed layout passed such a
-table.
+change on them keeps ``base_layers``, ``placement`` and ``clock_tree`` in its ``[frozen]``
+table. A trial that rewired one spare NAND input on a placed layout passed a table keeping
+those, ``logic``, the ports, pins and outline, and failed only ``netlist``, which names the
+rewired spare. Such a change that keeps ``netlist`` lists the spares under ``except``, with the
+reason that it rewires spare cells from their ties.
 
 Known risks
 -----------
