@@ -19,13 +19,13 @@ r04     80 um history channels       global route  -0.86       --          --   
 r05     150 um history channels      clock tree    +0.201      0           +0.141       --          --     2.21
 r05     (same run)                   global route  +0.255      0           +0.146       0           --     2.23
 r05     (same run)                   detail route  +0.297      0           +0.058       0           0      2.24
-r06     clean build by make          global route  +0.192      0           -0.052 (slow) 2,190 adj.  --     2.23
+r06     clean build by make          global route  +0.192      0           -0.052 slow  2,190 adj.  --     2.23
 r06     (same run)                   detail route  +0.304      0           +0.054       --          0      2.24
 r07     sign-off of r06              extracted     +0.310      0           +0.039       --          0      2.24
 r09     registers kept (committed)   synthesis     +0.29 est.  --          --           --          --     1.87
 r09     (same run) not kept          synthesis     +0.18 est.  --          --           --          --     1.77
 r10     interrupted-capture RTL      detail route  +0.263      0           +0.117       --          0      2.25
-r10     (same RTL) port buffers kept detail route  +0.279      0           +0.060       --          0      2.25
+r10     (same RTL) buffers kept      detail route  +0.279      0           +0.060       --          0      2.25
 r11     port buffers at their pins   detail route  +0.296      0           +0.073       --          0      2.25
 r11     sign-off of that layout      extracted     +0.205      0           +0.050       --          0      2.25
 r12     corner-scaled capacitance    global route  +0.295      0           +0.142       3,516 adj.  --     2.26
