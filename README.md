@@ -2,11 +2,11 @@
 
 **Release 2.0** is commit d3cd868 (run r22). A clean checkout of it, with an empty `build/`
 and `HOME`, rebuilt by `make signoff`, gave **SIGNOFF PASS** (30 passed) with the project's own
-checks passing, and passed the release bars; `make ci` passed in 15.4 minutes. The whole sign-off with the kit's extra DRC rules passed
-too, with no marker of its 862 rules.
-Release 2.0 keeps the function, ports, pins and SRAMs of release 1.1, with less cell area,
-spare cells for metal-only changes, parasitics that agree with the sign-off's and a derived
-outline (section Status).
+checks passing, passed the release bars, and passed the whole sign-off with the kit's extra DRC
+rules with no marker of its 862 rules; `make ci` passed in 15.4 minutes. Release 2.0 keeps the
+function, ports, pins and SRAMs of release 1.1, with less cell area, spare cells for metal-only
+changes, parasitics that agree with the sign-off's and a derived outline (section Status). The
+commits after d3cd868 add records, documents and the layout picture's legend only.
 
 Ortler-NBM is the neighbor-beam monitor of a mobile satellite terminal chip, built in IHP
 SG13G2 at 128 MHz (slow corner, 1.08 V, 125 C). In each receive slot that the terminal leaves
