@@ -170,6 +170,17 @@ The first whole sign-off of a release candidate failed ``rtl``: 328 registers of
 correlator's difference line, declared with bits 12 to 1, were paired with the netlist's bits
 one place off. The line is now indexed from 0 (commit fc3563a), and the layout was built again.
 
+After that renaming the release's synthesized netlist (the same bytes in every build above) was
+proved equal to the release 1.1 RTL once more, with r20's commands and ``-o`` on the netlist,
+so that make does not synthesize the overridden RTL list into ``build/synth``::
+
+    make -o build/synth/ortler_nbm.v equiv EQUIV_NETLIST=build/synth/ortler_nbm.v \
+        RTL_LIST=$(realpath build/rtl_release11/files_abs.f) EQUIV_DIR=build/equiv-release11
+    Verdict: EQUIVALENT (exit 0) ... registers free (not paired one to one) ...
+
+It took 2.6 minutes. A first attempt without ``-o`` began to synthesize the release 1.1 RTL into
+``build/synth`` and was stopped.
+
 Not run or not met
 ------------------
 
