@@ -135,6 +135,34 @@ kept-registers: $(SYNTH_NETLIST)
 	$(MAKE) synth SYNTH_DIR=$(BUILD)/synth-keep SYNTH_REGISTERS=keep
 	$(call kept_registers,$(BUILD)/synth-keep,$(SYNTH_DIR))
 
+# the change of release 2.1: a patched copy of the RTL, bench and model, synthesized like the release
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_RTL_LIST := $(ECO_SRC)/rtl/files.f
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+
+.PHONY: eco-source eco-synth
+eco-source: $(ECO_DESIGN)
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_DESIGN): design.json $(RTL_LIST) $(RTL_SOURCES) $(BENCH_SOURCES) tb/sram_rules.sv $(wildcard model/*.py) \
+    $(ECO_PATCHES) eco/source.py
+	mkdir -p $(ECO_DIR)
+	$(PYTHON) eco/source.py --out $(ECO_SRC) --design $@ $(ECO_PATCHES)
+
+$(ECO_RTL_LIST): $(ECO_DESIGN) ;
+
+$(ECO_SYNTH_NETLIST): $(ECO_DESIGN) $(FUNC_SDC) tools/synth.tcl
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_LIST),$(FUNC_SDC),$(PARAMETERS),$(ECO_SYNTH_DIR)/synth.log) \
+	    || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	$(call synth_summary,$(ECO_SYNTH_DIR)/synth.log)
+	! $(call synth_missed,$(ECO_SYNTH_DIR)/synth.log)
+
 # layout stages
 PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) OUT=$(PNR_DIR)
 PNR_COMMON := flow/settings.tcl
