@@ -163,6 +163,13 @@ $(ECO_SYNTH_NETLIST): $(ECO_DESIGN) $(FUNC_SDC) tools/synth.tcl
 	$(call synth_summary,$(ECO_SYNTH_DIR)/synth.log)
 	! $(call synth_missed,$(ECO_SYNTH_DIR)/synth.log)
 
+# the ECO configuration's bench on the patched RTL, bench and model
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+
+.PHONY: eco-bench
+eco-bench: $(ECO_DESIGN)
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-eco-bench
+
 # layout stages
 PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) OUT=$(PNR_DIR)
 PNR_COMMON := flow/settings.tcl
