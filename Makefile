@@ -163,6 +163,37 @@ $(ECO_SYNTH_NETLIST): $(ECO_DESIGN) $(FUNC_SDC) tools/synth.tcl
 	$(call synth_summary,$(ECO_SYNTH_DIR)/synth.log)
 	! $(call synth_missed,$(ECO_SYNTH_DIR)/synth.log)
 
+# the change on the routed release 2.0 database: signals found by function, the nearest free spare
+# cells wired to them, and only the changed nets routed again
+FLOW_HOME ?= /opt/orfs/flow
+ECO_LAYOUT := $(ECO_DIR)/final
+ECO_START := $(ECO_DIR)/start_netlist.txt
+ECO_PATCH := $(ECO_DIR)/patch.tcl
+ECO_CHANGE := eco/spares.toml
+ECO_ENV = START_DB=$(FINAL_LAYOUT).odb PATCH=$(ECO_PATCH) ECO_OUT=$(ECO_DIR) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
+
+.PHONY: eco
+eco: $(ECO_LAYOUT).gds
+
+$(ECO_START): $(FINAL_LAYOUT).odb flow/eco_dump.tcl $(PNR_COMMON)
+	mkdir -p $(ECO_DIR)
+	START_DB=$(FINAL_LAYOUT).odb DUMP=$@ $(call pnr_run,$(ECO_DIR)/dump.log,flow/eco_dump.tcl) > /dev/null \
+	    || { tail -20 $(ECO_DIR)/dump.log; exit 1; }
+
+$(ECO_PATCH): $(ECO_START) $(ECO_SYNTH_NETLIST) $(FINAL_LAYOUT).def $(ECO_CHANGE) flow/eco_spares.py flow/eco_netlist.py
+	$(PYTHON) flow/eco_spares.py --start $(ECO_START) --synth $(ECO_SYNTH_NETLIST) --change $(ECO_CHANGE) \
+	    --def $(FINAL_LAYOUT).def --liberty $(firstword $(SLOW_LIBS)) \
+	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --patch $@ --summary $(ECO_DIR)/patch_summary.txt
+
+$(ECO_LAYOUT).def: $(ECO_PATCH) $(FINAL_LAYOUT).odb flow/eco.tcl $(PNR_TIMED)
+	$(ECO_ENV) $(call pnr_run,$(ECO_DIR)/eco.log,flow/eco.tcl) > /dev/null || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
+	grep -E "^(eco: [0-9]|eco clock|antenna violations|router violations)" $(ECO_DIR)/eco.log
+
+$(ECO_LAYOUT).v $(ECO_LAYOUT).odb $(ECO_LAYOUT).spef: $(ECO_LAYOUT).def ;
+
+$(ECO_LAYOUT).gds: $(ECO_LAYOUT).def flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $< --top $(TOP) --out $@
+
 # the ECO configuration's bench on the patched RTL, bench and model
 ECO_CONFIG := signoff/$(TOP)_eco.toml
 

@@ -1,4 +1,4 @@
-# the routed database's netlist, for the patch computation
+# the routed database's netlist, for the change on the spare cells
 source flow/settings.tcl
 
 set start_db [setting START_DB build/pnr/final.odb]
@@ -22,7 +22,7 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [$inst getLocation] x y
-    set line [list inst [$inst getName] [$master getName] $x $y [$inst getPlacementStatus] [$inst isDoNotTouch]]
+    set line [list inst [$inst getName] [$master getName] $x $y [$inst getPlacementStatus] [$inst isDoNotTouch] [$inst getOrient]]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if { $net ne "NULL" && ![$iterm isSpecial] } {
