@@ -183,11 +183,12 @@ $(ECO_START): $(FINAL_LAYOUT).odb flow/eco_dump.tcl $(PNR_COMMON)
 $(ECO_PATCH): $(ECO_START) $(ECO_SYNTH_NETLIST) $(FINAL_LAYOUT).def $(ECO_CHANGE) flow/eco_spares.py flow/eco_netlist.py
 	$(PYTHON) flow/eco_spares.py --start $(ECO_START) --synth $(ECO_SYNTH_NETLIST) --change $(ECO_CHANGE) \
 	    --def $(FINAL_LAYOUT).def --liberty $(firstword $(SLOW_LIBS)) \
-	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --patch $@ --summary $(ECO_DIR)/patch_summary.txt
+	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --patch $@ --summary $(ECO_DIR)/patch_summary.txt \
+	    --clock-neighbours $(ECO_DIR)/clock_neighbours.txt
 
 $(ECO_LAYOUT).def: $(ECO_PATCH) $(FINAL_LAYOUT).odb flow/eco.tcl $(PNR_TIMED)
 	$(ECO_ENV) $(call pnr_run,$(ECO_DIR)/eco.log,flow/eco.tcl) > /dev/null || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
-	grep -E "^(eco: [0-9]|eco clock|antenna violations|router violations)" $(ECO_DIR)/eco.log
+	grep -E "^(eco: [0-9]|eco path|antenna violations|router violations)" $(ECO_DIR)/eco.log
 
 $(ECO_LAYOUT).v $(ECO_LAYOUT).odb $(ECO_LAYOUT).spef: $(ECO_LAYOUT).def ;
 

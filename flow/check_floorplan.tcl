@@ -477,6 +477,8 @@ if { "spares" in $checks } {
     set unclocked {}
     set untied {}
     set driving {}
+    set half_used {}
+    array set cluster_used {}
     foreach inst [$block getInsts] {
         if { [$inst isBlock] } {
             continue
@@ -497,6 +499,40 @@ if { "spares" in $checks } {
         dict incr cluster_kinds($cluster) $kind
         lappend cluster_x($cluster) [um [expr { ([$box xMin] + [$box xMax]) / 2 }]]
         lappend cluster_y($cluster) [um [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+
+        # a spare that a metal-only change has used drives a load, and no input of it stays tied
+        set used 0
+        set tied {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if { $net eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
+                continue
+            }
+            if { $kind ne "tie" && [$iterm isOutputSignal] && [$net getITermCount] + [$net getBTermCount] > 1 } {
+                set used 1
+            }
+            if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "CLK" } {
+                set driver [$net getFirstOutput]
+                if { $driver ne "NULL" && [spare_kind [[[$driver getInst] getMaster] getName]] eq "tie" } {
+                    lappend tied [[$iterm getMTerm] getName]
+                }
+            }
+        }
+        if { $used } {
+            lappend cluster_used($cluster) $inst
+            if { [llength $tied] > 0 } {
+                lappend half_used "[$inst getName] ([join $tied {, }])"
+            }
+            if { $kind eq "flop" } {
+                set domain [clock_domain [[$inst findITerm CLK] getNet]]
+                if { $domain eq "" } {
+                    lappend unclocked [$inst getName]
+                } else {
+                    dict incr cluster_domains($cluster) $domain
+                }
+            }
+            continue
+        }
         foreach iterm [$inst getITerms] {
             if { [[$iterm getMTerm] getSigType] in {POWER GROUND} } {
                 continue
@@ -554,8 +590,14 @@ if { "spares" in $checks } {
         [expr { [info exists totals($kind)] ? $totals($kind) : 0 }] }] {, }]"
     result [expr { [llength $incomplete] == 0 }] "every spare cluster holds every kind of the mix[listed $incomplete]"
     result [expr { [llength $unclocked] == 0 }] "every spare flop on a functional clock[listed $unclocked]"
-    result [expr { [llength $untied] == 0 }] "every spare input but the clock held by a tie cell[listed $untied]"
-    result [expr { [llength $driving] == 0 }] "every spare output open[listed $driving]"
+    result [expr { [llength $untied] == 0 }] "every unused spare input but the clock held by a tie cell[listed $untied]"
+    result [expr { [llength $driving] == 0 }] "every unused spare output open[listed $driving]"
+    set used_count [llength [concat {*}[array get cluster_used]]]
+    set used_count [expr { $used_count - [llength [array names cluster_used]] }]
+    result [expr { [llength $half_used] == 0 }] "$used_count spare cells used, none with an input left on a tie[listed $half_used]"
+    foreach cluster [lsort -dictionary [array names cluster_used]] {
+        puts "      cluster $cluster: used [join [lmap inst $cluster_used($cluster) { $inst getName }] {, }]"
+    }
 
     # ties: at most the library's fanout limit each, spare or not
     set ties 0
@@ -630,14 +672,20 @@ if { "spares" in $checks } {
                 set own_clock 1
             }
         }
+        set used_here 0
+        foreach cluster $near {
+            if { [info exists cluster_used($cluster)] } {
+                incr used_here [llength $cluster_used($cluster)]
+            }
+        }
         if { [llength $near] == 0 } {
             result 0 "region $region: no spare cluster"
         } elseif { $domain ne "" && !$own_clock } {
             result 0 "region $region: spare clusters [join $near {, }], none with flops on the $domain clock"
         } else {
-            result 1 [format "region %s: %d spare cluster%s (%s), %d cells%s" $region [llength $near] \
-                [expr { [llength $near] > 1 ? "s" : "" }] [join $near {, }] $cells \
-                [expr { $domain eq "" ? "" : ", flops on the $domain clock" }]]
+            result 1 [format "region %s: %d spare cluster%s (%s), %d cells, %d used, %d left%s" $region [llength $near] \
+                [expr { [llength $near] > 1 ? "s" : "" }] [join $near {, }] $cells $used_here \
+                [expr { $cells - $used_here }] [expr { $domain eq "" ? "" : ", flops on the $domain clock" }]]
         }
     }
 
@@ -659,8 +707,15 @@ if { "spares" in $checks } {
     }
     # clusters binned by the reach: a sample farther than the reach from every cluster of its own
     # and the neighbouring bins is farther from all
-    array set cluster_bins {}
+    set free_clusters {}
     foreach cluster $clusters {
+        set used_here [expr { [info exists cluster_used($cluster)] ? [llength $cluster_used($cluster)] : 0 }]
+        if { $used_here < [llength $cluster_cells($cluster)] } {
+            lappend free_clusters $cluster
+        }
+    }
+    array set cluster_bins {}
+    foreach cluster $free_clusters {
         lappend cluster_bins([expr { int(floor($cluster_x($cluster) / $spare_reach)) }],[expr { int(floor($cluster_y($cluster) / $spare_reach)) }]) $cluster
     }
     set step [expr { round($spare_sample_step * $dbu) }]
@@ -698,11 +753,11 @@ if { "spares" in $checks } {
                 }
             }
             set nearest 1e12
-            foreach cluster [expr { [llength $nearby] ? $nearby : $clusters }] {
+            foreach cluster [expr { [llength $nearby] ? $nearby : $free_clusters }] {
                 set nearest [expr { min($nearest, hypot($sample_x - $cluster_x($cluster), $sample_y - $cluster_y($cluster))) }]
             }
             if { $nearest > $spare_reach && [llength $nearby] } {
-                foreach cluster $clusters {
+                foreach cluster $free_clusters {
                     set nearest [expr { min($nearest, hypot($sample_x - $cluster_x($cluster), $sample_y - $cluster_y($cluster))) }]
                 }
             }
@@ -715,7 +770,7 @@ if { "spares" in $checks } {
             }
         }
     }
-    result [expr { $samples > 0 && $far == 0 }] [format "%d samples of the standard-cell area on a %.0f um grid, %d farther than %.0f um from a spare cluster, farthest %.1f um at %s" \
+    result [expr { $samples > 0 && $far == 0 }] [format "%d samples of the standard-cell area on a %.0f um grid, %d farther than %.0f um from a spare cluster with free cells, farthest %.1f um at %s" \
         $samples $spare_sample_step $far $spare_reach $worst $worst_at]
 }
 

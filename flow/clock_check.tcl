@@ -118,6 +118,43 @@ foreach line [split [read $sdc] \n] {
 }
 close $sdc
 
+# a sink against the registers that it joins, one pair a line in CLOCK_NEIGHBOURS: the sink's clock
+# pin and the instance prefix of the registers (the spare flip-flop of a metal-only change)
+set neighbours_file [setting CLOCK_NEIGHBOURS ""]
+if { $neighbours_file ne "" } {
+    set listing [open $neighbours_file]
+    foreach line [split [read $listing] \n] {
+        if { [llength $line] != 2 } {
+            continue
+        }
+        lassign $line sink prefix
+        foreach clock [array names arrivals] {
+            set own ""
+            set others {}
+            foreach entry $arrivals($clock) {
+                lassign $entry arrival pin
+                if { $pin eq $sink } {
+                    set own $arrival
+                } elseif { [string first $prefix $pin] == 0 } {
+                    lappend others $arrival
+                }
+            }
+            if { $own eq "" } {
+                continue
+            }
+            if { [llength $others] == 0 } {
+                puts "FAIL  $mode $corner $clock: no register $prefix* beside $sink"
+                continue
+            }
+            set low [tcl::mathfunc::min {*}$others]
+            set high [tcl::mathfunc::max {*}$others]
+            puts [format "note  %-5s %-4s %-8s %s arrives at %.3f ns; %d registers %s* at %.3f to %.3f, skew %+.3f to %+.3f ns" \
+                $mode $corner $clock $sink $own [llength $others] $prefix $low $high [expr { $own - $high }] [expr { $own - $low }]]
+        }
+    }
+    close $listing
+}
+
 proc slew_verdict { slew } {
     global slew_limit
     if { $slew_limit eq "" } {

@@ -51,9 +51,8 @@ proc eco_spare { inst_name logic } {
     lappend spare_cells $inst
     puts [format "eco: %s %s for %s" $inst_name [[$inst getMaster] getName] $logic]
 }
-set flop_pins {}
 proc eco_flop { inst_name reference } {
-    lappend ::flop_pins $inst_name/CLK $reference/CLK
+    puts "eco: $inst_name is clocked like $reference"
 }
 proc eco_touched_net { name } {
     global block touched_nets
@@ -109,26 +108,77 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $held_nets] nets held, [llength $touched_nets] to route"
 
-set stage_start [clock seconds]
-file mkdir $out_dir/reports
-detailed_route -output_drc $out_dir/reports/eco_drc.rpt
-puts "detailed_route: [expr { [clock seconds] - $stage_start }] s"
-foreach net $held_nets {
-    $net clearSpecial
+proc route_violations { file_name } {
+    set found {}
+    if { [file exists $file_name] } {
+        set report [open $file_name]
+        while { [gets $report line] >= 0 } {
+            if { [string match "violation type:*" $line] } {
+                lappend found [list [string trim [lindex [split $line :] 1]] {}]
+            } elseif { [regexp {^\s*srcs:(.*)$} $line -> sources] && [llength $found] > 0 } {
+                set last [lindex $found end]
+                lset found end [list [lindex $last 0] [lmap word $sources { regsub {^net:} $word {} }]]
+            }
+        }
+        close $report
+    }
+    return $found
 }
+
+# A held net that the router still finds in the way of a new connection is released and routed
+# again with the changed nets, once.
+set released_nets {}
+file mkdir $out_dir/reports
+for { set round 1 } { $round <= 2 } { incr round } {
+    set stage_start [clock seconds]
+    detailed_route -output_drc $out_dir/reports/eco_drc.rpt
+    puts "detailed_route round $round: [expr { [clock seconds] - $stage_start }] s"
+    set violations [route_violations $out_dir/reports/eco_drc.rpt]
+    if { [llength $violations] == 0 || $round == 2 } {
+        break
+    }
+    set releasing {}
+    foreach violation $violations {
+        foreach name [lindex $violation 1] {
+            set net [$block findNet $name]
+            if { $net ne "NULL" && [lsearch -exact $held_nets $net] >= 0 && [lsearch -exact $releasing $net] < 0 } {
+                lappend releasing $net
+            }
+        }
+    }
+    if { [llength $releasing] == 0 } {
+        break
+    }
+    foreach net $releasing {
+        $net clearSpecial
+        odb::dbWire_destroy [$net getWire]
+        lappend released_nets [$net getName]
+        lappend touched_nets $net
+    }
+    puts "eco: [llength $releasing] held nets in the way released: [lmap net $releasing { $net getName }]"
+}
+foreach net $held_nets {
+    if { [$net isSpecial] } {
+        $net clearSpecial
+    }
+}
+
+# the spare cells used and the nets released, for the run record
+set listing [open $out_dir/spares_used.txt w]
+foreach inst $spare_cells {
+    lassign [$inst getLocation] x y
+    puts $listing [format "spare %s %s %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
+        [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
+}
+foreach name $released_nets {
+    puts $listing "released $name"
+}
+close $listing
+puts "eco: [llength $released_nets] nets released"
 
 # no diode can be added, so an antenna fault stops the change
 set antenna_faults [check_antennas -report_file $out_dir/reports/eco_antenna.rpt]
-set route_faults 0
-if { [file exists $out_dir/reports/eco_drc.rpt] } {
-    set report [open $out_dir/reports/eco_drc.rpt]
-    while { [gets $report line] >= 0 } {
-        if { [string match "violation type:*" $line] } {
-            incr route_faults
-        }
-    }
-    close $report
-}
+set route_faults [llength [route_violations $out_dir/reports/eco_drc.rpt]]
 puts "antenna violations: $antenna_faults"
 puts "router violations: $route_faults"
 
@@ -142,11 +192,23 @@ foreach scene $scenes {
     read_spef -corner $scene $out_dir/final_[lindex [split $scene _] end].spef
 }
 stage_report eco
-foreach {flop reference} $flop_pins {
-    set flop_arrival [get_property [get_pins $flop] arrival_max_rise]
-    set reference_arrival [get_property [get_pins $reference] arrival_max_rise]
-    puts [format "eco clock: %s arrives at %.3f ns, %s at %.3f ns, latest of the scenes" $flop $flop_arrival \
-        $reference $reference_arrival]
+# the worst path through each spare cell's output, in each mode at each corner
+foreach inst $spare_cells {
+    set output [lindex [lmap iterm [$inst getITerms] { expr { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue] } }] 0]
+    set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
+    foreach scene $scenes {
+        set line [format "eco path %-10s %-16s" $scene [$inst getName]]
+        foreach side {max min} {
+            set path_end [lindex [find_timing_paths -through $pin -scene $scene -path_delay $side -group_path_count 1] 0]
+            if { $path_end eq "" } {
+                append line [format " %s none" [expr { $side eq "max" ? "setup" : "hold" }]]
+                continue
+            }
+            append line [format " %s %7.3f ns to %s" [expr { $side eq "max" ? "setup" : "hold" }] \
+                [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]]]
+        }
+        puts $line
+    }
 }
 
 if { $route_faults > 0 || $antenna_faults > 0 } {

@@ -329,6 +329,7 @@ def main():
     parser.add_argument("--lef", required=True, help="the cells' LEF")
     parser.add_argument("--patch", required=True, help="Tcl commands that make the change")
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--clock-neighbours", help="each new flip-flop's clock pin and its reference unit, for the clock check")
     parser.add_argument("--max-fanout", type=int, default=8, help="the library's fanout limit")
     parser.add_argument("--reach", type=float, default=200.0, help="farthest spare from its place, um")
     parser.add_argument("--z3", default="z3")
@@ -775,6 +776,13 @@ def main():
                 patch.write(f"eco_flop {{{database_name(chosen[index])}}} {{{database_name(reference)}}}\n")
         for net in sorted(touched):
             patch.write(f"eco_touched_net {{{database_name(net)}}}\n")
+
+    if arguments.clock_neighbours:
+        with open(arguments.clock_neighbours, "w") as listing:
+            for index, gate in enumerate(gates):
+                if gate["flop"]:
+                    unit = gate["flop"]["clock_like"].split(".")[0]
+                    listing.write(f"{chosen[index]}/CLK {unit}.\n")
 
     summary.append(f"spare cells used {len(chosen)}")
     for index, gate in enumerate(gates):
