@@ -5,6 +5,49 @@ These notes give what the chip needs to place, connect and time Ortler-NBM. The 
 their protocols are in the interface manual, the resets and stops in the reset and clock-stop
 specification.
 
+Changes in release 2.1
+----------------------
+
+Release 2.1 adds a status bit for discarded captures and a revision register, and changes
+nothing else that the chip sees. Ports, pins, die, clocks, port budgets and every other field
+and reset value of the register map stay as in release 2.0. The change is made in metal on
+spare cells of the release 2.0 layout (see the run record of release 2.1).
+
+==============================  ======  ===================================================
+Register, field                 Access  Function
+==============================  ======  ===================================================
+``STATUS`` bit 14 WITHDRAWN     RO      set when the block discards a capture and tunes its
+                                        search again, reset 0
+``CTRL`` bit 8 CLEAR_WITHDRAWN  WO      a write of 1 clears WITHDRAWN, reads 0
+``REVISION`` at 0x1C            RO      0x0000_0201, major release in bits 15:8, minor
+                                        release in bits 7:0
+==============================  ======  ===================================================
+
+The rules for WITHDRAWN, and what sets it, are in the interface manual (section Registers).
+Driver code written for release 2.0 runs unchanged: it writes CTRL bit 8 as 0, and its
+read-modify-writes of CTRL keep bit 8 at 0.
+
+Identifying the release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 answers a read of ``REVISION`` with OKAY and 0x0000_0201. Releases up to 2.0 have
+no register at 0x1C and answer it with ERROR. Release 2.1 answers ERROR too while its core is
+stopped or in reset, or when the bridge times out, so an ERROR alone does not tell the release.
+Software therefore reads ``ID``, ``REVISION`` and ``ID`` again, one right after the other:
+
+==================================  ==========================================
+Answers to ID, REVISION, ID         Release
+==================================  ==========================================
+any, OKAY with 0x0000_0201, any     2.1
+OKAY, ERROR, OKAY                   2.0 or earlier
+any other                           not known, the reads are repeated later
+==================================  ==========================================
+
+The two OKAY answers of ``ID`` show that the core was running and in no reset just before and
+after the read of ``REVISION``. A stop of the core or a core reset that fits between them can
+still make ``REVISION`` alone end in ERROR, so the chip must not stop or reset the core during
+the three reads.
+
 Changes in release 2.0
 ----------------------
 
@@ -295,6 +338,8 @@ receiver during a capture or captures during the terminal's own traffic. ``tune_
 A capture that a stop of ``smp_clk``, a stop of the core or a sample reset may have split is
 discarded, and the block tunes the receiver again to the same beam. The receiver must then send
 that beam's burst again from its start at its next idle slot.
+From release 2.1 every such discard sets ``STATUS.WITHDRAWN``. A discard after each clear of it
+points at a receiver that loses ``smp_clk`` edges or resets during its bursts.
 
 Port budgets
 ------------

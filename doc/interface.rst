@@ -207,15 +207,22 @@ Registers
 =======  =============  ======  ===========  ===================================================
 Offset   Name           Access  Reset        Fields
 =======  =============  ======  ===========  ===================================================
-0x00     CTRL           RW      0x0000_0030  0 ENABLE, 6:4 FILTER_SHIFT (0 to 7)
+0x00     CTRL           RW      0x0000_0030  0 ENABLE, 6:4 FILTER_SHIFT (0 to 7),
+                                             8 CLEAR_WITHDRAWN (release 2.1)
 0x04     STATUS         RO      0x0000_0000  3:0 QUEUE_COUNT, 4 SEARCHING, 6:5 BUFFER0, 8:7 BUFFER1,
-                                             9 SWEEPING, 10 TUNING, 13:11 REPORT_COUNT
+                                             9 SWEEPING, 10 TUNING, 13:11 REPORT_COUNT,
+                                             14 WITHDRAWN (release 2.1)
 0x08     REQUEST        WO      none         5:0 BEAM; pushes one request, ERROR when 8 are queued
 0x0C     NEXT_SEARCH    RO      0x0000_0000  15:0 number that the next request popped gets
 0x10     DROPPED        RO      0x0000_0000  15:0 count of dropped searches, 31:16 number of the last one
 0x14     REPORTED       RO      0x0000_0000  31:0 count of reports pushed into the report queue
 0x18     ID             RO      0x4E42_4D00  7:0 LANES
+0x1C     REVISION       RO      0x0000_0201  15:8 major release, 7:0 minor release (release 2.1)
 =======  =============  ======  ===========  ===================================================
+
+Fields and registers marked release 2.1 were added in that release. Releases up to 2.0 read
+CTRL bit 8 and STATUS bit 14 as 0, ignore CTRL bit 8 on a write, and answer offset 0x1C with
+ERROR like an unmapped offset.
 
 BUFFERn codes: 0 free, 1 granted for capture, 2 full, 3 under search. A buffer whose capture
 is discarded reads 1 until its capture completes. TUNING is 1 during a repeated tune too. Writes to read-only
@@ -226,6 +233,32 @@ popping new requests. A search already popped runs to its report.
 The sample-domain status at 0x58000 holds 1:0 the granted buffers as the sample side sees
 them, 3:2 the filled flags, 4 CAPTURING, 25:16 the sample count of the capture in progress.
 0x58004 reads 0x534D_5000.
+
+Withdrawn captures
+~~~~~~~~~~~~~~~~~~
+
+``STATUS.WITHDRAWN`` is set in the core cycle in which the block discards a capture and tunes
+its search again. Every cause of a discard sets it: a sample reset, a stop of ``smp_clk``
+(down to a single lost edge) and a stop of the core, as listed in the reset and clock-stop
+specification, section Interrupted captures. A stop or sample reset while no buffer is granted
+discards nothing and leaves it. A search that a core reset drops is counted in ``DROPPED`` and
+does not set it either.
+
+A write to ``CTRL`` with bit 8 (``CLEAR_WITHDRAWN``) at 1 clears ``WITHDRAWN``, and a write with
+bit 8 at 0 leaves it. Bit 8 always reads 0, so a read-modify-write of ``CTRL`` never clears it.
+When a discard falls in the same core cycle as a clearing write, ``WITHDRAWN`` stays set, so
+that no discard goes unseen. Apart from that only the block reset clears it.
+
+Software that finds ``WITHDRAWN`` set again after each clear sees captures discarded one after
+the other, which points at a fault of the receiver or of its clock. Before release 2.1 this
+showed only as ``TUNING`` high more often than the searches explain.
+
+Release
+~~~~~~~
+
+``REVISION`` holds the release of the block, 0x0000_0201 for release 2.1. It is a core register,
+so it answers ERROR while the core is stopped or in reset, or when the bridge times out, as
+``ID`` does. The integration notes give the reads that tell release 2.1 from an earlier one.
 
 Beam table
 ~~~~~~~~~~
