@@ -75,9 +75,11 @@ cases:
 	$(PYTHON) model/make_cases.py --output tests/cases --quiet
 
 # unit benches, one file list each, named after its bench module
+UNIT_LISTS ?= tests/unit/*/*.f
+
 unit:
 	passed=0; failed=0; \
-	for list in tests/unit/*/*.f; do \
+	for list in $(UNIT_LISTS); do \
 	    bench=tb_$$(basename $$list .f); \
 	    log=$(UNIT_DIR)/$$bench.log; \
 	    mkdir -p $(UNIT_DIR); \
@@ -96,13 +98,15 @@ bench:
 # every run of the top-level bench under the simulator, with the kit's cell models and the SRAM pin
 # rules bound in
 BENCH_SIM_DIR := $(BUILD)/bench-sim
+BENCH_DESIGN ?= design.json
+BENCH_SRAM_RULES ?= tb/sram_rules.sv
 
 bench-sim:
 	mkdir -p $(BENCH_SIM_DIR)
 	{ tests/kit_models.sh; echo "-f $(RTL_LIST)"; \
-	    $(PYTHON) -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))'; \
-	    echo tb/sram_rules.sv; } > $(BENCH_SIM_DIR)/files.f
-	$(PYTHON) -c 'import json; d = json.load(open("design.json")); \
+	    $(PYTHON) -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))'; \
+	    echo $(BENCH_SRAM_RULES); } > $(BENCH_SIM_DIR)/files.f
+	$(PYTHON) -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); \
 	    print("\n".join(a + " +period_ns=%g" % d["clocks"][0]["period_ns"] for a in d["bench"]["plusargs"]))' \
 	    > $(BENCH_SIM_DIR)/runs.txt
 	passed=0; failed=0; \
@@ -149,7 +153,7 @@ eco-source: $(ECO_DESIGN)
 eco-synth: $(ECO_SYNTH_NETLIST)
 
 $(ECO_DESIGN): design.json $(RTL_LIST) $(RTL_SOURCES) $(BENCH_SOURCES) tb/sram_rules.sv $(wildcard model/*.py) \
-    $(ECO_PATCHES) eco/source.py
+    $(wildcard tests/unit/*/* tests/cases/*) $(ECO_PATCHES) eco/source.py
 	mkdir -p $(ECO_DIR)
 	$(PYTHON) eco/source.py --out $(ECO_SRC) --design $@ $(ECO_PATCHES)
 
@@ -169,6 +173,23 @@ ECO_CONFIG := signoff/$(TOP)_eco.toml
 .PHONY: eco-bench
 eco-bench: $(ECO_DESIGN)
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-eco-bench
+
+# the patched model's tests, and the patched unit benches and every run of the patched bench on
+# the patched RTL in the simulator
+.PHONY: eco-model eco-unit eco-bench-sim eco-bench-release
+eco-model: $(ECO_DESIGN)
+	$(PYTHON) -m pytest -q $(ECO_SRC)/model
+
+eco-unit: $(ECO_DESIGN)
+	$(MAKE) unit UNIT_LISTS='$(ECO_SRC)/tests/unit/*/*.f' UNIT_DIR=$(ECO_DIR)/unit
+
+eco-bench-sim: $(ECO_DESIGN)
+	$(MAKE) bench-sim BENCH_DESIGN=$(ECO_DESIGN) RTL_LIST=$(ECO_RTL_LIST) BENCH_SIM_DIR=$(ECO_DIR)/bench-sim \
+	    BENCH_SRAM_RULES=$(ECO_SRC)/tb/sram_rules.sv
+
+# the patched bench on the release 2.0 RTL, which passes only where its runs fail on the change
+eco-bench-release: $(ECO_DESIGN)
+	tests/eco/release_bench.sh $(ECO_DIR)/bench-release $(ECO_DESIGN) $(SIMULATE)
 
 # layout stages
 PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) OUT=$(PNR_DIR)

@@ -5,11 +5,25 @@ import subprocess
 import sys
 from pathlib import Path
 
-COPIED = ["rtl", "tb", "model"]
+COPIED = ["rtl", "tb", "model", "tests/unit", "tests/cases"]
 
 
 def prefixed(path, root):
-    return f"{root}/{path}" if path.split("/")[0] in COPIED else path
+    copied = any(path == folder or path.startswith(folder + "/") for folder in COPIED)
+    return f"{root}/{path}" if copied else path
+
+
+# a file list of the copy names the copied files, and reads its nested lists from the copy too
+def write_list(source, target, root):
+    lines = []
+    for line in Path(source).read_text().splitlines():
+        stripped = line.strip()
+        if stripped.startswith("-f "):
+            line = "-f " + prefixed(stripped[3:].strip(), root)
+        elif stripped and not stripped.startswith(("#", "//", "+", "-", "$")):
+            line = prefixed(stripped, root)
+        lines.append(line)
+    Path(target).write_text("\n".join(lines) + "\n")
 
 
 def main():
@@ -35,13 +49,9 @@ def main():
             sys.exit(f"eco source: {patch} does not apply")
 
     root = str(out)
-    lines = []
-    for line in Path("rtl/files.f").read_text().splitlines():
-        stripped = line.strip()
-        if stripped and not stripped.startswith(("#", "//")):
-            line = prefixed(stripped, root)
-        lines.append(line)
-    (out / "rtl" / "files.f").write_text("\n".join(lines) + "\n")
+    write_list(out / "rtl" / "files.f", out / "rtl" / "files.f", root)
+    for unit_list in sorted(Path("tests/unit").glob("*/*.f")):
+        write_list(out / unit_list, out / unit_list, root)
 
     design = json.loads(Path("design.json").read_text())
     design["files"] = [prefixed(path, root) for path in design["files"]]
