@@ -144,6 +144,8 @@ ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_RELEASE_DIR := $(ECO_DIR)/release
+ECO_RELEASE_DESIGN := $(ECO_RELEASE_DIR)/design.json
 ECO_RTL_LIST := $(ECO_SRC)/rtl/files.f
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
@@ -155,7 +157,7 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 $(ECO_DESIGN): design.json $(RTL_LIST) $(RTL_SOURCES) $(BENCH_SOURCES) tb/sram_rules.sv $(wildcard model/*.py) \
     $(wildcard tests/unit/*/* tests/cases/*) $(ECO_PATCHES) eco/source.py
 	mkdir -p $(ECO_DIR)
-	$(PYTHON) eco/source.py --out $(ECO_SRC) --design $@ $(ECO_PATCHES)
+	$(PYTHON) eco/source.py --out $(ECO_SRC) --design $@ --release-design $(ECO_RELEASE_DESIGN) $(ECO_PATCHES)
 
 $(ECO_RTL_LIST): $(ECO_DESIGN) ;
 
@@ -187,9 +189,19 @@ eco-bench-sim: $(ECO_DESIGN)
 	$(MAKE) bench-sim BENCH_DESIGN=$(ECO_DESIGN) RTL_LIST=$(ECO_RTL_LIST) BENCH_SIM_DIR=$(ECO_DIR)/bench-sim \
 	    BENCH_SRAM_RULES=$(ECO_SRC)/tb/sram_rules.sv
 
-# the patched bench on the release 2.0 RTL, which passes only where its runs fail on the change
+# the patched bench on the release 2.0 RTL, in the simulator and in the ECO configuration's bench
+# check: the runs that meet the change must fail on it, and only on it, and the others pass
+ECO_RELEASE_CONFIG := $(ECO_RELEASE_DIR)/$(TOP)_eco.toml
+
 eco-bench-release: $(ECO_DESIGN)
-	tests/eco/release_bench.sh $(ECO_DIR)/bench-release $(ECO_DESIGN) $(SIMULATE)
+	! $(MAKE) bench-sim BENCH_DESIGN=$(ECO_RELEASE_DESIGN) BENCH_SIM_DIR=$(ECO_RELEASE_DIR)/bench-sim \
+	    BENCH_SRAM_RULES=$(ECO_SRC)/tb/sram_rules.sv > $(ECO_RELEASE_DIR)/bench-sim.log 2>&1
+	tests/eco/release_bench.sh $(ECO_RELEASE_DIR)/bench-sim 12
+	sed 's|^design = .*|design = "$(ECO_RELEASE_DESIGN)"|' $(ECO_CONFIG) > $(ECO_RELEASE_CONFIG)
+	grep -q '^design = "$(ECO_RELEASE_DESIGN)"$$' $(ECO_RELEASE_CONFIG)
+	! $(SIGNOFF) run $(ECO_RELEASE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-eco-bench-release \
+	    > $(ECO_RELEASE_DIR)/signoff.log 2>&1
+	tests/eco/release_bench.sh $(BUILD)/signoff-eco-bench-release/bench 12
 
 # layout stages
 PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) OUT=$(PNR_DIR)
