@@ -1,5 +1,5 @@
 diff --git a/tb/ortler_nbm_tb.sv b/tb/ortler_nbm_tb.sv
-index 5de74bb..62ab6aa 100644
+index 5de74bb..bc7294a 100644
 --- a/tb/ortler_nbm_tb.sv
 +++ b/tb/ortler_nbm_tb.sv
 @@ -1202,6 +1202,7 @@ module ortler_nbm_tb;
@@ -57,8 +57,8 @@ index 5de74bb..62ab6aa 100644
 +  always @(posedge core_rst_n or posedge smp_rst_n or posedge fab_rst_n or negedge stop_ack or posedge fab_run)
 +    quiet_since = $realtime;
 +
-+  // the monitor's accesses wait for a quiet bus, so that they never delay a test's access
-+  // right after a reset or a restart
++  // the monitor's accesses wait 1.5 us after a reset or a restart, to stay clear of the accesses
++  // that a test times against it
 +  task automatic wait_quiet();
 +    while (!(core_rst_n && smp_rst_n && fab_rst_n && fab_run && !stop_req && !stop_ack && !block_resetting
 +             && $realtime - quiet_since > 1500.0))
