@@ -108,27 +108,38 @@ cell = "sg13g2_mux2_1"
 inputs = { S = "d:u_config_regs.core_rdata[14]", A0 = "n:withdrawn_status", A1 = "d:u_config_regs.core_rdata[14]" }
 output = "rdata14_next"
 
-# the flag: set by a withdrawal, kept otherwise unless a CTRL write sets bit 8
+# the flag: set by a withdrawal, kept otherwise unless a CTRL write sets bit 8. NAND gates and
+# inverters only, since every cluster holds several of them and one AOI and one mux
 [[gate]]
-cell = "sg13g2_a21oi_1"
-inputs = { A1 = "s:ctrl_written", A2 = "q:u_config_regs.wdata[8]", B1 = "n:withdrawn_n" }
-output = "kept"
+cell = "sg13g2_nand2_1"
+inputs = { A = "s:ctrl_written", B = "q:u_config_regs.wdata[8]" }
+output = "no_clear"
 
 [[gate]]
 cell = "sg13g2_nand2_1"
-inputs = { A = "s:no_withdrawal0", B = "s:no_withdrawal1" }
-output = "discard"
+inputs = { A = "n:withdrawn", B = "n:no_clear" }
+output = "not_kept"
 
 [[gate]]
-cell = "sg13g2_mux2_1"
-inputs = { S = "n:discard", A0 = "n:kept", A1 = "n:discard" }
+cell = "sg13g2_nand2_1"
+inputs = { A = "s:no_withdrawal1", B = "n:not_kept" }
+output = "kept_or_withdrawal1"
+
+[[gate]]
+cell = "sg13g2_inv_2"
+inputs = { A = "n:kept_or_withdrawal1" }
+output = "neither_kept_nor_withdrawal1"
+
+[[gate]]
+cell = "sg13g2_nand2_1"
+inputs = { A = "s:no_withdrawal0", B = "n:neither_kept_nor_withdrawal1" }
 output = "withdrawn_next"
 
 [[flop]]
 register = "u_config_regs.withdrawn"
 cell = "sg13g2_dfrbp_1"
 D = "n:withdrawn_next"
-outputs = { Q = "withdrawn", Q_N = "withdrawn_n" }
+outputs = { Q = "withdrawn" }
 clock_like = "u_config_regs.core_error"
 reset_like = "u_config_regs.core_error"
 

@@ -44,10 +44,10 @@ PYTHON
 # the release 2.0 synthesis: no patch
 expect_refusal "layout without the patch" "$release_synth" eco/spares.toml "the patch is not applied"
 
-# the flag's hold path with its mux inputs swapped
-spoil swapped 'inputs = { S = "n:discard", A0 = "n:kept", A1 = "n:discard" }' \
-    'inputs = { S = "n:discard", A0 = "n:discard", A1 = "n:kept" }' || failed=1
-expect_refusal "flag mux inputs swapped" "$eco_synth" "$work/swapped.toml" "differ from the patched RTL"
+# the flag's hold path on the withdrawal of buffer 1 alone
+spoil swapped 'inputs = { A = "s:no_withdrawal0", B = "n:neither_kept_nor_withdrawal1" }' \
+    'inputs = { A = "s:no_withdrawal1", B = "n:neither_kept_nor_withdrawal1" }' || failed=1
+expect_refusal "flag without buffer 0" "$eco_synth" "$work/swapped.toml" "differ from the patched RTL"
 
 # the REVISION decode with a NOR for its NAND
 spoil nor $'cell = "sg13g2_nand2_1"\ninputs = { A = "n:register_decode_low"' \
