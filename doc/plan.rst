@@ -443,9 +443,14 @@ The floorplan check (``make floorplan-check``) counts the spare cells by cluster
 region, and fails on a region without a cluster, on a sample of the rows on a 10 um grid
 farther than 200 um from a cluster's centre, on a cluster without one of the kinds, on a tie
 with more than 8 loads, on a spare flip-flop whose clock pin does not trace back to a functional
-clock port, and on a spare input not held by a tie or an output in use. The lane fill limit of
-80% counts the spare cells with the lane's own, because the fences are sized with them (section
-Outline), and the spares' share is printed beside it (up to 0.8% of a fence).
+clock port, and on an unused spare with an input not held by a tie or an output in use. A spare
+that a change has taken into use drives a load, and fails the check if any of its inputs is
+still tied. The check prints the spares used and left in each region, and measures the reach
+from the clusters that keep a free cell. The lane fill limit of 80% counts the spare cells with
+the lane's own, because the fences are sized with them (section Outline), and the spares' share
+is printed beside it (up to 0.8% of a fence). On a routed layout (``make eco-floorplan-check``)
+only the macros, pins, layers and spares are checked, since its DEF holds no fences and its
+scan chains pass through the repair buffers.
 
 Sign-off
 ~~~~~~~~
@@ -457,7 +462,41 @@ change on them keeps ``base_layers``, ``placement`` and ``clock_tree`` in its ``
 table. A trial that rewired one spare NAND input on a placed layout passed a table keeping
 those, ``logic``, the ports, pins and outline, and failed only ``netlist``, which names the
 rewired spare. Such a change that keeps ``netlist`` lists the spares under ``except``, with the
-reason that it rewires spare cells from their ties.
+reason that it rewires spare cells from their ties. Without ``netlist`` the frozen check sees no
+change in the spares, and it refuses an ``except`` that matches nothing, so release 2.1 keeps
+``netlist`` and lists both the spares and the registers that they feed.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+Release 2.1 is made on the routed release 2.0 database by ``make eco``. The RTL change stands in
+``eco/rtl.patch``. Its logic in spare cells is written in ``eco/spares.toml``: the signals of the
+layout that it reads, each given by its function of register outputs, and the gates, the new
+flip-flop and the registers whose next state the gates replace. ``flow/eco_spares.py`` then
+
+1. refuses unless the patched RTL's synthesis has each new register, and no other, that the
+   layout lacks, so that the stage refuses a layout without the patch;
+2. finds each signal as the nearest net of the layout that gives its function exactly, by
+   simulating every net built from the function's registers over all their values, and takes
+   only a net with fewer than 8 loads;
+3. takes as spares the cells whose inputs are all held by tie cells and whose outputs are open.
+   A gate may take a spare of its cell whose pins used by the change lie under no Metal1 or
+   Metal2 shape of another net. A flip-flop must also be clocked from the same root gate output,
+   through the tree, as the register that the change names for it;
+4. gives each gate the nearest eligible spare to the centre of the cells that it connects, then
+   moves and swaps gates among the eligible spares while the wire of the new connections falls;
+5. connects the flip-flop's reset pin to the nearest net of the block reset with room for a load;
+6. compares every register input and output of the changed netlist with the patched synthesis
+   under random patterns, proves the next state of every register of the named units and of the
+   changed registers equal with Z3, and proves that each rewired register differs in the
+   layout, so that a change that is not needed is refused.
+
+``flow/eco.tcl`` then makes the connections, routes the changed nets with every other net held,
+releases once any held net that the router reports in the way, writes the spares used and the
+nets released to ``build/eco/spares_used.txt``, and stops on any router or antenna violation,
+because no diode can be added. Logic that the change leaves without a load keeps its place and
+its inputs. The stage is tested on three bad changes and the layout without the patch
+(``make eco-check-tests``).
 
 Known risks
 -----------
