@@ -3,8 +3,8 @@ Ortler-NBM design review
 
 The plan was reviewed against the requirements by reviewers who had no part in it. Each
 finding below came with a failing case, and the plan was fixed before the RTL was written.
-The second table holds the cases of a second reading of the plan, and the third those of the
-review of the release 2.0 plan. Bench runs are named by their ``+test`` argument (see the
+The second table holds the cases of a second reading of the plan, the third those of the
+review of the release 2.0 plan, and the fourth those of the release 2.1 plan. Bench runs are named by their ``+test`` argument (see the
 verification chapter).
 
 First review
@@ -272,3 +272,63 @@ read once more against the requirements, the plan, the README and the run record
      - Both are written again from the 2.0 database, the feed points by ``make signoff`` before
        the sign-off, and the figures by a run with ``--record``.
      - ``make signoff`` in a clean checkout of the release commit (r22).
+
+Release 2.1 plan review
+-----------------------
+
+The plan of release 2.1 (STATUS.WITHDRAWN with its clearing strobe and REVISION, made in metal on
+the spare cells of the release 2.0 layout) was read against the requirements, the plan and the
+run records of the release 1.1 ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The router moves other nets to reach new pins. Held nets left 12 pins unreachable in
+       release 1.1's ECO, which was cured then by moving cells, and a metal-only change may
+       move none.
+     - major
+     - A gate takes only a spare whose pins that it uses lie under no Metal1 or Metal2 shape of
+       another net. Every other net is held while the changed nets are routed, and only a held
+       net that the router reports in the way is released. ``nets_rerouted`` is bounded by a
+       trial of the stage.
+     - The stage's pin test (35 spares refused) and the frozen goals, 51 nets rerouted and none
+       released (r24).
+   * - E2
+     - A write-1-to-clear bit in the read-write CTRL is cleared by every read-modify-write of
+       CTRL, such as one that only changes ENABLE.
+     - major
+     - The flag reads in STATUS bit 14, and CTRL bit 8 is a strobe that reads 0.
+     - ``ahb_errors`` of the patched bench: a read-modify-write of CTRL.ENABLE after a discard
+       keeps WITHDRAWN and a write of bit 8 clears it; the patched ``config_regs`` unit bench
+       (r23).
+   * - E3
+     - Release 2.1 also answers ERROR at 0x1C while its core is stopped or in reset, so an ERROR
+       does not show an older release.
+     - minor
+     - An OKAY read of 0x0000_0201 identifies release 2.1, and an ERROR counts only between OKAY
+       reads of ID. The integration notes give the procedure.
+     - ``ahb_errors`` of the patched bench reads REVISION running (OKAY) and with the core
+       stopped (ERROR); the patched model's identification test (r23).
+   * - E4
+     - The configuration registers' leaf nets hold no spare flip-flop and are full, so the new
+       flag cannot share their leaf.
+     - minor
+     - The flip-flop is a spare whose clock traces through the tree to the root gate's output,
+       as the configuration registers' does, on a leaf of its own. Its arrival and its skew to
+       those registers are reported at each corner.
+     - The clock check on the ECO layout and on the sign-off's parasitics (r24).
+   * - E5
+     - Mutants 100 and 90 cannot be caught by a truthful latency bound or by a
+       register-by-register equivalence: 100 adds one fabric cycle to a core answer, as a
+       late-resolving synchronizer does in silicon, and 90 changes a register that no port
+       shows.
+     - minor
+     - Both stay listed with their reasons in the verification chapter.
+     - The mutant run of r23.
