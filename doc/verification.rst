@@ -148,7 +148,9 @@ Capture buffers   Read while ``CTRL.ENABLE`` is 0, every sample must equal the r
 Sample status     0x58004 reads 0x534D_5000. 0x58000 reads 0 in bits 15:0 with no buffer
                   granted, the granted buffer alone in bits 1:0 before its capture, and during
                   the capture CAPTURING with a sample count that never falls. Bits 15:5 and
-                  31:26 read 0.
+                  31:26 read 0. In ``ahb_errors`` a read during the capture counts at least the
+                  samples that the block took before its address phase and none that it took
+                  after the second ``smp_clk`` edge after that phase (Sample count).
 AHB               Every transfer ends within 16 ``fab_clk`` cycles of its address phase, has at
                   least one wait state, and an ERROR takes two cycles. Its effect matches its
                   answer: scratch words (history words 4b + 2 and 4b + 3 of beams 60 to 63,
@@ -187,6 +189,29 @@ rules therefore run in an extra bench of the sign-off configuration, the main be
 reset the core around table writes. The extra bench counts for coverage and mutants, but not
 at a release. ``make bench-sim`` runs every run of ``design.json`` under the simulator with the
 rules bound, and prints each run's result and its longest ERROR answer.
+
+Sample count
+~~~~~~~~~~~~
+
+A status read of the sample domain shows the sample side as it was when the request arrived
+there. The request toggles on the ``fab_clk`` edge of the address phase and passes the two
+registers of its synchronizer on the next two ``smp_clk`` edges, or a cycle later where the
+first register resolves late. The status word is loaded on the edge after that, with the count
+of the samples that the block took up to the first edge after the address phase, or up to the
+second in the late case. A sample taken after the second edge must therefore not be counted.
+The receiver notes the burst index of each sample that a rising ``smp_clk`` edge takes, and the
+bench reads it at the address phase and after the second edge. Every status read of the
+capture in ``ahb_errors`` is checked, and the run prints how far the counts came to either
+bound:
+
+::
+
+    sample count of 149 status reads: up to 1 past the address phase, 0 or more below the limit
+
+On the RTL the count holds the samples up to the first edge after the address phase, so it
+reaches the limit only where the sample of the second edge is invalid (2 of the 149 reads). A
+status word that loads in every cycle is read two sample cycles later, and its count passes the
+limit by one in nearly every read.
 
 Resets and the first access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -391,6 +416,11 @@ copies were not committed.
    * - fabric timeout one cycle earlier (``TIMEOUT_COUNT`` 12)
      - ``ahb_errors`` (simulator)
      - the timed-out sample read ends after 15 cycles, not in the 16th
+   * - sample status word of ``capture`` loaded in every cycle (``if (1'b1)`` for
+       ``if (accept)``)
+     - ``ahb_errors`` (Verilator, simulator)
+     - fails at 532.9 us (535.3 us in the simulator) with ``the sample status counts 3
+       samples, 0 before its address phase, 2 by 2 edges after``, and stops after 20 errors
 
 Not covered
 ~~~~~~~~~~~
@@ -427,16 +457,39 @@ is caught by the scan clock phase of ``idle_reset``.
 
 The sign-off of release 2.0 (run r22), whose RTL holds fewer registers, caught 30 of 30
 mutants and 16 of 20 control mutants, 100% and 80% by the main bench alone, in a draw of its
-own. Its survivors 90 and 100 are the two faults above. Two are new, and both sit on registers
-that release 2.0 merged or narrowed:
+own. Its survivors 90 and 100 are the two faults above. Two more sat on registers that release
+2.0 merged or narrowed:
 
 * Mutant 99, the capture status word loaded in every cycle (``accept`` stuck at 1 in
-  ``status_rdata``). The word now holds only its live fields.
+  ``status_rdata``). The word then holds the sample side of the cycle before the fabric side
+  takes the answer, two sample cycles after the cycle in which the request arrived, so a read
+  during a capture counts the samples of those cycles too. The sample count check of ``ahb_errors``
+  (Sample count) catches it.
 * Mutant 111, the search control's table write data loaded when the software port is not
-  granted (``sw_grant`` inverted for ``table_wdata``). One register now serves both tables.
+  granted (``sw_grant`` inverted for ``table_wdata``). The port is granted only after six cycles
+  of a waiting request, and the bridge holds its write data while it requests, so in the cycle
+  before the grant the register has already loaded the data that the write needs. It changes
+  nothing at the ports, which ``make mutant-proofs`` proves (Mutant proofs), so it is an
+  equivalent mutant. The sign-off's own proof does not decide it, so the sign-off still
+  reports it as a survivor.
 
-Why no run of the bench sees these two was not worked out in full. The testbench is locked for
-release 2.0, so no test was added, and both stay listed.
+The mutant check of the sign-off, rerun on the RTL of release 2.0 with the sample count check
+added, kept the draw: the change text of every mutant number is the same.
+
+================  ===================  ===================================================
+Mutant            Release 2.0 bench    With the sample count check
+================  ===================  ===================================================
+90                survived             survived
+99                survived             caught (``ahb_errors``)
+100               survived             survived
+111               survived             survived, equivalent by proof
+All               30 of 30 (100%)      30 of 30 (100%)
+Control           16 of 20 (80%)       17 of 20 (85%)
+================  ===================  ===================================================
+
+The figures are those of the main bench alone, which binds at a release. Mutant 111 stays
+among the 20, since the sign-off replaces only a mutant that its own proof shows equal. The 12
+runs took 4.7 s together in Verilator.
 
 Some branches of the RTL are not reached by any run and cannot be reached from the ports: a
 software history access granted in the cycle in which an update starts (only possible during
@@ -512,3 +565,49 @@ write of the last sample and the rise of ``filled`` then share an edge. The core
 sample only after the ``filled`` synchronizer, the buffer table and the search start, and the
 earliest first read of a capture came 55.61 ns after its strobe. Software reads a buffer only
 after its grant has fallen.
+
+Mutant proofs
+-------------
+
+A mutant that no port can show is proved equal to the RTL instead of being tested.
+``make mutant-proofs`` runs ``tests/mutants/prove.sh``, which writes the mutated copy of the
+unit with ``tests/mutants/mutate.py`` and runs SymbiYosys on it, with ABC's PDR for the proofs
+and a bounded check with Yices for the bad inputs. Each proof must pass and each bad input
+must fail, or the script fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 46 32
+
+   * - Proof
+     - Claim
+     - Bad input
+   * - ``table_wdata.sby``
+     - ``search_control`` with mutant 111 equals the RTL at every output and at the pins of
+       ``uw_mem`` and ``hyp_mem``, while ``sw_wdata`` holds in every cycle that follows one with
+       ``sw_req_search`` high
+     - task ``free_wdata``, without the hold of ``sw_wdata``: fails at step 7, at the write
+       data of ``hyp_mem``
+   * - ``bridge_fields.sby``
+     - ``config_regs`` holds ``sw_wdata`` in every cycle that follows one with
+       ``sw_req_search`` high
+     - task ``loaded``, the access fields loaded whenever the request is seen: fails at step 5
+
+The miter, ``table_wdata_miter.sv``, drives both copies of ``search_control`` from the same
+inputs. Both memories are cut out of each copy: the copies take the same read data, free in
+every cycle, and show the memory pins as outputs. A pin is compared only where the macro takes
+it, the enables always, the write enable and address while enabled, and the write data and the
+half select while writing. Two memories that start alike and see the same pins return the same
+data, so pins that agree in every cycle justify the shared read data. Both copies start with
+every register at 0, and every input is free in every cycle, the three resets included. The
+asynchronous resets act as synchronous ones, as SymbiYosys takes them in a design with one
+clock.
+
+The hold is what ``config_regs`` gives. It loads the access fields only in its idle step and
+raises ``sw_req_search`` only in its memory step. Both units run on the gated core clock and
+are reset by the block reset, so the two proofs together show that mutant 111 changes nothing
+at the ports of the block. Its reason is the arbiter: the search control grants the software
+port only after six cycles of a waiting request, so in the cycle before the grant the mutated
+register has already loaded the write data of that access.
+
+On the RTL of release 2.0 all four tasks ended as expected, each within 2 s.
