@@ -164,11 +164,13 @@ Outline).
   12 ps, but it has 6.9% more capacitance on the clock nets from the router's pin access shapes,
   so the 10 ps aim is met only at the fast corner (shift-mode setup differs by up to 33 ps at the
   slow corner, with over 25 ns of slack). The integration notes give the figures (r19, r22).
-- Four mutants of the control set survive (80% caught, limit 70%): two in the bridges' answer
-  logic as before (verification chapter), and two on registers that release 2.0 merged or
-  narrowed, the capture status word's load enable and the search control's table write data
-  enable, which the locked bench does not catch; why was not worked out in full (r22). 2,167
-  of 52,271 compare points of the RTL check rest on random cycles (r22).
+- Four mutants of the control set survived the release sign-off (80% caught, limit 70%, r22).
+  Two are in the bridges' answer logic, as before. Of the two on registers that release 2.0
+  merged or narrowed, the capture status word's load enable is now caught by the sample count
+  check of `ahb_errors`, and the search control's table write data enable is proved equal at
+  the ports by `make mutant-proofs`, though the sign-off still counts it as a survivor (85%
+  caught, verification chapter). 2,167 of 52,271 compare points of the RTL check rest on random
+  cycles (r22).
 - The watchdog's margin against the synchronizer (0.33 core cycles for a lost edge, 0.83 for a
   running clock) is derived in the specification and in the model's `watchdog_withdraws`, not
   simulated: RTL simulation resolves no synchronizer late, so the bench passes with a limit of
