@@ -463,8 +463,8 @@ own. Its survivors 90 and 100 are the two faults above. Two more sat on register
 * Mutant 99, the capture status word loaded in every cycle (``accept`` stuck at 1 in
   ``status_rdata``). The word then holds the sample side of the cycle before the fabric side
   takes the answer, two sample cycles after the cycle in which the request arrived, so a read
-  during a capture counts the samples of those cycles too. The sample count check of ``ahb_errors``
-  (Sample count) catches it.
+  during a capture counts the samples of those cycles too. The sample count check of
+  ``ahb_errors`` (Sample count) catches it.
 * Mutant 111, the search control's table write data loaded when the software port is not
   granted (``sw_grant`` inverted for ``table_wdata``). The port is granted only after six cycles
   of a waiting request, and the bridge holds its write data while it requests, so in the cycle
@@ -606,8 +606,6 @@ clock.
 The hold is what ``config_regs`` gives. It loads the access fields only in its idle step and
 raises ``sw_req_search`` only in its memory step. Both units run on the gated core clock and
 are reset by the block reset, so the two proofs together show that mutant 111 changes nothing
-at the ports of the block. Its reason is the arbiter: the search control grants the software
-port only after six cycles of a waiting request, so in the cycle before the grant the mutated
-register has already loaded the write data of that access.
+at the ports of the block.
 
 On the RTL of release 2.0 all four tasks ended as expected, each within 2 s.
