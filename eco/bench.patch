@@ -1,5 +1,5 @@
 diff --git a/tb/ortler_nbm_tb.sv b/tb/ortler_nbm_tb.sv
-index 5de74bb..bc7294a 100644
+index e935e59..75f9107 100644
 --- a/tb/ortler_nbm_tb.sv
 +++ b/tb/ortler_nbm_tb.sv
 @@ -1202,6 +1202,7 @@ module ortler_nbm_tb;
@@ -10,7 +10,7 @@ index 5de74bb..bc7294a 100644
      settle_beam(0);
  
      phase = "core reset after a report with smp_clk stopped";
-@@ -2384,7 +2385,185 @@ module ortler_nbm_tb;
+@@ -2448,7 +2449,185 @@ module ortler_nbm_tb;
      ready_to_test = 1'b1;
    end
  
@@ -196,7 +196,7 @@ index 5de74bb..bc7294a 100644
      $display("%0d transfers, %0d ERROR answers, worst %0d fabric cycles, %0d reports", u_ahb.transfers,
               u_ahb.error_responses, u_ahb.worst_cycles, board.reports);
      if (u_ahb.worst_error_cycles > 0)
-@@ -2468,6 +2647,7 @@ module ortler_nbm_tb;
+@@ -2532,6 +2711,7 @@ module ortler_nbm_tb;
        #(1ns);
      if (test == "ahb_errors") begin
        test_ahb_errors();
