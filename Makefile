@@ -208,6 +208,12 @@ ECO_CONFIG := signoff/$(TOP)_eco.toml
 eco-bench: $(ECO_DESIGN)
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-eco-bench
 
+# mutant 3 of the release 2.1 draw, in the decode of known register offsets, proved equal at the
+# ports of config_regs
+.PHONY: eco-mutant-proofs
+eco-mutant-proofs: $(ECO_DESIGN)
+	tests/mutants/eco_register_known.sh $(ECO_SRC)/rtl/core/config_regs.sv rtl/lib/sync_bit.sv $(ECO_DIR)/mutant-proofs
+
 # the patched model's tests, and the patched unit benches and every run of the patched bench on
 # the patched RTL in the simulator
 .PHONY: eco-model eco-unit eco-bench-sim eco-bench-release
@@ -645,7 +651,7 @@ ci: model unit check-tests bench bench-sim edge-loss-check mutant-proofs outline
 	$(MAKE) scan-check reset-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) eco eco-slack-check eco-check-tests eco-floorplan-check eco-model eco-unit eco-bench-sim eco-bench \
-	    eco-bench-release eco-equiv
+	    eco-bench-release eco-mutant-proofs eco-equiv
 
 # the whole sign-off of both layouts, release 2.0's and the ECO's of release 2.1, each with the own
 # checks and the clock check on the sign-off's parasitics; the drop analysis's feed points are
