@@ -497,6 +497,99 @@ the sweep, which no search outlasts), the choice between two full buffers with n
 search, the default state of the tune sequence, and ``stop_req`` falling in the one cycle
 between the gate closing and ``stop_ack``, which the stop handshake does not define.
 
+Release 2.1
+-----------
+
+Release 2.1 adds STATUS.WITHDRAWN, CTRL.CLEAR_WITHDRAWN and REVISION (interface manual, section
+Registers). Its RTL, bench, model and unit benches are patches in ``eco/`` that ``make
+eco-source`` applies to a copy in ``build/eco/src``. The patched bench keeps every run and check
+of the head and adds these:
+
+==================  ==========================================================================
+Run                 Added check
+==================  ==========================================================================
+``stop_restart``,   At every repeated tune STATUS is read and WITHDRAWN must be 1, unless the
+``core_reset``,     last clearing write ended after the earliest time at which the discard can
+``smp_reset``,      have happened. CTRL is then written back as read, with bit 8 set, which
+``reset_min``       clears the flag. Each run prints how many repeated tunes it checked, and
+                    fails when it checked none.
+every run           WITHDRAWN reads 0 at the end, after the last clear or where no tune was
+                    repeated; ``core_reset`` also reads 0 right after its first dropped search.
+``ahb_errors``      REVISION reads 0x0000_0201 with OKAY, a write to it ends in ERROR and
+                    changes nothing. With a search granted the core is stopped: REVISION and ID
+                    end in ERROR. The restart discards the capture and WITHDRAWN reads 1. A
+                    read-modify-write of CTRL that clears ENABLE keeps it, a write of bit 8
+                    clears it.
+==================  ==========================================================================
+
+The top level cannot place a discard and a clearing write in one core cycle, so the patched unit
+bench of ``config_regs`` does: of ten discards, three come before, one in and six after the cycle
+of a clearing write, and the flag must stay set for the one in that cycle. The same bench reads
+REVISION, writes it, takes 0x20 as the first unmapped offset, keeps the flag through CTRL writes
+with bit 8 at 0, refused and unaligned writes and a clearing write while stopping, and clears it
+by bit 8 and by the block reset. The patched unit bench of ``scheduler`` checks that every
+discard lasts one cycle, comes only with a buffer granted, and that the discards equal the
+repeated tunes. The patched model holds the same rules, with 19 tests of its own.
+
+``make eco-bench-release`` runs the patched bench on the release 2.0 RTL, in the simulator and in
+the sign-off's bench check of the ECO configuration with the release 2.0 design file. It passes
+only when exactly the runs that meet the change fail, each first on a message of the change,
+and the others pass (``tests/eco/release_bench.sh``, seen failing on the patched RTL's passing
+logs and on a wrong run count).
+
+==================================  ===================================  ==================
+Runs                                Release 2.0 RTL                      Patched RTL
+==================================  ===================================  ==================
+simulator, 12 runs                  6 fail on the change, 6 pass         12 of 12 pass
+Verilator, sign-off bench check     FAIL, 12 of 18 items                 PASS, 18 of 18
+patched unit benches                ``tb_config_regs`` fails             4 of 4 pass
+==================================  ===================================  ==================
+
+The first failing lines on the release 2.0 RTL in Verilator::
+
+    fail run/test=stop_restart: BENCH FAIL at 117055.300 ns: STATUS.WITHDRAWN reads 0 at repeated tune 1 of beam 8, after the discard of its capture
+    fail run/test=ahb_errors: BENCH FAIL at 581595.300 ns: REVISION read ends in ERROR with 00000000, expected OKAY with 00000201
+
+Faults planted by hand in the patched RTL and run in the simulator:
+
+====================================  ================================================
+Fault                                 Caught by
+====================================  ================================================
+discard of buffer 0 only              ``stop_restart``, ``smp_reset``, ``core_reset``,
+                                      ``reset_min``
+no flag after a core stop             ``stop_restart``, ``reset_min``, ``ahb_errors``
+no flag from the watchdog             ``stop_restart``, ``smp_reset``, ``core_reset``,
+                                      ``reset_min``
+every CTRL write clears               ``ahb_errors``
+a dropped search sets it              ``core_reset``, ``reset_min``
+the flag in bit 15                    the five runs above
+the clear wins in the same cycle      the ``config_regs`` unit bench only
+====================================  ================================================
+
+The monitor's accesses move the timing of the stop and reset runs slightly against the head's,
+so the number of repeated tunes that a run sees can differ between bench versions (``reset_min``
+saw 11 in an earlier version, 8 now).
+
+The sign-off of the ECO configuration draws its mutants from the patched RTL. Its new survivor,
+mutant 3, holds bit 0 of the register offset at 0 in the decode of known offsets, which leaves
+every offset from 0 to 7 known and every other unknown. ``make eco-mutant-proofs`` proves it
+equal to the patched RTL at the ports of ``config_regs`` with Yosys's equivalence passes, and the
+release 2.0 decode different there (``tests/mutants/eco_register_known.sh``).
+
+The change itself is proved against the synthesized patched RTL twice: by the ECO stage, which
+compares every register input and output under random patterns and proves the next state of
+every register of ``config_regs`` and ``scheduler`` with Z3, and by the equivalence check of the
+routed ECO netlist with the patched RTL (``make eco-equiv``). The stage's checks are seen
+failing on three spoilt changes and on the layout without the patch (``make eco-check-tests``).
+
+The spare flip-flop that holds WITHDRAWN is in no scan chain. Scan can therefore neither load
+nor observe it: a stuck-at fault on its ``D``, ``Q`` or clock, and the faults of the gates that
+reach only its ``D`` (the clearing and holding logic and the discard), are not covered by the
+chains. Its ``Q`` reaches STATUS bit 14 through two gates into a scan register, and it reads 0
+after the block reset, so a ``Q`` stuck at 1 can be seen in a capture of that register but a
+``Q`` stuck at 0 cannot. The other gates of the change
+feed scan registers and are covered as any logic is.
+
 Capture latency check
 ---------------------
 
