@@ -56,15 +56,18 @@ cell = "sg13g2_nand2_1"
 inputs = { A = "n:rdata0_next_n", B = "n:no_revision_read" }
 output = "rdata0_next"
 
+# The old next state of bit 9 arrives late, so its gates weigh four times in the choice of spares.
 [[gate]]
 cell = "sg13g2_inv_2"
 inputs = { A = "d:u_config_regs.core_rdata[9]" }
 output = "rdata9_next_n"
+weight = 4
 
 [[gate]]
 cell = "sg13g2_nand2_1"
 inputs = { A = "n:rdata9_next_n", B = "n:no_revision_read" }
 output = "rdata9_next"
+weight = 4
 
 # an aligned read of REVISION answers OKAY
 [[gate]]

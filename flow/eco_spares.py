@@ -398,11 +398,11 @@ def main():
         if master not in cells:
             fail(f"no cell {master}")
         outputs = output_pins(cells, master)
-        gates.append({"name": gate["output"], "master": master, "flop": None,
+        gates.append({"name": gate["output"], "master": master, "flop": None, "weight": gate.get("weight", 1),
                       "inputs": {pin: endpoint(value) for pin, value in gate["inputs"].items()},
                       "outputs": {outputs[0]: gate["output"]}})
     for flop in change.get("flop", []):
-        gates.append({"name": flop["register"], "master": flop["cell"], "flop": flop,
+        gates.append({"name": flop["register"], "master": flop["cell"], "flop": flop, "weight": flop.get("weight", 1),
                       "inputs": {"D": endpoint(flop["D"])}, "outputs": dict(flop["outputs"])})
     new_nets = {}
     for index, gate in enumerate(gates):
@@ -571,9 +571,12 @@ def main():
             if kind == "gate":
                 connections_of[value].append(key)
 
+    # a net counts as often as the heaviest gate on it, so that gates on paths with little slack stay short
     def length(key):
         points = [value if kind == "fixed" else center(start, sizes, chosen[value]) for kind, value in net_points[key]]
-        return max(x for x, _ in points) - min(x for x, _ in points) + max(y for _, y in points) - min(y for _, y in points)
+        weight = max(gates[value]["weight"] for kind, value in net_points[key] if kind == "gate")
+        return weight * (max(x for x, _ in points) - min(x for x, _ in points)
+                         + max(y for _, y in points) - min(y for _, y in points))
 
     def gate_cost(indices):
         return sum(length(key) for key in {key for index in indices for key in connections_of[index]})
@@ -799,7 +802,9 @@ def main():
             summary.append(f"  clock of {chosen[index]}: root {root[0]} through {len(path)} buffers, "
                            f"{gate['flop']['clock_like']}: {reference_root[0]} through {len(reference_path)}")
     summary.append(f"spares refused: " + ", ".join(f"{reason} {count}" for reason, count in sorted(refused.items())))
-    summary.append(f"wire length of the new connections {gate_cost(range(len(gates))) / 1000:.0f} um (half perimeters)")
+    total = sum(length(key) / max(gates[value]["weight"] for kind, value in net_points[key] if kind == "gate")
+                for key in net_points)
+    summary.append(f"wire length of the new connections {total / 1000:.0f} um (half perimeters)")
     summary.append(f"spares beyond {arguments.reach:.0f} um of their place {len(beyond)}" + (f": {beyond}" if beyond else ""))
     summary.append(f"nets touched {len(touched)} ({len(new_nets)} new)")
     for net in sorted(touched):

@@ -122,7 +122,7 @@ extra_rules = false
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-except = ["spare_51_inv1", "spare_51_nand2", "spare_53_nand0", "spare_53_nand1", "spare_53_nor0", "spare_53_nor2", "spare_54_flop1", "spare_54_inv0", "spare_54_inv1", "spare_54_nand0", "spare_54_nand1", "spare_54_nand2", "spare_58_inv1", "spare_58_mux0", "spare_58_nand0", "spare_58_nand1", "spare_58_nand2", "spare_58_nor0", "spare_58_nor2", "spare_59_nand0", "u_config_regs.core_error$_DFFE_PP0P_", "u_config_regs.core_rdata[0]$_DFFE_PP0P_", "u_config_regs.core_rdata[9]$_DFFE_PP0P_", "u_config_regs.core_rdata[14]$_DFFE_PP0P_"]
+except = ["spare_51_nand2", "spare_53_nand0", "spare_53_nand1", "spare_53_nor0", "spare_54_flop1", "spare_54_inv0", "spare_54_inv1", "spare_54_nand0", "spare_54_nand1", "spare_54_nand2", "spare_58_inv0", "spare_58_inv1", "spare_58_mux0", "spare_58_nand0", "spare_58_nand1", "spare_58_nand2", "spare_58_nor0", "spare_58_nor1", "spare_58_nor2", "spare_59_nand0", "u_config_regs.core_error$_DFFE_PP0P_", "u_config_regs.core_rdata[0]$_DFFE_PP0P_", "u_config_regs.core_rdata[9]$_DFFE_PP0P_", "u_config_regs.core_rdata[14]$_DFFE_PP0P_"]
 reason = "the 20 spare cells that the change wires in place of their ties (build/eco/spares_used.txt lists them), which keep their places and the flip-flop its clock, and the 4 registers whose next state it takes from them"
 
 [[goal]]
@@ -143,8 +143,8 @@ max = 0
 
 # the nets of the trial of the change (flow/eco_spares.py): 20 new ones, 6 signals found by
 # function and 5 register outputs that gain loads, the old next states of the 4 rewired registers,
-# the block-reset net that the flip-flop joins and 15 tie nets that lose spare inputs; none released
+# the block-reset net that the flip-flop joins and 14 tie nets that lose spare inputs; none released
 [[goal]]
 figure = "nets_rerouted"
-min = 51
-max = 51
+min = 50
+max = 50
