@@ -276,6 +276,24 @@ eco-floorplan-check: $(ECO_LAYOUT).def
 	    || { grep -E "^(FAIL|floorplan check)" $(ECO_DIR)/check_floorplan.log; exit 1; }
 	grep -E "used|region|samples|^floorplan check" $(ECO_DIR)/check_floorplan.log
 
+# the worst setup and hold path through each spare cell used, in each mode at each corner, on the
+# sign-off's parasitics of the ECO layout
+ECO_PATHS_SPEF_DIR ?= $(BUILD)/signoff-eco/parasitics
+
+.PHONY: eco-paths
+eco-paths: $(ECO_LAYOUT).def
+	for mode in func shift; do \
+	    for corner in slow typ fast; do \
+	        spef=$(ECO_PATHS_SPEF_DIR)/$$(case $$corner in slow) echo $(SIGNOFF_CORNER_slow);; \
+	            typ) echo $(SIGNOFF_CORNER_typ);; fast) echo $(SIGNOFF_CORNER_fast);; esac).spef; \
+	        DEF=$(ECO_LAYOUT).def SPEF=$$spef USED=$(ECO_DIR)/spares_used.txt MODE=$$mode CORNER=$$corner \
+	            SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	            $(call pnr_run,$(ECO_DIR)/paths_$${mode}_$$corner.log,flow/eco_paths.tcl) > /dev/null \
+	            || { tail -5 $(ECO_DIR)/paths_$${mode}_$$corner.log; exit 1; }; \
+	        grep "^path " $(ECO_DIR)/paths_$${mode}_$$corner.log; \
+	    done; \
+	done | tee $(ECO_DIR)/paths.txt
+
 # the project's own checks on the ECO layout and the patched RTL
 ECO_CHECK_DIR := $(BUILD)/eco-checks
 
@@ -654,7 +672,7 @@ ci: model unit check-tests bench bench-sim edge-loss-check mutant-proofs outline
 	    eco-bench-release eco-mutant-proofs eco-equiv
 
 # the whole sign-off of both layouts, release 2.0's and the ECO's of release 2.1, each with the own
-# checks and the clock check on the sign-off's parasitics; the drop analysis's feed points are
+# checks and the clock check on the sign-off's parasitics, and the change's paths on them; the drop analysis's feed points are
 # written from the release 2.0 layout, whose grid the ECO keeps
 signoff: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
 	$(MAKE) scan-check reset-check clock-check topmetal2-check latency-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
@@ -665,6 +683,7 @@ signoff: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds $(ECO_LAYOUT).def $(ECO_LAYOUT)
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff-eco
 	$(MAKE) clock-check CLOCK_LAYOUT=$(ECO_LAYOUT) CLOCK_SPEF_DIR=$(BUILD)/signoff-eco/parasitics \
 	    CLOCK_LOG=$(ECO_CHECK_DIR)/clock_signoff.log CLOCK_NEIGHBOURS=$(ECO_DIR)/clock_neighbours.txt
+	$(MAKE) eco-paths
 
 # the release bars, on the ECO layout of release 2.1
 signoff-release: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds

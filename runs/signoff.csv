@@ -13,3 +13,17 @@ ortler_nbm,setup_slack_ns,0.240482
 ortler_nbm,synth_cells,120373
 ortler_nbm,timed_endpoints,68592
 ortler_nbm,wire_length_um,8.10439e+06
+ortler_nbm-eco,bench_search_cycles,2159
+ortler_nbm-eco,cell_area_um2,2.23944e+06
+ortler_nbm-eco,core_area_um2,5.8254e+06
+ortler_nbm-eco,die_area_um2,6.03728e+06
+ortler_nbm-eco,excepted_endpoints,504
+ortler_nbm-eco,exceptions,15
+ortler_nbm-eco,hold_slack_ns,0.079512
+ortler_nbm-eco,max_delays_ns,7.8125
+ortler_nbm-eco,period_ns,7.8125
+ortler_nbm-eco,power_mw,174.87
+ortler_nbm-eco,setup_slack_ns,0.240482
+ortler_nbm-eco,synth_cells,120512
+ortler_nbm-eco,timed_endpoints,68595
+ortler_nbm-eco,wire_length_um,8.10947e+06
