@@ -27,6 +27,14 @@ The rules for WITHDRAWN, and what sets it, are in the interface manual (section 
 Driver code written for release 2.0 runs unchanged: it writes CTRL bit 8 as 0, and its
 read-modify-writes of CTRL keep bit 8 at 0.
 
+The change uses 20 of the 1,870 spare cells (10 NAND2, 4 NOR2, 4 inverters, a MUX2 and a
+flip-flop) in five clusters beside the configuration registers, and rewires 50 nets in the
+signal layers. Every cell keeps its place, and the pins, the LEF abstract, the outline and the
+power grid are those of release 2.0. The hand-off views of release 2.1 are written from the
+ECO database (``make handoff``). Its timing differs from release 2.0's only on the new paths,
+whose worst setup slack is +0.415 ns at the slow corner against the block's +0.240 ns (run
+r24).
+
 Identifying the release
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -93,8 +101,8 @@ Views
 -----
 
 The block is one hardened level, ``ortler_nbm``, with its eleven SRAMs inside. ``make handoff``
-writes its views into ``build/handoff`` from the routed database (``build/pnr/final``) and
-checks that each of them reads back. ``make ci`` builds and checks them after routing. To write
+writes its views into ``build/handoff`` from the routed database of release 2.1, the ECO
+database ``build/eco/final``, and checks that each of them reads back. ``make ci`` builds and checks them after routing. To write
 them from another routed database, give its path without the extension as ``HANDOFF_LAYOUT``.
 ``FINAL_LAYOUT`` must not be changed for this, because the routing and GDS rules write to it.
 

@@ -45,6 +45,8 @@ r20     (same RTL) copies shared     clock tree    -0.196      --          +0.13
 r21     history fences, derived die  global route  +0.215      0           +0.120       818 adj.    --     --
 r22     release 2.0                  detail route  +0.235      0           +0.082       --          0      2.24
 r22     sign-off of release 2.0      extracted     +0.240      0           +0.080       --          0      2.24
+r24     release 2.1, spare cells     detail route  +0.235      0           +0.082       --          0      2.24
+r24     sign-off of release 2.1      extracted     +0.240      0           +0.080       --          0      2.24
 ======  ===========================  ============  ==========  ==========  ===========  ==========  =====  ============
 
 The synthesis figure of r01 is the synthesis tool's own estimate of the layout. Runs r02 and r03
@@ -76,3 +78,5 @@ sign-off's 1.12 times the nominal wire capacitance; the earlier rows used the no
    r20_area_recovery
    r21_floorplan
    r22_release
+   r23_release21_function
+   r24_release21_spares
