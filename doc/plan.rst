@@ -418,8 +418,8 @@ builder takes them as sinks and a later change finds them on a leaf of the tree.
 flip-flops take the clock of most registers within 60 um of it, on the net that most registers of
 that domain use. For the core domain this is the output of the root clock gate. The clusters of
 the capture side and of the AHB slave are on ``smp_clk`` and ``fab_clk``, all others on the
-gated core clock. At present 246 spare flip-flops are on the core clock, 9 on ``fab_clk`` and
-3 on ``smp_clk``. ``RESET_B`` is tied high, so a spare flip-flop never resets, and a change that
+gated core clock. At present 246 spare flip-flops are on the core clock, 3 on ``fab_clk`` and
+6 on ``smp_clk``. ``RESET_B`` is tied high, so a spare flip-flop never resets, and a change that
 needs a reset connects it to the domain's reset net.
 
 The gates, the ties and the tie nets are dont_touch from the start, so repair and resizing leave
