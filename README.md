@@ -1,12 +1,12 @@
 # Ortler-NBM
 
-**Release 2.0** is commit d3cd868 (run r22). A clean checkout of it, with an empty `build/`
-and `HOME`, rebuilt by `make signoff`, gave **SIGNOFF PASS** (30 passed) with the project's own
-checks passing, passed the release bars, and passed the whole sign-off with the kit's extra DRC
-rules with no marker of its 862 rules; `make ci` passed in 15.4 minutes. Release 2.0 keeps the
-function, ports, pins and SRAMs of release 1.1, with less cell area, spare cells for metal-only
-changes, parasitics that agree with the sign-off's and a derived outline (section Status). The
-commits after d3cd868 add records, documents and the layout picture's legend only.
+**Release 2.1** is commit 99319a4 (runs r23, r24). It adds STATUS.WITHDRAWN, its clearing
+strobe CTRL.CLEAR_WITHDRAWN and the REVISION register (0x0000_0201) to release 2.0, as a
+metal-only change on 20 spare cells of the release 2.0 layout: no cell is added, removed, moved
+or resized. Its whole sign-off gave **SIGNOFF PASS** (30 passed), with the project's own checks
+passing, and the release 2.0 layout that it starts from passes its own sign-off unchanged
+(section Status). The clean-checkout figures of the release are given in section Building and
+testing.
 
 Ortler-NBM is the neighbor-beam monitor of a mobile satellite terminal chip, built in IHP
 SG13G2 at 128 MHz (slow corner, 1.08 V, 125 C). In each receive slot that the terminal leaves
@@ -18,22 +18,45 @@ sends one 64-bit report a search. It has four clocks (`core_clk`, `smp_clk`, `fa
 
 ![Routed layout](doc/figures/layout.png)
 
-The picture is the routed layout of release 2.0 (commit d3cd868, run r22), drawn by `make figure`
+The picture is the routed layout of release 2.1 (commit 99319a4, run r24), drawn by `make figure`
 together with a [larger copy](doc/figures/layout_large.png): capture buffers in the south-west,
 the peak, hypothesis and beam tables along the north edge, the history stack in the east with
 each filter's datapath in the channel under its memory, and the eight lane regions between them.
 Cells are coloured by unit, and logic that synthesis left unnamed takes the unit of its
 neighbours. The 85 spare-cell clusters are the black dots. The `core_clk` trunk runs from the
 root mux on the west edge through the root gate in the channel between the lane columns and is
-drawn down six buffer levels. Supply straps and signal routing are left out.
+drawn down six buffer levels. Supply straps and signal routing are left out. The [change of
+release 2.1](doc/figures/eco.png) (`make eco-figure`) shows the 20 spare cells used in red, the
+four registers that they feed in blue and the wires of the 50 rerouted nets, over the cells
+around them.
 
 ## Status
+
+Release 2.1 is the release 2.0 layout with one change made in metal (runs r23, r24):
+
+- The change is written as patches in `eco/` that `make` applies to a copy of the sources: the
+  RTL (`eco/rtl.patch`), the model, the bench and the unit benches. The head's `rtl/` and `tb/`
+  stay those of release 2.0, so `make` rebuilds its database, and the head's bench has the new
+  check that catches mutant 99 of release 2.0.
+- `make eco` finds the signals that the change reads in the routed release 2.0 database by
+  their function, takes the nearest free spare cells whose pins no other net's wire covers, and
+  routes only the 50 changed nets with every other net held (plan, section Metal-only change).
+  It proves the result equal to the synthesized patched RTL and refuses a layout without the
+  patch; the equivalence check proves the routed ECO netlist equal to the patched RTL.
+- The ECO's sign-off (`signoff/ortler_nbm_eco.toml`) keeps the ports, netlist, pins and their
+  order, outline, placement, base layers and clock tree of release 2.0, with an `except` for
+  the 20 spares and the 4 registers that they feed, and goals of no cell added, removed,
+  resized or moved and 50 nets rerouted. Every sign-off figure equals release 2.0's but the
+  wire (+5,078 um), the power (+0.003 mW) and the timing of the new paths, whose worst setup
+  slack is +0.415 ns and hold +0.303 ns against the block's +0.240 and +0.080 ns (r24).
+- The patched bench fails on the release 2.0 RTL in exactly the runs that meet the change, each
+  first on a message of the change, and passes on the patched RTL (`make eco-bench-release`,
+  r23). The release hand-off views come from the ECO database.
 
 Release 2.0 is a derivative of release 1.1 with the same function, ports, pin edges and order
 and the same eleven SRAMs, laid out again (run r22):
 
-- Release 1.1's watchdog change is part of `rtl/` and `tb/`, so the locked testbench runs at the
-  head. The ECO stage of release 1.1 is gone from the head, and `make edge-loss-check` keeps
+- Release 1.1's watchdog change is part of `rtl/` and `tb/`, and `make edge-loss-check` keeps
   its test: `stop_restart` must fail with release 1.0's watchdog limit.
 - Registers that repeated another or held a constant left the RTL, and synthesis keeps only the
   749 copies of lane registers, one a lane, by name (run r20). Synthesis gives 120,373 cells
@@ -42,7 +65,8 @@ and the same eleven SRAMs, laid out again (run r22):
   per-lane copies stay: a shared copy cost setup after the tree.
 - 85 clusters of spare cells (1,870 cells, 27,760 um2, 1.29% of the cell area) stand within
   200 um of every point of the rows and in every unit's region, inputs tied, flip-flops on a
-  leaf of their domain's tree, ready for a metal-only change (plan, section Spare cells).
+  leaf of their domain's tree (plan, section Spare cells). Release 2.1 uses 20 of them, and
+  every point still lies within 191.5 um of a cluster with free cells.
 - The flow's estimates and extraction count the vias at the LEF's 20 ohm a cut instead of the
   platform's 2 ohm, so the flow's and the hand-off's parasitics agree with the sign-off's in
   resistance within 0.4%, and every clock sink within 12 ps (run r19, r22).
@@ -56,10 +80,9 @@ and the same eleven SRAMs, laid out again (run r22):
 Without its spares the layout has 2.0% less cell area than release 1.1; with them 0.8% less.
 Setup slack is 32 ps below release 1.1's, limited by a peak memory's read path (r22).
 At the head, `make handoff` writes the hand-off views (GDS, LEF, Liberty at each corner and
-mode, netlists, SPEF and SDC) from the routed database, and the [integration
+mode, netlists, SPEF and SDC) from the release 2.1 database, and the [integration
 notes](doc/integration.rst) say what each covers, what the chip must provide and what changed
-for it in release 2.0 (outline, west-edge pins 2.1 to 2.5 um further south, spare cells,
-constant report bits 21 to 19, parasitics).
+for it in releases 2.0 and 2.1 (the new registers and how software identifies the release).
 
 Each release is rebuilt from its own commit:
 
@@ -68,6 +91,7 @@ Each release is rebuilt from its own commit:
 | 1.0 | f2cc92c | r12, r14 | `git checkout f2cc92c && make signoff` |
 | 1.1 | f1c6e30 | r17, r18 | `git checkout f1c6e30 && make signoff signoff-release` (both layouts, the ECO's last) |
 | 2.0 | d3cd868 | r22 | `git checkout d3cd868 && make signoff signoff-release` |
+| 2.1 | 99319a4 | r23, r24 | `git checkout 99319a4 && make signoff signoff-release` (both layouts, the ECO's last) |
 
 The testbench, its test cases and an open pending list were locked after release 1.1. A
 rebuild of release 1.0 or 1.1 is judged against the locked limits of its time: under the
@@ -76,36 +100,38 @@ release 1.1's changes (1.1 carries them as a patch).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup slack, func, slow corner (1.08 V, 125 C), 0.23 ns uncertainty, 5% OCV | >= 0 | +0.240 ns (release 1.1: +0.273) | r22 sign-off |
-| Hold slack, every mode and corner, 0.05 ns uncertainty | >= 0 | +0.080 ns (fast corner) | r22 sign-off |
-| Recovery and removal on every reset tree, both corners | >= 0 | +1.545 ns recovery (slow), +0.195 ns removal (fast), met | r22 sign-off |
-| Core reset release reaches every lane and SRAM control on one edge | one core cycle | released by one register, recovery +1.545 ns against 7.81 ns | r22 sign-off |
+| Setup slack, func, slow corner (1.08 V, 125 C), 0.23 ns uncertainty, 5% OCV | >= 0 | +0.240 ns (release 1.1: +0.273); the change's paths +0.415 ns | r24 sign-off, ECO paths |
+| Hold slack, every mode and corner, 0.05 ns uncertainty | >= 0 | +0.080 ns (fast corner); the change's paths +0.303 ns | r24 sign-off, ECO paths |
+| Recovery and removal on every reset tree, both corners | >= 0 | +1.545 ns recovery (slow), +0.195 ns removal (fast), met | r24 sign-off |
+| Core reset release reaches every lane and SRAM control on one edge | one core cycle | released by one register, recovery +1.545 ns against 7.81 ns | r24 sign-off |
 | Sample and fabric setup slack, slow corner | >= 0 | +16.5 ns, +5.6 ns | r22 route stage |
-| Core insertion delay from the pin, on the sign-off's parasitics | <= 3.0 ns | 1.882 ns (slow), 1.240 (typical), 0.890 (fast) | r22 clock check |
-| Sample, fabric insertion, on the sign-off's parasitics | <= 2.7 ns | 1.076 ns, 0.742 ns (slow) | r22 clock check |
-| Scan clock insertion in shift mode, all sinks, on the sign-off's parasitics | <= 2.7 ns | 2.072 ns (slow) | r22 clock check |
-| Skew per domain, on the sign-off's parasitics | <= 0.6 ns | 0.239 core, 0.145 sample, 0.015 fabric, 0.243 scan (slow); 0.164 core (typical) | r22 clock check |
-| Port registers from the mean clock arrival | <= 0.5 ns core, 0.6 fabric | 0.026 ns, 0.009 ns (slow) | r22 sign-off |
-| Clock-pin slew at the typical corner | <= 150 ps | 53 ps worst over every register and SRAM clock pin | r22 clock check |
-| Worst search, capture done to report taken | <= 2,200 cycles | 2,159 cycles | r22 sign-off (bench) |
-| Capture done (last sample written) to first registered read data | <= 87.24 ns | 62.45 ns | r22 latency check |
-| AHB access to a stopped or reset domain ends in ERROR | <= 16 fabric cycles | 16 cycles worst (`ahb_errors`, `idle_reset`, `reset_min`, `stop_restart`) | r22 sign-off (bench) |
-| Stopping and restarting each domain in every order loses and repeats no report | none lost or repeated | 33 captures stopped in 7 orders and by 1, 2 and 3 lost `smp_clk` edges, every report word against the model (`stop_restart`); release 1.0's limit fails it on a single lost edge | r22 sign-off (bench), edge-loss check |
-| A domain reset drops only the search in progress | one search | passes (`core_reset`, `smp_reset`, `fab_reset`, `idle_reset`, `reset_min`) | r22 sign-off (bench) |
-| Static IR drop per rail | <= 3% | 0.10% (1.18 mV) at 174.9 mW | r22 sign-off |
-| Utilization | 62% | 62.2%, set by the fullest lane fence | r22 sign-off |
-| Outline | about 1.6:1, long side south, <= 6.05 mm2; derived die | die 3,104 x 1,945 um (1.60:1), 6.037 mm2 (goal 6.0373 mm2) | r22 sign-off |
-| Cells | about 105,000 planned | 120,373 synthesized at 8 lanes (plan corrected); 138,983 placed with 1,870 spares | r20, r22 |
-| Spare cells | a cluster within 200 um of every point, one in every unit's region, 1 to 1.5% of the cell area | 85 clusters, farthest point 191.3 um, every region, 1.29% | r22 floorplan check |
-| Router and DRC deck violations, LVS | 0 | 0, 0, clean | r22 sign-off |
-| Antenna violations | 0 | 0 | r22 sign-off |
-| Signal layers, TopMetal2 | Metal1 to Metal5, no TopMetal2 | met; no TopMetal2 shape | r22 sign-off, TopMetal2 check |
-| Line and branch coverage | >= 90% | 99.6%, 99.0% | r22 sign-off |
-| Mutants caught, all and control | >= 85%, >= 70% | 100%, 80% | r22 sign-off |
-| Scan chains | 16, each in one clock tree | 14 core, 1 sample, 1 fabric; shift check passes | r22 scan check |
+| Core insertion delay from the pin, on the sign-off's parasitics | <= 3.0 ns | 1.882 ns (slow), 1.240 (typical), 0.890 (fast) | r24 clock check |
+| Sample, fabric insertion, on the sign-off's parasitics | <= 2.7 ns | 1.076 ns, 0.742 ns (slow) | r24 clock check |
+| Scan clock insertion in shift mode, all sinks, on the sign-off's parasitics | <= 2.7 ns | 2.072 ns (slow) | r24 clock check |
+| Skew per domain, on the sign-off's parasitics | <= 0.6 ns | 0.239 core, 0.145 sample, 0.015 fabric, 0.243 scan (slow); 0.164 core (typical) | r24 clock check |
+| Port registers from the mean clock arrival | <= 0.5 ns core, 0.6 fabric | 0.026 ns, 0.009 ns (slow) | r24 sign-off |
+| Clock-pin slew at the typical corner | <= 150 ps | 53 ps worst over every register and SRAM clock pin | r24 clock check |
+| Worst search, capture done to report taken | <= 2,200 cycles | 2,159 cycles | r24 sign-off (bench) |
+| Capture done (last sample written) to first registered read data | <= 87.24 ns | 62.45 ns | r24 latency check |
+| AHB access to a stopped or reset domain ends in ERROR | <= 16 fabric cycles | 16 cycles worst (`ahb_errors`, `idle_reset`, `reset_min`, `stop_restart`) | r24 sign-off (bench) |
+| Stopping and restarting each domain in every order loses and repeats no report | none lost or repeated | 33 captures stopped in 7 orders and by 1, 2 and 3 lost `smp_clk` edges, every report word against the model (`stop_restart`); release 1.0's limit fails it on a single lost edge | r24 sign-off (bench), edge-loss check |
+| A domain reset drops only the search in progress | one search | passes (`core_reset`, `smp_reset`, `fab_reset`, `idle_reset`, `reset_min`) | r24 sign-off (bench) |
+| Static IR drop per rail | <= 3% | 0.10% (1.18 mV) at 174.9 mW | r24 sign-off |
+| Utilization | 62% | 62.2%, set by the fullest lane fence | r24 sign-off |
+| Outline | about 1.6:1, long side south, <= 6.05 mm2; derived die | die 3,104 x 1,945 um (1.60:1), 6.037 mm2 (goal 6.0373 mm2) | r24 sign-off |
+| Cells | about 105,000 planned | 120,373 synthesized at 8 lanes (plan corrected); 138,983 placed with 1,870 spares, unchanged by release 2.1 | r20, r22, r24 |
+| Spare cells | a cluster within 200 um of every point, one in every unit's region, 1 to 1.5% of the cell area | 85 clusters, farthest point 191.3 um, every region, 1.29%; 20 cells used by release 2.1, farthest point from a cluster with free cells 191.5 um | r22, r24 floorplan check |
+| Router and DRC deck violations, LVS | 0 | 0, 0, clean | r24 sign-off |
+| Antenna violations | 0 | 0 | r24 sign-off |
+| Signal layers, TopMetal2 | Metal1 to Metal5, no TopMetal2 | met; no TopMetal2 shape | r24 sign-off, TopMetal2 check |
+| Line and branch coverage | >= 90% | 99.6%, 99.0% | r24 sign-off |
+| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 85% in the release 2.1 draw; the one missed mutant of the full set is proved equal at the ports | r24 sign-off |
+| Scan chains | 16, each in one clock tree | 14 core, 1 sample, 1 fabric; shift check passes | r24 scan check |
 
-Figures marked clock check, floorplan check, scan check and latency check come from the
-project's own scripts on the same layout; the others come from the sign-off command. The clock
+Figures marked clock check, floorplan check, scan check, latency check and ECO paths come from
+the project's own scripts on the same layout; the others come from the sign-off command. The
+r24 figures are those of the release 2.1 layout, which equal release 2.0's (r22) wherever the
+change does not reach. The clock
 check reads the parasitics that the sign-off extracted. The SRAM timing rests on the kit's
 Liberty views, which are characterized per corner.
 
@@ -136,8 +162,8 @@ Outline).
   through every chain, no unknown control output after reset, insertion and skew of every tree,
   no TopMetal2 shape and the kit's TM2.bR, the floorplan, spare-cell and scan targets, capture
   latency, and the hand-off views with their read-back.
-- The design review's findings R1 to R13, S1 to S7 and D1 to D5, each with its test or run
-  (`doc/design_review.rst`).
+- The design review's findings R1 to R13, S1 to S7, D1 to D5 and E1 to E5, each with its test
+  or run (`doc/design_review.rst`).
 - Review case S7 in release 1.1: every `smp_clk` stop during a grant, down to one lost edge, is
   withdrawn and captured again; `stop_restart` removes one, two and three edges and fails with
   release 1.0's limit (`make edge-loss-check`).
@@ -153,6 +179,16 @@ Outline).
   of d3cd868 gave SIGNOFF PASS with every marker database empty (r22, 43.5 minutes). The
   committed configuration leaves them out for their time, as the release bars do above 10,000
   cells.
+- Release 2.1's STATUS.WITHDRAWN, CTRL.CLEAR_WITHDRAWN and REVISION, specified in the interface
+  manual, learnt by the model and checked by the patched bench and unit benches, which fail on
+  the release 2.0 RTL (r23).
+- The metal-only change of release 2.1 on 20 spare cells, proved equal to the patched RTL by the
+  stage and by the equivalence check, signed off with the layout of release 2.0 frozen but for
+  the spares and the registers that they feed, with the own checks on the ECO layout (r24).
+- Mutant 99 of release 2.0, caught by the sample count check of `ahb_errors`; mutant 111,
+  proved equal at the ports by `make mutant-proofs`; mutant 3 of the release 2.1 draw, proved
+  equal at the ports by `make eco-mutant-proofs` (r23, r24).
+- The design review's cases E1 to E5 of the release 2.1 plan, each with its test or run.
 
 ### Open
 
@@ -164,13 +200,12 @@ Outline).
   12 ps, but it has 6.9% more capacitance on the clock nets from the router's pin access shapes,
   so the 10 ps aim is met only at the fast corner (shift-mode setup differs by up to 33 ps at the
   slow corner, with over 25 ns of slack). The integration notes give the figures (r19, r22).
-- Four mutants of the control set survived the release sign-off (80% caught, limit 70%, r22).
-  Two are in the bridges' answer logic, as before. Of the two on registers that release 2.0
-  merged or narrowed, the capture status word's load enable is now caught by the sample count
-  check of `ahb_errors`, and the search control's table write data enable is proved equal at
-  the ports by `make mutant-proofs`, though the sign-off still counts it as a survivor (85%
-  caught, verification chapter). 2,167 of 52,271 compare points of the RTL check rest on random
-  cycles (r22).
+- Three control mutants survive the sign-off of release 2.1 (85% caught, limit 70%, r24): 90
+  and 100 in the bridges' answer logic, which no truthful port rule shows (design review, case
+  E5), and 111, which `make mutant-proofs` proves equal at the ports but the sign-off's own
+  proof does not decide. Mutant 3 of the full set is proved equal by `make eco-mutant-proofs`
+  and still counted (96.7% caught). 2,171 of 52,274 compare points of the RTL check rest on
+  random cycles (r24).
 - The watchdog's margin against the synchronizer (0.33 core cycles for a lost edge, 0.83 for a
   running clock) is derived in the specification and in the model's `watchdog_withdraws`, not
   simulated: RTL simulation resolves no synchronizer late, so the bench passes with a limit of
@@ -179,8 +214,14 @@ Outline).
 - The cell count, 120,373 at eight lanes, is 15% over the requirements' 105,000; the plan's
   planned size is corrected, since eight is the fewest lanes that meet the cycle budget. The
   lanes set the die, so utilization is 62.2% rather than 62%.
-- No metal-only change has yet been made on the spares, and a spare flip-flop that such a change
-  uses is not scan tested (plan, section Spare cells).
+- The spare flip-flop that holds WITHDRAWN is in no scan chain, so scan can neither load nor
+  observe it: a stuck-at-0 on its output and the faults of the logic that reaches only its input
+  are not covered (verification chapter, section Release 2.1).
+- The configuration registers spread over 270 x 570 um, so three gates of the change lie more
+  than 200 um from the centre of the pins that they connect; the change's paths keep +0.415 ns
+  of setup slack or more (r24).
+- A discard and a clearing write in the same core cycle are placed only by the patched unit
+  bench of `config_regs`; the top level cannot place them (r23).
 - Recovery at the slow corner fell from +2.48 to +1.545 ns on the block reset's way to the
   west-edge tune registers; the path was read, its cause in the placement not traced (r22).
 - Density is not checked, since the block adds no fill layers.
@@ -199,12 +240,17 @@ outline check (the committed outline must be what the derivation gives), synthes
 flow through detailed routing and GDS, the early sign-off on the placed layout, the layout and
 floorplan checks with the spare-cell count, the slack gates after placement and routing, the
 clock and TopMetal2 checks, the scan shift and reset checks on the routed netlist, the hand-off
-views with their read-back checks, and equivalence of the routed netlist with the RTL.
+views with their read-back checks, and equivalence of the routed netlist with the RTL. Then it
+makes the change of release 2.1 on the routed database (`make eco`) and runs its slack gate, the
+stage's tests on bad changes and on the layout without the patch, the floorplan check of the
+spares, the patched model, unit benches and bench (in the simulator and under the sign-off
+command), the patched bench on the release 2.0 RTL, which must fail on the change alone, the
+mutant proofs, and equivalence of the ECO netlist with the patched RTL.
 It took 15.4 minutes on 15 cores in a clean clone of commit d3cd868 with an empty `HOME`,
 while a sign-off ran beside it (run r22); release 1.1's, with its ECO stage, took 23.8 (r18).
 
 `make handoff` writes the views that the chip reads (GDS, LEF abstract, Liberty models, netlists,
-SPEF and SDC) into `build/handoff` and checks that they read back. The integration notes list
+SPEF and SDC) of release 2.1 into `build/handoff` and checks that they read back. The integration notes list
 them.
 
 `make clock-check` times every clock tree in both modes at the three corners on the route
@@ -218,12 +264,14 @@ a sign-off's parasitics folder (`CLOCK_SPEF_DIR`) at each corner: resistance and
 over the clock and all signal nets, each clock sink's arrival, insertion, skew and the worst
 setup and hold slack. It fails beyond 10 ps unless `PARASITICS_REPORT_ONLY=1`.
 
-`make signoff` rebuilds the layout from a clean checkout to GDS, runs the project's own checks,
-writes the drop analysis's feed points from the layout (`make power-sources`), and runs the
-whole sign-off (`signoff/ortler_nbm.toml`), with the clock check on the sign-off's parasitics.
-`make signoff-release` runs the release bars, and `make signoff-extra` the whole sign-off with
-the kit's extra DRC rules, which the committed configuration leaves out for their time (about an
-hour on one core). `make outline` measures a placed and globally routed layout into
+`make signoff` rebuilds both layouts from a clean checkout to GDS, release 2.0's and the ECO's
+of release 2.1. For each it runs the project's own checks and the whole sign-off
+(`signoff/ortler_nbm.toml`, `signoff/ortler_nbm_eco.toml`), with the clock check on the
+sign-off's parasitics; it writes the drop analysis's feed points from the release 2.0 layout
+(`make power-sources`), whose grid the change keeps, and reports the change's paths on the
+sign-off's parasitics (`make eco-paths`). `make signoff-release` runs the release bars on the
+ECO configuration, and `make signoff-extra` its whole sign-off with the kit's extra DRC rules,
+which the committed configuration leaves out for their time (about an hour on one core). `make outline` measures a placed and globally routed layout into
 `flow/outline.json` and derives `flow/outline.tcl` from it. `make figure` draws the layout
 picture above, `make congestion` sums the global route's crowding by region and draws it, and
 `make kept-registers` compares the committed synthesis with one that keeps every constant or
@@ -235,7 +283,8 @@ The project needs these tools on the machine:
 - the team's synthesis, layout, simulation and equivalence tools, listed with their versions
   and steps in [tools/README.rst](tools/README.rst);
 - OpenROAD (pictures and some checks), KLayout with its Python module, Verilator, ImageMagick,
-  Python 3 with NumPy and pytest;
+  Python 3 with NumPy and pytest, Z3 (the change's proof), Yosys and SymbiYosys (the mutant
+  proofs);
 - the IHP SG13G2 kit in `$PDK_ROOT` and the IHP platform of OpenROAD-flow-scripts in
   `$FLOW_HOME`.
 
@@ -247,7 +296,8 @@ The project needs these tools on the machine:
 | `rtl/` | SystemVerilog, one module per file; `rtl/lib` holds the SRAM, clock and synchronizer wrappers |
 | `tb/` | the top-level testbench |
 | `model/` | the bit-exact reference model and the generator of `tests/cases` |
-| `tests/` | test inputs, unit benches and the project's own checks with their failing cases |
+| `tests/` | test inputs, unit benches, mutant proofs and the project's own checks with their failing cases |
+| `eco/` | the change of release 2.1: patches of the RTL, model, bench and unit benches, and its logic in spare cells |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | one Tcl script a layout stage, the GDS stream-out and the layout checks |
 | `tools/` | everything that names the team's tools |
