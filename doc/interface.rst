@@ -57,19 +57,19 @@ Port               Width  Direction  Function
 Port timing
 ~~~~~~~~~~~
 
-=================================  ===========  =====================================================
-Ports                              Clock        Budget
-=================================  ===========  =====================================================
-``iq_*``                           ``smp_clk``  input delay 1.0 ns min, 14.6 ns max, from ``smp_clk`` at the pin
-``rpt_data``, ``rpt_valid``        ``core_clk`` output delay 3.5 ns, from the mean clock arrival
-``rpt_ready``                      ``core_clk`` input delay 3.5 ns, from the mean clock arrival
-``ahb_*`` inputs                   ``fab_clk``  input delay 10 ns, from the mean clock arrival
-``ahb_*`` outputs                  ``fab_clk``  output delay 9 ns, from the mean clock arrival
-``tune_*`` outputs, ``stop_ack``   ``core_clk`` driven from core registers, read asynchronously by the receiver
-``tune_ack``, ``stop_req``         none         asynchronous, synchronized inside
-resets                             none         asynchronous assertion, synchronized release
-``scan_in``, ``scan_out``          ``scan_clk`` input delay 10 ns, output delay 10 ns, shift mode only
-=================================  ===========  =====================================================
+=================================  ============  =================================================================
+Ports                              Clock         Budget
+=================================  ============  =================================================================
+``iq_*``                           ``smp_clk``   input delay 1.0 ns min, 14.6 ns max, from ``smp_clk`` at the pin
+``rpt_data``, ``rpt_valid``        ``core_clk``  output delay 3.5 ns, from the mean clock arrival
+``rpt_ready``                      ``core_clk``  input delay 3.5 ns, from the mean clock arrival
+``ahb_*`` inputs                   ``fab_clk``   input delay 10 ns, from the mean clock arrival
+``ahb_*`` outputs                  ``fab_clk``   output delay 9 ns, from the mean clock arrival
+``tune_*`` outputs, ``stop_ack``   ``core_clk``  driven from core registers, read asynchronously by the receiver
+``tune_ack``, ``stop_req``         none          asynchronous, synchronized inside
+resets                             none          asynchronous assertion, synchronized release
+``scan_in``, ``scan_out``          ``scan_clk``  input delay 10 ns, output delay 10 ns, shift mode only
+=================================  ============  =================================================================
 
 Normal operation
 ----------------
@@ -126,16 +126,16 @@ One report a search, one 64-bit beat. ``rpt_valid`` rises with ``rpt_data`` and 
 the cycle in which ``rpt_ready`` is high. The block never lowers ``rpt_valid`` before the report
 is taken. A new report can follow in the next cycle.
 
-==========  =====  ============================================================
-Bits        Field  Meaning
-==========  =====  ============================================================
-63:48       SEARCH search number, 16 bits, counts from 0 after the block reset
-47:42       BEAM   beam 0 to 63
-41:38       HYP    best hypothesis 0 to 15
-37:28       TIME   timing of the best peak, the index of the correlation's first sample
-27:22       RANK   rank of the beam by filtered power, 0 is the strongest
-21:0        METRIC bits 31:10 of the best metric
-==========  =====  ============================================================
+==========  ======  ============================================================
+Bits        Field   Meaning
+==========  ======  ============================================================
+63:48       SEARCH  search number, 16 bits, counts from 0 after the block reset
+47:42       BEAM    beam 0 to 63
+41:38       HYP     best hypothesis 0 to 15
+37:28       TIME    timing of the best peak, the index of the correlation's first sample
+27:22       RANK    rank of the beam by filtered power, 0 is the strongest
+21:0        METRIC  bits 31:10 of the best metric
+==========  ======  ============================================================
 
 Stop handshake
 --------------

@@ -96,17 +96,17 @@ All eleven SRAMs are the kit's macros behind wrappers. ``A_DLY`` and ``B_DLY`` a
 the BIST inputs are tied inactive, and the bit masks are tied to all ones where a memory never
 writes part of a word.
 
-=================  ==================================  ================  ===========  ===================
-Instance           Macro                               Size (um)         Owner        Contents
-=================  ==================================  ================  ===========  ===================
-``cap_mem0``-``3`` RM_IHPSG13_2P_512x32_c2_bm_bist     685.49 x 219.77   capture,     capture buffers
-                                                                         reader
-``peak_mem0``,     RM_IHPSG13_1P_512x64_c2_bm_bist     784.48 x 191.34   peak merge   peak table
+====================  ==================================  ================  ===========  ===================
+Instance              Macro                               Size (um)         Owner        Contents
+====================  ==================================  ================  ===========  ===================
+``cap_mem0``-``3``    RM_IHPSG13_2P_512x32_c2_bm_bist     685.49 x 219.77   capture,     capture buffers
+                                                                            reader
+``peak_mem0``,        RM_IHPSG13_1P_512x64_c2_bm_bist     784.48 x 191.34   peak merge   peak table
 ``peak_mem1``
-``hyp_mem``        RM_IHPSG13_1P_512x64_c2_bm_bist     784.48 x 191.34   search       hypothesis table
-``hist_mem0``-``2``RM_IHPSG13_1P_256x64_c2_bm_bist     784.48 x 118.78   history      history
-``uw_mem``         RM_IHPSG13_1P_256x32_c2_bm_bist     416.64 x 118.78   search       beam table
-=================  ==================================  ================  ===========  ===================
+``hyp_mem``           RM_IHPSG13_1P_512x64_c2_bm_bist     784.48 x 191.34   search       hypothesis table
+``hist_mem0``-``2``   RM_IHPSG13_1P_256x64_c2_bm_bist     784.48 x 118.78   history      history
+``uw_mem``            RM_IHPSG13_1P_256x32_c2_bm_bist     416.64 x 118.78   search       beam table
+====================  ==================================  ================  ===========  ===================
 
 The macros cover 1.382 mm2. Buffer 0 is ``cap_mem0`` (samples 0 to 511) and ``cap_mem1``
 (512 to 1,023), buffer 1 is ``cap_mem2`` and ``cap_mem3``. Port A of each buffer memory is the
@@ -177,19 +177,19 @@ gets a buffer tree.
 Port budgets
 ------------
 
-=============================  ===========  ======================================================
-Ports                          Clock        Budget and reason
-=============================  ===========  ======================================================
-``iq_*``                       ``smp_clk``  1.0 ns min and 14.6 ns max from ``smp_clk`` at the pin,
-                                            because the clock arrives with the data. The sample
-                                            tree is balanced to the core tree for shift mode, so
-                                            the 1.0 ns hold is met with delay in the data path,
-                                            which has about 17 ns of setup slack.
-``rpt_*``                      ``core_clk`` 3.5 ns in and out, from the mean clock arrival at the
-                                            registers, because the chip's tree balances the
-                                            neighbor with this block.
-``ahb_*``                      ``fab_clk``  10 ns in, 9 ns out, from the mean clock arrival.
-=============================  ===========  ======================================================
+=============================  ============  ======================================================
+Ports                          Clock         Budget and reason
+=============================  ============  ======================================================
+``iq_*``                       ``smp_clk``   1.0 ns min and 14.6 ns max from ``smp_clk`` at the pin,
+                                             because the clock arrives with the data. The sample
+                                             tree is balanced to the core tree for shift mode, so
+                                             the 1.0 ns hold is met with delay in the data path,
+                                             which has about 17 ns of setup slack.
+``rpt_*``                      ``core_clk``  3.5 ns in and out, from the mean clock arrival at the
+                                             registers, because the chip's tree balances the
+                                             neighbor with this block.
+``ahb_*``                      ``fab_clk``   10 ns in, 9 ns out, from the mean clock arrival.
+=============================  ============  ======================================================
 
 Sign-off holds the registers on port paths to within 300 ps of their domain's mean clock
 arrival. The report and AHB registers sit at the south edge while most core registers lie north,

@@ -107,7 +107,10 @@ core_clk insertion, slow / typ / fast (ns)     1.882 / 1.240 /      the same
 core_clk skew, slow / typ / fast (ns)          0.239 / 0.164 /      the same
                                                0.148
 scan_clk insertion, slow (ns)                  2.072                2.072
-port register spread (ns)                      0.14631              0.14628
+port registers from the mean arrival, core,    0.0259               0.0260
+func slow (ns)
+port registers from the mean arrival, scan     0.1463               0.1463
+(ns)
 wire length (um)                               8,104,393            8,109,471
 vias                                           1,026,633            1,026,808
 power (mW)                                     174.867              174.870
