@@ -1,7 +1,4 @@
-# The change of release 2.1 in spare cells of the release 2.0 layout: STATUS.WITHDRAWN with its
-# clearing strobe CTRL.CLEAR_WITHDRAWN, and REVISION at 0x1C. flow/eco_spares.py finds the signals
-# below in the layout by their function, takes the nearest free spare for each gate, and proves
-# the result equal to the synthesized patched RTL.
+# release 2.1 on the spare cells of release 2.0: STATUS.WITHDRAWN, CTRL.CLEAR_WITHDRAWN, REVISION
 
 # units whose every register is proved against the patched RTL
 units = ["u_config_regs", "u_scheduler"]
