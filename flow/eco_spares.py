@@ -1,6 +1,4 @@
 import argparse
-import copy
-import math
 import re
 import subprocess
 import sys
@@ -422,8 +420,7 @@ def main():
         rewires.append((start_registers[rewire["register"]], "D", target))
         sinks[target].append(("register", start_registers[rewire["register"]], "D"))
     for net in new_nets:
-        if not sinks[("new", net)] and not any(net == name for gate in gates if gate["flop"]
-                                               for name in gate["outputs"].values()):
+        if not sinks[("new", net)]:
             fail(f"net {net} has no load")
 
     # spare cells: cells whose every input is held by a tie cell and whose outputs are free
@@ -492,7 +489,6 @@ def main():
 
     # candidate spares near the places, with the Metal1 and Metal2 shapes over their pins
     reach = arguments.reach * 1000
-    reference_flops = {}
     candidates = defaultdict(list)
     for index, gate in enumerate(gates):
         for name in spares.get(gate["master"], []):
@@ -676,7 +672,6 @@ def main():
     # the change against the patched synthesis: random patterns on every register input and output, and
     # a proof on the changed registers and on every register of the named units
     renamed = {chosen[index]: gate["flop"]["register"] for index, gate in enumerate(gates) if gate["flop"]}
-    synth_names = {name: register_name(name) for name in synth.instances}
 
     class Named(Simulator):
         def __init__(self, netlist, names):
