@@ -134,6 +134,22 @@ cluster with free cells), no TopMetal2 shape, and the capture latency on the pat
 (62.45 ns). The equivalence check proved the routed ECO netlist equal to the patched RTL
 (``Verdict: EQUIVALENT``).
 
+Clean checkout
+--------------
+
+A clean clone of commit 0841fe2, with an empty ``build/`` and ``HOME``, ran ``make signoff`` in
+33.8 minutes::
+
+    SIGNOFF PASS ortler_nbm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS ortler_nbm-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+with the own checks passing on both layouts and both clock checks on the sign-off's parasitics.
+``make signoff-release`` then gave ``SIGNOFF PASS ortler_nbm-eco: 31 passed`` at the release
+bars in 14.9 minutes, which leave the kit's extra DRC rules out at this size. ``make ci`` passed
+through ``.ci/run`` in another clean clone in 21.0 minutes, with the sign-off running beside it, and proved both routed netlists equal to their RTL (``Verdict: EQUIVALENT``). Both
+clones wrote the DEFs of the development build byte for byte (release 2.0 md5 0d81616c, ECO
+d4adf3a6).
+
 What failed on the way
 ----------------------
 
@@ -157,6 +173,8 @@ What failed on the way
   placement, base layers and clock tree see no change in them (``20 frozen.except names that
   match no change``). The configuration keeps ``netlist`` as well and excepts the spares and the
   four registers that they feed.
+- The first clean-checkout runs stopped when the build disk filled with the builds of earlier
+  runs; they were removed and both runs repeated.
 - The floorplan check on the routed DEF fails the utilization (fill cells), the lane fences (the
   routed DEF has none) and the scan chains (they pass through repair buffers), so the ECO layout
   is checked for macros, pins, layers and spares only; the placed layout keeps the full check.

@@ -1,12 +1,15 @@
 # Ortler-NBM
 
-**Release 2.1** is commit 99319a4 (runs r23, r24). It adds STATUS.WITHDRAWN, its clearing
+**Release 2.1** is commit 0841fe2 (runs r23, r24). It adds STATUS.WITHDRAWN, its clearing
 strobe CTRL.CLEAR_WITHDRAWN and the REVISION register (0x0000_0201) to release 2.0, as a
 metal-only change on 20 spare cells of the release 2.0 layout: no cell is added, removed, moved
-or resized. Its whole sign-off gave **SIGNOFF PASS** (30 passed), with the project's own checks
-passing, and the release 2.0 layout that it starts from passes its own sign-off unchanged
-(section Status). The clean-checkout figures of the release are given in section Building and
-testing.
+or resized. A clean checkout of it, with an empty `build/` and `HOME`, rebuilt both layouts by
+`make signoff` in 33.8 minutes and gave **SIGNOFF PASS** on each (`ortler_nbm`, release 2.0,
+30 passed; `ortler_nbm-eco`, release 2.1, 31 passed), with the project's own checks passing on
+both; `make signoff-release` passed the release bars on the ECO configuration, and `make ci`
+passed in another clean clone in 21.0 minutes. Every build gave the same DEFs byte for byte.
+The commits after 0841fe2 are records and documents, and a clean-up of the spare-cell stage
+that writes the same change.
 
 Ortler-NBM is the neighbor-beam monitor of a mobile satellite terminal chip, built in IHP
 SG13G2 at 128 MHz (slow corner, 1.08 V, 125 C). In each receive slot that the terminal leaves
@@ -18,7 +21,7 @@ sends one 64-bit report a search. It has four clocks (`core_clk`, `smp_clk`, `fa
 
 ![Routed layout](doc/figures/layout.png)
 
-The picture is the routed layout of release 2.1 (commit 99319a4, run r24), drawn by `make figure`
+The picture is the routed layout of release 2.1 (commit 0841fe2, run r24), drawn by `make figure`
 together with a [larger copy](doc/figures/layout_large.png): capture buffers in the south-west,
 the peak, hypothesis and beam tables along the north edge, the history stack in the east with
 each filter's datapath in the channel under its memory, and the eight lane regions between them.
@@ -91,7 +94,7 @@ Each release is rebuilt from its own commit:
 | 1.0 | f2cc92c | r12, r14 | `git checkout f2cc92c && make signoff` |
 | 1.1 | f1c6e30 | r17, r18 | `git checkout f1c6e30 && make signoff signoff-release` (both layouts, the ECO's last) |
 | 2.0 | d3cd868 | r22 | `git checkout d3cd868 && make signoff signoff-release` |
-| 2.1 | 99319a4 | r23, r24 | `git checkout 99319a4 && make signoff signoff-release` (both layouts, the ECO's last) |
+| 2.1 | 0841fe2 | r23, r24 | `git checkout 0841fe2 && make signoff signoff-release` (both layouts, the ECO's last) |
 
 The testbench, its test cases and an open pending list were locked after release 1.1. A
 rebuild of release 1.0 or 1.1 is judged against the locked limits of its time: under the
@@ -246,8 +249,8 @@ stage's tests on bad changes and on the layout without the patch, the floorplan 
 spares, the patched model, unit benches and bench (in the simulator and under the sign-off
 command), the patched bench on the release 2.0 RTL, which must fail on the change alone, the
 mutant proofs, and equivalence of the ECO netlist with the patched RTL.
-It took 15.4 minutes on 15 cores in a clean clone of commit d3cd868 with an empty `HOME`,
-while a sign-off ran beside it (run r22); release 1.1's, with its ECO stage, took 23.8 (r18).
+It took 21.0 minutes on 15 cores in a clean clone of commit 0841fe2 with an empty `HOME`,
+while a sign-off ran beside it (run r24); release 2.0's took 15.4 (r22).
 
 `make handoff` writes the views that the chip reads (GDS, LEF abstract, Liberty models, netlists,
 SPEF and SDC) of release 2.1 into `build/handoff` and checks that they read back. The integration notes list
