@@ -150,6 +150,10 @@ through ``.ci/run`` in another clean clone in 21.0 minutes, with the sign-off ru
 clones wrote the DEFs of the development build byte for byte (release 2.0 md5 0d81616c, ECO
 d4adf3a6).
 
+``make signoff-extra`` ran the whole sign-off of the ECO configuration with the kit's extra DRC
+rules on the development build of the same layout (commit d65d272), in 49.1 minutes: ``SIGNOFF
+PASS ortler_nbm-eco: 31 passed``, 862 rules, every marker database empty.
+
 What failed on the way
 ----------------------
 
@@ -182,6 +186,5 @@ What failed on the way
 Not run or not met
 ------------------
 
-- The kit's extra DRC rules were not run on the ECO layout in this run (see the README for
-  ``make signoff-extra``). Density is not checked.
+- Density is not checked.
 - The spare flip-flop is in no scan chain (verification chapter, section Release 2.1).

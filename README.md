@@ -9,7 +9,8 @@ or resized. A clean checkout of it, with an empty `build/` and `HOME`, rebuilt b
 both; `make signoff-release` passed the release bars on the ECO configuration, and `make ci`
 passed in another clean clone in 21.0 minutes. Every build gave the same DEFs byte for byte.
 The commits after 0841fe2 are records and documents, and a clean-up of the spare-cell stage
-that writes the same change.
+that writes the same change; `make ci` on commit d65d272 passed in a clean clone in 23.0 minutes
+with the same DEFs.
 
 Ortler-NBM is the neighbor-beam monitor of a mobile satellite terminal chip, built in IHP
 SG13G2 at 128 MHz (slow corner, 1.08 V, 125 C). In each receive slot that the terminal leaves
@@ -192,6 +193,9 @@ Outline).
   proved equal at the ports by `make mutant-proofs`; mutant 3 of the release 2.1 draw, proved
   equal at the ports by `make eco-mutant-proofs` (r23, r24).
 - The design review's cases E1 to E5 of the release 2.1 plan, each with its test or run.
+- The kit's extra DRC rules on the release 2.1 layout: `make signoff-extra` gave SIGNOFF PASS
+  with every marker database of its 862 rules empty (r24, 49.1 minutes, on the development
+  build of the same layout).
 
 ### Open
 
