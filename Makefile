@@ -52,9 +52,8 @@ PLACED_DEF := $(PNR_DIR)/place.def
 PLACED_NETLIST := $(PNR_DIR)/place.v
 FINAL_LAYOUT := $(PNR_DIR)/final
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
-# the routed database that the hand-off views are written from, release 2.1's ECO layout.
-# FINAL_LAYOUT itself must stay, since the routing and GDS rules write to it
-HANDOFF_LAYOUT ?= $(ECO_LAYOUT)
+# the routed database that the hand-off views are written from
+HANDOFF_LAYOUT ?= $(FINAL_LAYOUT)
 CHECKED_NETLIST ?= $(PLACED_NETLIST)
 BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
@@ -138,174 +137,6 @@ $(SYNTH_NETLIST): $(RTL_LIST) $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl
 kept-registers: $(SYNTH_NETLIST)
 	$(MAKE) synth SYNTH_DIR=$(BUILD)/synth-keep SYNTH_REGISTERS=keep
 	$(call kept_registers,$(BUILD)/synth-keep,$(SYNTH_DIR))
-
-# the change of release 2.1: a patched copy of the RTL, bench and model, synthesized like the release
-ECO_DIR := $(BUILD)/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_RELEASE_DIR := $(ECO_DIR)/release
-ECO_RELEASE_DESIGN := $(ECO_RELEASE_DIR)/design.json
-ECO_RTL_LIST := $(ECO_SRC)/rtl/files.f
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
-
-.PHONY: eco-source eco-synth
-eco-source: $(ECO_DESIGN)
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-$(ECO_DESIGN): design.json $(RTL_LIST) $(RTL_SOURCES) $(BENCH_SOURCES) tb/sram_rules.sv $(wildcard model/*.py) \
-    $(wildcard tests/unit/*/* tests/cases/*) $(ECO_PATCHES) eco/source.py
-	mkdir -p $(ECO_DIR)
-	$(PYTHON) eco/source.py --out $(ECO_SRC) --design $@ --release-design $(ECO_RELEASE_DESIGN) $(ECO_PATCHES)
-
-$(ECO_RTL_LIST): $(ECO_DESIGN) ;
-
-$(ECO_SYNTH_NETLIST): $(ECO_DESIGN) $(FUNC_SDC) tools/synth.tcl
-	rm -rf $(ECO_SYNTH_DIR)
-	mkdir -p $(ECO_SYNTH_DIR)
-	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_LIST),$(FUNC_SDC),$(PARAMETERS),$(ECO_SYNTH_DIR)/synth.log) \
-	    || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	$(call synth_summary,$(ECO_SYNTH_DIR)/synth.log)
-	! $(call synth_missed,$(ECO_SYNTH_DIR)/synth.log)
-
-# the change on the routed release 2.0 database: signals found by function, the nearest free spare
-# cells wired to them, and only the changed nets routed again
-FLOW_HOME ?= /opt/orfs/flow
-ECO_LAYOUT := $(ECO_DIR)/final
-ECO_START := $(ECO_DIR)/start_netlist.txt
-ECO_PATCH := $(ECO_DIR)/patch.tcl
-ECO_CHANGE := eco/spares.toml
-ECO_ENV = START_DB=$(FINAL_LAYOUT).odb PATCH=$(ECO_PATCH) ECO_OUT=$(ECO_DIR) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
-
-.PHONY: eco
-eco: $(ECO_LAYOUT).gds
-
-$(ECO_START): $(FINAL_LAYOUT).odb flow/eco_dump.tcl $(PNR_COMMON)
-	mkdir -p $(ECO_DIR)
-	START_DB=$(FINAL_LAYOUT).odb DUMP=$@ $(call pnr_run,$(ECO_DIR)/dump.log,flow/eco_dump.tcl) > /dev/null \
-	    || { tail -20 $(ECO_DIR)/dump.log; exit 1; }
-
-$(ECO_PATCH): $(ECO_START) $(ECO_SYNTH_NETLIST) $(FINAL_LAYOUT).def $(ECO_CHANGE) flow/eco_spares.py flow/eco_netlist.py
-	$(PYTHON) flow/eco_spares.py --start $(ECO_START) --synth $(ECO_SYNTH_NETLIST) --change $(ECO_CHANGE) \
-	    --def $(FINAL_LAYOUT).def --liberty $(firstword $(SLOW_LIBS)) \
-	    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --patch $@ --summary $(ECO_DIR)/patch_summary.txt \
-	    --clock-neighbours $(ECO_DIR)/clock_neighbours.txt
-
-$(ECO_LAYOUT).def: $(ECO_PATCH) $(FINAL_LAYOUT).odb flow/eco.tcl $(PNR_TIMED)
-	$(ECO_ENV) $(call pnr_run,$(ECO_DIR)/eco.log,flow/eco.tcl) > /dev/null || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
-	grep -E "^(eco: [0-9]|eco path|antenna violations|router violations)" $(ECO_DIR)/eco.log
-
-$(ECO_LAYOUT).v $(ECO_LAYOUT).odb $(ECO_LAYOUT).spef: $(ECO_LAYOUT).def ;
-
-$(ECO_LAYOUT).gds: $(ECO_LAYOUT).def flow/gds.py
-	$(KLAYOUT_PYTHON) flow/gds.py --def $< --top $(TOP) --out $@
-
-# the ECO configuration's bench on the patched RTL, bench and model
-ECO_CONFIG := signoff/$(TOP)_eco.toml
-
-.PHONY: eco-bench
-eco-bench: $(ECO_DESIGN)
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-eco-bench
-
-# mutant 3 of the release 2.1 draw, in the decode of known register offsets, proved equal at the
-# ports of config_regs
-.PHONY: eco-mutant-proofs
-eco-mutant-proofs: $(ECO_DESIGN)
-	tests/mutants/eco_register_known.sh $(ECO_SRC)/rtl/core/config_regs.sv rtl/lib/sync_bit.sv $(ECO_DIR)/mutant-proofs
-
-# the patched model's tests, and the patched unit benches and every run of the patched bench on
-# the patched RTL in the simulator
-.PHONY: eco-model eco-unit eco-bench-sim eco-bench-release
-eco-model: $(ECO_DESIGN)
-	$(PYTHON) -m pytest -q $(ECO_SRC)/model
-
-eco-unit: $(ECO_DESIGN)
-	$(MAKE) unit UNIT_LISTS='$(ECO_SRC)/tests/unit/*/*.f' UNIT_DIR=$(ECO_DIR)/unit
-
-eco-bench-sim: $(ECO_DESIGN)
-	$(MAKE) bench-sim BENCH_DESIGN=$(ECO_DESIGN) RTL_LIST=$(ECO_RTL_LIST) BENCH_SIM_DIR=$(ECO_DIR)/bench-sim \
-	    BENCH_SRAM_RULES=$(ECO_SRC)/tb/sram_rules.sv
-
-# the patched bench on the release 2.0 RTL, in the simulator and in the ECO configuration's bench
-# check: the runs that meet the change must fail on it, and only on it, and the others pass
-ECO_RELEASE_CONFIG := $(ECO_RELEASE_DIR)/$(TOP)_eco.toml
-
-eco-bench-release: $(ECO_DESIGN)
-	! $(MAKE) bench-sim BENCH_DESIGN=$(ECO_RELEASE_DESIGN) BENCH_SIM_DIR=$(ECO_RELEASE_DIR)/bench-sim \
-	    BENCH_SRAM_RULES=$(ECO_SRC)/tb/sram_rules.sv > $(ECO_RELEASE_DIR)/bench-sim.log 2>&1
-	tests/eco/release_bench.sh $(ECO_RELEASE_DIR)/bench-sim 12
-	sed 's|^design = .*|design = "$(ECO_RELEASE_DESIGN)"|' $(ECO_CONFIG) > $(ECO_RELEASE_CONFIG)
-	grep -q '^design = "$(ECO_RELEASE_DESIGN)"$$' $(ECO_RELEASE_CONFIG)
-	! $(SIGNOFF) run $(ECO_RELEASE_CONFIG) --only lock,design,bench --out $(BUILD)/signoff-eco-bench-release \
-	    > $(ECO_RELEASE_DIR)/signoff.log 2>&1
-	tests/eco/release_bench.sh $(BUILD)/signoff-eco-bench-release/bench 12
-
-# the spare-cell stage refuses the layout without the patch and a change that differs from the
-# patched RTL, each seen here on its bad case
-ECO_STAGE_OPTIONS = --start $(ECO_START) --def $(FINAL_LAYOUT).def --liberty $(firstword $(SLOW_LIBS)) \
-    --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-
-.PHONY: eco-figure eco-check-tests eco-equiv eco-checks eco-slack-check eco-floorplan-check
-eco-check-tests: $(ECO_START) $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
-	tests/eco/spares_check_test.sh $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_STAGE_OPTIONS)
-
-# equivalence of the ECO netlist with the patched RTL
-ECO_EQUIV_DIR := $(BUILD)/eco-equiv
-
-eco-equiv: $(ECO_LAYOUT).v $(ECO_SYNTH_NETLIST)
-	rm -rf $(ECO_EQUIV_DIR)
-	mkdir -p $(ECO_EQUIV_DIR)/in
-	$(call equiv_reference,$(ECO_RTL_LIST),$(ECO_EQUIV_DIR)/in/reference.v) > $(ECO_EQUIV_DIR)/reference.log 2>&1 \
-	    || { tail -20 $(ECO_EQUIV_DIR)/reference.log; exit 1; }
-	$(equiv_job) --work $(ECO_EQUIV_DIR) --netlist $(ECO_LAYOUT).v --reference $(ECO_EQUIV_DIR)/in/reference.v \
-	    --stages $(ECO_SYNTH_DIR)/stages
-	cd $$(realpath $(ECO_EQUIV_DIR)) && $(EQUIV_RUN) > run.log 2>&1 || { tail -20 run.log; exit 1; }
-	$(call equiv_verdict,$(ECO_EQUIV_DIR)/run.log)
-
-# negative slack of the ECO layout fails as after routing
-eco-slack-check: $(ECO_LAYOUT).def
-	$(MAKE) route-slack-check ROUTE_REPORT=$(ECO_DIR)/reports/eco.rpt
-
-# the spare cells used and left by region, and the reach of the clusters that keep free cells; the
-# lane fences and the scan chains are checked on the placed layout, since the routed one has
-# neither fences nor the chains' bare connections
-eco-floorplan-check: $(ECO_LAYOUT).def
-	DEF=$(ECO_LAYOUT).def CHECKS="macros pins layers spares" \
-	    $(call pnr_run,$(ECO_DIR)/check_floorplan.log,flow/check_floorplan.tcl) > /dev/null \
-	    || { grep -E "^(FAIL|floorplan check)" $(ECO_DIR)/check_floorplan.log; exit 1; }
-	grep -E "used|region|samples|^floorplan check" $(ECO_DIR)/check_floorplan.log
-
-# the worst setup and hold path through each spare cell used, in each mode at each corner, on the
-# sign-off's parasitics of the ECO layout
-ECO_PATHS_SPEF_DIR ?= $(BUILD)/signoff-eco/parasitics
-
-.PHONY: eco-paths
-eco-paths: $(ECO_LAYOUT).def
-	for mode in func shift; do \
-	    for corner in slow typ fast; do \
-	        spef=$(ECO_PATHS_SPEF_DIR)/$$(case $$corner in slow) echo $(SIGNOFF_CORNER_slow);; \
-	            typ) echo $(SIGNOFF_CORNER_typ);; fast) echo $(SIGNOFF_CORNER_fast);; esac).spef; \
-	        DEF=$(ECO_LAYOUT).def SPEF=$$spef USED=$(ECO_DIR)/spares_used.txt MODE=$$mode CORNER=$$corner \
-	            SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
-	            $(call pnr_run,$(ECO_DIR)/paths_$${mode}_$$corner.log,flow/eco_paths.tcl) > /dev/null \
-	            || { tail -5 $(ECO_DIR)/paths_$${mode}_$$corner.log; exit 1; }; \
-	        grep "^path " $(ECO_DIR)/paths_$${mode}_$$corner.log; \
-	    done; \
-	done | tee $(ECO_DIR)/paths.txt
-
-# the project's own checks on the ECO layout and the patched RTL
-ECO_CHECK_DIR := $(BUILD)/eco-checks
-
-eco-checks: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
-	$(MAKE) scan-check CHECKED_NETLIST=$(ECO_LAYOUT).v CHECK_DIR=$(ECO_CHECK_DIR)
-	tests/reset/reset_x.sh $(ECO_RTL_LIST) $(ECO_CHECK_DIR)/reset_rtl $(SIMULATE)
-	tests/reset/reset_x.sh $(ECO_LAYOUT).v $(ECO_CHECK_DIR)/reset $(SIMULATE)
-	$(MAKE) clock-check CLOCK_LAYOUT=$(ECO_LAYOUT) CLOCK_LOG=$(ECO_CHECK_DIR)/clock_check.log \
-	    CLOCK_NEIGHBOURS=$(ECO_DIR)/clock_neighbours.txt
-	$(MAKE) eco-floorplan-check
-	$(KLAYOUT_PYTHON) flow/check_topmetal2.py $(ECO_LAYOUT).gds --top $(TOP)
-	RTL_LIST=$(ECO_RTL_LIST) tests/latency/capture_latency.sh $(ECO_CHECK_DIR)/latency $(SIMULATE)
 
 # layout stages
 PNR_ENV = NETLIST=$(SYNTH_NETLIST) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) OUT=$(PNR_DIR)
@@ -410,15 +241,6 @@ figure: $(FIGURE_LAYOUT).def flow/floorplan_picture.py
 	        -define png:exclude-chunks=date,time PNG8:doc/figures/$$name.png; \
 	done
 
-# the spare cells that the change of release 2.1 used, the registers that it rewired and the wires
-# of the nets that it routed again, over the cells around them
-eco-figure: $(ECO_LAYOUT).def flow/eco_picture.py
-	mkdir -p $(BUILD)/figures doc/figures
-	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/eco_picture.py --eco $(ECO_LAYOUT).def --patch $(ECO_PATCH) \
-	    --width 640 --out $(BUILD)/figures/eco.png
-	convert $(BUILD)/figures/eco.png -colors 32 -set comment "generated by make eco-figure" \
-	    -define png:exclude-chunks=date,time PNG8:doc/figures/eco.png
-
 # feed points of the drop analysis, written into the committed sign-off file
 power-sources: $(FINAL_LAYOUT).def
 	$(PYTHON) flow/power_sources.py $< signoff/power_sources.toml
@@ -439,6 +261,7 @@ MUTANT_PROOF_DIR := $(BUILD)/mutant-proofs
 
 mutant-proofs:
 	tests/mutants/prove.sh $(MUTANT_PROOF_DIR)
+	tests/mutants/register_known.sh rtl/core/config_regs.sv rtl/lib/sync_bit.sv $(MUTANT_PROOF_DIR)/register-known
 
 # the project's own checks, each seen failing on its bad cases
 check-tests:
@@ -662,42 +485,32 @@ handoff-check-tests: handoff-views
 	HANDOFF_VIEWS_DIR=$(HANDOFF_DIR) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) \
 	    tests/handoff_check_test.sh env $(call pnr_run,/dev/null,)
 
-# the flow through detailed routing, its checks, and equivalence of the routed netlist; then the
-# change of release 2.1 on the spare cells, its checks, benches and equivalence with the patched RTL
+# the flow through detailed routing, its checks, and equivalence of the routed netlist
 ci: model unit check-tests bench bench-sim edge-loss-check mutant-proofs outline-check synth place early layout-check floorplan-check \
     slack-check route route-slack-check gds handoff handoff-check-tests topmetal2-check clock-check latency-check
 	$(MAKE) scan-check reset-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_LAYOUT).v
-	$(MAKE) eco eco-slack-check eco-check-tests eco-floorplan-check eco-model eco-unit eco-bench-sim eco-bench \
-	    eco-bench-release eco-mutant-proofs eco-equiv
 
-# the whole sign-off of both layouts, release 2.0's and the ECO's of release 2.1, each with the own
-# checks and the clock check on the sign-off's parasitics, and the change's paths on them; the drop analysis's feed points are
-# written from the release 2.0 layout, whose grid the ECO keeps
-signoff: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
+# the whole sign-off with the own checks, and the clock check on the sign-off's parasitics; the
+# drop analysis's feed points are written from the layout first
+signoff: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds
 	$(MAKE) scan-check reset-check clock-check topmetal2-check latency-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) power-sources
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --out $(BUILD)/signoff
 	$(MAKE) clock-check CLOCK_SPEF_DIR=$(BUILD)/signoff/parasitics CLOCK_LOG=$(CHECK_DIR)/clock_signoff.log
-	$(MAKE) eco-checks
-	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff-eco
-	$(MAKE) clock-check CLOCK_LAYOUT=$(ECO_LAYOUT) CLOCK_SPEF_DIR=$(BUILD)/signoff-eco/parasitics \
-	    CLOCK_LOG=$(ECO_CHECK_DIR)/clock_signoff.log CLOCK_NEIGHBOURS=$(ECO_DIR)/clock_neighbours.txt
-	$(MAKE) eco-paths
 
-# the release bars, on the ECO layout of release 2.1
-signoff-release: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
-	$(SIGNOFF) run $(ECO_CONFIG) --release --out $(BUILD)/signoff-release
+# the release bars
+signoff-release: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --release --out $(BUILD)/signoff-release
 
-# the whole sign-off of the ECO layout with the kit's extra DRC rules, which the committed
-# configuration leaves out for their time (over half an hour on one core); the copy keeps the
-# configuration's name
-EXTRA_CONFIG := $(BUILD)/extra/$(TOP)_eco.toml
-signoff-extra: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
+# the whole sign-off with the kit's extra DRC rules, which the committed configuration leaves out
+# for their time (over half an hour on one core); the copy keeps the configuration's name
+EXTRA_CONFIG := $(BUILD)/extra/$(TOP).toml
+signoff-extra: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds
 	mkdir -p $(dir $(EXTRA_CONFIG))
-	sed 's/^extra_rules = false$$/extra_rules = true/' $(ECO_CONFIG) > $(EXTRA_CONFIG)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(SIGNOFF_CONFIG) > $(EXTRA_CONFIG)
 	grep -q '^extra_rules = true$$' $(EXTRA_CONFIG)
-	$(SIGNOFF) run $(EXTRA_CONFIG) --out $(BUILD)/signoff-extra
+	$(SIGNOFF) run $(EXTRA_CONFIG) -D layout=$(FINAL_LAYOUT) --out $(BUILD)/signoff-extra
 
 # tracks over capacity at the history channel mouths and the east margin after global route
 congestion: $(PNR_DIR)/groute.odb
@@ -705,5 +518,4 @@ congestion: $(PNR_DIR)/groute.odb
 	    --image $(PNR_DIR)/congestion.png
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(UNIT_DIR) $(CHECK_DIR) $(HANDOFF_DIR) $(BUILD)/signoff $(BUILD)/signoff-* \
-	    $(ECO_DIR) $(ECO_EQUIV_DIR) $(ECO_CHECK_DIR)
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(UNIT_DIR) $(CHECK_DIR) $(HANDOFF_DIR) $(BUILD)/signoff $(BUILD)/signoff-*

@@ -290,3 +290,99 @@ class History:
             for beam in range(BEAMS)
             for k in range(2)
         ]
+
+
+# registers
+
+CTRL = 0x00
+STATUS = 0x04
+REQUEST = 0x08
+NEXT_SEARCH = 0x0C
+DROPPED = 0x10
+REPORTED = 0x14
+ID = 0x18
+REVISION = 0x1C
+
+ID_BASE = 0x4E42_4D00
+REVISION_2_1 = 0x0000_0201
+CTRL_RESET = 0x0000_0030
+CTRL_ENABLE = 1 << 0
+CTRL_CLEAR_WITHDRAWN = 1 << 8
+FILTER_SHIFT_RESET = 3
+STATUS_WITHDRAWN = 1 << 14
+
+# STATUS bits 13:0 come from the queue, the scheduler and the sweep, outside this model
+STATUS_FIELDS = (1 << 14) - 1
+
+
+class Registers:
+    def __init__(self, lanes=8, revision=REVISION_2_1):
+        self.lanes = lanes
+        self.revision = revision
+        self.block_reset()
+
+    def block_reset(self):
+        self.enable = 0
+        self.filter_shift = FILTER_SHIFT_RESET
+        self.withdrawn = False
+        self.dropped_count = 0
+        self.dropped_last = 0
+        self.next_search = 0
+        self.reported = 0
+
+    def known(self, offset):
+        last = ID if self.revision is None else REVISION
+        return offset % 4 == 0 and 0 <= offset <= last
+
+    def ctrl(self):
+        return self.enable | (self.filter_shift << 4)
+
+    def status(self, fields=0):
+        return (fields & STATUS_FIELDS) | (STATUS_WITHDRAWN if self.withdrawn else 0)
+
+    # None stands for an ERROR answer
+    def read(self, offset, fields=0, answering=True):
+        if not answering or not self.known(offset):
+            return None
+        words = {
+            CTRL: self.ctrl(),
+            STATUS: self.status(fields),
+            REQUEST: 0,
+            NEXT_SEARCH: self.next_search & MASK16,
+            DROPPED: (self.dropped_last << 16) | self.dropped_count,
+            REPORTED: self.reported & MASK32,
+            ID: ID_BASE | self.lanes,
+            REVISION: self.revision,
+        }
+        return words[offset]
+
+    # One core cycle: a register write that the core executes, a discarded capture, and the
+    # number of a search that a core reset drops. Returns False when the write ends in ERROR.
+    def cycle(self, write=None, discard=False, dropped=None):
+        accepted = True
+        clear = False
+        if write is not None:
+            offset, data = write
+            accepted = self.known(offset) and offset in (CTRL, REQUEST)
+            if accepted and offset == CTRL:
+                self.enable = data & CTRL_ENABLE
+                self.filter_shift = (data >> 4) & 7
+                clear = self.revision is not None and bool(data & CTRL_CLEAR_WITHDRAWN)
+        if dropped is not None:
+            self.dropped_count = (self.dropped_count + 1) & MASK16
+            self.dropped_last = dropped & MASK16
+        if discard and self.revision is not None:
+            self.withdrawn = True
+        elif clear:
+            self.withdrawn = False
+        return accepted
+
+
+# The release from the answers to reads of ID, REVISION and ID again, one right after the
+# other (None for ERROR): a string such as "2.1", "2.0 or earlier", or None when not known.
+def identify_release(id_first, revision, id_again):
+    if revision is not None:
+        return f"{(revision >> 8) & 0xFF}.{revision & 0xFF}"
+    if id_first is not None and id_again is not None:
+        return "2.0 or earlier"
+    return None

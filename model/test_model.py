@@ -544,3 +544,129 @@ def test_watchdog_clock_tolerance():
     # core_clk 3.9% slow, then 4.1% slow
     assert model.watchdog_withdraws(2 * model.SAMPLE_PERIOD_NS, core_period_ns=core / 0.961) is True
     assert model.watchdog_withdraws(2 * model.SAMPLE_PERIOD_NS, core_period_ns=core / 0.959) is None
+
+
+# registers
+
+def test_register_reset_values():
+    registers = model.Registers()
+    assert registers.read(model.CTRL) == model.CTRL_RESET
+    assert registers.read(model.STATUS) == 0
+    assert registers.read(model.DROPPED) == 0
+    assert registers.read(model.ID) == 0x4E42_4D08
+    assert registers.read(model.REVISION) == 0x0000_0201
+    assert registers.read(0x20) is None
+
+
+def test_read_only_registers_refuse_writes():
+    registers = model.Registers()
+    for offset in (model.STATUS, model.NEXT_SEARCH, model.DROPPED, model.REPORTED, model.ID, model.REVISION):
+        assert not registers.cycle(write=(offset, 0xFFFF_FFFF))
+    assert registers.read(model.REVISION) == 0x0000_0201
+    assert registers.read(model.CTRL) == model.CTRL_RESET
+
+
+def test_status_fields_kept_apart_from_withdrawn():
+    registers = model.Registers()
+    assert registers.read(model.STATUS, fields=0xFFFF_FFFF) == 0x3FFF
+    registers.cycle(discard=True)
+    assert registers.read(model.STATUS, fields=0x0A48) == 0x4A48
+
+
+def test_withdrawn_set_by_discard():
+    registers = model.Registers()
+    registers.cycle()
+    assert not registers.withdrawn
+    registers.cycle(discard=True)
+    assert registers.read(model.STATUS) == model.STATUS_WITHDRAWN
+    registers.cycle()
+    assert registers.withdrawn
+
+
+def test_withdrawn_kept_by_read_modify_write():
+    registers = model.Registers()
+    registers.cycle(write=(model.CTRL, 0x51))
+    registers.cycle(discard=True)
+    ctrl = registers.read(model.CTRL)
+    assert ctrl == 0x51
+    assert not ctrl & model.CTRL_CLEAR_WITHDRAWN
+    assert registers.cycle(write=(model.CTRL, ctrl & ~model.CTRL_ENABLE))
+    assert registers.cycle(write=(model.CTRL, ctrl))
+    assert registers.read(model.STATUS) == model.STATUS_WITHDRAWN
+
+
+def test_withdrawn_cleared_by_write_of_one():
+    registers = model.Registers()
+    registers.cycle(discard=True)
+    assert registers.cycle(write=(model.CTRL, 0x171))
+    assert registers.read(model.STATUS) == 0
+    assert registers.read(model.CTRL) == 0x71
+    assert registers.cycle(write=(model.CTRL, 0x100))
+    assert registers.read(model.CTRL) == 0x00
+    assert not registers.withdrawn
+
+
+def test_withdrawn_discard_wins_over_clear():
+    registers = model.Registers()
+    registers.cycle(discard=True)
+    assert registers.cycle(write=(model.CTRL, 0x131), discard=True)
+    assert registers.withdrawn
+    assert registers.read(model.CTRL) == 0x31
+    registers.cycle(write=(model.CTRL, 0x131))
+    assert not registers.withdrawn
+    registers.cycle(write=(model.CTRL, 0x131), discard=True)
+    assert registers.withdrawn
+
+
+def test_withdrawn_not_set_by_drop():
+    registers = model.Registers()
+    registers.cycle(dropped=7)
+    registers.cycle(dropped=9)
+    assert registers.read(model.DROPPED) == 0x0009_0002
+    assert registers.read(model.STATUS) == 0
+
+
+def test_withdrawn_cleared_by_block_reset_only():
+    registers = model.Registers()
+    registers.cycle(discard=True)
+    registers.cycle(write=(model.REQUEST, 5))
+    registers.cycle(write=(model.STATUS, 0xFFFF_FFFF))
+    registers.cycle(write=(model.CTRL + 2, 0x100))
+    assert registers.withdrawn
+    registers.block_reset()
+    assert registers.read(model.STATUS) == 0
+    assert registers.read(model.CTRL) == model.CTRL_RESET
+
+
+def test_release_2_0_registers():
+    registers = model.Registers(revision=None)
+    assert registers.read(model.REVISION) is None
+    assert not registers.cycle(write=(model.REVISION, 0))
+    registers.cycle(discard=True)
+    assert registers.read(model.STATUS) == 0
+    assert registers.cycle(write=(model.CTRL, 0x131))
+    assert registers.read(model.CTRL) == 0x31
+
+
+def release_answers(registers, answering):
+    return [registers.read(offset, answering=up) for offset, up in zip((model.ID, model.REVISION, model.ID), answering)]
+
+
+@pytest.mark.parametrize(
+    "revision, answering, release",
+    [
+        (model.REVISION_2_1, (True, True, True), "2.1"),
+        (model.REVISION_2_1, (False, True, False), "2.1"),
+        # a core stop that fits between two answered reads of ID is taken for an older release
+        (model.REVISION_2_1, (True, False, True), "2.0 or earlier"),
+        (model.REVISION_2_1, (False, False, False), None),
+        (model.REVISION_2_1, (True, False, False), None),
+        (model.REVISION_2_1, (False, False, True), None),
+        (None, (True, True, True), "2.0 or earlier"),
+        (None, (True, True, False), None),
+        (None, (False, False, False), None),
+    ],
+)
+def test_release_identification(revision, answering, release):
+    registers = model.Registers(revision=revision)
+    assert model.identify_release(*release_answers(registers, answering)) == release

@@ -116,6 +116,7 @@ module ortler_nbm #(
     logic [15:0] next_search;
     logic [15:0] dropped_count;
     logic [15:0] dropped_last;
+    logic        discard;
     logic [31:0] reported;
     logic        scheduler_busy;
 
@@ -542,6 +543,7 @@ module ortler_nbm #(
         .next_search   (next_search),
         .dropped_count (dropped_count),
         .dropped_last  (dropped_last),
+        .discard       (discard),
         .busy          (scheduler_busy)
     );
 
@@ -596,6 +598,7 @@ module ortler_nbm #(
         .dropped_count     (dropped_count),
         .dropped_last      (dropped_last),
         .reported          (reported),
+        .discard           (discard),
         .sw_req_search     (sw_req_search),
         .sw_req_peak       (sw_req_peak),
         .sw_req_hist       (sw_req_hist),

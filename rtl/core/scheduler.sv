@@ -39,6 +39,7 @@ module scheduler (
     output logic [15:0] next_search,
     output logic [15:0] dropped_count,
     output logic [15:0] dropped_last,
+    output logic        discard,
     output logic        busy
 );
 
@@ -166,6 +167,8 @@ module scheduler (
             withdraw[k] = granted[k] && !withdrawn[k] && (heartbeat_lost || resumed);
         end
     end
+
+    assign discard = withdraw[0] || withdraw[1];
 
     // a withdrawn grant is tuned again once the sample side has dropped it
     assign repeat_tune = granted[target_buffer] && withdrawn[target_buffer] && !arm[target_buffer]

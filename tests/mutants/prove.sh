@@ -23,7 +23,7 @@ python3 tests/mutants/mutate.py rtl/core/search_control.sv "$work/search_control
 
 # bad input of the bridge proof: the access fields loaded whenever the request is seen
 python3 tests/mutants/mutate.py rtl/core/config_regs.sv "$work/config_regs_loaded.sv" --module config_regs \
-    --change 189 "(bridge_step == BRIDGE_IDLE) && req_sync" "req_sync" \
+    --change 196 "(bridge_step == BRIDGE_IDLE) && req_sync" "req_sync" \
     || { echo "FAIL bad bridge not written"; exit 1; }
 
 passed=0

@@ -38,6 +38,7 @@ module tb_scheduler;
     logic [15:0] next_search;
     logic [15:0] dropped_count;
     logic [15:0] dropped_last;
+    logic        discard;
     logic        busy;
 
     int errors = 0;
@@ -242,6 +243,23 @@ module tb_scheduler;
         end
     end
 
+    // discards: one cycle each, of a granted buffer, and each followed by one repeated tune
+    int discards = 0;
+    logic discard_before = 1'b0;
+
+    always @(posedge clk) begin
+        if (discard) begin
+            discards++;
+            if (discard_before) begin
+                fail("discard high in two cycles in a row");
+            end
+            if ((buffer0_state != 2'd1) && (buffer1_state != 2'd1)) begin
+                fail("discard with no buffer granted");
+            end
+        end
+        discard_before = discard;
+    end
+
     // coverage of the corner cases
     int stale_pushes = 0;
     int filled_waits = 0;
@@ -400,6 +418,9 @@ module tb_scheduler;
         end
         if ((buffer0_state != 2'd0) || (buffer1_state != 2'd0) || busy || tuning || searching) begin
             fail("not idle at the end");
+        end
+        if (discards != repeated_tunes) begin
+            fail($sformatf("%0d discards, %0d repeated tunes", discards, repeated_tunes));
         end
         if ((stale_pushes == 0) || (filled_waits == 0) || (both_full == 0) || (repeated_tunes == 0)) begin
             fail($sformatf("corner cases not reached: %0d stale pushes, %0d filled waits, %0d both full, %0d repeated tunes",

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Arguments: the patched config_regs.sv, sync_bit.sv and WORK. Proves mutant 3 of the release 2.1
-# draw (bit 0 of the register offset held at 0 in the decode of known offsets) equal to the
-# patched RTL at the ports of config_regs, and the release 2.0 decode different there.
+# Arguments: config_regs.sv, sync_bit.sv and WORK. Proves mutant 3 of the release 2.1 draw (bit 0
+# of the register offset held at 0 in the decode of known offsets) equal to the RTL at the ports of
+# config_regs, and the release 2.0 decode, which ends at ID, different there.
 set -u
 if (($# != 3)); then
     echo "FAIL usage: $0 CONFIG_REGS SYNC_BIT WORK"
