@@ -12,6 +12,11 @@ The commits after 0841fe2 are records and documents, and a clean-up of the spare
 that writes the same change; `make ci` on commit d65d272 passed in a clean clone in 23.0 minutes
 with the same DEFs.
 
+Since then release 2.1's change is part of `rtl/`, the bench, the model and the unit benches,
+and the head builds one layout from it afresh. Release 3.0, a derivative that recovers power by
+clock gating with the function, ports, SRAMs and outline of release 2.1, is in progress; the
+figures below are those of release 2.1 until its run record replaces them.
+
 Ortler-NBM is the neighbor-beam monitor of a mobile satellite terminal chip, built in IHP
 SG13G2 at 128 MHz (slow corner, 1.08 V, 125 C). In each receive slot that the terminal leaves
 idle it captures 1,024 complex samples of a candidate beam, correlates them against the beam's
@@ -29,20 +34,17 @@ each filter's datapath in the channel under its memory, and the eight lane regio
 Cells are coloured by unit, and logic that synthesis left unnamed takes the unit of its
 neighbours. The 85 spare-cell clusters are the black dots. The `core_clk` trunk runs from the
 root mux on the west edge through the root gate in the channel between the lane columns and is
-drawn down six buffer levels. Supply straps and signal routing are left out. The [change of
-release 2.1](doc/figures/eco.png) (`make eco-figure`) shows the 20 spare cells used in red, the
-four registers that they feed in blue and the wires of the 50 rerouted nets, over the cells
-around them.
+drawn down six buffer levels. Supply straps and signal routing are left out. The picture of the
+change of release 2.1 on its spare cells is drawn by `make eco-figure` at commit 0841fe2.
 
 ## Status
 
 Release 2.1 is the release 2.0 layout with one change made in metal (runs r23, r24):
 
-- The change is written as patches in `eco/` that `make` applies to a copy of the sources: the
-  RTL (`eco/rtl.patch`), the model, the bench and the unit benches. The head's `rtl/` and `tb/`
-  stay those of release 2.0, so `make` rebuilds its database, and the head's bench has the new
-  check that catches mutant 99 of release 2.0.
-- `make eco` finds the signals that the change reads in the routed release 2.0 database by
+- The change was written as patches in `eco/` that `make` applied to a copy of the sources: the
+  RTL, the model, the bench and the unit benches. After the release the patches were applied to
+  the sources themselves, and the change's stage left the head; it is rebuilt from its commit.
+- `make eco` found the signals that the change reads in the routed release 2.0 database by
   their function, takes the nearest free spare cells whose pins no other net's wire covers, and
   routes only the 50 changed nets with every other net held (plan, section Metal-only change).
   It proves the result equal to the synthesized patched RTL and refuses a layout without the
@@ -97,10 +99,11 @@ Each release is rebuilt from its own commit:
 | 2.0 | d3cd868 | r22 | `git checkout d3cd868 && make signoff signoff-release` |
 | 2.1 | 0841fe2 | r23, r24 | `git checkout 0841fe2 && make signoff signoff-release` (both layouts, the ECO's last) |
 
-The testbench, its test cases and an open pending list were locked after release 1.1. A
-rebuild of release 1.0 or 1.1 is judged against the locked limits of its time: under the
-current lock, `signoff lock` fails on both commits, because their `tb/` holds the bench before
-release 1.1's changes (1.1 carries them as a patch).
+Each release is judged against the lock of its time. The testbench, its test cases and an
+open pending list were locked after release 1.1, and the bench of release 2.1 with a pending
+list of one row `*` after release 2.1. Under the current lock, `signoff lock` fails on the
+commits of releases 1.0, 1.1, 2.0 and 2.1, because their `tb/` holds an earlier bench (1.1 and
+2.1 carry their bench changes as patches).
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -189,9 +192,9 @@ Outline).
 - The metal-only change of release 2.1 on 20 spare cells, proved equal to the patched RTL by the
   stage and by the equivalence check, signed off with the layout of release 2.0 frozen but for
   the spares and the registers that they feed, with the own checks on the ECO layout (r24).
-- Mutant 99 of release 2.0, caught by the sample count check of `ahb_errors`; mutant 111,
-  proved equal at the ports by `make mutant-proofs`; mutant 3 of the release 2.1 draw, proved
-  equal at the ports by `make eco-mutant-proofs` (r23, r24).
+- Mutant 99 of release 2.0, caught by the sample count check of `ahb_errors`; mutant 111 and
+  mutant 3 of the release 2.1 draw, each proved equal at the ports by `make mutant-proofs`
+  (r23, r24).
 - The design review's cases E1 to E5 of the release 2.1 plan, each with its test or run.
 - The kit's extra DRC rules on the release 2.1 layout: `make signoff-extra` gave SIGNOFF PASS
   with every marker database of its 862 rules empty (r24, 49.1 minutes, on the development
@@ -210,7 +213,7 @@ Outline).
 - Three control mutants survive the sign-off of release 2.1 (85% caught, limit 70%, r24): 90
   and 100 in the bridges' answer logic, which no truthful port rule shows (design review, case
   E5), and 111, which `make mutant-proofs` proves equal at the ports but the sign-off's own
-  proof does not decide. Mutant 3 of the full set is proved equal by `make eco-mutant-proofs`
+  proof does not decide. Mutant 3 of the full set is proved equal by `make mutant-proofs`
   and still counted (96.7% caught). 2,171 of 52,274 compare points of the RTL check rest on
   random cycles (r24).
 - The watchdog's margin against the synchronizer (0.33 core cycles for a lost edge, 0.83 for a
@@ -247,17 +250,13 @@ outline check (the committed outline must be what the derivation gives), synthes
 flow through detailed routing and GDS, the early sign-off on the placed layout, the layout and
 floorplan checks with the spare-cell count, the slack gates after placement and routing, the
 clock and TopMetal2 checks, the scan shift and reset checks on the routed netlist, the hand-off
-views with their read-back checks, and equivalence of the routed netlist with the RTL. Then it
-makes the change of release 2.1 on the routed database (`make eco`) and runs its slack gate, the
-stage's tests on bad changes and on the layout without the patch, the floorplan check of the
-spares, the patched model, unit benches and bench (in the simulator and under the sign-off
-command), the patched bench on the release 2.0 RTL, which must fail on the change alone, the
-mutant proofs, and equivalence of the ECO netlist with the patched RTL.
+views with their read-back checks, and equivalence of the routed netlist with the RTL.
 It took 21.0 minutes on 15 cores in a clean clone of commit 0841fe2 with an empty `HOME`,
-while a sign-off ran beside it (run r24); release 2.0's took 15.4 (r22).
+while a sign-off ran beside it, with the change of release 2.1 made on the routed database
+in the same run (run r24); release 2.0's took 15.4 (r22).
 
 `make handoff` writes the views that the chip reads (GDS, LEF abstract, Liberty models, netlists,
-SPEF and SDC) of release 2.1 into `build/handoff` and checks that they read back. The integration notes list
+SPEF and SDC) of the head's layout into `build/handoff` and checks that they read back. The integration notes list
 them.
 
 `make clock-check` times every clock tree in both modes at the three corners on the route
@@ -271,14 +270,12 @@ a sign-off's parasitics folder (`CLOCK_SPEF_DIR`) at each corner: resistance and
 over the clock and all signal nets, each clock sink's arrival, insertion, skew and the worst
 setup and hold slack. It fails beyond 10 ps unless `PARASITICS_REPORT_ONLY=1`.
 
-`make signoff` rebuilds both layouts from a clean checkout to GDS, release 2.0's and the ECO's
-of release 2.1. For each it runs the project's own checks and the whole sign-off
-(`signoff/ortler_nbm.toml`, `signoff/ortler_nbm_eco.toml`), with the clock check on the
-sign-off's parasitics; it writes the drop analysis's feed points from the release 2.0 layout
-(`make power-sources`), whose grid the change keeps, and reports the change's paths on the
-sign-off's parasitics (`make eco-paths`). `make signoff-release` runs the release bars on the
-ECO configuration, and `make signoff-extra` its whole sign-off with the kit's extra DRC rules,
-which the committed configuration leaves out for their time (about an hour on one core). `make outline` measures a placed and globally routed layout into
+`make signoff` rebuilds the layout from a clean checkout to GDS, runs the project's own checks
+and the whole sign-off (`signoff/ortler_nbm.toml`), with the clock check on the sign-off's
+parasitics, and writes the drop analysis's feed points first (`make power-sources`).
+`make signoff-release` runs the release bars, and `make signoff-extra` the whole sign-off with
+the kit's extra DRC rules, which the committed configuration leaves out for their time (about
+an hour on one core). `make outline` measures a placed and globally routed layout into
 `flow/outline.json` and derives `flow/outline.tcl` from it. `make figure` draws the layout
 picture above, `make congestion` sums the global route's crowding by region and draws it, and
 `make kept-registers` compares the committed synthesis with one that keeps every constant or
@@ -304,7 +301,6 @@ The project needs these tools on the machine:
 | `tb/` | the top-level testbench |
 | `model/` | the bit-exact reference model and the generator of `tests/cases` |
 | `tests/` | test inputs, unit benches, mutant proofs and the project's own checks with their failing cases |
-| `eco/` | the change of release 2.1: patches of the RTL, model, bench and unit benches, and its logic in spare cells |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | one Tcl script a layout stage, the GDS stream-out and the layout checks |
 | `tools/` | everything that names the team's tools |
