@@ -60,7 +60,7 @@ BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 .PHONY: all model cases unit bench bench-sim synth kept-registers edge-loss-check outline outline-check floorplan scan pdn place cts groute \
     route picture \
     early early-synth gds routed-picture figure congestion signoff-release signoff-extra topmetal2-check \
-    latency-check check-tests mutant-proofs route-slack-check power-sources parasitics-check \
+    latency-check check-tests mutant-proofs route-slack-check power-sources power-probes power-budget parasitics-check \
     layout-check floorplan-check slack-check scan-check reset-check clock-check equiv ci signoff clean \
     handoff handoff-views handoff-checks handoff-layout-check handoff-netlist-check handoff-sdc-check handoff-check-tests
 
@@ -245,6 +245,30 @@ figure: $(FIGURE_LAYOUT).def flow/floorplan_picture.py
 power-sources: $(FINAL_LAYOUT).def
 	$(PYTHON) flow/power_sources.py $< signoff/power_sources.toml
 
+# where the power of a sign-off's workload goes, by unit and by kind, and what clock gates could save of
+# it, from a simulation of the workload with a probe on every register of the layout. POWER_DIR is the
+# sign-off's power folder and POWER_DEF its layout, which is read, never rebuilt
+POWER_DIR ?= $(BUILD)/signoff/power
+POWER_DEF ?= $(FINAL_LAYOUT).def
+POWER_NAME ?= $(POWER_DEF)
+POWER_OUT := $(BUILD)/power
+POWER_PERIOD = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["clocks"][0]["period_ns"])')
+
+power-probes:
+	mkdir -p $(POWER_OUT)
+	$(PYTHON) flow/power_budget.py probes --def $(POWER_DEF) --out $(POWER_OUT)/probe
+	{ tests/kit_models.sh; echo "-f $(RTL_LIST)"; \
+	    $(PYTHON) -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))'; \
+	    echo $(BENCH_SRAM_RULES); echo +incdir+$(POWER_OUT)/probe; \
+	    echo tests/power/unit_activity.sv; echo tests/power/power_harness.sv; } > $(POWER_OUT)/files.f
+	$(call simulate,$(POWER_OUT)/files.f,power_harness) +test=workload +period_ns=$(POWER_PERIOD) \
+	    > $(POWER_OUT)/probes.log 2>&1 || { tail -20 $(POWER_OUT)/probes.log; exit 1; }
+	grep -q "^BENCH PASS" $(POWER_OUT)/probes.log
+
+power-budget: power-probes
+	$(PYTHON) flow/power_budget.py budget --power-dir $(POWER_DIR) --def $(POWER_DEF) --name "$(POWER_NAME)" \
+	    --shares $(POWER_OUT)/probes.log --out $(POWER_OUT)/budget.txt
+
 # capture done to the first read data of its search, at most one sample cycle plus 7 core cycles
 latency-check:
 	tests/latency/capture_latency.sh $(BUILD)/latency $(SIMULATE)
@@ -270,6 +294,7 @@ check-tests:
 	tests/parasitics_check_test.sh
 	tests/topmetal2_check_test.sh $(KLAYOUT_PYTHON)
 	tests/latency_test.sh $(SIMULATE)
+	tests/power_budget_test.sh
 
 # checks of the placed design
 early: $(PLACED_DEF)
