@@ -498,6 +498,232 @@ because no diode can be added. Logic that the change leaves without a load keeps
 its inputs. The stage is tested on three bad changes and the layout without the patch
 (``make eco-check-tests``).
 
+Power budget
+------------
+
+Release 2.1 draws 174.870 mW at the typical corner (1.20 V, 25 C) in mode ``func``, averaged over
+the 630.2 us of the testbench's ``workload`` test, as its sign-off measured it on the routed
+netlist (run r24). Release 3.0 is to draw at most 139.896 mW, 20% less, by fine clock gating.
+The budget below is the power of run r24 split by unit and by kind, the share of the workload's
+cycles in which each unit's registers change, and the saving that each gating measure can give.
+It is written by ``flow/power_budget.py`` (``make power-budget``) into ``build/power/budget.txt``,
+which also gives the clock tree by unit and each measure by lane and unit. The same target makes
+it for the release 3.0 sign-off, from the sign-off's power folder (``POWER_DIR``, by default
+``build/signoff/power``) and its layout (``POWER_DEF``)::
+
+    make power-budget POWER_DIR=<sign-off>/power POWER_DEF=<layout>.def POWER_NAME="run rNN"
+
+By unit
+~~~~~~~
+
+Every cell is counted once. The clock tree has rows of its own by clock, and the SRAMs by
+instance. The register columns split each flip-flop's power into what its clock pin draws and
+the rest, as described under Method.
+
+===============================  ======  ==========  ==========  =============  =====  ====  =======  ======  =========
+Unit                              Cells  Clock tree  Clock pins  Register data  Logic  SRAM  Leakage   Total  Share (%)
+===============================  ======  ==========  ==========  =============  =====  ====  =======  ======  =========
+lane 0                            13284                    7.18           3.32   4.16           0.00   14.66        8.4
+lane 1                            13254                    7.18           3.38   4.18           0.00   14.74        8.4
+lane 2                            13234                    7.19           3.43   4.13           0.00   14.76        8.4
+lane 3                            13137                    7.18           3.53   4.35           0.00   15.06        8.6
+lane 4                            13090                    7.18           3.42   4.28           0.00   14.89        8.5
+lane 5                            13104                    7.17           3.43   4.24           0.00   14.85        8.5
+lane 6                            13078                    7.18           3.48   4.24           0.00   14.91        8.5
+lane 7                            13076                    7.18           3.59   4.36           0.00   15.13        8.6
+capture reader                      427                    0.61           0.07   0.10           0.00    0.78        0.4
+capture                            2485                    0.72           0.12   0.11           0.00    0.96        0.5
+search control                     2306                    1.80           0.12   0.01           0.00    1.92        1.1
+peak merge                         8396                    8.17           0.25   0.02           0.00    8.44        4.8
+history                            7995                    4.75           0.44   0.02           0.00    5.21        3.0
+scheduler                          1044                    1.00           0.10   0.01           0.00    1.11        0.6
+report output                      1300                    1.33           0.12   0.00           0.00    1.46        0.8
+configuration and AHB              1380                    0.78           0.05   0.02           0.00    0.85        0.5
+clock and reset                    3343                    0.08           0.01   0.00           0.00    0.10        0.1
+stop control                         86                    0.10           0.01   0.00           0.00    0.12        0.1
+spare cells                        1907                    1.68           0.00   0.00           0.00    1.69        1.0
+clock tree core_clk                  20        0.31        0.00           0.00   0.00           0.00    0.31        0.2
+clock tree core_clk, gated         2925       29.49        0.00           0.00   0.00           0.00   29.49       16.9
+clock tree fab_clk                   34        0.21        0.00           0.00   0.00           0.00    0.21        0.1
+clock tree scan_clk                  14                    0.00           0.00   0.00           0.00    0.00        0.0
+clock tree smp_clk                   64        0.21        0.00           0.00   0.00           0.00    0.21        0.1
+SRAM u_cap_mem0                       1                    0.00           0.00   0.00  0.59     0.00    0.59        0.3
+SRAM u_cap_mem1                       1                    0.00           0.00   0.00  0.59     0.00    0.59        0.3
+SRAM u_cap_mem2                       1                    0.00           0.00   0.00  0.54     0.00    0.54        0.3
+SRAM u_cap_mem3                       1                    0.00           0.00   0.00  0.53     0.00    0.53        0.3
+SRAM u_history.u_hist_mem0            1                    0.00           0.00   0.00  0.08     0.00    0.08        0.0
+SRAM u_history.u_hist_mem1            1                    0.00           0.00   0.00  0.08     0.00    0.08        0.0
+SRAM u_history.u_hist_mem2            1                    0.00           0.00   0.00  0.14     0.00    0.14        0.1
+SRAM u_peak_merge.u_peak_mem0         1                    0.00           0.00   0.00  0.17     0.00    0.17        0.1
+SRAM u_peak_merge.u_peak_mem1         1                    0.00           0.00   0.00  0.17     0.00    0.17        0.1
+SRAM u_search_control.u_hyp_mem       1                    0.00           0.00   0.00  0.10     0.00    0.10        0.1
+SRAM u_search_control.u_uw_mem        1                    0.00           0.00   0.00  0.04     0.00    0.04        0.0
+8 lanes                          105257                   57.44          27.58  33.94           0.02  118.99       68.0
+block                            318653                                                               174.87      100.0
+===============================  ======  ==========  ==========  =============  =====  ====  =======  ======  =========
+
+The 179,659 fill and decap cells draw nothing. The eight lanes draw 68% of the block, and their
+own clock cells (those with lane sinks only) 13.3 mW more. The 16,602 flip-flops' clock pins
+draw 78.47 mW and the clock tree 30.23 mW, so the clock accounts for 62% of the block. The
+SRAMs are enabled only when accessed, and their 3.03 mW is kept as it is.
+
+By kind
+~~~~~~~
+
+=====================  ======  =========
+Kind                       mW  Share (%)
+=====================  ======  =========
+clock tree              30.21       17.3
+clock gates and muxes    0.02        0.0
+register clock pins     78.47       44.9
+register data           28.88       16.5
+logic                   34.23       19.6
+SRAM                     3.03        1.7
+leakage                  0.03        0.0
+total                  174.87      100.0
+=====================  ======  =========
+
+The clock tree row holds the buffers and inverters on the clock nets, the next row the root
+gate and the clock muxes. Leakage is left out of the other rows. Traced this way the sign-off's
+own groups come out exactly as it reports them: clock 30.23 mW, sequential 107.37 mW,
+combinational 34.24 mW and macro 3.03 mW.
+
+Method
+~~~~~~
+
+The script reads the sign-off's power table (``instances.tsv``), the activity that the power
+check used (``activity.tcl``), the sign-off's ``report.json`` and the routed DEF. It fails on a
+missing file, a line that it cannot read, a table whose instances differ from the layout's, and
+internal, switching, leakage or total power more than 0.1% of the total away from the
+sign-off's figures. ``tests/power_budget_test.sh`` runs it on the small cases that
+``tests/cases/make_power_cases.py`` writes, one of them a table cut off in a line, and is part
+of ``make check-tests``.
+
+- Registers, macros and tie cells take their unit from the instance name that synthesis keeps.
+- The clock cells are found by tracing the clock nets from each clock port through buffers,
+  inverters, delay cells, muxes and clock gates to the register and SRAM clock pins, with
+  ``scan_clk`` traced last so that it stops at the functional clocks' muxes. This finds 3,057
+  clock cells: 2,925 behind the root gate, 20 ahead of it, 64 on ``smp_clk``, 34 on ``fab_clk``
+  and 14 on ``scan_clk`` alone. A clock cell is given to the units of the sinks below it in
+  proportion to their number.
+- Unnamed logic (``_NNNNNN_``, ``rebuffer*``, ``fanout*`` and the like) takes, one connection
+  step at a time from the named cells, the most common unit of its neighbours over signal nets
+  of at most 12 loads. Scan, scan-enable and reset pins are left out of the neighbours. This
+  places 112,821 cells, which draw 34.23 mW. 98% of the cells given to a lane lie in the box of
+  that lane's registers. The 2,899 cells that no such net reaches, mostly the scan-enable buffer
+  tree, take the unit of the nearest labelled cell and draw nothing in the workload.
+- A flip-flop's internal power is split with the activity by a least-squares fit over all
+  flip-flops of one cell, internal power = a x clock transition density + b x output
+  transition density. The clock pin's part is a times the flip-flop's clock density, and the
+  rest of its internal power and all of its switching power is register data. The fit gives
+  19.0 fJ a clock transition for ``sg13g2_sdfrbpq_1`` (15,376 flip-flops), 19.3 fJ for
+  ``sg13g2_sdfrbpq_2`` and 26.5 fJ for the spare ``sg13g2_dfrbp_1``, against 21.6 fJ for the 987
+  ``sg13g2_sdfrbpq_1`` whose output never changes. The input terms follow the output too closely
+  to be fitted apart, so they fall on the data side. This is an approximation. It is also about
+  twice the CLK pin's own Liberty table (about 10.5 fJ a transition with data equal to output),
+  so the power check charges more of the cell to each clock edge than that table. The budget
+  follows the sign-off's figures.
+
+Register activity
+~~~~~~~~~~~~~~~~~
+
+The testbench's ``workload`` test runs in the simulator, at full length, with an activity probe
+on every register of the layout (``tests/power``). ``power_harness.sv`` instantiates the
+testbench and includes the probes, which ``flow/power_budget.py probes`` writes from the
+layout's register names. Each probe (``unit_activity.sv``) samples its registers at every edge
+of their clock and counts the cycles in which any of them changes and the bits that change. A
+probe stands on each unit, sampled on ``core_clk``, and on each bank of registers outside the
+lanes, sampled on the bank's own clock. The harness also forms the window that a lane's clock
+gate would take: the lane's load, the reader's broadcast (``smp_valid``) and the lane's tag
+pipeline up to the cycle after its result. The run covers 80,601 core cycles in 629.7 us.
+
+=====================  =========  ========  ======  ===============
+Unit                   Registers  Changing  Window  Toggles outside
+=====================  =========  ========  ======  ===============
+lane 0                      1488      82.9    28.4             56.7
+lane 1                      1488      82.9    28.4             57.7
+lane 2                      1488      82.9    28.4             57.9
+lane 3                      1488      82.9    28.4             58.6
+lane 4                      1488      82.9    28.4             58.2
+lane 5                      1488      82.9    28.4             58.2
+lane 6                      1488      82.9    28.4             58.6
+lane 7                      1488      82.9    28.4             59.1
+capture reader               128      28.3
+capture                      338      45.2
+search control               386       5.0
+peak merge                  1817       2.3
+history                     1002       2.7
+scheduler                    210     100.0
+report output                283       0.0
+configuration and AHB        238      17.5
+clock and reset               20       0.0
+stop control                  21      15.6
+=====================  =========  ========  ======  ===============
+
+A search of two passes keeps a lane's window open for 2,057 core cycles: 2,048 samples, the
+pipeline and the result. The 2,159 cycles that the testbench reports per search run from the
+capture's last sample to the report, so about 100 of them fall outside the lanes' window (the
+table reads before it, and the peak merge, history, rank scan and report after it). The
+searches start 4,517 core cycles apart (the median of 11), while a capture lasts 4,266. One
+search of the workload (beam 12) keeps the window open for 240 cycles. Over the whole test,
+which also holds the block reset, the table writes and the read-back, the windows are open in
+28.4% of the cycles, and in 44.4% from the first search to the last result. A lane's registers
+still change in 82.9% of all cycles, because the NCO phase runs on between passes and the
+correlator line shifts the rotated sample, and 57% to 59% of their bit changes fall outside the
+window. The scheduler's watchdog count (``quiet_cycles``) changes in nearly every cycle.
+
+Savings
+~~~~~~~
+
+Each measure is estimated from the budget and the probes' counts, on these assumptions:
+
+- A gated register's clock pin draws nothing while its gate is closed.
+- Measure (a) puts a gate at the root of each lane's subtree, open in the lane's window. The
+  lane's clock pins and its own clock cells scale with the window's share of the cycles, and
+  its register data and logic with the share of its register bit changes that fall inside the
+  window. The clock cells above several units are kept.
+- Measure (b) puts a gate on each bank of at least four registers outside the lanes that load on
+  an enable, open in the cycles in which the bank changes. This share is a lower bound of the
+  enable's, so the saving is an upper bound. Each gate costs one ``sg13g2_sdfrbpq_1`` clock pin
+  at its clock's rate. The clock and reset unit and the stop control are left alone, because
+  they must run while the root gate is closed.
+- Measure (c) does the same for the banks without an enable, whose gate enable must be derived
+  (for example the SRAM read data registers' from the read enable a cycle late).
+
+=====================  =====  =========  ==========  =========  ======
+Unit                   Banks  Registers  Clock pins  Gate cost  Saving
+=====================  =====  =========  ==========  =========  ======
+capture reader             3         30        0.14       0.01    0.12
+capture                    5         59        0.07       0.01    0.03
+search control            12        207        0.97       0.06    0.91
+peak merge                24       1529        6.77       0.12    6.65
+history                   17        541        2.55       0.08    2.47
+scheduler                 16        142        0.68       0.08    0.60
+report output              4        244        1.15       0.02    1.13
+configuration and AHB      8        190        0.63       0.03    0.60
+total                     89       2942       12.96       0.40   12.50
+=====================  =====  =========  ==========  =========  ======
+
+In measure (c), 43 banks of 1,141 registers, among them the SRAM read data registers, give
+4.63 mW.
+
+====================================  ======  =========
+Measure                                   mW  Share (%)
+====================================  ======  =========
+clock gate per lane (a)                86.46       49.4
+gates on enable-loaded banks (b)       12.50        7.1
+gates on banks without an enable (c)    4.63        2.6
+total                                 103.59       59.2
+target                                 34.97       20.0
+power after (a) to (c)                 71.28       40.8
+====================================  ======  =========
+
+The lane gates alone reach the target twice over. With the lanes' windows open as in the
+sustained searches (44.4% of the cycles), measure (a) would still save 67.16 mW, 38% of the
+block. The estimate leaves out the gates' own cells and leaf buffers beyond their clock pin, the
+enable logic, the change of the trees below the gates and glitch power, which the sign-off's
+activity from a run without cell delays does not hold either.
+
 Known risks
 -----------
 

@@ -271,6 +271,12 @@ a sign-off's parasitics folder (`CLOCK_SPEF_DIR`) at each corner: resistance and
 over the clock and all signal nets, each clock sink's arrival, insertion, skew and the worst
 setup and hold slack. It fails beyond 10 ps unless `PARASITICS_REPORT_ONLY=1`.
 
+`make power-budget` splits a sign-off's power by unit and by kind and estimates what clock gates
+could save of it (the plan's section Power budget). It reads the sign-off's power folder
+`POWER_DIR` (by default `build/signoff/power`) and the layout `POWER_DEF`, runs the workload
+test under the simulator with a probe on every register of that layout, and writes
+`build/power/budget.txt`.
+
 `make signoff` rebuilds both layouts from a clean checkout to GDS, release 2.0's and the ECO's
 of release 2.1. For each it runs the project's own checks and the whole sign-off
 (`signoff/ortler_nbm.toml`, `signoff/ortler_nbm_eco.toml`), with the clock check on the
@@ -303,10 +309,10 @@ The project needs these tools on the machine:
 | `rtl/` | SystemVerilog, one module per file; `rtl/lib` holds the SRAM, clock and synchronizer wrappers |
 | `tb/` | the top-level testbench |
 | `model/` | the bit-exact reference model and the generator of `tests/cases` |
-| `tests/` | test inputs, unit benches, mutant proofs and the project's own checks with their failing cases |
+| `tests/` | test inputs, unit benches, mutant proofs, the register activity probes of the power budget and the project's own checks with their failing cases |
 | `eco/` | the change of release 2.1: patches of the RTL, model, bench and unit benches, and its logic in spare cells |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | one Tcl script a layout stage, the GDS stream-out and the layout checks |
+| `flow/` | one Tcl script a layout stage, the GDS stream-out, the layout checks and the power budget |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configuration, the locked limits and the drop analysis's feed points |
 | `runs/` | the table of runs and a record of each run that decided something |
