@@ -432,6 +432,7 @@ module ortler_nbm #(
         lane u_lane (
             .clk           (core_gated_clk),
             .arst_n        (core_arst_n),
+            .scan_en       (scan_en),
             .load          (lane_load[lane_index]),
             .load_inc      (lane_inc),
             .taps          (lane_taps),

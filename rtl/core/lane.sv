@@ -1,6 +1,7 @@
 module lane (
     input  logic        clk,
     input  logic        arst_n,
+    input  logic        scan_en,
 
     input  logic        load,
     input  logic [31:0] load_inc,
@@ -21,6 +22,9 @@ module lane (
     output logic [1:0]  result_pass
 );
 
+    logic               datapath_enable;
+    logic               datapath_clk;
+    logic               draining;
     logic               start;
     logic               finish;
     logic [5:0]         fill;
@@ -83,8 +87,29 @@ module lane (
         end
     end
 
+    // datapath clock, open for a table load, every sample and the seven cycles after a
+    // pass's last sample. The stages hold stale values between passes, which never reach a
+    // result because a pass rewrites every stage it reads before its first result.
+    // The enable reaches the gate ahead of the lane's clock leaves, so it stays an OR of registers.
+    always_ff @(posedge clk or negedge arst_n) begin
+        if (!arst_n) begin
+            draining <= 1'b0;
+        end else begin
+            draining <= finish || tag_last[5:0] != 6'd0;
+        end
+    end
+
+    assign datapath_enable = load || smp_valid || draining;
+
+    clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (datapath_enable),
+        .test_enable (scan_en),
+        .gated_clk   (datapath_clk)
+    );
+
     nco u_nco (
-        .clk      (clk),
+        .clk      (datapath_clk),
         .load     (load),
         .load_inc (load_inc),
         .start    (start),
@@ -95,7 +120,7 @@ module lane (
 
     // the capture stores sign-extended 12-bit samples, so bits 15:12 carry nothing
     rotator u_rotator (
-        .clk   (clk),
+        .clk   (datapath_clk),
         .angle (angle),
         .x_i   (smp_i[11:0]),
         .x_q   (smp_q[11:0]),
@@ -104,7 +129,7 @@ module lane (
     );
 
     correlator u_correlator (
-        .clk    (clk),
+        .clk    (datapath_clk),
         .taps   (taps),
         .y_i    (rotated_i),
         .y_q    (rotated_q),
@@ -127,18 +152,18 @@ module lane (
     assign low_square_i = low_i[7:0] * low_i[7:0];
     assign low_square_q = low_q[7:0] * low_q[7:0];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
         high_squares <= high_square_i + high_square_q;
         cross_products <= cross_i + cross_q;
         low_squares <= low_square_i + low_square_q;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
         metric <= ({15'd0, high_squares} << 16) + (29'(cross_products) << 9) + 29'(low_squares);
     end
 
     // peak, where only a greater metric replaces, so the earliest timing wins a tie
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
         if (tag_first[6]) begin
             best_metric <= metric;
             result_timing <= window_start;
@@ -154,7 +179,7 @@ module lane (
 
     assign result_metric = best_metric;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge datapath_clk) begin
         if (finish) begin
             result_pass <= smp_pass;
         end
@@ -167,5 +192,12 @@ module lane (
             result_valid <= tag_valid[6] && tag_last[6];
         end
     end
+
+    // the gating relies on the capture reader's passes: each opens with its first sample and
+    // runs without a gap to its last
+    pass_opens_first: assert property (@(posedge clk) disable iff (!arst_n)
+        smp_valid && !smp_first |-> $past(smp_valid && !smp_last));
+    pass_contiguous: assert property (@(posedge clk) disable iff (!arst_n)
+        $past(smp_valid && !smp_last) |-> smp_valid && !smp_first);
 
 endmodule

@@ -12,7 +12,7 @@ module nco (
     logic [31:0] inc_cur;
     logic [31:0] phase;
 
-    // the phase runs on between passes, since the first sample of a pass restarts it
+    // the first sample of a pass restarts the phase
     always_ff @(posedge clk) begin
         if (load) begin
             inc_next <= load_inc;

@@ -15,6 +15,8 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
     "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
     "$sram/RM_IHPSG13_2P_512x32_c2_bm_bist.v" \
     "$root/rtl/lib/sram_2p_512x32.sv" \
+    "$root/tests/unit/cross/sg13g2_slgcp_1.sv" \
+    "$root/rtl/lib/clock_gate.sv" \
     "$root/rtl/core/capture_reader.sv" \
     "$root/rtl/core/sincos_table.sv" \
     "$root/rtl/core/nco.sv" \

@@ -88,6 +88,7 @@ module tb_lane;
         lane u_lane (
             .clk           (clk),
             .arst_n        (arst_n),
+            .scan_en       (1'b0),
             .load          (lane_load[l]),
             .load_inc      (lane_inc),
             .taps          (lane_taps),
