@@ -61,7 +61,7 @@ BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
     route picture \
     early early-synth gds routed-picture figure congestion signoff-release signoff-extra topmetal2-check \
     latency-check check-tests mutant-proofs route-slack-check power-sources parasitics-check \
-    layout-check floorplan-check slack-check scan-check reset-check clock-check equiv ci signoff clean \
+    layout-check floorplan-check slack-check scan-check reset-check clock-check equiv ci signoff clean lane-check \
     handoff handoff-views handoff-checks handoff-layout-check handoff-netlist-check handoff-sdc-check handoff-check-tests
 
 all: synth
@@ -255,6 +255,12 @@ EDGE_LOSS_DIR := $(BUILD)/edge-loss
 
 edge-loss-check: $(RTL_LIST) $(RTL_SOURCES) $(BENCH_SOURCES)
 	tests/watchdog/edge_loss.sh $(EDGE_LOSS_DIR) 8 $(SIMULATE)
+
+# the gated lane beside the lane of release 2.1 on random passes, then on its bad inputs
+LANE_CHECK_DIR := $(BUILD)/lane-check
+
+lane-check:
+	tests/unit/lane/match.sh $(LANE_CHECK_DIR) $(SIMULATE)
 
 # proofs of the sign-off's mutants that no port can show, each also failing on a bad input
 MUTANT_PROOF_DIR := $(BUILD)/mutant-proofs
@@ -486,7 +492,7 @@ handoff-check-tests: handoff-views
 	    tests/handoff_check_test.sh env $(call pnr_run,/dev/null,)
 
 # the flow through detailed routing, its checks, and equivalence of the routed netlist
-ci: model unit check-tests bench bench-sim edge-loss-check mutant-proofs outline-check synth place early layout-check floorplan-check \
+ci: model unit lane-check check-tests bench bench-sim edge-loss-check mutant-proofs outline-check synth place early layout-check floorplan-check \
     slack-check route route-slack-check gds handoff handoff-check-tests topmetal2-check clock-check latency-check
 	$(MAKE) scan-check reset-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_LAYOUT).v
