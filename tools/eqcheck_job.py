@@ -24,13 +24,28 @@ def drop_output(text, top, port):
     return text
 
 
+def read_needs(path):
+    if not path.is_file():
+        sys.exit(f"eqcheck_job: no {path}")
+    needs = {}
+    for line in path.read_text().splitlines():
+        if not line.startswith("#"):
+            break
+        match = re.match(r"# the job needs (\w+): (\S+)$", line)
+        if match:
+            needs[match.group(1)] = match.group(2)
+        elif not line.startswith("# generated-by:"):
+            sys.exit(f"eqcheck_job: cannot follow the hints: {line}")
+    return needs
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--reference", type=Path, required=True)
-    parser.add_argument("--stages", type=Path, required=True)
+    parser.add_argument("--hints", type=Path, required=True)
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[])
@@ -49,10 +64,11 @@ def main():
         netlist = drop_output(netlist, arguments.top, port)
     (inputs / "netlist.v").write_text(netlist)
 
-    stages = inputs / "stages"
-    if stages.exists():
-        shutil.rmtree(stages)
-    shutil.copytree(arguments.stages.resolve(), stages)
+    hints = inputs / "hints"
+    if hints.exists():
+        shutil.rmtree(hints)
+    shutil.copytree(arguments.hints.resolve(), hints)
+    needs = read_needs(hints / "hints.lec")
 
     reference = arguments.reference.resolve()
     if reference.parent != inputs:
@@ -76,12 +92,20 @@ def main():
         f"clock: {quoted(arguments.clock)}",
         "control_rule: off",
         "constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}",
-        "hints: ['in/stages']",
+        "hints: ['in/hints']",
         f"threads: {arguments.threads}",
         f"budget_wall_s: {arguments.budget}",
         "report_json: report.json",
         "log_file: eqcheck.log",
     ]
+
+    # keys that the hints ask for, such as clock gates read as enables
+    given = dict(line.split(": ", 1) for line in lines if not line.startswith(" "))
+    for key, value in needs.items():
+        if key in given and given[key] != value:
+            sys.exit(f"eqcheck_job: the hints need {key}: {value}, the job has {given[key]}")
+        if key not in given:
+            lines.append(f"{key}: {value}")
     (work / "job.yaml").write_text("\n".join(lines) + "\n")
     return 0
 

@@ -26,11 +26,12 @@ set registers free
 if {[info exists ::env(SYNTH_REGISTERS)] && $::env(SYNTH_REGISTERS) ne ""} {
     set registers $::env(SYNTH_REGISTERS)
 }
-if {$registers eq "keep"} {
-    set_register_policy keep
-    set_keep_registers
-} elseif {$registers ne "free"} {
+if {$registers ni {keep free}} {
     error "SYNTH_REGISTERS is keep or free, not $registers"
+}
+set_register_policy $registers
+if {$registers eq "keep"} {
+    set_keep_registers
 }
 set_design_rules -same_polarity
 
@@ -70,7 +71,23 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 # constraints of the functional mode
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $sdc
 
+# clock gating of the register banks
+# Only the gate with a test pin is used. The tool ties that pin, and the step after the run moves it
+# to scan_en. The clock and stop units run ahead of the root gate, the lanes have gates of their
+# own, and the sample and fabric domains are too small to pay for gates.
+set gating on
+if {[info exists ::env(SYNTH_CLOCK_GATING)] && $::env(SYNTH_CLOCK_GATING) ne ""} {
+    set gating $::env(SYNTH_CLOCK_GATING)
+}
+if {$gating eq "on"} {
+    set_clock_gating -cells sg13g2_slgcp_1 -min_bits 16 \
+        -except {u_clock_reset u_stop_control g_lane* u_capture u_ahb_slave}
+} elseif {$gating ne "off"} {
+    error "SYNTH_CLOCK_GATING is on or off, not $gating"
+}
+
 synthesize -stages $out/stages
+write_hints $out/hints
 
 # reports
 report_results > $out/results.txt

@@ -10,9 +10,19 @@ EQUIV_THREADS := 4
 EQUIV_BUDGET_S := 1800
 
 # synthesis: OUT, FILELIST, SDC, PARAMETER=VALUE list, LOG
+# The tool ties the test pin of every gate that it puts in, so the step after it moves these pins to
+# GATE_TEST_PORT and fails on any gate left elsewhere.
 SYNTH_REGISTERS ?= free
+SYNTH_CLOCK_GATING ?= on
 synthesize = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_REGISTERS=$(SYNTH_REGISTERS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
-    SIGNOFF_SDC_DIR=$(SIGNOFF_HOME) $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1
+    SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SIGNOFF_SDC_DIR=$(SIGNOFF_HOME) \
+    $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1 \
+    && $(call clock_gate_pins,$(1)/$(TOP).v,--report $(1)/clock_gates.txt) >> $(5) 2>&1
+
+# test pins of the clock gates: NETLIST, more options (--check changes nothing)
+clock_gate_pins = $(PYTHON) tools/clock_gate_pins.py --netlist $(1) --test-port $(GATE_TEST_PORT) \
+    $(addprefix --keep ,$(KEPT_GATES)) $(2)
+clock_gate_summary = grep -h "^clock gate pins:" $(1)
 
 # the summary line of a synthesis log, and a clock missed by far, which relaxes the whole clock
 synth_summary = grep -h "FLOW-040" $(1)
