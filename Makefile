@@ -31,12 +31,15 @@ SRAM_MACROS := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist \
 SLOW_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-# synthesis leaves out the root clock gates (instantiated only), scan flops and delay cells, which
+# synthesis leaves out the clock gate without a test pin, the scan flops and delay cells, which
 # layout puts in, and the cells that only layout or the pad ring place
-SYNTH_DONT_USE := sg13g2_slgcp_1 sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* \
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* \
     sg13g2_dlygate* sg13g2_antennanp sg13g2_fill_* sg13g2_decap_* sg13g2_IOPad*
 
 CLOCK_PORTS := core_clk smp_clk fab_clk scan_clk
+# the clock gates of the register banks open in shift by scan_en, and the root gate keeps test_mode
+GATE_TEST_PORT := scan_en
+KEPT_GATES := u_clock_reset.u_core_gate.u_gate=test_mode
 SCAN_OUTPUTS := scan_out
 SCAN_CONSTANTS := scan_en=0
 
@@ -61,7 +64,7 @@ BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
     route picture \
     early early-synth gds routed-picture figure congestion signoff-release signoff-extra topmetal2-check \
     latency-check check-tests mutant-proofs route-slack-check power-sources parasitics-check \
-    layout-check floorplan-check slack-check scan-check reset-check clock-check equiv ci signoff clean \
+    layout-check floorplan-check slack-check scan-check reset-check clock-gate-check clock-check equiv ci signoff clean \
     handoff handoff-views handoff-checks handoff-layout-check handoff-netlist-check handoff-sdc-check handoff-check-tests
 
 all: synth
@@ -124,12 +127,13 @@ bench-sim:
 # synthesis
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): $(RTL_LIST) $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl
+$(SYNTH_NETLIST): $(RTL_LIST) $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/clock_gate_pins.py
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(call synthesize,$(SYNTH_DIR),$(RTL_LIST),$(FUNC_SDC),$(PARAMETERS),$(SYNTH_DIR)/synth.log) \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	$(call synth_summary,$(SYNTH_DIR)/synth.log)
+	$(call clock_gate_summary,$(SYNTH_DIR)/synth.log)
 	cat $(SYNTH_DIR)/counts.txt
 	! $(call synth_missed,$(SYNTH_DIR)/synth.log)
 
@@ -270,6 +274,7 @@ check-tests:
 	tests/parasitics_check_test.sh
 	tests/topmetal2_check_test.sh $(KLAYOUT_PYTHON)
 	tests/latency_test.sh $(SIMULATE)
+	tests/clock_gate_pins_test.sh $(PYTHON)
 
 # checks of the placed design
 early: $(PLACED_DEF)
@@ -290,6 +295,10 @@ floorplan-check: $(PLACED_DEF)
 # scan shift through every chain, and no unknown control output after the block reset
 scan-check: $(CHECKED_NETLIST)
 	tests/scan/scan_shift.sh $(CHECKED_NETLIST) $(PNR_DIR)/scan_chains.txt $(CHECK_DIR)/scan $(SIMULATE)
+
+# every clock gate but the root gate opens by scan_en
+clock-gate-check: $(CHECKED_NETLIST)
+	$(call clock_gate_pins,$(CHECKED_NETLIST),--check)
 
 reset-check: $(CHECKED_NETLIST)
 	tests/reset/reset_x.sh $(RTL_LIST) $(CHECK_DIR)/reset_rtl $(SIMULATE)
@@ -383,7 +392,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	$(call equiv_reference,$(RTL_LIST),$(EQUIV_DIR)/in/reference.v) > $(EQUIV_DIR)/reference.log 2>&1 \
 	    || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 	$(equiv_job) --work $(EQUIV_DIR) --netlist $(EQUIV_NETLIST) --reference $(EQUIV_DIR)/in/reference.v \
-	    --stages $(SYNTH_DIR)/stages
+	    --hints $(SYNTH_DIR)/hints
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	$(call equiv_verdict,$(EQUIV_DIR)/run.log)
 
@@ -488,7 +497,7 @@ handoff-check-tests: handoff-views
 # the flow through detailed routing, its checks, and equivalence of the routed netlist
 ci: model unit check-tests bench bench-sim edge-loss-check mutant-proofs outline-check synth place early layout-check floorplan-check \
     slack-check route route-slack-check gds handoff handoff-check-tests topmetal2-check clock-check latency-check
-	$(MAKE) scan-check reset-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
+	$(MAKE) scan-check reset-check clock-gate-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_LAYOUT).v
 
 # the whole sign-off with the own checks, and the clock check on the sign-off's parasitics; the
