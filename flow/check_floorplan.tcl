@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/scan_trace.tcl
+source flow/clock_gates.tcl
 
 # layout and parts to check
 set def_file [setting DEF $out_dir/place.def]
@@ -478,7 +479,20 @@ if { "spares" in $checks } {
     set untied {}
     set driving {}
     set half_used {}
+    set gated {}
     array set cluster_used {}
+
+    # spare flops sit on the core root gate's output or a root mux's, behind no other gate
+    set root_gate ""
+    if { [catch { set spare_gates [clock_gates $block] } message] } {
+        result 0 "clock gates traced: $message"
+        set spare_gates {}
+    }
+    dict for {inst entry} $spare_gates {
+        if { [lindex $entry 0] eq "root" } {
+            set root_gate $inst
+        }
+    }
     foreach inst [$block getInsts] {
         if { [$inst isBlock] } {
             continue
@@ -541,6 +555,10 @@ if { "spares" in $checks } {
             set pin [[$iterm getMTerm] getName]
             if { $kind eq "flop" && $pin eq "CLK" } {
                 set domain [clock_domain $net]
+                set above [gates_above $net]
+                if { [llength $above] > ($domain eq "core" ? 1 : 0) || ([llength $above] == 1 && [lindex $above 0] ne $root_gate) } {
+                    lappend gated "[$inst getName] ([[lindex $above 0] getName])"
+                }
                 if { $domain eq "" } {
                     lappend unclocked [$inst getName]
                 } else {
@@ -590,6 +608,7 @@ if { "spares" in $checks } {
         [expr { [info exists totals($kind)] ? $totals($kind) : 0 }] }] {, }]"
     result [expr { [llength $incomplete] == 0 }] "every spare cluster holds every kind of the mix[listed $incomplete]"
     result [expr { [llength $unclocked] == 0 }] "every spare flop on a functional clock[listed $unclocked]"
+    result [expr { [llength $gated] == 0 }] "every unused spare flop behind no gate but the core root gate[listed $gated]"
     result [expr { [llength $untied] == 0 }] "every unused spare input but the clock held by a tie cell[listed $untied]"
     result [expr { [llength $driving] == 0 }] "every unused spare output open[listed $driving]"
     set used_count [llength [concat {*}[array get cluster_used]]]

@@ -1,6 +1,7 @@
 # Without CLOCK_SCENE the script runs itself once for each mode and corner, since every
 # session times one of each, and judges the results.
 source flow/settings.tcl
+source flow/clock_gates.tcl
 
 set def_file [setting DEF $out_dir/final.def]
 set spef_files [dict create \
@@ -154,6 +155,29 @@ if { $neighbours_file ne "" } {
     }
     close $listing
 }
+
+# every sink behind a clock gate must carry a clock arrival, so that the skew and insertion
+# figures above count the gated sinks with the free ones
+set gate_count 0
+set gated_count 0
+set untimed {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if { ![gate_master $inst] } {
+        continue
+    }
+    incr gate_count
+    foreach iterm [gate_sinks $inst] {
+        incr gated_count
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set pin [get_pins -quiet $name]
+        if { [llength $pin] != 1 || [get_property $pin arrival_max_rise] eq "" || [llength [get_property $pin clocks]] == 0 } {
+            lappend untimed $name
+        }
+    }
+}
+puts [format "%s %-5s %-4s %d sinks behind %d clock gates, %d without a clock arrival%s" \
+    [expr { [llength $untimed] == 0 ? "ok  " : "FAIL" }] $mode $corner $gated_count $gate_count [llength $untimed] \
+    [expr { [llength $untimed] ? " ([lindex $untimed 0])" : "" }]]
 
 proc slew_verdict { slew } {
     global slew_limit

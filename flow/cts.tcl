@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/timing_report.tcl
 source flow/clock_tree.tcl
+source flow/clock_gates.tcl
 set input_stage place
 source flow/scenes.tcl
 load_mode func
@@ -72,6 +73,42 @@ dict for {net loads} [net_groups $free_roots] {
     }
     puts -nonewline "free branch at [$net getName], [llength $below] sinks: "
     delay_branch $loads $below $balance_scene core_clk $gated_mean
+}
+
+# Gate subtrees: the sinks behind each lane and bank gate against the mean of their domain's
+# gated sinks. A subtree that arrives early gets delay cells ahead of its gate; one that stays
+# beyond the gate tolerance stops the stage, since later stages would carry the skew to sign-off.
+set gates [clock_gates $block]
+puts "clock gates: [gate_summary $gates]"
+set domain_clock {core core_clk sample smp_clk fabric fab_clk}
+set domain_sinks [dict create core $sinks(gated) sample $sinks(sample) fabric $sinks(fabric)]
+set unbalanced {}
+dict for {inst entry} $gates {
+    lassign $entry kind parent lane
+    if { $kind eq "root" } {
+        continue
+    }
+    set domain [lindex [register_domains_of [list [$inst findITerm CLK]]] 0]
+    set clock [dict get $domain_clock $domain]
+    set below [gate_sinks $inst]
+    if { [llength $below] == 0 } {
+        error "clock gate [$inst getName] clocks no register"
+    }
+    set target [mean_arrival [dict get $domain_sinks $domain] $balance_scene $clock]
+    set mean [mean_arrival $below $balance_scene $clock]
+    if { $mean < $target - $gate_tolerance } {
+        puts -nonewline "$kind gate [$inst getName]: "
+        set mean [delay_branch [list [$inst findITerm CLK]] $below $balance_scene $clock $target]
+    }
+    set times [lmap iterm $below { arrival $iterm $balance_scene $clock }]
+    puts [format "%s gate %s: %d sinks at %.3f to %.3f ns, mean %.3f against the %s mean %.3f" $kind [$inst getName] \
+        [llength $below] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean $domain $target]
+    if { abs($mean - $target) > $gate_tolerance } {
+        lappend unbalanced [format "%s (%+.3f ns)" [$inst getName] [expr { $mean - $target }]]
+    }
+}
+if { [llength $unbalanced] > 0 } {
+    error "clock gates whose subtrees the tree stage does not balance within $gate_tolerance ns: [join $unbalanced {, }]"
 }
 
 # scan clock, balanced to the core tree once the shift mode is in

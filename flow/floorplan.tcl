@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/lane_groups.tcl
+source flow/clock_gates.tcl
 
 file mkdir $out_dir
 
@@ -159,6 +160,7 @@ if { $fences_x1 > $lanes_x1 + 1e-3 || $fences_y1 > $lanes_y1 + 1e-3 } {
         [expr { $lanes_x1 - $lanes_x0 }] [expr { $lanes_y1 - $lanes_y0 }]]
 }
 set groups {}
+set lane_centre {}
 for { set lane 0 } { $lane < $lane_count } { incr lane } {
     set column [expr { $lane % $columns }]
     set row [expr { $lane / $columns }]
@@ -176,6 +178,7 @@ for { set lane 0 } { $lane < $lane_count } { incr lane } {
     odb::dbBox_create $region [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
         [expr { round($x1 * $dbu) }] [expr { round($y1 * $dbu) }]
     dict set groups lane$lane [odb::dbGroup_create $region lane$lane]
+    dict set lane_centre $lane [list [expr { ($x0 + $x1) / 2.0 }] [expr { ($y0 + $y1) / 2.0 }]]
     puts [format "lane%d fence %.2f %.2f %.2f %.2f" $lane $x0 $y0 $x1 $y1]
 }
 
@@ -284,7 +287,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# clock roots: each mux by its clock pin, the core root gate in the trunk channel
+# clock roots: each mux by its clock pin
 proc put_cell { inst x y } {
     global core_x0 core_y0 site_width row_height dbu
     set x [snap $x $core_x0 $site_width down]
@@ -312,19 +315,31 @@ foreach port {core_clk smp_clk fab_clk} {
             put_cell $mux $pin_x [expr { $core_y0 + $clock_inset }]
         }
         puts "clock mux [$mux getName] placed by $port"
-        if { $port ne "core_clk" } {
-            continue
+    }
+}
+
+# clock gates: the core root gate in the trunk channel, each lane's gate at the centre of its
+# fence, where the lane's subtree starts; bank gates are left to the placer, beside their registers
+set gates [clock_gates $block]
+dict for {inst entry} $gates {
+    lassign $entry kind parent lane
+    switch $kind {
+        root {
+            set trunk_x [expr { $fences_x0 + ($trunk_after + 1) * ($lane_width + $lane_gap) - $lane_gap
+                + $trunk_gap / 2.0 }]
+            put_cell $inst $trunk_x [expr { ($fences_y0 + $fences_y1) / 2.0 }]
+            puts "root gate [$inst getName] placed in the trunk channel"
         }
-        foreach load [[[$mux getFirstOutput] getNet] getITerms] {
-            if { [[$load getMTerm] getName] eq "CLK" && [[[$load getInst] getMaster] findMTerm GCLK] ne "NULL" } {
-                set trunk_x [expr { $fences_x0 + ($trunk_after + 1) * ($lane_width + $lane_gap) - $lane_gap
-                    + $trunk_gap / 2.0 }]
-                put_cell [$load getInst] $trunk_x [expr { ($fences_y0 + $fences_y1) / 2.0 }]
-                puts "root gate [[$load getInst] getName] placed in the trunk channel"
+        lane {
+            if { ![dict exists $lane_centre $lane] } {
+                error "clock gate [$inst getName] belongs to lane $lane, which has no fence"
             }
+            put_cell $inst {*}[dict get $lane_centre $lane]
+            puts "lane gate [$inst getName] placed at the centre of fence lane$lane"
         }
     }
 }
+puts "clock gates: [gate_summary $gates]"
 
 # utilization
 set cell_area 0.0

@@ -176,12 +176,13 @@ set place_density 0.68
 set signal_layers Metal2-Metal5
 set clock_layers Metal2-Metal5
 
-# clock trees; delay cells bring the gate's free branch, the scan branches and the SRAM read
-# registers to within the tolerance of their targets
+# clock trees; delay cells bring the root gate's free branch, the gate subtrees, the scan branches
+# and the SRAM read registers to within the tolerance of their targets
 set cts_cluster_size 8
 set insertion_limits {core_clk 3.0 * 2.7}
 set skew_limit 0.6
 set balance_tolerance 0.1
+set gate_tolerance 0.15
 set sram_clock_lead {core_clk 0.05 smp_clk 0.0}
 set read_delay_cells {sg13g2_buf_4 sg13g2_buf_2}
 set scan_clock_port scan_clk

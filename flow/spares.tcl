@@ -1,4 +1,5 @@
 source flow/scan_trace.tcl
+source flow/clock_gates.tcl
 
 set spare_block [ord::get_db_block]
 set spare_db [ord::get_db]
@@ -483,29 +484,37 @@ if { [llength $gaps] > 0 } {
 set register_domain [register_domains $spare_block $scan_masters $clock_roots]
 set spare_register_bin [expr { max($spare_register_reach, $spare_unit_reach) }]
 array set register_bins {}
-array set clock_use {}
 dict for {inst entry} $register_domain {
     lassign $entry domain inverted
     lassign [spare_place $inst] x y
     lappend register_bins([expr { int($x / $spare_register_bin) }],[expr { int($y / $spare_register_bin) }]) \
         [list $x $y $domain]
-    if { !$inverted } {
-        incr clock_use($domain,[[$inst findITerm CLK] getNet])
-    }
 }
 
-# each domain's leaf net: the one that most of its registers take
+# Spare flops take their domain's clock by rule: the core root gate's output, and the root mux's
+# output in the other domains. A lane's or a bank's gate would stop them with its registers.
 array set clock_net {}
-foreach key [array names clock_use] {
-    lassign [split $key ,] domain net
-    if { ![info exists clock_net($domain)] || $clock_use($key) > $clock_use($domain,$clock_net($domain)) } {
-        set clock_net($domain) $net
+set spare_gates [clock_gates $spare_block]
+dict for {inst entry} $spare_gates {
+    if { [lindex $entry 0] eq "root" } {
+        set clock_net(core) [[$inst findITerm GCLK] getNet]
+    }
+}
+foreach {domain port} $clock_roots {
+    if { $domain eq "core" } {
+        continue
+    }
+    foreach iterm [[[$spare_block findBTerm $port] getNet] getITerms] {
+        if { [[$iterm getMTerm] getName] eq "A0" } {
+            set clock_net($domain) [[[$iterm getInst] findITerm X] getNet]
+        }
     }
 }
 foreach {domain port} $clock_roots {
     if { ![info exists clock_net($domain)] } {
-        error "no register net of the $domain clock for the spare flops"
+        error "no root clock net of the $domain domain for the spare flops"
     }
+    puts "spare flops of the $domain domain on [$clock_net($domain) getName]"
 }
 
 proc spare_near { table x y reach } {

@@ -34,6 +34,11 @@ expect clock_skewed clock_func 1 "^FAIL func  slow core_clk +9 sinks  skew 2\.[0
 expect clock_skewed clock_func 1 "^FAIL func  slow core_clk +9 sinks  insertion 3\.[0-9]+ ns"
 expect clock_balanced clock_func_slew 1 "^FAIL func  slow core_clk slew"
 
+# a gate's subtree counts with the free sinks, and one left late fails the domain's skew
+expect clock_gated clock_func 0 "^ok   func  slow 4 sinks behind 1 clock gates, 0 without a clock arrival"
+expect clock_gated clock_func 0 "^clock check: passed"
+expect clock_gated_unbalanced clock_func 1 "^FAIL func  slow core_clk +8 sinks  skew 3\.[0-9]+ ns"
+
 spef=tests/cases/clock_balanced.spef
 extracted=(PARASITICS=spef SPEF_SLOW=$spef SPEF_TYP=$spef SPEF_FAST=$spef)
 expect clock_balanced clock_func 0 "^clock check: passed" "${extracted[@]}"

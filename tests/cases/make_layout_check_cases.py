@@ -10,7 +10,8 @@ the repository; the TopMetal2 check's test makes them afresh each time.
 Clock cases: a clock mux, a root buffer and two leaf buffers with four registers each, once
 balanced and once with one register behind a chain of delay cells, the balanced layout's
 parasitics as a SPEF, and the constraints of both modes, once with a limit on clock-path slew
-that no tree meets. TopMetal2 cases: a cell with TopMetal1 only, and one with two wide
+that no tree meets. Two more put the second leaf behind a clock gate, once directly and once
+with the gate's subtree left behind a chain of delay cells. TopMetal2 cases: a cell with TopMetal1 only, and one with two wide
 TopMetal2 lines 3 um apart.
 """
 import pathlib
@@ -31,7 +32,7 @@ def component(name, master, x, y):
 PORT_Y = {"core_clk": 90, "scan_clk": 100, "test_mode": 110}
 
 
-def clock_layout(delay_stages):
+def clock_layout(delay_stages, gate_stages=None):
     cells = [
         ("u_mux", "sg13g2_mux2_2", 20, 100),
         ("u_root", "sg13g2_buf_8", 40, 100),
@@ -53,6 +54,20 @@ def clock_layout(delay_stages):
             cells.append((name, "sg13g2_dfrbpq_1", 100 + 12 * bit, 40 + 80 * leaf))
             nets[f"clock_leaf{leaf}"].append(f"( {name} CLK )")
 
+    # the second leaf behind a gate, whose enable and test enable come from a port of their own,
+    # with a chain of delay cells between the gate and the leaf where gate_stages asks for one
+    if gate_stages is not None:
+        cells.append(("u_gate", "sg13g2_slgcp_1", 60, 140))
+        nets["clock_trunk"].remove("( u_leaf1 A )")
+        nets["clock_trunk"].append("( u_gate CLK )")
+        nets["gate_enable"] = ["( PIN gate_enable )", "( u_gate GATE )", "( u_gate SCE )"]
+        driver = "( u_gate GCLK )"
+        for stage in range(gate_stages):
+            cells.append((f"u_gate_delay{stage}", "sg13g2_dlygate4sd3_1", 62 + 3 * stage, 150))
+            nets[f"gate_delay{stage}"] = [driver, f"( u_gate_delay{stage} A )"]
+            driver = f"( u_gate_delay{stage} X )"
+        nets["gated_leaf"] = [driver, "( u_leaf1 A )"]
+
     # the late register hangs on its own chain of delay cells from the trunk
     if delay_stages:
         driver = "( u_root X )"
@@ -68,11 +83,12 @@ def clock_layout(delay_stages):
     return cells, nets
 
 
-def clock_def(delay_stages):
-    cells, nets = clock_layout(delay_stages)
+def clock_def(delay_stages, gate_stages=None):
+    cells, nets = clock_layout(delay_stages, gate_stages)
     components = [component(*cell) for cell in cells]
     pins = []
-    for name, y in PORT_Y.items():
+    ports = dict(PORT_Y, **({"gate_enable": 120} if gate_stages is not None else {}))
+    for name, y in ports.items():
         pins.append(f"- {name} + NET {name} + DIRECTION INPUT + USE SIGNAL\n"
                     f"  + LAYER Metal3 ( -100 -100 ) ( 100 100 ) + PLACED ( 0 {y * DBU} ) E ;")
     lines = [HEADER.rstrip(), "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN clock_case ;",
@@ -159,6 +175,8 @@ def main():
     (HERE / "clock_balanced.def").write_text(clock_def(0))
     (HERE / "clock_skewed.def").write_text(clock_def(5))
     (HERE / "clock_balanced.spef").write_text(clock_spef(0))
+    (HERE / "clock_gated.def").write_text(clock_def(0, 0))
+    (HERE / "clock_gated_unbalanced.def").write_text(clock_def(0, 6))
     (HERE / "clock_func.sdc").write_text(HEADER + FUNC_SDC)
     (HERE / "clock_shift.sdc").write_text(HEADER + SHIFT_SDC)
     (HERE / "clock_func_slew.sdc").write_text(HEADER + SLEW_SDC)
