@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/lane_groups.tcl
+source flow/clock_gates.tcl
 
 foreach lef $lef_files {
     read_lef $lef
@@ -107,6 +108,7 @@ puts "detailed placement: [expr { [clock seconds] - $stage_start }] s"
 set level 0
 set widest 0
 set reached 0
+set gates_reached 0
 set nets [list [[$block findBTerm $scan_enable_port] getNet]]
 while { [llength $nets] > 0 } {
     incr level
@@ -118,7 +120,9 @@ while { [llength $nets] > 0 } {
                 continue
             }
             incr loads
-            if { [[$iterm getMTerm] getName] eq "SCE" } {
+            if { [[$iterm getMTerm] getName] eq "SCE" && [[$iterm getInst] findITerm GCLK] ne "NULL" } {
+                incr gates_reached
+            } elseif { [[$iterm getMTerm] getName] eq "SCE" } {
                 incr reached
             } else {
                 set output [[$iterm getInst] getFirstOutput]
@@ -131,9 +135,13 @@ while { [llength $nets] > 0 } {
     }
     set nets $next
 }
-puts "scan enable tree: $reached scan pins in $level levels, largest fanout $widest"
+puts "scan enable tree: $reached scan pins and $gates_reached clock gate test pins in $level levels, largest fanout $widest"
 if { $reached != [dict size $domains] } {
     error "the scan enable reaches $reached of [dict size $domains] scan registers"
+}
+set test_gates [dict filter [clock_gates $block] script {inst entry} { expr { [lindex $entry 0] ne "root" } }]
+if { $gates_reached != [dict size $test_gates] } {
+    error "the scan enable reaches $gates_reached of [dict size $test_gates] lane and bank clock gates"
 }
 
 # port buffers, sized by now, stay in place through the timing repair of later stages
