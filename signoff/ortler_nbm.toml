@@ -112,6 +112,11 @@ reason = "bridge answers, held by the target while its acknowledge is high and t
 figure = "die_area_um2"
 max = 6037300
 
+# release 3.0: 20% below release 2.1's 174.870 mW on the same workload and power settings
+[[goal]]
+figure = "power_mw"
+max = 139.896
+
 [decks]
 # the release deck set: the extra rules run on one core and take over an hour at this size
 extra_rules = false
