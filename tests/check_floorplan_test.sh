@@ -56,6 +56,8 @@ spoil unclocked 'text = text.replace(" ( spare_00_flop0 CLK )", "")'
 expect "$work/unclocked" 1 "FAIL  every spare flop on a functional clock (1 not: spare_00_flop0)"
 spoil overloaded 'text = text.replace(" ( spare_00_aoi0 A1 )", "").replace("( spare_00_buf0 A )", "( spare_00_buf0 A ) ( spare_00_aoi0 A1 )")'
 expect "$work/overloaded" 1 "tie cells drive at most 8 inputs each, largest 9 (1 not: spare_00_tielo0 (9))"
+spoil behind_lane_gate 'text = text.replace(" ( spare_00_flop0 CLK )", "").replace("( g_lane\\[0\\].u_lane.u_clock_gate.u_gate GCLK )", "( g_lane\\[0\\].u_lane.u_clock_gate.u_gate GCLK ) ( spare_00_flop0 CLK )")'
+expect "$work/behind_lane_gate" 1 "FAIL  every unused spare flop behind no gate but the core root gate (1 not: spare_00_flop0 (g_lane"
 spoil no_xnor 'text = re.sub(r"(spare_00_xnor\d) sg13g2_xnor2_1", r"\1 sg13g2_xor2_1", text)'
 expect "$work/no_xnor" 1 "FAIL  every spare cluster holds every kind of the mix (1 not: 00 (no xnor))"
 exit $failed

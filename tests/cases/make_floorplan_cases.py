@@ -147,9 +147,13 @@ def placed_cut(lines):
         points = [position(name) for name in cluster]
         centres.append((sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points)))
 
-    # the clock of every spare flop, back through its drivers to the port
+    # the clock of every spare flop, back through its drivers to the port, and every clock gate
+    # with its clock and test enable, which the spare check traces
     kept = set(spares)
     kept_nets = {name for name, connections in nets if any(SPARE.match(c) for c, _ in connections)}
+    gates = [name for name, text in components.items() if re.search(r"\bsg13g2_slgcp_1\b", text)]
+    for gate in gates:
+        kept_nets.update(pins_of[gate][pin] for pin in ("CLK", "SCE", "GCLK") if pin in pins_of[gate])
     ports = set()
     pending = list(kept_nets)
     while pending:
@@ -165,6 +169,7 @@ def placed_cut(lines):
                         pending.append(pins_of[component][clock_input])
                         break
 
+    kept.update(gates)
     chain = set(kept)
 
     # macros, and the units' cells around the clusters
