@@ -318,15 +318,18 @@ foreach port {core_clk smp_clk fab_clk} {
     }
 }
 
-# clock gates: the core root gate in the trunk channel, each lane's gate at the centre of its
-# fence, where the lane's subtree starts; bank gates are left to the placer, beside their registers
+# Clock gates: the core root gate in the trunk channel, and each lane's gate beside it at the
+# height of its lane, so that the whole way from the channel into the lane lies behind the lane's
+# gate and stops with it. A gate at the fence centre put six tree levels between the two gates and
+# brought the scan clock's insertion to 2.88 ns. Lane gates leave their lane's group, since a
+# member of a group is kept inside the fence. Bank gates are left to the placer, beside their
+# registers.
+set trunk_x [expr { $fences_x0 + ($trunk_after + 1) * ($lane_width + $lane_gap) - $lane_gap + $trunk_gap / 2.0 }]
 set gates [clock_gates $block]
 dict for {inst entry} $gates {
     lassign $entry kind parent lane
     switch $kind {
         root {
-            set trunk_x [expr { $fences_x0 + ($trunk_after + 1) * ($lane_width + $lane_gap) - $lane_gap
-                + $trunk_gap / 2.0 }]
             put_cell $inst $trunk_x [expr { ($fences_y0 + $fences_y1) / 2.0 }]
             puts "root gate [$inst getName] placed in the trunk channel"
         }
@@ -334,8 +337,16 @@ dict for {inst entry} $gates {
             if { ![dict exists $lane_centre $lane] } {
                 error "clock gate [$inst getName] belongs to lane $lane, which has no fence"
             }
-            put_cell $inst {*}[dict get $lane_centre $lane]
-            puts "lane gate [$inst getName] placed at the centre of fence lane$lane"
+            set group [$inst getGroup]
+            if { $group ne "NULL" } {
+                $group removeInst $inst
+            }
+            set column [expr { $lane % $columns }]
+            set width [expr { [[$inst getMaster] getWidth] / double($dbu) }]
+            set x [expr { $trunk_x + ($column - $columns / 2.0) * ($width + $site_width) }]
+            put_cell $inst $x [lindex [dict get $lane_centre $lane] 1]
+            puts [format "lane gate %s placed in the trunk channel at (%.2f, %.2f)" [$inst getName] $x \
+                [lindex [dict get $lane_centre $lane] 1]]
         }
     }
 }
