@@ -183,7 +183,10 @@ set insertion_limits {core_clk 3.0 * 2.7}
 set skew_limit 0.6
 set balance_tolerance 0.1
 set gate_tolerance 0.15
-set sram_clock_lead {core_clk 0.05 smp_clk 0.0}
+# The read registers of a core SRAM no longer lead: behind the gates the tree is about 0.5 ns
+# deeper, and a lead of 0.05 ns put the latest sink, and with it the scan clock's insertion, at the
+# limit of 2.7 ns. They still arrive no earlier than their SRAM's clock pin.
+set sram_clock_lead {core_clk 0.0 smp_clk 0.0}
 set read_delay_cells {sg13g2_buf_4 sg13g2_buf_2}
 set scan_clock_port scan_clk
 set scan_repeater_cell sg13g2_buf_16
