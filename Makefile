@@ -444,7 +444,7 @@ handoff_run = $(HANDOFF_ENV) $(3) $(call pnr_run,$(HANDOFF_LOG_DIR)/$(1).log,flo
 view_mode = $(firstword $(subst _, ,$(1)))
 view_corner = $(lastword $(subst _, ,$(1)))
 
-HANDOFF_FILES := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_pg.v \
+HANDOFF_FILES := $(HANDOFF_DIR)/RELEASE $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_pg.v \
     $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) \
     $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF_DIR)/$(TOP)_$(view).lib $(HANDOFF_DIR)/$(TOP)_$(view).sdc)
 
@@ -455,6 +455,20 @@ handoff-views: $(HANDOFF_FILES)
 
 $(HANDOFF_LOG_DIR):
 	mkdir -p $@
+
+# The views keep the block's names from release to release. RELEASE names the release, the
+# commit that the views were built from and the programming model that REVISION reads.
+RELEASE := 3.0
+REVISION := 0x0000_0201
+
+$(HANDOFF_DIR)/RELEASE: $(HANDOFF_LAYOUT).gds rtl/core/config_regs.sv
+	mkdir -p $(HANDOFF_DIR)
+	grep -q "REVISION_VALUE = 32'h$(patsubst 0x%,%,$(REVISION));" rtl/core/config_regs.sv \
+	    || { echo "FAIL  REVISION of the RTL is not $(REVISION)"; exit 1; }
+	commit=$$(git rev-parse --short HEAD 2>/dev/null) || commit=unknown; \
+	changed=$$(git status --porcelain --untracked-files=no 2>/dev/null | head -1); \
+	printf '%s release %s\ncommit %s%s\nREVISION %s\n' $(TOP) $(RELEASE) $$commit \
+	    "$${changed:+ with uncommitted changes}" $(REVISION) > $@
 
 $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT).gds
 	mkdir -p $(HANDOFF_DIR)
