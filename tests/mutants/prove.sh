@@ -1,7 +1,10 @@
 #!/usr/bin/env bash
 # Argument: WORK. Proves mutant 111 of the sign-off draw equal to the RTL at the ports of
 # search_control, under the bridge's hold of its write data, and proves that config_regs gives
-# that hold. Each proof also runs on a bad input and must fail there.
+# that hold. Proves mutant 94 (smp_first never reset) equal to the RTL at the capture reader's
+# ports save smp_first, which differs only before the first clock edge after a reset, while
+# smp_valid is 0, and proves that the lanes read smp_first only with smp_valid and the search
+# control only in SEARCH_RUN. Each proof also runs on a bad input and must fail there.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -12,7 +15,9 @@ fi
 work=$1
 rm -rf "$work" && mkdir -p "$work" || { echo "FAIL cannot make $work"; exit 1; }
 cp rtl/core/search_control.sv rtl/core/sw_port_arbiter.sv rtl/core/config_regs.sv rtl/lib/sync_bit.sv \
-    rtl/lib/sram_1p_256x32.sv rtl/lib/sram_1p_512x64.sv tests/mutants/*.sv tests/mutants/*.sby "$work" \
+    rtl/lib/sram_1p_256x32.sv rtl/lib/sram_1p_512x64.sv rtl/core/capture_reader.sv rtl/core/lane.sv \
+    rtl/core/nco.sv rtl/core/rotator.sv rtl/core/correlator.sv rtl/core/sincos_table.sv rtl/lib/clock_gate.sv \
+    tests/mutants/*.sv tests/mutants/*.sby "$work" \
     || { echo "FAIL cannot copy the sources"; exit 1; }
 
 # mutant 111: table_wdata loaded when the software port is not granted
@@ -25,6 +30,27 @@ python3 tests/mutants/mutate.py rtl/core/search_control.sv "$work/search_control
 python3 tests/mutants/mutate.py rtl/core/config_regs.sv "$work/config_regs_loaded.sv" --module config_regs \
     --change 196 "(bridge_step == BRIDGE_IDLE) && req_sync" "req_sync" \
     || { echo "FAIL bad bridge not written"; exit 1; }
+
+# mutant 94: smp_first loaded every clock and never reset
+python3 tests/mutants/mutate.py rtl/core/capture_reader.sv "$work/capture_reader_mutant.sv" \
+    --module capture_reader_mutant \
+    --change 140 "smp_first <= 1'b0;" "" --change 149 "smp_first <= near_first;" "" \
+    --change 158 "smp_q <= near_word[15:0];" "smp_q <= near_word[15:0]; smp_first <= near_first;" \
+    || { echo "FAIL mutant 94 not written"; exit 1; }
+
+# bad input of the reset proof: smp_first never reset and never loaded
+python3 tests/mutants/mutate.py rtl/core/capture_reader.sv "$work/capture_reader_unloaded.sv" \
+    --module capture_reader_mutant \
+    --change 140 "smp_first <= 1'b0;" "" --change 149 "smp_first <= near_first;" "" \
+    --change 158 "smp_q <= near_word[15:0];" "smp_q <= near_word[15:0]; smp_first <= smp_first;" \
+    || { echo "FAIL bad capture reader not written"; exit 1; }
+
+# bad inputs of the reader proofs: smp_first read alone
+python3 tests/mutants/mutate.py rtl/core/lane.sv "$work/lane_ungated.sv" --module lane \
+    --change 60 "smp_valid && smp_first" "smp_first" || { echo "FAIL bad lane not written"; exit 1; }
+python3 tests/mutants/mutate.py rtl/core/search_control.sv "$work/search_control_ungated.sv" --module search_control \
+    --change 220 "(search_state == SEARCH_RUN) & smp_first" "smp_first" \
+    || { echo "FAIL bad search control not written"; exit 1; }
 
 passed=0
 failed=0
@@ -43,10 +69,55 @@ expect() {
     fi
 }
 
+# the masked wrapper's input net is the one allowed to differ
+printf 'u_lane.smp_first\nu_search_control.smp_first\n' > "$work/first_blacklist"
+
+# register by register from any common state, so the masked input is never read
+equal() {
+    local name=$1 status=$2 read=$3
+    local log=$work/$name.log
+    (cd "$work" && timeout 600 yosys -p "$read; proc; memory; async2sync; setattr -mod -unset top; flatten; \
+        opt_clean; equiv_make -blacklist first_blacklist ${name%_*}_plain ${name%_*}_masked equiv; \
+        hierarchy -top equiv; equiv_simple -seq 2; equiv_induct; equiv_status -assert") > "$log" 2>&1
+    local got=$?
+    local ok=0
+    if [[ $status == equal && $got -eq 0 ]]; then
+        ok=1
+    elif [[ $status == different && $got -ne 0 ]] && grep -q 'unproven \$equiv cells' "$log"; then
+        ok=1
+    fi
+    if ((ok)); then
+        passed=$((passed + 1))
+        echo "PASS $name: $status with smp_first masked, $(grep -o 'Found [0-9]* \$equiv cells in equiv:' "$log" | tail -1 | cut -d' ' -f2) nets compared"
+    else
+        failed=$((failed + 1))
+        echo "FAIL $name: not $status (see $log)"
+    fi
+}
+
+lane_sources="clock_gate_cell.sv clock_gate.sv sincos_table.sv nco.sv rotator.sv correlator.sv"
+lane_read="read_slang --top lane_plain --top lane_masked --ignore-assertions $lane_sources"
+
+search_read() {
+    echo "read_verilog -sv -lib sram_1p_256x32.sv sram_1p_512x64.sv; \
+        read_slang --top search_control --ignore-assertions sw_port_arbiter.sv $1; proc; \
+        expose -input search_control/w:uw_rdata search_control/w:hyp_rdata; delete t:sram_1p_*; \
+        expose search_control/w:uw_enable search_control/w:uw_write search_control/w:uw_address \
+        search_control/w:hyp_enable search_control/w:hyp_write search_control/w:hyp_address \
+        search_control/w:hyp_write_high search_control/w:table_wdata search_control/w:search_state; \
+        read_verilog -sv search_first.sv"
+}
+
 expect table_wdata proof PASS
 expect table_wdata free_wdata FAIL
 expect bridge_fields proof PASS
 expect bridge_fields loaded FAIL
+expect smp_first_reset proof PASS
+expect smp_first_reset unloaded FAIL
+equal lane_first equal "$lane_read lane.sv lane_first.sv"
+equal lane_ungated different "$lane_read lane_ungated.sv lane_first.sv"
+equal search_first equal "$(search_read search_control.sv)"
+equal search_ungated different "$(search_read search_control_ungated.sv)"
 
 echo "$passed passed, $failed failed"
-((failed == 0 && passed == 4))
+((failed == 0 && passed == 10))

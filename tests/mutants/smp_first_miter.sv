@@ -1,0 +1,113 @@
+module smp_first_miter (
+    input logic        clk,
+    input logic        arst_n,
+    input logic        srst_n,
+
+    input logic        read_start,
+    input logic        read_buffer,
+    input logic [9:0]  read_first,
+    input logic [10:0] read_count,
+    input logic [1:0]  read_passes,
+    input logic [31:0] cap_b_rdata0,
+    input logic [31:0] cap_b_rdata1,
+    input logic [31:0] cap_b_rdata2,
+    input logic [31:0] cap_b_rdata3
+);
+
+    typedef struct packed {
+        logic        read_busy;
+        logic [3:0]  cap_b_enable;
+        logic [8:0]  cap_b_address;
+        logic        smp_valid;
+        logic        smp_last;
+        logic [1:0]  smp_pass;
+        logic [15:0] smp_i;
+        logic [15:0] smp_q;
+    } outputs_t;
+
+    outputs_t gold;
+    outputs_t mutant;
+    logic     gold_first;
+    logic     mutant_first;
+
+    capture_reader u_gold (
+        .clk           (clk),
+        .arst_n        (arst_n),
+        .srst_n        (srst_n),
+        .read_start    (read_start),
+        .read_buffer   (read_buffer),
+        .read_first    (read_first),
+        .read_count    (read_count),
+        .read_passes   (read_passes),
+        .read_busy     (gold.read_busy),
+        .cap_b_enable  (gold.cap_b_enable),
+        .cap_b_address (gold.cap_b_address),
+        .cap_b_rdata0  (cap_b_rdata0),
+        .cap_b_rdata1  (cap_b_rdata1),
+        .cap_b_rdata2  (cap_b_rdata2),
+        .cap_b_rdata3  (cap_b_rdata3),
+        .smp_valid     (gold.smp_valid),
+        .smp_first     (gold_first),
+        .smp_last      (gold.smp_last),
+        .smp_pass      (gold.smp_pass),
+        .smp_i         (gold.smp_i),
+        .smp_q         (gold.smp_q)
+    );
+
+    capture_reader_mutant u_mutant (
+        .clk           (clk),
+        .arst_n        (arst_n),
+        .srst_n        (srst_n),
+        .read_start    (read_start),
+        .read_buffer   (read_buffer),
+        .read_first    (read_first),
+        .read_count    (read_count),
+        .read_passes   (read_passes),
+        .read_busy     (mutant.read_busy),
+        .cap_b_enable  (mutant.cap_b_enable),
+        .cap_b_address (mutant.cap_b_address),
+        .cap_b_rdata0  (cap_b_rdata0),
+        .cap_b_rdata1  (cap_b_rdata1),
+        .cap_b_rdata2  (cap_b_rdata2),
+        .cap_b_rdata3  (cap_b_rdata3),
+        .smp_valid     (mutant.smp_valid),
+        .smp_first     (mutant_first),
+        .smp_last      (mutant.smp_last),
+        .smp_pass      (mutant.smp_pass),
+        .smp_i         (mutant.smp_i),
+        .smp_q         (mutant.smp_q)
+    );
+
+    // reset asserted at the start
+    logic started = 1'b0;
+
+    always @($global_clock) begin
+        started <= 1'b1;
+    end
+
+    always_comb begin
+        if (!started) begin
+            assume (!arst_n);
+        end
+    end
+
+    // a rising clock edge since the reset was released
+    logic clk_before = 1'b0;
+    logic settled_before = 1'b0;
+    logic settled;
+
+    assign settled = arst_n && (settled_before || (clk && !clk_before));
+
+    always @($global_clock) begin
+        clk_before <= clk;
+        settled_before <= settled;
+    end
+
+    always_comb begin
+        assert (mutant == gold);
+        if (gold.smp_valid || settled) begin
+            assert (mutant_first == gold_first);
+        end
+    end
+
+endmodule
