@@ -545,13 +545,29 @@ ci: model unit lane-check check-tests bench bench-sim edge-loss-check mutant-pro
 	$(MAKE) scan-check reset-check clock-gate-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_LAYOUT).v
 
-# the whole sign-off with the own checks, and the clock check on the sign-off's parasitics; the
-# drop analysis's feed points are written from the layout first
+# the worst setup and hold slack into every clock gate's enable, by kind of gate, at each corner on
+# the sign-off's parasitics
+GATE_SPEF_DIR ?= $(BUILD)/signoff/parasitics
+
+.PHONY: gate-paths
+gate-paths: $(FINAL_LAYOUT).def
+	for corner in slow typ fast; do \
+	    spef=$(GATE_SPEF_DIR)/$$(case $$corner in slow) echo $(SIGNOFF_CORNER_slow);; \
+	        typ) echo $(SIGNOFF_CORNER_typ);; fast) echo $(SIGNOFF_CORNER_fast);; esac).spef; \
+	    DEF=$(FINAL_LAYOUT).def SPEF=$$spef MODE=func CORNER=$$corner SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	        $(call pnr_run,$(CHECK_DIR)/gate_paths_$$corner.log,flow/gate_paths.tcl) > /dev/null \
+	        || { tail -5 $(CHECK_DIR)/gate_paths_$$corner.log; exit 1; }; \
+	    grep "^gate " $(CHECK_DIR)/gate_paths_$$corner.log; \
+	done | tee $(CHECK_DIR)/gate_paths.txt
+
+# the whole sign-off with the own checks, the clock check and the gate enables on the sign-off's
+# parasitics; the drop analysis's feed points are written from the layout first
 signoff: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds
 	$(MAKE) scan-check reset-check clock-check topmetal2-check latency-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) power-sources
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --out $(BUILD)/signoff
 	$(MAKE) clock-check CLOCK_SPEF_DIR=$(BUILD)/signoff/parasitics CLOCK_LOG=$(CHECK_DIR)/clock_signoff.log
+	$(MAKE) gate-paths
 
 # the release bars
 signoff-release: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds
