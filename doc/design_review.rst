@@ -4,7 +4,8 @@ Ortler-NBM design review
 The plan was reviewed against the requirements by reviewers who had no part in it. Each
 finding below came with a failing case, and the plan was fixed before the RTL was written.
 The second table holds the cases of a second reading of the plan, the third those of the
-review of the release 2.0 plan, and the fourth those of the release 2.1 plan. Bench runs are named by their ``+test`` argument (see the
+review of the release 2.0 plan, the fourth those of the release 2.1 plan and the fifth those of
+the release 3.0 plan. Bench runs are named by their ``+test`` argument (see the
 verification chapter).
 
 First review
@@ -332,3 +333,66 @@ run records of the release 1.1 ECO.
      - minor
      - Both stay listed with their reasons in the verification chapter.
      - The mutant run of r23.
+
+Release 3.0 plan review
+-----------------------
+
+The plan of release 3.0 (fine clock gating of the lanes and of the register banks outside them,
+laid out again on the release 2.0 outline) was read against the requirements, the power budget
+and the release 2.1 sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - A gate that takes over a register's load enable, with its test pin on ``test_mode``,
+       loads its bank on every ``scan_clk`` edge in the scan-clock phase of ``idle_reset``
+       (``test_mode`` 1, ``scan_en`` 0), so the queue pointers count and the run fails on the
+       netlists. With the test pin tied low, shift stops at the first closed gate.
+     - major
+     - Every lane and bank gate takes ``scan_en`` as test enable. The root gate keeps
+       ``test_mode``.
+     - ``idle_reset`` in the sign-off's bench and gate-level runs; the scan shift check through
+       all 16 chains; ``make clock-gate-check`` on the routed netlist, seen failing on four bad
+       netlists (r25).
+   * - F2
+     - The spare stage put every spare flip-flop of a domain on the net that most of its
+       registers use, which after gating is one lane's gated clock, so 246 spares would tick
+       only while that lane correlates.
+     - major
+     - Spare flip-flops take the core root gate's output or a root mux's output by rule. The
+       floorplan check fails on a spare behind any other gate.
+     - The floorplan check on the placed layout, and on a case with a spare flip-flop moved
+       behind a lane gate, which fails (r25).
+   * - F3
+     - A gate inferred in the stop control, on the ungated ``core_root_clk``, becomes a second
+       gate on the mux output. The floorplan stage places it on the root gate's spot and the
+       tree stage skips it, so its registers arrive about 1 ns early.
+     - major
+     - Synthesis gates no register of ``u_clock_reset`` and ``u_stop_control``. The floorplan
+       and tree stages find every gate by tracing from the root muxes and stop on one that is
+       neither the root gate nor a lane or bank gate behind it.
+     - The floorplan and tree stages of r25 (root 1, lane 8, bank 186); ``clock-gate-check``.
+   * - F4
+     - A proof at a lane's free ports finds a difference at once: a pass that starts without
+       ``smp_first`` after ``fill`` reached 32, which the capture reader never sends.
+     - major
+     - The lane's proofs and its side-by-side bench take the reader's protocol as an
+       assumption, and the lane asserts that protocol in every simulation of the RTL, the
+       sign-off's bench included.
+     - ``make lane-check`` (side-by-side bench and its bad cases); the protocol assertions in
+       the bench runs of r25.
+   * - F5
+     - Once the bench of release 2.1 is locked, releases 2.0 and 2.1 fail the lock check when
+       they are rebuilt from their commits.
+     - minor
+     - The README's table of releases says that each release is judged against the lock of its
+       time.
+     - README, table of releases.
+
