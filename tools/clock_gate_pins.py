@@ -6,10 +6,14 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-INSTANCE = re.compile(r"^  (\w+) (\\\S+|[\w$]+) +\(\n((?:    \.\w+\([^)]*\),?\n)*)  \);\n", re.M)
+# an instance of a library cell or SRAM, as synthesis and the router write it
+INSTANCE = re.compile(r"^[ \t]*((?:sg13g2|RM_IHPSG13)\w*)[ \t]+(\\\S+|[\w$]+)[ \t]*\((.*?)\);[ \t]*\n", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\(([^)]*)\)")
 REGISTER_CELL = re.compile(r"sg13g2_s?dfr?\w*$")
 BUFFER_CELL = re.compile(r"sg13g2_buf_\d+$")
+# the cells of a clock tree, which the router puts between a gate and its registers
+TREE_CELL = re.compile(r"sg13g2_(buf|inv|dlygate4sd\d)_\d+$")
+INVERTER_CELL = re.compile(r"sg13g2_inv_\d+$")
 TIE_CELL = re.compile(r"sg13g2_tie(lo|hi)$")
 NET = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "A_DOUT", "B_DOUT"}
@@ -39,15 +43,18 @@ def word_of(register):
 
 
 def source_of(net, drivers):
-    # back through buffers to the net that feeds them
+    # back through buffers and pairs of inverters to the net that feeds them
     seen = set()
+    inverted = False
     while net in drivers and net not in seen:
         seen.add(net)
         cell, pins = drivers[net]
-        if not BUFFER_CELL.match(cell):
+        if not TREE_CELL.match(cell) or "A" not in pins:
             break
+        if INVERTER_CELL.match(cell):
+            inverted = not inverted
         net = pins["A"]
-    return net
+    return "!" + net if inverted else net
 
 
 def registers_behind(net, loads, cells):
@@ -59,8 +66,8 @@ def registers_behind(net, loads, cells):
             cell, pins = cells[name]
             if REGISTER_CELL.match(cell) and pin == "CLK":
                 found.append(name)
-            elif BUFFER_CELL.match(cell) and pin == "A":
-                pending.append(pins["X"])
+            elif TREE_CELL.match(cell) and pin == "A":
+                pending.append(pins["Y"] if "Y" in pins else pins["X"])
     return found
 
 
