@@ -175,19 +175,28 @@ def clock_trunk(design, port, levels):
 
     members, _ = design["nets"][port]
     mux = next(inst for inst, pin in members if pin == "A0")
-    gates = [inst for inst in design["cells"] if any(pin == "GCLK" for _, pin in nets_of[inst])]
-    if len(gates) != 1:
-        sys.exit(f"expected one root clock gate, found {len(gates)}")
-    gate = gates[0]
 
-    trunk = [port]
-    net = next(net for net, pin in nets_of[gate] if pin == "CLK")
-    while True:
-        trunk.append(net)
-        driver = next((inst for inst, pin in design["nets"][net][0] if pin in OUTPUT_PINS), None)
-        if driver is None or driver == mux:
-            break
-        net = next(net for net, pin in nets_of[driver] if pin == "A")
+    # the root gate is the one whose clock comes from the mux through buffers alone
+    def way_to_mux(gate):
+        way = []
+        net = next(net for net, pin in nets_of[gate] if pin == "CLK")
+        while True:
+            way.append(net)
+            driver = next((inst for inst, pin in design["nets"][net][0] if pin in OUTPUT_PINS), None)
+            if driver == mux:
+                return way
+            if driver is None or not CLOCK_TREE.match(driver):
+                return None
+            net = next(net for net, pin in nets_of[driver] if pin == "A")
+
+    gates = [inst for inst in design["cells"] if any(pin == "GCLK" for _, pin in nets_of[inst])]
+    roots = [(gate, way_to_mux(gate)) for gate in gates]
+    roots = [(gate, way) for gate, way in roots if way is not None]
+    if len(roots) != 1:
+        sys.exit(f"expected one root clock gate behind the mux, found {len(roots)}")
+    gate, way = roots[0]
+    lane_gates = sorted(inst for inst in gates if inst.startswith("g_lane"))
+    trunk = [port] + way
 
     level = [output_net(gate)]
     for _ in range(levels):
@@ -198,7 +207,7 @@ def clock_trunk(design, port, levels):
                 if pin == "A" and CLOCK_TREE.match(inst):
                     below.append(output_net(inst))
         level = [net for net in below if net]
-    return mux, gate, trunk
+    return mux, [gate] + lane_gates, trunk
 
 
 class Picture:
@@ -249,7 +258,7 @@ def sram_name(inst):
     return found[-1].removeprefix("u_") if found else inst
 
 
-def draw(design, sizes, label, mux, gate, trunk, args):
+def draw(design, sizes, label, mux, gates, trunk, args):
     die = design["die"]
     margin = die.width() * 0.01
     scale = (die.width() + 2 * margin) / args.width
@@ -297,7 +306,8 @@ def draw(design, sizes, label, mux, gate, trunk, args):
             continue
         unit = label.get(name, "other")
         shapes[unit].insert(cell)
-        if unit.startswith("lane") and name.startswith("g_lane"):
+        # a lane's gate stands in the trunk channel, outside the lane's region
+        if unit.startswith("lane") and name.startswith("g_lane") and ".u_clock_gate." not in name:
             lane_boxes[unit] += cell
 
     for name, cell in srams:
@@ -314,7 +324,7 @@ def draw(design, sizes, label, mux, gate, trunk, args):
     for net in trunk:
         for track in design["routes"].get(net, []):
             trunk_shapes.insert(db.DPath(track, 0))
-    for inst in (mux, gate):
+    for inst in [mux] + gates:
         _, x, y, _ = design["cells"][inst]
         marks.insert(db.DPolygon.ellipse(db.DBox(x, y, x, y).enlarged(4 * scale, 4 * scale), 24))
 
@@ -338,7 +348,7 @@ def draw(design, sizes, label, mux, gate, trunk, args):
     picture.text(texts, f"{args.clock} trunk", x + swatch * 2, y)
     x = die.left + column_starts[3] * die.width() + swatch / 2
     marks.insert(db.DPolygon.ellipse(db.DBox(x, y, x, y).enlarged(4 * scale, 4 * scale), 24))
-    picture.text(texts, "root mux, gate", x + swatch, y)
+    picture.text(texts, "root mux, gates", x + swatch, y)
 
     height = picture.save(args.out, args.width)
     print(f"{args.out}: {args.width} x {height} pixels")
@@ -360,9 +370,9 @@ def main():
     sizes = macro_sizes([os.path.join(PLATFORM, "lef", "sg13g2_stdcell.lef")] + [view("lef", name) for name in blocks])
     print(f"{len(design['cells'])} cells, {len(design['nets'])} nets")
     label = label_cells(design, args.max_fanout)
-    mux, gate, trunk = clock_trunk(design, args.clock, args.trunk_levels)
-    print(f"root mux {mux}, root gate {gate}, {len(trunk)} trunk nets")
-    draw(design, sizes, label, mux, gate, trunk, args)
+    mux, gates, trunk = clock_trunk(design, args.clock, args.trunk_levels)
+    print(f"root mux {mux}, root gate {gates[0]}, {len(gates) - 1} lane gates, {len(trunk)} trunk nets")
+    draw(design, sizes, label, mux, gates, trunk, args)
 
 
 if __name__ == "__main__":
