@@ -563,7 +563,7 @@ gate-paths: $(FINAL_LAYOUT).def
 # the whole sign-off with the own checks, the clock check and the gate enables on the sign-off's
 # parasitics; the drop analysis's feed points are written from the layout first
 signoff: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds
-	$(MAKE) scan-check reset-check clock-check topmetal2-check latency-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
+	$(MAKE) scan-check reset-check clock-gate-check clock-check topmetal2-check latency-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) power-sources
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --out $(BUILD)/signoff
 	$(MAKE) clock-check CLOCK_SPEF_DIR=$(BUILD)/signoff/parasitics CLOCK_LOG=$(CHECK_DIR)/clock_signoff.log

@@ -5,6 +5,59 @@ These notes give what the chip needs to place, connect and time Ortler-NBM. The 
 their protocols are in the interface manual, the resets and stops in the reset and clock-stop
 specification.
 
+Changes in release 3.0
+----------------------
+
+Release 3.0 draws 81.86 mW on the sign-off's workload at the typical corner, against release
+2.1's 174.87 mW, by fine clock gating (run r25). Its function, ports, pin edges and order,
+SRAMs, die and register map are those of release 2.1, and driver code for release 2.1 runs
+unchanged. ``REVISION`` still reads 0x0000_0201, because it names the programming model, which
+release 3.0 keeps. The layout was made again from the gated netlist on the release 2.0 outline
+and floorplan.
+
+The block has 195 clock gates, all of them the kit's ``sg13g2_slgcp_1``, which has a test
+enable:
+
+======================  =====  ==========================  ================================  ==============
+Gate                    Count  Instances                   Clocks                            Test enable
+======================  =====  ==========================  ================================  ==============
+core root gate          1      ``u_clock_reset``           every core register behind it     ``test_mode``
+                               ``.u_core_gate.u_gate``
+lane gate               8      ``g_lane[N].u_lane``        a lane's datapath, 1,460          ``scan_en``
+                               ``.u_clock_gate.u_gate``    registers, from its table load
+                                                           through its last result
+bank gate               186    ``clockgate$_N``            up to 8 registers of a bank of    ``scan_en``
+                                                           ``u_peak_merge`` (117 gates) or
+                                                           ``u_history`` (69 gates) that
+                                                           loads on an enable
+======================  =====  ==========================  ================================  ==============
+
+For the chip's test team: in shift mode ``scan_en`` is high, so every lane and bank gate is
+open and every chain shifts through. With ``test_mode`` high and ``scan_en`` low, as in a
+capture cycle, the lane and bank gates follow their enables exactly as in functional mode, so
+the test generator must model them as latch-based gates; the root gate is held open by
+``test_mode``. The chains keep their number and order of release 2.1, with the registers of the
+new layout.
+
+For the chip's clock team: the gates are nodes of the ``core_clk`` tree. The root gate and the
+eight lane gates sit in the channel between the second and third lane columns, and each lane's
+subtree, its way into the lane included, lies behind its gate. The bank gates sit beside their
+registers. Every sink behind a gate is balanced with the free ones. On the sign-off's
+parasitics at the slow corner the core tree takes 2.451 ns from the pin at most with 0.280 ns
+of skew, and ``scan_clk`` 2.639 ns in shift mode (release 2.1: 1.882 and 2.072 ns). The mean
+arrival at the report registers is 2.271 ns, against 1.7 ns before, so the chip's tree must
+balance the report and AHB neighbors with the new mean. The worst enable slack of the gates is
++2.725 ns for setup at the slow corner and +0.294 ns for hold at the fast corner
+(``make gate-paths``).
+
+Identifying the release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Software tells release 3.0 from 2.1 by nothing: the register map and REVISION are the same. The
+hand-off views keep the block's names (cell ``ortler_nbm``) in every release. ``make handoff``
+writes ``build/handoff/RELEASE`` beside them, with the release, the commit that the views were
+built from and the REVISION value, which it checks against the RTL.
+
 Changes in release 2.1
 ----------------------
 
@@ -35,7 +88,7 @@ ECO database (``make handoff``). Its timing differs from release 2.0's only on t
 whose worst setup slack is +0.415 ns at the slow corner against the block's +0.240 ns (run
 r24).
 
-Identifying the release
+Identifying release 2.1
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.1 answers a read of ``REVISION`` with OKAY and 0x0000_0201. Releases up to 2.0 have
@@ -101,8 +154,8 @@ Views
 -----
 
 The block is one hardened level, ``ortler_nbm``, with its eleven SRAMs inside. ``make handoff``
-writes its views into ``build/handoff`` from the routed database of release 2.1, the ECO
-database ``build/eco/final``, and checks that each of them reads back. ``make ci`` builds and checks them after routing. To write
+writes its views into ``build/handoff`` from the routed database ``build/pnr/final``, and checks
+that each of them reads back. ``make ci`` builds and checks them after routing. To write
 them from another routed database, give its path without the extension as ``HANDOFF_LAYOUT``.
 ``FINAL_LAYOUT`` must not be changed for this, because the routing and GDS rules write to it.
 
@@ -323,7 +376,7 @@ Clocks
 Clock           What the chip provides
 ==============  =========================================================================
 ``core_clk``    128 MHz from the chip clock unit, stopped only after ``stop_ack``; the
-                block's tree takes about 1.7 ns from the pin at the slow corner
+                block's tree takes about 2.3 ns from the pin at the slow corner
 ``smp_clk``     30.72 MHz from the down-converter, with the I/Q data; may stop at any time
 ``fab_clk``     50 MHz; may stop only while the AHB bus is idle
 ``scan_clk``    25 MHz in shift mode only; enters beside ``core_clk``
@@ -404,8 +457,8 @@ Test
 ----
 
 In shift mode ``test_mode`` and ``scan_en`` are high, ``scan_clk`` drives every register and
-SRAM clock pin through the root muxes, the core root gate is forced open and every reset is
-held inactive. In functional mode both pins must be low. A chain runs from ``scan_in[i]`` to
+SRAM clock pin through the root muxes, the core root gate is forced open by ``test_mode``, every
+lane and bank gate by ``scan_en``, and every reset is held inactive. In functional mode both pins must be low. A chain runs from ``scan_in[i]`` to
 ``scan_out[i]``. The registers of each chain are ordered by place, and all of them take the
 rising edge. No chain ends on the first stage of a synchronizer, and the spare flip-flops are in
 no chain.

@@ -151,7 +151,8 @@ a ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with its test enable tied
 control and the core reset synchronizers, about 30 registers, run on the ungated core clock,
 because they must see wake events and release resets while the gate is closed. Their branch is
 delayed to match the gate and the gated tree, so that the core domain's skew and the
-port-register rule hold for them too.
+port-register rule hold for them too. From release 3.0 further gates stand behind the root gate
+(section Clock gating).
 
 In ``shift`` every sink is on ``scan_clk``, one domain, so the three trees together must meet
 2.7 ns of insertion from the ``scan_clk`` pin and 0.6 ns of skew. The core tree is therefore built
@@ -734,3 +735,61 @@ Known risks
 - The core root gate drives every core register and 11 SRAM clock pins within 3.0 ns.
 - The SRAMs block Metal1 to Metal4 and have pins on one edge, so their orientation decides the
   channels.
+
+Clock gating
+------------
+
+Release 3.0 takes the power of the budget above with three kinds of gate, all the kit's
+``sg13g2_slgcp_1``, the gate with a test enable:
+
+=============  =====  ===================================  ==========================================
+Gate           Count  Registers behind it                  Enable
+=============  =====  ===================================  ==========================================
+root gate      1      every core register and SRAM         the stop control, test enable ``test_mode``
+lane gate      8      a lane's datapath, 1,460 each        a table load, a valid sample, or the drain
+                                                           flag, test enable ``scan_en``
+bank gate      186    up to 8 of a bank in peak merge or   the bank's load enable, inferred by
+                      history                              synthesis, test enable ``scan_en``
+=============  =====  ===================================  ==========================================
+
+Lanes. Each lane's NCO, rotator, correlator line, squares, metric, peak select and result
+registers run on the lane's own gated clock, behind the ``clock_gate`` wrapper in ``lane.sv``. The
+gate opens for a table load, for every valid sample of a pass and for the seven cycles in which
+the last result leaves the pipeline, which a drain flag on the free clock covers. The fill
+counter, the tags, the drain flag and ``result_valid`` stay on the lane's free clock. The enable
+is an OR of registered signals, because it must reach the gate ahead of the lane's clock
+leaves. Between passes the correlator line, the NCO phase and the result registers hold. What
+leaves the lane is unchanged, because every pass begins with a first sample after its table load
+and its samples follow each other without a gap; the lane asserts that protocol (verification
+chapter, section Release 3.0).
+
+Banks. Synthesis turns the load enables of 16 bits or more into gates, with at most 8 registers
+behind each, the cell's fanout limit. A gate of 30.8 um2 stands for the enable multiplexers of
+its registers and stops their clock pins whenever the bank does not load, which in peak merge and
+history is in more than 97% of the workload's cycles. Synthesis ties the inferred gates' test
+pin, and a checked netlist step moves it to ``scan_en``. The clock, reset and stop control,
+the lanes and the sample and fabric domains are left out of synthesis's gating: the first run
+on the ungated core branch, and the others have their own gates or too few registers.
+
+Test. Every gate but the root gate takes ``scan_en`` as test enable, so that all are open in
+``shift``, while with ``test_mode`` high and ``scan_en`` low (the scan-clock phase of
+``idle_reset``, a capture cycle) they keep their function. A test enable on ``test_mode`` would
+load the banks on every ``scan_clk`` edge there.
+
+Trees. The gates are nodes of the ``core_clk`` tree. The floorplan stage traces every gate from
+the root muxes and places the root gate in the trunk channel and each lane gate beside it, at
+its lane's height, so that the way into each lane lies behind the lane's gate. Bank gates are
+placed by the placer beside their registers. The tree builder balances the branches behind the
+gates against the free ones. The tree stage then compares each gate's sinks with the mean of
+its domain's gated sinks, delays a subtree that comes early and stops on one beyond 0.15 ns, and
+every stage stops on a gate that is neither the root gate nor a lane or bank gate behind it.
+Spare flip-flops take the root gate's output, or a root mux's output in the other domains, by
+rule, and never a lane's or a bank's gate. The read registers of the core SRAMs arrive with
+their SRAM's clock pin rather than 0.05 ns after it, which keeps the scan clock's insertion
+below 2.7 ns behind the deeper tree.
+
+Run r25 measured 81.86 mW, where the budget estimated 75.9 mW for the lane gates and the
+enable-loaded banks together; the run record compares each measure with its budget. The banks
+gave about half their estimate, since synthesis gated only the wide enables of peak merge and
+history.
+

@@ -47,6 +47,10 @@ r22     release 2.0                  detail route  +0.235      0           +0.08
 r22     sign-off of release 2.0      extracted     +0.240      0           +0.080       --          0      2.24
 r24     release 2.1, spare cells     detail route  +0.235      0           +0.082       --          0      2.24
 r24     sign-off of release 2.1      extracted     +0.240      0           +0.080       --          0      2.24
+r25     gates at the fence centres   detail route  +0.225      0           +0.080       --          0      2.24
+r25     lane gates in the channel    detail route  +0.289      0           +0.066       --          0      2.24
+r25     release 3.0, no SRAM lead    detail route  +0.171      0           +0.070       --          0      2.24
+r25     sign-off of release 3.0      extracted     +0.166      0           +0.070       --          0      2.24
 ======  ===========================  ============  ==========  ==========  ===========  ==========  =====  ============
 
 The synthesis figure of r01 is the synthesis tool's own estimate of the layout. Runs r02 and r03
@@ -80,3 +84,4 @@ sign-off's 1.12 times the nominal wire capacitance; the earlier rows used the no
    r22_release
    r23_release21_function
    r24_release21_spares
+   r25_release30_clock_gating
