@@ -404,9 +404,10 @@ parasitics-check: $(CLOCK_LAYOUT).def
 	done; \
 	exit $$status
 
-# negative setup slack after placement fails unless signoff/pending lists place_setup_CLOCK
+# negative setup slack after placement fails unless flow/slack_pending lists place_setup_CLOCK with
+# its reason; the sign-off takes its open items from the locked tb/pending alone
 slack-check: $(PLACED_DEF)
-	awk -v pending=signoff/pending ' \
+	awk -v pending=flow/slack_pending ' \
 	    BEGIN { while ((getline line < pending) > 0) { split(line, word); listed[word[1]] = 1 } } \
 	    /^clock +WNS/ { table = 1; next } \
 	    table && NF == 4 && $$2 ~ /^-?[0-9.]+$$/ { \
@@ -429,9 +430,10 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 
 ROUTE_REPORT ?= $(PNR_DIR)/reports/route.rpt
 
-# negative setup or hold slack after routing fails unless signoff/pending lists route_SETUP-OR-HOLD_SCENE_CLOCK
+# negative setup or hold slack after routing fails unless flow/slack_pending lists
+# route_SETUP-OR-HOLD_SCENE_CLOCK
 route-slack-check: $(FINAL_LAYOUT).def
-	awk -v pending=signoff/pending ' \
+	awk -v pending=flow/slack_pending ' \
 	    BEGIN { while ((getline line < pending) > 0) { split(line, word); listed[word[1]] = 1 } } \
 	    /^scene +clock +setup WNS/ { table = 1; next } \
 	    table && NF == 8 && $$3 ~ /^-?[0-9.]+$$/ { \
