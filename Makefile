@@ -61,7 +61,7 @@ BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
     route picture \
     early early-synth gds routed-picture figure congestion signoff-release signoff-extra topmetal2-check \
     latency-check check-tests mutant-proofs route-slack-check power-sources parasitics-check \
-    layout-check floorplan-check slack-check scan-check reset-check clock-check equiv ci signoff clean lane-check \
+    layout-check floorplan-check slack-check scan-check reset-check clock-check equiv ci signoff clean lane-check lane-proof \
     handoff handoff-views handoff-checks handoff-layout-check handoff-netlist-check handoff-sdc-check handoff-check-tests
 
 all: synth
@@ -261,6 +261,12 @@ LANE_CHECK_DIR := $(BUILD)/lane-check
 
 lane-check:
 	tests/unit/lane/match.sh $(LANE_CHECK_DIR) $(SIMULATE)
+
+# the gated lane proved equal to the lane of release 2.1 at its ports, each bad input failing
+LANE_PROOF_DIR := $(BUILD)/lane-proof
+
+lane-proof:
+	tests/unit/lane/prove.sh $(LANE_PROOF_DIR)
 
 # proofs of the sign-off's mutants that no port can show, each also failing on a bad input
 MUTANT_PROOF_DIR := $(BUILD)/mutant-proofs
@@ -492,7 +498,7 @@ handoff-check-tests: handoff-views
 	    tests/handoff_check_test.sh env $(call pnr_run,/dev/null,)
 
 # the flow through detailed routing, its checks, and equivalence of the routed netlist
-ci: model unit lane-check check-tests bench bench-sim edge-loss-check mutant-proofs outline-check synth place early layout-check floorplan-check \
+ci: model unit lane-check lane-proof check-tests bench bench-sim edge-loss-check mutant-proofs outline-check synth place early layout-check floorplan-check \
     slack-check route route-slack-check gds handoff handoff-check-tests topmetal2-check clock-check latency-check
 	$(MAKE) scan-check reset-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_LAYOUT).v

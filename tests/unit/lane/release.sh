@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # Argument: OUT. Writes the lane of release 2.1 as lane_release, with its units renamed alike.
 set -eu
+mkdir -p "$1"
+out=$(cd "$1" && pwd)
 cd "$(dirname "$0")/../../.."
 
 release=7ddee6a
-out=$1
-mkdir -p "$out"
 for unit in lane nco rotator correlator sincos_table; do
     git show "$release:rtl/core/$unit.sv" \
         | sed -e 's/^module \([a-z_]*\) /module \1_release /' \
