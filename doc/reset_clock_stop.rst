@@ -116,6 +116,11 @@ reset release, sweep or AHB access is in flight, and opens it on any synchronize
 an AHB access forwarded to the core, a capture done, ``stop_req`` falling, or a core reset. The
 gate never closes while ``rpt_valid`` is high.
 
+Each lane has a second gate below the root gate, for its datapath alone (units description,
+section Lane clock). A closed root gate stops the lanes' free and gated clocks together, so the
+lane gates take no part in a stop, and a pass stopped halfway continues with its gate open.
+Their test input is ``scan_en``, not ``test_mode``.
+
 Stop handshake
 --------------
 

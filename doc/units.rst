@@ -46,7 +46,8 @@ Module                 Contents
 ``capture_reader``     port B reads, broadcast of samples to the lanes, up to ``MAX_PASSES``
                        passes (2 at the top)
 ``search_control``     ``uw_mem`` and ``hyp_mem`` owner, search sequence, lane loading
-``lane``               ``nco``, ``rotator``, ``correlator``, metric and peak (``L`` copies)
+``lane``               ``nco``, ``rotator``, ``correlator``, metric and peak, behind a
+                       ``clock_gate`` of its own (``L`` copies)
 ``peak_merge``         ``peak_mem0`` and ``peak_mem1`` owner, best hypothesis, peak sweep
 ``history``            ``hist_mem0`` to ``hist_mem2`` owner, filters, rank, history sweep
 ``scheduler``          request queue, buffer table, search numbers, tune handshake, grants
@@ -227,6 +228,51 @@ rotator's input samples, ``result_pass`` and the last-sample tag. A single regis
 readers in every lane region, which the layout places apart, so synthesis keeps the copies by
 name (tools notes, section Synthesis). The correlator's delay line holds every sum yI + yQ in 13
 bits and every difference yI - yQ in bits 12:1 alone, because both have the same low bit.
+
+Lane clock
+----------
+
+Each lane runs its datapath on its own gated clock, from a ``clock_gate`` on the lane's branch
+of the gated core clock (``g_lane[N].u_lane.u_clock_gate``). The enable is
+
+``datapath_enable = load || smp_valid || draining``
+
+where ``draining`` is a register on the lane's free clock, set by a pass's last sample and
+held while that sample's tag is in the pipeline (``draining`` equals the OR of ``tag_last``).
+The gate is open for a table load, for every sample and for the seven edges after the last
+sample of a pass, which carry the last correlation through the rotator (2), the correlator
+(3) and the metric (2) into the peak registers. It is shut at every other edge, so the delay
+line and the NCO phase hold between passes. The gate's ``test_enable`` is ``scan_en``, so every
+lane gate is open in shift. With ``test_mode`` high and ``scan_en`` low the gates work as in
+function.
+
+The enable is an OR of three registers (``lane_load`` from the search control, ``smp_valid``
+from the capture reader's second stage and ``draining``), because its path ends at the gate,
+whose clock arrives ahead of the lane's leaves.
+
+=====================  =====  ==============================================================
+Registers              Clock  Contents
+=====================  =====  ==============================================================
+``fill``               free   samples of the pass so far (6)
+``tag_*``              free   valid, first and last tags beside the datapath (3 x 7)
+``result_valid``       free   result strobe
+``draining``           free   gate held open after a pass's last sample
+``u_nco``              gated  next and current increment, phase, ``result_inc`` (4 x 32)
+``u_rotator``          gated  input samples, sine and cosine, four products (140)
+``u_correlator``       gated  delay line (800), tap controls (96), corrections, partial and
+                              total sums (176)
+metric and peak        gated  squares, metric, best metric, timings, ``result_pass`` (127)
+=====================  =====  ==============================================================
+
+After synthesis a lane has 1460 registers on its gated clock and 29 on the free clock.
+
+The datapath stages hold stale values while the gate is shut. No stale value reaches a result,
+because a pass writes every stage it reads before its first correlation, and the gate is open
+at every edge from the pass's first sample to its last result. This holds under the capture
+reader's protocol, which each lane asserts (``pass_opens_first``, ``pass_contiguous``): a pass
+opens with ``smp_first`` and carries a sample in every cycle up to ``smp_last``. The taps and
+``window_start`` need no hold for the gating, because every register that takes them is written
+again during the pass before it is used.
 
 Peak merge to history to report
 -------------------------------

@@ -702,3 +702,130 @@ are reset by the block reset, so the two proofs together show that mutant 111 ch
 at the ports of the block.
 
 On the RTL of release 2.0 all four tasks ended as expected, each within 2 s.
+
+Lane clock gate
+---------------
+
+Release 3.0 gates each lane's datapath clock (units description, section Lane clock). The
+function at the lane's ports must stay that of release 2.1, commit 7ddee6a. Two checks compare
+the gated lane with that lane, which ``tests/unit/lane/release.sh`` writes from the commit
+with its modules renamed (``lane_release``, ``nco_release`` and so on). Both checks rest on
+the pass protocol that each lane asserts (``pass_opens_first``, ``pass_contiguous``): a
+sample that is not a pass's first follows a sample of the same pass, and after a sample that
+is not a pass's last comes the next one. The assertions run in every bench of the block, in
+Verilator and in the simulator.
+
+Side-by-side bench
+~~~~~~~~~~~~~~~~~~
+
+``make lane-check`` runs ``tests/unit/lane/match.sh``, which simulates ``tb_lane_match`` with
+both lanes on the same inputs. Every cycle it compares all five outputs of the two lanes, with
+unknowns compared as values, and it counts the gated clock's edges in idle cycles: no load, no
+sample, ``scan_en`` low, and eight or more edges since the last sample. The count must be 0.
+
+The stimulus follows the protocol and nothing else. A search has one to four passes sent back
+to back, of 32 to 100 samples in most cases, 1 to 31 samples in one of ten and 200 to 1055 in
+one of ten. Passes are sometimes parted by up to 12 idle cycles, and searches by 0 to 300. In
+every cycle a load comes with odds of 1 in 16, new taps and a new ``window_start`` with 1 in 40
+each, and a one-cycle ``scan_en`` pulse with 1 in 300, during passes too. One pass in 30 is cut
+by a core reset of 1 to 3 cycles, anywhere in the pass or its drain. Samples are random 12-bit
+values with the extremes and zero mixed in, and one pass in eight is constant, for ties.
+
+====  =======  ======  ======  =======  ===============  ===========  =================
+Seed  Cycles   Passes  Resets  Results  Nonzero metric   Gated edges  Idle cycles
+====  =======  ======  ======  =======  ===============  ===========  =================
+1     129,067  985     30      891      889              115,333      13,604, no edge
+2     146,222  975     28      869      865              135,334      10,756, no edge
+3     134,743  953     38      830      826              121,640      12,947, no edge
+4     125,000  914     24      789      789              113,295      11,609, no edge
+====  =======  ======  ======  =======  ===============  ===========  =================
+
+Each bad input below must fail, or the script fails.
+
+==========================================  ================================================
+Bad input                                   Result
+==========================================  ================================================
+drain one edge short (``tag_last[4:0]``)    1689 cycles differ
+drain one edge long (``tag_last[6:0]``)     no cycle differs, 232 gated edges while idle
+``load`` left out of the enable             31,793 cycles differ
+a gap in the middle of a pass               ``pass_contiguous`` fails, and 76 cycles differ
+a sample before a pass's first              ``pass_opens_first`` fails
+==========================================  ================================================
+
+Proof
+~~~~~
+
+``make lane-proof`` runs ``tests/unit/lane/prove.sh``, which runs SymbiYosys on
+``lane.sby``. The miter ``lane_miter.sv`` drives the gated lane and the release 2.1 lane from
+the same inputs and asserts that their outputs agree at every step. The gate is the kit cell's
+latch model (``tests/unit/cross/sg13g2_slgcp_1.sv``), with two steps a clock cycle.
+
+The multipliers and adder trees make a plain miter far too hard for the solver (a bounded run
+had not finished step 13 after a minute). The proof therefore cuts the arithmetic out of both
+copies. Each cut register below takes any value at its clock's edge and holds between its
+edges. Where both copies clock it at the same step with the same support, it takes the same
+value in both. This stands for every function of the support, the real one included, so a
+pass of the cut model is a pass of the lane. The NCO, the sine table, the delay line, the tap
+controls, the peak select and all control stay as they are.
+
+=====================================================  ==========================================
+Cut registers                                          Support
+=====================================================  ==========================================
+rotator products (four)                                input samples, sine, cosine
+correlator partial sums                                delay line, swap and negate flags
+correlator corrections                                 negate flags
+correlator sums                                        partial sums, corrections
+squares (three)                                        correlator sums
+metric                                                 squares
+=====================================================  ==========================================
+
+The assumptions are:
+
+* One clock, toggling every step. Every input, the asynchronous reset included, changes only
+  with its rising edge, as the search control's and capture reader's registers drive them.
+* The pass protocol above, outside reset.
+* Both copies start with every register at 0 and the cut registers alike. The induction step
+  starts from any state that meets the invariants, so the claim holds from every such state.
+
+Yices proves the claim by k-induction at depth 4 with the help of invariants in the miter.
+The control registers, the table registers and ``timing`` are alike in both copies. A
+harness counter ``synced`` counts the edges in a row at which the gated clock ran since a pass
+start, and each datapath stage is alike once ``synced`` has passed its depth (1 for the phase
+and the sine and cosine, 2 for the products, 3 + p for line position p, 35 to 38 for the
+partial sums, sums, squares and metric). The input samples and tap controls are alike after one
+gated edge in a row, the corrections after two. A tag at stage k implies ``synced`` of at least
+32 + k and a pass still open or its last tag at stage k or below, and ``draining`` equals the
+OR of ``tag_last``. The miter also asserts that the gate is shut in the low phase before every
+idle edge, with idle defined as in the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 46 36
+
+   * - Task
+     - Input
+     - Result
+   * - ``proof``
+     - the lanes of the head
+     - PASS by k-induction, 9 s
+   * - ``cover``
+     - a result with a nonzero metric
+     - reached at step 77, 29 s
+   * - ``early``
+     - drain one edge short
+     - FAIL at step 13, on the ``draining`` invariant
+   * - ``late``
+     - drain one edge long
+     - FAIL at step 16, the gate open while idle
+   * - ``no_load``
+     - ``load`` left out of the enable
+     - FAIL at step 5, at the ports
+   * - ``free_passes``
+     - the protocol not assumed
+     - FAIL at step 1, a pass open without its first sample
+
+The bad inputs of the proof fail on an invariant first, except ``no_load``. That the short drain
+and a gap in a pass change the ports is shown by the side-by-side bench. The cut model does
+not check the arithmetic itself, which is the same RTL in both lanes. A change to the
+arithmetic of only one lane would be caught: with the best metric loaded plus one, the
+induction fails at the ports.

@@ -80,3 +80,4 @@ sign-off's 1.12 times the nominal wire capacitance; the earlier rows used the no
    r22_release
    r23_release21_function
    r24_release21_spares
+   r25_lane_clock_gate
