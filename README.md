@@ -239,7 +239,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests, the unit benches, the project's own check tests, the
+It runs the reference model's tests, the unit benches, the lane's side-by-side bench and proof
+against the release 2.1 lane (`make lane-check`, `make lane-proof`), the project's own check
+tests, the
 top-level bench with coverage and mutants under the sign-off command, every bench run under
 the simulator with the SRAM pin rules (`make bench-sim`), the edge-loss check (`stop_restart` on
 a copy of the RTL with release 1.0's watchdog limit, which must fail on a single lost edge), the
