@@ -84,4 +84,5 @@ sign-off's 1.12 times the nominal wire capacitance; the earlier rows used the no
    r22_release
    r23_release21_function
    r24_release21_spares
+   r25_lane_clock_gate
    r25_release30_clock_gating
