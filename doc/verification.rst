@@ -685,6 +685,31 @@ must fail, or the script fails.
      - ``config_regs`` holds ``sw_wdata`` in every cycle that follows one with
        ``sw_req_search`` high
      - task ``loaded``, the access fields loaded whenever the request is seen: fails at step 5
+   * - ``smp_first_reset.sby``
+     - ``capture_reader`` with mutant 94 of the release 3.0 draw (``smp_first`` never reset)
+       equals the RTL at every other output, and at ``smp_first`` whenever ``smp_valid`` is high
+       and from the first clock edge after the reset, from any start of the mutant's
+       ``smp_first``
+     - task ``unloaded``, ``smp_first`` never reset nor loaded: fails at step 1
+   * - ``lane_first.sv`` (Yosys equivalence)
+     - a lane reads ``smp_first`` only together with ``smp_valid``: the lane equals one fed
+       ``smp_valid && smp_first``, 3,718 nets compared from any common state
+     - ``lane_ungated``, ``start`` taken from ``smp_first`` alone: 35 nets unproved
+   * - ``search_first.sv`` (Yosys equivalence)
+     - ``search_control`` reads ``smp_first`` only in its run step: it equals a copy fed
+       ``smp_first`` masked by that step, 1,053 nets compared
+     - ``search_ungated``, the pass load without the run step: 1 net unproved
+
+``make mutant-proofs`` also runs ``tests/mutants/register_known.sh``, which proves mutant 3 of
+the release 2.1 draw (bit 0 of the register offset held at 0 in the decode of known offsets)
+equal at the ports of ``config_regs`` with Yosys's equivalence check, and the release 2.0
+decode, which ends at ID, different there.
+
+Mutant 94 differs at the reader's ``smp_first`` only while the core reset is asserted and up to
+the first clock edge after it, when ``smp_valid`` is low and ``search_control`` is in its idle
+step, since the same reset and clock hold both. The three proofs together show that it changes
+no port of the block. That ``search_control`` leaves its idle step only on a clock edge rests on
+the RTL, which resets ``search_state`` with ``smp_valid``, and is not proved.
 
 The miter, ``table_wdata_miter.sv``, drives both copies of ``search_control`` from the same
 inputs. Both memories are cut out of each copy: the copies take the same read data, free in
@@ -829,3 +854,37 @@ and a gap in a pass change the ports is shown by the side-by-side bench. The cut
 not check the arithmetic itself, which is the same RTL in both lanes. A change to the
 arithmetic of only one lane would be caught: with the best metric loaded plus one, the
 induction fails at the ports.
+
+Release 3.0
+-----------
+
+Release 3.0 keeps the bench of release 2.1, which is locked with its test cases and a pending
+list of one row ``*``. It judges the function of the gated RTL and of both netlists, and its
+``workload`` run gives the activity of the power check. Every run passed on the RTL in
+Verilator and in the simulator, and under the sign-off command on the synthesized and routed
+netlists from random and all-ones starts, ``idle_reset`` with its phase on ``scan_clk``
+(``test_mode`` high, ``scan_en`` low) included (run r25).
+
+============================  ===============================================================
+Change                        Shown by
+============================  ===============================================================
+lane gates                    the lane's proof against release 2.1's lane under the reader's
+                              protocol, and the side-by-side bench with its idle edge count
+                              (section Lane clock gate); the protocol assertions in every run
+bank gates of synthesis       the equivalence check of the routed netlist with the RTL, given
+                              synthesis's hints, and the sign-off's equivalence and RTL checks
+test enables                  ``make clock-gate-check``: every lane and bank gate takes
+                              ``scan_en``, the root gate ``test_mode``; seen failing on four bad
+                              netlists in ``make check-tests``
+scan through the gates        the scan shift check through all 16 chains of the routed
+                              netlist, with ``scan_en`` high
+============================  ===============================================================
+
+The sign-off drew its mutants from the gated RTL: 29 of 30 were caught in all, 17 of 20 among
+the control mutants, and two more were proved equal by the sign-off itself. The survivors are
+mutant 3 (proved equal by ``make mutant-proofs``), 90 and 100 (design review, case E5) and 94,
+which ``make mutant-proofs`` proves to change no port (section Mutant proofs). No mutant of the
+draw holds a gate open longer. Such a mutant changes no port, so the sign-off's bench would
+miss it; the lane bench's count of gated edges while idle catches it for the lanes, and no
+check catches it for a bank gate of synthesis, whose enable is synthesis's own.
+
