@@ -4,6 +4,7 @@ module config_regs #(
     input  logic        clk,
     input  logic        block_rst_n,
     input  logic        srst_n,
+    input  logic        scan_en,
     input  logic        stopping,
 
     input  logic        core_req,
@@ -192,11 +193,20 @@ module config_regs #(
     end
 
     // access fields
-    always_ff @(posedge clk) begin
-        if ((bridge_step == BRIDGE_IDLE) && req_sync) begin
-            address <= core_address;
-            wdata <= core_wdata;
-        end
+    // Synthesis gates no enable that comes from registers on block_rst_n, so the two banks of this
+    // unit have their clock gates in the source.
+    logic fields_clk;
+
+    clock_gate u_fields_gate (
+        .clk         (clk),
+        .enable      ((bridge_step == BRIDGE_IDLE) && req_sync),
+        .test_enable (scan_en),
+        .gated_clk   (fields_clk)
+    );
+
+    always_ff @(posedge fields_clk) begin
+        address <= core_address;
+        wdata <= core_wdata;
     end
 
     assign sw_write = write;
@@ -217,6 +227,29 @@ module config_regs #(
         end
     end
 
+    // read data of the answer
+    logic register_answer;
+    logic memory_answer;
+    logic rdata_clk;
+
+    assign register_answer = (bridge_step == BRIDGE_DECODE) && !stopping && register_window;
+    assign memory_answer = (bridge_step == BRIDGE_MEMORY) && memory_ack;
+
+    clock_gate u_rdata_gate (
+        .clk         (clk),
+        .enable      (register_answer || memory_answer),
+        .test_enable (scan_en),
+        .gated_clk   (rdata_clk)
+    );
+
+    always_ff @(posedge rdata_clk or negedge block_rst_n) begin
+        if (!block_rst_n) begin
+            core_rdata <= 32'd0;
+        end else begin
+            core_rdata <= register_answer ? register_rdata : memory_rdata;
+        end
+    end
+
     // bridge sequence
     always_ff @(posedge clk or negedge block_rst_n) begin
         if (!block_rst_n) begin
@@ -225,7 +258,6 @@ module config_regs #(
             core_ack_tag <= 2'd0;
             write <= 1'b0;
             core_error <= 1'b0;
-            core_rdata <= 32'd0;
             push_valid <= 1'b0;
             sw_req_search <= 1'b0;
             sw_req_peak <= 1'b0;
@@ -253,7 +285,6 @@ module config_regs #(
                         bridge_step <= BRIDGE_ANSWER;
                     end else if (register_window) begin
                         core_error <= register_error;
-                        core_rdata <= register_rdata;
                         core_ack <= 1'b1;
                         bridge_step <= BRIDGE_ANSWER;
                         if (ctrl_written) begin
@@ -283,7 +314,6 @@ module config_regs #(
                         sw_req_peak <= 1'b0;
                         sw_req_hist <= 1'b0;
                         core_error <= memory_refused;
-                        core_rdata <= memory_rdata;
                         core_ack <= 1'b1;
                         bridge_step <= BRIDGE_ANSWER;
                     end

@@ -4,6 +4,7 @@ module peak_merge #(
     input  logic                   clk,
     input  logic                   srst_n,
     input  logic                   block_rst_n,
+    input  logic                   scan_en,
 
     input  logic                   sw_req_peak,
     input  logic                   sw_write,
@@ -170,18 +171,29 @@ module peak_merge #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (result_event) begin
-            a_valid <= lane_valid;
-            a_lane_metric <= result_metric;
-            a_timing <= result_timing;
-            a_inc <= result_inc;
-            a_second <= result_pass[0] != 2'd0;
-            a_last <= result_last;
-            a_beam <= meta_beam;
-            a_search <= meta_search;
-        end
+    // Synthesis leaves this bank ungated, because its enable comes from lane registers on a reset
+    // made with test_mode, so the gate is placed here.
+    logic a_clk;
 
+    clock_gate u_a_gate (
+        .clk         (clk),
+        .enable      (result_event),
+        .test_enable (scan_en),
+        .gated_clk   (a_clk)
+    );
+
+    always_ff @(posedge a_clk) begin
+        a_valid <= lane_valid;
+        a_lane_metric <= result_metric;
+        a_timing <= result_timing;
+        a_inc <= result_inc;
+        a_second <= result_pass[0] != 2'd0;
+        a_last <= result_last;
+        a_beam <= meta_beam;
+        a_search <= meta_search;
+    end
+
+    always_ff @(posedge clk) begin
         if (a_event) begin
             b_valid <= a_valid;
             b_lane_metric <= a_lane_metric;

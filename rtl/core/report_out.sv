@@ -4,6 +4,7 @@ module report_out #(
 ) (
     input  logic        clk,
     input  logic        block_rst_n,
+    input  logic        scan_en,
     input  logic        stopping,
 
     input  logic        report_valid,
@@ -63,12 +64,21 @@ module report_out #(
 
     assign report_count = {1'b0, waiting} + {2'b00, rpt_valid};
 
-    // every push writes the slot at write_pointer, which is free, to keep rpt_ready off these enables
-    always_ff @(posedge clk) begin
-        for (int k = 0; k < 3; k++) begin
-            if (push && (write_pointer == 2'(k))) begin
-                slots[k] <= stored(report_data);
-            end
+    // Every push writes the slot at write_pointer, which is free, to keep rpt_ready off these enables.
+    // The banks here have their clock gates in the source, since synthesis gates no enable that
+    // comes from registers on block_rst_n.
+    logic [2:0] slot_clk;
+
+    for (genvar k = 0; k < 3; k++) begin : g_slot
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (push && (write_pointer == 2'(k))),
+            .test_enable (scan_en),
+            .gated_clk   (slot_clk[k])
+        );
+
+        always_ff @(posedge slot_clk[k]) begin
+            slots[k] <= stored(report_data);
         end
     end
 
@@ -101,17 +111,27 @@ module report_out #(
     end
 
     // report bus
+    logic output_clk;
+
+    clock_gate u_output_gate (
+        .clk         (clk),
+        .enable      (load_waiting || load_direct),
+        .test_enable (scan_en),
+        .gated_clk   (output_clk)
+    );
+
+    always_ff @(posedge output_clk or negedge block_rst_n) begin
+        if (!block_rst_n) begin
+            rpt_stored <= '0;
+        end else begin
+            rpt_stored <= load_waiting ? head : stored(report_data);
+        end
+    end
+
     always_ff @(posedge clk or negedge block_rst_n) begin
         if (!block_rst_n) begin
             rpt_valid <= 1'b0;
-            rpt_stored <= '0;
         end else begin
-            if (load_waiting) begin
-                rpt_stored <= head;
-            end else if (load_direct) begin
-                rpt_stored <= stored(report_data);
-            end
-
             if (load_waiting || load_direct) begin
                 rpt_valid <= 1'b1;
             end else if (rpt_ready) begin
@@ -123,10 +143,19 @@ module report_out #(
     assign rpt_data = expanded(rpt_stored);
 
     // reports pushed
-    always_ff @(posedge clk or negedge block_rst_n) begin
+    logic count_clk;
+
+    clock_gate u_count_gate (
+        .clk         (clk),
+        .enable      (push),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge block_rst_n) begin
         if (!block_rst_n) begin
             reported <= 32'd0;
-        end else if (push) begin
+        end else begin
             reported <= reported + 32'd1;
         end
     end

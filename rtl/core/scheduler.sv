@@ -2,6 +2,7 @@ module scheduler (
     input  logic        clk,
     input  logic        block_rst_n,
     input  logic        srst_n,
+    input  logic        scan_en,
     input  logic        enable,
 
     input  logic        push_valid,
@@ -202,21 +203,58 @@ module scheduler (
     assign busy = !queue_empty || tuning || (buffer_state[0] != FREE) || (buffer_state[1] != FREE);
 
     // tune handshake
+    // Synthesis gates no enable that comes from registers on block_rst_n, so the banks of this unit
+    // have their clock gates in the source.
+    logic tune_take;
+    logic freq_take;
+    logic tune_clk;
+    logic freq_clk;
+
+    assign tune_take = (tune_step == TUNE_IDLE) && pop;
+    assign freq_take = (tune_step == TUNE_LOOKUP) && lookup_done;
+
+    clock_gate u_tune_gate (
+        .clk         (clk),
+        .enable      (tune_take),
+        .test_enable (scan_en),
+        .gated_clk   (tune_clk)
+    );
+
+    always_ff @(posedge tune_clk or negedge block_rst_n) begin
+        if (!block_rst_n) begin
+            tune_beam <= 6'd0;
+            target_buffer <= 1'b0;
+            next_search <= 16'd0;
+        end else begin
+            tune_beam <= head_beam;
+            target_buffer <= pop_buffer;
+            next_search <= next_search + 16'd1;
+        end
+    end
+
+    clock_gate u_freq_gate (
+        .clk         (clk),
+        .enable      (freq_take),
+        .test_enable (scan_en),
+        .gated_clk   (freq_clk)
+    );
+
+    always_ff @(posedge freq_clk or negedge block_rst_n) begin
+        if (!block_rst_n) begin
+            tune_freq <= 24'd0;
+        end else begin
+            tune_freq <= lookup_freq;
+        end
+    end
+
     always_ff @(posedge clk or negedge block_rst_n) begin
         if (!block_rst_n) begin
             tune_step <= TUNE_IDLE;
             tune_req <= 1'b0;
-            tune_beam <= 6'd0;
-            tune_freq <= 24'd0;
-            target_buffer <= 1'b0;
-            next_search <= 16'd0;
         end else begin
             case (tune_step)
                 TUNE_IDLE: begin
                     if (pop) begin
-                        tune_beam <= head_beam;
-                        target_buffer <= pop_buffer;
-                        next_search <= next_search + 16'd1;
                         tune_step <= TUNE_LOOKUP;
                     end else if (repeat_tune) begin
                         tune_step <= TUNE_SETUP;
@@ -224,7 +262,6 @@ module scheduler (
                 end
                 TUNE_LOOKUP: begin
                     if (lookup_done) begin
-                        tune_freq <= lookup_freq;
                         tune_step <= TUNE_SETUP;
                     end
                 end
@@ -255,22 +292,36 @@ module scheduler (
     end
 
     // buffer table
+    logic [1:0] buffer_clk;
+
+    for (genvar k = 0; k < 2; k++) begin : g_buffer
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (pop && (pop_buffer == 1'(k))),
+            .test_enable (scan_en),
+            .gated_clk   (buffer_clk[k])
+        );
+
+        always_ff @(posedge buffer_clk[k] or negedge block_rst_n) begin
+            if (!block_rst_n) begin
+                buffer_beam[k] <= 6'd0;
+                buffer_number[k] <= 16'd0;
+            end else begin
+                buffer_beam[k] <= head_beam;
+                buffer_number[k] <= next_search;
+            end
+        end
+    end
+
     always_ff @(posedge clk or negedge block_rst_n) begin
         if (!block_rst_n) begin
             for (int k = 0; k < 2; k++) begin
                 buffer_state[k] <= FREE;
-                buffer_beam[k] <= 6'd0;
-                buffer_number[k] <= 16'd0;
             end
             arm <= 2'b00;
             withdrawn <= 2'b00;
         end else begin
             for (int k = 0; k < 2; k++) begin
-                if (pop && (pop_buffer == k[0])) begin
-                    buffer_beam[k] <= head_beam;
-                    buffer_number[k] <= next_search;
-                end
-
                 case (buffer_state[k])
                     FREE: begin
                         if ((tune_step == TUNE_HOLD) && (target_buffer == k[0])) begin
@@ -316,11 +367,20 @@ module scheduler (
     end
 
     // dropped searches
-    always_ff @(posedge clk or negedge block_rst_n) begin
+    logic drop_clk;
+
+    clock_gate u_drop_gate (
+        .clk         (clk),
+        .enable      (drop),
+        .test_enable (scan_en),
+        .gated_clk   (drop_clk)
+    );
+
+    always_ff @(posedge drop_clk or negedge block_rst_n) begin
         if (!block_rst_n) begin
             dropped_count <= 16'd0;
             dropped_last <= 16'd0;
-        end else if (drop) begin
+        end else begin
             dropped_count <= dropped_count + 16'd1;
             dropped_last <= buffer_number[searching_buffer];
         end

@@ -5,6 +5,7 @@ module search_control #(
     input  logic             arst_n,
     input  logic             srst_n,
     input  logic             block_rst_n,
+    input  logic             scan_en,
 
     input  logic             sw_req_search,
     input  logic             sw_write,
@@ -119,11 +120,22 @@ module search_control #(
     assign sw_hyp = sw_grant & (sw_select == 2'd1);
     assign sw_table_write = (sw_uw | sw_hyp) & sw_write;
 
-    always_ff @(posedge clk) begin
-        if (sw_grant) begin
-            sw_read_hyp <= sw_select[0];
-            sw_read_high <= sw_index[0];
-        end
+    // Synthesis gates no enable that comes from registers on the resets made with test_mode, which
+    // every enable of this unit does, so the banks below have their clock gates in the source.
+    logic sw_clk;
+
+    clock_gate u_sw_gate (
+        .clk         (clk),
+        .enable      (sw_grant),
+        .test_enable (scan_en),
+        .gated_clk   (sw_clk)
+    );
+
+    always_ff @(posedge sw_clk) begin
+        sw_read_hyp <= sw_select[0];
+        sw_read_high <= sw_index[0];
+        table_wdata <= sw_wdata;
+        hyp_write_high <= sw_index[0];
     end
 
     assign sw_rdata = !sw_read_hyp ? uw_rdata : sw_read_high ? hyp_rdata[63:32] : hyp_rdata[31:0];
@@ -175,6 +187,8 @@ module search_control #(
     logic [2:0]    hyp_flight_high;
 
     logic [63:0]   taps;
+    logic [31:0]   taps_low;
+    logic [31:0]   taps_high;
     logic [9:0]    window;
     logic [10:0]   count_length;
     logic          count_pending;
@@ -307,12 +321,33 @@ module search_control #(
     end
 
     // data registers of the sequence
-    always_ff @(posedge clk) begin
-        if (take) begin
-            meta_number <= search_number;
-            read_buffer <= search_buffer;
-        end
+    logic take_clk;
+    logic inc_clk;
 
+    clock_gate u_take_gate (
+        .clk         (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clk   (take_clk)
+    );
+
+    always_ff @(posedge take_clk) begin
+        meta_number <= search_number;
+        read_buffer <= search_buffer;
+    end
+
+    clock_gate u_inc_gate (
+        .clk         (clk),
+        .enable      (hyp_flight_valid[2]),
+        .test_enable (scan_en),
+        .gated_clk   (inc_clk)
+    );
+
+    always_ff @(posedge inc_clk) begin
+        lane_inc <= hyp_flight_high[2] ? hyp_rdata[63:32] : hyp_rdata[31:0];
+    end
+
+    always_ff @(posedge clk) begin
         if (fetch_begin) begin
             fetch_beam <= fetch_target;
         end
@@ -329,10 +364,6 @@ module search_control #(
         hyp_flight_lane[1] <= hyp_flight_lane[0];
         hyp_flight_lane[2] <= hyp_flight_lane[1];
         hyp_flight_high <= {hyp_flight_high[1:0], load_hyp[0]};
-
-        if (hyp_flight_valid[2]) begin
-            lane_inc <= hyp_flight_high[2] ? hyp_rdata[63:32] : hyp_rdata[31:0];
-        end
     end
 
     // beam settings, clipped so that the last correlation ends at sample 1023;
@@ -351,25 +382,38 @@ module search_control #(
     assign limit_clipped = 11'd1024 - {1'b0, window_clipped};
     assign hyp_count_clipped = (hyp_count_read == 5'd0) ? 5'd1 : (hyp_count_read > 5'd16) ? 5'd16 : hyp_count_read;
 
+    // one gate for each of the first three words
+    logic [2:0] word_clk;
+
+    for (genvar word = 0; word < 3; word++) begin : g_word
+        clock_gate u_gate (
+            .clk         (clk),
+            .enable      (uw_flight_valid[2] & (uw_flight_word[2] == 2'(word))),
+            .test_enable (scan_en),
+            .gated_clk   (word_clk[word])
+        );
+    end
+
+    always_ff @(posedge word_clk[0]) begin
+        taps_low <= uw_rdata;
+    end
+
+    always_ff @(posedge word_clk[1]) begin
+        taps_high <= uw_rdata;
+    end
+
+    assign taps = {taps_high, taps_low};
+
+    always_ff @(posedge word_clk[2]) begin
+        window <= window_clipped;
+        count_length <= (length_read == 10'd0) ? 11'd32 : {1'b0, length_read} + 11'd31;
+        count_limit <= limit_clipped[10:1];
+    end
+
     always_ff @(posedge clk) begin
-        if (uw_flight_valid[2]) begin
-            case (uw_flight_word[2])
-                2'd0: begin
-                    taps[31:0] <= uw_rdata;
-                end
-                2'd1: begin
-                    taps[63:32] <= uw_rdata;
-                end
-                2'd2: begin
-                    window <= window_clipped;
-                    count_length <= (length_read == 10'd0) ? 11'd32 : {1'b0, length_read} + 11'd31;
-                    count_limit <= limit_clipped[10:1];
-                end
-                default: begin
-                    hyp_count <= hyp_count_clipped;
-                    two_passes <= hyp_count_clipped > 5'(LANES);
-                end
-            endcase
+        if (uw_flight_valid[2] & (uw_flight_word[2] == 2'd3)) begin
+            hyp_count <= hyp_count_clipped;
+            two_passes <= hyp_count_clipped > 5'(LANES);
         end
 
         if (count_pending) begin
@@ -410,11 +454,6 @@ module search_control #(
             hyp_address <= sw_index[9:1];
         end else begin
             hyp_address <= {fetch_beam, load_hyp[3:1]};
-        end
-
-        if (sw_grant) begin
-            table_wdata <= sw_wdata;
-            hyp_write_high <= sw_index[0];
         end
     end
 

@@ -5,7 +5,7 @@ module clock_gate (
     output logic gated_clk
 );
 
-    // the kit marks this cell dont_use, so it is instantiated here and never inferred
+    // the kit marks this cell dont_use, so synthesis takes it only where named
     sg13g2_slgcp_1 u_gate (
         .CLK  (clk),
         .GATE (enable),

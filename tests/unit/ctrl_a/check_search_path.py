@@ -356,7 +356,8 @@ def run_simulator(simulator, lanes, run_dir):
         os.path.join(kit, "RM_IHPSG13_1P_512x64_c2_bm_bist.v"),
         os.path.join(kit, "RM_IHPSG13_1P_256x64_c2_bm_bist.v"),
     ]
-    sources += [os.path.join(ROOT, "rtl", "lib", name) for name in ("sram_1p_256x32.sv", "sram_1p_512x64.sv", "sram_1p_256x64.sv")]
+    sources.append(os.path.join(ROOT, "tests", "unit", "cross", "sg13g2_slgcp_1.sv"))
+    sources += [os.path.join(ROOT, "rtl", "lib", name) for name in ("clock_gate.sv", "sram_1p_256x32.sv", "sram_1p_512x64.sv", "sram_1p_256x64.sv")]
     sources += [os.path.join(ROOT, "rtl", "core", name) for name in ("sw_port_arbiter.sv", "peak_select.sv", "search_control.sv", "peak_merge.sv", "history.sv")]
     sources.append(os.path.join(ROOT, "tests", "unit", "ctrl_a", "tb_search_path.sv"))
     build_dir = os.path.join(run_dir, "obj")

@@ -3,7 +3,8 @@
 module tb_config_regs;
 
     logic        clk = 1'b0;
-    logic        block_rst_n = 1'b0;
+    logic        block_rst_n;
+    logic        scan_en = 1'b0;
     logic        srst_n = 1'b1;
     logic        stopping = 1'b0;
     logic        core_req = 1'b0;
@@ -59,6 +60,9 @@ module tb_config_regs;
     logic [31:0] memory_model [logic [13:0]];
 
     always #4 clk = ~clk;
+
+    // the reset starts with an edge, which registers behind clock gates need to see it
+    initial block_rst_n = 1'b0;
 
     initial begin
         #4000000;

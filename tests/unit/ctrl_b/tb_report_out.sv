@@ -5,7 +5,8 @@ module tb_report_out;
     localparam int REPORTS = 600;
 
     logic        clk = 1'b0;
-    logic        block_rst_n = 1'b0;
+    logic        block_rst_n;
+    logic        scan_en = 1'b0;
     logic        stopping = 1'b0;
     logic        report_valid = 1'b0;
     logic [63:0] report_data = 64'd0;
@@ -28,6 +29,9 @@ module tb_report_out;
     int          ready_mode = 0;
 
     always #4 clk = ~clk;
+
+    // the reset starts with an edge, which registers behind clock gates need to see it
+    initial block_rst_n = 1'b0;
 
     initial begin
         #1000000;

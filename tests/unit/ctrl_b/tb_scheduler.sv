@@ -5,7 +5,8 @@ module tb_scheduler;
     localparam int REQUESTS = 64;
 
     logic        clk = 1'b0;
-    logic        block_rst_n = 1'b0;
+    logic        block_rst_n;
+    logic        scan_en = 1'b0;
     logic        srst_n = 1'b1;
     logic        enable = 1'b0;
     logic        push_valid = 1'b0;
@@ -54,6 +55,9 @@ module tb_scheduler;
     logic abort_search = 1'b0;
 
     always #4 clk = ~clk;
+
+    // the reset starts with an edge, which registers behind clock gates need to see it
+    initial block_rst_n = 1'b0;
 
     // sample side: a heartbeat of a 32 ns clock that pauses for 12 to 40 core cycles now and
     // then, the grant echoed about three sample edges late, and now and then a restart
