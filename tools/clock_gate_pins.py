@@ -10,6 +10,7 @@ INSTANCE = re.compile(r"^  (\w+) (\\\S+|[\w$]+) +\(\n((?:    \.\w+\([^)]*\),?\n)
 CONNECTION = re.compile(r"\.(\w+)\(([^)]*)\)")
 REGISTER_CELL = re.compile(r"sg13g2_s?dfr?\w*$")
 BUFFER_CELL = re.compile(r"sg13g2_buf_\d+$")
+INVERTER_CELL = re.compile(r"sg13g2_inv_\d+$")
 TIE_CELL = re.compile(r"sg13g2_tie(lo|hi)$")
 NET = re.compile(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO", "A_DOUT", "B_DOUT"}
@@ -39,15 +40,21 @@ def word_of(register):
 
 
 def source_of(net, drivers):
-    # back through buffers to the net that feeds them
+    # back through buffers and pairs of inverters to the net that feeds them
     seen = set()
+    inverted = False
+    start = net
     while net in drivers and net not in seen:
         seen.add(net)
         cell, pins = drivers[net]
-        if not BUFFER_CELL.match(cell):
+        if BUFFER_CELL.match(cell):
+            net = pins["A"]
+        elif INVERTER_CELL.match(cell):
+            net = pins["A"]
+            inverted = not inverted
+        else:
             break
-        net = pins["A"]
-    return net
+    return start if inverted else net
 
 
 def registers_behind(net, loads, cells):

@@ -100,7 +100,11 @@ def main():
     ]
 
     # keys that the hints ask for, such as clock gates read as enables
-    given = dict(line.split(": ", 1) for line in lines if not line.startswith(" "))
+    given = {}
+    for line in lines:
+        if not line.startswith(" "):
+            key, _, value = line.partition(":")
+            given[key] = value.strip()
     for key, value in needs.items():
         if key in given and given[key] != value:
             sys.exit(f"eqcheck_job: the hints need {key}: {value}, the job has {given[key]}")

@@ -72,10 +72,12 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $sdc
 
 # clock gating of the register banks
-# Only the gate with a test pin is used. The tool ties that pin, and the step after the run moves it
-# to scan_en. The clock and stop units run ahead of the root gate, the lanes have gates of their
-# own, and the sample and fabric domains are too small to pay for gates.
-set gating on
+# Off unless SYNTH_CLOCK_GATING=on, because eqcheck finds no proof for these gates behind the root
+# gate, and the banks have instantiated gates in the RTL. Only the gate with a test pin is used. The
+# tool ties that pin, and the step after the run moves it to scan_en. The clock and stop units run
+# ahead of the root gate, the lanes have gates of their own, and the sample and fabric domains are
+# too small to pay for gates.
+set gating off
 if {[info exists ::env(SYNTH_CLOCK_GATING)] && $::env(SYNTH_CLOCK_GATING) ne ""} {
     set gating $::env(SYNTH_CLOCK_GATING)
 }

@@ -13,7 +13,7 @@ EQUIV_BUDGET_S := 1800
 # The tool ties the test pin of every gate that it puts in, so the step after it moves these pins to
 # GATE_TEST_PORT and fails on any gate left elsewhere.
 SYNTH_REGISTERS ?= free
-SYNTH_CLOCK_GATING ?= on
+SYNTH_CLOCK_GATING ?= off
 synthesize = SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_REGISTERS=$(SYNTH_REGISTERS) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
     SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SIGNOFF_SDC_DIR=$(SIGNOFF_HOME) \
     $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) > $(5) 2>&1 \
@@ -46,4 +46,6 @@ equiv_job = $(PYTHON) tools/eqcheck_job.py --top $(TOP) --threads $(EQUIV_THREAD
     $(addprefix --liberty ,$(SLOW_LIBS)) $(addprefix --clock ,$(CLOCK_PORTS)) \
     $(addprefix --constant ,$(SCAN_CONSTANTS)) $(addprefix --remove-port ,$(SCAN_OUTPUTS))
 EQUIV_RUN = $(EQUIV) --config job.yaml
+# units of the RTL against the same units of another RTL: WORK, REFERENCE-LIST, LIST, MODULE[:PARAMETERS] list
+equiv_units = LIBS="$(SLOW_LIBS)" tools/equiv_units.sh $(1) $(2) $(3) $(EQUIV_THREADS) $(EQUIV_BUDGET_S) $(4)
 equiv_verdict = grep "Verdict" $(1)
