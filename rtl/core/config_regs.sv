@@ -193,8 +193,8 @@ module config_regs #(
     end
 
     // access fields
-    // Synthesis gates no enable that comes from registers on block_rst_n, so the two banks of this
-    // unit have their clock gates in the source.
+    // Banks that load on an enable have their clock gates here rather than from synthesis, whose
+    // gates behind the root gate the equivalence check does not prove.
     logic fields_clk;
 
     clock_gate u_fields_gate (

@@ -171,9 +171,10 @@ module peak_merge #(
         end
     end
 
-    // Synthesis leaves this bank ungated, because its enable comes from lane registers on a reset
-    // made with test_mode, so the gate is placed here.
+    // Banks that load on an enable have their clock gates here rather than from synthesis, whose
+    // gates behind the root gate the equivalence check does not prove.
     logic a_clk;
+    logic b_clk;
 
     clock_gate u_a_gate (
         .clk         (clk),
@@ -193,17 +194,22 @@ module peak_merge #(
         a_search <= meta_search;
     end
 
-    always_ff @(posedge clk) begin
-        if (a_event) begin
-            b_valid <= a_valid;
-            b_lane_metric <= a_lane_metric;
-            b_timing <= a_timing;
-            b_inc <= a_inc;
-            b_second <= a_second;
-            b_last <= a_last;
-            b_beam <= a_beam;
-            b_search <= a_search;
-        end
+    clock_gate u_b_gate (
+        .clk         (clk),
+        .enable      (a_event),
+        .test_enable (scan_en),
+        .gated_clk   (b_clk)
+    );
+
+    always_ff @(posedge b_clk) begin
+        b_valid <= a_valid;
+        b_lane_metric <= a_lane_metric;
+        b_timing <= a_timing;
+        b_inc <= a_inc;
+        b_second <= a_second;
+        b_last <= a_last;
+        b_beam <= a_beam;
+        b_search <= a_search;
     end
 
     // hypothesis of each lane in the pass held in b
@@ -388,6 +394,7 @@ module peak_merge #(
                 .WIDTH       (DATA_BITS)
             ) u_select (
                 .clk              (clk),
+                .scan_en          (scan_en),
                 .compare_enable   (b_event),
                 .select_enable    (stage_event[0]),
                 .candidate_valid  (b_valid[FIRST +: COUNT]),
@@ -406,6 +413,7 @@ module peak_merge #(
         .WIDTH       (DATA_BITS)
     ) u_select_pass (
         .clk              (clk),
+        .scan_en          (scan_en),
         .compare_enable   (stage_event[1]),
         .select_enable    (stage_event[2]),
         .candidate_valid  (group_valid),
@@ -417,20 +425,38 @@ module peak_merge #(
     );
 
     // an earlier pass holds the lower hypotheses and keeps a tie
+    logic running_clk;
+    logic best_clk;
+
     always_ff @(posedge clk) begin
         if (stage_event[3]) begin
             pass_better <= pass_valid & (!running_valid | (pass_metric > running_metric));
         end
+    end
 
-        if (stage_event[4]) begin
-            if (!b_second | pass_better) begin
-                running_valid <= pass_valid;
-                running_metric <= pass_metric;
-                running_data <= pass_data;
-            end
-            best_beam <= b_beam;
-            best_search <= b_search;
-        end
+    clock_gate u_running_gate (
+        .clk         (clk),
+        .enable      (stage_event[4] & (!b_second | pass_better)),
+        .test_enable (scan_en),
+        .gated_clk   (running_clk)
+    );
+
+    always_ff @(posedge running_clk) begin
+        running_valid <= pass_valid;
+        running_metric <= pass_metric;
+        running_data <= pass_data;
+    end
+
+    clock_gate u_best_gate (
+        .clk         (clk),
+        .enable      (stage_event[4]),
+        .test_enable (scan_en),
+        .gated_clk   (best_clk)
+    );
+
+    always_ff @(posedge best_clk) begin
+        best_beam <= b_beam;
+        best_search <= b_search;
     end
 
     assign best_hyp = running_data[45:42];

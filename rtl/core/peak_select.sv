@@ -4,6 +4,7 @@ module peak_select #(
     parameter int WIDTH = 46
 ) (
     input  logic                              clk,
+    input  logic                              scan_en,
     input  logic                              compare_enable,
     input  logic                              select_enable,
     input  logic [COUNT-1:0]                  candidate_valid,
@@ -64,12 +65,19 @@ module peak_select #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (select_enable) begin
-            best_valid <= |wins;
-            best_metric <= chosen_metric;
-            best_data <= chosen_data;
-        end
+    logic select_clk;
+
+    clock_gate u_select_gate (
+        .clk         (clk),
+        .enable      (select_enable),
+        .test_enable (scan_en),
+        .gated_clk   (select_clk)
+    );
+
+    always_ff @(posedge select_clk) begin
+        best_valid <= |wins;
+        best_metric <= chosen_metric;
+        best_data <= chosen_data;
     end
 
 endmodule

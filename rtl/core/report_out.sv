@@ -64,9 +64,10 @@ module report_out #(
 
     assign report_count = {1'b0, waiting} + {2'b00, rpt_valid};
 
-    // Every push writes the slot at write_pointer, which is free, to keep rpt_ready off these enables.
-    // The banks here have their clock gates in the source, since synthesis gates no enable that
-    // comes from registers on block_rst_n.
+    // Banks that load on an enable have their clock gates here rather than from synthesis, whose
+    // gates behind the root gate the equivalence check does not prove.
+
+    // every push writes the slot at write_pointer, which is free, to keep rpt_ready off these enables
     logic [2:0] slot_clk;
 
     for (genvar k = 0; k < 3; k++) begin : g_slot

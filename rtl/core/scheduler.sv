@@ -203,8 +203,8 @@ module scheduler (
     assign busy = !queue_empty || tuning || (buffer_state[0] != FREE) || (buffer_state[1] != FREE);
 
     // tune handshake
-    // Synthesis gates no enable that comes from registers on block_rst_n, so the banks of this unit
-    // have their clock gates in the source.
+    // Banks that load on an enable have their clock gates here rather than from synthesis, whose
+    // gates behind the root gate the equivalence check does not prove.
     logic tune_take;
     logic freq_take;
     logic tune_clk;

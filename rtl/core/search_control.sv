@@ -120,8 +120,8 @@ module search_control #(
     assign sw_hyp = sw_grant & (sw_select == 2'd1);
     assign sw_table_write = (sw_uw | sw_hyp) & sw_write;
 
-    // Synthesis gates no enable that comes from registers on the resets made with test_mode, which
-    // every enable of this unit does, so the banks below have their clock gates in the source.
+    // Banks that load on an enable have their clock gates here rather than from synthesis, whose
+    // gates behind the root gate the equivalence check does not prove.
     logic sw_clk;
 
     clock_gate u_sw_gate (

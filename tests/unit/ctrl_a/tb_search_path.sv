@@ -153,6 +153,7 @@ module tb_search_path;
         .clk          (clk),
         .srst_n       (srst_n),
         .block_rst_n  (block_rst_n),
+        .scan_en      (1'b0),
         .sw_req_hist  (sw_req_hist),
         .sw_write     (sw_write),
         .sw_select    (sw_select),
