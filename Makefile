@@ -60,11 +60,11 @@ HANDOFF_LAYOUT ?= $(FINAL_LAYOUT)
 CHECKED_NETLIST ?= $(PLACED_NETLIST)
 BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-.PHONY: all model cases unit bench bench-sim synth kept-registers edge-loss-check outline outline-check floorplan scan pdn place cts groute \
+.PHONY: all model cases unit bench bench-sim gate-activity synth kept-registers edge-loss-check outline outline-check floorplan scan pdn place cts groute \
     route picture \
     early early-synth gds routed-picture figure congestion signoff-release signoff-extra topmetal2-check \
     latency-check check-tests mutant-proofs route-slack-check power-sources parasitics-check \
-    layout-check floorplan-check slack-check scan-check reset-check clock-gate-check clock-check equiv ci signoff clean \
+    layout-check floorplan-check slack-check scan-check reset-check clock-gate-check clock-check equiv equiv-units ci signoff clean \
     handoff handoff-views handoff-checks handoff-layout-check handoff-netlist-check handoff-sdc-check handoff-check-tests
 
 all: synth
@@ -98,14 +98,15 @@ bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 # every run of the top-level bench under the simulator, with the kit's cell models and the SRAM pin
-# rules bound in
+# rules bound in; BENCH_NETLIST runs it on a netlist instead of the RTL
 BENCH_SIM_DIR := $(BUILD)/bench-sim
 BENCH_DESIGN ?= design.json
 BENCH_SRAM_RULES ?= tb/sram_rules.sv
+BENCH_NETLIST ?=
 
 bench-sim:
 	mkdir -p $(BENCH_SIM_DIR)
-	{ tests/kit_models.sh; echo "-f $(RTL_LIST)"; \
+	{ tests/kit_models.sh; echo "$(or $(BENCH_NETLIST),-f $(RTL_LIST))"; \
 	    $(PYTHON) -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))'; \
 	    echo $(BENCH_SRAM_RULES); } > $(BENCH_SIM_DIR)/files.f
 	$(PYTHON) -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); \
@@ -123,6 +124,24 @@ bench-sim:
 	done < $(BENCH_SIM_DIR)/runs.txt; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$passed -gt 0
+
+# edges of every clock gate in the workload run on the synthesized netlist, and the power that
+# they save against clocking each register behind them on every root gate edge
+GATE_ACTIVITY_DIR := $(BUILD)/gate-activity
+ROOT_GATE := $(firstword $(subst =, ,$(KEPT_GATES)))
+
+gate-activity: $(SYNTH_NETLIST) flow/gate_activity.py
+	mkdir -p $(GATE_ACTIVITY_DIR)
+	$(PYTHON) flow/gate_activity.py probe --netlist $(SYNTH_NETLIST) --gates $(SYNTH_DIR)/clock_gates.txt \
+	    --top $(TOP) --root-gate $(ROOT_GATE) --out $(GATE_ACTIVITY_DIR)/probe.sv
+	{ tests/kit_models.sh; echo $(SYNTH_NETLIST); \
+	    $(PYTHON) -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))'; \
+	    echo $(BENCH_SRAM_RULES); echo $(GATE_ACTIVITY_DIR)/probe.sv; } > $(GATE_ACTIVITY_DIR)/files.f
+	$(call simulate,$(GATE_ACTIVITY_DIR)/files.f,ortler_nbm_tb) +test=workload +period_ns=7.8125 \
+	    > $(GATE_ACTIVITY_DIR)/workload.log 2>&1
+	grep -q "^BENCH PASS" $(GATE_ACTIVITY_DIR)/workload.log
+	$(PYTHON) flow/gate_activity.py estimate --gates $(SYNTH_DIR)/clock_gates.txt --log $(GATE_ACTIVITY_DIR)/workload.log \
+	    | tee $(GATE_ACTIVITY_DIR)/estimate.txt
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -395,6 +414,21 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	    --hints $(SYNTH_DIR)/hints
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	$(call equiv_verdict,$(EQUIV_DIR)/run.log)
+
+# equivalence of each unit that gained clock gates in the source with its RTL in release 2.1,
+# where its banks load through enables; the top only passes scan_en on to these units
+EQUIV_RELEASE ?= 7ddee6a
+EQUIV_UNITS_DIR := $(BUILD)/equiv-units
+UNIT_LANES := $(or $(LANES),8)
+EQUIV_UNITS := peak_merge:LANES=$(UNIT_LANES) history report_out:ZERO_FIRST=19,ZERO_BITS=3 scheduler \
+    search_control:LANES=$(UNIT_LANES) config_regs:LANES=$(UNIT_LANES)
+
+equiv-units: $(RTL_LIST) $(RTL_SOURCES)
+	rm -rf $(EQUIV_UNITS_DIR)
+	mkdir -p $(EQUIV_UNITS_DIR)/release
+	git archive $(EQUIV_RELEASE) rtl | tar -x -C $(EQUIV_UNITS_DIR)/release
+	sed 's|^rtl/|$(EQUIV_UNITS_DIR)/release/rtl/|' $(EQUIV_UNITS_DIR)/release/$(RTL_LIST) > $(EQUIV_UNITS_DIR)/release.f
+	$(call equiv_units,$(EQUIV_UNITS_DIR)/work,$(EQUIV_UNITS_DIR)/release.f,$(RTL_LIST),$(EQUIV_UNITS))
 
 ROUTE_REPORT ?= $(PNR_DIR)/reports/route.rpt
 

@@ -173,21 +173,29 @@ def clock_trunk(design, port, levels):
     def output_net(inst):
         return next((net for net, pin in nets_of[inst] if pin in OUTPUT_PINS), None)
 
+    def path_to_mux(gate):
+        path = []
+        net = next(net for net, pin in nets_of[gate] if pin == "CLK")
+        while True:
+            path.append(net)
+            driver = next((inst for inst, pin in design["nets"][net][0] if pin in OUTPUT_PINS), None)
+            if driver == mux:
+                return path
+            if driver is None or driver in gates:
+                return None
+            net = next((net for net, pin in nets_of[driver] if pin == "A"), None)
+            if net is None:
+                return None
+
+    # the bank gates hang below the root gate, so only the root gate reaches the mux through buffers
     members, _ = design["nets"][port]
     mux = next(inst for inst, pin in members if pin == "A0")
-    gates = [inst for inst in design["cells"] if any(pin == "GCLK" for _, pin in nets_of[inst])]
-    if len(gates) != 1:
-        sys.exit(f"expected one root clock gate, found {len(gates)}")
-    gate = gates[0]
-
-    trunk = [port]
-    net = next(net for net, pin in nets_of[gate] if pin == "CLK")
-    while True:
-        trunk.append(net)
-        driver = next((inst for inst, pin in design["nets"][net][0] if pin in OUTPUT_PINS), None)
-        if driver is None or driver == mux:
-            break
-        net = next(net for net, pin in nets_of[driver] if pin == "A")
+    gates = {inst for inst in design["cells"] if any(pin == "GCLK" for _, pin in nets_of[inst])}
+    roots = [(gate, path) for gate in gates for path in [path_to_mux(gate)] if path]
+    if len(roots) != 1:
+        sys.exit(f"expected one root clock gate, found {len(roots)}")
+    gate, path = roots[0]
+    trunk = [port] + path
 
     level = [output_net(gate)]
     for _ in range(levels):

@@ -32,6 +32,9 @@ expect clock_gates_no_test_pin "" 1 "1 gates without a test pin"
 expect clock_gates_root_moved "" 1 "u_clock_reset.u_core_gate.u_gate: SCE on scan_en, not on test_mode"
 expect clock_gates_missing --check 1 "clock_gates_missing.v: missing"
 
+# a root gate whose test pin comes through a pair of inverters
+expect clock_gates_inverted_root --check 0 "ok, 1 gates on scan_en"
+
 # the step mends what synthesis writes, and the result passes the check
 expect clock_gates_tied "" 0 "ok, 1 gates on scan_en, 2 to 2 registers each, 1 kept, 1 test pins moved, 1 tie cells dropped"
 "$python" tools/clock_gate_pins.py --netlist "$work/clock_gates_tied.v" --test-port scan_en \
