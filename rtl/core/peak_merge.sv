@@ -4,6 +4,7 @@ module peak_merge #(
     input  logic                   clk,
     input  logic                   srst_n,
     input  logic                   block_rst_n,
+    input  logic                   scan_en,
 
     input  logic                   sw_req_peak,
     input  logic                   sw_write,
@@ -170,28 +171,45 @@ module peak_merge #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (result_event) begin
-            a_valid <= lane_valid;
-            a_lane_metric <= result_metric;
-            a_timing <= result_timing;
-            a_inc <= result_inc;
-            a_second <= result_pass[0] != 2'd0;
-            a_last <= result_last;
-            a_beam <= meta_beam;
-            a_search <= meta_search;
-        end
+    // Banks that load on an enable have their clock gates here rather than from synthesis, whose
+    // gates behind the root gate the equivalence check does not prove.
+    logic a_clk;
+    logic b_clk;
 
-        if (a_event) begin
-            b_valid <= a_valid;
-            b_lane_metric <= a_lane_metric;
-            b_timing <= a_timing;
-            b_inc <= a_inc;
-            b_second <= a_second;
-            b_last <= a_last;
-            b_beam <= a_beam;
-            b_search <= a_search;
-        end
+    clock_gate u_a_gate (
+        .clk         (clk),
+        .enable      (result_event),
+        .test_enable (scan_en),
+        .gated_clk   (a_clk)
+    );
+
+    always_ff @(posedge a_clk) begin
+        a_valid <= lane_valid;
+        a_lane_metric <= result_metric;
+        a_timing <= result_timing;
+        a_inc <= result_inc;
+        a_second <= result_pass[0] != 2'd0;
+        a_last <= result_last;
+        a_beam <= meta_beam;
+        a_search <= meta_search;
+    end
+
+    clock_gate u_b_gate (
+        .clk         (clk),
+        .enable      (a_event),
+        .test_enable (scan_en),
+        .gated_clk   (b_clk)
+    );
+
+    always_ff @(posedge b_clk) begin
+        b_valid <= a_valid;
+        b_lane_metric <= a_lane_metric;
+        b_timing <= a_timing;
+        b_inc <= a_inc;
+        b_second <= a_second;
+        b_last <= a_last;
+        b_beam <= a_beam;
+        b_search <= a_search;
     end
 
     // hypothesis of each lane in the pass held in b
@@ -376,6 +394,7 @@ module peak_merge #(
                 .WIDTH       (DATA_BITS)
             ) u_select (
                 .clk              (clk),
+                .scan_en          (scan_en),
                 .compare_enable   (b_event),
                 .select_enable    (stage_event[0]),
                 .candidate_valid  (b_valid[FIRST +: COUNT]),
@@ -394,6 +413,7 @@ module peak_merge #(
         .WIDTH       (DATA_BITS)
     ) u_select_pass (
         .clk              (clk),
+        .scan_en          (scan_en),
         .compare_enable   (stage_event[1]),
         .select_enable    (stage_event[2]),
         .candidate_valid  (group_valid),
@@ -405,20 +425,38 @@ module peak_merge #(
     );
 
     // an earlier pass holds the lower hypotheses and keeps a tie
+    logic running_clk;
+    logic best_clk;
+
     always_ff @(posedge clk) begin
         if (stage_event[3]) begin
             pass_better <= pass_valid & (!running_valid | (pass_metric > running_metric));
         end
+    end
 
-        if (stage_event[4]) begin
-            if (!b_second | pass_better) begin
-                running_valid <= pass_valid;
-                running_metric <= pass_metric;
-                running_data <= pass_data;
-            end
-            best_beam <= b_beam;
-            best_search <= b_search;
-        end
+    clock_gate u_running_gate (
+        .clk         (clk),
+        .enable      (stage_event[4] & (!b_second | pass_better)),
+        .test_enable (scan_en),
+        .gated_clk   (running_clk)
+    );
+
+    always_ff @(posedge running_clk) begin
+        running_valid <= pass_valid;
+        running_metric <= pass_metric;
+        running_data <= pass_data;
+    end
+
+    clock_gate u_best_gate (
+        .clk         (clk),
+        .enable      (stage_event[4]),
+        .test_enable (scan_en),
+        .gated_clk   (best_clk)
+    );
+
+    always_ff @(posedge best_clk) begin
+        best_beam <= b_beam;
+        best_search <= b_search;
     end
 
     assign best_hyp = running_data[45:42];
