@@ -39,7 +39,6 @@ module report_out #(
     endfunction
 
     // three entries wait behind the output register, four reports in all
-    stored_t     slots [3];
     stored_t     rpt_stored;
     logic [1:0]  write_pointer;
     logic [1:0]  read_pointer;
@@ -70,7 +69,11 @@ module report_out #(
     // every push writes the slot at write_pointer, which is free, to keep rpt_ready off these enables
     logic [2:0] slot_clk;
 
+    // Each slot is a variable of its own, because an array written on three clocks is read as a
+    // memory, which the sign-off's mutant prover cannot model.
     for (genvar k = 0; k < 3; k++) begin : g_slot
+        stored_t entry;
+
         clock_gate u_gate (
             .clk         (clk),
             .enable      (push && (write_pointer == 2'(k))),
@@ -79,15 +82,15 @@ module report_out #(
         );
 
         always_ff @(posedge slot_clk[k]) begin
-            slots[k] <= stored(report_data);
+            entry <= stored(report_data);
         end
     end
 
     always_comb begin
         case (read_pointer)
-            2'd0: head = slots[0];
-            2'd1: head = slots[1];
-            default: head = slots[2];
+            2'd0: head = g_slot[0].entry;
+            2'd1: head = g_slot[1].entry;
+            default: head = g_slot[2].entry;
         endcase
     end
 

@@ -205,17 +205,15 @@ module scheduler (
     // tune handshake
     // Banks that load on an enable have their clock gates here rather than from synthesis, whose
     // gates behind the root gate the equivalence check does not prove.
-    logic tune_take;
     logic freq_take;
     logic tune_clk;
     logic freq_clk;
 
-    assign tune_take = (tune_step == TUNE_IDLE) && pop;
     assign freq_take = (tune_step == TUNE_LOOKUP) && lookup_done;
 
     clock_gate u_tune_gate (
         .clk         (clk),
-        .enable      (tune_take),
+        .enable      (pop),
         .test_enable (scan_en),
         .gated_clk   (tune_clk)
     );
