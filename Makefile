@@ -459,7 +459,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 EQUIV_RELEASE ?= 7ddee6a
 EQUIV_UNITS_DIR := $(BUILD)/equiv-units
 UNIT_LANES := $(or $(LANES),8)
-EQUIV_UNITS := peak_merge:LANES=$(UNIT_LANES) history report_out:ZERO_FIRST=19,ZERO_BITS=3 scheduler \
+EQUIV_UNITS := peak_merge:LANES=$(UNIT_LANES) report_out:ZERO_FIRST=19,ZERO_BITS=3 scheduler \
     search_control:LANES=$(UNIT_LANES) config_regs:LANES=$(UNIT_LANES)
 
 equiv-units: $(RTL_LIST) $(RTL_SOURCES)

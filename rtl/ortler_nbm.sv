@@ -488,7 +488,6 @@ module ortler_nbm #(
         .clk          (core_gated_clk),
         .srst_n       (core_srst_n),
         .block_rst_n  (block_rst_n),
-        .scan_en      (scan_en),
         .sw_req_hist  (sw_req_hist),
         .sw_write     (sw_write),
         .sw_select    (sw_select),

@@ -2,7 +2,6 @@ module history (
     input  logic        clk,
     input  logic        srst_n,
     input  logic        block_rst_n,
-    input  logic        scan_en,
 
     input  logic        sw_req_hist,
     input  logic        sw_write,
@@ -293,34 +292,13 @@ module history (
         end
     end
 
-    // Banks that load on an enable have their clock gates here rather than from synthesis, whose
-    // gates behind the root gate the equivalence check does not prove.
-    logic count_clk;
-    logic filter_clk;
-
-    clock_gate u_count_gate (
-        .clk         (clk),
-        .enable      (count_return),
-        .test_enable (scan_en),
-        .gated_clk   (count_clk)
-    );
-
-    always_ff @(posedge count_clk) begin
+    always_ff @(posedge clk) begin
         for (int m = 0; m < 3; m++) begin
-            first_update[m] <= old_count[m] == 16'd0;
-            new_count[m] <= (old_count[m] == 16'hFFFF) ? old_count[m] : old_count[m] + 16'd1;
-        end
-    end
+            if (count_return) begin
+                first_update[m] <= old_count[m] == 16'd0;
+                new_count[m] <= (old_count[m] == 16'hFFFF) ? old_count[m] : old_count[m] + 16'd1;
+            end
 
-    clock_gate u_filter_gate (
-        .clk         (clk),
-        .enable      (state_return | filter_busy),
-        .test_enable (scan_en),
-        .gated_clk   (filter_clk)
-    );
-
-    always_ff @(posedge filter_clk) begin
-        for (int m = 0; m < 3; m++) begin
             if (state_return) begin
                 if (first_update[m]) begin
                     partial[m] <= scaled[m];
@@ -331,7 +309,7 @@ module history (
                     carries[m] <= {(old_state[m][62:0] & scaled_term[m][62:0]) | (old_state[m][62:0] & state_term[m][62:0]) | (scaled_term[m][62:0] & state_term[m][62:0]), 1'b0};
                     carry[m] <= !remainder[m];
                 end
-            end else begin
+            end else if (filter_busy) begin
                 partial[m] <= {chunk_sum[m][15:0], partial[m][63:16]};
                 carries[m] <= {16'd0, carries[m][63:16]};
                 carry[m] <= chunk_sum[m][16];
@@ -431,27 +409,15 @@ module history (
         end
     end
 
-    logic best_clk;
-
-    clock_gate u_best_gate (
-        .clk         (clk),
-        .enable      ((state == HISTORY_IDLE) & best_valid),
-        .test_enable (scan_en),
-        .gated_clk   (best_clk)
-    );
-
-    always_ff @(posedge best_clk) begin
-        beam <= best_beam;
-        search <= best_search;
-        hyp <= best_hyp;
-        timing <= best_timing;
-        metric <= best_metric;
-        inc <= best_inc;
-        shift <= filter_shift;
-    end
-
     always_ff @(posedge clk) begin
         if ((state == HISTORY_IDLE) & best_valid) begin
+            beam <= best_beam;
+            search <= best_search;
+            hyp <= best_hyp;
+            timing <= best_timing;
+            metric <= best_metric;
+            inc <= best_inc;
+            shift <= filter_shift;
             scan_beam <= (best_beam == 6'd0) ? 6'd1 : 6'd0;
         end else if (operation_step & (operation == OP_SCAN)) begin
             scan_beam <= scan_next[5:0];
