@@ -117,8 +117,10 @@ set_mode shift
 set_propagated_clock [all_clocks]
 
 # Placement buffered the scan clock's ways to the muxes as data, with small cells on long
-# wires. They are replaced by a buffer chain to each mux, whose first buffer is placed at the
-# pin, so that the port's outside driver sees three buffer inputs and no wire.
+# wires. They are replaced by a buffer chain to each distant mux, whose first buffer is placed at
+# the pin, so that the port's outside driver sees buffer inputs and no long wire. The core mux
+# stands by the pin and takes the port directly, as it takes core_clk: a buffer there added
+# 0.19 ns to the scan clock's insertion over the core tree's, which the gated tree cannot spare.
 set scan_net [[$block findBTerm $scan_clock_port] getNet]
 set repeaters {}
 set scan_loads {}
@@ -159,6 +161,10 @@ foreach load $scan_loads {
     set load_x [expr { $x / double($dbu) }]
     set load_y [expr { $y / double($dbu) }]
     set length [expr { abs($load_x - $port_x) + abs($load_y - $port_y) }]
+    if { $length <= $scan_direct_reach } {
+        puts [format "scan clock to %s: no buffer over %.0f um" [[$load getInst] getName] $length]
+        continue
+    }
     set stages [expr { max(1, int(ceil($length / $scan_repeater_step))) }]
     set current $load
     for { set stage 0 } { $stage < $stages } { incr stage } {

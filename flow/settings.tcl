@@ -191,6 +191,7 @@ set read_delay_cells {sg13g2_buf_4 sg13g2_buf_2}
 set scan_clock_port scan_clk
 set scan_repeater_cell sg13g2_buf_16
 set scan_repeater_step 600.0
+set scan_direct_reach 100.0
 set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2}
 set setup_margin 0.3
 set hold_margin 0.15
