@@ -153,6 +153,18 @@ because they must see wake events and release resets while the gate is closed. T
 delayed to match the gate and the gated tree, so that the core domain's skew and the
 port-register rule hold for them too.
 
+Behind the root gate, 28 bank gates stop the clock of the core banks that load on an enable,
+2,723 register bits of ``peak_merge``, ``history``, ``search_control``, ``report_out``,
+``scheduler`` and ``config_regs`` (units manual, section Bank clock gates). A register costs
+about 6 uW clocked at 128 MHz even when its data hold, and the leaf of the core tree about
+1.8 uW more, while a ``sg13g2_slgcp_1`` costs about 4 uW. A gate therefore pays for itself from
+one register on. Only banks of at least 16 bits get one, so that the tree gains no branch for a
+few registers. The bank gates take ``scan_en`` as test enable: they are open in shift, and keep
+their function while ``test_mode`` is high and ``scan_en`` low, as in the bench's scan clock
+phase. On ``test_mode`` they would load their banks at every ``scan_clk`` edge of that phase,
+and tied low they would stop the scan chains at the first closed gate. The root gate keeps
+``test_mode``.
+
 In ``shift`` every sink is on ``scan_clk``, one domain, so the three trees together must meet
 2.7 ns of insertion from the ``scan_clk`` pin and 0.6 ns of skew. The core tree is therefore built
 to about 2.5 ns from its pin, ``scan_clk`` enters beside ``core_clk`` at the middle of the west
@@ -506,5 +518,10 @@ Known risks
   reset release must span the block, and the core reset tree is timed for recovery in one core
   cycle across the die.
 - The core root gate drives every core register and 11 SRAM clock pins within 3.0 ns.
+- A bank gate sits above its registers in the core tree, so its enable has less of the cycle than
+  a register's data. The enable of ``rpt_stored``'s gate depends on ``rpt_ready``, an input with
+  3.5 ns of budget.
+- The spare flip-flops take the core clock net that most core registers use, which is the root
+  gate's output only while no gate below it drives more registers.
 - The SRAMs block Metal1 to Metal4 and have pins on one edge, so their orientation decides the
   channels.

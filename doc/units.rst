@@ -297,3 +297,59 @@ synchronous reset see every core reset, also one given while a stop holds the ga
 Both are then released on the same edge. ``stop_control`` opens the gate for a core reset
 unless ``stop_ack`` is high. ``stop_control`` and ``clock_reset`` are reset by the block reset
 only.
+
+Bank clock gates
+----------------
+
+Behind the root gate, every bank of a core unit outside the lanes that loads on one enable and
+holds at least 16 register bits has a ``clock_gate`` of its own in its unit. The gate passes the
+edge on which the bank would have loaded and holds the others, so the bank's registers load
+with no enable multiplexer. Each gate takes ``scan_en`` as ``test_enable``, which every unit
+below has as an input from the top port. The lanes, ``clock_reset``, ``stop_control`` and the
+sample and fabric units have no bank gates.
+
+==================  ===================================  ==============================  ====
+Unit                Gate                                 Enable                          Bits
+==================  ===================================  ==============================  ====
+``peak_merge``      ``u_a_gate``: ``a_*``                any ``result_valid``            600
+``peak_merge``      ``u_b_gate``: ``b_*``                ``a_event``                     600
+``peak_merge``      ``u_select_gate`` of each            ``select_enable``               75,
+                    ``peak_select``: best of the stage                                   75, 76
+``peak_merge``      ``u_running_gate``: running best     ``stage_event[4]`` and a        76
+                                                         better or a first pass
+``peak_merge``      ``u_best_gate``: ``best_beam``,      ``stage_event[4]``              22
+                    ``best_search``
+``history``         ``u_best_gate``: the merged best     ``best_valid`` in idle          100
+``history``         ``u_filter_gate``: ``partial``,      a state return or a filter      387
+                    ``carries``, ``carry``               step
+``history``         ``u_count_gate``: ``new_count``,     a count return                  51
+                    ``first_update``
+``search_control``  ``g_word[0]``, ``g_word[1]``:        beam table word 0, word 1       32, 32
+                    taps
+``search_control``  ``g_word[2]``: window and counts     beam table word 2               31
+``search_control``  ``u_inc_gate``: ``lane_inc``         ``hyp_flight_valid[2]``         32
+``search_control``  ``u_sw_gate``: table write data,     ``sw_grant``                    34
+                    software read select
+``search_control``  ``u_take_gate``: search number,      ``take``                        17
+                    buffer
+``report_out``      ``g_slot[k]``: queue slot k,         push into slot k                61 each
+                    ``g_slot[k].entry``
+``report_out``      ``u_output_gate``: ``rpt_stored``    load of the output register     61
+``report_out``      ``u_count_gate``: ``reported``       push                            32
+``scheduler``       ``u_tune_gate``: tune beam, target,  ``pop``                         23
+                    ``next_search``
+``scheduler``       ``u_freq_gate``: ``tune_freq``       ``lookup_done`` in lookup       24
+``scheduler``       ``g_buffer[k]``: beam and number of  pop into buffer k               22 each
+                    buffer k
+``scheduler``       ``u_drop_gate``: dropped count and   ``drop``                        32
+                    last
+``config_regs``     ``u_fields_gate``: address, write    request seen in idle            52
+                    data
+``config_regs``     ``u_rdata_gate``: ``core_rdata``     register or memory answer       32
+==================  ===================================  ==============================  ====
+
+The 28 gates hold 2,723 register bits in synthesis (one bit of the select stages is constant).
+A register behind a bank gate that also has an asynchronous reset takes it at the reset's edge
+whatever the gate does, so a testbench must start such a reset with an edge, not at a value
+given in the declaration.
+

@@ -590,6 +590,54 @@ after the block reset, so a ``Q`` stuck at 1 can be seen in a capture of that re
 ``Q`` stuck at 0 cannot. The other gates of the change
 feed scan registers and are covered as any logic is.
 
+Bank clock gates (release 3.0)
+------------------------------
+
+The bank gates of release 3.0 (units manual, section Bank clock gates) change no function and no
+port of the block. The checks below show it.
+
+=============================  ===============================================================
+Check                          Claim
+=============================  ===============================================================
+``make equiv-units``           Each of ``peak_merge``, ``history``, ``search_control``,
+                               ``report_out``, ``scheduler`` and ``config_regs``, synthesized
+                               alone with ``scan_en`` held at 0, equals the same unit of the
+                               release 2.1 RTL, where its gates are enables. The top only
+                               passes ``scan_en`` on to these units.
+``make equiv``                 The synthesized netlist equals the RTL, gates in both.
+``make clock-gate-check``      Every ``sg13g2_slgcp_1`` but the root gate has its ``SCE`` on
+                               ``scan_en``, the root gate on ``test_mode``, and no
+                               ``sg13g2_lgcp_1`` is present.
+``make unit``, ``bench-sim``   The unit benches and every run of the bench pass on the RTL.
+``make bench-sim``             Every run of the bench passes on the synthesized netlist with
+with ``BENCH_NETLIST``         the kit's cell models, the gates' latches included.
+``make mutant-proofs``         The proofs of the release 2.1 draw's mutants run on the release
+                               2.1 RTL, which the gated units equal.
+=============================  ===============================================================
+
+The unit benches of ``config_regs``, ``report_out`` and ``scheduler`` start ``block_rst_n`` with
+a falling edge. A register behind a closed gate sees its asynchronous reset only at that edge,
+and a reset given as the initial value of a declaration has none.
+
+These faults were each seen failing once, on local copies that were not committed:
+
+================================================  ==========================================
+Fault                                             Result
+================================================  ==========================================
+``SCE`` of every bank gate on ``test_mode`` in    ``idle_reset`` on the netlist fails with
+the synthesized netlist                           "tune_req stays low for 64 scan_clk cycles
+                                                  with test_mode high", then the watchdog
+the same netlist, checked                         ``make clock-gate-check`` fails at the
+                                                  first gate on ``test_mode``
+the drop gate of ``scheduler`` opened also by     ``make equiv-units``: ``scheduler``
+``pop``                                           NOT-EQUIVALENT (exit 1)
+the drop gate's enable taken from the tune gate   ``make equiv``: NOT-EQUIVALENT (exit 1)
+in the netlist
+================================================  ==========================================
+
+With ``SCE`` tied low the bench's ``idle_reset`` run passes on the netlist, because the bench does
+not shift. Only the scan shift check on the layout's chains shows that fault.
+
 Capture latency check
 ---------------------
 

@@ -47,6 +47,8 @@ r22     release 2.0                  detail route  +0.235      0           +0.08
 r22     sign-off of release 2.0      extracted     +0.240      0           +0.080       --          0      2.24
 r24     release 2.1, spare cells     detail route  +0.235      0           +0.082       --          0      2.24
 r24     sign-off of release 2.1      extracted     +0.240      0           +0.080       --          0      2.24
+r25     bank clock gates in the RTL  synthesis     +0.17 est.  --          --           --          --     1.78
+r25     (release 2.1 RTL) no gates   synthesis     +0.22 est.  --          --           --          --     1.83
 ======  ===========================  ============  ==========  ==========  ===========  ==========  =====  ============
 
 The synthesis figure of r01 is the synthesis tool's own estimate of the layout. Runs r02 and r03
@@ -80,3 +82,4 @@ sign-off's 1.12 times the nominal wire capacitance; the earlier rows used the no
    r22_release
    r23_release21_function
    r24_release21_spares
+   r25_bank_gates
