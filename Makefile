@@ -279,12 +279,18 @@ EDGE_LOSS_DIR := $(BUILD)/edge-loss
 edge-loss-check: $(RTL_LIST) $(RTL_SOURCES) $(BENCH_SOURCES)
 	tests/watchdog/edge_loss.sh $(EDGE_LOSS_DIR) 8 $(SIMULATE)
 
-# proofs of the sign-off's mutants that no port can show, each also failing on a bad input
+# proofs of the sign-off's mutants that no port can show, each also failing on a bad input. They
+# run on the release 2.1 RTL of the draw, which the gated units equal (make equiv-units).
 MUTANT_PROOF_DIR := $(BUILD)/mutant-proofs
+MUTANT_RTL := $(BUILD)/mutant-release/rtl
 
 mutant-proofs:
-	tests/mutants/prove.sh $(MUTANT_PROOF_DIR)
-	tests/mutants/register_known.sh rtl/core/config_regs.sv rtl/lib/sync_bit.sv $(MUTANT_PROOF_DIR)/register-known
+	rm -rf $(BUILD)/mutant-release
+	mkdir -p $(BUILD)/mutant-release
+	git archive $(EQUIV_RELEASE) rtl | tar -x -C $(BUILD)/mutant-release
+	tests/mutants/prove.sh $(MUTANT_PROOF_DIR) $(MUTANT_RTL)
+	tests/mutants/register_known.sh $(MUTANT_RTL)/core/config_regs.sv $(MUTANT_RTL)/lib/sync_bit.sv \
+	    $(MUTANT_PROOF_DIR)/register-known
 
 # the project's own checks, each seen failing on its bad cases
 check-tests:
@@ -529,7 +535,7 @@ handoff-check-tests: handoff-views
 	    tests/handoff_check_test.sh env $(call pnr_run,/dev/null,)
 
 # the flow through detailed routing, its checks, and equivalence of the routed netlist
-ci: model unit check-tests bench bench-sim edge-loss-check mutant-proofs outline-check synth place early layout-check floorplan-check \
+ci: model unit check-tests bench bench-sim edge-loss-check mutant-proofs equiv-units outline-check synth place early layout-check floorplan-check \
     slack-check route route-slack-check gds handoff handoff-check-tests topmetal2-check clock-check latency-check
 	$(MAKE) scan-check reset-check clock-gate-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_LAYOUT).v
