@@ -316,12 +316,19 @@ LANE_PROOF_DIR := $(BUILD)/lane-proof
 lane-proof:
 	tests/unit/lane/prove.sh $(LANE_PROOF_DIR)
 
-# proofs of the sign-off's mutants that no port can show, each also failing on a bad input
+# proofs of the sign-off's mutants that no port can show, each also failing on a bad input. Those of
+# the earlier draws run on release 2.1's RTL, whose lines they name and which the gated units
+# equal (make equiv-units), those of the release 3.0 draw on the head's.
 MUTANT_PROOF_DIR := $(BUILD)/mutant-proofs
+MUTANT_RTL := $(BUILD)/mutant-release/rtl
 
 mutant-proofs:
-	tests/mutants/prove.sh $(MUTANT_PROOF_DIR)
-	tests/mutants/register_known.sh rtl/core/config_regs.sv rtl/lib/sync_bit.sv $(MUTANT_PROOF_DIR)/register-known
+	rm -rf $(BUILD)/mutant-release
+	mkdir -p $(BUILD)/mutant-release
+	git archive $(EQUIV_RELEASE) rtl | tar -x -C $(BUILD)/mutant-release
+	tests/mutants/prove.sh $(MUTANT_PROOF_DIR) $(MUTANT_RTL)
+	tests/mutants/register_known.sh $(MUTANT_RTL)/core/config_regs.sv $(MUTANT_RTL)/lib/sync_bit.sv \
+	    $(MUTANT_PROOF_DIR)/register-known
 
 # the project's own checks, each seen failing on its bad cases
 check-tests:
@@ -583,7 +590,8 @@ handoff-check-tests: handoff-views
 	    tests/handoff_check_test.sh env $(call pnr_run,/dev/null,)
 
 # the flow through detailed routing, its checks, and equivalence of the routed netlist
-ci: model unit lane-check lane-proof check-tests bench bench-sim edge-loss-check mutant-proofs outline-check synth place early layout-check floorplan-check \
+ci: model unit lane-check lane-proof check-tests bench bench-sim edge-loss-check mutant-proofs equiv-units outline-check synth place \
+    early layout-check floorplan-check \
     slack-check route route-slack-check gds handoff handoff-check-tests topmetal2-check clock-check latency-check
 	$(MAKE) scan-check reset-check clock-gate-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_LAYOUT).v

@@ -1,35 +1,49 @@
 #!/usr/bin/env bash
-# Argument: WORK. Proves mutant 111 of the sign-off draw equal to the RTL at the ports of
-# search_control, under the bridge's hold of its write data, and proves that config_regs gives
-# that hold. Proves mutant 94 (smp_first never reset) equal to the RTL at the capture reader's
-# ports save smp_first, which differs only before the first clock edge after a reset, while
-# smp_valid is 0, and proves that the lanes read smp_first only with smp_valid and the search
-# control only in SEARCH_RUN. Each proof also runs on a bad input and must fail there.
+# Arguments: WORK and the RTL folder of release 2.1. Proves mutant 111 of the release 2.0 draw
+# equal to release 2.1's RTL at the ports of search_control, under the bridge's hold of its write
+# data, and proves that config_regs gives that hold; the units that gained gates in release 3.0
+# equal release 2.1's (make equiv-units). Proves mutant 94 of the release 3.0 draw (smp_first
+# never reset) equal to the RTL at the capture reader's ports save smp_first, which differs only
+# before the first clock edge after a reset, while smp_valid is 0, and proves that the lanes read
+# smp_first only with smp_valid and the search control only in SEARCH_RUN. Each proof also runs on
+# a bad input and must fail there.
 set -u
 cd "$(dirname "$0")/../.."
 
-if (($# != 1)); then
-    echo "FAIL usage: $0 WORK"
+if (($# != 2)); then
+    echo "FAIL usage: $0 WORK RELEASE_RTL"
     exit 1
 fi
-work=$1
-rm -rf "$work" && mkdir -p "$work" || { echo "FAIL cannot make $work"; exit 1; }
-cp rtl/core/search_control.sv rtl/core/sw_port_arbiter.sv rtl/core/config_regs.sv rtl/lib/sync_bit.sv \
-    rtl/lib/sram_1p_256x32.sv rtl/lib/sram_1p_512x64.sv rtl/core/capture_reader.sv rtl/core/lane.sv \
-    rtl/core/nco.sv rtl/core/rotator.sv rtl/core/correlator.sv rtl/core/sincos_table.sv rtl/lib/clock_gate.sv \
-    tests/mutants/*.sv tests/mutants/*.sby "$work" \
+top=$1
+release=$2
+rm -rf "$top" && mkdir -p "$top/release" "$top/head" || { echo "FAIL cannot make $top"; exit 1; }
+[[ -f $release/core/search_control.sv ]] || { echo "FAIL no release RTL in $release"; exit 1; }
+cp $release/core/search_control.sv $release/core/sw_port_arbiter.sv $release/core/config_regs.sv \
+    $release/lib/sync_bit.sv $release/lib/sram_1p_256x32.sv $release/lib/sram_1p_512x64.sv \
+    tests/mutants/*.sv tests/mutants/*.sby "$top/release" \
+    || { echo "FAIL cannot copy the release sources"; exit 1; }
+cp rtl/core/search_control.sv rtl/core/sw_port_arbiter.sv rtl/lib/sync_bit.sv rtl/lib/sram_1p_256x32.sv \
+    rtl/lib/sram_1p_512x64.sv rtl/core/capture_reader.sv rtl/core/lane.sv rtl/core/nco.sv rtl/core/rotator.sv \
+    rtl/core/correlator.sv rtl/core/sincos_table.sv rtl/lib/clock_gate.sv \
+    tests/mutants/*.sv tests/mutants/*.sby "$top/head" \
     || { echo "FAIL cannot copy the sources"; exit 1; }
 
+# the proofs of the earlier draws on release 2.1's RTL, whose lines they name
+work=$top/release
+
 # mutant 111: table_wdata loaded when the software port is not granted
-python3 tests/mutants/mutate.py rtl/core/search_control.sv "$work/search_control_mutant.sv" \
+python3 tests/mutants/mutate.py $release/core/search_control.sv "$work/search_control_mutant.sv" \
     --module search_control_mutant \
     --change 415 "if (sw_grant) begin" "if (!sw_grant) begin table_wdata <= sw_wdata; end if (sw_grant) begin" \
     --change 416 "table_wdata <= sw_wdata;" "" || { echo "FAIL mutant 111 not written"; exit 1; }
 
 # bad input of the bridge proof: the access fields loaded whenever the request is seen
-python3 tests/mutants/mutate.py rtl/core/config_regs.sv "$work/config_regs_loaded.sv" --module config_regs \
+python3 tests/mutants/mutate.py $release/core/config_regs.sv "$work/config_regs_loaded.sv" --module config_regs \
     --change 196 "(bridge_step == BRIDGE_IDLE) && req_sync" "req_sync" \
     || { echo "FAIL bad bridge not written"; exit 1; }
+
+# the proofs of the release 3.0 draw on the head's RTL
+work=$top/head
 
 # mutant 94: smp_first loaded every clock and never reset
 python3 tests/mutants/mutate.py rtl/core/capture_reader.sv "$work/capture_reader_mutant.sv" \
@@ -49,13 +63,15 @@ python3 tests/mutants/mutate.py rtl/core/capture_reader.sv "$work/capture_reader
 python3 tests/mutants/mutate.py rtl/core/lane.sv "$work/lane_ungated.sv" --module lane \
     --change 60 "smp_valid && smp_first" "smp_first" || { echo "FAIL bad lane not written"; exit 1; }
 python3 tests/mutants/mutate.py rtl/core/search_control.sv "$work/search_control_ungated.sv" --module search_control \
-    --change 220 "(search_state == SEARCH_RUN) & smp_first" "smp_first" \
+    --change 234 "(search_state == SEARCH_RUN) & smp_first" "smp_first" \
     || { echo "FAIL bad search control not written"; exit 1; }
 
 passed=0
 failed=0
 
 expect() {
+    local work=$top/$1
+    shift
     local config=$1 task=$2 status=$3
     local log=$work/${config}_$task.log
     (cd "$work" && timeout 600 sby -f "$config.sby" "$task") > "$log" 2>&1
@@ -70,10 +86,11 @@ expect() {
 }
 
 # the masked wrapper's input net is the one allowed to differ
-printf 'u_lane.smp_first\nu_search_control.smp_first\n' > "$work/first_blacklist"
+printf 'u_lane.smp_first\nu_search_control.smp_first\n' > "$top/head/first_blacklist"
 
 # register by register from any common state, so the masked input is never read
 equal() {
+    local work=$top/head
     local name=$1 status=$2 read=$3
     local log=$work/$name.log
     (cd "$work" && timeout 600 yosys -p "$read; proc; memory; async2sync; setattr -mod -unset top; flatten; \
@@ -100,7 +117,7 @@ lane_read="read_slang --top lane_plain --top lane_masked --ignore-assertions $la
 
 search_read() {
     echo "read_verilog -sv -lib sram_1p_256x32.sv sram_1p_512x64.sv; \
-        read_slang --top search_control --ignore-assertions sw_port_arbiter.sv $1; proc; \
+        read_slang --top search_control --ignore-assertions sw_port_arbiter.sv clock_gate_cell.sv clock_gate.sv $1; proc; \
         expose -input search_control/w:uw_rdata search_control/w:hyp_rdata; delete t:sram_1p_*; \
         expose search_control/w:uw_enable search_control/w:uw_write search_control/w:uw_address \
         search_control/w:hyp_enable search_control/w:hyp_write search_control/w:hyp_address \
@@ -108,12 +125,12 @@ search_read() {
         read_verilog -sv search_first.sv"
 }
 
-expect table_wdata proof PASS
-expect table_wdata free_wdata FAIL
-expect bridge_fields proof PASS
-expect bridge_fields loaded FAIL
-expect smp_first_reset proof PASS
-expect smp_first_reset unloaded FAIL
+expect release table_wdata proof PASS
+expect release table_wdata free_wdata FAIL
+expect release bridge_fields proof PASS
+expect release bridge_fields loaded FAIL
+expect head smp_first_reset proof PASS
+expect head smp_first_reset unloaded FAIL
 equal lane_first equal "$lane_read lane.sv lane_first.sv"
 equal lane_ungated different "$lane_read lane_ungated.sv lane_first.sv"
 equal search_first equal "$(search_read search_control.sv)"
