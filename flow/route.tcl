@@ -17,6 +17,30 @@ set stage_start [clock seconds]
 detailed_route -output_drc $out_dir/reports/route_drc.rpt
 puts "detailed_route: [expr { [clock seconds] - $stage_start }] s"
 
+# Nets routed again, each named with its driver in flow/reroute_nets. The sign-off's extraction
+# found a net of this netlist split in two although the router and the GDS join it; routed once
+# more with every other wire in place, it extracts whole. A listed net that is missing or has
+# another driver belongs to another netlist and stops the stage.
+set reroute {}
+set listing [open flow/reroute_nets]
+foreach line [split [read $listing] \n] {
+    if { [string trim $line] eq "" || [string match "#*" [string trim $line]] } {
+        continue
+    }
+    lassign $line name driver
+    set net [[ord::get_db_block] findNet $name]
+    if { $net eq "NULL" || [$net getFirstOutput] eq "NULL" || [[[$net getFirstOutput] getInst] getName] ne $driver } {
+        error "flow/reroute_nets: no net $name driven by $driver in this netlist"
+    }
+    odb::dbWire_destroy [$net getWire]
+    lappend reroute $name
+}
+close $listing
+if { [llength $reroute] > 0 } {
+    detailed_route -output_drc $out_dir/reports/route_drc.rpt -first_nets $reroute
+    puts "routed again: [join $reroute {, }]"
+}
+
 write_db $out_dir/route.odb
 write_def $out_dir/route.def
 
