@@ -375,10 +375,10 @@ and the release 2.1 sign-off.
        gate on the mux output. The floorplan stage places it on the root gate's spot and the
        tree stage skips it, so its registers arrive about 1 ns early.
      - major
-     - Synthesis gates no register of ``u_clock_reset`` and ``u_stop_control``. The floorplan
-       and tree stages find every gate by tracing from the root muxes and stop on one that is
-       neither the root gate nor a lane or bank gate behind it.
-     - The floorplan and tree stages of r25 (root 1, lane 8, bank 186); ``clock-gate-check``.
+     - Synthesis infers no gate: every gate stands in the RTL, none in ``u_clock_reset`` and
+       ``u_stop_control``. The floorplan and tree stages find every gate by tracing from the root
+       muxes and stop on one that is neither the root gate nor a lane or bank gate behind it.
+     - The floorplan and tree stages of r25 (root 1, lane 8, bank 25); ``clock-gate-check``.
    * - F4
      - A proof at a lane's free ports finds a difference at once: a pass that starts without
        ``smp_first`` after ``fill`` reached 32, which the capture reader never sends.

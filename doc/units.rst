@@ -351,8 +351,10 @@ Behind the root gate, every bank of a core unit outside the lanes that loads on 
 holds at least 16 register bits has a ``clock_gate`` of its own in its unit. The gate passes the
 edge on which the bank would have loaded and holds the others, so the bank's registers load
 with no enable multiplexer. Each gate takes ``scan_en`` as ``test_enable``, which every unit
-below has as an input from the top port. The lanes, ``clock_reset``, ``stop_control`` and the
-sample and fabric units have no bank gates.
+below has as an input from the top port. The lanes, ``history``, ``clock_reset``,
+``stop_control`` and the sample and fabric units have no bank gates. The history unit's banks
+keep their enables, because behind gates its registers at the east edge became the latest sinks
+of the core tree and took the scan clock's insertion over its limit.
 
 ==================  ===================================  ==============================  ====
 Unit                Gate                                 Enable                          Bits
@@ -365,11 +367,6 @@ Unit                Gate                                 Enable                 
                                                          better or a first pass
 ``peak_merge``      ``u_best_gate``: ``best_beam``,      ``stage_event[4]``              22
                     ``best_search``
-``history``         ``u_best_gate``: the merged best     ``best_valid`` in idle          100
-``history``         ``u_filter_gate``: ``partial``,      a state return or a filter      387
-                    ``carries``, ``carry``               step
-``history``         ``u_count_gate``: ``new_count``,     a count return                  51
-                    ``first_update``
 ``search_control``  ``g_word[0]``, ``g_word[1]``:        beam table word 0, word 1       32, 32
                     taps
 ``search_control``  ``g_word[2]``: window and counts     beam table word 2               31

@@ -599,8 +599,8 @@ port of the block. The checks below show it.
 =============================  ===============================================================
 Check                          Claim
 =============================  ===============================================================
-``make equiv-units``           Each of ``peak_merge``, ``history``, ``search_control``,
-                               ``report_out``, ``scheduler`` and ``config_regs``, synthesized
+``make equiv-units``           Each of ``peak_merge``, ``search_control``, ``report_out``,
+                               ``scheduler`` and ``config_regs``, synthesized
                                alone with ``scan_en`` held at 0, equals the same unit of the
                                release 2.1 RTL, where its gates are enables. The top only
                                passes ``scan_en`` on to these units.
@@ -611,8 +611,9 @@ Check                          Claim
 ``make unit``, ``bench-sim``   The unit benches and every run of the bench pass on the RTL.
 ``make bench-sim``             Every run of the bench passes on the synthesized netlist with
 with ``BENCH_NETLIST``         the kit's cell models, the gates' latches included.
-``make mutant-proofs``         The proofs of the release 2.1 draw's mutants run on the release
-                               2.1 RTL, which the gated units equal.
+``make mutant-proofs``         The proofs of the earlier draws' mutants run on the release 2.1
+                               RTL, which the gated units equal, and those of the release 3.0
+                               draw on the head's RTL.
 =============================  ===============================================================
 
 The unit benches of ``config_regs``, ``report_out`` and ``scheduler`` start ``block_rst_n`` with

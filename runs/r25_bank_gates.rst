@@ -3,9 +3,10 @@ r25: Clock gates of the register banks
 
 Release 3.0 stops the clock of the core register banks outside the lanes while they hold. Most
 of them load a few cycles in a thousand, yet each register costs about 6 uW at 128 MHz when it
-holds. Run r25 puts 28 clock gates behind the root gate, with the function, ports and pin order
-of release 2.1 (commit 7ddee6a). The lanes are gated apart, and layout was not run. All figures
-are for 8 lanes.
+holds. The first build of run r25 put 28 clock gates behind the root gate, with the function,
+ports and pin order of release 2.1 (commit 7ddee6a), before any layout; the layout then took the
+three gates of the history unit out again (section Layout). The lanes are gated apart. All
+figures are for 8 lanes.
 
 Synthesis gates first
 ---------------------
@@ -129,13 +130,18 @@ A first draw found two more. A redundant idle test in the tune gate's enable sur
 gate now takes ``pop`` alone, which holds that test. The three report slots, read as a memory,
 kept the prover from modelling the design, so no survivor was tried for equivalence.
 
-Not checked
------------
+Layout
+------
 
-Layout was not run. The clock tree behind the gates, the enable timing of each gate against its
-place in the tree, and scan shift through the gates are therefore open. The spare flip-flops take
-the core clock net that most core registers use (``flow/spares.tcl``). With the bank gates alone
-this is still the root gate's output, but with a gate for each lane a lane's gated clock would
-take more registers, and the spares would follow it. The search path check of
-``tests/unit/ctrl_a`` fails with 252 report mismatches on both the release 2.1 RTL and the gated
-RTL, with the same output, so it shows no change.
+Laid out with the lane gates, the 28 bank gates put the history registers at the east edge, two
+gates deep, last in the core tree: the scan clock's insertion was 2.806 ns on the route stage's
+extraction, against 2.7. Without the history unit's three gates (538 bits) it was 2.684 ns, and
+with the core mux's scan input taken straight from the pin 2.551 ns. Release 3.0 therefore has 25
+bank gates on 2,185 bits, and the history unit keeps release 2.1's RTL. ``make equiv-units``
+proves the five gated units. The clock tree, the gates' enable timing, scan shift through the
+gates and the sign-off are recorded with the release (r25, release 3.0).
+
+The spare flip-flops take their clock by rule, the root gate's output or a root mux's, and no
+lane's or bank's gate. The search path check of ``tests/unit/ctrl_a``, which no target runs,
+reports 252 mismatches on both the release 2.1 RTL and the gated RTL, with the same output, so
+it shows no change; it stays a listed miss.
