@@ -735,7 +735,7 @@ must fail, or the script fails.
        ``sw_req_search`` high
      - task ``loaded``, the access fields loaded whenever the request is seen: fails at step 5
    * - ``smp_first_reset.sby``
-     - ``capture_reader`` with mutant 94 of the release 3.0 draw (``smp_first`` never reset)
+     - ``capture_reader`` with mutant 95 of the release 3.0 draw (``smp_first`` never reset)
        equals the RTL at every other output, and at ``smp_first`` whenever ``smp_valid`` is high
        and from the first clock edge after the reset, from any start of the mutant's
        ``smp_first``
@@ -750,11 +750,11 @@ must fail, or the script fails.
      - ``search_ungated``, the pass load without the run step: 1 net unproved
 
 ``make mutant-proofs`` also runs ``tests/mutants/register_known.sh``, which proves mutant 3 of
-the release 2.1 draw (bit 0 of the register offset held at 0 in the decode of known offsets)
+the release 2.1 draw, mutant 28 of the release 3.0 draw, (bit 0 of the register offset held at 0 in the decode of known offsets)
 equal at the ports of ``config_regs`` with Yosys's equivalence check, and the release 2.0
 decode, which ends at ID, different there.
 
-Mutant 94 differs at the reader's ``smp_first`` only while the core reset is asserted and up to
+Mutant 95 differs at the reader's ``smp_first`` only while the core reset is asserted and up to
 the first clock edge after it, when ``smp_valid`` is low and ``search_control`` is in its idle
 step, since the same reset and clock hold both. The three proofs together show that it changes
 no port of the block. That ``search_control`` leaves its idle step only on a clock edge rests on
@@ -920,8 +920,9 @@ Change                        Shown by
 lane gates                    the lane's proof against release 2.1's lane under the reader's
                               protocol, and the side-by-side bench with its idle edge count
                               (section Lane clock gate); the protocol assertions in every run
-bank gates of synthesis       the equivalence check of the routed netlist with the RTL, given
-                              synthesis's hints, and the sign-off's equivalence and RTL checks
+bank gates                    ``make equiv-units``: each gated unit equals release 2.1's,
+                              with its gates read as enables; ``make equiv``: the routed netlist
+                              equals the RTL (section Bank clock gates)
 test enables                  ``make clock-gate-check``: every lane and bank gate takes
                               ``scan_en``, the root gate ``test_mode``; seen failing on four bad
                               netlists in ``make check-tests``
@@ -930,10 +931,11 @@ scan through the gates        the scan shift check through all 16 chains of the 
 ============================  ===============================================================
 
 The sign-off drew its mutants from the gated RTL: 29 of 30 were caught in all, 17 of 20 among
-the control mutants, and two more were proved equal by the sign-off itself. The survivors are
-mutant 3 (proved equal by ``make mutant-proofs``), 90 and 100 (design review, case E5) and 94,
-which ``make mutant-proofs`` proves to change no port (section Mutant proofs). No mutant of the
-draw holds a gate open longer. Such a mutant changes no port, so the sign-off's bench would
-miss it; the lane bench's count of gated edges while idle catches it for the lanes, and no
-check catches it for a bank gate of synthesis, whose enable is synthesis's own.
-
+the control mutants. The survivors are mutant 28 (mutant 3 of the release 2.1 draw, proved equal
+by ``make mutant-proofs``), 90 and 100 (design review, case E5) and 95, which ``make
+mutant-proofs`` proves to change no port (section Mutant proofs). No mutant of the draw holds a
+gate open longer. Such a mutant changes no port, so the sign-off's bench would miss it; the lane
+bench's count of gated edges while idle catches it for the lanes. For a bank gate ``make
+equiv-units`` catches one wherever the extra edges load a value that release 2.1's unit does not,
+as it did for the drop gate of ``scheduler`` opened also by ``pop``; one whose extra edges load
+only the value held is caught by no check.

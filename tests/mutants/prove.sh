@@ -2,7 +2,7 @@
 # Arguments: WORK and the RTL folder of release 2.1. Proves mutant 111 of the release 2.0 draw
 # equal to release 2.1's RTL at the ports of search_control, under the bridge's hold of its write
 # data, and proves that config_regs gives that hold; the units that gained gates in release 3.0
-# equal release 2.1's (make equiv-units). Proves mutant 94 of the release 3.0 draw (smp_first
+# equal release 2.1's (make equiv-units). Proves mutant 95 of the release 3.0 draw (smp_first
 # never reset) equal to the RTL at the capture reader's ports save smp_first, which differs only
 # before the first clock edge after a reset, while smp_valid is 0, and proves that the lanes read
 # smp_first only with smp_valid and the search control only in SEARCH_RUN. Each proof also runs on
@@ -45,12 +45,12 @@ python3 tests/mutants/mutate.py $release/core/config_regs.sv "$work/config_regs_
 # the proofs of the release 3.0 draw on the head's RTL
 work=$top/head
 
-# mutant 94: smp_first loaded every clock and never reset
+# mutant 95: smp_first loaded every clock and never reset
 python3 tests/mutants/mutate.py rtl/core/capture_reader.sv "$work/capture_reader_mutant.sv" \
     --module capture_reader_mutant \
     --change 140 "smp_first <= 1'b0;" "" --change 149 "smp_first <= near_first;" "" \
     --change 158 "smp_q <= near_word[15:0];" "smp_q <= near_word[15:0]; smp_first <= near_first;" \
-    || { echo "FAIL mutant 94 not written"; exit 1; }
+    || { echo "FAIL mutant 95 not written"; exit 1; }
 
 # bad input of the reset proof: smp_first never reset and never loaded
 python3 tests/mutants/mutate.py rtl/core/capture_reader.sv "$work/capture_reader_unloaded.sv" \
