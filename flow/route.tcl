@@ -18,9 +18,10 @@ detailed_route -output_drc $out_dir/reports/route_drc.rpt
 puts "detailed_route: [expr { [clock seconds] - $stage_start }] s"
 
 # Nets routed again, each named with its driver in flow/reroute_nets. The sign-off's extraction
-# found a net of this netlist split in two although the router and the GDS join it; routed once
-# more with every other wire in place, it extracts whole. A listed net that is missing or has
-# another driver belongs to another netlist and stops the stage.
+# found a net of this netlist split in two although the router and the GDS join it. Routed once
+# more with every other wire in place and without timing, it takes another way and extracts whole;
+# routed with timing, or with another seed, it took the same way again. A listed net that is
+# missing or has another driver belongs to another netlist and stops the stage.
 set reroute {}
 set listing [open flow/reroute_nets]
 foreach line [split [read $listing] \n] {
@@ -37,7 +38,7 @@ foreach line [split [read $listing] \n] {
 }
 close $listing
 if { [llength $reroute] > 0 } {
-    detailed_route -output_drc $out_dir/reports/route_drc.rpt -first_nets $reroute
+    detailed_route -output_drc $out_dir/reports/route_drc.rpt -first_nets $reroute -no_timing
     puts "routed again: [join $reroute {, }]"
 }
 
