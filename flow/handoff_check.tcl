@@ -35,11 +35,17 @@ proc write_slacks { file_name } {
             foreach path_end [find_timing_paths -path_group [list $group] -path_delay $side \
                     -group_path_count [expr { [dict size $outputs] + 1 }] -endpoint_path_count 1] {
                 set slack [get_property $path_end slack]
-                set where [expr { [dict exists $outputs [get_full_name [get_property $path_end endpoint]]] \
-                    ? "outputs" : "inside" }]
-                if { $worst($where) eq "" || $slack < $worst($where) } {
-                    set worst($where) $slack
+                if { [dict exists $outputs [get_full_name [get_property $path_end endpoint]]] } {
+                    continue
                 }
+                if { $worst(inside) eq "" || $slack < $worst(inside) } {
+                    set worst(inside) $slack
+                }
+            }
+            # the outputs by a search of their own, since inside ends can outnumber them at the top
+            foreach path_end [find_timing_paths -to [all_outputs] -path_group [list $group] -path_delay $side \
+                    -group_path_count 1] {
+                set worst(outputs) [get_property $path_end slack]
             }
             set worst(inputs) ""
             foreach path_end [find_timing_paths -from [all_inputs] -path_group [list $group] -path_delay $side \
