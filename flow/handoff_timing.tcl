@@ -24,9 +24,15 @@ set_propagated_clock [all_clocks]
 write_timing_model -library_name $view -cell_name $design_top $handoff_dir/$view.lib
 
 # Each reference pin is resolved to its clock arrival at this corner. An input takes the late
-# arrival for -max and the early one for -min, exactly as the timer does. An output takes the mean
-# of the two, because the timer credits the clock path that the reference shares with each launch,
-# which no single number can carry.
+# arrival for -max and the early one for -min, exactly as the timer does. An output takes the
+# arrival that the timer gives the reference for that port's worst path, since the timer credits
+# the clock path that the reference shares with the launch. The mean of early and late, which
+# stands for that credit, was 0.11 ns off behind the gated tree, where a port of the sample branch
+# shares only the scan pin with a lane register's path.
+proc port_required { port side } {
+    set path_end [lindex [find_timing_paths -to [get_ports $port] -path_delay $side -group_path_count 1] 0]
+    return [expr { $path_end eq "" ? "" : [get_property $path_end required] }]
+}
 set raw_sdc $handoff_dir/$view.raw.sdc
 write_sdc -digits 6 $raw_sdc
 set input [open $raw_sdc]
@@ -57,6 +63,18 @@ while { [gets $input line] >= 0 } {
         if { $direction eq "output" } {
             set which mean
             set arrival [expr { ($early + $late) / 2.0 }]
+            # the mean put in place of the reference moves the port's required time by as much as
+            # it differs from the arrival that the timer used
+            if { [regexp {get_ports \{([^\}]+)\}} $rest -> port] } {
+                set with_reference [port_required $port $side]
+                set words_here [regsub -all -- { -(min|max|add_delay)( |$)} " $middle " " "]
+                eval [list $command [expr { $value - $arrival }]] $words_here -$side $rest
+                set with_mean [port_required $port $side]
+                if { $with_reference ne "" && $with_mean ne "" } {
+                    set which "port $port"
+                    set arrival [expr { $arrival + $with_reference - $with_mean }]
+                }
+            }
         } else {
             set which [expr { $side eq "max" ? "late" : "early" }]
             set arrival [set $which]
