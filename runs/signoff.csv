@@ -1,18 +1,18 @@
 name,figure,value
 ortler_nbm,bench_search_cycles,2159
-ortler_nbm,cell_area_um2,2.23617e+06
+ortler_nbm,cell_area_um2,2.23487e+06
 ortler_nbm,core_area_um2,5.8254e+06
 ortler_nbm,die_area_um2,6.03728e+06
 ortler_nbm,excepted_endpoints,504
 ortler_nbm,exceptions,15
-ortler_nbm,hold_slack_ns,0.070178
+ortler_nbm,hold_slack_ns,0.058665
 ortler_nbm,max_delays_ns,7.8125
 ortler_nbm,period_ns,7.8125
-ortler_nbm,power_mw,81.8553
-ortler_nbm,setup_slack_ns,0.165947
-ortler_nbm,synth_cells,117312
-ortler_nbm,timed_endpoints,69025
-ortler_nbm,wire_length_um,7.8549e+06
+ortler_nbm,power_mw,76.7668
+ortler_nbm,setup_slack_ns,0.265223
+ortler_nbm,synth_cells,115475
+ortler_nbm,timed_endpoints,68611
+ortler_nbm,wire_length_um,8.06979e+06
 ortler_nbm-eco,bench_search_cycles,2159
 ortler_nbm-eco,cell_area_um2,2.23944e+06
 ortler_nbm-eco,core_area_um2,5.8254e+06
