@@ -8,15 +8,15 @@ specification.
 Changes in release 3.0
 ----------------------
 
-Release 3.0 draws 81.86 mW on the sign-off's workload at the typical corner, against release
+Release 3.0 draws 76.77 mW on the sign-off's workload at the typical corner, against release
 2.1's 174.87 mW, by fine clock gating (run r25). Its function, ports, pin edges and order,
 SRAMs, die and register map are those of release 2.1, and driver code for release 2.1 runs
 unchanged. ``REVISION`` still reads 0x0000_0201, because it names the programming model, which
 release 3.0 keeps. The layout was made again from the gated netlist on the release 2.0 outline
 and floorplan.
 
-The block has 195 clock gates, all of them the kit's ``sg13g2_slgcp_1``, which has a test
-enable:
+The block has 34 clock gates, all of them the kit's ``sg13g2_slgcp_1``, which has a test
+enable, and all written in the RTL:
 
 ======================  =====  ==========================  ================================  ==============
 Gate                    Count  Instances                   Clocks                            Test enable
@@ -26,10 +26,11 @@ core root gate          1      ``u_clock_reset``           every core register b
 lane gate               8      ``g_lane[N].u_lane``        a lane's datapath, 1,460          ``scan_en``
                                ``.u_clock_gate.u_gate``    registers, from its table load
                                                            through its last result
-bank gate               186    ``clockgate$_N``            up to 8 registers of a bank of    ``scan_en``
-                                                           ``u_peak_merge`` (117 gates) or
-                                                           ``u_history`` (69 gates) that
-                                                           loads on an enable
+bank gate               25     ``u_UNIT.*.u_gate`` in      a bank of 17 to 600 registers     ``scan_en``
+                               peak merge (7), search      that loads on one enable
+                               control (6), report
+                               output (5), scheduler (5)
+                               and configuration (2)
 ======================  =====  ==========================  ================================  ==============
 
 For the chip's test team: in shift mode ``scan_en`` is high, so every lane and bank gate is
@@ -43,12 +44,14 @@ For the chip's clock team: the gates are nodes of the ``core_clk`` tree. The roo
 eight lane gates sit in the channel between the second and third lane columns, and each lane's
 subtree, its way into the lane included, lies behind its gate. The bank gates sit beside their
 registers. Every sink behind a gate is balanced with the free ones. On the sign-off's
-parasitics at the slow corner the core tree takes 2.451 ns from the pin at most with 0.280 ns
-of skew, and ``scan_clk`` 2.639 ns in shift mode (release 2.1: 1.882 and 2.072 ns). The mean
-arrival at the report registers is 2.271 ns, against 1.7 ns before, so the chip's tree must
-balance the report and AHB neighbors with the new mean. The worst enable slack of the gates is
-+2.725 ns for setup at the slow corner and +0.294 ns for hold at the fast corner
-(``make gate-paths``).
+parasitics at the slow corner the core tree takes 2.472 ns from the pin at most with 0.278 ns
+of skew, and ``scan_clk`` 2.545 ns in shift mode (release 2.1: 1.882 and 2.072 ns). The core
+mux now takes ``scan_clk`` from its pin without a buffer, so the pin drives the mux and the two
+buffers towards the sample and fabric muxes. The mean arrival of ``core_clk`` at the port
+registers is 2.303 ns, against 1.711 ns before, so the chip's tree must balance the report
+neighbor with the new mean. The worst enable slack of the gates is +1.402 ns for setup at the
+slow corner and +0.364 ns for hold at the fast corner (``make gate-paths``). The enable of the
+report output's gate comes from ``rpt_ready`` within its port budget.
 
 Identifying the release
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -154,9 +154,10 @@ delayed to match the gate and the gated tree, so that the core domain's skew and
 port-register rule hold for them too. From release 3.0 further gates stand behind the root gate
 (section Clock gating).
 
-Behind the root gate, 28 bank gates stop the clock of the core banks that load on an enable,
-2,723 register bits of ``peak_merge``, ``history``, ``search_control``, ``report_out``,
-``scheduler`` and ``config_regs`` (units manual, section Bank clock gates). A register costs
+Behind the root gate, 25 bank gates stop the clock of the core banks that load on an enable,
+2,185 register bits of ``peak_merge``, ``search_control``, ``report_out``, ``scheduler`` and
+``config_regs`` (units manual, section Bank clock gates). The history unit's banks stay on
+enables: behind gates its registers at the east edge became the latest sinks of the tree. A register costs
 about 6 uW clocked at 128 MHz even when its data hold, and the leaf of the core tree about
 1.8 uW more, while a ``sg13g2_slgcp_1`` costs about 4 uW. A gate therefore pays for itself from
 one register on. Only banks of at least 16 bits get one, so that the tree gains no branch for a
@@ -757,7 +758,8 @@ Clock gating
 ------------
 
 Release 3.0 takes the power of the budget above with three kinds of gate, all the kit's
-``sg13g2_slgcp_1``, the gate with a test enable:
+``sg13g2_slgcp_1``, the gate with a test enable, and all written in the RTL behind the
+``clock_gate`` wrapper:
 
 =============  =====  ===================================  ==========================================
 Gate           Count  Registers behind it                  Enable
@@ -765,8 +767,9 @@ Gate           Count  Registers behind it                  Enable
 root gate      1      every core register and SRAM         the stop control, test enable ``test_mode``
 lane gate      8      a lane's datapath, 1,460 each        a table load, a valid sample, or the drain
                                                            flag, test enable ``scan_en``
-bank gate      186    up to 8 of a bank in peak merge or   the bank's load enable, inferred by
-                      history                              synthesis, test enable ``scan_en``
+bank gate      25     a bank of 17 to 600 in peak merge,   the bank's load enable, test enable
+                      search control, report output,       ``scan_en``
+                      scheduler and configuration
 =============  =====  ===================================  ==========================================
 
 Lanes. Each lane's NCO, rotator, correlator line, squares, metric, peak select and result
@@ -780,13 +783,12 @@ leaves the lane is unchanged, because every pass begins with a first sample afte
 and its samples follow each other without a gap; the lane asserts that protocol (verification
 chapter, section Release 3.0).
 
-Banks. Synthesis turns the load enables of 16 bits or more into gates, with at most 8 registers
-behind each, the cell's fanout limit. A gate of 30.8 um2 stands for the enable multiplexers of
-its registers and stops their clock pins whenever the bank does not load, which in peak merge and
-history is in more than 97% of the workload's cycles. Synthesis ties the inferred gates' test
-pin, and a checked netlist step moves it to ``scan_en``. The clock, reset and stop control,
-the lanes and the sample and fabric domains are left out of synthesis's gating: the first run
-on the ungated core branch, and the others have their own gates or too few registers.
+Banks. A bank of at least 16 bits that loads on one enable has its own gate, with that enable
+(section Clocks and modes above, and the units manual, section Bank clock gates). Synthesis's own
+clock gating is left off: it took only the enables of peak merge and history, since it refuses an
+enable from a register whose reset is ORed with ``test_mode``, and the equivalence check found no
+proof for the netlist with its gates. The history unit keeps its enables, because its registers
+at the east edge, behind gates, became the latest sinks of the tree.
 
 Test. Every gate but the root gate takes ``scan_en`` as test enable, so that all are open in
 ``shift``, while with ``test_mode`` high and ``scan_en`` low (the scan-clock phase of
@@ -801,12 +803,12 @@ gates against the free ones. The tree stage then compares each gate's sinks with
 its domain's gated sinks, delays a subtree that comes early and stops on one beyond 0.15 ns, and
 every stage stops on a gate that is neither the root gate nor a lane or bank gate behind it.
 Spare flip-flops take the root gate's output, or a root mux's output in the other domains, by
-rule, and never a lane's or a bank's gate. The read registers of the core SRAMs arrive with
-their SRAM's clock pin rather than 0.05 ns after it, which keeps the scan clock's insertion
-below 2.7 ns behind the deeper tree.
+rule, and never a lane's or a bank's gate. Behind the gates the tree is deeper, so two margins
+of the scan clock's insertion were given up: the read registers of the core SRAMs arrive with
+their SRAM's clock pin rather than 0.05 ns after it, and the core mux takes ``scan_clk``
+straight from the pin 60 um away, without a buffer.
 
-Run r25 measured 81.86 mW, where the budget estimated 75.9 mW for the lane gates and the
-enable-loaded banks together; the run record compares each measure with its budget. The banks
-gave about half their estimate, since synthesis gated only the wide enables of peak merge and
-history.
+Run r25 measured 76.77 mW, where the budget estimated 75.9 mW for the lane gates and the
+enable-loaded banks together; the run record compares each measure with its budget. The lanes
+saved what the budget gave them, and the banks about as much, without the history unit's.
 

@@ -51,8 +51,11 @@ r25     bank clock gates in the RTL  synthesis     +0.17 est.  --          --   
 r25     (release 2.1 RTL) no gates   synthesis     +0.22 est.  --          --           --          --     1.83
 r25     gates at the fence centres   detail route  +0.225      0           +0.080       --          0      2.24
 r25     lane gates in the channel    detail route  +0.289      0           +0.066       --          0      2.24
-r25     release 3.0, no SRAM lead    detail route  +0.171      0           +0.070       --          0      2.24
-r25     sign-off of release 3.0      extracted     +0.166      0           +0.070       --          0      2.24
+r25     no SRAM lead, gates synth.   detail route  +0.171      0           +0.070       --          0      2.24
+r25     sign-off of that layout      extracted     +0.166      0           +0.070       --          0      2.24
+r25     bank gates in the RTL        detail route  +0.264      0           +0.047       --          0      2.24
+r25     release 3.0, scan pin, hist. detail route  +0.267      0           +0.062       --          0      2.23
+r25     sign-off of release 3.0      extracted     +0.265      0           +0.059       --          0      2.23
 ======  ===========================  ============  ==========  ==========  ===========  ==========  =====  ============
 
 The synthesis figure of r01 is the synthesis tool's own estimate of the layout. Runs r02 and r03

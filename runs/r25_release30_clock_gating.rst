@@ -1,12 +1,13 @@
 r25: release 3.0, fine clock gating
 ===================================
 
-Release 3.0 gates the clock of each lane's datapath and of the register banks outside the lanes
-that load on an enable, with the function, ports, pin order, SRAMs and outline of release 2.1,
-laid out again from the gated netlist (plan, sections Power budget and Clock gating). The
-figures below come from the sign-off of commit fc1c794's layout, which ``make signoff``
-rebuilt byte for byte in a clean checkout (see the README), and from ``make power-budget`` on
-both sign-offs.
+Release 3.0 gates the clock of each lane's datapath and of 25 register banks outside the lanes,
+with the function, ports, pin order, SRAMs and outline of release 2.1, laid out again from the
+gated netlist (plan, sections Power budget and Clock gating). The lane gates and the bank gates
+have records of their own (r25, the lane gate and its checks; r25, clock gates of the register
+banks). The figures below come from the sign-off of commit ac673cc's layout, which ``make
+signoff`` rebuilt in a clean checkout (see the README), and from ``make power-budget`` on both
+sign-offs.
 
 Power
 -----
@@ -17,28 +18,28 @@ The sign-off's power check, on the bench's ``workload`` run at the typical corne
 =========================  =============  =============  ========
 Figure (mW)                Release 2.1    Release 3.0    Change
 =========================  =============  =============  ========
-total                      174.870        81.855         -53.2%
-clock network              30.231         18.210         -39.8%
-sequential                 107.367        46.307         -56.9%
-combinational              34.241         14.307         -58.2%
+total                      174.870        76.767         -56.1%
+clock network              30.231         16.177         -46.5%
+sequential                 107.367        43.160         -59.8%
+combinational              34.241         14.399         -57.9%
 SRAMs                      3.031          3.031          0
 leakage                    0.031          0.031          0
 =========================  =============  =============  ========
 
-The goal of at most 139.896 mW in ``signoff/ortler_nbm.toml`` is met with 58 mW to spare.
+The goal of at most 139.896 mW in ``signoff/ortler_nbm.toml`` is met with 63 mW to spare.
 
 By kind and by unit, from the same table for both releases (``flow/power_budget.py``):
 
 =====================  ============  ============     ==========================  ============  ============
 Kind                   2.1 (mW)      3.0 (mW)         Unit                        2.1 (mW)      3.0 (mW)
 =====================  ============  ============     ==========================  ============  ============
-clock tree             30.21         17.80            8 lanes                     118.99        44.94
-clock gates, muxes     0.02          0.41             peak merge                  8.44          4.28
-register clock pins    78.47         31.98            history                     5.21          2.46
-register data          28.88         14.31            search control              1.92          1.90
-logic                  34.23         14.29            scheduler                   1.11          1.10
-SRAM                   3.03          3.03             report output               1.46          1.46
-leakage                0.03          0.03             core tree behind the gates  29.49         17.54
+clock tree             30.21         16.08            8 lanes                     118.99        45.10
+clock gates, muxes     0.02          0.09             peak merge                  8.44          1.61
+register clock pins    78.47         29.36            history                     5.21          5.21
+register data          28.88         13.79            search control              1.92          1.05
+logic                  34.23         14.38            report output               1.46          0.04
+SRAM                   3.03          3.03             scheduler                   1.11          0.47
+leakage                0.03          0.03             core tree behind the gates  29.49         15.45
 =====================  ============  ============     ==========================  ============  ============
 
 Against the budget of the plan:
@@ -46,55 +47,54 @@ Against the budget of the plan:
 ==================================  ===========  =============================================
 Measure                             Budget (mW)  Measured (mW)
 ==================================  ===========  =============================================
-(a) a gate per lane                 86.46        87.7: the lanes' cells 74.05 and the lanes'
-                                                 clock subtrees 13.7 (20.3 to 6.7)
-(b) gates on enable-loaded banks    12.50        6.9: peak merge 4.16 and history 2.75 with
-                                                 their trees; the other units' enables are
-                                                 narrower than 16 bits, so synthesis gated none
+(a) a gate per lane                 86.46        86.6: the lanes' cells 73.9 and the lanes'
+                                                 clock subtrees 12.7 (20.3 to 7.6)
+(b) gates on enable-loaded banks    12.50        13.0: peak merge 9.1, report output 1.8,
+                                                 search control 0.8, scheduler 0.7 and the
+                                                 configuration registers 0.5, with their trees;
+                                                 history, in the budget with 2.47, is not gated
 (c) banks without an enable         4.63         not done
 ==================================  ===========  =============================================
 
 The lanes now draw power only in their windows: their register clock pins fell from 57.44 to
-17.41 mW. The rest of the core tree fell from 29.49 to 17.54 mW, since the lanes' subtrees
-stop with their gates. Search control, scheduler and report output are unchanged.
+17.83 mW. The core tree behind the gates fell from 29.49 to 15.45 mW, since the lanes' and the
+banks' subtrees stop with their gates.
 
 Clock trees
 -----------
 
-195 gates are nodes of the ``core_clk`` tree: the root gate, 8 lane gates (1,460 registers
-each) and 186 bank gates of up to 8 registers (117 in peak merge, 69 in history). The floorplan
-stage finds them by tracing from the root muxes, places the root gate and the lane gates in the
-trunk channel and leaves the bank gates to the placer. The tree stage reports every gate's
-subtree against its domain's gated mean at placement: the lane subtrees came within 0.041 ns of
-it and the bank subtrees within 0.059 ns, and no gate needed delay cells. On the sign-off's parasitics (``make clock-check``):
+34 gates are nodes of the ``core_clk`` tree: the root gate, 8 lane gates (1,460 registers each)
+and 25 bank gates of 17 to 600 registers. The floorplan stage finds them by tracing from the root
+muxes, places the root gate and the lane gates in the trunk channel and leaves the bank gates to
+the placer. The tree stage reports every gate's subtree against its domain's gated mean, and no
+gate needed delay cells. On the sign-off's parasitics (``make clock-check``):
 
 =============================  ===========  ===========  ======
 Figure (slow corner)           Release 2.1  Release 3.0  Limit
 =============================  ===========  ===========  ======
-core insertion                 1.882 ns     2.451 ns     3.0
-core skew, gated and free      0.239 ns     0.280 ns     0.6
-scan insertion, shift          2.072 ns     2.639 ns     2.7
-sinks behind gates             not counted  16,208       all timed
+core insertion                 1.882 ns     2.472 ns     3.0
+core skew, gated and free      0.239 ns     0.278 ns     0.6
+scan insertion, shift          2.072 ns     2.545 ns     2.7
+sinks behind gates             not counted  16,209       all timed
 =============================  ===========  ===========  ======
 
-Worst slack into the gates' enables on the sign-off's parasitics (``make gate-paths``), in ns:
+Worst slack into the gates' enables on the sign-off's parasitics (``make gate-paths``), in ns,
+setup / hold:
 
 =====  ===============  ===============  ===============
-Gate   Slow (setup)     Typical          Fast (hold)
+Gate   Slow             Typical          Fast
 =====  ===============  ===============  ===============
-root   +4.400 / +2.758  +5.604 / +1.682  +6.260 / +1.105
-lane   +2.938 / +1.329  +4.855 / +0.800  +5.895 / +0.511
-bank   +2.725 / +0.849  +4.660 / +0.489  +5.739 / +0.294
+root   +4.282 / +2.847  +5.526 / +1.740  +6.205 / +1.150
+lane   +1.402 / +1.436  +3.840 / +0.879  +5.218 / +0.568
+bank   +1.994 / +0.987  +2.806 / +0.606  +3.262 / +0.364
 =====  ===============  ===============  ===============
 
-Each cell gives setup / hold. The lane enables start at the capture reader's ``smp_valid`` and
-the lane's own drain flag, the bank enables in history and peak merge registers.
+The lane enables start at the search control's table loads and the capture reader's
+``smp_valid`` and cross the die to the trunk channel; the bank enables start in their units, and
+the output gate of ``report_out`` at ``rpt_ready``.
 
-The flow's extraction against the sign-off's (``make parasitics-check``, reported only): clock
-nets have 6% more capacitance and the same resistance within 0.3%, so clock sinks arrive up to
-15.2 ps later at the slow corner, 9.1 ps at the typical and 5.6 ps at the fast corner, against
-12 ps at most on release 2.0's layout. Worst setup differs by 27 ps in shift mode at the slow
-corner, with 25.8 ns of slack, and by at most 12 ps elsewhere.
+The flow's extraction against the sign-off's (``make parasitics-check``, reported only) is in
+the README's open items.
 
 Sign-off figures
 ----------------
@@ -102,50 +102,59 @@ Sign-off figures
 =================================  ======================  ======================
 Figure                             Release 2.1 (r24)       Release 3.0
 =================================  ======================  ======================
-setup, func, slow                  +0.240 ns               +0.166 ns
-hold, fast                         +0.080 ns               +0.070 ns
-recovery, slow                     +1.545 ns               +2.155 ns
-removal, fast                      +0.195 ns               +0.202 ns
-port spread, core, slow            0.026 ns                0.021 ns
-mean core arrival at the ports     1.711 ns                2.271 ns
+setup, func, slow                  +0.240 ns               +0.265 ns
+hold, fast                         +0.080 ns               +0.059 ns
+recovery, slow                     +1.545 ns               +3.146 ns
+removal, fast                      +0.195 ns               +0.222 ns
+port spread, core, slow            0.026 ns                0.073 ns
+mean core arrival at the ports     1.711 ns                2.303 ns
 search, worst of the workload      2,159 cycles            2,159 cycles
-synthesized cells                  120,512                 117,312
-registers                          16,348                  16,356
-placed cells                       138,983                 137,111
-cell area, utilization             2,239,436 um2, 62.2%    2,236,168 um2, 62.1%
-wire, vias                         8.109 m, 1,026,808      7.855 m, 1,024,035
-static drop                        0.098% (1.18 mV)        0.070% (0.84 mV)
-line, branch coverage              99.6%, 99.1%            99.6%, 99.1%
-mutants, all and control           96.7%, 85%             96.7%, 85%
+synthesized cells                  120,512                 115,475
+registers                          16,348                  16,354
+placed cells                       138,983                 136,150
+cell area, utilization             2,239,436 um2, 62.2%    2,234,874 um2, 62.1%
+wire, vias                         8.109 m, 1,026,808      8.070 m, 1,008,217
+static drop                        0.098% (1.18 mV)        0.091% (1.09 mV)
+line, branch coverage              99.6%, 99.1%            99.6%, 99.0%
+mutants, all and control           96.7%, 85%              96.7%, 85%
 router and DRC violations, LVS     0, 0, clean             0, 0, clean
 =================================  ======================  ======================
 
-Setup is now bound by the read of ``u_cap_mem3`` into its read register (``B_DOUT[8]``), since
-the read registers of the core SRAMs no longer lead their SRAM's clock pin (below). The eight
-new registers are the lanes' drain flags. Synthesis gives 3,200 cells fewer, since a gate stands
-for the enable multiplexers of up to 8 registers.
+Setup is bound by the read of ``u_cap_mem1`` into its read register. The lanes' drain flags add
+eight registers. Synthesis gives 5,037 cells fewer, since a gate stands for the enable
+multiplexers of its bank.
 
 What failed on the way
 ----------------------
 
-- The first placement stopped: the scan enable reached 16,550 pins for 16,356 scan registers,
-  because the gates' test pins hang on the same tree. The stage now counts them apart and checks
-  that every lane and bank gate is reached.
+- Synthesis's own gating put 186 gates of up to 8 registers into peak merge and history, and the
+  first gated layout drew 81.86 mW with SIGNOFF PASS. The equivalence check found no proof for
+  those gates, in any job, so the banks got their gates in the RTL, each unit proved against
+  release 2.1's (r25, clock gates of the register banks).
+- The first placement stopped: the scan enable reached more pins than scan registers, because
+  the gates' test pins hang on the same tree. The stage now counts them apart and checks that
+  every lane and bank gate is reached.
 - With the lane gates at their fence centres the tree came out 0.8 ns deeper than release
-  2.1's: six buffer levels stood between the root gate and each lane gate, and the scan clock's
-  insertion was 2.879 ns against 2.7 on the route stage's extraction. The lane gates moved into
-  the trunk channel beside the root gate, which took it to 2.699 ns, and the whole way into each
-  lane now stops with its gate.
-- At 2.699 ns the latest sinks were the read registers of the history SRAMs, delayed by the
-  0.05 ns lead over their SRAM's clock pin. Without the lead they arrive with the pin, the scan
-  clock's insertion is 2.650 ns on the flow's and 2.639 ns on the sign-off's parasitics, and
-  setup fell from +0.289 to +0.171 ns on the flow's extraction.
-- The first sign-off of the gated layout failed only its record check, on the power, cells and
-  wire of release 2.1. The figures were written again by a run with ``--record``.
-- A new control mutant survived: 94, ``smp_first`` of the capture reader never reset. It is
-  proved harmless by ``make mutant-proofs`` (verification chapter).
-
-Gates on the banks in the source, which would reach enables that synthesis leaves as
-multiplexers (search control, scheduler, report output, config registers), were tried and left
-out: the target was met without them, and each would have needed its own proof against release
-2.1's unit.
+  2.1's, and the scan clock's insertion was 2.879 ns against 2.7 on the route stage's extraction.
+  The lane gates moved into the trunk channel beside the root gate (2.699 ns), and the read
+  registers of the core SRAMs lost their 0.05 ns lead over their SRAM's clock pin (2.650 ns).
+- The bank gates in the RTL put the history registers at the east edge last in the tree
+  (2.806 ns). History keeps its enables (2.684 ns), and the core mux takes ``scan_clk`` straight
+  from its pin 60 um away, without the buffer that added 0.19 ns (2.551 ns).
+- The sign-off's extraction read the scan enable net ``net5080`` split in two although the
+  router, LVS and the flow's own extraction join it. The route stage routes it again without
+  timing (``flow/reroute_nets``); with timing, or with another seed, the router drew the same
+  wire again.
+- The hand-off check of the shift-mode outputs found the view SDC 0.114 ns off on
+  ``scan_out[14]``: behind the gates the reference register of the budgets, a lane register,
+  shares only the scan pin with the sample chain, and the mean of early and late that the view
+  took for the timer's credit was half the derated spread off. The view now resolves each output
+  port to the arrival that the timer gives its reference. References of the ports' own branches,
+  tried first, broke the sign-off's rule that the budgets count from the mean arrival.
+- The hand-off check missed the outputs' hold paths where inside ends outnumbered them among
+  the worst paths; it now searches the outputs apart.
+- The placement's estimate of ``core_clk`` is -0.537 ns on a compare chain of peak merge's select
+  stages; ``flow/slack_pending`` lists it with its reason, and the repair after the tree closes
+  it.
+- A new control mutant survived: 95, ``smp_first`` of the capture reader never reset. It is
+  proved to change no port by ``make mutant-proofs`` (verification chapter).
