@@ -391,7 +391,7 @@ Unit                Gate                                 Enable                 
 ``config_regs``     ``u_rdata_gate``: ``core_rdata``     register or memory answer       32
 ==================  ===================================  ==============================  ====
 
-The 28 gates hold 2,723 register bits in synthesis (one bit of the select stages is constant).
+The 25 gates hold 2,185 register bits in synthesis (one bit of the select stages is constant).
 A register behind a bank gate that also has an asynchronous reset takes it at the reset's edge
 whatever the gate does, so a testbench must start such a reset with an edge, not at a value
 given in the declaration.
