@@ -9,6 +9,23 @@ banks). The figures below come from the sign-off of commit ac673cc's layout, whi
 signoff`` rebuilt in a clean checkout (see the README), and from ``make power-budget`` on both
 sign-offs.
 
+The clean checkout's sign-off, ``make signoff`` (18.4 minutes) and ``make signoff-release``
+(13.2 minutes, the release bars)::
+
+    PASS  bench        18 of 18 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  power        5 of 5 items passed
+    PASS  lvs          13 of 13 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  goals        4 of 4 items passed
+    SIGNOFF PASS ortler_nbm: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 Power
 -----
 

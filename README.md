@@ -1,21 +1,14 @@
 # Ortler-NBM
 
-**Release 2.1** is commit 0841fe2 (runs r23, r24). It adds STATUS.WITHDRAWN, its clearing
-strobe CTRL.CLEAR_WITHDRAWN and the REVISION register (0x0000_0201) to release 2.0, as a
-metal-only change on 20 spare cells of the release 2.0 layout: no cell is added, removed, moved
-or resized. A clean checkout of it, with an empty `build/` and `HOME`, rebuilt both layouts by
-`make signoff` in 33.8 minutes and gave **SIGNOFF PASS** on each (`ortler_nbm`, release 2.0,
-30 passed; `ortler_nbm-eco`, release 2.1, 31 passed), with the project's own checks passing on
-both; `make signoff-release` passed the release bars on the ECO configuration, and `make ci`
-passed in another clean clone in 21.0 minutes. Every build gave the same DEFs byte for byte.
-The commits after 0841fe2 are records and documents, and a clean-up of the spare-cell stage
-that writes the same change; `make ci` on commit d65d272 passed in a clean clone in 23.0 minutes
-with the same DEFs.
-
-Since then release 2.1's change is part of `rtl/`, the bench, the model and the unit benches,
-and the head builds one layout from it afresh. Release 3.0, a derivative that recovers power by
-clock gating with the function, ports, SRAMs and outline of release 2.1, is in progress; the
-figures below are those of release 2.1 until its run record replaces them.
+**Release 3.0** is commit ac673cc (run r25). It draws **76.77 mW** on the sign-off's workload,
+56% below release 2.1's 174.87 mW, with the function, ports, pin order, SRAMs, outline and
+register map of release 2.1: each lane's datapath and 25 register banks outside the lanes run on
+clock gates. A clean checkout of it, with an empty `build/` and `HOME`, rebuilt
+the layout by `make signoff` in 18.4 minutes and gave **SIGNOFF PASS** (`ortler_nbm`, 30
+passed, with the power goal of at most 139.896 mW and the recorded figures), with the project's
+own checks passing and the same DEF as the development run; `make signoff-release` passed the
+release bars (SIGNOFF PASS, 13.2 minutes), and `make ci` passed in another clean clone in 15.9
+minutes. The commits after ac673cc are records and documents.
 
 Ortler-NBM is the neighbor-beam monitor of a mobile satellite terminal chip, built in IHP
 SG13G2 at 128 MHz (slow corner, 1.08 V, 125 C). In each receive slot that the terminal leaves
@@ -27,37 +20,51 @@ sends one 64-bit report a search. It has four clocks (`core_clk`, `smp_clk`, `fa
 
 ![Routed layout](doc/figures/layout.png)
 
-The picture is the routed layout of release 2.1 (commit 0841fe2, run r24), drawn by `make figure`
+The picture is the routed layout of release 3.0 (commit ac673cc, run r25), drawn by `make figure`
 together with a [larger copy](doc/figures/layout_large.png): capture buffers in the south-west,
 the peak, hypothesis and beam tables along the north edge, the history stack in the east with
 each filter's datapath in the channel under its memory, and the eight lane regions between them.
 Cells are coloured by unit, and logic that synthesis left unnamed takes the unit of its
 neighbours. The 85 spare-cell clusters are the black dots. The `core_clk` trunk runs from the
 root mux on the west edge through the root gate in the channel between the lane columns and is
-drawn down six buffer levels. Supply straps and signal routing are left out. The picture of the
-change of release 2.1 on its spare cells is drawn by `make eco-figure` at commit 0841fe2.
+drawn down six buffer levels; the eight lane gates stand in the same channel. Supply straps and
+signal routing are left out.
 
 ## Status
 
-Release 2.1 is the release 2.0 layout with one change made in metal (runs r23, r24):
+Release 3.0 is a derivative of release 2.1 that recovers power by clock gating, laid out again on
+the release 2.0 outline (run r25):
 
-- The change was written as patches in `eco/` that `make` applied to a copy of the sources: the
-  RTL, the model, the bench and the unit benches. After the release the patches were applied to
-  the sources themselves, and the change's stage left the head; it is rebuilt from its commit.
-- `make eco` found the signals that the change reads in the routed release 2.0 database by
-  their function, takes the nearest free spare cells whose pins no other net's wire covers, and
-  routes only the 50 changed nets with every other net held (plan, section Metal-only change).
-  It proves the result equal to the synthesized patched RTL and refuses a layout without the
-  patch; the equivalence check proves the routed ECO netlist equal to the patched RTL.
-- The ECO's sign-off (`signoff/ortler_nbm_eco.toml`) keeps the ports, netlist, pins and their
-  order, outline, placement, base layers and clock tree of release 2.0, with an `except` for
-  the 20 spares and the 4 registers that they feed, and goals of no cell added, removed,
-  resized or moved and 50 nets rerouted. Every sign-off figure equals release 2.0's but the
-  wire (+5,078 um), the power (+0.003 mW) and the timing of the new paths, whose worst setup
-  slack is +0.415 ns and hold +0.303 ns against the block's +0.240 and +0.080 ns (r24).
-- The patched bench fails on the release 2.0 RTL in exactly the runs that meet the change, each
-  first on a message of the change, and passes on the patched RTL (`make eco-bench-release`,
-  r23). The release hand-off views come from the ECO database.
+- Release 2.1's change is part of `rtl/`, the bench, the model and the unit benches; the bench
+  of release 2.1 is locked, and it gives the power activity and judges the function.
+- The power budget of release 2.1 (plan, section Power budget, `make power-budget`) put 119 of
+  its 174.9 mW in the lanes, which were busy in 28% of the workload's cycles and clocked in all.
+- Each lane's NCO, rotator, correlator line, metric and peak select run on the lane's own gate,
+  open from its table load and first sample to its last result. The gated lane is proved equal
+  to release 2.1's at its ports under the capture reader's protocol, which the lane asserts in
+  every simulation, and run beside it on random passes with its gated edges counted while idle
+  (`make lane-check`; verification chapter, section Release 3.0).
+- 25 banks of 17 to 600 registers in peak merge, search control, report output, scheduler and
+  the configuration registers that load on one enable have a gate of their own in the RTL; each
+  gated unit is proved equal to release 2.1's (`make equiv-units`), and the equivalence check
+  proves the routed netlist equal to the RTL. Every new gate takes `scan_en` as test enable, the
+  root gate keeps `test_mode`, and `make clock-gate-check` checks that on the routed netlist.
+  Synthesis's own gating is left off, since the equivalence check found no proof for its gates.
+- The floorplan and tree stages find every gate by tracing, place the lane gates beside the root
+  gate, balance every gated subtree and stop on a gate that they do not handle; spare flip-flops
+  take the root gate's or a root mux's clock by rule (plan, section Clock gating). The core mux
+  takes `scan_clk` straight from its pin, which keeps the scan clock's insertion below 2.7 ns
+  behind the deeper tree.
+- Lanes fell from 119.0 to 45.1 mW, the gated banks from 13.2 to 3.2 mW and the core tree
+  behind the gates from 29.5 to 15.5 mW; the search still takes 2,159 cycles. Setup slack is
+  +0.265 ns against 2.1's +0.240, and the core tree is 0.59 ns deeper (r25).
+
+Release 2.1 added STATUS.WITHDRAWN, its clearing strobe CTRL.CLEAR_WITHDRAWN and the REVISION
+register (0x0000_0201) to release 2.0 as a metal-only change on 20 spare cells of the release 2.0
+layout (runs r23, r24). The change was written as patches that `make` applied to a copy of the
+sources, made on the routed database by `make eco` with every other net held, and signed off
+with the rest of the layout frozen. It now stands in the sources, and the stage is rebuilt from
+its commit.
 
 Release 2.0 is a derivative of release 1.1 with the same function, ports, pin edges and order
 and the same eleven SRAMs, laid out again (run r22):
@@ -83,12 +90,13 @@ and the same eleven SRAMs, laid out again (run r22):
   spares sets the die to 3,104 x 1,945 um (6.037 mm2, 1.60:1) at 62.2% utilization, where a die
   scaled to 62% would overfill that fence (plan, section Outline).
 
-Without its spares the layout has 2.0% less cell area than release 1.1; with them 0.8% less.
-Setup slack is 32 ps below release 1.1's, limited by a peak memory's read path (r22).
-At the head, `make handoff` writes the hand-off views (GDS, LEF, Liberty at each corner and
-mode, netlists, SPEF and SDC) from the release 2.1 database, and the [integration
-notes](doc/integration.rst) say what each covers, what the chip must provide and what changed
-for it in releases 2.0 and 2.1 (the new registers and how software identifies the release).
+Without its spares the release 2.0 layout had 2.0% less cell area than release 1.1; with them
+0.8% less (r22). At the head, `make handoff` writes the hand-off views (GDS, LEF, Liberty at each
+corner and mode, netlists, SPEF and SDC) of release 3.0 with a file `RELEASE` that names the
+release and its commit, and the [integration notes](doc/integration.rst) say what each covers,
+what the chip must provide and what changed for it in releases 2.0, 2.1 and 3.0 (the new
+registers, the clock gates that the chip's test and clock teams must know of, and how software
+and the views identify the release).
 
 Each release is rebuilt from its own commit:
 
@@ -98,6 +106,7 @@ Each release is rebuilt from its own commit:
 | 1.1 | f1c6e30 | r17, r18 | `git checkout f1c6e30 && make signoff signoff-release` (both layouts, the ECO's last) |
 | 2.0 | d3cd868 | r22 | `git checkout d3cd868 && make signoff signoff-release` |
 | 2.1 | 0841fe2 | r23, r24 | `git checkout 0841fe2 && make signoff signoff-release` (both layouts, the ECO's last) |
+| 3.0 | ac673cc | r25 | `git checkout ac673cc && make signoff signoff-release` |
 
 Each release is judged against the lock of its time. The testbench, its test cases and an
 open pending list were locked after release 1.1, and the bench of release 2.1 with a pending
@@ -107,40 +116,40 @@ commits of releases 1.0, 1.1, 2.0 and 2.1, because their `tb/` holds an earlier 
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Setup slack, func, slow corner (1.08 V, 125 C), 0.23 ns uncertainty, 5% OCV | >= 0 | +0.240 ns (release 1.1: +0.273); the change's paths +0.415 ns | r24 sign-off, ECO paths |
-| Hold slack, every mode and corner, 0.05 ns uncertainty | >= 0 | +0.080 ns (fast corner); the change's paths +0.303 ns | r24 sign-off, ECO paths |
-| Recovery and removal on every reset tree, both corners | >= 0 | +1.545 ns recovery (slow), +0.195 ns removal (fast), met | r24 sign-off |
-| Core reset release reaches every lane and SRAM control on one edge | one core cycle | released by one register, recovery +1.545 ns against 7.81 ns | r24 sign-off |
-| Sample and fabric setup slack, slow corner | >= 0 | +16.5 ns, +5.6 ns | r22 route stage |
-| Core insertion delay from the pin, on the sign-off's parasitics | <= 3.0 ns | 1.882 ns (slow), 1.240 (typical), 0.890 (fast) | r24 clock check |
-| Sample, fabric insertion, on the sign-off's parasitics | <= 2.7 ns | 1.076 ns, 0.742 ns (slow) | r24 clock check |
-| Scan clock insertion in shift mode, all sinks, on the sign-off's parasitics | <= 2.7 ns | 2.072 ns (slow) | r24 clock check |
-| Skew per domain, on the sign-off's parasitics | <= 0.6 ns | 0.239 core, 0.145 sample, 0.015 fabric, 0.243 scan (slow); 0.164 core (typical) | r24 clock check |
-| Port registers from the mean clock arrival | <= 0.5 ns core, 0.6 fabric | 0.026 ns, 0.009 ns (slow) | r24 sign-off |
-| Clock-pin slew at the typical corner | <= 150 ps | 53 ps worst over every register and SRAM clock pin | r24 clock check |
-| Worst search, capture done to report taken | <= 2,200 cycles | 2,159 cycles | r24 sign-off (bench) |
-| Capture done (last sample written) to first registered read data | <= 87.24 ns | 62.45 ns | r24 latency check |
-| AHB access to a stopped or reset domain ends in ERROR | <= 16 fabric cycles | 16 cycles worst (`ahb_errors`, `idle_reset`, `reset_min`, `stop_restart`) | r24 sign-off (bench) |
-| Stopping and restarting each domain in every order loses and repeats no report | none lost or repeated | 33 captures stopped in 7 orders and by 1, 2 and 3 lost `smp_clk` edges, every report word against the model (`stop_restart`); release 1.0's limit fails it on a single lost edge | r24 sign-off (bench), edge-loss check |
-| A domain reset drops only the search in progress | one search | passes (`core_reset`, `smp_reset`, `fab_reset`, `idle_reset`, `reset_min`) | r24 sign-off (bench) |
-| Static IR drop per rail | <= 3% | 0.10% (1.18 mV) at 174.9 mW | r24 sign-off |
-| Utilization | 62% | 62.2%, set by the fullest lane fence | r24 sign-off |
-| Outline | about 1.6:1, long side south, <= 6.05 mm2; derived die | die 3,104 x 1,945 um (1.60:1), 6.037 mm2 (goal 6.0373 mm2) | r24 sign-off |
-| Cells | about 105,000 planned | 120,373 synthesized at 8 lanes (plan corrected); 138,983 placed with 1,870 spares, unchanged by release 2.1 | r20, r22, r24 |
-| Spare cells | a cluster within 200 um of every point, one in every unit's region, 1 to 1.5% of the cell area | 85 clusters, farthest point 191.3 um, every region, 1.29%; 20 cells used by release 2.1, farthest point from a cluster with free cells 191.5 um | r22, r24 floorplan check |
-| Router and DRC deck violations, LVS | 0 | 0, 0, clean | r24 sign-off |
-| Antenna violations | 0 | 0 | r24 sign-off |
-| Signal layers, TopMetal2 | Metal1 to Metal5, no TopMetal2 | met; no TopMetal2 shape | r24 sign-off, TopMetal2 check |
-| Line and branch coverage | >= 90% | 99.6%, 99.0% | r24 sign-off |
-| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 85% in the release 2.1 draw; the one missed mutant of the full set is proved equal at the ports | r24 sign-off |
-| Scan chains | 16, each in one clock tree | 14 core, 1 sample, 1 fabric; shift check passes | r24 scan check |
+| Workload power, typical corner, the sign-off's workload run | <= 139.896 mW (20% below release 2.1's 174.870) | 76.77 mW, of it 16.2 mW in the clock network | r25 sign-off |
+| Setup slack, func, slow corner (1.08 V, 125 C), 0.23 ns uncertainty, 5% OCV | >= 0 | +0.265 ns (release 2.1: +0.240) | r25 sign-off |
+| Hold slack, every mode and corner, 0.05 ns uncertainty | >= 0 | +0.059 ns (fast corner) | r25 sign-off |
+| Clock gate enables, setup at the slow and hold at the fast corner | >= 0 | +1.402 ns, +0.364 ns, worst of 34 gates | r25 gate paths |
+| Recovery and removal on every reset tree, both corners | >= 0 | +3.146 ns recovery (slow), +0.222 ns removal (fast), met | r25 sign-off |
+| Core reset release reaches every lane and SRAM control on one edge | one core cycle | released by one register, recovery +3.146 ns against 7.81 ns | r25 sign-off |
+| Sample and fabric setup slack, slow corner | >= 0 | +17.2 ns, +5.7 ns | r25 route stage |
+| Core insertion delay from the pin, on the sign-off's parasitics, gated sinks included | <= 3.0 ns | 2.472 ns (slow), 1.626 (typical), 1.161 (fast) | r25 clock check |
+| Sample, fabric insertion, on the sign-off's parasitics | <= 2.7 ns | 1.020 ns, 0.737 ns (slow) | r25 clock check |
+| Scan clock insertion in shift mode, all sinks, on the sign-off's parasitics | <= 2.7 ns | 2.545 ns (slow) | r25 clock check |
+| Skew per domain, gated and free sinks together, on the sign-off's parasitics | <= 0.6 ns | 0.278 core, 0.150 sample, 0.014 fabric, 0.288 scan (slow); 0.198 core (typical) | r25 clock check |
+| Port registers from the mean clock arrival | <= 0.5 ns core, 0.6 fabric | 0.073 ns, 0.008 ns (slow) | r25 sign-off |
+| Clock-pin slew at the typical corner | <= 150 ps | 56 ps worst over every register and SRAM clock pin | r25 clock check |
+| Worst search, capture done to report taken | <= 2,200 cycles | 2,159 cycles (release 2.1: 2,159) | r25 sign-off (bench) |
+| Capture done (last sample written) to first registered read data | <= 87.24 ns | 62.45 ns | r25 latency check |
+| AHB access to a stopped or reset domain ends in ERROR | <= 16 fabric cycles | 16 cycles worst (`ahb_errors`, `idle_reset`, `reset_min`, `stop_restart`) | r25 sign-off (bench) |
+| Stopping and restarting each domain in every order loses and repeats no report | none lost or repeated | 33 captures stopped in 7 orders and by 1, 2 and 3 lost `smp_clk` edges, every report word against the model (`stop_restart`); release 1.0's limit fails it on a single lost edge | r25 sign-off (bench), edge-loss check |
+| A domain reset drops only the search in progress | one search | passes (`core_reset`, `smp_reset`, `fab_reset`, `idle_reset`, `reset_min`) | r25 sign-off (bench) |
+| Static IR drop per rail | <= 3% | 0.091% (1.09 mV) at 76.8 mW | r25 sign-off |
+| Utilization | 62% | 62.1%, set by the fullest lane fence | r25 sign-off |
+| Outline | about 1.6:1, long side south, <= 6.05 mm2; derived die | die 3,104 x 1,945 um (1.60:1), 6.037 mm2 (goal 6.0373 mm2) | r25 sign-off |
+| Cells | about 105,000 planned | 115,475 synthesized at 8 lanes (plan corrected); 136,150 placed with the spares | r25 |
+| Spare cells | a cluster within 200 um of every point, one in every unit's region, 1 to 1.5% of the cell area | 86 clusters, farthest point 191.9 um, every region, 1.33%; flip-flops on the root gate's or a root mux's output, none behind another gate | r25 floorplan check |
+| Router and DRC deck violations, LVS | 0 | 0, 0, clean | r25 sign-off |
+| Antenna violations | 0 | 0 | r25 sign-off |
+| Signal layers, TopMetal2 | Metal1 to Metal5, no TopMetal2 | met; no TopMetal2 shape | r25 sign-off, TopMetal2 check |
+| Line and branch coverage | >= 90% | 99.6%, 99.0% | r25 sign-off |
+| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 85%; the missed mutant of the full set and one of the three missed control mutants are proved to change no port of the block | r25 sign-off, mutant proofs |
+| Scan chains | 16, each in one clock tree | 14 core, 1 sample, 1 fabric; shift check passes through every gate | r25 scan check |
 
-Figures marked clock check, floorplan check, scan check, latency check and ECO paths come from
+Figures marked clock check, floorplan check, scan check, latency check and gate paths come from
 the project's own scripts on the same layout; the others come from the sign-off command. The
-r24 figures are those of the release 2.1 layout, which equal release 2.0's (r22) wherever the
-change does not reach. The clock
-check reads the parasitics that the sign-off extracted. The SRAM timing rests on the kit's
-Liberty views, which are characterized per corner.
+clock check and the gate paths read the parasitics that the sign-off extracted. The SRAM timing
+rests on the kit's Liberty views, which are characterized per corner.
 
 ### RTL freeze
 
@@ -151,7 +160,9 @@ writes the last sample), each with its reason in the commit and in the design re
 Release 1.0 froze it again, and release 1.1 changed one constant of the scheduler. Release 2.0
 changes the registers that repeated another or held a constant (run r20), proved equal to the
 release 1.1 RTL at the ports, and freezes it again with the derived outline (plan, section
-Outline).
+Outline). Release 2.1's change entered the RTL after its release. Release 3.0 changes the lane
+(its gated clock, the drain flag and the protocol assertions) and the five units that gained bank
+gates, and wires `scan_en` to them; each is shown equal to release 2.1's unit at its ports.
 
 ### Closed
 
@@ -169,7 +180,7 @@ Outline).
   through every chain, no unknown control output after reset, insertion and skew of every tree,
   no TopMetal2 shape and the kit's TM2.bR, the floorplan, spare-cell and scan targets, capture
   latency, and the hand-off views with their read-back.
-- The design review's findings R1 to R13, S1 to S7, D1 to D5 and E1 to E5, each with its test
+- The design review's findings R1 to R13, S1 to S7, D1 to D5, E1 to E5 and F1 to F5, each with its test
   or run (`doc/design_review.rst`).
 - Review case S7 in release 1.1: every `smp_clk` stop during a grant, down to one lost edge, is
   withdrawn and captured again; `stop_restart` removes one, two and three edges and fails with
@@ -179,8 +190,7 @@ Outline).
 - Spare cells for metal-only changes, counted by the floorplan check (r22).
 - The flow's parasitics: the via resistance that made the clock nets a fifth of the sign-off's
   resistance (r16) is corrected in every stage (r19).
-- The placement's own estimate of `core_clk` is positive, so `place_setup_core_clk` has left
-  the pending list (r21, r22); the crowding at the `hist_mem2`/`hist_mem1` mouth is gone.
+- The crowding at the `hist_mem2`/`hist_mem1` mouth is gone (r21, r22).
 - The clock check on the sign-off's parasitics at every corner and mode.
 - The kit's extra DRC rules on the release layout: `make signoff-extra` in the clean checkout
   of d3cd868 gave SIGNOFF PASS with every marker database empty (r22, 43.5 minutes). The
@@ -199,41 +209,64 @@ Outline).
 - The kit's extra DRC rules on the release 2.1 layout: `make signoff-extra` gave SIGNOFF PASS
   with every marker database of its 862 rules empty (r24, 49.1 minutes, on the development
   build of the same layout).
+- Release 2.1's change in the sources: the WITHDRAWN flag is now an ordinary register of
+  `config_regs`, stitched into a scan chain like the others.
+- The power budget of release 2.1 by unit and by kind, with the saving of each measure, before
+  any RTL change (plan, section Power budget).
+- Release 3.0's lane gates and bank gates, the function shown unchanged at the ports of the lane
+  and of each gated unit, the gates' test enables on `scan_en`, the trees balanced across gated
+  and free sinks, the spare flip-flops clocked by rule, and 76.77 mW against the goal of
+  139.896 mW (r25).
+- The design review's cases F1 to F5 of the release 3.0 plan, each with its test or run.
+- Mutant 95 of the release 3.0 draw (`smp_first` of the capture reader never reset), proved by
+  `make mutant-proofs` to change no port of the block (r25).
 
 ### Open
 
-- Setup slack at the slow corner is +0.240 ns, 32 ps below release 1.1. The read of
-  `u_peak_merge.u_peak_mem1` into its read register binds: the two clock paths part early in
-  the tree, so the derate below that point counts against the read. Builds of the same
-  function differ by about as much (r22).
-- The flow's SPEF agrees with the sign-off's in resistance and, for every clock sink, within
-  12 ps, but it has 6.9% more capacitance on the clock nets from the router's pin access shapes,
-  so the 10 ps aim is met only at the fast corner (shift-mode setup differs by up to 33 ps at the
-  slow corner, with over 25 ns of slack). The integration notes give the figures (r19, r22).
-- Three control mutants survive the sign-off of release 2.1 (85% caught, limit 70%, r24): 90
+- The placement's own estimate of `core_clk` is -0.537 ns again (release 2.0: +0.297), on a
+  compare chain of peak merge's select stages, where size-1 buffers of synthesis drive long
+  nets. `flow/slack_pending` lists `place_setup_core_clk` with that reason for the placement's
+  slack gate; the repair after the tree closes it (+0.267 ns after routing, r25).
+- The history unit's banks are not gated: behind gates its registers at the east edge became the
+  latest sinks and took the scan clock's insertion to 2.806 ns against 2.7. The capture reader
+  and banks narrower than 16 bits or without an enable are not gated either, and synthesis's own
+  gating is off, since the equivalence check found no proof for its gates (r25).
+- The function of the gated lane rests on the capture reader's protocol, which the lane asserts
+  in every simulation and the lane's proof assumes; the lane's proof cuts its arithmetic, which
+  the side-by-side bench covers. The block is not proved equal to release 2.1 in one proof
+  (verification chapter, section Release 3.0).
+- No mutant of the sign-off's draw holds a gate open longer; the lane bench's count of gated
+  edges while idle catches one for the lanes, and `make equiv-units` one for a bank gate where the
+  extra edges load a new value, but no such mutant was drawn (r25).
+- The sign-off's extraction read the scan enable net `net5080` split in two although the router
+  and the GDS join it, so the route stage routes it once more without timing
+  (`flow/reroute_nets`); a change of the netlist that renames it stops the stage (r25).
+- The flow's SPEF agrees with the sign-off's in resistance within 0.4%, but it has 6% more
+  capacitance on the clock nets from the router's pin access shapes, so on release 3.0's layout
+  clock sinks arrive up to 15.2 ps later than on the sign-off's at the slow corner, 8.5 ps at
+  the typical and 4.8 ps at the fast corner; the 10 ps aim is missed at the slow corner, where
+  worst hold differs by 10.4 ps, and worst setup differs by up to 33 ps in shift mode, with over
+  25 ns of slack (r25, `make parasitics-check`).
+- Three control mutants survive the sign-off of release 3.0 (85% caught, limit 70%, r25): 90
   and 100 in the bridges' answer logic, which no truthful port rule shows (design review, case
-  E5), and 111, which `make mutant-proofs` proves equal at the ports but the sign-off's own
-  proof does not decide. Mutant 3 of the full set is proved equal by `make mutant-proofs`
-  and still counted (96.7% caught). 2,171 of 52,274 compare points of the RTL check rest on
-  random cycles (r24).
+  E5), and 95, which `make mutant-proofs` proves to change no port but the sign-off's own proof
+  does not decide. Mutant 28 of the full set (mutant 3 of release 2.1's) is proved equal by
+  `make mutant-proofs` and still counted (96.7% caught). 2,174 of 52,310 compare points of the RTL
+  check rest on random cycles (r25).
+- The search path check of `tests/unit/ctrl_a`, which no target runs, reports 252 mismatches on
+  release 2.1's RTL and the head's alike; it stays a listed miss.
 - The watchdog's margin against the synchronizer (0.33 core cycles for a lost edge, 0.83 for a
   running clock) is derived in the specification and in the model's `watchdog_withdraws`, not
   simulated: RTL simulation resolves no synchronizer late, so the bench passes with a limit of
   five, six or seven alike (r17). The rule assumes `core_clk` no more than 3.9% below 128 MHz
   while a grant is open.
-- The cell count, 120,373 at eight lanes, is 15% over the requirements' 105,000; the plan's
+- The cell count, 115,475 at eight lanes, is 10% over the requirements' 105,000; the plan's
   planned size is corrected, since eight is the fewest lanes that meet the cycle budget. The
-  lanes set the die, so utilization is 62.2% rather than 62%.
-- The spare flip-flop that holds WITHDRAWN is in no scan chain, so scan can neither load nor
-  observe it: a stuck-at-0 on its output and the faults of the logic that reaches only its input
-  are not covered (verification chapter, section Release 2.1).
-- The configuration registers spread over 270 x 570 um, so three gates of the change lie more
-  than 200 um from the centre of the pins that they connect; the change's paths keep +0.415 ns
-  of setup slack or more (r24).
-- A discard and a clearing write in the same core cycle are placed only by the patched unit
-  bench of `config_regs`; the top level cannot place them (r23).
-- Recovery at the slow corner fell from +2.48 to +1.545 ns on the block reset's way to the
-  west-edge tune registers; the path was read, its cause in the placement not traced (r22).
+  lanes set the die, so utilization is 62.1% rather than 62%.
+- A discard and a clearing write in the same core cycle are placed only by the unit bench of
+  `config_regs`; the top level cannot place them (r23).
+- The power check's activity comes from a run without cell delays, so glitch power is left out
+  of the 76.77 mW, as it was of release 2.1's figure.
 - Density is not checked, since the block adds no fill layers.
 
 ## Building and testing
@@ -242,20 +275,20 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests, the unit benches, the lane's side-by-side bench and proof
-against the release 2.1 lane (`make lane-check`, `make lane-proof`), the project's own check
-tests, the
-top-level bench with coverage and mutants under the sign-off command, every bench run under
-the simulator with the SRAM pin rules (`make bench-sim`), the edge-loss check (`stop_restart` on
-a copy of the RTL with release 1.0's watchdog limit, which must fail on a single lost edge), the
-outline check (the committed outline must be what the derivation gives), synthesis, the whole
-flow through detailed routing and GDS, the early sign-off on the placed layout, the layout and
-floorplan checks with the spare-cell count, the slack gates after placement and routing, the
-clock and TopMetal2 checks, the scan shift and reset checks on the routed netlist, the hand-off
-views with their read-back checks, and equivalence of the routed netlist with the RTL.
-It took 21.0 minutes on 15 cores in a clean clone of commit 0841fe2 with an empty `HOME`,
-while a sign-off ran beside it, with the change of release 2.1 made on the routed database
-in the same run (run r24); release 2.0's took 15.4 (r22).
+It runs the reference model's tests, the unit benches, the gated lane beside release 2.1's and
+its proof against it (`make lane-check`, `make lane-proof`), the project's own check tests, the
+top-level bench with coverage and mutants under the sign-off command, every bench run under the
+simulator with the SRAM pin rules (`make bench-sim`), the edge-loss check (`stop_restart` on a
+copy of the RTL with release 1.0's watchdog limit, which must fail on a single lost edge), the
+mutant proofs, the gated units' proofs against release 2.1's (`make equiv-units`), the outline
+check (the
+committed outline must be what the derivation gives), synthesis, the whole flow through detailed
+routing and GDS, the early sign-off on the placed layout, the layout and floorplan checks with
+the spare-cell count, the slack gates after placement and routing, the clock and TopMetal2
+checks, the scan shift and reset checks and the clock gates' test pins on the routed netlist,
+the hand-off views with their read-back checks, and equivalence of the routed netlist with the
+RTL. It took 15.9 minutes on 15 cores in a clean clone of commit ac673cc with an empty `HOME`,
+while a sign-off ran beside it (run r25); release 2.1's took 21.0 (r24).
 
 `make handoff` writes the views that the chip reads (GDS, LEF abstract, Liberty models, netlists,
 SPEF and SDC) of the head's layout into `build/handoff` and checks that they read back. The integration notes list
@@ -266,6 +299,11 @@ stage's extraction, scaled for each corner as the sign-off scales it (`final_slo
 `final.spef`, `final_fast.spef`), and fails where a corner's SPEF is missing. `CLOCK_LAYOUT`
 names another routed layout by its path without the extension, and `CLOCK_SPEF_DIR` a sign-off
 output's `parasitics` folder, whose SPEF files are then read instead.
+
+`make gate-paths` gives the worst setup and hold slack into the enable of every clock gate, by
+kind of gate, at each corner on the sign-off's parasitics (`GATE_SPEF_DIR`), and `make
+clock-gate-check` checks that the routed netlist's gates take `scan_en` as test enable, but the
+root gate, which takes `test_mode`.
 
 `make parasitics-check` compares the route stage's SPEF of a routed layout (`CLOCK_LAYOUT`) with
 a sign-off's parasitics folder (`CLOCK_SPEF_DIR`) at each corner: resistance and capacitance
@@ -279,8 +317,9 @@ test under the simulator with a probe on every register of that layout, and writ
 `build/power/budget.txt`.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, runs the project's own checks
-and the whole sign-off (`signoff/ortler_nbm.toml`), with the clock check on the sign-off's
-parasitics, and writes the drop analysis's feed points first (`make power-sources`).
+and the whole sign-off (`signoff/ortler_nbm.toml`), with the clock check and the gate paths on
+the sign-off's parasitics, and writes the drop analysis's feed points first (`make
+power-sources`).
 `make signoff-release` runs the release bars, and `make signoff-extra` the whole sign-off with
 the kit's extra DRC rules, which the committed configuration leaves out for their time (about
 an hour on one core). `make outline` measures a placed and globally routed layout into
