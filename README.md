@@ -8,7 +8,8 @@ the layout by `make signoff` in 18.4 minutes and gave **SIGNOFF PASS** (`ortler_
 passed, with the power goal of at most 139.896 mW and the recorded figures), with the project's
 own checks passing and the same DEF as the development run; `make signoff-release` passed the
 release bars (SIGNOFF PASS, 13.2 minutes), and `make ci` passed in another clean clone in 15.9
-minutes. The commits after ac673cc are records and documents.
+minutes. The commits after ac673cc are records and documents; `make ci` on commit ef81bf2 passed
+in a clean clone in 23.0 minutes with the same DEF.
 
 Ortler-NBM is the neighbor-beam monitor of a mobile satellite terminal chip, built in IHP
 SG13G2 at 128 MHz (slow corner, 1.08 V, 125 C). In each receive slot that the terminal leaves
