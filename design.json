@@ -34,8 +34,8 @@
   "clocks": [
     {
       "port": "core_clk",
-      "period_ns": 7.8125,
-      "target_ns": 7.8125
+      "period_ns": 6.25,
+      "target_ns": 6.25
     },
     {
       "port": "smp_clk",
