@@ -35,6 +35,26 @@ set_timing_derate -late 1.05 -net_delay
 # the clock tree is built at_mean_arrival gives the plain clock
 source /opt/signoff/sdc.tcl
 
+# two-cycle reads of the 512-word SRAMs
+# at the slow corner the 512-word macros give read data up to 6.86 ns after their clock, more than
+# one core cycle. Their wrappers load the read register on the second edge after the address and
+# assert that the port stays idle in between, so each path from the macro's clock pin to its read
+# register has two cycles for setup, and hold is checked at the launching edge
+set capture_macros [get_pins {u_cap_mem*.u_macro/B_CLK}]
+set capture_reads [get_cells {u_cap_mem*.b_rdata*}]
+set_multicycle_path -setup 2 -from $capture_macros -to $capture_reads
+set_multicycle_path -hold 1 -from $capture_macros -to $capture_reads
+# the same for the peak memories
+set peak_macros [get_pins {u_peak_merge.u_peak_mem*.u_macro/A_CLK}]
+set peak_reads [get_cells {u_peak_merge.u_peak_mem*.rdata*}]
+set_multicycle_path -setup 2 -from $peak_macros -to $peak_reads
+set_multicycle_path -hold 1 -from $peak_macros -to $peak_reads
+# the same for the hypothesis memory
+set hypothesis_macro [get_pins {u_search_control.u_hyp_mem.u_macro/A_CLK}]
+set hypothesis_reads [get_cells {u_search_control.u_hyp_mem.rdata*}]
+set_multicycle_path -setup 2 -from $hypothesis_macro -to $hypothesis_reads
+set_multicycle_path -hold 1 -from $hypothesis_macro -to $hypothesis_reads
+
 # sample input
 set iq_inputs [get_ports {iq_i[*] iq_q[*] iq_valid iq_slot}]
 set_input_delay -clock smp_clk -max 14.6 $iq_inputs

@@ -30,9 +30,24 @@ module sram_1p_512x64 (
         .A_BIST_BM   (64'd0)
     );
 
+    logic read_issued;
+    logic read_due;
+
+    // the macro's read data settles after more than one core cycle, so the read register samples on
+    // the second edge after the address and the constraints give this path two cycles
+    always_ff @(posedge clk) begin
+        read_issued <= enable && !write;
+        read_due <= read_issued;
+    end
+
     // read register at the macro pins
     always_ff @(posedge clk) begin
-        rdata <= macro_dout;
+        if (read_due) begin
+            rdata <= macro_dout;
+        end
     end
+
+    // the output must hold until the second edge, so a read leaves the port idle for one cycle
+    read_then_idle: assert property (@(posedge clk) enable && !write |=> !enable);
 
 endmodule

@@ -58,8 +58,24 @@ module sram_2p_512x32 (
         a_rdata <= a_dout;
     end
 
+    logic b_read_issued;
+    logic b_read_due;
+
+    // port B reads on the core clock, where the macro's read data settles after more than one
+    // cycle, so its read register samples on the second edge after the address and the
+    // constraints give this path two cycles
     always_ff @(posedge b_clk) begin
-        b_rdata <= b_dout;
+        b_read_issued <= b_enable && !b_write;
+        b_read_due <= b_read_issued;
     end
+
+    always_ff @(posedge b_clk) begin
+        if (b_read_due) begin
+            b_rdata <= b_dout;
+        end
+    end
+
+    // the output must hold until the second edge, so a read leaves port B idle for one cycle
+    b_read_then_idle: assert property (@(posedge b_clk) b_enable && !b_write |=> !b_enable);
 
 endmodule
