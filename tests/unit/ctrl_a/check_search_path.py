@@ -187,6 +187,13 @@ class Model:
         return rank
 
 
+# The lanes give the metric in 29 bits, since its bits 31:29 are always 0 (units manual, section
+# Lanes to peak merge). Hypotheses at or above HYP_COUNT get the largest metrics that fit, so
+# one that is not left out wins the search.
+METRIC_BITS = 29
+METRIC_MAX = (1 << METRIC_BITS) - 1
+
+
 def random_results(model, hyp_count, tie=None, zero=False):
     results = []
     for hyp in range(16):
@@ -194,9 +201,9 @@ def random_results(model, hyp_count, tie=None, zero=False):
         if zero:
             metric = 0
         else:
-            metric = model.random.randrange(1 << 31)
+            metric = model.random.randrange(METRIC_MAX - 16)
         if hyp >= hyp_count:
-            metric = 0xFFFFFFFF - model.random.randrange(16)
+            metric = METRIC_MAX - model.random.randrange(16)
         results.append((timing, metric))
     if tie is not None:
         top = max(metric for timing, metric in results[:hyp_count]) + 5

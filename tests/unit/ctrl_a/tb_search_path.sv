@@ -57,7 +57,7 @@ module tb_search_path;
     logic [31:0]      lane_inc;
 
     logic [LANES-1:0]       result_valid = '0;
-    logic [LANES-1:0][31:0] result_metric = '0;
+    logic [LANES-1:0][28:0] result_metric = '0;
     logic [LANES-1:0][9:0]  result_timing = '0;
     logic [LANES-1:0][31:0] result_inc = '0;
     logic [LANES-1:0][1:0]  result_pass = '0;
@@ -69,7 +69,7 @@ module tb_search_path;
     logic [15:0] best_search;
     logic [3:0]  best_hyp;
     logic [9:0]  best_timing;
-    logic [31:0] best_metric;
+    logic [28:0] best_metric;
     logic [31:0] best_inc;
     logic [2:0]  filter_shift = 3'd3;
     logic        report_valid;
@@ -153,7 +153,6 @@ module tb_search_path;
         .clk          (clk),
         .srst_n       (srst_n),
         .block_rst_n  (block_rst_n),
-        .scan_en      (1'b0),
         .sw_req_hist  (sw_req_hist),
         .sw_write     (sw_write),
         .sw_select    (sw_select),
@@ -317,10 +316,13 @@ module tb_search_path;
             result_pass[lane] = 2'(pass);
             result_inc[lane] = incs[lane];
             if (hyp < 16) begin
-                result_metric[lane] = planted[search * 16 + hyp][31:0];
+                if (planted[search * 16 + hyp][31:29] != 3'd0) begin
+                    fail($sformatf("planted metric of search %0d hypothesis %0d is wider than 29 bits", search, hyp));
+                end
+                result_metric[lane] = planted[search * 16 + hyp][28:0];
                 result_timing[lane] = planted[search * 16 + hyp][41:32];
             end else begin
-                result_metric[lane] = 32'hFFFF_FFFF;
+                result_metric[lane] = 29'h1FFF_FFFF;
                 result_timing[lane] = 10'h3FF;
             end
         end
