@@ -355,27 +355,43 @@ def write_run(model, run_dir):
             handle.write(f"{word:011x}\n")
 
 
-def run_simulator(simulator, lanes, run_dir):
-    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
-    sources = [
-        os.path.join(kit, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
-        os.path.join(kit, "RM_IHPSG13_1P_256x32_c2_bm_bist.v"),
-        os.path.join(kit, "RM_IHPSG13_1P_512x64_c2_bm_bist.v"),
-        os.path.join(kit, "RM_IHPSG13_1P_256x64_c2_bm_bist.v"),
-    ]
-    sources.append(os.path.join(ROOT, "tests", "unit", "cross", "sg13g2_slgcp_1.sv"))
-    sources += [os.path.join(ROOT, "rtl", "lib", name) for name in ("clock_gate.sv", "sram_1p_256x32.sv", "sram_1p_512x64.sv", "sram_1p_256x64.sv")]
-    sources += [os.path.join(ROOT, "rtl", "core", name) for name in ("sw_port_arbiter.sv", "peak_select.sv", "search_control.sv", "peak_merge.sv", "history.sv")]
-    sources.append(os.path.join(ROOT, "tests", "unit", "ctrl_a", "tb_search_path.sv"))
-    build_dir = os.path.join(run_dir, "obj")
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--assert",
-               "--x-assign", "unique", "--x-initial", "unique",
-               "-j", "2", "--top-module", "tb_search_path", f"-GLANES={lanes}", f'-GRUN_DIR="{run_dir}"',
-               "--Mdir", build_dir, "-o", "tb"] + sources
-    with open(os.path.join(run_dir, "build.log"), "w") as log:
-        subprocess.run(command, check=True, stdout=log, stderr=subprocess.STDOUT)
-    # registers and memories start random, so that a word the sweep misses shows
-    subprocess.run([os.path.join(build_dir, "tb"), "+verilator+rand+reset+2", "+verilator+seed+7"], check=True, cwd=run_dir)
+KIT_MODELS = (
+    "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+    "RM_IHPSG13_1P_256x32_c2_bm_bist.v",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist.v",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist.v",
+)
+UNITS = (
+    "lib/clock_gate.sv", "lib/sram_1p_256x32.sv", "lib/sram_1p_512x64.sv", "lib/sram_1p_256x64.sv",
+    "core/sw_port_arbiter.sv", "core/peak_select.sv", "core/search_control.sv", "core/peak_merge.sv",
+    "core/history.sv",
+)
+
+
+def write_file_list(lanes, rtl, bench, run_dir):
+    kit = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
+    files = [os.path.join(kit, name) for name in KIT_MODELS]
+    files.append(os.path.join(ROOT, "tests", "unit", "cross", "sg13g2_slgcp_1.sv"))
+    files += [os.path.join(rtl, name) for name in UNITS]
+    files.append(bench)
+    missing = [name for name in files if not os.path.isfile(name)]
+    if missing:
+        raise FileNotFoundError(f"no file {missing[0]}")
+    path = os.path.join(run_dir, "files.f")
+    with open(path, "w") as handle:
+        handle.write(f"+define+FUNCTIONAL\n+define+SEARCH_PATH_LANES={lanes}\n")
+        handle.write("".join(name + "\n" for name in files))
+    return path
+
+
+def run_simulator(simulate, file_list, run_dir, timeout):
+    command = simulate + [file_list, "--top", "tb_search_path", f"+run_dir={run_dir}"]
+    with open(os.path.join(run_dir, "run.log"), "w") as log:
+        return subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, timeout=timeout).returncode
+
+
+def shown(value, digits=16):
+    return "missing" if value is None else f"{value:0{digits}x}"
 
 
 def compare(model, run_dir):
@@ -389,12 +405,19 @@ def compare(model, run_dir):
     starts = []
     latencies = []
     ended = False
-    with open(os.path.join(run_dir, "sim.log")) as handle:
-        for line in handle:
-            fields = line.split()
-            if not fields:
-                continue
-            kind = fields[0]
+    path = os.path.join(run_dir, "sim.log")
+    if not os.path.isfile(path):
+        return ["no sim.log"]
+    with open(path) as handle:
+        lines = handle.readlines()
+
+    # a word that holds X or Z does not parse, and counts as a mismatch
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if not fields:
+            continue
+        kind = fields[0]
+        try:
             if kind == "ERROR":
                 failures.append(line.strip())
             elif kind == "READ":
@@ -416,7 +439,12 @@ def compare(model, run_dir):
             elif kind == "SWMAX":
                 print(f"  worst software answer (search, peak, history): {fields[1]}, {fields[2]}, {fields[3]} cycles")
             elif kind == "END":
+                int(fields[1])
                 ended = True
+            else:
+                raise ValueError
+        except (ValueError, IndexError):
+            failures.append(f"sim.log line {number} not understood: {line.strip()}")
 
     if not ended:
         failures.append("simulation did not finish")
@@ -429,23 +457,23 @@ def compare(model, run_dir):
             failures.append(f"{len(reads)} searches read, {len(model.expect_read)} expected")
     for key, want in model.expect_inc.items():
         if incs.get(key) != want:
-            failures.append(f"increment search {key[0]} pass {key[1]} lane {key[2]}: {incs.get(key)} expected {want:08x}")
+            failures.append(f"increment search {key[0]} pass {key[1]} lane {key[2]}: {shown(incs.get(key), 8)} expected {want:08x}")
     if lookups != model.expect_lookup:
         failures.append(f"lookups {lookups} expected {model.expect_lookup}")
     for index, want in enumerate(model.expect_report):
         got = reports[index] if index < len(reports) else None
         if got != want:
-            failures.append(f"report {index}: {got if got is None else hex(got)} expected {want:016x}")
+            failures.append(f"report {index}: {shown(got)} expected {want:016x}")
     if len(reports) != len(model.expect_report):
         failures.append(f"{len(reports)} reports, {len(model.expect_report)} expected")
     for memory in range(2):
         for word in range(512):
             if peak.get((memory, word)) != model.peak[memory][word]:
-                failures.append(f"peak_mem{memory} word {word}: {peak.get((memory, word))} expected {model.peak[memory][word]:016x}")
+                failures.append(f"peak_mem{memory} word {word}: {shown(peak.get((memory, word)))} expected {model.peak[memory][word]:016x}")
     for memory in range(3):
         for word in range(256):
             if hist.get((memory, word)) != model.hist[memory][word]:
-                failures.append(f"hist_mem{memory} word {word}: {hist.get((memory, word))} expected {model.hist[memory][word]:016x}")
+                failures.append(f"hist_mem{memory} word {word}: {shown(hist.get((memory, word)))} expected {model.hist[memory][word]:016x}")
 
     if starts:
         fast = sum(1 for start in starts if start <= 2)
@@ -460,32 +488,50 @@ def compare(model, run_dir):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--lanes", type=int, nargs="+", default=[8, 9, 10])
-    parser.add_argument("--simulator", choices=("verilator",), default="verilator")
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--out", default=os.path.join(ROOT, "build", "ctrl_a", "unit"))
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "search-path"))
+    parser.add_argument("--rtl", default=os.path.join(ROOT, "rtl"), help="folder that holds core/ and lib/")
+    parser.add_argument("--bench", default=os.path.join(ROOT, "tests", "unit", "ctrl_a", "tb_search_path.sv"))
+    parser.add_argument("--timeout", type=int, default=300, help="seconds for one run")
+    parser.add_argument("--spoil-report", type=int, metavar="INDEX",
+                        help="flip bit 0 of that expected report, to see the check fail")
+    parser.add_argument("simulate", nargs=argparse.REMAINDER,
+                        help="command that simulates a file list, called as COMMAND LIST --top tb_search_path +run_dir=DIR")
     arguments = parser.parse_args()
 
-    if shutil.which(arguments.simulator) is None:
-        print(f"FAIL: {arguments.simulator} not found")
+    if not arguments.simulate or shutil.which(arguments.simulate[0]) is None:
+        print(f"FAIL no simulator: {' '.join(arguments.simulate) or 'no command given'}")
         return 1
 
     status = 0
     for lanes in arguments.lanes:
-        run_dir = os.path.abspath(os.path.join(arguments.out, f"{arguments.simulator}_lanes{lanes}"))
+        run_dir = os.path.abspath(os.path.join(arguments.out, f"lanes{lanes}"))
         model = Model(lanes, arguments.seed)
         build(model)
+        if arguments.spoil_report is not None:
+            model.expect_report[arguments.spoil_report] ^= 1
         write_run(model, run_dir)
-        print(f"LANES={lanes}: {len(model.expect_report)} searches, {arguments.simulator}")
+        print(f"LANES={lanes}: {len(model.expect_read)} searches, {len(model.expect_report)} reported")
         try:
-            run_simulator(arguments.simulator, lanes, run_dir)
-        except subprocess.CalledProcessError as error:
-            print(f"FAIL: simulator run ended with {error.returncode}")
+            file_list = write_file_list(lanes, os.path.abspath(arguments.rtl), os.path.abspath(arguments.bench), run_dir)
+            returncode = run_simulator(arguments.simulate, file_list, run_dir, arguments.timeout)
+        except FileNotFoundError as error:
+            print(f"FAIL LANES={lanes}: {error}")
             status = 1
             continue
-        failures = compare(model, run_dir)
+        except subprocess.TimeoutExpired:
+            print(f"FAIL LANES={lanes}: no end after {arguments.timeout} s, see {run_dir}/run.log")
+            status = 1
+            continue
+        failures = []
+        if returncode != 0:
+            failures.append(f"the simulator ended with {returncode}, see {run_dir}/run.log")
+            with open(os.path.join(run_dir, "run.log")) as log:
+                failures += [line.strip() for line in log if "rror" in line][:5]
+        failures += compare(model, run_dir)
         for line in failures[:20]:
             print("  " + line)
-        print(f"  {'PASS' if not failures else 'FAIL'} ({len(failures)} mismatches)")
+        print(f"{'PASS' if not failures else 'FAIL'} LANES={lanes}: {len(failures)} mismatches")
         if failures:
             status = 1
     return status

@@ -1,12 +1,15 @@
 `timescale 1ns / 1ps
 
+`ifndef SEARCH_PATH_LANES
+`define SEARCH_PATH_LANES 8
+`endif
+
 module tb_search_path;
 
-    parameter int LANES = 8;
+    parameter int LANES = `SEARCH_PATH_LANES;
     parameter int READ_DELAY = 5;
     parameter int LANE_DELAY = 11;
     parameter int READY_PERCENT = 70;
-    parameter string RUN_DIR = ".";
 
     localparam int SW_LIMIT = 10;
 
@@ -472,12 +475,14 @@ module tb_search_path;
     initial begin
         int pc;
         int searches;
-        string path;
+        string run_dir;
 
-        path = {RUN_DIR, "/sim.log"};
-        log_file = $fopen(path, "w");
-        $readmemh({RUN_DIR, "/commands.hex"}, command);
-        $readmemh({RUN_DIR, "/planted.hex"}, planted);
+        if (!$value$plusargs("run_dir=%s", run_dir)) begin
+            run_dir = ".";
+        end
+        log_file = $fopen({run_dir, "/sim.log"}, "w");
+        $readmemh({run_dir, "/commands.hex"}, command);
+        $readmemh({run_dir, "/planted.hex"}, planted);
 
         step(6);
         block_rst_n = 1'b1;
