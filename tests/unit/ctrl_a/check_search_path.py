@@ -10,6 +10,7 @@ rank and report word).
 import argparse
 import os
 import random
+import re
 import shutil
 import subprocess
 import sys
@@ -527,7 +528,8 @@ def main():
         if returncode != 0:
             failures.append(f"the simulator ended with {returncode}, see {run_dir}/run.log")
             with open(os.path.join(run_dir, "run.log")) as log:
-                failures += [line.strip() for line in log if "rror" in line][:5]
+                found = [line.strip() for line in log if re.search("error|assert", line, re.IGNORECASE)]
+                failures += list(dict.fromkeys(found))[:5]
         failures += compare(model, run_dir)
         for line in failures[:20]:
             print("  " + line)
