@@ -95,6 +95,21 @@ unit:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$passed -gt 0
 
+# search control, peak merge and history at 8, 9 and 10 lanes against the check's arithmetic, then
+# the check on its bad inputs; SEARCH_PATH_RELEASE runs both on the RTL of that commit instead
+SEARCH_PATH_DIR := $(BUILD)/search-path
+SEARCH_PATH_RELEASE ?=
+SEARCH_PATH_RTL := $(if $(SEARCH_PATH_RELEASE),$(SEARCH_PATH_DIR)/release/rtl,rtl)
+
+.PHONY: search-path-check
+search-path-check:
+	rm -rf $(SEARCH_PATH_DIR)
+	mkdir -p $(SEARCH_PATH_DIR)/release
+	$(if $(SEARCH_PATH_RELEASE),git archive $(SEARCH_PATH_RELEASE) rtl | tar -x -C $(SEARCH_PATH_DIR)/release)
+	$(PYTHON) tests/unit/ctrl_a/check_search_path.py --rtl $(SEARCH_PATH_RTL) --out $(SEARCH_PATH_DIR)/run \
+	    $(SIMULATE)
+	PYTHON=$(PYTHON) tests/unit/ctrl_a/check_search_path_test.sh $(SEARCH_PATH_DIR)/test $(SEARCH_PATH_RTL) $(SIMULATE)
+
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
