@@ -1,10 +1,9 @@
 #!/usr/bin/env python3
-"""Unit test of search control, peak merge and history.
+"""Search path check of search control, peak merge and history.
 
-Writes a command stream and the lane results for tb_search_path.sv, runs the
-simulator and compares its log with the interface manual's arithmetic computed
-here (window clipping, peak table words, best hypothesis, history filters,
-rank and report word).
+tb_search_path.sv replays a command stream and lane results written here, and its log is
+compared with the reference model's table decoding, peak and report words, history filters
+and rank for the same stream.
 """
 
 import argparse
@@ -16,21 +15,15 @@ import subprocess
 import sys
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import ortler_model as reference  # noqa: E402
+
 MASK64 = (1 << 64) - 1
 
 UNIT_SEARCH = 0
 UNIT_PEAK = 1
 UNIT_HIST = 2
-
-
-def signed64(value):
-    value &= MASK64
-    return value - (1 << 64) if value >> 63 else value
-
-
-def signed32(value):
-    value &= 0xFFFFFFFF
-    return value - (1 << 32) if value >> 31 else value
 
 
 class Model:
@@ -40,7 +33,8 @@ class Model:
         self.uw = [0] * 256
         self.hyp = [0] * 512
         self.peak = [[0] * 512 for _ in range(2)]
-        self.hist = [[0] * 256 for _ in range(3)]
+        self.history = reference.History()
+        self.hist = self.history.memories
         self.shift = 3
         self.commands = []
         self.planted = []
@@ -112,20 +106,13 @@ class Model:
 
     # the block's function
     def settings(self, beam):
-        word2 = self.uw[4 * beam + 2]
-        word3 = self.uw[4 * beam + 3]
-        window = min(word2 & 0x3FF, 992)
-        length = max((word2 >> 16) & 0x3FF, 1)
-        length = min(length, 993 - window)
-        count_raw = (word3 >> 24) & 0x1F
-        hyp_count = 1 if count_raw == 0 else min(count_raw, 16)
-        passes = -(-hyp_count // self.lanes)
-        taps = self.uw[4 * beam] | (self.uw[4 * beam + 1] << 32)
-        return window, length + 31, passes, hyp_count, taps
+        beam_settings = reference.decode_beam(self.uw[4 * beam:4 * beam + 4])
+        passes = -(-beam_settings.hyp_count // self.lanes)
+        count = beam_settings.window_length + reference.TAPS - 1
+        return beam_settings.window_start, count, passes, beam_settings.hyp_count, beam_settings.taps
 
     def increment(self, beam, hyp):
-        word = self.hyp[8 * beam + hyp // 2]
-        return (word >> 32) & 0xFFFFFFFF if hyp & 1 else word & 0xFFFFFFFF
+        return reference.decode_hypotheses(self.hyp[8 * beam:8 * beam + 8])[hyp]
 
     def search(self, beam, results, dropped=False):
         index = len(self.expect_read)
@@ -150,42 +137,15 @@ class Model:
         if dropped:
             return index
 
-        best = 0
         for hyp in range(hyp_count):
             timing, metric = results[hyp]
-            word = (number << 48) | (timing << 32) | metric
-            self.peak[hyp & 1][8 * beam + hyp // 2] = word
-            if metric > results[best][1]:
-                best = hyp
+            self.peak[hyp & 1][8 * beam + hyp // 2] = reference.peak_word(metric, timing, number)
+        best = max(range(hyp_count), key=lambda hyp: (results[hyp][1], -hyp))
         timing, metric = results[best]
-        inc = self.increment(beam, best)
-        rank = self.history_update(beam, number, timing, signed32(inc), metric)
-        report = (number << 48) | (beam << 42) | (best << 38) | (timing << 28) | (rank << 22) | (metric >> 10)
-        self.expect_report.append(report)
+        chosen = reference.Best(best, timing, metric, self.increment(beam, best))
+        rank, _ = self.history.update(beam, number, chosen, self.shift)
+        self.expect_report.append(reference.report_word(number, beam, best, timing, rank, metric))
         return index
-
-    def history_update(self, beam, number, timing, inc, metric):
-        measured = [timing, inc, metric]
-        for memory in range(3):
-            state = signed64(self.hist[memory][4 * beam])
-            count = self.hist[memory][4 * beam + 1] >> 48
-            scaled = measured[memory] * 256
-            if count == 0:
-                new = scaled
-            else:
-                new = state + ((scaled - state) >> self.shift)
-            self.hist[memory][4 * beam] = new & MASK64
-            count = min(count + 1, 65535)
-            self.hist[memory][4 * beam + 1] = (count << 48) | (number << 32) | (measured[memory] & 0xFFFFFFFF)
-        own = signed64(self.hist[2][4 * beam])
-        rank = 0
-        for other in range(64):
-            if other == beam:
-                continue
-            state = signed64(self.hist[2][4 * other])
-            if state > own or (state == own and other < beam):
-                rank += 1
-        return rank
 
 
 # The lanes give the metric in 29 bits, since its bits 31:29 are always 0 (units manual, section
