@@ -59,6 +59,8 @@ module tb_search_path;
     logic [LANES-1:0] lane_load;
     logic [31:0]      lane_inc;
 
+    // the metric must be exactly as wide as the port, since a wider packed bus would reach
+    // peak merge flattened and put each lane's metric partly into its neighbour's field
     logic [LANES-1:0]       result_valid = '0;
     logic [LANES-1:0][28:0] result_metric = '0;
     logic [LANES-1:0][9:0]  result_timing = '0;
