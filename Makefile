@@ -95,7 +95,7 @@ unit:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0 -a $$passed -gt 0
 
-# search control, peak merge and history at 8, 9 and 10 lanes against the check's arithmetic, then
+# search control, peak merge and history at 8, 9 and 10 lanes against the reference model, then
 # the check on its bad inputs; SEARCH_PATH_RELEASE runs both on the RTL of that commit instead
 SEARCH_PATH_DIR := $(BUILD)/search-path
 SEARCH_PATH_RELEASE ?=
