@@ -183,7 +183,7 @@ Withdrawal
 
 An open grant is withdrawn when
 
-* the watchdog sees no heartbeat change for six core cycles, or
+* the watchdog sees no heartbeat change for seven core cycles, or
 * the gate opens after a stop handshake. A core that was stopped cannot tell whether
   ``smp_clk`` stopped and restarted meanwhile, so every open grant is withdrawn on the first
   gated edge. ``stop_control`` holds ``resumed`` while the gate is closed for a stop and clears it
@@ -221,40 +221,60 @@ the core sees them.
 A heartbeat change at time t is seen at a core edge more than two and at most four core cycles
 after t: up to one cycle to the first synchronizer edge, one more if that register resolves
 late, and the two registers. The uncertainty of the synchronizer is therefore just under two
-core cycles, and the spacing of two seen changes differs from the spacing of the two
-``smp_clk`` edges by less than two core cycles (``T_core`` = 7.8125 ns). The scheduler counts
-the core edges without a change and withdraws when six follow each other, which needs seen
-changes at least seven cycles apart.
+core cycles. Two ``smp_clk`` edges r core cycles apart are seen at least floor(r) - 1 and at most
+ceil(r) + 1 cycles apart. With a limit of L (``QUIET_LIMIT``) the scheduler withdraws when L core
+edges without a change follow each other, which needs seen changes at least L + 1 cycles apart.
+
+With R the ratio of the sample period to the core period, a running clock is seen at most
+ceil(R) + 1 cycles apart and is never withdrawn while R is at most L - 1. A single lost edge
+leaves 2R cycles, is seen at least floor(2R) - 1 cycles apart and is always withdrawn while R is
+at least (L + 2) / 2. Every longer stop leaves more time between the edges and is withdrawn too.
+
+=====  ==================  =====================  =============================================
+L      Running clock kept  Single lost edge seen  ``core_clk`` with ``smp_clk`` at 30.72 MHz
+=====  ==================  =====================  =============================================
+6      R up to 5.0         R from 4.0             122.9 to 153.6 MHz
+7      R up to 6.0         R from 4.5             138.2 to 184.3 MHz
+8      R up to 7.0         R from 5.0             153.6 to 215.0 MHz
+=====  ==================  =====================  =============================================
+
+The limit is seven. With ``core_clk`` at 160 MHz (``T_core`` = 6.25 ns) and ``smp_clk`` at
+30.72 MHz, R is 5.21:
 
 ================================  ======================  ============================
 Rising edges of ``smp_clk``       Spacing in core cycles  Seen spacing, core cycles
 ================================  ======================  ============================
-running, 32.552 ns apart          4.17                    at most 6, never withdrawn
-up to 39.06 ns apart              up to 5                 at most 6, never withdrawn
-one edge lost, 65.1 ns apart      8.33                    at least 7, always withdrawn
-62.5 ns apart or more             8 or more               at least 7, always withdrawn
+running, 32.552 ns apart          5.21                    4 to 7, never withdrawn
+one edge lost, 65.1 ns apart      10.42                   9 to 12, always withdrawn
+two edges lost, 97.7 ns apart     15.62                   14 to 17, always withdrawn
 ================================  ======================  ============================
 
-A running clock is never withdrawn while its edges are at most five core cycles apart, so it
-has 0.83 cycles (6.5 ns) of margin. A single lost edge is always withdrawn while two sample
-periods span at least eight core cycles, so it has 0.33 cycles (2.6 ns) of margin. Every longer
-stop leaves more time between the edges (97.7 ns for two lost edges) and is withdrawn too.
+A running clock keeps its grant up to R = 6.0, a sample period of 37.5 ns, so it has 0.79
+cycles (4.9 ns) of margin. A single lost edge is seen down to R = 4.5, two sample periods of
+56.25 ns, so it has 8.9 ns of margin on the two periods. With ``smp_clk`` at 30.72 MHz the
+limit holds for ``core_clk`` from 138.2 to 184.3 MHz (13.6% slow to 15.2% fast), and with
+``core_clk`` at 160 MHz for ``smp_clk`` from 26.7 to 35.6 MHz. A slower core period that the
+layout may fall back to is covered down to 138.2 MHz (7.23 ns), for example 6.6 ns (R = 4.93).
+The limit is counted in core cycles, so ``core_clk`` must stay within that range while a grant
+is open. Clocks taken from the terminal's reference oscillator differ from nominal by parts per
+million, well inside it.
 
-Both margins hold while the ratio of the two periods lies between 4.0 and 5.0 (4.17 nominal).
-With ``core_clk`` at 128 MHz that allows ``smp_clk`` from 25.6 to 32.0 MHz (30.72 MHz nominal,
-4.1% fast to 16.7% slow). With ``smp_clk`` at 30.72 MHz it allows ``core_clk`` from 123.0 to
-153.6 MHz (3.9% slow to 20% fast). The limit is counted in core cycles, so the rule assumes
-that ``core_clk`` stays within 3.9% below its nominal 128 MHz while a grant is open. Clocks taken
-from the terminal's reference oscillator differ from nominal by parts per million, well inside
-these bounds.
+A limit of six would withdraw a running clock at 160 MHz, whose changes can be seen seven cycles
+apart. A limit of eight would miss single lost edges below 153.6 MHz, for example at 6.6 ns,
+where they can be seen eight cycles apart.
+
+Release 4.0 is not for 128 MHz. At 7.8125 ns R is 4.17, a single lost edge leaves 8.33 cycles
+and can be seen seven cycles apart, which a limit of seven lets pass. A core clock below
+138.2 MHz needs the limit of six, which holds from 122.9 to 153.6 MHz.
 
 Release 1.0 withdrew after eight cycles, which needs seen changes nine cycles apart, and let a
-stop that removed a single edge pass unseen in some phases. Release 1.1 lowers the limit to six
-by an ECO of the scheduler.
+stop that removed a single edge pass unseen in some phases. Release 1.1 lowered the limit to six
+by an ECO of the scheduler, for ``core_clk`` at 128 MHz. Release 4.0 raises it to seven for
+160 MHz.
 
 A sample reset holds the heartbeat at 0. From its assertion to the first change after its
-release at least 195 ns pass (the 130.2 ns minimum and two release edges), so a sample reset
-during an open grant always trips the watchdog.
+release at least 195 ns pass (the 130.2 ns minimum and two release edges), 31 core cycles, so a
+sample reset during an open grant always trips the watchdog.
 
 Rules that follow
 ~~~~~~~~~~~~~~~~~

@@ -49,8 +49,9 @@ module scheduler (
     localparam logic [1:0] FULL = 2'd2;
     localparam logic [1:0] SEARCHING = 2'd3;
 
-    // six core cycles without a heartbeat change (see the reset and clock-stop chapter)
-    localparam logic [3:0] QUIET_LIMIT = 4'd6;
+    // Withdraw after seven quiet core cycles. The limit holds for sample-to-core period ratios
+    // from 4.5 to 6.0 only (reset and clock-stop specification, Watchdog limit).
+    localparam logic [3:0] QUIET_LIMIT = 4'd7;
 
     typedef enum logic [2:0] {
         TUNE_IDLE,
