@@ -304,6 +304,14 @@ EDGE_LOSS_DIR := $(BUILD)/edge-loss
 edge-loss-check: $(RTL_LIST) $(RTL_SOURCES) $(BENCH_SOURCES)
 	tests/watchdog/edge_loss.sh $(EDGE_LOSS_DIR) 8 $(SIMULATE)
 
+# the watchdog's unit bench with late synchronizer resolution over the ratio range of the limit,
+# then its bad inputs, which must fail where the bounds of the reset and clock-stop chapter say
+WATCHDOG_MARGIN_DIR := $(BUILD)/watchdog-margins
+
+.PHONY: watchdog-margins
+watchdog-margins:
+	tests/watchdog/margins.sh $(WATCHDOG_MARGIN_DIR) $(SIMULATE)
+
 # the gated lane beside the lane of release 2.1 on random passes, then on its bad inputs
 LANE_CHECK_DIR := $(BUILD)/lane-check
 

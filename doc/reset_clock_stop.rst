@@ -276,6 +276,15 @@ A sample reset holds the heartbeat at 0. From its assertion to the first change 
 release at least 195 ns pass (the 130.2 ns minimum and two release edges), 31 core cycles, so a
 sample reset during an open grant always trips the watchdog.
 
+The watchdog's unit bench (``tests/unit/watchdog``) runs the scheduler at core periods of 5.43,
+6.25, 6.6, 7.0 and 7.23 ns, where each heartbeat change is resolved one edge late at random.
+Each period gets 240 single lost edges, every other one at the phase that gives the narrowest
+seen spacing, and the bench fails unless both the widest running and the narrowest lost-edge
+spacing were reached. ``make watchdog-margins`` runs it on the RTL, which must pass, and on bad
+inputs that must fail exactly where the bounds above predict: limit six (running clock withdrawn
+at 5.43 and 6.25 ns), limit eight (lost edge missed at 6.6, 7.0 and 7.23 ns), and limit seven at
+7.8125 ns and at 5.42 ns (R = 6.006).
+
 Rules that follow
 ~~~~~~~~~~~~~~~~~
 
