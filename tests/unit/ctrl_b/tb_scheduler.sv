@@ -54,16 +54,16 @@ module tb_scheduler;
     logic [1:0] open_buffer;
     logic abort_search = 1'b0;
 
-    always #4 clk = ~clk;
+    always #3.125 clk = ~clk;
 
     // the reset starts with an edge, which registers behind clock gates need to see it
     initial block_rst_n = 1'b0;
 
-    // sample side: a heartbeat of a 32 ns clock that pauses for 12 to 40 core cycles now and
+    // sample side: the heartbeat of a 32.552 ns clock that pauses for 12 to 40 core cycles now and
     // then, the grant echoed about three sample edges late, and now and then a restart
     logic heartbeat_hold = 1'b0;
 
-    always #16 begin
+    always #32.552 begin
         if (!heartbeat_hold) begin
             heartbeat = ~heartbeat;
         end
