@@ -207,12 +207,12 @@ def joined_capture(burst, stop_at, lost):
 
 # sample clock watchdog
 # The core sees a heartbeat change two to four core cycles after the smp_clk edge, so the seen
-# spacing of two changes is within two cycles of theirs, both ends open. Six quiet cycles
-# withdraw a grant, which takes seen changes seven cycles apart.
-CORE_PERIOD_NS = 7.8125
+# spacing of two changes is within two cycles of theirs, both ends open. A limit of L quiet
+# cycles withdraws a grant, which takes seen changes L + 1 cycles apart.
+CORE_PERIOD_NS = 6.25
 SAMPLE_PERIOD_NS = 32.552
 SYNCHRONIZER_SPREAD = 2
-WATCHDOG_LIMIT = 6
+WATCHDOG_LIMIT = 7
 
 
 def seen_spacings(spacing_ns, core_period_ns=CORE_PERIOD_NS):
@@ -230,6 +230,30 @@ def watchdog_withdraws(spacing_ns, limit=WATCHDOG_LIMIT, core_period_ns=CORE_PER
     if seen[-1] <= limit:
         return False
     return None
+
+
+# True when a running smp_clk keeps its grant in every phase and a single lost edge is withdrawn
+# in every phase
+def watchdog_holds(limit=WATCHDOG_LIMIT, core_period_ns=CORE_PERIOD_NS, sample_period_ns=SAMPLE_PERIOD_NS):
+    running = watchdog_withdraws(sample_period_ns, limit, core_period_ns)
+    lost_edge = watchdog_withdraws(2 * sample_period_ns, limit, core_period_ns)
+    return running is False and lost_edge is True
+
+
+# the largest sample-to-core period ratio at which a running clock is never withdrawn
+def running_ratio_bound(limit=WATCHDOG_LIMIT):
+    return limit - 1
+
+
+# the smallest ratio at which a single lost edge is always withdrawn
+def lost_edge_ratio_bound(limit=WATCHDOG_LIMIT):
+    return (limit + 2) / 2
+
+
+# the core_clk range in MHz over which the limit holds, for a given sample period
+def watchdog_core_range_mhz(limit=WATCHDOG_LIMIT, sample_period_ns=SAMPLE_PERIOD_NS):
+    sample_mhz = 1000.0 / sample_period_ns
+    return lost_edge_ratio_bound(limit) * sample_mhz, running_ratio_bound(limit) * sample_mhz
 
 
 # history filters and rank

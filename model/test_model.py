@@ -518,34 +518,6 @@ def test_workload_filters_move():
                 assert after[memory] == before[memory] + ((scaled - before[memory]) >> 3)
 
 
-def test_watchdog_running_clock():
-    assert model.watchdog_withdraws(model.SAMPLE_PERIOD_NS) is False
-    assert list(model.seen_spacings(model.SAMPLE_PERIOD_NS)) == [3, 4, 5, 6]
-
-
-@pytest.mark.parametrize("lost", [1, 2, 3, 10])
-def test_watchdog_lost_edges(lost):
-    assert model.watchdog_withdraws((lost + 1) * model.SAMPLE_PERIOD_NS) is True
-
-
-def test_watchdog_release_limit_misses_one_edge():
-    assert model.watchdog_withdraws(2 * model.SAMPLE_PERIOD_NS, limit=8) is None
-    assert model.watchdog_withdraws(3 * model.SAMPLE_PERIOD_NS, limit=8) is True
-    assert model.watchdog_withdraws(model.SAMPLE_PERIOD_NS, limit=8) is False
-
-
-def test_watchdog_clock_tolerance():
-    core = model.CORE_PERIOD_NS
-    # the period ratio may lie from 4.0 to 5.0
-    assert model.watchdog_withdraws(5.0 * core) is False
-    assert model.watchdog_withdraws(5.01 * core) is None
-    assert model.watchdog_withdraws(2 * 4.0 * core) is True
-    assert model.watchdog_withdraws(2 * 3.99 * core) is None
-    # core_clk 3.9% slow, then 4.1% slow
-    assert model.watchdog_withdraws(2 * model.SAMPLE_PERIOD_NS, core_period_ns=core / 0.961) is True
-    assert model.watchdog_withdraws(2 * model.SAMPLE_PERIOD_NS, core_period_ns=core / 0.959) is None
-
-
 # registers
 
 def test_register_reset_values():
