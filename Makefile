@@ -297,12 +297,15 @@ power-budget: power-probes
 latency-check:
 	tests/latency/capture_latency.sh $(BUILD)/latency $(SIMULATE)
 
-# the stop_restart run of the bench on a copy of the RTL with the first watchdog limit (eight
-# quiet core cycles), which must keep a capture that lost a single smp_clk edge
+# the stop_restart run of the bench at the design's core period on a copy of the RTL with a
+# watchdog limit of ten quiet core cycles, which must keep a capture that lost a single smp_clk
+# edge. The bench's synchronizers never resolve late, so at 6.25 ns it sees every lost edge up to
+# a limit of nine, and ten is the smallest limit that it can catch out.
 EDGE_LOSS_DIR := $(BUILD)/edge-loss
+EDGE_LOSS_LIMIT := 10
 
 edge-loss-check: $(RTL_LIST) $(RTL_SOURCES) $(BENCH_SOURCES)
-	tests/watchdog/edge_loss.sh $(EDGE_LOSS_DIR) 8 $(SIMULATE)
+	tests/watchdog/edge_loss.sh $(EDGE_LOSS_DIR) $(EDGE_LOSS_LIMIT) $(SIMULATE)
 
 # the watchdog's unit bench with late synchronizer resolution over the ratio range of the limit,
 # then its bad inputs, which must fail where the bounds of the reset and clock-stop chapter say

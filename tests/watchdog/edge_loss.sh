@@ -1,8 +1,7 @@
 #!/usr/bin/env bash
-# Arguments: WORK, a watchdog limit in quiet core cycles, then the command that simulates a file
-# list, called as COMMAND LIST --top ortler_nbm_tb PLUSARGS. Copies the RTL with the scheduler's
-# limit set to that value, and passes only when the bench's stop_restart run fails on the copy
-# through a single lost smp_clk edge (the first limit, eight, leaves such a loss unseen).
+# Usage: edge_loss.sh WORK LIMIT COMMAND..., where COMMAND LIST --top ortler_nbm_tb PLUSARGS
+# simulates. Passes only when the stop_restart run at the design's core period fails on a copy
+# of the RTL with that watchdog limit through a single lost smp_clk edge.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -17,16 +16,14 @@ fi
 work=$1
 limit_cycles=$2
 shift 2
-[[ $limit_cycles =~ ^[0-9]+$ ]] && ((limit_cycles < 16)) || fail "limit $limit_cycles is not 0 to 15"
 rm -rf "$work" && mkdir -p "$work" || fail "cannot make $work"
 cp -r rtl "$work/rtl" || fail "cannot copy the RTL"
+tests/watchdog/set_limit.sh "$work/rtl/core/scheduler.sv" "$limit_cycles" || fail "limit not set"
 
-# the one constant of the watchdog, which must be found exactly once
-scheduler=$work/rtl/core/scheduler.sv
-pattern="localparam logic \[3:0\] QUIET_LIMIT = 4'd[0-9]+;"
-(($(grep -c -E "$pattern" "$scheduler") == 1)) || fail "QUIET_LIMIT not found once in $scheduler"
-sed -i -E "s/$pattern/localparam logic [3:0] QUIET_LIMIT = 4'd$limit_cycles;/" "$scheduler"
-grep -q "QUIET_LIMIT = 4'd$limit_cycles;" "$scheduler" || fail "QUIET_LIMIT not set in $scheduler"
+# the core period of the design, from its first clock
+period=$(python3 -c 'import json; clock = json.load(open("design.json"))["clocks"][0]
+print(clock["period_ns"] if clock["port"] == "core_clk" else "")') || fail "no clocks in design.json"
+[[ $period =~ ^[0-9]+(\.[0-9]+)?$ ]] || fail "the first clock of design.json is not core_clk with a period"
 
 {
     tests/kit_models.sh
@@ -37,7 +34,7 @@ grep -q "^$work/rtl/core/scheduler.sv" "$work/files.f" || fail "the file list do
 
 log=$work/stop_restart.log
 limit=${SIM_TIMEOUT:-600}
-timeout "$limit" "$@" "$work/files.f" --top ortler_nbm_tb +test=stop_restart +period_ns=7.8125 > "$log" 2>&1
+timeout "$limit" "$@" "$work/files.f" --top ortler_nbm_tb +test=stop_restart +period_ns=$period > "$log" 2>&1
 status=$?
 
 # the run must reach its verdict, and its first error must be a kept capture after one lost edge
@@ -48,7 +45,7 @@ if ((status == 124)); then
 elif ((status != 0)); then
     tail -5 "$log"
     fail "simulation ended with $status, see $log"
-elif ! grep -q "^test stop_restart" "$log"; then
+elif ! grep -q "^test stop_restart, seed [0-9]*, core_clk $(printf "%.4f" "$period") ns" "$log"; then
     fail "the run did not start, see $log"
 elif grep -q "^BENCH PASS" "$log"; then
     fail "the run passed, so the RTL saw every lost edge"
@@ -62,4 +59,4 @@ elif grep -E "$kept" "$log" | grep -q -v "1 rising edge of"; then
     fail "a capture that lost more than one edge was kept: $(grep -E "$kept" "$log" | grep -v -m 1 "1 rising edge of")"
 fi
 echo "$first"
-echo "PASS edge loss: $(grep -c -E "$kept" "$log") captures kept after a single lost edge before the run ended"
+echo "PASS edge loss: limit $limit_cycles at $period ns, $(grep -c -E "$kept" "$log") captures kept after a single lost edge before the run ended"
