@@ -295,3 +295,91 @@ Rules that follow
 * Every stop handshake during a grant costs the capture, even when ``smp_clk`` ran through it.
   A chip that stops the core more often than once a capture (about 35 us with the tune and the
   wait for the slot) keeps a granted search from ever completing.
+
+Counts against other clocks
+---------------------------
+
+Several waits are counted in core cycles, or in fabric cycles against the core's answer, while
+the event they wait for comes from another clock. Each was derived again for ``core_clk`` at
+160 MHz (``T`` = 6.25 ns, ``F`` = 20 ns for ``fab_clk``). A synchronizer's output follows its
+input after more than one and at most two cycles of its own clock, or three if its first
+register resolves late. None of the counts had to change apart from the watchdog limit.
+
+==========================  ================  ==========================================  ==========================
+Count                       Unit              Bound at 160 MHz                            Margin
+==========================  ================  ==========================================  ==========================
+7 quiet cycles              ``scheduler``     ratio of sample to core period 4.5 to 6.0   ratio 5.21: 0.79 cycles
+                                              (section Watchdog limit)                    running, 8.9 ns lost edge
+heartbeat still in a        ``capture``,      still for 56.25 ns (9 cycles) always        195 ns still, 139 ns
+sample reset                ``scheduler``     withdraws
+wake hold, 15 cycles        ``stop_control``  next request of a row seen at most          2 cycles
+                                              13 cycles after the last fell
+``stopping`` for 4 gated    ``stop_control``  a request held through a stop is decoded    1 edge, at any period
+edges after a stop                            by the 4th gated edge, the 5th if late
+block reset after 4         ``clock_reset``   overlap of 5 cycles (31.25 ns) with late    99 ns against the sample
+cycles all low                                synchronizers                               reset's 130.2 ns
+first 7 fabric cycles       ``ahb_slave``     the core leaves the block reset and the     68.75 ns
+after the fabric reset                        fabric sees it by 91.25 ns after release
+AHB timeout, ERROR in       ``ahb_slave``     ``core_ack`` of the worst read of a row     22.5 ns (93.75 ns with
+the 16th fabric cycle                         197.5 ns after its address phase, all late  synchronizers on time)
+``tune_freq`` one cycle     ``scheduler``     output bound of one core cycle              follows the period
+ahead of ``tune_req``
+capture's last word         ``capture``,      port B reads it at least 34 cycles          212 ns after the write
+                            reader            after port A writes it
+==========================  ================  ==========================================  ==========================
+
+Wake hold
+    A wake keeps the root gate open for 15 cycles after its level is gone, so that the next
+    access of a row finds the gate open. The fabric lowers ``core_req`` with the answer, the core
+    end lowers ``core_ack`` once it sees that (at most 3 ``T``), and the fabric forwards the next
+    access after its acknowledge synchronizer (at most 3 ``F``). The stop control therefore sees
+    the next request less than 4 ``T`` + 3 ``F`` (85 ns) after it saw the last one fall, at most
+    13 cycles, against 11 at 128 MHz. At 184.3 MHz the bound reaches 15 cycles, with no margin.
+    When every synchronizer on the way resolves late the spacing can reach 18 cycles, and the
+    gate closes until the request wakes it. That costs the access about three cycles and no
+    function, and the AHB timeout below includes it.
+
+End of a stop
+    ``stopping`` stays high for four gated edges after the gate opens, so an access that reached
+    the core during the stop is refused. Its request is stable when the gate opens, so the core
+    end decodes it on the fourth gated edge, or the fifth with a late synchronizer, and sees
+    ``stopping`` high on both. The count runs on core edges only and holds at any period. An
+    access that arrives later is executed, and answered well within the AHB timeout.
+
+Block reset
+    The detector needs the three synchronized ports low on four consecutive edges. Each port is
+    seen low at most three cycles after it falls and high more than one cycle after it rises, so
+    an overlap of 5 cycles (31.25 ns) is always detected. The sample reset's minimum of 130.2 ns
+    covers it.
+
+Fabric reset window
+    For seven fabric cycles after its reset the AHB slave lets a core access wait for the core's
+    status instead of refusing it. After a block reset released at time 0, the core raises
+    ``core_srst_n`` at most 5 ``T`` later (the port synchronizers, the release register and one
+    edge, all late), and the fabric sees ``core_in_reset`` fall at most 3 ``F`` after that
+    (91.25 ns). The window ends no earlier than 160 ns.
+
+AHB timeout
+    The slow case is a read of a memory window that follows an answered access at once. The
+    fabric forwards it at most 4 ``T`` + 3 ``F`` after its address phase (the previous access's
+    four-phase return). If the gate closed in between, the stop control needs up to 3 ``T`` to
+    see the request, and from there the core end answers after at most 15 ``T``: two to open the
+    gate, three for the request synchronizer and the decode, six while the unit keeps its memory,
+    three for the read and one for ``core_ack``. The answer must reach the fabric's synchronizer
+    in time for the 14th cycle, that is less than 11 ``F`` after the address phase with a late
+    synchronizer. The total is 22 ``T`` + 3 ``F`` = 197.5 ns against 220 ns. This holds for core
+    periods up to 7.27 ns, which leaves 0.9 ns at the slow end of the watchdog's range (7.23 ns).
+    Each further cycle of read latency in the units takes one core period of the margin. With synchronizers on time the gate stays open, and the worst read is answered
+    after 17 ``T`` + 2 ``F`` = 146.25 ns against 240 ns.
+
+``tune_freq`` setup
+    ``tune_freq`` is loaded one core cycle before ``tune_req`` rises, and both outputs are
+    bounded to one core cycle by the constraints, which follow the period. The receiver reads
+    ``tune_freq`` only after its own synchronizer has seen ``tune_req``. The fall of ``tune_req``
+    and the wait for ``tune_ack`` to fall are four-phase and count no time.
+
+Capture's last word
+    ``filled`` rises on the sample edge that writes sample 1,023. The core sees it after its
+    synchronizer and starts the search at least one cycle later, and the shortest read (a window
+    of one timing) reads 31 samples ahead of the last one, so port B reads that word at least
+    34 core cycles (212 ns) after port A wrote it.
