@@ -183,7 +183,7 @@ Withdrawal
 
 An open grant is withdrawn when
 
-* the watchdog sees no heartbeat change for six core cycles, or
+* the watchdog sees no heartbeat change for seven core cycles, or
 * the gate opens after a stop handshake. A core that was stopped cannot tell whether
   ``smp_clk`` stopped and restarted meanwhile, so every open grant is withdrawn on the first
   gated edge. ``stop_control`` holds ``resumed`` while the gate is closed for a stop and clears it
@@ -221,40 +221,69 @@ the core sees them.
 A heartbeat change at time t is seen at a core edge more than two and at most four core cycles
 after t: up to one cycle to the first synchronizer edge, one more if that register resolves
 late, and the two registers. The uncertainty of the synchronizer is therefore just under two
-core cycles, and the spacing of two seen changes differs from the spacing of the two
-``smp_clk`` edges by less than two core cycles (``T_core`` = 7.8125 ns). The scheduler counts
-the core edges without a change and withdraws when six follow each other, which needs seen
-changes at least seven cycles apart.
+core cycles. Two ``smp_clk`` edges r core cycles apart are seen at least floor(r) - 1 and at most
+ceil(r) + 1 cycles apart. With a limit of L (``QUIET_LIMIT``) the scheduler withdraws when L core
+edges without a change follow each other, which needs seen changes at least L + 1 cycles apart.
+
+With R the ratio of the sample period to the core period, a running clock is seen at most
+ceil(R) + 1 cycles apart and is never withdrawn while R is at most L - 1. A single lost edge
+leaves 2R cycles, is seen at least floor(2R) - 1 cycles apart and is always withdrawn while R is
+at least (L + 2) / 2. Every longer stop leaves more time between the edges and is withdrawn too.
+
+=====  ==================  =====================  =============================================
+L      Running clock kept  Single lost edge seen  ``core_clk`` with ``smp_clk`` at 30.72 MHz
+=====  ==================  =====================  =============================================
+6      R up to 5.0         R from 4.0             122.9 to 153.6 MHz
+7      R up to 6.0         R from 4.5             138.2 to 184.3 MHz
+8      R up to 7.0         R from 5.0             153.6 to 215.0 MHz
+=====  ==================  =====================  =============================================
+
+The limit is seven. With ``core_clk`` at 160 MHz (``T_core`` = 6.25 ns) and ``smp_clk`` at
+30.72 MHz, R is 5.21:
 
 ================================  ======================  ============================
 Rising edges of ``smp_clk``       Spacing in core cycles  Seen spacing, core cycles
 ================================  ======================  ============================
-running, 32.552 ns apart          4.17                    at most 6, never withdrawn
-up to 39.06 ns apart              up to 5                 at most 6, never withdrawn
-one edge lost, 65.1 ns apart      8.33                    at least 7, always withdrawn
-62.5 ns apart or more             8 or more               at least 7, always withdrawn
+running, 32.552 ns apart          5.21                    4 to 7, never withdrawn
+one edge lost, 65.1 ns apart      10.42                   9 to 12, always withdrawn
+two edges lost, 97.7 ns apart     15.62                   14 to 17, always withdrawn
 ================================  ======================  ============================
 
-A running clock is never withdrawn while its edges are at most five core cycles apart, so it
-has 0.83 cycles (6.5 ns) of margin. A single lost edge is always withdrawn while two sample
-periods span at least eight core cycles, so it has 0.33 cycles (2.6 ns) of margin. Every longer
-stop leaves more time between the edges (97.7 ns for two lost edges) and is withdrawn too.
+A running clock keeps its grant up to R = 6.0, a sample period of 37.5 ns, so it has 0.79
+cycles (4.9 ns) of margin. A single lost edge is seen down to R = 4.5, two sample periods of
+56.25 ns, so it has 8.9 ns of margin on the two periods. With ``smp_clk`` at 30.72 MHz the
+limit holds for ``core_clk`` from 138.2 to 184.3 MHz (13.6% slow to 15.2% fast), and with
+``core_clk`` at 160 MHz for ``smp_clk`` from 26.7 to 35.6 MHz. A slower core period that the
+layout may fall back to is covered down to 138.2 MHz (7.23 ns), for example 6.6 ns (R = 4.93).
+The limit is counted in core cycles, so ``core_clk`` must stay within that range while a grant
+is open. Clocks taken from the terminal's reference oscillator differ from nominal by parts per
+million, well inside it.
 
-Both margins hold while the ratio of the two periods lies between 4.0 and 5.0 (4.17 nominal).
-With ``core_clk`` at 128 MHz that allows ``smp_clk`` from 25.6 to 32.0 MHz (30.72 MHz nominal,
-4.1% fast to 16.7% slow). With ``smp_clk`` at 30.72 MHz it allows ``core_clk`` from 123.0 to
-153.6 MHz (3.9% slow to 20% fast). The limit is counted in core cycles, so the rule assumes
-that ``core_clk`` stays within 3.9% below its nominal 128 MHz while a grant is open. Clocks taken
-from the terminal's reference oscillator differ from nominal by parts per million, well inside
-these bounds.
+A limit of six would withdraw a running clock at 160 MHz, whose changes can be seen seven cycles
+apart. A limit of eight would miss single lost edges below 153.6 MHz, for example at 6.6 ns,
+where they can be seen eight cycles apart.
+
+Release 4.0 is not for 128 MHz. At 7.8125 ns R is 4.17, a single lost edge leaves 8.33 cycles
+and can be seen seven cycles apart, which a limit of seven lets pass. A core clock below
+138.2 MHz needs the limit of six, which holds from 122.9 to 153.6 MHz.
 
 Release 1.0 withdrew after eight cycles, which needs seen changes nine cycles apart, and let a
-stop that removed a single edge pass unseen in some phases. Release 1.1 lowers the limit to six
-by an ECO of the scheduler.
+stop that removed a single edge pass unseen in some phases. Release 1.1 lowered the limit to six
+by an ECO of the scheduler, for ``core_clk`` at 128 MHz. Release 4.0 raises it to seven for
+160 MHz.
 
 A sample reset holds the heartbeat at 0. From its assertion to the first change after its
-release at least 195 ns pass (the 130.2 ns minimum and two release edges), so a sample reset
-during an open grant always trips the watchdog.
+release at least 195 ns pass (the 130.2 ns minimum and two release edges), 31 core cycles, so a
+sample reset during an open grant always trips the watchdog.
+
+The watchdog's unit bench (``tests/unit/watchdog``) runs the scheduler at core periods of 5.43,
+6.25, 6.6, 7.0 and 7.23 ns, where each heartbeat change is resolved one edge late at random.
+Each period gets 240 single lost edges, every other one at the phase that gives the narrowest
+seen spacing, and the bench fails unless both the widest running and the narrowest lost-edge
+spacing were reached. ``make watchdog-margins`` runs it on the RTL, which must pass, and on bad
+inputs that must fail exactly where the bounds above predict: limit six (running clock withdrawn
+at 5.43 and 6.25 ns), limit eight (lost edge missed at 6.6, 7.0 and 7.23 ns), and limit seven at
+7.8125 ns and at 5.42 ns (R = 6.006).
 
 Rules that follow
 ~~~~~~~~~~~~~~~~~
@@ -266,3 +295,91 @@ Rules that follow
 * Every stop handshake during a grant costs the capture, even when ``smp_clk`` ran through it.
   A chip that stops the core more often than once a capture (about 35 us with the tune and the
   wait for the slot) keeps a granted search from ever completing.
+
+Counts against other clocks
+---------------------------
+
+Several waits are counted in core cycles, or in fabric cycles against the core's answer, while
+the event they wait for comes from another clock. Each was derived again for ``core_clk`` at
+160 MHz (``T`` = 6.25 ns, ``F`` = 20 ns for ``fab_clk``). A synchronizer's output follows its
+input after more than one and at most two cycles of its own clock, or three if its first
+register resolves late. None of the counts had to change apart from the watchdog limit.
+
+==========================  ================  ==========================================  ==========================
+Count                       Unit              Bound at 160 MHz                            Margin
+==========================  ================  ==========================================  ==========================
+7 quiet cycles              ``scheduler``     ratio of sample to core period 4.5 to 6.0   ratio 5.21: 0.79 cycles
+                                              (section Watchdog limit)                    running, 8.9 ns lost edge
+heartbeat still in a        ``capture``,      still for 56.25 ns (9 cycles) always        195 ns still, 139 ns
+sample reset                ``scheduler``     withdraws
+wake hold, 15 cycles        ``stop_control``  next request of a row seen at most          2 cycles
+                                              13 cycles after the last fell
+``stopping`` for 4 gated    ``stop_control``  a request held through a stop is decoded    1 edge, at any period
+edges after a stop                            by the 4th gated edge, the 5th if late
+block reset after 4         ``clock_reset``   overlap of 5 cycles (31.25 ns) with late    99 ns against the sample
+cycles all low                                synchronizers                               reset's 130.2 ns
+first 7 fabric cycles       ``ahb_slave``     the core leaves the block reset and the     68.75 ns
+after the fabric reset                        fabric sees it by 91.25 ns after release
+AHB timeout, ERROR in       ``ahb_slave``     ``core_ack`` of the worst read of a row     22.5 ns (93.75 ns with
+the 16th fabric cycle                         197.5 ns after its address phase, all late  synchronizers on time)
+``tune_freq`` one cycle     ``scheduler``     output bound of one core cycle              follows the period
+ahead of ``tune_req``
+capture's last word         ``capture``,      port B reads it at least 34 cycles          212 ns after the write
+                            reader            after port A writes it
+==========================  ================  ==========================================  ==========================
+
+Wake hold
+    A wake keeps the root gate open for 15 cycles after its level is gone, so that the next
+    access of a row finds the gate open. The fabric lowers ``core_req`` with the answer, the core
+    end lowers ``core_ack`` once it sees that (at most 3 ``T``), and the fabric forwards the next
+    access after its acknowledge synchronizer (at most 3 ``F``). The stop control therefore sees
+    the next request less than 4 ``T`` + 3 ``F`` (85 ns) after it saw the last one fall, at most
+    13 cycles, against 11 at 128 MHz. At 184.3 MHz the bound reaches 15 cycles, with no margin.
+    When every synchronizer on the way resolves late the spacing can reach 18 cycles, and the
+    gate closes until the request wakes it. That costs the access about three cycles and no
+    function, and the AHB timeout below includes it.
+
+End of a stop
+    ``stopping`` stays high for four gated edges after the gate opens, so an access that reached
+    the core during the stop is refused. Its request is stable when the gate opens, so the core
+    end decodes it on the fourth gated edge, or the fifth with a late synchronizer, and sees
+    ``stopping`` high on both. The count runs on core edges only and holds at any period. An
+    access that arrives later is executed, and answered well within the AHB timeout.
+
+Block reset
+    The detector needs the three synchronized ports low on four consecutive edges. Each port is
+    seen low at most three cycles after it falls and high more than one cycle after it rises, so
+    an overlap of 5 cycles (31.25 ns) is always detected. The sample reset's minimum of 130.2 ns
+    covers it.
+
+Fabric reset window
+    For seven fabric cycles after its reset the AHB slave lets a core access wait for the core's
+    status instead of refusing it. After a block reset released at time 0, the core raises
+    ``core_srst_n`` at most 5 ``T`` later (the port synchronizers, the release register and one
+    edge, all late), and the fabric sees ``core_in_reset`` fall at most 3 ``F`` after that
+    (91.25 ns). The window ends no earlier than 160 ns.
+
+AHB timeout
+    The slow case is a read of a memory window that follows an answered access at once. The
+    fabric forwards it at most 4 ``T`` + 3 ``F`` after its address phase (the previous access's
+    four-phase return). If the gate closed in between, the stop control needs up to 3 ``T`` to
+    see the request, and from there the core end answers after at most 15 ``T``: two to open the
+    gate, three for the request synchronizer and the decode, six while the unit keeps its memory,
+    three for the read and one for ``core_ack``. The answer must reach the fabric's synchronizer
+    in time for the 14th cycle, that is less than 11 ``F`` after the address phase with a late
+    synchronizer. The total is 22 ``T`` + 3 ``F`` = 197.5 ns against 220 ns. This holds for core
+    periods up to 7.27 ns, which leaves 0.9 ns at the slow end of the watchdog's range (7.23 ns).
+    Each further cycle of read latency in the units takes one core period of the margin. With synchronizers on time the gate stays open, and the worst read is answered
+    after 17 ``T`` + 2 ``F`` = 146.25 ns against 240 ns.
+
+``tune_freq`` setup
+    ``tune_freq`` is loaded one core cycle before ``tune_req`` rises, and both outputs are
+    bounded to one core cycle by the constraints, which follow the period. The receiver reads
+    ``tune_freq`` only after its own synchronizer has seen ``tune_req``. The fall of ``tune_req``
+    and the wait for ``tune_ack`` to fall are four-phase and count no time.
+
+Capture's last word
+    ``filled`` rises on the sample edge that writes sample 1,023. The core sees it after its
+    synchronizer and starts the search at least one cycle later, and the shortest read (a window
+    of one timing) reads 31 samples ahead of the last one, so port B reads that word at least
+    34 core cycles (212 ns) after port A wrote it.
