@@ -2,7 +2,7 @@
 
 module tb_top_smoke;
 
-    localparam real CORE_PERIOD = 7.8125;
+    localparam real CORE_PERIOD = 6.25;
     localparam real SMP_PERIOD = 32.552;
     localparam real FAB_PERIOD = 20.0;
 
