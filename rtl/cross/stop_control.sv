@@ -62,8 +62,9 @@ module stop_control #(
 
     // wake hold
     // A wake keeps the gate open for 15 cycles after its level is gone. The units see it through
-    // their own synchronizers only once the gate is open, and the next AHB access of a row reaches
-    // the core at most 13 cycles (at 160 MHz) after the last request falls, so the gate stays open between them.
+    // their own synchronizers only once the gate is open, and at 160 MHz the next AHB access of a
+    // row reaches the core at most 13 cycles after the last request falls, so the gate stays open
+    // between them.
     assign wake = request_sync | (filled_sync != filled_seen) | core_in_reset;
 
     always_ff @(posedge clk or negedge block_rst_n) begin
