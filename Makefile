@@ -222,7 +222,7 @@ $(PNR_DIR)/groute.odb: $(PNR_DIR)/cts.odb flow/global_route.tcl flow/clock_tree.
 	        IMAGE=$(PNR_DIR)/congestion.png OUT=$(PNR_DIR) $(OPENROAD) -exit flow/picture.tcl > /dev/null 2>&1; fi; \
 	    exit 1; }
 
-$(FINAL_LAYOUT).def: $(PNR_DIR)/groute.odb flow/route.tcl flow/reroute_nets $(PNR_TIMED)
+$(FINAL_LAYOUT).def: $(PNR_DIR)/groute.odb flow/route.tcl flow/split_nets.tcl $(PNR_TIMED)
 	$(call pnr_stage,route,route)
 
 $(FINAL_LAYOUT).v: $(FINAL_LAYOUT).def ;

@@ -17,30 +17,34 @@ set stage_start [clock seconds]
 detailed_route -output_drc $out_dir/reports/route_drc.rpt
 puts "detailed_route: [expr { [clock seconds] - $stage_start }] s"
 
-# Nets routed again, each named with its driver in flow/reroute_nets. The sign-off's extraction
-# found a net of this netlist split in two although the router and the GDS join it. Routed once
-# more with every other wire in place and without timing, it takes another way and extracts whole;
-# routed with timing, or with another seed, it took the same way again. A listed net that is
-# missing or has another driver belongs to another netlist and stops the stage.
-set reroute {}
-set listing [open flow/reroute_nets]
-foreach line [split [read $listing] \n] {
-    if { [string trim $line] eq "" || [string match "#*" [string trim $line]] } {
-        continue
+# Nets that the sign-off's extraction can read in pieces (flow/split_nets.tcl) are routed once
+# more with every other wire in place and without timing. Routed with timing, or with another
+# seed, net5080 of release 3.0 took the same way again.
+source flow/split_nets.tcl
+set split [split_nets [ord::get_db_block]]
+if { [llength $split] > 0 } {
+    set reroute {}
+    foreach finding $split {
+        lassign $finding name reason
+        puts "split net $name: $reason"
+        set net [[ord::get_db_block] findNet $name]
+        if { [$net getWire] ne "NULL" } {
+            odb::dbWire_destroy [$net getWire]
+        }
+        lappend reroute $name
     }
-    lassign $line name driver
-    set net [[ord::get_db_block] findNet $name]
-    if { $net eq "NULL" || [$net getFirstOutput] eq "NULL" || [[[$net getFirstOutput] getInst] getName] ne $driver } {
-        error "flow/reroute_nets: no net $name driven by $driver in this netlist"
-    }
-    odb::dbWire_destroy [$net getWire]
-    lappend reroute $name
-}
-close $listing
-if { [llength $reroute] > 0 } {
     detailed_route -output_drc $out_dir/reports/route_drc.rpt -first_nets $reroute -no_timing
     puts "routed again: [join $reroute {, }]"
+
+    set split [split_nets [ord::get_db_block]]
+    foreach finding $split {
+        puts "split net [lindex $finding 0] after routing again: [lindex $finding 1]"
+    }
+    if { [llength $split] > 0 } {
+        error "[llength $split] nets still split after routing again"
+    }
 }
+puts "split nets: none"
 
 write_db $out_dir/route.odb
 write_def $out_dir/route.def
