@@ -162,7 +162,7 @@ module capture (
                 capturing <= 1'b0;
                 sample_count <= 10'd0;
             end else if (sample_taken) begin
-                write_enable[{write_buffer, sample_count[9]}] <= 1'b1;
+                write_enable[{write_buffer, sample_count[0]}] <= 1'b1;
                 sample_count <= sample_count + 10'd1;
                 if (sample_count == 10'd1023) begin
                     capturing <= 1'b0;
@@ -182,7 +182,7 @@ module capture (
 
     always_ff @(posedge clk) begin
         if (sample_taken) begin
-            write_address <= sample_count[8:0];
+            write_address <= sample_count[9:1];
             write_i <= sample_i;
             write_q <= sample_q;
         end
@@ -190,10 +190,11 @@ module capture (
 
     // port A
     // A software read enables the macro straight from the request synchronizer, to keep
-    // the answer well inside the fabric timeout.
+    // the answer well inside the fabric timeout. Buffer k is cap_mem 2k for the even samples
+    // and cap_mem 2k + 1 for the odd ones, so that the reader can alternate between them.
     assign status_access = smp_address[15];
     assign read_buffer = smp_address[13];
-    assign read_memory = {smp_address[13], smp_address[11]};
+    assign read_memory = {smp_address[13], smp_address[2]};
     assign refuse = enable_sync || arm_sync[read_buffer] || (capturing && (capture_buffer == read_buffer));
     assign read_now = accept && !status_access && !refuse;
 
@@ -204,8 +205,8 @@ module capture (
     end
 
     assign cap_a_write = write_enable;
-    assign cap_a_address0 = (read_now && !read_buffer) ? smp_address[10:2] : write_address;
-    assign cap_a_address1 = (read_now && read_buffer) ? smp_address[10:2] : write_address;
+    assign cap_a_address0 = (read_now && !read_buffer) ? smp_address[11:3] : write_address;
+    assign cap_a_address1 = (read_now && read_buffer) ? smp_address[11:3] : write_address;
     assign cap_a_wdata = {{4{write_i[11]}}, write_i, {4{write_q[11]}}, write_q};
 
     // sample end of the sample bridge
