@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Arguments: WORK, then the command that simulates a file list, which is called as
 # COMMAND LIST --top tb_capture_latency PLUSARGS. LATENCY_PLUSARGS adds plusargs to the run
-# (+limit_ns=R, +captures=N), and RTL_LIST names another RTL file list.
+# (+limit_ns=R, +captures=N), and RTL_LIST names another RTL file list. The core period is
+# the first clock's in design.json.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -23,7 +24,9 @@ mkdir -p "$work" || fail "cannot make $work"
     echo tests/latency/tb_capture_latency.sv
 } > "$work/files.f" || fail "no file list"
 
-read -r -a plusargs <<< "${LATENCY_PLUSARGS:-}"
+period=$(${PYTHON:-python3} -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
+    || fail "no period of the first clock in design.json"
+read -r -a plusargs <<< "+period_ns=$period ${LATENCY_PLUSARGS:-}"
 limit=${SIM_TIMEOUT:-900}
 start=$SECONDS
 timeout "$limit" "$@" "$work/files.f" --top tb_capture_latency "${plusargs[@]}" > "$work/sim.log" 2>&1

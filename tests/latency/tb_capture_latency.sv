@@ -3,7 +3,6 @@ module tb_capture_latency;
     timeunit 1ns;
     timeprecision 1fs;
 
-    localparam real CORE_PERIOD = 7.8125;
     localparam real SMP_PERIOD = 32.552;
     localparam real FAB_PERIOD = 20.0;
     localparam real INPUT_DELAY = 2.0;
@@ -12,6 +11,7 @@ module tb_capture_latency;
     localparam real FIRST_PHASE = 0.05;
     localparam int  SAMPLES = 1024;
     localparam int  PHASES = 8;
+    localparam int  STRETCHED = 8;
     localparam int  MAX_CAPTURES = 63;
     localparam int  BEAM_LOW = 8;
     localparam int  BEAM_HIGH = 11;
@@ -44,9 +44,11 @@ module tb_capture_latency;
     logic [31:0] beam_image [256];
     logic [63:0] hyp_image [512];
 
+    real   core_period = period_argument();
     real   limit_ns;
     int    captures;
     real   smp_stretch = 0.0;
+    int    stretch_periods = 0;
     real   last_core_edge = 0.0;
     real   filled_time [$];
     real   write_time [2];
@@ -61,16 +63,35 @@ module tb_capture_latency;
     real   worst_filled_lag = 0.0;
     int    worst_capture = -1;
 
+    // the core period comes from the design's first clock, which the script passes on
+    function automatic real period_argument();
+        real period;
+        if (!$value$plusargs("period_ns=%f", period)) begin
+            period = 0.0;
+        end
+        return period;
+    endfunction
+
     // clocks
-    always #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+    always begin
+        if (core_period > 0.0) begin
+            #(core_period / 2.0) core_clk = ~core_clk;
+        end else begin
+            #(FAB_PERIOD);
+        end
+    end
     always #(FAB_PERIOD / 2.0) fab_clk = ~fab_clk;
 
-    // one low phase of smp_clk is stretched before each slot to set the phase of the capture done
+    // The low phases of smp_clk before each slot are stretched to set the phase of the capture
+    // done. The stretch is shared by STRETCHED periods, because one period longer by a whole
+    // core cycle can miss the scheduler's heartbeat limit and withdraw the grant.
     always begin
         #(SMP_PERIOD / 2.0) smp_clk = 1'b1;
         #(SMP_PERIOD / 2.0) smp_clk = 1'b0;
-        #(smp_stretch);
-        smp_stretch = 0.0;
+        if (stretch_periods > 0) begin
+            #(smp_stretch);
+            stretch_periods--;
+        end
     end
 
     always @(posedge core_clk) begin
@@ -155,11 +176,11 @@ module tb_capture_latency;
     endfunction
 
     function automatic real wrap(real value);
-        return value - CORE_PERIOD * $floor(value / CORE_PERIOD);
+        return value - core_period * $floor(value / core_period);
     endfunction
 
     function automatic real planned_phase(int capture);
-        return FIRST_PHASE + (capture - 1) % PHASES * CORE_PERIOD / PHASES;
+        return FIRST_PHASE + (capture - 1) % PHASES * core_period / PHASES;
     endfunction
 
     task automatic fail(string message);
@@ -236,9 +257,12 @@ module tb_capture_latency;
             // capture, so the first capture runs at the phase it finds
             if (capture > 0) begin
                 target = planned_phase(capture);
-                smp_stretch = wrap(target - ($realtime + SMP_PERIOD + offset - last_core_edge));
+                smp_stretch = wrap(target - ($realtime + STRETCHED * SMP_PERIOD + offset - last_core_edge)) / STRETCHED;
+                stretch_periods = STRETCHED;
             end
-            @(posedge smp_clk);
+            repeat (STRETCHED) begin
+                @(posedge smp_clk);
+            end
             start = $realtime;
             capturing = 1'b1;
 
@@ -266,7 +290,7 @@ module tb_capture_latency;
         end
     end
 
-    // the sample clock edge that writes the last sample of a buffer, address 511 of its upper half
+    // the sample clock edge that writes the last sample of a buffer, address 511 of its odd half
     always @(posedge dut.smp_root_clk) begin
         if (dut.cap_a_enable[1] && dut.cap_a_write[1] && dut.cap_a_address0 == 9'd511) begin
             write_time[0] = $realtime;
@@ -308,7 +332,7 @@ module tb_capture_latency;
             end
             beam = beam_of(capture);
             first = window_start(beam);
-            memory = 2 * buffer + first / 512;
+            memory = 2 * buffer + first % 2;
             expected = stored_word(capture, first);
             if (!gate_open) begin
                 gate_closed_at_done++;
@@ -320,7 +344,7 @@ module tb_capture_latency;
             for (int edges = 0; edges < READ_EDGES && !seen; edges++) begin
                 @(posedge core_clk);
                 read = $realtime;
-                #(CORE_PERIOD / 4.0);
+                #(core_period / 4.0);
                 seen = (read_data[memory] == expected);
             end
             if (!seen) begin
@@ -329,7 +353,7 @@ module tb_capture_latency;
                 continue;
             end
             latency = read - done;
-            cycles = int'($ceil(latency / CORE_PERIOD - 1.0e-6));
+            cycles = int'($ceil(latency / core_period - 1.0e-6));
             $display("capture %0d beam %0d buffer %0d memory %0d: phase %0.3f ns, latency %0.3f ns (%0d core edges), filled %0.3f ns after the write, gate %s",
                      capture, beam, buffer, memory, phase, latency, cycles, filled_lag,
                      gate_open ? "open" : "closed");
@@ -374,7 +398,12 @@ module tb_capture_latency;
         int pushed;
         bit error;
 
-        limit_ns = SMP_PERIOD + 7.0 * CORE_PERIOD;
+        if (core_period <= 0.0) begin
+            fail("no core period given (+period_ns)");
+            $finish;
+        end
+        $display("info core_clk %0.4f ns", core_period);
+        limit_ns = SMP_PERIOD + 7.0 * core_period;
         if ($value$plusargs("limit_ns=%f", limit_ns)) begin
             $display("info limit set to %0.2f ns", limit_ns);
         end
@@ -444,7 +473,7 @@ module tb_capture_latency;
         #100;
 
         $display("info %0d captures measured, %0d of them at phases stepped by %0.3f ns from %0.3f ns",
-                 measured, (measured > 1) ? measured - 1 : 0, CORE_PERIOD / PHASES, FIRST_PHASE);
+                 measured, (measured > 1) ? measured - 1 : 0, core_period / PHASES, FIRST_PHASE);
         $display("info gate closed at %0d of %0d capture done strobes, and in %0d core cycles during the captures",
                  gate_closed_at_done, filled_count, gate_closed_cycles);
         $display("info filled rises at most %0.2f ns after the last sample write, the first read follows it by at least %0.2f ns",
