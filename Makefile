@@ -297,6 +297,14 @@ power-budget: power-probes
 latency-check:
 	tests/latency/capture_latency.sh $(BUILD)/latency $(SIMULATE)
 
+# legal reads of the two-cycle SRAM wrappers, then a read on two edges in a row, which the
+# wrapper's assertion must refuse, and wrappers that load their read register one edge early
+.PHONY: sram-read-check
+SRAM_READ_DIR := $(BUILD)/sram-read
+
+sram-read-check:
+	tests/unit/sram_read/check.sh $(SRAM_READ_DIR) $(SIMULATE)
+
 # the stop_restart run of the bench on a copy of the RTL with the first watchdog limit (eight
 # quiet core cycles), which must keep a capture that lost a single smp_clk edge
 EDGE_LOSS_DIR := $(BUILD)/edge-loss
