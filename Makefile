@@ -305,6 +305,14 @@ SRAM_READ_DIR := $(BUILD)/sram-read
 sram-read-check:
 	tests/unit/sram_read/check.sh $(SRAM_READ_DIR) $(SIMULATE)
 
+# the capture front end, the reader and their memories beside those of release 3.0 on random
+# captures and reads, then spoilt copies of the new units, each of which must fail
+.PHONY: capture-match
+CAPTURE_MATCH_DIR := $(BUILD)/capture-match
+
+capture-match:
+	tests/unit/capture/match.sh $(CAPTURE_MATCH_DIR) $(SIMULATE)
+
 # the stop_restart run of the bench on a copy of the RTL with the first watchdog limit (eight
 # quiet core cycles), which must keep a capture that lost a single smp_clk edge
 EDGE_LOSS_DIR := $(BUILD)/edge-loss
