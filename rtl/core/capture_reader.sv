@@ -53,26 +53,27 @@ module capture_reader #(
     logic [1:0]      near_pass;
     logic [31:0]     near_word;
 
-    // The pass ends on a count of the samples left rather than on a compare with
-    // read_first + read_count - 1, whose adder set the worst path of the reader.
-    assign pass_done = (remaining == 10'd0);
     assign issue = read_busy && !gap;
 
     // buffer k is cap_mem 2k for the even samples and cap_mem 2k + 1 for the odd ones
     assign bank = {buffer, index[0]};
 
     // read sequence, where read_passes = 0 stands for four passes and MAX_PASSES bounds it
+    // A pass ends on a count of the samples left, and pass_done is registered one sample ahead,
+    // so that neither read_first + read_count - 1 nor a compare sits in front of the index.
     always_ff @(posedge clk) begin
         if (read_start) begin
             buffer <= read_buffer;
             first_index <= read_first;
             pass_length <= 10'(read_count - 11'd1);
             remaining <= 10'(read_count - 11'd1);
+            pass_done <= (read_count[9:0] == 10'd1);
             last_pass <= PASS_BITS'(read_passes - 2'd1);
             index <= read_first;
         end else if (issue) begin
             index <= pass_done ? first_index : index + 10'd1;
             remaining <= pass_done ? pass_length : remaining - 10'd1;
+            pass_done <= pass_done ? (pass_length == 10'd0) : (remaining == 10'd1);
         end
     end
 
