@@ -157,6 +157,26 @@ repeats the tune handshake from TUNE_SETUP, with ``tune_beam``, ``tune_freq`` an
 request is popped and ``busy`` stays high meanwhile. The reset and clock-stop specification
 gives the rule and the watchdog limit.
 
+Capture front end
+-----------------
+
+``capture`` stores each buffer in its pair of macros by the parity of the sample number n, so
+that the capture reader can read the pair alternately. Both ports address a macro with n[9:1].
+
+==============  ========  =============
+Macro           Buffer    Samples
+==============  ========  =============
+``cap_mem0``    0         even n
+``cap_mem1``    0         odd n
+``cap_mem2``    1         even n
+``cap_mem3``    1         odd n
+==============  ========  =============
+
+The sample side writes through port A on ``smp_clk``, one sample in the cycle after the sample
+is taken. A software read of the capture window also uses port A of the macro that holds the
+sample, which bit 2 of the address selects, and answers one cycle after the macro's edge. The
+software address of sample n is the one in the interface manual, whatever macro holds it.
+
 Scheduler to search control
 ---------------------------
 
@@ -202,8 +222,44 @@ Signal                 Width     From        Meaning
 =====================  ========  ==========  ================================================
 
 The lanes take the next increment on ``smp_first``. The search control loads the increments
-of pass p + 1 during pass p, after the lanes have taken pass p's first sample. The reader sends
-the passes back to back with no idle cycle.
+of pass p + 1 during pass p, after the lanes have taken pass p's first sample. The reader
+leaves one idle cycle between passes of odd length and none between passes of even length
+(section Capture reader).
+
+Capture reader
+--------------
+
+``capture_reader`` takes ``read_start`` only while ``read_busy`` is low, and samples the other
+read inputs only with it. It reads sample i of a pass from port B of the buffer's even or odd
+macro by i[0]. A port-B read takes two core cycles: the wrapper loads ``b_rdata`` on the second
+edge after the edge that samples the enable, and the port must not be enabled on the edge in
+between (assertion ``b_read_then_idle``). Inside a pass the two macros take turns, so each is
+idle in every other cycle.
+
+A pass of odd length ends on the parity on which the next pass begins. With WINDOW_START 300
+and 181 samples, for example, the first pass ends at sample 480 and the second begins at 300,
+both in the even macro. The reader therefore puts one cycle without a read between two such
+passes, and ``smp_valid`` is low for one cycle between them. The lanes need a sample in every
+cycle only inside a pass.
+
+The registers of the read path load on these edges, counted from the edge that samples
+``read_start`` (edge 0):
+
+======  ===================================================  ===========
+Edge    Loads                                                Release 3.0
+======  ===================================================  ===========
+0       ``read_busy``, first index, count, ``pass_done``     0
+1       ``cap_b_enable``, ``cap_b_address``, tag stage 0     1
+2       macro read, tag stage 1                              2
+3       tag stage 2                                          \-
+4       ``b_rdata``, tag stage 3                             3
+5       ``near_*``                                           4
+6       ``smp_*``                                            5
+======  ===================================================  ===========
+
+The lanes take the first sample on edge 7, one edge later than in release 3.0, so a search
+takes one core cycle more, and two when its two passes have odd length. A pass ends on a count
+of the samples left, with ``pass_done`` registered one sample ahead.
 
 Lanes to peak merge
 -------------------
