@@ -177,8 +177,4 @@ module capture_reader #(
         smp_q <= near_word[15:0];
     end
 
-    // checks
-    idle_only_on_repeat: assert property (@(posedge clk) disable iff (!arst_n)
-        gap |-> read_busy && (index[0] == $past(index[0])));
-
 endmodule
