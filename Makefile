@@ -312,6 +312,22 @@ power-budget: power-probes
 latency-check:
 	tests/latency/capture_latency.sh $(BUILD)/latency $(SIMULATE)
 
+# legal reads of the two-cycle SRAM wrappers, then a read on two edges in a row, which the
+# wrapper's assertion must refuse, and wrappers that load their read register one edge early
+.PHONY: sram-read-check
+SRAM_READ_DIR := $(BUILD)/sram-read
+
+sram-read-check:
+	tests/unit/sram_read/check.sh $(SRAM_READ_DIR) $(SIMULATE)
+
+# the capture front end, the reader and their memories beside those of release 3.0 on random
+# captures and reads, then spoilt copies of the new units, each of which must fail
+.PHONY: capture-match
+CAPTURE_MATCH_DIR := $(BUILD)/capture-match
+
+capture-match:
+	tests/unit/capture/match.sh $(CAPTURE_MATCH_DIR) $(SIMULATE)
+
 # the stop_restart run of the bench at the design's core period on a copy of the RTL with a
 # watchdog limit of ten quiet core cycles, which must keep a capture that lost a single smp_clk
 # edge. The bench's synchronizers never resolve late, so at 6.25 ns it sees every lost edge up to
