@@ -90,25 +90,64 @@ module peak_merge #(
     );
 
     // software port
-    logic sw_grant;
-    logic sw_read_memory;
-    logic sw_read_high;
-    logic unit_request;
+    // The unit answers the port itself rather than through sw_port_arbiter: a grant only sets
+    // sw_go, which drives the memory inputs one cycle later, so that neither the request nor the
+    // core reset reaches the wide write data multiplexers in the cycle of the grant.
+    logic       sw_busy;
+    logic       sw_pending;
+    logic       sw_grant;
+    logic       sw_refuse;
+    logic [2:0] sw_wait;
+    logic       sw_go;
+    logic       sw_hold;
+    logic [2:0] read_flight;
+    logic       sw_read_memory;
+    logic       sw_read_high;
+    logic       unit_request;
 
-    sw_port_arbiter u_sw_port (
-        .clk          (clk),
-        .block_rst_n  (block_rst_n),
-        .srst_n       (srst_n),
-        .sw_req       (sw_req_peak),
-        .sw_write     (sw_write),
-        .unit_request (unit_request),
-        .grant        (sw_grant),
-        .sw_ack       (sw_ack),
-        .sw_refused   (sw_refused)
-    );
+    assign sw_pending = sw_req_peak & !sw_busy;
+
+    // the unit keeps the memory for at most six cycles of a waiting request
+    assign sw_grant = sw_pending & srst_n & (!unit_request | (sw_wait == 3'd6));
+    assign sw_refuse = sw_pending & !srst_n;
+
+    // Answers stay in the block-reset group, so that a core reset never turns an executed write
+    // into a refusal. An access granted in the cycle before a core reset is not executed and is
+    // refused.
+    always_ff @(posedge clk or negedge block_rst_n) begin
+        if (!block_rst_n) begin
+            sw_busy <= 1'b0;
+            sw_wait <= 3'd0;
+            sw_go <= 1'b0;
+            sw_hold <= 1'b0;
+            read_flight <= 3'd0;
+            sw_ack <= 1'b0;
+            sw_refused <= 1'b0;
+        end else begin
+            if (sw_grant | sw_refuse) begin
+                sw_busy <= 1'b1;
+            end else if (!sw_req_peak) begin
+                sw_busy <= 1'b0;
+            end
+
+            if (sw_pending & !sw_grant & !sw_refuse) begin
+                sw_wait <= sw_wait + 3'd1;
+            end else begin
+                sw_wait <= 3'd0;
+            end
+
+            sw_go <= sw_grant;
+            // the unit waits while sw_go holds the memory inputs, and after a read, which
+            // leaves the memory idle in the next cycle
+            sw_hold <= sw_grant | (sw_go & !sw_write);
+            read_flight <= {read_flight[1:0], sw_go & !sw_write & srst_n};
+            sw_ack <= sw_refuse | (sw_go & (sw_write | !srst_n)) | read_flight[2];
+            sw_refused <= sw_refuse | (sw_go & !srst_n);
+        end
+    end
 
     always_ff @(posedge clk) begin
-        if (sw_grant) begin
+        if (sw_go) begin
             sw_read_memory <= sw_select[0];
             sw_read_high <= sw_index[0];
         end
@@ -250,8 +289,8 @@ module peak_merge #(
     assign write_entry[0] = b_swap ? odd_entry : even_entry;
     assign write_entry[1] = b_swap ? even_entry : odd_entry;
 
-    assign sweep_step = sweep_active & srst_n & !sw_grant;
-    assign write_step = write_active & !sweep_active & !sw_grant;
+    assign sweep_step = sweep_active & srst_n & !sw_hold;
+    assign write_step = write_active & !sweep_active & !sw_hold;
     assign write_end = write_pair == PAIR_BITS'(PAIRS - 1);
     assign unit_request = sweep_active | write_active;
 
@@ -286,7 +325,7 @@ module peak_merge #(
         if (!srst_n) begin
             mem_enable <= 2'b00;
             mem_write <= 1'b0;
-        end else if (sw_grant) begin
+        end else if (sw_go) begin
             mem_enable[0] <= sw_select == 2'd0;
             mem_enable[1] <= sw_select == 2'd1;
             mem_write <= sw_write;
@@ -298,7 +337,7 @@ module peak_merge #(
     end
 
     always_ff @(posedge clk) begin
-        if (sw_grant) begin
+        if (sw_go) begin
             mask_high <= sw_index[0];
             mask_low <= !sw_index[0];
         end else begin
@@ -307,7 +346,7 @@ module peak_merge #(
         end
 
         for (int m = 0; m < ADDRESSES; m++) begin
-            if (sw_grant) begin
+            if (sw_go) begin
                 mem_address[m] <= sw_index[9:1];
             end else if (sweep_active) begin
                 mem_address[m] <= sweep_address;
@@ -316,7 +355,7 @@ module peak_merge #(
             end
         end
 
-        if (sw_grant) begin
+        if (sw_go) begin
             wdata_upper <= sw_wdata[31:10];
             wdata_metric_upper <= sw_wdata[31:29];
         end else if (sweep_active) begin
@@ -328,7 +367,7 @@ module peak_merge #(
         end
 
         for (int m = 0; m < 2; m++) begin
-            if (sw_grant) begin
+            if (sw_go) begin
                 wdata_timing[m] <= sw_wdata[9:0];
                 wdata_metric[m] <= sw_wdata[28:0];
             end else if (sweep_active) begin
