@@ -386,20 +386,17 @@ module peak_merge #(
         end
     end
 
-    // best hypothesis over groups of four lanes, then over the groups, then
-    // against the earlier pass, each in a compare stage and a select stage
+    // best hypothesis over groups of four lanes, then over the groups and the earlier pass, each
+    // in a compare stage, a decision stage and a select stage
     logic [4:0]                            stage_event;
     logic [LANES-1:0][DATA_BITS-1:0]       lane_data;
     logic [GROUPS-1:0]                     group_valid;
     logic [GROUPS-1:0][METRIC_BITS-1:0]    group_metric;
     logic [GROUPS-1:0][DATA_BITS-1:0]      group_data;
-    logic                                  pass_valid;
-    logic [METRIC_BITS-1:0]                pass_metric;
-    logic [DATA_BITS-1:0]                  pass_data;
-    logic                                  pass_better;
     logic                                  running_valid;
     logic [METRIC_BITS-1:0]                running_metric;
     logic [DATA_BITS-1:0]                  running_data;
+    logic [GROUPS:0]                       pass_chosen;
 
     always_comb begin
         for (int lane = 0; lane < LANES; lane++) begin
@@ -435,10 +432,12 @@ module peak_merge #(
                 .clk              (clk),
                 .scan_en          (scan_en),
                 .compare_enable   (b_event),
-                .select_enable    (stage_event[0]),
+                .decide_enable    (stage_event[0]),
+                .select_enable    (stage_event[1]),
                 .candidate_valid  (b_valid[FIRST +: COUNT]),
                 .candidate_metric (b_lane_metric[FIRST +: COUNT]),
                 .candidate_data   (lane_data[FIRST +: COUNT]),
+                .chosen           (),
                 .best_valid       (group_valid[group]),
                 .best_metric      (group_metric[group]),
                 .best_data        (group_data[group])
@@ -446,45 +445,29 @@ module peak_merge #(
         end
     end
 
+    // The running best of the search is candidate 0 of the pass stage, so the earlier pass,
+    // which holds the lower hypotheses, keeps a tie. It takes part only in a second pass, and it
+    // loads only in a first pass or when a group beats it.
     peak_select #(
-        .COUNT       (GROUPS),
+        .COUNT       (GROUPS + 1),
         .METRIC_BITS (METRIC_BITS),
         .WIDTH       (DATA_BITS)
     ) u_select_pass (
         .clk              (clk),
         .scan_en          (scan_en),
-        .compare_enable   (stage_event[1]),
-        .select_enable    (stage_event[2]),
-        .candidate_valid  (group_valid),
-        .candidate_metric (group_metric),
-        .candidate_data   (group_data),
-        .best_valid       (pass_valid),
-        .best_metric      (pass_metric),
-        .best_data        (pass_data)
+        .compare_enable   (stage_event[2]),
+        .decide_enable    (stage_event[3]),
+        .select_enable    (stage_event[4] & (!b_second | (|pass_chosen[GROUPS:1]))),
+        .candidate_valid  ({group_valid, running_valid & b_second}),
+        .candidate_metric ({group_metric, running_metric}),
+        .candidate_data   ({group_data, running_data}),
+        .chosen           (pass_chosen),
+        .best_valid       (running_valid),
+        .best_metric      (running_metric),
+        .best_data        (running_data)
     );
 
-    // an earlier pass holds the lower hypotheses and keeps a tie
-    logic running_clk;
     logic best_clk;
-
-    always_ff @(posedge clk) begin
-        if (stage_event[3]) begin
-            pass_better <= pass_valid & (!running_valid | (pass_metric > running_metric));
-        end
-    end
-
-    clock_gate u_running_gate (
-        .clk         (clk),
-        .enable      (stage_event[4] & (!b_second | pass_better)),
-        .test_enable (scan_en),
-        .gated_clk   (running_clk)
-    );
-
-    always_ff @(posedge running_clk) begin
-        running_valid <= pass_valid;
-        running_metric <= pass_metric;
-        running_data <= pass_data;
-    end
 
     clock_gate u_best_gate (
         .clk         (clk),

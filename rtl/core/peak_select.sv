@@ -6,10 +6,12 @@ module peak_select #(
     input  logic                              clk,
     input  logic                              scan_en,
     input  logic                              compare_enable,
+    input  logic                              decide_enable,
     input  logic                              select_enable,
     input  logic [COUNT-1:0]                  candidate_valid,
     input  logic [COUNT-1:0][METRIC_BITS-1:0] candidate_metric,
     input  logic [COUNT-1:0][WIDTH-1:0]       candidate_data,
+    output logic [COUNT-1:0]                  chosen,
     output logic                              best_valid,
     output logic [METRIC_BITS-1:0]            best_metric,
     output logic [WIDTH-1:0]                  best_data
@@ -18,6 +20,8 @@ module peak_select #(
     // the candidates hold from compare_enable until select_enable, and the lower
     // index wins a tie; COUNT is at least 2
     localparam int PAIRS = COUNT * (COUNT - 1) / 2;
+    localparam int SEGMENT_BITS = 10;
+    localparam int SEGMENTS = (METRIC_BITS + SEGMENT_BITS - 1) / SEGMENT_BITS;
 
     function automatic int pair_index(input int lower, input int upper);
         int index;
@@ -28,24 +32,49 @@ module peak_select #(
         return index + upper - lower - 1;
     endfunction
 
-    logic [PAIRS-1:0]       at_least;
-    logic [COUNT-1:0]       wins;
-    logic [METRIC_BITS-1:0] chosen_metric;
-    logic [WIDTH-1:0]       chosen_data;
+    function automatic logic [SEGMENT_BITS-1:0] segment(input logic [METRIC_BITS-1:0] metric, input int number);
+        logic [SEGMENTS*SEGMENT_BITS-1:0] padded;
+        padded = (SEGMENTS * SEGMENT_BITS)'(metric);
+        return padded[number * SEGMENT_BITS +: SEGMENT_BITS];
+    endfunction
 
-    // metric comparisons, one stage
+    // A full-width compare ripples through one cell per bit, too long for the core period, so
+    // each pair compares in segments of ten bits and the segments combine in the next stage.
+    logic [PAIRS-1:0]               low_at_least;
+    logic [PAIRS-1:0][SEGMENTS-1:1] segment_greater;
+    logic [PAIRS-1:0][SEGMENTS-1:1] segment_equal;
+    logic [PAIRS-1:0]               at_least;
+    logic [COUNT-1:0]               wins;
+    logic [METRIC_BITS-1:0]         chosen_metric;
+    logic [WIDTH-1:0]               chosen_data;
+
+    // segment compares
     always_ff @(posedge clk) begin
         if (compare_enable) begin
             for (int lower = 0; lower < COUNT; lower++) begin
                 for (int upper = lower + 1; upper < COUNT; upper++) begin
-                    at_least[pair_index(lower, upper)] <= candidate_metric[lower] >= candidate_metric[upper];
+                    low_at_least[pair_index(lower, upper)] <=
+                        segment(candidate_metric[lower], 0) >= segment(candidate_metric[upper], 0);
+                    for (int number = 1; number < SEGMENTS; number++) begin
+                        segment_greater[pair_index(lower, upper)][number] <=
+                            segment(candidate_metric[lower], number) > segment(candidate_metric[upper], number);
+                        segment_equal[pair_index(lower, upper)][number] <=
+                            segment(candidate_metric[lower], number) == segment(candidate_metric[upper], number);
+                    end
                 end
             end
         end
     end
 
-    // one-hot choice, the next stage
+    // one-hot choice
     always_comb begin
+        for (int pair = 0; pair < PAIRS; pair++) begin
+            at_least[pair] = low_at_least[pair];
+            for (int number = 1; number < SEGMENTS; number++) begin
+                at_least[pair] = segment_greater[pair][number] | (segment_equal[pair][number] & at_least[pair]);
+            end
+        end
+
         for (int index = 0; index < COUNT; index++) begin
             wins[index] = candidate_valid[index];
             for (int other = 0; other < COUNT; other++) begin
@@ -56,12 +85,21 @@ module peak_select #(
                 end
             end
         end
+    end
 
+    always_ff @(posedge clk) begin
+        if (decide_enable) begin
+            chosen <= wins;
+        end
+    end
+
+    // selection
+    always_comb begin
         chosen_metric = '0;
         chosen_data = '0;
         for (int index = 0; index < COUNT; index++) begin
-            chosen_metric = chosen_metric | ({METRIC_BITS{wins[index]}} & candidate_metric[index]);
-            chosen_data = chosen_data | ({WIDTH{wins[index]}} & candidate_data[index]);
+            chosen_metric = chosen_metric | ({METRIC_BITS{chosen[index]}} & candidate_metric[index]);
+            chosen_data = chosen_data | ({WIDTH{chosen[index]}} & candidate_data[index]);
         end
     end
 
@@ -75,7 +113,7 @@ module peak_select #(
     );
 
     always_ff @(posedge select_clk) begin
-        best_valid <= |wins;
+        best_valid <= |chosen;
         best_metric <= chosen_metric;
         best_data <= chosen_data;
     end
