@@ -431,7 +431,6 @@ module peak_merge #(
             ) u_select (
                 .clk              (clk),
                 .scan_en          (scan_en),
-                .compare_enable   (b_event),
                 .decide_enable    (stage_event[0]),
                 .select_enable    (stage_event[1]),
                 .candidate_valid  (b_valid[FIRST +: COUNT]),
@@ -455,7 +454,6 @@ module peak_merge #(
     ) u_select_pass (
         .clk              (clk),
         .scan_en          (scan_en),
-        .compare_enable   (stage_event[2]),
         .decide_enable    (stage_event[3]),
         .select_enable    (stage_event[4] & (!b_second | (|pass_chosen[GROUPS:1]))),
         .candidate_valid  ({group_valid, running_valid & b_second}),

@@ -5,7 +5,6 @@ module peak_select #(
 ) (
     input  logic                              clk,
     input  logic                              scan_en,
-    input  logic                              compare_enable,
     input  logic                              decide_enable,
     input  logic                              select_enable,
     input  logic [COUNT-1:0]                  candidate_valid,
@@ -17,7 +16,7 @@ module peak_select #(
     output logic [WIDTH-1:0]                  best_data
 );
 
-    // the candidates hold from compare_enable until select_enable, and the lower
+    // the candidates hold from the edge before decide_enable until select_enable, and the lower
     // index wins a tie; COUNT is at least 2
     localparam int PAIRS = COUNT * (COUNT - 1) / 2;
     localparam int SEGMENT_BITS = 10;
@@ -48,19 +47,18 @@ module peak_select #(
     logic [METRIC_BITS-1:0]         chosen_metric;
     logic [WIDTH-1:0]               chosen_data;
 
-    // segment compares
+    // Segment compares load on every edge, without an enable in front of them, since their
+    // candidates hold through the cycle before the decision.
     always_ff @(posedge clk) begin
-        if (compare_enable) begin
-            for (int lower = 0; lower < COUNT; lower++) begin
-                for (int upper = lower + 1; upper < COUNT; upper++) begin
-                    low_at_least[pair_index(lower, upper)] <=
-                        segment(candidate_metric[lower], 0) >= segment(candidate_metric[upper], 0);
-                    for (int number = 1; number < SEGMENTS; number++) begin
-                        segment_greater[pair_index(lower, upper)][number] <=
-                            segment(candidate_metric[lower], number) > segment(candidate_metric[upper], number);
-                        segment_equal[pair_index(lower, upper)][number] <=
-                            segment(candidate_metric[lower], number) == segment(candidate_metric[upper], number);
-                    end
+        for (int lower = 0; lower < COUNT; lower++) begin
+            for (int upper = lower + 1; upper < COUNT; upper++) begin
+                low_at_least[pair_index(lower, upper)] <=
+                    segment(candidate_metric[lower], 0) >= segment(candidate_metric[upper], 0);
+                for (int number = 1; number < SEGMENTS; number++) begin
+                    segment_greater[pair_index(lower, upper)][number] <=
+                        segment(candidate_metric[lower], number) > segment(candidate_metric[upper], number);
+                    segment_equal[pair_index(lower, upper)][number] <=
+                        segment(candidate_metric[lower], number) == segment(candidate_metric[upper], number);
                 end
             end
         end
