@@ -276,6 +276,9 @@ module peak_merge #(
     logic                        sweep_active;
     logic [8:0]                  sweep_address;
     logic                        sweep_step;
+    // Kept, so that the core reset in sweep_step chooses between the counter and its successor
+    // instead of entering the carry chain as its carry input.
+    (* keep *) logic [8:0]       sweep_following;
 
     always_comb begin
         pair_entry = '0;
@@ -308,13 +311,15 @@ module peak_merge #(
     end
 
     // sweep after the block reset, which a core reset only pauses
+    assign sweep_following = sweep_address + 9'd1;
+
     always_ff @(posedge clk or negedge block_rst_n) begin
         if (!block_rst_n) begin
             sweep_active <= 1'b1;
             sweep_address <= 9'd0;
         end else if (sweep_step) begin
             sweep_active <= sweep_address != 9'd511;
-            sweep_address <= sweep_address + 9'd1;
+            sweep_address <= sweep_following;
         end
     end
 
