@@ -316,6 +316,14 @@ LANE_PROOF_DIR := $(BUILD)/lane-proof
 lane-proof:
 	tests/unit/lane/prove.sh $(LANE_PROOF_DIR)
 
+# the peak merge beside the peak merge of release 3.0 on random passes and software accesses,
+# then on its spoilt copies
+PEAK_CHECK_DIR := $(BUILD)/peak-check
+
+.PHONY: peak-check
+peak-check:
+	tests/unit/peak/match.sh $(PEAK_CHECK_DIR) $(SIMULATE)
+
 # proofs of the sign-off's mutants that no port can show, each also failing on a bad input. Those of
 # the earlier draws run on release 2.1's RTL, whose lines they name and which the gated units
 # equal (make equiv-units), those of the release 3.0 draw on the head's.
