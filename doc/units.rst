@@ -274,6 +274,69 @@ opens with ``smp_first`` and carries a sample in every cycle up to ``smp_last``.
 ``window_start`` need no hold for the gating, because every register that takes them is written
 again during the pass before it is used.
 
+Peak merge
+----------
+
+``peak_merge`` takes a pass's results into two register banks, ``a_*`` on the cycle after
+``result_valid`` and ``b_*`` one cycle later, and masks the lanes whose hypothesis is not below
+HYP_COUNT. It writes the peak table and finds the best hypothesis from ``b_*``, which holds
+until the next pass. ``merge_taken`` is high on the cycle after the last pass's
+``result_valid``.
+
+The peak table is written one lane pair a cycle while ``b_*`` holds the pass, because
+hypotheses 2k and 2k + 1 go to ``peak_mem0`` and ``peak_mem1`` at the same word. A masked lane
+leaves its word unwritten. The merge never reads the peak table, only software does.
+
+The best hypothesis is found in two steps of three stages each, first over each group of four
+lanes and then over the groups together with the best of the earlier pass. Each step compares
+every pair of its candidates in segments of ten metric bits, combines the segments into a
+one-hot choice in the next stage and loads the chosen candidate in the third. The result of the
+second step is the running best, which ``best_hyp``, ``best_timing``, ``best_metric`` and
+``best_inc`` show. The running best is candidate 0 of that step and takes part only in a second
+pass, so the earlier pass keeps a tie. It loads in every first pass, and in a second pass only
+when a group wins.
+
+==================  ======  ============================================================
+Stage               Cycle   Result at its end
+==================  ======  ============================================================
+``b_event``         2       segment compares of each group (``u_select``)
+``stage_event[0]``  3       one-hot choice of each group
+``stage_event[1]``  4       best of each group
+``stage_event[2]``  5       segment compares of the pass (``u_select_pass``)
+``stage_event[3]``  6       one-hot choice of the pass
+``stage_event[4]``  7       running best, ``best_beam``, ``best_search``, ``best_valid``
+                            after the last pass
+==================  ======  ============================================================
+
+The cycle counts from the pass's ``result_valid``. The segment compares load on every edge,
+because their candidates hold, and the other stages load only in their cycle. ``best_valid`` is
+high on the eighth cycle after the last pass's ``result_valid``, as in release 3.0. A pass must
+find every stage and the writes idle (``pass_spacing``).
+
+After the block reset the unit sweeps both memories to zero, one word a cycle. A core reset
+pauses the sweep. No results may arrive while ``sweeping`` is high, because the writes of a
+pass wait for the sweep.
+
+The unit answers the software memory port itself. A request waits while the unit writes or
+sweeps, for at most six cycles. The grant is registered (``sw_go``), and the memory inputs take
+the access one cycle later, so that the request and ``core_srst_n`` reach only a few control
+registers in the grant cycle. The unit gives up the cycle after the grant, and after a read
+also the next one, because a 512-word macro must stay idle in the cycle after a read.
+
+=========  ==========================  ==========================
+Answer     ``sw_ack``                  Release 3.0
+=========  ==========================  ==========================
+refusal    1 cycle after the request   1 cycle after the request
+write      2 cycles after the grant    1 cycle after the grant
+read       5 cycles after the grant    3 cycles after the grant
+=========  ==========================  ==========================
+
+A read is thus answered at most 11 cycles after its request. An access granted in the cycle
+before ``core_srst_n`` falls is not executed and is answered with ``sw_refused``, where release
+3.0 executed it. Because the unit now waits in the cycle after a grant rather than in the grant
+cycle, a request that meets the writes of a pass can be granted one cycle earlier or later than
+in release 3.0, and each read during a sweep makes the sweep one cycle longer.
+
 Peak merge to history to report
 -------------------------------
 
@@ -361,10 +424,10 @@ Unit                Gate                                 Enable                 
 ==================  ===================================  ==============================  ====
 ``peak_merge``      ``u_a_gate``: ``a_*``                any ``result_valid``            600
 ``peak_merge``      ``u_b_gate``: ``b_*``                ``a_event``                     600
-``peak_merge``      ``u_select_gate`` of each            ``select_enable``               75,
-                    ``peak_select``: best of the stage                                   75, 76
-``peak_merge``      ``u_running_gate``: running best     ``stage_event[4]`` and a        76
-                                                         better or a first pass
+``peak_merge``      ``u_select_gate`` of each group's    ``stage_event[1]``              75, 75
+                    ``peak_select``: best of the group
+``peak_merge``      ``u_select_gate`` of                 ``stage_event[4]`` and a group  76
+                    ``u_select_pass``: running best      winning or a first pass
 ``peak_merge``      ``u_best_gate``: ``best_beam``,      ``stage_event[4]``              22
                     ``best_search``
 ``search_control``  ``g_word[0]``, ``g_word[1]``:        beam table word 0, word 1       32, 32
