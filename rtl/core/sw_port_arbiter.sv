@@ -1,4 +1,6 @@
-module sw_port_arbiter (
+module sw_port_arbiter #(
+    parameter int READ_LATENCY = 3
+) (
     input  logic clk,
     input  logic block_rst_n,
     input  logic srst_n,
@@ -14,7 +16,9 @@ module sw_port_arbiter (
     logic       pending;
     logic       refuse;
     logic [2:0] wait_count;
-    logic [1:0] read_flight;
+
+    // a read is answered READ_LATENCY cycles after its grant, at least 3
+    logic [READ_LATENCY-2:0] read_flight;
 
     assign pending = sw_req & !busy;
 
@@ -28,7 +32,7 @@ module sw_port_arbiter (
         if (!block_rst_n) begin
             busy <= 1'b0;
             wait_count <= 3'd0;
-            read_flight <= 2'b00;
+            read_flight <= '0;
             sw_ack <= 1'b0;
             sw_refused <= 1'b0;
         end else begin
@@ -44,8 +48,8 @@ module sw_port_arbiter (
                 wait_count <= 3'd0;
             end
 
-            read_flight <= {read_flight[0], grant & !sw_write};
-            sw_ack <= (grant & sw_write) | read_flight[1] | refuse;
+            read_flight <= {read_flight[READ_LATENCY-3:0], grant & !sw_write};
+            sw_ack <= (grant & sw_write) | read_flight[READ_LATENCY-2] | refuse;
             sw_refused <= refuse;
         end
     end
