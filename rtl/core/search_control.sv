@@ -95,16 +95,23 @@ module search_control #(
     );
 
     // software port
-    logic sw_grant;
-    logic sw_uw;
-    logic sw_hyp;
-    logic sw_table_write;
-    logic sw_read_hyp;
-    logic sw_read_high;
+    logic        sw_grant;
+    logic        sw_uw;
+    logic        sw_hyp;
+    logic        sw_table_write;
+    logic        sw_read_hyp;
+    logic        sw_read_high;
+    logic        sw_write_granted;
+    logic        sw_hyp_issue;
+    logic [4:0]  sw_read_flight;
+    logic        sw_answer_load;
+    logic [31:0] sw_answer;
 
     // software always waits for its forced slot here, so that no signal of the
     // asynchronously reset search sequence can steer a software write
-    sw_port_arbiter u_sw_port (
+    sw_port_arbiter #(
+        .READ_LATENCY (6)
+    ) u_sw_port (
         .clk          (clk),
         .block_rst_n  (block_rst_n),
         .srst_n       (srst_n),
@@ -134,11 +141,42 @@ module search_control #(
     always_ff @(posedge sw_clk) begin
         sw_read_hyp <= sw_select[0];
         sw_read_high <= sw_index[0];
+        sw_write_granted <= sw_write;
         table_wdata <= sw_wdata;
         hyp_write_high <= sw_index[0];
     end
 
-    assign sw_rdata = !sw_read_hyp ? uw_rdata : sw_read_high ? hyp_rdata[63:32] : hyp_rdata[31:0];
+    // A software access to hyp_mem goes out one cycle after its grant, so that a table read
+    // issued just before the grant still gets its idle cycle; the arbiter's fixed slot gives no
+    // warning of the grant. The read answer is registered here because it crosses the core to
+    // the bridge: uw_mem's word is in its read register three cycles after the grant, hyp_mem's
+    // five.
+    always_ff @(posedge clk or negedge block_rst_n) begin
+        if (!block_rst_n) begin
+            sw_hyp_issue <= 1'b0;
+            sw_read_flight <= 5'd0;
+        end else begin
+            sw_hyp_issue <= sw_hyp;
+            sw_read_flight <= {sw_read_flight[3:0], sw_grant & !sw_write};
+        end
+    end
+
+    assign sw_answer_load = sw_read_hyp ? sw_read_flight[4] : sw_read_flight[2];
+
+    logic answer_clk;
+
+    clock_gate u_answer_gate (
+        .clk         (clk),
+        .enable      (sw_answer_load),
+        .test_enable (scan_en),
+        .gated_clk   (answer_clk)
+    );
+
+    always_ff @(posedge answer_clk) begin
+        sw_answer <= !sw_read_hyp ? uw_rdata : sw_read_high ? hyp_rdata[63:32] : hyp_rdata[31:0];
+    end
+
+    assign sw_rdata = sw_answer;
 
     // tune frequency lookup
     logic       lookup_pending;
@@ -182,18 +220,17 @@ module search_control #(
     logic          load_second;
     logic [4:0]    load_end;
     logic [4:0]    load_base;
-    logic [2:0]    hyp_flight_valid;
-    logic [LANE_BITS-1:0] hyp_flight_lane [3];
-    logic [2:0]    hyp_flight_high;
+    logic [3:0]    hyp_flight_valid;
+    logic [LANE_BITS-1:0] hyp_flight_lane [4];
+    logic [3:0]    hyp_flight_high;
 
     logic [63:0]   taps;
     logic [31:0]   taps_low;
     logic [31:0]   taps_high;
     logic [9:0]    window;
     logic [10:0]   count_length;
-    logic          count_pending;
+    logic [1:0]    count_pending;
     logic [10:0]   count;
-    logic [10:1]   count_limit;
     logic [10:0]   window_limit;
     logic [4:0]    hyp_count;
     logic          two_passes;
@@ -209,7 +246,10 @@ module search_control #(
     logic [5:0]    fetch_target;
     logic          fetch_complete;
     logic          uw_issue;
+    logic          hyp_reading;
+    logic          hyp_reuse;
     logic          hyp_issue;
+    logic          hyp_read;
     logic          pass_load;
 
     // decisions
@@ -225,10 +265,18 @@ module search_control #(
     assign fetch_begin = (take & !fetch_match) | fetch_restart | fetch_hint;
     assign fetch_target = take ? search_beam : fetch_restart ? fetch_beam : next_beam;
 
-    assign fetch_complete = (uw_step == 3'd4) & (load_hyp >= load_end) & !(|uw_flight_valid) & !(|hyp_flight_valid) & !count_pending;
+    assign fetch_complete = (uw_step == 3'd4) & (load_hyp >= load_end) & !(|uw_flight_valid) & !(|hyp_flight_valid)
+        & !(|count_pending);
 
     assign uw_issue = (fetch_state == FETCH_RUN) & (uw_step < 3'd4) & !fetch_begin & !sw_uw & !lookup_grant;
-    assign hyp_issue = (load_hyp < load_end) & !fetch_begin & !sw_hyp;
+
+    // One hypothesis a cycle goes to the lanes. A read of hyp_mem brings two, and every read
+    // leaves the port idle for a cycle, so an odd hypothesis that directly follows its even
+    // partner takes the partner's word from the read register instead of reading again.
+    assign hyp_reading = hyp_enable & !hyp_write;
+    assign hyp_reuse = load_hyp[0] & hyp_flight_valid[0];
+    assign hyp_issue = (load_hyp < load_end) & !fetch_begin & (hyp_reuse | (!sw_hyp & !sw_hyp_issue & !hyp_reading));
+    assign hyp_read = hyp_issue & !hyp_reuse;
 
     // increments of the second pass, once the lanes have taken the first pass's own
     assign pass_load = (search_state == SEARCH_RUN) & smp_first & (smp_pass == 2'd0) & two_passes;
@@ -245,8 +293,8 @@ module search_control #(
             uw_flight_valid <= 3'b000;
             load_hyp <= 5'(HYPOTHESES);
             load_second <= 1'b1;
-            hyp_flight_valid <= 3'b000;
-            count_pending <= 1'b0;
+            hyp_flight_valid <= 4'b0000;
+            count_pending <= 2'b00;
             lane_load <= '0;
         end else begin
             read_start <= start;
@@ -296,10 +344,11 @@ module search_control #(
             end
             uw_flight_valid <= fetch_begin ? 3'b000 : {uw_flight_valid[1:0], uw_issue};
 
-            if (uw_flight_valid[2] & (uw_flight_word[2] == 2'd2)) begin
-                count_pending <= !fetch_begin;
+            // the count takes two more stages after the settings word
+            if (fetch_begin) begin
+                count_pending <= 2'b00;
             end else begin
-                count_pending <= 1'b0;
+                count_pending <= {count_pending[0], uw_flight_valid[2] & (uw_flight_word[2] == 2'd2)};
             end
 
             // hypothesis reads and lane loads
@@ -312,10 +361,10 @@ module search_control #(
             end else if (hyp_issue) begin
                 load_hyp <= load_hyp + 5'd1;
             end
-            hyp_flight_valid <= fetch_begin ? 3'b000 : {hyp_flight_valid[1:0], hyp_issue};
+            hyp_flight_valid <= fetch_begin ? 4'b0000 : {hyp_flight_valid[2:0], hyp_issue};
 
             for (int lane = 0; lane < LANES; lane++) begin
-                lane_load[lane] <= hyp_flight_valid[2] & (hyp_flight_lane[2] == LANE_BITS'(lane));
+                lane_load[lane] <= hyp_flight_valid[3] & (hyp_flight_lane[3] == LANE_BITS'(lane));
             end
         end
     end
@@ -338,13 +387,13 @@ module search_control #(
 
     clock_gate u_inc_gate (
         .clk         (clk),
-        .enable      (hyp_flight_valid[2]),
+        .enable      (hyp_flight_valid[3]),
         .test_enable (scan_en),
         .gated_clk   (inc_clk)
     );
 
     always_ff @(posedge inc_clk) begin
-        lane_inc <= hyp_flight_high[2] ? hyp_rdata[63:32] : hyp_rdata[31:0];
+        lane_inc <= hyp_flight_high[3] ? hyp_rdata[63:32] : hyp_rdata[31:0];
     end
 
     always_ff @(posedge clk) begin
@@ -363,14 +412,14 @@ module search_control #(
         hyp_flight_lane[0] <= LANE_BITS'(load_hyp - load_base);
         hyp_flight_lane[1] <= hyp_flight_lane[0];
         hyp_flight_lane[2] <= hyp_flight_lane[1];
-        hyp_flight_high <= {hyp_flight_high[1:0], load_hyp[0]};
+        hyp_flight_lane[3] <= hyp_flight_lane[2];
+        hyp_flight_high <= {hyp_flight_high[2:0], load_hyp[0]};
     end
 
     // beam settings, clipped so that the last correlation ends at sample 1023;
     // a WINDOW_START above 992 is taken as 992
     logic [9:0]  window_read;
     logic [9:0]  window_clipped;
-    logic [10:0] limit_clipped;
     logic [9:0]  length_read;
     logic [4:0]  hyp_count_read;
     logic [4:0]  hyp_count_clipped;
@@ -379,7 +428,6 @@ module search_control #(
     assign length_read = uw_rdata[25:16];
     assign hyp_count_read = uw_rdata[28:24];
     assign window_clipped = (window_read > 10'd992) ? 10'd992 : window_read;
-    assign limit_clipped = 11'd1024 - {1'b0, window_clipped};
     assign hyp_count_clipped = (hyp_count_read == 5'd0) ? 5'd1 : (hyp_count_read > 5'd16) ? 5'd16 : hyp_count_read;
 
     // one gate for each of the first three words
@@ -407,36 +455,40 @@ module search_control #(
     always_ff @(posedge word_clk[2]) begin
         window <= window_clipped;
         count_length <= (length_read == 10'd0) ? 11'd32 : {1'b0, length_read} + 11'd31;
-        count_limit <= limit_clipped[10:1];
     end
 
+    // count stages: 1024 - WINDOW_START, then the smaller of that and the length
     always_ff @(posedge clk) begin
         if (uw_flight_valid[2] & (uw_flight_word[2] == 2'd3)) begin
             hyp_count <= hyp_count_clipped;
             two_passes <= hyp_count_clipped > 5'(LANES);
         end
 
-        if (count_pending) begin
+        if (count_pending[0]) begin
+            window_limit <= 11'd1024 - {1'b0, window};
+        end
+
+        if (count_pending[1]) begin
             count <= (count_length < window_limit) ? count_length : window_limit;
         end
     end
 
-    // 1024 - WINDOW_START has the window's bit 0
-    assign window_limit = {count_limit, window[0]};
     assign passes = two_passes ? 2'd2 : 2'd1;
 
     // memory inputs
+    // A software access to hyp_mem granted in the last cycle goes out also under the synchronous
+    // reset, because the arbiter has answered or will answer it as executed.
     always_ff @(posedge clk) begin
         if (!srst_n) begin
             uw_enable <= 1'b0;
             uw_write <= 1'b0;
-            hyp_enable <= 1'b0;
-            hyp_write <= 1'b0;
+            hyp_enable <= sw_hyp_issue;
+            hyp_write <= sw_hyp_issue & sw_write_granted;
         end else begin
             uw_enable <= sw_uw | lookup_grant | uw_issue;
             uw_write <= sw_uw & sw_write;
-            hyp_enable <= sw_hyp | hyp_issue;
-            hyp_write <= sw_hyp & sw_write;
+            hyp_enable <= sw_hyp_issue | hyp_read;
+            hyp_write <= sw_hyp_issue & sw_write_granted;
         end
     end
 
@@ -452,7 +504,7 @@ module search_control #(
 
         if (sw_hyp) begin
             hyp_address <= sw_index[9:1];
-        end else begin
+        end else if (!sw_hyp_issue) begin
             hyp_address <= {fetch_beam, load_hyp[3:1]};
         end
     end
@@ -482,5 +534,9 @@ module search_control #(
     // checks
     second_pass_loaded: assert property (@(posedge clk) disable iff (!srst_n)
         smp_first & (smp_pass == 2'd1) |-> (load_hyp >= load_end) & !(|hyp_flight_valid) & !(|lane_load));
+
+    // a software access never meets a table read of hyp_mem
+    software_slot_free: assert property (@(posedge clk) disable iff (!srst_n)
+        sw_hyp_issue |-> !hyp_read);
 
 endmodule
