@@ -176,20 +176,28 @@ module config_regs #(
     end
 
     // memory answer
-    assign memory_ack = (sw_req_search && sw_ack_search)
-        || (sw_req_peak && sw_ack_peak)
-        || (sw_req_hist && sw_ack_hist);
+    // The answering unit is told apart by a register of its own, so that the far-reaching
+    // sw_req_* lines steer no read data.
+    logic [1:0] memory_unit;
 
     always_comb begin
-        memory_refused = sw_refused_search;
-        memory_rdata = sw_rdata_search;
-        if (sw_req_peak) begin
-            memory_refused = sw_refused_peak;
-            memory_rdata = sw_rdata_peak;
-        end else if (sw_req_hist) begin
-            memory_refused = sw_refused_hist;
-            memory_rdata = sw_rdata_hist;
-        end
+        case (memory_unit)
+            2'd1: begin
+                memory_ack = sw_ack_peak;
+                memory_refused = sw_refused_peak;
+                memory_rdata = sw_rdata_peak;
+            end
+            2'd2: begin
+                memory_ack = sw_ack_hist;
+                memory_refused = sw_refused_hist;
+                memory_rdata = sw_rdata_hist;
+            end
+            default: begin
+                memory_ack = sw_ack_search;
+                memory_refused = sw_refused_search;
+                memory_rdata = sw_rdata_search;
+            end
+        endcase
     end
 
     // access fields
@@ -228,6 +236,9 @@ module config_regs #(
     end
 
     // read data of the answer
+    // The register only loads in BRIDGE_DECODE for a register access or in BRIDGE_MEMORY for a
+    // memory answer, so the step alone selects its data, and stopping and the address decode reach
+    // only the gate.
     logic register_answer;
     logic memory_answer;
     logic rdata_clk;
@@ -246,7 +257,7 @@ module config_regs #(
         if (!block_rst_n) begin
             core_rdata <= 32'd0;
         end else begin
-            core_rdata <= register_answer ? register_rdata : memory_rdata;
+            core_rdata <= (bridge_step == BRIDGE_DECODE) ? register_rdata : memory_rdata;
         end
     end
 
@@ -262,6 +273,7 @@ module config_regs #(
             sw_req_search <= 1'b0;
             sw_req_peak <= 1'b0;
             sw_req_hist <= 1'b0;
+            memory_unit <= 2'd0;
             sw_select <= 2'd0;
             sw_index <= 10'd0;
             enable <= 1'b0;
@@ -302,6 +314,7 @@ module config_regs #(
                         sw_req_search <= uw_window || hyp_window;
                         sw_req_peak <= peak_window;
                         sw_req_hist <= hist_window;
+                        memory_unit <= peak_window ? 2'd1 : hist_window ? 2'd2 : 2'd0;
                         sw_select <= memory_select;
                         sw_index <= memory_index;
                         bridge_step <= BRIDGE_MEMORY;
