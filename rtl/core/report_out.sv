@@ -46,20 +46,16 @@ module report_out #(
     logic [1:0]  waiting;
     logic        waiting_any;
     logic        push;
-    logic        output_open;
-    logic        load_waiting;
-    logic        load_direct;
-    logic        store;
+    logic        offer;
+    logic        unloading;
 
     assign waiting_any = (waiting != 2'd0);
     assign report_ready = (waiting != 2'd3);
     assign push = report_valid && report_ready;
 
     // while stopping, no new report is offered and an offered one stays until taken
-    assign output_open = (!rpt_valid || rpt_ready) && !stopping;
-    assign load_waiting = output_open && waiting_any;
-    assign load_direct = output_open && !waiting_any && push;
-    assign store = push && !load_direct;
+    assign offer = (waiting_any || push) && !stopping;
+    assign unloading = waiting_any && !stopping;
 
     assign report_count = {1'b0, waiting} + {2'b00, rpt_valid};
 
@@ -94,32 +90,55 @@ module report_out #(
         endcase
     end
 
+    // rpt_ready arrives late in the cycle. Each next state is formed both for an open output
+    // register (rpt_ready high or rpt_valid low) and for a full one, and rpt_ready selects last.
+    logic [1:0] read_next;
+    logic [1:0] write_next;
+    logic [1:0] read_open;
+    logic [1:0] write_open;
+    logic [1:0] write_full;
+    logic [1:0] waiting_open;
+    logic [1:0] waiting_full;
+    logic [1:0] read_held;
+    logic [1:0] write_held;
+    logic [1:0] waiting_held;
+    logic       valid_held;
+
+    assign read_next = (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
+    assign write_next = (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
+
+    assign read_open = unloading ? read_next : read_pointer;
+    assign write_open = (push && (waiting_any || stopping)) ? write_next : write_pointer;
+    assign write_full = push ? write_next : write_pointer;
+    assign waiting_open = push ? (stopping ? waiting + 2'd1 : waiting) : unloading ? waiting - 2'd1 : waiting;
+    assign waiting_full = push ? waiting + 2'd1 : waiting;
+
+    assign read_held = rpt_valid ? read_pointer : read_open;
+    assign write_held = rpt_valid ? write_full : write_open;
+    assign waiting_held = rpt_valid ? waiting_full : waiting_open;
+    assign valid_held = rpt_valid || offer;
+
     always_ff @(posedge clk or negedge block_rst_n) begin
         if (!block_rst_n) begin
             write_pointer <= 2'd0;
             read_pointer <= 2'd0;
             waiting <= 2'd0;
+            rpt_valid <= 1'b0;
         end else begin
-            if (store) begin
-                write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
-            end
-            if (load_waiting) begin
-                read_pointer <= (read_pointer == 2'd2) ? 2'd0 : read_pointer + 2'd1;
-            end
-            if (store && !load_waiting) begin
-                waiting <= waiting + 2'd1;
-            end else if (load_waiting && !store) begin
-                waiting <= waiting - 2'd1;
-            end
+            read_pointer <= rpt_ready ? read_open : read_held;
+            write_pointer <= rpt_ready ? write_open : write_held;
+            waiting <= rpt_ready ? waiting_open : waiting_held;
+            rpt_valid <= rpt_ready ? offer : valid_held;
         end
     end
 
     // report bus
+    // A waiting entry always goes out before a pushed one, so the data select needs no rpt_ready
     logic output_clk;
 
     clock_gate u_output_gate (
         .clk         (clk),
-        .enable      (load_waiting || load_direct),
+        .enable      (rpt_ready ? offer : !rpt_valid && offer),
         .test_enable (scan_en),
         .gated_clk   (output_clk)
     );
@@ -128,19 +147,7 @@ module report_out #(
         if (!block_rst_n) begin
             rpt_stored <= '0;
         end else begin
-            rpt_stored <= load_waiting ? head : stored(report_data);
-        end
-    end
-
-    always_ff @(posedge clk or negedge block_rst_n) begin
-        if (!block_rst_n) begin
-            rpt_valid <= 1'b0;
-        end else begin
-            if (load_waiting || load_direct) begin
-                rpt_valid <= 1'b1;
-            end else if (rpt_ready) begin
-                rpt_valid <= 1'b0;
-            end
+            rpt_stored <= waiting_any ? head : stored(report_data);
         end
     end
 
