@@ -330,6 +330,21 @@ mutant-proofs:
 	tests/mutants/register_known.sh $(MUTANT_RTL)/core/config_regs.sv $(MUTANT_RTL)/lib/sync_bit.sv \
 	    $(MUTANT_PROOF_DIR)/register-known
 
+# release 3.0's search control, configuration registers and report queue beside the head's on
+# random traffic, then on spoilt copies, each of which must fail
+CONTROL_CHECK_DIR := $(BUILD)/control-check
+
+.PHONY: control-check control-proof
+control-check:
+	tests/unit/control/match.sh $(CONTROL_CHECK_DIR) $(SIMULATE)
+
+# the configuration registers and the report queue proved equal to release 3.0's cycle for cycle,
+# and hyp_mem's port idle after every read, each proof failing on a spoilt copy
+CONTROL_PROOF_DIR := $(BUILD)/control-proof
+
+control-proof:
+	tests/unit/control/prove.sh $(CONTROL_PROOF_DIR)
+
 # the project's own checks, each seen failing on its bad cases
 check-tests:
 	tests/check_floorplan_test.sh

@@ -1,0 +1,19 @@
+// the kit's gate with its enable latch, for proofs that run the gated clocks as signals
+module sg13g2_slgcp_1 (
+    input  logic CLK,
+    input  logic GATE,
+    input  logic SCE,
+    output logic GCLK
+);
+
+    logic enable;
+
+    always_latch begin
+        if (!CLK) begin
+            enable = GATE | SCE;
+        end
+    end
+
+    assign GCLK = CLK & enable;
+
+endmodule

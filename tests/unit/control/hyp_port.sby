@@ -1,0 +1,33 @@
+[tasks]
+proof
+back_to_back
+
+[options]
+proof: mode prove
+back_to_back: mode bmc
+back_to_back: depth 24
+multiclock on
+
+[engines]
+proof: abc pdr
+back_to_back: smtbmc z3
+
+[script]
+proof: read_slang --top search_control --ignore-assertions sram_stubs.sv sw_port_arbiter.sv gate_latch.sv clock_gate.sv search_control.sv
+back_to_back: read_slang --top search_control --ignore-assertions sram_stubs.sv sw_port_arbiter.sv gate_latch.sv clock_gate.sv search_control_back_to_back.sv
+proc
+expose -input search_control/w:uw_rdata search_control/w:hyp_rdata
+delete t:sram_1p_*
+expose search_control/w:hyp_enable search_control/w:hyp_write
+read_verilog -sv -formal hyp_port.sv
+prep -top hyp_port
+setundef -zero -init
+
+[files]
+sram_stubs.sv
+sw_port_arbiter.sv
+gate_latch.sv
+clock_gate.sv
+search_control.sv
+search_control_back_to_back.sv
+hyp_port.sv
