@@ -122,6 +122,34 @@ Signal           Width  From        Meaning
 A unit answers within 12 core cycles: it gives software the SRAM at least one cycle in every 8.
 While ``core_srst_n`` is low it answers every request at once with ``sw_refused``.
 
+Each unit grants its memory through a ``sw_port_arbiter``, which answers a write on the edge
+after the grant and a read ``READ_LATENCY`` edges after it (3 by default). The search control
+grants software the seventh cycle of a waiting request and answers a read of ``uw_mem`` or
+``hyp_mem`` six edges after the grant, from a register of its own, so a write is answered 7
+cycles and a read 12 cycles after ``sw_req_search`` rises.
+
+=================  ==============================  ======================================
+Edge after grant   ``uw_mem`` read                 ``hyp_mem`` read
+=================  ==============================  ======================================
+1                  address and enable loaded       address loaded
+2                  macro samples the address       enable loaded
+3                  word in ``rdata``               macro samples the address
+4                  word in ``sw_answer``
+5                                                  word in ``rdata``
+6                  ``sw_ack``                      word in ``sw_answer``, ``sw_ack``
+=================  ==============================  ======================================
+
+A software access to ``hyp_mem`` goes to the macro one cycle after its grant, because the
+grant comes without warning and a table read issued in the cycle before it still needs its idle
+cycle. No table read is issued in the grant cycle or the one after it, nor after a software read.
+While ``core_srst_n`` is low a deferred access still goes out, because the arbiter answers it as
+executed.
+
+A read of either table therefore reaches the bridge three core cycles later than in release
+3.0. With the slowest clock phases it ends in the 11th data cycle of its AHB transfer at a core
+period of 6.25 ns (the 10th in release 3.0), five cycles before the bridge's timeout would end it
+with ERROR.
+
 Buffer grant (core to sample)
 -----------------------------
 
@@ -205,6 +233,22 @@ The lanes take the next increment on ``smp_first``. The search control loads the
 of pass p + 1 during pass p, after the lanes have taken pass p's first sample. The reader sends
 the passes back to back with no idle cycle.
 
+``hyp_mem`` reads take two cycles, and the macro must be idle in the cycle after every read.
+A 64-bit word holds two hypotheses, so the search control issues one hypothesis a cycle, reads
+the macro for each even one and lets the odd one that directly follows take the high half of the
+same word from the read register, which holds it for two cycles. Each ``lane_load`` comes one
+cycle later than in release 3.0, and without software accesses the last one of a pass comes 12
+cycles after the first issue. A software access to ``hyp_mem`` in between delays the remaining
+loads by up to three cycles. The loads of the second pass are issued from the cycle after
+``smp_first`` of pass 0 and need 13 cycles, plus three for each software access to ``hyp_mem``,
+of a pass that lasts at least 32 samples. ``second_pass_loaded`` asserts that they have ended
+when pass 1 opens.
+
+The beam table reads of ``uw_mem`` keep one cycle. The read count is formed in two stages
+after the settings word, 1024 - WINDOW_START first and then the smaller of that and the length,
+and both end before the hypothesis loads, so a fetch is complete 13 cycles after its first issue
+(12 in release 3.0).
+
 Lanes to peak merge
 -------------------
 
@@ -281,6 +325,10 @@ Peak merge to history to report
 (4), ``best_timing`` (10), ``best_metric`` (29), ``best_inc`` (32). ``history`` gives
 ``report_valid`` and ``report_data`` (64) to ``report_out``, holding until ``report_ready``.
 The cycle with both high is ``report_push``.
+
+``rpt_ready`` arrives 3.5 ns into the 6.25 ns cycle. In ``report_out`` it only selects between
+next states formed for both of its values and opens the gate of the output register, whose data
+does not depend on it, because a waiting entry always goes out before a pushed report.
 
 Stop control
 ------------
@@ -369,10 +417,12 @@ Unit                Gate                                 Enable                 
                     ``best_search``
 ``search_control``  ``g_word[0]``, ``g_word[1]``:        beam table word 0, word 1       32, 32
                     taps
-``search_control``  ``g_word[2]``: window and counts     beam table word 2               31
-``search_control``  ``u_inc_gate``: ``lane_inc``         ``hyp_flight_valid[2]``         32
-``search_control``  ``u_sw_gate``: table write data,     ``sw_grant``                    34
-                    software read select
+``search_control``  ``g_word[2]``: window and length     beam table word 2               21
+``search_control``  ``u_inc_gate``: ``lane_inc``         ``hyp_flight_valid[3]``         32
+``search_control``  ``u_sw_gate``: table write data,     ``sw_grant``                    35
+                    software read select and write
+``search_control``  ``u_answer_gate``: ``sw_answer``     software read word in a read    32
+                                                         register
 ``search_control``  ``u_take_gate``: search number,      ``take``                        17
                     buffer
 ``report_out``      ``g_slot[k]``: queue slot k,         push into slot k                61 each
@@ -391,7 +441,7 @@ Unit                Gate                                 Enable                 
 ``config_regs``     ``u_rdata_gate``: ``core_rdata``     register or memory answer       32
 ==================  ===================================  ==============================  ====
 
-The 25 gates hold 2,185 register bits in synthesis (one bit of the select stages is constant).
+The 26 gates hold 2,208 register bits in synthesis (one bit of the select stages is constant).
 A register behind a bank gate that also has an asynchronous reset takes it at the reset's edge
 whatever the gate does, so a testbench must start such a reset with an edge, not at a value
 given in the declaration.
