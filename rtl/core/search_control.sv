@@ -146,11 +146,9 @@ module search_control #(
         hyp_write_high <= sw_index[0];
     end
 
-    // A software access to hyp_mem goes out one cycle after its grant, so that a table read
-    // issued just before the grant still gets its idle cycle; the arbiter's fixed slot gives no
-    // warning of the grant. The read answer is registered here because it crosses the core to
-    // the bridge: uw_mem's word is in its read register three cycles after the grant, hyp_mem's
-    // five.
+    // A software access to hyp_mem goes out one cycle after its grant, because a table read
+    // issued just before the unannounced grant still needs its idle cycle. The read answer is
+    // registered here, since it crosses the core to the bridge.
     always_ff @(posedge clk or negedge block_rst_n) begin
         if (!block_rst_n) begin
             sw_hyp_issue <= 1'b0;
