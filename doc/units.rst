@@ -146,9 +146,10 @@ While ``core_srst_n`` is low a deferred access still goes out, because the arbit
 executed.
 
 A read of either table therefore reaches the bridge three core cycles later than in release
-3.0. With the slowest clock phases it ends in the 11th data cycle of its AHB transfer at a core
-period of 6.25 ns (the 10th in release 3.0), five cycles before the bridge's timeout would end it
-with ERROR.
+3.0. From ``core_req`` to ``core_ack`` it takes 16 core cycles and up to one more for the
+request's synchronizer, 106.25 ns at 6.25 ns. With two fabric cycles for the acknowledge's
+synchronizer and one for the response, the transfer ends in its 11th data cycle at the latest
+(the 10th in release 3.0), five cycles before the bridge's timeout would end it with ERROR.
 
 Buffer grant (core to sample)
 -----------------------------
