@@ -148,10 +148,9 @@ module history (
     logic [1:0]     read_phase;
     logic [1:0]     write_phase;
     logic [5:0]     scan_beam;
-    logic [6:0]     scan_next;
+    logic [5:0]     scan_next;
     logic           scan_last;
     logic           scan_issued;
-    logic           scan_allowed;
     logic [5:0]     operation_beam;
 
     logic [5:0]     beam;
@@ -177,24 +176,47 @@ module history (
     logic [1:0]     filter_chunk;
     logic           filter_ready;
 
+    // next state of the sequence
+    history_state_t state_next;
+    logic [1:0]     read_phase_next;
+    logic [1:0]     write_phase_next;
+    logic           scan_issued_next;
+    logic           filter_ready_next;
+    logic           report_valid_next;
+    logic           filter_busy_next;
+    logic [1:0]     filter_chunk_next;
+    logic           scan_allowed_next;
+    operation_t     update_operation_next;
+    operation_t     update_operation;
+
+    // The operation of an update is chosen one cycle ahead from the next state and held in
+    // update_operation, so that the software grant and the memory inputs behind it start
+    // from a register. It equals the choice that the current state would give.
     always_comb begin
-        operation = OP_NONE;
+        update_operation_next = OP_NONE;
+        if (state_next == HISTORY_UPDATE) begin
+            if (read_phase_next == 2'd0) begin
+                update_operation_next = OP_READ_COUNT;
+            end else if (read_phase_next == 2'd1) begin
+                update_operation_next = OP_READ_STATE;
+            end else if (write_phase_next == 2'd1) begin
+                update_operation_next = OP_WRITE_STATE;
+            end else if (write_phase_next == 2'd2) begin
+                update_operation_next = OP_WRITE_COUNT;
+            end else if (!scan_issued_next & scan_allowed_next) begin
+                update_operation_next = OP_SCAN;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        update_operation <= update_operation_next;
+    end
+
+    always_comb begin
+        operation = update_operation;
         if (state == HISTORY_IDLE) begin
-            if (best_valid) begin
-                operation = OP_READ_COUNT;
-            end
-        end else if (state == HISTORY_UPDATE) begin
-            if (read_phase == 2'd0) begin
-                operation = OP_READ_COUNT;
-            end else if (read_phase == 2'd1) begin
-                operation = OP_READ_STATE;
-            end else if (write_phase == 2'd1) begin
-                operation = OP_WRITE_STATE;
-            end else if (write_phase == 2'd2) begin
-                operation = OP_WRITE_COUNT;
-            end else if (!scan_issued & scan_allowed) begin
-                operation = OP_SCAN;
-            end
+            operation = best_valid ? OP_READ_COUNT : OP_NONE;
         end
     end
 
@@ -204,11 +226,12 @@ module history (
 
     // a scan read may go out once the new power state is ready by the time its
     // data returns, three cycles later
-    assign scan_allowed = (filter_busy & (filter_chunk != 2'd0)) | filter_ready;
+    assign scan_allowed_next = (filter_busy_next & (filter_chunk_next != 2'd0)) | filter_ready_next;
 
-    // the scan visits every other beam in ascending order
-    assign scan_next = {1'b0, scan_beam} + 7'd1 + 7'(({1'b0, scan_beam} + 7'd1) == {1'b0, beam});
-    assign scan_last = scan_next[6];
+    // the scan visits every other beam in ascending order, and ends where the
+    // next beam would be 64
+    assign scan_next = 6'({1'b0, scan_beam} + 7'd1 + 7'(({1'b0, scan_beam} + 7'd1) == {1'b0, beam}));
+    assign scan_last = (scan_beam == 6'd63) | ((scan_beam == 6'd62) & (beam == 6'd63));
 
     always_ff @(posedge clk) begin
         if (!srst_n) begin
@@ -250,7 +273,7 @@ module history (
     logic [63:0] measured [3];
     logic [63:0] scaled [3];
     logic [63:0] old_state [3];
-    logic [63:0] scaled_term [3];
+    logic [63:0] kept_state [3];
     logic [63:0] state_term [3];
     logic [2:0]  remainder;
     logic [63:0] partial [3];
@@ -262,6 +285,17 @@ module history (
     logic [15:0] new_count [3];
     logic [63:0] new_state [3];
 
+    // The cycle of the state read holds only the shift of the state and the
+    // carry-save step. When the count returns, carries takes m * 256 >> n and each
+    // filter takes its own copy of n: a one-hot select of n mod 4 and a bit for
+    // n >= 4. The copy stays near its filter's registers, and the select is
+    // empty for a first update, which then passes m * 256 with no carries.
+    logic [3:0]  filter_select [3];
+    logic [2:0]  filter_high;
+    logic [6:0]  low_above [3];
+    logic [6:0]  remainder_mask [3];
+    logic [63:0] low_term [3];
+
     assign measured[0] = {54'd0, timing};
     assign measured[1] = {{32{inc[31]}}, inc};
     assign measured[2] = {35'd0, metric};
@@ -271,25 +305,40 @@ module history (
             scaled[m] = {measured[m][55:0], 8'd0};
             old_state[m] = mem_rdata[m];
             old_count[m] = mem_rdata[m][63:48];
-            scaled_term[m] = 64'(signed'(scaled[m]) >>> shift);
-            state_term[m] = ~64'(signed'(old_state[m]) >>> shift);
-            remainder[m] = |(old_state[m][6:0] & 7'((8'd1 << shift) - 8'd1));
+            kept_state[m] = first_update[m] ? 64'd0 : old_state[m];
+            low_term[m] = 64'd0;
+            for (int amount = 0; amount < 4; amount++) begin
+                low_term[m] = low_term[m] | ({64{filter_select[m][amount]}} & ~64'(signed'(old_state[m]) >>> amount));
+            end
+            state_term[m] = filter_high[m] ? 64'(signed'(low_term[m]) >>> 4) : low_term[m];
+            for (int bit_index = 0; bit_index < 7; bit_index++) begin
+                low_above[m][bit_index] = |(filter_select[m] >> ((bit_index % 4) + 1));
+                remainder_mask[m][bit_index] = (bit_index < 4) ? filter_high[m] | low_above[m][bit_index] : filter_high[m] & low_above[m][bit_index];
+            end
+            remainder[m] = |(old_state[m][6:0] & remainder_mask[m]);
             chunk_sum[m] = {1'b0, partial[m][15:0]} + {1'b0, carries[m][15:0]} + 17'(carry[m]);
             new_state[m] = partial[m];
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_comb begin
+        filter_busy_next = filter_busy;
+        filter_chunk_next = filter_chunk;
         if (!srst_n) begin
-            filter_busy <= 1'b0;
-            filter_chunk <= 2'd0;
+            filter_busy_next = 1'b0;
+            filter_chunk_next = 2'd0;
         end else if (state_return) begin
-            filter_busy <= 1'b1;
-            filter_chunk <= 2'd0;
+            filter_busy_next = 1'b1;
+            filter_chunk_next = 2'd0;
         end else if (filter_busy) begin
-            filter_busy <= filter_chunk != 2'd3;
-            filter_chunk <= filter_chunk + 2'd1;
+            filter_busy_next = filter_chunk != 2'd3;
+            filter_chunk_next = filter_chunk + 2'd1;
         end
+    end
+
+    always_ff @(posedge clk) begin
+        filter_busy <= filter_busy_next;
+        filter_chunk <= filter_chunk_next;
     end
 
     always_ff @(posedge clk) begin
@@ -297,18 +346,20 @@ module history (
             if (count_return) begin
                 first_update[m] <= old_count[m] == 16'd0;
                 new_count[m] <= (old_count[m] == 16'hFFFF) ? old_count[m] : old_count[m] + 16'd1;
+                if (old_count[m] == 16'd0) begin
+                    filter_select[m] <= 4'd0;
+                    carries[m] <= scaled[m];
+                end else begin
+                    filter_select[m] <= 4'd1 << shift[1:0];
+                    filter_high[m] <= shift[2];
+                    carries[m] <= 64'(signed'(scaled[m]) >>> shift);
+                end
             end
 
             if (state_return) begin
-                if (first_update[m]) begin
-                    partial[m] <= scaled[m];
-                    carries[m] <= 64'd0;
-                    carry[m] <= 1'b0;
-                end else begin
-                    partial[m] <= old_state[m] ^ scaled_term[m] ^ state_term[m];
-                    carries[m] <= {(old_state[m][62:0] & scaled_term[m][62:0]) | (old_state[m][62:0] & state_term[m][62:0]) | (scaled_term[m][62:0] & state_term[m][62:0]), 1'b0};
-                    carry[m] <= !remainder[m];
-                end
+                partial[m] <= kept_state[m] ^ carries[m] ^ state_term[m];
+                carries[m] <= {(kept_state[m][62:0] & carries[m][62:0]) | (kept_state[m][62:0] & state_term[m][62:0]) | (carries[m][62:0] & state_term[m][62:0]), 1'b0};
+                carry[m] <= !first_update[m] & !remainder[m];
             end else if (filter_busy) begin
                 partial[m] <= {chunk_sum[m][15:0], partial[m][63:16]};
                 carries[m] <= {16'd0, carries[m][63:16]};
@@ -317,14 +368,14 @@ module history (
         end
     end
 
-    // rank against the new power state, halves first
+    // rank against the new power state, compared a byte at a time and combined
+    // in the next cycle, because a 64-bit compare behind the read register was
+    // too deep for one cycle
     logic       rank_valid;
     logic       rank_below;
     logic       rank_last;
-    logic       high_greater;
-    logic       high_equal;
-    logic       low_greater;
-    logic       low_equal;
+    logic [7:0] byte_greater;
+    logic [7:0] byte_equal;
     logic       rank_up;
 
     always_ff @(posedge clk) begin
@@ -337,76 +388,100 @@ module history (
 
     always_ff @(posedge clk) begin
         if (scan_return) begin
-            high_greater <= signed'(mem_rdata[2][63:32]) > signed'(new_state[2][63:32]);
-            high_equal <= mem_rdata[2][63:32] == new_state[2][63:32];
-            low_greater <= mem_rdata[2][31:0] > new_state[2][31:0];
-            low_equal <= mem_rdata[2][31:0] == new_state[2][31:0];
+            for (int byte_index = 0; byte_index < 7; byte_index++) begin
+                byte_greater[byte_index] <= mem_rdata[2][8 * byte_index +: 8] > new_state[2][8 * byte_index +: 8];
+            end
+            byte_greater[7] <= signed'(mem_rdata[2][63:56]) > signed'(new_state[2][63:56]);
+            for (int byte_index = 0; byte_index < 8; byte_index++) begin
+                byte_equal[byte_index] <= mem_rdata[2][8 * byte_index +: 8] == new_state[2][8 * byte_index +: 8];
+            end
             rank_below <= return_below[2];
             rank_last <= return_last[2];
         end
     end
 
-    assign rank_up = high_greater | (high_equal & (low_greater | (low_equal & rank_below)));
+    always_comb begin
+        rank_up = rank_below;
+        for (int byte_index = 0; byte_index < 8; byte_index++) begin
+            rank_up = byte_greater[byte_index] | (byte_equal[byte_index] & rank_up);
+        end
+    end
+
+    always_comb begin
+        state_next = state;
+        read_phase_next = read_phase;
+        write_phase_next = write_phase;
+        scan_issued_next = scan_issued;
+        filter_ready_next = filter_ready;
+        report_valid_next = report_valid;
+
+        case (state)
+            HISTORY_IDLE: begin
+                if (best_valid) begin
+                    state_next = HISTORY_UPDATE;
+                    read_phase_next = operation_step ? 2'd1 : 2'd0;
+                    write_phase_next = 2'd0;
+                    scan_issued_next = 1'b0;
+                    filter_ready_next = 1'b0;
+                end
+            end
+            HISTORY_UPDATE: begin
+                if (operation_step) begin
+                    case (operation)
+                        OP_READ_COUNT: begin
+                            read_phase_next = 2'd1;
+                        end
+                        OP_READ_STATE: begin
+                            read_phase_next = 2'd2;
+                        end
+                        OP_WRITE_STATE: begin
+                            write_phase_next = 2'd2;
+                        end
+                        OP_WRITE_COUNT: begin
+                            write_phase_next = 2'd3;
+                        end
+                        default: begin
+                            scan_issued_next = scan_last;
+                        end
+                    endcase
+                end
+
+                if (filter_busy & (filter_chunk == 2'd3)) begin
+                    filter_ready_next = 1'b1;
+                    write_phase_next = 2'd1;
+                end
+
+                // the writes go out ahead of the last scan reads
+                if (rank_valid & rank_last) begin
+                    state_next = HISTORY_REPORT;
+                    report_valid_next = 1'b1;
+                end
+            end
+            default: begin
+                if (report_ready) begin
+                    state_next = HISTORY_IDLE;
+                    report_valid_next = 1'b0;
+                end
+            end
+        endcase
+
+        if (!srst_n) begin
+            state_next = HISTORY_IDLE;
+            read_phase_next = 2'd0;
+            write_phase_next = 2'd0;
+            scan_issued_next = 1'b0;
+            filter_ready_next = 1'b0;
+            report_valid_next = 1'b0;
+        end
+    end
 
     always_ff @(posedge clk) begin
-        if (!srst_n) begin
-            state <= HISTORY_IDLE;
-            read_phase <= 2'd0;
-            write_phase <= 2'd0;
-            scan_issued <= 1'b0;
-            filter_ready <= 1'b0;
-            report_valid <= 1'b0;
-        end else begin
-            case (state)
-                HISTORY_IDLE: begin
-                    if (best_valid) begin
-                        state <= HISTORY_UPDATE;
-                        read_phase <= operation_step ? 2'd1 : 2'd0;
-                        write_phase <= 2'd0;
-                        scan_issued <= 1'b0;
-                        filter_ready <= 1'b0;
-                    end
-                end
-                HISTORY_UPDATE: begin
-                    if (operation_step) begin
-                        case (operation)
-                            OP_READ_COUNT: begin
-                                read_phase <= 2'd1;
-                            end
-                            OP_READ_STATE: begin
-                                read_phase <= 2'd2;
-                            end
-                            OP_WRITE_STATE: begin
-                                write_phase <= 2'd2;
-                            end
-                            OP_WRITE_COUNT: begin
-                                write_phase <= 2'd3;
-                            end
-                            default: begin
-                                scan_issued <= scan_last;
-                            end
-                        endcase
-                    end
-
-                    if (filter_busy & (filter_chunk == 2'd3)) begin
-                        filter_ready <= 1'b1;
-                        write_phase <= 2'd1;
-                    end
-
-                    // the writes go out ahead of the last scan reads
-                    if (rank_valid & rank_last) begin
-                        state <= HISTORY_REPORT;
-                        report_valid <= 1'b1;
-                    end
-                end
-                default: begin
-                    if (report_ready) begin
-                        state <= HISTORY_IDLE;
-                        report_valid <= 1'b0;
-                    end
-                end
-            endcase
-        end
+        state <= state_next;
+        read_phase <= read_phase_next;
+        write_phase <= write_phase_next;
+        scan_issued <= scan_issued_next;
+        filter_ready <= filter_ready_next;
+        report_valid <= report_valid_next;
     end
 
     always_ff @(posedge clk) begin
@@ -420,7 +495,7 @@ module history (
             shift <= filter_shift;
             scan_beam <= (best_beam == 6'd0) ? 6'd1 : 6'd0;
         end else if (operation_step & (operation == OP_SCAN)) begin
-            scan_beam <= scan_next[5:0];
+            scan_beam <= scan_next;
         end
 
         if ((state == HISTORY_IDLE) & best_valid) begin
