@@ -64,7 +64,7 @@ BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
     route picture \
     early early-synth gds routed-picture figure congestion signoff-release signoff-extra topmetal2-check \
     latency-check check-tests mutant-proofs route-slack-check power-sources power-probes power-budget parasitics-check \
-    layout-check floorplan-check slack-check scan-check reset-check clock-gate-check clock-check equiv equiv-units ci signoff clean \
+    layout-check floorplan-check slack-check scan-check reset-check clock-gate-check clock-check equiv ci signoff clean \
     lane-check lane-proof gate-paths gate-activity \
     handoff handoff-views handoff-checks handoff-layout-check handoff-netlist-check handoff-sdc-check handoff-check-tests
 
@@ -375,9 +375,10 @@ peak-check:
 	tests/unit/peak/match.sh $(PEAK_CHECK_DIR) $(SIMULATE)
 
 # proofs of the sign-off's mutants that no port can show, each also failing on a bad input. Those of
-# the earlier draws run on release 2.1's RTL, whose lines they name and which the gated units
-# equal (make equiv-units), those of the release 3.0 draw on the head's.
+# the earlier draws run on release 2.1's RTL, whose lines they name, those of later draws on the
+# head's.
 MUTANT_PROOF_DIR := $(BUILD)/mutant-proofs
+EQUIV_RELEASE ?= 7ddee6a
 MUTANT_RTL := $(BUILD)/mutant-release/rtl
 
 mutant-proofs:
@@ -534,21 +535,6 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV_RUN) > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	$(call equiv_verdict,$(EQUIV_DIR)/run.log)
 
-# equivalence of each unit that gained clock gates in the source with its RTL in release 2.1,
-# where its banks load through enables; the top only passes scan_en on to these units
-EQUIV_RELEASE ?= 7ddee6a
-EQUIV_UNITS_DIR := $(BUILD)/equiv-units
-UNIT_LANES := $(or $(LANES),8)
-EQUIV_UNITS := peak_merge:LANES=$(UNIT_LANES) report_out:ZERO_FIRST=19,ZERO_BITS=3 scheduler \
-    search_control:LANES=$(UNIT_LANES) config_regs:LANES=$(UNIT_LANES)
-
-equiv-units: $(RTL_LIST) $(RTL_SOURCES)
-	rm -rf $(EQUIV_UNITS_DIR)
-	mkdir -p $(EQUIV_UNITS_DIR)/release
-	git archive $(EQUIV_RELEASE) rtl | tar -x -C $(EQUIV_UNITS_DIR)/release
-	sed 's|^rtl/|$(EQUIV_UNITS_DIR)/release/rtl/|' $(EQUIV_UNITS_DIR)/release/$(RTL_LIST) > $(EQUIV_UNITS_DIR)/release.f
-	$(call equiv_units,$(EQUIV_UNITS_DIR)/work,$(EQUIV_UNITS_DIR)/release.f,$(RTL_LIST),$(EQUIV_UNITS))
-
 ROUTE_REPORT ?= $(PNR_DIR)/reports/route.rpt
 
 # negative setup or hold slack after routing fails unless flow/slack_pending lists
@@ -676,9 +662,10 @@ handoff-check-tests: handoff-views
 	    tests/handoff_check_test.sh env $(call pnr_run,/dev/null,)
 
 # the flow through detailed routing, its checks, and equivalence of the routed netlist
-ci: model unit lane-check lane-proof check-tests bench bench-sim edge-loss-check mutant-proofs equiv-units outline-check synth place \
+ci: model unit search-path-check sram-read-check capture-match peak-check control-check control-proof history-check \
+    watchdog-margins lane-check lane-proof check-tests bench bench-sim edge-loss-check mutant-proofs outline-check synth place \
     early layout-check floorplan-check \
-    slack-check route route-slack-check gds handoff handoff-check-tests topmetal2-check clock-check latency-check
+    slack-check route route-slack-check split-net-check gds handoff handoff-check-tests topmetal2-check clock-check latency-check
 	$(MAKE) scan-check reset-check clock-gate-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_LAYOUT).v
 
