@@ -46,6 +46,4 @@ equiv_job = $(PYTHON) tools/eqcheck_job.py --top $(TOP) --threads $(EQUIV_THREAD
     $(addprefix --liberty ,$(SLOW_LIBS)) $(addprefix --clock ,$(CLOCK_PORTS)) \
     $(addprefix --constant ,$(SCAN_CONSTANTS)) $(addprefix --remove-port ,$(SCAN_OUTPUTS))
 EQUIV_RUN = $(EQUIV) --config job.yaml
-# units of the RTL against the same units of another RTL: WORK, REFERENCE-LIST, LIST, MODULE[:PARAMETERS] list
-equiv_units = LIBS="$(SLOW_LIBS)" tools/equiv_units.sh $(1) $(2) $(3) $(EQUIV_THREADS) $(EQUIV_BUDGET_S) $(4)
 equiv_verdict = grep "Verdict" $(1)
