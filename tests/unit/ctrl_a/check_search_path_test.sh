@@ -67,10 +67,10 @@ spoil wide_metric "$bench" 'logic \[LANES-1:0\]\[28:0\] result_metric' 'logic [L
     || exit 1
 mkdir -p "$work/no_unit" && cp -r "$rtl" "$work/no_unit/rtl" && rm "$work/no_unit/rtl/core/history.sv" || exit 1
 spoil_unit short_sweep peak_merge.sv "sweep_address != 9'd511" "sweep_address != 9'd510" || exit 1
-spoil_unit upper_wins_tie peak_select.sv 'candidate_metric\[lower\] >= candidate_metric\[upper\]' \
-    'candidate_metric[lower] > candidate_metric[upper]' || exit 1
-spoil_unit unsigned_rank history.sv "signed'(mem_rdata\[2\]\[63:32\]) > signed'(new_state\[2\]\[63:32\])" \
-    'mem_rdata[2][63:32] > new_state[2][63:32]' || exit 1
+spoil_unit upper_wins_tie peak_select.sv 'segment(candidate_metric\[lower\], 0) >= segment(candidate_metric\[upper\], 0)' \
+    'segment(candidate_metric[lower], 0) > segment(candidate_metric[upper], 0)' || exit 1
+spoil_unit unsigned_rank history.sv "signed'(mem_rdata\[2\]\[63:56\]) > signed'(new_state\[2\]\[63:56\])" \
+    'mem_rdata[2][63:56] > new_state[2][63:56]' || exit 1
 
 expect_fail spoilt_report "^  report 5: .* expected " --rtl "$rtl" --spoil-report 5 "${run[@]}"
 expect_fail wide_metric "^  report [0-9]+: .* expected " --rtl "$rtl" --bench "$work/wide_metric/tb_search_path.sv" \

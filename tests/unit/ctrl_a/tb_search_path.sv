@@ -11,7 +11,8 @@ module tb_search_path;
     parameter int LANE_DELAY = 11;
     parameter int READY_PERCENT = 70;
 
-    localparam int SW_LIMIT = 10;
+    // the units manual, section Software memory port: a unit answers within 12 core cycles
+    localparam int SW_LIMIT = 12;
 
     logic clk = 1'b0;
     logic arst_n = 1'b0;
