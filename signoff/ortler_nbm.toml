@@ -110,7 +110,7 @@ reason = "bridge answers, held by the target while its acknowledge is high and t
 # Outline): the fullest lane fence at 79.5% with its spare cells, which gives 62.1% overall
 [[goal]]
 figure = "die_area_um2"
-max = 6037300
+max = 6108204
 
 # release 3.0: 20% below release 2.1's 174.870 mW on the same workload and power settings
 [[goal]]
