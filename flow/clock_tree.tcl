@@ -186,6 +186,32 @@ proc read_registers { macro clock_pin } {
     return $found
 }
 
+# The clock pin of a one-cycle SRAM moves from its leaf net to the net that feeds the leaf's
+# driver, one tree level earlier, which gives its read the buffer's delay from the setup slack of
+# its inputs. The read registers stay where the tree put them, so the latest sink does not move.
+proc advance_sram_pin { iterm scene clock } {
+    global sram_clock_advance
+    set inst [$iterm getInst]
+    if { [lsearch -exact $sram_clock_advance [[$inst getMaster] getName]] < 0 } {
+        return
+    }
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set before [arrival $iterm $scene $clock]
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver eq "NULL" || ![regexp {_buf_} [[[$driver getInst] getMaster] getName]] } {
+        error "the clock pin $name is not driven by a tree buffer"
+    }
+    set input [[$driver getInst] findITerm A]
+    set feed [$input getNet]
+    if { $feed eq "NULL" } {
+        error "the buffer driving $name has no input net"
+    }
+    $iterm disconnect
+    $iterm connect $feed
+    refresh_parasitics
+    puts [format "%s moved to %s: %.3f ns to %.3f ns" $name [$feed getName] $before [arrival $iterm $scene $clock]]
+}
+
 proc lead_sram_pins { scene } {
     global sinks sram_clock_lead read_delay_cells balance_tolerance
     set late_srams 0
@@ -195,6 +221,7 @@ proc lead_sram_pins { scene } {
             if { ![[$iterm getInst] isBlock] } {
                 continue
             }
+            advance_sram_pin $iterm $scene $clock
             set readers [read_registers [$iterm getInst] [[$iterm getMTerm] getName]]
             if { [llength $readers] == 0 } {
                 continue

@@ -187,6 +187,10 @@ set gate_tolerance 0.15
 # deeper, and a lead of 0.05 ns put the latest sink, and with it the scan clock's insertion, at the
 # limit of 2.7 ns. They still arrive no earlier than their SRAM's clock pin.
 set sram_clock_lead {core_clk 0.0 smp_clk 0.0}
+# The 256-word SRAMs keep one-cycle reads at 160 MHz, where their read data comes 0.2 ns short
+# of the period at the slow corner (5.44 ns and more from the clock), so their clock pins are
+# taken one tree level earlier.
+set sram_clock_advance {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set read_delay_cells {sg13g2_buf_4 sg13g2_buf_2}
 set scan_clock_port scan_clk
 set scan_repeater_cell sg13g2_buf_16
