@@ -6,7 +6,8 @@ terminal's own TDMA frame leaves idle it captures 1,024 complex samples of one c
 beam's broadcast burst, searches the capture for that beam's unique word over a timing window
 and up to 16 Doppler hypotheses, keeps the peaks and a filtered history of 64 beams, ranks the
 beam and sends one report a search. The block is built in IHP SG13G2 as one hardened level,
-``ortler_nbm``, and closes at 128 MHz at the slow corner (1.08 V, 125 C).
+``ortler_nbm``, and closes at 160 MHz at the slow corner (1.08 V, 125 C) from release 4.0
+(128 MHz before).
 
 This plan is the specification of the block's construction. What is seen at the ports and
 registers, and the bit-exact arithmetic, are in the interface manual. The module ports and
@@ -80,9 +81,11 @@ filter state           64        measurement times 256, 8 fraction bits
 Pipelining
 ~~~~~~~~~~
 
-The arithmetic is pipelined for 7.8125 ns at the slow corner. After 0.23 ns of uncertainty,
-about 0.45 ns of clock-to-output and setup, and 5% of derate, about 6.6 ns remain for logic and
-wire in a stage, and the stages are cut for 6.0 ns. The rotator's multipliers and the metric's
+The arithmetic is pipelined for 6.25 ns at the slow corner. After 0.23 ns of uncertainty,
+about 0.45 ns of clock-to-output and setup, and 5% of derate, about 5.3 ns remain for logic and
+wire in a stage, and the stages are cut for about 4.8 ns (13 to 15 cells of the kit at the slow
+corner). Release 3.0 was cut for 6.0 ns at 7.8125 ns; the stages that release 4.0 added are in
+section Timing budget at 160 MHz. The rotator's multipliers and the metric's
 squarers take two stages each. The capture holds 12-bit samples sign-extended to 16 bits, so the
 multipliers take the 12 significant bits. Each tap adds +-(yI + yQ) to one correlation output and
 +-(yI - yQ) to the other, so forming those two sums once leaves 32 terms an output, and the
@@ -108,8 +111,9 @@ Instance              Macro                               Size (um)         Owne
 ``uw_mem``            RM_IHPSG13_1P_256x32_c2_bm_bist     416.64 x 118.78   search       beam table
 ====================  ==================================  ================  ===========  ===================
 
-The macros cover 1.382 mm2. Buffer 0 is ``cap_mem0`` (samples 0 to 511) and ``cap_mem1``
-(512 to 1,023), buffer 1 is ``cap_mem2`` and ``cap_mem3``. Port A of each buffer memory is the
+The macros cover 1.382 mm2. Buffer 0 is ``cap_mem0`` (even samples, sample n at address
+n / 2) and ``cap_mem1`` (odd samples), buffer 1 is ``cap_mem2`` and ``cap_mem3``. Until release
+3.0 each buffer held samples 0 to 511 in its first macro and 512 to 1,023 in its second. Port A of each buffer memory is the
 sample side's (writes, and software reads), port B the core side's (the reader). SRAM contents
 are never reset. They power up random, so the block clears the peak table and the history by a
 sweep after the block reset, and software writes the beam and hypothesis tables before it sets
@@ -119,11 +123,27 @@ included.
 SRAM timing
 ~~~~~~~~~~~
 
-The 512-word macros give read data 6.42 to 6.73 ns after the clock at the slow corner, over
-the Liberty tables' range of slews and loads. With 5% derate, 0.23 ns of uncertainty and the
-register's setup, about 0.5 ns is left, so the read register sits at the macro pins with no
-logic in front, and the macro's clock must not arrive later than that register's. The clock
-tree treats each SRAM clock pin as a sink of the register tree.
+At the slow corner the kit's Liberty gives 6.56 to 6.86 ns from clock to read data for the
+two-port 512x32, 6.42 to 6.73 ns for the 512x64, 5.15 to 5.46 ns for the 256x64 and 5.13 to
+5.44 ns for the 256x32, over the tables' range of slews and loads. No 512-word macro can be read
+in one 6.25 ns cycle, so from release 4.0 their reads take two cycles:
+
+- The wrapper loads its read register on the second edge after the address, from a flag that
+  follows the read, and asserts in every simulation that the port is neither read nor written
+  in the cycle after a read (``read_then_idle``, ``b_read_then_idle`` on the core port of the
+  capture buffers).
+- The functional SDC gives each path from such a macro's clock pin to its read register a
+  multicycle of 2 for setup and 1 for hold.
+- The capture reader alternates between the even and the odd macro of a buffer, so it still
+  hands the lanes one sample a core cycle. A pass of odd length ends on the parity on which the
+  next pass begins, and the reader leaves one idle cycle between such passes.
+- The search control reads ``hyp_mem`` and the peak merge ``peak_mem`` for software and table
+  loads only, with an idle cycle after each read.
+
+The 256-word macros keep one-cycle reads, because the rank scan reads ``hist_mem2`` on 63
+cycles in a row and two-cycle reads would add 63 search cycles. Their read registers sit at the
+macro pins with no logic in front, and the macro's clock must not arrive later than that
+register's. The clock tree treats each SRAM clock pin as a sink of the register tree.
 
 The macros want 0.85 to 1.4 ns of input hold at the slow corner, depending on slews. Hold is
 budgeted at 1.0 to 1.4 ns on every SRAM input and is met with delay cells in the data path,
@@ -136,7 +156,7 @@ Clocks and modes
 =============  ===========  ===========================  ============  ========  ==============================
 Clock          Period (ns)  Setup / hold uncert. (ns)    Insertion     Skew      Sinks
 =============  ===========  ===========================  ============  ========  ==============================
-``core_clk``   7.8125       0.23 / 0.05                  3.0 ns max    0.6 ns    core registers, port B of the
+``core_clk``   6.25         0.23 / 0.05                  3.0 ns max    0.6 ns    core registers, port B of the
                                                                                  capture buffers, 7 1P SRAMs
 ``smp_clk``    32.552       0.9 / 0.05                   2.7 ns max    0.6 ns    capture front end, port A
 ``fab_clk``    20.0         0.6 / 0.05                   2.7 ns max    0.6 ns    AHB slave

@@ -106,8 +106,8 @@ scheme = "qualified"
 from = ["u_config_regs.core_rdata", "u_config_regs.core_ack_tag", "u_config_regs.core_error", "u_cap_mem*.a_rdata", "u_capture.answer_memory", "u_capture.answer_status", "u_capture.status_word", "u_capture.smp_ack_tag", "u_capture.smp_error"]
 reason = "bridge answers, held by the target while its acknowledge is high and taken by the fabric side after the synchronized acknowledge"
 
-# the derivative's outline, derived by flow/outline.py from the placed layout (plan, section
-# Outline): the fullest lane fence at 79.5% with its spare cells, which gives 62.1% overall
+# the outline of release 4.0, derived by flow/outline.py from the routed layout at 160 MHz (plan,
+# section Outline): 62% utilization at 1.6:1, with the fullest lane fence at 78.0%
 [[goal]]
 figure = "die_area_um2"
 max = 6108204
