@@ -8,6 +8,7 @@ module sw_port_arbiter #(
     input  logic sw_write,
     input  logic unit_request,
     output logic grant,
+    output logic grant_next,
     output logic sw_ack,
     output logic sw_refused
 );
@@ -25,6 +26,9 @@ module sw_port_arbiter #(
     // the unit keeps the memory for at most six cycles of a waiting request
     assign grant = pending & srst_n & (!unit_request | (wait_count == 3'd6));
     assign refuse = pending & !srst_n;
+
+    // the forced grant comes in the next cycle unless the core reset takes it
+    assign grant_next = pending & srst_n & unit_request & (wait_count == 3'd5);
 
     // the answer is kept in the block-reset group, so that a core reset never
     // turns an executed write into a refusal
