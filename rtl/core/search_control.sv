@@ -99,18 +99,18 @@ module search_control #(
     logic        sw_uw;
     logic        sw_hyp;
     logic        sw_table_write;
+    logic        sw_grant_next;
+    logic        sw_hyp_next;
     logic        sw_read_hyp;
     logic        sw_read_high;
-    logic        sw_write_granted;
-    logic        sw_hyp_issue;
-    logic [4:0]  sw_read_flight;
+    logic [3:0]  sw_read_flight;
     logic        sw_answer_load;
     logic [31:0] sw_answer;
 
     // software always waits for its forced slot here, so that no signal of the
     // asynchronously reset search sequence can steer a software write
     sw_port_arbiter #(
-        .READ_LATENCY (6)
+        .READ_LATENCY (5)
     ) u_sw_port (
         .clk          (clk),
         .block_rst_n  (block_rst_n),
@@ -119,12 +119,14 @@ module search_control #(
         .sw_write     (sw_write),
         .unit_request (1'b1),
         .grant        (sw_grant),
+        .grant_next   (sw_grant_next),
         .sw_ack       (sw_ack),
         .sw_refused   (sw_refused)
     );
 
     assign sw_uw = sw_grant & (sw_select == 2'd0);
     assign sw_hyp = sw_grant & (sw_select == 2'd1);
+    assign sw_hyp_next = sw_grant_next & (sw_select == 2'd1);
     assign sw_table_write = (sw_uw | sw_hyp) & sw_write;
 
     // Banks that load on an enable have their clock gates here rather than from synthesis, whose
@@ -141,25 +143,21 @@ module search_control #(
     always_ff @(posedge sw_clk) begin
         sw_read_hyp <= sw_select[0];
         sw_read_high <= sw_index[0];
-        sw_write_granted <= sw_write;
         table_wdata <= sw_wdata;
         hyp_write_high <= sw_index[0];
     end
 
-    // A software access to hyp_mem goes out one cycle after its grant, because a table read
-    // issued just before the unannounced grant still needs its idle cycle. The read answer is
-    // registered here, since it crosses the core to the bridge.
+    // The read answer is registered here, since it crosses the core to the bridge. uw_mem's word
+    // is in its read register on the third edge after the grant, hyp_mem's on the fourth.
     always_ff @(posedge clk or negedge block_rst_n) begin
         if (!block_rst_n) begin
-            sw_hyp_issue <= 1'b0;
-            sw_read_flight <= 5'd0;
+            sw_read_flight <= 4'd0;
         end else begin
-            sw_hyp_issue <= sw_hyp;
-            sw_read_flight <= {sw_read_flight[3:0], sw_grant & !sw_write};
+            sw_read_flight <= {sw_read_flight[2:0], sw_grant & !sw_write};
         end
     end
 
-    assign sw_answer_load = sw_read_hyp ? sw_read_flight[4] : sw_read_flight[2];
+    assign sw_answer_load = sw_read_hyp ? sw_read_flight[3] : sw_read_flight[2];
 
     logic answer_clk;
 
@@ -270,10 +268,13 @@ module search_control #(
 
     // One hypothesis a cycle goes to the lanes. A read of hyp_mem brings two, and every read
     // leaves the port idle for a cycle, so an odd hypothesis that directly follows its even
-    // partner takes the partner's word from the read register instead of reading again.
+    // partner takes the partner's word from the read register instead of reading again. No table
+    // read goes out in the cycle before a software access either. A fetch that begins drops the
+    // hypothesis issued with it, so fetch_begin only clears the flight and the count, which keeps
+    // the late take off the read enable.
     assign hyp_reading = hyp_enable & !hyp_write;
     assign hyp_reuse = load_hyp[0] & hyp_flight_valid[0];
-    assign hyp_issue = (load_hyp < load_end) & !fetch_begin & (hyp_reuse | (!sw_hyp & !sw_hyp_issue & !hyp_reading));
+    assign hyp_issue = (load_hyp < load_end) & (hyp_reuse | (!sw_hyp_next & !sw_hyp & !hyp_reading));
     assign hyp_read = hyp_issue & !hyp_reuse;
 
     // increments of the second pass, once the lanes have taken the first pass's own
@@ -474,19 +475,17 @@ module search_control #(
     assign passes = two_passes ? 2'd2 : 2'd1;
 
     // memory inputs
-    // A software access to hyp_mem granted in the last cycle goes out also under the synchronous
-    // reset, because the arbiter has answered or will answer it as executed.
     always_ff @(posedge clk) begin
         if (!srst_n) begin
             uw_enable <= 1'b0;
             uw_write <= 1'b0;
-            hyp_enable <= sw_hyp_issue;
-            hyp_write <= sw_hyp_issue & sw_write_granted;
+            hyp_enable <= 1'b0;
+            hyp_write <= 1'b0;
         end else begin
             uw_enable <= sw_uw | lookup_grant | uw_issue;
             uw_write <= sw_uw & sw_write;
-            hyp_enable <= sw_hyp_issue | hyp_read;
-            hyp_write <= sw_hyp_issue & sw_write_granted;
+            hyp_enable <= sw_hyp | hyp_read;
+            hyp_write <= sw_hyp & sw_write;
         end
     end
 
@@ -502,7 +501,7 @@ module search_control #(
 
         if (sw_hyp) begin
             hyp_address <= sw_index[9:1];
-        end else if (!sw_hyp_issue) begin
+        end else begin
             hyp_address <= {fetch_beam, load_hyp[3:1]};
         end
     end
@@ -533,8 +532,8 @@ module search_control #(
     second_pass_loaded: assert property (@(posedge clk) disable iff (!srst_n)
         smp_first & (smp_pass == 2'd1) |-> (load_hyp >= load_end) & !(|hyp_flight_valid) & !(|lane_load));
 
-    // a software access never meets a table read of hyp_mem
+    // the announced grant finds hyp_mem free
     software_slot_free: assert property (@(posedge clk) disable iff (!srst_n)
-        sw_hyp_issue |-> !hyp_read);
+        sw_hyp |-> !hyp_read & !hyp_reading);
 
 endmodule
