@@ -281,6 +281,11 @@ module config_regs #(
         end else begin
             push_valid <= 1'b0;
 
+            // loaded in every decode step, which keeps it off the enable of the memory fields
+            if (bridge_step == BRIDGE_DECODE) begin
+                memory_unit <= peak_window ? 2'd1 : hist_window ? 2'd2 : 2'd0;
+            end
+
             case (bridge_step)
                 BRIDGE_IDLE: begin
                     if (req_sync) begin
@@ -314,7 +319,6 @@ module config_regs #(
                         sw_req_search <= uw_window || hyp_window;
                         sw_req_peak <= peak_window;
                         sw_req_hist <= hist_window;
-                        memory_unit <= peak_window ? 2'd1 : hist_window ? 2'd2 : 2'd0;
                         sw_select <= memory_select;
                         sw_index <= memory_index;
                         bridge_step <= BRIDGE_MEMORY;
