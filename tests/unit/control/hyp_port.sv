@@ -1,5 +1,6 @@
-// hyp_mem's port under every input sequence: a read is followed by an idle cycle, which the
-// memory's read register needs to take the word on the second edge
+// hyp_mem's port under every input sequence in which the bridge keeps its protocol: a read is
+// followed by an idle cycle, which the memory's read register needs to take the word on the second
+// edge
 module hyp_port (
     input  logic         clk,
     input  logic         arst_n,
@@ -87,6 +88,21 @@ module hyp_port (
         .hyp_enable     (hyp_enable),
         .hyp_write      (hyp_write)
     );
+
+    // the bridge holds the memory select while its request is high
+    logic       requested;
+    logic [1:0] requested_select;
+
+    always_ff @(posedge clk) begin
+        requested <= sw_req_search;
+        requested_select <= sw_select;
+    end
+
+    always_comb begin
+        if (requested && sw_req_search) begin
+            assume (sw_select == requested_select);
+        end
+    end
 
     logic reading;
 

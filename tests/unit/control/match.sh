@@ -64,10 +64,13 @@ spoil search_halves search rtl/core/search_control.sv \
     'lane_inc <= hyp_flight_high[3] ? hyp_rdata[31:0] : hyp_rdata[63:32];'
 # a software read of hyp_mem answered a cycle before its word is in the read register
 spoil search_early search rtl/core/search_control.sv \
-    'sw_read_hyp ? sw_read_flight\[4\] : sw_read_flight\[2\]' 'sw_read_hyp ? sw_read_flight[3] : sw_read_flight[2]'
+    'sw_read_hyp ? sw_read_flight\[3\] : sw_read_flight\[2\]' 'sw_read_hyp ? sw_read_flight[2] : sw_read_flight[2]'
 # table reads of hyp_mem in back-to-back cycles
 spoil search_back_to_back search rtl/core/search_control.sv \
-    '(hyp_reuse | (!sw_hyp \& !sw_hyp_issue \& !hyp_reading))' '(hyp_reuse | (!sw_hyp \& !sw_hyp_issue))'
+    '(hyp_reuse | (!sw_hyp_next \& !sw_hyp \& !hyp_reading))' '(hyp_reuse | (!sw_hyp_next \& !sw_hyp))'
+# a table read in the cycle before a software access
+spoil search_unannounced search rtl/core/search_control.sv \
+    '(hyp_reuse | (!sw_hyp_next \& !sw_hyp \& !hyp_reading))' '(hyp_reuse | (!sw_hyp \& !hyp_reading))'
 # peak and history answers swapped
 spoil config_units config rtl/core/config_regs.sv \
     "memory_unit <= peak_window ? 2'd1 : hist_window ? 2'd2 : 2'd0;" \
@@ -131,10 +134,11 @@ expect search_reuse "$work/search_reuse.f" tb_search_match fail "^ERROR (loads|s
 expect search_halves "$work/search_halves.f" tb_search_match fail "^ERROR (loads|second pass)" +seed=1 +searches=20
 expect search_early "$work/search_early.f" tb_search_match fail "^ERROR software read answers" +seed=1 +searches=20
 expect search_back_to_back "$work/search_back_to_back.f" tb_search_match fail "read_then_idle" +seed=1 +searches=20
+expect search_unannounced "$work/search_unannounced.f" tb_search_match fail "software_slot_free" +seed=1 +searches=20
 expect config_units "$work/config_units.f" tb_config_match fail "^FAIL tb_config_match: .*[1-9][0-9]* mismatching" +seed=1
 expect config_stopping "$work/config_stopping.f" tb_config_match fail "^FAIL tb_config_match: [1-9]" +seed=1
 expect report_order "$work/report_order.f" tb_report_match fail "^FAIL tb_report_match: [1-9]" +seed=1
 expect report_ready "$work/report_ready.f" tb_report_match fail "^FAIL tb_report_match: [1-9]" +seed=1
 
 echo "$passed passed, $failed failed"
-((failed == 0 && passed == 19))
+((failed == 0 && passed == 20))

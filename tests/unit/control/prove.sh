@@ -36,7 +36,9 @@ spoil config_regs_stopping.sv rtl/core/config_regs.sv \
 spoil report_out_order.sv rtl/core/report_out.sv \
     'rpt_stored <= waiting_any ? head : stored(report_data);' 'rpt_stored <= push ? stored(report_data) : head;'
 spoil search_control_back_to_back.sv rtl/core/search_control.sv \
-    '(hyp_reuse | (!sw_hyp \& !sw_hyp_issue \& !hyp_reading))' '(hyp_reuse | (!sw_hyp \& !sw_hyp_issue))'
+    '(hyp_reuse | (!sw_hyp_next \& !sw_hyp \& !hyp_reading))' '(hyp_reuse | (!sw_hyp_next \& !sw_hyp))'
+spoil search_control_unannounced.sv rtl/core/search_control.sv \
+    '(hyp_reuse | (!sw_hyp_next \& !sw_hyp \& !hyp_reading))' '(hyp_reuse | (!sw_hyp \& !hyp_reading))'
 
 passed=0
 failed=0
@@ -63,6 +65,7 @@ expect report proof PASS
 expect report order FAIL
 expect hyp_port proof PASS
 expect hyp_port back_to_back FAIL
+expect hyp_port unannounced FAIL
 
 echo "$passed passed, $failed failed"
-((failed == 0 && passed == 7))
+((failed == 0 && passed == 8))

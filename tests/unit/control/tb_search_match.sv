@@ -486,7 +486,7 @@ module tb_search_match;
         end
 
         compare("software write answers", write_answers[0], write_answers[1], 0, 0);
-        compare("software read answers", read_answers[0], read_answers[1], 3, 3);
+        compare("software read answers", read_answers[0], read_answers[1], 2, 2);
         compare("software refusals", refusals[0], refusals[1], 0, 0);
         compare("lookups", lookup_answers[0], lookup_answers[1], 0, 0);
         compare("takes", takes[0], takes[1], 0, 0);
