@@ -123,33 +123,31 @@ A unit answers within 12 core cycles: it gives software the SRAM at least one cy
 While ``core_srst_n`` is low it answers every request at once with ``sw_refused``.
 
 Each unit grants its memory through a ``sw_port_arbiter``, which answers a write on the edge
-after the grant and a read ``READ_LATENCY`` edges after it (3 by default). The search control
-grants software the seventh cycle of a waiting request and answers a read of ``uw_mem`` or
-``hyp_mem`` six edges after the grant, from a register of its own, so a write is answered 7
-cycles and a read 12 cycles after ``sw_req_search`` rises.
+after the grant and a read ``READ_LATENCY`` edges after it (3 by default). With ``unit_request``
+high it grants the seventh cycle of a waiting request and raises ``grant_next`` in the cycle
+before. The search control answers a read of ``uw_mem`` or ``hyp_mem`` five edges after the
+grant, from a register of its own, so a write is answered 7 cycles and a read 11 cycles after
+``sw_req_search`` rises.
 
 =================  ==============================  ======================================
 Edge after grant   ``uw_mem`` read                 ``hyp_mem`` read
 =================  ==============================  ======================================
-1                  address and enable loaded       address loaded
-2                  macro samples the address       enable loaded
-3                  word in ``rdata``               macro samples the address
-4                  word in ``sw_answer``
-5                                                  word in ``rdata``
-6                  ``sw_ack``                      word in ``sw_answer``, ``sw_ack``
+1                  address and enable loaded       address and enable loaded
+2                  macro samples the address       macro samples the address
+3                  word in ``rdata``
+4                  word in ``sw_answer``           word in ``rdata``
+5                  ``sw_ack``                      word in ``sw_answer``, ``sw_ack``
 =================  ==============================  ======================================
 
-A software access to ``hyp_mem`` goes to the macro one cycle after its grant, because the
-grant comes without warning and a table read issued in the cycle before it still needs its idle
-cycle. No table read is issued in the grant cycle or the one after it, nor after a software read.
-While ``core_srst_n`` is low a deferred access still goes out, because the arbiter answers it as
-executed.
+Every read of the 512-word macros needs an idle cycle after it, so no table read of ``hyp_mem``
+is issued in the cycle of ``grant_next`` for ``hyp_mem``, in the cycle of the grant or after a
+software read. This relies on ``sw_select`` holding while ``sw_req_search`` is high.
 
-A read of either table therefore reaches the bridge three core cycles later than in release
-3.0. From ``core_req`` to ``core_ack`` it takes 16 core cycles and up to one more for the
-request's synchronizer, 106.25 ns at 6.25 ns. With two fabric cycles for the acknowledge's
-synchronizer and one for the response, the transfer ends in its 11th data cycle at the latest
-(the 10th in release 3.0), five cycles before the bridge's timeout would end it with ERROR.
+A read of either table therefore reaches the bridge two core cycles later than in release 3.0.
+From ``core_req`` to ``core_ack`` it takes 15 core cycles and up to one more for the request's
+synchronizer, 100 ns at 6.25 ns. With two fabric cycles for the acknowledge's synchronizer and
+one for the response, the transfer ends in its 11th data cycle at the latest (the 10th in
+release 3.0), five cycles before the bridge's timeout would end it with ERROR.
 
 Buffer grant (core to sample)
 -----------------------------
@@ -420,8 +418,8 @@ Unit                Gate                                 Enable                 
                     taps
 ``search_control``  ``g_word[2]``: window and length     beam table word 2               21
 ``search_control``  ``u_inc_gate``: ``lane_inc``         ``hyp_flight_valid[3]``         32
-``search_control``  ``u_sw_gate``: table write data,     ``sw_grant``                    35
-                    software read select and write
+``search_control``  ``u_sw_gate``: table write data,     ``sw_grant``                    34
+                    software read select
 ``search_control``  ``u_answer_gate``: ``sw_answer``     software read word in a read    32
                                                          register
 ``search_control``  ``u_take_gate``: search number,      ``take``                        17
@@ -442,7 +440,7 @@ Unit                Gate                                 Enable                 
 ``config_regs``     ``u_rdata_gate``: ``core_rdata``     register or memory answer       32
 ==================  ===================================  ==============================  ====
 
-The 26 gates hold 2,208 register bits in synthesis (one bit of the select stages is constant).
+The 26 gates hold 2,207 register bits in synthesis (one bit of the select stages is constant).
 A register behind a bank gate that also has an asynchronous reset takes it at the reset's edge
 whatever the gate does, so a testbench must start such a reset with an edge, not at a value
 given in the declaration.
