@@ -27,15 +27,13 @@ module sw_port_arbiter #(
     assign grant = pending & srst_n & (!unit_request | (wait_count == 3'd6));
     assign refuse = pending & !srst_n;
 
-    // the forced grant comes in the next cycle unless the core reset takes it
-    assign grant_next = pending & srst_n & unit_request & (wait_count == 3'd5);
-
     // the answer is kept in the block-reset group, so that a core reset never
     // turns an executed write into a refusal
     always_ff @(posedge clk or negedge block_rst_n) begin
         if (!block_rst_n) begin
             busy <= 1'b0;
             wait_count <= 3'd0;
+            grant_next <= 1'b0;
             read_flight <= '0;
             sw_ack <= 1'b0;
             sw_refused <= 1'b0;
@@ -51,6 +49,10 @@ module sw_port_arbiter #(
             end else begin
                 wait_count <= 3'd0;
             end
+
+            // the forced grant comes in the next cycle unless the core reset takes it; a register,
+            // so that it reaches the unit's own issue logic early in the cycle
+            grant_next <= pending & srst_n & unit_request & (wait_count == 3'd4);
 
             read_flight <= {read_flight[READ_LATENCY-3:0], grant & !sw_write};
             sw_ack <= (grant & sw_write) | read_flight[READ_LATENCY-2] | refuse;
