@@ -8,6 +8,7 @@ module sw_port_arbiter #(
     input  logic sw_write,
     input  logic unit_request,
     output logic grant,
+    output logic grant_next,
     output logic sw_ack,
     output logic sw_refused
 );
@@ -32,6 +33,7 @@ module sw_port_arbiter #(
         if (!block_rst_n) begin
             busy <= 1'b0;
             wait_count <= 3'd0;
+            grant_next <= 1'b0;
             read_flight <= '0;
             sw_ack <= 1'b0;
             sw_refused <= 1'b0;
@@ -47,6 +49,10 @@ module sw_port_arbiter #(
             end else begin
                 wait_count <= 3'd0;
             end
+
+            // the forced grant comes in the next cycle unless the core reset takes it; a register,
+            // so that it reaches the unit's own issue logic early in the cycle
+            grant_next <= pending & srst_n & unit_request & (wait_count == 3'd4);
 
             read_flight <= {read_flight[READ_LATENCY-3:0], grant & !sw_write};
             sw_ack <= (grant & sw_write) | read_flight[READ_LATENCY-2] | refuse;
