@@ -106,6 +106,7 @@ module history (
         .sw_write     (sw_write),
         .unit_request (unit_request),
         .grant        (sw_grant),
+        .grant_next   (),
         .sw_ack       (sw_ack),
         .sw_refused   (sw_refused)
     );
