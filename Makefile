@@ -310,13 +310,18 @@ LANE_CHECK_DIR := $(BUILD)/lane-check
 lane-check:
 	tests/unit/lane/match.sh $(LANE_CHECK_DIR) $(SIMULATE)
 
-# the history unit beside release 3.0's at every port, with spoilt copies that must fail
+# the history unit beside release 3.0's at every port, and proved equal to it cycle for cycle,
+# each with spoilt copies that must fail
 HISTORY_CHECK_DIR := $(BUILD)/history-check
+HISTORY_PROOF_DIR := $(BUILD)/history-proof
 
-.PHONY: history-check
+.PHONY: history-check history-proof
 
 history-check:
 	tests/unit/history/match.sh $(HISTORY_CHECK_DIR) $(SIMULATE)
+
+history-proof:
+	tests/unit/history/prove.sh $(HISTORY_PROOF_DIR)
 
 # the gated lane proved equal to the lane of release 2.1 at its ports, each bad input failing
 LANE_PROOF_DIR := $(BUILD)/lane-proof

@@ -260,6 +260,35 @@ module tb_history_match;
     int shifts_seen [8];
     bit done = 1'b0;
 
+    // cycles from best_valid to report_valid, the shortest being an update without software
+    int unit_started = -1;
+    int release_started = -1;
+    int unit_fastest = 1000000;
+    int release_fastest = 1000000;
+    logic unit_valid_before = 1'b0;
+    logic release_valid_before = 1'b0;
+
+    always @(posedge clk) begin
+        if (best_valid && srst_n) begin
+            unit_started = cycles;
+            release_started = cycles;
+        end
+        if (!srst_n) begin
+            unit_started = -1;
+            release_started = -1;
+        end
+        if (unit.report_valid && !unit_valid_before && unit_started >= 0) begin
+            unit_fastest = (cycles - unit_started < unit_fastest) ? cycles - unit_started : unit_fastest;
+            unit_started = -1;
+        end
+        if (release_unit.report_valid && !release_valid_before && release_started >= 0) begin
+            release_fastest = (cycles - release_started < release_fastest) ? cycles - release_started : release_fastest;
+            release_started = -1;
+        end
+        unit_valid_before = unit.report_valid;
+        release_valid_before = release_unit.report_valid;
+    end
+
     always @(posedge clk) begin
         if (release_unit.report_push) begin
             reports++;
@@ -485,6 +514,7 @@ module tb_history_match;
                  reports, reads, writes, refusals, answers_in_update);
         $display("%0d core resets (%0d during an update), %0d block resets, %0d first updates, %0d saturated counts",
                  core_resets, updates_cut, block_resets, first_updates, saturated_counts);
+        $display("fewest cycles from best_valid to report_valid: release 3.0 %0d, unit %0d", release_fastest, unit_fastest);
         $display("filter shifts 0 to 7: %0d %0d %0d %0d %0d %0d %0d %0d", shifts_seen[0], shifts_seen[1],
                  shifts_seen[2], shifts_seen[3], shifts_seen[4], shifts_seen[5], shifts_seen[6], shifts_seen[7]);
         if (mismatches != 0 || reports < searches / 2) begin
