@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Argument: WORK. Proves the history unit equal to release 3.0's at every port and register, cycle
 # for cycle, with the macros' read data left free, and shows the proof failing on spoilt copies.
+# The proof runs whole in Yices, and again as its base case in ABC and its induction step in Z3.
 set -u
 cd "$(dirname "$0")/../../.."
 
@@ -59,10 +60,13 @@ expect() {
 }
 
 expect proof PASS "successful proof by k-induction"
+expect base PASS "engine_0 \(abc bmc3\) returned PASS"
+# the step task runs the induction alone, so its task ends undecided and the line decides
+expect step UNKNOWN "engine_0 \(smtbmc --induction z3\) returned pass for induction"
 expect remainder FAIL "failed assertion .* at $common\\."
 expect unsigned_top FAIL "failed assertion .* at $flags\\."
 expect scan_early FAIL "failed assertion .* at ($common|$operation)\\."
 expect first_kept FAIL "failed assertion .* at $common\\."
 
 echo "$passed passed, $failed failed"
-((failed == 0 && passed == 5))
+((failed == 0 && passed == 7))
