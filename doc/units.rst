@@ -282,6 +282,69 @@ Peak merge to history to report
 ``report_valid`` and ``report_data`` (64) to ``report_out``, holding until ``report_ready``.
 The cycle with both high is ``report_push``.
 
+History unit
+------------
+
+An update reads the beam's count word and state word of all three history memories on
+consecutive cycles, runs the filters, writes the state and count words back and reads the power
+state of the 63 other beams from ``hist_mem2`` for the rank. Every read returns on the second
+edge after the memory inputs are registered, because ``sram_1p_256x64`` keeps a one-cycle read
+with its read register at the macro pins. The writes go out between the scan reads, and
+``report_valid`` rises two cycles after the last scan read returns. Without software accesses an
+update takes 75 core cycles from the cycle of ``best_valid`` to the first cycle of
+``report_valid``. A software access holds the update's next memory operation for its cycle.
+
+Each filter adds ``m * 256 >> n``, ``~(s >> n)`` and ``1 - r`` to the old state ``s`` (``r`` set
+when the low ``n`` bits of ``s`` are nonzero), which equals the interface manual's
+``s + ((m * 256 - s) >> n)`` because ``m * 256`` has eight low zero bits. The three terms are
+reduced to a sum and a carry word in the cycle of the state read, and the 64-bit sum is taken in
+four 16-bit steps. The first scan read goes out in the second step, so that its data returns
+with the sum complete.
+
+For a core clock of 6.25 ns the unit holds these registers beside those of release 3.0. None of
+them adds a cycle to any output.
+
+====================  =====  ==================================  ==================================
+Register              Bits   Loaded                              Holds
+====================  =====  ==================================  ==================================
+``filter_select[m]``  4      with the count                      one-hot ``n mod 4``, all low for a
+                                                                 first update
+``filter_high[m]``    1      with the count, unless it is 0      ``n >= 4``
+``carries[m]``        64     with the count                      ``m * 256 >> n`` (``m * 256`` for a
+                                                                 first update) until the state
+                                                                 returns, then the carry word
+``byte_greater``      8      with each scan read's data          byte ``k`` of the read state is
+                                                                 greater (byte 7 signed)
+``byte_equal``        8      with each scan read's data          byte ``k`` is equal
+``update_operation``  3      every cycle                         the next operation of an update,
+                                                                 from the next state
+====================  =====  ==================================  ==================================
+
+The state read's cycle thus holds one shift of the state, by an AND-OR of four fixed shifts
+followed by a shift by 4, and the carry-save step. An empty select gives a zero state term, and
+the old state is taken as zero for a first update, so ``m * 256`` passes with zero carries. Each
+filter has its own copy of the shift, which can be placed with the filter's registers in its
+channel. Each memory keeps its own update count, so the copies can differ and synthesis keeps all
+three. In the cycle after a scan read returns, the byte flags and ``rank_below`` give the step
+of ``rank``, where release 3.0 took its two 32-bit comparisons. ``update_operation`` starts the
+software grant and the memory inputs from a register, so the filter and scan control no longer
+run through the arbiter into all 192 write data bits.
+
+``make history-check`` runs the unit beside release 3.0's, each with its own copy of the kit's
+SRAM models, on eight seeds of 2,000 random updates (some cut short by a reset) with random
+filter shifts, ``report_ready``, software reads and writes (many to the words of the beam under
+update) and core and block resets. It compares the reports, ``sweeping`` and the software
+answers in every cycle at an offset of 0 cycles, and reads back every memory word at the end. A
+report offset of 1 and four copies with one fault each must fail.
+
+``make history-proof`` proves with SymbiYosys that the two units agree at every port and every
+register they share in every cycle, from all registers at zero, for any inputs and any data from
+the macros, whose inputs are among the registers compared. The unit's own registers are proved
+to keep the relations in the table above, and the release's reads to return in order. The proof
+is a k-induction of depth 4, run whole with Yices, and run again as a base case of depth 6 with
+ABC and an induction step with Z3, because Yices can pass a false property on 64-bit
+sums. The same four spoilt copies fail the proof.
+
 Stop control
 ------------
 
