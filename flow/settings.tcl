@@ -95,12 +95,12 @@ set north_row_gap 80.0
 set north_strip 150.0
 set history_channel 150.0
 
-# registers of each history filter: its state, its memory's read and write data, and its
-# measurement (0 timing, 1 frequency, 2 power)
+# registers of each history filter: its state, its shift select, its memory's read and write
+# data, and its measurement (0 timing, 1 frequency, 2 power)
 set history_filters {
-    0 {^u_history\.((partial|carries|new_count|mem_wdata)\[0\]|(carry|first_update)\[0\]\$|u_hist_mem0\.|timing\[)}
-    1 {^u_history\.((partial|carries|new_count|mem_wdata)\[1\]|(carry|first_update)\[1\]\$|u_hist_mem1\.|inc\[)}
-    2 {^u_history\.((partial|carries|new_count|mem_wdata)\[2\]|(carry|first_update)\[2\]\$|u_hist_mem2\.|metric\[)}
+    0 {^u_history\.((partial|carries|new_count|mem_wdata|filter_select)\[0\]|(carry|filter_high)\[0\]\$|u_hist_mem0\.|timing\[)}
+    1 {^u_history\.((partial|carries|new_count|mem_wdata|filter_select)\[1\]|(carry|filter_high)\[1\]\$|u_hist_mem1\.|inc\[)}
+    2 {^u_history\.((partial|carries|new_count|mem_wdata|filter_select)\[2\]|(carry|filter_high)\[2\]\$|u_hist_mem2\.|metric\[)}
 }
 
 # the north row runs west to east in this order, peak memories next to the history stack

@@ -2,7 +2,7 @@
 # Arguments: WORK and the RTL folder of release 2.1. Proves mutant 111 of the release 2.0 draw
 # equal to release 2.1's RTL at the ports of search_control, under the bridge's hold of its write
 # data, and proves that config_regs gives that hold; the units that gained gates in release 3.0
-# equal release 2.1's (make equiv-units). Proves mutant 95 of the release 3.0 draw (smp_first
+# equaled release 2.1's. Proves mutant 95 of the release 3.0 draw (smp_first
 # never reset) equal to the RTL at the capture reader's ports save smp_first, which differs only
 # before the first clock edge after a reset, while smp_valid is 0, and proves that the lanes read
 # smp_first only with smp_valid and the search control only in SEARCH_RUN. Each proof also runs on
@@ -27,6 +27,9 @@ cp rtl/core/search_control.sv rtl/core/sw_port_arbiter.sv rtl/lib/sync_bit.sv rt
     rtl/core/correlator.sv rtl/core/sincos_table.sv rtl/lib/clock_gate.sv \
     tests/mutants/*.sv tests/mutants/*.sby "$top/head" \
     || { echo "FAIL cannot copy the sources"; exit 1; }
+# the proofs read the SRAM wrappers as black boxes, whose port lists the Verilog front end takes
+# without the wrappers' concurrent assertions
+sed -i '/assert property/d' "$top/head/sram_1p_512x64.sv" || { echo "FAIL cannot copy the SRAM wrapper"; exit 1; }
 
 # the proofs of the earlier draws on release 2.1's RTL, whose lines they name
 work=$top/release
@@ -48,22 +51,22 @@ work=$top/head
 # mutant 95: smp_first loaded every clock and never reset
 python3 tests/mutants/mutate.py rtl/core/capture_reader.sv "$work/capture_reader_mutant.sv" \
     --module capture_reader_mutant \
-    --change 140 "smp_first <= 1'b0;" "" --change 149 "smp_first <= near_first;" "" \
-    --change 158 "smp_q <= near_word[15:0];" "smp_q <= near_word[15:0]; smp_first <= near_first;" \
+    --change 159 "smp_first <= 1'b0;" "" --change 168 "smp_first <= near_first;" "" \
+    --change 177 "smp_q <= near_word[15:0];" "smp_q <= near_word[15:0]; smp_first <= near_first;" \
     || { echo "FAIL mutant 95 not written"; exit 1; }
 
 # bad input of the reset proof: smp_first never reset and never loaded
 python3 tests/mutants/mutate.py rtl/core/capture_reader.sv "$work/capture_reader_unloaded.sv" \
     --module capture_reader_mutant \
-    --change 140 "smp_first <= 1'b0;" "" --change 149 "smp_first <= near_first;" "" \
-    --change 158 "smp_q <= near_word[15:0];" "smp_q <= near_word[15:0]; smp_first <= smp_first;" \
+    --change 159 "smp_first <= 1'b0;" "" --change 168 "smp_first <= near_first;" "" \
+    --change 177 "smp_q <= near_word[15:0];" "smp_q <= near_word[15:0]; smp_first <= smp_first;" \
     || { echo "FAIL bad capture reader not written"; exit 1; }
 
 # bad inputs of the reader proofs: smp_first read alone
 python3 tests/mutants/mutate.py rtl/core/lane.sv "$work/lane_ungated.sv" --module lane \
     --change 60 "smp_valid && smp_first" "smp_first" || { echo "FAIL bad lane not written"; exit 1; }
 python3 tests/mutants/mutate.py rtl/core/search_control.sv "$work/search_control_ungated.sv" --module search_control \
-    --change 234 "(search_state == SEARCH_RUN) & smp_first" "smp_first" \
+    --change 281 "(search_state == SEARCH_RUN) & smp_first" "smp_first" \
     || { echo "FAIL bad search control not written"; exit 1; }
 
 passed=0
