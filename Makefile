@@ -324,6 +324,14 @@ PEAK_CHECK_DIR := $(BUILD)/peak-check
 peak-check:
 	tests/unit/peak/match.sh $(PEAK_CHECK_DIR) $(SIMULATE)
 
+# the best path of the peak merge proved equal to that of release 3.0 at every cycle, without
+# software accesses, each spoilt copy failing
+PEAK_PROOF_DIR := $(BUILD)/peak-proof
+
+.PHONY: peak-proof
+peak-proof:
+	tests/unit/peak/prove.sh $(PEAK_PROOF_DIR)
+
 # proofs of the sign-off's mutants that no port can show, each also failing on a bad input. Those of
 # the earlier draws run on release 2.1's RTL, whose lines they name and which the gated units
 # equal (make equiv-units), those of the release 3.0 draw on the head's.
