@@ -492,5 +492,7 @@ module peak_merge #(
     // checks
     pass_spacing: assert property (@(posedge clk) disable iff (!srst_n)
         result_event |-> !(a_event | b_event | write_active | (|stage_event)));
+    software_reads_only: assert property (@(posedge clk) disable iff (!srst_n)
+        (|mem_enable) && !mem_write |-> $past(sw_go));
 
 endmodule

@@ -54,6 +54,7 @@ mutate no_read_hold peak_merge 'sw_hold <= sw_grant | (sw_go \& !sw_write);' 'sw
 mutate short_read peak_merge '| read_flight\[2\];' '| read_flight[1];' || exit 1
 mutate late_refusal peak_merge 'sw_refused <= sw_refuse | (sw_go \& !srst_n);' 'sw_refused <= sw_refuse;' || exit 1
 mutate sweep peak_merge "sweep_address != 9'd511;" "sweep_address != 9'd510;" || exit 1
+mutate unit_read peak_merge "mem_write <= 1'b1;" "mem_write <= 1'b0;" || exit 1
 
 passed=0
 failed=0
@@ -96,6 +97,7 @@ expect no_read_hold "$work/no_read_hold.f" fail "read_then_idle" +seed=1
 expect short_read "$work/short_read.f" fail "^FAIL cycle [0-9]+: software read" +seed=1
 expect late_refusal "$work/late_refusal.f" fail "^FAIL cycle [0-9]+: late refusal" +seed=1
 expect sweep "$work/sweep.f" fail "^FAIL cycle [0-9]+: sweeping" +seed=1
+expect unit_read "$work/unit_read.f" fail "software_reads_only" +seed=1
 
 echo "$passed passed, $failed failed"
-((failed == 0 && passed == 10))
+((failed == 0 && passed == 11))
