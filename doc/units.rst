@@ -285,7 +285,8 @@ until the next pass. ``merge_taken`` is high on the cycle after the last pass's
 
 The peak table is written one lane pair a cycle while ``b_*`` holds the pass, because
 hypotheses 2k and 2k + 1 go to ``peak_mem0`` and ``peak_mem1`` at the same word. A masked lane
-leaves its word unwritten. The merge never reads the peak table, only software does.
+leaves its word unwritten. The merge never reads the peak table, only software does
+(``software_reads_only``).
 
 The best hypothesis is found in two steps of three stages each, first over each group of four
 lanes and then over the groups together with the best of the earlier pass. Each step compares
