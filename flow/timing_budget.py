@@ -16,6 +16,7 @@ CLASSES = [
     ("clock gate enables", r"u_clock_gate\.u_gate/GATE|\.u_gate/GATE"),
     ("reset recovery", r"/(RESET_B|SET_B)$"),
     ("synchronous reset copy", r"^u_clock_reset\.srst"),
+    ("ports", r"^(rpt_|iq_|ahb_|tune_|stop_|scan_)[^. ]* |\s(rpt_|ahb_|tune_|stop_|scan_)[^. ]*$"),
     ("broadcast to the lanes", r"^(u_capture_reader|u_search_control)\S* g_lane\["),
     ("lane stages", r"^g_lane\[\d+\]\S* g_lane\["),
     ("lane results to peak merge", r"^g_lane\[\d+\]\S* u_peak_merge"),
@@ -23,7 +24,6 @@ CLASSES = [
     ("history filters and rank scan", r"u_history\S*$"),
     ("bridges and configuration reads", r"u_config_regs\S*$|u_ahb_slave\S*$|u_stop_control\S* u_config"),
     ("search control and scheduler", r"(u_search_control|u_scheduler|u_capture_reader|u_report_out)\S*$"),
-    ("ports", r"^\S*(rpt_|iq_|ahb_|tune_|stop_|scan_)\S* |\s(rpt_|ahb_|tune_|stop_|scan_)\S*$"),
 ]
 
 
