@@ -150,6 +150,67 @@ budgeted at 1.0 to 1.4 ns on every SRAM input and is met with delay cells in the
 which has several nanoseconds of setup slack on every SRAM input. A launch on the falling edge
 would move the SRAM controls' reset release off the lanes' edge, so it is not used.
 
+Timing budget at 160 MHz
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.0 runs the core clock at 6.25 ns. Before any change to the RTL, the routed layout of
+release 3.0 was timed at 6.25 ns on the sign-off's parasitics in both modes at the slow, typical
+and fast corners (``flow/timing_budget.tcl``, classes by ``flow/timing_budget.py``). Only setup
+at the slow corner in ``func`` failed, on 600 endpoints. Hold, ``shift``, the other corners and
+recovery and removal had no failing endpoint. The table gives each class with its count, worst
+slack and logic depth in cells, and the measure taken for it with its cost.
+
+========================  =====  ======  =====  ====================================  =========  ============
+Class                     Ends   Worst   Depth  Measure                               Registers  Search
+                                 (ns)                                                            cycles
+========================  =====  ======  =====  ====================================  =========  ============
+reads of ``cap_mem``      96     -1.298  0      two-cycle reads of even and odd       +27        +1, one more
+(2P 512x32)                                     samples, reader one stage longer                 between odd
+                                                                                                 passes
+reads of ``peak_mem``,    192    -1.286  3      two-cycle reads, a ``hyp_mem`` read   +6         0, +1 when
+``hyp_mem`` (512x64)                            serves two lanes                                 fetched at
+                                                                                                 the take
+bridges and               18     -0.803  17     answer data selected by the bridge    +2         0
+configuration reads                             step alone
+peak merge compare        14     -0.705  32     select steps in three stages, 10-bit  -1         0
+chains                                          segment compares
+synchronous reset copy    25     -0.617  15     peak table port answered in the       (above)    0
+                                                merge, grant registered
+``uw_mem`` read           8      -0.582  2      clock pin one tree level earlier      0          0
+(256x32)
+history filters and       34     -0.508  33     one-hot shift select, preloaded       +30        0
+rank scan                                       carries, byte flags of the rank
+search control            11     -0.452  21     read count in two stages, software    +42        0
+                                                answer registered
+lane stages               153    -0.382  34     none in the RTL, synthesis and        0          0
+                                                repair at 6.25 ns
+memory data to logic      2      -0.251  10     read count in two stages              (above)    0
+ports                     31     -0.178  12     ``rpt_ready`` selects the report      0          0
+                                                queue's next state last
+clock gate enables        1      -0.161  4      layout repair                         0          0
+``hist_mem`` reads        14     -0.141  1      clock pin one tree level earlier      0          0
+(256x64)
+broadcast to the lanes    1      -0.003  13     layout repair                         0          0
+========================  =====  ======  =====  ====================================  =========  ============
+
+Registers are counted in the synthesized netlist by unit, the SRAM wrappers' read flags with
+their units. No measure adds to the capture latency but the read cycle. The sums fit the limits
+of release 4.0:
+
+- Search cycles: the release 3.0 RTL takes 2,161 at 6.25 ns, 39 below the limit of 2,200. The
+  measures add 1 to every search, 1 more between two passes of odd length and 1 more when the
+  table fetch starts at the take, 3 at most. The bench measures 2,162.
+- Capture latency: one more read cycle, 56.20 ns (9 core edges) against 76.30 ns, one sample
+  cycle plus 7 core cycles.
+- Cell area: synthesis gives 1,830,797 um2 and 16,461 registers against 1,805,324 um2 and
+  16,355 registers for the release 3.0 RTL at 6.25 ns (+1.4%). The layout's repair adds more.
+  The sign-off's cell area is in the run record, against at most 6% above release 3.0's
+  2,234,874 um2.
+
+The lanes keep the RTL of release 3.0, which the lane proof ties to release 2.1 at its ports.
+Their deepest stage, the correlator's first adder stage, met 6.25 ns after routing once the tree
+and repair ran at the new period. The 256-word SRAMs keep one-cycle reads (section SRAM timing).
+
 Clocks and modes
 ----------------
 
