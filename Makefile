@@ -675,7 +675,8 @@ handoff-check-tests: handoff-views
 	    tests/handoff_check_test.sh env $(call pnr_run,/dev/null,)
 
 # the flow through detailed routing, its checks, and equivalence of the routed netlist
-ci: model unit search-path-check sram-read-check capture-match peak-check control-check control-proof history-check \
+ci: model unit search-path-check sram-read-check capture-match peak-check peak-proof control-check control-proof \
+    history-check history-proof \
     watchdog-margins lane-check lane-proof check-tests bench bench-sim edge-loss-check mutant-proofs outline-check synth place \
     early layout-check floorplan-check \
     slack-check route route-slack-check split-net-check gds handoff handoff-check-tests topmetal2-check clock-check latency-check
