@@ -30,6 +30,6 @@ expect() {
 
 # the limit below the design's own latency, and a run that measures nothing
 expect good 0 "PASS capture latency" ""
-expect tight 1 "FAIL latency of capture 1, 62.45 ns, is over the limit of 40.00 ns" "+limit_ns=40 +captures=2"
+expect tight 1 "FAIL latency of capture 1, 56.20 ns, is over the limit of 40.00 ns" "+limit_ns=40 +captures=2"
 expect none 1 "FAIL no measurement" "+captures=0"
 exit $failed
