@@ -607,18 +607,21 @@ $(HANDOFF_LOG_DIR):
 	mkdir -p $@
 
 # The views keep the block's names from release to release. RELEASE names the release, the
-# commit that the views were built from and the programming model that REVISION reads.
-RELEASE := 3.0
+# commit that the views were built from, the programming model that REVISION reads and the core
+# clock period of design.json, which the views are timed at.
+RELEASE := 4.0
 REVISION := 0x0000_0201
 
-$(HANDOFF_DIR)/RELEASE: $(HANDOFF_LAYOUT).gds rtl/core/config_regs.sv
+$(HANDOFF_DIR)/RELEASE: $(HANDOFF_LAYOUT).gds rtl/core/config_regs.sv design.json
 	mkdir -p $(HANDOFF_DIR)
 	grep -q "REVISION_VALUE = 32'h$(patsubst 0x%,%,$(REVISION));" rtl/core/config_regs.sv \
 	    || { echo "FAIL  REVISION of the RTL is not $(REVISION)"; exit 1; }
 	commit=$$(git rev-parse --short HEAD 2>/dev/null) || commit=unknown; \
 	changed=$$(git status --porcelain --untracked-files=no 2>/dev/null | head -1); \
-	printf '%s release %s\ncommit %s%s\nREVISION %s\n' $(TOP) $(RELEASE) $$commit \
-	    "$${changed:+ with uncommitted changes}" $(REVISION) > $@
+	period=$$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
+	    || { echo "FAIL  no core clock period in design.json"; exit 1; }; \
+	printf '%s release %s\ncommit %s%s\nREVISION %s\ncore_clk %s ns\n' $(TOP) $(RELEASE) $$commit \
+	    "$${changed:+ with uncommitted changes}" $(REVISION) $$period > $@
 
 $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT).gds
 	mkdir -p $(HANDOFF_DIR)
