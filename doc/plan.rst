@@ -310,7 +310,8 @@ wide) with its halo, the trunk and lane channels, and 20 um of core margin on ev
 
 The derivation takes two outlines and keeps the one that holds the lanes:
 
-1. The die for 62% utilization at 1.6:1, no larger than the locked die area of 6.05 mm2. The
+1. The die for 62% utilization at 1.6:1, no larger than the locked die area (6.4 mm2 from
+   release 4.0, 6.05 mm2 before). The
    band between the capture cluster, the north strip and the history stack then gives the fences.
 2. If the fullest lane would fill those fences beyond 79.5%, the fences are sized from the
    fullest lane at 79.5% instead, and the die is the smallest that holds them near 1.6:1.
@@ -320,34 +321,40 @@ placement adds a few hundred square microns to a lane that the measurement did n
 macros and channels keep their size when the cells shrink, so the fences take the whole change
 of the cell area in the lanes.
 
-The committed outline comes from the placed derivative (``flow/outline.json``), beside the first
-measurement, which still had the kept registers and no spare cells:
+The committed outline of release 4.0 comes from the first routed layout at 160 MHz
+(``flow/outline.json``), beside that of release 2.0, which releases 2.1 and 3.0 kept:
 
 ==========================================  =========================  =========================
-Figure                                      Netlist with kept          Release 2.0 (measured,
-                                            registers, no spares       with spare cells)
+Figure                                      Release 2.0 (measured,     Release 4.0 (measured at
+                                            with spare cells)          6.25 ns)
 ==========================================  =========================  =========================
-fullest lane at placement                   211,742 um2 (``lane4``)    211,499 um2 (``lane0``)
-cells after global route                    2,250,081 um2              2,238,260 um2
+fullest lane at placement                   211,499 um2 (``lane0``)    211,361 um2 (``lane7``)
+cells after global route                    2,238,260 um2              2,278,023 um2
 macros                                      1,381,938 um2              1,381,938 um2
-die at 62% and 1.6:1                        3,114 x 1,946 um, over     3,109 x 1,943 um
-                                            6.05 mm2, held to
-                                            3,111 x 1,944 um
-its fences, fill of the fullest lane        543.84 x 487.62 um, 79.8%  543.36 x 487.62 um, 79.8%
-outline set by                              fullest lane               fullest lane
-lane fence                                  540.00 x 495.18 um, 79.2%  541.92 x 491.40 um, 79.4%
-core                                        3,055.68 x 1,908.90 um     3,063.84 x 1,901.34 um
-die                                         3,096 x 1,952 um,          3,104 x 1,945 um,
-                                            6.043 mm2, 1.59:1          6.037 mm2, 1.60:1
-utilization after global route              62.3%                      62.1%
+die at 62% and 1.6:1                        3,109 x 1,943 um           3,126 x 1,954 um
+its fences, fill of the fullest lane        543.36 x 487.62 um, 79.8%  547.20 x 495.18 um, 78.0%
+outline set by                              fullest lane               62% utilization
+lane fence                                  541.92 x 491.40 um, 79.4%  547.20 x 495.18 um, 78.0%
+core                                        3,063.84 x 1,901.34 um     3,085.44 x 1,908.90 um
+die                                         3,104 x 1,945 um,          3,126 x 1,954 um,
+                                            6.037 mm2, 1.60:1          6.108 mm2, 1.60:1
+utilization after global route              62.1%                      62.1%
 ==========================================  =========================  =========================
 
-The fullest lane of the derivative is as large as before: the register recovery took 32
-registers out of each lane's correlator, and the spare clusters and the 749 lane copies that
-synthesis keeps (run r20) took the room back. The lanes therefore set the outline, and the
-utilization stays at 62.1% after global route (62.2% at sign-off, run r22). A die scaled to
-62% would fill the fullest fence to 79.8%, over the fill aim. The sign-off configuration holds
-the derived die as a goal on ``die_area_um2``.
+At 160 MHz the timing repair adds about 40,000 um2 of cells outside the lanes, while the lanes
+keep their size. The die for 62% utilization then leaves the fullest lane at 78.0%, under the
+fill aim, so from release 4.0 the utilization sets the outline and the lanes gain room. The
+sign-off configuration holds the derived die as a goal on ``die_area_um2``. In release 2.0 the
+fullest lane set it: the register recovery took 32 registers out of each lane's correlator, and
+the spare clusters and the 749 lane copies that synthesis keeps (run r20) took the room back.
+
+The south-east region, below the history stack and east of the capture cluster, holds the
+scheduler, report output, configuration and AHB logic by their pins and the spare clusters, and
+is only partly filled. It is not given to the lanes: the band needs two rows of lane fences above
+the capture cluster whatever the fences' width, so the die height is set by the capture cluster,
+two lane rows, the north strip and the north row, and a lane placed in the south-east would need
+a clock gate and trunk of its own outside the channel. The outline's utilization is met without
+it.
 
 Macros keep R0 (pins south) or MX (pins north) and are never turned by 90 degrees, because their
 pins lie on one long edge on Metal2 and the SRAMs block Metal1 to Metal4.
