@@ -30,6 +30,8 @@ capture reader, lanes, peak merge, history, report output.
    largest metric of the pass.
 5. With ``LANES`` = 8 a search of 16 hypotheses takes two passes. The second pass follows the
    first with no gap, because every lane takes its next increment on the pass's first sample.
+   After a pass of odd length the reader leaves one idle cycle, so that no capture memory is
+   read on two edges in a row (section SRAM timing).
 6. The peak merge writes each hypothesis's peak and finds the best hypothesis. The history
    unit updates the beam's three filters, ranks the beam and queues the report, which frees
    the buffer.
@@ -47,16 +49,18 @@ Step                                                   Cycles
 capture done: sample register, synchronizer, table     4
 beam and hypothesis table reads, lane loads            8
 two passes of 1,024 samples                            2,048
-reader, broadcast, rotator, correlator, metric, peak   about 16
+reader, broadcast, rotator, correlator, metric, peak   about 17
 peak merge input stages, writes, best hypothesis       about 8
 history read, filters, write                           about 8
 rank scan of 63 beams                                  about 70
 report queue to ``rpt_valid``                          2
-total                                                  about 2,165
+total                                                  about 2,166
 =====================================================  =======
 
-A capture lasts 1,024 sample cycles, 4,266 core cycles at the nominal rate, so a search ends
-well before the other buffer fills, and the buffer ping-pong sustains one search a slot.
+At 6.25 ns the bench measures 2,162 cycles (13.5 us), one more than release 3.0's RTL at the
+same period, from the reader's second read cycle. A capture lasts 1,024 sample cycles, 5,333 core
+cycles at the nominal rate, so a search ends well before the other buffer fills, and the buffer
+ping-pong sustains one search a slot.
 
 ``LANES`` is the sizing parameter. A pass takes ``LANES`` hypotheses, so fewer than eight lanes
 need a third pass of 1,024 cycles and miss the limit. After the first synthesis ``LANES`` is set
@@ -236,7 +240,7 @@ port-register rule hold for them too. From release 3.0 further gates stand behin
 (section Clock gating).
 
 Behind the root gate, 25 bank gates stop the clock of the core banks that load on an enable,
-2,185 register bits of ``peak_merge``, ``search_control``, ``report_out``, ``scheduler`` and
+2,132 register bits (release 3.0: 2,185) of ``peak_merge``, ``search_control``, ``report_out``, ``scheduler`` and
 ``config_regs`` (units manual, section Bank clock gates). The history unit's banks stay on
 enables: behind gates its registers at the east edge became the latest sinks of the tree. A register costs
 about 6 uW clocked at 128 MHz even when its data hold, and the leaf of the core tree about
