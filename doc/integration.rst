@@ -5,6 +5,42 @@ These notes give what the chip needs to place, connect and time Ortler-NBM. The 
 their protocols are in the interface manual, the resets and stops in the reset and clock-stop
 specification.
 
+Changes in release 4.0
+----------------------
+
+Release 4.0 is release 3.0 at a core clock of 160 MHz (6.25 ns) at the slow corner, against
+128 MHz before. Its function at the ports, register map, pins and their order, SRAMs and clock
+gates are those of release 3.0, and driver code for release 3.0 runs unchanged.
+
+=====================================  =================================  =================================
+Item                                   Release 3.0                        Release 4.0
+=====================================  =================================  =================================
+``core_clk``                           128 MHz (7.8125 ns)                160 MHz (6.25 ns)
+``core_clk`` range of the watchdog     122.9 to 153.6 MHz                 138.2 to 184.3 MHz
+worst search of the bench's workload   2,159 cycles, 16.9 us              2,162 cycles, 13.5 us
+capture done to first read data        62.45 ns                           56.20 ns
+software read of ``uw_mem``,           answered 9 core cycles after the   11 core cycles
+``hyp_mem``, ``peak_mem``              request at most
+die                                    3,104 x 1,945 um                   3,126 x 1,954 um
+=====================================  =================================  =================================
+
+The watchdog of the sample clock now counts seven quiet core cycles instead of six, which holds
+for a ratio of sample to core period from 4.5 to 6.0 (reset and clock-stop specification,
+section Watchdog limit). Release 4.0 is therefore not for 128 MHz: there a single lost ``smp_clk``
+edge can go unseen. A chip that must fall back to a lower core clock keeps it at 138.2 MHz or
+above, or uses release 3.0.
+
+Inside the block the 512-word SRAMs are read in two cycles and the capture buffers hold the even
+and the odd samples in their two macros; software addresses of the capture window are
+unchanged. An AHB read of a table answers two core cycles later than before, well inside the
+bridge's timeout (units manual, section Software memory port).
+
+The chip's tools tell the release by the hand-off: ``build/handoff/RELEASE`` names release 4.0,
+its commit, REVISION and the core clock period of 6.25 ns, and the view SDCs carry that period.
+Software cannot tell release 4.0 from 3.0, since REVISION still reads 0x0000_0201: the
+programming model is the same. The clock plan of the chip must therefore know which release it
+carries.
+
 Changes in release 3.0
 ----------------------
 
@@ -56,10 +92,11 @@ report output's gate comes from ``rpt_ready`` within its port budget.
 Identifying the release
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Software tells release 3.0 from 2.1 by nothing: the register map and REVISION are the same. The
-hand-off views keep the block's names (cell ``ortler_nbm``) in every release. ``make handoff``
-writes ``build/handoff/RELEASE`` beside them, with the release, the commit that the views were
-built from and the REVISION value, which it checks against the RTL.
+Software tells releases 3.0 and 4.0 from 2.1 by nothing: the register map and REVISION are the
+same. The hand-off views keep the block's names (cell ``ortler_nbm``) in every release. ``make
+handoff`` writes ``build/handoff/RELEASE`` beside them, with the release, the commit that the
+views were built from, the REVISION value, which it checks against the RTL, and from release 4.0
+the core clock period.
 
 Changes in release 2.1
 ----------------------
@@ -378,8 +415,9 @@ Clocks
 ==============  =========================================================================
 Clock           What the chip provides
 ==============  =========================================================================
-``core_clk``    128 MHz from the chip clock unit, stopped only after ``stop_ack``; the
-                block's tree takes about 2.3 ns from the pin at the slow corner
+``core_clk``    160 MHz (138.2 to 184.3 MHz) from the chip clock unit, stopped only after
+                ``stop_ack``; the block's tree takes about 2.5 ns from the pin at the slow
+                corner
 ``smp_clk``     30.72 MHz from the down-converter, with the I/Q data; may stop at any time
 ``fab_clk``     50 MHz; may stop only while the AHB bus is idle
 ``scan_clk``    25 MHz in shift mode only; enters beside ``core_clk``
@@ -424,9 +462,9 @@ Ports                                  Mode      Clock            Budget outside
 ``ahb_*`` inputs                       func      ``fab_clk``      input delay 0 min, 10.0 ns max
 ``ahb_hreadyout``, ``ahb_hresp``,      func      ``fab_clk``      output delay 0 min, 9.0 ns max
 ``ahb_hrdata``
-resets, ``stop_req``, ``tune_ack``     func      none             wire and buffers at most 7.8125 ns to
+resets, ``stop_req``, ``tune_ack``     func      none             wire and buffers at most 6.25 ns to
                                                                   the first synchronizer stage
-``tune_req``, ``tune_beam``,           func      none             at most 7.8125 ns from the core
+``tune_req``, ``tune_beam``,           func      none             at most 6.25 ns from the core
 ``tune_freq``, ``stop_ack``                                       registers to the pin
 ``scan_in``, ``scan_out``              shift     ``scan_clk``     10 ns input and output delay
 every functional port                  shift     ``scan_clk``     10 ns input and output delay

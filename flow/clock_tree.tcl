@@ -206,8 +206,23 @@ proc advance_sram_pin { iterm scene clock } {
     if { $feed eq "NULL" } {
         error "the buffer driving $name has no input net"
     }
+    set leaf [$iterm getNet]
     $iterm disconnect
     $iterm connect $feed
+
+    # a leaf buffer left without a load goes, with its net
+    set loads 0
+    foreach pin [$leaf getITerms] {
+        if { ![$pin isOutputSignal] } {
+            incr loads
+        }
+    }
+    if { $loads == 0 } {
+        set buffer [$driver getInst]
+        puts "[$buffer getName] drove only $name and is removed"
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $leaf
+    }
     refresh_parasitics
     puts [format "%s moved to %s: %.3f ns to %.3f ns" $name [$feed getName] $before [arrival $iterm $scene $clock]]
 }
