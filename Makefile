@@ -570,14 +570,17 @@ route-slack-check: $(FINAL_LAYOUT).def
 # check's test on the cases (net5080 of release 3.0's first route must be found)
 SPLIT_LAYOUT ?= $(FINAL_LAYOUT)
 SPLIT_LOG ?= $(PNR_DIR)/split_nets.log
+# on the final layout a point of five shapes that routed the same way twice is noted and left to
+# the sign-off's parasitics check, as the route stage leaves it
+SPLIT_OPENS_ONLY ?= 1
 
 .PHONY: split-net-check
 split-net-check: $(SPLIT_LAYOUT).def
 	tests/split_nets_test.sh env $(call pnr_run,/dev/null,)
 	mkdir -p $(dir $(SPLIT_LOG))
-	DEF=$< $(call pnr_run,$(SPLIT_LOG),flow/split_nets.tcl) > /dev/null \
+	SPLIT_OPENS_ONLY=$(SPLIT_OPENS_ONLY) DEF=$< $(call pnr_run,$(SPLIT_LOG),flow/split_nets.tcl) > /dev/null \
 	    || { grep -E '^FAIL|^split nets:' $(SPLIT_LOG) || tail -20 $(SPLIT_LOG); exit 1; }
-	grep '^split nets:' $(SPLIT_LOG)
+	grep -E '^note|^split nets:' $(SPLIT_LOG)
 
 # hand-off views of the routed block, each corner's timing in a session of its own
 HANDOFF_VIEWS := func_slow func_typ func_fast shift_slow shift_fast

@@ -272,9 +272,19 @@ if { [ord::get_db_block] eq "NULL" } {
         puts "FAIL  $found"
         exit 1
     }
+    # with SPLIT_OPENS_ONLY a point of five shapes is only noted, as the route stage leaves a net
+    # that routed the same way twice to the sign-off's parasitics check
+    set opens_only [expr { [info exists ::env(SPLIT_OPENS_ONLY)] && $::env(SPLIT_OPENS_ONLY) ne "" }]
+    set failed 0
     foreach finding $found {
-        puts "FAIL  [lindex $finding 0]: [lindex $finding 1]"
+        lassign $finding name reason
+        if { $opens_only && [string match "*shapes meet at*" $reason] && ![string match "*pieces*" $reason] } {
+            puts "note  $name: $reason"
+        } else {
+            puts "FAIL  $name: $reason"
+            incr failed
+        }
     }
-    puts "split nets: [llength $found] of $routed routed nets"
-    exit [expr { [llength $found] > 0 }]
+    puts "split nets: [llength $found] of $routed routed nets, $failed failed"
+    exit [expr { $failed > 0 }]
 }

@@ -15,7 +15,7 @@ failed=0
 
 expect() {
     local name=$1 def=$2 status=$3 message=$4
-    env DEF="$def" "${run[@]}" flow/split_nets.tcl > "$log" 2>&1
+    env SPLIT_OPENS_ONLY="${opens_only:-}" DEF="$def" "${run[@]}" flow/split_nets.tcl > "$log" 2>&1
     local got=$?
     if [[ $got -ne $status ]]; then
         echo "FAIL $name: exit $got, expected $status"
@@ -43,6 +43,7 @@ spoil() {
 
 expect first_route tests/cases/split_net_first.def 1 "FAIL  net5080: 5 shapes meet at Metal2 (48.000, 693.840)"
 expect rerouted tests/cases/split_net_rerouted.def 0 "split nets: 0 of 1 routed nets"
+opens_only=1 expect first_route_noted tests/cases/split_net_first.def 0 "note  net5080: 5 shapes meet at Metal2"
 
 spoil open 'Metal2 \( 48480 693840 \) \( \* 697200 \)'
 expect open "$work/open.def" 1 "FAIL  net5080: pins in 2 pieces"
