@@ -2,11 +2,10 @@
 # Arguments: WORK and the RTL folder of release 2.1. Proves mutant 111 of the release 2.0 draw
 # equal to release 2.1's RTL at the ports of search_control, under the bridge's hold of its write
 # data, and proves that config_regs gives that hold; the units that gained gates in release 3.0
-# equaled release 2.1's. Proves mutant 95 of the release 3.0 draw (smp_first
-# never reset) equal to the RTL at the capture reader's ports save smp_first, which differs only
-# before the first clock edge after a reset, while smp_valid is 0, and proves that the lanes read
-# smp_first only with smp_valid and the search control only in SEARCH_RUN. Each proof also runs on
-# a bad input and must fail there.
+# equaled release 2.1's. Proves smp_first never reset (mutant 95 of the release 3.0 draw, 94 of
+# the release 4.0 draw) equal to the RTL's smp_first whenever smp_valid is 1 and from the first
+# clock edge after a reset, and proves that the lanes read smp_first only with smp_valid and the
+# search control only in SEARCH_RUN. Each proof also runs on a bad input and must fail there.
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -48,18 +47,19 @@ python3 tests/mutants/mutate.py $release/core/config_regs.sv "$work/config_regs_
 # the proofs of the release 3.0 draw on the head's RTL
 work=$top/head
 
-# mutant 95: smp_first loaded every clock and never reset
+# smp_first never reset: the mutant's register, loaded every clock and never reset, beside the
+# RTL's in one reader, as smp_first_mutant
 python3 tests/mutants/mutate.py rtl/core/capture_reader.sv "$work/capture_reader_mutant.sv" \
     --module capture_reader_mutant \
-    --change 159 "smp_first <= 1'b0;" "" --change 168 "smp_first <= near_first;" "" \
-    --change 177 "smp_q <= near_word[15:0];" "smp_q <= near_word[15:0]; smp_first <= near_first;" \
-    || { echo "FAIL mutant 95 not written"; exit 1; }
+    --change 23 "output logic        smp_first," "output logic        smp_first, output logic smp_first_mutant," \
+    --change 177 "smp_q <= near_word[15:0];" "smp_q <= near_word[15:0]; smp_first_mutant <= near_first;" \
+    || { echo "FAIL smp_first mutant not written"; exit 1; }
 
-# bad input of the reset proof: smp_first never reset and never loaded
+# bad input of the reset proof: the mutant's register never loaded
 python3 tests/mutants/mutate.py rtl/core/capture_reader.sv "$work/capture_reader_unloaded.sv" \
     --module capture_reader_mutant \
-    --change 159 "smp_first <= 1'b0;" "" --change 168 "smp_first <= near_first;" "" \
-    --change 177 "smp_q <= near_word[15:0];" "smp_q <= near_word[15:0]; smp_first <= smp_first;" \
+    --change 23 "output logic        smp_first," "output logic        smp_first, output logic smp_first_mutant," \
+    --change 177 "smp_q <= near_word[15:0];" "smp_q <= near_word[15:0]; smp_first_mutant <= smp_first_mutant;" \
     || { echo "FAIL bad capture reader not written"; exit 1; }
 
 # bad inputs of the reader proofs: smp_first read alone

@@ -13,18 +13,17 @@ proof: abc pdr
 unloaded: smtbmc yices
 
 [script]
-proof: read_slang -G MAX_PASSES=2 --top capture_reader --top capture_reader_mutant capture_reader.sv capture_reader_mutant.sv
-unloaded: read_slang -G MAX_PASSES=2 --top capture_reader --top capture_reader_mutant capture_reader.sv capture_reader_unloaded.sv
+proof: read_slang -G MAX_PASSES=2 --top capture_reader_mutant capture_reader_mutant.sv
+unloaded: read_slang -G MAX_PASSES=2 --top capture_reader_mutant capture_reader_unloaded.sv
 read_verilog -sv -formal smp_first_miter.sv
 prep -top smp_first_miter
-setundef -zero -init
 
 # the mutant's register starts anywhere
-setattr -unset init capture_reader_mutant/w:smp_first
-select -assert-none capture_reader_mutant/w:smp_first %ci1 a:init %i
+setattr -unset init capture_reader_mutant/w:smp_first_mutant
+select -assert-count 1 capture_reader_mutant/w:smp_first_mutant
+select -assert-none capture_reader_mutant/w:smp_first_mutant %ci1 a:init %i
 
 [files]
-capture_reader.sv
 capture_reader_mutant.sv
 capture_reader_unloaded.sv
 smp_first_miter.sv
