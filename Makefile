@@ -399,8 +399,10 @@ mutant-proofs:
 	mkdir -p $(BUILD)/mutant-release
 	git archive $(EQUIV_RELEASE) rtl | tar -x -C $(BUILD)/mutant-release
 	tests/mutants/prove.sh $(MUTANT_PROOF_DIR) $(MUTANT_RTL)
-	tests/mutants/register_known.sh $(MUTANT_RTL)/core/config_regs.sv $(MUTANT_RTL)/lib/sync_bit.sv \
-	    $(MUTANT_PROOF_DIR)/register-known
+	tests/mutants/register_known.sh $(MUTANT_PROOF_DIR)/register-known-release $(MUTANT_RTL)/core/config_regs.sv \
+	    $(MUTANT_RTL)/lib/sync_bit.sv
+	tests/mutants/register_known.sh $(MUTANT_PROOF_DIR)/register-known rtl/core/config_regs.sv rtl/lib/sync_bit.sv \
+	    rtl/lib/clock_gate.sv tests/mutants/clock_gate_cell.sv
 
 # release 3.0's search control, configuration registers and report queue beside the head's on
 # random traffic, then on spoilt copies, each of which must fail
