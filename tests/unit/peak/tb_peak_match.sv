@@ -263,8 +263,10 @@ module tb_peak_match;
     // Answers are timed from the grant. The head gives up the cycle after a grant to its writes
     // where release 3.0 gave up the grant cycle, so a request that meets the writes of a pass may
     // be granted one cycle earlier or later. COMPARE low takes the answers without comparing them.
+    // The bridge passes sw_rdata to ahb_hrdata with every answer, so the data of writes and
+    // refusals is compared too, unless COMPARE_DATA is low.
     task automatic sw_access(input bit write, input int select, input int index, input logic [31:0] data,
-                             input bit compare = 1'b1);
+                             input bit compare = 1'b1, input bit compare_data = 1'b1);
         int start;
         int head_at;
         int previous_at;
@@ -331,7 +333,7 @@ module tb_peak_match;
         if (compare && (head_refused !== previous_refused || head_grant_at < 0 || previous_grant_at < 0
             || head_grant_at - previous_grant_at > 1 || previous_grant_at - head_grant_at > 1
             || (head_at - head_grant_at) - (previous_at - previous_grant_at) != offset
-            || (!write && !previous_refused && head_rdata !== previous_rdata))) begin
+            || (compare_data && head_rdata !== previous_rdata))) begin
             mismatch($sformatf("software %s of %0d.%0d: refused %b granted %0d answered %0d cycles after the request, data %h; release 3.0 refused %b granted %0d answered %0d, data %h",
                                kind, select, index, head_refused, head_grant_at - start, head_at - start, head_rdata,
                                previous_refused, previous_grant_at - start, previous_at - start, previous_rdata));
@@ -549,7 +551,9 @@ module tb_peak_match;
         end else begin
             late_refusals++;
         end
-        sw_access(1'b1, 0, 2 * word, 32'd0);
+        // the read registers of peak_mem0 differ after the read-back until the next read
+        sw_access(1'b1, 0, 2 * word, 32'd0, 1'b1, 1'b0);
+        sw_access(1'b0, 0, 2 * word, 32'd0);
         sw_blocked = 1'b0;
     endtask
 
