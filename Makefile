@@ -404,6 +404,14 @@ mutant-proofs:
 	tests/mutants/register_known.sh $(MUTANT_PROOF_DIR)/register-known rtl/core/config_regs.sv rtl/lib/sync_bit.sv \
 	    rtl/lib/clock_gate.sv tests/mutants/clock_gate_cell.sv
 
+# the sign-off's survivors that a unit check can see, each written into a copy of the RTL, on
+# which the check must fail, while it passes on the unchanged copy
+MUTANT_SURVIVOR_DIR := $(BUILD)/mutant-survivors
+
+.PHONY: mutant-survivors
+mutant-survivors:
+	tests/mutants/survivors.sh $(MUTANT_SURVIVOR_DIR) $(SIMULATE)
+
 # release 3.0's search control, configuration registers and report queue beside the head's on
 # random traffic, then on spoilt copies, each of which must fail
 CONTROL_CHECK_DIR := $(BUILD)/control-check
@@ -682,7 +690,8 @@ handoff-check-tests: handoff-views
 # the flow through detailed routing, its checks, and equivalence of the routed netlist
 ci: model unit search-path-check sram-read-check capture-match peak-check peak-proof control-check control-proof \
     history-check history-proof \
-    watchdog-margins lane-check lane-proof check-tests bench bench-sim edge-loss-check mutant-proofs outline-check synth place \
+    watchdog-margins lane-check lane-proof check-tests bench bench-sim edge-loss-check mutant-proofs mutant-survivors \
+    outline-check synth place \
     early layout-check floorplan-check \
     slack-check route route-slack-check split-net-check gds handoff handoff-check-tests topmetal2-check clock-check latency-check
 	$(MAKE) scan-check reset-check clock-gate-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
