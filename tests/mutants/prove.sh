@@ -133,6 +133,7 @@ expect release table_wdata free_wdata FAIL
 expect release bridge_fields proof PASS
 expect release bridge_fields loaded FAIL
 expect head smp_first_reset proof PASS
+expect head smp_first_reset reach PASS
 expect head smp_first_reset unloaded FAIL
 equal lane_first equal "$lane_read lane.sv lane_first.sv"
 equal lane_ungated different "$lane_read lane_ungated.sv lane_first.sv"
@@ -140,4 +141,4 @@ equal search_first equal "$(search_read search_control.sv)"
 equal search_ungated different "$(search_read search_control_ungated.sv)"
 
 echo "$passed passed, $failed failed"
-((failed == 0 && passed == 10))
+((failed == 0 && passed == 11))

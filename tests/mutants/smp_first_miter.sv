@@ -77,4 +77,10 @@ module smp_first_miter (
         end
     end
 
+    // the two registers apart, and a pass's first sample
+    always_comb begin
+        cover (mutant_first != gold_first);
+        cover (smp_valid && gold_first);
+    end
+
 endmodule

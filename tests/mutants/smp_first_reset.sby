@@ -1,19 +1,24 @@
 [tasks]
 proof
+reach
 unloaded
 
 [options]
 multiclock on
 proof: mode prove
+reach: mode cover
+reach: depth 40
 unloaded: mode bmc
 unloaded: depth 30
 
 [engines]
 proof: abc pdr
+reach: smtbmc yices
 unloaded: smtbmc yices
 
 [script]
 proof: read_slang -G MAX_PASSES=2 --top capture_reader_mutant capture_reader_mutant.sv
+reach: read_slang -G MAX_PASSES=2 --top capture_reader_mutant capture_reader_mutant.sv
 unloaded: read_slang -G MAX_PASSES=2 --top capture_reader_mutant capture_reader_unloaded.sv
 read_verilog -sv -formal smp_first_miter.sv
 prep -top smp_first_miter
