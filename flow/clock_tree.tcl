@@ -271,6 +271,70 @@ proc balance_scan_branches { scene } {
     }
 }
 
+# Sinks of a clock later than the aim get a stronger leaf driver, and where the leaf is at its
+# largest size, a stronger driver one level up. The tree builder's depth moves by a level with
+# small changes of the placement, and the scan clock's insertion in shift mode has the least room.
+set clock_cell_larger {
+    sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_16
+    sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16
+}
+
+proc hasten_late_sinks { scene clock domains aim } {
+    global sinks clock_cell_larger
+    set db [ord::get_db]
+    for { set round 1 } { $round <= 3 } { incr round } {
+        set late {}
+        set latest 0.0
+        foreach domain $domains {
+            foreach iterm $sinks($domain) {
+                set time [arrival $iterm $scene $clock]
+                set latest [expr { max($latest, $time) }]
+                if { $time > $aim } {
+                    lappend late $iterm
+                }
+            }
+        }
+        puts [format "late sinks of %s in %s, round %d: %d over %.3f ns, latest %.3f ns" $clock $scene $round \
+            [llength $late] $aim $latest]
+        if { [llength $late] == 0 } {
+            return
+        }
+        set resized 0
+        set drivers {}
+        foreach iterm $late {
+            set driver [[$iterm getNet] getFirstOutput]
+            if { $driver ne "NULL" } {
+                dict set drivers [[$driver getInst] getName] [$driver getInst]
+            }
+        }
+        dict for {name inst} $drivers {
+            set master [[$inst getMaster] getName]
+            if { ![dict exists $clock_cell_larger $master] } {
+                set input [$inst findITerm A]
+                if { $input eq "NULL" || [$input getNet] eq "NULL" } {
+                    continue
+                }
+                set parent [[$input getNet] getFirstOutput]
+                if { $parent eq "NULL" } {
+                    continue
+                }
+                set inst [$parent getInst]
+                set master [[$inst getMaster] getName]
+                if { ![dict exists $clock_cell_larger $master] } {
+                    continue
+                }
+            }
+            $inst swapMaster [$db findMaster [dict get $clock_cell_larger $master]]
+            incr resized
+        }
+        puts "clock cells resized: $resized"
+        if { $resized == 0 } {
+            return
+        }
+        refresh_parasitics
+    }
+}
+
 # arrival range of each group of sinks
 proc report_clock_groups { scenes } {
     global sinks
