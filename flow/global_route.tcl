@@ -54,7 +54,6 @@ clock_network
 global_route -start_incremental
 lead_sram_pins func_[lindex $timing_corners 0]
 balance_scan_branches shift_[lindex $timing_corners 0]
-hasten_late_sinks shift_[lindex $timing_corners 0] scan_clk {core sample fabric} $scan_insertion_aim
 report_clock_groups [list func_[lindex $timing_corners 0] shift_[lindex $timing_corners 0]]
 
 # repair on the routes' parasitics, slew and load first; the routes of repaired nets can come out

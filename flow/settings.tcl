@@ -181,9 +181,6 @@ set clock_layers Metal2-Metal5
 set cts_cluster_size 8
 set insertion_limits {core_clk 3.0 * 2.7}
 set skew_limit 0.6
-# the scan clock's latest sink on the routes' estimate after global route, which came out 0.09 ns
-# later than the extraction after routing (run r26), so 2.76 ns there keeps 2.7 ns after routing
-set scan_insertion_aim 2.76
 set balance_tolerance 0.1
 set gate_tolerance 0.15
 # The read registers of a core SRAM no longer lead: behind the gates the tree is about 0.5 ns
