@@ -4,9 +4,9 @@ Ortler-NBM design review
 The plan was reviewed against the requirements by reviewers who had no part in it. Each
 finding below came with a failing case, and the plan was fixed before the RTL was written.
 The second table holds the cases of a second reading of the plan, the third those of the
-review of the release 2.0 plan, the fourth those of the release 2.1 plan and the fifth those of
-the release 3.0 plan. Bench runs are named by their ``+test`` argument (see the
-verification chapter).
+review of the release 2.0 plan, the fourth those of the release 2.1 plan, the fifth those of
+the release 3.0 plan and the sixth those of the release 4.0 plan. Bench runs are named by their
+``+test`` argument (see the verification chapter).
 
 First review
 ------------
@@ -396,3 +396,80 @@ and the release 2.1 sign-off.
        time.
      - README, table of releases.
 
+Release 4.0 plan review
+-----------------------
+
+The plan of release 4.0 puts the release 3.0 design on a 160 MHz core clock. It sets a timing
+budget first, reads the 512-word SRAMs in two cycles with each capture buffer interleaved over
+its two macros, adds pipeline stages by hand, and derives the watchdog limit and the outline
+(at 62%) again. It was reviewed once, independently of its writing, against the
+requirements, the plan, the released project and the kit's SRAM Liberty.
+
+These cases held: the 6.25 ns period with its search time of 13.75 us and capture latency limit
+of 76.30 ns, that no 512-word macro reads in one cycle, a capture latency of about 56 ns with
+the extra read cycle, power scaled by the clock (about 96 mW against the goal of 139.9 mW), a die
+of about 6.25 mm2 for 6% more cell area, the root gate, bank gates and reset recovery scaled to
+6.25 ns, the second pass's table loads with two-cycle ``hyp_mem`` reads inside the shortest
+pass, a peak merge that only writes during a search, the other counts of core cycles against
+other clocks, and the crossing bounds. The cases below did not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The bench's synchronizers never resolve late, so at 6.25 ns a single lost ``smp_clk``
+       edge reaches the watchdog 10 or 11 core cycles after the previous change, and
+       ``stop_restart`` passes with every limit up to 9. A limit chosen as one higher than the
+       bench can tell therefore fails for no valid limit, and the edge-loss script still ran at
+       7.8125 ns. A limit of 8 misses single lost edges below 153.6 MHz, which a fallback period
+       of 6.6 ns (ratio 4.93) would reach.
+     - major
+     - The limit is 7, valid for ratios of sample to core period from 4.5 to 6.0 (138.2 to
+       184.3 MHz). Release 4.0 is not for 128 MHz. A unit bench with a synchronizer that
+       resolves late shows limit 6 withdrawing a running clock at 160 MHz and limit 8 missing a
+       lost edge below 153.6 MHz. The edge-loss check runs at the period of ``design.json``
+       with a limit of 10.
+     - ``make watchdog-margins``; the model's margin tests (``make model``);
+       ``make edge-loss-check``.
+   * - G2
+     - A pass of odd length ends on the parity on which the next pass begins. Beam 13 of the
+       bench's beam table (window start 300, length 150, 181 samples) reads sample 480 and then
+       sample 300, both from the even macro, in consecutive cycles. The last sample is then
+       taken while the macro's output changes, and the wrapper's assertion fails the locked
+       bench.
+     - major
+     - The reader leaves one idle cycle between such passes, and the lanes accept a gap between
+       passes. The search sequence, the model and the cycle budget take the extra cycle.
+     - The wrapper's assertion in the locked bench (``make bench-sim``, ``make bench``);
+       ``make capture-match``.
+   * - G3
+     - Two-cycle reads of ``hist_mem2`` would double the rank scan's 63 consecutive reads and
+       give 2,161 + 63 = 2,224 search cycles, over the locked limit of 2,200.
+     - major
+     - The 256-word macros keep one-cycle reads with their read registers at the pins. Where
+       the runs show such a read short, the macro's clock pin is taken one level earlier in the
+       tree.
+     - The bench's search cycles; the sign-off's setup slack; the clock check's skew.
+   * - G4
+     - The even and odd reader alternates its port-B enables between 0001 and 0010, where
+       release 3.0's reader enables 0001 for addresses 0 to 511, and the bridge's answers move
+       by one cycle for reads only. No single latency offset makes the reader or the capture
+       front end equal to release 3.0's.
+     - minor
+     - The reader and the capture front end are compared together with their memories, at the
+       sample stream to the lanes and at the answers to software. The other units are compared
+       with one offset for each kind of stream.
+     - ``make capture-match`` and the other side-by-side unit benches.
+   * - G5
+     - Figures of the plan were wrong. The Liberty's read times reach 6.86, 6.73, 5.46 and
+       5.44 ns, 39 search cycles are spare at 6.25 ns (2,161 cycles), and 2,234,874 um2 is the
+       sign-off's cell area, not the placed one.
+     - minor
+     - Corrected in the plan.
+     - The plan's timing budget table.
