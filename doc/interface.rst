@@ -15,7 +15,7 @@ resets, ``core_clk`` and ``scan_clk``, stop handshake, tune request, the rest of
 =================  =====  =========  ==========================================================
 Port               Width  Direction  Function
 =================  =====  =========  ==========================================================
-``core_clk``       1      in         core clock, 128 MHz
+``core_clk``       1      in         core clock, 160 MHz
 ``smp_clk``        1      in         sample clock, 30.72 MHz, comes with ``iq_*``
 ``fab_clk``        1      in         fabric clock, 50 MHz
 ``scan_clk``       1      in         scan shift clock, 25 MHz
@@ -53,6 +53,11 @@ Port               Width  Direction  Function
 ``scan_in``        16     in         scan chain inputs
 ``scan_out``       16     out        scan chain outputs
 =================  =====  =========  ==========================================================
+
+``core_clk`` runs at 160 MHz, at which the block closes timing at the slow corner. With
+``smp_clk`` at 30.72 MHz the sample clock's watchdog holds for ``core_clk`` from 138.2 to
+184.3 MHz (reset and clock-stop specification, section Watchdog limit). Release 4.0 is
+therefore not for 128 MHz, the core clock of the earlier releases.
 
 Port timing
 ~~~~~~~~~~~
@@ -199,7 +204,9 @@ at the next. The hypothesis table word w is at 0x20000 + 8w. Peak table entry (b
 hypothesis h) is at 0x30000 + 8(16b + h); it is word 8b + h/2 of ``peak_mem0`` (even h) or
 ``peak_mem1`` (odd h). History memory m (0 timing, 1 frequency, 2 power), word 4b + k, is at
 0x40000 + 0x800m + 8(4b + k). Capture buffer k (0, 1) sample n is at 0x50000 + 0x2000k + 4n.
-A software write of one half changes only that half of the memory word.
+A software write of one half changes only that half of the memory word. How a capture buffer is
+spread over its memories is internal. Release 4.0 keeps even and odd samples in separate macros,
+and the software addresses are those of the earlier releases.
 
 Registers
 ~~~~~~~~~
