@@ -79,11 +79,22 @@ falls with ``rst_n`` and rises on the second ``clk`` edge after ``rst_n`` rises.
 SRAM wrappers
 -------------
 
-Every wrapper ties ``*_DLY`` to 1 and the BIST inputs to 0, registers the read data in a
-register at the macro pins (no logic in front) and passes the other inputs straight through.
-Read data appears on ``rdata`` two edges after the edge that samples ``enable`` with
-``write`` low: the macro's edge and the output register's edge. ``rdata`` holds between
-reads.
+Every wrapper ties ``*_DLY`` to 1 and the BIST inputs to 0, registers the read data at the
+macro pins with no logic in front and passes the other inputs straight through. A read starts
+at the macro's edge, the edge that samples ``enable`` with ``write`` low, and ``rdata`` holds
+between reads.
+
+The 256-word wrappers and port A of ``sram_2p_512x32`` read in one cycle. Their read register
+loads on every edge, so the word is in ``rdata`` after the edge that follows the macro's edge.
+The layout clocks the 256-word macros one tree level ahead of their read registers, because
+their read data comes within a few picoseconds of the 6.25 ns period.
+
+The 512-word macros give their read data more than one core cycle after the clock. Port B of
+``sram_2p_512x32`` and ``sram_1p_512x64`` therefore read in two cycles: the read register loads
+only on the second edge after the macro's edge, from a flag that follows the read. The port must
+be neither read nor written on the edge in between, which ``b_read_then_idle`` and
+``read_then_idle`` assert in every simulation. The functional constraints give the path from the
+macro's clock pin to the read register two cycles for setup and one for hold.
 
 ``sram_1p_512x64 (clk, enable, write, [8:0] address, [63:0] wdata, [63:0] mask, [63:0] rdata)``,
 likewise ``sram_1p_256x64`` (8 address bits) and ``sram_1p_256x32`` (8 address bits, 32 data
@@ -122,12 +133,13 @@ Signal           Width  From        Meaning
 A unit answers within 12 core cycles: it gives software the SRAM at least one cycle in every 8.
 While ``core_srst_n`` is low it answers every request at once with ``sw_refused``.
 
-Each unit grants its memory through a ``sw_port_arbiter``, which answers a write on the edge
-after the grant and a read ``READ_LATENCY`` edges after it (3 by default). With ``unit_request``
-high it grants the seventh cycle of a waiting request and raises ``grant_next`` in the cycle
-before. The search control answers a read of ``uw_mem`` or ``hyp_mem`` five edges after the
-grant, from a register of its own, so a write is answered 7 cycles and a read 11 cycles after
-``sw_req_search`` rises.
+The search control and the history unit grant their memories through a ``sw_port_arbiter``,
+which answers a write on the edge after the grant and a read ``READ_LATENCY`` edges after it (3
+by default). With ``unit_request`` high it grants the seventh cycle of a waiting request and
+raises ``grant_next`` in the cycle before. The search control answers a read of ``uw_mem`` or
+``hyp_mem`` five edges after the grant, from a register of its own, so a write is answered 7
+cycles and a read 11 cycles after ``sw_req_search`` rises. The peak merge answers the port
+itself (section Peak merge).
 
 =================  ==============================  ======================================
 Edge after grant   ``uw_mem`` read                 ``hyp_mem`` read
@@ -176,7 +188,8 @@ heartbeat. ``capture`` also takes ``core_enable`` (``CTRL.ENABLE``, synchronized
 buffer reads.
 
 The scheduler's watchdog counts core cycles without a heartbeat change (``quiet_cycles``). An
-open grant is withdrawn after six of them (eight in release 1.0), or when ``resumed`` is high.
+open grant is withdrawn after seven of them (six in releases 1.1 to 3.0, eight in release 1.0),
+or when ``resumed`` is high.
 The withdrawn buffer stays GRANTED with ``withdrawn[k]`` set, keeps ``arm[k]`` until
 ``arm_echo[k]`` is seen high, then waits for the echo and ``filled[k]`` to be seen low and
 repeats the tune handshake from TUNE_SETUP, with ``tune_beam``, ``tune_freq`` and
@@ -288,6 +301,9 @@ The lanes take the first sample on edge 7, one edge later than in release 3.0, s
 takes one core cycle more, and two when its two passes have odd length. A pass ends on a count
 of the samples left, with ``pass_done`` registered one sample ahead.
 
+Search control
+--------------
+
 ``hyp_mem`` reads take two cycles, and the macro must be idle in the cycle after every read.
 A 64-bit word holds two hypotheses, so the search control issues one hypothesis a cycle, reads
 the macro for each even one and lets the odd one that directly follows take the high half of the
@@ -296,8 +312,8 @@ cycle later than in release 3.0, and without software accesses the last one of a
 cycles after the first issue. A software access to ``hyp_mem`` in between delays the remaining
 loads by up to three cycles. The loads of the second pass are issued from the cycle after
 ``smp_first`` of pass 0 and need 13 cycles, plus three for each software access to ``hyp_mem``,
-of a pass that lasts at least 32 samples. ``second_pass_loaded`` asserts that they have ended
-when pass 1 opens.
+out of a pass of at least 32 samples. ``second_pass_loaded`` asserts that they have ended when
+pass 1 opens.
 
 The beam table reads of ``uw_mem`` keep one cycle. The read count is formed in two stages
 after the settings word, 1024 - WINDOW_START first and then the smaller of that and the length,
@@ -496,20 +512,8 @@ of ``rank``, where release 3.0 took its two 32-bit comparisons. ``update_operati
 software grant and the memory inputs from a register, so the filter and scan control no longer
 run through the arbiter into all 192 write data bits.
 
-``make history-check`` runs the unit beside release 3.0's, each with its own copy of the kit's
-SRAM models, on eight seeds of 2,000 random updates (some cut short by a reset) with random
-filter shifts, ``report_ready``, software reads and writes (many to the words of the beam under
-update) and core and block resets. It compares the reports, ``sweeping`` and the software
-answers in every cycle at an offset of 0 cycles, and reads back every memory word at the end. A
-report offset of 1 and four copies with one fault each must fail.
-
-``make history-proof`` proves with SymbiYosys that the two units agree at every port and every
-register they share in every cycle, from all registers at zero, for any inputs and any data from
-the macros, whose inputs are among the registers compared. The unit's own registers are proved
-to keep the relations in the table above, and the release's reads to return in order. The proof
-is a k-induction of depth 4, run whole with Yices, and run again as a base case of depth 6 with
-ABC and an induction step with Z3, because Yices can pass a false property on 64-bit
-sums. The same four spoilt copies fail the proof.
+The unit is compared with release 3.0's in simulation and proved equal to it cycle for cycle,
+the relations in the table above included (verification chapter, section History unit).
 
 Stop control
 ------------
