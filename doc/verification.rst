@@ -24,14 +24,15 @@ tb/bench_pkg.sv       test inputs, the model of the history and the peak table, 
 tb/sram_rules.sv      rules of the SRAM macro pins, bound into every macro (not in the main bench)
 ====================  =============================================================================
 
-``core_clk`` takes its period from ``+period_ns`` (7.8125 ns). ``smp_clk`` runs at 32.552 ns
-and ``fab_clk`` at 20 ns. Each of the three stops low and restarts when a test tells it to.
-``smp_clk`` is gated from a clock that never stops, the receiver's own time, and its gate
-changes only while that clock is low. ``scan_en`` and ``scan_in`` are held at 0. ``test_mode``
-and ``scan_clk`` are 0 except in the scan clock phase of ``idle_reset``, where ``scan_clk`` runs
-at 40 ns. ``+seed`` seeds the
-choices of the test sequence (1 by default), and ``+watchdog_us`` overrides the watchdog of 5 ms of
-simulated time.
+``core_clk`` takes its period from ``+period_ns``. The sign-off and ``make bench-sim`` give it
+the period of the first clock in ``design.json``, 6.25 ns from release 4.0, and the bench falls
+back to 7.8125 ns without it. ``smp_clk`` runs at 32.552 ns and ``fab_clk`` at 20 ns. Each of
+the three stops low and restarts when a test tells it to. ``smp_clk`` is gated from a clock
+that never stops, the receiver's own time, and its gate changes only while that clock is low.
+``scan_en`` and ``scan_in`` are held at 0. ``test_mode`` and ``scan_clk`` are 0 except in the
+scan clock phase of ``idle_reset``, where ``scan_clk`` runs at 40 ns. ``+seed`` seeds the
+choices of the test sequence (1 by default), and ``+watchdog_us`` overrides the watchdog of 5 ms
+of simulated time.
 
 Test inputs
 ~~~~~~~~~~~
@@ -183,6 +184,11 @@ port's clock, once the checks have started, an enabled port must have its read e
 the complement of its write enable, and its BIST enable must be low. A violation prints a
 ``BENCH FAIL`` line that names the macro.
 
+The two-cycle wrappers of the 512-word SRAMs carry assertions of their own, ``read_then_idle``
+and ``b_read_then_idle``, which fail a run whenever a port is enabled in the cycle after a read
+(units chapter, section SRAM wrappers). They are part of the RTL, so they act in the main bench
+as in every other simulation, in Verilator and in the simulator alike.
+
 The sign-off's design rules keep the main bench at the ports, so a bind is refused there. The
 rules therefore run in an extra bench of the sign-off configuration, the main bench with
 ``tb/sram_rules.sv`` added, on ``mem_access`` and ``sram_reset``, which write every memory and
@@ -238,7 +244,11 @@ search the bench counts the ``core_clk`` rising edges after the ``smp_clk`` edge
 the capture's last (1,024th) valid sample, up to and including the ``core_clk`` edge at which
 ``rpt_valid`` and ``rpt_ready`` are both high for its report, with ``rpt_ready`` held high.
 The capture is the last idle slot completed before the report, and it must carry the report's
-beam. The limit is 2,200 cycles.
+beam. The limit is 2,200 cycles, 13.75 us at 6.25 ns.
+
+At 6.25 ns the workload run gives 2,162 cycles on the RTL of release 4.0 and 2,161 on that of
+release 3.0. The extra cycle is the capture reader's second read cycle. No search of the
+workload has two passes of odd length, so no idle cycle between passes adds to it.
 
 Runs
 ~~~~
@@ -356,40 +366,51 @@ The sign-off's netlist runs have not yet run the phase. Under the simulator, ``i
 passed with it on the synthesized netlist of the frozen RTL, from an unknown start and from two
 random starts.
 
-Edge loss (release 1.1)
-~~~~~~~~~~~~~~~~~~~~~~~
+Edge loss
+~~~~~~~~~
 
-Release 1.1 lowers the watchdog limit to six core cycles, so that a stop of ``smp_clk`` that
-removes a single rising edge is always seen. Its bench adds 12 searches to the capture
-stops of ``stop_restart``. In each, the receiver holds ``smp_clk`` low for exactly one, two or
-three rising edges while its frame goes on, at a random sample and in the first and the last
-eight samples, with the single edge twice in each place. Each of these searches must be tuned
-again under its own number and report the fields of ``best.hex`` from a whole capture, and the
-run must count at least 33 repeated tunes. A kept capture, a missing report and wrong fields
-of these searches each give an error that names the case, for example
-``edge loss of search 23 (beam 10, 1 rising edge of smp_clk removed at sample 296): reported as
-001728d90100061f without a new tune``.
+The watchdog of the sample clock must see a stop of ``smp_clk`` that removes a single rising
+edge. Release 1.1 lowered its limit from eight to six quiet core cycles for this, and release
+4.0 sets it to seven for 160 MHz (reset and clock-stop specification, section Watchdog limit).
+The bench of release 1.1 adds 12 searches to the capture stops of ``stop_restart``. In each, the
+receiver holds ``smp_clk`` low for exactly one, two or three rising edges while its frame goes
+on, at a random sample and in the first and the last eight samples, with the single edge twice
+in each place. Each of these searches must be tuned again under its own number and report the
+fields of ``best.hex`` from a whole capture, and the run must count at least 33 repeated tunes.
+A kept capture, a missing report and wrong fields of these searches each give an error that
+names the case, for example ``edge loss of search 23 (beam 10, 1 rising edge of smp_clk removed
+at sample 296): reported as 001728d90100061f without a new tune``.
 
-``make edge-loss-check`` runs ``stop_restart`` under the simulator on a copy of the RTL whose
-watchdog limit is set back to release 1.0's eight cycles, and passes only when the run reaches
-its verdict with such a kept capture as its first error. It fails on a run that passes, hangs
-or first fails on anything else, as it did with the limit left at six and on a copy with a
-limit of 13. Release 1.0 kept a capture after a
-single lost edge with the default seed under the simulator and under Verilator, and with seeds
-2 to 9 under the simulator, where release 1.1 passed. In Verilator the first such capture lost
-sample 797 and still reported the right fields, so only the missing tune showed it.
+The bench's synchronizers never resolve late. At 6.25 ns it therefore sees a single lost edge
+10 or 11 core cycles after the previous change, and it cannot tell the limit of seven from any
+limit up to nine. On the RTL of release 4.0 with one-cycle SRAM wrappers, ``stop_restart``
+passed on a copy with a limit of nine and kept 5 and 6 captures after a single lost edge with
+limits of ten and eleven. The margins of the limit itself are shown by the watchdog's unit bench
+(section Watchdog margins) and the model's watchdog tests.
 
-The bench cannot tell a limit of six from five or seven. Its synchronizers never resolve late,
-so a single lost edge is always seen eight or nine core cycles after the previous change, and
-copies of the RTL with limits of five and seven pass while four hangs and eight fails. The
-margin of the limit against the synchronizer rests on the reset and clock-stop specification
-(section Watchdog limit) and on the model's ``watchdog_withdraws``.
+``make edge-loss-check`` runs ``stop_restart`` under the simulator at the period of the first
+clock in ``design.json``, on a copy of the RTL whose watchdog limit ``tests/watchdog/set_limit.sh``
+sets to ten (``EDGE_LOSS_LIMIT``). It passes only when the run reaches its verdict with a kept
+capture after a single lost edge as its first error and keeps no capture that lost more edges.
+It fails on a run that passes, hangs, does not start at that period or first fails on anything
+else. At 6.25 ns it passed on the RTL of release 4.0:
+
+::
+
+    BENCH FAIL at 1982353.656 ns: edge loss of search 24 (beam 13, 1 rising edge of smp_clk removed at sample 192): reported as 0018375c00c0d27e without a new tune
+    PASS edge loss: limit 10 at 6.25 ns, 5 captures kept after a single lost edge before the run ended
+
+Up to release 3.0 the check ran at 7.8125 ns with release 1.0's limit of eight, where a single
+lost edge is seen eight or nine core cycles apart. Release 1.0 kept a capture after a single
+lost edge with the default seed under the simulator and under Verilator, and with seeds 2 to 9
+under the simulator, where release 1.1 passed. In Verilator the first such capture lost sample
+797 and still reported the right fields, so only the missing tune showed it.
 
 Checks seen failing
 ~~~~~~~~~~~~~~~~~~~
 
-Each new check was seen failing once on a local copy of the RTL with the fault below. The
-copies were not committed.
+Each new check was seen failing once on a local copy of the RTL of its time with the fault
+below, at 7.8125 ns. The copies were not committed.
 
 .. list-table::
    :header-rows: 1
@@ -431,7 +452,11 @@ The bench does not shift: ``scan_en`` and ``scan_in`` stay at 0, and the RTL has
 used. The release 1.0 bench stops ``smp_clk`` for no single edge, which the release 1.0
 watchdog need not see (see Edge loss). No run reaches search number 512, so bits 9 and up of
 the SEARCH field are set in the peak table only by the software patterns of ``mem_access``,
-and never in a report.
+and never in a report. The bench's synchronizers never resolve late, so at 6.25 ns it cannot
+tell a watchdog limit of seven from eight or nine (section Edge loss).
+
+The coverage and mutant figures below are those of earlier releases' RTL. No figures of the
+sign-off's coverage and mutant checks on the RTL of release 4.0 are recorded in this chapter.
 
 ``make bench`` at commit a2ed970 reached 99.6% of the lines and 99.0% of the branches, and
 caught 30 of 30 mutants and 18 of 20 control mutants (100% and 85% by the main bench alone).
@@ -497,159 +522,424 @@ the sweep, which no search outlasts), the choice between two full buffers with n
 search, the default state of the tune sequence, and ``stop_req`` falling in the one cycle
 between the gate closing and ``stop_ack``, which the stop handshake does not define.
 
-Release 2.1
+Release 4.0
 -----------
 
-Release 2.1 adds STATUS.WITHDRAWN, CTRL.CLEAR_WITHDRAWN and REVISION (interface manual, section
-Registers). Its RTL, bench, model and unit benches are patches in ``eco/`` that ``make
-eco-source`` applies to a copy in ``build/eco/src``. The patched bench keeps every run and check
-of the head and adds these:
+Release 4.0 runs the design of release 3.0 on a 6.25 ns core clock. The 512-word SRAMs read in
+two cycles, each capture buffer keeps its even and odd samples in separate macros, and several
+units gained pipeline stages (units chapter). The locked bench judges the whole block at the new
+period. ``make bench-sim`` passed all 12 runs on the RTL of release 4.0, and the workload took
+2,162 cycles (section Search time).
 
-==================  ==========================================================================
-Run                 Added check
-==================  ==========================================================================
-``stop_restart``,   At every repeated tune STATUS is read and WITHDRAWN must be 1, unless the
-``core_reset``,     last clearing write ended after the earliest time at which the discard can
-``smp_reset``,      have happened. CTRL is then written back as read, with bit 8 set, which
-``reset_min``       clears the flag. Each run prints how many repeated tunes it checked, and
-                    fails when it checked none.
-every run           WITHDRAWN reads 0 at the end, after the last clear or where no tune was
-                    repeated; ``core_reset`` also reads 0 right after its first dropped search.
-``ahb_errors``      REVISION reads 0x0000_0201 with OKAY, a write to it ends in ERROR and
-                    changes nothing. With a search granted the core is stopped: REVISION and ID
-                    end in ERROR. The restart discards the capture and WITHDRAWN reads 1. A
-                    read-modify-write of CTRL that clears ENABLE keeps it, a write of bit 8
-                    clears it.
-==================  ==========================================================================
+Each changed unit is also run, or proved, beside the same unit of release 3.0. The
+``release.sh`` of each check writes that unit from commit ac673cc, with ``_release`` added to its
+module names. A unit that gained latency is compared at a fixed offset for each kind of output
+stream. The capture reader and the capture front end drive their memories differently from
+release 3.0, so no offset makes them equal at their ports, and they are compared together with
+their four memories.
 
-The top level cannot place a discard and a clearing write in one core cycle, so the patched unit
-bench of ``config_regs`` does: of ten discards, three come before, one in and six after the cycle
-of a clearing write, and the flag must stay set for the one in that cycle. The same bench reads
-REVISION, writes it, takes 0x20 as the first unmapped offset, keeps the flag through CTRL writes
-with bit 8 at 0, refused and unaligned writes and a clearing write while stopping, and clears it
-by bit 8 and by the block reset. The patched unit bench of ``scheduler`` checks that every
-discard lasts one cycle, comes only with a buffer granted, and that the discards equal the
-repeated tunes. The patched model holds the same rules, with 19 tests of its own.
+Release 3.0 proved each gated unit equal to release 2.1's (``make equiv-units``, section Release
+3.0). The units of release 4.0 no longer equal release 2.1's cycle for cycle, so that check was
+removed, and the comparisons with release 3.0 below take its place.
 
-``make eco-bench-release`` runs the patched bench on the release 2.0 RTL, in the simulator and in
-the sign-off's bench check of the ECO configuration with the release 2.0 design file. It passes
-only when exactly the runs that meet the change fail, each first on a message of the change,
-and the others pass (``tests/eco/release_bench.sh``, seen failing on the patched RTL's passing
-logs and on a wrong run count).
+=======================  ===========================================  ==========
+Target                   Script                                       ``make ci``
+=======================  ===========================================  ==========
+``sram-read-check``      ``tests/unit/sram_read/check.sh``            yes
+``search-path-check``    ``tests/unit/ctrl_a/check_search_path.py``   yes
+``capture-match``        ``tests/unit/capture/match.sh``              yes
+``peak-check``           ``tests/unit/peak/match.sh``                 yes
+``peak-proof``           ``tests/unit/peak/prove.sh``                 no
+``control-check``        ``tests/unit/control/match.sh``              yes
+``control-proof``        ``tests/unit/control/prove.sh``              yes
+``history-check``        ``tests/unit/history/match.sh``              yes
+``history-proof``        ``tests/unit/history/prove.sh``              no
+``watchdog-margins``     ``tests/watchdog/margins.sh``                yes
+``edge-loss-check``      ``tests/watchdog/edge_loss.sh``              yes
+``latency-check``        ``tests/latency/capture_latency.sh``         yes
+``split-net-check``      ``flow/split_nets.tcl``                      yes
+=======================  ===========================================  ==========
 
-==================================  ===================================  ==================
-Runs                                Release 2.0 RTL                      Patched RTL
-==================================  ===================================  ==================
-simulator, 12 runs                  6 fail on the change, 6 pass         12 of 12 pass
-Verilator, sign-off bench check     FAIL, 12 of 18 items                 PASS, 18 of 18
-patched unit benches                ``tb_config_regs`` fails             4 of 4 pass
-==================================  ===================================  ==================
+Each of these scripts fails on a missing file, a time-out, a run that ends without its verdict
+and a bad input that passes. The results below come from runs on the RTL of release 4.0.
 
-The first failing lines on the release 2.0 RTL in Verilator::
+The latencies against release 3.0 that these checks hold are:
 
-    fail run/test=stop_restart: BENCH FAIL at 117055.300 ns: STATUS.WITHDRAWN reads 0 at repeated tune 1 of beam 8, after the discard of its capture
-    fail run/test=ahb_errors: BENCH FAIL at 581595.300 ns: REVISION read ends in ERROR with 00000000, expected OKAY with 00000201
+================================================  =========================================
+Output                                            Against release 3.0, core cycles
+================================================  =========================================
+reader, first sample after ``read_start``         +1
+reader, between two passes                        one idle cycle after a pass of odd length
+capture front end, sample side and answers        0
+search control, lane loads without software       +1 (+1 to +2 ahead of a take)
+search control, software reads                    +2, 11 cycles after the request
+peak merge, ``best_*``, ``merge_taken``           0
+peak merge, software answers from the grant       writes +1, reads +2
+history, every output                             0
+configuration registers, report queue             0, proved
+================================================  =========================================
 
-Faults planted by hand in the patched RTL and run in the simulator:
+Two-cycle SRAM reads
+~~~~~~~~~~~~~~~~~~~~
 
-====================================  ================================================
-Fault                                 Caught by
-====================================  ================================================
-discard of buffer 0 only              ``stop_restart``, ``smp_reset``, ``core_reset``,
-                                      ``reset_min``
-no flag after a core stop             ``stop_restart``, ``reset_min``, ``ahb_errors``
-no flag from the watchdog             ``stop_restart``, ``smp_reset``, ``core_reset``,
-                                      ``reset_min``
-every CTRL write clears               ``ahb_errors``
-a dropped search sets it              ``core_reset``, ``reset_min``
-the flag in bit 15                    the five runs above
-the clear wins in the same cycle      the ``config_regs`` unit bench only
-====================================  ================================================
+``make sram-read-check`` runs ``tb_sram_read`` on one ``sram_2p_512x32`` and one
+``sram_1p_512x64`` with the kit's SRAM models. Port B and the single port run at 6.25 ns and
+port A at 32.552 ns. The bench fills both memories and makes 400 reads of port B and 400
+accesses of the single port, a quarter of them writes, with at least one idle cycle after every
+read. After every edge a read
+register must hold the word of the read whose enable was sampled two edges before, or keep its
+value. The legal run is also part of ``make unit``.
 
-The monitor's accesses move the timing of the stop and reset runs slightly against the head's,
-so the number of repeated tunes that a run sees can differ between bench versions (``reset_min``
-saw 11 in an earlier version, 8 now).
+==========================  ==========================================  ============================
+Case                        Input                                       Result
+==========================  ==========================================  ============================
+``legal``                   the wrappers of the RTL                     pass, 707 reads checked
+``back_to_back_two_port``   port B read on two edges in a row           fails on
+                                                                        ``b_read_then_idle``
+``back_to_back_one_port``   the single port read on two edges in a row  fails on ``read_then_idle``
+``early_two_port``          port B register loaded on the first edge    fails, the read register
+                                                                        changes without a read due
+``early_one_port``          the single-port register loaded on the      fails, likewise
+                            first edge
+==========================  ==========================================  ============================
 
-The sign-off of the ECO configuration draws its mutants from the patched RTL. Its new survivor,
-mutant 3, holds bit 0 of the register offset at 0 in the decode of known offsets, which leaves
-every offset from 0 to 7 known and every other unknown. ``make eco-mutant-proofs`` proves it
-equal to the patched RTL at the ports of ``config_regs`` with Yosys's equivalence passes, and the
-release 2.0 decode different there (``tests/mutants/eco_register_known.sh``).
+Search path
+~~~~~~~~~~~
 
-The change itself is proved against the synthesized patched RTL twice: by the ECO stage, which
-compares every register input and output under random patterns and proves the next state of
-every register of ``config_regs`` and ``scheduler`` with Z3, and by the equivalence check of the
-routed ECO netlist with the patched RTL (``make eco-equiv``). The stage's checks are seen
-failing on three spoilt changes and on the layout without the patch (``make eco-check-tests``).
+``make search-path-check`` runs ``tests/unit/ctrl_a/check_search_path.py`` at 8, 9 and 10
+lanes. The check writes a command stream and the lanes' results, and its bench ``tb_search_path``
+drives ``search_control``, ``peak_merge`` and ``history`` with them, with the kit's SRAM models in
+their functional view. A reader model sends the passes back to back, and a lane model takes the
+loaded increments and gives the planted results. The stream holds searches with ties, zero
+metrics and the extremes of window and hypothesis count, tables written while a fetch runs,
+history words at their limits, core resets while idle and in a first pass, random
+``rpt_ready`` and software reads of the tables. The expected read settings, increments, lookups,
+reports, peak table and history memories come from the reference model. Every mismatch fails
+the check, and so do a missing file, a time-out, a nonzero exit and a log line that does not
+parse, such as an X or Z word. The bench itself fails a software answer later than 12 core
+cycles (units chapter, section Software memory port), a planted metric wider than 29 bits and a
+lane load in the cycle of ``smp_first``. ``SEARCH_PATH_RELEASE`` runs the check on the RTL of
+another commit.
 
-The spare flip-flop that holds WITHDRAWN is in no scan chain. Scan can therefore neither load
-nor observe it: a stuck-at fault on its ``D``, ``Q`` or clock, and the faults of the gates that
-reach only its ``D`` (the clearing and holding logic and the discard), are not covered by the
-chains. Its ``Q`` reaches STATUS bit 14 through two gates into a scan register, and it reads 0
-after the block reset, so a ``Q`` stuck at 1 can be seen in a capture of that register but a
-``Q`` stuck at 0 cannot. The other gates of the change
-feed scan registers and are covered as any logic is.
+Until release 4.0 the bench declared each lane's ``result_metric`` 32 bits wide against the
+port's 29, so the flattened bus reached the peak merge with each lane's metric shifted into its
+neighbour's field, and the check planted metrics up to 2^31. The 252 mismatches that the check
+then gave on the RTL of release 3.0 came from the bench. With 29-bit metrics it passed on the
+RTL of release 3.0, and it passes on that of release 4.0.
 
-Bank clock gates (release 3.0)
-------------------------------
+``tests/unit/ctrl_a/check_search_path_test.sh`` then runs seven bad inputs at 8 lanes, each of
+which must fail with its own line:
 
-The bank gates of release 3.0 (units manual, section Bank clock gates) change no function and no
-port of the block. The checks below show it.
+==========================================  ===================================================
+Bad input                                   Line
+==========================================  ===================================================
+expected report 5 changed in one bit        ``report 5: ... expected ...``
+the bench's lane metrics 32 bits wide       ``report 0: ... expected ...``
+peak merge sweep one word short             ``sim.log line 1013 not understood: PEAK 0 511 x...``
+peak select with the upper index winning    ``report 1: ... expected ...``
+a tie
+history ranking by an unsigned top byte     ``report 0: ... expected ...``
+``history.sv`` missing                      ``no file .../core/history.sv``
+no simulator                                ``FAIL no simulator``
+==========================================  ===================================================
 
-=============================  ===============================================================
-Check                          Claim
-=============================  ===============================================================
-``make equiv-units``           Each of ``peak_merge``, ``search_control``, ``report_out``,
-                               ``scheduler`` and ``config_regs``, synthesized
-                               alone with ``scan_en`` held at 0, equals the same unit of the
-                               release 2.1 RTL, where its gates are enables. The top only
-                               passes ``scan_en`` on to these units.
-``make equiv``                 The synthesized netlist equals the RTL, gates in both.
-``make clock-gate-check``      Every ``sg13g2_slgcp_1`` but the root gate has its ``SCE`` on
-                               ``scan_en``, the root gate on ``test_mode``, and no
-                               ``sg13g2_lgcp_1`` is present.
-``make unit``, ``bench-sim``   The unit benches and every run of the bench pass on the RTL.
-``make bench-sim``             Every run of the bench passes on the synthesized netlist with
-with ``BENCH_NETLIST``         the kit's cell models, the gates' latches included.
-``make mutant-proofs``         The proofs of the earlier draws' mutants run on the release 2.1
-                               RTL, which the gated units equal, and those of the release 3.0
-                               draw on the head's RTL.
-=============================  ===============================================================
+Capture front end and reader
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The unit benches of ``config_regs``, ``report_out`` and ``scheduler`` start ``block_rst_n`` with
-a falling edge. A register behind a closed gate sees its asynchronous reset only at that edge,
-and a reset given as the initial value of a declaration has none.
+``make capture-match`` runs ``tb_capture_match``, which holds ``capture``, ``capture_reader``
+and their four ``sram_2p_512x32`` with the kit's models beside the same units of release 3.0,
+and drives both from the same inputs at 6.25 ns. Each seed draws a ratio of sample to core
+period from 1.25 to 8.0 and a slot strobe in 1 of 2 to 200 sample cycles, and about one sample
+cycle in 16 carries no valid sample. The bench grants the buffers one at a time as the scheduler
+does, and withdraws one grant in five during its capture. It starts reads of one or two passes
+with the first sample at 0, near 512, near 1,023 or
+anywhere, and of any length, and it reads the capture windows and the sample status through the
+sample bridge at random, near the macros' boundaries in particular, while ``CTRL.ENABLE``
+changes. The bench compares:
 
-These faults were each seen failing once, on local copies that were not committed:
+* the sample side's outputs (``filled``, ``arm_echo``, ``heartbeat`` and the bridge's
+  acknowledge, tag and error) after every ``smp_clk`` edge,
+* the samples to the lanes in order, with their value, first and last flags and pass,
+* their timing: the reader's first sample 7 edges after the edge that samples ``read_start``
+  (6 in release 3.0), one cycle between samples, and two cycles between passes exactly where a
+  pass of odd length ends,
+* the error, tag and data of every software read.
 
-================================================  ==========================================
-Fault                                             Result
-================================================  ==========================================
-``SCE`` of every bank gate on ``test_mode`` in    ``idle_reset`` on the netlist fails with
-the synthesized netlist                           "tune_req stays low for 64 scan_clk cycles
-                                                  with test_mode high", then the watchdog
-the same netlist, checked                         ``make clock-gate-check`` fails at the
-                                                  first gate on ``test_mode``
-the drop gate of ``scheduler`` opened also by     ``make equiv-units``: ``scheduler``
-``pop``                                           NOT-EQUIVALENT (exit 1)
-the drop gate's enable taken from the tune gate   ``make equiv``: NOT-EQUIVALENT (exit 1)
-in the netlist
-================================================  ==========================================
+====  =======  =====  ===================  ================================
+Seed  Samples  Reads  Joins of odd passes  Software reads (refused)
+====  =======  =====  ===================  ================================
+1     6,886    20     7                    253 (139)
+2     9,053    31     11                   436 (220)
+3     4,105    24     6                    324 (145)
+4     9,482    26     5                    262 (109)
+5     7,404    23     8                    537 (265)
+6     9,107    22     9                    336 (165)
+====  =======  =====  ===================  ================================
 
-With ``SCE`` tied low the bench's ``idle_reset`` run passes on the netlist, because the bench does
-not shift. Only the scan shift check on the layout's chains shows that fault.
+Each spoilt copy below must fail with seed 1.
+
+==============================================  ================================================
+Spoilt copy                                     Result
+==============================================  ================================================
+reader on the other macro of each pair          6,886 mismatching samples
+no idle cycle after a pass of odd length        ``b_read_then_idle`` of ``cap_mem3`` fails
+an idle cycle between every two passes          a sample 2 cycles after the one before, where 1
+                                                is expected (next pass, pass of 232 samples)
+capture writes by release 3.0's halves          4,861 mismatching samples, 65 software
+                                                mismatches
+software reads by release 3.0's halves          0 mismatching samples, 48 software mismatches
+==============================================  ================================================
+
+Peak merge
+~~~~~~~~~~
+
+``make peak-check`` runs ``tb_peak_match``, which holds ``peak_merge`` beside release 3.0's at 8
+lanes, each with its own peak memories and the kit's models. The bench drives passes as the lanes
+give them, random search fields, core resets and software accesses, one at a time as
+the bridge makes them. It compares ``best_*`` and ``merge_taken`` at the same cycle, and
+``sweeping`` at the same cycle but one cycle later for each software read during a sweep. It
+checks each software answer at its offset from its own grant (writes +1, reads +2, refusals 0),
+the expected best of every search, and an answer within 11 cycles of its request. A request that
+meets the writes of a pass may be granted a cycle earlier or later than in release 3.0, because
+the unit now keeps the cycle after a grant instead of the grant cycle.
+
+====  ============  ======  =====  ===========================
+Seed  Best results  Writes  Reads  Worst answer (release 3.0)
+====  ============  ======  =====  ===========================
+1     379           1,011   855    11 cycles (9)
+2     378           983     814    11 cycles (9)
+3     382           1,050   886    11 cycles (9)
+4     382           987     881    11 cycles (9)
+====  ============  ======  =====  ===========================
+
+==============================================  ================================================
+Spoilt copy                                     Result
+==============================================  ================================================
+upper index wins a tie in the segment compare   ``best`` differs at cycle 775
+running best taken into a first pass            ``best`` differs at cycle 580
+no hold of the memory after a software read     ``read_then_idle`` of ``peak_mem0`` fails
+read answered one cycle early                   a software read answered 4 cycles after the
+                                                request, release 3.0's in 3
+an access granted just before a core reset      late refusal
+answered without a refusal
+sweep one word short                            ``sweeping`` differs
+==============================================  ================================================
+
+The assertion ``software_reads_only`` holds that only software reads the peak table. A seventh
+copy, whose merge reads the table, must fail on it, and it did.
+
+``make peak-proof`` runs SymbiYosys on ``peak_miter.sv``, which holds both merges at 8 lanes and
+full widths with their peak memories cut out, for any results, search fields and resets that keep
+the pass spacing (``pass_spacing``) and without software accesses. It proves by k-induction over
+30 steps that ``best_*``, ``merge_taken``, ``sweeping``, the sweep counter, the event stages, the
+writes and the running best's valid bit are equal in every cycle. A cover reaches searches of two
+passes won by either pass, and the copies with the tie and first-pass faults fail at the
+equality. The proof runs with Yices, and the merge holds compares of 29-bit metrics and small
+counters but no wide sum.
+
+==============  ===========================================  ======
+Task            Result                                       Time
+==============  ===========================================  ======
+``proof``       PASS by k-induction                          51 s
+``cover``       reached at step 31                           3 s
+``tie``         FAIL at the equality, step 15                1 s
+``first_pass``  FAIL at the equality, step 31                93 s
+==============  ===========================================  ======
+
+Search control, configuration registers and report queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make control-check`` runs three benches, each beside release 3.0's unit on the same inputs.
+
+``tb_search_match`` runs ``search_control`` with ``uw_mem`` and ``hyp_mem`` on 60 searches: random
+tables, lookups that let the next fetch run ahead, a lookup during a search, software reads and
+writes during searches (writes only to beams that no search uses), table writes between searches
+and a core reset every tenth search. It runs with three seeds, and with two more with
+``+quiet=1``, without software accesses during searches. Each output stream of both units is
+recorded and compared event by event, with an offset range for each:
+
+================================  ==============  =============  =============================
+Stream                            Quiet           With software  Seen with software (3 seeds)
+================================  ==============  =============  =============================
+write answers, refusals, lookups  0               0              0
+and takes
+read answers                      +2              +2             +2
+starts after a fetch ahead        0               0 to +3        0 to +1
+starts after a fetch on the take  +1              0 to +4        +1 to +3
+loads ahead of the take           +1 to +2        0 to +6        +1 to +4
+loads after the take              +1              0 to +6        +1 to +4
+loads of the second pass          +1 to +2        0 to +8        +1 to +7
+merge settings                    0 to +1         0 to +4        0 to +3
+start settings and taps           0 to +1         0 to +4        0 to +3
+================================  ==============  =============  =============================
+
+Each run must also hold starts with and without a fetch ahead, and searches of two passes of 32
+samples, which leave the least time for the second pass's loads.
+
+``tb_config_match`` runs ``config_regs`` on 6,000 random accesses through the bridge, the units
+answering after 0 to 11 cycles, status inputs changing at random, stops and core resets in
+phases and a block reset now and then. ``tb_report_match`` runs ``report_out`` for 40,000 cycles
+with ``rpt_ready`` high, low or random and reports offered at random. Both compare every output in
+every cycle, with three seeds each.
+
+Each spoilt copy must fail:
+
+==============================================  ================================================
+Spoilt copy                                     Result
+==============================================  ================================================
+an even hypothesis taken from the read          loads ahead of the take differ
+register like the odd one after it
+the halves of a hypothesis word swapped         loads ahead of the take differ
+a ``hyp_mem`` read answered a cycle early       software read answers differ
+table reads of ``hyp_mem`` on two cycles in a   ``read_then_idle`` of ``hyp_mem`` fails
+row
+a table read in the cycle before a software     ``software_slot_free`` fails
+access
+peak and history answers swapped                no answer to a read of the peak table, 186
+                                                mismatching cycles
+a register read answered while stopping         3,615 mismatching cycles
+a pushed report sent ahead of waiting ones      1,603 mismatching cycles
+the output register held full after             14,379 mismatching cycles
+``rpt_ready``
+==============================================  ================================================
+
+``make control-proof`` runs three proofs with SymbiYosys and ABC's PDR, each from all registers
+at zero. ``regs`` proves ``config_regs`` equal to release 3.0's at every output in every cycle,
+with the units' answers free, and ``report`` proves the same of ``report_out`` with the gated
+clocks and the resets free. ``hyp_port`` proves that ``search_control``, with its memories cut
+out, never enables ``hyp_mem`` in the cycle after a read, for any inputs under which the bridge
+holds ``sw_select`` while its request is high. The proofs of equality fail on the copies with
+swapped answers, a read while stopping and the report order, and ``hyp_port`` fails on the copies
+with back-to-back reads and a read before a software access in a bounded check with Z3.
+
+History unit
+~~~~~~~~~~~~
+
+``make history-check`` runs ``tb_history_match``, which holds ``history`` beside release 3.0's,
+each with its own copy of the kit's SRAM models, on eight seeds of 2,000 random updates, some cut
+short by a reset. Filter shifts, ``report_ready``, software reads and writes, many of them to the
+words of the beam under update, and core and block resets are random. It compares the reports,
+``sweeping`` and the software answers in every cycle at an offset of 0, and reads back every
+memory word at the end. Each seed compared about 176,000 cycles without a mismatch.
+
+==============================================  ================================================
+Bad input                                       Result
+==============================================  ================================================
+reports expected one cycle later                359 mismatches
+the remainder mask of the filter's rounding     378 mismatches
+term taken wrong
+the rank's top byte compared unsigned           4,766 mismatches
+the scan reads allowed one step early           6,171 mismatches
+the old state kept for a first update           3,081 mismatches
+==============================================  ================================================
+
+``make history-proof`` proves with SymbiYosys that the two units agree at every port and every
+register they share in every cycle, from all registers at zero, for any inputs and any data from
+the macros, whose inputs are among the registers compared. The unit's own registers are proved to
+keep the relations of its table in the units chapter, and the reads of release 3.0 to return in
+order. Yices can pass a false property on 64-bit sums, so the k-induction of depth 4 runs whole
+with Yices and again as a base case of depth 6 with ABC and an induction step with Z3.
+
+====================  =================================================  ======
+Task                  Result                                             Time
+====================  =================================================  ======
+``proof``             PASS by k-induction (Yices)                        10 s
+``base``              PASS to depth 6 (ABC)                              3 s
+``step``              induction passes (Z3)                              90 s
+``remainder``         FAIL at the equality, step 5                       4 s
+``unsigned_top``      FAIL at the byte flags, step 10                    41 s
+``scan_early``        FAIL at the held operation, step 6                 8 s
+``first_kept``        FAIL at the equality, step 5                       2 s
+====================  =================================================  ======
+
+The step task runs the induction alone, so SymbiYosys ends it undecided and the script reads the
+engine's line instead.
+
+Watchdog margins
+~~~~~~~~~~~~~~~~
+
+``make watchdog-margins`` runs the scheduler's unit bench ``tb_watchdog``, in which a buffer is
+granted and never filled while the heartbeat changes every 32.552 ns. A change that the first
+synchronizer register resolves late is modelled, at random, by holding it back until just after
+the next core edge. The bench runs core periods of 5.43, 6.25, 6.6, 7.0 and 7.23 ns (ratios
+5.995 to 4.502), each with 240 single lost edges, every other one at the phase that gives the
+narrowest seen spacing. It fails on a running clock withdrawn, on a single lost edge unseen or
+withdrawn without a discard, and on a period whose runs do not reach both the widest running
+spacing and the narrowest spacing around a lost edge. The script requires a limit of 7 in the RTL and runs copies with other
+limits, each of which must fail with exactly the cases that the bounds of the reset and
+clock-stop specification predict.
+
+==================  ==================  ==================================================
+Limit and periods   Must                Result
+==================  ==================  ==================================================
+7, all five         pass                passed, every lost edge withdrawn, running changes
+                                        at most 7 cycles apart
+6, all five         fail at 5.43 and    5,906 errors, running clock withdrawn at 5.43 and
+                    6.25 ns             6.25 ns only
+8, all five         fail at 6.6, 7.0    420 errors, lost edges unseen at 6.6, 7.0 and
+                    and 7.23 ns         7.23 ns only
+7 at 7.8125 ns      fail                139 errors, lost edges unseen
+7 at 5.42 ns        fail                6 errors, running clock withdrawn (ratio 6.006)
+==================  ==================  ==================================================
+
+The model's watchdog tests (``model/test_watchdog.py``, in ``make model``) hold the same bounds:
+138.2 to 184.3 MHz for limit 7, a running clock withdrawn by limit 6 at 160 MHz, a lost edge
+missed by limit 8 at 6.6 ns and by limit 7 at 128 MHz.
+
+Split nets
+~~~~~~~~~~
+
+``make split-net-check`` reads the routed layout with ``flow/split_nets.tcl`` and lists each
+signal net whose pins fall into more than one piece of its wire, or where five shapes of the net
+meet at one point of a layer. The sign-off's extraction can read such a net in pieces, as it did
+with ``net5080`` of release 3.0's first route. The check fails on any net that it lists, and the
+route stage routes such nets again and stops if any is still found. ``tests/split_nets_test.sh``
+first runs the check on two layouts that ``tests/cases/make_split_net_cases.py`` writes from
+that net and on spoilt copies of them:
+
+==========================================  ================================================
+Layout                                      Result
+==========================================  ================================================
+the first route of ``net5080``              fails, 5 shapes meet at Metal2 (48.000, 693.840)
+the net routed again                        passes, 0 of 1 routed nets
+a wire segment removed                      fails, pins in 2 pieces
+the via to one pin removed                  fails, no wire reaches that pin
+a second net without wire                   fails, not routed
+no wire at all                              fails, no routed net
+no layout                                   fails
+==========================================  ================================================
+
+All seven cases ended as listed. No result of the check on a routed layout of release 4.0 is
+recorded here.
+
+Known limits
+~~~~~~~~~~~~
+
+These gaps of the release 4.0 checks are known:
+
+* The reader models of the search path and control benches send the passes of a search back to
+  back. The idle cycle after a pass of odd length reaches the search control and the peak merge
+  only in the locked bench, whose beams 13 and 14 have passes of odd length, and the lanes also
+  in the lane check, which parts passes by up to 12 idle cycles.
+* ``make capture-match`` gives no core or sample reset after the first.
+* ``make peak-proof`` leaves software accesses out, which only the side-by-side bench covers.
+* ``make peak-proof`` and ``make history-proof`` are not part of ``make ci``.
+* The proof of ``smp_first_reset`` on release 4.0's reader did not end within the time-out of
+  ``make mutant-proofs``, which fails on it (section Mutant proofs).
+* ``tests/latency_test.sh`` still expects release 3.0's latency in its case with 40 ns, and fails
+  (section Capture latency check).
+* The locked bench cannot tell a watchdog limit of seven from eight or nine (section Edge loss).
 
 Capture latency check
 ---------------------
 
 The first registered read data of a capture must follow its capture-done strobe by at most one
-sample cycle plus 7 core cycles, 87.24 ns at the nominal clocks. The strobe is the ``smp_clk``
-edge that writes the capture's last sample into the SRAM, found as the edge at which port A of
-the buffer's upper memory is enabled for a write at address 511. ``filled[k]`` of ``capture``
-rises on the same edge, and the bench prints how long after the strobe it rose. The read data
-is taken at the ``core_clk`` edge after which the port B read register
-of the capture memory (``b_rdata`` of ``sram_2p_512x32``) first holds sample WINDOW_START of that
-capture.
+sample cycle plus 7 core cycles, 76.30 ns at 6.25 ns. The strobe is the ``smp_clk`` edge that
+writes the capture's last sample into the SRAM, found as the edge at which port A of the
+buffer's odd memory is enabled for a write at address 511. ``filled[k]`` of ``capture`` rises
+on the same edge, and the bench prints how long after the strobe it rose. The read data is taken
+at the ``core_clk`` edge after which the port B read register of the memory that holds sample
+WINDOW_START (``b_rdata`` of ``sram_2p_512x32``) first holds that sample of the capture.
 
 Both events are inside the block, so the check has a bench of its own,
 ``tests/latency/tb_capture_latency.sv``, which runs the RTL of ``ortler_nbm`` and probes them by
@@ -658,26 +948,27 @@ hierarchical reference. After the block reset the bench writes beams 8 and 11 fr
 ``rpt_ready`` high. It answers every tune and gives an idle slot of 1,024 valid samples about nine
 sample cycles after ``tune_req`` falls. The upper bits of Q number the capture, so a read register
 never holds the awaited word before the read. The beams (WINDOW_START 100 and 900) change after
-every second capture, and the buffers alternate, so all four capture memories are read.
+every second capture, and the buffers alternate, so both buffers are read.
 
-Before each slot one low phase of ``smp_clk`` is stretched to set the phase of the strobe against
-``core_clk``. The first capture runs at the phase it finds and gives the offset from the slot to
-the strobe. The other eight place the strobe 0.05 ns after a ``core_clk`` edge plus 0 to 7 eighths
-of a core period. The strobe just after an edge is the worst case, because the synchronizer then
-waits almost a whole core cycle. Each previous search has ended before the next strobe, as at the
-nominal rates.
+Before each slot the low phases of eight ``smp_clk`` cycles are stretched together to set the
+phase of the strobe against ``core_clk``. A single period longer by a whole core cycle could miss
+the watchdog's limit and withdraw the grant. The first capture runs at the phase it finds and
+gives the offset from the slot to the strobe. The other eight place the strobe 0.05 ns after a
+``core_clk`` edge plus 0 to 7 eighths of a core period. The strobe just after an edge is the worst
+case, because the synchronizer then waits almost a whole core cycle. Each previous search has
+ended before the next strobe, as at the nominal rates.
 
 The root gate is open at every strobe. A granted buffer keeps the scheduler busy, so only a stop
 can close the gate during a capture, and the read then waits for the end of the stop. The bench
 counts the core cycles with the gate closed during the captures and prints them.
 
-``tests/latency/capture_latency.sh`` runs the bench with the simulator command, and
-``make latency-check`` calls it. Each capture prints its phase, its latency and the delay of
-``filled`` after the strobe. The run prints the latest ``filled`` and the earliest read for
-information, and the line ``latency worst X ns, limit 87.24 ns``. The check fails, with a
-line that starts with ``FAIL``,
-when
+``tests/latency/capture_latency.sh`` runs the bench with the simulator command at the period of
+the first clock in ``design.json``, and ``make latency-check`` calls it. Each capture prints its
+phase, its latency and the delay of ``filled`` after the strobe. The run prints the latest
+``filled`` and the earliest read for information, and the line ``latency worst X ns, limit
+76.30 ns``. The check fails, with a line that starts with ``FAIL``, when
 
+* the bench gets no core period,
 * the worst latency is over the limit,
 * a capture is not read within 256 core cycles of its strobe,
 * a strobe misses its planned phase by more than 1 ps,
@@ -686,27 +977,34 @@ when
 =================  ==========================================================
 Plusarg            Effect
 =================  ==========================================================
-``+limit_ns=R``    limit in ns instead of 87.24
+``+period_ns=T``   core period, which the script takes from ``design.json``
+``+limit_ns=R``    limit in ns instead of one sample cycle plus 7 core cycles
 ``+captures=N``    number of captures, 9 by default and at most 63
 =================  ==========================================================
 
-The script passes the plusargs in ``LATENCY_PLUSARGS``. ``tests/latency_test.sh`` runs the check
-as it stands, with a limit of 40 ns and with no capture, and expects the two failures.
+The script passes further plusargs in ``LATENCY_PLUSARGS``. ``tests/latency_test.sh``, part of
+``make check-tests``, runs the check as it stands, with a limit of 40 ns and two captures, and
+with no capture, and expects the two failures. Its case with 40 ns still expects the line of
+release 3.0 at 7.8125 ns, capture 1 at 62.45 ns. At 6.25 ns capture 1 takes 56.20 ns, so that
+case fails on the RTL of release 4.0, and ``make check-tests`` with it.
 
-=================================  ===========  ============  ======================
-RTL                                Worst        Earliest      ``filled`` after the
-                                   latency      read          strobe
-=================================  ===========  ============  ======================
-``filled`` one sample cycle late   94.68 ns     87.84 ns      32.55 ns, FAIL
-``filled`` on the write edge       62.45 ns     55.61 ns      0 ns, PASS
-=================================  ===========  ============  ======================
+=================================  ==========  ===========  ============  ======================
+RTL                                Period      Worst        Earliest      ``filled`` after the
+                                               latency      read          strobe
+=================================  ==========  ===========  ============  ======================
+``filled`` one sample cycle late   7.8125 ns   94.68 ns     87.84 ns      32.55 ns, FAIL
+``filled`` on the write edge       7.8125 ns   62.45 ns     55.61 ns      0 ns, PASS
+release 4.0                        6.25 ns     56.20 ns     50.73 ns      0 ns, PASS
+=================================  ==========  ===========  ============  ======================
 
-Both rows come from the check as it stands, nine captures with the default seed, run on the
-RTL of commit 67db434 and of commit 58df345, which moved ``filled`` to the write edge. The
-write of the last sample and the rise of ``filled`` then share an edge. The core reads the last
-sample only after the ``filled`` synchronizer, the buffer table and the search start, and the
-earliest first read of a capture came 55.61 ns after its strobe. Software reads a buffer only
-after its grant has fallen.
+Every row comes from nine captures with the default seed. The first two ran on the RTL of
+commit 67db434 and of commit 58df345, which moved ``filled`` to the write edge, against a limit
+of 87.24 ns. The write of the last sample and the rise of ``filled`` then share an edge. The core
+reads the last sample only after the ``filled`` synchronizer, the buffer table and the search
+start. Software reads a buffer only after its grant has fallen.
+
+Both window starts of the bench are even, so every first read of release 4.0 came from an even
+macro (``cap_mem0`` or ``cap_mem2``), and the check times no first read from an odd macro.
 
 Mutant proofs
 -------------
@@ -714,8 +1012,11 @@ Mutant proofs
 A mutant that no port can show is proved equal to the RTL instead of being tested.
 ``make mutant-proofs`` runs ``tests/mutants/prove.sh``, which writes the mutated copy of the
 unit with ``tests/mutants/mutate.py`` and runs SymbiYosys on it, with ABC's PDR for the proofs
-and a bounded check with Yices for the bad inputs. Each proof must pass and each bad input
-must fail, or the script fails.
+and a bounded check with Yices for the bad inputs. Each proof must pass within 600 s and each bad
+input must fail, or the script fails. The proofs of the release 2.0 and 2.1 draws run on the RTL
+of release 2.1 (commit 7ddee6a), whose lines they name. Those of the release 3.0 draw run on the
+head's RTL and name the lines of release 4.0's reader and search control. They read
+``sram_1p_512x64`` as a black box, so the script takes the wrapper's assertion out of their copy.
 
 .. list-table::
    :header-rows: 1
@@ -746,13 +1047,13 @@ must fail, or the script fails.
      - ``lane_ungated``, ``start`` taken from ``smp_first`` alone: 35 nets unproved
    * - ``search_first.sv`` (Yosys equivalence)
      - ``search_control`` reads ``smp_first`` only in its run step: it equals a copy fed
-       ``smp_first`` masked by that step, 1,053 nets compared
+       ``smp_first`` masked by that step, 1,208 nets compared
      - ``search_ungated``, the pass load without the run step: 1 net unproved
 
 ``make mutant-proofs`` also runs ``tests/mutants/register_known.sh``, which proves mutant 3 of
-the release 2.1 draw, mutant 28 of the release 3.0 draw, (bit 0 of the register offset held at 0 in the decode of known offsets)
-equal at the ports of ``config_regs`` with Yosys's equivalence check, and the release 2.0
-decode, which ends at ID, different there.
+the release 2.1 draw, mutant 28 of the release 3.0 draw (bit 0 of the register offset held at 0
+in the decode of known offsets), equal at the ports of release 2.1's ``config_regs`` with Yosys's
+equivalence check, and the release 2.0 decode, which ends at ID, different there.
 
 Mutant 95 differs at the reader's ``smp_first`` only while the core reset is asserted and up to
 the first clock edge after it, when ``smp_valid`` is low and ``search_control`` is in its idle
@@ -776,6 +1077,30 @@ are reset by the block reset, so the two proofs together show that mutant 111 ch
 at the ports of the block.
 
 On the RTL of release 2.0 all four tasks ended as expected, each within 2 s.
+
+The run on the RTL of release 4.0 ended as follows. The proof of ``smp_first_reset`` did not end
+within the 600 s, with ABC's PDR still at frame 122, so the script and ``make mutant-proofs``
+fail, and ``make ci`` with them. That proof stays undecided for release 4.0's reader.
+
+==============================  ===========================================================
+Task                            Result
+==============================  ===========================================================
+``table_wdata`` proof and       PASS, and FAIL at step 7, each within 1 s
+``free_wdata``
+``bridge_fields`` proof and     PASS, and FAIL at step 5, each within 1 s
+``loaded``
+``smp_first_reset`` proof       not ended within 600 s
+``smp_first_reset`` unloaded    FAIL at step 1
+``lane_first``                  equal, 3,718 nets compared
+``lane_ungated``                different, 35 of 3,718 nets unproved
+``search_first``                equal, 1,208 nets compared
+``search_ungated``              different, 1 of 1,208 nets unproved
+``register_known.sh``           mutant equal, release 2.0 decode different
+==============================  ===========================================================
+
+The proofs on release 2.1's RTL show that mutant 111 and mutant 3 of that draw change nothing at
+the ports of release 2.1. The search control and configuration registers of release 4.0 differ
+from release 2.1's, so these proofs do not carry over to them.
 
 Lane clock gate
 ---------------
@@ -907,6 +1232,9 @@ induction fails at the ports.
 Release 3.0
 -----------
 
+This section records how release 3.0 was verified, at 7.8125 ns. One of its checks, ``make
+equiv-units``, has left the project since (section Release 4.0).
+
 Release 3.0 keeps the bench of release 2.1, which is locked with its test cases and a pending
 list of one row ``*``. It judges the function of the gated RTL and of both netlists, and its
 ``workload`` run gives the activity of the power check. Every run passed on the RTL in
@@ -939,3 +1267,145 @@ bench's count of gated edges while idle catches it for the lanes. For a bank gat
 equiv-units`` catches one wherever the extra edges load a value that release 2.1's unit does not,
 as it did for the drop gate of ``scheduler`` opened also by ``pop``; one whose extra edges load
 only the value held is caught by no check.
+
+Bank clock gates
+~~~~~~~~~~~~~~~~
+
+The bank gates of release 3.0 (units manual, section Bank clock gates) change no function and no
+port of the block. The checks below show it.
+
+=============================  ===============================================================
+Check                          Claim
+=============================  ===============================================================
+``make equiv-units``           Each of ``peak_merge``, ``search_control``, ``report_out``,
+                               ``scheduler`` and ``config_regs``, synthesized
+                               alone with ``scan_en`` held at 0, equals the same unit of the
+                               release 2.1 RTL, where its gates are enables. The top only
+                               passes ``scan_en`` on to these units.
+``make equiv``                 The synthesized netlist equals the RTL, gates in both.
+``make clock-gate-check``      Every ``sg13g2_slgcp_1`` but the root gate has its ``SCE`` on
+                               ``scan_en``, the root gate on ``test_mode``, and no
+                               ``sg13g2_lgcp_1`` is present.
+``make unit``, ``bench-sim``   The unit benches and every run of the bench pass on the RTL.
+``make bench-sim``             Every run of the bench passes on the synthesized netlist with
+with ``BENCH_NETLIST``         the kit's cell models, the gates' latches included.
+``make mutant-proofs``         The proofs of the earlier draws' mutants run on the release 2.1
+                               RTL, which the gated units equaled, and those of the release 3.0
+                               draw on the RTL of release 3.0.
+=============================  ===============================================================
+
+The unit benches of ``config_regs``, ``report_out`` and ``scheduler`` start ``block_rst_n`` with
+a falling edge. A register behind a closed gate sees its asynchronous reset only at that edge,
+and a reset given as the initial value of a declaration has none.
+
+These faults were each seen failing once, on local copies that were not committed:
+
+================================================  ==========================================
+Fault                                             Result
+================================================  ==========================================
+``SCE`` of every bank gate on ``test_mode`` in    ``idle_reset`` on the netlist fails with
+the synthesized netlist                           "tune_req stays low for 64 scan_clk cycles
+                                                  with test_mode high", then the watchdog
+the same netlist, checked                         ``make clock-gate-check`` fails at the
+                                                  first gate on ``test_mode``
+the drop gate of ``scheduler`` opened also by     ``make equiv-units``: ``scheduler``
+``pop``                                           NOT-EQUIVALENT (exit 1)
+the drop gate's enable taken from the tune gate   ``make equiv``: NOT-EQUIVALENT (exit 1)
+in the netlist
+================================================  ==========================================
+
+With ``SCE`` tied low the bench's ``idle_reset`` run passes on the netlist, because the bench does
+not shift. Only the scan shift check on the layout's chains shows that fault.
+
+Release 2.1
+-----------
+
+Release 2.1 adds STATUS.WITHDRAWN, CTRL.CLEAR_WITHDRAWN and REVISION (interface manual, section
+Registers). Its RTL, bench, model and unit benches are patches in ``eco/`` that ``make
+eco-source`` applies to a copy in ``build/eco/src``. The patched bench keeps every run and check
+of the head and adds these:
+
+==================  ==========================================================================
+Run                 Added check
+==================  ==========================================================================
+``stop_restart``,   At every repeated tune STATUS is read and WITHDRAWN must be 1, unless the
+``core_reset``,     last clearing write ended after the earliest time at which the discard can
+``smp_reset``,      have happened. CTRL is then written back as read, with bit 8 set, which
+``reset_min``       clears the flag. Each run prints how many repeated tunes it checked, and
+                    fails when it checked none.
+every run           WITHDRAWN reads 0 at the end, after the last clear or where no tune was
+                    repeated; ``core_reset`` also reads 0 right after its first dropped search.
+``ahb_errors``      REVISION reads 0x0000_0201 with OKAY, a write to it ends in ERROR and
+                    changes nothing. With a search granted the core is stopped: REVISION and ID
+                    end in ERROR. The restart discards the capture and WITHDRAWN reads 1. A
+                    read-modify-write of CTRL that clears ENABLE keeps it, a write of bit 8
+                    clears it.
+==================  ==========================================================================
+
+The top level cannot place a discard and a clearing write in one core cycle, so the patched unit
+bench of ``config_regs`` does: of ten discards, three come before, one in and six after the cycle
+of a clearing write, and the flag must stay set for the one in that cycle. The same bench reads
+REVISION, writes it, takes 0x20 as the first unmapped offset, keeps the flag through CTRL writes
+with bit 8 at 0, refused and unaligned writes and a clearing write while stopping, and clears it
+by bit 8 and by the block reset. The patched unit bench of ``scheduler`` checks that every
+discard lasts one cycle, comes only with a buffer granted, and that the discards equal the
+repeated tunes. The patched model holds the same rules, with 19 tests of its own.
+
+``make eco-bench-release`` runs the patched bench on the release 2.0 RTL, in the simulator and in
+the sign-off's bench check of the ECO configuration with the release 2.0 design file. It passes
+only when exactly the runs that meet the change fail, each first on a message of the change,
+and the others pass (``tests/eco/release_bench.sh``, seen failing on the patched RTL's passing
+logs and on a wrong run count).
+
+==================================  ===================================  ==================
+Runs                                Release 2.0 RTL                      Patched RTL
+==================================  ===================================  ==================
+simulator, 12 runs                  6 fail on the change, 6 pass         12 of 12 pass
+Verilator, sign-off bench check     FAIL, 12 of 18 items                 PASS, 18 of 18
+patched unit benches                ``tb_config_regs`` fails             4 of 4 pass
+==================================  ===================================  ==================
+
+The first failing lines on the release 2.0 RTL in Verilator::
+
+    fail run/test=stop_restart: BENCH FAIL at 117055.300 ns: STATUS.WITHDRAWN reads 0 at repeated tune 1 of beam 8, after the discard of its capture
+    fail run/test=ahb_errors: BENCH FAIL at 581595.300 ns: REVISION read ends in ERROR with 00000000, expected OKAY with 00000201
+
+Faults planted by hand in the patched RTL and run in the simulator:
+
+====================================  ================================================
+Fault                                 Caught by
+====================================  ================================================
+discard of buffer 0 only              ``stop_restart``, ``smp_reset``, ``core_reset``,
+                                      ``reset_min``
+no flag after a core stop             ``stop_restart``, ``reset_min``, ``ahb_errors``
+no flag from the watchdog             ``stop_restart``, ``smp_reset``, ``core_reset``,
+                                      ``reset_min``
+every CTRL write clears               ``ahb_errors``
+a dropped search sets it              ``core_reset``, ``reset_min``
+the flag in bit 15                    the five runs above
+the clear wins in the same cycle      the ``config_regs`` unit bench only
+====================================  ================================================
+
+The monitor's accesses move the timing of the stop and reset runs slightly against the head's,
+so the number of repeated tunes that a run sees can differ between bench versions (``reset_min``
+saw 11 in an earlier version, 8 now).
+
+The sign-off of the ECO configuration draws its mutants from the patched RTL. Its new survivor,
+mutant 3, holds bit 0 of the register offset at 0 in the decode of known offsets, which leaves
+every offset from 0 to 7 known and every other unknown. ``make eco-mutant-proofs`` proves it
+equal to the patched RTL at the ports of ``config_regs`` with Yosys's equivalence passes, and the
+release 2.0 decode different there (``tests/mutants/eco_register_known.sh``).
+
+The change itself is proved against the synthesized patched RTL twice: by the ECO stage, which
+compares every register input and output under random patterns and proves the next state of
+every register of ``config_regs`` and ``scheduler`` with Z3, and by the equivalence check of the
+routed ECO netlist with the patched RTL (``make eco-equiv``). The stage's checks are seen
+failing on three spoilt changes and on the layout without the patch (``make eco-check-tests``).
+
+The spare flip-flop that holds WITHDRAWN is in no scan chain. Scan can therefore neither load
+nor observe it: a stuck-at fault on its ``D``, ``Q`` or clock, and the faults of the gates that
+reach only its ``D`` (the clearing and holding logic and the discard), are not covered by the
+chains. Its ``Q`` reaches STATUS bit 14 through two gates into a scan register, and it reads 0
+after the block reset, so a ``Q`` stuck at 1 can be seen in a capture of that register but a
+``Q`` stuck at 0 cannot. The other gates of the change
+feed scan registers and are covered as any logic is.
