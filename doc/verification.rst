@@ -362,9 +362,9 @@ low, so that the muxes switch without a pulse. ``tune_req`` must still be low. W
 simulator. ``test_mode`` then falls, the clocks restart, the stop ends, and both searches must
 report.
 
-The sign-off's netlist runs have not yet run the phase. Under the simulator, ``idle_reset``
-passed with it on the synthesized netlist of the frozen RTL, from an unknown start and from two
-random starts.
+Under the simulator, ``idle_reset`` passed with the phase on the synthesized netlist of the
+RTL frozen before release 1.0, from an unknown start and from two random starts. The
+sign-off's netlist runs of release 3.0 included the phase (section Release 3.0).
 
 Edge loss
 ~~~~~~~~~
@@ -1078,9 +1078,10 @@ at the ports of the block.
 
 On the RTL of release 2.0 all four tasks ended as expected, each within 2 s.
 
-The run on the RTL of release 4.0 ended as follows. The proof of ``smp_first_reset`` did not end
-within the 600 s, with ABC's PDR still at frame 122, so the script and ``make mutant-proofs``
-fail, and ``make ci`` with them. That proof stays undecided for release 4.0's reader.
+The run on the RTL of release 4.0, on a machine shared with other runs, ended as follows. The
+proof of ``smp_first_reset`` did not end within the 600 s, with ABC's PDR still at frame 122,
+so the script and ``make mutant-proofs`` fail, and ``make ci`` with them. That proof stays
+undecided for release 4.0's reader.
 
 ==============================  ===========================================================
 Task                            Result
@@ -1095,7 +1096,8 @@ Task                            Result
 ``lane_ungated``                different, 35 of 3,718 nets unproved
 ``search_first``                equal, 1,208 nets compared
 ``search_ungated``              different, 1 of 1,208 nets unproved
-``register_known.sh``           mutant equal, release 2.0 decode different
+``register_known.sh``, run on   mutant equal, release 2.0 decode different
+its own after the failure
 ==============================  ===========================================================
 
 The proofs on release 2.1's RTL show that mutant 111 and mutant 3 of that draw change nothing at
