@@ -425,9 +425,9 @@ other clocks, and the crossing bounds. The cases below did not.
    * - G1
      - The bench's synchronizers never resolve late, so at 6.25 ns a single lost ``smp_clk``
        edge reaches the watchdog 10 or 11 core cycles after the previous change, and
-       ``stop_restart`` passes with every limit up to 9. A limit chosen as one higher than the
-       bench can tell therefore fails for no valid limit, and the edge-loss script still ran at
-       7.8125 ns. A limit of 8 misses single lost edges below 153.6 MHz, which a fallback period
+       ``stop_restart`` passes with every limit up to 9. An edge-loss check on a copy with the
+       limit one higher than the design's would then keep no capture for any valid limit, and
+       the edge-loss script still ran at 7.8125 ns. A limit of 8 misses single lost edges below 153.6 MHz, which a fallback period
        of 6.6 ns (ratio 4.93) would reach.
      - major
      - The limit is 7, valid for ratios of sample to core period from 4.5 to 6.0 (138.2 to
