@@ -402,8 +402,8 @@ Release 4.0 plan review
 The plan of release 4.0 puts the release 3.0 design on a 160 MHz core clock. It sets a timing
 budget first, reads the 512-word SRAMs in two cycles with each capture buffer interleaved over
 its two macros, adds pipeline stages by hand, and derives the watchdog limit and the outline
-(at 62%) again. It was reviewed once, independently of its writing, against the
-requirements, the plan, the released project and the kit's SRAM Liberty.
+(at 62%) again. It was reviewed once, independently of its writing, against the requirements,
+the plan, the released project and the kit's SRAM Liberty.
 
 These cases held: the 6.25 ns period with its search time of 13.75 us and capture latency limit
 of 76.30 ns, that no 512-word macro reads in one cycle, a capture latency of about 56 ns with
@@ -427,8 +427,8 @@ other clocks, and the crossing bounds. The cases below did not.
        edge reaches the watchdog 10 or 11 core cycles after the previous change, and
        ``stop_restart`` passes with every limit up to 9. An edge-loss check on a copy with the
        limit one higher than the design's would then keep no capture for any valid limit, and
-       the edge-loss script still ran at 7.8125 ns. A limit of 8 misses single lost edges below 153.6 MHz, which a fallback period
-       of 6.6 ns (ratio 4.93) would reach.
+       the edge-loss script still ran at 7.8125 ns. A limit of 8 misses single lost edges below
+       153.6 MHz, which a fallback period of 6.6 ns (ratio 4.93) would reach.
      - major
      - The limit is 7, valid for ratios of sample to core period from 4.5 to 6.0 (138.2 to
        184.3 MHz). Release 4.0 is not for 128 MHz. A unit bench with a synchronizer that
