@@ -924,8 +924,8 @@ These gaps of the release 4.0 checks are known:
 * ``make capture-match`` gives no core or sample reset after the first.
 * ``make peak-proof`` leaves software accesses out, which only the side-by-side bench covers.
 * ``make peak-proof`` and ``make history-proof`` are not part of ``make ci``.
-* The proof of ``smp_first_reset`` on release 4.0's reader did not end within the time-out of
-  ``make mutant-proofs``, which fails on it (section Mutant proofs).
+* The proof of ``smp_first_reset`` on release 4.0's reader takes about 25 minutes, more than the
+  600 s that ``make mutant-proofs`` allows, so the target fails (section Mutant proofs).
 * ``tests/latency_test.sh`` still expects release 3.0's latency in its case with 40 ns, and fails
   (section Capture latency check).
 * The locked bench cannot tell a watchdog limit of seven from eight or nine (section Edge loss).
@@ -1080,8 +1080,9 @@ On the RTL of release 2.0 all four tasks ended as expected, each within 2 s.
 
 The run on the RTL of release 4.0, on a machine shared with other runs, ended as follows. The
 proof of ``smp_first_reset`` did not end within the 600 s, with ABC's PDR still at frame 122,
-so the script and ``make mutant-proofs`` fail, and ``make ci`` with them. That proof stays
-undecided for release 4.0's reader.
+so the script and ``make mutant-proofs`` fail, and ``make ci`` with them. The same task, run on
+its own with SymbiYosys and a time-out of 2,400 s, passed after 1,514 s. Mutant 95 is
+therefore proved for the reader of release 4.0, but not within the script's limit.
 
 ==============================  ===========================================================
 Task                            Result
@@ -1090,7 +1091,7 @@ Task                            Result
 ``free_wdata``
 ``bridge_fields`` proof and     PASS, and FAIL at step 5, each within 1 s
 ``loaded``
-``smp_first_reset`` proof       not ended within 600 s
+``smp_first_reset`` proof       not ended within 600 s; PASS in 1,514 s on its own
 ``smp_first_reset`` unloaded    FAIL at step 1
 ``lane_first``                  equal, 3,718 nets compared
 ``lane_ungated``                different, 35 of 3,718 nets unproved
