@@ -1091,7 +1091,7 @@ Task                            Result
 ``free_wdata``
 ``bridge_fields`` proof and     PASS, and FAIL at step 5, each within 1 s
 ``loaded``
-``smp_first_reset`` proof       not ended within 600 s; PASS in 1,514 s on its own
+``smp_first_reset`` proof       not ended within 600 s, PASS in 1,514 s run alone
 ``smp_first_reset`` unloaded    FAIL at step 1
 ``lane_first``                  equal, 3,718 nets compared
 ``lane_ungated``                different, 35 of 3,718 nets unproved
