@@ -27,8 +27,10 @@ die                                    3,104 x 1,945 um                   3,126 
 The watchdog of the sample clock now counts seven quiet core cycles instead of six, which holds
 for a ratio of sample to core period from 4.5 to 6.0 (reset and clock-stop specification,
 section Watchdog limit). Release 4.0 is therefore not for 128 MHz: there a single lost ``smp_clk``
-edge can go unseen. A chip that must fall back to a lower core clock keeps it at 138.2 MHz or
-above, or uses release 3.0.
+edge can go unseen. A chip that must fall back to a lower core clock keeps it at 150 MHz or
+above, or uses release 3.0: between 138.2 and 150 MHz the watchdog still holds, but a read of a
+table with every synchronizer on its way resolving late can reach the bridge's timeout and end in
+ERROR (reset and clock-stop specification, section Counts against other clocks).
 
 Inside the block the 512-word SRAMs are read in two cycles and the capture buffers hold the even
 and the odd samples in their two macros; software addresses of the capture window are
@@ -415,7 +417,7 @@ Clocks
 ==============  =========================================================================
 Clock           What the chip provides
 ==============  =========================================================================
-``core_clk``    160 MHz (138.2 to 184.3 MHz) from the chip clock unit, stopped only after
+``core_clk``    160 MHz (150 to 184.3 MHz) from the chip clock unit, stopped only after
                 ``stop_ack``; the block's tree takes about 2.5 ns from the pin at the slow
                 corner
 ``smp_clk``     30.72 MHz from the down-converter, with the I/Q data; may stop at any time

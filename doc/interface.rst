@@ -56,8 +56,10 @@ Port               Width  Direction  Function
 
 ``core_clk`` runs at 160 MHz, at which the block closes timing at the slow corner. With
 ``smp_clk`` at 30.72 MHz the sample clock's watchdog holds for ``core_clk`` from 138.2 to
-184.3 MHz (reset and clock-stop specification, section Watchdog limit). Release 4.0 is
-therefore not for 128 MHz, the core clock of the earlier releases.
+184.3 MHz (reset and clock-stop specification, section Watchdog limit), and every AHB read of
+a table ends with OKAY from 150 MHz on, also with every synchronizer resolving late (section
+Counts against other clocks). Release 4.0 is therefore for 150 to 184.3 MHz and not for 128 MHz,
+the core clock of the earlier releases.
 
 Port timing
 ~~~~~~~~~~~

@@ -320,8 +320,8 @@ block reset after 4         ``clock_reset``   overlap of 5 cycles (31.25 ns) wit
 cycles all low                                synchronizers                               reset's 130.2 ns
 first 7 fabric cycles       ``ahb_slave``     the core leaves the block reset and the     68.75 ns
 after the fabric reset                        fabric sees it by 91.25 ns after release
-AHB timeout, ERROR in       ``ahb_slave``     ``core_ack`` of the worst read of a row     22.5 ns (93.75 ns with
-the 16th fabric cycle                         197.5 ns after its address phase, all late  synchronizers on time)
+AHB timeout, ERROR in       ``ahb_slave``     ``core_ack`` of the worst read of a row     10 ns (81.25 ns with
+the 16th fabric cycle                         210 ns after its address phase, all late    synchronizers on time)
 ``tune_freq`` one cycle     ``scheduler``     output bound of one core cycle              follows the period
 ahead of ``tune_req``
 capture's last word         ``capture``,      port B reads it at least 34 cycles          212 ns after the write
@@ -363,14 +363,15 @@ AHB timeout
     The slow case is a read of a memory window that follows an answered access at once. The
     fabric forwards it at most 4 ``T`` + 3 ``F`` after its address phase (the previous access's
     four-phase return). If the gate closed in between, the stop control needs up to 3 ``T`` to
-    see the request, and from there the core end answers after at most 15 ``T``: two to open the
+    see the request, and from there the core end answers after at most 17 ``T``: two to open the
     gate, three for the request synchronizer and the decode, six while the unit keeps its memory,
-    three for the read and one for ``core_ack``. The answer must reach the fabric's synchronizer
-    in time for the 14th cycle, that is less than 11 ``F`` after the address phase with a late
-    synchronizer. The total is 22 ``T`` + 3 ``F`` = 197.5 ns against 220 ns. This holds for core
-    periods up to 7.27 ns, which leaves 0.9 ns at the slow end of the watchdog's range (7.23 ns).
-    Each further cycle of read latency in the units takes one core period of the margin. With synchronizers on time the gate stays open, and the worst read is answered
-    after 17 ``T`` + 2 ``F`` = 146.25 ns against 240 ns.
+    five for the two-cycle read of a table and its registered answer, and one for ``core_ack``.
+    The answer must reach the fabric's synchronizer in time for the 14th cycle, that is less than
+    11 ``F`` after the address phase with a late synchronizer. The total is 24 ``T`` + 3 ``F`` =
+    210 ns against 220 ns. This holds for core periods up to 6.67 ns (150 MHz), so in the slow
+    part of the watchdog's range, 138.2 to 150 MHz, a table read with every synchronizer late can
+    end in ERROR although the core runs. With synchronizers on time the gate stays open, and the
+    worst read is answered after 19 ``T`` + 2 ``F`` = 158.75 ns against 240 ns.
 
 ``tune_freq`` setup
     ``tune_freq`` is loaded one core cycle before ``tune_req`` rises, and both outputs are
