@@ -38,6 +38,41 @@ clock_tree_synthesis {*}$cts_options
 puts "clock_tree_synthesis: [expr { [clock seconds] - $stage_start }] s"
 foreach inst [$block getInsts] { if { [string match spare_* [$inst getName]] } { $inst setDoNotTouch 1 } }
 report_cts
+
+# The kit's clock gate has one drive strength, and the tree builder places the first cell behind
+# a gate where its subtree begins, so the root gate of release 4.0's first layout drove 0.15 pF
+# of wire in 0.23 ns. A tree cell that a gate drives alone is moved next to the gate, and the
+# stronger cell drives the long wire instead.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set moved 0
+dict for {gate entry} [clock_gates $block] {
+    set output [$gate findITerm GCLK]
+    if { $output eq "NULL" || [$output getNet] eq "NULL" } {
+        continue
+    }
+    set loads [lmap iterm [[$output getNet] getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
+    if { [llength $loads] != 1 } {
+        continue
+    }
+    set cell [[lindex $loads 0] getInst]
+    if { ![regexp {^sg13g2_(buf|inv)_} [[$cell getMaster] getName]] } {
+        continue
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    lassign [$cell getLocation] cell_x cell_y
+    set distance [expr { (abs($gate_x - $cell_x) + abs($gate_y - $cell_y)) / double($dbu) }]
+    if { $distance <= $gate_drive_reach } {
+        continue
+    }
+    $cell setLocation [expr { $gate_x + [[$gate getMaster] getWidth] }] $gate_y
+    $cell setPlacementStatus PLACED
+    puts [format "%s moved %.0f um to %s" [$cell getName] $distance [$gate getName]]
+    incr moved
+}
+puts "tree cells moved to their gates: $moved"
+if { $moved > 0 } {
+    detailed_placement
+}
 estimate_parasitics -placement
 
 proc refresh_parasitics {} {
