@@ -146,6 +146,9 @@ bench-sim:
 GATE_ACTIVITY_DIR := $(BUILD)/gate-activity
 ROOT_GATE := $(firstword $(subst =, ,$(KEPT_GATES)))
 
+# the core clock period of design.json, at which the bench runs
+CORE_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
 gate-activity: $(SYNTH_NETLIST) flow/gate_activity.py
 	mkdir -p $(GATE_ACTIVITY_DIR)
 	$(PYTHON) flow/gate_activity.py probe --netlist $(SYNTH_NETLIST) --gates $(SYNTH_DIR)/clock_gates.txt \
@@ -153,7 +156,7 @@ gate-activity: $(SYNTH_NETLIST) flow/gate_activity.py
 	{ tests/kit_models.sh; echo $(SYNTH_NETLIST); \
 	    $(PYTHON) -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))'; \
 	    echo $(BENCH_SRAM_RULES); echo $(GATE_ACTIVITY_DIR)/probe.sv; } > $(GATE_ACTIVITY_DIR)/files.f
-	$(call simulate,$(GATE_ACTIVITY_DIR)/files.f,ortler_nbm_tb) +test=workload +period_ns=7.8125 \
+	$(call simulate,$(GATE_ACTIVITY_DIR)/files.f,ortler_nbm_tb) +test=workload +period_ns=$(CORE_PERIOD) \
 	    > $(GATE_ACTIVITY_DIR)/workload.log 2>&1
 	grep -q "^BENCH PASS" $(GATE_ACTIVITY_DIR)/workload.log
 	$(PYTHON) flow/gate_activity.py estimate --gates $(SYNTH_DIR)/clock_gates.txt --log $(GATE_ACTIVITY_DIR)/workload.log \
