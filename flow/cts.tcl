@@ -70,7 +70,74 @@ dict for {gate entry} [clock_gates $block] {
     incr moved
 }
 puts "tree cells moved to their gates: $moved"
-if { $moved > 0 } {
+
+# A leaf net whose sinks lie far apart is split: the sinks nearer to the farthest sink than to the
+# leaf cell get a copy of the leaf cell beside them, fed from the same net, so that they stay on
+# the same level of the tree. The spare flip-flops in the lane regions are the only sinks
+# of the root gate's tree there, and the tree builder once joined a cluster of them to registers
+# 390 um away, with 184 ps of slew at the typical corner against 150 ps.
+set split_leaves 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] } {
+        continue
+    }
+    set leaf [$driver getInst]
+    set feed [[$leaf findITerm A] getNet]
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set loads {}
+    set farthest 0.0
+    foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+            continue
+        }
+        if { [[$iterm getInst] getMaster] ne "NULL" && [string match clkbuf_* [[$iterm getInst] getName]] } {
+            set loads {}
+            break
+        }
+        lassign [[$iterm getInst] getLocation] x y
+        set distance [expr { (abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu) }]
+        lappend loads [list $iterm $distance $x $y]
+        set farthest [expr { max($farthest, $distance) }]
+    }
+    if { [llength $loads] < 2 || $farthest <= $leaf_reach } {
+        continue
+    }
+    set far_load [lindex [lsort -real -index 1 $loads] end]
+    set far_x [lindex $far_load 2]
+    set far_y [lindex $far_load 3]
+    set far {}
+    foreach load $loads {
+        lassign $load iterm distance x y
+        if { abs($x - $far_x) + abs($y - $far_y) < $distance * $dbu } {
+            lappend far $load
+        }
+    }
+    set copy [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_far]
+    set far_net [odb::dbNet_create $block [$net getName]_far]
+    $far_net setSigType CLOCK
+    [$copy findITerm A] connect $feed
+    [lindex [lmap iterm [$copy getITerms] { expr { [$iterm isOutputSignal] ? $iterm : [continue] } }] 0] connect $far_net
+    set sum_x 0
+    set sum_y 0
+    foreach load $far {
+        lassign $load iterm distance x y
+        set kept [[$iterm getInst] isDoNotTouch]
+        [$iterm getInst] setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $far_net
+        [$iterm getInst] setDoNotTouch $kept
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $copy setLocation [expr { $sum_x / [llength $far] }] [expr { $sum_y / [llength $far] }]
+    $copy setPlacementStatus PLACED
+    puts [format "leaf %s split: %d of %d sinks up to %.0f um away to %s" [$net getName] [llength $far] \
+        [llength $loads] $farthest [$copy getName]]
+    incr split_leaves
+}
+puts "leaf nets split: $split_leaves"
+if { $moved > 0 || $split_leaves > 0 } {
     detailed_placement
 }
 estimate_parasitics -placement

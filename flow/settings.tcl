@@ -183,6 +183,8 @@ set insertion_limits {core_clk 3.0 * 2.7}
 set skew_limit 0.6
 # farthest that a clock gate drives the tree cell behind it, in microns
 set gate_drive_reach 40.0
+# farthest that a leaf cell of a clock tree drives a sink, in microns
+set leaf_reach 250.0
 set balance_tolerance 0.1
 set gate_tolerance 0.15
 # The read registers of a core SRAM no longer lead: behind the gates the tree is about 0.5 ns
