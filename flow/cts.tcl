@@ -280,6 +280,19 @@ foreach load $scan_loads {
     puts [format "scan clock to %s: %d buffers over %.0f um" [[$load getInst] getName] $stages $length]
 }
 puts "scan clock: [llength $repeaters] placement repeaters replaced by $chain_count buffers"
+
+# The chains start at the pin with a buffer each, which left the pin driving the core mux and
+# two buffers (46 fF), and the scan clock 0.08 ns later at the core registers than the core
+# clock. One buffer at the pin now feeds both chains, whose delay is balanced below anyway.
+set chain_heads [lmap load [$scan_net getITerms] {
+    expr { [$load isInputSignal] && [string match scan_clock_* [[$load getInst] getName]] ? $load : [continue] }
+}]
+if { [llength $chain_heads] > 1 } {
+    incr chain_count
+    insert_buffer -buffer_cell $scan_repeater_cell -load_pins [lmap load $chain_heads { sta::db_to_sta_pin $load }] \
+        -location [list $port_x $port_y] -buffer_name scan_clock_$chain_count -net_name scan_clock_net_$chain_count
+    puts "scan clock: [llength $chain_heads] chains fed by scan_clock_$chain_count at the pin"
+}
 estimate_parasitics -placement
 balance_scan_branches shift_[lindex $timing_corners 0]
 report_clock_groups [list $balance_scene shift_[lindex $timing_corners 0]]
