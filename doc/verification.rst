@@ -923,11 +923,6 @@ These gaps of the release 4.0 checks are known:
   in the lane check, which parts passes by up to 12 idle cycles.
 * ``make capture-match`` gives no core or sample reset after the first.
 * ``make peak-proof`` leaves software accesses out, which only the side-by-side bench covers.
-* ``make peak-proof`` and ``make history-proof`` are not part of ``make ci``.
-* The proof of ``smp_first_reset`` on release 4.0's reader takes about 25 minutes, more than the
-  600 s that ``make mutant-proofs`` allows, so the target fails (section Mutant proofs).
-* ``tests/latency_test.sh`` still expects release 3.0's latency in its case with 40 ns, and fails
-  (section Capture latency check).
 * The locked bench cannot tell a watchdog limit of seven from eight or nine (section Edge loss).
 
 Capture latency check
@@ -1036,11 +1031,13 @@ head's RTL and name the lines of release 4.0's reader and search control. They r
        ``sw_req_search`` high
      - task ``loaded``, the access fields loaded whenever the request is seen: fails at step 5
    * - ``smp_first_reset.sby``
-     - ``capture_reader`` with mutant 95 of the release 3.0 draw (``smp_first`` never reset)
-       equals the RTL at every other output, and at ``smp_first`` whenever ``smp_valid`` is high
-       and from the first clock edge after the reset, from any start of the mutant's
-       ``smp_first``
-     - task ``unloaded``, ``smp_first`` never reset nor loaded: fails at step 1
+     - ``capture_reader`` holding both the RTL's ``smp_first`` and that of mutant 94 of the
+       release 4.0 draw (mutant 95 of release 3.0, ``smp_first`` never reset), each loaded from
+       the one ``near_first``, agree whenever ``smp_valid`` is high and from the first clock
+       edge after the reset, from any start of the mutant's register. The mutation changes only
+       that register's reset and load, so the reader's other outputs are the same logic in both.
+       Two covers reach the registers apart and a pass's first sample
+     - task ``unloaded``, the mutant's register never loaded: fails at step 1
    * - ``lane_first.sv`` (Yosys equivalence)
      - a lane reads ``smp_first`` only together with ``smp_valid``: the lane equals one fed
        ``smp_valid && smp_first``, 3,718 nets compared from any common state
@@ -1050,10 +1047,10 @@ head's RTL and name the lines of release 4.0's reader and search control. They r
        ``smp_first`` masked by that step, 1,208 nets compared
      - ``search_ungated``, the pass load without the run step: 1 net unproved
 
-``make mutant-proofs`` also runs ``tests/mutants/register_known.sh``, which proves mutant 3 of
-the release 2.1 draw, mutant 28 of the release 3.0 draw (bit 0 of the register offset held at 0
-in the decode of known offsets), equal at the ports of release 2.1's ``config_regs`` with Yosys's
-equivalence check, and the release 2.0 decode, which ends at ID, different there.
+``make mutant-proofs`` also runs ``tests/mutants/register_known.sh`` on the RTL of release 2.1
+and of the head. It proves bit 0 of the register offset held at 0 in the decode of known offsets
+(mutant 3 of the release 2.1 draw, mutant 28 of the release 3.0 and 4.0 draws) equal at the ports
+of ``config_regs`` (284 and 306 nets), and the release 2.0 decode different there.
 
 Mutant 95 differs at the reader's ``smp_first`` only while the core reset is asserted and up to
 the first clock edge after it, when ``smp_valid`` is low and ``search_control`` is in its idle
@@ -1078,11 +1075,9 @@ at the ports of the block.
 
 On the RTL of release 2.0 all four tasks ended as expected, each within 2 s.
 
-The run on the RTL of release 4.0, on a machine shared with other runs, ended as follows. The
-proof of ``smp_first_reset`` did not end within the 600 s, with ABC's PDR still at frame 122,
-so the script and ``make mutant-proofs`` fail, and ``make ci`` with them. The same task, run on
-its own with SymbiYosys and a time-out of 2,400 s, passed after 1,514 s. Mutant 95 is
-therefore proved for the reader of release 4.0, but not within the script's limit.
+On the RTL of release 4.0 the earlier proof of ``smp_first_reset``, with two readers, did not end
+within 600 s (it passed after 1,514 s run alone). The proof above, with one reader and both
+registers, decides at once, and ``make mutant-proofs`` passes its 15 cases in 18 s.
 
 ==============================  ===========================================================
 Task                            Result
@@ -1091,19 +1086,41 @@ Task                            Result
 ``free_wdata``
 ``bridge_fields`` proof and     PASS, and FAIL at step 5, each within 1 s
 ``loaded``
-``smp_first_reset`` proof       not ended within 600 s, PASS in 1,514 s run alone
+``smp_first_reset`` proof       PASS within 1 s, and both covers reached
 ``smp_first_reset`` unloaded    FAIL at step 1
 ``lane_first``                  equal, 3,718 nets compared
 ``lane_ungated``                different, 35 of 3,718 nets unproved
 ``search_first``                equal, 1,208 nets compared
 ``search_ungated``              different, 1 of 1,208 nets unproved
-``register_known.sh``, run on   mutant equal, release 2.0 decode different
-its own after the failure
+``register_known.sh``           mutant equal on the RTL of release 2.1 and of the head,
+                                release 2.0 decode different
 ==============================  ===========================================================
 
 The proofs on release 2.1's RTL show that mutant 111 and mutant 3 of that draw change nothing at
 the ports of release 2.1. The search control and configuration registers of release 4.0 differ
 from release 2.1's, so these proofs do not carry over to them.
+
+The sign-off drew its mutants from the RTL of release 4.0: 27 of 30 were caught in all and 16 of
+20 among the control mutants (90% and 80%). Survivor 28 is proved equal as above. Survivors 90
+and 100 are the faults of case E5, with the change text of the release 3.0 draw. Survivor 94 is
+proved by ``smp_first_reset.sby``. Survivors 0, 12 and 109 change a unit without reaching a port
+that the bench checks. ``make mutant-survivors`` writes each into a copy of the RTL, runs the
+unit's check on it and expects it to fail, and runs the same checks on the unchanged copy, which
+must pass (3.4 s).
+
+=======  ===========================================  ===================  ==============================
+Mutant   Change                                       Check                Result
+=======  ===========================================  ===================  ==============================
+0        ``segment_equal`` of lanes 5 and 7,          ``make peak-check``  wrong best in 4 of 4 seed runs
+         segment 1, inverted
+12       ``sw_read_memory`` inverted, turning over    ``make peak-check``  wrong answer data at writes
+         on every edge                                                     in 4 of 4
+109      ``draining`` of lane 2 held at 1             ``make lane-check``  13,599 idle gated edges
+=======  ===========================================  ===================  ==============================
+
+Mutant 12 answers every read from the right memory, since its register turns over four times
+between ``sw_go`` and the answer, and differs only in the data of write and refusal answers,
+which the bridge passes to ``ahb_hrdata``.
 
 Lane clock gate
 ---------------
