@@ -1,18 +1,19 @@
 name,figure,value
-ortler_nbm,bench_search_cycles,2159
-ortler_nbm,cell_area_um2,2.23487e+06
-ortler_nbm,core_area_um2,5.8254e+06
-ortler_nbm,die_area_um2,6.03728e+06
-ortler_nbm,excepted_endpoints,504
-ortler_nbm,exceptions,15
-ortler_nbm,hold_slack_ns,0.058665
-ortler_nbm,max_delays_ns,7.8125
-ortler_nbm,period_ns,7.8125
-ortler_nbm,power_mw,76.7668
-ortler_nbm,setup_slack_ns,0.265223
-ortler_nbm,synth_cells,115475
-ortler_nbm,timed_endpoints,68611
-ortler_nbm,wire_length_um,8.06979e+06
+ortler_nbm,bench_search_cycles,2162
+ortler_nbm,cell_area_um2,2.27328e+06
+ortler_nbm,core_area_um2,5.8898e+06
+ortler_nbm,die_area_um2,6.1082e+06
+ortler_nbm,excepted_endpoints,1081
+ortler_nbm,exceptions,21
+ortler_nbm,hold_slack_ns,0.094741
+ortler_nbm,max_delays_ns,6.25
+ortler_nbm,multicycles,3
+ortler_nbm,period_ns,6.25
+ortler_nbm,power_mw,87.6559
+ortler_nbm,setup_slack_ns,0.090655
+ortler_nbm,synth_cells,119343
+ortler_nbm,timed_endpoints,69060
+ortler_nbm,wire_length_um,8.03964e+06
 ortler_nbm-eco,bench_search_cycles,2159
 ortler_nbm-eco,cell_area_um2,2.23944e+06
 ortler_nbm-eco,core_area_um2,5.8254e+06

@@ -93,6 +93,7 @@ sources.VDD = [
     ["TopMetal1", 525.160, 1575.000],
     ["TopMetal1", 525.160, 1725.000],
     ["TopMetal1", 525.160, 1875.000],
+    ["TopMetal1", 551.120, 1875.000],
     ["TopMetal1", 600.760, 75.000],
     ["TopMetal1", 600.760, 225.000],
     ["TopMetal1", 600.760, 375.000],
@@ -240,8 +241,6 @@ sources.VDD = [
     ["TopMetal1", 1356.760, 1575.000],
     ["TopMetal1", 1356.760, 1725.000],
     ["TopMetal1", 1356.760, 1875.000],
-    ["TopMetal1", 1385.600, 1725.000],
-    ["TopMetal1", 1385.600, 1875.000],
     ["TopMetal1", 1432.360, 75.000],
     ["TopMetal1", 1432.360, 225.000],
     ["TopMetal1", 1432.360, 375.000],
@@ -528,6 +527,19 @@ sources.VDD = [
     ["TopMetal1", 3019.960, 1575.000],
     ["TopMetal1", 3019.960, 1725.000],
     ["TopMetal1", 3019.960, 1875.000],
+    ["TopMetal1", 3095.560, 75.000],
+    ["TopMetal1", 3095.560, 225.000],
+    ["TopMetal1", 3095.560, 375.000],
+    ["TopMetal1", 3095.560, 525.000],
+    ["TopMetal1", 3095.560, 675.000],
+    ["TopMetal1", 3095.560, 825.000],
+    ["TopMetal1", 3095.560, 975.000],
+    ["TopMetal1", 3095.560, 1125.000],
+    ["TopMetal1", 3095.560, 1275.000],
+    ["TopMetal1", 3095.560, 1425.000],
+    ["TopMetal1", 3095.560, 1575.000],
+    ["TopMetal1", 3095.560, 1725.000],
+    ["TopMetal1", 3095.560, 1875.000],
 ]
 sources.VSS = [
     ["TopMetal1", 33.760, 75.000],
@@ -621,7 +633,6 @@ sources.VSS = [
     ["TopMetal1", 487.360, 1575.000],
     ["TopMetal1", 487.360, 1725.000],
     ["TopMetal1", 487.360, 1875.000],
-    ["TopMetal1", 514.640, 1875.000],
     ["TopMetal1", 562.960, 75.000],
     ["TopMetal1", 562.960, 225.000],
     ["TopMetal1", 562.960, 375.000],
@@ -782,6 +793,8 @@ sources.VSS = [
     ["TopMetal1", 1394.560, 1575.000],
     ["TopMetal1", 1394.560, 1725.000],
     ["TopMetal1", 1394.560, 1875.000],
+    ["TopMetal1", 1415.240, 1725.000],
+    ["TopMetal1", 1415.240, 1875.000],
     ["TopMetal1", 1470.160, 75.000],
     ["TopMetal1", 1470.160, 225.000],
     ["TopMetal1", 1470.160, 375.000],
@@ -925,8 +938,8 @@ sources.VSS = [
     ["TopMetal1", 2226.160, 1575.000],
     ["TopMetal1", 2226.160, 1725.000],
     ["TopMetal1", 2226.160, 1875.000],
-    ["TopMetal1", 2249.720, 1725.000],
-    ["TopMetal1", 2249.720, 1875.000],
+    ["TopMetal1", 2281.640, 1725.000],
+    ["TopMetal1", 2281.640, 1875.000],
     ["TopMetal1", 2301.760, 75.000],
     ["TopMetal1", 2301.760, 225.000],
     ["TopMetal1", 2301.760, 375.000],
