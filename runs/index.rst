@@ -54,8 +54,16 @@ r25     lane gates in the channel    detail route  +0.289      0           +0.06
 r25     no SRAM lead, gates synth.   detail route  +0.171      0           +0.070       --          0      2.24
 r25     sign-off of that layout      extracted     +0.166      0           +0.070       --          0      2.24
 r25     bank gates in the RTL        detail route  +0.264      0           +0.047       --          0      2.24
-r25     release 3.0, scan pin, hist. detail route  +0.267      0           +0.062       --          0      2.23
+r25     release 3.0, scan pin, hist  detail route  +0.267      0           +0.062       --          0      2.23
 r25     sign-off of release 3.0      extracted     +0.265      0           +0.059       --          0      2.23
+r26     release 3.0 at 6.25 ns       extracted     -1.298      -394.7      +0.059       --          0      2.23
+r26     3.0 RTL, two-cycle SRAMs     detail route  +0.050      0           +0.060       --          0      2.25
+r26     integrated RTL, 3.0 outline  detail route  +0.006      0           +0.095       --          0      2.28
+r26     derived outline, SRAM pins   detail route  +0.146      0           +0.045       --          0      2.28
+r26     sign-off timing of that one  extracted     +0.146      0           +0.047       --          0      2.28
+r26     root gate buffer beside it   detail route  +0.160      0           +0.106       --          0      2.27
+r26     split leaves, scan pin buf.  detail route  +0.076      0           +0.082       --          0      2.27
+r26     sign-off of release 4.0      extracted     +0.091      0           +0.095       --          0      2.27
 ======  ===========================  ============  ==========  ==========  ===========  ==========  =====  ============
 
 The synthesis figure of r01 is the synthesis tool's own estimate of the layout. Runs r02 and r03
@@ -92,3 +100,4 @@ sign-off's 1.12 times the nominal wire capacitance; the earlier rows used the no
    r25_lane_clock_gate
    r25_bank_gates
    r25_release30_clock_gating
+   r26_release40_160mhz

@@ -1,18 +1,12 @@
 # Ortler-NBM
 
-**Release 3.0** is commit ac673cc (run r25). It draws **76.77 mW** on the sign-off's workload,
-56% below release 2.1's 174.87 mW, with the function, ports, pin order, SRAMs, outline and
-register map of release 2.1: each lane's datapath and 25 register banks outside the lanes run on
-clock gates. A clean checkout of it, with an empty `build/` and `HOME`, rebuilt
-the layout by `make signoff` in 18.4 minutes and gave **SIGNOFF PASS** (`ortler_nbm`, 30
-passed, with the power goal of at most 139.896 mW and the recorded figures), with the project's
-own checks passing and the same DEF as the development run; `make signoff-release` passed the
-release bars (SIGNOFF PASS, 13.2 minutes), and `make ci` passed in another clean clone in 15.9
-minutes. The commits after ac673cc are records and documents; `make ci` on commit ef81bf2 passed
-in a clean clone in 23.0 minutes with the same DEF.
+**Release 4.0** is commit b4b23e4 (run r26). It runs `core_clk` at **160 MHz**, 6.25 ns at the
+slow corner, 25% faster than release 3.0's 128 MHz, so that a search of 16 hypotheses takes
+at most 13.75 us instead of 17.2 us. Its function at the ports, register map, pins and their
+order, eleven SRAMs and clock gates are those of release 3.0. The development sign-off of its layout gave **SIGNOFF PASS** (`ortler_nbm`, 29 passed) with setup +0.091 ns and hold +0.095 ns at 6.25 ns and 87.66 mW on the workload (goal 139.896 mW), with the project's own checks passing (run r26). A clean checkout's runs are pending.
 
 Ortler-NBM is the neighbor-beam monitor of a mobile satellite terminal chip, built in IHP
-SG13G2 at 128 MHz (slow corner, 1.08 V, 125 C). In each receive slot that the terminal leaves
+SG13G2 at 160 MHz (slow corner, 1.08 V, 125 C). In each receive slot that the terminal leaves
 idle it captures 1,024 complex samples of a candidate beam, correlates them against the beam's
 32-symbol unique word over a timing window and up to 16 Doppler hypotheses in eight correlator
 lanes, keeps the peaks and a filtered history of 64 beams in eleven SRAMs, ranks the beam and
@@ -21,20 +15,53 @@ sends one 64-bit report a search. It has four clocks (`core_clk`, `smp_clk`, `fa
 
 ![Routed layout](doc/figures/layout.png)
 
-The picture is the routed layout of release 3.0 (commit ac673cc, run r25), drawn by `make figure`
+The picture is the routed layout of release 4.0 (commit b4b23e4, run r26), drawn by `make figure`
 together with a [larger copy](doc/figures/layout_large.png): capture buffers in the south-west,
 the peak, hypothesis and beam tables along the north edge, the history stack in the east with
 each filter's datapath in the channel under its memory, and the eight lane regions between them.
 Cells are coloured by unit, and logic that synthesis left unnamed takes the unit of its
-neighbours. The 85 spare-cell clusters are the black dots. The `core_clk` trunk runs from the
-root mux on the west edge through the root gate in the channel between the lane columns and is
-drawn down six buffer levels; the eight lane gates stand in the same channel. Supply straps and
-signal routing are left out.
+neighbours. The spare-cell clusters are the black dots. The `core_clk` trunk runs from the root
+mux on the west edge through the root gate in the channel between the lane columns and is drawn
+down six buffer levels; the eight lane gates stand in the same channel. Supply straps and signal
+routing are left out.
 
 ## Status
 
-Release 3.0 is a derivative of release 2.1 that recovers power by clock gating, laid out again on
-the release 2.0 outline (run r25):
+Release 4.0 is release 3.0 at a core clock of 6.25 ns (run r26):
+
+- Timing budget first: release 3.0's routed layout, timed at 6.25 ns on its sign-off's
+  parasitics in both modes at every corner, failed setup at the slow corner on 600 endpoints,
+  which the plan (section Timing budget at 160 MHz) groups into 14 classes with their count,
+  worst slack, depth, measure and cost (`flow/timing_budget.tcl`, `flow/timing_budget.py`).
+- The 512-word SRAMs, whose read data comes up to 6.86 ns after the clock, are read in two
+  cycles: the wrappers load their read register on the second edge and assert in every
+  simulation that the port stays idle in between, and the constraints give those paths a
+  multicycle of 2. The capture buffers hold the even and the odd samples in their two macros, so
+  the reader still hands the lanes a sample a cycle, with one idle cycle between passes of odd
+  length. The 256-word SRAMs keep one-cycle reads, with their clock pins one tree level earlier.
+- Registers by hand in the peak merge's compare chains, the history filters and rank compare,
+  the search control's read count and software answer and the configuration read path;
+  `rpt_ready` reaches only the last select of the report queue. 106 registers more in all, no
+  search cycle more but the second read cycle (2,162 against 2,161 at 6.25 ns), synthesis cell
+  area +1.4%. Each changed unit runs beside release 3.0's on random input (`make capture-match`,
+  `peak-check`, `control-check`, `history-check`), and `make peak-proof`, `control-proof` and
+  `history-proof` prove the peak merge, configuration registers, report queue and history equal
+  to release 3.0's cycle for cycle.
+- The watchdog counts seven quiet core cycles instead of six, which holds for `core_clk` from
+  138.2 to 184.3 MHz; a late-resolving unit bench shows both margins (`make watchdog-margins`),
+  and `make edge-loss-check` runs at the period of `design.json` with limit 10. With the table
+  reads two cycles longer, the AHB timeout holds from 150 MHz, so release 4.0 is for 150 to
+  184.3 MHz and not for 128 MHz.
+- The outline is derived again from the routed layout at 160 MHz: 3,126 x 1,954 um (6.108 mm2,
+  1.60:1) at 62% utilization, which leaves the fullest lane fence at 78.0%, so the utilization
+  and no longer the fullest fence sets the die.
+- The route stage finds nets that the sign-off's extraction can read in pieces by a rule instead
+  of a name (`flow/split_nets.tcl`, `make split-net-check`); the cause lies in the sign-off's
+  extraction (Open, below). The search path check of `tests/unit/ctrl_a` had a bench fault and
+  now runs in `make search-path-check`.
+
+Release 3.0 (commit ac673cc, run r25) is a derivative of release 2.1 that recovers power by clock
+gating, laid out again on the release 2.0 outline; it draws 76.77 mW against 174.87 mW:
 
 - Release 2.1's change is part of `rtl/`, the bench, the model and the unit benches; the bench
   of release 2.1 is locked, and it gives the power activity and judges the function.
@@ -47,7 +74,8 @@ the release 2.0 outline (run r25):
   (`make lane-check`; verification chapter, section Release 3.0).
 - 25 banks of 17 to 600 registers in peak merge, search control, report output, scheduler and
   the configuration registers that load on one enable have a gate of their own in the RTL; each
-  gated unit is proved equal to release 2.1's (`make equiv-units`), and the equivalence check
+  gated unit was proved equal to release 2.1's (by a unit equivalence that release 4.0 retired),
+  and the equivalence check
   proves the routed netlist equal to the RTL. Every new gate takes `scan_en` as test enable, the
   root gate keeps `test_mode`, and `make clock-gate-check` checks that on the routed netlist.
   Synthesis's own gating is left off, since the equivalence check found no proof for its gates.
@@ -70,8 +98,9 @@ its commit.
 Release 2.0 is a derivative of release 1.1 with the same function, ports, pin edges and order
 and the same eleven SRAMs, laid out again (run r22):
 
-- Release 1.1's watchdog change is part of `rtl/` and `tb/`, and `make edge-loss-check` keeps
-  its test: `stop_restart` must fail with release 1.0's watchdog limit.
+- Release 1.1's watchdog change is part of `rtl/` and `tb/`, and `make edge-loss-check` kept
+  its test: `stop_restart` had to fail with release 1.0's watchdog limit (at release 4.0's
+  period the check uses a limit of 10).
 - Registers that repeated another or held a constant left the RTL, and synthesis keeps only the
   749 copies of lane registers, one a lane, by name (run r20). Synthesis gives 120,373 cells
   and 1,829,991 um2 against release 1.1's 123,657 and 1,867,008; the RTL is proved equal to
@@ -92,10 +121,10 @@ and the same eleven SRAMs, laid out again (run r22):
   scaled to 62% would overfill that fence (plan, section Outline).
 
 Without its spares the release 2.0 layout had 2.0% less cell area than release 1.1; with them
-0.8% less (r22). At the head, `make handoff` writes the hand-off views (GDS, LEF, Liberty at each
-corner and mode, netlists, SPEF and SDC) of release 3.0 with a file `RELEASE` that names the
-release and its commit, and the [integration notes](doc/integration.rst) say what each covers,
-what the chip must provide and what changed for it in releases 2.0, 2.1 and 3.0 (the new
+0.8% less (r22). `make handoff` writes the hand-off views (GDS, LEF, Liberty at each
+corner and mode, netlists, SPEF and SDC) of the head's release with a file `RELEASE` that
+names the release, its commit and its core clock period, and the [integration notes](doc/integration.rst) say what each covers,
+what the chip must provide and what changed for it in releases 2.0, 2.1, 3.0 and 4.0 (the new
 registers, the clock gates that the chip's test and clock teams must know of, and how software
 and the views identify the release).
 
@@ -108,44 +137,49 @@ Each release is rebuilt from its own commit:
 | 2.0 | d3cd868 | r22 | `git checkout d3cd868 && make signoff signoff-release` |
 | 2.1 | 0841fe2 | r23, r24 | `git checkout 0841fe2 && make signoff signoff-release` (both layouts, the ECO's last) |
 | 3.0 | ac673cc | r25 | `git checkout ac673cc && make signoff signoff-release` |
+| 4.0 | b4b23e4 | r26 | `git checkout b4b23e4 && make signoff signoff-release` |
 
 Each release is judged against the lock of its time. The testbench, its test cases and an
 open pending list were locked after release 1.1, and the bench of release 2.1 with a pending
 list of one row `*` after release 2.1. Under the current lock, `signoff lock` fails on the
 commits of releases 1.0, 1.1, 2.0 and 2.1, because their `tb/` holds an earlier bench (1.1 and
-2.1 carry their bench changes as patches).
+2.1 carry their bench changes as patches). Release 3.0 is judged at 7.8125 ns and its die goal of
+6.05 mm2, the limits of its time; the locked limits now give `core_clk` 6.25 ns and a die of at
+most 6.4 mm2.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Workload power, typical corner, the sign-off's workload run | <= 139.896 mW (20% below release 2.1's 174.870) | 76.77 mW, of it 16.2 mW in the clock network | r25 sign-off |
-| Setup slack, func, slow corner (1.08 V, 125 C), 0.23 ns uncertainty, 5% OCV | >= 0 | +0.265 ns (release 2.1: +0.240) | r25 sign-off |
-| Hold slack, every mode and corner, 0.05 ns uncertainty | >= 0 | +0.059 ns (fast corner) | r25 sign-off |
-| Clock gate enables, setup at the slow and hold at the fast corner | >= 0 | +1.402 ns, +0.364 ns, worst of 34 gates | r25 gate paths |
-| Recovery and removal on every reset tree, both corners | >= 0 | +3.146 ns recovery (slow), +0.222 ns removal (fast), met | r25 sign-off |
-| Core reset release reaches every lane and SRAM control on one edge | one core cycle | released by one register, recovery +3.146 ns against 7.81 ns | r25 sign-off |
-| Sample and fabric setup slack, slow corner | >= 0 | +17.2 ns, +5.7 ns | r25 route stage |
-| Core insertion delay from the pin, on the sign-off's parasitics, gated sinks included | <= 3.0 ns | 2.472 ns (slow), 1.626 (typical), 1.161 (fast) | r25 clock check |
-| Sample, fabric insertion, on the sign-off's parasitics | <= 2.7 ns | 1.020 ns, 0.737 ns (slow) | r25 clock check |
-| Scan clock insertion in shift mode, all sinks, on the sign-off's parasitics | <= 2.7 ns | 2.545 ns (slow) | r25 clock check |
-| Skew per domain, gated and free sinks together, on the sign-off's parasitics | <= 0.6 ns | 0.278 core, 0.150 sample, 0.014 fabric, 0.288 scan (slow); 0.198 core (typical) | r25 clock check |
-| Port registers from the mean clock arrival | <= 0.5 ns core, 0.6 fabric | 0.073 ns, 0.008 ns (slow) | r25 sign-off |
-| Clock-pin slew at the typical corner | <= 150 ps | 56 ps worst over every register and SRAM clock pin | r25 clock check |
-| Worst search, capture done to report taken | <= 2,200 cycles | 2,159 cycles (release 2.1: 2,159) | r25 sign-off (bench) |
-| Capture done (last sample written) to first registered read data | <= 87.24 ns | 62.45 ns | r25 latency check |
-| AHB access to a stopped or reset domain ends in ERROR | <= 16 fabric cycles | 16 cycles worst (`ahb_errors`, `idle_reset`, `reset_min`, `stop_restart`) | r25 sign-off (bench) |
-| Stopping and restarting each domain in every order loses and repeats no report | none lost or repeated | 33 captures stopped in 7 orders and by 1, 2 and 3 lost `smp_clk` edges, every report word against the model (`stop_restart`); release 1.0's limit fails it on a single lost edge | r25 sign-off (bench), edge-loss check |
-| A domain reset drops only the search in progress | one search | passes (`core_reset`, `smp_reset`, `fab_reset`, `idle_reset`, `reset_min`) | r25 sign-off (bench) |
-| Static IR drop per rail | <= 3% | 0.091% (1.09 mV) at 76.8 mW | r25 sign-off |
-| Utilization | 62% | 62.1%, set by the fullest lane fence | r25 sign-off |
-| Outline | about 1.6:1, long side south, <= 6.05 mm2; derived die | die 3,104 x 1,945 um (1.60:1), 6.037 mm2 (goal 6.0373 mm2) | r25 sign-off |
-| Cells | about 105,000 planned | 115,475 synthesized at 8 lanes (plan corrected); 136,150 placed with the spares | r25 |
-| Spare cells | a cluster within 200 um of every point, one in every unit's region, 1 to 1.5% of the cell area | 86 clusters, farthest point 191.9 um, every region, 1.33%; flip-flops on the root gate's or a root mux's output, none behind another gate | r25 floorplan check |
-| Router and DRC deck violations, LVS | 0 | 0, 0, clean | r25 sign-off |
-| Antenna violations | 0 | 0 | r25 sign-off |
-| Signal layers, TopMetal2 | Metal1 to Metal5, no TopMetal2 | met; no TopMetal2 shape | r25 sign-off, TopMetal2 check |
-| Line and branch coverage | >= 90% | 99.6%, 99.0% | r25 sign-off |
-| Mutants caught, all and control | >= 85%, >= 70% | 96.7%, 85%; the missed mutant of the full set and one of the three missed control mutants are proved to change no port of the block | r25 sign-off, mutant proofs |
-| Scan chains | 16, each in one clock tree | 14 core, 1 sample, 1 fabric; shift check passes through every gate | r25 scan check |
+| Core clock, slow corner (1.08 V, 125 C) | 6.25 ns (160 MHz) | met at 6.25 ns, first layout of the integrated RTL (release 3.0: 7.8125 ns) | r26 sign-off |
+| Setup slack, func, slow corner, 0.23 ns uncertainty, 5% OCV | >= 0 | +0.091 ns, bound by the one-cycle read of `hist_mem1` | r26 sign-off |
+| Hold slack, every mode and corner, 0.05 ns uncertainty | >= 0 | +0.095 ns (fast corner) | r26 sign-off |
+| Clock gate enables, setup at the slow and hold at the fast corner | >= 0 | +1.014 ns, +0.315 ns, worst of 34 gates | r26 gate paths |
+| Recovery and removal on every reset tree, both corners | >= 0 | +1.595 ns recovery (slow), +0.196 ns removal (fast), met | r26 sign-off |
+| Core reset release reaches every lane and SRAM control on one edge | one core cycle | released by one register, recovery +1.595 ns against 6.25 ns | r26 sign-off |
+| Sample and fabric setup slack, slow corner | >= 0 | +17.1 ns, +5.2 ns | r26 route stage |
+| Core insertion delay from the pin, on the sign-off's parasitics, gated sinks included | <= 3.0 ns | 2.567 ns (slow), 1.648 (typical), 1.134 (fast) | r26 clock check |
+| Sample, fabric insertion, on the sign-off's parasitics | <= 2.7 ns | 0.855 ns, 0.733 ns (slow) | r26 clock check |
+| Scan clock insertion in shift mode, all sinks, on the sign-off's parasitics | <= 2.7 ns | 2.609 ns (slow; 2.610 ns on the route stage's extraction) | r26 clock check |
+| Skew per domain, gated and free sinks together, on the sign-off's parasitics | <= 0.6 ns | 0.296 core, 0.149 sample, 0.017 fabric, 0.298 scan (slow); 0.183 core (typical) | r26 clock check |
+| Port registers from the mean clock arrival | <= 0.5 ns core, 0.6 fabric | 0.036 ns, 0.011 ns (slow) | r26 sign-off |
+| Clock-pin slew at the typical corner | <= 150 ps | 52 ps worst over every register and SRAM clock pin | r26 sign-off |
+| Worst search, capture done to report taken | <= 2,200 cycles | 2,162 cycles, 13.5 us (release 3.0 RTL at 6.25 ns: 2,161) | r26 sign-off (bench) |
+| Capture done (last sample written) to first registered read data | <= 76.30 ns (one sample cycle + 7 core cycles) | 56.20 ns | r26 latency check |
+| AHB access to a stopped or reset domain ends in ERROR | <= 16 fabric cycles | 16 cycles worst (`ahb_errors`, `idle_reset`, `reset_min`, `stop_restart`) | r26 bench under the simulator |
+| Stopping and restarting each domain in every order loses and repeats no report | none lost or repeated | 33 captures stopped in 7 orders and by 1, 2 and 3 lost `smp_clk` edges, every report word against the model (`stop_restart`); a watchdog limit of 10 fails it on a single lost edge | r26 sign-off (bench), edge-loss check |
+| A domain reset drops only the search in progress | one search | passes (`core_reset`, `smp_reset`, `fab_reset`, `idle_reset`, `reset_min`) | r26 sign-off (bench) |
+| Workload power, typical corner, the sign-off's workload run | <= 139.896 mW (release 3.0's goal) | 87.66 mW (release 3.0: 76.77 mW at 128 MHz) | r26 sign-off |
+| Static IR drop per rail | <= 3% | 0.110% (1.32 mV) at 87.66 mW | r26 sign-off |
+| Cell area | <= 6% over release 3.0's 2,234,874 um2 | 2,273,276 um2 (+1.7%) | r26 sign-off |
+| Utilization | 62% | 62.1%, set by the utilization (fullest lane fence 78.0%) | r26 sign-off |
+| Outline | about 1.6:1, long side south, <= 6.4 mm2; derived die | die 3,126 x 1,954 um (1.60:1), 6.108 mm2 (goal 6.1082 mm2) | r26 sign-off |
+| Cells | about 105,000 planned | 119,343 synthesized at 8 lanes (plan corrected); 139,577 placed with the spares | r26 |
+| Spare cells | a cluster within 200 um of every point, one in every unit's region, 1 to 1.5% of the cell area | 85 clusters, farthest point 190.0 um, every region, 1.29%; flip-flops on the root gate's or a root mux's output, none behind another gate | r26 floorplan check |
+| Router and DRC deck violations, LVS | 0 | 0, 0, clean | r26 sign-off |
+| Antenna violations | 0 | 0 | r26 sign-off |
+| Signal layers, TopMetal2 | Metal1 to Metal5, no TopMetal2 | met; no TopMetal2 shape | r26 sign-off, TopMetal2 check |
+| Line and branch coverage | >= 90% | 99.6%, 98.9% | r26 sign-off |
+| Mutants caught, all and control | >= 85%, >= 70% | 90.0%, 80%; survivors 28 and 94 proved to change no port, 0, 12 and 109 caught by the unit checks (`make mutant-survivors`), 90 and 100 listed | r26 sign-off, mutant proofs |
+| Scan chains | 16, each in one clock tree | 14 core, 1 sample, 1 fabric; shift check passes through every gate | r26 scan check |
 
 Figures marked clock check, floorplan check, scan check, latency check and gate paths come from
 the project's own scripts on the same layout; the others come from the sign-off command. The
@@ -163,7 +197,10 @@ changes the registers that repeated another or held a constant (run r20), proved
 release 1.1 RTL at the ports, and freezes it again with the derived outline (plan, section
 Outline). Release 2.1's change entered the RTL after its release. Release 3.0 changes the lane
 (its gated clock, the drain flag and the protocol assertions) and the five units that gained bank
-gates, and wires `scan_en` to them; each is shown equal to release 2.1's unit at its ports.
+gates, and wires `scan_en` to them; each is shown equal to release 2.1's unit at its ports. Release 4.0 adds
+registers by hand in the peak merge, history, search control and configuration registers, reads
+the 512-word SRAMs in two cycles with the capture interleaved over its two macros, and sets the
+watchdog limit to seven; each changed unit is compared with release 3.0's (r26).
 
 ### Closed
 
@@ -220,54 +257,67 @@ gates, and wires `scan_en` to them; each is shown equal to release 2.1's unit at
   139.896 mW (r25).
 - The design review's cases F1 to F5 of the release 3.0 plan, each with its test or run.
 - Mutant 95 of the release 3.0 draw (`smp_first` of the capture reader never reset), proved by
-  `make mutant-proofs` to change no port of the block (r25).
+  `make mutant-proofs` to change no port of the block (r25); it is mutant 94 of the release 4.0
+  draw, proved again on the new reader (r26).
+- Release 4.0 at 160 MHz: the timing budget of release 3.0's layout at 6.25 ns before any RTL
+  change, the two-cycle reads of the 512-word SRAMs with their assertion seen failing on a read in
+  two cycles in a row, the capture interleaved over its two macros, the pipeline registers of the
+  peak merge, history, search control and configuration path, the watchdog limit of seven with
+  both margins shown by a late-resolving unit bench, and setup met at the slow corner on the
+  first layout (r26).
+- Each re-pipelined unit beside release 3.0's on random input, and proved equal to it cycle for
+  cycle where a proof decides (peak merge without software accesses, configuration registers,
+  report queue, history); the reader and capture front end with their memories.
+- The design review's cases G1 to G5 of the release 4.0 plan, each with its test or run.
+- The search path check of `tests/unit/ctrl_a`: its 252 mismatches came from a bench that drove
+  the 29-bit lane metrics as 32 bits and planted metrics wider than 29 bits; it passes at 8, 9
+  and 10 lanes and runs in `make search-path-check`.
+- The net that the sign-off's extraction read in pieces is found by a rule in any netlist
+  (`flow/split_nets.tcl`), seen on release 3.0's first route.
+- The outline derived again at 62% utilization from the release 4.0 netlist (3,126 x 1,954 um).
 
 ### Open
 
-- The placement's own estimate of `core_clk` is -0.537 ns again (release 2.0: +0.297), on a
-  compare chain of peak merge's select stages, where size-1 buffers of synthesis drive long
-  nets. `flow/slack_pending` lists `place_setup_core_clk` with that reason for the placement's
-  slack gate; the repair after the tree closes it (+0.267 ns after routing, r25).
-- The history unit's banks are not gated: behind gates its registers at the east edge became the
-  latest sinks and took the scan clock's insertion to 2.806 ns against 2.7. The capture reader
-  and banks narrower than 16 bits or without an enable are not gated either, and synthesis's own
-  gating is off, since the equivalence check found no proof for its gates (r25).
+- The sign-off's extraction can read a routed net in pieces where five wire and via shapes meet
+  at one point, depending on the order of the shapes: on release 3.0's first route it read
+  `net5080` in two trees although the metal is whole, its own routing check found 0 of 135,492
+  nets open and its LVS 0 opens, and the flow's extraction joined it. Taking any one shape away,
+  or drawing a line straight through the point, made it read whole; in shuffled orders of the
+  shapes 1 to 8% came out split with five shapes at a point and none with four. The route stage
+  routes such nets again without timing (`flow/split_nets.tcl`); a net that routes the same way
+  twice keeps its point and is left to the sign-off's parasitics check, which fails on a net in
+  pieces (r26: none left after routing again).
+- The tree builder's depth moves by a level with small changes of the placement: layouts of
+  release 4.0 put the scan clock's insertion at 2.690 to 2.713 ns on the route stage's extraction
+  until the root gate's first buffer moved beside it, the scan pin's chains shared a buffer and
+  the builder got a slew aim (2.610 ns, r26). The margin of 0.091 ns on the sign-off's
+  parasitics rests on those measures, not on a bound of the builder.
+- The placement's own estimate of `core_clk` is -3.461 ns before any repair, on the history
+  unit's carry preload driven by size-1 inverters of synthesis; `flow/slack_pending` lists
+  `place_setup_core_clk` with that reason, and the repair after the tree closes it (r26).
+- Between 138.2 and 150 MHz the watchdog holds, but a table read with every synchronizer on its
+  way resolving late can reach the bridge's timeout; release 4.0 is stated for 150 to 184.3 MHz.
+  At 184.3 MHz the wake hold has no margin when every synchronizer resolves late.
+- The history unit's banks, the capture reader and banks narrower than 16 bits or without an
+  enable are not gated, and synthesis's own gating is off, since the equivalence check found no
+  proof for its gates (r25).
 - The function of the gated lane rests on the capture reader's protocol, which the lane asserts
-  in every simulation and the lane's proof assumes; the lane's proof cuts its arithmetic, which
-  the side-by-side bench covers. The block is not proved equal to release 2.1 in one proof
-  (verification chapter, section Release 3.0).
-- No mutant of the sign-off's draw holds a gate open longer; the lane bench's count of gated
-  edges while idle catches one for the lanes, and `make equiv-units` one for a bank gate where the
-  extra edges load a new value, but no such mutant was drawn (r25).
-- The sign-off's extraction read the scan enable net `net5080` split in two although the router
-  and the GDS join it, so the route stage routes it once more without timing
-  (`flow/reroute_nets`); a change of the netlist that renames it stops the stage (r25).
-- The flow's SPEF agrees with the sign-off's in resistance within 0.4%, but it has 6% more
-  capacitance on the clock nets from the router's pin access shapes, so on release 3.0's layout
-  clock sinks arrive up to 15.2 ps later than on the sign-off's at the slow corner, 8.5 ps at
-  the typical and 4.8 ps at the fast corner; the 10 ps aim is missed at the slow corner, where
-  worst hold differs by 10.4 ps, and worst setup differs by up to 33 ps in shift mode, with over
-  25 ns of slack (r25, `make parasitics-check`).
-- Three control mutants survive the sign-off of release 3.0 (85% caught, limit 70%, r25): 90
-  and 100 in the bridges' answer logic, which no truthful port rule shows (design review, case
-  E5), and 95, which `make mutant-proofs` proves to change no port but the sign-off's own proof
-  does not decide. Mutant 28 of the full set (mutant 3 of release 2.1's) is proved equal by
-  `make mutant-proofs` and still counted (96.7% caught). 2,174 of 52,310 compare points of the RTL
-  check rest on random cycles (r25).
-- The search path check of `tests/unit/ctrl_a`, which no target runs, reports 252 mismatches on
-  release 2.1's RTL and the head's alike; it stays a listed miss.
-- The watchdog's margin against the synchronizer (0.33 core cycles for a lost edge, 0.83 for a
-  running clock) is derived in the specification and in the model's `watchdog_withdraws`, not
-  simulated: RTL simulation resolves no synchronizer late, so the bench passes with a limit of
-  five, six or seven alike (r17). The rule assumes `core_clk` no more than 3.9% below 128 MHz
-  while a grant is open.
-- The cell count, 115,475 at eight lanes, is 10% over the requirements' 105,000; the plan's
-  planned size is corrected, since eight is the fewest lanes that meet the cycle budget. The
-  lanes set the die, so utilization is 62.1% rather than 62%.
+  in every simulation and the lane's proof assumes. The block is not proved equal to release 3.0
+  in one proof; the units are compared one by one, the reader and capture front end only in
+  simulation, and `make peak-proof` leaves out software accesses.
+- Survivors 90 and 100 of the control mutants stay (design review, case E5); 0, 12 and 109 are
+  caught only by the unit checks, since the locked bench does not see them at the ports.
+- The flow's SPEF has more capacitance on the clock nets than the sign-off's from the router's
+  pin access shapes, so clock sinks arrive later on it at the slow corner (r25: up to 15.2 ps
+  against the 10 ps aim).
+- The cell count, 119,343 at eight lanes, is over the requirements' 105,000; the plan's
+  planned size is corrected, since eight is the fewest lanes that meet the cycle budget.
 - A discard and a clearing write in the same core cycle are placed only by the unit bench of
   `config_regs`; the top level cannot place them (r23).
 - The power check's activity comes from a run without cell delays, so glitch power is left out
-  of the 76.77 mW, as it was of release 2.1's figure.
+  of the 87.66 mW.
+- The capture latency bench starts its windows at even samples only, so the first read from an
+  odd macro is not timed by it.
 - Density is not checked, since the block adds no fill layers.
 
 ## Building and testing
@@ -276,20 +326,20 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the reference model's tests, the unit benches, the gated lane beside release 2.1's and
-its proof against it (`make lane-check`, `make lane-proof`), the project's own check tests, the
-top-level bench with coverage and mutants under the sign-off command, every bench run under the
-simulator with the SRAM pin rules (`make bench-sim`), the edge-loss check (`stop_restart` on a
-copy of the RTL with release 1.0's watchdog limit, which must fail on a single lost edge), the
-mutant proofs, the gated units' proofs against release 2.1's (`make equiv-units`), the outline
-check (the
-committed outline must be what the derivation gives), synthesis, the whole flow through detailed
-routing and GDS, the early sign-off on the placed layout, the layout and floorplan checks with
-the spare-cell count, the slack gates after placement and routing, the clock and TopMetal2
-checks, the scan shift and reset checks and the clock gates' test pins on the routed netlist,
-the hand-off views with their read-back checks, and equivalence of the routed netlist with the
-RTL. It took 15.9 minutes on 15 cores in a clean clone of commit ac673cc with an empty `HOME`,
-while a sign-off ran beside it (run r25); release 2.1's took 21.0 (r24).
+It runs the reference model's tests, the unit benches, the search path check, the two-cycle
+SRAM wrappers' check, the capture, peak merge, control and history units beside release 3.0's
+and their proofs, the watchdog's margins, the gated lane beside release 2.1's and its proof
+(`make lane-check`, `make lane-proof`), the project's own check tests, the top-level bench with
+coverage and mutants under the sign-off command, every bench run under the simulator with the
+SRAM pin rules (`make bench-sim`), the edge-loss check (`stop_restart` on a copy of the RTL with
+a watchdog limit of 10, which must fail on a single lost edge), the mutant proofs and the
+surviving mutants against the unit checks, the outline check (the committed outline must be what
+the derivation gives), synthesis, the whole flow through detailed routing and GDS, the early
+sign-off on the placed layout, the layout and floorplan checks with the spare-cell count, the
+slack gates after placement and routing, the split-net check, the clock and TopMetal2 checks,
+the scan shift and reset checks and the clock gates' test pins on the routed netlist, the
+hand-off views with their read-back checks, and equivalence of the routed netlist with the RTL.
+Its time in a clean clone is pending.
 
 `make handoff` writes the views that the chip reads (GDS, LEF abstract, Liberty models, netlists,
 SPEF and SDC) of the head's layout into `build/handoff` and checks that they read back. The integration notes list
