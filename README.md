@@ -318,6 +318,11 @@ watchdog limit to seven; each changed unit is compared with release 3.0's (r26).
   of the 87.66 mW.
 - The capture latency bench starts its windows at even samples only, so the first read from an
   odd macro is not timed by it.
+- The south-east region below the history stack is not given to the lanes: the band needs two
+  rows of lane fences above the capture cluster, so the die height does not shrink with lanes
+  there, and a lane outside the band would need a gate and trunk of its own. The die follows the
+  utilization (62.1%) instead, and the placer puts part of the peak merge and the south units
+  there (plan, section Outline).
 - Density is not checked, since the block adds no fill layers.
 
 ## Building and testing
