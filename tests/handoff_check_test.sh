@@ -72,7 +72,9 @@ expect "views at func slow" 0 "^hand-off timing func slow: passed" timing
 expect "tolerance to the flow of 20 ps" 1 "^FAIL  func  slow setup asynchronous/inputs +flow " timing FLOW_TOLERANCE=0.02
 copy_views
 rm "$work/views/ortler_nbm_func_slow.sdc"
-sed 's/-period 7.812500 /-period 7.5 /' "$views/ortler_nbm_func_slow.sdc" > "$work/views/ortler_nbm_func_slow.sdc"
+sed -E 's/(create_clock -name core_clk -period )[0-9.]+ /\15.9 /' "$views/ortler_nbm_func_slow.sdc" \
+    > "$work/views/ortler_nbm_func_slow.sdc"
+grep -q "core_clk -period 5.9 " "$work/views/ortler_nbm_func_slow.sdc" || { echo "FAIL core clock period not spoilt"; exit 1; }
 expect "SDC with a shorter core clock" 1 "^FAIL  func  slow setup core_clk +undriven " timing
 copy_views
 rm "$work/views/ortler_nbm_func_slow.lib"

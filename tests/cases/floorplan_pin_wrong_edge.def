@@ -4,21 +4,21 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN ortler_nbm ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 3104000 1945000 ) ;
-ROW ROW_BOTTOM CoreSite 20160 22680 N DO 6383 BY 1 STEP 480 0 ;
-ROW ROW_TOP CoreSite 20160 1920240 N DO 6383 BY 1 STEP 480 0 ;
+DIEAREA ( 0 0 ) ( 3126000 1954000 ) ;
+ROW ROW_BOTTOM CoreSite 20160 22680 N DO 6428 BY 1 STEP 480 0 ;
+ROW ROW_TOP CoreSite 20160 1927800 N DO 6428 BY 1 STEP 480 0 ;
 COMPONENTS 11 ;
     - u_cap_mem0.u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 20160 22680 ) FS + HALO 20000 20000 20000 20000 ;
     - u_cap_mem1.u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 766080 22680 ) FS + HALO 20000 20000 20000 20000 ;
     - u_cap_mem2.u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 20160 343980 ) N + HALO 20000 20000 20000 20000 ;
     - u_cap_mem3.u_macro RM_IHPSG13_2P_512x32_c2_bm_bist + FIXED ( 766080 343980 ) N + HALO 20000 20000 20000 20000 ;
-    - u_history.u_hist_mem0.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 2299200 1459080 ) N + HALO 20000 20000 20000 20000 ;
-    - u_history.u_hist_mem1.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 2299200 1186920 ) N + HALO 20000 20000 20000 20000 ;
-    - u_history.u_hist_mem2.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 2299200 914760 ) N + HALO 20000 20000 20000 20000 ;
-    - u_peak_merge.u_peak_mem0.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 1434720 1731240 ) N + HALO 20000 20000 20000 20000 ;
-    - u_peak_merge.u_peak_mem1.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 2299200 1731240 ) N + HALO 20000 20000 20000 20000 ;
-    - u_search_control.u_hyp_mem.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 570240 1731240 ) N + HALO 20000 20000 20000 20000 ;
-    - u_search_control.u_uw_mem.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 73440 1803060 ) N + HALO 20000 20000 20000 20000 ;
+    - u_history.u_hist_mem0.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 2320800 1466640 ) N + HALO 20000 20000 20000 20000 ;
+    - u_history.u_hist_mem1.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 2320800 1194480 ) N + HALO 20000 20000 20000 20000 ;
+    - u_history.u_hist_mem2.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 2320800 922320 ) N + HALO 20000 20000 20000 20000 ;
+    - u_peak_merge.u_peak_mem0.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 1456320 1738800 ) N + HALO 20000 20000 20000 20000 ;
+    - u_peak_merge.u_peak_mem1.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 2320800 1738800 ) N + HALO 20000 20000 20000 20000 ;
+    - u_search_control.u_hyp_mem.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 591840 1738800 ) N + HALO 20000 20000 20000 20000 ;
+    - u_search_control.u_uw_mem.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 95040 1810620 ) N + HALO 20000 20000 20000 20000 ;
 END COMPONENTS
 PINS 281 ;
     - ahb_haddr[0] + NET ahb_haddr[0] + DIRECTION INPUT + USE SIGNAL
@@ -480,11 +480,11 @@ PINS 281 ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 957180 ) N ;
+        + FIXED ( 500 961800 ) N ;
     - core_rst_n + NET core_rst_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 897120 ) N ;
+        + FIXED ( 500 901740 ) N ;
     - fab_clk + NET fab_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal2 ( -100 -500 ) ( 100 500 )
@@ -492,7 +492,7 @@ PINS 281 ;
     - fab_rst_n + NET fab_rst_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 917280 ) N ;
+        + FIXED ( 500 921900 ) N ;
     - iq_i[0] + NET iq_i[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal2 ( -100 -500 ) ( 100 500 )
@@ -860,143 +860,143 @@ PINS 281 ;
     - rpt_valid + NET rpt_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal2 ( -100 -500 ) ( 100 500 )
-        + FIXED ( 1956000 1944500 ) S ;
+        + FIXED ( 1956000 1953500 ) S ;
     - scan_clk + NET scan_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 987420 ) N ;
+        + FIXED ( 500 991620 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1345260 ) N ;
+        + FIXED ( 500 1349880 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1353240 ) N ;
+        + FIXED ( 500 1357860 ) N ;
     - scan_in[10] + NET scan_in[10] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1433460 ) N ;
+        + FIXED ( 500 1437660 ) N ;
     - scan_in[11] + NET scan_in[11] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1441440 ) N ;
+        + FIXED ( 500 1445640 ) N ;
     - scan_in[12] + NET scan_in[12] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1449420 ) N ;
+        + FIXED ( 500 1453620 ) N ;
     - scan_in[13] + NET scan_in[13] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1457400 ) N ;
+        + FIXED ( 500 1461600 ) N ;
     - scan_in[14] + NET scan_in[14] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1465380 ) N ;
+        + FIXED ( 500 1470000 ) N ;
     - scan_in[15] + NET scan_in[15] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1473360 ) N ;
+        + FIXED ( 500 1477980 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1361220 ) N ;
+        + FIXED ( 500 1365840 ) N ;
     - scan_in[2] + NET scan_in[2] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1369200 ) N ;
+        + FIXED ( 500 1373820 ) N ;
     - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1377180 ) N ;
+        + FIXED ( 500 1381800 ) N ;
     - scan_in[4] + NET scan_in[4] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1385160 ) N ;
+        + FIXED ( 500 1389780 ) N ;
     - scan_in[5] + NET scan_in[5] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1393140 ) N ;
+        + FIXED ( 500 1397760 ) N ;
     - scan_in[6] + NET scan_in[6] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1401120 ) N ;
+        + FIXED ( 500 1405740 ) N ;
     - scan_in[7] + NET scan_in[7] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1409100 ) N ;
+        + FIXED ( 500 1413720 ) N ;
     - scan_in[8] + NET scan_in[8] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1417500 ) N ;
+        + FIXED ( 500 1421700 ) N ;
     - scan_in[9] + NET scan_in[9] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1425480 ) N ;
+        + FIXED ( 500 1429680 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1481340 ) N ;
+        + FIXED ( 500 1485960 ) N ;
     - scan_out[10] + NET scan_out[10] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1561140 ) N ;
+        + FIXED ( 500 1565760 ) N ;
     - scan_out[11] + NET scan_out[11] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1569120 ) N ;
+        + FIXED ( 500 1573740 ) N ;
     - scan_out[12] + NET scan_out[12] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1577100 ) N ;
+        + FIXED ( 500 1581720 ) N ;
     - scan_out[13] + NET scan_out[13] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1585500 ) N ;
+        + FIXED ( 500 1589700 ) N ;
     - scan_out[14] + NET scan_out[14] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1593480 ) N ;
+        + FIXED ( 500 1597680 ) N ;
     - scan_out[15] + NET scan_out[15] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1601460 ) N ;
+        + FIXED ( 500 1605660 ) N ;
     - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1489320 ) N ;
+        + FIXED ( 500 1493940 ) N ;
     - scan_out[2] + NET scan_out[2] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1497300 ) N ;
+        + FIXED ( 500 1501920 ) N ;
     - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1505280 ) N ;
+        + FIXED ( 500 1509900 ) N ;
     - scan_out[4] + NET scan_out[4] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1513260 ) N ;
+        + FIXED ( 500 1517880 ) N ;
     - scan_out[5] + NET scan_out[5] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1521240 ) N ;
+        + FIXED ( 500 1525860 ) N ;
     - scan_out[6] + NET scan_out[6] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1529220 ) N ;
+        + FIXED ( 500 1533840 ) N ;
     - scan_out[7] + NET scan_out[7] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1537200 ) N ;
+        + FIXED ( 500 1541820 ) N ;
     - scan_out[8] + NET scan_out[8] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1545180 ) N ;
+        + FIXED ( 500 1549800 ) N ;
     - scan_out[9] + NET scan_out[9] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1553160 ) N ;
+        + FIXED ( 500 1557780 ) N ;
     - smp_clk + NET smp_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal2 ( -100 -500 ) ( 100 500 )
@@ -1004,146 +1004,146 @@ PINS 281 ;
     - smp_rst_n + NET smp_rst_n + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 907200 ) N ;
+        + FIXED ( 500 911820 ) N ;
     - stop_ack + NET stop_ack + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1035300 ) N ;
+        + FIXED ( 500 1039920 ) N ;
     - stop_req + NET stop_req + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1027320 ) N ;
+        + FIXED ( 500 1031940 ) N ;
     - test_mode + NET test_mode + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1337280 ) N ;
+        + FIXED ( 500 1341900 ) N ;
     - tune_ack + NET tune_ack + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1305360 ) N ;
+        + FIXED ( 500 1309980 ) N ;
     - tune_beam[0] + NET tune_beam[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1065120 ) N ;
+        + FIXED ( 500 1069740 ) N ;
     - tune_beam[1] + NET tune_beam[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1073100 ) N ;
+        + FIXED ( 500 1077720 ) N ;
     - tune_beam[2] + NET tune_beam[2] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1081500 ) N ;
+        + FIXED ( 500 1085700 ) N ;
     - tune_beam[3] + NET tune_beam[3] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1089480 ) N ;
+        + FIXED ( 500 1093680 ) N ;
     - tune_beam[4] + NET tune_beam[4] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1097460 ) N ;
+        + FIXED ( 500 1101660 ) N ;
     - tune_beam[5] + NET tune_beam[5] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1105440 ) N ;
+        + FIXED ( 500 1109640 ) N ;
     - tune_freq[0] + NET tune_freq[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1113420 ) N ;
+        + FIXED ( 500 1117620 ) N ;
     - tune_freq[10] + NET tune_freq[10] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1193220 ) N ;
+        + FIXED ( 500 1197840 ) N ;
     - tune_freq[11] + NET tune_freq[11] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1201200 ) N ;
+        + FIXED ( 500 1205820 ) N ;
     - tune_freq[12] + NET tune_freq[12] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1209180 ) N ;
+        + FIXED ( 500 1213800 ) N ;
     - tune_freq[13] + NET tune_freq[13] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1217160 ) N ;
+        + FIXED ( 500 1221780 ) N ;
     - tune_freq[14] + NET tune_freq[14] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1225140 ) N ;
+        + FIXED ( 500 1229760 ) N ;
     - tune_freq[15] + NET tune_freq[15] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1233120 ) N ;
+        + FIXED ( 500 1237740 ) N ;
     - tune_freq[16] + NET tune_freq[16] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1241100 ) N ;
+        + FIXED ( 500 1245720 ) N ;
     - tune_freq[17] + NET tune_freq[17] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1249500 ) N ;
+        + FIXED ( 500 1253700 ) N ;
     - tune_freq[18] + NET tune_freq[18] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1257480 ) N ;
+        + FIXED ( 500 1261680 ) N ;
     - tune_freq[19] + NET tune_freq[19] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1265460 ) N ;
+        + FIXED ( 500 1269660 ) N ;
     - tune_freq[1] + NET tune_freq[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1121400 ) N ;
+        + FIXED ( 500 1125600 ) N ;
     - tune_freq[20] + NET tune_freq[20] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1273440 ) N ;
+        + FIXED ( 500 1277640 ) N ;
     - tune_freq[21] + NET tune_freq[21] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1281420 ) N ;
+        + FIXED ( 500 1285620 ) N ;
     - tune_freq[22] + NET tune_freq[22] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1289400 ) N ;
+        + FIXED ( 500 1293600 ) N ;
     - tune_freq[23] + NET tune_freq[23] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1297380 ) N ;
+        + FIXED ( 500 1302000 ) N ;
     - tune_freq[2] + NET tune_freq[2] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1129380 ) N ;
+        + FIXED ( 500 1134000 ) N ;
     - tune_freq[3] + NET tune_freq[3] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1137360 ) N ;
+        + FIXED ( 500 1141980 ) N ;
     - tune_freq[4] + NET tune_freq[4] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1145340 ) N ;
+        + FIXED ( 500 1149960 ) N ;
     - tune_freq[5] + NET tune_freq[5] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1153320 ) N ;
+        + FIXED ( 500 1157940 ) N ;
     - tune_freq[6] + NET tune_freq[6] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1161300 ) N ;
+        + FIXED ( 500 1165920 ) N ;
     - tune_freq[7] + NET tune_freq[7] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1169280 ) N ;
+        + FIXED ( 500 1173900 ) N ;
     - tune_freq[8] + NET tune_freq[8] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1177260 ) N ;
+        + FIXED ( 500 1181880 ) N ;
     - tune_freq[9] + NET tune_freq[9] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1185240 ) N ;
+        + FIXED ( 500 1189860 ) N ;
     - tune_req + NET tune_req + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -500 -100 ) ( 500 100 )
-        + FIXED ( 500 1057140 ) N ;
+        + FIXED ( 500 1061760 ) N ;
 END PINS
 END DESIGN
