@@ -3,7 +3,13 @@
 **Release 4.0** is commit b4b23e4 (run r26). It runs `core_clk` at **160 MHz**, 6.25 ns at the
 slow corner, 25% faster than release 3.0's 128 MHz, so that a search of 16 hypotheses takes
 at most 13.75 us instead of 17.2 us. Its function at the ports, register map, pins and their
-order, eleven SRAMs and clock gates are those of release 3.0. The development sign-off of its layout gave **SIGNOFF PASS** (`ortler_nbm`, 29 passed) with setup +0.091 ns and hold +0.095 ns at 6.25 ns and 87.66 mW on the workload (goal 139.896 mW), with the project's own checks passing (run r26). A clean checkout's runs are pending.
+order, eleven SRAMs and clock gates are those of release 3.0. A clean checkout of commit fa62577 (records and documents after b4b23e4), with an empty `build/`
+and `HOME`, rebuilt the layout by `make signoff` in 18.0 minutes with the same DEF as the
+development run and gave **SIGNOFF PASS** (`ortler_nbm`, 30 passed, the record included) with
+setup +0.091 ns and hold +0.095 ns at 6.25 ns and 87.66 mW on the workload (goal 139.896 mW),
+and the project's own checks passing; `make signoff-release` passed the release bars (SIGNOFF
+PASS, 12.6 minutes), and `make ci` passed through `.ci/run` in a clean clone of commit 3e14034
+in 29.6 minutes (run r26).
 
 Ortler-NBM is the neighbor-beam monitor of a mobile satellite terminal chip, built in IHP
 SG13G2 at 160 MHz (slow corner, 1.08 V, 125 C). In each receive slot that the terminal leaves
@@ -344,7 +350,9 @@ sign-off on the placed layout, the layout and floorplan checks with the spare-ce
 slack gates after placement and routing, the split-net check, the clock and TopMetal2 checks,
 the scan shift and reset checks and the clock gates' test pins on the routed netlist, the
 hand-off views with their read-back checks, and equivalence of the routed netlist with the RTL.
-Its time in a clean clone is pending.
+It took 29.6 minutes on 15 cores in a clean clone of commit 3e14034 with an empty `HOME`
+(run r26); release 3.0's took 15.9 (r25). A first clean run of commit fa62577 failed on two
+check cases that still held release 3.0's die and core clock period; commit 3e14034 renewed them.
 
 `make handoff` writes the views that the chip reads (GDS, LEF abstract, Liberty models, netlists,
 SPEF and SDC) of the head's layout into `build/handoff` and checks that they read back. The integration notes list
