@@ -175,6 +175,37 @@ $(SYNTH_NETLIST): $(RTL_LIST) $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/c
 	cat $(SYNTH_DIR)/counts.txt
 	! $(call synth_missed,$(SYNTH_DIR)/synth.log)
 
+# release 4.1's change as patches on a copy of the sources: RTL, model, bench and unit benches
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_RELEASE_DIR := $(ECO_DIR)/release
+ECO_RELEASE_DESIGN := $(ECO_RELEASE_DIR)/design.json
+ECO_RTL_LIST := $(ECO_SRC)/rtl/files.f
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+
+.PHONY: eco-source eco-synth
+eco-source: $(ECO_DESIGN)
+eco-synth: $(ECO_SYNTH_NETLIST)
+
+$(ECO_DESIGN): design.json $(RTL_LIST) $(RTL_SOURCES) $(BENCH_SOURCES) $(wildcard model/*.py) \
+    $(wildcard tests/unit/*/* tests/cases/*) $(ECO_PATCHES) eco/source.py
+	mkdir -p $(ECO_DIR)
+	$(PYTHON) eco/source.py --out $(ECO_SRC) --design $@ --release-design $(ECO_RELEASE_DESIGN) $(ECO_PATCHES)
+
+$(ECO_RTL_LIST): $(ECO_DESIGN) ;
+
+$(ECO_SYNTH_NETLIST): $(ECO_DESIGN) $(FUNC_SDC) tools/synth.tcl tools/clock_gate_pins.py
+	rm -rf $(ECO_SYNTH_DIR)
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_RTL_LIST),$(FUNC_SDC),$(PARAMETERS),$(ECO_SYNTH_DIR)/synth.log) \
+	    || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	$(call synth_summary,$(ECO_SYNTH_DIR)/synth.log)
+	$(call clock_gate_summary,$(ECO_SYNTH_DIR)/synth.log)
+	! $(call synth_missed,$(ECO_SYNTH_DIR)/synth.log)
+
 # registers that the former blanket keeping would hold, against the committed synthesis
 kept-registers: $(SYNTH_NETLIST)
 	$(MAKE) synth SYNTH_DIR=$(BUILD)/synth-keep SYNTH_REGISTERS=keep
