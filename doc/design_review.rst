@@ -239,8 +239,8 @@ read once more against the requirements, the plan, the README and the run record
      - major
      - The folding commit takes the ECO targets out of ``ci``, ``signoff`` and ``handoff``, and
        the single-edge test of release 1.0's limit becomes ``make edge-loss-check``. The
-       README's table of releases gives each release's commit and rebuild, judged against the
-       locked limits of its time.
+       table of releases gives each release's commit and rebuild, judged against the locked
+       limits of its time (releases document).
      - ``make ci`` at the release commit (r22); the table of releases.
    * - D3
      - An outline scaled from the total area at 62% shrinks the lane fences by about 2.6% while
@@ -392,9 +392,8 @@ and the release 2.1 sign-off.
      - Once the bench of release 2.1 is locked, releases 2.0 and 2.1 fail the lock check when
        they are rebuilt from their commits.
      - minor
-     - The README's table of releases says that each release is judged against the lock of its
-       time.
-     - README, table of releases.
+     - The table of releases says that each release is judged against the lock of its time.
+     - Releases document, table of releases.
 
 Release 4.0 plan review
 -----------------------

@@ -6,8 +6,8 @@ with the function, ports, pin order, SRAMs and outline of release 2.1, laid out 
 gated netlist (plan, sections Power budget and Clock gating). The lane gates and the bank gates
 have records of their own (r25, the lane gate and its checks; r25, clock gates of the register
 banks). The figures below come from the sign-off of commit ac673cc's layout, which ``make
-signoff`` rebuilt in a clean checkout (see the README), and from ``make power-budget`` on both
-sign-offs.
+signoff`` rebuilt in a clean checkout (releases document, section Release 3.0), and from ``make
+power-budget`` on both sign-offs.
 
 The clean checkout's sign-off, ``make signoff`` (18.4 minutes) and ``make signoff-release``
 (13.2 minutes, the release bars)::
@@ -110,8 +110,8 @@ The lane enables start at the search control's table loads and the capture reade
 ``smp_valid`` and cross the die to the trunk channel; the bank enables start in their units, and
 the output gate of ``report_out`` at ``rpt_ready``.
 
-The flow's extraction against the sign-off's (``make parasitics-check``, reported only) is in
-the README's open items.
+The flow's extraction against the sign-off's (``make parasitics-check``, reported only) is
+among the open items of the releases document.
 
 Sign-off figures
 ----------------

@@ -3,8 +3,8 @@ r26: release 4.0, 160 MHz
 
 Release 4.0 runs the release 3.0 design at a core clock of 6.25 ns at the slow corner. The
 figures below come from the development sign-off of commit d9437b5's layout (``make
-signoff`` with ``--record``) and from the runs named with them; the clean checkout's runs are in
-the README.
+signoff`` with ``--record``) and from the runs named with them. The clean checkout's runs are
+in the releases document (section Release 4.0).
 
 The sign-off, ``make signoff`` with ``--record`` (16.1 minutes, with the layout rebuilt from the tree
 stage)::
