@@ -1,13 +1,20 @@
 Ortler-NBM runs
 ===============
 
+The runs of Ortler-NBM are numbered in the order in which they were made. A run that decided
+something has a record of its own, listed under Records. The releases, each with its commit and
+the runs that made it, are given in the `releases document <../doc/releases.rst>`__.
+
+Flow runs
+---------
+
 Each row is one run of the flow at full size, ``LANES`` = 8 unless stated, at the slow corner
 (1.08 V, 125 C) with 5% derate and the specification's uncertainty. Setup WNS and TNS are for
 ``core_clk`` (the sample and fabric clocks keep more than 5 ns of slack in every row). Hold is
-the worst hold slack at the fast corner. Overflow counts global-route tracks over capacity; "adj." marks tracks over the adjusted
-capacity (the layer adjustments of the global router) with no gcell edge short of real tracks.
-DRC is the router's count. Area is the standard-cell area without macros. The records below the
-table explain the runs that decided something.
+the worst hold slack at the fast corner. Overflow counts global-route tracks over capacity, and
+"adj." marks tracks over the adjusted capacity (the layer adjustments of the global router) with
+no gcell edge short of real tracks. DRC is the router's count. Area is the standard-cell area
+without macros.
 
 ======  ===========================  ============  ==========  ==========  ===========  ==========  =====  ============
 Run     Change                       Stage         WNS (ns)    TNS (ns)    Hold (ns)    Overflow    DRC    Area (mm2)
@@ -72,32 +79,37 @@ used the first synthesis netlist (121,566 cells), r04 and r05 the netlist with t
 netlist that never went to layout. From r12 on the flow times the slow corner with the
 sign-off's 1.12 times the nominal wire capacitance; the earlier rows used the nominal values.
 
-.. toctree::
+Records
+-------
 
-   r01_sizing
-   r02_first_placement
-   r04_history_channels
-   r05_first_route
-   r06_clean_build
-   r07_signoff
-   r08_rtl_freeze
-   r09_kept_registers
-   r10_port_buffers
-   r11_nominal_capacitance
-   r12_closure
-   r13_placement_repair
-   r14_release
-   r15_extra_rules
-   r16_clock_parasitics
-   r17_watchdog_eco
-   r18_release
-   r19_parasitics
-   r20_area_recovery
-   r21_floorplan
-   r22_release
-   r23_release21_function
-   r24_release21_spares
-   r25_lane_clock_gate
-   r25_bank_gates
-   r25_release30_clock_gating
-   r26_release40_160mhz
+===========  ========================================================================================================
+Run          Record
+===========  ========================================================================================================
+r01          `first synthesis and the choice of LANES <r01_sizing.rst>`__
+r02 and r03  `first placement, and the tap controls <r02_first_placement.rst>`__
+r04          `global route with 80 um history channels <r04_history_channels.rst>`__
+r05          `first detailed route <r05_first_route.rst>`__
+r06          `clean build by make <r06_clean_build.rst>`__
+r07          `whole sign-off of the clean build <r07_signoff.rst>`__
+r08          `RTL freeze and the outline <r08_rtl_freeze.rst>`__
+r09          `registers kept for the pairing by name <r09_kept_registers.rst>`__
+r10          `first layouts of the interrupted-capture RTL, and the port buffers <r10_port_buffers.rst>`__
+r11          `sign-off of the port-buffer layout, and the flow's nominal capacitance <r11_nominal_capacitance.rst>`__
+r12          `closing run of the interrupted-capture RTL <r12_closure.rst>`__
+r13          `setup repair at placement, tried and taken out <r13_placement_repair.rst>`__
+r14          `release 1.0 from a clean checkout <r14_release.rst>`__
+r15          `whole sign-off with the kit's extra DRC rules <r15_extra_rules.rst>`__
+r16          `clock check on the sign-off's parasitics <r16_clock_parasitics.rst>`__
+r17          `watchdog ECO on the release 1.0 database <r17_watchdog_eco.rst>`__
+r18          `release 1.1 from a clean checkout <r18_release.rst>`__
+r19          `via resistance in the flow's parasitics <r19_parasitics.rst>`__
+r20          `area recovery in the RTL <r20_area_recovery.rst>`__
+r21          `history fences and the derived outline <r21_floorplan.rst>`__
+r22          `release 2.0, the derivative <r22_release.rst>`__
+r23          `release 2.1, the change and its tests <r23_release21_function.rst>`__
+r24          `release 2.1, the metal-only change on the spare cells <r24_release21_spares.rst>`__
+r25          `clock gates of the register banks <r25_bank_gates.rst>`__
+r25          `release 3.0, the lane gate and its checks <r25_lane_clock_gate.rst>`__
+r25          `release 3.0, fine clock gating <r25_release30_clock_gating.rst>`__
+r26          `release 4.0, 160 MHz <r26_release40_160mhz.rst>`__
+===========  ========================================================================================================
