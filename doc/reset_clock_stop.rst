@@ -183,7 +183,7 @@ Withdrawal
 
 An open grant is withdrawn when
 
-* the watchdog sees no heartbeat change for seven core cycles, or
+* the watchdog sees no heartbeat change for as many core cycles as its limit, or
 * the gate opens after a stop handshake. A core that was stopped cannot tell whether
   ``smp_clk`` stopped and restarted meanwhile, so every open grant is withdrawn on the first
   gated edge. ``stop_control`` holds ``resumed`` while the gate is closed for a stop and clears it
@@ -222,7 +222,7 @@ A heartbeat change at time t is seen at a core edge more than two and at most fo
 after t: up to one cycle to the first synchronizer edge, one more if that register resolves
 late, and the two registers. The uncertainty of the synchronizer is therefore just under two
 core cycles. Two ``smp_clk`` edges r core cycles apart are seen at least floor(r) - 1 and at most
-ceil(r) + 1 cycles apart. With a limit of L (``QUIET_LIMIT``) the scheduler withdraws when L core
+ceil(r) + 1 cycles apart. With a limit of L (``quiet_limit``) the scheduler withdraws when L core
 edges without a change follow each other, which needs seen changes at least L + 1 cycles apart.
 
 With R the ratio of the sample period to the core period, a running clock is seen at most
@@ -238,8 +238,39 @@ L      Running clock kept  Single lost edge seen  ``core_clk`` with ``smp_clk`` 
 8      R up to 7.0         R from 5.0             153.6 to 215.0 MHz
 =====  ==================  =====================  =============================================
 
-The limit is seven. With ``core_clk`` at 160 MHz (``T_core`` = 6.25 ns) and ``smp_clk`` at
-30.72 MHz, R is 5.21:
+The limit is six plus the ``WATCHDOG`` field of ``CTRL`` (bits 11:9, interface manual), so six
+to thirteen quiet cycles, and the field resets to 0. The scheduler withdraws when the quiet count
+reaches or passes the limit, and the count stops at the limit. Software sets the field for the
+core clock, with ``smp_clk`` at 30.72 MHz:
+
+=====  =====  ===============================================================================
+Field  Limit  ``core_clk``
+=====  =====  ===============================================================================
+0      6      122.9 to 153.6 MHz, for the base configuration at 128 MHz
+1      7      138.2 to 184.3 MHz, for the fast configuration at 160 MHz
+=====  =====  ===============================================================================
+
+Between 138.2 and 153.6 MHz either value holds, for example at 6.6 ns (151.5 MHz, R = 4.93).
+The fields 2 to 7 give limits of 8 to 13, which miss single lost edges below 153.6, 169.0, 184.3,
+199.7, 215.0 and 230.4 MHz. Field 2 also holds at 160 MHz, with 11.2 ns of margin for a running
+clock but 2.6 ns for a lost edge, against 4.9 and 8.9 ns with field 1.
+
+With ``core_clk`` at 128 MHz (``T`` = 7.8125 ns) and the field at 0, R is 4.17:
+
+================================  ======================  ============================
+Rising edges of ``smp_clk``       Spacing in core cycles  Seen spacing, core cycles
+================================  ======================  ============================
+running, 32.552 ns apart          4.17                    3 to 6, never withdrawn
+one edge lost, 65.1 ns apart      8.33                    7 to 10, always withdrawn
+two edges lost, 97.7 ns apart     12.50                   11 to 14, always withdrawn
+================================  ======================  ============================
+
+A running clock keeps its grant up to R = 5.0, a sample period of 39.06 ns, so it has 0.83
+cycles (6.5 ns) of margin. A single lost edge is seen down to R = 4.0, two sample periods of
+62.5 ns, so it has 2.6 ns of margin on the two periods. With ``core_clk`` at 128 MHz the limit
+holds for ``smp_clk`` from 25.6 to 32.0 MHz.
+
+With ``core_clk`` at 160 MHz (``T`` = 6.25 ns) and the field at 1, R is 5.21:
 
 ================================  ======================  ============================
 Rising edges of ``smp_clk``       Spacing in core cycles  Seen spacing, core cycles
@@ -251,30 +282,37 @@ two edges lost, 97.7 ns apart     15.62                   14 to 17, always withd
 
 A running clock keeps its grant up to R = 6.0, a sample period of 37.5 ns, so it has 0.79
 cycles (4.9 ns) of margin. A single lost edge is seen down to R = 4.5, two sample periods of
-56.25 ns, so it has 8.9 ns of margin on the two periods. With ``smp_clk`` at 30.72 MHz the
-limit holds for ``core_clk`` from 138.2 to 184.3 MHz (13.6% slow to 15.2% fast), and with
-``core_clk`` at 160 MHz for ``smp_clk`` from 26.7 to 35.6 MHz. A slower core period that the
-layout may fall back to is covered down to 138.2 MHz (7.23 ns), for example 6.6 ns (R = 4.93).
-The limit is counted in core cycles, so ``core_clk`` must stay within that range while a grant
-is open. Clocks taken from the terminal's reference oscillator differ from nominal by parts per
-million, well inside it.
+56.25 ns, so it has 8.9 ns of margin on the two periods. With ``core_clk`` at 160 MHz the limit
+holds for ``smp_clk`` from 26.7 to 35.6 MHz. At 184.3 MHz R is 6.0, the end of the range, and a
+lost edge has 16.3 ns of margin.
 
-A limit of six would withdraw a running clock at 160 MHz, whose changes can be seen seven cycles
-apart. A limit of eight would miss single lost edges below 153.6 MHz, for example at 6.6 ns,
-where they can be seen eight cycles apart.
+The limit is counted in core cycles, so ``core_clk`` must stay within the range of the field
+while a grant is open. Clocks taken from the terminal's reference oscillator differ from nominal
+by parts per million, well inside it.
 
-Release 4.0 is not for 128 MHz. At 7.8125 ns R is 4.17, a single lost edge leaves 8.33 cycles
-and can be seen seven cycles apart, which a limit of seven lets pass. A core clock below
-138.2 MHz needs the limit of six, which holds from 122.9 to 153.6 MHz.
+A wrong field fails in two ways. A limit one below the clock's own value, the field at 0 with
+``core_clk`` at 160 MHz, withdraws a running clock only when its synchronizer resolves late,
+since its changes are then seen seven cycles apart. The capture is repeated, which costs time
+and no report. A limit one above, the field at 1 at 128 MHz, lets a single lost edge pass, since
+it can be seen seven cycles apart. The capture then joins samples from two times and its report
+is wrong. The reset value of 0 is therefore the safe one until software sets the field. It also
+keeps the limit of six for every driver since release 2.0, which writes 0x0000_0031 to ``CTRL``
+to set ``ENABLE``. A field that held the limit itself would be set to 0 by that write, and a
+limit of 0 withdraws every grant in its first cycle.
+
+A new value is compared from the cycle after the write. Because the count is compared by
+reaches-or-passes, a write that lowers the limit below the count of an open grant withdraws that
+grant at once, and its capture is repeated. An equality compare would instead let the count run
+on past the new limit and wrap, leaving the watchdog blind meanwhile.
 
 Release 1.0 withdrew after eight cycles, which needs seen changes nine cycles apart, and let a
 stop that removed a single edge pass unseen in some phases. Release 1.1 lowered the limit to six
-by an ECO of the scheduler, for ``core_clk`` at 128 MHz. Release 4.0 raises it to seven for
-160 MHz.
+by an ECO of the scheduler, for ``core_clk`` at 128 MHz. Release 4.0 raised it to seven for
+160 MHz and was therefore not for 128 MHz. Release 4.1 sets it through the field.
 
 A sample reset holds the heartbeat at 0. From its assertion to the first change after its
-release at least 195 ns pass (the 130.2 ns minimum and two release edges), 31 core cycles, so a
-sample reset during an open grant always trips the watchdog.
+release at least 195 ns pass (the 130.2 ns minimum and two release edges), about 25 core cycles
+at 128 MHz and 31 at 160 MHz, so a sample reset during an open grant always trips the watchdog.
 
 The watchdog's unit bench (``tests/unit/watchdog``) runs the scheduler at core periods of 5.43,
 6.25, 6.6, 7.0 and 7.23 ns, where each heartbeat change is resolved one edge late at random.
@@ -300,87 +338,197 @@ Counts against other clocks
 ---------------------------
 
 Several waits are counted in core cycles, or in fabric cycles against the core's answer, while
-the event they wait for comes from another clock. Each was derived again for ``core_clk`` at
-160 MHz (``T`` = 6.25 ns, ``F`` = 20 ns for ``fab_clk``). A synchronizer's output follows its
-input after more than one and at most two cycles of its own clock, or three if its first
-register resolves late. None of the counts had to change apart from the watchdog limit.
+the event they wait for comes from another clock. Each is derived for three core clocks: the base
+configuration at 128 MHz (``T`` = 7.8125 ns), the fast one at 160 MHz (``T`` = 6.25 ns), and
+184.3 MHz (``T`` = 5.4259 ns), the top of the watchdog's range. The layout does not reach
+184.3 MHz, which is only the bound to which the counts are derived. ``fab_clk`` runs at 50 MHz
+(``F`` = 20 ns) and ``smp_clk`` at 30.72 MHz (``S`` = 32.552 ns). A synchronizer's output
+follows its input after more than one and at most two cycles of its own clock, or three if its
+first register resolves late. Every bound holds with every synchronizer on the way resolving
+late. Margins are in ns, and a negative margin is a count that fails at that clock.
 
-==========================  ================  ==========================================  ==========================
-Count                       Unit              Bound at 160 MHz                            Margin
-==========================  ================  ==========================================  ==========================
-7 quiet cycles              ``scheduler``     ratio of sample to core period 4.5 to 6.0   ratio 5.21: 0.79 cycles
-                                              (section Watchdog limit)                    running, 8.9 ns lost edge
-heartbeat still in a        ``capture``,      still for 56.25 ns (9 cycles) always        195 ns still, 139 ns
-sample reset                ``scheduler``     withdraws
-wake hold, 15 cycles        ``stop_control``  next request of a row seen at most          2 cycles
-                                              13 cycles after the last fell
-``stopping`` for 4 gated    ``stop_control``  a request held through a stop is decoded    1 edge, at any period
-edges after a stop                            by the 4th gated edge, the 5th if late
-block reset after 4         ``clock_reset``   overlap of 5 cycles (31.25 ns) with late    99 ns against the sample
-cycles all low                                synchronizers                               reset's 130.2 ns
-first 7 fabric cycles       ``ahb_slave``     the core leaves the block reset and the     68.75 ns
-after the fabric reset                        fabric sees it by 91.25 ns after release
-AHB timeout, ERROR in       ``ahb_slave``     ``core_ack`` of the worst read of a row     10 ns (81.25 ns with
-the 16th fabric cycle                         210 ns after its address phase, all late    synchronizers on time)
-``tune_freq`` one cycle     ``scheduler``     output bound of one core cycle              follows the period
+Release 4.0
+~~~~~~~~~~~
+
+============================  ==============================================  ======  ======  ======
+Count of release 4.0          Bound                                           128     160     184.3
+                                                                              MHz     MHz     MHz
+============================  ==============================================  ======  ======  ======
+watchdog, 7 quiet cycles,     ``S`` at most 6 ``T``                           14.32   4.95    0.00
+running clock kept
+watchdog, 7 quiet cycles,     2 ``S`` at least 9 ``T``                        -5.21   8.85    16.27
+single lost edge withdrawn
+heartbeat still in a sample   still for 9 ``T`` or more, against 195 ns       124.69  138.75  146.17
+reset
+wake hold, 15 cycles          next request of a row seen less than            -1.88   -17.50  -25.74
+                              6 ``T`` + 4 ``F`` after the last fell,
+                              against 16 ``T``
+``stopping`` for 4 gated      a request held through a stop is decoded        1 edge  1 edge  1 edge
+edges after a stop            by the 4th gated edge
+block reset after 4 cycles    overlap of 5 ``T``, against the sample          91.14   98.95   103.07
+all low                       reset's 130.2 ns
+first 7 fabric cycles after   the fabric sees the core leave the block        60.94   68.75   72.87
+the fabric reset              reset 5 ``T`` + 3 ``F`` after its release,
+                              against 160 ns
+AHB timeout, ERROR in the     ``core_ack`` of the worst read of a row         -27.50  10.00   29.78
+16th fabric cycle             24 ``T`` + 3 ``F`` after its address phase,
+                              against 220 ns
+``tune_freq`` one cycle       both outputs bounded to one core cycle          holds   holds   holds
 ahead of ``tune_req``
-capture's last word         ``capture``,      port B reads it at least 34 cycles          212 ns after the write
-                            reader            after port A writes it
-==========================  ================  ==========================================  ==========================
+capture's last word           port B reads it 34 ``T`` after port A           265.63  212.50  184.48
+                              writes it
+============================  ==============================================  ======  ======  ======
+
+Three counts fail with release 4.0. The watchdog lets a single lost ``smp_clk`` edge pass at
+128 MHz. The wake hold is short at every clock of the range once the synchronizers resolve late,
+so the root gate can close between two accesses of a row. The worst read of a table then ends in
+ERROR at 128 MHz although the core runs. Every other count holds at all three clocks.
+
+Watchdog
+    The limit L keeps a running clock while ``S`` is at most (L - 1) ``T`` and withdraws a single
+    lost edge while 2 ``S`` is at least (L + 2) ``T`` (section Watchdog limit).
+
+Heartbeat in a sample reset
+    A sample reset holds the heartbeat still for at least 195 ns, and a heartbeat still for
+    (L + 2) ``T`` is always withdrawn. With the highest limit of 13 this is 117.19 ns at 128 MHz,
+    so every value of the field holds at every clock of the range.
 
 Wake hold
-    A wake keeps the root gate open for 15 cycles after its level is gone, so that the next
-    access of a row finds the gate open. The fabric lowers ``core_req`` with the answer, the core
-    end lowers ``core_ack`` once it sees that (at most 3 ``T``), and the fabric forwards the next
-    access after its acknowledge synchronizer (at most 3 ``F``). The stop control therefore sees
-    the next request less than 4 ``T`` + 3 ``F`` (85 ns) after it saw the last one fall, at most
-    13 cycles, against 11 at 128 MHz. At 184.3 MHz the bound reaches 15 cycles, with no margin.
-    When every synchronizer on the way resolves late the spacing can reach 18 cycles, and the
-    gate closes until the request wakes it. That costs the access about three cycles and no
-    function, and the AHB timeout below includes it.
+    A wake keeps the root gate open for a number of cycles after its level is gone, so that the
+    next access of a row finds the gate open. The fabric lowers ``core_req`` with the answer. The
+    core end lowers ``core_ack`` once its request synchronizer sees that, at most 4 ``T`` later.
+    The fabric forwards the next access one edge after its acknowledge synchronizer sees
+    ``core_ack`` fall, at most 4 ``F`` later, and the stop control sees the new request at most
+    3 ``T`` after that. It saw the last request fall more than 1 ``T`` after ``core_req`` fell, so it
+    sees the two less than 6 ``T`` + 4 ``F`` apart: at most 16, 18 and 20 cycles at 128, 160 and
+    184.3 MHz. With every synchronizer on time the bound is 4 ``T`` + 3 ``F``, 11, 13 and
+    15 cycles. A hold of H cycles keeps the gate open while the spacing is at most H cycles,
+    that is while 6 ``T`` + 4 ``F`` is at most (H + 1) ``T``. The hold of 15 cycles of release
+    4.0 is short at every clock with late synchronizers. The gate then closes and the request
+    opens it again, which adds three core cycles to the answer (AHB timeout).
 
 End of a stop
-    ``stopping`` stays high for four gated edges after the gate opens, so an access that reached
-    the core during the stop is refused. Its request is stable when the gate opens, so the core
-    end decodes it on the fourth gated edge, or the fifth with a late synchronizer, and sees
-    ``stopping`` high on both. The count runs on core edges only and holds at any period. An
-    access that arrives later is executed, and answered well within the AHB timeout.
+    ``stopping`` stays high for four gated edges after the gate opens and is still seen high on
+    the fifth, so an access that reached the core during the stop is refused. Its request is
+    stable when the gate opens, so the core end decodes it on the fourth gated edge, and would
+    on the fifth if its synchronizer resolved late. The count runs on core edges only and holds
+    at any period. An access that arrives later is executed, and answered well within the AHB
+    timeout.
 
 Block reset
     The detector needs the three synchronized ports low on four consecutive edges. Each port is
-    seen low at most three cycles after it falls and high more than one cycle after it rises, so
-    an overlap of 5 cycles (31.25 ns) is always detected. The sample reset's minimum of 130.2 ns
-    covers it.
+    seen low at most three cycles after it falls and high more than one cycle after it rises,
+    so an overlap of 5 ``T`` is always detected: 39.06, 31.25 and 27.13 ns. The sample reset's
+    minimum of 130.2 ns covers it.
 
 Fabric reset window
-    For seven fabric cycles after its reset the AHB slave lets a core access wait for the core's
-    status instead of refusing it. After a block reset released at time 0, the core raises
-    ``core_srst_n`` at most 5 ``T`` later (the port synchronizers, the release register and one
-    edge, all late), and the fabric sees ``core_in_reset`` fall at most 3 ``F`` after that
-    (91.25 ns). The window ends no earlier than 160 ns.
+    For seven fabric cycles after its reset the AHB slave lets a core access wait for the
+    core's status instead of refusing it. After a block reset released at time 0, the core
+    raises ``core_srst_n`` at most 5 ``T`` later (the port synchronizers, the release register
+    and one edge, all late), and the fabric sees ``core_in_reset`` fall at most 3 ``F`` after
+    that: 99.06, 91.25 and 87.13 ns. The window ends no earlier than 160 ns.
 
 AHB timeout
-    The slow case is a read of a memory window that follows an answered access at once. The
-    fabric forwards it at most 4 ``T`` + 3 ``F`` after its address phase (the previous access's
-    four-phase return). If the gate closed in between, the stop control needs up to 3 ``T`` to
-    see the request, and from there the core end answers after at most 17 ``T``: two to open the
-    gate, three for the request synchronizer and the decode, six while the unit keeps its memory,
-    five for the two-cycle read of a table and its registered answer, and one for ``core_ack``.
-    The answer must reach the fabric's synchronizer in time for the 14th cycle, that is less than
-    11 ``F`` after the address phase with a late synchronizer. The total is 24 ``T`` + 3 ``F`` =
-    210 ns against 220 ns. This holds for core periods up to 6.67 ns (150 MHz), so in the slow
-    part of the watchdog's range, 138.2 to 150 MHz, a table read with every synchronizer late can
-    end in ERROR although the core runs. With synchronizers on time the gate stays open, and the
-    worst read is answered after 19 ``T`` + 2 ``F`` = 158.75 ns against 240 ns.
+    The slow case is a read of a table that follows an answered access at once. The fabric
+    forwards it at most 4 ``T`` + 3 ``F`` after its address phase (the previous access's
+    four-phase return, as under Wake hold). With the gate open the core end answers at most
+    17 ``T`` after the forward: three for the request synchronizer, one for the decode, one for
+    the memory request, six while the unit keeps its memory, five for the two-cycle read of a
+    table and its registered answer, and one for ``core_ack``. If the gate closed in between,
+    the stop control needs up to 3 ``T`` to see the request and one more cycle to open the gate,
+    and the request synchronizer, whose input is stable by then, takes the next two gated
+    edges. That is 20 ``T`` after the forward. The answer must reach the fabric's synchronizer
+    in time for the 14th cycle, that is less than 11 ``F`` (220 ns) after the address phase
+    with a late synchronizer.
+
+    With the gate closed the total is 24 ``T`` + 3 ``F``: 247.50, 210.00 and 190.22 ns at 128,
+    160 and 184.3 MHz, which holds for core periods below 6.67 ns (150 MHz). With the gate open
+    it is 21 ``T`` + 3 ``F``: 224.06, 191.25 and 173.94 ns, which holds for core periods below
+    7.62 ns (131.25 MHz). With every synchronizer on time the gate stays open, and the worst
+    read is answered after 19 ``T`` + 2 ``F`` (188.44, 158.75 and 143.09 ns) against 240 ns. An
+    access to a stopped or reset domain ends in ERROR within 16 fabric cycles at every core
+    clock, because the fabric's own count bounds it.
 
 ``tune_freq`` setup
     ``tune_freq`` is loaded one core cycle before ``tune_req`` rises, and both outputs are
     bounded to one core cycle by the constraints, which follow the period. The receiver reads
-    ``tune_freq`` only after its own synchronizer has seen ``tune_req``. The fall of ``tune_req``
-    and the wait for ``tune_ack`` to fall are four-phase and count no time.
+    ``tune_freq`` only after its own synchronizer has seen ``tune_req``, so the margin is that
+    synchronizer's time, more than one of the receiver's cycles, at any core period. The fall
+    of ``tune_req`` and the wait for ``tune_ack`` to fall are four-phase and count no time.
 
 Capture's last word
     ``filled`` rises on the sample edge that writes sample 1,023. The core sees it after its
-    synchronizer and starts the search at least one cycle later, and the shortest read (a window
-    of one timing) reads 31 samples ahead of the last one, so port B reads that word at least
-    34 core cycles (212 ns) after port A wrote it.
+    synchronizer and starts the search at least one cycle later, and the shortest read (a
+    window of one timing) reads 31 samples ahead of the last one, so port B reads that word at
+    least 34 core cycles after port A wrote it. A late synchronizer only delays the read.
+
+Release 4.1
+~~~~~~~~~~~
+
+The table above fixes the changes of release 4.1:
+
+* The watchdog's limit becomes six plus the ``WATCHDOG`` field of ``CTRL`` (bits 11:9), which
+  resets to 0 and is set to 0 at 128 MHz and to 1 at 160 MHz (section Watchdog limit).
+* The wake hold becomes 31 cycles, so that the root gate stays open between two accesses of a
+  row at every clock up to 184.3 MHz, which takes the gate's reopening out of the worst answer.
+
+The hold's counter gains a fifth bit (``hold_high``). The four low bits stay on the ungated core
+root clock, while the fifth is clocked by the gated core clock, behind the root gate. The block
+reset sets the fifth bit to 0 and the low bits to 15. A wake loads 31, and while the gate is open
+the count falls by one on every edge, the low bits wrapping from 0 to 15 as the fifth bit clears.
+The gate closes only when all five bits are 0. The fifth bit never lets the gate close early:
+
+* The gate closes normally only with the whole count at 0, so the fifth bit is 0 while the gate
+  is closed, except after a stop.
+* A wake on an edge that the closed gate blocks loads the low bits alone, so the count starts
+  from 15, the hold of release 4.0. The wake of an access lasts until its answer, which the core
+  end gives on gated edges, so a later wake edge passes the open gate and loads 31. A wake of
+  one cycle (a capture done) that falls on a blocked edge keeps the hold of release 4.0, and no
+  row of accesses depends on it.
+* The stop handshake closes the gate whatever the count. The fifth bit then keeps its value, so
+  it can be stale at 1 only while the gate is closed for a stop. The low bits run on, wrapping
+  from 0 to 15 while the fifth bit is 1, and the gate opens at the end of the stop, after which
+  the count falls to 0 within 31 edges. A stale bit therefore only lengthens the hold after the
+  stop.
+
+With every synchronizer late the hold of 31 cycles leaves 15, 13 and 11 cycles over the spacing
+of a row at 128, 160 and 184.3 MHz (123.13, 82.50 and 61.07 ns). The 16-cycle ERROR bound of a
+stopped or reset domain does not change.
+
+============================  ==============================================  ======  ======  ======
+Count of release 4.1          Bound                                           128     160     184.3
+                                                                              MHz     MHz     MHz
+============================  ==============================================  ======  ======  ======
+watchdog, 6 + field quiet     ``S`` at most (L - 1) ``T``, field 0 at         6.51    4.95    0.00
+cycles, running clock kept    128 MHz, 1 at 160 and 184.3 MHz
+watchdog, 6 + field quiet     2 ``S`` at least (L + 2) ``T``, the field       2.60    8.85    16.27
+cycles, single lost edge      as above
+withdrawn
+heartbeat still in a sample   still for (L + 2) ``T`` or more, against        132.50  138.75  146.17
+reset                         195 ns
+wake hold, 31 cycles          next request of a row seen less than            123.13  82.50   61.07
+                              6 ``T`` + 4 ``F`` after the last fell,
+                              against 32 ``T``
+``stopping`` for 4 gated      a request held through a stop is decoded        1 edge  1 edge  1 edge
+edges after a stop            by the 4th gated edge
+block reset after 4 cycles    overlap of 5 ``T``, against the sample          91.14   98.95   103.07
+all low                       reset's 130.2 ns
+first 7 fabric cycles after   the fabric sees the core leave the block        60.94   68.75   72.87
+the fabric reset              reset 5 ``T`` + 3 ``F`` after its release,
+                              against 160 ns
+AHB timeout, ERROR in the     ``core_ack`` of the worst read of a row         -4.06   28.75   46.06
+16th fabric cycle             21 ``T`` + 3 ``F`` after its address phase,
+                              against 220 ns
+``tune_freq`` one cycle       both outputs bounded to one core cycle          holds   holds   holds
+ahead of ``tune_req``
+capture's last word           port B reads it 34 ``T`` after port A           265.63  212.50  184.48
+                              writes it
+============================  ==============================================  ======  ======  ======
+
+One count still fails. At 128 MHz the worst read of a table, with every synchronizer on its way
+resolving late, is answered 224.06 ns after its address phase, 4.06 ns after the 220 ns that the
+timeout leaves. Keeping the gate open saves the stop control's synchronizer and the opening of
+the gate, but the bridge's own request synchronizer then sees a changing input and can resolve
+late, so the saving is three core cycles and not five. The answer needs one core cycle less
+(20 ``T`` + 3 ``F`` = 216.25 ns) to hold at 128 MHz. With the changes above it holds from
+131.25 MHz, and with synchronizers on time it holds at 128 MHz with 51.56 ns.
