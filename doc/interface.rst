@@ -54,12 +54,12 @@ Port               Width  Direction  Function
 ``scan_out``       16     out        scan chain outputs
 =================  =====  =========  ==========================================================
 
-``core_clk`` runs at 160 MHz, at which the block closes timing at the slow corner. With
-``smp_clk`` at 30.72 MHz the sample clock's watchdog holds for ``core_clk`` from 138.2 to
-184.3 MHz (reset and clock-stop specification, section Watchdog limit), and every AHB read of
-a table ends with OKAY from 150 MHz on, also with every synchronizer resolving late (section
-Counts against other clocks). Release 4.0 is therefore for 150 to 184.3 MHz and not for 128 MHz,
-the core clock of the earlier releases.
+``core_clk`` runs at 128 MHz in the chip's base configuration and at 160 MHz in its fast one,
+and the block closes timing at 160 MHz at the slow corner. Software sets ``CTRL.WATCHDOG`` for
+the core clock (section Watchdog). The block is for 128 to 160 MHz. With every synchronizer on
+its way resolving late, a read of a table is answered OKAY from 131.25 MHz on, and at 128 MHz it
+can reach the bridge's timeout (reset and clock-stop specification, section Counts against other
+clocks).
 
 Port timing
 ~~~~~~~~~~~
@@ -175,7 +175,8 @@ ERROR is answered, with no effect, when
 * another access to the same domain is still unacknowledged,
 * the target domain has not acknowledged in time, so that the ERROR response ends in the
   16th cycle after the address phase (in practice a read of the sample window while
-  ``smp_clk`` is stopped, because a running core always answers in time),
+  ``smp_clk`` is stopped, because a running core answers in time, apart from the case of
+  section Ports),
 * a write to a read-only register, a push to a full request queue, or any access to a capture
   buffer while ``CTRL.ENABLE`` is 1 or the buffer is granted for capture.
 
@@ -217,7 +218,8 @@ Registers
 Offset   Name           Access  Reset        Fields
 =======  =============  ======  ===========  ===================================================
 0x00     CTRL           RW      0x0000_0030  0 ENABLE, 6:4 FILTER_SHIFT (0 to 7),
-                                             8 CLEAR_WITHDRAWN (release 2.1)
+                                             8 CLEAR_WITHDRAWN (release 2.1),
+                                             11:9 WATCHDOG (release 4.1)
 0x04     STATUS         RO      0x0000_0000  3:0 QUEUE_COUNT, 4 SEARCHING, 6:5 BUFFER0, 8:7 BUFFER1,
                                              9 SWEEPING, 10 TUNING, 13:11 REPORT_COUNT,
                                              14 WITHDRAWN (release 2.1)
@@ -226,12 +228,12 @@ Offset   Name           Access  Reset        Fields
 0x10     DROPPED        RO      0x0000_0000  15:0 count of dropped searches, 31:16 number of the last one
 0x14     REPORTED       RO      0x0000_0000  31:0 count of reports pushed into the report queue
 0x18     ID             RO      0x4E42_4D00  7:0 LANES
-0x1C     REVISION       RO      0x0000_0201  15:8 major release, 7:0 minor release (release 2.1)
+0x1C     REVISION       RO      0x0000_0401  15:8 major release, 7:0 minor release (release 2.1)
 =======  =============  ======  ===========  ===================================================
 
-Fields and registers marked release 2.1 were added in that release. Releases up to 2.0 read
-CTRL bit 8 and STATUS bit 14 as 0, ignore CTRL bit 8 on a write, and answer offset 0x1C with
-ERROR like an unmapped offset.
+Fields and registers marked with a release were added in it. Releases up to 2.0 read CTRL bit 8
+and STATUS bit 14 as 0, ignore CTRL bit 8 on a write, and answer offset 0x1C with ERROR like an
+unmapped offset. Releases up to 4.0 read CTRL bits 11:9 as 0 and ignore them on a write.
 
 BUFFERn codes: 0 free, 1 granted for capture, 2 full, 3 under search. A buffer whose capture
 is discarded reads 1 until its capture completes. TUNING is 1 during a repeated tune too. Writes to read-only
@@ -262,10 +264,52 @@ Software that finds ``WITHDRAWN`` set again after each clear sees captures disca
 the other, which points at a fault of the receiver or of its clock. Before release 2.1 this
 showed only as ``TUNING`` high more often than the searches explain.
 
+Watchdog
+~~~~~~~~
+
+The sample clock's watchdog withdraws a capture grant when the core has seen no change of the
+sample clock for six core cycles plus ``WATCHDOG``. The right value depends on the core clock,
+with ``smp_clk`` at 30.72 MHz:
+
+=====  =====  ==================  ========================================================
+Value  Limit  ``core_clk``        Use
+=====  =====  ==================  ========================================================
+0      6      122.9 to 153.6 MHz  128 MHz, the reset value
+1      7      138.2 to 184.3 MHz  160 MHz
+2      8      153.6 to 215.0 MHz  misses single lost edges below 153.6 MHz
+3      9      169.0 to 245.8 MHz  misses single lost edges below 169.0 MHz
+4      10     184.3 to 276.5 MHz  misses single lost edges below 184.3 MHz
+5      11     199.7 to 307.2 MHz  misses single lost edges below 199.7 MHz
+6      12     215.0 to 337.9 MHz  misses single lost edges below 215.0 MHz
+7      13     230.4 to 368.6 MHz  misses single lost edges below 230.4 MHz
+=====  =====  ==================  ========================================================
+
+Within its range a value withdraws every stop of ``smp_clk`` down to a single lost edge and never
+a running clock (reset and clock-stop specification, section Watchdog limit). Below its range a
+value lets a single lost edge pass, and the capture then joins samples from two times. Above its
+range a value can withdraw a running clock, which repeats the capture and costs time but no
+report. The value 0 at 160 MHz does so only when a synchronizer resolves late. Between 138.2
+and 153.6 MHz 0 and 1 both hold. Of the values 2 to 7 only 2 holds at a clock of the block's
+range, at 160 MHz, where 1 leaves more margin for a lost edge.
+
+The reset value is 0 because every driver since release 2.0 writes 0x0000_0031 to ``CTRL`` to
+set ``ENABLE``, which keeps ``WATCHDOG`` at 0, the value for 128 MHz. Software for 160 MHz writes
+0x0000_0231 instead. A read-modify-write of ``CTRL`` keeps the field, and ``CLEAR_WITHDRAWN``
+still reads 0, so such a write does not clear ``WITHDRAWN``.
+
+Every accepted write of ``CTRL`` loads the field, also while a capture grant is open. The new
+limit holds from the next core cycle. A write that lowers the limit to or below the quiet count of
+an open grant withdraws that grant at once, and its capture is repeated under the same search
+number. A write that raises it lets the count go on to the new limit. The field is best written
+before ``ENABLE`` is set. Where the core clock changes while the block is enabled, the field is
+lowered before the clock is slowed and raised after it is made faster, so that in between the
+watchdog can only repeat a capture and never miss a lost edge.
+
 Release
 ~~~~~~~
 
-``REVISION`` holds the release of the block, 0x0000_0201 for release 2.1. It is a core register,
+``REVISION`` holds the release of the block: 0x0000_0201 for releases 2.1 to 4.0 and
+0x0000_0401 for release 4.1. It is a core register,
 so it answers ERROR while the core is stopped or in reset, or when the bridge times out, as
 ``ID`` does. The integration notes give the reads that tell release 2.1 from an earlier one.
 
