@@ -5,6 +5,62 @@ These notes give what the chip needs to place, connect and time Ortler-NBM. The 
 their protocols are in the interface manual, the resets and stops in the reset and clock-stop
 specification.
 
+Changes in release 4.1
+----------------------
+
+Release 4.1 lets one layout run at 128 MHz in the chip's base configuration and at 160 MHz in
+its fast one. It is release 4.0 with a field that sets the sample clock's watchdog for the core
+clock, a longer wake hold of the core root gate and a new ``REVISION``, made in metal on the
+spare cells of the release 4.0 layout. Ports, pins, die, SRAMs, clock gates, port budgets and
+every other field and reset value of the register map stay as in release 4.0.
+
+=====================================  =================================  =================================
+Item                                   Release 4.0                        Release 4.1
+=====================================  =================================  =================================
+``core_clk``                           160 MHz                            128 or 160 MHz
+watchdog limit, quiet core cycles      7                                  6 + ``CTRL.WATCHDOG``
+``CTRL`` bits 11:9                     read 0, ignored                    ``WATCHDOG``, reset 0
+wake hold of the core root gate        15 cycles                          31 cycles
+``REVISION``                           0x0000_0201                        0x0000_0401
+=====================================  =================================  =================================
+
+``WATCHDOG`` is set for the core clock, with ``smp_clk`` at 30.72 MHz: 0 from 122.9 to
+153.6 MHz, so 0 at 128 MHz, and 1 from 138.2 to 184.3 MHz, so 1 at 160 MHz. A value too high
+for the clock lets a single lost ``smp_clk`` edge pass, and a value too low withdraws a running
+clock now and then and repeats that capture. The field resets to 0 because every driver since
+release 2.0 writes 0x0000_0031 to ``CTRL`` to set ``ENABLE``, which keeps the field at 0, the
+value for 128 MHz. Driver code for release 4.0 therefore runs unchanged at 128 MHz. At 160 MHz
+it must also set the field to 1 (``CTRL`` 0x0000_0231); with 0 the watchdog withdraws a running
+clock whenever its synchronizer resolves late, which repeats captures but loses no report. The other
+values, and what a write does while a capture grant is open, are in the interface manual
+(section Watchdog).
+
+With every synchronizer on its way resolving late, two AHB accesses in a row reach the core
+up to 16, 18 and 20 core cycles apart at 128, 160 and 184.3 MHz, so release 4.0's hold of 15
+cycles let the root gate close between them. The hold of 31 cycles keeps it open, which takes
+the gate's reopening out of the worst answer of a table read. The hold's fifth bit is clocked
+behind the root gate (reset and clock-stop specification, section Counts against other clocks).
+
+The block is for core clocks from 128 to 160 MHz. At the bottom the range is bound by the
+counts against the other clocks. With the field at 0 the watchdog holds down to 122.9 MHz, and
+every other count holds at 128 MHz, apart from one. A read of a table that follows an answered
+access at once, with every synchronizer on its way resolving late, is answered after
+21 core and 3 fabric cycles, 224.06 ns at 128 MHz against the 220 ns that the bridge's timeout
+leaves, and can then end in ERROR although the core runs. It holds from 131.25 MHz, and at
+128 MHz whenever the synchronizers resolve on time (188.44 ns against 240 ns). At the top the
+range is bound by the layout's timing: release 4.0's layout meets 6.25 ns with +0.091 ns of
+setup slack at the slow corner (run r26), about 162 MHz. The counts are derived up to
+184.3 MHz, the top of the watchdog's range for the field at 1, which is not a clock of this
+layout.
+
+Identifying release 4.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.1 answers a read of ``REVISION`` with OKAY and 0x0000_0401, and releases 2.1 to 4.0
+with 0x0000_0201. Software tells the release by the three reads of section Identifying release
+2.1, where an OKAY with 0x0000_0401 names release 4.1. ``build/handoff/RELEASE`` names release
+4.1.
+
 Changes in release 4.0
 ----------------------
 
@@ -417,9 +473,9 @@ Clocks
 ==============  =========================================================================
 Clock           What the chip provides
 ==============  =========================================================================
-``core_clk``    160 MHz (150 to 184.3 MHz) from the chip clock unit, stopped only after
-                ``stop_ack``; the block's tree takes about 2.5 ns from the pin at the slow
-                corner
+``core_clk``    128 MHz or 160 MHz (128 to 160 MHz) from the chip clock unit, with
+                ``CTRL.WATCHDOG`` set for it, stopped only after ``stop_ack``; the block's
+                tree takes about 2.5 ns from the pin at the slow corner
 ``smp_clk``     30.72 MHz from the down-converter, with the I/Q data; may stop at any time
 ``fab_clk``     50 MHz; may stop only while the AHB bus is idle
 ``scan_clk``    25 MHz in shift mode only; enters beside ``core_clk``
