@@ -7,7 +7,7 @@ beam's broadcast burst, searches the capture for that beam's unique word over a 
 and up to 16 Doppler hypotheses, keeps the peaks and a filtered history of 64 beams, ranks the
 beam and sends one report a search. The block is built in IHP SG13G2 as one hardened level,
 ``ortler_nbm``, and closes at 160 MHz at the slow corner (1.08 V, 125 C) from release 4.0
-(128 MHz before).
+(128 MHz before). From release 4.1 one layout runs at 128 or 160 MHz.
 
 This plan is the specification of the block's construction. What is seen at the ports and
 registers, and the bit-exact arithmetic, are in the interface manual. The module ports and
@@ -603,6 +603,65 @@ nets released to ``build/eco/spares_used.txt``, and stops on any router or anten
 because no diode can be added. Logic that the change leaves without a load keeps its place and
 its inputs. The stage is tested on three bad changes and the layout without the patch
 (``make eco-check-tests``).
+
+Release 4.1
+-----------
+
+Release 4.1 makes the release 4.0 layout correct for every core clock from 128 to 160 MHz, so
+that one layout serves a chip that runs the block at 128 MHz in its base configuration and at
+160 MHz in its fast one. Its changes are fixed by the counts against other clocks in the reset
+and clock-stop specification: the watchdog's limit becomes six plus ``CTRL.WATCHDOG``, the wake
+hold of the root gate becomes 31 cycles with a fifth counter bit behind the gate, and
+``REVISION`` reads 0x0000_0401. Every other target of release 4.0 stays. The layout is signed
+off at 6.25 ns under the locked limits, and the workload's power stays within 139.896 mW.
+
+The change is made in metal on the release 4.0 spare cells, as release 2.1 was made on release
+2.0 (section Metal-only change). The RTL, model, bench and unit bench changes stand as patches in
+``eco/``, which ``make eco-source`` applies in name order to a copy in ``build/eco/src``, and
+``make eco-synth`` synthesizes the patched copy. The locked bench stays as it is. ``make eco``
+builds ``build/eco/final.*`` on the routed database of release 4.0 from spare cells alone, with
+no cell added, removed, resized or moved, and with the base layers, the placement and the clock
+trees frozen and compared. Only the nets that the change needs, or that block a chosen spare's
+pins, are routed again. Spares are chosen by query from their clock root and their distance, and
+the new flip-flops reset with the block reset. The ECO has a sign-off configuration of its own
+with the same limits, a ``[frozen]`` table and targets of its own: no cell added, removed,
+resized or moved, and a bound on the nets rerouted taken from a trial. The spare count is checked again on
+the ECO layout, with every point of the rows still within 200 um of a cluster with free cells.
+Release 4.0 stays rebuildable by ``make signoff`` from its commit.
+
+========================  ===========================================================================
+Target                    What it shows
+========================  ===========================================================================
+``eco-model``             the model's tests on the patched model, the field included
+``eco-unit``              every unit bench on the patched copy
+``eco-bench-sim``         the patched bench on the patched RTL, at 7.8125 ns with ``WATCHDOG`` at 0
+                          and at 6.25 ns with ``WATCHDOG`` at 1
+``eco-gatesim``           the same two runs on the ECO netlist
+``edge-loss-check``       ``stop_restart`` fails at both clocks with a limit of ten set through the
+                          field, so the field reaches the watchdog at the top level
+``watchdog-margins``      the watchdog's late-resolving unit bench passes with the right field at 128,
+                          160 and 184.3 MHz and fails where the bounds predict
+``answer-time-check``     the bridge and the stop control with every synchronizer late: the worst
+                          table read against the timeout at 128 and 160 MHz, and an access to a
+                          stopped core in ERROR within 16 fabric cycles
+``eco``                   the ECO layout
+``eco-checks``            the stage's own checks of the ECO layout, the spare count and reach
+                          included
+``eco-equiv``             the ECO netlist proved equal to the patched RTL
+``timing-range``          the project's own timing of the ECO layout at 7.8125 ns on the sign-off's
+                          parasitics, in both modes and at every corner
+========================  ===========================================================================
+
+The sign-off's mutant draw runs on the patched RTL. Setup only improves from 6.25 to 7.8125 ns
+and hold does not depend on the period, and ``timing-range`` shows on a run that 128 MHz needs
+nothing that the sign-off at 6.25 ns does not give. It also gives the new flip-flops' clock
+arrival and their skew against the ``CTRL`` bank at every corner.
+
+The counts leave one case open at 128 MHz. A read of a table that follows an answered access at
+once, with every synchronizer on its way resolving late, is answered 21 core and 3 fabric cycles
+after its address phase, 224.06 ns against the 220 ns that the timeout leaves, and the wake hold
+alone does not bring it within. A bench that reaches this case ends the read in ERROR, so
+``answer-time-check`` is expected to fail at 128 MHz until one more core cycle leaves the answer.
 
 Power budget
 ------------

@@ -39,7 +39,8 @@ Module                 Contents
 ``ortler_nbm``         top: instances and wiring only
 ``clock_reset``        three ``clock_mux``, the root ``clock_gate``, the reset synchronizers,
                        the block-reset detector, ``core_srst_n``
-``stop_control``       gate enable, stop handshake, wake synchronizers (ungated core clock)
+``stop_control``       gate enable, stop handshake, wake synchronizers, wake hold (ungated core
+                       clock, the hold's fifth bit on the gated core clock)
 ``ahb_slave``          AHB-Lite decode, the fabric ends of the core and sample bridges
 ``capture``            sample front end, port A of ``cap_mem0`` to ``cap_mem3``, the sample end
                        of the sample bridge
@@ -188,8 +189,11 @@ heartbeat. ``capture`` also takes ``core_enable`` (``CTRL.ENABLE``, synchronized
 buffer reads.
 
 The scheduler's watchdog counts core cycles without a heartbeat change (``quiet_cycles``). An
-open grant is withdrawn after seven of them (six in releases 1.1 to 3.0, eight in release 1.0),
-or when ``resumed`` is high.
+open grant is withdrawn when the count reaches or passes ``quiet_limit``, six plus
+``watchdog_extra`` (``CTRL.WATCHDOG`` from ``config_regs``), or when ``resumed`` is high. The
+count stops at the limit. A write that lowers the limit below the count therefore withdraws at
+once instead of letting the count wrap. Release 4.0 withdrew after seven quiet cycles, releases
+1.1 to 3.0 after six and release 1.0 after eight.
 The withdrawn buffer stays GRANTED with ``withdrawn[k]`` set, keeps ``arm[k]`` until
 ``arm_echo[k]`` is seen high, then waits for the echo and ``filled[k]`` to be seen low and
 repeats the tune handshake from TUNE_SETUP, with ``tune_beam``, ``tune_freq`` and
@@ -527,6 +531,17 @@ synchronized wake levels (AHB request from the fabric side, ``filled``), and giv
 accesses) and ``resumed``. It keeps the gate open while any core-clock reset is active or being
 released. ``resumed`` is set while ``stopping`` holds the gate closed and cleared one cycle after
 the gate opens.
+
+A wake keeps the gate open for 31 cycles after its level is gone (15 in release 4.0), so that two
+AHB accesses of a row find it open at every core clock up to 184.3 MHz. The hold is a five-bit
+count. Its low bits ``hold[3:0]`` run on the ungated clock, and ``hold_high`` runs on the gated
+core clock (port ``gated_clk``), because the spare flip-flops of the core are clocked from the
+root gate's output. The block reset sets
+``hold`` to 15 and ``hold_high`` to 0. A wake loads 31, and a wake on an edge that the closed gate
+blocks loads the low bits alone, 15. ``idle`` needs the whole count at 0, and the stop handshake
+closes the gate whatever the count, so ``hold_high`` can be left at 1 only by a stop, which
+lengthens the hold after it. The reset and clock-stop specification, section Counts against
+other clocks, gives the argument and the margins.
 
 AHB bridges
 -----------
