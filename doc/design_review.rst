@@ -472,3 +472,51 @@ other clocks, and the crossing bounds. The cases below did not.
      - minor
      - Corrected in the plan.
      - The plan's timing budget table.
+
+Release 4.1 plan review
+-----------------------
+
+The plan of release 4.1 makes the release 4.0 layout correct for core clocks from 128 to
+160 MHz, as a metal-only change on its spare cells: a field of ``CTRL`` that sets the watchdog's
+limit, a wake hold of 31 cycles and a new ``REVISION``. The cases below did not hold in its
+first form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - A field that holds the limit itself, with a reset value of 6, is set to 0 by the first
+       ``CTRL`` write of every existing driver and of the locked bench, which write 0x0000_0031
+       to set ``ENABLE``. A limit of 0 holds the watchdog's lost signal high, so every grant is
+       withdrawn in its first cycle and no search completes at either clock. The locked bench's
+       read of 0x0000_0030 after the block reset would fail too.
+     - major
+     - The field holds the limit minus six and resets to 0, so the old start sequence keeps the
+       limit of six, the value for 128 MHz. The scheduler withdraws when the quiet count reaches
+       or passes the limit, so that a lowered limit does not leave the watchdog blind while the
+       count wraps.
+     - ``make eco-bench-sim`` and ``make eco-gatesim``: ``CTRL`` after the block reset, the
+       field's read-back, a read-modify-write that keeps it, and the old start sequence
+       completing searches at 7.8125 and 6.25 ns; ``make eco-model``.
+   * - H2
+     - A unit bench that must fail with the field one off each way can never pass, because a
+       limit of eight also holds at 160 and 184.3 MHz. At 7.8125 ns the top-level bench, whose
+       synchronizers resolve on time, lets a lost edge through only at a limit of eight or more.
+     - minor
+     - The expected failures are those that the bounds predict: limit seven at 128 MHz, six at
+       160 and 184.3 MHz, and eight at 6.6 to 7.23 ns. The top-level case sets a limit of ten
+       through the field (value 4).
+     - ``make watchdog-margins``; ``make edge-loss-check`` at 7.8125 and 6.25 ns.
+   * - H3
+     - The layout meets 6.25 ns with +0.091 ns of setup slack (r26), about 162 MHz, so
+       184.3 MHz is not a clock of this layout.
+     - minor
+     - The supported range is 128 to 160 MHz, timed at both ends. 184.3 MHz stays the bound to
+       which the counts against other clocks are derived.
+     - The sign-off of the ECO layout at 6.25 ns; ``make timing-range`` at 7.8125 ns.
