@@ -344,8 +344,8 @@ configuration at 128 MHz (``T`` = 7.8125 ns), the fast one at 160 MHz (``T`` = 6
 184.3 MHz, which is only the bound to which the counts are derived. ``fab_clk`` runs at 50 MHz
 (``F`` = 20 ns) and ``smp_clk`` at 30.72 MHz (``S`` = 32.552 ns). A synchronizer's output
 follows its input after more than one and at most two cycles of its own clock, or three if its
-first register resolves late. Every bound holds with every synchronizer on the way resolving
-late. Margins are in ns, and a negative margin is a count that fails at that clock.
+first register resolves late. Every bound is taken with every synchronizer on the way
+resolving late. Margins are in ns, and a negative margin is a count that fails at that clock.
 
 Release 4.0
 ~~~~~~~~~~~
@@ -399,9 +399,9 @@ Wake hold
     core end lowers ``core_ack`` once its request synchronizer sees that, at most 4 ``T`` later.
     The fabric forwards the next access one edge after its acknowledge synchronizer sees
     ``core_ack`` fall, at most 4 ``F`` later, and the stop control sees the new request at most
-    3 ``T`` after that. It saw the last request fall more than 1 ``T`` after ``core_req`` fell, so it
-    sees the two less than 6 ``T`` + 4 ``F`` apart: at most 16, 18 and 20 cycles at 128, 160 and
-    184.3 MHz. With every synchronizer on time the bound is 4 ``T`` + 3 ``F``, 11, 13 and
+    3 ``T`` after that. It saw the last request fall more than 1 ``T`` after ``core_req`` fell,
+    so it sees the two less than 6 ``T`` + 4 ``F`` apart: at most 16, 18 and 20 cycles at 128,
+    160 and 184.3 MHz. With every synchronizer on time the bound is 4 ``T`` + 3 ``F``, 11, 13 and
     15 cycles. A hold of H cycles keeps the gate open while the spacing is at most H cycles,
     that is while 6 ``T`` + 4 ``F`` is at most (H + 1) ``T``. The hold of 15 cycles of release
     4.0 is short at every clock with late synchronizers. The gate then closes and the request
