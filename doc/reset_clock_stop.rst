@@ -444,8 +444,12 @@ AHB timeout
     With the gate closed the total is 24 ``T`` + 3 ``F``: 247.50, 210.00 and 190.22 ns at 128,
     160 and 184.3 MHz, which holds for core periods below 6.67 ns (150 MHz). With the gate open
     it is 21 ``T`` + 3 ``F``: 224.06, 191.25 and 173.94 ns, which holds for core periods below
-    7.62 ns (131.25 MHz). With every synchronizer on time the gate stays open, and the worst
-    read is answered after 19 ``T`` + 2 ``F`` (188.44, 158.75 and 143.09 ns) against 240 ns. An
+    7.62 ns (131.25 MHz). In release 4.1 the search control and the peak merge keep their
+    memory for at most four cycles, which takes two cycles off and gives 19 ``T`` + 3 ``F``:
+    208.44, 178.75 and 163.09 ns. The history units keep six cycles, but their reads take three
+    cycles to the answer instead of five, so they are no slower. With every synchronizer on time
+    the gate stays open, and the worst read of release 4.0 is answered after 19 ``T`` + 2 ``F``
+    (188.44, 158.75 and 143.09 ns) against 240 ns, two cycles sooner in release 4.1. An
     access to a stopped or reset domain ends in ERROR within 16 fabric cycles at every core
     clock, because the fabric's own count bounds it.
 
@@ -471,6 +475,11 @@ The table above fixes the changes of release 4.1:
   resets to 0 and is set to 0 at 128 MHz and to 1 at 160 MHz (section Watchdog limit).
 * The wake hold becomes 31 cycles, so that the root gate stays open between two accesses of a
   row at every clock up to 184.3 MHz, which takes the gate's reopening out of the worst answer.
+* The search control and the peak merge keep their memory from a waiting software access for at
+  most four cycles instead of six. With the gate open the bridge's own request synchronizer can
+  resolve late, so the hold alone saves three cycles and leaves the worst table read at
+  21 ``T`` + 3 ``F`` (224.06 ns at 128 MHz, 4.06 ns over the timeout). The shorter keep saves two
+  more. The history units keep six cycles, since their reads take two cycles less.
 
 The hold's counter gains a fifth bit (``hold_high``). The four low bits stay on the ungated core
 root clock, while the fifth is clocked by the gated core clock, behind the root gate. The block
@@ -516,8 +525,8 @@ all low                       reset's 130.2 ns
 first 7 fabric cycles after   the fabric sees the core leave the block        60.94   68.75   72.87
 the fabric reset              reset 5 ``T`` + 3 ``F`` after its release,
                               against 160 ns
-AHB timeout, ERROR in the     ``core_ack`` of the worst read of a row         -4.06   28.75   46.06
-16th fabric cycle             21 ``T`` + 3 ``F`` after its address phase,
+AHB timeout, ERROR in the     ``core_ack`` of the worst read of a row         11.56   41.25   56.91
+16th fabric cycle             19 ``T`` + 3 ``F`` after its address phase,
                               against 220 ns
 ``tune_freq`` one cycle       both outputs bounded to one core cycle          holds   holds   holds
 ahead of ``tune_req``
@@ -525,10 +534,8 @@ capture's last word           port B reads it 34 ``T`` after port A           26
                               writes it
 ============================  ==============================================  ======  ======  ======
 
-One count still fails. At 128 MHz the worst read of a table, with every synchronizer on its way
-resolving late, is answered 224.06 ns after its address phase, 4.06 ns after the 220 ns that the
-timeout leaves. Keeping the gate open saves the stop control's synchronizer and the opening of
-the gate, but the bridge's own request synchronizer then sees a changing input and can resolve
-late, so the saving is three core cycles and not five. The answer needs one core cycle less
-(20 ``T`` + 3 ``F`` = 216.25 ns) to hold at 128 MHz. With the changes above it holds from
-131.25 MHz, and with synchronizers on time it holds at 128 MHz with 51.56 ns.
+Every count now holds at the three clocks. The worst read of a table, with every synchronizer
+on its way resolving late, is answered 208.44 ns after its address phase at 128 MHz. Without the
+shorter keep it would be 224.06 ns, 4.06 ns after the 220 ns that the timeout leaves. A software
+access of the search control's or the peak merge's memory during a search still takes one slot
+of the search, only two cycles sooner.
