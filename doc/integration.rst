@@ -43,11 +43,11 @@ behind the root gate (reset and clock-stop specification, section Counts against
 
 The block is for core clocks from 128 to 160 MHz. At the bottom the range is bound by the
 counts against the other clocks. With the field at 0 the watchdog holds down to 122.9 MHz, and
-every other count holds at 128 MHz, apart from one. A read of a table that follows an answered
-access at once, with every synchronizer on its way resolving late, is answered after
-21 core and 3 fabric cycles, 224.06 ns at 128 MHz against the 220 ns that the bridge's timeout
-leaves, and can then end in ERROR although the core runs. It holds from 131.25 MHz, and at
-128 MHz whenever the synchronizers resolve on time (188.44 ns against 240 ns). At the top the
+every other count holds at 128 MHz. A read of a table that follows an answered access at once,
+with every synchronizer on its way resolving late, is answered after 19 core and 3 fabric
+cycles, 208.44 ns at 128 MHz against the 220 ns that the bridge's timeout leaves, because the
+search control and the peak merge now keep their memory from a waiting software access for at
+most four cycles instead of six. At the top the
 range is bound by the layout's timing: release 4.0's layout meets 6.25 ns with +0.091 ns of
 setup slack at the slow corner (run r26), about 162 MHz. The counts are derived up to
 184.3 MHz, the top of the watchdog's range for the field at 1, which is not a clock of this

@@ -57,9 +57,9 @@ Port               Width  Direction  Function
 ``core_clk`` runs at 128 MHz in the chip's base configuration and at 160 MHz in its fast one,
 and the block closes timing at 160 MHz at the slow corner. Software sets ``CTRL.WATCHDOG`` for
 the core clock (section Watchdog). The block is for 128 to 160 MHz. With every synchronizer on
-its way resolving late, a read of a table is answered OKAY from 131.25 MHz on, and at 128 MHz it
-can reach the bridge's timeout (reset and clock-stop specification, section Counts against other
-clocks).
+its way resolving late, every access of a running core is answered OKAY before the bridge's
+timeout, the slowest (a read of a table) 208.44 ns after its address phase at 128 MHz (reset and
+clock-stop specification, section Counts against other clocks).
 
 Port timing
 ~~~~~~~~~~~

@@ -657,11 +657,14 @@ and hold does not depend on the period, and ``timing-range`` shows on a run that
 nothing that the sign-off at 6.25 ns does not give. It also gives the new flip-flops' clock
 arrival and their skew against the ``CTRL`` bank at every corner.
 
-The counts leave one case open at 128 MHz. A read of a table that follows an answered access at
-once, with every synchronizer on its way resolving late, is answered 21 core and 3 fabric cycles
-after its address phase, 224.06 ns against the 220 ns that the timeout leaves, and the wake hold
-alone does not bring it within. A bench that reaches this case ends the read in ERROR, so
-``answer-time-check`` is expected to fail at 128 MHz until one more core cycle leaves the answer.
+The wake hold alone does not bring the worst table read within the timeout at 128 MHz. With
+every synchronizer on its way resolving late it is answered 21 core and 3 fabric cycles after its
+address phase, 224.06 ns against the 220 ns that the timeout leaves, because the bridge's own
+request synchronizer can resolve late once the gate stays open. The plan therefore also shortens
+the time for which the search control and the peak merge keep their memory from a waiting
+software access, from six cycles to four (``eco/rtl_memory_keep.patch``), which gives
+19 + 3 cycles, 208.44 ns. In the layout this is a change of the two compares of the wait count,
+and ``answer-time-check`` reaches the case at 128 and 160 MHz.
 
 Power budget
 ------------

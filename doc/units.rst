@@ -142,6 +142,12 @@ raises ``grant_next`` in the cycle before. The search control answers a read of 
 cycles and a read 11 cycles after ``sw_req_search`` rises. The peak merge answers the port
 itself (section Peak merge).
 
+In release 4.1 the arbiter takes the grant's cycle from ``KEEP_CYCLES`` (6 by default), and the
+search control sets it to 4. It then grants the fifth cycle of a waiting request and answers a
+write 5 cycles and a read 9 cycles after ``sw_req_search`` rises, so that the worst table read
+reaches the bridge within its timeout at 128 MHz (reset and clock-stop specification, section
+Counts against other clocks).
+
 =================  ==============================  ======================================
 Edge after grant   ``uw_mem`` read                 ``hyp_mem`` read
 =================  ==============================  ======================================
@@ -438,7 +444,7 @@ pauses the sweep. No results may arrive while ``sweeping`` is high, because the 
 pass wait for the sweep.
 
 The unit answers the software memory port itself. A request waits while the unit writes or
-sweeps, for at most six cycles. The grant is registered (``sw_go``), and the memory inputs take
+sweeps, for at most six cycles, four in release 4.1. The grant is registered (``sw_go``), and the memory inputs take
 the access one cycle later, so that the request and ``core_srst_n`` reach only a few control
 registers in the grant cycle. The unit gives up the cycle after the grant, and after a read
 also the next one, because a 512-word macro must stay idle in the cycle after a read.
