@@ -51,8 +51,9 @@ def main():
 
     root = str(out)
     write_list(out / "rtl" / "files.f", out / "rtl" / "files.f", root)
-    for unit_list in sorted(Path("tests/unit").glob("*/*.f")):
-        write_list(out / unit_list, out / unit_list, root)
+    # the lists of the copy, which include those of unit benches that a patch adds
+    for unit_list in sorted((out / "tests" / "unit").glob("*/*.f")):
+        write_list(unit_list, unit_list, root)
 
     design = json.loads(Path("design.json").read_text())
     design["files"] = [prefixed(path, root) for path in design["files"]]
