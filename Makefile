@@ -206,6 +206,32 @@ $(ECO_SYNTH_NETLIST): $(ECO_DESIGN) $(FUNC_SDC) tools/synth.tcl tools/clock_gate
 	$(call clock_gate_summary,$(ECO_SYNTH_DIR)/synth.log)
 	! $(call synth_missed,$(ECO_SYNTH_DIR)/synth.log)
 
+# the patched model's tests and the patched unit benches on the patched RTL
+.PHONY: eco-model eco-unit watchdog-margins answer-time-check
+eco-model: $(ECO_DESIGN)
+	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SRC)/model
+
+eco-unit: $(ECO_DESIGN)
+	$(MAKE) unit UNIT_LISTS='$(ECO_SRC)/tests/unit/*/*.f' UNIT_DIR=$(ECO_DIR)/unit
+
+# the watchdog's unit bench on the patched scheduler with late synchronizer resolution, each core
+# period with its WATCHDOG values, then the values one off, which must fail where the bounds of
+# the reset and clock-stop chapter say, and a scheduler that misses a lowered limit
+WATCHDOG_MARGIN_DIR := $(BUILD)/watchdog-margins
+
+watchdog-margins: $(ECO_DESIGN)
+	tests/watchdog/margins.sh $(WATCHDOG_MARGIN_DIR) $(ECO_SRC) $(SIMULATE)
+
+# the bridge and the stop control with every synchronizer late: the worst table read of a row and
+# reads of a stopped core, then bad inputs that must fail, among them release 4.0's stop control
+ANSWER_TIME_DIR := $(BUILD)/answer-time
+RELEASE_40 := b4b23e4
+
+answer-time-check: $(ECO_DESIGN)
+	mkdir -p $(ANSWER_TIME_DIR)
+	git show $(RELEASE_40):rtl/cross/stop_control.sv > $(ANSWER_TIME_DIR)/stop_control_release.sv
+	tests/answer/answer_time.sh $(ANSWER_TIME_DIR)/run $(ECO_SRC) $(ANSWER_TIME_DIR)/stop_control_release.sv $(SIMULATE)
+
 # registers that the former blanket keeping would hold, against the committed synthesis
 kept-registers: $(SYNTH_NETLIST)
 	$(MAKE) synth SYNTH_DIR=$(BUILD)/synth-keep SYNTH_REGISTERS=keep
@@ -371,14 +397,6 @@ EDGE_LOSS_LIMIT := 10
 
 edge-loss-check: $(RTL_LIST) $(RTL_SOURCES) $(BENCH_SOURCES)
 	tests/watchdog/edge_loss.sh $(EDGE_LOSS_DIR) $(EDGE_LOSS_LIMIT) $(SIMULATE)
-
-# the watchdog's unit bench with late synchronizer resolution over the ratio range of the limit,
-# then its bad inputs, which must fail where the bounds of the reset and clock-stop chapter say
-WATCHDOG_MARGIN_DIR := $(BUILD)/watchdog-margins
-
-.PHONY: watchdog-margins
-watchdog-margins:
-	tests/watchdog/margins.sh $(WATCHDOG_MARGIN_DIR) $(SIMULATE)
 
 # the gated lane beside the lane of release 2.1 on random passes, then on its bad inputs
 LANE_CHECK_DIR := $(BUILD)/lane-check
