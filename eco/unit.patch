@@ -50,7 +50,7 @@ diff -ruN a/tests/unit/answer/sync_bit_late.sv b/tests/unit/answer/sync_bit_late
 diff -ruN a/tests/unit/answer/tb_answer_time.sv b/tests/unit/answer/tb_answer_time.sv
 --- a/tests/unit/answer/tb_answer_time.sv
 +++ b/tests/unit/answer/tb_answer_time.sv
-@@ -0,0 +1,660 @@
+@@ -0,0 +1,661 @@
 +`timescale 1ns / 1fs
 +
 +module tb_answer_time;
@@ -303,11 +303,12 @@ diff -ruN a/tests/unit/answer/tb_answer_time.sv b/tests/unit/answer/tb_answer_ti
 +    );
 +
 +    // table unit
-+    // The search unit answers slowest: it keeps its memory for six cycles of a waiting request,
++    // The search unit answers slowest: it keeps its memory for four cycles of a waiting request,
 +    // then reads in two cycles and registers the answer. The stand-in is its port arbiter with
 +    // the unit always busy. +table_delay=N answers N cycles later still, as a bad input.
 +    sw_port_arbiter #(
-+        .READ_LATENCY (5)
++        .READ_LATENCY (5),
++        .KEEP_CYCLES  (4)
 +    ) u_table (
 +        .clk          (core_gated_clk),
 +        .block_rst_n  (block_rst_n),

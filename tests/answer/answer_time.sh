@@ -25,6 +25,8 @@ for file in "$source/tests/unit/answer/sync_bit_late.sv" "$stop_control" "$ahb_s
 done
 grep -q "^$source/rtl/lib/sync_bit.sv$" "$list" && fail "$list names the synchronizer of the RTL"
 grep -q "hold_high <= HOLD_CYCLES\[4\];" "$stop_control" || fail "the stop control of $source has no fifth hold bit"
+grep -q "\.KEEP_CYCLES  (4)" "$source/rtl/core/search_control.sv" \
+    || fail "the search control of $source does not keep its memory for four cycles, as the stand-in does"
 grep -q "localparam int HOLD_CYCLES = 15;" "$release_stop_control" \
     || fail "$release_stop_control is not the stop control with the 15-cycle hold"
 rm -rf "$work" && mkdir -p "$work" || fail "cannot make $work"
@@ -84,8 +86,10 @@ run release-hold-128MHz "7.8125: root gate closed before the hold ran out" "+per
 run release-hold-160MHz "6.2500: root gate closed before the hold ran out; 6.2500: root gate closed between the two accesses" \
     "+period_ns=6.25" "$stop_control" "$release"
 
-# a table answer one core cycle later than the slowest unit's passes the timeout at 128 MHz
-run late-table "7.8125: table read ended in ERROR" "+table_delay=1"
+# A table answer three core cycles later than the slowest unit's passes the timeout at 128 MHz.
+# Two cycles later is release 4.0's keep of six cycles, which still answers in time there.
+run late-table "7.8125: table read ended in ERROR" "+table_delay=3"
+run release-keep pass "+table_delay=2"
 
 # a timeout one fabric cycle later ends the access to a stopped core in its 17th cycle
 late_timeout=$work/late-timeout/ahb_slave.sv
