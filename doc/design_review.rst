@@ -478,8 +478,9 @@ Release 4.1 plan review
 
 The plan of release 4.1 makes the release 4.0 layout correct for core clocks from 128 to
 160 MHz, as a metal-only change on its spare cells: a field of ``CTRL`` that sets the watchdog's
-limit, a wake hold of 31 cycles and a new ``REVISION``. The cases below did not hold in its
-first form.
+limit, a wake hold of 31 cycles, a shorter memory keep for software and a new ``REVISION``.
+The cases below did not hold in its first form. H4 was found when the counts were derived at the
+three clocks.
 
 .. list-table::
    :header-rows: 1
@@ -520,3 +521,15 @@ first form.
      - The supported range is 128 to 160 MHz, timed at both ends. 184.3 MHz stays the bound to
        which the counts against other clocks are derived.
      - The sign-off of the ECO layout at 6.25 ns; ``make timing-range`` at 7.8125 ns.
+   * - H4
+     - With the root gate kept open between two accesses, the bridge's own request synchronizer
+       sees a changing input and can resolve late. The hold then saves three core cycles and not
+       five, and the worst table read at 128 MHz, with every synchronizer late, is answered
+       21 core and 3 fabric cycles after its address phase, 224.06 ns against the 220 ns that the
+       timeout leaves.
+     - major
+     - The search control and the peak merge keep their memory from a waiting software access
+       for at most four cycles instead of six, which gives 19 core and 3 fabric cycles,
+       208.44 ns. The history units keep six, since their reads answer two cycles sooner.
+     - ``make answer-time-check``: the worst table read at 7.8125, 7.5, 7.0, 6.6, 6.25 and
+       5.4259 ns, answered OKAY, and the bad inputs that must fail.
