@@ -1,5 +1,12 @@
 # core clock
-create_clock -name core_clk -period 6.25 [get_ports core_clk]
+# The period is core_period where a timing session sets that Tcl variable before reading this
+# file, so that one layout can be timed at another core clock (7.8125 ns for 128 MHz) from these
+# constraints rather than from a copy. Synthesis, layout and the sign-off set nothing and time
+# 6.25 ns. It is not read from the environment, so no shell setting can move the sign-off's clock
+if { ![info exists core_period] } {
+    set core_period 6.25
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 0.23 [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
@@ -80,7 +87,7 @@ set_output_delay {*}$fab_outside -min 0.0 $ahb_outputs
 set async_inputs [get_ports {core_rst_n smp_rst_n fab_rst_n stop_req tune_ack}]
 # the resets, stop_req and tune_ack change at any time and reach only synchronizers, so
 # their wire is bounded to one core cycle instead of a clocked budget
-set_max_delay 6.25 -ignore_clock_latency -from $async_inputs
+set_max_delay $core_period -ignore_clock_latency -from $async_inputs
 # hold has no meaning for an input that no clock launches
 set_false_path -hold -from $async_inputs
 
@@ -89,25 +96,25 @@ set async_outputs [get_ports {tune_req tune_beam[*] tune_freq[*] stop_ack}]
 # the receiver and the clock unit synchronize tune_req and stop_ack, and read tune_beam and
 # tune_freq while tune_req is high. A bound of one core cycle from the core registers keeps the
 # spread between these pins well inside the receiver's two synchronizer stages
-set_max_delay 6.25 -ignore_clock_latency -to $async_outputs
+set_max_delay $core_period -ignore_clock_latency -to $async_outputs
 
 # scan ports
 # in functional mode scan_en deselects the scan input of every flop, and nothing reads the scan
 # outputs. Both are only bounded, to one core cycle, and shift.sdc gives them their budget
-set_max_delay 6.25 -ignore_clock_latency -from [get_ports {scan_in[*]}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {scan_in[*]}]
 # the scan outputs carry the last register of each chain
-set_max_delay 6.25 -ignore_clock_latency -to [get_ports {scan_out[*]}]
+set_max_delay $core_period -ignore_clock_latency -to [get_ports {scan_out[*]}]
 
 # crossings between the functional clocks
 # every signal between two of the clocks is a synchronized level, a request or acknowledge, or a
 # bridge word held stable while its request is high. Its wire is bounded to one core cycle, which is
 # shorter than the two synchronizer stages on either side, so a held word is settled before its
 # request is seen
-set_max_delay 6.25 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks {smp_clk fab_clk}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks {smp_clk fab_clk}]
 # the same bound from the sample domain
-set_max_delay 6.25 -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks {core_clk fab_clk}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks {core_clk fab_clk}]
 # the same bound from the fabric domain
-set_max_delay 6.25 -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks {core_clk smp_clk}]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fab_clk] -to [get_clocks {core_clk smp_clk}]
 # the clocks are mutually asynchronous, so hold between them has no meaning
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {smp_clk fab_clk}]
 # as above, from the sample domain
