@@ -131,7 +131,7 @@ bench-sim:
 	passed=0; failed=0; \
 	while read -r args; do \
 	    log=$(BENCH_SIM_DIR)/$$(echo "$$args" | tr -c 'a-z0-9_\n' '_').log; \
-	    if $(call simulate,$(BENCH_SIM_DIR)/files.f,ortler_nbm_tb) $$args > $$log 2>&1 \
+	    if $(call simulate,$(BENCH_SIM_DIR)/files.f,ortler_nbm_tb) $$args 2>&1 | tail -c 20M > $$log \
 	        && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
 	        passed=$$((passed + 1)); echo "PASS $$args $$(grep -h "^ahb error worst" $$log)"; \
 	    else \
@@ -231,6 +231,37 @@ answer-time-check: $(ECO_DESIGN)
 	mkdir -p $(ANSWER_TIME_DIR)
 	git show $(RELEASE_40):rtl/cross/stop_control.sv > $(ANSWER_TIME_DIR)/stop_control_release.sv
 	tests/answer/answer_time.sh $(ANSWER_TIME_DIR)/run $(ECO_SRC) $(ANSWER_TIME_DIR)/stop_control_release.sv $(SIMULATE)
+
+# the patched bench at both ends of the core clock range, 7.8125 ns with WATCHDOG 0 and 6.25 ns
+# with WATCHDOG 1, each from a design file of the patched copy with its own core period and
+# +watchdog in every run. eco-gatesim runs the same on ECO_NETLIST, the ECO layout's netlist
+# unless given
+ECO_BENCH_CLOCKS := 7.8125 6.25
+ECO_NETLIST ?= $(ECO_DIR)/final.v
+eco_bench_design = $(ECO_DIR)/bench-$(1)ns/design.json
+ECO_BENCH_DESIGNS := $(foreach period,$(ECO_BENCH_CLOCKS),$(call eco_bench_design,$(period)))
+ECO_BENCH_SIM = $(MAKE) --no-print-directory bench-sim BENCH_SRAM_RULES=$(ECO_SRC)/tb/sram_rules.sv
+
+define eco_bench_clock
+$(call eco_bench_design,$(1)): $(ECO_DESIGN) eco/bench_design.py
+	$(PYTHON) eco/bench_design.py --design $(ECO_DESIGN) --period $(1) --watchdog $(2) --out $$@
+
+.PHONY: eco-bench-sim-$(1) eco-gatesim-$(1)
+eco-bench-sim-$(1): $(call eco_bench_design,$(1))
+	$(ECO_BENCH_SIM) BENCH_DESIGN=$(call eco_bench_design,$(1)) RTL_LIST=$(ECO_RTL_LIST) \
+	    BENCH_SIM_DIR=$(ECO_DIR)/bench-$(1)ns/rtl
+
+eco-gatesim-$(1): $(call eco_bench_design,$(1))
+	test -s $(ECO_NETLIST) || { echo "FAIL  no netlist $(ECO_NETLIST)"; exit 1; }
+	$(ECO_BENCH_SIM) BENCH_DESIGN=$(call eco_bench_design,$(1)) BENCH_NETLIST=$(ECO_NETLIST) \
+	    BENCH_SIM_DIR=$(ECO_DIR)/bench-$(1)ns/gates
+endef
+$(eval $(call eco_bench_clock,7.8125,0))
+$(eval $(call eco_bench_clock,6.25,1))
+
+.PHONY: eco-bench-sim eco-gatesim
+eco-bench-sim: $(foreach period,$(ECO_BENCH_CLOCKS),eco-bench-sim-$(period))
+eco-gatesim: $(foreach period,$(ECO_BENCH_CLOCKS),eco-gatesim-$(period))
 
 # registers that the former blanket keeping would hold, against the committed synthesis
 kept-registers: $(SYNTH_NETLIST)
