@@ -259,9 +259,19 @@ endef
 $(eval $(call eco_bench_clock,7.8125,0))
 $(eval $(call eco_bench_clock,6.25,1))
 
-.PHONY: eco-bench-sim eco-gatesim
+.PHONY: eco-bench-sim eco-gatesim eco-bench-release
 eco-bench-sim: $(foreach period,$(ECO_BENCH_CLOCKS),eco-bench-sim-$(period))
 eco-gatesim: $(foreach period,$(ECO_BENCH_CLOCKS),eco-gatesim-$(period))
+
+# the patched bench on the release 4.0 RTL at the design's core period, which must fail on
+# REVISION and the WATCHDOG field alone, then the check on spoilt copies of its logs
+eco-bench-release: $(ECO_DESIGN)
+	rm -rf $(ECO_RELEASE_DIR)/bench-sim
+	! $(ECO_BENCH_SIM) BENCH_DESIGN=$(ECO_RELEASE_DESIGN) BENCH_SIM_DIR=$(ECO_RELEASE_DIR)/bench-sim \
+	    > $(ECO_RELEASE_DIR)/bench-sim.log 2>&1
+	runs=$$($(PYTHON) -c 'import json; print(len(json.load(open("$(ECO_RELEASE_DESIGN)"))["bench"]["plusargs"]))'); \
+	tests/eco/release_bench.sh $(ECO_RELEASE_DIR)/bench-sim $$runs; \
+	tests/eco/release_bench_test.sh $(ECO_RELEASE_DIR)/bench-sim $$runs $(ECO_RELEASE_DIR)/check-test
 
 # registers that the former blanket keeping would hold, against the committed synthesis
 kept-registers: $(SYNTH_NETLIST)
