@@ -259,7 +259,7 @@ endef
 $(eval $(call eco_bench_clock,7.8125,0))
 $(eval $(call eco_bench_clock,6.25,1))
 
-.PHONY: eco-bench-sim eco-gatesim eco-bench-release
+.PHONY: eco-bench-sim eco-gatesim eco-bench-release edge-loss-check
 eco-bench-sim: $(foreach period,$(ECO_BENCH_CLOCKS),eco-bench-sim-$(period))
 eco-gatesim: $(foreach period,$(ECO_BENCH_CLOCKS),eco-gatesim-$(period))
 
@@ -272,6 +272,24 @@ eco-bench-release: $(ECO_DESIGN)
 	runs=$$($(PYTHON) -c 'import json; print(len(json.load(open("$(ECO_RELEASE_DESIGN)"))["bench"]["plusargs"]))'); \
 	tests/eco/release_bench.sh $(ECO_RELEASE_DIR)/bench-sim $$runs; \
 	tests/eco/release_bench_test.sh $(ECO_RELEASE_DIR)/bench-sim $$runs $(ECO_RELEASE_DIR)/check-test
+
+# stop_restart on the patched RTL with WATCHDOG 4, a limit of ten quiet core cycles, at both ends
+# of the range, where it must keep a capture that lost a single smp_clk edge. The bench's
+# synchronizers never resolve late, so a lost edge leaves 8 or 9 quiet cycles at 7.8125 ns and 10
+# or 11 at 6.25 ns, where ten is the smallest limit that lets one through. With WATCHDOG 3 the run
+# at 6.25 ns sees every lost edge, so the check must fail there.
+EDGE_LOSS_DIR := $(BUILD)/edge-loss
+EDGE_LOSS_WATCHDOG := 4
+EDGE_LOSS_SEEN := 3
+
+edge-loss-check: $(ECO_BENCH_DESIGNS)
+	for period in $(ECO_BENCH_CLOCKS); do \
+	    tests/watchdog/edge_loss.sh $(EDGE_LOSS_DIR)/$${period}ns $(ECO_RTL_LIST) $(call eco_bench_design,$${period}) \
+	        $(EDGE_LOSS_WATCHDOG) $(SIMULATE) || exit 1; \
+	done
+	! tests/watchdog/edge_loss.sh $(EDGE_LOSS_DIR)/seen $(ECO_RTL_LIST) $(call eco_bench_design,6.25) \
+	    $(EDGE_LOSS_SEEN) $(SIMULATE) > $(EDGE_LOSS_DIR)/seen.txt
+	grep "^FAIL edge loss: the run passed" $(EDGE_LOSS_DIR)/seen.txt
 
 # registers that the former blanket keeping would hold, against the committed synthesis
 kept-registers: $(SYNTH_NETLIST)
@@ -429,15 +447,6 @@ CAPTURE_MATCH_DIR := $(BUILD)/capture-match
 capture-match:
 	tests/unit/capture/match.sh $(CAPTURE_MATCH_DIR) $(SIMULATE)
 
-# the stop_restart run of the bench at the design's core period on a copy of the RTL with a
-# watchdog limit of ten quiet core cycles, which must keep a capture that lost a single smp_clk
-# edge. The bench's synchronizers never resolve late, so at 6.25 ns it sees every lost edge up to
-# a limit of nine, and ten is the smallest limit that it can catch out.
-EDGE_LOSS_DIR := $(BUILD)/edge-loss
-EDGE_LOSS_LIMIT := 10
-
-edge-loss-check: $(RTL_LIST) $(RTL_SOURCES) $(BENCH_SOURCES)
-	tests/watchdog/edge_loss.sh $(EDGE_LOSS_DIR) $(EDGE_LOSS_LIMIT) $(SIMULATE)
 
 # the gated lane beside the lane of release 2.1 on random passes, then on its bad inputs
 LANE_CHECK_DIR := $(BUILD)/lane-check
