@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
 # Arguments: WORK, then the command that simulates a file list, called as COMMAND LIST --top
 # tb_peak_match PLUSARGS. Runs the peak merge beside the peak merge of release 3.0 on random
-# passes and software accesses, then spoilt copies of it, each of which must fail.
+# passes and software accesses, then spoilt copies of it, each of which must fail. PEAK_RELEASE_KEEP
+# gives release 3.0's software port a keep other than six cycles, to match a peak merge that
+# keeps the memory for that many.
 set -u
 cd "$(dirname "$0")/../../.."
 
@@ -13,7 +15,8 @@ work=$1
 shift
 run=("$@")
 rm -rf "$work" && mkdir -p "$work" || { echo "FAIL cannot make $work"; exit 1; }
-tests/unit/peak/release.sh "$work/release" || { echo "FAIL no release peak merge"; exit 1; }
+tests/unit/peak/release.sh "$work/release" ${PEAK_RELEASE_KEEP:+"$PEAK_RELEASE_KEEP"} \
+    || { echo "FAIL no release peak merge"; exit 1; }
 
 models=${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 for model in RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist; do

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# Argument: OUT. Writes the peak merge of release 3.0 with its select stage, software port and
-# memory wrapper as *_release modules.
+# Arguments: OUT and optionally KEEP. Writes the peak merge of release 3.0 with its select stage,
+# software port and memory wrapper as *_release modules. With KEEP its software port keeps the
+# memory for KEEP cycles of a waiting request instead of six.
 set -eu
 mkdir -p "$1"
 out=$(cd "$1" && pwd)
@@ -16,3 +17,7 @@ for file in core/peak_merge core/peak_select core/sw_port_arbiter lib/sram_1p_51
     grep -q "^module ${unit}_release " "$out/${unit}_release.sv"
 done
 test "$(grep -c '_release \(#(\|u_\)' "$out/peak_merge_release.sv")" -eq 6
+if (($# > 1)); then
+    sed -i "s/(wait_count == 3'd6)/(wait_count == 3'd$2)/" "$out/sw_port_arbiter_release.sv"
+    grep -q "(wait_count == 3'd$2));" "$out/sw_port_arbiter_release.sv"
+fi
