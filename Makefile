@@ -490,29 +490,44 @@ peak-proof:
 	tests/unit/peak/prove.sh $(PEAK_PROOF_DIR)
 
 # proofs of the sign-off's mutants that no port can show, each also failing on a bad input. Those of
-# the earlier draws run on release 2.1's RTL, whose lines they name, those of later draws on the
-# head's.
+# the earlier draws run on release 2.1's RTL, whose lines they name, those of later draws on
+# MUTANT_HEAD_RTL, the head's unless given. eco-mutant-proofs runs them on release 4.1's patched
+# copy.
 MUTANT_PROOF_DIR := $(BUILD)/mutant-proofs
+MUTANT_HEAD_RTL := rtl
 EQUIV_RELEASE ?= 7ddee6a
-MUTANT_RTL := $(BUILD)/mutant-release/rtl
+MUTANT_RTL = $(MUTANT_PROOF_DIR)-release/rtl
 
 mutant-proofs:
-	rm -rf $(BUILD)/mutant-release
-	mkdir -p $(BUILD)/mutant-release
-	git archive $(EQUIV_RELEASE) rtl | tar -x -C $(BUILD)/mutant-release
-	tests/mutants/prove.sh $(MUTANT_PROOF_DIR) $(MUTANT_RTL)
+	rm -rf $(MUTANT_PROOF_DIR)-release
+	mkdir -p $(MUTANT_PROOF_DIR)-release
+	git archive $(EQUIV_RELEASE) rtl | tar -x -C $(MUTANT_PROOF_DIR)-release
+	tests/mutants/prove.sh $(MUTANT_PROOF_DIR) $(MUTANT_RTL) $(MUTANT_HEAD_RTL)
 	tests/mutants/register_known.sh $(MUTANT_PROOF_DIR)/register-known-release $(MUTANT_RTL)/core/config_regs.sv \
 	    $(MUTANT_RTL)/lib/sync_bit.sv
-	tests/mutants/register_known.sh $(MUTANT_PROOF_DIR)/register-known rtl/core/config_regs.sv rtl/lib/sync_bit.sv \
-	    rtl/lib/clock_gate.sv tests/mutants/clock_gate_cell.sv
+	tests/mutants/register_known.sh $(MUTANT_PROOF_DIR)/register-known $(MUTANT_HEAD_RTL)/core/config_regs.sv \
+	    $(MUTANT_HEAD_RTL)/lib/sync_bit.sv $(MUTANT_HEAD_RTL)/lib/clock_gate.sv tests/mutants/clock_gate_cell.sv
 
-# the sign-off's survivors that a unit check can see, each written into a copy of the RTL, on
-# which the check must fail, while it passes on the unchanged copy
+# the sign-off's survivors that a unit check can see, each written into a copy of MUTANT_HEAD_RTL,
+# on which the check must fail, while it passes on the unchanged copy. MUTANT_PEAK_KEEP gives the
+# peak check's release 3.0 reference the keep of the peak merge under test, when it is not six.
 MUTANT_SURVIVOR_DIR := $(BUILD)/mutant-survivors
+MUTANT_PEAK_KEEP :=
+MUTANT_SURVIVOR_JOBS := 4
 
 .PHONY: mutant-survivors
 mutant-survivors:
-	tests/mutants/survivors.sh $(MUTANT_SURVIVOR_DIR) $(SIMULATE)
+	PEAK_RELEASE_KEEP=$(MUTANT_PEAK_KEEP) SURVIVOR_JOBS=$(MUTANT_SURVIVOR_JOBS) \
+	    tests/mutants/survivors.sh $(MUTANT_SURVIVOR_DIR) $(MUTANT_HEAD_RTL) $(SIMULATE)
+
+# both on release 4.1's patched copy, whose peak merge keeps the memory for four cycles
+.PHONY: eco-mutant-proofs eco-mutant-survivors
+eco-mutant-proofs: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory mutant-proofs MUTANT_HEAD_RTL=$(ECO_SRC)/rtl MUTANT_PROOF_DIR=$(ECO_DIR)/mutant-proofs
+
+eco-mutant-survivors: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory mutant-survivors MUTANT_HEAD_RTL=$(ECO_SRC)/rtl MUTANT_PEAK_KEEP=4 \
+	    MUTANT_SURVIVOR_DIR=$(ECO_DIR)/mutant-survivors
 
 # release 3.0's search control, configuration registers and report queue beside the head's on
 # random traffic, then on spoilt copies, each of which must fail

@@ -1,29 +1,32 @@
 #!/usr/bin/env bash
-# Arguments: WORK and the RTL folder of release 2.1. Proves mutant 111 of the release 2.0 draw
-# equal to release 2.1's RTL at the ports of search_control, under the bridge's hold of its write
-# data, and proves that config_regs gives that hold; the units that gained gates in release 3.0
-# equaled release 2.1's. Proves smp_first never reset (mutant 95 of the release 3.0 draw, 94 of
-# the release 4.0 draw) equal to the RTL's smp_first whenever smp_valid is 1 and from the first
+# Arguments: WORK, the RTL folder of release 2.1 and optionally the head's RTL folder (rtl unless
+# given). Proves mutant 111 of the release 2.0 draw equal to release 2.1's RTL at the ports of
+# search_control, under the bridge's hold of its write data, and proves that config_regs gives
+# that hold; the units that gained gates in release 3.0 equaled release 2.1's. Proves smp_first
+# never reset (mutant 95 of the release 3.0 draw, 94 of the release 4.0 and 4.1 draws) equal to
+# the head's smp_first whenever smp_valid is 1 and from the first
 # clock edge after a reset, and proves that the lanes read smp_first only with smp_valid and the
 # search control only in SEARCH_RUN. Each proof also runs on a bad input and must fail there.
 set -u
 cd "$(dirname "$0")/../.."
 
-if (($# != 2)); then
-    echo "FAIL usage: $0 WORK RELEASE_RTL"
+if (($# < 2 || $# > 3)); then
+    echo "FAIL usage: $0 WORK RELEASE_RTL [HEAD_RTL]"
     exit 1
 fi
 top=$1
 release=$2
+head=${3:-rtl}
 rm -rf "$top" && mkdir -p "$top/release" "$top/head" || { echo "FAIL cannot make $top"; exit 1; }
 [[ -f $release/core/search_control.sv ]] || { echo "FAIL no release RTL in $release"; exit 1; }
+[[ -f $head/core/search_control.sv ]] || { echo "FAIL no head RTL in $head"; exit 1; }
 cp $release/core/search_control.sv $release/core/sw_port_arbiter.sv $release/core/config_regs.sv \
     $release/lib/sync_bit.sv $release/lib/sram_1p_256x32.sv $release/lib/sram_1p_512x64.sv \
     tests/mutants/*.sv tests/mutants/*.sby "$top/release" \
     || { echo "FAIL cannot copy the release sources"; exit 1; }
-cp rtl/core/search_control.sv rtl/core/sw_port_arbiter.sv rtl/lib/sync_bit.sv rtl/lib/sram_1p_256x32.sv \
-    rtl/lib/sram_1p_512x64.sv rtl/core/capture_reader.sv rtl/core/lane.sv rtl/core/nco.sv rtl/core/rotator.sv \
-    rtl/core/correlator.sv rtl/core/sincos_table.sv rtl/lib/clock_gate.sv \
+cp $head/core/search_control.sv $head/core/sw_port_arbiter.sv $head/lib/sync_bit.sv $head/lib/sram_1p_256x32.sv \
+    $head/lib/sram_1p_512x64.sv $head/core/capture_reader.sv $head/core/lane.sv $head/core/nco.sv \
+    $head/core/rotator.sv $head/core/correlator.sv $head/core/sincos_table.sv $head/lib/clock_gate.sv \
     tests/mutants/*.sv tests/mutants/*.sby "$top/head" \
     || { echo "FAIL cannot copy the sources"; exit 1; }
 # the proofs read the SRAM wrappers as black boxes, whose port lists the Verilog front end takes
@@ -44,29 +47,46 @@ python3 tests/mutants/mutate.py $release/core/config_regs.sv "$work/config_regs_
     --change 196 "(bridge_step == BRIDGE_IDLE) && req_sync" "req_sync" \
     || { echo "FAIL bad bridge not written"; exit 1; }
 
-# the proofs of the release 3.0 draw on the head's RTL
+# the proofs of the release 3.0 draw on the head's RTL, whose lines are found by text, because the
+# patches of a release move them
 work=$top/head
+
+# UNIT TEXT: the number of the one line of the head's unit that holds TEXT
+at() {
+    local found
+    found=$(grep -nF -- "$2" "$head/core/$1.sv" | cut -d: -f1)
+    if [[ $(echo "$found" | wc -w) -ne 1 ]]; then
+        echo "FAIL $head/core/$1.sv holds '$2' on lines '$found', not once" >&2
+        return 1
+    fi
+    echo "$found"
+}
+port_line=$(at capture_reader "output logic        smp_first,") \
+    && load_line=$(at capture_reader "smp_q <= near_word[15:0];") \
+    && lane_line=$(at lane "smp_valid && smp_first") \
+    && search_line=$(at search_control "(search_state == SEARCH_RUN) & smp_first") \
+    || exit 1
 
 # smp_first never reset: the mutant's register, loaded every clock and never reset, beside the
 # RTL's in one reader, as smp_first_mutant
-python3 tests/mutants/mutate.py rtl/core/capture_reader.sv "$work/capture_reader_mutant.sv" \
+python3 tests/mutants/mutate.py $head/core/capture_reader.sv "$work/capture_reader_mutant.sv" \
     --module capture_reader_mutant \
-    --change 23 "output logic        smp_first," "output logic        smp_first, output logic smp_first_mutant," \
-    --change 177 "smp_q <= near_word[15:0];" "smp_q <= near_word[15:0]; smp_first_mutant <= near_first;" \
+    --change $port_line "output logic        smp_first," "output logic        smp_first, output logic smp_first_mutant," \
+    --change $load_line "smp_q <= near_word[15:0];" "smp_q <= near_word[15:0]; smp_first_mutant <= near_first;" \
     || { echo "FAIL smp_first mutant not written"; exit 1; }
 
 # bad input of the reset proof: the mutant's register never loaded
-python3 tests/mutants/mutate.py rtl/core/capture_reader.sv "$work/capture_reader_unloaded.sv" \
+python3 tests/mutants/mutate.py $head/core/capture_reader.sv "$work/capture_reader_unloaded.sv" \
     --module capture_reader_mutant \
-    --change 23 "output logic        smp_first," "output logic        smp_first, output logic smp_first_mutant," \
-    --change 177 "smp_q <= near_word[15:0];" "smp_q <= near_word[15:0]; smp_first_mutant <= smp_first_mutant;" \
+    --change $port_line "output logic        smp_first," "output logic        smp_first, output logic smp_first_mutant," \
+    --change $load_line "smp_q <= near_word[15:0];" "smp_q <= near_word[15:0]; smp_first_mutant <= smp_first_mutant;" \
     || { echo "FAIL bad capture reader not written"; exit 1; }
 
 # bad inputs of the reader proofs: smp_first read alone
-python3 tests/mutants/mutate.py rtl/core/lane.sv "$work/lane_ungated.sv" --module lane \
-    --change 60 "smp_valid && smp_first" "smp_first" || { echo "FAIL bad lane not written"; exit 1; }
-python3 tests/mutants/mutate.py rtl/core/search_control.sv "$work/search_control_ungated.sv" --module search_control \
-    --change 281 "(search_state == SEARCH_RUN) & smp_first" "smp_first" \
+python3 tests/mutants/mutate.py $head/core/lane.sv "$work/lane_ungated.sv" --module lane \
+    --change $lane_line "smp_valid && smp_first" "smp_first" || { echo "FAIL bad lane not written"; exit 1; }
+python3 tests/mutants/mutate.py $head/core/search_control.sv "$work/search_control_ungated.sv" --module search_control \
+    --change $search_line "(search_state == SEARCH_RUN) & smp_first" "smp_first" \
     || { echo "FAIL bad search control not written"; exit 1; }
 
 passed=0
