@@ -1,5 +1,13 @@
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
+
+# TIMES=FILE appends the target, start, end and exit status of every recipe line to FILE, which
+# .ci/times.py sums by target
+TIMES ?=
+ifneq ($(TIMES),)
+SHELL := $(CURDIR)/.ci/timed_shell
+.SHELLFLAGS = $(abspath $(TIMES)) $(or $@,-) -eo pipefail -c
+endif
 .DELETE_ON_ERROR:
 
 TOP := ortler_nbm
@@ -7,6 +15,8 @@ PYTHON ?= python3
 # the Python that has KLayout's module
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF ?= signoff
+# cores of the sign-off runs that make ci makes, beside its other jobs
+SIGNOFF_JOBS ?= 4
 SIGNOFF_HOME ?= /opt/signoff
 OPENROAD ?= openroad
 LANES ?=
@@ -111,7 +121,7 @@ search-path-check:
 	PYTHON=$(PYTHON) tests/unit/ctrl_a/check_search_path_test.sh $(SEARCH_PATH_DIR)/test $(SEARCH_PATH_RTL) $(SIMULATE)
 
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-bench
 
 # every run of the top-level bench under the simulator, with the kit's cell models and the SRAM pin
 # rules bound in; BENCH_NETLIST runs it on a netlist instead of the RTL
@@ -556,14 +566,14 @@ check-tests:
 
 # checks of the placed design
 early: $(PLACED_DEF)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(BUILD)/signoff-early
 
 early-synth: $(SYNTH_NETLIST)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff-early-synth
 
 # placement, macros, supply connections, netlist structure and crossings of the placed design
 layout-check: $(PLACED_DEF)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only placement,macros,grid,structure,crossings \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only placement,macros,grid,structure,crossings \
 	    -D layout=$(basename $(PLACED_DEF)) --out $(BUILD)/signoff-layout
 
 floorplan-check: $(PLACED_DEF)
