@@ -34,8 +34,10 @@ kept_registers = $(PYTHON) tools/kept_registers.py --keep $(1) --free $(2) --uni
 # one stage script of the layout, run from the project root: LOG, SCRIPT
 pnr_run = FLOW_HOOKS=tools/pnr_hooks.tcl $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(1) $(2)
 
-# simulation of a file list; the check scripts add LIST --top TOP
-SIMULATE = $(SIM) sim --seed 1 -f
+# simulation of a file list; the check scripts add LIST --top TOP. Unpinned, the simulator takes
+# about four cores for a run and its build.
+SIM_THREADS := 2
+SIMULATE = $(SIM) sim --seed 1 --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) -f
 simulate = $(SIMULATE) $(1) --top $(2)
 
 # equivalence: the reference is the RTL as read, without the scan outputs that layout rewires
