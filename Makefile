@@ -16,7 +16,7 @@ PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF ?= signoff
 # cores of the sign-off runs that make ci makes, beside its other jobs
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 3
 SIGNOFF_HOME ?= /opt/signoff
 OPENROAD ?= openroad
 LANES ?=
@@ -817,14 +817,58 @@ handoff-check-tests: handoff-views
 	HANDOFF_VIEWS_DIR=$(HANDOFF_DIR) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT) KLAYOUT_PYTHON=$(KLAYOUT_PYTHON) \
 	    tests/handoff_check_test.sh env $(call pnr_run,/dev/null,)
 
-# the flow through detailed routing, its checks, and equivalence of the routed netlist
-ci: model unit search-path-check sram-read-check capture-match peak-check peak-proof control-check control-proof \
-    history-check history-proof \
-    watchdog-margins lane-check lane-proof check-tests bench bench-sim edge-loss-check mutant-proofs mutant-survivors \
-    outline-check synth place \
-    early layout-check floorplan-check \
-    slack-check route route-slack-check split-net-check gds handoff handoff-check-tests topmetal2-check clock-check latency-check
+# make ci runs two lanes side by side, each a make of its own with a fixed job count, and every tool
+# in them at a pinned thread count (tools.mk and SIGNOFF_JOBS). A layout job takes at most four
+# threads, and a check at most two, or SIGNOFF_JOBS for the sign-off's bench run, so the defaults
+# keep to 2 x 4 + 3 + 2 x 2 = 15 threads, the cores of the CI machine. Only mutant-survivors goes
+# over, with four simulations at once for a few seconds. Each target's output is printed whole when
+# it ends, -k carries into both lanes, and build/ci/times.txt gives the wall and processor time of
+# every target. A new check goes into CI_CHECKS if it reads no netlist or layout, else CI_LAYOUT.
+CI_DIR := $(BUILD)/ci
+CI_TIMES := $(CI_DIR)/times.tsv
+
+# run before the lanes: outline-check compares flow/outline.tcl, which the layout lane may write
+# again, and both lanes read the patched sources where eco/ holds patches
+CI_FIRST := outline-check $(if $(ECO_PATCHES),eco-source)
+
+# synthesis, the layout stages and every check that reads a netlist or a layout; make orders them
+# by the files that they read
+CI_LAYOUT := synth place early layout-check floorplan-check slack-check route route-slack-check \
+    split-net-check gds handoff-checks handoff-check-tests topmetal2-check clock-check routed-netlist-checks \
+    routed-equiv
+CI_LAYOUT_JOBS ?= 2
+
+# checks that read no netlist or layout, longest first
+CI_CHECKS := bench history-proof peak-proof lane-proof control-proof check-tests mutant-proofs bench-sim \
+    search-path-check mutant-survivors edge-loss-check model unit sram-read-check capture-match peak-check \
+    control-check history-check watchdog-margins lane-check latency-check
+CI_CHECK_JOBS ?= 3
+
+.PHONY: ci-lanes ci-layout ci-checks routed-netlist-checks routed-equiv
+
+ci:
+	rm -rf $(CI_DIR)
+	mkdir -p $(CI_DIR)
+	status=0; \
+	$(MAKE) $(CI_FIRST) TIMES=$(CI_TIMES) || status=1; \
+	$(MAKE) -j 2 --output-sync=target ci-lanes TIMES=$(CI_TIMES) || status=1; \
+	$(PYTHON) .ci/times.py $(CI_TIMES) --out $(CI_DIR)/times.txt || status=1; \
+	exit $$status
+
+ci-lanes: ci-layout ci-checks
+
+# make warns that each lane's own job count resets the jobserver, which is what is wanted here
+ci-layout:
+	+$(MAKE) -j $(CI_LAYOUT_JOBS) $(CI_LAYOUT)
+
+ci-checks:
+	+$(MAKE) -j $(CI_CHECK_JOBS) $(CI_CHECKS)
+
+# the checks of the routed netlist
+routed-netlist-checks: $(FINAL_LAYOUT).v
 	$(MAKE) scan-check reset-check clock-gate-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
+
+routed-equiv: $(FINAL_LAYOUT).v
 	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_LAYOUT).v
 
 # the worst setup and hold slack into every clock gate's enable, by kind of gate, at each corner on

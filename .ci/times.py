@@ -39,6 +39,8 @@ def main():
         lines.append(f"{name:<44} {level:>5} {start - first:8.1f} {end - start:8.1f} {busy:8.1f} {cpu:8.1f} {cores:5.1f}"
                      f"  {status}")
     lines.append(f"{'whole run':<44} {'':>5} {0:8.1f} {last - first:8.1f}")
+    failed = [name for (name, level), entry in targets.items() if entry[3]]
+    lines.append(f"failed: {' '.join(failed)}" if failed else "failed: none")
 
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)
