@@ -831,11 +831,13 @@ CI_TIMES := $(CI_DIR)/times.tsv
 # again, and both lanes read the patched sources where eco/ holds patches
 CI_FIRST := outline-check $(if $(ECO_PATCHES),eco-source)
 
-# synthesis, the layout stages and every check that reads a netlist or a layout; make orders them
-# by the files that they read
-CI_LAYOUT := synth place early layout-check floorplan-check slack-check route route-slack-check \
-    split-net-check gds handoff-checks handoff-check-tests topmetal2-check clock-check routed-netlist-checks \
-    routed-equiv
+# synthesis, the layout stages and every check that reads a netlist or a layout. make orders them by
+# the files that they read and otherwise starts them as listed, so the stages come first and the
+# checks of the routed layout, longest first, ahead of those of the placed one, which fill the
+# second job while the tree and the route are built.
+CI_LAYOUT := synth place route routed-equiv handoff-checks handoff-check-tests routed-netlist-checks \
+    early layout-check clock-check split-net-check gds topmetal2-check route-slack-check floorplan-check \
+    slack-check
 CI_LAYOUT_JOBS ?= 2
 
 # checks that read no netlist or layout, longest first
