@@ -301,6 +301,119 @@ edge-loss-check: $(ECO_BENCH_DESIGNS)
 	    $(EDGE_LOSS_SEEN) $(SIMULATE) > $(EDGE_LOSS_DIR)/seen.txt
 	grep "^FAIL edge loss: the run passed" $(EDGE_LOSS_DIR)/seen.txt
 
+# the change on the routed release 4.0 database: signals found by function, the nearest free spare
+# cells wired to them, and only the changed nets routed again
+FLOW_HOME ?= /opt/orfs/flow
+CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
+ECO_LAYOUT := $(ECO_DIR)/final
+ECO_START := $(ECO_DIR)/start_netlist.txt
+ECO_PATCH := $(ECO_DIR)/patch.tcl
+ECO_CHANGE := eco/spares.toml
+ECO_CONFIG := signoff/$(TOP)_eco.toml
+ECO_ENV = START_DB=$(FINAL_LAYOUT).odb PATCH=$(ECO_PATCH) ECO_OUT=$(ECO_DIR) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
+ECO_STAGE_OPTIONS = --start $(ECO_START) --def $(FINAL_LAYOUT).def --liberty $(firstword $(SLOW_LIBS)) --lef $(CELL_LEF)
+
+.PHONY: eco eco-check-tests eco-equiv eco-checks eco-slack-check eco-floorplan-check eco-paths eco-figure signoff-eco
+eco: $(ECO_LAYOUT).gds
+
+$(ECO_START): $(FINAL_LAYOUT).odb flow/eco_dump.tcl $(PNR_COMMON)
+	mkdir -p $(ECO_DIR)
+	START_DB=$(FINAL_LAYOUT).odb DUMP=$@ $(call pnr_run,$(ECO_DIR)/dump.log,flow/eco_dump.tcl) > /dev/null \
+	    || { tail -20 $(ECO_DIR)/dump.log; exit 1; }
+
+$(ECO_PATCH): $(ECO_START) $(ECO_SYNTH_NETLIST) $(FINAL_LAYOUT).def $(ECO_CHANGE) flow/eco_spares.py flow/eco_netlist.py
+	$(PYTHON) flow/eco_spares.py $(ECO_STAGE_OPTIONS) --synth $(ECO_SYNTH_NETLIST) --change $(ECO_CHANGE) \
+	    --patch $@ --summary $(ECO_DIR)/patch_summary.txt --clock-neighbours $(ECO_DIR)/clock_neighbours.txt
+
+$(ECO_LAYOUT).def: $(ECO_PATCH) $(FINAL_LAYOUT).odb flow/eco.tcl flow/split_nets.tcl $(PNR_TIMED)
+	$(ECO_ENV) $(call pnr_run,$(ECO_DIR)/eco.log,flow/eco.tcl) > /dev/null || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
+	grep -E "^(eco: [0-9]|split nets|antenna violations|router violations)" $(ECO_DIR)/eco.log
+
+$(ECO_LAYOUT).v $(ECO_LAYOUT).odb $(ECO_LAYOUT).spef $(ECO_LAYOUT)_slow.spef $(ECO_LAYOUT)_fast.spef: $(ECO_LAYOUT).def ;
+
+$(ECO_LAYOUT).gds: $(ECO_LAYOUT).def flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py --def $< --top $(TOP) --out $@
+
+# the stage refuses the layout without the patch and a change that differs from the patched RTL,
+# each seen here on its bad case
+eco-check-tests: $(ECO_START) $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
+	tests/eco/spares_check_test.sh $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_STAGE_OPTIONS)
+
+# equivalence of the ECO netlist with the patched RTL
+ECO_EQUIV_DIR := $(BUILD)/eco-equiv
+
+eco-equiv: $(ECO_LAYOUT).v $(ECO_SYNTH_NETLIST)
+	rm -rf $(ECO_EQUIV_DIR)
+	mkdir -p $(ECO_EQUIV_DIR)/in
+	$(call equiv_reference,$(ECO_RTL_LIST),$(ECO_EQUIV_DIR)/in/reference.v) > $(ECO_EQUIV_DIR)/reference.log 2>&1 \
+	    || { tail -20 $(ECO_EQUIV_DIR)/reference.log; exit 1; }
+	$(equiv_job) --work $(ECO_EQUIV_DIR) --netlist $(ECO_LAYOUT).v --reference $(ECO_EQUIV_DIR)/in/reference.v \
+	    --hints $(ECO_SYNTH_DIR)/hints
+	cd $$(realpath $(ECO_EQUIV_DIR)) && $(EQUIV_RUN) > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	$(call equiv_verdict,$(ECO_EQUIV_DIR)/run.log)
+
+# negative slack of the ECO layout fails as after routing
+eco-slack-check: $(ECO_LAYOUT).def
+	$(MAKE) route-slack-check ROUTE_REPORT=$(ECO_DIR)/reports/eco.rpt
+
+# the spare cells used and left by region, and the reach of the clusters that keep free cells; the
+# lane fences and the scan chains are checked on the placed layout, since the routed one has
+# neither fences nor the chains' bare connections
+eco-floorplan-check: $(ECO_LAYOUT).def
+	DEF=$(ECO_LAYOUT).def CHECKS="macros pins layers spares" \
+	    $(call pnr_run,$(ECO_DIR)/check_floorplan.log,flow/check_floorplan.tcl) > /dev/null \
+	    || { grep -E "^(FAIL|floorplan check)" $(ECO_DIR)/check_floorplan.log; exit 1; }
+	grep -E "used|region|samples|^floorplan check" $(ECO_DIR)/check_floorplan.log
+
+# the worst setup and hold path through each spare cell used, in each mode at each corner, on the
+# sign-off's parasitics of the ECO layout
+ECO_PATHS_SPEF_DIR ?= $(BUILD)/signoff-eco/parasitics
+
+eco-paths: $(ECO_LAYOUT).def
+	for mode in func shift; do \
+	    for corner in slow typ fast; do \
+	        spef=$(ECO_PATHS_SPEF_DIR)/$$(case $$corner in slow) echo $(SIGNOFF_CORNER_slow);; \
+	            typ) echo $(SIGNOFF_CORNER_typ);; fast) echo $(SIGNOFF_CORNER_fast);; esac).spef; \
+	        DEF=$(ECO_LAYOUT).def SPEF=$$spef USED=$(ECO_DIR)/spares_used.txt MODE=$$mode CORNER=$$corner \
+	            SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) \
+	            $(call pnr_run,$(ECO_DIR)/paths_$${mode}_$$corner.log,flow/eco_paths.tcl) > /dev/null \
+	            || { tail -5 $(ECO_DIR)/paths_$${mode}_$$corner.log; exit 1; }; \
+	        grep "^path " $(ECO_DIR)/paths_$${mode}_$$corner.log; \
+	    done; \
+	done | tee $(ECO_DIR)/paths.txt
+
+# the project's own checks on the ECO layout and the patched RTL
+ECO_CHECK_DIR := $(BUILD)/eco-checks
+
+eco-checks: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
+	$(MAKE) scan-check clock-gate-check CHECKED_NETLIST=$(ECO_LAYOUT).v CHECK_DIR=$(ECO_CHECK_DIR)
+	tests/reset/reset_x.sh $(ECO_RTL_LIST) $(ECO_CHECK_DIR)/reset_rtl $(SIMULATE)
+	tests/reset/reset_x.sh $(ECO_LAYOUT).v $(ECO_CHECK_DIR)/reset $(SIMULATE)
+	$(MAKE) clock-check CLOCK_LAYOUT=$(ECO_LAYOUT) CLOCK_LOG=$(ECO_CHECK_DIR)/clock_check.log \
+	    CLOCK_NEIGHBOURS=$(ECO_DIR)/clock_neighbours.txt
+	$(MAKE) eco-floorplan-check eco-slack-check
+	$(MAKE) split-net-check SPLIT_LAYOUT=$(ECO_LAYOUT) SPLIT_LOG=$(ECO_CHECK_DIR)/split_nets.log
+	$(KLAYOUT_PYTHON) flow/check_topmetal2.py $(ECO_LAYOUT).gds --top $(TOP)
+	RTL_LIST=$(ECO_RTL_LIST) tests/latency/capture_latency.sh $(ECO_CHECK_DIR)/latency $(SIMULATE)
+
+# the whole sign-off of the ECO layout, with the own checks first and the clock check and the
+# change's paths on its parasitics after
+signoff-eco: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
+	$(MAKE) eco-checks
+	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff-eco
+	$(MAKE) clock-check CLOCK_LAYOUT=$(ECO_LAYOUT) CLOCK_SPEF_DIR=$(BUILD)/signoff-eco/parasitics \
+	    CLOCK_LOG=$(ECO_CHECK_DIR)/clock_signoff.log CLOCK_NEIGHBOURS=$(ECO_DIR)/clock_neighbours.txt
+	$(MAKE) eco-paths
+
+# the spare cells that the change used, the cells that it rewired and the wires of the nets
+# that it routed again, over the cells around them
+eco-figure: $(ECO_LAYOUT).def flow/eco_picture.py
+	mkdir -p $(BUILD)/figures doc/figures
+	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/eco_picture.py --eco $(ECO_LAYOUT).def --patch $(ECO_PATCH) \
+	    --width 640 --out $(BUILD)/figures/eco.png
+	convert $(BUILD)/figures/eco.png -colors 32 -set comment "generated by make eco-figure" \
+	    -define png:exclude-chunks=date,time PNG8:doc/figures/eco.png
+
 # registers that the former blanket keeping would hold, against the committed synthesis
 kept-registers: $(SYNTH_NETLIST)
 	$(MAKE) synth SYNTH_DIR=$(BUILD)/synth-keep SYNTH_REGISTERS=keep
@@ -970,4 +1083,5 @@ congestion: $(PNR_DIR)/groute.odb
 	    --image $(PNR_DIR)/congestion.png
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(UNIT_DIR) $(CHECK_DIR) $(HANDOFF_DIR) $(BUILD)/signoff $(BUILD)/signoff-*
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(UNIT_DIR) $(CHECK_DIR) $(HANDOFF_DIR) $(BUILD)/signoff $(BUILD)/signoff-* \
+	    $(ECO_DIR) $(ECO_EQUIV_DIR) $(ECO_CHECK_DIR)
