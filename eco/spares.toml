@@ -19,10 +19,6 @@ function = "~(q('u_config_regs.bridge_step[0]') & ~q('u_config_regs.bridge_step[
 name = "not_revision_offset"
 function = "~(~q('u_config_regs.address[5]') & q('u_config_regs.address[4]') & q('u_config_regs.address[3]') & q('u_config_regs.address[2]'))"
 
-[[signal]]
-name = "address2_n"
-function = "~q('u_config_regs.address[2]')"
-
 # the write strobe of CTRL, inverted
 [[signal]]
 name = "ctrl_not_written"
@@ -126,8 +122,10 @@ clock_like = "u_config_regs.enable"
 reset_like = "u_config_regs.enable"
 
 # Read data bits 9 to 11 in the decode step. CTRL returns the field, and REVISION sets bit 10
-# instead of bit 9. Both offsets read 0 in these bits in the layout, and address bit 2 tells them
-# apart, so bit 9 takes the inverted address bit when selected and bit 10 takes its own select.
+# instead of bit 9; both offsets read 0 in these bits in the layout. The old next states arrive
+# late from the memory answers, so they pass through two gates at most, and these weigh eight
+# times: bit 9 keeps its old value unless REVISION is read and gains the field's bit, and bits 10
+# and 11 gain their new terms.
 [[gate]]
 cell = "sg13g2_nor2_1"
 inputs = { A = "s:not_revision_offset", B = "s:not_decode" }
@@ -150,33 +148,38 @@ output = "ctrl_field0_n"
 
 [[gate]]
 cell = "sg13g2_nand2_1"
-inputs = { A = "n:no_revision_read", B = "n:ctrl_field0_n" }
-output = "rdata9_select"
+inputs = { A = "n:no_revision_read", B = "d:u_config_regs.core_rdata[9]" }
+output = "rdata9_kept_n"
+weight = 8
 
 [[gate]]
-cell = "sg13g2_mux2_1"
-inputs = { S = "n:rdata9_select", A0 = "d:u_config_regs.core_rdata[9]", A1 = "s:address2_n" }
+cell = "sg13g2_nand2_1"
+inputs = { A = "n:ctrl_field0_n", B = "n:rdata9_kept_n" }
 output = "rdata9_next"
+weight = 8
+
+[[gate]]
+cell = "sg13g2_a21oi_1"
+inputs = { A1 = "n:ctrl_read", A2 = "n:watchdog1", B1 = "n:revision_read" }
+output = "rdata10_set_n"
+
+[[gate]]
+cell = "sg13g2_inv_2"
+inputs = { A = "d:u_config_regs.core_rdata[10]" }
+output = "rdata10_old_n"
+weight = 8
 
 [[gate]]
 cell = "sg13g2_nand2_1"
-inputs = { A = "n:ctrl_read", B = "n:watchdog1" }
-output = "ctrl_field1_n"
-
-[[gate]]
-cell = "sg13g2_nand2_1"
-inputs = { A = "n:no_revision_read", B = "n:ctrl_field1_n" }
-output = "rdata10_set"
-
-[[gate]]
-cell = "sg13g2_mux2_1"
-inputs = { S = "n:rdata10_set", A0 = "d:u_config_regs.core_rdata[10]", A1 = "n:rdata10_set" }
+inputs = { A = "n:rdata10_old_n", B = "n:rdata10_set_n" }
 output = "rdata10_next"
+weight = 8
 
 [[gate]]
 cell = "sg13g2_inv_2"
 inputs = { A = "d:u_config_regs.core_rdata[11]" }
 output = "rdata11_old_n"
+weight = 8
 
 [[gate]]
 cell = "sg13g2_nand2_1"
@@ -187,6 +190,7 @@ output = "ctrl_field2_n"
 cell = "sg13g2_nand2_1"
 inputs = { A = "n:rdata11_old_n", B = "n:ctrl_field2_n" }
 output = "rdata11_next"
+weight = 8
 
 [[rewire]]
 register = "u_config_regs.core_rdata[9]"

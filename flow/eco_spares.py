@@ -597,11 +597,20 @@ def main():
             if kind == "gate":
                 connections_of[value].append(key)
 
-    # a net counts as often as the heaviest gate on it, so that gates on paths with little slack stay short
+    # A net counts as often as the heaviest gate on it, so that gates on paths with little slack stay
+    # short. A flip-flop's weight is that of the paths that it starts, so it counts on its outputs alone.
+    def net_weight(key):
+        weights = [1]
+        for kind, value in net_points[key]:
+            if kind == "gate" and (not gates[value]["flop"] or key in gates[value]["outputs"].values()):
+                weights.append(gates[value]["weight"])
+        return max(weights)
+
+    weights = {key: net_weight(key) for key in net_points}
+
     def length(key):
         points = [value if kind == "fixed" else center(start, sizes, chosen[value]) for kind, value in net_points[key]]
-        weight = max(gates[value]["weight"] for kind, value in net_points[key] if kind == "gate")
-        return weight * (max(x for x, _ in points) - min(x for x, _ in points)
+        return weights[key] * (max(x for x, _ in points) - min(x for x, _ in points)
                          + max(y for _, y in points) - min(y for _, y in points))
 
     def gate_cost(indices):
@@ -859,8 +868,7 @@ def main():
             summary.append(f"  clock of {chosen[index]}: root {root[0]} through {len(path)} buffers, "
                            f"{gate['flop']['clock_like']}: {reference_root[0]} through {len(reference_path)}")
     summary.append(f"spares refused: " + ", ".join(f"{reason} {count}" for reason, count in sorted(refused.items())))
-    total = sum(length(key) / max(gates[value]["weight"] for kind, value in net_points[key] if kind == "gate")
-                for key in net_points)
+    total = sum(length(key) / weights[key] for key in net_points)
     summary.append(f"wire length of the new connections {total / 1000:.0f} um (half perimeters)")
     summary.append(f"spares beyond {arguments.reach:.0f} um of their place {len(beyond)}" + (f": {beyond}" if beyond else ""))
     summary.append(f"nets touched {len(touched)} ({len(new_nets)} new)")
