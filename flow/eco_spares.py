@@ -871,6 +871,10 @@ def main():
     total = sum(length(key) / weights[key] for key in net_points)
     summary.append(f"wire length of the new connections {total / 1000:.0f} um (half perimeters)")
     summary.append(f"spares beyond {arguments.reach:.0f} um of their place {len(beyond)}" + (f": {beyond}" if beyond else ""))
+    # the names that the sign-off's frozen check reports as changed, for its except list
+    changed_cells = sorted(name for name, pins in connections.items()
+                           if any(start.instances[name]["pins"].get(pin, (None,))[0] != net for pin, (net, _) in pins.items()))
+    summary.append("frozen except: [" + ", ".join(f'"{name}"' for name in changed_cells) + "]")
     summary.append(f"nets touched {len(touched)} ({len(new_nets)} new)")
     for net in sorted(touched):
         summary.append(f"  touched {net}")
