@@ -398,7 +398,7 @@ eco-checks: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
 
 # the whole sign-off of the ECO layout, with the own checks first and the clock check and the
 # change's paths on its parasitics after
-signoff-eco: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
+signoff-eco: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds $(call eco_bench_design,6.25)
 	$(MAKE) eco-checks
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff-eco
 	$(MAKE) clock-check CLOCK_LAYOUT=$(ECO_LAYOUT) CLOCK_SPEF_DIR=$(BUILD)/signoff-eco/parasitics \

@@ -1,6 +1,6 @@
 include = ["signoff/ortler_nbm.limits.toml", "signoff/power_sources.toml"]
 name = "ortler_nbm-eco"
-design = "build/eco/design.json"
+design = "build/eco/bench-6.25ns/design.json"
 
 [vars]
 layout = "build/eco/final"
@@ -48,7 +48,7 @@ output_ns = [10.0, 10.0]
 [[extra_bench]]
 top = "ortler_nbm_tb"
 files = ["build/eco/src/tb/bench_pkg.sv", "build/eco/src/tb/ahb_master.sv", "build/eco/src/tb/neighbor.sv", "build/eco/src/tb/receiver.sv", "build/eco/src/tb/ortler_nbm_tb.sv", "build/eco/src/tb/sram_rules.sv"]
-plusargs = ["+test=mem_access", "+test=sram_reset"]
+plusargs = ["+test=mem_access +watchdog=1", "+test=sram_reset +watchdog=1"]
 
 [[inserted]]
 hold = { scan_en = 0 }
