@@ -17,6 +17,8 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF ?= signoff
 # cores of the sign-off runs that make ci makes, beside its other jobs
 SIGNOFF_JOBS ?= 3
+# --record renews runs/signoff.csv from both sign-offs of make signoff
+SIGNOFF_RECORD ?=
 SIGNOFF_HOME ?= /opt/signoff
 OPENROAD ?= openroad
 LANES ?=
@@ -65,8 +67,8 @@ PLACED_DEF := $(PNR_DIR)/place.def
 PLACED_NETLIST := $(PNR_DIR)/place.v
 FINAL_LAYOUT := $(PNR_DIR)/final
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
-# the routed database that the hand-off views are written from
-HANDOFF_LAYOUT ?= $(FINAL_LAYOUT)
+# the routed database that the hand-off views are written from, release 4.1's ECO layout
+HANDOFF_LAYOUT ?= $(ECO_LAYOUT)
 CHECKED_NETLIST ?= $(PLACED_NETLIST)
 BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
@@ -396,11 +398,17 @@ eco-checks: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
 	$(KLAYOUT_PYTHON) flow/check_topmetal2.py $(ECO_LAYOUT).gds --top $(TOP)
 	RTL_LIST=$(ECO_RTL_LIST) tests/latency/capture_latency.sh $(ECO_CHECK_DIR)/latency $(SIMULATE)
 
+# the sign-off's bench, coverage and mutant draw on release 4.1's patched RTL and bench, at
+# 6.25 ns with WATCHDOG 1
+.PHONY: eco-bench
+eco-bench: $(call eco_bench_design,6.25)
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-eco-bench
+
 # the whole sign-off of the ECO layout, with the own checks first and the clock check and the
 # change's paths on its parasitics after
 signoff-eco: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds $(call eco_bench_design,6.25)
 	$(MAKE) eco-checks
-	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff-eco
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff-eco
 	$(MAKE) clock-check CLOCK_LAYOUT=$(ECO_LAYOUT) CLOCK_SPEF_DIR=$(BUILD)/signoff-eco/parasitics \
 	    CLOCK_LOG=$(ECO_CHECK_DIR)/clock_signoff.log CLOCK_NEIGHBOURS=$(ECO_DIR)/clock_neighbours.txt
 	$(MAKE) eco-paths
@@ -860,15 +868,15 @@ $(HANDOFF_LOG_DIR):
 	mkdir -p $@
 
 # The views keep the block's names from release to release. RELEASE names the release, the
-# commit that the views were built from, the programming model that REVISION reads and the core
-# clock period of design.json, which the views are timed at.
-RELEASE := 4.0
-REVISION := 0x0000_0201
+# commit that the views were built from, the programming model that REVISION reads in the patched
+# RTL and the core clock period of design.json, which the views are timed at.
+RELEASE := 4.1
+REVISION := 0x0000_0401
 
-$(HANDOFF_DIR)/RELEASE: $(HANDOFF_LAYOUT).gds rtl/core/config_regs.sv design.json
+$(HANDOFF_DIR)/RELEASE: $(HANDOFF_LAYOUT).gds $(ECO_DESIGN) design.json
 	mkdir -p $(HANDOFF_DIR)
-	grep -q "REVISION_VALUE = 32'h$(patsubst 0x%,%,$(REVISION));" rtl/core/config_regs.sv \
-	    || { echo "FAIL  REVISION of the RTL is not $(REVISION)"; exit 1; }
+	grep -q "REVISION_VALUE = 32'h$(patsubst 0x%,%,$(REVISION));" $(ECO_SRC)/rtl/core/config_regs.sv \
+	    || { echo "FAIL  REVISION of the patched RTL is not $(REVISION)"; exit 1; }
 	commit=$$(git rev-parse --short HEAD 2>/dev/null) || commit=unknown; \
 	changed=$$(git status --porcelain --untracked-files=no 2>/dev/null | head -1); \
 	period=$$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
@@ -948,15 +956,17 @@ CI_FIRST := outline-check $(if $(ECO_PATCHES),eco-source)
 # the files that they read and otherwise starts them as listed, so the stages come first and the
 # checks of the routed layout, longest first, ahead of those of the placed one, which fill the
 # second job while the tree and the route are built.
-CI_LAYOUT := synth place route routed-equiv handoff-checks handoff-check-tests routed-netlist-checks \
+CI_LAYOUT := synth eco-synth place route routed-equiv eco eco-equiv handoff-checks handoff-check-tests \
+    routed-netlist-checks eco-gatesim-7.8125 eco-gatesim-6.25 eco-checks eco-check-tests \
     early layout-check clock-check split-net-check gds topmetal2-check route-slack-check floorplan-check \
     slack-check
 CI_LAYOUT_JOBS ?= 2
 
 # checks that read no netlist or layout, longest first
-CI_CHECKS := bench history-proof peak-proof lane-proof control-proof check-tests mutant-proofs bench-sim \
-    search-path-check mutant-survivors edge-loss-check model unit sram-read-check capture-match peak-check \
-    control-check history-check watchdog-margins lane-check latency-check
+CI_CHECKS := bench eco-bench history-proof peak-proof lane-proof control-proof check-tests mutant-proofs \
+    eco-mutant-proofs bench-sim eco-bench-sim search-path-check mutant-survivors eco-mutant-survivors \
+    edge-loss-check eco-bench-release answer-time-check model eco-model unit eco-unit sram-read-check \
+    capture-match peak-check control-check history-check watchdog-margins lane-check latency-check
 CI_CHECK_JOBS ?= 3
 
 .PHONY: ci-lanes ci-layout ci-checks routed-netlist-checks routed-equiv
@@ -1057,16 +1067,18 @@ timing-range:
 
 # the whole sign-off with the own checks, the clock check and the gate enables on the sign-off's
 # parasitics; the drop analysis's feed points are written from the layout first
-signoff: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds
+signoff: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
 	$(MAKE) scan-check reset-check clock-gate-check clock-check topmetal2-check latency-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) power-sources
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --out $(BUILD)/signoff
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -D layout=$(FINAL_LAYOUT) --out $(BUILD)/signoff
 	$(MAKE) clock-check CLOCK_SPEF_DIR=$(BUILD)/signoff/parasitics CLOCK_LOG=$(CHECK_DIR)/clock_signoff.log
 	$(MAKE) gate-paths
+	$(MAKE) signoff-eco
+	$(MAKE) timing-range TIMING_REGISTERS="$$(sed -n 's/^spare \([^ ]*\) sg13g2_dfrbp_1 .*/\1/p' $(ECO_DIR)/spares_used.txt)"
 
 # the release bars
-signoff-release: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D layout=$(FINAL_LAYOUT) --release --out $(BUILD)/signoff-release
+signoff-release: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds $(call eco_bench_design,6.25)
+	$(SIGNOFF) run $(ECO_CONFIG) --release --out $(BUILD)/signoff-release
 
 # the whole sign-off with the kit's extra DRC rules, which the committed configuration leaves out
 # for their time (over half an hour on one core); the copy keeps the configuration's name
