@@ -549,11 +549,11 @@ Target                   Script                                       ``make ci`
 ``search-path-check``    ``tests/unit/ctrl_a/check_search_path.py``   yes
 ``capture-match``        ``tests/unit/capture/match.sh``              yes
 ``peak-check``           ``tests/unit/peak/match.sh``                 yes
-``peak-proof``           ``tests/unit/peak/prove.sh``                 no
+``peak-proof``           ``tests/unit/peak/prove.sh``                 yes
 ``control-check``        ``tests/unit/control/match.sh``              yes
 ``control-proof``        ``tests/unit/control/prove.sh``              yes
 ``history-check``        ``tests/unit/history/match.sh``              yes
-``history-proof``        ``tests/unit/history/prove.sh``              no
+``history-proof``        ``tests/unit/history/prove.sh``              yes
 ``watchdog-margins``     ``tests/watchdog/margins.sh``                yes
 ``edge-loss-check``      ``tests/watchdog/edge_loss.sh``              yes
 ``latency-check``        ``tests/latency/capture_latency.sh``         yes
