@@ -370,8 +370,9 @@ Edge loss
 ~~~~~~~~~
 
 The watchdog of the sample clock must see a stop of ``smp_clk`` that removes a single rising
-edge. Release 1.1 lowered its limit from eight to six quiet core cycles for this, and release
-4.0 sets it to seven for 160 MHz (reset and clock-stop specification, section Watchdog limit).
+edge. Release 1.1 lowered its limit from eight to six quiet core cycles for this, release 4.0
+set it to seven for 160 MHz, and release 4.1 sets it to six plus ``CTRL.WATCHDOG`` (reset and
+clock-stop specification, section Watchdog limit).
 The bench of release 1.1 adds 12 searches to the capture stops of ``stop_restart``. In each, the
 receiver holds ``smp_clk`` low for exactly one, two or three rising edges while its frame goes
 on, at a random sample and in the first and the last eight samples, with the single edge twice
@@ -381,24 +382,40 @@ A kept capture, a missing report and wrong fields of these searches each give an
 names the case, for example ``edge loss of search 23 (beam 10, 1 rising edge of smp_clk removed
 at sample 296): reported as 001728d90100061f without a new tune``.
 
-The bench's synchronizers never resolve late. At 6.25 ns it therefore sees a single lost edge
-10 or 11 core cycles after the previous change, and it cannot tell the limit of seven from any
-limit up to nine. On the RTL of release 4.0 with one-cycle SRAM wrappers, ``stop_restart``
-passed on a copy with a limit of nine and kept 5 and 6 captures after a single lost edge with
-limits of ten and eleven. The margins of the limit itself are shown by the watchdog's unit bench
-(section Watchdog margins) and the model's watchdog tests.
+The bench's synchronizers never resolve late. It therefore sees a single lost edge 8 or 9 core
+cycles after the previous change at 7.8125 ns and 10 or 11 at 6.25 ns. At 7.8125 ns it cannot
+tell a limit of six from seven, and at 6.25 ns it cannot tell seven from any limit up to nine.
+On the RTL of release 4.0 with one-cycle SRAM wrappers, ``stop_restart`` passed on a copy with a
+limit of nine and kept 5 and 6 captures after a single lost edge with limits of ten and eleven.
+The margins of the limit itself are shown by the watchdog's unit bench (sections Watchdog
+margins and Release 4.1) and the model's watchdog tests.
 
-``make edge-loss-check`` runs ``stop_restart`` under the simulator at the period of the first
-clock in ``design.json``, on a copy of the RTL whose watchdog limit ``tests/watchdog/set_limit.sh``
-sets to ten (``EDGE_LOSS_LIMIT``). It passes only when the run reaches its verdict with a kept
-capture after a single lost edge as its first error and keeps no capture that lost more edges.
-It fails on a run that passes, hangs, does not start at that period or first fails on anything
-else. At 6.25 ns it passed on the RTL of release 4.0:
+``make edge-loss-check`` runs ``stop_restart`` under the simulator on the patched RTL and bench
+of release 4.1 (section Release 4.1), at 7.8125 and 6.25 ns, with the design files of
+``make eco-bench-sim``. Instead of a copy of the RTL with another limit, the bench writes
+``WATCHDOG`` 4 (``EDGE_LOSS_WATCHDOG``, a limit of ten) with every ``CTRL`` write, so the check
+also shows that the field reaches the watchdog at the top level. Ten is the smallest limit that
+lets a lost edge through at 6.25 ns. ``tests/watchdog/edge_loss.sh`` passes only when the run
+starts with that field at that period, reaches its verdict with a kept capture after a single
+lost edge as its first error, and keeps no capture that lost more edges. It fails on a run that
+passes, hangs, does not start with that field and period or first fails on anything else. The
+target then runs the script at 6.25 ns with ``WATCHDOG`` 3 (``EDGE_LOSS_SEEN``, a limit of
+nine), which sees every lost edge, and requires the script to fail there with ``the run
+passed``.
+
+``make edge-loss-check`` at commit 32e4645 gave:
 
 ::
 
+    BENCH FAIL at 1909853.178 ns: edge loss of search 23 (beam 10, 1 rising edge of smp_clk removed at sample 610): reported as 001729d90000e00a without a new tune
+    PASS edge loss: WATCHDOG 4 (limit 10) at 7.8125 ns, 6 captures kept after a single lost edge before the run ended
     BENCH FAIL at 1982353.656 ns: edge loss of search 24 (beam 13, 1 rising edge of smp_clk removed at sample 192): reported as 0018375c00c0d27e without a new tune
-    PASS edge loss: limit 10 at 6.25 ns, 5 captures kept after a single lost edge before the run ended
+    PASS edge loss: WATCHDOG 4 (limit 10) at 6.25 ns, 5 captures kept after a single lost edge before the run ended
+    FAIL edge loss: the run passed, so the RTL saw every lost edge
+
+In release 4.0 the check ran at 6.25 ns on a copy of the RTL whose limit
+``tests/watchdog/set_limit.sh`` set to ten, and kept the same first capture and 5 captures in
+all.
 
 Up to release 3.0 the check ran at 7.8125 ns with release 1.0's limit of eight, where a single
 lost edge is seen eight or nine core cycles apart. Release 1.0 kept a capture after a single
@@ -452,8 +469,9 @@ The bench does not shift: ``scan_en`` and ``scan_in`` stay at 0, and the RTL has
 used. The release 1.0 bench stops ``smp_clk`` for no single edge, which the release 1.0
 watchdog need not see (see Edge loss). No run reaches search number 512, so bits 9 and up of
 the SEARCH field are set in the peak table only by the software patterns of ``mem_access``,
-and never in a report. The bench's synchronizers never resolve late, so at 6.25 ns it cannot
-tell a watchdog limit of seven from eight or nine (section Edge loss).
+and never in a report. The bench's synchronizers never resolve late, so it cannot tell a
+watchdog limit of six from seven at 7.8125 ns, or seven from eight or nine at 6.25 ns (section
+Edge loss).
 
 The coverage and mutant figures below are those of earlier releases' RTL. No figures of the
 sign-off's coverage and mutant checks on the RTL of release 4.0 are recorded in this chapter.
@@ -522,6 +540,421 @@ the sweep, which no search outlasts), the choice between two full buffers with n
 search, the default state of the tune sequence, and ``stop_req`` falling in the one cycle
 between the gate closing and ``stop_ack``, which the stop handshake does not define.
 
+Release 4.1
+-----------
+
+Release 4.1 makes the layout of release 4.0 correct for every core clock from 128 to 160 MHz.
+Its RTL change sets the watchdog's limit to six plus ``CTRL.WATCHDOG`` (bits 11:9, reset 0),
+lengthens the wake hold of the root gate to 31 cycles with a fifth counter bit behind the gate,
+lets the search control and the peak merge keep their memory for a waiting software access for
+four cycles instead of six, and makes REVISION read 0x0000_0401 (reset and clock-stop
+specification, section Release 4.1). As in release 2.1, the changes of the RTL, the model, the
+bench and the unit benches are patches in ``eco/``, which ``make eco-source`` applies in name
+order to a copy in ``build/eco/src``. The locked bench is not changed. Every check below runs on
+that copy unless it names another design.
+
+=========================  ========================================================  ===============
+Target                     Runs                                                      ``make ci``
+=========================  ========================================================  ===============
+``eco-model``              the model's tests on the patched model                    yes
+``eco-unit``               every unit bench of the patched copy                      yes
+``watchdog-margins``       ``tests/watchdog/margins.sh`` on the patched scheduler    yes
+``answer-time-check``      ``tests/answer/answer_time.sh``                           yes
+``eco-bench-sim``          the patched bench on the patched RTL at both clocks       yes
+``eco-gatesim``            the patched bench on the ECO netlist at both clocks       yes
+``eco-bench-release``      the patched bench on the release 4.0 RTL,                 yes
+                           ``tests/eco/release_bench.sh``
+``edge-loss-check``        ``tests/watchdog/edge_loss.sh`` at both clocks            yes
+``eco-bench``              the sign-off's bench, coverage and mutants                yes
+``eco-mutant-proofs``      ``tests/mutants/prove.sh`` and ``register_known.sh``      yes
+``eco-mutant-survivors``   ``tests/mutants/survivors.sh`` with the peak port check   yes
+``eco-check-tests``        ``tests/eco/spares_check_test.sh``                        yes
+``eco-equiv``              the ECO netlist against the patched RTL                   yes
+``eco-checks``             the project's own checks of the ECO layout                yes
+``timing-range``           ``flow/timing_range.tcl`` and ``flow/timing_range.py``    no, in
+                                                                                     ``make signoff``
+=========================  ========================================================  ===============
+
+The figures of this section come from runs of ``make eco-model``, ``eco-unit``,
+``watchdog-margins``, ``answer-time-check``, ``eco-bench-sim``, ``eco-bench-release``,
+``edge-loss-check``, ``eco-mutant-proofs`` and ``eco-mutant-survivors`` on the sources of commit
+32e4645, with ``SIM_THREADS=1`` and ``MUTANT_SURVIVOR_JOBS=1``. The targets that read the ECO
+layout, its netlist or the sign-off's output (``eco-gatesim``, ``eco-bench``,
+``eco-check-tests``, ``eco-equiv``, ``eco-checks`` and ``timing-range``) are described here
+without figures.
+
+Model and unit benches
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-model`` runs the model's tests on the patched model. Its register tests check
+``CTRL`` after the block reset (0x0000_0030, limit six), the old start sequence of 0x0000_0031
+keeping limit six, the read-back of each of the eight values, a read-modify-write that keeps the
+field, ``CLEAR_WITHDRAWN`` reading 0 beside it, refused writes that keep it, the block reset that
+clears it, and no field in the registers of releases 2.1 to 4.0. Its watchdog tests check the
+limit of each value, the core clock ranges of values 0 and 1, the values that hold at each
+period of the unit bench, the failures of a value one off at the ends of the range, a trip only
+for changes at least the limit plus one cycles apart, a count that stops at the limit, a lowered
+limit that trips at once where an equality compare would stay blind for 13 cycles, and a raised
+limit that lets the count go on. ``make eco-model`` passed 129 tests, against 90 of ``make
+model`` on the head.
+
+``make eco-unit`` runs every unit bench of the patched copy by the rules of ``make unit``, and
+passed all seven. The patch changes three benches and adds one:
+
+* ``tb_config_regs`` reads ``WATCHDOG`` 0 after the block reset, writes 0xFFFF_FF71 and reads
+  0x0000_0E71, and expects REVISION 0x0000_0401. It then writes 0x0000_0031 and expects the
+  field at 0, reads back each value, keeps the field through two read-modify-writes and a write
+  with ``CLEAR_WITHDRAWN``, keeps it through an unaligned write, a write to a read-only offset, a
+  write while stopping and a core reset, and clears it by the block reset.
+* ``tb_scheduler`` runs with the field at 1, a limit of seven.
+* ``tb_watchdog`` takes the field as an input (section Watchdog limit by field).
+* ``tb_answer_time`` is new (section Answer time).
+
+Watchdog limit by field
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make watchdog-margins`` runs ``tb_watchdog`` on the patched scheduler. The bench is that of
+release 4.0 (section Watchdog margins), with 240 single lost edges in each case and each heartbeat
+change resolved one edge late at random, and its limit comes from the scheduler's field input.
+Without a plusarg it runs core periods of 5.4259 ns (184.3 MHz), 5.43, 6.25, 6.6, 7.0, 7.23 and
+7.8125 ns, each with the values whose limit holds there: 1 from 5.4259 to 6.25 ns, 0 and 1 from
+6.6 to 7.23 ns and 0 at 7.8125 ns, ten cases in all. ``+watchdog_extra=N`` runs every period once
+with the value N instead, and ``+period_ns=T`` one period. Each run ends with a change of the
+field while a grant is open and the heartbeat is held: a limit of ten lowered to six at a quiet
+count of eight must trip at once, and a limit then raised to 13 must let the count go on to it.
+
+``tests/watchdog/margins.sh`` first requires the field input and the reaches-or-passes compare in
+the scheduler of the copy. It then runs the bench as below. A failing run must fail with exactly
+the listed cases and no others, which are those that the bounds of the reset and clock-stop
+specification predict.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Run
+     - Must
+     - ``make watchdog-margins``
+   * - each period with its values
+     - pass
+     - passed, 10 cases
+   * - value 0 at every period
+     - fail at 5.4259, 5.43 and 6.25 ns, running clock withdrawn
+     - failed as listed, 53,296 errors
+   * - value 1 at every period
+     - fail at 7.8125 ns, single lost edge unseen
+     - failed as listed, 142 errors, 98 of 240 lost edges withdrawn
+   * - value 2 at every period
+     - fail at 6.6, 7.0, 7.23 and 7.8125 ns, single lost edge unseen
+     - failed as listed, 612 errors
+   * - value 1 at 5.42 ns (R = 6.006)
+     - fail, running clock withdrawn
+     - failed as listed, 6 errors
+   * - a scheduler that trips when the count equals the limit, 6.25 ns
+     - fail at the change of the field
+     - failed as listed, 3 errors
+
+In the passing run every period reached the widest spacing of a running clock and the narrowest
+spacing around a lost edge that the bounds of the reset and clock-stop specification allow:
+
+==========  =====  ======  =============================  ================================
+Period      R      Values  Running changes, cycles apart  Single lost edges, cycles apart
+==========  =====  ======  =============================  ================================
+5.4259 ns   5.999  1       5 to 7                         10 to 13
+5.43 ns     5.995  1       5 to 7                         10 to 13
+6.25 ns     5.208  1       4 to 7                         9 to 12
+6.6 ns      4.932  0, 1    3 to 6                         8 to 11
+7.0 ns      4.650  0, 1    3 to 6                         8 to 11
+7.23 ns     4.502  0, 1    3 to 6                         8 to 10
+7.8125 ns   4.167  0       3 to 6                         7 to 10
+==========  =====  ======  =============================  ================================
+
+Answer time
+~~~~~~~~~~~
+
+``make answer-time-check`` runs ``tb_answer_time`` (``tests/answer/answer_time.sh``). The bench
+holds the path from the fabric to a table: the clock and reset unit with the root gate, the stop
+control, the AHB slave and the configuration registers of the patched copy. The search control,
+which answers slowest, is stood in for by its software port arbiter with the unit always busy,
+so that a waiting request keeps the memory for four cycles and then reads in two cycles and
+registers its answer. Every synchronizer is ``tests/unit/answer/sync_bit_late.sv``, which takes
+each change one edge late, so each crossing costs its longest time. The bench stops when that
+model is not in use, and the script refuses a copy without the fifth hold bit or the four-cycle
+keep.
+
+At each core period (7.8125, 7.5, 7.0, 6.6, 6.25 and 5.4259 ns) the bench makes 200 pairs of an
+access answered OKAY (``CTRL`` or a word of the beam table) followed at once by a read of the beam
+or hypothesis table, with the phase of ``fab_clk`` against ``core_clk`` stepped across a core period
+from pair to pair. The table read must be answered OKAY with its word, and every core edge between
+the two answers must pass the root gate. Once idle, the gate must close by itself, and not before
+the hold has run out. Then 48 reads of a stopped core must end in ERROR within 16 fabric cycles
+without a gated edge, some of them forwarded to the core end before the fabric saw the stop, and the
+request that a timeout leaves must be refused once the core resumes. ``+period_ns=T`` runs one
+period and ``+table_delay=N`` answers the table N cycles late. The bench prints for each period the
+answer times, the spacing of the two requests of a pair at the stop control, and when the gate
+closed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 14 14 16
+
+   * - Period
+     - Table reads answered OKAY
+     - ``core_ack`` after the address phase
+     - Left to 220 ns
+     - Requests of a row, cycles apart
+     - Gate closed by itself, cycles after the last request
+   * - 7.8125 ns
+     - 200, in 14 fabric cycles
+     - 189.39 to 197.17 ns
+     - 22.83 ns
+     - 12 to 13
+     - 32 to 85
+   * - 7.5 ns
+     - 200, in 14
+     - 185.01 to 192.43 ns
+     - 27.57 ns
+     - 13 to 14
+     - 32 to 150
+   * - 7.0 ns
+     - 200, in 13 to 14
+     - 178.01 to 184.99 ns
+     - 35.01 ns
+     - 14 to 15
+     - 32 to 153
+   * - 6.6 ns
+     - 200, in 12 to 13
+     - 158.24 to 178.98 ns
+     - 41.02 ns
+     - 13 to 16
+     - 32 to 160
+   * - 6.25 ns
+     - 200, in 12 to 13
+     - 148.77 to 173.73 ns
+     - 46.27 ns
+     - 13 to 16
+     - 32 to 166
+   * - 5.4259 ns
+     - 200, in 11 to 12
+     - 137.38 to 159.03 ns
+     - 60.97 ns
+     - 15 to 18
+     - 32 to 172
+
+The root gate closed between the two accesses of no pair. Every read of a stopped core ended in
+ERROR after 2 to 16 fabric cycles at every period, and 24 of the 48 had been forwarded. The
+worst answer at 128 MHz, 197.17 ns, lies 11.27 ns below the 208.44 ns that the reset and
+clock-stop specification derives (section Counts against other clocks), and the widest spacing of
+a row lies below its derived 16, 18 and 20 cycles, because the derivation adds the worst phase
+of each crossing independently and no single row reaches them all.
+
+The script then runs these inputs, each of which must fail with exactly the listed cases, or
+pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Input
+     - Must
+     - ``make answer-time-check``
+   * - the stop control of release 4.0 (hold of 15 cycles, the new port left open), 7.8125 ns
+     - fail, gate closed before the hold ran out
+     - failed as listed, 199 errors, the gate closed 16 to 69 cycles after the last request
+   * - the same at 6.25 ns
+     - fail, gate closed before the hold ran out and between the two accesses
+     - failed as listed, 519 errors, the gate closed in 160 of 200 pairs
+   * - table answer three cycles late (``+table_delay=3``), every period
+     - fail at 7.8125 ns, table read in ERROR
+     - failed as listed, 16 errors, ``core_ack`` up to 220.61 ns
+   * - table answer two cycles late, as with release 4.0's keep of six cycles
+     - pass
+     - passed, worst ``core_ack`` 212.79 ns at 7.8125 ns
+   * - fabric timeout one cycle late (``TIMEOUT_COUNT`` 14), 7.8125 ns
+     - fail, read of a stopped core
+     - failed as listed, 24 errors, ERROR after up to 17 cycles
+
+At 128 MHz the release 4.0 hold shows only by closing early when idle, since the requests of a row
+are at most 13 cycles apart there and the 15-cycle hold covers them. With release 4.0's keep the
+bench still answers in time at 128 MHz, so it does not show that the shorter keep is needed. That
+rests on the derived count, 224.06 ns with the six-cycle keep against the 220 ns of the timeout.
+
+Top-level bench at both clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The patched bench (``eco/bench.patch``) keeps every run and check of the head and adds these:
+
+* ``+watchdog=N`` (0 unless given) sets ``WATCHDOG`` in every ``CTRL`` write, as a driver writes
+  the value for its core clock, and every read of ``CTRL`` expects it. The line that starts each
+  run names it, for example ``test mem_access, seed 1, core_clk 6.2500 ns, WATCHDOG 1``, and a value
+  outside 0 to 7 fails the run.
+* REVISION reads 0x0000_0401.
+* ``ahb_errors`` ends with the field: ``CTRL`` reads 0x0000_0030 after the block reset, each of
+  the eight values reads back, a read-modify-write of FILTER_SHIFT and ENABLE keeps the value 6
+  (0x0000_0C50), and a block reset clears it, with every reset value checked. Then the start
+  sequence of earlier drivers, 0x0000_0031 to ``CTRL``, must read back and carry four searches of
+  beams 9 and 15 to their reports.
+
+``eco/bench_design.py`` writes a design file for each clock from that of the patched copy, with
+the core period and ``+watchdog`` in every run: 7.8125 ns with 0 (``build/eco/bench-7.8125ns``)
+and 6.25 ns with 1 (``build/eco/bench-6.25ns``). ``make eco-bench-sim`` runs all 12 runs of each
+under the simulator on the patched RTL with the SRAM pin rules bound in, as ``make bench-sim``
+does. ``make eco-gatesim`` runs the same on ``ECO_NETLIST``, the ECO layout's netlist
+(``build/eco/final.v``) unless given, and fails when it is missing. At 6.25 ns the old start
+sequence leaves the field at 0, the value for 128 MHz. Its searches still complete, because the
+bench's synchronizers resolve on time (section Edge loss).
+
+``make eco-bench-sim`` passed 12 of 12 runs at each clock. The longest ERROR answer was 16
+fabric cycles, the workload took 2,160 cycles at 7.8125 ns and 2,162 at 6.25 ns, and
+``stop_restart`` checked WITHDRAWN at 40 of 40 repeated tunes at each clock.
+
+``make eco-bench-release`` runs the patched bench on the release 4.0 RTL at 6.25 ns, from the
+design file that ``make eco-source`` writes with the head's RTL and the patched bench, so with
+the field at 0. ``tests/eco/release_bench.sh`` passes only when ``ahb_errors`` fails, first on
+REVISION, then on the two later reads of REVISION, on the read-back of each of the seven nonzero
+values and on the read-modify-write, and on nothing else, and every other run passes.
+``tests/eco/release_bench_test.sh`` then runs the check on seven spoilt copies of the logs, each
+of which must fail for its own reason: a passing ``ahb_errors``, no first REVISION error, one
+read-back missing, the read-modify-write missing, an error that the change does not explain,
+another run failing, and a run of another field. It gave::
+
+    ahb_errors, seed 1: BENCH FAIL at 582295.300 ns: REVISION read ends in OKAY with 00000201, expected OKAY with 00000401 (errors: 11)
+    PASS release bench: ahb_errors fails on REVISION and WATCHDOG alone, 11 other runs pass
+    PASS release bench test: 7 spoilt copies fail
+
+``make edge-loss-check`` runs ``stop_restart`` on the patched RTL and bench with the field at 4
+at both clocks (section Edge loss).
+
+Sign-off's bench and mutants
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-bench`` runs the sign-off's lock, design, bench, coverage and mutant items with the
+configuration of the ECO layout, whose design file is that of 6.25 ns above: the patched bench on
+the patched RTL with the field at 1, and the extra bench with the SRAM pin rules on
+``mem_access`` and ``sram_reset``. Its mutants are drawn from the patched RTL. No figures of this
+draw are recorded in this chapter.
+
+Mutant 97 of the draw holds ``sw_hold`` of the peak merge at 0. The sweep and the merge's writes
+then go on while a software access holds the memory inputs, so their writes of that cycle are
+lost, and they enable a memory in the cycle after a software read. It escapes only the sign-off's
+own bench. The simulator's run of the patched bench fails on it through the wrappers'
+``read_then_idle`` assertion, which the sign-off's bench does not count. With ``sw_hold`` held at
+0 in a copy of the patched RTL, ``make bench-sim`` of ``mem_access`` at 6.25 ns with the field at
+1 (``RTL_LIST`` of the copy, and ``BENCH_DESIGN`` the 6.25 ns design file cut to that run)
+failed with 17 ``read_then_idle`` errors of ``peak_mem0`` and ``peak_mem1``, although the
+bench's own checks ended in ``BENCH PASS``.
+
+``make eco-mutant-survivors`` runs ``make mutant-survivors`` on the patched copy, with the peak
+check's release 3.0 reference given the keep of four cycles (``MUTANT_PEAK_KEEP``). It writes
+mutants 0, 12, 97 and 109 into copies of the patched RTL. Mutant 97 is judged by the peak port
+check (``tests/unit/peak/port.sh``), which runs the peak merge's software port against a model
+of the peak table through sweeps, software accesses and searches, with a request at each cycle
+from 4 before to 8 after a pass, under the memory wrappers' assertions. The port check does not
+compare with release 3.0, so it runs on any keep. The run gave 13 passes and no failure: the
+unchanged copy passed the peak, lane and port checks and showed no kill in their logs, and each
+mutant was killed in 4 of 4 seeds:
+
+==========  ==========  ===================================================================
+Mutant      Check       First kill
+==========  ==========  ===================================================================
+0           peak        ``best`` differs at cycle 6747
+12          peak        a software write answered with data 37f63953, release 3.0's 0
+97          port        ``after the sweep: peak word 0.12 low reads ffffffff, expected
+                        00000000``, and ``read_then_idle`` of ``peak_mem1``
+109         lane        13,599 idle gated edges
+==========  ==========  ===================================================================
+
+``make eco-mutant-proofs`` runs ``make mutant-proofs`` with the patched copy as the head's RTL.
+The proofs of the release 2.0 and 2.1 draws stay on release 2.1's RTL, and those of the later
+draws run on the patched copy. All 11 cases of ``tests/mutants/prove.sh`` ended as expected, and
+``tests/mutants/register_known.sh`` proved the decode mutant of section Mutant proofs equal at the
+ports of ``config_regs`` on release 2.1's RTL (284 nets) and on the patched copy (309 nets), with
+the release 2.0 decode different on both.
+
+Metal-only change
+~~~~~~~~~~~~~~~~~
+
+``make eco-check-tests`` runs the spare-cell stage (``tests/eco/spares_check_test.sh``) on bad
+inputs, each of which it must refuse with its own line:
+
+===============================================  ============================================
+Input                                            Refused with
+===============================================  ============================================
+the release 4.0 synthesis, without the patch     ``the patch is not applied``
+the limit's top bit from field bits 0 and 2      ``differ from the patched RTL``
+the hold's wrap on any cycle without a wake,     ``differ from the patched RTL``
+instead of when the low bits are 0
+field bit 0 loaded from write data bit 10        ``differ from the patched RTL by proof``
+a register named as changed that the patch       ``the change does not apply``
+leaves
+===============================================  ============================================
+
+Field bit 0 from write data bit 10 shows only in a ``CTRL`` write, which needs 20 address bits
+at 0. Random patterns almost never give one, so only the stage's proof finds it.
+
+``make eco-equiv`` proves the routed ECO netlist equal to the patched RTL with the equivalence
+checker, as ``make equiv`` does for the head, with the hints of the patched synthesis. Only a
+proved result passes.
+
+``make eco-checks`` runs the project's own checks on the ECO layout and the patched RTL: the scan
+and clock gate checks of the ECO netlist, the reset check on the patched RTL and on the ECO
+netlist, the clock check with the spare flip-flops' neighbours, the floorplan check of the
+macros, pins, layers and spares (the spares used and left by region, and the reach of the
+clusters that keep free cells), the slack check of the ECO route, the split-net check, the
+TopMetal2 check of its GDS and the capture latency check on the patched RTL.
+
+Timing at 128 MHz
+~~~~~~~~~~~~~~~~~
+
+``make timing-range`` times a routed layout, by default the ECO layout on the parasitics of its
+sign-off, at 6.25 and 7.8125 ns in both modes at the slow, typical and fast corners. For each it
+writes the worst setup, hold, recovery, removal and output slack with its end points, the worst
+setup and hold slack into the enables of the root, lane and bank gates, and the clock arrival of
+named registers against the ``CTRL`` bank (``u_config_regs.enable`` and ``filter_shift``).
+``make signoff`` runs it after the sign-off of the ECO layout, with the spare flip-flops that the
+change used as the named registers. ``flow/timing_range.py`` then requires every setup, recovery,
+output setup and gate setup slack at 7.8125 ns to be at least that at 6.25 ns, every hold-type
+slack to be the same, and the 6.25 ns setup, recovery, hold and removal slacks to agree with the
+sign-off's report within 0.010 ns (``TIMING_SIGNOFF_LIMIT``). A missing, cut or unreadable table
+fails too.
+
+``tests/timing_range_test.sh`` runs the judgement on spoilt copies of the run's tables, each of
+which must fail with its own line, and the target then times a foreign SPEF and an unknown
+register, which must both fail:
+
+=============================================  ==================================================
+Input                                          Result
+=============================================  ==================================================
+the tables as they are                         passes
+setup 1 ps worse at 7.8125 ns                  fails on that setup slack
+hold changed by 2 ps                           fails on the change
+a recovery row missing                         fails, no row of recovery
+a table cut short                              fails, no end line
+a table missing                                fails, no table
+a table at 7.8125 ns timed at 6.25 ns          fails, ``core_clk`` timed at the wrong period
+an unknown line                                fails, line not understood
+a gate enable without a path                   fails, no path
+a 6.25 ns slack away from the sign-off's       fails on the difference
+a sign-off report of another period            fails, signed off at 7.8125 ns
+the SPEF of another layout                     fails, driven nets have no parasitics
+a register name that matches nothing           fails, no clocked register of that name
+=============================================  ==================================================
+
+Not covered
+~~~~~~~~~~~
+
+* The top-level bench's synchronizers resolve on time, so it cannot tell a limit of six from
+  seven at 7.8125 ns, or seven from eight or nine at 6.25 ns. The margins of the field rest on
+  the unit bench and the model.
+* The answer-time bench stands in for the search control with its port arbiter and does not run
+  the peak merge, whose keep changed too. Its worst answer and row spacing stay below the
+  derived bounds, and with release 4.0's keep it still answers in time (section Answer time).
+* No bench places a wake on an edge that the closed gate blocks, or checks the hold after a stop
+  that left the fifth hold bit at 1. Both rest on the argument of the reset and clock-stop
+  specification (section Release 4.1).
+* The change's four spare flip-flops (``sg13g2_dfrbp_1``) are in no scan chain, as that of
+  release 2.1 is not, so scan can neither load nor observe them.
+
 Release 4.0
 -----------
 
@@ -561,7 +994,9 @@ Target                   Script                                       ``make ci`
 =======================  ===========================================  ==========
 
 Each of these scripts fails on a missing file, a time-out, a run that ends without its verdict
-and a bad input that passes. The results below come from runs on the RTL of release 4.0.
+and a bad input that passes. The results below come from runs on the RTL of release 4.0. From
+release 4.1, ``watchdog-margins`` and ``edge-loss-check`` run on the patched copy of release 4.1
+(sections Edge loss and Release 4.1), and the others on the head's RTL.
 
 The latencies against release 3.0 that these checks hold are:
 
@@ -857,6 +1292,10 @@ engine's line instead.
 
 Watchdog margins
 ~~~~~~~~~~~~~~~~
+
+This records the check on the RTL of release 4.0, whose limit is fixed at seven. Release 4.1
+runs the same bench on its patched scheduler with the limit taken from ``CTRL.WATCHDOG``
+(section Release 4.1).
 
 ``make watchdog-margins`` runs the scheduler's unit bench ``tb_watchdog``, in which a buffer is
 granted and never filled while the heartbeat changes every 32.552 ns. A change that the first
