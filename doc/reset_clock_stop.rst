@@ -314,14 +314,17 @@ A sample reset holds the heartbeat at 0. From its assertion to the first change 
 release at least 195 ns pass (the 130.2 ns minimum and two release edges), about 25 core cycles
 at 128 MHz and 31 at 160 MHz, so a sample reset during an open grant always trips the watchdog.
 
-The watchdog's unit bench (``tests/unit/watchdog``) runs the scheduler at core periods of 5.43,
-6.25, 6.6, 7.0 and 7.23 ns, where each heartbeat change is resolved one edge late at random.
-Each period gets 240 single lost edges, every other one at the phase that gives the narrowest
-seen spacing, and the bench fails unless both the widest running and the narrowest lost-edge
-spacing were reached. ``make watchdog-margins`` runs it on the RTL, which must pass, and on bad
-inputs that must fail exactly where the bounds above predict: limit six (running clock withdrawn
-at 5.43 and 6.25 ns), limit eight (lost edge missed at 6.6, 7.0 and 7.23 ns), and limit seven at
-7.8125 ns and at 5.42 ns (R = 6.006).
+The watchdog's unit bench (``tests/unit/watchdog``) runs the scheduler of release 4.1 at core
+periods of 5.4259, 5.43, 6.25, 6.6, 7.0, 7.23 and 7.8125 ns, each with the field values whose
+limit holds there, and resolves each heartbeat change one edge late at random. Each case gets
+240 single lost edges, every other one at the phase that gives the narrowest seen spacing, and
+the bench fails unless both the widest running and the narrowest lost-edge spacing were reached.
+Each run also changes the field during an open grant, and a limit lowered below the quiet count
+must trip at once. ``make watchdog-margins`` runs the bench as it stands, which must pass, and
+with other values, which must fail exactly where the bounds above predict. Field 0 at 5.4259,
+5.43 and 6.25 ns and field 1 at 5.42 ns (R = 6.006) withdraw a running clock. Field 1 at
+7.8125 ns and field 2 from 6.6 to 7.8125 ns miss a single lost edge. A scheduler that compares the
+count for equality misses the lowered limit.
 
 Rules that follow
 ~~~~~~~~~~~~~~~~~
@@ -406,6 +409,11 @@ Wake hold
     that is while 6 ``T`` + 4 ``F`` is at most (H + 1) ``T``. The hold of 15 cycles of release
     4.0 is short at every clock with late synchronizers. The gate then closes and the request
     opens it again, which adds three core cycles to the answer (AHB timeout).
+    The bound adds the worst phase of each crossing independently, which one row need not reach
+    all at once. With every synchronizer late and the phase of ``fab_clk`` stepped across a core
+    period over 200 rows, the bench of ``make answer-time-check`` reached spacings of 12 to 13,
+    13 to 16 and 15 to 18 cycles at 128, 160 and 184.3 MHz, so at 128 MHz its rows stayed within
+    the hold of release 4.0. The derived bound stays the rule.
 
 End of a stop
     ``stopping`` stays high for four gated edges after the gate opens and is still seen high on
