@@ -414,7 +414,7 @@ passed``.
     FAIL edge loss: the run passed, so the RTL saw every lost edge
 
 In release 4.0 the check ran at 6.25 ns on a copy of the RTL whose limit
-``tests/watchdog/set_limit.sh`` set to ten, and kept the same first capture and 5 captures in
+a script set to ten, and kept the same first capture and 5 captures in
 all.
 
 Up to release 3.0 the check ran at 7.8125 ns with release 1.0's limit of eight, where a single
