@@ -18,6 +18,7 @@ set start_cells [llength [$block getInsts]]
 
 # the change: new nets, and pins of spare cells and registers moved onto them
 set spare_cells {}
+set connected_cells {}
 set touched_nets {}
 proc eco_add_net { name } {
     global block
@@ -27,7 +28,7 @@ proc eco_add_net { name } {
     [odb::dbNet_create $block $name] setSigType SIGNAL
 }
 proc eco_connect { inst_name pin net_name } {
-    global block
+    global block connected_cells
     set inst [$block findInst $inst_name]
     set net [$block findNet $net_name]
     if { $inst eq "NULL" || $net eq "NULL" } {
@@ -41,6 +42,9 @@ proc eco_connect { inst_name pin net_name } {
     }
     $net setDoNotTouch 0
     $iterm connect $net
+    if { [lsearch -exact $connected_cells $inst] < 0 } {
+        lappend connected_cells $inst
+    }
 }
 proc eco_spare { inst_name logic distance } {
     global block spare_cells
@@ -81,7 +85,9 @@ foreach inst $held_cells {
 if { [llength [$block getInsts]] != $start_cells } {
     error "eco: the change added or removed cells"
 }
-puts "eco: [llength $spare_cells] spare cells used, [llength $touched_nets] nets to route again"
+set spare_insts [lmap entry $spare_cells { lindex $entry 0 }]
+set rewired_cells [lmap inst $connected_cells { expr { [lsearch -exact $spare_insts $inst] < 0 ? $inst : [continue] } }]
+puts "eco: [llength $spare_cells] spare cells used, [llength $rewired_cells] cells rewired, [llength $touched_nets] nets to route again"
 
 # only the changed nets lose their wires
 foreach {layer adjustment} $layer_adjustments {
@@ -230,6 +236,11 @@ foreach entry $spare_cells {
     }
     puts $listing $line
 }
+foreach inst $rewired_cells {
+    lassign [$inst getLocation] x y
+    puts $listing [format "rewired {%s} %s at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] \
+        [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
+}
 foreach name $released_nets {
     puts $listing "released $name"
 }
@@ -252,9 +263,8 @@ foreach scene $scenes {
     read_spef -corner $scene $out_dir/final_[lindex [split $scene _] end].spef
 }
 stage_report eco
-# the worst path through each spare cell's output, in each mode at each corner
-foreach entry $spare_cells {
-    set inst [lindex $entry 0]
+# the worst path through the output of each spare cell and each rewired cell, in each mode at each corner
+foreach inst [concat $spare_insts $rewired_cells] {
     set output [lindex [lmap iterm [$inst getITerms] { expr { [$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? $iterm : [continue] } }] 0]
     set pin [get_pins [$inst getName]/[[$output getMTerm] getName]]
     foreach scene $scenes {

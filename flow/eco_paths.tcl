@@ -1,5 +1,5 @@
-# the worst setup and hold path through the output of each spare cell that the change used, in one
-# mode at one corner on one SPEF, timed as flow/parasitics_timing.tcl times
+# the worst setup and hold path through the output of each spare cell that the change used and each
+# cell that it rewired, in one mode at one corner on one SPEF, timed as flow/parasitics_timing.tcl times
 source flow/settings.tcl
 
 set def_file [setting DEF build/eco/final.def]
@@ -36,7 +36,7 @@ set sta_recovery_removal_checks_enabled 1
 set listing [open $used_file]
 set cells 0
 foreach line [split [read $listing] \n] {
-    if { [lindex $line 0] ne "spare" } {
+    if { [lindex $line 0] ni {spare rewired} } {
         continue
     }
     set inst [[ord::get_db_block] findInst [lindex $line 1]]

@@ -362,8 +362,14 @@ def main():
     unplanned = added - {flop["register"] for flop in change.get("flop", [])}
     if unplanned:
         fail(f"{len(unplanned)} registers of the patched RTL have no spare flop, first {sorted(unplanned)[:4]}")
-    changed_registers = [item["register"] for item in change.get("rewire", [])]
-    changed_registers += [name for item in change.get("move", []) for name in item.get("changes", [])]
+    for rewire in change.get("rewire", []):
+        if ("register" in rewire) == ("signal" in rewire):
+            fail(f"a rewire names a register or a signal, not both: {rewire}")
+        if "signal" in rewire and not rewire.get("changes"):
+            fail(f"the rewire of signal {rewire['signal']} names no register that it changes")
+    changed_registers = [item["register"] for item in change.get("rewire", []) if "register" in item]
+    changed_registers += [name for key in ("rewire", "move") for item in change.get(key, [])
+                          for name in item.get("changes", [])]
     for register in changed_registers:
         for table, where in ((start_registers, "layout"), (synth_registers, "patched RTL")):
             if register not in table:
@@ -420,18 +426,36 @@ def main():
             if kind == "new" and net not in new_nets:
                 fail(f"net {net} has no driver")
             sinks[(kind, net)].append(("gate", index, pin))
-    # register inputs, inputs of the gate that drives a register's input, and the loads of a signal
-    # that move to a new net
+    # a net's driver behind buffers
+    def through_buffers(net):
+        while True:
+            instance = start.drivers.get(net, ("", ""))[0]
+            master = start.instances[instance]["master"] if instance else None
+            if master not in cells or cells[master]["sequential"] or len(cells[master]["inputs"]) != 1:
+                return instance
+            function = (cells[master]["outputs"].get(output_pins(cells, master)[0]) or "").replace(" ", "")
+            if function != cells[master]["inputs"][0]:
+                return instance
+            net = start.instances[instance]["pins"][cells[master]["inputs"][0]][0]
+
+    # register inputs, inputs of the gate that drives a register's input or a signal, and the loads
+    # of a signal that move to a new net
     rewires = []
     for rewire in change.get("rewire", []):
-        register = start_registers[rewire["register"]]
-        if "D" in rewire:
-            rewires.append((register, "D", endpoint(rewire["D"])))
-            continue
-        data_net = start.instances[register]["pins"]["D"][0]
-        gate_name = start.drivers.get(data_net, ("", ""))[0]
+        if "signal" in rewire:
+            if rewire["signal"] not in finder.found:
+                fail(f"signal {rewire['signal']} is rewired before it is found")
+            gate_name = start.drivers.get(finder.found[rewire["signal"]], ("", ""))[0]
+            what = f"signal {rewire['signal']}"
+        else:
+            register = start_registers[rewire["register"]]
+            if "D" in rewire:
+                rewires.append((register, "D", endpoint(rewire["D"])))
+                continue
+            gate_name = through_buffers(start.instances[register]["pins"]["D"][0])
+            what = f"the input of {rewire['register']}"
         if not gate_name or start.instances[gate_name]["master"] != rewire["gate"]:
-            fail(f"the input of {rewire['register']} is not driven by a {rewire['gate']}")
+            fail(f"{what} is not driven by a {rewire['gate']}")
         for pin, value in rewire["inputs"].items():
             if pin not in start.instances[gate_name]["pins"]:
                 fail(f"{gate_name} has no input {pin}")
@@ -445,7 +469,10 @@ def main():
         rewires += [(instance, pin, endpoint(move["to"])) for instance, pin in loads]
     for instance, pin, target in rewires:
         sinks[target].append(("cell", instance, pin))
-    rewired = [center(start, sizes, instance) for instance, _, _ in rewires]
+    # the spares' anchor and wire length count only the pins that move onto new nets, since a pin
+    # moved onto a net of the layout is wired alike whichever spares are chosen
+    rewired = [center(start, sizes, instance) for instance, _, (kind, _) in rewires if kind == "new"] \
+        or [center(start, sizes, instance) for instance, _, _ in rewires]
     anchor = (sum(x for x, _ in rewired) // len(rewired), sum(y for _, y in rewired) // len(rewired))
     for net in new_nets:
         if not sinks[("new", net)]:
@@ -591,7 +618,8 @@ def main():
         for pin, net in gate["outputs"].items():
             net_points[net].append(("gate", index))
     for instance, pin, (kind, net) in rewires:
-        net_points[net].append(("fixed", center(start, sizes, instance)))
+        if kind == "new":
+            net_points[net].append(("fixed", center(start, sizes, instance)))
     for key, points in net_points.items():
         for kind, value in points:
             if kind == "gate":
@@ -784,6 +812,38 @@ def main():
              f"patterns, first {mismatched[:4]}")
     summary.append(f"random patterns: {compared} register inputs and outputs equal to the patched synthesis")
 
+    # Every register input, clock gate enable and macro pin that a changed gate reaches within the
+    # cycle is proved, so that a rewired gate with loads outside the named units cannot pass.
+    changed_cells = sorted(name for name, pins in connections.items()
+                           if any(start.instances[name]["pins"].get(pin, (None,))[0] != net for pin, (net, _) in pins.items()))
+    reached = set()
+    reached_pins = set()
+    seen = set()
+    work = [net for name in changed_cells if not cells[eco.instances[name]["master"]]["sequential"]
+            for net, direction in connections[name].values() if direction == "OUTPUT"]
+    while work:
+        net = work.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in eco.loads.get(net, []):
+            master = eco.instances[instance]["master"] if instance else None
+            if master in cells and not cells[master]["sequential"]:
+                work += [net for net, direction in eco.instances[instance]["pins"].values() if direction == "OUTPUT"]
+            elif master in cells and pin == "D" and "D" in cells[master]["inputs"]:
+                reached.add(renamed.get(instance, register_name(instance)))
+            else:
+                reached_pins.add((instance, pin))
+    unproved = sorted(f"{instance}/{pin}" if instance else f"port {pin}" for instance, pin in reached_pins
+                      if instance not in synth.instances or pin not in synth.instances[instance]["pins"])
+    if unproved:
+        fail(f"the change reaches {len(unproved)} inputs that the patched synthesis lacks, first {unproved[:4]}")
+    missing = sorted(register for register in reached if register not in synth_registers)
+    if missing:
+        fail(f"the change reaches {len(missing)} registers that the patched RTL lacks, first {missing[:4]}")
+    summary.append(f"the changed gates reach {len(reached)} register inputs and {len(reached_pins)} other inputs: "
+                   + ", ".join(f"{instance}/{pin}" for instance, pin in sorted(reached_pins)))
+
     units = tuple(f"{unit}." for unit in change.get("units", []))
     synth_cones = Cones(synth, cells, "s", lambda instance, pin: leaf_symbol(synth, instance, pin, {}))
     eco_cones = Cones(eco, cells, "e", lambda instance, pin: leaf_symbol(eco, instance, pin, renamed))
@@ -799,11 +859,14 @@ def main():
         return pairs
 
     proved = [register for register in synth_registers if register.startswith(units) and register in eco_by_register]
-    proved = sorted(set(proved) | set(changed_registers) | {item["register"] for item in change.get("flop", [])})
-    differing = prove(pairs_for(proved), synth_cones, eco_cones, arguments.z3)
+    proved = sorted(set(proved) | set(changed_registers) | reached | {item["register"] for item in change.get("flop", [])})
+    pin_pairs = [(f"{instance}/{pin}", synth.instances[instance]["pins"][pin][0], eco.instances[instance]["pins"][pin][0])
+                 for instance, pin in sorted(reached_pins)]
+    differing = prove(pairs_for(proved) + pin_pairs, synth_cones, eco_cones, arguments.z3)
     if differing:
         fail(f"{len(differing)} registers differ from the patched RTL by proof: {differing[:6]}")
-    summary.append(f"proof: the next state of {len(proved)} registers equals the patched synthesis")
+    summary.append(f"proof: the next state of {len(proved)} registers and {len(pin_pairs)} other inputs equals the "
+                   f"patched synthesis")
 
     # every rewired register must change: without the patch the change is refused
     before = []
@@ -872,8 +935,6 @@ def main():
     summary.append(f"wire length of the new connections {total / 1000:.0f} um (half perimeters)")
     summary.append(f"spares beyond {arguments.reach:.0f} um of their place {len(beyond)}" + (f": {beyond}" if beyond else ""))
     # the names that the sign-off's frozen check reports as changed, for its except list
-    changed_cells = sorted(name for name, pins in connections.items()
-                           if any(start.instances[name]["pins"].get(pin, (None,))[0] != net for pin, (net, _) in pins.items()))
     summary.append("frozen except: [" + ", ".join(f'"{name}"' for name in changed_cells) + "]")
     summary.append(f"nets touched {len(touched)} ({len(new_nets)} new)")
     for net in sorted(touched):
