@@ -1,8 +1,8 @@
-# release 4.1 on the spare cells of release 4.0: CTRL.WATCHDOG, REVISION 0x0000_0401 and the
-# 31-cycle wake hold
+# release 4.1 on the spare cells of release 4.0: CTRL.WATCHDOG, REVISION 0x0000_0401, the
+# 31-cycle wake hold and the memory keep of four cycles
 
 # units whose every register is proved against the patched RTL
-units = ["u_config_regs", "u_scheduler", "u_stop_control"]
+units = ["u_config_regs", "u_scheduler", "u_stop_control", "u_search_control", "u_peak_merge"]
 
 # signals of the layout; q() is a register output, s() a signal found above, zero() a field of 0s
 
@@ -457,3 +457,49 @@ inputs = { C = "n:wake_or_wrap" }
 register = "u_stop_control.hold[3]"
 gate = "sg13g2_a21oi_1"
 inputs = { B1 = "n:wake_or_wrap" }
+
+# The memory keep of four cycles for software. In the search control's port arbiter the request
+# is always waiting, so the grant's compare reads the count alone: the NAND gate of count == 6
+# becomes count == 4 with the inverter of count bit 2 on bit 1 instead, and the compare before
+# grant_next becomes count == 2 with its inputs of bits 1 and 2 swapped. That inverter feeds
+# only this compare, and every load of the grant's compare belongs to the grant.
+[[signal]]
+name = "search_not_six"
+function = "~(~q('u_search_control.u_sw_port.wait_count[0]') & q('u_search_control.u_sw_port.wait_count[1]') & q('u_search_control.u_sw_port.wait_count[2]'))"
+
+[[signal]]
+name = "search_count2_n"
+function = "~q('u_search_control.u_sw_port.wait_count[2]')"
+
+[[rewire]]
+signal = "search_count2_n"
+gate = "sg13g2_inv_1"
+inputs = { A = "q:u_search_control.u_sw_port.wait_count[1]" }
+changes = ["u_search_control.u_sw_port.grant_next"]
+
+[[rewire]]
+register = "u_search_control.u_sw_port.grant_next"
+gate = "sg13g2_nor4_1"
+inputs = { B = "q:u_search_control.u_sw_port.wait_count[2]" }
+
+[[rewire]]
+signal = "search_not_six"
+gate = "sg13g2_nand3b_1"
+inputs = { B = "s:search_count2_n" }
+changes = ["u_search_control.u_sw_port.busy", "u_search_control.u_sw_port.wait_count[0]"]
+
+# The peak merge's compare of sw_wait == 6, whose one load is its grant, reads the XNOR of bits 0
+# and 1 from the count's adder instead of bit 1: with bit 0 low that is bit 1 inverted.
+[[signal]]
+name = "peak_not_six"
+function = "~(~q('u_peak_merge.sw_wait[0]') & q('u_peak_merge.sw_wait[1]') & q('u_peak_merge.sw_wait[2]'))"
+
+[[signal]]
+name = "peak_wait01_same"
+function = "~(q('u_peak_merge.sw_wait[0]') ^ q('u_peak_merge.sw_wait[1]'))"
+
+[[rewire]]
+signal = "peak_not_six"
+gate = "sg13g2_nand3b_1"
+inputs = { B = "s:peak_wait01_same" }
+changes = ["u_peak_merge.sw_busy", "u_peak_merge.sw_go"]

@@ -127,8 +127,8 @@ extra_rules = false
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-except = ["spare_36_buf0", "spare_36_inv1", "spare_36_nand0", "spare_36_nand1", "spare_42_inv1", "spare_42_nand2", "spare_51_flop2", "spare_51_inv0", "spare_51_inv1", "spare_51_nand0", "spare_51_nand1", "spare_51_nand2", "spare_51_oai0", "spare_52_nand0", "spare_52_nand1", "spare_54_inv0", "spare_54_nand1", "spare_54_nand2", "spare_54_nor2", "spare_55_aoi0", "spare_55_inv0", "spare_55_inv1", "spare_55_mux0", "spare_55_nand0", "spare_55_nand1", "spare_55_nand2", "spare_55_nor0", "spare_55_nor1", "spare_55_nor2", "spare_55_oai0", "spare_55_xnor1", "spare_56_aoi0", "spare_56_flop0", "spare_56_inv0", "spare_56_nand0", "spare_56_nand1", "spare_56_nand2", "spare_56_nor2", "spare_56_oai0", "spare_60_aoi0", "spare_60_flop2", "spare_60_inv0", "spare_60_inv1", "spare_60_nor0", "spare_60_nor1", "spare_61_aoi0", "spare_61_flop0", "spare_61_inv1", "spare_61_nand0", "spare_61_nand1", "spare_61_nand2", "spare_61_nor1", "spare_61_oai0", "spare_61_xnor0", "spare_62_inv1", "spare_62_nand0", "_104742_", "_159268_", "_159269_", "_159270_", "_159271_", "_159272_", "_159274_", "_159276_", "_159278_", "_186451_", "u_config_regs.core_rdata[10]$_DFF_PP0_", "u_config_regs.core_rdata[11]$_DFF_PP0_", "u_config_regs.core_rdata[9]$_DFF_PP0_"]
-reason = "the 56 spare cells that the change wires in place of their ties (build/eco/spares_used.txt lists them), which keep their places and the flip-flops their clocks, and the 13 cells whose inputs it moves: the next state of three read data registers, the gates before the quiet count's four registers and the hold's four registers, the withdrawal's gate and the clock gate enable's gate (build/eco/patch.tcl); the list is the stage's, from build/eco/patch_summary.txt"
+except = ["_103694_", "_104100_", "_104742_", "_129456_", "_159268_", "_159269_", "_159270_", "_159271_", "_159272_", "_159274_", "_159276_", "_159278_", "_173685_", "_186451_", "spare_36_buf0", "spare_36_inv1", "spare_36_nand0", "spare_36_nand1", "spare_42_inv1", "spare_42_nand2", "spare_51_flop2", "spare_51_inv0", "spare_51_inv1", "spare_51_nand0", "spare_51_nand1", "spare_51_nand2", "spare_51_oai0", "spare_52_nand0", "spare_52_nand1", "spare_54_inv0", "spare_54_nand1", "spare_54_nand2", "spare_54_nor2", "spare_55_aoi0", "spare_55_inv0", "spare_55_inv1", "spare_55_mux0", "spare_55_nand0", "spare_55_nand1", "spare_55_nand2", "spare_55_nor0", "spare_55_nor1", "spare_55_nor2", "spare_55_oai0", "spare_55_xnor1", "spare_56_aoi0", "spare_56_flop0", "spare_56_inv0", "spare_56_nand0", "spare_56_nand1", "spare_56_nand2", "spare_56_nor2", "spare_56_oai0", "spare_60_aoi0", "spare_60_flop2", "spare_60_inv0", "spare_60_inv1", "spare_60_nor0", "spare_60_nor1", "spare_61_aoi0", "spare_61_flop0", "spare_61_inv1", "spare_61_nand0", "spare_61_nand1", "spare_61_nand2", "spare_61_nor1", "spare_61_oai0", "spare_61_xnor0", "spare_62_inv1", "spare_62_nand0", "u_config_regs.core_rdata[10]$_DFF_PP0_", "u_config_regs.core_rdata[11]$_DFF_PP0_", "u_config_regs.core_rdata[9]$_DFF_PP0_"]
+reason = "the 56 spare cells that the change wires in place of their ties (build/eco/spares_used.txt lists them), which keep their places and the flip-flops their clocks, and the 17 cells whose inputs it moves: the next state of three read data registers, the gates before the quiet count's four registers and the hold's four registers, the withdrawal's gate, the clock gate enable's gate and the four gates of the memory keep's compares in the search control and the peak merge (build/eco/patch.tcl); the list is the stage's, from build/eco/patch_summary.txt"
 
 [[goal]]
 figure = "cells_added"
@@ -146,11 +146,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# the nets of the trial of the change (flow/eco_spares.py): 60 new ones, and 62 that gain or lose a
+# the nets of the trial of the change (flow/eco_spares.py): 60 new ones, and 67 that gain or lose a
 # pin: signals and register outputs that gain loads, the old inputs that the moved pins leave,
-# four block-reset nets that the flip-flops join and the tie nets that lose spare inputs; none
-# released
+# four block-reset nets that the flip-flops join, the tie nets that lose spare inputs and the five
+# nets of the memory keep's compares; none released
 [[goal]]
 figure = "nets_rerouted"
-min = 122
-max = 122
+min = 127
+max = 127

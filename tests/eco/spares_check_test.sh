@@ -60,6 +60,29 @@ spoil load 'inputs = { A = "n:watchdog_load", B = "q:u_config_regs.wdata[9]" }' 
     'inputs = { A = "n:watchdog_load", B = "q:u_config_regs.wdata[10]" }' || failed=1
 expect_refusal "field bit 0 from write data bit 10" "$eco_synth" "$work/load.toml" "differ from the patched RTL by proof"
 
+# the peak merge's grant compare from the count's NAND gate of bits 0 and 1 instead of their XNOR
+# gate, which grants at counts 4 and 6
+spoil keep "function = \"~(q('u_peak_merge.sw_wait[0]') ^ q('u_peak_merge.sw_wait[1]'))\"" \
+    "function = \"~(q('u_peak_merge.sw_wait[0]') & q('u_peak_merge.sw_wait[1]'))\"" || failed=1
+expect_refusal "peak merge keep compare from the count's NAND gate" "$eco_synth" "$work/keep.toml" \
+    "differ from the patched RTL"
+
+# a buffer that feeds only a scan input rewired: neither the random patterns nor the proof of
+# register inputs see it, so only the search for the inputs that the change reaches does
+spoil scan 'changes = ["u_peak_merge.sw_busy", "u_peak_merge.sw_go"]' \
+    'changes = ["u_peak_merge.sw_busy", "u_peak_merge.sw_go"]
+
+[[signal]]
+name = "scan_hold"
+function = "q('"'"'u_peak_merge.mem_address[0][5]'"'"')"
+
+[[rewire]]
+signal = "scan_hold"
+gate = "sg13g2_buf_1"
+inputs = { A = "q:u_peak_merge.mem_address[0][4]" }
+changes = ["u_peak_merge.sw_go"]' || failed=1
+expect_refusal "buffer of a scan input rewired" "$eco_synth" "$work/scan.toml" "inputs that the patched synthesis lacks"
+
 # a register named as changed that the patch leaves as it is
 spoil unchanged 'changes = ["u_scheduler.withdrawn[0]", "u_scheduler.withdrawn[1]"]' \
     'changes = ["u_scheduler.withdrawn[0]", "u_scheduler.withdrawn[1]", "u_config_regs.enable"]' || failed=1
