@@ -202,8 +202,17 @@ ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
 eco-source: $(ECO_DESIGN)
 eco-synth: $(ECO_SYNTH_NETLIST)
 
+# The copy follows the patches by content: a patch that arrives with an older date than the copy,
+# as a checkout or a merge can give it, still changes the stamp.
+ECO_STAMP := $(ECO_DIR)/patches.sha256
+
+$(ECO_STAMP): FORCE
+	mkdir -p $(ECO_DIR)
+	sha256sum $(ECO_PATCHES) eco/source.py > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
 $(ECO_DESIGN): design.json $(RTL_LIST) $(RTL_SOURCES) $(BENCH_SOURCES) $(wildcard model/*.py) \
-    $(wildcard tests/unit/*/* tests/cases/*) $(ECO_PATCHES) eco/source.py
+    $(wildcard tests/unit/*/* tests/cases/*) $(ECO_PATCHES) eco/source.py $(ECO_STAMP)
 	mkdir -p $(ECO_DIR)
 	$(PYTHON) eco/source.py --out $(ECO_SRC) --design $@ --release-design $(ECO_RELEASE_DESIGN) $(ECO_PATCHES)
 
@@ -1097,3 +1106,6 @@ congestion: $(PNR_DIR)/groute.odb
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(UNIT_DIR) $(CHECK_DIR) $(HANDOFF_DIR) $(BUILD)/signoff $(BUILD)/signoff-* \
 	    $(ECO_DIR) $(ECO_EQUIV_DIR) $(ECO_CHECK_DIR)
+
+.PHONY: FORCE
+FORCE:
