@@ -604,6 +604,18 @@ because no diode can be added. Logic that the change leaves without a load keeps
 its inputs. The stage is tested on three bad changes and the layout without the patch
 (``make eco-check-tests``).
 
+Release 4.1 uses the same stage on the release 4.0 database, with three additions. A change may
+rewire the inputs of an existing gate, or of the gate behind buffers on a register's input, and
+may move every load of a found signal to a new net. The stage follows every changed gate forward
+within the cycle and proves each register input, clock gate enable and macro pin that it reaches
+equal to the patched synthesis, and refuses one that the patched synthesis lacks, because a
+gate's other loads would otherwise escape the register proof. Spares are placed by a seeded
+annealing of the weighted wire length, in which the paths that a late signal starts weigh more,
+and pins that move onto nets of the layout count neither to the wire length nor to a spare's
+anchor. The memory keep of four cycles needs no spare, since it is a change of pins on four
+cells of the two compares. The stage is tested on seven bad changes and the synthesis of the
+release without the patch (``make eco-check-tests``).
+
 Release 4.1
 -----------
 
