@@ -206,10 +206,12 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 # as a checkout or a merge can give it, still changes the stamp.
 ECO_STAMP := $(ECO_DIR)/patches.sha256
 
+# Each make that needs the stamp writes it, and make ci's two lanes may do so at once, so each
+# writes a file of its own and renames it in place only when the content changed.
 $(ECO_STAMP): FORCE
 	mkdir -p $(ECO_DIR)
-	sha256sum $(ECO_PATCHES) eco/source.py > $@.new
-	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+	sha256sum $(ECO_PATCHES) eco/source.py > $@.$$$$; \
+	if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
 
 $(ECO_DESIGN): design.json $(RTL_LIST) $(RTL_SOURCES) $(BENCH_SOURCES) $(wildcard model/*.py) \
     $(wildcard tests/unit/*/* tests/cases/*) $(ECO_PATCHES) eco/source.py $(ECO_STAMP)
@@ -272,7 +274,7 @@ eco-bench-sim-$(1): $(call eco_bench_design,$(1))
 	$(ECO_BENCH_SIM) BENCH_DESIGN=$(call eco_bench_design,$(1)) RTL_LIST=$(ECO_RTL_LIST) \
 	    BENCH_SIM_DIR=$(ECO_DIR)/bench-$(1)ns/rtl
 
-eco-gatesim-$(1): $(call eco_bench_design,$(1))
+eco-gatesim-$(1): $(call eco_bench_design,$(1)) $(filter $(ECO_DIR)/final.v,$(ECO_NETLIST))
 	test -s $(ECO_NETLIST) || { echo "FAIL  no netlist $(ECO_NETLIST)"; exit 1; }
 	$(ECO_BENCH_SIM) BENCH_DESIGN=$(call eco_bench_design,$(1)) BENCH_NETLIST=$(ECO_NETLIST) \
 	    BENCH_SIM_DIR=$(ECO_DIR)/bench-$(1)ns/gates
@@ -958,8 +960,9 @@ CI_DIR := $(BUILD)/ci
 CI_TIMES := $(CI_DIR)/times.tsv
 
 # run before the lanes: outline-check compares flow/outline.tcl, which the layout lane may write
-# again, and both lanes read the patched sources where eco/ holds patches
-CI_FIRST := outline-check $(if $(ECO_PATCHES),eco-source)
+# again, and both lanes read the patched sources and the patched bench's design files where eco/
+# holds patches
+CI_FIRST := outline-check $(if $(ECO_PATCHES),eco-source $(ECO_BENCH_DESIGNS))
 
 # synthesis, the layout stages and every check that reads a netlist or a layout. make orders them by
 # the files that they read and otherwise starts them as listed, so the stages come first and the
