@@ -14,17 +14,18 @@ ortler_nbm,setup_slack_ns,0.090655
 ortler_nbm,synth_cells,119343
 ortler_nbm,timed_endpoints,69060
 ortler_nbm,wire_length_um,8.03964e+06
-ortler_nbm-eco,bench_search_cycles,2159
-ortler_nbm-eco,cell_area_um2,2.23944e+06
-ortler_nbm-eco,core_area_um2,5.8254e+06
-ortler_nbm-eco,die_area_um2,6.03728e+06
-ortler_nbm-eco,excepted_endpoints,504
-ortler_nbm-eco,exceptions,15
-ortler_nbm-eco,hold_slack_ns,0.079512
-ortler_nbm-eco,max_delays_ns,7.8125
-ortler_nbm-eco,period_ns,7.8125
-ortler_nbm-eco,power_mw,174.87
-ortler_nbm-eco,setup_slack_ns,0.240482
-ortler_nbm-eco,synth_cells,120512
-ortler_nbm-eco,timed_endpoints,68595
-ortler_nbm-eco,wire_length_um,8.10947e+06
+ortler_nbm-eco,bench_search_cycles,2162
+ortler_nbm-eco,cell_area_um2,2.27328e+06
+ortler_nbm-eco,core_area_um2,5.8898e+06
+ortler_nbm-eco,die_area_um2,6.1082e+06
+ortler_nbm-eco,excepted_endpoints,1081
+ortler_nbm-eco,exceptions,21
+ortler_nbm-eco,hold_slack_ns,0.095947
+ortler_nbm-eco,max_delays_ns,6.25
+ortler_nbm-eco,multicycles,3
+ortler_nbm-eco,period_ns,6.25
+ortler_nbm-eco,power_mw,87.6929
+ortler_nbm-eco,setup_slack_ns,0.090626
+ortler_nbm-eco,synth_cells,119566
+ortler_nbm-eco,timed_endpoints,69072
+ortler_nbm-eco,wire_length_um,8.0566e+06
