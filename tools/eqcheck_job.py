@@ -44,8 +44,11 @@ def main():
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", type=Path, required=True)
-    parser.add_argument("--reference", type=Path, required=True)
-    parser.add_argument("--hints", type=Path, required=True)
+    # the golden is either the RTL as read (--reference) with the synthesis hints (--hints), or a
+    # netlist of library cells (--golden-netlist), which needs no hints
+    parser.add_argument("--reference", type=Path)
+    parser.add_argument("--hints", type=Path)
+    parser.add_argument("--golden-netlist", type=Path)
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[])
@@ -59,21 +62,38 @@ def main():
     inputs = work / "in"
     inputs.mkdir(parents=True, exist_ok=True)
 
-    netlist = arguments.netlist.read_text()
-    for port in arguments.remove_port:
-        netlist = drop_output(netlist, arguments.top, port)
-    (inputs / "netlist.v").write_text(netlist)
+    if arguments.golden_netlist:
+        if arguments.reference or arguments.hints:
+            sys.exit("eqcheck_job: a golden netlist takes neither --reference nor --hints")
+    elif not (arguments.reference and arguments.hints):
+        sys.exit("eqcheck_job: give --reference and --hints, or --golden-netlist")
 
-    hints = inputs / "hints"
-    if hints.exists():
-        shutil.rmtree(hints)
-    shutil.copytree(arguments.hints.resolve(), hints)
-    needs = read_needs(hints / "hints.lec")
+    def copy_netlist(source, name):
+        text = source.read_text()
+        for port in arguments.remove_port:
+            text = drop_output(text, arguments.top, port)
+        (inputs / name).write_text(text)
 
-    reference = arguments.reference.resolve()
-    if reference.parent != inputs:
-        sys.exit(f"eqcheck_job: the reference must lie in {inputs}")
-    boxes = reference.with_name(reference.name + ".boxes")
+    copy_netlist(arguments.netlist, "netlist.v")
+
+    if arguments.golden_netlist:
+        copy_netlist(arguments.golden_netlist, "golden.v")
+        reference = inputs / "golden.v"
+        boxes = reference.with_name(reference.name + ".boxes")
+        # the macros are cells of the libraries in both netlists, so no module is a box
+        boxes.write_text("")
+        needs = {}
+    else:
+        hints = inputs / "hints"
+        if hints.exists():
+            shutil.rmtree(hints)
+        shutil.copytree(arguments.hints.resolve(), hints)
+        needs = read_needs(hints / "hints.lec")
+
+        reference = arguments.reference.resolve()
+        if reference.parent != inputs:
+            sys.exit(f"eqcheck_job: the reference must lie in {inputs}")
+        boxes = reference.with_name(reference.name + ".boxes")
 
     def quoted(items):
         return "[" + ", ".join(f"'{item}'" for item in items) + "]"
@@ -88,11 +108,17 @@ def main():
         f"liberty_files: {quoted(str(Path(path).resolve()) for path in arguments.liberty)}",
         "mode: replace",
         "golden_x: free",
-        "coarse_cells: true",
+    ]
+    if not arguments.golden_netlist:
+        lines.append("coarse_cells: true")
+    lines += [
         f"clock: {quoted(arguments.clock)}",
         "control_rule: off",
         "constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}",
-        "hints: ['in/hints']",
+    ]
+    if not arguments.golden_netlist:
+        lines.append("hints: ['in/hints']")
+    lines += [
         f"threads: {arguments.threads}",
         f"budget_wall_s: {arguments.budget}",
         "report_json: report.json",
