@@ -207,8 +207,12 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 ECO_STAMP := $(ECO_DIR)/patches.sha256
 
 # Each make that needs the stamp writes it, and make ci's two lanes may do so at once, so each
-# writes a file of its own and renames it in place only when the content changed.
-$(ECO_STAMP): FORCE
+# writes a file of its own and renames it in place only when the content changed. make ci makes the
+# copy before its lanes and gives them ECO_STAMP_FORCE empty, so that they take the stamp as it
+# stands: renewing it took a job slot, and a goal behind it waited until one was free (the
+# sign-off's bench of the patched copy started 18 minutes late).
+ECO_STAMP_FORCE ?= FORCE
+$(ECO_STAMP): $(ECO_STAMP_FORCE)
 	mkdir -p $(ECO_DIR)
 	sha256sum $(ECO_PATCHES) eco/source.py > $@.$$$$; \
 	if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
@@ -352,7 +356,8 @@ $(ECO_LAYOUT).gds: $(ECO_LAYOUT).def flow/gds.py
 eco-check-tests: $(ECO_START) $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
 	tests/eco/spares_check_test.sh $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_STAGE_OPTIONS)
 
-# equivalence of the ECO netlist with the patched RTL
+# equivalence of the ECO netlist with the patched RTL, in two proofs as routed-equiv: the patched
+# synthesis with the patched RTL, then the ECO netlist with the patched synthesis
 ECO_EQUIV_DIR := $(BUILD)/eco-equiv
 
 eco-equiv: $(ECO_LAYOUT).v $(ECO_SYNTH_NETLIST)
@@ -360,10 +365,12 @@ eco-equiv: $(ECO_LAYOUT).v $(ECO_SYNTH_NETLIST)
 	mkdir -p $(ECO_EQUIV_DIR)/in
 	$(call equiv_reference,$(ECO_RTL_LIST),$(ECO_EQUIV_DIR)/in/reference.v) > $(ECO_EQUIV_DIR)/reference.log 2>&1 \
 	    || { tail -20 $(ECO_EQUIV_DIR)/reference.log; exit 1; }
-	$(equiv_job) --work $(ECO_EQUIV_DIR) --netlist $(ECO_LAYOUT).v --reference $(ECO_EQUIV_DIR)/in/reference.v \
+	$(equiv_job) --work $(ECO_EQUIV_DIR) --netlist $(ECO_SYNTH_NETLIST) --reference $(ECO_EQUIV_DIR)/in/reference.v \
 	    --hints $(ECO_SYNTH_DIR)/hints
 	cd $$(realpath $(ECO_EQUIV_DIR)) && $(EQUIV_RUN) > run.log 2>&1 || { tail -20 run.log; exit 1; }
 	$(call equiv_verdict,$(ECO_EQUIV_DIR)/run.log)
+	$(MAKE) netlist-equiv NETLIST_EQUIV_DIR=$(BUILD)/eco-equiv-netlist NETLIST_EQUIV_GOLDEN=$(ECO_SYNTH_NETLIST) \
+	    NETLIST_EQUIV_CANDIDATE=$(ECO_LAYOUT).v
 
 # negative slack of the ECO layout fails as after routing
 eco-slack-check: $(ECO_LAYOUT).def
@@ -951,9 +958,12 @@ handoff-check-tests: handoff-views
 
 # make ci runs two lanes side by side, each a make of its own with a fixed job count, and every tool
 # in them at a pinned thread count (tools.mk and SIGNOFF_JOBS). A layout job takes at most four
-# threads, and a check at most two, or SIGNOFF_JOBS for the sign-off's bench run, so the defaults
-# keep to 2 x 4 + 3 + 2 x 2 = 15 threads, the cores of the CI machine. Only mutant-survivors goes
-# over, with four simulations at once for a few seconds. Each target's output is printed whole when
+# threads, and a check at most two, or SIGNOFF_JOBS for the sign-off's bench runs. While the layout
+# is built, its lane runs one stage and the checks of the placed layout, about 6 cores, beside the
+# checks lane's two bench runs and two proofs, about 8, within the 15 cores of the CI machine. Once
+# the route is done, the layout lane's three jobs can take up to 12 threads for the few minutes in
+# which the bench runs still go on; mutant-survivors takes four simulations at once for a few
+# seconds. Each target's output is printed whole when
 # it ends, -k carries into both lanes, and build/ci/times.txt gives the wall and processor time of
 # every target. A new check goes into CI_CHECKS if it reads no netlist or layout, else CI_LAYOUT.
 CI_DIR := $(BUILD)/ci
@@ -965,21 +975,21 @@ CI_TIMES := $(CI_DIR)/times.tsv
 CI_FIRST := outline-check $(if $(ECO_PATCHES),eco-source $(ECO_BENCH_DESIGNS))
 
 # synthesis, the layout stages and every check that reads a netlist or a layout. make orders them by
-# the files that they read and otherwise starts them as listed, so the stages come first and the
-# checks of the routed layout, longest first, ahead of those of the placed one, which fill the
-# second job while the tree and the route are built.
-CI_LAYOUT := synth eco-synth place route routed-equiv eco eco-equiv handoff-checks handoff-check-tests \
-    routed-netlist-checks eco-gatesim-7.8125 eco-gatesim-6.25 eco-checks eco-check-tests \
+# the files that they read and otherwise starts them as listed, so the stages come first, the ECO
+# stage right after the route, and the checks of the routed layout, longest first, ahead of those
+# of the placed one, which fill the other jobs while the tree and the route are built.
+CI_LAYOUT := synth eco-synth place route eco eco-checks eco-check-tests routed-netlist-checks handoff-checks \
+    handoff-check-tests eco-gatesim-7.8125 eco-gatesim-6.25 equiv-check-tests eco-equiv routed-equiv \
     early layout-check clock-check split-net-check gds topmetal2-check route-slack-check floorplan-check \
     slack-check
-CI_LAYOUT_JOBS ?= 2
+CI_LAYOUT_JOBS ?= 3
 
 # checks that read no netlist or layout, longest first
 CI_CHECKS := bench eco-bench history-proof peak-proof lane-proof control-proof check-tests mutant-proofs \
     eco-mutant-proofs bench-sim eco-bench-sim search-path-check mutant-survivors eco-mutant-survivors \
     edge-loss-check eco-bench-release answer-time-check model eco-model unit eco-unit sram-read-check \
     capture-match peak-check control-check history-check watchdog-margins lane-check latency-check
-CI_CHECK_JOBS ?= 3
+CI_CHECK_JOBS ?= 4
 
 .PHONY: ci-lanes ci-layout ci-checks routed-netlist-checks routed-equiv
 
@@ -988,7 +998,7 @@ ci:
 	mkdir -p $(CI_DIR)
 	status=0; \
 	$(MAKE) $(CI_FIRST) TIMES=$(CI_TIMES) || status=1; \
-	$(MAKE) -j 2 --output-sync=target ci-lanes TIMES=$(CI_TIMES) || status=1; \
+	$(MAKE) -j 2 --output-sync=target ci-lanes TIMES=$(CI_TIMES) ECO_STAMP_FORCE= || status=1; \
 	$(PYTHON) .ci/times.py $(CI_TIMES) --out $(CI_DIR)/times.txt || status=1; \
 	exit $$status
 
@@ -1005,8 +1015,46 @@ ci-checks:
 routed-netlist-checks: $(FINAL_LAYOUT).v
 	$(MAKE) scan-check reset-check clock-gate-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 
-routed-equiv: $(FINAL_LAYOUT).v
-	$(MAKE) equiv EQUIV_NETLIST=$(FINAL_LAYOUT).v
+# equivalence of the routed netlist with the RTL in two proofs: the synthesized netlist with the
+# RTL, guided by the synthesis hints, then the routed netlist with the synthesized one. Both are
+# one-way proofs of the same kind (each power-up of the second design acts as one of the first,
+# with scan_en at 0), so together they prove the routed netlist against the RTL. The routed
+# netlist against the RTL in one proof took from a minute and a half to over half an hour and
+# could end without an answer on the lanes' multipliers, whose hints end at the synthesized netlist.
+routed-equiv: $(FINAL_LAYOUT).v $(SYNTH_NETLIST)
+	$(MAKE) equiv EQUIV_NETLIST=$(SYNTH_NETLIST)
+	$(MAKE) netlist-equiv NETLIST_EQUIV_DIR=$(BUILD)/routed-equiv NETLIST_EQUIV_GOLDEN=$(SYNTH_NETLIST) \
+	    NETLIST_EQUIV_CANDIDATE=$(FINAL_LAYOUT).v
+
+# one netlist of library cells against another, such as the routed netlist against the synthesized
+# one; only a proof passes, and the exit status of the check is kept in the folder's file exit
+NETLIST_EQUIV_DIR ?= $(BUILD)/netlist-equiv
+NETLIST_EQUIV_GOLDEN ?= $(SYNTH_NETLIST)
+NETLIST_EQUIV_CANDIDATE ?= $(FINAL_LAYOUT).v
+
+.PHONY: netlist-equiv equiv-check-tests
+netlist-equiv:
+	test -s $(NETLIST_EQUIV_GOLDEN) || { echo "FAIL  no netlist $(NETLIST_EQUIV_GOLDEN)"; exit 1; }
+	test -s $(NETLIST_EQUIV_CANDIDATE) || { echo "FAIL  no netlist $(NETLIST_EQUIV_CANDIDATE)"; exit 1; }
+	rm -rf $(NETLIST_EQUIV_DIR)
+	mkdir -p $(NETLIST_EQUIV_DIR)/in
+	$(equiv_job) --work $(NETLIST_EQUIV_DIR) --netlist $(NETLIST_EQUIV_CANDIDATE) --golden-netlist $(NETLIST_EQUIV_GOLDEN)
+	cd $$(realpath $(NETLIST_EQUIV_DIR)) && { status=0; $(EQUIV_RUN) > run.log 2>&1 || status=$$?; echo $$status > exit; }
+	$(call equiv_verdict,$(NETLIST_EQUIV_DIR)/run.log) || tail -20 $(NETLIST_EQUIV_DIR)/run.log
+	test "$$(cat $(NETLIST_EQUIV_DIR)/exit)" = 0
+
+# the netlist proof must find a fault: the routed netlist with one NAND gate of the logic made a NOR
+# gate must end with a difference (exit status 1), not a pass or no answer
+EQUIV_TEST_DIR := $(BUILD)/equiv-check-tests
+equiv-check-tests: $(FINAL_LAYOUT).v $(SYNTH_NETLIST)
+	rm -rf $(EQUIV_TEST_DIR)
+	mkdir -p $(EQUIV_TEST_DIR)
+	$(PYTHON) tests/equiv/spoil_netlist.py $(FINAL_LAYOUT).v $(EQUIV_TEST_DIR)/spoilt.v
+	! $(MAKE) --no-print-directory netlist-equiv NETLIST_EQUIV_DIR=$(EQUIV_TEST_DIR)/run \
+	    NETLIST_EQUIV_GOLDEN=$(SYNTH_NETLIST) NETLIST_EQUIV_CANDIDATE=$(EQUIV_TEST_DIR)/spoilt.v
+	test "$$(cat $(EQUIV_TEST_DIR)/run/exit)" = 1 \
+	    && echo "PASS  equiv check test: the spoilt routed netlist differs from the synthesized one" \
+	    || { echo "FAIL  equiv check test: exit status $$(cat $(EQUIV_TEST_DIR)/run/exit), expected 1"; exit 1; }
 
 # the worst setup and hold slack into every clock gate's enable, by kind of gate, at each corner on
 # the sign-off's parasitics

@@ -831,8 +831,12 @@ Sign-off's bench and mutants
 ``make eco-bench`` runs the sign-off's lock, design, bench, coverage and mutant items with the
 configuration of the ECO layout, whose design file is that of 6.25 ns above: the patched bench on
 the patched RTL with the field at 1, and the extra bench with the SRAM pin rules on
-``mem_access`` and ``sram_reset``. Its mutants are drawn from the patched RTL. No figures of this
-draw are recorded in this chapter.
+``mem_access`` and ``sram_reset``. Its mutants are drawn from the patched RTL. The whole sign-off
+of the ECO layout (r27) ran the same items: the bench passed 18 of 18 items, coverage reached
+99.61% of lines and 98.95% of branches, and the draw caught 90.0% of all mutants and 75.0% of the
+control mutants (limits 85% and 70%). Its survivors are 0, 12 and 28 (all) and 90, 94, 97, 100
+and 109 (control). All but 97 are those of the release 4.0 draw, with their proofs and unit
+checks (section Mutant proofs); 97 is new.
 
 Mutant 97 of the draw holds ``sw_hold`` of the peak merge at 0. The sweep and the merge's writes
 then go on while a software access holds the memory inputs, so their writes of that cycle are
@@ -892,9 +896,14 @@ leaves
 Field bit 0 from write data bit 10 shows only in a ``CTRL`` write, which needs 20 address bits
 at 0. Random patterns almost never give one, so only the stage's proof finds it.
 
-``make eco-equiv`` proves the routed ECO netlist equal to the patched RTL with the equivalence
-checker, as ``make equiv`` does for the head, with the hints of the patched synthesis. Only a
-proved result passes.
+``make eco-equiv`` proves the routed ECO netlist equal to the patched RTL in two proofs, as
+``make routed-equiv`` does for release 4.0's routed netlist: the patched synthesis against the
+patched RTL with the hints of that synthesis, then the ECO netlist against the patched synthesis
+(``make netlist-equiv``). Both are one-way proofs of the same kind with ``scan_en`` at 0, so
+together they prove the ECO netlist against the patched RTL. Only a proof passes. On the ECO
+layout of r27 the two took 38 and 10 seconds. ``make equiv-check-tests`` shows the netlist proof
+finding a difference in a copy of the routed netlist with one NAND gate of the logic made a NOR
+gate.
 
 ``make eco-checks`` runs the project's own checks on the ECO layout and the patched RTL: the scan
 and clock gate checks of the ECO netlist, the reset check on the patched RTL and on the ECO
