@@ -1019,8 +1019,8 @@ routed-netlist-checks: $(FINAL_LAYOUT).v
 # RTL, guided by the synthesis hints, then the routed netlist with the synthesized one. Both are
 # one-way proofs of the same kind (each power-up of the second design acts as one of the first,
 # with scan_en at 0), so together they prove the routed netlist against the RTL. The routed
-# netlist against the RTL in one proof took from a minute and a half to over half an hour and
-# could end without an answer on the lanes' multipliers, whose hints end at the synthesized netlist.
+# netlist against the RTL in one proof could end without an answer after half an hour on the lanes'
+# multipliers, whose hints end at the synthesized netlist.
 routed-equiv: $(FINAL_LAYOUT).v $(SYNTH_NETLIST)
 	$(MAKE) equiv EQUIV_NETLIST=$(SYNTH_NETLIST)
 	$(MAKE) netlist-equiv NETLIST_EQUIV_DIR=$(BUILD)/routed-equiv NETLIST_EQUIV_GOLDEN=$(SYNTH_NETLIST) \
