@@ -128,6 +128,9 @@ bench:
 # every run of the top-level bench under the simulator, with the kit's cell models and the SRAM pin
 # rules bound in; BENCH_NETLIST runs it on a netlist instead of the RTL
 BENCH_SIM_DIR := $(BUILD)/bench-sim
+# runs of the bench at once, each with the simulator's pinned threads; the gate-level runs of the
+# ECO netlist take three (ECO_GATESIM_JOBS)
+BENCH_SIM_JOBS ?= 1
 BENCH_DESIGN ?= design.json
 BENCH_SRAM_RULES ?= tb/sram_rules.sv
 BENCH_NETLIST ?=
@@ -140,18 +143,21 @@ bench-sim:
 	$(PYTHON) -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); \
 	    print("\n".join(a + " +period_ns=%g" % d["clocks"][0]["period_ns"] for a in d["bench"]["plusargs"]))' \
 	    > $(BENCH_SIM_DIR)/runs.txt
-	passed=0; failed=0; \
-	while read -r args; do \
-	    log=$(BENCH_SIM_DIR)/$$(echo "$$args" | tr -c 'a-z0-9_\n' '_').log; \
+	rm -f $(BENCH_SIM_DIR)/results.txt
+	tr '\n' '\0' < $(BENCH_SIM_DIR)/runs.txt | xargs -0 -r -P $(BENCH_SIM_JOBS) -I ARGS bash -o pipefail -c ' \
+	    args="$$1"; log=$(BENCH_SIM_DIR)/$$(echo "$$args" | tr -c "a-z0-9_\n" "_").log; \
 	    if $(call simulate,$(BENCH_SIM_DIR)/files.f,ortler_nbm_tb) $$args 2>&1 | tail -c 20M > $$log \
 	        && grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
-	        passed=$$((passed + 1)); echo "PASS $$args $$(grep -h "^ahb error worst" $$log)"; \
+	        echo "PASS $$args $$(grep -h "^ahb error worst" $$log)"; \
 	    else \
-	        failed=$$((failed + 1)); echo "FAIL $$args (see $$log)"; \
-	    fi; \
-	done < $(BENCH_SIM_DIR)/runs.txt; \
+	        echo "FAIL $$args (see $$log)"; \
+	    fi >> $(BENCH_SIM_DIR)/results.txt' bash ARGS
+	sort $(BENCH_SIM_DIR)/results.txt
+	passed=$$(grep -c "^PASS" $(BENCH_SIM_DIR)/results.txt || true); \
+	failed=$$(grep -c -v "^PASS" $(BENCH_SIM_DIR)/results.txt || true); \
+	runs=$$(grep -c . $(BENCH_SIM_DIR)/runs.txt); \
 	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0 -a $$passed -gt 0
+	test $$failed -eq 0 -a $$passed -eq $$runs
 
 # edges of every clock gate in the workload run on the synthesized netlist, and the power that
 # they save against clocking each register behind them on every root gate edge
@@ -265,6 +271,7 @@ answer-time-check: $(ECO_DESIGN)
 # unless given
 ECO_BENCH_CLOCKS := 7.8125 6.25
 ECO_NETLIST ?= $(ECO_DIR)/final.v
+ECO_GATESIM_JOBS ?= 3
 eco_bench_design = $(ECO_DIR)/bench-$(1)ns/design.json
 ECO_BENCH_DESIGNS := $(foreach period,$(ECO_BENCH_CLOCKS),$(call eco_bench_design,$(period)))
 ECO_BENCH_SIM = $(MAKE) --no-print-directory bench-sim BENCH_SRAM_RULES=$(ECO_SRC)/tb/sram_rules.sv
@@ -281,7 +288,7 @@ eco-bench-sim-$(1): $(call eco_bench_design,$(1))
 eco-gatesim-$(1): $(call eco_bench_design,$(1)) $(filter $(ECO_DIR)/final.v,$(ECO_NETLIST))
 	test -s $(ECO_NETLIST) || { echo "FAIL  no netlist $(ECO_NETLIST)"; exit 1; }
 	$(ECO_BENCH_SIM) BENCH_DESIGN=$(call eco_bench_design,$(1)) BENCH_NETLIST=$(ECO_NETLIST) \
-	    BENCH_SIM_DIR=$(ECO_DIR)/bench-$(1)ns/gates
+	    BENCH_SIM_DIR=$(ECO_DIR)/bench-$(1)ns/gates BENCH_SIM_JOBS=$(ECO_GATESIM_JOBS)
 endef
 $(eval $(call eco_bench_clock,7.8125,0))
 $(eval $(call eco_bench_clock,6.25,1))
