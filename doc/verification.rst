@@ -578,10 +578,10 @@ Target                     Runs                                                 
 The figures of this section come from runs of ``make eco-model``, ``eco-unit``,
 ``watchdog-margins``, ``answer-time-check``, ``eco-bench-sim``, ``eco-bench-release``,
 ``edge-loss-check``, ``eco-mutant-proofs`` and ``eco-mutant-survivors`` on the sources of commit
-32e4645, with ``SIM_THREADS=1`` and ``MUTANT_SURVIVOR_JOBS=1``. The targets that read the ECO
-layout, its netlist or the sign-off's output (``eco-gatesim``, ``eco-bench``,
-``eco-check-tests``, ``eco-equiv``, ``eco-checks`` and ``timing-range``) are described here
-without figures.
+32e4645, with ``SIM_THREADS=1`` and ``MUTANT_SURVIVOR_JOBS=1``. The figures of the targets that
+read the ECO layout, its netlist or the sign-off's output (``eco-gatesim``, ``eco-bench``,
+``eco-check-tests``, ``eco-equiv``, ``eco-checks`` and ``timing-range``) come from run r27 and
+from ``make ci`` of commit 76f7fa0, as each names.
 
 Model and unit benches
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -800,7 +800,9 @@ the core period and ``+watchdog`` in every run: 7.8125 ns with 0 (``build/eco/be
 and 6.25 ns with 1 (``build/eco/bench-6.25ns``). ``make eco-bench-sim`` runs all 12 runs of each
 under the simulator on the patched RTL with the SRAM pin rules bound in, as ``make bench-sim``
 does. ``make eco-gatesim`` runs the same on ``ECO_NETLIST``, the ECO layout's netlist
-(``build/eco/final.v``) unless given, and fails when it is missing. At 6.25 ns the old start
+(``build/eco/final.v``) unless given, three runs at a time, and fails when it is missing. In
+``make ci`` of commit 76f7fa0 it passed 12 of 12 runs at each clock, with every ERROR answer
+within 16 fabric cycles. At 6.25 ns the old start
 sequence leaves the field at 0, the value for 128 MHz. Its searches still complete, because the
 bench's synchronizers resolve on time (section Edge loss).
 
@@ -889,9 +891,15 @@ the limit's top bit from field bits 0 and 2      ``differ from the patched RTL``
 the hold's wrap on any cycle without a wake,     ``differ from the patched RTL``
 instead of when the low bits are 0
 field bit 0 loaded from write data bit 10        ``differ from the patched RTL by proof``
+the peak merge's keep compare taken from the     ``differ from the patched RTL``
+count's NAND gate instead of its XNOR
+a buffer before a register's scan input          ``the change reaches 1 inputs that the patched
+rewired                                          synthesis lacks``
 a register named as changed that the patch       ``the change does not apply``
 leaves
 ===============================================  ============================================
+
+In ``make ci`` of commit 76f7fa0 the stage refused all seven, each with its line.
 
 Field bit 0 from write data bit 10 shows only in a ``CTRL`` write, which needs 20 address bits
 at 0. Random patterns almost never give one, so only the stage's proof finds it.
@@ -910,7 +918,13 @@ and clock gate checks of the ECO netlist, the reset check on the patched RTL and
 netlist, the clock check with the spare flip-flops' neighbours, the floorplan check of the
 macros, pins, layers and spares (the spares used and left by region, and the reach of the
 clusters that keep free cells), the slack check of the ECO route, the split-net check, the
-TopMetal2 check of its GDS and the capture latency check on the patched RTL.
+TopMetal2 check of its GDS and the capture latency check on the patched RTL. In ``make
+signoff-eco`` of r27 they all passed: scan shift through the 16 chains of the ECO netlist
+(2,364 shifts, 29,659,576 bits compared), no unknown control output in 1,390 samples after the
+release on the patched RTL and on the ECO netlist, every clock tree within its limits, 56 spares
+used with no input left on a tie and every point within 190.0 um of a cluster with free cells,
+the route's worst slack +0.076 ns setup and +0.082 ns hold on the flow's parasitics, no net in
+pieces, and a capture latency of 56.20 ns against 76.30 ns.
 
 Timing at 128 MHz
 ~~~~~~~~~~~~~~~~~
