@@ -1141,7 +1141,7 @@ signoff: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds $(ECO_LAYOUT).def $(ECO_LAYOUT)
 	$(MAKE) clock-check CLOCK_SPEF_DIR=$(BUILD)/signoff/parasitics CLOCK_LOG=$(CHECK_DIR)/clock_signoff.log
 	$(MAKE) gate-paths
 	$(MAKE) signoff-eco
-	$(MAKE) timing-range TIMING_REGISTERS="$$(sed -n 's/^spare \([^ ]*\) sg13g2_dfrbp_1 .*/\1/p' $(ECO_DIR)/spares_used.txt)"
+	$(MAKE) timing-range TIMING_REGISTERS="$$(sed -n 's/^spare \([^ ]*\) sg13g2_dfrbp_1 .*/\1/p' $(ECO_DIR)/spares_used.txt | tr '\n' ' ')"
 
 # the release bars
 signoff-release: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds $(call eco_bench_design,6.25)
