@@ -520,7 +520,8 @@ three clocks.
      - minor
      - The supported range is 128 to 160 MHz, timed at both ends. 184.3 MHz stays the bound to
        which the counts against other clocks are derived.
-     - The sign-off of the ECO layout at 6.25 ns; ``make timing-range`` at 7.8125 ns.
+     - The sign-off of the ECO layout at 6.25 ns (r27: setup +0.091 ns); ``make timing-range``
+       at 7.8125 ns (r27: setup +1.653 ns, hold +0.096 ns as at 6.25 ns).
    * - H4
      - With the root gate kept open between two accesses, the bridge's own request synchronizer
        sees a changing input and can resolve late. The hold then saves three core cycles and not

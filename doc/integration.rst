@@ -48,10 +48,17 @@ with every synchronizer on its way resolving late, is answered after 19 core and
 cycles, 208.44 ns at 128 MHz against the 220 ns that the bridge's timeout leaves, because the
 search control and the peak merge now keep their memory from a waiting software access for at
 most four cycles instead of six. At the top the
-range is bound by the layout's timing: release 4.0's layout meets 6.25 ns with +0.091 ns of
-setup slack at the slow corner (run r26), about 162 MHz. The counts are derived up to
-184.3 MHz, the top of the watchdog's range for the field at 1, which is not a clock of this
-layout.
+range is bound by the layout's timing: the release 4.1 layout meets 6.25 ns with +0.091 ns of
+setup slack at the slow corner (run r27, as release 4.0's in r26), about 162 MHz. At 128 MHz it
+needs nothing that 6.25 ns does not give. Timed at 7.8125 ns on the sign-off's parasitics at
+every corner, every setup, recovery and gate enable slack of ``func`` grows by 1.5625 ns (setup
++1.653 ns at the slow corner), every hold and removal slack stays (hold +0.096 ns), and ``shift``
+does not change (run r27). The counts are derived up to 184.3 MHz, the top of the watchdog's
+range for the field at 1, which is not a clock of this layout.
+
+The hand-off views of release 4.1 are timed at 6.25 ns, and the view SDCs carry that period. A
+chip that runs the block at 128 MHz times it with the same views at 7.8125 ns, where every setup
+slack only grows and no hold slack changes.
 
 Identifying release 4.1
 ~~~~~~~~~~~~~~~~~~~~~~~
