@@ -893,8 +893,8 @@ instead of when the low bits are 0
 field bit 0 loaded from write data bit 10        ``differ from the patched RTL by proof``
 the peak merge's keep compare taken from the     ``differ from the patched RTL``
 count's NAND gate instead of its XNOR
-a buffer before a register's scan input          ``the change reaches 1 inputs that the patched
-rewired                                          synthesis lacks``
+a buffer before a register's scan input          ``that the patched synthesis lacks``
+rewired
 a register named as changed that the patch       ``the change does not apply``
 leaves
 ===============================================  ============================================
