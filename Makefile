@@ -968,9 +968,10 @@ handoff-check-tests: handoff-views
 # threads, and a check at most two, or SIGNOFF_JOBS for the sign-off's bench runs. While the layout
 # is built, its lane runs one stage and the checks of the placed layout, about 6 cores, beside the
 # checks lane's two bench runs and two proofs, about 8, within the 15 cores of the CI machine. Once
-# the route is done, the layout lane's three jobs can take up to 12 threads for the few minutes in
-# which the bench runs still go on; mutant-survivors takes four simulations at once for a few
-# seconds. Each target's output is printed whole when
+# the route is done, the layout lane's four jobs can take up to 16 threads (a gate-level bench of
+# the ECO netlist runs three simulations of two threads) for the few minutes in which the bench
+# runs still go on, and fill the cores that the checks lane leaves after about 18 minutes;
+# mutant-survivors takes four simulations at once for a few seconds. Each target's output is printed whole when
 # it ends, -k carries into both lanes, and build/ci/times.txt gives the wall and processor time of
 # every target. A new check goes into CI_CHECKS if it reads no netlist or layout, else CI_LAYOUT.
 CI_DIR := $(BUILD)/ci
@@ -985,11 +986,11 @@ CI_FIRST := outline-check $(if $(ECO_PATCHES),eco-source $(ECO_BENCH_DESIGNS))
 # the files that they read and otherwise starts them as listed, so the stages come first, the ECO
 # stage right after the route, and the checks of the routed layout, longest first, ahead of those
 # of the placed one, which fill the other jobs while the tree and the route are built.
-CI_LAYOUT := synth eco-synth place route eco eco-checks eco-check-tests routed-netlist-checks handoff-checks \
-    handoff-check-tests eco-gatesim-7.8125 eco-gatesim-6.25 equiv-check-tests eco-equiv routed-equiv \
+CI_LAYOUT := synth eco-synth place route eco handoff-checks eco-checks eco-gatesim-7.8125 eco-gatesim-6.25 \
+    handoff-check-tests eco-check-tests routed-netlist-checks equiv-check-tests eco-equiv routed-equiv \
     early layout-check clock-check split-net-check gds topmetal2-check route-slack-check floorplan-check \
     slack-check
-CI_LAYOUT_JOBS ?= 3
+CI_LAYOUT_JOBS ?= 4
 
 # checks that read no netlist or layout, longest first
 CI_CHECKS := bench eco-bench history-proof peak-proof lane-proof control-proof check-tests mutant-proofs \
