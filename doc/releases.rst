@@ -3,9 +3,9 @@ Ortler-NBM releases
 
 A release of Ortler-NBM is a routed layout of the block that was signed off from one commit,
 together with the hand-off views that ``make handoff`` writes from that layout's database.
-Releases 1.0, 2.0, 3.0 and 4.0 were laid out afresh. Releases 1.1 and 2.1 are metal-only
+Releases 1.0, 2.0, 3.0 and 4.0 were laid out afresh. Releases 1.1, 2.1 and 4.1 are metal-only
 changes of the layout before them, made by a scripted ECO stage on its routed database, and
-their RTL and bench changes stood as patches in ``eco/`` until the next derivative took them
+their RTL and bench changes stand as patches in ``eco/`` until the next derivative takes them
 into the sources. What each release changes for the chip is given in the integration notes,
 and the runs of each release are recorded under ``runs/``.
 
@@ -54,6 +54,11 @@ Every release is rebuilt from its own commit in a clean checkout. Where a releas
      - 6.25 ns (160 MHz)
      - r26
      - ``git checkout b4b23e4 && make signoff signoff-release``
+   * - 4.1
+     - 12578b4
+     - 7.8125 to 6.25 ns (128 to 160 MHz)
+     - r27
+     - ``git checkout 12578b4 && make signoff signoff-release``
 
 A release is judged against the lock of its time. The testbench, its test cases and an open
 pending list were locked after release 1.1, and the bench of release 2.1 was locked with a
@@ -62,6 +67,103 @@ on the commits of releases 1.0, 1.1, 2.0 and 2.1, because their ``tb/`` holds an
 (releases 1.1 and 2.1 carry their bench changes as patches). Release 3.0 is judged at
 7.8125 ns and its die goal of 6.05 mm2, the limits of its time. The locked limits now give
 ``core_clk`` 6.25 ns and a die of at most 6.4 mm2.
+
+Release 4.1
+-----------
+
+Release 4.1 (run r27) makes the release 4.0 layout correct for every ``core_clk`` from 128 MHz
+(7.8125 ns) to 160 MHz (6.25 ns), so that one layout serves a chip that runs the block at
+128 MHz in its base configuration and at 160 MHz in its fast one. It is a metal-only change on
+release 4.0's spare cells: the base layers, placement and clock trees of release 4.0 are kept
+and compared.
+
+Changes
+~~~~~~~
+
+- The rule came first. The reset and clock-stop specification (section Counts against other
+  clocks) derives every count of core cycles against another clock at 128, 160 and 184.3 MHz
+  with every synchronizer resolving late, with its margin in ns. Three counts of release 4.0
+  failed: the watchdog let a single lost ``smp_clk`` edge pass at 128 MHz (-5.21 ns), the wake
+  hold of 15 cycles was short at every clock (-1.88, -17.50 and -25.74 ns), and the worst read
+  of a table reached the bridge's timeout at 128 MHz (-27.50 ns).
+- The watchdog's limit is six plus ``CTRL.WATCHDOG`` (bits 11:9, reset 0): 0 at 128 MHz and 1
+  at 160 MHz. The field holds the limit minus six, so that the ``CTRL`` write of every earlier
+  driver (0x0000_0031) keeps the limit of six, and the watchdog trips when the quiet count
+  reaches or passes the limit (design review, case H1).
+- The wake hold of the root gate is 31 cycles, with a fifth counter bit clocked behind the root
+  gate, so that the gate stays open between two accesses of a row at every clock up to
+  184.3 MHz.
+- The search control and the peak merge keep their memory for a waiting software access for
+  four cycles instead of six (design review, case H4). The worst table read of a running core
+  is answered after 19 core and 3 fabric cycles, 208.44 ns at 128 MHz against 220 ns.
+- REVISION reads 0x0000_0401.
+- The changes of the RTL, the model, the bench and the unit benches are patches in ``eco/``,
+  which ``make eco-source`` applies to a copy. ``make eco`` makes the change on release 4.0's
+  routed database with 56 spare cells in ten clusters and 17 rewired cells, with no cell added,
+  removed, resized or moved, and routes 127 nets again with every other net held.
+  ``signoff/ortler_nbm_eco.toml`` signs the ECO layout off with a ``[frozen]`` table against
+  release 4.0's routed DEF and its own goals.
+- ``make timing-range`` times the ECO layout at 7.8125 ns beside 6.25 ns on the sign-off's
+  parasitics, in both modes at every corner; ``constraints/func.sdc`` takes the core period from
+  the variable ``core_period`` for that, and synthesis from it is unchanged.
+- ``make ci`` runs in two lanes side by side at pinned thread counts.
+
+Clean checkout
+~~~~~~~~~~~~~~
+
+A clean clone of commit 81174a8, with an empty ``build/`` and ``HOME``, rebuilt both layouts by
+``make signoff`` in 85 minutes and gave::
+
+    SIGNOFF PASS ortler_nbm: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS ortler_nbm-eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+with the project's own checks passing on both layouts, the record of each within its bounds,
+and release 4.0's and the ECO layout's DEFs byte for byte those of the development build
+(md5 a7780010 and 9cd77f63). The sign-off found no lock to compare in those two runs. ``make
+signoff-release`` then gave ``SIGNOFF PASS ortler_nbm-eco: 31 passed`` at the release bars,
+the lock included, in 30.9 minutes, and ``make handoff`` wrote the views from the ECO database,
+with ``RELEASE`` naming release 4.1 and ``REVISION`` 0x0000_0401, and read them back.
+
+``make signoff`` of that clone stopped in its last step, the timing at 128 MHz, because the list
+of spare flip-flops that it passes held newlines inside a quoted shell word. Commit 12578b4
+mends that line and changes nothing else that a build reads; ``make timing-range`` then passed
+in the same build with the figures of r27. Release 4.1 is commit 12578b4.
+
+``make ci`` passed through ``.ci/run`` in a clean clone of commit e795142 with an empty
+``HOME`` in 21.9 minutes on 15 cores, its layout lane at four jobs taking 21.7 minutes and its
+checks lane 18.8 minutes (r27), against 29.6 minutes for release 4.0.
+
+Closed in release 4.1
+~~~~~~~~~~~~~~~~~~~~~
+
+- Every count against another clock holds at 128, 160 and 184.3 MHz with every synchronizer
+  late, and the layout is signed off at 6.25 ns and timed at 7.8125 ns (r27).
+- The watchdog's limit by software, with the late-resolving unit bench failing exactly where
+  the bounds predict, and the field seen at the top level by ``make edge-loss-check``.
+- The worst answer of a running core within the timeout at 128 MHz, shown by the answer-time
+  bench with every synchronizer late (197.17 ns), and the ERROR bound of a stopped core kept.
+- The patched bench at 7.8125 ns with ``WATCHDOG`` 0 and at 6.25 ns with 1, on the patched RTL
+  and on the ECO netlist, and failing on release 4.0's RTL on the change alone.
+- The design review's cases H1 to H4 of the release 4.1 plan, each with its test or run.
+
+Open at release 4.1
+~~~~~~~~~~~~~~~~~~~
+
+- The answer-time bench reached row spacings of 12 to 13 cycles at 128 MHz, within release
+  4.0's hold of 15, and with release 4.0's keep it still answers in time there (212.79 ns). The
+  need for the hold and the keep rests on the derived counts, which add the worst phase of each
+  crossing independently. The wake hold's blocked wake edge and its stale fifth bit after a
+  stop are argued in the reset and clock-stop specification and not simulated at the top level.
+- The four new flip-flops are in no scan chain.
+- The frozen check's ``except`` list and the spare choice belong to one build of release 4.0,
+  and the choice moves with small changes of its weights.
+- The sign-off's own bench counts no RTL assertion, so mutant 97 of the release 4.1 draw
+  (``sw_hold`` of the peak merge held at 0) survives it, while the simulator's run of the bench
+  and the peak port check kill it.
+- The project's timing (``make timing-range``) reads output port slacks 0.06 to 0.22 ns below
+  the sign-off's, while every register slack agrees within 0.4 ps.
+- The kit's extra DRC rules were not run on the layouts of releases 3.0, 4.0 and 4.1.
+- Every item of Open at release 4.0 but the release's range stays open.
 
 Release 4.0
 -----------
