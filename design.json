@@ -84,18 +84,18 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload",
-      "+test=stop_restart",
-      "+test=core_reset",
-      "+test=smp_reset",
-      "+test=fab_reset",
-      "+test=idle_reset",
-      "+test=reset_min",
-      "+test=ahb_errors",
-      "+test=mem_access",
-      "+test=backpressure",
-      "+test=sram_reset",
-      "+test=reset_min +seed=2"
+      "+test=workload +watchdog=1",
+      "+test=stop_restart +watchdog=1",
+      "+test=core_reset +watchdog=1",
+      "+test=smp_reset +watchdog=1",
+      "+test=fab_reset +watchdog=1",
+      "+test=idle_reset +watchdog=1",
+      "+test=reset_min +watchdog=1",
+      "+test=ahb_errors +watchdog=1",
+      "+test=mem_access +watchdog=1",
+      "+test=backpressure +watchdog=1",
+      "+test=sram_reset +watchdog=1",
+      "+test=reset_min +seed=2 +watchdog=1"
     ]
   },
   "spec": "doc/plan.rst",

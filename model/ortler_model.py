@@ -214,6 +214,11 @@ SAMPLE_PERIOD_NS = 32.552
 SYNCHRONIZER_SPREAD = 2
 WATCHDOG_LIMIT = 7
 
+# The limit is six quiet cycles plus the WATCHDOG field of CTRL, so 6 to 13. The field resets to
+# 0, the value for 128 MHz, and 160 MHz takes 1, which gives WATCHDOG_LIMIT at CORE_PERIOD_NS.
+WATCHDOG_BASE = 6
+WATCHDOG_FIELD_MAX = 7
+
 
 def seen_spacings(spacing_ns, core_period_ns=CORE_PERIOD_NS):
     cycles = spacing_ns / core_period_ns
@@ -254,6 +259,41 @@ def lost_edge_ratio_bound(limit=WATCHDOG_LIMIT):
 def watchdog_core_range_mhz(limit=WATCHDOG_LIMIT, sample_period_ns=SAMPLE_PERIOD_NS):
     sample_mhz = 1000.0 / sample_period_ns
     return lost_edge_ratio_bound(limit) * sample_mhz, running_ratio_bound(limit) * sample_mhz
+
+
+def watchdog_limit(field):
+    if not 0 <= field <= WATCHDOG_FIELD_MAX:
+        raise ValueError(f"WATCHDOG field {field} is not 0 to {WATCHDOG_FIELD_MAX}")
+    return WATCHDOG_BASE + field
+
+
+# the values of the WATCHDOG field whose limit holds at a core period
+def watchdog_fields(core_period_ns, sample_period_ns=SAMPLE_PERIOD_NS):
+    return [
+        field
+        for field in range(WATCHDOG_FIELD_MAX + 1)
+        if watchdog_holds(watchdog_limit(field), core_period_ns, sample_period_ns)
+    ]
+
+
+# The scheduler's quiet count, one core cycle a step. A seen heartbeat change restarts it, it
+# stops at the limit, and the watchdog trips while the count reaches or passes the limit. A limit
+# lowered below the count therefore trips at once instead of waiting for the count to wrap.
+class QuietCount:
+    WIDTH = 4
+
+    def __init__(self):
+        self.count = 0
+
+    def lost(self, limit):
+        return self.count >= limit
+
+    def step(self, changed, limit):
+        if changed:
+            self.count = 0
+        elif not self.lost(limit):
+            self.count = (self.count + 1) % (1 << self.WIDTH)
+        return self.lost(limit)
 
 
 # history filters and rank
@@ -328,10 +368,13 @@ ID = 0x18
 REVISION = 0x1C
 
 ID_BASE = 0x4E42_4D00
+# releases 2.1 to 4.0 read 0x0000_0201
 REVISION_2_1 = 0x0000_0201
+REVISION_4_1 = 0x0000_0401
 CTRL_RESET = 0x0000_0030
 CTRL_ENABLE = 1 << 0
 CTRL_CLEAR_WITHDRAWN = 1 << 8
+CTRL_WATCHDOG_SHIFT = 9
 FILTER_SHIFT_RESET = 3
 STATUS_WITHDRAWN = 1 << 14
 
@@ -340,7 +383,7 @@ STATUS_FIELDS = (1 << 14) - 1
 
 
 class Registers:
-    def __init__(self, lanes=8, revision=REVISION_2_1):
+    def __init__(self, lanes=8, revision=REVISION_4_1):
         self.lanes = lanes
         self.revision = revision
         self.block_reset()
@@ -348,6 +391,7 @@ class Registers:
     def block_reset(self):
         self.enable = 0
         self.filter_shift = FILTER_SHIFT_RESET
+        self.watchdog = 0
         self.withdrawn = False
         self.dropped_count = 0
         self.dropped_last = 0
@@ -358,8 +402,15 @@ class Registers:
         last = ID if self.revision is None else REVISION
         return offset % 4 == 0 and 0 <= offset <= last
 
+    # the WATCHDOG field came with release 4.1
+    def has_watchdog_field(self):
+        return self.revision is not None and self.revision >= REVISION_4_1
+
+    def watchdog_limit(self):
+        return watchdog_limit(self.watchdog) if self.has_watchdog_field() else None
+
     def ctrl(self):
-        return self.enable | (self.filter_shift << 4)
+        return self.enable | (self.filter_shift << 4) | (self.watchdog << CTRL_WATCHDOG_SHIFT)
 
     def status(self, fields=0):
         return (fields & STATUS_FIELDS) | (STATUS_WITHDRAWN if self.withdrawn else 0)
@@ -391,6 +442,8 @@ class Registers:
             if accepted and offset == CTRL:
                 self.enable = data & CTRL_ENABLE
                 self.filter_shift = (data >> 4) & 7
+                if self.has_watchdog_field():
+                    self.watchdog = (data >> CTRL_WATCHDOG_SHIFT) & WATCHDOG_FIELD_MAX
                 clear = self.revision is not None and bool(data & CTRL_CLEAR_WITHDRAWN)
         if dropped is not None:
             self.dropped_count = (self.dropped_count + 1) & MASK16

@@ -526,7 +526,7 @@ def test_register_reset_values():
     assert registers.read(model.STATUS) == 0
     assert registers.read(model.DROPPED) == 0
     assert registers.read(model.ID) == 0x4E42_4D08
-    assert registers.read(model.REVISION) == 0x0000_0201
+    assert registers.read(model.REVISION) == 0x0000_0401
     assert registers.read(0x20) is None
 
 
@@ -534,7 +534,7 @@ def test_read_only_registers_refuse_writes():
     registers = model.Registers()
     for offset in (model.STATUS, model.NEXT_SEARCH, model.DROPPED, model.REPORTED, model.ID, model.REVISION):
         assert not registers.cycle(write=(offset, 0xFFFF_FFFF))
-    assert registers.read(model.REVISION) == 0x0000_0201
+    assert registers.read(model.REVISION) == 0x0000_0401
     assert registers.read(model.CTRL) == model.CTRL_RESET
 
 
@@ -627,6 +627,7 @@ def release_answers(registers, answering):
 @pytest.mark.parametrize(
     "revision, answering, release",
     [
+        (model.REVISION_4_1, (True, True, True), "4.1"),
         (model.REVISION_2_1, (True, True, True), "2.1"),
         (model.REVISION_2_1, (False, True, False), "2.1"),
         # a core stop that fits between two answered reads of ID is taken for an older release
@@ -642,3 +643,68 @@ def release_answers(registers, answering):
 def test_release_identification(revision, answering, release):
     registers = model.Registers(revision=revision)
     assert model.identify_release(*release_answers(registers, answering)) == release
+
+
+# WATCHDOG field, CTRL bits 11:9
+
+def test_watchdog_field_after_block_reset():
+    registers = model.Registers()
+    assert registers.read(model.CTRL) == model.CTRL_RESET == 0x0000_0030
+    assert registers.watchdog == 0
+    assert registers.watchdog_limit() == 6
+
+
+def test_old_start_sequence_keeps_limit_6():
+    registers = model.Registers()
+    assert registers.cycle(write=(model.CTRL, 0x0000_0031))
+    assert registers.read(model.CTRL) == 0x0000_0031
+    assert registers.watchdog_limit() == 6
+
+
+@pytest.mark.parametrize("field", range(8))
+def test_watchdog_field_read_back(field):
+    registers = model.Registers()
+    assert registers.cycle(write=(model.CTRL, (field << 9) | 0x31))
+    assert registers.read(model.CTRL) == (field << 9) | 0x31
+    assert registers.watchdog_limit() == 6 + field
+
+
+def test_read_modify_write_keeps_watchdog_field():
+    registers = model.Registers()
+    registers.cycle(write=(model.CTRL, 0x0000_0231))
+    ctrl = registers.read(model.CTRL)
+    assert registers.cycle(write=(model.CTRL, ctrl & ~model.CTRL_ENABLE))
+    assert registers.read(model.CTRL) == 0x0000_0230
+    ctrl = registers.read(model.CTRL)
+    assert registers.cycle(write=(model.CTRL, (ctrl & ~0x70) | 0x50 | model.CTRL_ENABLE))
+    assert registers.read(model.CTRL) == 0x0000_0251
+    assert registers.watchdog_limit() == 7
+
+
+def test_clear_withdrawn_reads_0_beside_watchdog_field():
+    registers = model.Registers()
+    registers.cycle(discard=True)
+    assert registers.cycle(write=(model.CTRL, 0xFFFF_FFFF))
+    assert registers.read(model.CTRL) == 0x0000_0E71
+    assert not registers.read(model.CTRL) & model.CTRL_CLEAR_WITHDRAWN
+    assert not registers.withdrawn
+    assert registers.watchdog_limit() == 13
+
+
+def test_watchdog_field_kept_by_refused_writes_and_cleared_by_block_reset():
+    registers = model.Registers()
+    registers.cycle(write=(model.CTRL, 0x0000_0831))
+    assert not registers.cycle(write=(model.CTRL + 2, 0x0000_0E00))
+    assert not registers.cycle(write=(model.STATUS, 0x0000_0E00))
+    assert registers.cycle(write=(model.REQUEST, 0x0000_0E05))
+    assert registers.watchdog == 4
+    registers.block_reset()
+    assert registers.read(model.CTRL) == model.CTRL_RESET
+    assert registers.watchdog_limit() == 6
+
+
+def test_release_2_1_to_4_0_registers_have_no_watchdog_field():
+    registers = model.Registers(revision=model.REVISION_2_1)
+    assert registers.cycle(write=(model.CTRL, 0x0000_0E31))
+    assert registers.read(model.CTRL) == 0x0000_0031
+    assert registers.watchdog_limit() is None

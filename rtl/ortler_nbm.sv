@@ -102,6 +102,7 @@ module ortler_nbm #(
     // configuration and status
     logic        enable;
     logic [2:0]  filter_shift;
+    logic [2:0]  watchdog_extra;
     logic        push_valid;
     logic [5:0]  push_beam;
     logic        queue_full;
@@ -517,6 +518,7 @@ module ortler_nbm #(
         .srst_n        (core_srst_n),
         .scan_en       (scan_en),
         .enable        (enable),
+        .watchdog_extra (watchdog_extra),
         .push_valid    (push_valid),
         .push_beam     (push_beam),
         .queue_full    (queue_full),
@@ -590,6 +592,7 @@ module ortler_nbm #(
         .bridge_busy       (bridge_busy),
         .enable            (enable),
         .filter_shift      (filter_shift),
+        .watchdog_extra    (watchdog_extra),
         .push_valid        (push_valid),
         .push_beam         (push_beam),
         .queue_full        (queue_full),

@@ -47,7 +47,7 @@ output_ns = [10.0, 10.0]
 [[extra_bench]]
 top = "ortler_nbm_tb"
 files = ["tb/bench_pkg.sv", "tb/ahb_master.sv", "tb/neighbor.sv", "tb/receiver.sv", "tb/ortler_nbm_tb.sv", "tb/sram_rules.sv"]
-plusargs = ["+test=mem_access", "+test=sram_reset"]
+plusargs = ["+test=mem_access +watchdog=1", "+test=sram_reset +watchdog=1"]
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -20,6 +20,7 @@ module config_regs #(
 
     output logic        enable,
     output logic [2:0]  filter_shift,
+    output logic [2:0]  watchdog_extra,
 
     output logic        push_valid,
     output logic [5:0]  push_beam,
@@ -57,7 +58,7 @@ module config_regs #(
 );
 
     localparam logic [31:0] ID_VALUE = 32'h4E42_4D00 | LANES;
-    localparam logic [31:0] REVISION_VALUE = 32'h0000_0201;
+    localparam logic [31:0] REVISION_VALUE = 32'h0000_0401;
 
     localparam logic [3:0] REG_CTRL = 4'd0;
     localparam logic [3:0] REG_STATUS = 4'd1;
@@ -164,7 +165,7 @@ module config_regs #(
 
     always_comb begin
         case (register_offset)
-            REG_CTRL: register_rdata = {25'd0, filter_shift, 3'd0, enable};
+            REG_CTRL: register_rdata = {20'd0, watchdog_extra, 2'd0, filter_shift, 3'd0, enable};
             REG_STATUS: register_rdata = status;
             REG_NEXT_SEARCH: register_rdata = {16'd0, next_search};
             REG_DROPPED: register_rdata = {dropped_last, dropped_count};
@@ -278,6 +279,7 @@ module config_regs #(
             sw_index <= 10'd0;
             enable <= 1'b0;
             filter_shift <= 3'd3;
+            watchdog_extra <= 3'd0;
         end else begin
             push_valid <= 1'b0;
 
@@ -307,6 +309,7 @@ module config_regs #(
                         if (ctrl_written) begin
                             enable <= wdata[0];
                             filter_shift <= wdata[6:4];
+                            watchdog_extra <= wdata[11:9];
                         end
                         if (write && !register_error && (register_offset == REG_REQUEST)) begin
                             push_valid <= 1'b1;

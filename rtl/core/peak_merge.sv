@@ -107,8 +107,9 @@ module peak_merge #(
 
     assign sw_pending = sw_req_peak & !sw_busy;
 
-    // the unit keeps the memory for at most six cycles of a waiting request
-    assign sw_grant = sw_pending & srst_n & (!unit_request | (sw_wait == 3'd6));
+    // The unit keeps the memory for at most four cycles of a waiting request, so that a table
+    // read answers within the bridge's timeout at 128 MHz.
+    assign sw_grant = sw_pending & srst_n & (!unit_request | (sw_wait == 3'd4));
     assign sw_refuse = sw_pending & !srst_n;
 
     // Answers stay in the block-reset group, so that a core reset never turns an executed write

@@ -4,6 +4,7 @@ module scheduler (
     input  logic        srst_n,
     input  logic        scan_en,
     input  logic        enable,
+    input  logic [2:0]  watchdog_extra,
 
     input  logic        push_valid,
     input  logic [5:0]  push_beam,
@@ -49,9 +50,10 @@ module scheduler (
     localparam logic [1:0] FULL = 2'd2;
     localparam logic [1:0] SEARCHING = 2'd3;
 
-    // Withdraw after seven quiet core cycles. The limit holds for sample-to-core period ratios
-    // from 4.5 to 6.0 only (reset and clock-stop specification, Watchdog limit).
-    localparam logic [3:0] QUIET_LIMIT = 4'd7;
+    // Withdraw after six quiet core cycles plus the CTRL field, whose value depends on the core
+    // clock (reset and clock-stop specification, Watchdog limit). The count stops at the limit.
+    // A limit lowered below the count withdraws at once rather than waiting for the count to wrap.
+    localparam logic [3:0] QUIET_BASE = 4'd6;
 
     typedef enum logic [2:0] {
         TUNE_IDLE,
@@ -69,6 +71,7 @@ module scheduler (
     logic        heartbeat_sync;
     logic        heartbeat_seen;
     logic [3:0]  quiet_cycles;
+    logic [3:0]  quiet_limit;
     logic        heartbeat_lost;
     logic        queue_empty;
     logic [5:0]  head_beam;
@@ -145,7 +148,8 @@ module scheduler (
         end
     end
 
-    assign heartbeat_lost = (quiet_cycles == QUIET_LIMIT);
+    assign quiet_limit = QUIET_BASE + {1'b0, watchdog_extra};
+    assign heartbeat_lost = (quiet_cycles >= quiet_limit);
 
     // request queue
     request_queue u_queue (

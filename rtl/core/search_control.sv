@@ -107,10 +107,12 @@ module search_control #(
     logic        sw_answer_load;
     logic [31:0] sw_answer;
 
-    // software always waits for its forced slot here, so that no signal of the
-    // asynchronously reset search sequence can steer a software write
+    // Software always waits for its forced slot here, so that no signal of the
+    // asynchronously reset search sequence can steer a software write. The slot comes after four
+    // cycles, so that the slowest table read answers within the bridge's timeout at 128 MHz.
     sw_port_arbiter #(
-        .READ_LATENCY (5)
+        .READ_LATENCY (5),
+        .KEEP_CYCLES  (4)
     ) u_sw_port (
         .clk          (clk),
         .block_rst_n  (block_rst_n),

@@ -1,5 +1,6 @@
 module sw_port_arbiter #(
-    parameter int READ_LATENCY = 3
+    parameter int READ_LATENCY = 3,
+    parameter int KEEP_CYCLES = 6
 ) (
     input  logic clk,
     input  logic block_rst_n,
@@ -23,8 +24,8 @@ module sw_port_arbiter #(
 
     assign pending = sw_req & !busy;
 
-    // the unit keeps the memory for at most six cycles of a waiting request
-    assign grant = pending & srst_n & (!unit_request | (wait_count == 3'd6));
+    // the unit keeps the memory for at most KEEP_CYCLES cycles of a waiting request
+    assign grant = pending & srst_n & (!unit_request | (wait_count == 3'(KEEP_CYCLES)));
     assign refuse = pending & !srst_n;
 
     // the answer is kept in the block-reset group, so that a core reset never
@@ -52,7 +53,7 @@ module sw_port_arbiter #(
 
             // the forced grant comes in the next cycle unless the core reset takes it; a register,
             // so that it reaches the unit's own issue logic early in the cycle
-            grant_next <= pending & srst_n & unit_request & (wait_count == 3'd4);
+            grant_next <= pending & srst_n & unit_request & (wait_count == 3'(KEEP_CYCLES - 2));
 
             read_flight <= {read_flight[READ_LATENCY-3:0], grant & !sw_write};
             sw_ack <= (grant & sw_write) | read_flight[READ_LATENCY-2] | refuse;

@@ -17,14 +17,14 @@ module stop_control #(
     output logic                  resumed
 );
 
-    localparam int HOLD_CYCLES = 15;
+    localparam logic [4:0] HOLD_CYCLES = 5'd31;
 
     logic       stop_sync;
     logic       request_sync;
     logic [1:0] filled_sync;
     logic [1:0] filled_seen;
     logic       wake;
-    logic [3:0] hold;
+    logic [4:0] hold;
     logic       gated_edge;
     logic [2:0] stop_edges;
     logic       bridge_idle;
@@ -61,29 +61,28 @@ module stop_control #(
     );
 
     // wake hold
-    // A wake keeps the gate open for 15 cycles after its level is gone. The units see it through
-    // their own synchronizers only once the gate is open, and at 160 MHz the next AHB access of a
-    // row reaches the core at most 13 cycles after the last request falls, so the gate stays open
-    // between them.
+    // A wake keeps the gate open for 31 cycles after its level is gone, so that the gate stays open
+    // between two AHB accesses of a row at every core clock up to 184.3 MHz (reset and clock-stop
+    // specification, Wake hold).
     assign wake = request_sync | (filled_sync != filled_seen) | core_in_reset;
 
     always_ff @(posedge clk or negedge block_rst_n) begin
         if (!block_rst_n) begin
             filled_seen <= 2'b00;
-            hold <= 4'(HOLD_CYCLES);
+            hold <= HOLD_CYCLES;
         end else begin
             filled_seen <= filled_sync;
             if (wake) begin
-                hold <= 4'(HOLD_CYCLES);
-            end else if (hold != 4'd0) begin
-                hold <= hold - 4'd1;
+                hold <= HOLD_CYCLES;
+            end else if (hold != 5'd0) begin
+                hold <= hold - 5'd1;
             end
         end
     end
 
     // close conditions
     assign bridge_idle = ~request_sync & ~bridge_busy;
-    assign idle = ~(|core_busy) & bridge_idle & ~rpt_valid & ~wake & (hold == 4'd0);
+    assign idle = ~(|core_busy) & bridge_idle & ~rpt_valid & ~wake & (hold == 5'd0);
     assign stop_ready = bridge_idle & ~rpt_valid & ~core_reset_waiting
                         & ((stop_edges >= 3'd2) | ~(|core_busy));
 

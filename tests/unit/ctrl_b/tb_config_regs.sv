@@ -18,6 +18,7 @@ module tb_config_regs;
     logic [31:0] core_rdata;
     logic        bridge_busy;
     logic        enable;
+    logic [2:0]  watchdog_extra;
     logic [2:0]  filter_shift;
     logic        push_valid;
     logic [5:0]  push_beam;
@@ -349,7 +350,7 @@ module tb_config_regs;
         repeat (3) begin
             @(negedge clk);
         end
-        if (core_ack || bridge_busy || enable || (filter_shift != 3'd3) || push_valid
+        if (core_ack || bridge_busy || enable || (filter_shift != 3'd3) || (watchdog_extra != 3'd0) || push_valid
             || sw_req_search || sw_req_peak || sw_req_hist) begin
             fail("outputs after reset");
         end
@@ -364,7 +365,7 @@ module tb_config_regs;
         expect_access(1'b0, 20'h00010, 32'd0, 1'b0, 32'hA5A5_0012);
         expect_access(1'b0, 20'h00014, 32'd0, 1'b0, 32'h1234_5678);
         expect_access(1'b0, 20'h00018, 32'd0, 1'b0, 32'h4E42_4D08);
-        expect_access(1'b0, 20'h0001C, 32'd0, 1'b0, 32'h0000_0201);
+        expect_access(1'b0, 20'h0001C, 32'd0, 1'b0, 32'h0000_0401);
         for (int offset = 'h04; offset <= 'h1C; offset += 4) begin
             if (offset != 'h08) begin
                 expect_access(1'b1, 20'(offset), 32'hFFFF_FFFF, 1'b1, 32'd0);
@@ -384,12 +385,15 @@ module tb_config_regs;
 
         // control
         expect_access(1'b1, 20'h00000, 32'hFFFF_FF71, 1'b0, 32'd0);
-        if (!enable || (filter_shift != 3'd7)) begin
+        if (!enable || (filter_shift != 3'd7) || (watchdog_extra != 3'd7)) begin
             fail("CTRL write not applied");
         end
-        expect_access(1'b0, 20'h00000, 32'd0, 1'b0, 32'h0000_0071);
+        expect_access(1'b0, 20'h00000, 32'd0, 1'b0, 32'h0000_0E71);
         expect_access(1'b1, 20'h00000, 32'h0000_0020, 1'b0, 32'd0);
         expect_access(1'b0, 20'h00000, 32'd0, 1'b0, 32'h0000_0020);
+        if (watchdog_extra != 3'd0) begin
+            fail("WATCHDOG not cleared by a CTRL write of 0x0000_0020");
+        end
 
         // request queue
         expect_access(1'b1, 20'h00008, 32'h0000_00E9, 1'b0, 32'd0);
@@ -468,14 +472,15 @@ module tb_config_regs;
         // stopping refuses everything
         stopping = 1'b1;
         requests_before = memory_requests;
-        expect_access(1'b1, 20'h00000, 32'h0000_0000, 1'b1, 32'd0);
+        expect_access(1'b1, 20'h00000, 32'h0000_0E00, 1'b1, 32'd0);
         expect_access(1'b0, 20'h00018, 32'd0, 1'b1, 32'd0);
         expect_access(1'b1, 20'h00008, 32'h0000_0003, 1'b1, 32'd0);
         for (int unit = 0; unit < 4; unit++) begin
             expect_access(1'b1, random_address(unit), 32'h5555_AAAA, 1'b1, 32'd0);
         end
         stopping = 1'b0;
-        if ((memory_requests != requests_before) || (pushes != 1) || !enable || (filter_shift != 3'd5)) begin
+        if ((memory_requests != requests_before) || (pushes != 1) || !enable || (filter_shift != 3'd5)
+            || (watchdog_extra != 3'd0)) begin
             fail("access executed while stopping");
         end
         expect_access(1'b0, 20'h00000, 32'd0, 1'b0, 32'h0000_0051);
@@ -510,7 +515,7 @@ module tb_config_regs;
         pulse_discard();
         expect_withdrawn(1'b1, "two discards");
         expect_access(1'b1, 20'h1C, 32'h0000_0000, 1'b1, 32'd0);
-        expect_access(1'b0, 20'h1C, 32'd0, 1'b0, 32'h0000_0201);
+        expect_access(1'b0, 20'h1C, 32'd0, 1'b0, 32'h0000_0401);
         block_rst_n = 1'b0;
         @(negedge clk);
         block_rst_n = 1'b1;
@@ -545,6 +550,59 @@ module tb_config_regs;
             end
             $display("discards %0d before, %0d in and %0d after the cycle of a clearing write", earlier, same, later);
         end
+
+        // WATCHDOG in bits 11:9: the old start sequence keeps 0, every value reads back, a
+        // read-modify-write keeps it, and refused writes and the core reset leave it
+        expect_access(1'b1, 20'h00000, 32'h0000_0031, 1'b0, 32'd0);
+        expect_access(1'b0, 20'h00000, 32'd0, 1'b0, 32'h0000_0031);
+        if (watchdog_extra != 3'd0) begin
+            fail($sformatf("WATCHDOG %0d after a CTRL write of 0x0000_0031", watchdog_extra));
+        end
+        for (int field = 0; field < 8; field++) begin
+            expect_access(1'b1, 20'h00000, 32'(field << 9) | 32'h0000_0031, 1'b0, 32'd0);
+            if (watchdog_extra != 3'(field)) begin
+                fail($sformatf("WATCHDOG %0d after a write of %0d", watchdog_extra, field));
+            end
+            expect_access(1'b0, 20'h00000, 32'd0, 1'b0, 32'(field << 9) | 32'h0000_0031);
+        end
+        begin
+            logic        error;
+            logic [31:0] ctrl;
+            expect_access(1'b1, 20'h00000, 32'h0000_0231, 1'b0, 32'd0);
+            access(1'b0, 20'h00000, 32'd0, error, ctrl);
+            expect_access(1'b1, 20'h00000, ctrl & ~32'h0000_0001, 1'b0, 32'd0);
+            expect_access(1'b0, 20'h00000, 32'd0, 1'b0, 32'h0000_0230);
+            access(1'b0, 20'h00000, 32'd0, error, ctrl);
+            expect_access(1'b1, 20'h00000, (ctrl & ~32'h0000_0070) | 32'h0000_0051, 1'b0, 32'd0);
+            expect_access(1'b0, 20'h00000, 32'd0, 1'b0, 32'h0000_0251);
+            if (error || (watchdog_extra != 3'd1) || !enable || (filter_shift != 3'd5)) begin
+                fail("WATCHDOG not kept by a read-modify-write of CTRL");
+            end
+        end
+        expect_access(1'b1, 20'h00000, CLEAR_WITHDRAWN | 32'h0000_0651, 1'b0, 32'd0);
+        expect_access(1'b0, 20'h00000, 32'd0, 1'b0, 32'h0000_0651);
+        expect_access(1'b1, 20'h00001, 32'h0000_0E51, 1'b1, 32'd0);
+        expect_access(1'b1, 20'h00004, 32'h0000_0E51, 1'b1, 32'd0);
+        stopping = 1'b1;
+        expect_access(1'b1, 20'h00000, 32'h0000_0E51, 1'b1, 32'd0);
+        stopping = 1'b0;
+        srst_n = 1'b0;
+        repeat (3) begin
+            @(negedge clk);
+        end
+        srst_n = 1'b1;
+        expect_access(1'b0, 20'h00000, 32'd0, 1'b0, 32'h0000_0651);
+        if (watchdog_extra != 3'd3) begin
+            fail($sformatf("WATCHDOG %0d after refused writes and a core reset, 3 expected", watchdog_extra));
+        end
+        block_rst_n = 1'b0;
+        @(negedge clk);
+        block_rst_n = 1'b1;
+        @(negedge clk);
+        if (watchdog_extra != 3'd0) begin
+            fail($sformatf("WATCHDOG %0d after the block reset", watchdog_extra));
+        end
+        expect_access(1'b0, 20'h00000, 32'd0, 1'b0, 32'h0000_0030);
 
         if (errors == 0) begin
             $display("PASS tb_config_regs: %0d memory requests", memory_requests);

@@ -9,6 +9,8 @@ module tb_scheduler;
     logic        scan_en = 1'b0;
     logic        srst_n = 1'b1;
     logic        enable = 1'b0;
+    // limit 7, the WATCHDOG value for 160 MHz
+    logic [2:0]  watchdog_extra = 3'd1;
     logic        push_valid = 1'b0;
     logic [5:0]  push_beam = 6'd0;
     logic        queue_full;

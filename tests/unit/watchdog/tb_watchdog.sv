@@ -10,6 +10,7 @@ module tb_watchdog;
     logic        scan_en = 1'b0;
     logic        srst_n = 1'b1;
     logic        enable = 1'b0;
+    logic [2:0]  watchdog_extra = 3'd0;
     logic        push_valid = 1'b0;
     logic [5:0]  push_beam = 6'd21;
     logic        queue_full;
@@ -45,6 +46,9 @@ module tb_watchdog;
 
     real core_period = 6.25;
     int errors = 0;
+    logic limit_case = 1'b0;
+    logic [2:0] case_field = 3'd0;
+    int kind_errors [string];
 
     always begin
         #(core_period / 2.0);
@@ -53,9 +57,22 @@ module tb_watchdog;
 
     scheduler dut (.*);
 
+    // The first 100 errors of each kind, the text before its first comma, are printed in every case
+    // of period and WATCHDOG, which bounds the log and keeps every kind in it.
     task automatic fail(input string text);
+        string kind;
+        kind = text;
+        for (int index = 0; index < text.len(); index++) begin
+            if (text[index] == ",") begin
+                kind = text.substr(0, index - 1);
+                break;
+            end
+        end
         errors++;
-        $display("ERROR %0.3f ns core_clk %0.4f ns: %s", $realtime, core_period, text);
+        kind_errors[kind]++;
+        if (kind_errors[kind] <= 100) begin
+            $display("ERROR %0.3f ns core_clk %0.4f ns WATCHDOG %0d: %s", $realtime, core_period, case_field, text);
+        end
     endtask
 
     // lookup, receiver and grant echo
@@ -78,9 +95,10 @@ module tb_watchdog;
 
     // heartbeat of a running smp_clk
     // A change that the first synchronizer register resolves late is modelled by holding it back
-    // until just after the next core edge, so that register takes it one edge later. The phase
-    // has a fraction of a picosecond, so no change falls on a core edge.
+    // until just after the next core edge, so that register takes it one edge later. Every core
+    // edge lies on a grid of 50 fs and the changes lie 13 fs off it, so no change falls on an edge.
     logic skip_request = 1'b0;
+    logic hold_heartbeat = 1'b0;
     logic narrow_request = 1'b0;
     logic skip_done = 1'b0;
     real  narrow_phase = 0.0;
@@ -100,12 +118,15 @@ module tb_watchdog;
         logic late;
         logic skip_next;
         logic early_next;
-        change_time = 1.0007;
+        change_time = 1.000713;
         skip_next = 1'b0;
         early_next = 1'b0;
         forever begin
             #(change_time - $realtime);
             change_time += SAMPLE_PERIOD;
+            if (hold_heartbeat) begin
+                continue;
+            end
             if (skip_request || skip_next) begin
                 skip_request = 1'b0;
                 skip_next = 1'b0;
@@ -175,7 +196,7 @@ module tb_watchdog;
         end
 
         // withdrawals
-        if (checking && dut.heartbeat_lost && !lost_before) begin
+        if (checking && !limit_case && dut.heartbeat_lost && !lost_before) begin
             if (span_skipped) begin
                 span_withdrawn = 1'b1;
             end else begin
@@ -189,7 +210,7 @@ module tb_watchdog;
         lost_before = dut.heartbeat_lost;
 
         // spans between heartbeat changes as the scheduler sees them
-        if (block_rst_n && (dut.heartbeat_sync != sync_before)) begin
+        if (block_rst_n && !limit_case && (dut.heartbeat_sync != sync_before)) begin
             int spacing;
             spacing = cycle - change_cycle;
             change_cycle = cycle;
@@ -219,14 +240,15 @@ module tb_watchdog;
         sync_before = dut.heartbeat_sync;
     end
 
-    // one core period: a grant opened, then single lost edges between runs of a few sample
-    // periods, every other one in the narrow phase
-    task automatic run_case(input real period);
+    // one core period and WATCHDOG value: a grant opened, then single lost edges between runs of a
+    // few sample periods, every other one in the narrow phase
+    task automatic run_case(input real period, input logic [2:0] field);
         real ratio;
         int late_first;
         int widest;
         int narrowest;
         int errors_first;
+        kind_errors.delete();
         ratio = SAMPLE_PERIOD / period;
         widest = $ceil(ratio) + 1;
         narrowest = $floor(2.0 * ratio) - 1;
@@ -236,6 +258,8 @@ module tb_watchdog;
         block_rst_n = 1'b0;
         enable = 1'b0;
         core_period = period;
+        case_field = field;
+        watchdog_extra = field;
         #300;
         @(negedge clk);
         block_rst_n = 1'b1;
@@ -283,25 +307,143 @@ module tb_watchdog;
             fail($sformatf("changes around a lost edge at least %0d core cycles apart, the narrowest case of %0d not reached",
                 lost_low, narrowest));
         end
-        $display("core_clk %0.4f ns (ratio %0.3f): %0d running changes %0d to %0d cycles apart, %0d lost edges %0d to %0d cycles apart, %0d withdrawn, %0d changes resolved late, %0d errors",
-            period, ratio, running_spans, running_low, running_high, lost_spans, lost_low, lost_high, caught,
-            late_changes - late_first, errors - errors_first);
+        $display("core_clk %0.4f ns (ratio %0.3f) WATCHDOG %0d (limit %0d): %0d running changes %0d to %0d cycles apart, %0d lost edges %0d to %0d cycles apart, %0d withdrawn, %0d changes resolved late, %0d errors",
+            period, ratio, field, 6 + field, running_spans, running_low, running_high, lost_spans, lost_low, lost_high,
+            caught, late_changes - late_first, errors - errors_first);
     endtask
 
+    // A change of the field while the grant is open, with the heartbeat held: a limit lowered
+    // below the quiet count must trip the watchdog in the same cycle, and a raised one must let
+    // the count go on to the new limit.
+    task automatic limit_change();
+        int first_errors;
+        int cycles;
+        first_errors = errors;
+        kind_errors.delete();
+        limit_case = 1'b1;
+        block_rst_n = 1'b0;
+        enable = 1'b0;
+        case_field = 3'd4;
+        watchdog_extra = 3'd4;
+        #300;
+        @(negedge clk);
+        block_rst_n = 1'b1;
+        @(negedge clk);
+        push_valid = 1'b1;
+        @(negedge clk);
+        push_valid = 1'b0;
+        enable = 1'b1;
+        fork
+            wait (grant_open);
+            begin
+                #5us;
+                fail("limit change, no grant");
+            end
+        join_any
+        disable fork;
+
+        hold_heartbeat = 1'b1;
+        fork
+            begin
+                do begin
+                    @(negedge clk);
+                end while (dut.quiet_cycles != 4'd8);
+            end
+            begin
+                #1us;
+                fail("limit change, quiet count never reached 8");
+            end
+        join_any
+        disable fork;
+        if (dut.heartbeat_lost || discard) begin
+            fail("limit change, tripped at a count of 8 with a limit of 10");
+        end
+        watchdog_extra = 3'd0;
+        #0.1;
+        if (!dut.heartbeat_lost || !discard) begin
+            fail("limit change, a limit lowered to 6 below a count of 8 did not trip at once");
+        end
+        @(negedge clk);
+
+        // the count stops at the limit, and a raised limit lets it count on
+        repeat (3) begin
+            @(negedge clk);
+        end
+        if (!dut.heartbeat_lost || (dut.quiet_cycles > 4'd8)) begin
+            fail($sformatf("limit change, count %0d and lost %b after the lowered limit", dut.quiet_cycles,
+                dut.heartbeat_lost));
+        end
+        watchdog_extra = 3'd7;
+        #0.1;
+        if (dut.heartbeat_lost) begin
+            fail("limit change, a limit raised to 13 still lost at once");
+        end
+        cycles = 0;
+        while (!dut.heartbeat_lost && (cycles < 20)) begin
+            @(negedge clk);
+            cycles++;
+        end
+        if (cycles != 13 - 8) begin
+            fail($sformatf("limit change, lost %0d cycles after the limit was raised from a count of 8 to 13", cycles));
+        end
+        hold_heartbeat = 1'b0;
+        limit_case = 1'b0;
+        $display("limit change at core_clk %0.4f ns: limit 10 lowered to 6 at a count of 8, then raised to 13 and lost again %0d cycles later, %0d errors",
+            core_period, cycles, errors - first_errors);
+    endtask
+
+    // WATCHDOG values 0 and 1 where their limit holds: 128 MHz takes 0, 160 and 184.3 MHz
+    // (5.4259 ns) take 1, and the periods between 138.2 and 153.6 MHz take either. +period_ns
+    // picks one period, and +watchdog_extra runs every period once with that value.
     initial begin
         real period;
+        int field;
         real periods [$];
+        logic [7:0] fields [$];
+        int cases;
+        periods = '{5.4259, 5.43, 6.25, 6.6, 7.0, 7.23, 7.8125};
+        fields = '{8'b0000_0010, 8'b0000_0010, 8'b0000_0010, 8'b0000_0011, 8'b0000_0011, 8'b0000_0011,
+                   8'b0000_0001};
         if ($value$plusargs("period_ns=%f", period)) begin
+            int found;
+            found = -1;
+            foreach (periods[index]) begin
+                if (periods[index] == period) begin
+                    found = index;
+                end
+            end
+            fields = '{(found < 0) ? 8'b0000_0000 : fields[found]};
             periods = '{period};
-        end else begin
-            // ratios 6.0 and 4.5 rounded inward, 160 MHz and two slower periods
-            periods = '{5.43, 6.25, 6.6, 7.0, 7.23};
         end
+        if ($value$plusargs("watchdog_extra=%d", field)) begin
+            if ((field < 0) || (field > 7)) begin
+                $fatal(1, "FAIL tb_watchdog: WATCHDOG %0d is not 0 to 7", field);
+            end
+            foreach (fields[index]) begin
+                fields[index] = 8'(1 << field);
+            end
+        end
+        cases = 0;
+        foreach (fields[index]) begin
+            cases += $countones(fields[index]);
+        end
+        $display("tb_watchdog: %0d cases of core period and WATCHDOG", cases);
+        cases = 0;
         foreach (periods[index]) begin
-            run_case(periods[index]);
+            if (fields[index] == 8'd0) begin
+                $fatal(1, "FAIL tb_watchdog: no WATCHDOG value known for %0.4f ns, give +watchdog_extra", periods[index]);
+            end
+            for (int value = 0; value < 8; value++) begin
+                if (fields[index][value]) begin
+                    run_case(periods[index], 3'(value));
+                    cases++;
+                end
+            end
         end
+        limit_change();
         if (errors == 0) begin
-            $display("PASS tb_watchdog: %0d core periods, %0d single lost edges each", periods.size(), TRIALS);
+            $display("PASS tb_watchdog: %0d cases of core period and WATCHDOG, %0d single lost edges each, limit change",
+                cases, TRIALS);
         end else begin
             $fatal(1, "FAIL tb_watchdog: %0d errors", errors);
         end
