@@ -240,7 +240,7 @@ $(ECO_SYNTH_NETLIST): $(ECO_DESIGN) $(FUNC_SDC) tools/synth.tcl tools/clock_gate
 	! $(call synth_missed,$(ECO_SYNTH_DIR)/synth.log)
 
 # the patched model's tests and the patched unit benches on the patched RTL
-.PHONY: eco-model eco-unit watchdog-margins answer-time-check
+.PHONY: eco-model eco-unit watchdog-margins
 eco-model: $(ECO_DESIGN)
 	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SRC)/model
 
@@ -254,16 +254,6 @@ WATCHDOG_MARGIN_DIR := $(BUILD)/watchdog-margins
 
 watchdog-margins: $(ECO_DESIGN)
 	tests/watchdog/margins.sh $(WATCHDOG_MARGIN_DIR) $(ECO_SRC) $(SIMULATE)
-
-# the bridge and the stop control with every synchronizer late: the worst table read of a row and
-# reads of a stopped core, then bad inputs that must fail, among them release 4.0's stop control
-ANSWER_TIME_DIR := $(BUILD)/answer-time
-RELEASE_40 := b4b23e4
-
-answer-time-check: $(ECO_DESIGN)
-	mkdir -p $(ANSWER_TIME_DIR)
-	git show $(RELEASE_40):rtl/cross/stop_control.sv > $(ANSWER_TIME_DIR)/stop_control_release.sv
-	tests/answer/answer_time.sh $(ANSWER_TIME_DIR)/run $(ECO_SRC) $(ANSWER_TIME_DIR)/stop_control_release.sv $(SIMULATE)
 
 # the patched bench at both ends of the core clock range, 7.8125 ns with WATCHDOG 0 and 6.25 ns
 # with WATCHDOG 1, each from a design file of the patched copy with its own core period and
@@ -1063,6 +1053,30 @@ equiv-check-tests: $(FINAL_LAYOUT).v $(SYNTH_NETLIST)
 	test "$$(cat $(EQUIV_TEST_DIR)/run/exit)" = 1 \
 	    && echo "PASS  equiv check test: the spoilt routed netlist differs from the synthesized one" \
 	    || { echo "FAIL  equiv check test: exit status $$(cat $(EQUIV_TEST_DIR)/run/exit), expected 1"; exit 1; }
+
+# release 4.1's patched sources, made from its commit by its own script
+RELEASE_41 := 12578b4
+RELEASE_41_DIR := $(BUILD)/release-$(RELEASE_41)
+RELEASE_41_SRC := $(RELEASE_41_DIR)/src
+
+$(RELEASE_41_SRC)/design.json:
+	rm -rf $(RELEASE_41_DIR)
+	mkdir -p $(RELEASE_41_DIR)
+	git archive $(RELEASE_41) | tar -x -C $(RELEASE_41_DIR)
+	cd $(RELEASE_41_DIR) && $(PYTHON) eco/source.py --out src --design src/design.json eco/*.patch
+
+# the bridge and the stop control with every synchronizer late: the worst table read of a row,
+# reads of a stopped core, stops while the hold runs and wakes on a blocked edge, then bad inputs
+# that must fail, among them the stop controls of releases 4.0 and 4.1
+ANSWER_TIME_DIR := $(BUILD)/answer-time
+RELEASE_40 := b4b23e4
+
+.PHONY: answer-time-check
+answer-time-check: $(RELEASE_41_SRC)/design.json
+	mkdir -p $(ANSWER_TIME_DIR)
+	git show $(RELEASE_40):rtl/cross/stop_control.sv > $(ANSWER_TIME_DIR)/stop_control_40.sv
+	tests/answer/answer_time.sh $(ANSWER_TIME_DIR)/run $(ANSWER_TIME_DIR)/stop_control_40.sv \
+	    $(RELEASE_41_SRC)/rtl/cross/stop_control.sv $(SIMULATE)
 
 # the worst setup and hold slack into every clock gate's enable, by kind of gate, at each corner on
 # the sign-off's parasitics

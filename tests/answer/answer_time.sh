@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
-# Usage: answer_time.sh WORK SOURCE RELEASE_STOP_CONTROL COMMAND..., where SOURCE is the patched
-# copy of the sources, RELEASE_STOP_CONTROL the stop control of release 4.0 and COMMAND
-# LIST --top tb_answer_time PLUSARGS simulates
+# Usage: answer_time.sh WORK STOP_CONTROL_40 STOP_CONTROL_41 COMMAND..., where STOP_CONTROL_40 is
+# the stop control of release 4.0, STOP_CONTROL_41 that of release 4.1's patched sources and
+# COMMAND LIST --top tb_answer_time PLUSARGS simulates
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -10,25 +10,30 @@ fail() {
     exit 1
 }
 
-(($# >= 4)) || fail "usage: $0 WORK SOURCE RELEASE_STOP_CONTROL COMMAND..."
+(($# >= 4)) || fail "usage: $0 WORK STOP_CONTROL_40 STOP_CONTROL_41 COMMAND..."
 work=$1
-source=$2
-release_stop_control=$3
+stop_control_40=$2
+stop_control_41=$3
 shift 3
 simulate=("$@")
-list=$source/tests/unit/answer/answer_time.f
-stop_control=$source/rtl/cross/stop_control.sv
-ahb_slave=$source/rtl/cross/ahb_slave.sv
+list=tests/unit/answer/answer_time.f
+stop_control=rtl/cross/stop_control.sv
+ahb_slave=rtl/cross/ahb_slave.sv
 [[ -f $list ]] || fail "no file list $list"
-for file in "$source/tests/unit/answer/sync_bit_late.sv" "$stop_control" "$ahb_slave"; do
+for file in tests/unit/answer/sync_bit_late.sv "$stop_control" "$ahb_slave"; do
     grep -q "^$file$" "$list" || fail "$list does not name $file"
 done
-grep -q "^$source/rtl/lib/sync_bit.sv$" "$list" && fail "$list names the synchronizer of the RTL"
-grep -q "hold_high <= HOLD_CYCLES\[4\];" "$stop_control" || fail "the stop control of $source has no fifth hold bit"
-grep -q "\.KEEP_CYCLES  (4)" "$source/rtl/core/search_control.sv" \
-    || fail "the search control of $source does not keep its memory for four cycles, as the stand-in does"
-grep -q "localparam int HOLD_CYCLES = 15;" "$release_stop_control" \
-    || fail "$release_stop_control is not the stop control with the 15-cycle hold"
+grep -q "^rtl/lib/sync_bit.sv$" "$list" && fail "$list names the synchronizer of the RTL"
+grep -q "^    localparam logic \[4:0\] HOLD_CYCLES = 5'd31;$" "$stop_control" \
+    && grep -q "^    logic \[4:0\] hold;$" "$stop_control" && ! grep -q "gated_clk" "$stop_control" \
+    || fail "$stop_control does not count its hold of 31 in one register on the root clock"
+grep -q "\.KEEP_CYCLES  (4)" rtl/core/search_control.sv \
+    || fail "the search control does not keep its memory for four cycles, as the stand-in does"
+grep -q "localparam int HOLD_CYCLES = 15;" "$stop_control_40" \
+    || fail "$stop_control_40 is not the stop control with the 15-cycle hold"
+grep -q "hold_high <= HOLD_CYCLES\[4\];" "$stop_control_41" \
+    && grep -q "^    input  logic                  gated_clk,$" "$stop_control_41" \
+    || fail "$stop_control_41 is not the stop control with the fifth hold bit on the gated clock"
 rm -rf "$work" && mkdir -p "$work" || fail "cannot make $work"
 
 # run NAME EXPECTED PLUSARGS [ORIGINAL REPLACEMENT]
@@ -38,7 +43,7 @@ run() {
     local name=$1 expected=$2 plusargs=$3 original=${4:-} replacement=${5:-}
     local dir=$work/$name
     local log=$dir/run.log
-    local status found planned periods
+    local status found planned periods hold_periods
     mkdir -p "$dir"
     if [[ -n $replacement ]]; then
         sed "s|^$original$|$replacement|" "$list" > "$dir/files.f"
@@ -54,7 +59,8 @@ run() {
     ((status != 124)) || fail "$name: no end within ${SIM_TIMEOUT:-600} s, see $log"
     planned=$(sed -n -E 's/^tb_answer_time: ([0-9]+) core periods$/\1/p' "$log")
     periods=$(grep -c "^core_clk [0-9.]* ns: [0-9]* reads of a stopped core" "$log")
-    [[ -n $planned ]] && ((periods == planned && periods > 0)) \
+    hold_periods=$(grep -c "^core_clk [0-9.]* ns: [0-9]* stops in the hold with" "$log")
+    [[ -n $planned ]] && ((periods == planned && hold_periods == planned && periods > 0)) \
         || fail "$name: $periods of ${planned:-no} core periods ran to their end, see $log"
     if grep -q "FAIL tb_answer_time" "$log"; then
         grep -q -E "FAIL tb_answer_time: [0-9]+ errors" "$log" || fail "$name: $(grep -m 1 "FAIL tb_answer_time" "$log")"
@@ -74,17 +80,36 @@ run() {
     grep "^core_clk" "$log" | sed 's/^/    /'
 }
 
-run patched pass ""
+run head pass ""
 
-# the stop control of release 4.0 with the new port left open: its 15-cycle hold ends too early
-# at 128 MHz, and at 160 MHz the gate closes between two accesses of a row
-release=$work/release/stop_control.sv
-mkdir -p "$work/release"
-sed 's/^    input  logic                  clk,$/&\n    input  logic                  gated_clk,/' "$release_stop_control" > "$release"
-grep -q "^    input  logic                  gated_clk,$" "$release" || fail "no gated_clk port added to $release"
-run release-hold-128MHz "7.8125: root gate closed before the hold ran out" "+period_ns=7.8125" "$stop_control" "$release"
-run release-hold-160MHz "6.2500: root gate closed before the hold ran out; 6.2500: root gate closed between the two accesses" \
-    "+period_ns=6.25" "$stop_control" "$release"
+# The stop control of release 4.0: its 15-cycle hold ends too early at 128 MHz and after a wake on
+# a blocked edge, and at 160 MHz the gate closes between two accesses of a row.
+run release-40-128MHz "7.8125: blocked wake; 7.8125: root gate closed before the hold ran out" "+period_ns=7.8125" \
+    "$stop_control" "$stop_control_40"
+run release-40-160MHz \
+    "6.2500: blocked wake; 6.2500: root gate closed before the hold ran out; 6.2500: root gate closed between the two accesses" \
+    "+period_ns=6.25" "$stop_control" "$stop_control_40"
+
+# The stop control of release 4.1, whose fifth hold bit runs on the gated clock: a wake on a blocked
+# edge loads 15, and the bit left at 1 by a stop keeps the gate open afterwards. The bench has no
+# gated_clk port to give, so the copy takes the bench's gated clock by its hierarchical name.
+two_clock=$work/two-clock/stop_control.sv
+mkdir -p "$work/two-clock"
+sed -e '/^    input  logic                  gated_clk,$/d' \
+    -e 's/^    localparam logic \[4:0\] HOLD_CYCLES = 5.d31;$/&\n    wire gated_clk = tb_answer_time.core_gated_clk;/' \
+    "$stop_control_41" > "$two_clock"
+grep -q "^    wire gated_clk = tb_answer_time.core_gated_clk;$" "$two_clock" && ! grep -q "input .*gated_clk" "$two_clock" \
+    || fail "no bench clock for gated_clk in $two_clock"
+run release-41 "6.2500: blocked wake; 6.2500: gate open after a stop in the hold" "+period_ns=6.25" \
+    "$stop_control" "$two_clock"
+
+# a hold that opens the gate while stop_ack is high
+reopen=$work/reopen/stop_control.sv
+mkdir -p "$work/reopen"
+sed "s/^        end else if (stop_ack) begin$/&\n            gate_enable <= (hold != 5'd0);/" "$stop_control" > "$reopen"
+grep -q "^            gate_enable <= (hold != 5'd0);$" "$reopen" || fail "no reopening hold in $reopen"
+run hold-reopens "7.8125: gated edges during a stop in the hold; 7.8125: stopped core" "+period_ns=7.8125" \
+    "$stop_control" "$reopen"
 
 # A table answer three core cycles later than the slowest unit's passes the timeout at 128 MHz.
 # Two cycles later is release 4.0's keep of six cycles, which still answers in time there.

@@ -9,6 +9,8 @@ module tb_answer_time;
     localparam int STOPS = 48;
     localparam int ERROR_CYCLES = 16;
     localparam int HOLD_CYCLES = 31;
+    localparam int WAKES = 8;
+    localparam int HOLD_STOPS = 8;
 
     logic core_clk = 1'b0;
     logic smp_clk = 1'b0;
@@ -17,6 +19,7 @@ module tb_answer_time;
     logic smp_rst_n = 1'b0;
     logic fab_rst_n = 1'b0;
     logic stop_req = 1'b0;
+    logic [1:0] filled = 2'b00;
 
     logic        core_root_clk;
     logic        core_gated_clk;
@@ -150,7 +153,7 @@ module tb_answer_time;
         .block_rst_n        (block_rst_n),
         .stop_req           (stop_req),
         .core_req           (core_req),
-        .filled             (2'b00),
+        .filled             (filled),
         .core_busy          (6'd0),
         .bridge_busy        (bridge_busy),
         .rpt_valid          (1'b0),
@@ -324,6 +327,7 @@ module tb_answer_time;
     int  close_high = 0;
     logic request_before = 1'b0;
     logic enable_before = 1'b1;
+    logic hold_trials = 1'b0;
 
     always @(posedge core_ack) begin
         if (pair_step == 1) begin
@@ -351,7 +355,7 @@ module tb_answer_time;
         if (u_stop_control.request_sync && !request_before && (pair_step == 2)) begin
             request_gap = quiet_cycles;
         end
-        if (!u_stop_control.gate_enable && enable_before && block_rst_n && !stop_req && !stopping) begin
+        if (!u_stop_control.gate_enable && enable_before && block_rst_n && !stop_req && !stopping && !hold_trials) begin
             close_low = (quiet_cycles < close_low) ? quiet_cycles : close_low;
             close_high = (quiet_cycles > close_high) ? quiet_cycles : close_high;
             if (quiet_cycles <= HOLD_CYCLES) begin
@@ -583,6 +587,144 @@ module tb_answer_time;
         disable fork;
     endtask
 
+    // wakes on a blocked edge
+    int blocked_low;
+    int blocked_high;
+
+    task automatic blocked_wake(input int trial);
+        int edges_before;
+        int open_edges;
+
+        wait_closed("the last trial");
+        repeat (4 + trial % 3) begin
+            @(posedge core_root_clk);
+        end
+        filled[trial % 2] = ~filled[trial % 2];
+        fork
+            wait (u_stop_control.wake);
+            begin
+                #1us;
+                fail("blocked wake, no wake from a capture done");
+            end
+        join_any
+        disable fork;
+        if (u_stop_control.gate_enable) begin
+            fail("blocked wake, the gate was open at the wake");
+        end
+        edges_before = gated_edges;
+        fork
+            begin
+                wait (u_stop_control.gate_enable);
+                wait (!u_stop_control.gate_enable);
+            end
+            begin
+                repeat (HOLD_CYCLES + 40) begin
+                    @(posedge core_root_clk);
+                end
+                fail("blocked wake, the gate did not open and close again");
+            end
+        join_any
+        disable fork;
+        repeat (2) begin
+            @(posedge core_root_clk);
+        end
+
+        // the gate opens on the edge after the wake and passes one edge more than the hold
+        open_edges = gated_edges - edges_before;
+        if (open_edges != HOLD_CYCLES + 1) begin
+            fail($sformatf("blocked wake, the gate passed %0d edges after a one-cycle wake, %0d expected",
+                open_edges, HOLD_CYCLES + 1));
+        end
+        blocked_low = (open_edges < blocked_low) ? open_edges : blocked_low;
+        blocked_high = (open_edges > blocked_high) ? open_edges : blocked_high;
+    endtask
+
+    // stops in the hold
+    int hold_stop_edges;
+    int after_stop_low;
+    int after_stop_high;
+
+    task automatic stop_in_hold(input int trial);
+        int          cycles;
+        logic        error;
+        logic [31:0] rdata;
+        int          edges_before;
+        int          after_edges;
+
+        wait_closed("the last trial");
+
+        // the fabric sees the end of the last stop up to three of its cycles late
+        repeat (4) begin
+            @(posedge fab_root_clk);
+        end
+        @(negedge fab_root_clk);
+        put_address(20'h00000);
+        @(posedge fab_root_clk);
+        data_phase(1'b0, 20'd0, cycles, error, rdata);
+        if (error) begin
+            fail($sformatf("stop in the hold, the access ended in ERROR after %0d cycles", cycles));
+        end
+        wait (!u_stop_control.wake);
+        repeat (1 + trial % 8) begin
+            @(posedge core_root_clk);
+        end
+        if (!u_stop_control.gate_enable || u_stop_control.wake) begin
+            fail("stop in the hold, the hold was not running at the stop");
+        end
+        stop_req = 1'b1;
+        fork
+            wait (stop_ack);
+            begin
+                #2us;
+                fail("stop in the hold, no stop_ack");
+            end
+        join_any
+        disable fork;
+
+        // twice the hold, so that it runs out while the core is stopped
+        edges_before = gated_edges;
+        repeat (2 * HOLD_CYCLES) begin
+            @(posedge core_root_clk);
+        end
+        if (gated_edges != edges_before) begin
+            hold_stop_edges += gated_edges - edges_before;
+            fail($sformatf("gated edges during a stop in the hold, %0d while stop_ack was high",
+                gated_edges - edges_before));
+        end
+
+        stop_req = 1'b0;
+        fork
+            wait (!stop_ack && !stopping);
+            begin
+                #3us;
+                fail("stop in the hold, not resumed");
+            end
+        join_any
+        disable fork;
+        edges_before = gated_edges;
+        fork
+            wait (!u_stop_control.gate_enable);
+            begin
+                repeat (HOLD_CYCLES + 40) begin
+                    @(posedge core_root_clk);
+                end
+            end
+        join_any
+        disable fork;
+        repeat (2) begin
+            @(posedge core_root_clk);
+        end
+
+        // stopping falls on the last edge of the stop, and the gate passes only the next one
+        after_edges = gated_edges - edges_before;
+        if (after_edges != 1) begin
+            fail($sformatf("gate open after a stop in the hold, %0d edges after stopping fell, 1 expected",
+                after_edges));
+        end
+        after_stop_low = (after_edges < after_stop_low) ? after_edges : after_stop_low;
+        after_stop_high = (after_edges > after_stop_high) ? after_edges : after_stop_high;
+    endtask
+
     task automatic run_period(input real period);
         int first_errors;
         first_errors = errors;
@@ -602,8 +744,21 @@ module tb_answer_time;
         stop_low = 99;
         stop_high = 0;
         stop_forwarded = 0;
+        blocked_low = 999;
+        blocked_high = 0;
+        hold_stop_edges = 0;
+        after_stop_low = 999;
+        after_stop_high = 0;
 
         block_reset();
+        hold_trials = 1'b1;
+        for (int trial = 0; trial < HOLD_STOPS; trial++) begin
+            stop_in_hold(trial);
+        end
+        for (int trial = 0; trial < WAKES; trial++) begin
+            blocked_wake(trial);
+        end
+        hold_trials = 1'b0;
         for (int pair = 0; pair < PAIRS; pair++) begin
             read_pair(pair);
         end
@@ -620,6 +775,8 @@ module tb_answer_time;
             worst_phase, first_high);
         $display("core_clk %0.4f ns: requests of a row %0d to %0d core cycles apart at the stop control, root gate closed in %0d pairs, closed by itself %0d to %0d cycles after the last request",
             period, gap_low, gap_high, closed_pairs, close_low, close_high);
+        $display("core_clk %0.4f ns: %0d stops in the hold with %0d gated edges while stopped and %0d to %0d after stopping fell, %0d wakes on a blocked edge with %0d to %0d gated edges",
+            period, HOLD_STOPS, hold_stop_edges, after_stop_low, after_stop_high, WAKES, blocked_low, blocked_high);
         $display("core_clk %0.4f ns: %0d reads of a stopped core ended in ERROR after %0d to %0d fabric cycles, %0d of them forwarded, %0d errors",
             period, STOPS, stop_low, stop_high, stop_forwarded, errors - first_errors);
     endtask
@@ -644,8 +801,8 @@ module tb_answer_time;
             run_period(periods[index]);
         end
         if (errors == 0) begin
-            $display("PASS tb_answer_time: %0d core periods, %0d pairs and %0d stops each, every synchronizer late, table answer %0d cycles late",
-                periods.size(), PAIRS, STOPS, table_delay);
+            $display("PASS tb_answer_time: %0d core periods, %0d pairs, %0d stops, %0d stops in the hold and %0d blocked wakes each, every synchronizer late, table answer %0d cycles late",
+                periods.size(), PAIRS, STOPS, HOLD_STOPS, WAKES, table_delay);
         end else begin
             $fatal(1, "FAIL tb_answer_time: %0d errors", errors);
         end
