@@ -44,11 +44,16 @@ def main():
     parser.add_argument("--work", type=Path, required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--netlist", type=Path, required=True)
-    # the golden is either the RTL as read (--reference) with the synthesis hints (--hints), or a
-    # netlist of library cells (--golden-netlist), which needs no hints
+    # the golden is either the RTL as read (--reference) with the synthesis hints (--hints), a
+    # netlist of library cells (--golden-netlist), which needs no hints, or the RTL of another
+    # release as read (--golden-reference). In the last case the netlist is the candidate's own
+    # reference lowered to gate cells, --candidate-reference names that reference, and the
+    # registers are compared one to one.
     parser.add_argument("--reference", type=Path)
     parser.add_argument("--hints", type=Path)
     parser.add_argument("--golden-netlist", type=Path)
+    parser.add_argument("--golden-reference", type=Path)
+    parser.add_argument("--candidate-reference", type=Path)
     parser.add_argument("--liberty", action="append", default=[])
     parser.add_argument("--clock", action="append", default=[])
     parser.add_argument("--constant", action="append", default=[])
@@ -62,11 +67,14 @@ def main():
     inputs = work / "in"
     inputs.mkdir(parents=True, exist_ok=True)
 
-    if arguments.golden_netlist:
-        if arguments.reference or arguments.hints:
-            sys.exit("eqcheck_job: a golden netlist takes neither --reference nor --hints")
-    elif not (arguments.reference and arguments.hints):
-        sys.exit("eqcheck_job: give --reference and --hints, or --golden-netlist")
+    goldens = [arguments.reference, arguments.golden_netlist, arguments.golden_reference]
+    if sum(golden is not None for golden in goldens) != 1:
+        sys.exit("eqcheck_job: give one of --reference, --golden-netlist and --golden-reference")
+    if bool(arguments.hints) != bool(arguments.reference):
+        sys.exit("eqcheck_job: --hints goes with --reference, and only with it")
+    if bool(arguments.candidate_reference) != bool(arguments.golden_reference):
+        sys.exit("eqcheck_job: --candidate-reference goes with --golden-reference, and only with it")
+    with_hints = arguments.reference is not None
 
     def copy_netlist(source, name):
         text = source.read_text()
@@ -82,6 +90,20 @@ def main():
         boxes = reference.with_name(reference.name + ".boxes")
         # the macros are cells of the libraries in both netlists, so no module is a box
         boxes.write_text("")
+        needs = {}
+    elif arguments.golden_reference:
+        # both references must hold the same boxes, since the job reads the golden's for both
+        golden_boxes = arguments.golden_reference.with_name(arguments.golden_reference.name + ".boxes")
+        candidate_boxes = arguments.candidate_reference.with_name(arguments.candidate_reference.name + ".boxes")
+        for path in (arguments.golden_reference, golden_boxes, candidate_boxes):
+            if not path.is_file():
+                sys.exit(f"eqcheck_job: no {path}")
+        if golden_boxes.read_text() != candidate_boxes.read_text():
+            sys.exit(f"eqcheck_job: {golden_boxes} and {candidate_boxes} differ")
+        copy_netlist(arguments.golden_reference, "golden.v")
+        reference = inputs / "golden.v"
+        boxes = reference.with_name(reference.name + ".boxes")
+        shutil.copyfile(golden_boxes, boxes)
         needs = {}
     else:
         hints = inputs / "hints"
@@ -106,17 +128,19 @@ def main():
         f"verilog_design1_top: '{arguments.top}'",
         f"verilog_design2_top: '{arguments.top}'",
         f"liberty_files: {quoted(str(Path(path).resolve()) for path in arguments.liberty)}",
-        "mode: replace",
-        "golden_x: free",
     ]
-    if not arguments.golden_netlist:
+    if arguments.golden_reference:
+        lines += ["registers: paired", "coarse_cells: true", "fine_cells: both"]
+    else:
+        lines += ["mode: replace", "golden_x: free"]
+    if arguments.reference:
         lines.append("coarse_cells: true")
     lines += [
         f"clock: {quoted(arguments.clock)}",
         "control_rule: off",
         "constants: {" + ", ".join(f"{name}: {value}" for name, value in constants.items()) + "}",
     ]
-    if not arguments.golden_netlist:
+    if with_hints:
         lines.append("hints: ['in/hints']")
     lines += [
         f"threads: {arguments.threads}",

@@ -48,4 +48,13 @@ equiv_job = $(PYTHON) tools/eqcheck_job.py --top $(TOP) --threads $(EQUIV_THREAD
     $(addprefix --liberty ,$(SLOW_LIBS)) $(addprefix --clock ,$(CLOCK_PORTS)) \
     $(addprefix --constant ,$(SCAN_CONSTANTS)) $(addprefix --remove-port ,$(SCAN_OUTPUTS))
 EQUIV_RUN = $(EQUIV) --config job.yaml
+
+# one unit of an RTL as read, for a comparison with another release: FOLDER (where the file list's
+# paths start), FILELIST, TOP, PARAMETER=VALUE list, OUT
+unit_reference = cd $(1) && $(SYNTH) ref --top $(3) --ignore-assertions --threads $(EQUIV_THREADS) \
+    $(addprefix --lib ,$(SLOW_LIBS)) $(addprefix -G ,$(4)) -f $(2) -o $(5) --findings $(5).findings
+
+# the job of such a comparison, register by register; the Makefile adds the unit's files and clocks
+unit_equiv_job = $(PYTHON) tools/eqcheck_job.py --threads $(EQUIV_THREADS) --budget $(EQUIV_BUDGET_S) \
+    $(addprefix --liberty ,$(SLOW_LIBS))
 equiv_verdict = grep "Verdict" $(1)
