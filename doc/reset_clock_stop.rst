@@ -489,28 +489,33 @@ The table above fixes the changes of release 4.1:
   21 ``T`` + 3 ``F`` (224.06 ns at 128 MHz, 4.06 ns over the timeout). The shorter keep saves two
   more. The history units keep six cycles, since their reads take two cycles less.
 
-The hold's counter gains a fifth bit (``hold_high``). The four low bits stay on the ungated core
-root clock, while the fifth is clocked by the gated core clock, behind the root gate. The block
-reset sets the fifth bit to 0 and the low bits to 15. A wake loads 31, and while the gate is open
-the count falls by one on every edge, the low bits wrapping from 0 to 15 as the fifth bit clears.
-The gate closes only when all five bits are 0. The fifth bit never lets the gate close early:
+The hold is one 5-bit count (``hold``) in the stop control, clocked by the ungated core root
+clock like the rest of the stop control. The block reset sets it to 31. A wake loads 31, the
+count then falls by one on every root edge, and the gate closes only when it is 0. Because every
+bit sees every root edge, the count does not depend on the state of the gate:
 
-* The gate closes normally only with the whole count at 0, so the fifth bit is 0 while the gate
-  is closed, except after a stop.
-* A wake on an edge that the closed gate blocks loads the low bits alone, so the count starts
-  from 15, the hold of release 4.0. The wake of an access lasts until its answer, which the core
-  end gives on gated edges, so a later wake edge passes the open gate and loads 31. A wake of
-  one cycle (a capture done) that falls on a blocked edge keeps the hold of release 4.0, and no
-  row of accesses depends on it.
-* The stop handshake closes the gate whatever the count. The fifth bit then keeps its value, so
-  it can be stale at 1 only while the gate is closed for a stop. The low bits run on, wrapping
-  from 0 to 15 while the fifth bit is 1, and the gate opens at the end of the stop, after which
-  the count falls to 0 within 31 edges. A stale bit therefore only lengthens the hold after the
-  stop.
+* A wake on an edge that the closed gate blocks loads the whole hold. The gate opens on the next
+  edge and passes 32 edges in all after a wake of one cycle, such as a capture done.
+* The stop handshake closes the gate whatever the count, and no event opens it while
+  ``stop_ack`` is high. The count runs on during the stop, so a stop longer than the rest of the
+  hold ends with the count at 0, and the gate closes on the first edge after ``stopping`` falls
+  unless a new wake comes. After a shorter stop the rest of the hold counts on from where it
+  stood. No bit can be left stale by a stop.
+
+Release 4.1's change clocked the fifth bit (``hold_high``) by the gated core clock, because its
+spare flip-flops lay behind the root gate. A wake on a blocked edge then loaded the low bits
+alone, a hold of 15. By the bound of section Wake hold, 10 ``T`` - 4 ``F`` is -1.88, -17.50 and
+-25.74 ns at 128, 160 and 184.3 MHz, the margins of release 4.0. A row of accesses still kept
+the gate open, because the wake of an access lasts until its answer, so a later wake edge passed
+the open gate and loaded 31. A stop also froze the fifth bit, and a bit left at 1 kept the gate open for up to
+31 more edges after the stop. The one-clock hold of release 5.0 loads 31 on a blocked edge too, so
+that case now has the margins of every other wake.
 
 With every synchronizer late the hold of 31 cycles leaves 15, 13 and 11 cycles over the spacing
-of a row at 128, 160 and 184.3 MHz (123.13, 82.50 and 61.07 ns). The 16-cycle ERROR bound of a
-stopped or reset domain does not change.
+of a row at 128, 160 and 184.3 MHz, 26 ``T`` - 4 ``F`` (123.13, 82.50 and 61.07 ns), whether the
+wake's first edge passes the gate or not. The 16-cycle ERROR bound of a stopped or reset domain
+does not change. The answer-time bench checks both cases at every period of its range
+(verification, section Answer time).
 
 ============================  ==============================================  ======  ======  ======
 Count of release 4.1          Bound                                           128     160     184.3
