@@ -38,8 +38,8 @@ values, and what a write does while a capture grant is open, are in the interfac
 With every synchronizer on its way resolving late, two AHB accesses in a row reach the core
 up to 16, 18 and 20 core cycles apart at 128, 160 and 184.3 MHz, so release 4.0's hold of 15
 cycles let the root gate close between them. The hold of 31 cycles keeps it open, which takes
-the gate's reopening out of the worst answer of a table read. The hold's fifth bit is clocked
-behind the root gate (reset and clock-stop specification, section Counts against other clocks).
+the gate's reopening out of the worst answer of a table read (reset and clock-stop
+specification, section Counts against other clocks).
 
 The block is for core clocks from 128 to 160 MHz. At the bottom the range is bound by the
 counts against the other clocks. With the field at 0 the watchdog holds down to 122.9 MHz, and

@@ -40,7 +40,7 @@ Module                 Contents
 ``clock_reset``        three ``clock_mux``, the root ``clock_gate``, the reset synchronizers,
                        the block-reset detector, ``core_srst_n``
 ``stop_control``       gate enable, stop handshake, wake synchronizers, wake hold (ungated core
-                       clock, the hold's fifth bit on the gated core clock)
+                       clock)
 ``ahb_slave``          AHB-Lite decode, the fabric ends of the core and sample bridges
 ``capture``            sample front end, port A of ``cap_mem0`` to ``cap_mem3``, the sample end
                        of the sample bridge
@@ -539,15 +539,12 @@ released. ``resumed`` is set while ``stopping`` holds the gate closed and cleare
 the gate opens.
 
 A wake keeps the gate open for 31 cycles after its level is gone (15 in release 4.0), so that two
-AHB accesses of a row find it open at every core clock up to 184.3 MHz. The hold is a five-bit
-count. Its low bits ``hold[3:0]`` run on the ungated clock, and ``hold_high`` runs on the gated
-core clock (port ``gated_clk``), because the spare flip-flops of the core are clocked from the
-root gate's output. The block reset sets
-``hold`` to 15 and ``hold_high`` to 0. A wake loads 31, and a wake on an edge that the closed gate
-blocks loads the low bits alone, 15. ``idle`` needs the whole count at 0, and the stop handshake
-closes the gate whatever the count, so ``hold_high`` can be left at 1 only by a stop, which
-lengthens the hold after it. The reset and clock-stop specification, section Counts against
-other clocks, gives the argument and the margins.
+AHB accesses of a row find it open at every core clock up to 184.3 MHz. The hold ``hold[4:0]``
+counts on the ungated core clock beside the rest of the unit. The block reset and every wake load
+31, a wake on an edge that the closed gate blocks included, and ``idle`` needs the count at 0.
+The stop handshake closes the gate whatever the count, and the count runs on while the gate is
+closed, so a stop leaves no part of it behind. The reset and clock-stop specification, section
+Counts against other clocks, gives the argument and the margins.
 
 AHB bridges
 -----------
