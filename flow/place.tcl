@@ -83,20 +83,86 @@ foreach bterm [$block getBTerms] {
 puts "port buffers moved to their pins: $moved"
 source flow/spares.tcl
 
-# electrical repair; the scan enable gets its buffer tree here
-set stage_start [clock seconds]
-estimate_parasitics -placement
-repair_design
-puts "repair_design: [expr { [clock seconds] - $stage_start }] s"
-
-# buffers that repair put inside a fence join its group
+# cells that lie by a fence join its group
 set reach [expr { round($lane_channel * [[ord::get_db_tech] getDbUnitsPerMicron]) }]
 set filters [lmap filter [dict keys $history_filters] { string cat history $filter }]
-set cones [assign_filter_cones $groups $filters fanout $reach]
-incr cones [assign_filter_cones $groups $filters fanin $reach]
 set lanes [dict filter $groups key lane*]
-set joined [assign_lane_cells $block $lanes $lane_spread_fanout $reach]
-puts "groups after repair: $cones buffers and cells in filter cones, $joined in lanes"
+proc join_groups { when } {
+    global groups filters lanes block lane_spread_fanout reach
+    set cones [assign_filter_cones $groups $filters fanout $reach]
+    incr cones [assign_filter_cones $groups $filters fanin $reach]
+    set joined [assign_lane_cells $block $lanes $lane_spread_fanout $reach]
+    puts "groups $when: $cones buffers and cells in filter cones, $joined in lanes"
+}
+
+# read data buffers of the history memories
+# The placer leaves the buffers between a memory's outputs and its read registers over the memory,
+# out of the fence's reach, and legalization put some of them 100 um from their pins on the far
+# side of the fence. A chain of buffers and inverters that ends only in the filter joins it.
+set read_buffers 0
+foreach memory [$block getInsts] {
+    if { ![$memory isBlock] || ![regexp {hist_mem([0-9]+)} [$memory getName] -> filter] } {
+        continue
+    }
+    set group [dict get $groups history$filter]
+    foreach iterm [$memory getITerms] {
+        set net [$iterm getNet]
+        if { ![$iterm isOutputSignal] || $net eq "NULL" } {
+            continue
+        }
+        set chain {}
+        set inside 1
+        set frontier {}
+        foreach load [$net getITerms] {
+            if { [$load isInputSignal] } {
+                lappend frontier [$load getInst]
+            }
+        }
+        while { [llength $frontier] > 0 && $inside } {
+            set next {}
+            foreach cell $frontier {
+                if { $cell ne "port" && [$cell getGroup] eq $group } {
+                    continue
+                }
+                if { $cell eq "port" || [$cell getGroup] ne "NULL"
+                        || ![regexp {_(buf|inv)_} [[$cell getMaster] getName]] } {
+                    set inside 0
+                    break
+                }
+                lappend chain $cell
+                lappend next {*}[cell_loads $cell]
+            }
+            set frontier $next
+        }
+        if { $inside } {
+            foreach cell $chain {
+                $group addInst $cell
+                incr read_buffers
+            }
+        }
+    }
+}
+puts "read data buffers joined to their filters: $read_buffers"
+join_groups "before legalization"
+
+# legal places ahead of the electrical repair
+# The history stack has no free rows between its fences and memories. Legalization after repair
+# moved the shared history control by up to 270 um, so that inverters sized for short wires drove
+# 0.39 pF at 2.45 ns. Repair therefore works on legal places, and the second legalization moves
+# only the buffers that repair adds.
+set stage_start [clock seconds]
+detailed_placement
+puts "legalization before repair: [expr { [clock seconds] - $stage_start }] s"
+
+# electrical repair; the scan enable gets its buffer tree here
+# Repair keeps 60% of the cells' 2.5 ns slew limit and 30% of their load limits in hand. At the
+# plain limits the history select trees that legalization had stretched stayed legal but slow
+# (an or2_1 at 0.18 pF and 1.14 ns), and the carry preload missed by 2.3 ns.
+set stage_start [clock seconds]
+estimate_parasitics -placement
+repair_design -slew_margin 60 -spare_tight_limits -cap_margin 30
+puts "repair_design: [expr { [clock seconds] - $stage_start }] s"
+join_groups "after repair"
 
 set stage_start [clock seconds]
 detailed_placement
