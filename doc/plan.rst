@@ -408,14 +408,59 @@ Placement keeps each lane's cells in its fence and each history filter's cells i
 under its memory. A cell joins a group by name (``g_lane[N]`` for the lanes, the filter's state,
 carries, counts, memory read and write data and measurement for the history, as
 ``history_filters`` in the settings lists them) or by connection over nets of at most 12 loads
-when all its grouped neighbours belong to that group. Repair buffers join a group after
-electrical repair when they lie within 10 um of its fence. The fences come off before the clock
-tree, because the legalizer would keep the tree's buffers out of them.
+when all its grouped neighbours belong to that group. Buffers join a group when they lie within
+10 um of its fence, once before the first legalization and again after electrical repair. The
+buffers between a history memory's outputs and its read registers join that filter wherever they
+lie, because the placer leaves them over the memory, out of the fence's reach. The fences come
+off before the clock tree, because the legalizer would keep the tree's buffers out of them.
 
-Electrical repair at placement keeps to the library's slew, load and fanout limits, and timing
-repair waits for the tree stage. A setup repair at placement deepened the core tree by two levels
-(run r13), and a wire-length limit of 800 um put its buffers outside the history fences, which
-sent the filters' control wires round the stack twice (run r21).
+The placement is legalized before electrical repair, so that repair sizes each net for places
+that stay. The history stack has no free rows between its fences and memories, and its shared
+control (the return registers and the select decode of the carry preload) has loads in all three
+fences. Legalized after repair, these cells moved by up to 270 um, and inverters of size 1 that
+repair had sized for short wires drove up to 0.39 pF at 2.45 ns, which is the carry preload miss
+of release 4.0. Electrical repair keeps 60% of the cells' slew limit (2.5 ns, so 1.0 ns) and 30%
+of their load limits in hand. At the plain limits the select trees that legalization had
+stretched stayed legal but slow, and the preload missed by 2.3 ns.
+
+These trees are built by the placement, not by synthesis. Timing-driven global placement drops
+the netlist's buffers (2,087 of 2,104) and sizes its inverters anew, so a synthesis with the
+smallest inverters and buffers barred, a 0.8 ns slew limit and a 0.15 pF load limit, placed in
+the former order, left release 4.0's preload at -3.642 ns, on inverters that synthesis had built
+at size 2 and the placer had made size 1.
+
+The setup slack of the core clock after placement, at the slow corner with ideal clocks, the
+clock uncertainty and the 5% derate, is given below for the RTL at commit 6c9d0f0 with the
+placer's seed of the flow (1) and two others, and for release 4.0's RTL:
+
+============================  ==========================  ==========================
+Netlist, seed                 Repair, then legalization   Legalization, then repair
+============================  ==========================  ==========================
+release 5.0 RTL, 1            -0.125 ns, 4 ends           +0.073 ns, 0 ends
+                              (``hist_mem`` reads)
+release 5.0 RTL, 2            -0.489 ns, 7 ends           -0.087 ns, 1 end
+                              (``hist_mem0`` bit mask)    (history write data)
+release 5.0 RTL, 3            -0.933 ns, 86 ends          -0.728 ns, 29 ends
+                              (lane best metric)          (lane best metric)
+release 4.0 RTL (b4b23e4), 1  -3.461 ns, 407 ends         -0.269 ns, 15 ends
+                              (carry preload)             (carry preload)
+============================  ==========================  ==========================
+
+In the new order the carry preload and the ``hist_mem`` reads meet with every seed on the release
+5.0 RTL, and the second seed misses on one end of the history write data. The third seed misses
+in both orders on a lane's best metric compare, 23 cells deep with a select tree of six levels
+behind it, which is left to the tree stage's repair. The preload select still spans the
+three fences, so its slack depends on the netlist: a synthesis with a late derate of 1.10 on
+cells gave a netlist whose preload read -0.394 ns in the new order.
+
+With the flow's seed the new order costs 336 cells and 3,585 um2 at placement (134,346 cells,
+2,186,174 um2), and synthesis is unchanged (119,604 cells). The same layout read +0.002 ns after
+the tree stage and +0.131 ns after routing, and the sign-off's slack check on the routed layout
+gave setup +0.134 ns and hold +0.100 ns.
+
+Timing repair waits for the tree stage. A setup repair at placement deepened the core tree by two
+levels (run r13), and a wire-length limit of 800 um put its buffers outside the history fences,
+which sent the filters' control wires round the stack twice (run r21).
 The lanes came to about 12,600 cells each instead of the planned 8,750, which fills their
 regions to about 80% at placement while the south-east of the core stays sparse. The first
 synthesis gave 123,377 cells at eight lanes, 17% over the planned 105,000, so the planned size
