@@ -1082,15 +1082,18 @@ gate-paths: $(FINAL_LAYOUT).def
 # own timing of a routed layout on the sign-off's parasitics at the 128 MHz core clock beside the
 # signed-off 6.25 ns, in both modes at each corner, and the clock arrival of TIMING_REGISTERS against
 # the CTRL bank. Each setup, recovery and gate enable slack at the longer period must be at least
-# the one at 6.25 ns, each hold and removal slack the same, and the 6.25 ns figures must agree with
-# the sign-off's report within TIMING_SIGNOFF_LIMIT (ns). Then the judgement must fail on spoilt
-# copies of the tables, and the timing on a register name that matches nothing and on another
-# layout's SPEF. TIMING_LAYOUT and TIMING_SPEF_DIR time another layout, which is read, never rebuilt
+# the one at 6.25 ns, each hold and removal slack the same. At 6.25 ns every endpoint's slack must
+# agree with the sign-off's timing report within TIMING_SIGNOFF_LIMIT (ns). Ports whose budget counts
+# from another reference register than in the sign-off's constraints are listed instead. Then the
+# judgement must fail on spoilt copies of the tables and of the sign-off's report, and the timing on
+# a register name that matches nothing and on another layout's SPEF. TIMING_LAYOUT and
+# TIMING_SPEF_DIR time another layout, which is read, never rebuilt
 TIMING_RANGE_DIR := $(BUILD)/timing-range
-TIMING_LAYOUT ?= $(ECO_DIR)/final
-TIMING_SPEF_DIR ?= $(BUILD)/signoff-eco/parasitics
+TIMING_LAYOUT ?= $(FINAL_LAYOUT)
+TIMING_SPEF_DIR ?= $(BUILD)/signoff/parasitics
 TIMING_SIGNOFF_REPORT ?= $(dir $(patsubst %/,%,$(TIMING_SPEF_DIR)))report.json
-TIMING_SIGNOFF_LIMIT ?= 0.010
+TIMING_SIGNOFF_TIMING ?= $(dir $(TIMING_SIGNOFF_REPORT))timing
+TIMING_SIGNOFF_LIMIT ?= 0.001
 TIMING_BASE_PERIOD := 6.25
 TIMING_LONG_PERIOD := 7.8125
 # the CTRL bank stands in until the spare flip-flops of a metal-only change are named here
@@ -1098,10 +1101,13 @@ TIMING_BANK := u_config_regs.enable u_config_regs.filter_shift[*]
 TIMING_REGISTERS ?= $(TIMING_BANK)
 TIMING_CORNERS := $(foreach corner,slow typ fast,--corner $(corner)=$(SIGNOFF_CORNER_$(corner)))
 TIMING_TEST_DIR := $(TIMING_RANGE_DIR)/test
+# The sessions run in OpenROAD, the sign-off's own timer, since the router's timer differed from the
+# sign-off's by up to 16 ps at single endpoints (tools/README.rst). Two run side by side.
+TIMING_THREADS := 4
 # one mode and corner: SPEF, MODE, CORNER, PERIOD, table and log name without suffix, registers
 timing_session = DEF=$(TIMING_LAYOUT).def SPEF=$(1) MODE=$(2) CORNER=$(3) PERIOD=$(4) TABLE=$(5).tsv \
     SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) WATCHED_REGISTERS='$(6)' BANK_REGISTERS='$(TIMING_BANK)' \
-    $(call pnr_run,$(5).log,flow/timing_range.tcl) > /dev/null
+    $(OPENROAD) -threads $(TIMING_THREADS) -no_splash -exit flow/timing_range.tcl > $(5).log 2>&1
 
 .PHONY: timing-range
 timing-range:
@@ -1111,27 +1117,30 @@ timing-range:
 	    test -f $$file || { echo "FAIL  no $$file"; exit 1; }; \
 	done
 	for period in $(TIMING_BASE_PERIOD) $(TIMING_LONG_PERIOD); do \
-	    for mode in func shift; do \
-	        for corner in slow typ fast; do \
-	            spef=$(TIMING_SPEF_DIR)/$$(case $$corner in slow) echo $(SIGNOFF_CORNER_slow);; \
-	                typ) echo $(SIGNOFF_CORNER_typ);; fast) echo $(SIGNOFF_CORNER_fast);; esac).spef; \
+	    for corner in slow typ fast; do \
+	        spef=$(TIMING_SPEF_DIR)/$$(case $$corner in slow) echo $(SIGNOFF_CORNER_slow);; \
+	            typ) echo $(SIGNOFF_CORNER_typ);; fast) echo $(SIGNOFF_CORNER_fast);; esac).spef; \
+	        for mode in func shift; do \
 	            name=$(TIMING_RANGE_DIR)/$${mode}_$${corner}_$$period; \
-	            $(call timing_session,$$spef,$$mode,$$corner,$$period,$$name,$(TIMING_REGISTERS)) \
-	                || { tail -5 $$name.log; exit 1; }; \
+	            $(call timing_session,$$spef,$$mode,$$corner,$$period,$$name,$(TIMING_REGISTERS)) & \
+	        done; \
+	        for mode in func shift; do \
+	            wait -n || { tail -5 $(TIMING_RANGE_DIR)/*_$${corner}_$$period.log; exit 1; }; \
 	        done; \
 	    done; \
 	done
 	$(PYTHON) flow/timing_range.py --tables $(TIMING_RANGE_DIR) --base $(TIMING_BASE_PERIOD) \
-	    --period $(TIMING_LONG_PERIOD) --signoff $(TIMING_SIGNOFF_REPORT) --signoff-limit $(TIMING_SIGNOFF_LIMIT) \
-	    $(TIMING_CORNERS) --summary $(TIMING_RANGE_DIR)/summary.txt
-	PYTHON=$(PYTHON) tests/timing_range_test.sh $(TIMING_RANGE_DIR) $(TIMING_SIGNOFF_REPORT) \
-	    $(TIMING_BASE_PERIOD) $(TIMING_LONG_PERIOD) $(TIMING_CORNERS)
-	$(call timing_session,tests/cases/clock_balanced.spef,func,slow,$(TIMING_LONG_PERIOD),$(TIMING_TEST_DIR)/foreign_spef,$(TIMING_REGISTERS)) \
-	    && { echo "FAIL  the timing of another layout's SPEF passed"; exit 1; } \
-	    || grep -h "driven nets have no parasitics" $(TIMING_TEST_DIR)/foreign_spef.log
-	$(call timing_session,$(TIMING_SPEF_DIR)/$(SIGNOFF_CORNER_slow).spef,func,slow,$(TIMING_LONG_PERIOD),$(TIMING_TEST_DIR)/unknown_register,u_config_regs.no_such_register) \
-	    && { echo "FAIL  the timing of an unknown register passed"; exit 1; } \
-	    || grep -h "no clocked register named u_config_regs.no_such_register" $(TIMING_TEST_DIR)/unknown_register.log
+	    --period $(TIMING_LONG_PERIOD) --signoff $(TIMING_SIGNOFF_REPORT) --signoff-timing $(TIMING_SIGNOFF_TIMING) \
+	    --signoff-limit $(TIMING_SIGNOFF_LIMIT) $(TIMING_CORNERS) --summary $(TIMING_RANGE_DIR)/summary.txt
+	PYTHON=$(PYTHON) tests/timing_range_test.sh $(TIMING_RANGE_DIR) $(TIMING_SIGNOFF_REPORT) $(TIMING_SIGNOFF_TIMING) \
+	    $(TIMING_SIGNOFF_LIMIT) $(TIMING_BASE_PERIOD) $(TIMING_LONG_PERIOD) $(TIMING_CORNERS)
+	$(call timing_session,tests/cases/clock_balanced.spef,func,slow,$(TIMING_LONG_PERIOD),$(TIMING_TEST_DIR)/foreign_spef,$(TIMING_REGISTERS)) & \
+	$(call timing_session,$(TIMING_SPEF_DIR)/$(SIGNOFF_CORNER_slow).spef,func,slow,$(TIMING_LONG_PERIOD),$(TIMING_TEST_DIR)/unknown_register,u_config_regs.no_such_register) & \
+	for test in foreign_spef unknown_register; do \
+	    if wait -n; then echo "FAIL  a timing session on another layout's SPEF or an unknown register passed"; exit 1; fi; \
+	done
+	grep -h "driven nets have no parasitics" $(TIMING_TEST_DIR)/foreign_spef.log
+	grep -h "no clocked register named u_config_regs.no_such_register" $(TIMING_TEST_DIR)/unknown_register.log
 
 # the whole sign-off with the own checks, the clock check and the gate enables on the sign-off's
 # parasitics; the drop analysis's feed points are written from the layout first

@@ -929,21 +929,35 @@ pieces, and a capture latency of 56.20 ns against 76.30 ns.
 Timing at 128 MHz
 ~~~~~~~~~~~~~~~~~
 
-``make timing-range`` times a routed layout, by default the ECO layout on the parasitics of its
-sign-off, at 6.25 and 7.8125 ns in both modes at the slow, typical and fast corners. For each it
-writes the worst setup, hold, recovery, removal and output slack with its end points, the worst
-setup and hold slack into the enables of the root, lane and bank gates, and the clock arrival of
-named registers against the ``CTRL`` bank (``u_config_regs.enable`` and ``filter_shift``).
-``make signoff`` runs it after the sign-off of the ECO layout, with the spare flip-flops that the
-change used as the named registers. ``flow/timing_range.py`` then requires every setup, recovery,
-output setup and gate setup slack at 7.8125 ns to be at least that at 6.25 ns, every hold-type
-slack to be the same, and the 6.25 ns setup, recovery, hold and removal slacks to agree with the
-sign-off's report within 0.010 ns (``TIMING_SIGNOFF_LIMIT``). A missing, cut or unreadable table
-fails too.
+``make timing-range`` times a routed layout, by default ``build/pnr/final`` on the parasitics of
+its sign-off (``TIMING_LAYOUT`` and ``TIMING_SPEF_DIR`` name another), at 6.25 and 7.8125 ns in
+both modes at the slow, typical and fast corners. Each session loads one mode and corner, reads
+the sign-off's SPEF before the committed constraints, as the sign-off does, and runs in OpenROAD,
+the sign-off's own timer (the tools notes give the figures that ruled out the router's timer). It
+writes the slack of every endpoint in each path group, the worst setup, hold, recovery, removal
+and output slack with its end points, the worst setup and hold slack into the enables of the
+root, lane and bank gates, the clock arrival of named registers against the ``CTRL`` bank
+(``u_config_regs.enable`` and ``filter_shift``), and the constraints as read.
 
-``tests/timing_range_test.sh`` runs the judgement on spoilt copies of the run's tables, each of
-which must fail with its own line, and the target then times a foreign SPEF and an unknown
-register, which must both fail:
+``flow/timing_range.py`` then requires every setup, recovery, output setup and gate setup slack
+at 7.8125 ns to be at least that at 6.25 ns, and every hold-type slack to be the same. At 6.25 ns
+it takes each endpoint's worst slack over its path groups and compares it with the sign-off's
+timing report of the same mode and corner (``timing/MODE/CORNER/sta.tsv`` beside its
+``report.json``), which must list the same endpoints. Every endpoint must agree within 0.001 ns
+(``TIMING_SIGNOFF_LIMIT``), and so must the sign-off's worst slacks in ``report.json``, within
+half of the last digit that it prints on top.
+
+The output and AHB budgets count from the mean clock arrival at the registers, through a reference
+register that the constraints pick at each corner (``signoff help timing``). The judgement reads
+each port delay's reference register in the session's constraints and in the sign-off's
+constraints as read (``effective.sdc``). A port whose reference differs, and every endpoint whose
+worst path starts at an input whose reference differs, is not judged but listed with both slacks
+under ``ports on another reference register than the sign-off's``. A missing, cut or unreadable
+table, constraint file or sign-off report fails.
+
+``tests/timing_range_test.sh`` runs the judgement on spoilt copies of the run's tables and of the
+sign-off's report, each of which must give its own line, and the target then times a foreign SPEF
+and an unknown register, which must both fail:
 
 =============================================  ==================================================
 Input                                          Result
@@ -957,8 +971,13 @@ a table missing                                fails, no table
 a table at 7.8125 ns timed at 6.25 ns          fails, ``core_clk`` timed at the wrong period
 an unknown line                                fails, line not understood
 a gate enable without a path                   fails, no path
-a 6.25 ns slack away from the sign-off's       fails on the difference
+a sign-off figure 20 ps away                   fails on the difference
 a sign-off report of another period            fails, signed off at 7.8125 ns
+one register endpoint 1.5 ps away              fails, one endpoint beyond 0.001 ns
+an endpoint on one side only                   fails, endpoints timed on one side only
+an output port 2 ps away, same reference       fails, one endpoint beyond 0.001 ns
+an output port on another reference            passes, with the port listed
+the sign-off's timing report missing           fails, no sign-off timing report
 the SPEF of another layout                     fails, driven nets have no parasitics
 a register name that matches nothing           fails, no clocked register of that name
 =============================================  ==================================================

@@ -1,6 +1,7 @@
-# worst slack of each kind of check, of the clock gate enables by kind, and the clock arrival of
-# chosen registers, in one mode at one corner on one SPEF, with the core clock at PERIOD. Timed as
-# flow/parasitics_timing.tcl times, as lines of a table that flow/timing_range.py reads
+# slack of every endpoint, the worst of each kind of check and of the clock gate enables by kind,
+# and the clock arrival of chosen registers, in one mode at one corner on one SPEF, with the core
+# clock at PERIOD, as lines of a table that flow/timing_range.py reads. The constraints as read go
+# beside the table, so that their port references can be set against the sign-off's
 source flow/settings.tcl
 source flow/clock_gates.tcl
 
@@ -31,6 +32,8 @@ foreach lib $corner_libs($corner) {
 }
 read_def $def_file
 
+# as the sign-off times a mode and corner: the parasitics first, so that the port budgets take
+# their reference register from the built tree, then the constraints
 set ::clock_tree_built 1
 read_spef $spef_file
 set ::core_period $period
@@ -50,66 +53,75 @@ with_output_to_variable annotation { report_parasitic_annotation -report_unannot
 if { ![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated_count] } {
     error "no count of unannotated drivers in the annotation report"
 }
-set loaded_unannotated {}
+# A name is looked up as it stands, since an index in an instance name would read as a pattern.
+# A macro's bus pin is only found by its plain name.
+proc glob_of { name } {
+    return [string map {\\ \\\\ ? \\? [ \\[ ] \\]} $name]
+}
+set block [ord::get_db_block]
 foreach line [split $annotation \n] {
     set name [string trim $line]
     if { $name eq "" || [string match "Found *" $name] } {
         continue
     }
-    set pin [get_pins -quiet $name]
+    set pin [get_pins -quiet [glob_of $name]]
+    if { [llength $pin] != 1 } {
+        set pin [get_pins -quiet $name]
+    }
+    set port [$block findBTerm $name]
     if { [llength $pin] == 1 } {
         set net [get_nets -quiet -of_objects $pin]
-    } elseif { [llength [get_ports -quiet $name]] == 1 } {
-        set net [get_nets -quiet $name]
+        set loaded [expr { $net ne "NULL" && [llength $net] == 1
+            && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 }]
+    } elseif { $port ne "NULL" } {
+        set loaded [expr { [$port getNet] ne "NULL" && [[$port getNet] getITermCount] > 0 }]
     } else {
         error "annotation report line not understood: $line"
     }
-    if { [llength $net] == 1 && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0 } {
-        lappend loaded_unannotated $name
+    if { $loaded } {
+        error "driven nets have no parasitics in $spef_file, such as $name"
     }
 }
-if { [llength $loaded_unannotated] > 0 } {
-    error "[llength $loaded_unannotated] driven nets have no parasitics in $spef_file, such as\
-        [lindex $loaded_unannotated 0]"
-}
+
+set constraints_file [file rootname $table_file].sdc
+write_sdc -digits 6 $constraints_file
 
 set table [open $table_file.part w]
 puts $table [join [list source $def_file $spef_file $mode $corner $period] \t]
+puts $table [join [list constraints $constraints_file] \t]
 foreach clock [all_clocks] {
     puts $table [join [list clock [get_name $clock] [format %.6f [get_property $clock period]]] \t]
 }
 
-proc end_row { check path_end } {
-    if { $path_end eq "" } {
-        return [join [list check $check none] \t]
-    }
-    return [join [list check $check [format %.6f [get_property $path_end slack]] \
-        [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]] \t]
-}
-
+# the worst end of each check as slack, startpoint and endpoint, since a later search frees the
+# path ends of an earlier one
 proc keep_worst { name path_end } {
     upvar worst worst
-    if { ![info exists worst($name)] || [get_property $path_end slack] < [get_property $worst($name) slack] } {
-        set worst($name) $path_end
+    set slack [get_property $path_end slack]
+    if { ![info exists worst($name)] || $slack < [lindex $worst($name) 0] } {
+        set worst($name) [list $slack [get_full_name [get_property $path_end startpoint]] \
+            [get_full_name [get_property $path_end endpoint]]]
     }
 }
 
-# Each group lists its worst ends, so more ends than the output ports can fill, a rise and a fall
-# each, hold the group's worst end at a cell pin. The ports are timed on their own
+# every endpoint once in each path group, the sign-off's way of listing them. No group can hold
+# more ends than the design has pins
+set group_ends [expr { [llength [get_pins -hierarchical *]] + [llength [all_outputs]] }]
 array set worst {}
-set group_ends [expr { 2 * [llength [all_outputs]] + 1 }]
 foreach side {max min} {
     set data [dict get {max setup min hold} $side]
     set asynchronous [dict get {max recovery min removal} $side]
     foreach path_end [find_timing_paths -path_delay $side -group_path_count $group_ends -endpoint_path_count 1] {
-        if { [get_property [get_property $path_end endpoint] is_port] } {
-            continue
+        set endpoint [get_property $path_end endpoint]
+        set role [$path_end check_role]
+        set port [get_property $endpoint is_port]
+        puts $table [join [list path $side $role [format %.6f [get_property $path_end slack]] \
+            [get_full_name $endpoint] [get_full_name [get_property $path_end startpoint]] $port] \t]
+        if { $port } {
+            keep_worst output_$data $path_end
+        } else {
+            keep_worst [expr { $role eq $asynchronous ? $asynchronous : $data }] $path_end
         }
-        keep_worst [expr { [$path_end check_role] eq $asynchronous ? $asynchronous : $data }] $path_end
-    }
-    foreach path_end [find_timing_paths -to [all_outputs] -path_delay $side -group_path_count 1 \
-            -endpoint_path_count 1] {
-        keep_worst output_$data $path_end
     }
 }
 
@@ -128,14 +140,16 @@ dict for {inst entry} $gates {
 
 foreach check {setup output_setup recovery gate_setup_root gate_setup_lane gate_setup_bank
     hold output_hold removal gate_hold_root gate_hold_lane gate_hold_bank} {
-    puts $table [end_row $check [expr { [info exists worst($check)] ? $worst($check) : "" }]]
+    if { [info exists worst($check)] } {
+        lassign $worst($check) slack startpoint endpoint
+        puts $table [join [list check $check [format %.6f $slack] $startpoint $endpoint] \t]
+    } else {
+        puts $table [join [list check $check none] \t]
+    }
 }
 
 # Clock arrival at the clock pins of the named registers, each name standing for the register
 # that synthesis named after it ($ and a suffix) too, and * for any run of characters
-proc glob_of { name } {
-    return [string map {\\ \\\\ ? \\? [ \\[ ] \\]} $name]
-}
 set clock_pins {}
 foreach pin [all_registers -clock_pins] {
     set full [get_full_name $pin]
