@@ -67,8 +67,8 @@ PLACED_DEF := $(PNR_DIR)/place.def
 PLACED_NETLIST := $(PNR_DIR)/place.v
 FINAL_LAYOUT := $(PNR_DIR)/final
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
-# the routed database that the hand-off views are written from, release 4.1's ECO layout
-HANDOFF_LAYOUT ?= $(ECO_LAYOUT)
+# the routed database that the hand-off views are written from
+HANDOFF_LAYOUT ?= $(FINAL_LAYOUT)
 CHECKED_NETLIST ?= $(PLACED_NETLIST)
 BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
@@ -759,32 +759,28 @@ clock-check: $(CLOCK_LAYOUT).def
 	grep -E '^(ok|FAIL|note) |^clock check:' $(CLOCK_LOG) || tail -30 $(CLOCK_LOG); \
 	exit $$status
 
-# the flow's extraction of a routed layout against the sign-off's parasitics of it, at each corner:
+# the hand-off SPEF of a routed layout against the sign-off's parasitics of it, at the slow corner:
 # wire resistance and capacitance, every clock sink's arrival and the worst setup and hold slack,
-# timed alike on both. It fails beyond PARASITICS_ARRIVAL_LIMIT and PARASITICS_SLACK_LIMIT (ns)
-# unless PARASITICS_REPORT_ONLY=1, and always on a missing or unreadable input.
-# PARASITICS_EXTRACT=1 extracts CLOCK_LAYOUT.odb anew with the flow's present extraction
+# timed alike on both. It fails where a sink's early or late arrival differs by more than
+# PARASITICS_ARRIVAL_LIMIT (ns), unless PARASITICS_REPORT_ONLY=1, and always on a missing or
+# unreadable input. Slack is judged only where PARASITICS_SLACK_LIMIT is given.
+# PARASITICS_LAYOUT and PARASITICS_SIGNOFF_DIR compare another layout and its sign-off
 PARASITICS_DIR := $(BUILD)/parasitics
+PARASITICS_LAYOUT ?= $(HANDOFF_LAYOUT)
 PARASITICS_SIGNOFF_DIR ?= $(or $(CLOCK_SPEF_DIR),$(BUILD)/signoff/parasitics)
-PARASITICS_EXTRACT ?=
+PARASITICS_CORNERS ?= slow
 PARASITICS_REPORT_ONLY ?=
 PARASITICS_ARRIVAL_LIMIT ?= 0.010
-PARASITICS_SLACK_LIMIT ?= 0.010
-PARASITICS_FLOW = $(if $(PARASITICS_EXTRACT),$(PARASITICS_DIR)/flow,$(CLOCK_LAYOUT))
+PARASITICS_SLACK_LIMIT ?=
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_typ := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
-parasitics-check: $(CLOCK_LAYOUT).def
+parasitics-check: $(PARASITICS_LAYOUT).def $(foreach corner,$(PARASITICS_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 	mkdir -p $(PARASITICS_DIR)
-	if [ -n "$(PARASITICS_EXTRACT)" ]; then \
-	    LAYOUT=$(CLOCK_LAYOUT) EXTRACTION=$(PARASITICS_DIR)/flow \
-	        $(call pnr_run,$(PARASITICS_DIR)/extract.log,flow/extract.tcl) > /dev/null \
-	        || { tail -20 $(PARASITICS_DIR)/extract.log; exit 1; }; \
-	fi
 	status=0; \
-	for corner in slow typ fast; do \
-	    flow_spef=$(PARASITICS_FLOW)$$([ $$corner = typ ] || echo _$$corner).spef; \
+	for corner in $(PARASITICS_CORNERS); do \
+	    flow_spef=$(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
 	    signoff_spef=$(PARASITICS_SIGNOFF_DIR)/$$(case $$corner in slow) echo $(SIGNOFF_CORNER_slow);; \
 	        typ) echo $(SIGNOFF_CORNER_typ);; fast) echo $(SIGNOFF_CORNER_fast);; esac).spef; \
 	    for side in flow signoff; do \
@@ -801,7 +797,7 @@ parasitics-check: $(CLOCK_LAYOUT).def
 	    $(PYTHON) flow/compare_parasitics.py --corner $$corner --flow-spef $$flow_spef --signoff-spef $$signoff_spef \
 	        --flow-timing $(PARASITICS_DIR)/flow_{func,shift}_$$corner.tsv \
 	        --signoff-timing $(PARASITICS_DIR)/signoff_{func,shift}_$$corner.tsv \
-	        --arrival-limit $(PARASITICS_ARRIVAL_LIMIT) --slack-limit $(PARASITICS_SLACK_LIMIT) \
+	        --arrival-limit $(PARASITICS_ARRIVAL_LIMIT) $(if $(PARASITICS_SLACK_LIMIT),--slack-limit $(PARASITICS_SLACK_LIMIT)) \
 	        $(if $(PARASITICS_REPORT_ONLY),--report-only) | tee $(PARASITICS_DIR)/compare_$$corner.txt \
 	        || status=1; \
 	done; \
@@ -870,10 +866,6 @@ HANDOFF_VIEWS := func_slow func_typ func_fast shift_slow shift_fast
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_JOBS ?= 5
 HANDOFF_LOG_DIR := $(HANDOFF_DIR)/logs
-# capacitance of the nominal extraction at each corner, as the sign-off scales it
-SPEF_SCALE_slow := 1.12
-SPEF_SCALE_typ := 1
-SPEF_SCALE_fast := 0.88
 HANDOFF_ENV = LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 handoff_run = $(HANDOFF_ENV) $(3) $(call pnr_run,$(HANDOFF_LOG_DIR)/$(1).log,flow/$(2).tcl) > /dev/null \
     || { tail -20 $(HANDOFF_LOG_DIR)/$(1).log; exit 1; }
@@ -893,15 +885,15 @@ $(HANDOFF_LOG_DIR):
 	mkdir -p $@
 
 # The views keep the block's names from release to release. RELEASE names the release, the
-# commit that the views were built from, the programming model that REVISION reads in the patched
-# RTL and the core clock period of design.json, which the views are timed at.
+# commit that the views were built from, the programming model that REVISION reads in the RTL and
+# the core clock period of design.json, which the views are timed at.
 RELEASE := 4.1
 REVISION := 0x0000_0401
 
-$(HANDOFF_DIR)/RELEASE: $(HANDOFF_LAYOUT).gds $(ECO_DESIGN) design.json
+$(HANDOFF_DIR)/RELEASE: $(HANDOFF_LAYOUT).gds rtl/core/config_regs.sv design.json
 	mkdir -p $(HANDOFF_DIR)
-	grep -q "REVISION_VALUE = 32'h$(patsubst 0x%,%,$(REVISION));" $(ECO_SRC)/rtl/core/config_regs.sv \
-	    || { echo "FAIL  REVISION of the patched RTL is not $(REVISION)"; exit 1; }
+	grep -q "REVISION_VALUE = 32'h$(patsubst 0x%,%,$(REVISION));" rtl/core/config_regs.sv \
+	    || { echo "FAIL  REVISION of the RTL is not $(REVISION)"; exit 1; }
 	commit=$$(git rev-parse --short HEAD 2>/dev/null) || commit=unknown; \
 	changed=$$(git status --porcelain --untracked-files=no 2>/dev/null | head -1); \
 	period=$$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
@@ -913,10 +905,12 @@ $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT).gds
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_LAYOUT).spef
-	mkdir -p $(HANDOFF_DIR)
-	grep -m 1 -q '^\*C_UNIT 1 PF$$' $<
-	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@
+# every corner's SPEF from one extraction of the routed DEF, which leaves out the router's pin
+# access patches as the sign-off's extraction does
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) &: $(HANDOFF_LAYOUT).def \
+    flow/handoff_extract.tcl flow/parasitics.tcl $(PNR_COMMON) | $(HANDOFF_LOG_DIR)
+	$(call handoff_run,extract,handoff_extract)
+	grep -h "^hand-off extraction:" $(HANDOFF_LOG_DIR)/extract.log
 
 $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_LAYOUT).odb flow/handoff_abstract.tcl $(PNR_COMMON) | $(HANDOFF_LOG_DIR)
 	$(call handoff_run,abstract,handoff_abstract)

@@ -271,7 +271,8 @@ File                            Contents
 ``ortler_nbm.lef``              abstract with outline, signal and supply pins and obstructions
 ``ortler_nbm.v``                routed netlist without supply connections
 ``ortler_nbm_pg.v``             routed netlist with ``VDD`` and ``VSS`` on every cell and SRAM
-``ortler_nbm_CORNER.spef``      parasitics of the routed wires at ``slow``, ``typ`` and ``fast``
+``ortler_nbm_CORNER.spef``      parasitics of the routed wires at ``slow``, ``typ`` and ``fast``,
+                                without the router's pin access patches
 ``ortler_nbm_MODE_CORNER.lib``  Liberty timing model of ``func`` at ``slow``, ``typ`` and ``fast``,
                                 ``shift`` at ``slow`` and ``fast``
 ``ortler_nbm_MODE_CORNER.sdc``  constraints of the same five modes and corners
@@ -300,35 +301,35 @@ typ     ``typ_1p20V_25C``                 ``typ_1p20V_25C``         nominal
 fast    ``fast_1p32V_m40C``               ``fast_1p32V_m55C``       0.88 times nominal
 ======  ================================  ========================  ===========================
 
-The flow extracts the routed layout once, with the platform's rules (``IHP_rcx_patterns.rules``,
-which the kit also ships for OpenRCX). These rules are nominal only. The kit's other rule sets
-(``ihp-sg13g2.min``, ``nom`` and ``max.magic.rules``) are made by open tools and spread about 12%
-either way in capacitance, so the slow and fast SPEF take the nominal extraction with its
-capacitance unit scaled by 1.12 and 0.88, as the sign-off's timing does. Resistance is nominal at
-every corner. The typical SPEF is the flow's extraction unchanged.
+The hand-off SPEF of every corner comes from one extraction of the routed DEF with the
+platform's rules (``IHP_rcx_patterns.rules``, which the kit also ships for OpenRCX). These rules
+are nominal only. The kit's other rule sets (``ihp-sg13g2.min``, ``nom`` and ``max.magic.rules``)
+are made by open tools and spread about 12% either way in capacitance, so the slow and fast SPEF
+take the nominal extraction with its capacitance unit scaled by 1.12 and 0.88, as the sign-off's
+timing does. Resistance is nominal at every corner. The typical SPEF is the extraction unchanged.
 
 Each via counts with the cut resistance of the kit's LEF (20 ohm on Via1 to Via4), as in the
-sign-off's extraction. On the release 2.0 layout (run r22) the flow's extraction and the
-sign-off's agree within 0.5% in resistance over the clock nets and over all nets. The flow's
-extraction has 6.9% more capacitance on the 3,061 clock nets and 1.6% more over all nets, because
-it also counts the via landings and pin access patches. Timed on both with the same constraints,
-the clock pins arrive up to 12 ps later on the hand-off SPEF and at most 1 ps earlier. The flow's
-figure minus the sign-off's, in ps, is:
+sign-off's extraction. The router's pin access patches are left out of the extracted copy of the
+DEF, as the sign-off's extraction drops them, because they put 5.8% more capacitance on the clock
+nets of release 4.1 than the sign-off's. The route stage's own SPEF still counts them.
 
-======  ===============  ===============  ===============  ==========  ===========  ==========
-Corner  Clock pin        ``core_clk``     ``core_clk``     Worst       Worst        Worst hold
-        arrival          insertion        skew             setup func  setup shift
-======  ===============  ===============  ===============  ==========  ===========  ==========
-slow    0 to +12         +6               +2               -5.8        -32.7        +2.8
-typ     -1 to +7         +4               +1               -12.8       -18.2        +5.0
-fast    -1 to +6         +1               0                -8.0        -9.7         +2.0
-======  ===============  ===============  ===============  ==========  ===========  ==========
+``make parasitics-check`` times the layout alike on the hand-off SPEF and on the sign-off's
+parasitics at the slow corner, and fails where a clock pin's early or late arrival differs by
+more than 10 ps. On release 4.1's ECO layout (run r28) resistance agrees within 0.4%, and the
+hand-off SPEF has 4.3% more capacitance on the 3,149 clock nets and 0.9% more over all nets. The
+hand-off SPEF's figure minus the sign-off's, slow corner, in ps:
 
-``scan_clk`` differs from ``core_clk`` by 1 ps at most. The worst setup slack of a single path
-group differs by up to 44 ps (the asynchronous paths at the slow corner), and hold agrees within
-7 ps for every path group at every corner. Where these margins count, the chip should extract the
-block from its GDS with the kit's rules. ``make parasitics-check`` repeats the comparison for a
-routed layout and a sign-off parasitics folder.
+=====  ================  =================  ===============  ===============  ==========
+Mode   Clock pin         Median clock pin   Clock insertion  Worst setup      Worst hold
+       arrival           arrival
+=====  ================  =================  ===============  ===============  ==========
+func   -11.0 to +6.4     +1.7               -5               -13.4            +8.7
+shift  -10.1 to +8.4     +2.7               -4               -33.4            +8.7
+=====  ================  =================  ===============  ===============  ==========
+
+The check fails by 1.0 ps on 8 of 33,462 arrivals, all late arrivals at registers of the search
+control, the worst behind its software gate (``u_sw_gate``). Where these margins count, the chip should extract the block from its GDS with the kit's
+rules.
 
 Timing models and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -419,8 +420,9 @@ view and model      10 ps       the model interpolates its tables (2 ps measured
 
 Each check is seen failing in ``make handoff-check-tests`` on spoilt copies of the views: a
 truncated LEF, a LEF pin moved by 1 um, a shorter core clock in the SDC, a truncated and a
-missing Liberty model, a supply pin tied to the wrong rail, an SDC that sources a file, and a
-flow limit of 20 ps.
+missing Liberty model, the slow model in the place of the fast one, a supply pin tied to the
+wrong rail, an SDC that sources a file, and a flow limit of 20 ps. The extraction of the hand-off
+SPEF must fail on a DEF without routing, which has no pin access patch to leave out.
 
 Results
 ~~~~~~~

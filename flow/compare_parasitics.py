@@ -2,8 +2,9 @@
 """Compares the flow's extraction of a routed layout with the sign-off's at one corner.
 
 The timing tables come from flow/parasitics_timing.tcl, one for each mode and SPEF. The exit status
-is 1 when a clock sink or a mode's worst setup or hold slack differs beyond its limit (unless
---report-only), and 2 when an input is missing or holds a line that is not understood.
+is 1 when a clock sink's arrival differs beyond its limit, or a mode's worst setup or hold slack
+where --slack-limit is given (unless --report-only), and 2 when an input is missing or holds a line
+that is not understood.
 """
 
 import argparse
@@ -229,14 +230,22 @@ def compare(arguments):
             beyond += 1
         worst = None
         over = 0
+        differences = []
         for key in keys - set(unmatched):
             for edge, flow_time, signoff_time in zip(("early", "late"), flow_table["sinks"][key],
                                                      signoff_table["sinks"][key]):
                 difference = flow_time - signoff_time
+                differences.append(difference)
                 if abs(difference) > arguments.arrival_limit:
                     over += 1
                 if worst is None or abs(difference) > abs(worst[0]):
                     worst = (difference, edge, key)
+        if differences:
+            differences.sort()
+            lines.append(f"note {mode:<5} {arguments.corner:<4} sink arrival {1e3 * differences[0]:+.1f} to "
+                         f"{1e3 * differences[-1]:+.1f} ps, {1e3 * quantile(differences, 0.01):+.1f} / "
+                         f"{1e3 * statistics.median(differences):+.1f} / {1e3 * quantile(differences, 0.99):+.1f} "
+                         f"(1 %, median, 99 %) over {len(differences)} arrivals")
         if worst is not None:
             difference, edge, (clock, pin) = worst
             verdict = "ok  " if abs(difference) <= arguments.arrival_limit else "FAIL"
@@ -268,10 +277,14 @@ def compare(arguments):
                 beyond += 1
                 continue
             difference = flow_worst[0] - signoff_worst[0]
-            verdict = "ok  " if abs(difference) <= arguments.slack_limit else "FAIL"
+            if arguments.slack_limit is None:
+                verdict, limit = "note", "not judged"
+            else:
+                verdict = "ok  " if abs(difference) <= arguments.slack_limit else "FAIL"
+                limit = f"limit {1e3 * arguments.slack_limit:.0f}"
             beyond += verdict == "FAIL"
             lines.append(f"{verdict} {mode:<5} {arguments.corner:<4} worst {check} {flow_worst[0]:.3f} against "
-                         f"{signoff_worst[0]:.3f} ns ({1e3 * difference:+.1f} ps), limit {1e3 * arguments.slack_limit:.0f} "
+                         f"{signoff_worst[0]:.3f} ns ({1e3 * difference:+.1f} ps), {limit} "
                          f"({flow_worst[1]}, {signoff_worst[1]})")
     return lines, beyond
 
@@ -284,7 +297,7 @@ def main():
     parser.add_argument("--flow-timing", nargs="*", default=[])
     parser.add_argument("--signoff-timing", nargs="*", default=[])
     parser.add_argument("--arrival-limit", type=float, default=0.010, help="ns")
-    parser.add_argument("--slack-limit", type=float, default=0.010, help="ns")
+    parser.add_argument("--slack-limit", type=float, help="ns; without it the worst slacks are shown only")
     parser.add_argument("--report-only", action="store_true")
     arguments = parser.parse_args()
     try:

@@ -11,7 +11,8 @@ fi
 views=${HANDOFF_VIEWS_DIR:-build/handoff}
 layout=${HANDOFF_LAYOUT:-build/pnr/final}
 klayout_python=${KLAYOUT_PYTHON:-python3}
-for file in ortler_nbm.lef ortler_nbm.gds ortler_nbm_func_slow.lib ortler_nbm_func_slow.sdc ortler_nbm_pg.v; do
+for file in ortler_nbm.lef ortler_nbm.gds ortler_nbm_func_slow.lib ortler_nbm_func_slow.sdc ortler_nbm_func_fast.lib \
+    ortler_nbm_pg.v; do
     if [[ ! -s $views/$file ]]; then
         echo "FAIL  $views/$file is missing: build the views first (make handoff-views)"
         exit 1
@@ -50,7 +51,7 @@ expect() {
 }
 
 timing() {
-    env LAYOUT="$layout" HANDOFF_DIR="$work/views" MODE=func CORNER=slow "$@" "${run[@]}" flow/handoff_check.tcl
+    env LAYOUT="$layout" HANDOFF_DIR="$work/views" MODE=func CORNER=${corner:-slow} "$@" "${run[@]}" flow/handoff_check.tcl
 }
 
 layout_check() {
@@ -83,6 +84,12 @@ expect "truncated Liberty model" 1 "^FAIL  func slow: the model session ended in
 copy_views
 rm "$work/views/ortler_nbm_func_slow.lib"
 expect "missing Liberty model" 1 "^FAIL  func slow: the model session ended in an error" timing
+# a fast view written with the slow corner's delays, as a session with both corners loaded writes
+# it, hides hold misses at the chip
+copy_views
+rm "$work/views/ortler_nbm_func_fast.lib"
+cp "$views/ortler_nbm_func_slow.lib" "$work/views/ortler_nbm_func_fast.lib"
+corner=fast expect "fast view with the slow delays" 1 "^FAIL  func  fast hold  core_clk/outputs +view " timing
 
 # netlists
 copy_views
@@ -90,6 +97,10 @@ rm "$work/views/ortler_nbm_pg.v"
 sed '0,/\.VSS(VSS)/s//.VSS(VDD)/' "$views/ortler_nbm_pg.v" > "$work/views/ortler_nbm_pg.v"
 expect "supply pin on the wrong rail" 1 "^FAIL  ortler_nbm_pg.v: [0-9]+ of [0-9]+ supply pins tied" \
     env HANDOFF_DIR="$work/views" "${run[@]}" flow/check_handoff_netlists.tcl
+
+# extraction
+expect "DEF without routing" 1 "no pin access patch in tests/cases/clock_balanced.def" \
+    env LAYOUT=tests/cases/clock_balanced HANDOFF_DIR="$work/extract" "${run[@]}" flow/handoff_extract.tcl
 
 # SDC text
 expect "written SDC" 0 "^ok " tests/handoff_sdc_check.sh "$views/ortler_nbm_func_slow.sdc"
