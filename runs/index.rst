@@ -113,4 +113,5 @@ r25          `release 3.0, the lane gate and its checks <r25_lane_clock_gate.rst
 r25          `release 3.0, fine clock gating <r25_release30_clock_gating.rst>`__
 r26          `release 4.0, 160 MHz <r26_release40_160mhz.rst>`__
 r27          `release 4.1, one layout for 128 to 160 MHz <r27_release41_range.rst>`__
+r28          `the project's timing against the sign-off, endpoint by endpoint <r28_timing_agreement.rst>`__
 ===========  ========================================================================================================
