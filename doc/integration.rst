@@ -310,8 +310,9 @@ timing does. Resistance is nominal at every corner. The typical SPEF is the extr
 
 Each via counts with the cut resistance of the kit's LEF (20 ohm on Via1 to Via4), as in the
 sign-off's extraction. The router's pin access patches are left out of the extracted copy of the
-DEF, as the sign-off's extraction drops them, because they put 5.8% more capacitance on the clock
-nets of release 4.1 than the sign-off's. The route stage's own SPEF still counts them.
+DEF, as the sign-off's extraction drops them. With them the clock nets of release 4.1 carried
+5.8% more capacitance than the sign-off's, and 4.3% without. The route stage's own SPEF still
+counts them.
 
 ``make parasitics-check`` times the layout alike on the hand-off SPEF and on the sign-off's
 parasitics at the slow corner, and fails where a clock pin's early or late arrival differs by

@@ -7,9 +7,9 @@ set work_dir $handoff_dir/work
 file mkdir $work_dir
 
 # The router's pin access patches are left out of the extracted copy, as the sign-off's extraction
-# drops them. Counted, they put 5.8% more capacitance on the clock nets than the sign-off's, and the
-# clock pins arrived up to 12 ps later at the slow corner. A patch is a routed element of a RECT
-# alone; where it opens a net's wiring, the next element takes its place.
+# drops them. With them the clock nets of release 4.1 carried 5.8% more capacitance than the
+# sign-off's (4.3% without), and clock pins arrived up to 12 ps later at the slow corner. A patch is
+# a routed element of a RECT alone. Where it opens a net's wiring, the next element takes its place.
 set patch {^(\s*)(\+ ROUTED|NEW) \S+( TAPER| TAPERRULE \S+)? \( \S+ \S+ \) RECT \( -?\d+ -?\d+ -?\d+ -?\d+ \)\s*(;?)\s*$}
 set input [open $layout.def]
 set output [open $work_dir/unpatched.def w]
