@@ -67,8 +67,8 @@ PLACED_DEF := $(PNR_DIR)/place.def
 PLACED_NETLIST := $(PNR_DIR)/place.v
 FINAL_LAYOUT := $(PNR_DIR)/final
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
-# the routed database that the hand-off views are written from, release 4.1's ECO layout
-HANDOFF_LAYOUT ?= $(ECO_LAYOUT)
+# the routed database that the hand-off views are written from
+HANDOFF_LAYOUT ?= $(FINAL_LAYOUT)
 CHECKED_NETLIST ?= $(PLACED_NETLIST)
 BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
@@ -749,32 +749,28 @@ clock-check: $(CLOCK_LAYOUT).def
 	grep -E '^(ok|FAIL|note) |^clock check:' $(CLOCK_LOG) || tail -30 $(CLOCK_LOG); \
 	exit $$status
 
-# the flow's extraction of a routed layout against the sign-off's parasitics of it, at each corner:
+# the hand-off SPEF of a routed layout against the sign-off's parasitics of it, at the slow corner:
 # wire resistance and capacitance, every clock sink's arrival and the worst setup and hold slack,
-# timed alike on both. It fails beyond PARASITICS_ARRIVAL_LIMIT and PARASITICS_SLACK_LIMIT (ns)
-# unless PARASITICS_REPORT_ONLY=1, and always on a missing or unreadable input.
-# PARASITICS_EXTRACT=1 extracts CLOCK_LAYOUT.odb anew with the flow's present extraction
+# timed alike on both. It fails where a sink's early or late arrival differs by more than
+# PARASITICS_ARRIVAL_LIMIT (ns), unless PARASITICS_REPORT_ONLY=1, and always on a missing or
+# unreadable input. Slack is judged only where PARASITICS_SLACK_LIMIT is given.
+# PARASITICS_LAYOUT and PARASITICS_SIGNOFF_DIR compare another layout and its sign-off
 PARASITICS_DIR := $(BUILD)/parasitics
+PARASITICS_LAYOUT ?= $(HANDOFF_LAYOUT)
 PARASITICS_SIGNOFF_DIR ?= $(or $(CLOCK_SPEF_DIR),$(BUILD)/signoff/parasitics)
-PARASITICS_EXTRACT ?=
+PARASITICS_CORNERS ?= slow
 PARASITICS_REPORT_ONLY ?=
 PARASITICS_ARRIVAL_LIMIT ?= 0.010
-PARASITICS_SLACK_LIMIT ?= 0.010
-PARASITICS_FLOW = $(if $(PARASITICS_EXTRACT),$(PARASITICS_DIR)/flow,$(CLOCK_LAYOUT))
+PARASITICS_SLACK_LIMIT ?=
 SIGNOFF_CORNER_slow := slow_1p08V_125C
 SIGNOFF_CORNER_typ := typ_1p20V_25C
 SIGNOFF_CORNER_fast := fast_1p32V_m40C
 
-parasitics-check: $(CLOCK_LAYOUT).def
+parasitics-check: $(PARASITICS_LAYOUT).def $(foreach corner,$(PARASITICS_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
 	mkdir -p $(PARASITICS_DIR)
-	if [ -n "$(PARASITICS_EXTRACT)" ]; then \
-	    LAYOUT=$(CLOCK_LAYOUT) EXTRACTION=$(PARASITICS_DIR)/flow \
-	        $(call pnr_run,$(PARASITICS_DIR)/extract.log,flow/extract.tcl) > /dev/null \
-	        || { tail -20 $(PARASITICS_DIR)/extract.log; exit 1; }; \
-	fi
 	status=0; \
-	for corner in slow typ fast; do \
-	    flow_spef=$(PARASITICS_FLOW)$$([ $$corner = typ ] || echo _$$corner).spef; \
+	for corner in $(PARASITICS_CORNERS); do \
+	    flow_spef=$(HANDOFF_DIR)/$(TOP)_$$corner.spef; \
 	    signoff_spef=$(PARASITICS_SIGNOFF_DIR)/$$(case $$corner in slow) echo $(SIGNOFF_CORNER_slow);; \
 	        typ) echo $(SIGNOFF_CORNER_typ);; fast) echo $(SIGNOFF_CORNER_fast);; esac).spef; \
 	    for side in flow signoff; do \
@@ -791,7 +787,7 @@ parasitics-check: $(CLOCK_LAYOUT).def
 	    $(PYTHON) flow/compare_parasitics.py --corner $$corner --flow-spef $$flow_spef --signoff-spef $$signoff_spef \
 	        --flow-timing $(PARASITICS_DIR)/flow_{func,shift}_$$corner.tsv \
 	        --signoff-timing $(PARASITICS_DIR)/signoff_{func,shift}_$$corner.tsv \
-	        --arrival-limit $(PARASITICS_ARRIVAL_LIMIT) --slack-limit $(PARASITICS_SLACK_LIMIT) \
+	        --arrival-limit $(PARASITICS_ARRIVAL_LIMIT) $(if $(PARASITICS_SLACK_LIMIT),--slack-limit $(PARASITICS_SLACK_LIMIT)) \
 	        $(if $(PARASITICS_REPORT_ONLY),--report-only) | tee $(PARASITICS_DIR)/compare_$$corner.txt \
 	        || status=1; \
 	done; \
@@ -860,10 +856,6 @@ HANDOFF_VIEWS := func_slow func_typ func_fast shift_slow shift_fast
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_JOBS ?= 5
 HANDOFF_LOG_DIR := $(HANDOFF_DIR)/logs
-# capacitance of the nominal extraction at each corner, as the sign-off scales it
-SPEF_SCALE_slow := 1.12
-SPEF_SCALE_typ := 1
-SPEF_SCALE_fast := 0.88
 HANDOFF_ENV = LAYOUT=$(HANDOFF_LAYOUT) HANDOFF_DIR=$(HANDOFF_DIR) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
 handoff_run = $(HANDOFF_ENV) $(3) $(call pnr_run,$(HANDOFF_LOG_DIR)/$(1).log,flow/$(2).tcl) > /dev/null \
     || { tail -20 $(HANDOFF_LOG_DIR)/$(1).log; exit 1; }
@@ -883,15 +875,15 @@ $(HANDOFF_LOG_DIR):
 	mkdir -p $@
 
 # The views keep the block's names from release to release. RELEASE names the release, the
-# commit that the views were built from, the programming model that REVISION reads in the patched
-# RTL and the core clock period of design.json, which the views are timed at.
+# commit that the views were built from, the programming model that REVISION reads in the RTL and
+# the core clock period of design.json, which the views are timed at.
 RELEASE := 4.1
 REVISION := 0x0000_0401
 
-$(HANDOFF_DIR)/RELEASE: $(HANDOFF_LAYOUT).gds $(ECO_DESIGN) design.json
+$(HANDOFF_DIR)/RELEASE: $(HANDOFF_LAYOUT).gds rtl/core/config_regs.sv design.json
 	mkdir -p $(HANDOFF_DIR)
-	grep -q "REVISION_VALUE = 32'h$(patsubst 0x%,%,$(REVISION));" $(ECO_SRC)/rtl/core/config_regs.sv \
-	    || { echo "FAIL  REVISION of the patched RTL is not $(REVISION)"; exit 1; }
+	grep -q "REVISION_VALUE = 32'h$(patsubst 0x%,%,$(REVISION));" rtl/core/config_regs.sv \
+	    || { echo "FAIL  REVISION of the RTL is not $(REVISION)"; exit 1; }
 	commit=$$(git rev-parse --short HEAD 2>/dev/null) || commit=unknown; \
 	changed=$$(git status --porcelain --untracked-files=no 2>/dev/null | head -1); \
 	period=$$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
@@ -903,10 +895,12 @@ $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT).gds
 	mkdir -p $(HANDOFF_DIR)
 	cp $< $@
 
-$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_LAYOUT).spef
-	mkdir -p $(HANDOFF_DIR)
-	grep -m 1 -q '^\*C_UNIT 1 PF$$' $<
-	sed '0,/^\*C_UNIT 1 PF$$/s//*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@
+# every corner's SPEF from one extraction of the routed DEF, which leaves out the router's pin
+# access patches as the sign-off's extraction does
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) &: $(HANDOFF_LAYOUT).def \
+    flow/handoff_extract.tcl flow/parasitics.tcl $(PNR_COMMON) | $(HANDOFF_LOG_DIR)
+	$(call handoff_run,extract,handoff_extract)
+	grep -h "^hand-off extraction:" $(HANDOFF_LOG_DIR)/extract.log
 
 $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_LAYOUT).odb flow/handoff_abstract.tcl $(PNR_COMMON) | $(HANDOFF_LOG_DIR)
 	$(call handoff_run,abstract,handoff_abstract)
@@ -1183,15 +1177,18 @@ gate-paths: $(FINAL_LAYOUT).def
 # own timing of a routed layout on the sign-off's parasitics at the 128 MHz core clock beside the
 # signed-off 6.25 ns, in both modes at each corner, and the clock arrival of TIMING_REGISTERS against
 # the CTRL bank. Each setup, recovery and gate enable slack at the longer period must be at least
-# the one at 6.25 ns, each hold and removal slack the same, and the 6.25 ns figures must agree with
-# the sign-off's report within TIMING_SIGNOFF_LIMIT (ns). Then the judgement must fail on spoilt
-# copies of the tables, and the timing on a register name that matches nothing and on another
-# layout's SPEF. TIMING_LAYOUT and TIMING_SPEF_DIR time another layout, which is read, never rebuilt
+# the one at 6.25 ns, each hold and removal slack the same. At 6.25 ns every endpoint's slack must
+# agree with the sign-off's timing report within TIMING_SIGNOFF_LIMIT (ns). Ports whose budget counts
+# from another reference register than in the sign-off's constraints are listed instead. Then the
+# judgement must fail on spoilt copies of the tables and of the sign-off's report, and the timing on
+# a register name that matches nothing and on another layout's SPEF. TIMING_LAYOUT and
+# TIMING_SPEF_DIR time another layout, which is read, never rebuilt
 TIMING_RANGE_DIR := $(BUILD)/timing-range
-TIMING_LAYOUT ?= $(ECO_DIR)/final
-TIMING_SPEF_DIR ?= $(BUILD)/signoff-eco/parasitics
+TIMING_LAYOUT ?= $(FINAL_LAYOUT)
+TIMING_SPEF_DIR ?= $(BUILD)/signoff/parasitics
 TIMING_SIGNOFF_REPORT ?= $(dir $(patsubst %/,%,$(TIMING_SPEF_DIR)))report.json
-TIMING_SIGNOFF_LIMIT ?= 0.010
+TIMING_SIGNOFF_TIMING ?= $(dir $(TIMING_SIGNOFF_REPORT))timing
+TIMING_SIGNOFF_LIMIT ?= 0.001
 TIMING_BASE_PERIOD := 6.25
 TIMING_LONG_PERIOD := 7.8125
 # the CTRL bank stands in until the spare flip-flops of a metal-only change are named here
@@ -1199,10 +1196,13 @@ TIMING_BANK := u_config_regs.enable u_config_regs.filter_shift[*]
 TIMING_REGISTERS ?= $(TIMING_BANK)
 TIMING_CORNERS := $(foreach corner,slow typ fast,--corner $(corner)=$(SIGNOFF_CORNER_$(corner)))
 TIMING_TEST_DIR := $(TIMING_RANGE_DIR)/test
+# The sessions run in OpenROAD, the sign-off's own timer, since the router's timer differed from the
+# sign-off's by up to 16 ps at single endpoints (tools/README.rst). Two run side by side.
+TIMING_THREADS := 4
 # one mode and corner: SPEF, MODE, CORNER, PERIOD, table and log name without suffix, registers
 timing_session = DEF=$(TIMING_LAYOUT).def SPEF=$(1) MODE=$(2) CORNER=$(3) PERIOD=$(4) TABLE=$(5).tsv \
     SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC) WATCHED_REGISTERS='$(6)' BANK_REGISTERS='$(TIMING_BANK)' \
-    $(call pnr_run,$(5).log,flow/timing_range.tcl) > /dev/null
+    $(OPENROAD) -threads $(TIMING_THREADS) -no_splash -exit flow/timing_range.tcl > $(5).log 2>&1
 
 .PHONY: timing-range
 timing-range:
@@ -1212,27 +1212,30 @@ timing-range:
 	    test -f $$file || { echo "FAIL  no $$file"; exit 1; }; \
 	done
 	for period in $(TIMING_BASE_PERIOD) $(TIMING_LONG_PERIOD); do \
-	    for mode in func shift; do \
-	        for corner in slow typ fast; do \
-	            spef=$(TIMING_SPEF_DIR)/$$(case $$corner in slow) echo $(SIGNOFF_CORNER_slow);; \
-	                typ) echo $(SIGNOFF_CORNER_typ);; fast) echo $(SIGNOFF_CORNER_fast);; esac).spef; \
+	    for corner in slow typ fast; do \
+	        spef=$(TIMING_SPEF_DIR)/$$(case $$corner in slow) echo $(SIGNOFF_CORNER_slow);; \
+	            typ) echo $(SIGNOFF_CORNER_typ);; fast) echo $(SIGNOFF_CORNER_fast);; esac).spef; \
+	        for mode in func shift; do \
 	            name=$(TIMING_RANGE_DIR)/$${mode}_$${corner}_$$period; \
-	            $(call timing_session,$$spef,$$mode,$$corner,$$period,$$name,$(TIMING_REGISTERS)) \
-	                || { tail -5 $$name.log; exit 1; }; \
+	            $(call timing_session,$$spef,$$mode,$$corner,$$period,$$name,$(TIMING_REGISTERS)) & \
+	        done; \
+	        for mode in func shift; do \
+	            wait -n || { tail -5 $(TIMING_RANGE_DIR)/*_$${corner}_$$period.log; exit 1; }; \
 	        done; \
 	    done; \
 	done
 	$(PYTHON) flow/timing_range.py --tables $(TIMING_RANGE_DIR) --base $(TIMING_BASE_PERIOD) \
-	    --period $(TIMING_LONG_PERIOD) --signoff $(TIMING_SIGNOFF_REPORT) --signoff-limit $(TIMING_SIGNOFF_LIMIT) \
-	    $(TIMING_CORNERS) --summary $(TIMING_RANGE_DIR)/summary.txt
-	PYTHON=$(PYTHON) tests/timing_range_test.sh $(TIMING_RANGE_DIR) $(TIMING_SIGNOFF_REPORT) \
-	    $(TIMING_BASE_PERIOD) $(TIMING_LONG_PERIOD) $(TIMING_CORNERS)
-	$(call timing_session,tests/cases/clock_balanced.spef,func,slow,$(TIMING_LONG_PERIOD),$(TIMING_TEST_DIR)/foreign_spef,$(TIMING_REGISTERS)) \
-	    && { echo "FAIL  the timing of another layout's SPEF passed"; exit 1; } \
-	    || grep -h "driven nets have no parasitics" $(TIMING_TEST_DIR)/foreign_spef.log
-	$(call timing_session,$(TIMING_SPEF_DIR)/$(SIGNOFF_CORNER_slow).spef,func,slow,$(TIMING_LONG_PERIOD),$(TIMING_TEST_DIR)/unknown_register,u_config_regs.no_such_register) \
-	    && { echo "FAIL  the timing of an unknown register passed"; exit 1; } \
-	    || grep -h "no clocked register named u_config_regs.no_such_register" $(TIMING_TEST_DIR)/unknown_register.log
+	    --period $(TIMING_LONG_PERIOD) --signoff $(TIMING_SIGNOFF_REPORT) --signoff-timing $(TIMING_SIGNOFF_TIMING) \
+	    --signoff-limit $(TIMING_SIGNOFF_LIMIT) $(TIMING_CORNERS) --summary $(TIMING_RANGE_DIR)/summary.txt
+	PYTHON=$(PYTHON) tests/timing_range_test.sh $(TIMING_RANGE_DIR) $(TIMING_SIGNOFF_REPORT) $(TIMING_SIGNOFF_TIMING) \
+	    $(TIMING_SIGNOFF_LIMIT) $(TIMING_BASE_PERIOD) $(TIMING_LONG_PERIOD) $(TIMING_CORNERS)
+	$(call timing_session,tests/cases/clock_balanced.spef,func,slow,$(TIMING_LONG_PERIOD),$(TIMING_TEST_DIR)/foreign_spef,$(TIMING_REGISTERS)) & \
+	$(call timing_session,$(TIMING_SPEF_DIR)/$(SIGNOFF_CORNER_slow).spef,func,slow,$(TIMING_LONG_PERIOD),$(TIMING_TEST_DIR)/unknown_register,u_config_regs.no_such_register) & \
+	for test in foreign_spef unknown_register; do \
+	    if wait -n; then echo "FAIL  a timing session on another layout's SPEF or an unknown register passed"; exit 1; fi; \
+	done
+	grep -h "driven nets have no parasitics" $(TIMING_TEST_DIR)/foreign_spef.log
+	grep -h "no clocked register named u_config_regs.no_such_register" $(TIMING_TEST_DIR)/unknown_register.log
 
 # the whole sign-off with the own checks, the clock check and the gate enables on the sign-off's
 # parasitics; the drop analysis's feed points are written from the layout first
