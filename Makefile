@@ -17,7 +17,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SIGNOFF ?= signoff
 # cores of the sign-off runs that make ci makes, beside its other jobs
 SIGNOFF_JOBS ?= 3
-# --record renews runs/signoff.csv from both sign-offs of make signoff
+# --record renews runs/signoff.csv from the sign-off of make signoff
 SIGNOFF_RECORD ?=
 SIGNOFF_HOME ?= /opt/signoff
 OPENROAD ?= openroad
@@ -67,8 +67,8 @@ PLACED_DEF := $(PNR_DIR)/place.def
 PLACED_NETLIST := $(PNR_DIR)/place.v
 FINAL_LAYOUT := $(PNR_DIR)/final
 EQUIV_NETLIST ?= $(PLACED_NETLIST)
-# the routed database that the hand-off views are written from, release 4.1's ECO layout
-HANDOFF_LAYOUT ?= $(ECO_LAYOUT)
+# the routed database that the hand-off views are written from
+HANDOFF_LAYOUT ?= $(FINAL_LAYOUT)
 CHECKED_NETLIST ?= $(PLACED_NETLIST)
 BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
@@ -129,7 +129,7 @@ bench:
 # rules bound in; BENCH_NETLIST runs it on a netlist instead of the RTL
 BENCH_SIM_DIR := $(BUILD)/bench-sim
 # runs of the bench at once, each with the simulator's pinned threads; the gate-level runs of the
-# ECO netlist take three (ECO_GATESIM_JOBS)
+# routed netlist take three (GATESIM_JOBS)
 BENCH_SIM_JOBS ?= 1
 BENCH_DESIGN ?= design.json
 BENCH_SRAM_RULES ?= tb/sram_rules.sv
@@ -193,40 +193,124 @@ $(SYNTH_NETLIST): $(RTL_LIST) $(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl tools/c
 	cat $(SYNTH_DIR)/counts.txt
 	! $(call synth_missed,$(SYNTH_DIR)/synth.log)
 
-# release 4.1's change as patches on a copy of the sources: RTL, model, bench and unit benches
+# the watchdog's unit bench with late synchronizer resolution, each core period with its WATCHDOG
+# values, then the values one off, which must fail where the bounds of the reset and clock-stop
+# chapter say, and a scheduler that misses a lowered limit
+.PHONY: watchdog-margins answer-time-check
+WATCHDOG_MARGIN_DIR := $(BUILD)/watchdog-margins
+
+watchdog-margins:
+	tests/watchdog/margins.sh $(WATCHDOG_MARGIN_DIR) $(SIMULATE)
+
+# the bridge and the stop control with every synchronizer late: the worst table read of a row and
+# reads of a stopped core, then bad inputs that must fail, among them release 4.0's stop control
+ANSWER_TIME_DIR := $(BUILD)/answer-time
+RELEASE_40 := b4b23e4
+
+answer-time-check:
+	mkdir -p $(ANSWER_TIME_DIR)
+	git show $(RELEASE_40):rtl/cross/stop_control.sv > $(ANSWER_TIME_DIR)/stop_control_release.sv
+	tests/answer/answer_time.sh $(ANSWER_TIME_DIR)/run . $(ANSWER_TIME_DIR)/stop_control_release.sv $(SIMULATE)
+
+# the bench at both ends of the core clock range, 7.8125 ns with WATCHDOG 0 and 6.25 ns with
+# WATCHDOG 1, each from a copy of design.json with its own core period and WATCHDOG in every run.
+# gatesim runs the same on GATESIM_NETLIST, the routed netlist unless given.
+BENCH_RANGE_DIR := $(BUILD)/bench-range
+BENCH_CLOCKS := 7.8125 6.25
+GATESIM_NETLIST ?= $(FINAL_LAYOUT).v
+# The gate-level runs take three at once, since one after another the 12 runs at a clock took
+# 13 minutes, 5 of them in stop_restart.
+GATESIM_JOBS ?= 3
+bench_range_design = $(BENCH_RANGE_DIR)/$(1)ns/design.json
+BENCH_RANGE_DESIGNS := $(foreach period,$(BENCH_CLOCKS),$(call bench_range_design,$(period)))
+BENCH_RANGE_SIM = $(MAKE) --no-print-directory bench-sim
+
+define bench_clock
+$(call bench_range_design,$(1)): design.json tests/bench/bench_design.py
+	$(PYTHON) tests/bench/bench_design.py --design design.json --period $(1) --watchdog $(2) --out $$@
+
+.PHONY: bench-sim-$(1) gatesim-$(1)
+bench-sim-$(1): $(call bench_range_design,$(1))
+	$(BENCH_RANGE_SIM) BENCH_DESIGN=$(call bench_range_design,$(1)) BENCH_SIM_DIR=$(BENCH_RANGE_DIR)/$(1)ns/rtl
+
+gatesim-$(1): $(call bench_range_design,$(1)) $(filter $(FINAL_LAYOUT).v,$(GATESIM_NETLIST))
+	test -s $(GATESIM_NETLIST) || { echo "FAIL  no netlist $(GATESIM_NETLIST)"; exit 1; }
+	$(BENCH_RANGE_SIM) BENCH_DESIGN=$(call bench_range_design,$(1)) BENCH_NETLIST=$(GATESIM_NETLIST) \
+	    BENCH_SIM_DIR=$(BENCH_RANGE_DIR)/$(1)ns/gates BENCH_SIM_JOBS=$(GATESIM_JOBS)
+endef
+$(eval $(call bench_clock,7.8125,0))
+$(eval $(call bench_clock,6.25,1))
+
+.PHONY: bench-range gatesim bench-release edge-loss-check
+bench-range: $(foreach period,$(BENCH_CLOCKS),bench-sim-$(period))
+gatesim: $(foreach period,$(BENCH_CLOCKS),gatesim-$(period))
+
+# the bench on release 4.0's RTL at the design's core period with WATCHDOG 0, which must fail on
+# REVISION and the WATCHDOG field alone, then the check on spoilt copies of its logs
+BENCH_RELEASE_DIR := $(BUILD)/bench-release
+BENCH_RELEASE_DESIGN := $(BENCH_RELEASE_DIR)/design.json
+
+$(BENCH_RELEASE_DESIGN): design.json tests/bench/bench_design.py
+	$(PYTHON) tests/bench/bench_design.py --design design.json --period $(CORE_PERIOD) --watchdog 0 --out $@
+
+bench-release: $(BENCH_RELEASE_DESIGN)
+	rm -rf $(BENCH_RELEASE_DIR)/rtl $(BENCH_RELEASE_DIR)/bench-sim
+	git archive $(RELEASE_40) rtl | tar -x -C $(BENCH_RELEASE_DIR)
+	sed 's|^rtl/|$(BENCH_RELEASE_DIR)/rtl/|' $(BENCH_RELEASE_DIR)/rtl/files.f > $(BENCH_RELEASE_DIR)/files.f
+	grep -q "REVISION_VALUE = 32'h0000_0201;" $(BENCH_RELEASE_DIR)/rtl/core/config_regs.sv
+	! $(BENCH_RANGE_SIM) BENCH_DESIGN=$(BENCH_RELEASE_DESIGN) RTL_LIST=$(BENCH_RELEASE_DIR)/files.f \
+	    BENCH_SIM_DIR=$(BENCH_RELEASE_DIR)/bench-sim > $(BENCH_RELEASE_DIR)/bench-sim.log 2>&1
+	runs=$$($(PYTHON) -c 'import json; print(len(json.load(open("$(BENCH_RELEASE_DESIGN)"))["bench"]["plusargs"]))'); \
+	tests/bench/release_bench.sh $(BENCH_RELEASE_DIR)/bench-sim $$runs; \
+	tests/bench/release_bench_test.sh $(BENCH_RELEASE_DIR)/bench-sim $$runs $(BENCH_RELEASE_DIR)/check-test
+
+# stop_restart with WATCHDOG 4, a limit of ten quiet core cycles, at both ends of the range, where
+# it must keep a capture that lost a single smp_clk edge. The bench's synchronizers never resolve
+# late, so a lost edge leaves 8 or 9 quiet cycles at 7.8125 ns and 10 or 11 at 6.25 ns, where ten
+# is the smallest limit that lets one through. With WATCHDOG 3 the run at 6.25 ns sees every lost
+# edge, so the check must fail there.
+EDGE_LOSS_DIR := $(BUILD)/edge-loss
+EDGE_LOSS_WATCHDOG := 4
+EDGE_LOSS_SEEN := 3
+
+edge-loss-check: $(BENCH_RANGE_DESIGNS)
+	for period in $(BENCH_CLOCKS); do \
+	    tests/watchdog/edge_loss.sh $(EDGE_LOSS_DIR)/$${period}ns $(RTL_LIST) $(call bench_range_design,$${period}) \
+	        $(EDGE_LOSS_WATCHDOG) $(SIMULATE) || exit 1; \
+	done
+	! tests/watchdog/edge_loss.sh $(EDGE_LOSS_DIR)/seen $(RTL_LIST) $(call bench_range_design,6.25) \
+	    $(EDGE_LOSS_SEEN) $(SIMULATE) > $(EDGE_LOSS_DIR)/seen.txt
+	grep "^FAIL edge loss: the run passed" $(EDGE_LOSS_DIR)/seen.txt
+
+# A metal-only change on the spare cells of a routed database: signals found by function, the
+# nearest free spare cells wired to them, and only the changed nets routed again. ECO_RTL_PATCHES
+# give the changed RTL on a copy of the sources and ECO_CHANGE the change in spare cells. Both
+# default to a trial change on the routed layout, CTRL bit 12 as a bit that software writes and
+# reads, which is a test input and never released.
+FLOW_HOME ?= /opt/orfs/flow
+CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
 ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN := $(ECO_DIR)/design.json
-ECO_RELEASE_DIR := $(ECO_DIR)/release
-ECO_RELEASE_DESIGN := $(ECO_RELEASE_DIR)/design.json
 ECO_RTL_LIST := $(ECO_SRC)/rtl/files.f
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/$(TOP).v
+ECO_RTL_PATCHES ?= tests/cases/eco_trial_rtl.patch
+ECO_CHANGE ?= tests/cases/eco_trial_spares.toml
+ECO_START_LAYOUT ?= $(FINAL_LAYOUT)
+ECO_LAYOUT := $(ECO_DIR)/final
+ECO_START := $(ECO_DIR)/start_netlist.txt
+ECO_PATCH := $(ECO_DIR)/patch.tcl
+ECO_ENV = START_DB=$(ECO_START_LAYOUT).odb PATCH=$(ECO_PATCH) ECO_OUT=$(ECO_DIR) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
+ECO_STAGE_OPTIONS = --start $(ECO_START) --def $(ECO_START_LAYOUT).def --liberty $(firstword $(SLOW_LIBS)) --lef $(CELL_LEF)
 
-.PHONY: eco-source eco-synth
-eco-source: $(ECO_DESIGN)
+.PHONY: eco eco-synth eco-check-tests eco-slack-check eco-floorplan-check eco-paths eco-figure
+eco: $(ECO_LAYOUT).gds
 eco-synth: $(ECO_SYNTH_NETLIST)
 
-# The copy follows the patches by content: a patch that arrives with an older date than the copy,
-# as a checkout or a merge can give it, still changes the stamp.
-ECO_STAMP := $(ECO_DIR)/patches.sha256
-
-# Each make that needs the stamp writes it, and make ci's two lanes may do so at once, so each
-# writes a file of its own and renames it in place only when the content changed. make ci makes the
-# copy before its lanes and gives them ECO_STAMP_FORCE empty, so that they take the stamp as it
-# stands: renewing it took a job slot, and a goal behind it waited until one was free (the
-# sign-off's bench of the patched copy started 18 minutes late).
-ECO_STAMP_FORCE ?= FORCE
-$(ECO_STAMP): $(ECO_STAMP_FORCE)
+$(ECO_DESIGN): design.json $(RTL_LIST) $(RTL_SOURCES) $(ECO_RTL_PATCHES) eco/source.py
 	mkdir -p $(ECO_DIR)
-	sha256sum $(ECO_PATCHES) eco/source.py > $@.$$$$; \
-	if cmp -s $@.$$$$ $@; then rm -f $@.$$$$; else mv -f $@.$$$$ $@; fi
-
-$(ECO_DESIGN): design.json $(RTL_LIST) $(RTL_SOURCES) $(BENCH_SOURCES) $(wildcard model/*.py) \
-    $(wildcard tests/unit/*/* tests/cases/*) $(ECO_PATCHES) eco/source.py $(ECO_STAMP)
-	mkdir -p $(ECO_DIR)
-	$(PYTHON) eco/source.py --out $(ECO_SRC) --design $@ --release-design $(ECO_RELEASE_DESIGN) $(ECO_PATCHES)
+	$(PYTHON) eco/source.py --out $(ECO_SRC) --design $@ $(ECO_RTL_PATCHES)
 
 $(ECO_RTL_LIST): $(ECO_DESIGN) ;
 
@@ -239,117 +323,16 @@ $(ECO_SYNTH_NETLIST): $(ECO_DESIGN) $(FUNC_SDC) tools/synth.tcl tools/clock_gate
 	$(call clock_gate_summary,$(ECO_SYNTH_DIR)/synth.log)
 	! $(call synth_missed,$(ECO_SYNTH_DIR)/synth.log)
 
-# the patched model's tests and the patched unit benches on the patched RTL
-.PHONY: eco-model eco-unit watchdog-margins answer-time-check
-eco-model: $(ECO_DESIGN)
-	$(PYTHON) -m pytest -q -p no:cacheprovider $(ECO_SRC)/model
-
-eco-unit: $(ECO_DESIGN)
-	$(MAKE) unit UNIT_LISTS='$(ECO_SRC)/tests/unit/*/*.f' UNIT_DIR=$(ECO_DIR)/unit
-
-# the watchdog's unit bench on the patched scheduler with late synchronizer resolution, each core
-# period with its WATCHDOG values, then the values one off, which must fail where the bounds of
-# the reset and clock-stop chapter say, and a scheduler that misses a lowered limit
-WATCHDOG_MARGIN_DIR := $(BUILD)/watchdog-margins
-
-watchdog-margins: $(ECO_DESIGN)
-	tests/watchdog/margins.sh $(WATCHDOG_MARGIN_DIR) $(ECO_SRC) $(SIMULATE)
-
-# the bridge and the stop control with every synchronizer late: the worst table read of a row and
-# reads of a stopped core, then bad inputs that must fail, among them release 4.0's stop control
-ANSWER_TIME_DIR := $(BUILD)/answer-time
-RELEASE_40 := b4b23e4
-
-answer-time-check: $(ECO_DESIGN)
-	mkdir -p $(ANSWER_TIME_DIR)
-	git show $(RELEASE_40):rtl/cross/stop_control.sv > $(ANSWER_TIME_DIR)/stop_control_release.sv
-	tests/answer/answer_time.sh $(ANSWER_TIME_DIR)/run $(ECO_SRC) $(ANSWER_TIME_DIR)/stop_control_release.sv $(SIMULATE)
-
-# the patched bench at both ends of the core clock range, 7.8125 ns with WATCHDOG 0 and 6.25 ns
-# with WATCHDOG 1, each from a design file of the patched copy with its own core period and
-# +watchdog in every run. eco-gatesim runs the same on ECO_NETLIST, the ECO layout's netlist
-# unless given
-ECO_BENCH_CLOCKS := 7.8125 6.25
-ECO_NETLIST ?= $(ECO_DIR)/final.v
-ECO_GATESIM_JOBS ?= 3
-eco_bench_design = $(ECO_DIR)/bench-$(1)ns/design.json
-ECO_BENCH_DESIGNS := $(foreach period,$(ECO_BENCH_CLOCKS),$(call eco_bench_design,$(period)))
-ECO_BENCH_SIM = $(MAKE) --no-print-directory bench-sim BENCH_SRAM_RULES=$(ECO_SRC)/tb/sram_rules.sv
-
-define eco_bench_clock
-$(call eco_bench_design,$(1)): $(ECO_DESIGN) eco/bench_design.py
-	$(PYTHON) eco/bench_design.py --design $(ECO_DESIGN) --period $(1) --watchdog $(2) --out $$@
-
-.PHONY: eco-bench-sim-$(1) eco-gatesim-$(1)
-eco-bench-sim-$(1): $(call eco_bench_design,$(1))
-	$(ECO_BENCH_SIM) BENCH_DESIGN=$(call eco_bench_design,$(1)) RTL_LIST=$(ECO_RTL_LIST) \
-	    BENCH_SIM_DIR=$(ECO_DIR)/bench-$(1)ns/rtl
-
-eco-gatesim-$(1): $(call eco_bench_design,$(1)) $(filter $(ECO_DIR)/final.v,$(ECO_NETLIST))
-	test -s $(ECO_NETLIST) || { echo "FAIL  no netlist $(ECO_NETLIST)"; exit 1; }
-	$(ECO_BENCH_SIM) BENCH_DESIGN=$(call eco_bench_design,$(1)) BENCH_NETLIST=$(ECO_NETLIST) \
-	    BENCH_SIM_DIR=$(ECO_DIR)/bench-$(1)ns/gates BENCH_SIM_JOBS=$(ECO_GATESIM_JOBS)
-endef
-$(eval $(call eco_bench_clock,7.8125,0))
-$(eval $(call eco_bench_clock,6.25,1))
-
-.PHONY: eco-bench-sim eco-gatesim eco-bench-release edge-loss-check
-eco-bench-sim: $(foreach period,$(ECO_BENCH_CLOCKS),eco-bench-sim-$(period))
-eco-gatesim: $(foreach period,$(ECO_BENCH_CLOCKS),eco-gatesim-$(period))
-
-# the patched bench on the release 4.0 RTL at the design's core period, which must fail on
-# REVISION and the WATCHDOG field alone, then the check on spoilt copies of its logs
-eco-bench-release: $(ECO_DESIGN)
-	rm -rf $(ECO_RELEASE_DIR)/bench-sim
-	! $(ECO_BENCH_SIM) BENCH_DESIGN=$(ECO_RELEASE_DESIGN) BENCH_SIM_DIR=$(ECO_RELEASE_DIR)/bench-sim \
-	    > $(ECO_RELEASE_DIR)/bench-sim.log 2>&1
-	runs=$$($(PYTHON) -c 'import json; print(len(json.load(open("$(ECO_RELEASE_DESIGN)"))["bench"]["plusargs"]))'); \
-	tests/eco/release_bench.sh $(ECO_RELEASE_DIR)/bench-sim $$runs; \
-	tests/eco/release_bench_test.sh $(ECO_RELEASE_DIR)/bench-sim $$runs $(ECO_RELEASE_DIR)/check-test
-
-# stop_restart on the patched RTL with WATCHDOG 4, a limit of ten quiet core cycles, at both ends
-# of the range, where it must keep a capture that lost a single smp_clk edge. The bench's
-# synchronizers never resolve late, so a lost edge leaves 8 or 9 quiet cycles at 7.8125 ns and 10
-# or 11 at 6.25 ns, where ten is the smallest limit that lets one through. With WATCHDOG 3 the run
-# at 6.25 ns sees every lost edge, so the check must fail there.
-EDGE_LOSS_DIR := $(BUILD)/edge-loss
-EDGE_LOSS_WATCHDOG := 4
-EDGE_LOSS_SEEN := 3
-
-edge-loss-check: $(ECO_BENCH_DESIGNS)
-	for period in $(ECO_BENCH_CLOCKS); do \
-	    tests/watchdog/edge_loss.sh $(EDGE_LOSS_DIR)/$${period}ns $(ECO_RTL_LIST) $(call eco_bench_design,$${period}) \
-	        $(EDGE_LOSS_WATCHDOG) $(SIMULATE) || exit 1; \
-	done
-	! tests/watchdog/edge_loss.sh $(EDGE_LOSS_DIR)/seen $(ECO_RTL_LIST) $(call eco_bench_design,6.25) \
-	    $(EDGE_LOSS_SEEN) $(SIMULATE) > $(EDGE_LOSS_DIR)/seen.txt
-	grep "^FAIL edge loss: the run passed" $(EDGE_LOSS_DIR)/seen.txt
-
-# the change on the routed release 4.0 database: signals found by function, the nearest free spare
-# cells wired to them, and only the changed nets routed again
-FLOW_HOME ?= /opt/orfs/flow
-CELL_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef
-ECO_LAYOUT := $(ECO_DIR)/final
-ECO_START := $(ECO_DIR)/start_netlist.txt
-ECO_PATCH := $(ECO_DIR)/patch.tcl
-ECO_CHANGE := eco/spares.toml
-ECO_CONFIG := signoff/$(TOP)_eco.toml
-ECO_ENV = START_DB=$(FINAL_LAYOUT).odb PATCH=$(ECO_PATCH) ECO_OUT=$(ECO_DIR) SDC=$(FUNC_SDC) SHIFT_SDC=$(SHIFT_SDC)
-ECO_STAGE_OPTIONS = --start $(ECO_START) --def $(FINAL_LAYOUT).def --liberty $(firstword $(SLOW_LIBS)) --lef $(CELL_LEF)
-
-.PHONY: eco eco-check-tests eco-equiv eco-checks eco-slack-check eco-floorplan-check eco-paths eco-figure signoff-eco
-eco: $(ECO_LAYOUT).gds
-
-$(ECO_START): $(FINAL_LAYOUT).odb flow/eco_dump.tcl $(PNR_COMMON)
+$(ECO_START): $(ECO_START_LAYOUT).odb flow/eco_dump.tcl $(PNR_COMMON)
 	mkdir -p $(ECO_DIR)
-	START_DB=$(FINAL_LAYOUT).odb DUMP=$@ $(call pnr_run,$(ECO_DIR)/dump.log,flow/eco_dump.tcl) > /dev/null \
+	START_DB=$(ECO_START_LAYOUT).odb DUMP=$@ $(call pnr_run,$(ECO_DIR)/dump.log,flow/eco_dump.tcl) > /dev/null \
 	    || { tail -20 $(ECO_DIR)/dump.log; exit 1; }
 
-$(ECO_PATCH): $(ECO_START) $(ECO_SYNTH_NETLIST) $(FINAL_LAYOUT).def $(ECO_CHANGE) flow/eco_spares.py flow/eco_netlist.py
+$(ECO_PATCH): $(ECO_START) $(ECO_SYNTH_NETLIST) $(ECO_START_LAYOUT).def $(ECO_CHANGE) flow/eco_spares.py flow/eco_netlist.py
 	$(PYTHON) flow/eco_spares.py $(ECO_STAGE_OPTIONS) --synth $(ECO_SYNTH_NETLIST) --change $(ECO_CHANGE) \
 	    --patch $@ --summary $(ECO_DIR)/patch_summary.txt --clock-neighbours $(ECO_DIR)/clock_neighbours.txt
 
-$(ECO_LAYOUT).def: $(ECO_PATCH) $(FINAL_LAYOUT).odb flow/eco.tcl flow/split_nets.tcl $(PNR_TIMED)
+$(ECO_LAYOUT).def: $(ECO_PATCH) $(ECO_START_LAYOUT).odb flow/eco.tcl flow/split_nets.tcl $(PNR_TIMED)
 	$(ECO_ENV) $(call pnr_run,$(ECO_DIR)/eco.log,flow/eco.tcl) > /dev/null || { tail -30 $(ECO_DIR)/eco.log; exit 1; }
 	grep -E "^(eco: [0-9]|split nets|antenna violations|router violations)" $(ECO_DIR)/eco.log
 
@@ -358,30 +341,15 @@ $(ECO_LAYOUT).v $(ECO_LAYOUT).odb $(ECO_LAYOUT).spef $(ECO_LAYOUT)_slow.spef $(E
 $(ECO_LAYOUT).gds: $(ECO_LAYOUT).def flow/gds.py
 	$(KLAYOUT_PYTHON) flow/gds.py --def $< --top $(TOP) --out $@
 
-# the stage refuses the layout without the patch and a change that differs from the patched RTL,
-# each seen here on its bad case
-eco-check-tests: $(ECO_START) $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST)
-	tests/eco/spares_check_test.sh $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_STAGE_OPTIONS)
+# the stage must accept the trial change and refuse its spoilt copies: the layout's own synthesis
+# as the changed one, wrong logic that only the proof or the random patterns find, a rewired
+# buffer of a scan input, and a register named as changed that the change leaves as it is
+eco-check-tests: $(ECO_PATCH) $(SYNTH_NETLIST)
+	PYTHON=$(PYTHON) tests/eco/spares_check_test.sh $(ECO_CHANGE) $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_STAGE_OPTIONS)
 
-# equivalence of the ECO netlist with the patched RTL, in two proofs as routed-equiv: the patched
-# synthesis with the patched RTL, then the ECO netlist with the patched synthesis
-ECO_EQUIV_DIR := $(BUILD)/eco-equiv
-
-eco-equiv: $(ECO_LAYOUT).v $(ECO_SYNTH_NETLIST)
-	rm -rf $(ECO_EQUIV_DIR)
-	mkdir -p $(ECO_EQUIV_DIR)/in
-	$(call equiv_reference,$(ECO_RTL_LIST),$(ECO_EQUIV_DIR)/in/reference.v) > $(ECO_EQUIV_DIR)/reference.log 2>&1 \
-	    || { tail -20 $(ECO_EQUIV_DIR)/reference.log; exit 1; }
-	$(equiv_job) --work $(ECO_EQUIV_DIR) --netlist $(ECO_SYNTH_NETLIST) --reference $(ECO_EQUIV_DIR)/in/reference.v \
-	    --hints $(ECO_SYNTH_DIR)/hints
-	cd $$(realpath $(ECO_EQUIV_DIR)) && $(EQUIV_RUN) > run.log 2>&1 || { tail -20 run.log; exit 1; }
-	$(call equiv_verdict,$(ECO_EQUIV_DIR)/run.log)
-	$(MAKE) netlist-equiv NETLIST_EQUIV_DIR=$(BUILD)/eco-equiv-netlist NETLIST_EQUIV_GOLDEN=$(ECO_SYNTH_NETLIST) \
-	    NETLIST_EQUIV_CANDIDATE=$(ECO_LAYOUT).v
-
-# negative slack of the ECO layout fails as after routing
+# negative slack of the changed layout fails as after routing
 eco-slack-check: $(ECO_LAYOUT).def
-	$(MAKE) route-slack-check ROUTE_REPORT=$(ECO_DIR)/reports/eco.rpt
+	$(MAKE) route-slack-check ROUTE_REPORT=$(ECO_DIR)/reports/eco.rpt ROUTE_DEF=$(ECO_LAYOUT).def
 
 # the spare cells used and left by region, and the reach of the clusters that keep free cells; the
 # lane fences and the scan chains are checked on the placed layout, since the routed one has
@@ -392,8 +360,8 @@ eco-floorplan-check: $(ECO_LAYOUT).def
 	    || { grep -E "^(FAIL|floorplan check)" $(ECO_DIR)/check_floorplan.log; exit 1; }
 	grep -E "used|region|samples|^floorplan check" $(ECO_DIR)/check_floorplan.log
 
-# the worst setup and hold path through each spare cell used, in each mode at each corner, on the
-# sign-off's parasitics of the ECO layout
+# the worst setup and hold path through each spare cell used, in each mode at each corner, on a
+# sign-off's parasitics of the changed layout
 ECO_PATHS_SPEF_DIR ?= $(BUILD)/signoff-eco/parasitics
 
 eco-paths: $(ECO_LAYOUT).def
@@ -409,43 +377,12 @@ eco-paths: $(ECO_LAYOUT).def
 	    done; \
 	done | tee $(ECO_DIR)/paths.txt
 
-# the project's own checks on the ECO layout and the patched RTL
-ECO_CHECK_DIR := $(BUILD)/eco-checks
-
-eco-checks: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
-	$(MAKE) scan-check clock-gate-check CHECKED_NETLIST=$(ECO_LAYOUT).v CHECK_DIR=$(ECO_CHECK_DIR)
-	tests/reset/reset_x.sh $(ECO_RTL_LIST) $(ECO_CHECK_DIR)/reset_rtl $(SIMULATE)
-	tests/reset/reset_x.sh $(ECO_LAYOUT).v $(ECO_CHECK_DIR)/reset $(SIMULATE)
-	$(MAKE) clock-check CLOCK_LAYOUT=$(ECO_LAYOUT) CLOCK_LOG=$(ECO_CHECK_DIR)/clock_check.log \
-	    CLOCK_NEIGHBOURS=$(ECO_DIR)/clock_neighbours.txt
-	$(MAKE) eco-floorplan-check eco-slack-check
-	$(MAKE) split-net-check SPLIT_LAYOUT=$(ECO_LAYOUT) SPLIT_LOG=$(ECO_CHECK_DIR)/split_nets.log
-	$(KLAYOUT_PYTHON) flow/check_topmetal2.py $(ECO_LAYOUT).gds --top $(TOP)
-	RTL_LIST=$(ECO_RTL_LIST) tests/latency/capture_latency.sh $(ECO_CHECK_DIR)/latency $(SIMULATE)
-
-# the sign-off's bench, coverage and mutant draw on release 4.1's patched RTL and bench, at
-# 6.25 ns with WATCHDOG 1
-.PHONY: eco-bench
-eco-bench: $(call eco_bench_design,6.25)
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-eco-bench
-
-# the whole sign-off of the ECO layout, with the own checks first and the clock check and the
-# change's paths on its parasitics after
-signoff-eco: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds $(call eco_bench_design,6.25)
-	$(MAKE) eco-checks
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_RECORD) --out $(BUILD)/signoff-eco
-	$(MAKE) clock-check CLOCK_LAYOUT=$(ECO_LAYOUT) CLOCK_SPEF_DIR=$(BUILD)/signoff-eco/parasitics \
-	    CLOCK_LOG=$(ECO_CHECK_DIR)/clock_signoff.log CLOCK_NEIGHBOURS=$(ECO_DIR)/clock_neighbours.txt
-	$(MAKE) eco-paths
-
 # the spare cells that the change used, the cells that it rewired and the wires of the nets
 # that it routed again, over the cells around them
 eco-figure: $(ECO_LAYOUT).def flow/eco_picture.py
-	mkdir -p $(BUILD)/figures doc/figures
+	mkdir -p $(BUILD)/figures
 	QT_QPA_PLATFORM=offscreen $(KLAYOUT_PYTHON) flow/eco_picture.py --eco $(ECO_LAYOUT).def --patch $(ECO_PATCH) \
 	    --width 640 --out $(BUILD)/figures/eco.png
-	convert $(BUILD)/figures/eco.png -colors 32 -set comment "generated by make eco-figure" \
-	    -define png:exclude-chunks=date,time PNG8:doc/figures/eco.png
 
 # registers that the former blanket keeping would hold, against the committed synthesis
 kept-registers: $(SYNTH_NETLIST)
@@ -630,12 +567,14 @@ lane-proof:
 	tests/unit/lane/prove.sh $(LANE_PROOF_DIR)
 
 # the peak merge beside the peak merge of release 3.0 on random passes and software accesses,
-# then on its spoilt copies
+# then on its spoilt copies. Release 3.0's software port is given the head's keep of four cycles
+# in place of its six.
 PEAK_CHECK_DIR := $(BUILD)/peak-check
+PEAK_KEEP := 4
 
 .PHONY: peak-check
 peak-check:
-	tests/unit/peak/match.sh $(PEAK_CHECK_DIR) $(SIMULATE)
+	PEAK_RELEASE_KEEP=$(PEAK_KEEP) tests/unit/peak/match.sh $(PEAK_CHECK_DIR) $(SIMULATE)
 
 # the best path of the peak merge proved equal to that of release 3.0 at every cycle, without
 # software accesses, each spoilt copy failing
@@ -647,8 +586,7 @@ peak-proof:
 
 # proofs of the sign-off's mutants that no port can show, each also failing on a bad input. Those of
 # the earlier draws run on release 2.1's RTL, whose lines they name, those of later draws on
-# MUTANT_HEAD_RTL, the head's unless given. eco-mutant-proofs runs them on release 4.1's patched
-# copy.
+# MUTANT_HEAD_RTL, the head's unless given.
 MUTANT_PROOF_DIR := $(BUILD)/mutant-proofs
 MUTANT_HEAD_RTL := rtl
 EQUIV_RELEASE ?= 7ddee6a
@@ -666,24 +604,15 @@ mutant-proofs:
 
 # the sign-off's survivors that a unit check can see, each written into a copy of MUTANT_HEAD_RTL,
 # on which the check must fail, while it passes on the unchanged copy. MUTANT_PEAK_KEEP gives the
-# peak check's release 3.0 reference the keep of the peak merge under test, when it is not six.
+# peak check's release 3.0 reference the keep of the peak merge under test.
 MUTANT_SURVIVOR_DIR := $(BUILD)/mutant-survivors
-MUTANT_PEAK_KEEP :=
+MUTANT_PEAK_KEEP ?= $(PEAK_KEEP)
 MUTANT_SURVIVOR_JOBS := 4
 
 .PHONY: mutant-survivors
 mutant-survivors:
 	PEAK_RELEASE_KEEP=$(MUTANT_PEAK_KEEP) SURVIVOR_JOBS=$(MUTANT_SURVIVOR_JOBS) \
 	    tests/mutants/survivors.sh $(MUTANT_SURVIVOR_DIR) $(MUTANT_HEAD_RTL) $(SIMULATE)
-
-# both on release 4.1's patched copy, whose peak merge keeps the memory for four cycles
-.PHONY: eco-mutant-proofs eco-mutant-survivors
-eco-mutant-proofs: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory mutant-proofs MUTANT_HEAD_RTL=$(ECO_SRC)/rtl MUTANT_PROOF_DIR=$(ECO_DIR)/mutant-proofs
-
-eco-mutant-survivors: $(ECO_DESIGN)
-	$(MAKE) --no-print-directory mutant-survivors MUTANT_HEAD_RTL=$(ECO_SRC)/rtl MUTANT_PEAK_KEEP=4 \
-	    MUTANT_SURVIVOR_DIR=$(ECO_DIR)/mutant-survivors
 
 # release 3.0's search control, configuration registers and report queue beside the head's on
 # random traffic, then on spoilt copies, each of which must fail
@@ -832,10 +761,11 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	$(call equiv_verdict,$(EQUIV_DIR)/run.log)
 
 ROUTE_REPORT ?= $(PNR_DIR)/reports/route.rpt
+ROUTE_DEF ?= $(FINAL_LAYOUT).def
 
 # negative setup or hold slack after routing fails unless flow/slack_pending lists
 # route_SETUP-OR-HOLD_SCENE_CLOCK
-route-slack-check: $(FINAL_LAYOUT).def
+route-slack-check: $(ROUTE_DEF)
 	awk -v pending=flow/slack_pending ' \
 	    BEGIN { while ((getline line < pending) > 0) { split(line, word); listed[word[1]] = 1 } } \
 	    /^scene +clock +setup WNS/ { table = 1; next } \
@@ -893,15 +823,15 @@ $(HANDOFF_LOG_DIR):
 	mkdir -p $@
 
 # The views keep the block's names from release to release. RELEASE names the release, the
-# commit that the views were built from, the programming model that REVISION reads in the patched
-# RTL and the core clock period of design.json, which the views are timed at.
+# commit that the views were built from, the programming model that REVISION reads in the RTL and
+# the core clock period of design.json, which the views are timed at.
 RELEASE := 4.1
 REVISION := 0x0000_0401
 
-$(HANDOFF_DIR)/RELEASE: $(HANDOFF_LAYOUT).gds $(ECO_DESIGN) design.json
+$(HANDOFF_DIR)/RELEASE: $(HANDOFF_LAYOUT).gds rtl/core/config_regs.sv design.json
 	mkdir -p $(HANDOFF_DIR)
-	grep -q "REVISION_VALUE = 32'h$(patsubst 0x%,%,$(REVISION));" $(ECO_SRC)/rtl/core/config_regs.sv \
-	    || { echo "FAIL  REVISION of the patched RTL is not $(REVISION)"; exit 1; }
+	grep -q "REVISION_VALUE = 32'h$(patsubst 0x%,%,$(REVISION));" rtl/core/config_regs.sv \
+	    || { echo "FAIL  REVISION of the RTL is not $(REVISION)"; exit 1; }
 	commit=$$(git rev-parse --short HEAD 2>/dev/null) || commit=unknown; \
 	changed=$$(git status --porcelain --untracked-files=no 2>/dev/null | head -1); \
 	period=$$($(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
@@ -967,36 +897,35 @@ handoff-check-tests: handoff-views
 # in them at a pinned thread count (tools.mk and SIGNOFF_JOBS). A layout job takes at most four
 # threads, and a check at most two, or SIGNOFF_JOBS for the sign-off's bench runs. While the layout
 # is built, its lane runs one stage and the checks of the placed layout, about 6 cores, beside the
-# checks lane's two bench runs and two proofs, about 8, within the 15 cores of the CI machine. Once
-# the route is done, the layout lane's four jobs can take up to 16 threads (a gate-level bench of
-# the ECO netlist runs three simulations of two threads) for the few minutes in which the bench
-# runs still go on, and fill the cores that the checks lane leaves after about 18 minutes;
-# mutant-survivors takes four simulations at once for a few seconds. Each target's output is printed whole when
-# it ends, -k carries into both lanes, and build/ci/times.txt gives the wall and processor time of
-# every target. A new check goes into CI_CHECKS if it reads no netlist or layout, else CI_LAYOUT.
+# checks lane's bench runs and proofs, about 8, within the 15 cores of the CI machine. Once the
+# route is done, the layout lane's four jobs can take up to 16 threads (a gate-level bench of the
+# routed netlist runs three simulations of two threads) for the few minutes in which the sign-off's
+# bench and the longest proofs still go on; mutant-survivors takes four simulations at once for a
+# few seconds. Each target's output is printed whole when it ends, -k carries into both lanes, and
+# build/ci/times.txt gives the wall and processor time of every target. A new check goes into
+# CI_CHECKS if it reads no netlist or layout, else CI_LAYOUT.
 CI_DIR := $(BUILD)/ci
 CI_TIMES := $(CI_DIR)/times.tsv
 
 # run before the lanes: outline-check compares flow/outline.tcl, which the layout lane may write
-# again, and both lanes read the patched sources and the patched bench's design files where eco/
-# holds patches
-CI_FIRST := outline-check $(if $(ECO_PATCHES),eco-source $(ECO_BENCH_DESIGNS))
+# again, and both lanes read the bench's design files at both ends of the clock range
+CI_FIRST := outline-check $(BENCH_RANGE_DESIGNS)
 
 # synthesis, the layout stages and every check that reads a netlist or a layout. make orders them by
-# the files that they read and otherwise starts them as listed, so the stages come first, the ECO
-# stage right after the route, and the checks of the routed layout, longest first, ahead of those
-# of the placed one, which fill the other jobs while the tree and the route are built.
-CI_LAYOUT := synth eco-synth place route eco handoff-checks eco-checks eco-gatesim-7.8125 eco-gatesim-6.25 \
-    handoff-check-tests eco-check-tests routed-netlist-checks equiv-check-tests eco-equiv routed-equiv \
-    early layout-check clock-check split-net-check gds topmetal2-check route-slack-check floorplan-check \
-    slack-check
+# the files that they read and otherwise starts them as listed, so the stages come first, then the
+# checks of the routed layout, longest first, ahead of those of the placed one, which fill the other
+# jobs while the tree and the route are built. The spare-cell stage runs on its trial change.
+CI_LAYOUT := synth eco-synth place route gatesim-7.8125 gatesim-6.25 handoff-checks eco-check-tests \
+    routed-netlist-checks handoff-check-tests eco eco-floorplan-check eco-slack-check equiv-check-tests \
+    routed-equiv early layout-check clock-check split-net-check gds topmetal2-check route-slack-check \
+    floorplan-check slack-check
 CI_LAYOUT_JOBS ?= 4
 
 # checks that read no netlist or layout, longest first
-CI_CHECKS := bench eco-bench history-proof peak-proof lane-proof control-proof check-tests mutant-proofs \
-    eco-mutant-proofs bench-sim eco-bench-sim search-path-check mutant-survivors eco-mutant-survivors \
-    edge-loss-check eco-bench-release answer-time-check model eco-model unit eco-unit sram-read-check \
-    capture-match peak-check control-check history-check watchdog-margins lane-check latency-check
+CI_CHECKS := bench history-proof peak-proof lane-proof control-proof check-tests mutant-proofs bench-sim \
+    bench-sim-7.8125 bench-sim-6.25 bench-release search-path-check mutant-survivors edge-loss-check \
+    answer-time-check model unit sram-read-check capture-match peak-check control-check history-check \
+    watchdog-margins lane-check latency-check
 CI_CHECK_JOBS ?= 4
 
 .PHONY: ci-lanes ci-layout ci-checks routed-netlist-checks routed-equiv
@@ -1006,7 +935,7 @@ ci:
 	mkdir -p $(CI_DIR)
 	status=0; \
 	$(MAKE) $(CI_FIRST) TIMES=$(CI_TIMES) || status=1; \
-	$(MAKE) -j 2 --output-sync=target ci-lanes TIMES=$(CI_TIMES) ECO_STAMP_FORCE= || status=1; \
+	$(MAKE) -j 2 --output-sync=target ci-lanes TIMES=$(CI_TIMES) || status=1; \
 	$(PYTHON) .ci/times.py $(CI_TIMES) --out $(CI_DIR)/times.txt || status=1; \
 	exit $$status
 
@@ -1087,8 +1016,8 @@ gate-paths: $(FINAL_LAYOUT).def
 # copies of the tables, and the timing on a register name that matches nothing and on another
 # layout's SPEF. TIMING_LAYOUT and TIMING_SPEF_DIR time another layout, which is read, never rebuilt
 TIMING_RANGE_DIR := $(BUILD)/timing-range
-TIMING_LAYOUT ?= $(ECO_DIR)/final
-TIMING_SPEF_DIR ?= $(BUILD)/signoff-eco/parasitics
+TIMING_LAYOUT ?= $(FINAL_LAYOUT)
+TIMING_SPEF_DIR ?= $(BUILD)/signoff/parasitics
 TIMING_SIGNOFF_REPORT ?= $(dir $(patsubst %/,%,$(TIMING_SPEF_DIR)))report.json
 TIMING_SIGNOFF_LIMIT ?= 0.010
 TIMING_BASE_PERIOD := 6.25
@@ -1134,19 +1063,22 @@ timing-range:
 	    || grep -h "no clocked register named u_config_regs.no_such_register" $(TIMING_TEST_DIR)/unknown_register.log
 
 # the whole sign-off with the own checks, the clock check and the gate enables on the sign-off's
-# parasitics; the drop analysis's feed points are written from the layout first
-signoff: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds $(ECO_LAYOUT).def $(ECO_LAYOUT).gds
+# parasitics, then the layout's timing at 7.8125 ns with the clock arrival of the four flip-flops
+# that release 4.1 added, now registers of the RTL; the drop analysis's feed points are written from
+# the layout first
+ADDED_REGISTERS := u_config_regs.watchdog_extra[*] u_stop_control.hold[4]
+
+signoff: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds
 	$(MAKE) scan-check reset-check clock-gate-check clock-check topmetal2-check latency-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) power-sources
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -D layout=$(FINAL_LAYOUT) --out $(BUILD)/signoff
 	$(MAKE) clock-check CLOCK_SPEF_DIR=$(BUILD)/signoff/parasitics CLOCK_LOG=$(CHECK_DIR)/clock_signoff.log
 	$(MAKE) gate-paths
-	$(MAKE) signoff-eco
-	$(MAKE) timing-range TIMING_REGISTERS="$$(sed -n 's/^spare \([^ ]*\) sg13g2_dfrbp_1 .*/\1/p' $(ECO_DIR)/spares_used.txt | tr '\n' ' ')"
+	$(MAKE) timing-range TIMING_REGISTERS='$(ADDED_REGISTERS)'
 
 # the release bars
-signoff-release: $(ECO_LAYOUT).def $(ECO_LAYOUT).gds $(call eco_bench_design,6.25)
-	$(SIGNOFF) run $(ECO_CONFIG) --release --out $(BUILD)/signoff-release
+signoff-release: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -D layout=$(FINAL_LAYOUT) --out $(BUILD)/signoff-release
 
 # the whole sign-off with the kit's extra DRC rules, which the committed configuration leaves out
 # for their time (over half an hour on one core); the copy keeps the configuration's name
@@ -1164,7 +1096,7 @@ congestion: $(PNR_DIR)/groute.odb
 
 clean:
 	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(EQUIV_DIR) $(UNIT_DIR) $(CHECK_DIR) $(HANDOFF_DIR) $(BUILD)/signoff $(BUILD)/signoff-* \
-	    $(ECO_DIR) $(ECO_EQUIV_DIR) $(ECO_CHECK_DIR)
+	    $(ECO_DIR) $(BENCH_RANGE_DIR) $(BENCH_RELEASE_DIR)
 
 .PHONY: FORCE
 FORCE:

@@ -30,7 +30,6 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True, help="folder of the patched copy")
     parser.add_argument("--design", required=True, help="design file of the copy")
-    parser.add_argument("--release-design", help="design file of the patched bench on the unpatched RTL")
     parser.add_argument("patches", nargs="+")
     arguments = parser.parse_args()
 
@@ -63,12 +62,6 @@ def main():
     bench["inc"] = [prefixed(path, root) for path in bench["inc"]]
     design["model"] = prefixed(design["model"], root)
     Path(arguments.design).write_text(json.dumps(design, indent=2) + "\n")
-
-    if arguments.release_design:
-        release = json.loads(Path("design.json").read_text())
-        release["bench"] = bench
-        Path(arguments.release_design).parent.mkdir(parents=True, exist_ok=True)
-        Path(arguments.release_design).write_text(json.dumps(release, indent=2) + "\n")
 
 
 if __name__ == "__main__":

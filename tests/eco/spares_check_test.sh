@@ -1,20 +1,32 @@
 #!/usr/bin/env bash
-# The spare-cell stage must refuse a layout that the patch does not change, and a change that
-# differs from the patched RTL. Arguments: the release and the patched synthesis, then the stage's
-# other options but --synth, --change, --patch and --summary.
+# Usage: spares_check_test.sh CHANGE LAYOUT_SYNTH CHANGED_SYNTH OPTIONS..., with the trial change
+# in spare cells, the synthesis of the layout's RTL and that of the changed RTL, then the stage's
+# other options but --synth, --change, --patch and --summary. Each spoilt copy of the change must be
+# refused with its own reason.
 set -u
 cd "$(dirname "$0")/../.."
-release_synth=$1
-eco_synth=$2
-shift 2
+python=${PYTHON:-python3}
+
+if (($# < 3)); then
+    echo "FAIL usage: $0 CHANGE LAYOUT_SYNTH CHANGED_SYNTH OPTIONS..."
+    exit 1
+fi
+change=$1
+layout_synth=$2
+changed_synth=$3
+shift 3
 common=("$@")
+for file in "$change" "$layout_synth" "$changed_synth"; do
+    [[ -f $file ]] || { echo "FAIL no file $file"; exit 1; }
+done
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 failed=0
+refused=0
 
 expect_refusal() {
-    local name=$1 synth=$2 change=$3 message=$4
-    python3 flow/eco_spares.py --synth "$synth" --change "$change" "${common[@]}" --patch "$work/patch.tcl" \
+    local name=$1 synth=$2 spoilt=$3 message=$4
+    "$python" flow/eco_spares.py --synth "$synth" --change "$spoilt" "${common[@]}" --patch "$work/patch.tcl" \
         --summary "$work/summary.txt" > "$work/log" 2>&1
     local status=$?
     if [[ $status -eq 0 ]]; then
@@ -26,12 +38,13 @@ expect_refusal() {
         failed=1
     else
         echo "ok   $name: $(grep -F -- "$message" "$work/log" | head -1)"
+        refused=$((refused + 1))
     fi
 }
 
-# a copy of the change with one line spoilt
+# a copy of the change with one text replaced, which must be there exactly once
 spoil() {
-    python3 - eco/spares.toml "$work/$1.toml" "$2" "$3" <<'PYTHON'
+    "$python" - "$change" "$work/$1.toml" "$2" "$3" <<'PYTHON'
 import sys
 source, target, old, new = sys.argv[1:]
 text = open(source).read()
@@ -41,55 +54,47 @@ open(target, "w").write(text.replace(old, new))
 PYTHON
 }
 
-# the release 4.0 synthesis: no patch
-expect_refusal "layout without the patch" "$release_synth" eco/spares.toml "the patch is not applied"
+# the synthesis of the layout's own RTL, which lacks the new register
+expect_refusal "layout's own synthesis" "$layout_synth" "$change" "the patch is not applied"
 
-# the limit's top bit from field bits 0 and 2
-spoil field_high 'inputs = { A = "n:watchdog1_n", B = "n:watchdog2_n" }' \
-    'inputs = { A = "n:watchdog0_n", B = "n:watchdog2_n" }' || failed=1
-expect_refusal "limit from the wrong field bit" "$eco_synth" "$work/field_high.toml" "differ from the patched RTL"
+# bit 12 loaded from write data bit 13: a CTRL write needs 20 address bits at 0, which random
+# patterns almost never give, so only the proof finds it
+spoil load 'A1 = "q:u_config_regs.wdata[12]"' 'A1 = "q:u_config_regs.wdata[13]"' || failed=1
+expect_refusal "bit loaded from write data bit 13" "$changed_synth" "$work/load.toml" \
+    "differ from the patched RTL by proof"
 
-# the hold's wrap on any cycle without a wake, instead of when the low bits are 0
-spoil wrap 'inputs = { A = "n:hold_high_n", B = "s:hold_running" }' \
-    'inputs = { A = "n:hold_high_n", B = "s:wake" }' || failed=1
-expect_refusal "hold wraps before the low bits reach 0" "$eco_synth" "$work/wrap.toml" "differ from the patched RTL"
+# read data bit 12 built on the old next state of bit 13
+spoil read 'inputs = { A = "d:u_config_regs.core_rdata[12]" }' 'inputs = { A = "d:u_config_regs.core_rdata[13]" }' \
+    || failed=1
+expect_refusal "read data from bit 13's next state" "$changed_synth" "$work/read.toml" \
+    "differ from the patched RTL under random patterns"
 
-# WATCHDOG bit 0 loaded from write data bit 10: a CTRL write needs 20 address bits at 0, which
-# random patterns almost never give, so only the proof finds it
-spoil load 'inputs = { A = "n:watchdog_load", B = "q:u_config_regs.wdata[9]" }' \
-    'inputs = { A = "n:watchdog_load", B = "q:u_config_regs.wdata[10]" }' || failed=1
-expect_refusal "field bit 0 from write data bit 10" "$eco_synth" "$work/load.toml" "differ from the patched RTL by proof"
-
-# the peak merge's grant compare from the count's NAND gate of bits 0 and 1 instead of their XNOR
-# gate, which grants at counts 4 and 6
-spoil keep "function = \"~(q('u_peak_merge.sw_wait[0]') ^ q('u_peak_merge.sw_wait[1]'))\"" \
-    "function = \"~(q('u_peak_merge.sw_wait[0]') & q('u_peak_merge.sw_wait[1]'))\"" || failed=1
-expect_refusal "peak merge keep compare from the count's NAND gate" "$eco_synth" "$work/keep.toml" \
-    "differ from the patched RTL"
-
-# a buffer that feeds only a scan input rewired: neither the random patterns nor the proof of
+# a hold buffer that feeds only a scan input rewired: neither the random patterns nor the proof of
 # register inputs see it, so only the search for the inputs that the change reaches does
-spoil scan 'changes = ["u_peak_merge.sw_busy", "u_peak_merge.sw_go"]' \
-    'changes = ["u_peak_merge.sw_busy", "u_peak_merge.sw_go"]
+spoil scan 'output = "rdata12_next"' 'output = "rdata12_next"
 
 [[signal]]
 name = "scan_hold"
-function = "q('"'"'u_peak_merge.mem_address[0][5]'"'"')"
+function = "q('"'"'u_scheduler.dropped_count[14]'"'"')"
 
 [[rewire]]
 signal = "scan_hold"
-gate = "sg13g2_buf_1"
-inputs = { A = "q:u_peak_merge.mem_address[0][4]" }
-changes = ["u_peak_merge.sw_go"]' || failed=1
-expect_refusal "buffer of a scan input rewired" "$eco_synth" "$work/scan.toml" "inputs that the patched synthesis lacks"
+gate = "sg13g2_buf_2"
+inputs = { A = "q:u_scheduler.dropped_count[13]" }
+changes = ["u_scheduler.buffer_number[1][15]"]' || failed=1
+expect_refusal "hold buffer of a scan input rewired" "$changed_synth" "$work/scan.toml" \
+    "inputs that the patched synthesis lacks"
 
-# a register named as changed that the patch leaves as it is
-spoil unchanged 'changes = ["u_scheduler.withdrawn[0]", "u_scheduler.withdrawn[1]"]' \
-    'changes = ["u_scheduler.withdrawn[0]", "u_scheduler.withdrawn[1]", "u_config_regs.enable"]' || failed=1
-expect_refusal "register that the patch leaves" "$eco_synth" "$work/unchanged.toml" "the change does not apply"
+# a register named as changed whose input stays as it is
+spoil unchanged 'D = "n:rdata12_next"' 'D = "n:rdata12_next"
+
+[[rewire]]
+register = "u_config_regs.enable"
+D = "d:u_config_regs.enable"' || failed=1
+expect_refusal "register that the change leaves" "$changed_synth" "$work/unchanged.toml" "the change does not apply"
 
 if [[ $failed -ne 0 ]]; then
-    echo "spare-cell stage tests: failed"
+    echo "spare-cell stage tests: failed, $refused of 5 refused as expected"
     exit 1
 fi
-echo "spare-cell stage tests: passed"
+echo "spare-cell stage tests: passed, 5 spoilt changes refused"

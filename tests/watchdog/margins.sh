@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Usage: margins.sh WORK SOURCE COMMAND..., where SOURCE is the patched copy of the sources and
-# COMMAND LIST --top tb_watchdog PLUSARGS simulates
+# Usage: margins.sh WORK COMMAND..., where COMMAND LIST --top tb_watchdog PLUSARGS simulates
 set -u
 cd "$(dirname "$0")/../.."
 
@@ -9,23 +8,22 @@ fail() {
     exit 1
 }
 
-(($# >= 3)) || fail "usage: $0 WORK SOURCE COMMAND..."
+(($# >= 2)) || fail "usage: $0 WORK COMMAND..."
 work=$1
-source=$2
-shift 2
+shift
 simulate=("$@")
-list=$source/tests/unit/watchdog/watchdog.f
-scheduler=$source/rtl/core/scheduler.sv
+list=tests/unit/watchdog/watchdog.f
+scheduler=rtl/core/scheduler.sv
 [[ -f $list ]] || fail "no file list $list"
-grep -q "^$scheduler$" "$list" || fail "$list does not name the scheduler of $source"
-grep -q "input  logic \[2:0\]  watchdog_extra," "$scheduler" || fail "the scheduler of $source has no WATCHDOG port"
+grep -q "^$scheduler$" "$list" || fail "$list does not name $scheduler"
+grep -q "input  logic \[2:0\]  watchdog_extra," "$scheduler" || fail "$scheduler has no WATCHDOG port"
 grep -q "assign heartbeat_lost = (quiet_cycles >= quiet_limit);" "$scheduler" \
-    || fail "the scheduler of $source does not trip when the count reaches or passes the limit"
+    || fail "$scheduler does not trip when the count reaches or passes the limit"
 rm -rf "$work" && mkdir -p "$work" || fail "cannot make $work"
 
 # run NAME EXPECTED PLUSARGS [SCHEDULER]
 # EXPECTED is "pass", or the failing cases that the run must give and no others, each
-# "PERIOD field WATCHDOG: KIND" and joined by "; ". SCHEDULER replaces the scheduler of the copy.
+# "PERIOD field WATCHDOG: KIND" and joined by "; ". SCHEDULER replaces the scheduler in the list.
 run() {
     local name=$1 expected=$2 plusargs=$3 replacement=${4:-}
     local dir=$work/$name

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Arguments: a folder of top-level bench logs and the number of runs that it must hold. Passes
-# only on the logs of the release 4.1 bench run on the release 4.0 RTL with WATCHDOG 0: the
-# ahb_errors run fails, first on REVISION, then on the read-back of every nonzero WATCHDOG value
-# and on the read-modify-write that keeps the field, and on nothing else; every other run passes.
+# only on the logs of the bench run on the release 4.0 RTL with WATCHDOG 0. The ahb_errors run
+# must fail, first on REVISION, then on the read-back of every nonzero WATCHDOG value and on the
+# read-modify-write that keeps the field, and on nothing else. Every other run must pass.
 set -u
 
 fail() {

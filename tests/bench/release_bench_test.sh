@@ -16,7 +16,7 @@ work=$3
 errors_log=$(grep -l "^test ahb_errors," "$folder"/*.log | head -1)
 other_log=$(grep -L "^test ahb_errors," "$folder"/*.log | head -1)
 [[ -f $errors_log && -f $other_log ]] || fail "no ahb_errors run and other run in $folder"
-tests/eco/release_bench.sh "$folder" "$runs" > /dev/null || fail "the check does not pass on $folder"
+tests/bench/release_bench.sh "$folder" "$runs" > /dev/null || fail "the check does not pass on $folder"
 
 # spoil NAME REASON SED_SCRIPT LOG: a copy of the folder with that log edited must fail for REASON
 spoil() {
@@ -25,7 +25,7 @@ spoil() {
     rm -rf "$copy" && mkdir -p "$copy" && cp "$folder"/*.log "$copy"/ || fail "cannot copy $folder"
     sed -i -E "$script" "$copy/$(basename "$log")"
     cmp -s "$log" "$copy/$(basename "$log")" && fail "$name: the spoiling changes nothing"
-    if output=$(tests/eco/release_bench.sh "$copy" "$runs"); then
+    if output=$(tests/bench/release_bench.sh "$copy" "$runs"); then
         fail "$name: the check passes"
     fi
     grep -q -E "^FAIL release bench: .*$reason" <<< "$output" || fail "$name: failed otherwise: $(tail -1 <<< "$output")"
