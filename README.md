@@ -123,21 +123,24 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs, in two lanes side by side at pinned thread counts, the model's tests, the unit
 benches, the unit comparisons and proofs against earlier releases, the top-level bench with
-coverage and mutants under the sign-off command and under the simulator, the edge-loss,
-watchdog margin and answer-time checks, the mutant proofs and survivor checks, the tests of the
-project's own checks, and the same on release 4.1's patched copy; and it builds the layout
-through routing and GDS, the ECO stage, both netlists' equivalence, the gate-level bench of the
-ECO netlist at 7.8125 and 6.25 ns, the early sign-off and the layout, floorplan, spare, slack,
-clock, scan, reset, TopMetal2 and hand-off checks. In a clean clone of commit e795142 with an
-empty `HOME` it took 21.9 minutes on 15 cores (run r27).
+coverage and mutants under the sign-off command, the bench under the simulator at 7.8125 ns
+(`WATCHDOG` 0) and 6.25 ns (`WATCHDOG` 1) and on release 4.0's RTL, where it must fail on
+`REVISION` and `WATCHDOG` alone, the edge-loss, watchdog margin and answer-time checks, the mutant
+proofs and survivor checks, and the tests of the project's own checks. It also builds the layout
+through routing and GDS, proves the routed netlist equal to the RTL, runs the gate-level bench of
+the routed netlist at both clock periods and the spare-cell stage on its trial change with the
+stage's refusal tests, and runs the early sign-off and the layout, floorplan, spare, slack, clock,
+scan, reset, TopMetal2 and hand-off checks. `make ci` has not been timed in a clean clone since
+release 4.1's patched copy left it.
 
 | Command | What it does |
 | --- | --- |
-| `make signoff` | rebuilds both layouts and signs off release 4.0's layout and the ECO layout (`signoff/ortler_nbm.toml`, `signoff/ortler_nbm_eco.toml`) with the own checks, the clock checks, gate and change paths, and the ECO layout's timing at 7.8125 ns (`make timing-range`) |
-| `make signoff-release` | the release bars on the ECO layout |
+| `make signoff` | rebuilds the layout and signs it off (`signoff/ortler_nbm.toml`) with the own checks, the clock check and gate paths on the sign-off's parasitics, and the layout's timing at 7.8125 ns with the four flip-flops that release 4.1 added (`make timing-range`) |
+| `make signoff-release` | the release bars on the routed layout |
 | `make signoff-extra` | the whole sign-off with the kit's extra DRC rules |
-| `make handoff` | the views that the chip reads, of the ECO layout, with `RELEASE` naming release 4.1, and their read-back |
-| `make eco`, `make eco-figure` | the metal-only change on release 4.0's database, and its picture |
+| `make handoff` | the views that the chip reads, of the routed layout, with `RELEASE` naming the release, and their read-back |
+| `make bench-range`, `make gatesim` | the bench at 7.8125 and 6.25 ns on the RTL and on the routed netlist |
+| `make eco`, `make eco-check-tests` | a metal-only change on the spare cells of the routed layout, by default the trial change in `tests/cases`, which is never released, and the stage's refusal tests |
 | `make timing-range` | the layout's own timing at 6.25 and 7.8125 ns in both modes at every corner on a sign-off's parasitics |
 | `make figure` | the layout picture |
 
