@@ -615,7 +615,8 @@ mutant-survivors:
 	    tests/mutants/survivors.sh $(MUTANT_SURVIVOR_DIR) $(MUTANT_HEAD_RTL) $(SIMULATE)
 
 # release 3.0's search control, configuration registers and report queue beside the head's on
-# random traffic, then on spoilt copies, each of which must fail
+# random traffic, then on spoilt copies, each of which must fail. Release 3.0's units are given
+# release 4.1's keep of four cycles, WATCHDOG and REVISION, which the head carries.
 CONTROL_CHECK_DIR := $(BUILD)/control-check
 
 .PHONY: control-check control-proof
