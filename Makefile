@@ -76,7 +76,7 @@ BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
     route picture \
     early early-synth gds routed-picture figure congestion signoff-release signoff-extra topmetal2-check \
     latency-check check-tests mutant-proofs route-slack-check power-sources power-probes power-budget parasitics-check \
-    layout-check floorplan-check slack-check scan-check reset-check clock-gate-check clock-check equiv ci signoff clean \
+    layout-check floorplan-check pin-check pin-reference slack-check scan-check reset-check clock-gate-check clock-check equiv ci signoff clean \
     lane-check lane-proof gate-paths gate-activity \
     handoff handoff-views handoff-checks handoff-layout-check handoff-netlist-check handoff-sdc-check handoff-check-tests
 
@@ -709,6 +709,7 @@ check-tests:
 	tests/latency_test.sh $(SIMULATE)
 	tests/clock_gate_pins_test.sh $(PYTHON)
 	tests/power_budget_test.sh
+	tests/pin_check_test.sh $(PYTHON)
 
 # checks of the placed design
 early: $(PLACED_DEF)
@@ -721,6 +722,18 @@ early-synth: $(SYNTH_NETLIST)
 layout-check: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only placement,macros,grid,structure,crossings \
 	    -D layout=$(basename $(PLACED_DEF)) --out $(BUILD)/signoff-layout
+
+# The die and every pin's shapes, layer and direction must stay those of release 4.1, whose outline
+# the chip holds, on the placed and the routed layout. The reference is written from release
+# 4.1's routed DEF (commit 12578b4) by make pin-reference PIN_REFERENCE_DEF=that DEF.
+PIN_REFERENCE := flow/release41_pins.txt
+PIN_REFERENCE_DEF ?=
+
+pin-check: $(PLACED_DEF) $(FINAL_LAYOUT).def $(PIN_REFERENCE)
+	$(PYTHON) flow/pin_check.py check --reference $(PIN_REFERENCE) $(PLACED_DEF) $(FINAL_LAYOUT).def
+
+pin-reference:
+	$(PYTHON) flow/pin_check.py reference --def $(PIN_REFERENCE_DEF) --source "release 4.1" --out $(PIN_REFERENCE)
 
 floorplan-check: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) $(call pnr_stage,check_floorplan,check_floorplan)
@@ -989,7 +1002,7 @@ CI_FIRST := outline-check $(if $(ECO_PATCHES),eco-source $(ECO_BENCH_DESIGNS))
 CI_LAYOUT := synth eco-synth place route eco handoff-checks eco-checks eco-gatesim-7.8125 eco-gatesim-6.25 \
     handoff-check-tests eco-check-tests routed-netlist-checks equiv-check-tests eco-equiv routed-equiv \
     early layout-check clock-check split-net-check gds topmetal2-check route-slack-check floorplan-check \
-    slack-check
+    pin-check slack-check
 CI_LAYOUT_JOBS ?= 4
 
 # checks that read no netlist or layout, longest first
