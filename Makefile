@@ -458,8 +458,7 @@ PNR_COMMON := flow/settings.tcl
 pnr_stage = $(PNR_ENV) $(call pnr_run,$(PNR_DIR)/$(1).log,flow/$(2).tcl) > /dev/null \
     || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }
 
-# die and lane fences from the measured areas in flow/outline.json; make outline measures them
-# again on the placed layout and the one after global route, then derives the settings
+# die and lane fences from the measured areas in flow/outline.json
 flow/outline.tcl: flow/outline.json flow/outline.py signoff/$(TOP).limits.toml
 	$(PYTHON) flow/outline.py derive
 
@@ -469,10 +468,16 @@ outline-check:
 	$(PYTHON) flow/outline.py derive --out $(BUILD)/outline/outline.tcl
 	diff flow/outline.tcl $(BUILD)/outline/outline.tcl
 
+# Release 5.0 keeps release 4.1's die and pins, so make outline measures the layout into its own
+# folder and prints what it would derive beside the kept outline, without writing flow/outline.*
+OUTLINE_DIR := $(BUILD)/outline
 outline: $(PLACED_DEF) $(PNR_DIR)/groute.odb
+	mkdir -p $(OUTLINE_DIR)
 	$(PYTHON) flow/outline.py measure --place $(PLACED_DEF) --final $(PNR_DIR)/groute.def \
-	    --note "layout of commit $(shell git rev-parse --short HEAD), placed and after global route"
-	$(PYTHON) flow/outline.py derive
+	    --note "layout of commit $(shell git rev-parse --short HEAD), placed and after global route" \
+	    --out $(OUTLINE_DIR)/measured.json
+	$(PYTHON) flow/outline.py derive --measured $(OUTLINE_DIR)/measured.json --out $(OUTLINE_DIR)/derived.tcl \
+	    --kept flow/outline.tcl
 
 floorplan: $(PNR_DIR)/floorplan.odb
 scan: $(PNR_DIR)/scan.odb

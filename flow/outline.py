@@ -1,11 +1,13 @@
 #!/usr/bin/env python3
 """Die and lane fences of the floorplan, from the cell area of a measured layout.
 
-    outline.py measure --place PLACED.def --final ROUTED.def [--note TEXT]
-    outline.py derive [--measured FILE] [--out FILE]
+    outline.py measure --place PLACED.def --final ROUTED.def [--note TEXT] [--out FILE]
+    outline.py derive [--measured FILE] [--out FILE] [--kept FILE]
 
 measure writes flow/outline.json, derive reads it with the floorplan settings and writes
-flow/outline.tcl. The derivation is explained in the plan, section Outline.
+flow/outline.tcl. The derivation is explained in the plan, section Outline. With --kept, derive
+also prints the die and fences of that settings file and the utilization and lane fill that the
+measured layout has in them.
 """
 
 import argparse
@@ -132,9 +134,9 @@ def measure(arguments):
     }
     text = json.dumps(record, indent=1)
     text = re.sub(r"\[\s+([\d.]+),\s+([\d.]+)\s+\]", r"[\1, \2]", text)
-    with open(MEASURED, "w") as stream:
+    with open(arguments.out, "w") as stream:
         stream.write(text + "\n")
-    print(f"measured figures written to {MEASURED}")
+    print(f"measured figures written to {arguments.out}")
 
 
 def snap(value, origin, step, up):
@@ -279,7 +281,7 @@ def derive(arguments):
     rows = [
         (f"fullest lane at placement ({fullest})", f"{lane_area:,.0f} um2"),
         (f"its fence at {aim:.1f}% fill", f"{fence_area:,.0f} um2"),
-        ("cells after the tree stage", f"{record['cells_final_um2']:,.0f} um2"),
+        ("cells after global route", f"{record['cells_final_um2']:,.0f} um2"),
         ("macros", f"{macro_area:,.0f} um2"),
         (f"die at {utilization_aim:.0f}% and {aspect:.1f}:1"
          + (f", held to {die_limit / 1e6:.3f} mm2" if limited else ""), f"{aim_die[0]:.0f} x {aim_die[1]:.0f} um"),
@@ -290,12 +292,35 @@ def derive(arguments):
         ("die", f"{die[0]:.0f} x {die[1]:.0f} um, {die[0] * die[1]:,.0f} um2, {die[0] / die[1]:.2f}:1"),
         ("utilization", f"{utilization:.1f}%"),
     ]
+    if arguments.kept:
+        kept = read_outline(arguments.kept)
+        kept_layout = plan.lay(kept["die_width"], kept["die_height"])
+        kept_width, kept_height = kept_layout["core"]
+        kept_fence = (kept["lane_width"], kept["lane_height"])
+        rows += [
+            (f"kept die ({arguments.kept})", f"{kept['die_width']:.0f} x {kept['die_height']:.0f} um, "
+             + ("the same as derived" if (kept["die_width"], kept["die_height"]) == tuple(die) else "not the derived one")),
+            ("kept lane fence", f"{kept_fence[0]:.2f} x {kept_fence[1]:.2f} um, "
+             f"{100.0 * lane_area / (kept_fence[0] * kept_fence[1]):.1f}% full"),
+            ("utilization at the kept die", f"{100.0 * used / (kept_width * kept_height):.1f}%"),
+        ]
     key = max(len(row[0]) for row in rows)
     for name, value in rows:
         print(f"{name:{key}s}  {value}")
     print(f"settings written to {arguments.out}")
     if die[0] * die[1] > die_limit:
         sys.exit(1)
+
+
+def read_outline(path):
+    """Die and fence of a settings file that derive wrote."""
+    if not os.path.exists(path):
+        fail(f"{path} missing")
+    values = dict(re.findall(r"^set (die_width|die_height|lane_width|lane_height) ([\d.]+)$", open(path).read(), re.M))
+    missing = [name for name in ("die_width", "die_height", "lane_width", "lane_height") if name not in values]
+    if missing:
+        fail(f"{path} sets no {' '.join(missing)}")
+    return {name: float(value) for name, value in values.items()}
 
 
 def main():
@@ -305,9 +330,11 @@ def main():
     measuring.add_argument("--place", required=True)
     measuring.add_argument("--final", required=True)
     measuring.add_argument("--note", default="")
+    measuring.add_argument("--out", default=MEASURED)
     deriving = commands.add_parser("derive")
     deriving.add_argument("--measured", default=MEASURED)
     deriving.add_argument("--out", default=DERIVED)
+    deriving.add_argument("--kept", help="settings of the outline in use, reported beside the derived one")
     arguments = parser.parse_args()
     if arguments.command == "measure":
         measure(arguments)
