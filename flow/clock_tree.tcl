@@ -186,9 +186,10 @@ proc read_registers { macro clock_pin } {
     return $found
 }
 
-# The clock pin of a one-cycle SRAM moves from its leaf net to the net that feeds the leaf's
-# driver, one tree level earlier, which gives its read the buffer's delay from the setup slack of
-# its inputs. The read registers stay where the tree put them, so the latest sink does not move.
+# The clock pin of a one-cycle SRAM moves from its leaf net to the nearest earlier net of the
+# same polarity, one buffer or two inverters up the tree and three cells where an inverter
+# stands behind a buffer. This gives its read that delay from the setup slack of its inputs.
+# The read registers stay where the tree put them, so the latest sink does not move.
 proc advance_sram_pin { iterm scene clock } {
     global sram_clock_advance
     set inst [$iterm getInst]
@@ -197,31 +198,34 @@ proc advance_sram_pin { iterm scene clock } {
     }
     set name "[$inst getName]/[[$iterm getMTerm] getName]"
     set before [arrival $iterm $scene $clock]
-    set driver [[$iterm getNet] getFirstOutput]
-    if { $driver eq "NULL" || ![regexp {_buf_} [[[$driver getInst] getMaster] getName]] } {
-        error "the clock pin $name is not driven by a tree buffer"
+    set passed {}
+    set inverted 0
+    set feed [$iterm getNet]
+    while { [llength $passed] == 0 || $inverted } {
+        set driver [$feed getFirstOutput]
+        if { [llength $passed] == 3 || $driver eq "NULL"
+                || ![regexp {_(buf|inv)_} [[[$driver getInst] getMaster] getName] -> kind] } {
+            error "the clock pin $name has no earlier tree net of its polarity within three cells"
+        }
+        lappend passed [$driver getInst]
+        set inverted [expr { $inverted ^ ($kind eq "inv") }]
+        set feed [[[$driver getInst] findITerm A] getNet]
+        if { $feed eq "NULL" } {
+            error "the tree cell [[$driver getInst] getName] above $name has no input net"
+        }
     }
-    set input [[$driver getInst] findITerm A]
-    set feed [$input getNet]
-    if { $feed eq "NULL" } {
-        error "the buffer driving $name has no input net"
-    }
-    set leaf [$iterm getNet]
     $iterm disconnect
     $iterm connect $feed
 
-    # a leaf buffer left without a load goes, with its net
-    set loads 0
-    foreach pin [$leaf getITerms] {
-        if { ![$pin isOutputSignal] } {
-            incr loads
+    # tree cells left without a load go, with their nets
+    foreach cell $passed {
+        set output [[$cell getFirstOutput] getNet]
+        if { [llength [lmap pin [$output getITerms] { expr { [$pin isOutputSignal] ? [continue] : $pin } }]] > 0 } {
+            break
         }
-    }
-    if { $loads == 0 } {
-        set buffer [$driver getInst]
-        puts "[$buffer getName] drove only $name and is removed"
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $leaf
+        puts "[$cell getName] drove only $name and is removed"
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $output
     }
     refresh_parasitics
     puts [format "%s moved to %s: %.3f ns to %.3f ns" $name [$feed getName] $before [arrival $iterm $scene $clock]]
@@ -286,4 +290,68 @@ proc report_clock_groups { scenes } {
         }
     }
     set_mode func
+}
+
+# centre of the cells of a list of pins, in database units
+proc pin_centre { iterms } {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr { $sum_x + $x }]
+        set sum_y [expr { $sum_y + $y }]
+    }
+    return [list [expr { $sum_x / [llength $iterms] }] [expr { $sum_y / [llength $iterms] }]]
+}
+
+# Pins grouped into regions by their cells' places: each pin joins the nearest centre, starting
+# from a grid of columns by rows over the core, and each centre moves to its pins until the
+# grouping holds. Returns {centre_x centre_y pins} for each region that keeps a pin.
+proc pin_regions { iterms columns rows } {
+    set core [[ord::get_db_block] getCoreArea]
+    set centres {}
+    for { set row 0 } { $row < $rows } { incr row } {
+        for { set column 0 } { $column < $columns } { incr column } {
+            lappend centres [list [expr { [$core xMin] + ($column + 0.5) * [$core dx] / $columns }] \
+                [expr { [$core yMin] + ($row + 0.5) * [$core dy] / $rows }]]
+        }
+    }
+    set points [lmap iterm $iterms { concat [[$iterm getInst] getLocation] [list $iterm] }]
+    for { set round 0 } { $round < 20 } { incr round } {
+        set groups [lrepeat [llength $centres] {}]
+        foreach point $points {
+            lassign $point x y
+            set nearest 0
+            set shortest Inf
+            set index 0
+            foreach centre $centres {
+                set distance [expr { abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1]) }]
+                if { $distance < $shortest } {
+                    set shortest $distance
+                    set nearest $index
+                }
+                incr index
+            }
+            lset groups $nearest [linsert [lindex $groups $nearest] end $point]
+        }
+        set moved {}
+        foreach group $groups centre $centres {
+            if { [llength $group] == 0 } {
+                lappend moved $centre
+                continue
+            }
+            lappend moved [pin_centre [lmap point $group { lindex $point 2 }]]
+        }
+        if { $moved eq $centres } {
+            break
+        }
+        set centres $moved
+    }
+    set regions {}
+    foreach group $groups centre $centres {
+        if { [llength $group] > 0 } {
+            lappend regions [list {*}$centre [lmap point $group { lindex $point 2 }]]
+        }
+    }
+    return $regions
 }

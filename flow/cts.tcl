@@ -22,6 +22,7 @@ foreach region [$block getRegions] {
 }
 
 estimate_parasitics -placement
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # The tree builder picks its cell families itself unless it is given a list. On the derived
 # outline it kept to buffers, with a size 1 buffer ahead of the core gate, and the core tree
@@ -29,11 +30,88 @@ estimate_parasitics -placement
 # used them for the stage that drives the gate and for chains of single loads.
 set clock_tree_cells {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-# trees of the functional clocks; the shift mode comes in afterwards, so that the scan clock's
-# way to the muxes gets no tree of its own and is balanced below
+# Bank gates are moved to the centre of their registers, where their subtree begins. The placer
+# puts a gate by its enable logic, up to 2.4 mm from its registers, and the whole way out then
+# lay behind the gate, on the latest branches of the tree. The enable paths pay for the move and
+# are repaired below with the rest.
+set bank_gate_reach 100.0
+set moved_gates 0
+dict for {gate entry} [clock_gates $block] {
+    if { [lindex $entry 0] ne "bank" } {
+        continue
+    }
+    lassign [pin_centre [gate_sinks $gate]] centre_x centre_y
+    lassign [$gate getLocation] gate_x gate_y
+    set distance [expr { (abs($centre_x - $gate_x) + abs($centre_y - $gate_y)) / double($dbu) }]
+    if { $distance <= $bank_gate_reach } {
+        continue
+    }
+    $gate setLocation [expr { round($centre_x) }] [expr { round($centre_y) }]
+    $gate setPlacementStatus PLACED
+    puts [format "bank gate %s moved %.0f um to its registers" [$gate getName] $distance]
+    incr moved_gates
+}
+puts "bank gates moved: $moved_gates"
+if { $moved_gates > 0 } {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# Trees of the functional clocks, from the leaves up. Built in one pass, the core tree put the
+# lane and bank gates on its leaves, 1.0 to 1.2 ns behind the root gate though within 250 um of
+# it, and their subtrees of 0.8 to 1.2 ns came on top. The shift mode comes in afterwards, so
+# that the scan clock's way to the muxes gets no tree of its own and is balanced below.
 set stage_start [clock seconds]
 set cts_options [list -sink_clustering_size $cts_cluster_size -buf_list $clock_tree_cells]
 hook cts_options
+
+# subtrees behind the gates
+set gates [clock_gates $block]
+set gate_nets {}
+set gate_clocks {}
+dict for {gate entry} $gates {
+    if { [lindex $entry 0] eq "root" } {
+        set root_gate $gate
+        continue
+    }
+    lappend gate_nets [[$gate findITerm GCLK] getNet]
+    lappend gate_clocks [$gate findITerm CLK]
+}
+clock_tree_synthesis {*}$cts_options -clk_nets [lmap net $gate_nets { $net getName }]
+
+# The root gate drives every gate through one trunk cell and its own registers through one
+# driver a region. These cells are dont_touch, or the last pass would take them out again.
+set root_net [[$root_gate findITerm GCLK] getNet]
+lassign [$root_gate getLocation] root_x root_y
+set trunk_loads [lmap iterm $gate_clocks { expr { [$iterm getNet] eq $root_net ? $iterm : [continue] } }]
+set register_loads [lmap iterm [$root_net getITerms] {
+    expr { [$iterm isInputSignal] && $iterm ni $trunk_loads ? $iterm : [continue] }
+}]
+set trunk [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap iterm $trunk_loads { sta::db_to_sta_pin $iterm }] \
+    -location [list [expr { $root_x / double($dbu) + 10.0 }] [expr { $root_y / double($dbu) }]] \
+    -buffer_name clkbuf_trunk -net_name clknet_trunk]
+[sta::sta_to_db_inst $trunk] setDoNotTouch 1
+puts "clock trunk: [llength $trunk_loads] gates behind the root gate"
+
+# two by two regions kept each register tree at 0.4 to 0.8 ns, under the gate subtrees, on this
+# placement and on release 4.0's
+set region_nets {}
+set region_count 0
+foreach region [pin_regions $register_loads 2 2] {
+    lassign $region centre_x centre_y loads
+    incr region_count
+    set driver [insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap iterm $loads { sta::db_to_sta_pin $iterm }] \
+        -location [list [expr { $centre_x / $dbu }] [expr { $centre_y / $dbu }]] \
+        -buffer_name clkbuf_region_$region_count -net_name clknet_region_$region_count]
+    set driver [sta::sta_to_db_inst $driver]
+    $driver setDoNotTouch 1
+    lappend region_nets [[$driver getFirstOutput] getNet]
+    puts [format "clock region %d: %d registers around (%.0f, %.0f)" $region_count [llength $loads] \
+        [expr { $centre_x / $dbu }] [expr { $centre_y / $dbu }]]
+}
+clock_tree_synthesis {*}$cts_options -clk_nets [lmap net $region_nets { $net getName }]
+
+# the way from the muxes, with each branch balanced by the delay behind it
 clock_tree_synthesis {*}$cts_options
 puts "clock_tree_synthesis: [expr { [clock seconds] - $stage_start }] s"
 foreach inst [$block getInsts] { if { [string match spare_* [$inst getName]] } { $inst setDoNotTouch 1 } }
@@ -43,7 +121,6 @@ report_cts
 # a gate where its subtree begins, so the root gate of release 4.0's first layout drove 0.15 pF
 # of wire in 0.23 ns. A tree cell that a gate drives alone is moved next to the gate, and the
 # stronger cell drives the long wire instead.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set moved 0
 dict for {gate entry} [clock_gates $block] {
     set output [$gate findITerm GCLK]
@@ -253,7 +330,6 @@ foreach inst $repeaters {
     odb::dbNet_destroy $output
 }
 
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set port_box [[lindex [[$block findBTerm $scan_clock_port] getBPins] 0] getBBox]
 set port_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu }]
 set port_y [expr { ([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu }]
