@@ -119,16 +119,23 @@ foreach line [split [read $sdc] \n] {
 }
 close $sdc
 
-# a sink against the registers that it joins, one pair a line in CLOCK_NEIGHBOURS: the sink's clock
-# pin and the instance prefix of the registers (the spare flip-flop of a metal-only change)
+# a sink against the registers that it joins, one a line in CLOCK_NEIGHBOURS: the sink's clock pin
+# and the instance prefixes of the registers (a spare flip-flop of a metal-only change, or a
+# register that a release added, against the bank that it belongs to)
 set neighbours_file [setting CLOCK_NEIGHBOURS ""]
 if { $neighbours_file ne "" } {
     set listing [open $neighbours_file]
     foreach line [split [read $listing] \n] {
-        if { [llength $line] != 2 } {
+        if { [string match "#*" [string trim $line]] || [llength $line] == 0 } {
             continue
         }
-        lassign $line sink prefix
+        if { [llength $line] < 2 } {
+            puts "FAIL  $mode $corner: no register prefix beside '$line' in $neighbours_file"
+            continue
+        }
+        set sink [lindex $line 0]
+        set prefixes [lrange $line 1 end]
+        set found 0
         foreach clock [array names arrivals] {
             set own ""
             set others {}
@@ -136,21 +143,31 @@ if { $neighbours_file ne "" } {
                 lassign $entry arrival pin
                 if { $pin eq $sink } {
                     set own $arrival
-                } elseif { [string first $prefix $pin] == 0 } {
-                    lappend others $arrival
+                    continue
+                }
+                foreach prefix $prefixes {
+                    if { [string first $prefix $pin] == 0 } {
+                        lappend others $arrival
+                        break
+                    }
                 }
             }
             if { $own eq "" } {
                 continue
             }
+            set found 1
             if { [llength $others] == 0 } {
-                puts "FAIL  $mode $corner $clock: no register $prefix* beside $sink"
+                puts "FAIL  $mode $corner $clock: no register [join $prefixes *,]* beside $sink"
                 continue
             }
             set low [tcl::mathfunc::min {*}$others]
             set high [tcl::mathfunc::max {*}$others]
             puts [format "note  %-5s %-4s %-8s %s arrives at %.3f ns; %d registers %s* at %.3f to %.3f, skew %+.3f to %+.3f ns" \
-                $mode $corner $clock $sink $own [llength $others] $prefix $low $high [expr { $own - $high }] [expr { $own - $low }]]
+                $mode $corner $clock $sink $own [llength $others] [join $prefixes *,] $low $high \
+                [expr { $own - $high }] [expr { $own - $low }]]
+        }
+        if { !$found } {
+            puts "FAIL  $mode $corner: $sink has no clock arrival"
         }
     }
     close $listing
@@ -187,6 +204,57 @@ proc slew_verdict { slew } {
     return [list [expr { $slew <= $slew_limit ? "ok  " : "FAIL" }] [format "limit %.3f" $slew_limit]]
 }
 
+# The way from the port to a sink, by the muxes and gates on it: the arrival at each, midway
+# between early and late on the edge that reaches it, and the cells from one to the next.
+proc latest_way { sink } {
+    set pin [get_pins $sink]
+    set edge rise
+    set stops {}
+    set cells 0
+    while { 1 } {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set driver [$net getFirstOutput]
+        if { $driver eq "NULL" } {
+            break
+        }
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if { [string match *_inv_* $master] } {
+            set edge [expr { $edge eq "rise" ? "fall" : "rise" }]
+        }
+        set input ""
+        foreach iterm [$cell getITerms] {
+            if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
+                continue
+            }
+            set candidate [sta::db_to_sta_pin $iterm]
+            if { [llength [get_property $candidate clocks]] > 0 && [get_property $candidate arrival_max_$edge] ne "" } {
+                set input $candidate
+            }
+        }
+        if { $input eq "" } {
+            error "no clocked input on [$cell getName] on the way to $sink"
+        }
+        incr cells
+        if { [$cell findITerm GCLK] ne "NULL" || [string match *_mux2_* $master] } {
+            set arrival [expr { ([get_property $input arrival_min_$edge] + [get_property $input arrival_max_$edge]) / 2.0 }]
+            set stops [linsert $stops 0 [list [$cell getName] $arrival $cells]]
+            set cells 0
+        }
+        set pin $input
+    }
+    set arrival [expr { ([get_property [get_pins $sink] arrival_min_rise] + [get_property [get_pins $sink] arrival_max_rise]) / 2.0 }]
+    set text [expr { $cells > 0 ? [list "port, $cells cells"] : {} }]
+    set count 0
+    foreach stop $stops {
+        lassign $stop name at next
+        lappend text [format "%s%s %.3f" [expr { $count > 0 ? "$count cells to " : "" }] $name $at]
+        set count $next
+    }
+    lappend text [format "%d cells to the sink %.3f" $count $arrival]
+    return [join $text ", "]
+}
+
 set timing_scene [sta::cmd_scene]
 array set is_sink {}
 foreach pin [all_registers -clock_pins] {
@@ -205,6 +273,7 @@ foreach clock [lsort [array names arrivals]] {
         [expr { $last <= $limit ? "ok  " : "FAIL" }] $prefix $last $limit $last_pin]
     puts [format "%s %s  skew %.3f ns, limit %.1f (%s at %.3f)" \
         [expr { $skew <= $skew_limit ? "ok  " : "FAIL" }] $prefix $skew $skew_limit $first_pin $first]
+    puts [format "note %-5s %-4s %-8s way to the latest sink: %s" $mode $corner $clock [latest_way $last_pin]]
 
     lassign [lindex [lsort -real -index 0 $sink_slews($clock)] end] worst worst_pin
     lassign [slew_verdict $worst] verdict limit_text

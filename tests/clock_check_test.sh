@@ -37,7 +37,13 @@ expect clock_balanced clock_func_slew 1 "^FAIL func  slow core_clk slew"
 # a gate's subtree counts with the free sinks, and one left late fails the domain's skew
 expect clock_gated clock_func 0 "^ok   func  slow 4 sinks behind 1 clock gates, 0 without a clock arrival"
 expect clock_gated clock_func 0 "^clock check: passed"
+expect clock_gated clock_func 0 "^note func  slow core_clk way to the latest sink: u_mux 0\.000, 2 cells to u_gate 0\.[0-9]+, 2 cells to the sink"
 expect clock_gated_unbalanced clock_func 1 "^FAIL func  slow core_clk +8 sinks  skew 3\.[0-9]+ ns"
+
+# a listed sink against its neighbours, and one that the layout lacks
+neighbours=(CLOCK_NEIGHBOURS=tests/cases/clock_neighbours.txt)
+expect clock_balanced clock_func 1 "^note  func  slow core_clk r0_3/CLK arrives at [0-9.]+ ns; 4 registers r0_\*,r1_0\* at" "${neighbours[@]}"
+expect clock_balanced clock_func 1 "^FAIL  func slow: r2_0/CLK has no clock arrival" "${neighbours[@]}"
 
 spef=tests/cases/clock_balanced.spef
 extracted=(PARASITICS=spef SPEF_SLOW=$spef SPEF_TYP=$spef SPEF_FAST=$spef)
