@@ -212,33 +212,28 @@ proc latest_way { sink } {
     set stops {}
     set cells 0
     while { 1 } {
-        set net [[sta::sta_to_db_pin $pin] getNet]
-        set driver [$net getFirstOutput]
-        if { $driver eq "NULL" } {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if { [llength $driver] == 0 } {
             break
         }
-        set cell [$driver getInst]
-        set master [[$cell getMaster] getName]
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
         if { [string match *_inv_* $master] } {
             set edge [expr { $edge eq "rise" ? "fall" : "rise" }]
         }
         set input ""
-        foreach iterm [$cell getITerms] {
-            if { ![$iterm isInputSignal] || [$iterm getNet] eq "NULL" } {
-                continue
-            }
-            set candidate [sta::db_to_sta_pin $iterm]
+        foreach candidate [get_pins -of_objects $cell -filter "direction == input"] {
             if { [llength [get_property $candidate clocks]] > 0 && [get_property $candidate arrival_max_$edge] ne "" } {
                 set input $candidate
             }
         }
         if { $input eq "" } {
-            error "no clocked input on [$cell getName] on the way to $sink"
+            error "no clocked input on [get_full_name $cell] on the way to $sink"
         }
         incr cells
-        if { [$cell findITerm GCLK] ne "NULL" || [string match *_mux2_* $master] } {
+        if { [get_property $driver lib_pin_name] eq "GCLK" || [string match *_mux2_* $master] } {
             set arrival [expr { ([get_property $input arrival_min_$edge] + [get_property $input arrival_max_$edge]) / 2.0 }]
-            set stops [linsert $stops 0 [list [$cell getName] $arrival $cells]]
+            set stops [linsert $stops 0 [list [get_full_name $cell] $arrival $cells]]
             set cells 0
         }
         set pin $input
