@@ -254,15 +254,81 @@ and tied low they would stop the scan chains at the first closed gate. The root 
 
 In ``shift`` every sink is on ``scan_clk``, one domain, so the three trees together must meet
 2.7 ns of insertion from the ``scan_clk`` pin and 0.6 ns of skew. The core tree is therefore built
-to about 2.5 ns from its pin, ``scan_clk`` enters beside ``core_clk`` at the middle of the west
-edge with the core mux by the pins, and the sample and fabric trees are balanced to the core
-tree's latency. Insertion delay is measured from the clock port to each sink, and skew over each
+to at most 2.6 ns from its pin at the slow corner, which keeps 0.1 ns of the scan clock's limit,
+``scan_clk`` enters beside ``core_clk`` at the middle of the west edge with the core mux by the
+pins, and the sample and fabric trees are balanced to the core tree's latency. Insertion delay is measured from the clock port to each sink, and skew over each
 domain's registers and SRAM clock pins, in each mode at every corner.
 
 There are two modes, ``func`` and ``shift``, with one SDC each in ``constraints/``. In ``func``,
 ``test_mode`` and ``scan_en`` are held at 0 by case analysis. In ``shift`` both are held at 1,
 only ``scan_clk`` is defined and the functional clock ports reach nothing. Capture is not a timed
 mode.
+
+Clock trees
+~~~~~~~~~~~
+
+The core tree is built from its leaves up at the tree stage. Each bank gate that stands more
+than 100 um from the centre of its registers is first moved there, because the whole way from a
+gate to its registers lies behind the gate. The subtree behind each lane and bank gate is then
+built on its own. The root gate drives all 33 gates through one trunk cell beside it, and its
+own registers, SRAM clock pins and spare flip-flops through one driver in each of four regions,
+which group them by place, starting from a two by two grid over the core. Each region's tree
+holds registers alone and takes 0.5 to 0.7 ns, less than the gate subtrees. The last pass builds
+the way from the muxes through the root gate to the trunk cell and the region drivers, and
+balances each branch by the delay behind it. The trunk cell and the region drivers are
+dont_touch, so that the last pass keeps them.
+
+Up to release 4.1 the tree builder took all 16,354 core sinks in one pass and put the lane and
+bank gates on the leaves of the core tree. The lane gates, within 250 um of the root gate in the
+trunk channel, were reached through the centre of the whole tree 400 um to the east, and the
+placer had put the bank gates by their enable logic, up to 2.4 mm from their registers (the
+scheduler's frequency bank). Everything else was delayed to the latest gate subtree. The table
+follows the way to the latest sink of release 5.0's first placement in both builds, measured by
+``make clock-check`` on the routed layout at the slow corner in ``shift``, on the flow's
+extraction. The one-pass tree is the layout of the flow at commit 6c9d0f0, the other that of commit
+d9644e1 on the same placement.
+
+====================================  ========================  ========================
+Part of the way                       One pass (ns, cells)      From the leaves (ns, cells)
+====================================  ========================  ========================
+``scan_clk`` pin through the mux      0.243, 1                  0.244, 1
+mux to the root gate, 1,150 um        0.314, 3                  0.324, 3
+root gate                             0.161                     0.173
+root gate to the lane gate            0.966, 7                  0.613, 6
+lane gate                             0.167                     0.163
+lane gate to the latest sink          0.877, 6 (lane 3)         0.743, 6 (lane 6)
+latest sink                           2.728                     2.260
+====================================  ========================  ========================
+
+The clock pins of the 256-word SRAMs move to the nearest earlier tree net of the same polarity,
+one buffer or two inverters up, or three cells where an inverter stands behind a buffer. On the
+first layout that put ``uw_mem``'s clock 0.32 ns ahead of its leaf and 0.435 ns before the
+latest core sink, which sets the core skew.
+
+The insertion and skew on both layouts, on the flow's extraction:
+
+=============  ======  ===============================  ===============================
+Clock          Corner  One pass (ns)                    From the leaves (ns)
+=============  ======  ===============================  ===============================
+``core_clk``   slow    2.686, 0.387                     2.218, 0.435
+``core_clk``   typ     1.753, 0.277                     1.449, 0.289
+``core_clk``   fast    1.217, 0.198                     1.026, 0.223
+``scan_clk``   slow    2.728, 0.387                     2.260, 0.435
+``scan_clk``   typ     1.778, 0.277                     1.474, 0.289
+``scan_clk``   fast    1.236, 0.198                     1.044, 0.223
+``smp_clk``    slow    1.022, 0.170                     0.839, 0.035
+``fab_clk``    slow    0.754, 0.018                     0.658, 0.017
+=============  ======  ===============================  ===============================
+
+On the sign-off's parasitics of the new layout (``signoff run`` with ``--only
+parasitics,clocks,slack``, then ``make clock-check`` with ``CLOCK_SPEF_DIR``) the scan clock's
+insertion is 2.247 ns and the core clock's 2.205 ns with 0.423 ns of skew at the slow corner,
+13 ps under the flow's extraction. The slack check passes with setup +0.220 ns at the slow corner
+and hold +0.082 ns at the fast one. The four flip-flops that release 4.1 added
+(``flow/release41_registers.txt``, given to the check as ``CLOCK_NEIGHBOURS``) arrive -0.013 to
++0.076 ns from the ``CTRL`` bank at the slow corner, -0.009 to +0.040 ns at the typical and
+-0.008 to +0.039 ns at the fast one, in both modes. The latest of them is ``hold[4]``, which runs
+on the ungated clock of the stop control.
 
 Scan
 ~~~~
@@ -326,24 +392,27 @@ macros and channels keep their size when the cells shrink, so the fences take th
 of the cell area in the lanes.
 
 The committed outline of release 4.0 comes from the first routed layout at 160 MHz
-(``flow/outline.json``), beside that of release 2.0, which releases 2.1 and 3.0 kept:
+(``flow/outline.json``). It stands beside that of release 2.0, which releases 2.1 and 3.0 kept,
+and the measurement of release 5.0's first layout, which keeps release 4.1's outline:
 
-==========================================  =========================  =========================
-Figure                                      Release 2.0 (measured,     Release 4.0 (measured at
-                                            with spare cells)          6.25 ns)
-==========================================  =========================  =========================
-fullest lane at placement                   211,499 um2 (``lane0``)    211,361 um2 (``lane7``)
-cells after global route                    2,238,260 um2              2,278,023 um2
-macros                                      1,381,938 um2              1,381,938 um2
-die at 62% and 1.6:1                        3,109 x 1,943 um           3,126 x 1,954 um
-its fences, fill of the fullest lane        543.36 x 487.62 um, 79.8%  547.20 x 495.18 um, 78.0%
-outline set by                              fullest lane               62% utilization
-lane fence                                  541.92 x 491.40 um, 79.4%  547.20 x 495.18 um, 78.0%
-core                                        3,063.84 x 1,901.34 um     3,085.44 x 1,908.90 um
-die                                         3,104 x 1,945 um,          3,126 x 1,954 um,
-                                            6.037 mm2, 1.60:1          6.108 mm2, 1.60:1
-utilization after global route              62.1%                      62.1%
-==========================================  =========================  =========================
+======================================  =======================  =======================  =========================
+Figure                                  Release 2.0 (measured,   Release 4.0 (measured    Release 5.0 (measured,
+                                        with spare cells)        at 6.25 ns)              outline kept)
+======================================  =======================  =======================  =========================
+fullest lane at placement               211,499 um2 (``lane0``)  211,361 um2 (``lane7``)  211,677 um2 (``lane4``)
+cells after global route                2,238,260 um2            2,278,023 um2            2,289,722 um2
+macros                                  1,381,938 um2            1,381,938 um2            1,381,938 um2
+die at 62% and 1.6:1                    3,109 x 1,943 um         3,126 x 1,954 um         3,131 x 1,957 um
+its fences, fill of the fullest lane    543.36 x 487.62 um,      547.20 x 495.18 um,      548.64 x 495.18 um,
+                                        79.8%                    78.0%                    77.9%
+outline set by                          fullest lane             62% utilization          release 4.1
+lane fence                              541.92 x 491.40 um,      547.20 x 495.18 um,      547.20 x 495.18 um,
+                                        79.4%                    78.0%                    78.1%
+core                                    3,063.84 x 1,901.34 um   3,085.44 x 1,908.90 um   3,085.44 x 1,908.90 um
+die                                     3,104 x 1,945 um,        3,126 x 1,954 um,        3,126 x 1,954 um,
+                                        6.037 mm2, 1.60:1        6.108 mm2, 1.60:1        6.108 mm2, 1.60:1
+utilization after global route          62.1%                    62.1%                    62.3%
+======================================  =======================  =======================  =========================
 
 At 160 MHz the timing repair adds about 40,000 um2 of cells outside the lanes, while the lanes
 keep their size. The die for 62% utilization then leaves the fullest lane at 78.0%, under the
@@ -351,6 +420,24 @@ fill aim, so from release 4.0 the utilization sets the outline and the lanes gai
 sign-off configuration holds the derived die as a goal on ``die_area_um2``. In release 2.0 the
 fullest lane set it: the register recovery took 32 registers out of each lane's correlator, and
 the spare clusters and the 749 lane copies that synthesis keeps (run r20) took the room back.
+
+Release 5.0 is laid out anew on release 4.1's die, and every pin stays where release 4.1 has it,
+because the chip's floorplan holds them. ``make outline`` therefore measures a layout into
+``build/outline`` and prints the die and fences that it would derive beside the kept ones, with
+the utilization and lane fill that the layout has in the kept outline. It writes neither
+``flow/outline.json`` nor ``flow/outline.tcl``, so ``make outline-check`` still finds the
+committed outline equal to the derivation from release 4.0's measurement. On release 5.0's first
+layout (the placement of commit 6c9d0f0 with the tree of commit d9644e1, measured by ``make
+outline`` at commit 53c8f84) the derivation gives 3,131 x 1,957 um, 5 um wider and 3 um taller
+than the kept die, because 11,700 um2 more cells stand after global route than in release 4.0's
+measurement. The kept die holds that layout at 62.3% utilization with the fullest lane 78.1%
+full, under the floorplan check's 80%, so it stays.
+
+``make pin-check`` compares the die and each pin's shapes, layer and direction on the placed and
+the routed layout with release 4.1's, and fails on any difference or on a DEF that it cannot read
+in full. Its reference, ``flow/release41_pins.txt``, is written by ``make pin-reference`` from
+release 4.1's routed DEF (commit 12578b4) and holds the die and 283 pins with 538 shapes, the
+supply straps on TopMetal1 among them. Release 5.0's first placed and routed layouts match it.
 
 The south-east region, below the history stack and east of the capture cluster, holds the
 scheduler, report output, configuration and AHB logic by their pins and the spare clusters, and
@@ -914,7 +1001,9 @@ Known risks
 - The core root gate drives every core register and 11 SRAM clock pins within 3.0 ns.
 - A bank gate sits above its registers in the core tree, so its enable has less of the cycle than
   a register's data. The enable of ``rpt_stored``'s gate depends on ``rpt_ready``, an input with
-  3.5 ns of budget.
+  3.5 ns of budget. From release 5.0 the bank gates stand at the centre of their registers, up to
+  2.4 mm from their enable logic, and are clocked 0.46 to 0.98 ns ahead of their registers at
+  the slow corner (0.43 to 1.13 ns in the one-pass tree).
 - The spare flip-flops take the core clock net that most core registers use, which is the root
   gate's output only while no gate below it drives more registers.
 - The SRAMs block Metal1 to Metal4 and have pins on one edge, so their orientation decides the
@@ -963,9 +1052,10 @@ load the banks on every ``scan_clk`` edge there.
 
 Trees. The gates are nodes of the ``core_clk`` tree. The floorplan stage traces every gate from
 the root muxes and places the root gate in the trunk channel and each lane gate beside it, at
-its lane's height, so that the way into each lane lies behind the lane's gate. Bank gates are
-placed by the placer beside their registers. The tree builder balances the branches behind the
-gates against the free ones. The tree stage then compares each gate's sinks with the mean of
+its lane's height, so that the way into each lane lies behind the lane's gate. The placer puts
+each bank gate by its enable logic, and the tree stage moves it to the centre of its registers
+and builds the tree from its leaves up, with every gate on one trunk cell behind the root gate
+(section Clock trees). The tree stage then compares each gate's sinks with the mean of
 its domain's gated sinks, delays a subtree that comes early and stops on one beyond 0.15 ns, and
 every stage stops on a gate that is neither the root gate nor a lane or bank gate behind it.
 Spare flip-flops take the root gate's output, or a root mux's output in the other domains, by
