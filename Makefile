@@ -76,7 +76,7 @@ BENCH_SOURCES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
     route picture \
     early early-synth gds routed-picture figure congestion signoff-release signoff-extra topmetal2-check \
     latency-check check-tests mutant-proofs route-slack-check power-sources power-probes power-budget parasitics-check \
-    layout-check floorplan-check slack-check scan-check reset-check clock-gate-check clock-check equiv ci signoff clean \
+    layout-check floorplan-check pin-check pin-reference slack-check scan-check reset-check clock-gate-check clock-check equiv ci signoff clean \
     lane-check lane-proof gate-paths gate-activity \
     handoff handoff-views handoff-checks handoff-layout-check handoff-netlist-check handoff-sdc-check handoff-check-tests
 
@@ -385,8 +385,7 @@ PNR_COMMON := flow/settings.tcl
 pnr_stage = $(PNR_ENV) $(call pnr_run,$(PNR_DIR)/$(1).log,flow/$(2).tcl) > /dev/null \
     || { tail -30 $(PNR_DIR)/$(1).log; exit 1; }
 
-# die and lane fences from the measured areas in flow/outline.json; make outline measures them
-# again on the placed layout and the one after global route, then derives the settings
+# die and lane fences from the measured areas in flow/outline.json
 flow/outline.tcl: flow/outline.json flow/outline.py signoff/$(TOP).limits.toml
 	$(PYTHON) flow/outline.py derive
 
@@ -396,10 +395,16 @@ outline-check:
 	$(PYTHON) flow/outline.py derive --out $(BUILD)/outline/outline.tcl
 	diff flow/outline.tcl $(BUILD)/outline/outline.tcl
 
+# Release 5.0 keeps release 4.1's die and pins, so make outline measures the layout into its own
+# folder and prints what it would derive beside the kept outline, without writing flow/outline.*
+OUTLINE_DIR := $(BUILD)/outline
 outline: $(PLACED_DEF) $(PNR_DIR)/groute.odb
+	mkdir -p $(OUTLINE_DIR)
 	$(PYTHON) flow/outline.py measure --place $(PLACED_DEF) --final $(PNR_DIR)/groute.def \
-	    --note "layout of commit $(shell git rev-parse --short HEAD), placed and after global route"
-	$(PYTHON) flow/outline.py derive
+	    --note "layout of commit $(shell git rev-parse --short HEAD), placed and after global route" \
+	    --out $(OUTLINE_DIR)/measured.json
+	$(PYTHON) flow/outline.py derive --measured $(OUTLINE_DIR)/measured.json --out $(OUTLINE_DIR)/derived.tcl \
+	    --kept flow/outline.tcl
 
 floorplan: $(PNR_DIR)/floorplan.odb
 scan: $(PNR_DIR)/scan.odb
@@ -629,6 +634,7 @@ check-tests:
 	tests/latency_test.sh $(SIMULATE)
 	tests/clock_gate_pins_test.sh $(PYTHON)
 	tests/power_budget_test.sh
+	tests/pin_check_test.sh $(PYTHON)
 
 # checks of the placed design
 early: $(PLACED_DEF)
@@ -641,6 +647,18 @@ early-synth: $(SYNTH_NETLIST)
 layout-check: $(PLACED_DEF)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only placement,macros,grid,structure,crossings \
 	    -D layout=$(basename $(PLACED_DEF)) --out $(BUILD)/signoff-layout
+
+# The die and every pin's shapes, layer and direction must stay those of release 4.1, whose outline
+# the chip holds, on the placed and the routed layout. The reference is written from release
+# 4.1's routed DEF (commit 12578b4) by make pin-reference PIN_REFERENCE_DEF=that DEF.
+PIN_REFERENCE := flow/release41_pins.txt
+PIN_REFERENCE_DEF ?=
+
+pin-check: $(PLACED_DEF) $(FINAL_LAYOUT).def $(PIN_REFERENCE)
+	$(PYTHON) flow/pin_check.py check --reference $(PIN_REFERENCE) $(PLACED_DEF) $(FINAL_LAYOUT).def
+
+pin-reference:
+	$(PYTHON) flow/pin_check.py reference --def $(PIN_REFERENCE_DEF) --source "release 4.1" --out $(PIN_REFERENCE)
 
 floorplan-check: $(PLACED_DEF)
 	DEF=$(PLACED_DEF) $(call pnr_stage,check_floorplan,check_floorplan)
@@ -904,7 +922,7 @@ CI_FIRST := outline-check $(BENCH_RANGE_DESIGNS)
 CI_LAYOUT := synth eco-synth place route gatesim-7.8125 gatesim-6.25 handoff-checks eco-check-tests \
     routed-netlist-checks handoff-check-tests eco eco-floorplan-check eco-slack-check equiv-check-tests \
     routed-equiv early layout-check clock-check split-net-check gds topmetal2-check route-slack-check \
-    floorplan-check slack-check
+    floorplan-check pin-check slack-check
 CI_LAYOUT_JOBS ?= 4
 
 # checks that read no netlist or layout, longest first
