@@ -827,7 +827,7 @@ $(HANDOFF_LOG_DIR):
 # The views keep the block's names from release to release. RELEASE names the release, the
 # commit that the views were built from, the programming model that REVISION reads in the RTL and
 # the core clock period of design.json, which the views are timed at.
-RELEASE := 4.1
+RELEASE := 5.0
 REVISION := 0x0000_0401
 
 $(HANDOFF_DIR)/RELEASE: $(HANDOFF_LAYOUT).gds rtl/core/config_regs.sv design.json
@@ -1193,10 +1193,13 @@ timing-range:
 ADDED_REGISTERS := u_config_regs.watchdog_extra[*] u_stop_control.hold[4]
 
 signoff: $(FINAL_LAYOUT).def $(FINAL_LAYOUT).gds
-	$(MAKE) scan-check reset-check clock-gate-check clock-check topmetal2-check latency-check CHECKED_NETLIST=$(FINAL_LAYOUT).v
+	$(MAKE) scan-check reset-check clock-gate-check clock-check topmetal2-check latency-check pin-check \
+	    CHECKED_NETLIST=$(FINAL_LAYOUT).v
 	$(MAKE) power-sources
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_RECORD) -D layout=$(FINAL_LAYOUT) --out $(BUILD)/signoff
-	$(MAKE) clock-check CLOCK_SPEF_DIR=$(BUILD)/signoff/parasitics CLOCK_LOG=$(CHECK_DIR)/clock_signoff.log
+	$(MAKE) clock-check CLOCK_SPEF_DIR=$(BUILD)/signoff/parasitics CLOCK_LOG=$(CHECK_DIR)/clock_signoff.log \
+	    CLOCK_NEIGHBOURS=flow/release41_registers.txt
+	$(MAKE) parasitics-check
 	$(MAKE) gate-paths
 	$(MAKE) timing-range TIMING_REGISTERS='$(ADDED_REGISTERS)'
 
