@@ -330,6 +330,14 @@ and hold +0.082 ns at the fast one. The four flip-flops that release 4.1 added
 -0.008 to +0.039 ns at the fast one, in both modes. The latest of them is ``hold[4]``, which runs
 on the ungated clock of the stop control.
 
+The placement of commit 6ca4b5d, whose placement stage legalizes ahead of its electrical repair,
+was routed with both trees as well. The one-pass tree gives the scan clock 2.508 ns at the slow
+corner with 0.315 ns of skew on the flow's extraction (2.501 ns on the sign-off's parasitics),
+its latest sink on the stop control's ungated branch 19 cells from the mux. The tree from the
+leaves gives 2.336 ns with 0.327 ns of skew, and setup +0.201 ns on the route's own report. The
+one-pass tree thus moved by 0.22 ns between two placements of the same netlist, while the tree
+from the leaves stayed within 0.08 ns.
+
 Scan
 ~~~~
 
