@@ -278,11 +278,12 @@ the way from the muxes through the root gate to the trunk cell and the region dr
 balances each branch by the delay behind it. The trunk cell and the region drivers are
 dont_touch, so that the last pass keeps them.
 
-Up to release 4.1 the tree builder took all 16,354 core sinks in one pass and put the lane and
-bank gates on the leaves of the core tree. The lane gates, within 250 um of the root gate in the
-trunk channel, were reached through the centre of the whole tree 400 um to the east, and the
-placer had put the bank gates by their enable logic, up to 2.4 mm from their registers (the
-scheduler's frequency bank). Everything else was delayed to the latest gate subtree. The table
+Up to release 4.1 the tree builder took all core sinks in one pass and put the lane and bank
+gates on the leaves of the core tree. The lane gates, within 250 um of the root gate in the
+trunk channel, were reached through the centre of the whole tree 400 um to the east. The placer
+puts the bank gates by their enable logic, on release 5.0's first placement up to 2.4 mm from
+their registers (the scheduler's frequency bank). Everything else was delayed to the latest gate
+subtree. The table
 follows the way to the latest sink of release 5.0's first placement in both builds, measured by
 ``make clock-check`` on the routed layout at the slow corner in ``shift``, on the flow's
 extraction. The one-pass tree is the layout of the flow at commit 6c9d0f0, the other that of commit
