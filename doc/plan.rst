@@ -278,11 +278,12 @@ the way from the muxes through the root gate to the trunk cell and the region dr
 balances each branch by the delay behind it. The trunk cell and the region drivers are
 dont_touch, so that the last pass keeps them.
 
-Up to release 4.1 the tree builder took all 16,354 core sinks in one pass and put the lane and
-bank gates on the leaves of the core tree. The lane gates, within 250 um of the root gate in the
-trunk channel, were reached through the centre of the whole tree 400 um to the east, and the
-placer had put the bank gates by their enable logic, up to 2.4 mm from their registers (the
-scheduler's frequency bank). Everything else was delayed to the latest gate subtree. The table
+Up to release 4.1 the tree builder took all core sinks in one pass and put the lane and bank
+gates on the leaves of the core tree. The lane gates, within 250 um of the root gate in the
+trunk channel, were reached through the centre of the whole tree 400 um to the east. The placer
+puts the bank gates by their enable logic, on release 5.0's first placement up to 2.4 mm from
+their registers (the scheduler's frequency bank). Everything else was delayed to the latest gate
+subtree. The table
 follows the way to the latest sink of release 5.0's first placement in both builds, measured by
 ``make clock-check`` on the routed layout at the slow corner in ``shift``, on the flow's
 extraction. The one-pass tree is the layout of the flow at commit 6c9d0f0, the other that of commit
@@ -329,6 +330,14 @@ and hold +0.082 ns at the fast one. The four flip-flops that release 4.1 added
 +0.076 ns from the ``CTRL`` bank at the slow corner, -0.009 to +0.040 ns at the typical and
 -0.008 to +0.039 ns at the fast one, in both modes. The latest of them is ``hold[4]``, which runs
 on the ungated clock of the stop control.
+
+The placement of commit 6ca4b5d, whose placement stage legalizes ahead of its electrical repair,
+was routed with both trees as well. The one-pass tree gives the scan clock 2.508 ns at the slow
+corner with 0.315 ns of skew on the flow's extraction (2.501 ns on the sign-off's parasitics),
+its latest sink on the stop control's ungated branch 19 cells from the mux. The tree from the
+leaves gives 2.336 ns with 0.327 ns of skew, and setup +0.201 ns on the route's own report. The
+one-pass tree thus moved by 0.22 ns between two placements of the same netlist, while the tree
+from the leaves stayed within 0.08 ns.
 
 Scan
 ~~~~
