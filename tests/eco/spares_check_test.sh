@@ -70,18 +70,65 @@ expect_refusal "read data from bit 13's next state" "$changed_synth" "$work/read
     "differ from the patched RTL under random patterns"
 
 # a hold buffer that feeds only a scan input rewired: neither the random patterns nor the proof of
-# register inputs see it, so only the search for the inputs that the change reaches does
-spoil scan 'output = "rdata12_next"' 'output = "rdata12_next"
+# register inputs see it, so only the search for the inputs that the change reaches does. The
+# buffer is taken from the layout: one whose register's own net is full, so that the stage finds
+# the signal on the buffer's output, rewired to a register whose net has room
+start=""
+for ((index = 0; index < ${#common[@]}; index++)); do
+    [[ ${common[index]} == --start ]] && start=${common[index + 1]:-}
+done
+[[ -f $start ]] || { echo "FAIL no start netlist among the options"; exit 1; }
+read -r hold_gate hold_source hold_other hold_target < <("$python" - "$start" <<'PYTHON'
+import re
+import sys
+
+token = re.compile(r"\{[^}]*\}|\S+")
+masters, inputs, drivers, loads = {}, {}, {}, {}
+for line in open(sys.argv[1]):
+    if not line.startswith("inst "):
+        continue
+    words = [word[1:-1] if word.startswith("{") else word for word in token.findall(line)]
+    name = words[1]
+    masters[name] = words[2]
+    pins = words[8:]
+    for pin, net, direction in zip(pins[0::3], pins[1::3], pins[2::3]):
+        if direction == "OUTPUT":
+            drivers[net] = (name, pin)
+        else:
+            loads.setdefault(net, []).append((name, pin))
+            inputs[(name, pin)] = net
+
+
+def register(instance):
+    return instance.replace("\\", "").split("$")[0]
+
+
+cases, spare = [], []
+for net, (driver, _) in sorted(drivers.items()):
+    if not driver.startswith("hold") or len(loads.get(net, [])) != 1 or loads[net][0][1] != "SCD":
+        continue
+    source = inputs.get((driver, "A"))
+    if source is None or drivers.get(source, ("", ""))[1] != "Q":
+        continue
+    entry = (masters[driver], register(drivers[source][0]), register(loads[net][0][0]))
+    (cases if len(loads[source]) >= 8 else spare).append(entry)
+if not cases or not spare:
+    sys.exit("no hold buffer on a scan input of a full net")
+gate, source, target = cases[0]
+print(gate, source, spare[0][1], target)
+PYTHON
+) || { echo "FAIL no hold buffer of a scan input found in $start"; exit 1; }
+spoil scan 'output = "rdata12_next"' "output = \"rdata12_next\"
 
 [[signal]]
-name = "scan_hold"
-function = "q('"'"'u_scheduler.dropped_count[14]'"'"')"
+name = \"scan_hold\"
+function = \"q('$hold_source')\"
 
 [[rewire]]
-signal = "scan_hold"
-gate = "sg13g2_buf_2"
-inputs = { A = "q:u_scheduler.dropped_count[13]" }
-changes = ["u_scheduler.buffer_number[1][15]"]' || failed=1
+signal = \"scan_hold\"
+gate = \"$hold_gate\"
+inputs = { A = \"q:$hold_other\" }
+changes = [\"$hold_target\"]" || failed=1
 expect_refusal "hold buffer of a scan input rewired" "$changed_synth" "$work/scan.toml" \
     "inputs that the patched synthesis lacks"
 
