@@ -534,3 +534,68 @@ three clocks.
        208.44 ns. The history units keep six, since their reads answer two cycles sooner.
      - ``make answer-time-check``: the worst table read at 7.8125, 7.5, 7.0, 6.6, 6.25 and
        5.4259 ns, answered OKAY, and the bad inputs that must fail.
+
+Release 5.0 plan review
+-----------------------
+
+The plan of release 5.0 writes release 4.1's function into the sources and lays the block out
+again on release 4.1's outline and pins, signed off at 6.25 ns and timed at 7.8125 ns. The cases
+below did not hold in its first form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - I1
+     - A first plan laid the block out in a square slot of 2,470 x 2,470 um. That breaks the
+       requirements' outline, a rectangle of about 1.6:1 with the long side south at 62%
+       utilization, and the goal on ``die_area_um2`` holds only the area, so the derivation
+       could write a 3,124 x 1,952 um die under it and pass every check.
+     - major
+     - Release 4.1's outline and pins are kept. ``make outline`` measures the layout and
+       reports the die that it would derive beside the kept one, without writing it, and a
+       check holds the die and every pin to release 4.1's.
+     - ``make pin-check`` (in ``make ci`` and ``make signoff``, failing on a moved pin in
+       ``make check-tests``); ``make outline``, plan section Outline.
+   * - I2
+     - Release 4.1 counts the wake hold's low bits on the ungated root clock and its fifth bit
+       behind the root gate. A plain 5-bit count loads 31 where release 4.1 loads 15 after a
+       blocked wake edge and has no stale bit, so a register-for-register proof either fails on
+       the hold or passes on two designs that differ.
+     - major
+     - The hold counts its five bits on the root clock, the reset and clock-stop specification
+       says so with the hold's margins, the units are proved equal to release 4.1 with the hold
+       cut to one free input on both sides, and the stop control's bench shows the hold's cases.
+     - ``make release-equiv`` and ``release-equiv-tests``; ``make answer-time-check`` (a wake
+       on a blocked edge, a stop while the hold runs, failing on the stop controls of releases
+       4.0 and 4.1).
+   * - I3
+     - An RTL fix of the history carry preload, a register copy for each filter fence, adds
+       registers and breaks the register-for-register proof.
+     - minor
+     - The preload is not changed in the RTL. Its -3.461 ns at placement came from placement,
+       where legalization moved the history control up to 270 um after the electrical repair
+       had sized its nets. The placement stage now legalizes before that repair and keeps slew
+       and load margins in it. Synthesis with tighter slew, load and fanout rules and without
+       the weakest cells read -3.642 ns in the old order, so synthesis was not the place.
+     - ``make slack-check`` with an empty ``flow/slack_pending``; plan section Placement.
+   * - I4
+     - Agreement "on every endpoint" had no tolerance, and the output-port differences come
+       from each timer's choice of reference register, which lies in the sign-off command.
+     - minor
+     - Registers agree within 1 ps. Port budgets take the sign-off's reference register as
+       the sign-off's constraints read it, and a port on another reference is listed by name.
+     - ``make timing-range`` (run r28 on release 4.1's layout, the release 5.0 sign-off).
+   * - I5
+     - The square's wire estimates named paths that it barely changes, and left out the table
+       answers into ``config_regs`` (+0.241 ns in r27) and the lanes' results across taller
+       fences.
+     - minor
+     - With the outline kept, those paths keep release 4.1's length. The closure record names
+       the worst paths by class.
+     - Run r29.

@@ -5,6 +5,45 @@ These notes give what the chip needs to place, connect and time Ortler-NBM. The 
 their protocols are in the interface manual, the resets and stops in the reset and clock-stop
 specification.
 
+Changes in release 5.0
+----------------------
+
+Release 5.0 is release 4.1 laid out anew. Release 4.1's function, which was a metal-only change
+on release 4.0's spare cells, is now in the RTL, and the block is placed, clocked and routed from
+it on release 4.1's outline. The die (3,126 x 1,954 um), every pin's position, layer and order,
+the SRAMs and their places, the clock gates, the port budgets, the function at the ports, the
+register map and ``REVISION`` (0x0000_0401) are those of release 4.1, so the chip takes release
+5.0 in release 4.1's place. It runs at every core clock from 128 to 160 MHz as release 4.1 does,
+with ``CTRL.WATCHDOG`` set for the clock as in section Changes in release 4.1.
+
+=====================================  =================================  =================================
+Item                                   Release 4.1                        Release 5.0
+=====================================  =================================  =================================
+layout                                 release 4.0's, spare cells wired   placed, clocked and routed anew
+die, pins, SRAM places                 3,126 x 1,954 um                   unchanged
+``WATCHDOG`` flip-flops, hold bit 4    in no scan chain                   scan flip-flops in core chains
+core scan chains                       14 of 1,149 or 1,150 (16,090)      14 of 1,149 or 1,150 (16,094)
+wake hold of the core root gate        31, bit 4 behind the root gate     31, all bits on the root clock
+spare cells                            56 of 1,870 used by release 4.1    designed into the new layout
+=====================================  =================================  =================================
+
+A chip that used release 4.1 changes the following:
+
+- It reads release 5.0's GDS, LEF, netlists, Liberty views, SPEF and SDC in place of release
+  4.1's. Pins and die are the same, so the block's place and the chip's routes to it stay.
+- It times the block with the new views again, since the trees and paths inside are new.
+- It generates its scan patterns again. The chains keep their ports and clocks, but their order
+  and lengths changed, and the four flip-flops that release 4.1 added now shift with them.
+- Software needs no change. ``REVISION`` stays 0x0000_0401, because it names the programming
+  model, so software cannot tell release 5.0 from release 4.1, and ``build/handoff/RELEASE`` names
+  release 5.0 for the chip's records.
+
+The wake hold counts its five bits together on the ungated root clock. A wake on an edge that
+the closed root gate blocks now loads the whole hold of 31 cycles, where release 4.1 loaded 15,
+and a stop leaves no bit behind (reset and clock-stop specification, section Counts against
+other clocks). At the ports this is seen only as a gate that stays open longer after such a
+wake, which the chip does not observe.
+
 Changes in release 4.1
 ----------------------
 
