@@ -388,11 +388,11 @@ tell a limit of six from seven, and at 6.25 ns it cannot tell seven from any lim
 On the RTL of release 4.0 with one-cycle SRAM wrappers, ``stop_restart`` passed on a copy with a
 limit of nine and kept 5 and 6 captures after a single lost edge with limits of ten and eleven.
 The margins of the limit itself are shown by the watchdog's unit bench (sections Watchdog
-margins and Release 4.1) and the model's watchdog tests.
+margins and Watchdog limit by field) and the model's watchdog tests.
 
-``make edge-loss-check`` runs ``stop_restart`` under the simulator on the patched RTL and bench
-of release 4.1 (section Release 4.1), at 7.8125 and 6.25 ns, with the design files of
-``make eco-bench-sim``. Instead of a copy of the RTL with another limit, the bench writes
+``make edge-loss-check`` runs ``stop_restart`` under the simulator on the RTL at 7.8125 and
+6.25 ns, with the design files of ``make bench-range`` (section Top-level bench at both clocks).
+Instead of a copy of the RTL with another limit, the bench writes
 ``WATCHDOG`` 4 (``EDGE_LOSS_WATCHDOG``, a limit of ten) with every ``CTRL`` write, so the check
 also shows that the field reaches the watchdog at the top level. Ten is the smallest limit that
 lets a lost edge through at 6.25 ns. ``tests/watchdog/edge_loss.sh`` passes only when the run
@@ -403,7 +403,7 @@ target then runs the script at 6.25 ns with ``WATCHDOG`` 3 (``EDGE_LOSS_SEEN``, 
 nine), which sees every lost edge, and requires the script to fail there with ``the run
 passed``.
 
-``make edge-loss-check`` at commit 32e4645 gave:
+``make edge-loss-check`` at commit f5851ea gave:
 
 ::
 
@@ -413,9 +413,9 @@ passed``.
     PASS edge loss: WATCHDOG 4 (limit 10) at 6.25 ns, 5 captures kept after a single lost edge before the run ended
     FAIL edge loss: the run passed, so the RTL saw every lost edge
 
-In release 4.0 the check ran at 6.25 ns on a copy of the RTL whose limit
-a script set to ten, and kept the same first capture and 5 captures in
-all.
+Release 4.1's patched RTL and bench gave the same lines at commit 32e4645. In release 4.0 the
+check ran at 6.25 ns on a copy of the RTL whose limit a script set to ten, and kept the same
+first capture and 5 captures in all.
 
 Up to release 3.0 the check ran at 7.8125 ns with release 1.0's limit of eight, where a single
 lost edge is seen eight or nine core cycles apart. Release 1.0 kept a capture after a single
@@ -540,66 +540,80 @@ the sweep, which no search outlasts), the choice between two full buffers with n
 search, the default state of the tune sequence, and ``stop_req`` falling in the one cycle
 between the gate closing and ``stop_ack``, which the stop handshake does not define.
 
-Release 4.1
+Release 5.0
 -----------
 
-Release 4.1 makes the layout of release 4.0 correct for every core clock from 128 to 160 MHz.
-Its RTL change sets the watchdog's limit to six plus ``CTRL.WATCHDOG`` (bits 11:9, reset 0),
-lengthens the wake hold of the root gate to 31 cycles with a fifth counter bit behind the gate,
-lets the search control and the peak merge keep their memory for a waiting software access for
-four cycles instead of six, and makes REVISION read 0x0000_0401 (reset and clock-stop
-specification, section Release 4.1). As in release 2.1, the changes of the RTL, the model, the
-bench and the unit benches are patches in ``eco/``, which ``make eco-source`` applies in name
-order to a copy in ``build/eco/src``. The locked bench is not changed. Every check below runs on
-that copy unless it names another design.
+Release 5.0 writes the function of release 4.1 into the sources and lays the block out anew on
+release 4.1's die, with every pin where release 4.1 has it. The watchdog's limit is six plus
+``CTRL.WATCHDOG`` (bits 11:9, reset 0), REVISION reads 0x0000_0401, and the search control and
+the peak merge keep their memory for a waiting software access for four cycles instead of six.
+The wake hold of the root gate is one 5-bit count of 31 on the ungated root clock, where release
+4.1 had added a fifth bit on the gated clock (reset and clock-stop specification, section
+Release 4.1). The model, the unit benches and the bench carry the same change, and ``tb/``
+equals the locked bench, which is that of release 4.1. Every run of ``design.json`` writes
+``WATCHDOG`` 1, the value for 6.25 ns.
 
-=========================  ========================================================  ===============
-Target                     Runs                                                      ``make ci``
-=========================  ========================================================  ===============
-``eco-model``              the model's tests on the patched model                    yes
-``eco-unit``               every unit bench of the patched copy                      yes
-``watchdog-margins``       ``tests/watchdog/margins.sh`` on the patched scheduler    yes
-``answer-time-check``      ``tests/answer/answer_time.sh``                           yes
-``eco-bench-sim``          the patched bench on the patched RTL at both clocks       yes
-``eco-gatesim``            the patched bench on the ECO netlist at both clocks       yes
-``eco-bench-release``      the patched bench on the release 4.0 RTL,                 yes
-                           ``tests/eco/release_bench.sh``
-``edge-loss-check``        ``tests/watchdog/edge_loss.sh`` at both clocks            yes
-``eco-bench``              the sign-off's bench, coverage and mutants                yes
-``eco-mutant-proofs``      ``tests/mutants/prove.sh`` and ``register_known.sh``      yes
-``eco-mutant-survivors``   ``tests/mutants/survivors.sh`` with the peak port check   yes
-``eco-check-tests``        ``tests/eco/spares_check_test.sh``                        yes
-``eco-equiv``              the ECO netlist against the patched RTL                   yes
-``eco-checks``             the project's own checks of the ECO layout                yes
-``timing-range``           ``flow/timing_range.tcl`` and ``flow/timing_range.py``    no, in
-                                                                                     ``make signoff``
-=========================  ========================================================  ===============
+The checks that release 4.1 ran on its patched copy and on its ECO layout (section Release 4.1)
+run on the sources and on the routed layout in ``build/pnr/final``. Three checks are new: the
+proof of every unit against release 4.1's patched RTL, the die and pins against release 4.1, and
+the hand-off SPEF against the sign-off's parasitics.
 
-The figures of this section come from runs of ``make eco-model``, ``eco-unit``,
-``watchdog-margins``, ``answer-time-check``, ``eco-bench-sim``, ``eco-bench-release``,
-``edge-loss-check``, ``eco-mutant-proofs`` and ``eco-mutant-survivors`` on the sources of commit
-32e4645, with ``SIM_THREADS=1`` and ``MUTANT_SURVIVOR_JOBS=1``. The figures of the targets that
-read the ECO layout, its netlist or the sign-off's output (``eco-gatesim``, ``eco-bench``,
-``eco-check-tests``, ``eco-equiv``, ``eco-checks`` and ``timing-range``) come from run r27 and
-from ``make ci`` of commit 76f7fa0, as each names.
+========================  ====================================================  ==============
+Target                    Runs                                                  ``make ci``
+========================  ====================================================  ==============
+``model``                 the model's tests, the field included                 yes
+``unit``                  every unit bench                                      yes
+``watchdog-margins``      ``tests/watchdog/margins.sh`` on the scheduler        yes
+``answer-time-check``     ``tests/answer/answer_time.sh``                       yes
+``bench-range``           the bench on the RTL at both clocks                   yes
+``gatesim``               the bench on the routed netlist at both clocks        yes
+``bench-release``         the bench on the release 4.0 RTL,                     yes
+                          ``tests/bench/release_bench.sh``
+``edge-loss-check``       ``tests/watchdog/edge_loss.sh`` at both clocks        yes
+``bench``                 the sign-off's bench, coverage and mutants            yes
+``mutant-proofs``         ``tests/mutants/prove.sh`` and ``register_known.sh``  yes
+``mutant-survivors``      ``tests/mutants/survivors.sh``                        yes
+``release-equiv``         every unit and the top against release 4.1's          yes
+                          patched RTL
+``release-equiv-tests``   the same proof on spoilt copies of the RTL            yes
+``eco-check-tests``       the spare-cell stage on its trial change              yes
+``routed-equiv``          the routed netlist against the RTL                    yes
+``pin-check``             ``flow/pin_check.py`` on the placed and routed        yes
+                          layout
+``clock-check``           ``flow/clock_check.tcl``, with release 4.1's          without the
+                          registers on the sign-off's parasitics                registers
+``parasitics-check``      ``flow/compare_parasitics.py`` at the slow corner     no
+``timing-range``          ``flow/timing_range.tcl`` and ``timing_range.py``     no
+========================  ====================================================  ==============
+
+The figures that name commit f5851ea come from runs of ``make model``, ``unit``,
+``watchdog-margins``, ``answer-time-check``, ``bench-sim-7.8125``, ``bench-sim-6.25``,
+``bench-release``, ``edge-loss-check``, ``mutant-proofs``, ``mutant-survivors``,
+``release-equiv`` and ``release-equiv-tests`` on its sources, at most two at a time and with
+``MUTANT_SURVIVOR_JOBS=1``. The clock check with release 4.1's registers, the parasitics check
+and the timing at 128 MHz read the sign-off's parasitics, so ``make signoff`` runs them after the
+sign-off. No run of a release 5.0 layout is recorded yet, so the checks that
+read its netlist, its layout or its sign-off are given without figures. Where release 4.1 ran
+the same check on its patched copy or on its ECO layout, its figures are given as those of
+release 4.1.
 
 Model and unit benches
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco-model`` runs the model's tests on the patched model. Its register tests check
-``CTRL`` after the block reset (0x0000_0030, limit six), the old start sequence of 0x0000_0031
-keeping limit six, the read-back of each of the eight values, a read-modify-write that keeps the
-field, ``CLEAR_WITHDRAWN`` reading 0 beside it, refused writes that keep it, the block reset that
-clears it, and no field in the registers of releases 2.1 to 4.0. Its watchdog tests check the
-limit of each value, the core clock ranges of values 0 and 1, the values that hold at each
-period of the unit bench, the failures of a value one off at the ends of the range, a trip only
-for changes at least the limit plus one cycles apart, a count that stops at the limit, a lowered
-limit that trips at once where an equality compare would stay blind for 13 cycles, and a raised
-limit that lets the count go on. ``make eco-model`` passed 129 tests, against 90 of ``make
-model`` on the head.
+``make model`` runs the model's tests. Its register tests check ``CTRL`` after the block reset
+(0x0000_0030, limit six), the old start sequence of 0x0000_0031 keeping limit six, the read-back
+of each of the eight values, a read-modify-write that keeps the field, ``CLEAR_WITHDRAWN``
+reading 0 beside it, refused writes that keep it, the block reset that clears it, and no field
+in the registers of releases 2.1 to 4.0. Its watchdog tests check the limit of each value, the
+core clock ranges of values 0 and 1, the values that hold at each period of the unit bench, the
+failures of a value one off at the ends of the range, a trip only for changes at least the limit
+plus one cycles apart, a count that stops at the limit, a lowered limit that trips at once where
+an equality compare would stay blind for 13 cycles, and a raised limit that lets the count go
+on. ``make model`` passed 129 tests at commit f5851ea. The model of release 4.0 had 90, and
+release 4.1's patched model passed the same 129.
 
-``make eco-unit`` runs every unit bench of the patched copy by the rules of ``make unit``, and
-passed all seven. The patch changes three benches and adds one:
+``make unit`` runs every unit bench and passed all seven at commit f5851ea. Release 4.1's change
+altered three benches and added one:
 
 * ``tb_config_regs`` reads ``WATCHDOG`` 0 after the block reset, writes 0xFFFF_FF71 and reads
   0x0000_0E71, and expects REVISION 0x0000_0401. It then writes 0x0000_0031 and expects the
@@ -613,7 +627,7 @@ passed all seven. The patch changes three benches and adds one:
 Watchdog limit by field
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-``make watchdog-margins`` runs ``tb_watchdog`` on the patched scheduler. The bench is that of
+``make watchdog-margins`` runs ``tb_watchdog`` on the scheduler of the RTL. The bench is that of
 release 4.0 (section Watchdog margins), with 240 single lost edges in each case and each heartbeat
 change resolved one edge late at random, and its limit comes from the scheduler's field input.
 Without a plusarg it runs core periods of 5.4259 ns (184.3 MHz), 5.43, 6.25, 6.6, 7.0, 7.23 and
@@ -624,7 +638,7 @@ field while a grant is open and the heartbeat is held: a limit of ten lowered to
 count of eight must trip at once, and a limit then raised to 13 must let the count go on to it.
 
 ``tests/watchdog/margins.sh`` first requires the field input and the reaches-or-passes compare in
-the scheduler of the copy. It then runs the bench as below. A failing run must fail with exactly
+``rtl/core/scheduler.sv``. It then runs the bench as below. A failing run must fail with exactly
 the listed cases and no others, which are those that the bounds of the reset and clock-stop
 specification predict.
 
@@ -634,7 +648,7 @@ specification predict.
 
    * - Run
      - Must
-     - ``make watchdog-margins``
+     - Commit f5851ea
    * - each period with its values
      - pass
      - passed, 10 cases
@@ -669,18 +683,21 @@ Period      R      Values  Running changes, cycles apart  Single lost edges, cyc
 7.8125 ns   4.167  0       3 to 6                         7 to 10
 ==========  =====  ======  =============================  ================================
 
+Release 4.1's patched scheduler gave the same error counts and spacings at commit 32e4645.
+
 Answer time
 ~~~~~~~~~~~
 
 ``make answer-time-check`` runs ``tb_answer_time`` (``tests/answer/answer_time.sh``). The bench
 holds the path from the fabric to a table: the clock and reset unit with the root gate, the stop
-control, the AHB slave and the configuration registers of the patched copy. The search control,
-which answers slowest, is stood in for by its software port arbiter with the unit always busy,
-so that a waiting request keeps the memory for four cycles and then reads in two cycles and
-registers its answer. Every synchronizer is ``tests/unit/answer/sync_bit_late.sv``, which takes
-each change one edge late, so each crossing costs its longest time. The bench stops when that
-model is not in use, and the script refuses a copy without the fifth hold bit or the four-cycle
-keep.
+control, the AHB slave and the configuration registers of ``rtl/``. The search control, which
+answers slowest, is stood in for by its software port arbiter with the unit always busy, so that
+a waiting request keeps the memory for four cycles and then reads in two cycles and registers its
+answer. Every synchronizer is ``tests/unit/answer/sync_bit_late.sv``, which takes each change one
+edge late, so each crossing costs its longest time. The bench stops when that model is not in
+use. The script refuses a stop control that does not count its hold of 31 in one register on the
+root clock, and a search control that does not keep its memory for four cycles as the stand-in
+does.
 
 At each core period (7.8125, 7.5, 7.0, 6.6, 6.25 and 5.4259 ns) the bench makes 200 pairs of an
 access answered OKAY (``CTRL`` or a word of the beam table) followed at once by a read of the beam
@@ -689,10 +706,16 @@ from pair to pair. The table read must be answered OKAY with its word, and every
 the two answers must pass the root gate. Once idle, the gate must close by itself, and not before
 the hold has run out. Then 48 reads of a stopped core must end in ERROR within 16 fabric cycles
 without a gated edge, some of them forwarded to the core end before the fabric saw the stop, and the
-request that a timeout leaves must be refused once the core resumes. ``+period_ns=T`` runs one
-period and ``+table_delay=N`` answers the table N cycles late. The bench prints for each period the
-answer times, the spacing of the two requests of a pair at the stop control, and when the gate
-closed.
+request that a timeout leaves must be refused once the core resumes.
+
+Two cases of the hold follow at each period. Eight wakes of one cycle (a capture done) come on an
+edge that the closed gate blocks, and each must open the gate on the next edge and pass exactly 32
+gated edges. Eight stops come 1 to 8 cycles into the hold that an answered access started. No
+gated edge may pass while ``stop_ack`` is high, for twice the hold, and once ``stopping`` falls the
+gate must pass exactly one edge and close. ``+period_ns=T`` runs one period and
+``+table_delay=N`` answers the table N cycles late. The bench prints for each period the answer
+times, the spacing of the two requests of a pair at the stop control, when the gate closed, and
+the gated edges of both cases of the hold.
 
 .. list-table::
    :header-rows: 1
@@ -715,7 +738,7 @@ closed.
      - 185.01 to 192.43 ns
      - 27.57 ns
      - 13 to 14
-     - 32 to 150
+     - 32 to 148
    * - 7.0 ns
      - 200, in 13 to 14
      - 178.01 to 184.99 ns
@@ -733,7 +756,7 @@ closed.
      - 148.77 to 173.73 ns
      - 46.27 ns
      - 13 to 16
-     - 32 to 166
+     - 32 to 163
    * - 5.4259 ns
      - 200, in 11 to 12
      - 137.38 to 159.03 ns
@@ -741,15 +764,23 @@ closed.
      - 15 to 18
      - 32 to 172
 
-The root gate closed between the two accesses of no pair. Every read of a stopped core ended in
-ERROR after 2 to 16 fabric cycles at every period, and 24 of the 48 had been forwarded. The
+These are the figures of commit f5851ea. The root gate closed between the two accesses of no
+pair. At every period each stop in the hold passed no gated edge while stopped and one after
+``stopping`` fell, and each wake on a blocked edge passed 32 gated edges. Every read of a
+stopped core ended in ERROR after 2 to 16 fabric cycles, and 24 of the 48 had been forwarded. The
 worst answer at 128 MHz, 197.17 ns, lies 11.27 ns below the 208.44 ns that the reset and
 clock-stop specification derives (section Counts against other clocks), and the widest spacing of
 a row lies below its derived 16, 18 and 20 cycles, because the derivation adds the worst phase
-of each crossing independently and no single row reaches them all.
+of each crossing independently and no single row reaches them all. Release 4.1's patched copy
+gave the same answer times and spacings at commit 32e4645, with the gate closing by itself up to
+150 and 166 cycles after the last request at 7.5 and 6.25 ns. Its bench had neither case of the
+hold.
 
 The script then runs these inputs, each of which must fail with exactly the listed cases, or
-pass:
+pass. The stop control of release 4.0 is taken from its commit (b4b23e4). That of release 4.1
+comes from its patched sources, which the target builds from commit 12578b4 with that release's
+own script into ``build/release-12578b4/src``, and its gated clock input is tied to the bench's
+gated clock by name.
 
 .. list-table::
    :header-rows: 1
@@ -757,13 +788,21 @@ pass:
 
    * - Input
      - Must
-     - ``make answer-time-check``
-   * - the stop control of release 4.0 (hold of 15 cycles, the new port left open), 7.8125 ns
-     - fail, gate closed before the hold ran out
-     - failed as listed, 199 errors, the gate closed 16 to 69 cycles after the last request
+     - Commit f5851ea
+   * - the stop control of release 4.0 (hold of 15 cycles), 7.8125 ns
+     - fail, wake on a blocked edge and gate closed before the hold ran out
+     - failed as listed, 207 errors, 16 gated edges after a blocked wake, the gate closed 16 to
+       69 cycles after the last request
    * - the same at 6.25 ns
-     - fail, gate closed before the hold ran out and between the two accesses
-     - failed as listed, 519 errors, the gate closed in 160 of 200 pairs
+     - fail, as above and gate closed between the two accesses
+     - failed as listed, 527 errors, the gate closed in 160 of 200 pairs
+   * - the stop control of release 4.1 (fifth hold bit on the gated clock), 6.25 ns
+     - fail, wake on a blocked edge and gate open after a stop in the hold
+     - failed as listed, 16 errors, 16 gated edges after a blocked wake and 13 to 20 after
+       ``stopping`` fell
+   * - a hold that opens the gate while ``stop_ack`` is high, 7.8125 ns
+     - fail, gated edges during a stop in the hold and a read of a stopped core
+     - failed as listed, 44 errors, 172 gated edges during the stops
    * - table answer three cycles late (``+table_delay=3``), every period
      - fail at 7.8125 ns, table read in ERROR
      - failed as listed, 16 errors, ``core_ack`` up to 220.61 ns
@@ -774,15 +813,17 @@ pass:
      - fail, read of a stopped core
      - failed as listed, 24 errors, ERROR after up to 17 cycles
 
-At 128 MHz the release 4.0 hold shows only by closing early when idle, since the requests of a row
-are at most 13 cycles apart there and the 15-cycle hold covers them. With release 4.0's keep the
-bench still answers in time at 128 MHz, so it does not show that the shorter keep is needed. That
-rests on the derived count, 224.06 ns with the six-cycle keep against the 220 ns of the timeout.
+At 128 MHz the release 4.0 hold shows only by its length, after a blocked wake and by closing
+early when idle, since the requests of a row are at most 13 cycles apart there and the 15-cycle
+hold covers them. With release 4.0's keep the bench still answers in time at 128 MHz, so it does
+not show that the shorter keep is needed. That rests on the derived count, 224.06 ns with the
+six-cycle keep against the 220 ns of the timeout.
 
 Top-level bench at both clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The patched bench (``eco/bench.patch``) keeps every run and check of the head and adds these:
+The bench of release 4.1, which ``tb/`` holds, keeps every run and check of release 4.0's and
+adds these:
 
 * ``+watchdog=N`` (0 unless given) sets ``WATCHDOG`` in every ``CTRL`` write, as a driver writes
   the value for its core clock, and every read of ``CTRL`` expects it. The line that starts each
@@ -795,70 +836,78 @@ The patched bench (``eco/bench.patch``) keeps every run and check of the head an
   sequence of earlier drivers, 0x0000_0031 to ``CTRL``, must read back and carry four searches of
   beams 9 and 15 to their reports.
 
-``eco/bench_design.py`` writes a design file for each clock from that of the patched copy, with
-the core period and ``+watchdog`` in every run: 7.8125 ns with 0 (``build/eco/bench-7.8125ns``)
-and 6.25 ns with 1 (``build/eco/bench-6.25ns``). ``make eco-bench-sim`` runs all 12 runs of each
-under the simulator on the patched RTL with the SRAM pin rules bound in, as ``make bench-sim``
-does. ``make eco-gatesim`` runs the same on ``ECO_NETLIST``, the ECO layout's netlist
-(``build/eco/final.v``) unless given, three runs at a time, and fails when it is missing. In
-``make ci`` of commit 76f7fa0 it passed 12 of 12 runs at each clock, with every ERROR answer
-within 16 fabric cycles. At 6.25 ns the old start
-sequence leaves the field at 0, the value for 128 MHz. Its searches still complete, because the
-bench's synchronizers resolve on time (section Edge loss).
+``tests/bench/bench_design.py`` writes a design file for each end of the clock range from
+``design.json``, with the core period and ``+watchdog`` in every run in place of the one given:
+7.8125 ns with 0 (``build/bench-range/7.8125ns``) and 6.25 ns with 1
+(``build/bench-range/6.25ns``). ``make bench-sim-7.8125`` and ``make bench-sim-6.25`` run all 12
+runs of each under the simulator on the RTL with the SRAM pin rules bound in, as ``make
+bench-sim`` does. ``make gatesim-7.8125`` and ``gatesim-6.25`` run the same on
+``GATESIM_NETLIST``, the routed netlist (``build/pnr/final.v``) unless given, three runs at a
+time, and fail when it is missing. At 6.25 ns the old start sequence leaves the field at 0, the
+value for 128 MHz. Its searches still complete, because the bench's synchronizers resolve on time
+(section Edge loss).
 
-``make eco-bench-sim`` passed 12 of 12 runs at each clock. The longest ERROR answer was 16
-fabric cycles, the workload took 2,160 cycles at 7.8125 ns and 2,162 at 6.25 ns, and
-``stop_restart`` checked WITHDRAWN at 40 of 40 repeated tunes at each clock.
+At commit f5851ea ``make bench-sim-7.8125`` and ``bench-sim-6.25`` passed 12 of 12 runs each. The
+longest ERROR answer was 16 fabric cycles, the workload took 2,160 cycles at 7.8125 ns and 2,162
+at 6.25 ns, and ``stop_restart`` checked WITHDRAWN at 40 of 40 repeated tunes at each clock.
+Release 4.1's patched bench gave the same on its patched RTL, and passed 12 of 12 runs at each
+clock on the ECO netlist in ``make ci`` of commit 76f7fa0. No gate-level run of a release 5.0
+netlist is recorded here.
 
-``make eco-bench-release`` runs the patched bench on the release 4.0 RTL at 6.25 ns, from the
-design file that ``make eco-source`` writes with the head's RTL and the patched bench, so with
-the field at 0. ``tests/eco/release_bench.sh`` passes only when ``ahb_errors`` fails, first on
+``make bench-release`` runs the bench on the RTL of release 4.0 (commit b4b23e4), which it takes
+from git into ``build/bench-release``, at the core period of ``design.json`` (6.25 ns) with the
+field at 0. It first requires REVISION 0x0000_0201 in that RTL, and the bench on it must fail
+as a whole. ``tests/bench/release_bench.sh`` then passes only when ``ahb_errors`` fails, first on
 REVISION, then on the two later reads of REVISION, on the read-back of each of the seven nonzero
 values and on the read-modify-write, and on nothing else, and every other run passes.
-``tests/eco/release_bench_test.sh`` then runs the check on seven spoilt copies of the logs, each
-of which must fail for its own reason: a passing ``ahb_errors``, no first REVISION error, one
+``tests/bench/release_bench_test.sh`` runs the check on seven spoilt copies of the logs, each of
+which must fail for its own reason: a passing ``ahb_errors``, no first REVISION error, one
 read-back missing, the read-modify-write missing, an error that the change does not explain,
-another run failing, and a run of another field. It gave::
+another run failing, and a run of another field. At commit f5851ea it gave::
 
     ahb_errors, seed 1: BENCH FAIL at 582295.300 ns: REVISION read ends in OKAY with 00000201, expected OKAY with 00000401 (errors: 11)
     PASS release bench: ahb_errors fails on REVISION and WATCHDOG alone, 11 other runs pass
     PASS release bench test: 7 spoilt copies fail
 
-``make edge-loss-check`` runs ``stop_restart`` on the patched RTL and bench with the field at 4
-at both clocks (section Edge loss).
+Release 4.1's check of its patched bench gave the same three lines at commit 32e4645.
+
+``make edge-loss-check`` runs ``stop_restart`` on the RTL with the field at 4 at both clocks
+(section Edge loss).
 
 Sign-off's bench and mutants
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco-bench`` runs the sign-off's lock, design, bench, coverage and mutant items with the
-configuration of the ECO layout, whose design file is that of 6.25 ns above: the patched bench on
-the patched RTL with the field at 1, and the extra bench with the SRAM pin rules on
-``mem_access`` and ``sram_reset``. Its mutants are drawn from the patched RTL. The whole sign-off
-of the ECO layout (r27) ran the same items: the bench passed 18 of 18 items, coverage reached
-99.61% of lines and 98.95% of branches, and the draw caught 90.0% of all mutants and 75.0% of the
-control mutants (limits 85% and 70%). Its survivors are 0, 12 and 28 (all) and 90, 94, 97, 100
-and 109 (control). All but 97 are those of the release 4.0 draw, with their proofs and unit
-checks (section Mutant proofs); 97 is new.
+``make bench`` runs the sign-off's lock, design, bench, coverage and mutant items of
+``signoff/ortler_nbm.toml``: the locked bench on the RTL at 6.25 ns with the field at 1, and the
+extra bench with the SRAM pin rules on ``mem_access`` and ``sram_reset``, also with the field at
+1. Its mutants are drawn from the RTL. No figures of release 5.0's draw are recorded in this
+chapter.
 
-Mutant 97 of the draw holds ``sw_hold`` of the peak merge at 0. The sweep and the merge's writes
+Release 4.1 ran the same items on its patched copy in the sign-off of the ECO layout (run r27).
+The bench passed 18 of 18 items, coverage reached 99.61% of lines and 98.95% of branches, and the
+draw caught 90.0% of all mutants and 75.0% of the control mutants (limits 85% and 70%). Its
+survivors were 0, 12 and 28 (all) and 90, 94, 97, 100 and 109 (control). All but 97 are those of
+the release 4.0 draw, with their proofs and unit checks (section Mutant proofs).
+
+Mutant 97 of that draw holds ``sw_hold`` of the peak merge at 0. The sweep and the merge's writes
 then go on while a software access holds the memory inputs, so their writes of that cycle are
 lost, and they enable a memory in the cycle after a software read. It escapes only the sign-off's
-own bench. The simulator's run of the patched bench fails on it through the wrappers'
-``read_then_idle`` assertion, which the sign-off's bench does not count. With ``sw_hold`` held at
-0 in a copy of the patched RTL, ``make bench-sim`` of ``mem_access`` at 6.25 ns with the field at
-1 (``RTL_LIST`` of the copy, and ``BENCH_DESIGN`` the 6.25 ns design file cut to that run)
-failed with 17 ``read_then_idle`` errors of ``peak_mem0`` and ``peak_mem1``, although the
-bench's own checks ended in ``BENCH PASS``.
+own bench. The simulator's run of the bench fails on it through the wrappers' ``read_then_idle``
+assertion, which the sign-off's bench does not count. With ``sw_hold`` held at 0 in a copy of
+release 4.1's patched RTL, ``make bench-sim`` of ``mem_access`` at 6.25 ns with the field at 1
+(``RTL_LIST`` of the copy, and ``BENCH_DESIGN`` the 6.25 ns design file cut to that run) failed
+with 17 ``read_then_idle`` errors of ``peak_mem0`` and ``peak_mem1``, although the bench's own
+checks ended in ``BENCH PASS``.
 
-``make eco-mutant-survivors`` runs ``make mutant-survivors`` on the patched copy, with the peak
-check's release 3.0 reference given the keep of four cycles (``MUTANT_PEAK_KEEP``). It writes
-mutants 0, 12, 97 and 109 into copies of the patched RTL. Mutant 97 is judged by the peak port
-check (``tests/unit/peak/port.sh``), which runs the peak merge's software port against a model
-of the peak table through sweeps, software accesses and searches, with a request at each cycle
-from 4 before to 8 after a pass, under the memory wrappers' assertions. The port check does not
-compare with release 3.0, so it runs on any keep. The run gave 13 passes and no failure: the
-unchanged copy passed the peak, lane and port checks and showed no kill in their logs, and each
-mutant was killed in 4 of 4 seeds:
+``make mutant-survivors`` writes the survivors of the release 4.0 and 4.1 draws that a unit check
+can see, mutants 0, 12, 97 and 109, into copies of the RTL. The peak check's release 3.0 reference
+takes the keep of four cycles (``MUTANT_PEAK_KEEP``). Mutant 97 is judged by the peak port check
+(``tests/unit/peak/port.sh``), which runs the peak merge's software port against a model of the
+peak table through sweeps, software accesses and searches, with a request at each cycle from 4
+before to 8 after a pass, under the memory wrappers' assertions. The port check does not compare
+with release 3.0, so it runs on any keep. At commit f5851ea the run gave 13 passes and no
+failure: the unchanged copy passed the peak, lane and port checks and showed no kill in their
+logs, and each mutant was killed in 4 of 4 seeds. Release 4.1's patched copy gave the same kills.
 
 ==========  ==========  ===================================================================
 Mutant      Check       First kill
@@ -870,61 +919,192 @@ Mutant      Check       First kill
 109         lane        13,599 idle gated edges
 ==========  ==========  ===================================================================
 
-``make eco-mutant-proofs`` runs ``make mutant-proofs`` with the patched copy as the head's RTL.
-The proofs of the release 2.0 and 2.1 draws stay on release 2.1's RTL, and those of the later
-draws run on the patched copy. All 11 cases of ``tests/mutants/prove.sh`` ended as expected, and
-``tests/mutants/register_known.sh`` proved the decode mutant of section Mutant proofs equal at the
-ports of ``config_regs`` on release 2.1's RTL (284 nets) and on the patched copy (309 nets), with
-the release 2.0 decode different on both.
+``make mutant-proofs`` runs the proofs of the release 2.0 and 2.1 draws on release 2.1's RTL and
+those of the later draws on the RTL of the head. At commit f5851ea all 11 cases of
+``tests/mutants/prove.sh`` ended as expected, and ``tests/mutants/register_known.sh`` proved the
+decode mutant of section Mutant proofs equal at the ports of ``config_regs`` on release 2.1's RTL
+(284 nets) and on the head's (309 nets), with the release 2.0 decode different on both. Release
+4.1's patched copy gave the same.
 
-Metal-only change
-~~~~~~~~~~~~~~~~~
+Proof against release 4.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco-check-tests`` runs the spare-cell stage (``tests/eco/spares_check_test.sh``) on bad
-inputs, each of which it must refuse with its own line:
+``make release-equiv`` proves every unit of the RTL equal to the same unit of release 4.1's
+patched RTL, register by register, and then the top as a whole. It builds release 4.1's patched
+sources from commit 12578b4 with that release's own script (``build/release-12578b4/src``) and
+copies both RTLs into ``build/release-equiv``. The wake hold differs by design, so
+``tests/equiv_release/cut_hold.py`` replaces its term of the stop control's idle condition in both
+copies by one free input of the top, ``hold_done``. The hold's registers, which nothing then
+reads, leave both sides, and release 4.1's fifth hold bit goes with the gated clock input that
+only it used. The script fails on a copy where the idle condition, the input or the instance's
+connections are not found exactly once.
 
-===============================================  ============================================
-Input                                            Refused with
-===============================================  ============================================
-the release 4.0 synthesis, without the patch     ``the patch is not applied``
-the limit's top bit from field bits 0 and 2      ``differ from the patched RTL``
-the hold's wrap on any cycle without a wake,     ``differ from the patched RTL``
-instead of when the low bits are 0
-field bit 0 loaded from write data bit 10        ``differ from the patched RTL by proof``
-the peak merge's keep compare taken from the     ``differ from the patched RTL``
-count's NAND gate instead of its XNOR
-a buffer before a register's scan input          ``that the patched synthesis lacks``
-rewired
-a register named as changed that the patch       ``the change does not apply``
-leaves
-===============================================  ============================================
+Twelve units are proved at the parameters that the top gives them (``clock_reset``,
+``stop_control``, ``ahb_slave``, ``capture``, ``capture_reader``, ``search_control``, ``lane``,
+``peak_merge``, ``history``, ``scheduler``, ``report_out``, ``config_regs``), then ``ortler_nbm``
+with all four clocks. Each side is synthesis's reference of the RTL as read. The head's side is
+lowered to gate cells by Yosys with its undefined bits tied to 0, while those of release 4.1 stay
+free, so a proof holds whatever value they take. Only a proof passes. At commit f5851ea all
+thirteen proofs passed in 71 seconds. In the top, 113 register bits of release 4.1 that nothing
+reads stay unpaired.
 
-In ``make ci`` of commit 76f7fa0 the stage refused all seven, each with its line.
+``make release-equiv-tests`` runs the proof on spoilt copies of the RTL, each of which must end
+with the exit status given:
 
-Field bit 0 from write data bit 10 shows only in a ``CTRL`` write, which needs 20 address bits
-at 0. Random patterns almost never give one, so only the stage's proof finds it.
+================================================  ==================  ==============  =======
+Spoilt copy                                       Proved              Must end        f5851ea
+================================================  ==================  ==============  =======
+the scheduler's watchdog compare made strict      ``scheduler``       difference (1)  1
+the stop handshake waiting for three gated edges  ``stop_control``    difference (1)  1
+the same                                          ``ortler_nbm``      1, or no        2
+                                                                      answer (2)
+================================================  ==================  ==============  =======
 
-``make eco-equiv`` proves the routed ECO netlist equal to the patched RTL in two proofs, as
-``make routed-equiv`` does for release 4.0's routed netlist: the patched synthesis against the
-patched RTL with the hints of that synthesis, then the ECO netlist against the patched synthesis
-(``make netlist-equiv``). Both are one-way proofs of the same kind with ``scan_en`` at 0, so
-together they prove the ECO netlist against the patched RTL. Only a proof passes. On the ECO
-layout of r27 the two took 38 and 10 seconds. ``make equiv-check-tests`` shows the netlist proof
-finding a difference in a copy of the routed netlist with one NAND gate of the logic made a NOR
-gate.
+The top ends without an answer on a difference, because a difference beside the unpaired
+registers of release 4.1 is not decided. The three took 94 seconds. The proof leaves the hold
+itself out, and the answer-time check and the reset and clock-stop specification cover it.
 
-``make eco-checks`` runs the project's own checks on the ECO layout and the patched RTL: the scan
-and clock gate checks of the ECO netlist, the reset check on the patched RTL and on the ECO
-netlist, the clock check with the spare flip-flops' neighbours, the floorplan check of the
-macros, pins, layers and spares (the spares used and left by region, and the reach of the
-clusters that keep free cells), the slack check of the ECO route, the split-net check, the
-TopMetal2 check of its GDS and the capture latency check on the patched RTL. In ``make
-signoff-eco`` of r27 they all passed: scan shift through the 16 chains of the ECO netlist
-(2,364 shifts, 29,659,576 bits compared), no unknown control output in 1,390 samples after the
-release on the patched RTL and on the ECO netlist, every clock tree within its limits, 56 spares
-used with no input left on a tie and every point within 190.0 um of a cluster with free cells,
-the route's worst slack +0.076 ns setup and +0.082 ns hold on the flow's parasitics, no net in
-pieces, and a capture latency of 56.20 ns against 76.30 ns.
+Spare-cell stage
+~~~~~~~~~~~~~~~~
+
+The spare-cell stage stays for a later metal-only change of release 5.0 (plan, section Metal-only
+change). ``make eco`` runs it on the routed layout with a trial change that is never released:
+``CTRL`` bit 12 as a bit that software writes and reads back, on one spare flip-flop clocked like
+the ``CTRL`` bank. The RTL change is ``tests/cases/eco_trial_rtl.patch``, which
+``eco/source.py`` applies to a copy of the sources in ``build/eco/src``, and the change in spare
+cells is ``tests/cases/eco_trial_spares.toml``. ``ECO_RTL_PATCHES`` and ``ECO_CHANGE`` name another
+change. ``make eco-floorplan-check`` and ``eco-slack-check`` then check the changed layout.
+
+``make eco-check-tests`` runs the stage (``tests/eco/spares_check_test.sh``) on bad inputs, each
+of which it must refuse with its own line:
+
+=========================================  ======================================================
+Input                                      Refused with
+=========================================  ======================================================
+the layout's own synthesis, without the    ``the patch is not applied``
+change
+bit 12 loaded from write data bit 13       ``differ from the patched RTL by proof``
+read data bit 12 built on the old next     ``differ from the patched RTL under random patterns``
+state of bit 13
+a hold buffer that feeds only a scan       ``inputs that the patched synthesis lacks``
+input, rewired to another register
+a register named as changed that the       ``the change does not apply``
+change leaves
+=========================================  ======================================================
+
+A ``CTRL`` write needs 20 address bits at 0, which random patterns almost never give, so only the
+stage's proof finds the wrong write data bit. The hold buffer is taken from the routed layout, a
+buffer on a full register net that feeds one scan input, so that the case does not depend on the
+cell names of one route. No run of the stage on a release 5.0 layout is recorded here. Release
+4.1's stage refused seven bad inputs of its own change on release 4.0's database in ``make ci``
+of commit 76f7fa0.
+
+Checks of the routed layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make routed-equiv`` proves the routed netlist equal to the RTL in two proofs: the synthesized
+netlist against the RTL with the hints of its synthesis, then the routed netlist against the
+synthesized one (``make netlist-equiv``). Both are one-way proofs of the same kind with
+``scan_en`` at 0, so together they prove the routed netlist against the RTL. Only a proof passes.
+``make equiv-check-tests`` shows the netlist proof finding a difference in a copy of the routed
+netlist with one NAND gate of the logic made a NOR gate.
+
+``make signoff`` runs the project's own checks on the routed layout before the sign-off: the scan,
+reset and clock gate checks of the routed netlist, the reset check on the RTL, the clock check on
+the flow's extraction, the TopMetal2 check of the GDS, the capture latency check and the pin
+check (section Die and pins). After the sign-off it runs the clock check again on the sign-off's
+parasitics with the registers of release 4.1 (section Clock arrival of release 4.1's registers),
+the parasitics check (section Hand-off parasitics), the worst slack into the clock gate enables
+(``make gate-paths``) and the timing at 128 MHz (section Timing at 128 MHz).
+
+Release 4.1 ran the same checks on its ECO layout (``make eco-equiv`` and ``make eco-checks``).
+On the ECO layout of run r27 the two proofs took 38 and 10 seconds, and the own checks passed in
+its sign-off: scan shift through the 16 chains of the ECO netlist (2,364 shifts, 29,659,576 bits
+compared), no unknown control output in 1,390 samples after the release on the patched RTL and on
+the ECO netlist, every clock tree within its limits, 56 spares used with no input left on a tie
+and every point within 190.0 um of a cluster with free cells, the route's worst slack +0.076 ns
+setup and +0.082 ns hold on the flow's parasitics, no net in pieces, and a capture latency of
+56.20 ns against 76.30 ns.
+
+Die and pins
+~~~~~~~~~~~~
+
+``make pin-check`` compares the die and each pin's shapes, layer and direction on the placed
+(``build/pnr/place.def``) and the routed layout (``build/pnr/final.def``) with release 4.1's, which
+the chip's floorplan holds. The reference, ``flow/release41_pins.txt``, is written by ``make
+pin-reference`` from release 4.1's routed DEF (commit 12578b4) and holds the die of 3,126 x
+1,954 um and 283 pins with 538 shapes. The check fails on any difference, on a DEF that it cannot
+read in full and on a missing or unreadable reference. It runs in ``make ci`` and ``make signoff``.
+
+``tests/pin_check_test.sh``, part of ``make check-tests``, runs it on a small reference and on
+DEF files of its own:
+
+======================  ==============================================================
+Case                    Result
+======================  ==============================================================
+the good DEF            passes
+a pin moved by 4 um     fails, the pin's shape beside the good one
+a pin on Metal4         fails, the pin's layer beside the good one
+a die 4 um wider        fails, the die beside the good one
+a pin missing           fails, ``pin core_clk is missing``
+a via in a pin          fails, unread statement ``+ VIA Via3 ( 0 0 )``
+no reference            fails
+======================  ==============================================================
+
+No result of the check on a release 5.0 layout is recorded here.
+
+Clock arrival of release 4.1's registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 4.1 added four flip-flops to the core, ``watchdog_extra[2:0]`` of ``config_regs`` and the
+fifth hold bit of the stop control, on spare flip-flops of the ECO layout. In release 5.0 they are
+registers of the RTL, ``hold[4]`` on the ungated root clock. ``make signoff`` runs ``make
+clock-check`` on the sign-off's parasitics with ``CLOCK_NEIGHBOURS`` set to
+``flow/release41_registers.txt``, which lists each of them with the ``CTRL`` bank
+(``u_config_regs.enable`` and ``filter_shift``). For each the check prints its clock arrival and its
+skew against the bank in each mode and corner, midway between early and late. It fails on a listed
+sink without a clock arrival and on one beside which no register of the bank is found, but not on
+the skew. The paths to and from these registers are judged by the sign-off's timing and by the
+timing at 128 MHz. The check also prints each clock's way to its latest sink, by the muxes and gates
+on it, with the arrival at each. ``tests/clock_check_test.sh`` sees the way line, a listed sink
+against two groups of registers and a listed sink that the layout lacks.
+
+Release 4.1's spare flip-flops arrived -0.094 to +0.092 ns from the bank at the slow corner on
+the sign-off's parasitics of its ECO layout (run r27). The plan gives the arrivals on release
+5.0's first routed layout (section Clock trees).
+
+Hand-off parasitics
+~~~~~~~~~~~~~~~~~~~
+
+``make parasitics-check`` times the routed layout alike on the hand-off SPEF and on the sign-off's
+parasitics, in both modes at the slow corner (``PARASITICS_CORNERS`` adds others). The hand-off SPEF
+is extracted from the routed DEF without the router's pin access patches, as the sign-off's
+extraction leaves them out (integration notes, section Corners and parasitics).
+``flow/compare_parasitics.py`` compares the wire resistance and capacitance over the clock nets and
+all nets, the insertion and skew of each tree, every clock sink's early and late arrival and the
+worst setup and hold slack. It fails where a sink's arrival differs by more than 10 ps
+(``PARASITICS_ARRIVAL_LIMIT``), and judges the slack only where ``PARASITICS_SLACK_LIMIT`` is given.
+``PARASITICS_REPORT_ONLY=1`` reports the arrivals instead of failing. A missing or unreadable SPEF
+or timing table fails in every case.
+
+``tests/parasitics_check_test.sh``, part of ``make check-tests``, times a small clock tree on its
+own SPEF and on spoilt copies:
+
+===========================================  ================================================
+Case                                         Result
+===========================================  ================================================
+a sign-off SPEF that agrees                    passes
+a sign-off SPEF with four slow clock wires   fails, sink arrival 20 ps early or more
+the same with ``--report-only``              passes, beyond the aim, reported only
+an unknown line in the SPEF                  fails, line not understood
+no sign-off SPEF                             fails, cannot read SPEF
+a timing table cut short                     fails, no end line
+===========================================  ================================================
+
+On release 4.1's ECO layout (run r28) the check failed by 1.0 ps: 8 of 33,462 arrivals in
+``func`` and 3 in ``shift`` lay beyond 10 ps, the worst -11.0 ps, all at registers of the search
+control. The integration notes give the comparison. No result on a release 5.0 layout is
+recorded here.
 
 Timing at 128 MHz
 ~~~~~~~~~~~~~~~~~
@@ -937,7 +1117,8 @@ the sign-off's own timer (the tools notes give the figures that ruled out the ro
 writes the slack of every endpoint in each path group, the worst setup, hold, recovery, removal
 and output slack with its end points, the worst setup and hold slack into the enables of the
 root, lane and bank gates, the clock arrival of named registers against the ``CTRL`` bank
-(``u_config_regs.enable`` and ``filter_shift``), and the constraints as read.
+(``u_config_regs.enable`` and ``filter_shift``), and the constraints as read. ``make signoff``
+names the four registers that release 4.1 added (``TIMING_REGISTERS``).
 
 ``flow/timing_range.py`` then requires every setup, recovery, output setup and gate setup slack
 at 7.8125 ns to be at least that at 6.25 ns, and every hold-type slack to be the same. At 6.25 ns
@@ -982,6 +1163,12 @@ the SPEF of another layout                     fails, driven nets have no parasi
 a register name that matches nothing           fails, no clocked register of that name
 =============================================  ==================================================
 
+On release 4.1's ECO layout (run r28) all 412,410 register endpoint figures at 6.25 ns agreed
+with the sign-off within 0.006 ps, and no port was listed. Its slack at 7.8125 ns is that of run
+r27, setup +1.653 ns at the slow corner and hold +0.096 ns at the fast one, with every setup-type
+slack 1.5625 ns above that at 6.25 ns and every hold-type slack the same. No timing of a release
+5.0 layout is recorded here.
+
 Not covered
 ~~~~~~~~~~~
 
@@ -989,13 +1176,53 @@ Not covered
   seven at 7.8125 ns, or seven from eight or nine at 6.25 ns. The margins of the field rest on
   the unit bench and the model.
 * The answer-time bench stands in for the search control with its port arbiter and does not run
-  the peak merge, whose keep changed too. Its worst answer and row spacing stay below the
-  derived bounds, and with release 4.0's keep it still answers in time (section Answer time).
-* No bench places a wake on an edge that the closed gate blocks, or checks the hold after a stop
-  that left the fifth hold bit at 1. Both rest on the argument of the reset and clock-stop
-  specification (section Release 4.1).
-* The change's four spare flip-flops (``sg13g2_dfrbp_1``) are in no scan chain, as that of
-  release 2.1 is not, so scan can neither load nor observe them.
+  the peak merge, whose keep changed too. Its rows at 128 MHz come 12 to 13 cycles apart, within
+  release 4.0's hold, and with release 4.0's keep it still answers in time, so the need for the
+  hold of 31 and the keep of four rests on the derived counts (section Answer time).
+* The wake on a blocked edge and the stop in the hold run in the answer-time bench, not at the
+  top level.
+* ``make release-equiv`` cuts the wake hold out of both sides, so no proof compares it with
+  release 4.1's. The answer-time bench and the reset and clock-stop specification cover it.
+* Release 4.1's four flip-flops were in no scan chain. In release 5.0 they are registers of the
+  RTL, which the scan stage swaps and stitches like every other register (plan, section Scan).
+  No scan check of a release 5.0 layout is recorded here.
+* No figures of release 5.0's gate-level bench, sign-off bench, coverage, mutants or layout
+  checks are recorded in this chapter. The parasitics check failed on release 4.1's ECO layout
+  (section Hand-off parasitics).
+
+Release 4.1
+-----------
+
+Release 4.1 made the layout of release 4.0 correct for every core clock from 128 to 160 MHz by a
+metal-only change on its spare cells (run r27). The changes of its RTL, model, bench and unit
+benches stood as patches in ``eco/``, which ``make eco-source`` applied to a copy in
+``build/eco/src``. Every check of the function ran on that copy and every check of the layout on
+the ECO layout in ``build/eco/final``, signed off by ``make signoff-eco`` with a configuration of
+its own. Release 5.0 holds the change in its sources, and the patches, the copy, the ECO
+configuration and the targets that served them have left the project. Each check runs on the
+sources and the routed layout instead (section Release 5.0):
+
+=============================  ====================================================
+Release 4.1                    Release 5.0
+=============================  ====================================================
+``eco-model``, ``eco-unit``    ``model``, ``unit``
+``eco-bench-sim``              ``bench-sim-7.8125``, ``bench-sim-6.25``
+``eco-gatesim``                ``gatesim-7.8125``, ``gatesim-6.25``
+``eco-bench-release``          ``bench-release``
+``eco-bench``                  ``bench``
+``eco-mutant-proofs``          ``mutant-proofs``
+``eco-mutant-survivors``       ``mutant-survivors``
+``eco-equiv``                  ``routed-equiv``, and ``release-equiv`` against
+                               release 4.1's patched RTL
+``eco-checks``                 the own checks of ``make signoff``
+``signoff-eco``                ``signoff``
+``eco-check-tests``            ``eco-check-tests`` on the trial change
+=============================  ====================================================
+
+``watchdog-margins``, ``answer-time-check``, ``edge-loss-check`` and ``timing-range`` kept their
+names. The figures of release 4.1's function came from runs on the sources of commit 32e4645, and
+those of its layout from run r27 and from ``make ci`` of commit 76f7fa0. The sections of release
+5.0 give them beside the head's checks.
 
 Release 4.0
 -----------
@@ -1035,10 +1262,13 @@ Target                   Script                                       ``make ci`
 ``split-net-check``      ``flow/split_nets.tcl``                      yes
 =======================  ===========================================  ==========
 
-Each of these scripts fails on a missing file, a time-out, a run that ends without its verdict
-and a bad input that passes. The results below come from runs on the RTL of release 4.0. From
-release 4.1, ``watchdog-margins`` and ``edge-loss-check`` run on the patched copy of release 4.1
-(sections Edge loss and Release 4.1), and the others on the head's RTL.
+Each of these scripts fails on a missing file, a time-out, a run that ends without its verdict and a
+bad input that passes. The results below come from runs on the RTL of release 4.0. They now run on
+release 5.0, whose sources hold release 4.1's function (sections Edge loss and Release 5.0). ``make
+peak-check`` therefore gives release 3.0's peak merge the keep of four cycles (``PEAK_KEEP``), and
+``make control-check`` and ``control-proof`` give release 3.0's search control and configuration
+registers the keep of four, the ``WATCHDOG`` field and REVISION 0x0000_0401 before they compare them
+(``tests/unit/control/release.sh``).
 
 The latencies against release 3.0 that these checks hold are:
 
@@ -1335,9 +1565,9 @@ engine's line instead.
 Watchdog margins
 ~~~~~~~~~~~~~~~~
 
-This records the check on the RTL of release 4.0, whose limit is fixed at seven. Release 4.1
-runs the same bench on its patched scheduler with the limit taken from ``CTRL.WATCHDOG``
-(section Release 4.1).
+This records the check on the RTL of release 4.0, whose limit is fixed at seven. The same bench
+now runs on the scheduler of release 5.0 with the limit taken from ``CTRL.WATCHDOG`` (section
+Watchdog limit by field).
 
 ``make watchdog-margins`` runs the scheduler's unit bench ``tb_watchdog``, in which a buffer is
 granted and never filled while the heartbeat changes every 32.552 ns. A change that the first
@@ -1821,10 +2051,13 @@ not shift. Only the scan shift check on the layout's chains shows that fault.
 Release 2.1
 -----------
 
+This section records how release 2.1 was verified. Its patched copy and the targets named
+``eco-*`` below, except ``eco-check-tests``, have left the project since (section Release 4.1).
+
 Release 2.1 adds STATUS.WITHDRAWN, CTRL.CLEAR_WITHDRAWN and REVISION (interface manual, section
-Registers). Its RTL, bench, model and unit benches are patches in ``eco/`` that ``make
-eco-source`` applies to a copy in ``build/eco/src``. The patched bench keeps every run and check
-of the head and adds these:
+Registers). Its RTL, bench, model and unit benches were patches in ``eco/`` that ``make
+eco-source`` applied to a copy in ``build/eco/src``. The patched bench keeps every run and check
+of the head of its time and adds these:
 
 ==================  ==========================================================================
 Run                 Added check
