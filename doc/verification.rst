@@ -1690,9 +1690,9 @@ Plusarg            Effect
 
 The script passes further plusargs in ``LATENCY_PLUSARGS``. ``tests/latency_test.sh``, part of
 ``make check-tests``, runs the check as it stands, with a limit of 40 ns and two captures, and
-with no capture, and expects the two failures. Its case with 40 ns still expects the line of
-release 3.0 at 7.8125 ns, capture 1 at 62.45 ns. At 6.25 ns capture 1 takes 56.20 ns, so that
-case fails on the RTL of release 4.0, and ``make check-tests`` with it.
+with no capture, and expects the two failures. Its case with 40 ns expects capture 1 at
+56.20 ns, the latency at 6.25 ns, and gave that line at commit f5851ea. Up to release 3.0 it
+expected 62.45 ns at 7.8125 ns.
 
 =================================  ==========  ===========  ============  ======================
 RTL                                Period      Worst        Earliest      ``filled`` after the
