@@ -716,10 +716,12 @@ change in the spares, and it refuses an ``except`` that matches nothing, so rele
 Metal-only change
 ~~~~~~~~~~~~~~~~~
 
-Release 2.1 is made on the routed release 2.0 database by ``make eco``. The RTL change stands in
-``eco/rtl.patch``. Its logic in spare cells is written in ``eco/spares.toml``: the signals of the
-layout that it reads, each given by its function of register outputs, and the gates, the new
-flip-flop and the registers whose next state the gates replace. ``flow/eco_spares.py`` then
+``make eco`` makes such a change on a routed database, as release 2.1 was made on the routed release
+2.0 database. The RTL change is a patch (``ECO_RTL_PATCHES``), which ``eco/source.py`` applies to a
+copy of the sources in ``build/eco/src``. Its logic in spare cells is written in a change file
+(``ECO_CHANGE``): the signals of the layout that it reads, each given by its function of register
+outputs, and the gates, the new flip-flop and the registers whose next state the gates replace.
+``flow/eco_spares.py`` then
 
 1. refuses unless the patched RTL's synthesis has each new register, and no other, that the
    layout lacks, so that the stage refuses a layout without the patch;
@@ -742,10 +744,10 @@ flip-flop and the registers whose next state the gates replace. ``flow/eco_spare
 releases once any held net that the router reports in the way, writes the spares used and the
 nets released to ``build/eco/spares_used.txt``, and stops on any router or antenna violation,
 because no diode can be added. Logic that the change leaves without a load keeps its place and
-its inputs. The stage is tested on three bad changes and the layout without the patch
-(``make eco-check-tests``).
+its inputs. Release 2.1's stage was tested on three bad changes and the layout without the
+patch.
 
-Release 4.1 uses the same stage on the release 4.0 database, with three additions. A change may
+Release 4.1 used the same stage on the release 4.0 database, with three additions. A change may
 rewire the inputs of an existing gate, or of the gate behind buffers on a register's input, and
 may move every load of a found signal to a new net. The stage follows every changed gate forward
 within the cycle and proves each register input, clock gate enable and macro pin that it reaches
@@ -753,9 +755,16 @@ equal to the patched synthesis, and refuses one that the patched synthesis lacks
 gate's other loads would otherwise escape the register proof. Spares are placed by a seeded
 annealing of the weighted wire length, in which the paths that a late signal starts weigh more,
 and pins that move onto nets of the layout count neither to the wire length nor to a spare's
-anchor. The memory keep of four cycles needs no spare, since it is a change of pins on four
-cells of the two compares. The stage is tested on seven bad changes and the synthesis of the
-release without the patch (``make eco-check-tests``).
+anchor. The memory keep of four cycles needed no spare, since it was a change of pins on four
+cells of the two compares. Release 4.1's stage was tested on seven bad changes and the synthesis
+of the release without the patch.
+
+Release 5.0 writes release 4.1's change into its sources, so the stage has no released change to
+make. It keeps a trial change that is never released, ``CTRL`` bit 12 as a bit that software
+writes and reads back (``tests/cases/eco_trial_rtl.patch`` and ``eco_trial_spares.toml``), which
+``make eco`` makes on the routed layout by default. ``make eco-check-tests`` sees the stage refuse
+the layout's own synthesis and four spoilt copies of the trial change (verification chapter,
+section Spare-cell stage).
 
 Release 4.1
 -----------
