@@ -850,8 +850,8 @@ value for 128 MHz. Its searches still complete, because the bench's synchronizer
 At commit f5851ea ``make bench-sim-7.8125`` and ``bench-sim-6.25`` passed 12 of 12 runs each. The
 longest ERROR answer was 16 fabric cycles, the workload took 2,160 cycles at 7.8125 ns and 2,162
 at 6.25 ns, and ``stop_restart`` checked WITHDRAWN at 40 of 40 repeated tunes at each clock.
-Release 4.1's patched bench gave the same on its patched RTL, and passed 12 of 12 runs at each
-clock on the ECO netlist in ``make ci`` of commit 76f7fa0. No gate-level run of a release 5.0
+Release 4.1's bench gave the same on its patched RTL at commit 32e4645, and passed 12 of 12 runs
+at each clock on the ECO netlist in ``make ci`` of commit 76f7fa0. No gate-level run of a release 5.0
 netlist is recorded here.
 
 ``make bench-release`` runs the bench on the RTL of release 4.0 (commit b4b23e4), which it takes
