@@ -480,7 +480,9 @@ The plan of release 4.1 makes the release 4.0 layout correct for core clocks fro
 160 MHz, as a metal-only change on its spare cells: a field of ``CTRL`` that sets the watchdog's
 limit, a wake hold of 31 cycles, a shorter memory keep for software and a new ``REVISION``.
 The cases below did not hold in its first form. H4 was found when the counts were derived at the
-three clocks.
+three clocks. The targets named were those of release 4.1's commit (12578b4). Release 5.0 runs
+the same checks on the sources as ``make bench-sim-7.8125``, ``bench-sim-6.25``,
+``gatesim-7.8125``, ``gatesim-6.25`` and ``model``.
 
 .. list-table::
    :header-rows: 1

@@ -789,7 +789,9 @@ the new flip-flops reset with the block reset. The ECO has a sign-off configurat
 with the same limits, a ``[frozen]`` table and targets of its own: no cell added, removed,
 resized or moved, and a bound on the nets rerouted taken from a trial. The spare count is checked again on
 the ECO layout, with every point of the rows still within 200 um of a cluster with free cells.
-Release 4.0 stays rebuildable by ``make signoff`` from its commit.
+Release 4.0 stays rebuildable by ``make signoff`` from its commit. The targets below are those of
+release 4.1's commit (12578b4); release 5.0 runs the same checks on the sources (section Release
+5.0).
 
 ========================  ===========================================================================
 Target                    What it shows
@@ -827,6 +829,48 @@ the time for which the search control and the peak merge keep their memory from 
 software access, from six cycles to four (``eco/rtl_memory_keep.patch``), which gives
 19 + 3 cycles, 208.44 ns. In the layout this is a change of the two compares of the wait count,
 and ``answer-time-check`` reaches the case at 128 and 160 MHz.
+
+
+Release 5.0
+-----------
+
+Release 5.0 writes release 4.1's function into the sources and lays the block out again, so
+that the base layers carry what release 4.1 carried in metal. The outline, the die of
+3,126 x 1,954 um, every pin, the macro places, the channels and the trunk stay as in release 4.1
+(section Outline), and ``make pin-check`` holds the die and the pins to release 4.1's. The
+layout is signed off at 6.25 ns under the locked limits and timed at 7.8125 ns, so it serves
+128 to 160 MHz as release 4.1 does.
+
+The RTL says the change as a designer would. ``CTRL.WATCHDOG`` feeds the scheduler's
+reaches-or-passes compare against six plus the field, and the search control and the peak merge
+keep their memory four cycles. The wake hold counts its five bits together on the ungated root
+clock beside the rest of the stop control, since the base layers no longer need the spare
+flip-flops' clock. The four flip-flops that release 4.1 added are scan flip-flops in the core
+chains. Release 4.1's patches leave the head, and the spare-cell stage stays in the flow for the
+next change, tested on a trial change that is never released.
+
+========================  ===========================================================================
+Target                    What it shows
+========================  ===========================================================================
+``release-equiv``         every unit and the top register for register equal to release 4.1's patched
+                          RTL, with the wake hold cut to one free input on both sides
+``answer-time-check``     the worst table read within the timeout, a wake on a blocked edge and a stop
+                          while the hold runs, failing on the stop controls of releases 4.0 and 4.1
+``bench-sim-7.8125``,     the locked bench at 7.8125 ns with ``WATCHDOG`` 0 and at 6.25 ns with 1, on
+``bench-sim-6.25``        the RTL; ``gatesim-7.8125`` and ``gatesim-6.25`` on the routed netlist
+``bench-release``         the locked bench fails on release 4.0's RTL on the change alone
+``pin-check``             die and pins as in release 4.1
+``eco-check-tests``       the spare-cell stage refuses spoilt copies of its trial change on the routed
+                          layout
+``timing-range``          the layout at 7.8125 ns beside 6.25 ns on the sign-off's parasitics, every
+                          register endpoint at 6.25 ns within 1 ps of the sign-off's
+``parasitics-check``      the hand-off SPEF against the sign-off's parasitics at every clock sink
+========================  ===========================================================================
+
+Placement is judged before the tree stage's repair: the placed layout, at the slow corner with
+ideal clocks, the uncertainty and the 5% OCV, must be within 5% of the period (section Placement).
+The scan clock's insertion gets its margin from the tree's design, with at least 0.1 ns left on
+the sign-off's parasitics as the aim (section Clock trees).
 
 Power budget
 ------------
