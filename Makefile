@@ -902,10 +902,11 @@ handoff-check-tests: handoff-views
 # threads, and a check at most two, or SIGNOFF_JOBS for the sign-off's bench runs. While the layout
 # is built, its lane runs one stage and the checks of the placed layout, about 6 cores, beside the
 # checks lane's bench runs and proofs, about 8, within the 15 cores of the CI machine. Once the
-# route is done, the layout lane's four jobs can take up to 16 threads (a gate-level bench of the
+# route is done, the layout lane's five jobs can take up to 20 threads (a gate-level bench of the
 # routed netlist runs three simulations of two threads) for the few minutes in which the sign-off's
 # bench and the longest proofs still go on; mutant-survivors takes four simulations at once for a
-# few seconds. Each target's output is printed whole when it ends, -k carries into both lanes, and
+# few seconds. The hand-off views come first after the route, since their five timing sessions and
+# their tests are the lane's longest chain. Each target's output is printed whole when it ends, -k carries into both lanes, and
 # build/ci/times.txt gives the wall and processor time of every target. A new check goes into
 # CI_CHECKS if it reads no netlist or layout, else CI_LAYOUT.
 CI_DIR := $(BUILD)/ci
@@ -919,11 +920,11 @@ CI_FIRST := outline-check $(BENCH_RANGE_DESIGNS)
 # the files that they read and otherwise starts them as listed, so the stages come first, then the
 # checks of the routed layout, longest first, ahead of those of the placed one, which fill the other
 # jobs while the tree and the route are built. The spare-cell stage runs on its trial change.
-CI_LAYOUT := synth eco-synth place route gatesim-7.8125 gatesim-6.25 handoff-checks eco-check-tests \
-    routed-netlist-checks handoff-check-tests eco eco-floorplan-check eco-slack-check equiv-check-tests \
+CI_LAYOUT := synth eco-synth place route handoff-checks gatesim-7.8125 gatesim-6.25 eco-check-tests eco \
+    handoff-check-tests routed-netlist-checks eco-floorplan-check eco-slack-check equiv-check-tests \
     routed-equiv early layout-check clock-check split-net-check gds topmetal2-check route-slack-check \
     floorplan-check pin-check slack-check
-CI_LAYOUT_JOBS ?= 4
+CI_LAYOUT_JOBS ?= 5
 
 # checks that read no netlist or layout, longest first
 CI_CHECKS := bench history-proof peak-proof lane-proof control-proof check-tests mutant-proofs release-equiv-tests \
