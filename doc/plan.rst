@@ -406,21 +406,21 @@ and the measurement of release 5.0's first layout, which keeps release 4.1's out
 
 ======================================  =======================  =======================  =========================
 Figure                                  Release 2.0 (measured,   Release 4.0 (measured    Release 5.0 (measured,
-                                        with spare cells)        at 6.25 ns)              outline kept)
+                                        with spare cells)        at 6.25 ns)              outline kept, run r29)
 ======================================  =======================  =======================  =========================
-fullest lane at placement               211,499 um2 (``lane0``)  211,361 um2 (``lane7``)  211,677 um2 (``lane4``)
-cells after global route                2,238,260 um2            2,278,023 um2            2,289,722 um2
+fullest lane at placement               211,499 um2 (``lane0``)  211,361 um2 (``lane7``)  212,072 um2 (``lane0``)
+cells after global route                2,238,260 um2            2,278,023 um2            2,297,406 um2
 macros                                  1,381,938 um2            1,381,938 um2            1,381,938 um2
-die at 62% and 1.6:1                    3,109 x 1,943 um         3,126 x 1,954 um         3,131 x 1,957 um
-its fences, fill of the fullest lane    543.36 x 487.62 um,      547.20 x 495.18 um,      548.64 x 495.18 um,
+die at 62% and 1.6:1                    3,109 x 1,943 um         3,126 x 1,954 um         3,134 x 1,959 um
+its fences, fill of the fullest lane    543.36 x 487.62 um,      547.20 x 495.18 um,      549.60 x 495.18 um,
                                         79.8%                    78.0%                    77.9%
 outline set by                          fullest lane             62% utilization          release 4.1
 lane fence                              541.92 x 491.40 um,      547.20 x 495.18 um,      547.20 x 495.18 um,
-                                        79.4%                    78.0%                    78.1%
+                                        79.4%                    78.0%                    78.3%
 core                                    3,063.84 x 1,901.34 um   3,085.44 x 1,908.90 um   3,085.44 x 1,908.90 um
 die                                     3,104 x 1,945 um,        3,126 x 1,954 um,        3,126 x 1,954 um,
                                         6.037 mm2, 1.60:1        6.108 mm2, 1.60:1        6.108 mm2, 1.60:1
-utilization after global route          62.1%                    62.1%                    62.3%
+utilization after global route          62.1%                    62.1%                    62.5%
 ======================================  =======================  =======================  =========================
 
 At 160 MHz the timing repair adds about 40,000 um2 of cells outside the lanes, while the lanes
@@ -435,12 +435,12 @@ because the chip's floorplan holds them. ``make outline`` therefore measures a l
 ``build/outline`` and prints the die and fences that it would derive beside the kept ones, with
 the utilization and lane fill that the layout has in the kept outline. It writes neither
 ``flow/outline.json`` nor ``flow/outline.tcl``, so ``make outline-check`` still finds the
-committed outline equal to the derivation from release 4.0's measurement. On release 5.0's first
-layout (the placement of commit 6c9d0f0 with the tree of commit d9644e1, measured by ``make
-outline`` at commit 53c8f84) the derivation gives 3,131 x 1,957 um, 5 um wider and 3 um taller
-than the kept die, because 11,700 um2 more cells stand after global route than in release 4.0's
-measurement. The kept die holds that layout at 62.3% utilization with the fullest lane 78.1%
-full, under the floorplan check's 80%, so it stays.
+committed outline equal to the derivation from release 4.0's measurement. On release 5.0's
+layout (run r29) the derivation gives 3,134 x 1,959 um, 8 um wider and 5 um taller than the kept
+die, because 19,400 um2 more cells stand after global route than in release 4.0's measurement.
+The kept die holds that layout at 62.5% utilization with the fullest lane 78.3% full, under the
+floorplan check's 80%, so it stays. The first layout of the same RTL, with the placement of
+commit 6c9d0f0, derived 3,131 x 1,957 um.
 
 ``make pin-check`` compares the die and each pin's shapes, layer and direction on the placed and
 the routed layout with release 4.1's, and fails on any difference or on a DEF that it cannot read

@@ -71,6 +71,13 @@ r26     sign-off timing of that one  extracted     +0.146      0           +0.04
 r26     root gate buffer beside it   detail route  +0.160      0           +0.106       --          0      2.27
 r26     split leaves, scan pin buf.  detail route  +0.076      0           +0.082       --          0      2.27
 r26     sign-off of release 4.0      extracted     +0.091      0           +0.095       --          0      2.27
+r29     release 4.1 RTL, stock flow  placement     -0.125      -0.491      --           --          --     2.18
+r29     (same run)                   detail route  +0.162      0           +0.109       --          0      2.29
+r29     sign-off of that layout      extracted     +0.166      0           +0.103       --          0      2.29
+r29     legalized before repair      placement     +0.073      0           --           --          --     2.19
+r29     (same run)                   detail route  +0.131      0           +0.105       --          0      2.28
+r29     clock trees from the leaves  detail route  +0.201      0           +0.102       --          0      2.30
+r29     sign-off of release 5.0      extracted     +0.203      0           +0.098       --          0      2.30
 ======  ===========================  ============  ==========  ==========  ===========  ==========  =====  ============
 
 The synthesis figure of r01 is the synthesis tool's own estimate of the layout. Runs r02 and r03
@@ -114,4 +121,5 @@ r25          `release 3.0, fine clock gating <r25_release30_clock_gating.rst>`__
 r26          `release 4.0, 160 MHz <r26_release40_160mhz.rst>`__
 r27          `release 4.1, one layout for 128 to 160 MHz <r27_release41_range.rst>`__
 r28          `the project's timing against the sign-off, endpoint by endpoint <r28_timing_agreement.rst>`__
+r29          `release 5.0, release 4.1 laid out anew on its outline <r29_release50.rst>`__
 ===========  ========================================================================================================
