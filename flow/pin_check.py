@@ -1,15 +1,4 @@
 #!/usr/bin/env python3
-"""The die and every pin of a layout against a release's, which the chip's floorplan holds.
-
-The reference lists the die and each shape of each pin, with its layer and direction, in
-database units. "reference" writes it from a release's DEF; "check" compares the DEFs given
-against it and fails on any difference, on a DEF that it cannot read in full, and on a missing
-or unreadable reference.
-
-    python3 flow/pin_check.py reference --def RELEASE.def --source "release 4.1" --out PINS.txt
-    python3 flow/pin_check.py check --reference PINS.txt LAYOUT.def...
-"""
-
 import argparse
 import pathlib
 import re
