@@ -592,10 +592,10 @@ The figures that name commit f5851ea come from runs of ``make model``, ``unit``,
 ``release-equiv`` and ``release-equiv-tests`` on its sources, at most two at a time and with
 ``MUTANT_SURVIVOR_JOBS=1``. The clock check with release 4.1's registers, the parasitics check
 and the timing at 128 MHz read the sign-off's parasitics, so ``make signoff`` runs them after the
-sign-off. No run of a release 5.0 layout is recorded yet, so the checks that
-read its netlist, its layout or its sign-off are given without figures. Where release 4.1 ran
-the same check on its patched copy or on its ECO layout, its figures are given as those of
-release 4.1.
+sign-off. The checks that read release 5.0's netlist, layout or sign-off ran in run r29, in the
+clean checkout of commit f5851ea (``make signoff``) and in ``make ci`` of commit fa7044b, and
+their figures are in that record and in the README's targets. Where release 4.1 ran the same
+check on its patched copy or on its ECO layout, its figures are given as those of release 4.1.
 
 Model and unit benches
 ~~~~~~~~~~~~~~~~~~~~~~
