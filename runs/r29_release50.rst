@@ -184,7 +184,10 @@ What failed on the way
   stay unpaired in the top. The units' proofs end with exit 1 on their spoilt copies.
 - ``make ci`` in a clean clone of commit fa7044b passed in 26.4 minutes while a whole sign-off
   ran beside it, over the 25 minutes aimed at. The layout lane's spare-cell stage waited for a
-  job until 20 minutes in.
+  job until 20 minutes in. With the layout lane at five jobs and the hand-off views first after
+  the route, ``make ci`` passed in a clean clone of commit 66a0174 with an empty ``HOME`` in
+  20.3 minutes (layout lane 20.1, checks lane 18.3), while the extra DRC rules of the clean
+  checkout's ``make signoff-extra`` took four cores beside it.
 - Not run: the wake hold itself is in no proof (the proof against release 4.1 cuts it on both
   sides), and only the answer-time bench covers it; a stop that ends while the hold still runs
   is not simulated.
