@@ -3,7 +3,7 @@ Ortler-NBM releases
 
 A release of Ortler-NBM is a routed layout of the block that was signed off from one commit,
 together with the hand-off views that ``make handoff`` writes from that layout's database.
-Releases 1.0, 2.0, 3.0 and 4.0 were laid out afresh. Releases 1.1, 2.1 and 4.1 are metal-only
+Releases 1.0, 2.0, 3.0, 4.0 and 5.0 were laid out afresh. Releases 1.1, 2.1 and 4.1 are metal-only
 changes of the layout before them, made by a scripted ECO stage on its routed database, and
 their RTL and bench changes stand as patches in ``eco/`` until the next derivative takes them
 into the sources. What each release changes for the chip is given in the integration notes,
@@ -59,6 +59,11 @@ Every release is rebuilt from its own commit in a clean checkout. Where a releas
      - 7.8125 to 6.25 ns (128 to 160 MHz)
      - r27
      - ``git checkout 12578b4 && make signoff signoff-release``
+   * - 5.0
+     - f5851ea
+     - 7.8125 to 6.25 ns (128 to 160 MHz)
+     - r28, r29
+     - ``git checkout f5851ea && make signoff signoff-release signoff-extra handoff``
 
 A release is judged against the lock of its time. The testbench, its test cases and an open
 pending list were locked after release 1.1, and the bench of release 2.1 was locked with a
@@ -66,7 +71,113 @@ pending list of one row ``*`` after release 2.1. Under the present lock ``signof
 on the commits of releases 1.0, 1.1, 2.0 and 2.1, because their ``tb/`` holds an earlier bench
 (releases 1.1 and 2.1 carry their bench changes as patches). Release 3.0 is judged at
 7.8125 ns and its die goal of 6.05 mm2, the limits of its time. The locked limits now give
-``core_clk`` 6.25 ns and a die of at most 6.4 mm2.
+``core_clk`` 6.25 ns and a die of at most 6.4 mm2. Since release 4.1 the lock holds release
+4.1's bench (``tb/`` as its bench patch leaves it) with a pending list of one row ``*``, so
+releases 4.0 and 4.1 are judged against the lock of their time too: ``signoff lock`` on the
+checkout of commit b4b23e4 or 12578b4 fails on ``tb/ortler_nbm_tb.sv`` alone, since release 4.0's
+bench stands in ``tb/`` there.
+
+Release 5.0
+-----------
+
+Release 5.0 (runs r28 and r29) is release 4.1 laid out anew. Release 4.1's function, which was
+a metal-only change on release 4.0's spare cells, is written into the sources, and the block is
+placed, clocked and routed from them on release 4.1's outline and pins, so that the chip takes
+release 5.0 in release 4.1's place. It is signed off at 6.25 ns and timed at 7.8125 ns, and
+serves 128 to 160 MHz as release 4.1 does. The function at the ports, the register map and
+``REVISION`` (0x0000_0401) are release 4.1's.
+
+Changes
+~~~~~~~
+
+- The RTL, the model, the bench and the unit benches carry release 4.1's change as sources:
+  ``CTRL.WATCHDOG`` and the scheduler's reaches-or-passes compare against six plus the field,
+  and a memory keep of four in the search control and the peak merge. ``tb/`` equals the locked
+  bench, and every run of the sign-off's bench writes ``WATCHDOG`` 1, the value for 6.25 ns.
+- The wake hold counts its five bits together on the ungated root clock. A wake on an edge
+  that the closed gate blocks loads the whole hold of 31, and a stop leaves no bit behind. The
+  reset and clock-stop specification gives the hold's margins at 128, 160 and 184.3 MHz
+  (123.13, 82.50 and 61.07 ns), and the answer-time bench adds a wake on a blocked edge and a
+  stop while the hold runs.
+- ``make release-equiv`` proves every unit and the top register for register equal to release
+  4.1's patched RTL, built from commit 12578b4, with the wake hold cut to one free input on both
+  sides.
+- Release 4.1's four flip-flops are scan flip-flops in the core chains (14 chains of 1,149 or
+  1,150).
+- The outline, die, pins, macro places, channels and trunk are release 4.1's, and ``make
+  pin-check`` holds the die and every pin to release 4.1's. ``make outline`` measures the
+  layout and reports the die that it would derive beside the kept one: release 5.0's layout
+  derives 3,134 x 1,959 um, and the kept die holds it at 62.5% with the fullest lane fence 78.3%
+  full.
+- The placement stage legalizes before its electrical repair and keeps slew and load margins
+  in it, so the placed layout reads +0.073 ns before the tree stage's repair, against release
+  4.0's -3.461 ns, and ``flow/slack_pending`` is empty.
+- The clock trees are built from their leaves up: bank gates at the centre of their registers,
+  the gate subtrees first, one trunk cell for the 33 gates and four regional drivers for the
+  root gate's own registers. The scan clock's insertion is 2.330 ns on the sign-off's
+  parasitics (release 4.1: 2.613 ns).
+- ``make timing-range`` times the layout in OpenROAD, as the sign-off does, and judges every
+  register endpoint within 1 ps of the sign-off, with port budgets on the sign-off's reference
+  register. The hand-off SPEF is extracted without the router's pin access patches and is
+  compared with the sign-off's parasitics at every clock sink (``make parasitics-check``).
+- Release 4.1's patches and its ECO configuration left the head. The spare-cell stage stays in
+  the flow for the next change, and ``make ci`` runs it and its refusal tests on a trial change
+  in ``tests/cases`` that is never released.
+
+Clean checkout
+~~~~~~~~~~~~~~
+
+A clean clone of commit f5851ea, with an empty ``build/`` and ``HOME``, ran ``make signoff``
+with ``--record`` in 67 minutes and gave::
+
+    SIGNOFF PASS ortler_nbm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with the lock compared, every own check passing and the DEF byte for byte that of the
+development build (md5 3a0454ea). ``make signoff-release`` then gave ``SIGNOFF PASS
+ortler_nbm: 30 passed`` at the release bars, the lock and the record included, in 31 minutes.
+``make handoff`` in a second clean clone of commit f5851ea rebuilt the layout and wrote the views
+in 11.3 minutes, with ``RELEASE`` naming release 5.0, commit f5851ea, ``REVISION`` 0x0000_0401
+and ``core_clk`` 6.25 ns, and read them back. ``make signoff-extra`` in the first clone passed
+every check that had ended by the time this release was recorded, but the DRC with the kit's
+extra rules had not finished its last tile after 75 minutes, so the extra rules stay open.
+
+Closed in release 5.0
+~~~~~~~~~~~~~~~~~~~~~
+
+- Release 4.1's function in the sources, proved unit by unit against release 4.1's patched RTL.
+- The wake hold's blocked wake edge and a stop while it runs, simulated in the answer-time bench
+  and failing on the stop controls of releases 4.0 and 4.1.
+- The four flip-flops of release 4.1 in the scan chains.
+- The placed timing within 5% of the period, fixed where it arose.
+- The scan clock's insertion with 0.370 ns left by the tree's design.
+- The project's timing within 1 ps of the sign-off on every register endpoint, and the output
+  port slacks, which now agree within 0.002 ps.
+- The hand-off SPEF within 10 ps of the sign-off's parasitics at every clock sink.
+- The design review's cases I1 to I5 of the release 5.0 plan, each with its test or run.
+
+Open at release 5.0
+~~~~~~~~~~~~~~~~~~~
+
+- The answer-time bench reaches row spacings of 12 to 13 cycles at 128 MHz, within release
+  4.0's hold of 15, so the need for the hold and the keep rests on the derived counts. The wake
+  hold is in no proof, since the proof against release 4.1 cuts it on both sides, and a stop
+  that ends while the hold still runs is not simulated.
+- The placed timing meets its target at the flow's placer seed (+0.073 ns). Seeds 2 and 3 read
+  -0.087 and -0.728 ns, the second on the lanes' best-metric compare.
+- The proof of the top against release 4.1 ends without an answer, not with a difference, on a
+  spoilt stop handshake, since 113 registers of release 4.1 that nothing reads stay unpaired.
+- The sign-off's own bench counts no RTL assertion, so mutant 97 (``sw_hold`` of the peak
+  merge held at 0) survives it, while the simulator's run of the bench and the peak port check
+  kill it. The survivors of release 5.0's draw are those of release 4.1's.
+- Bank gates moved to the centre of their registers have enable wires of up to 2.4 mm, which
+  the gate enable slacks cover (setup +1.026 ns at the slow corner).
+- The trial change of the spare-cell stage finds the ``CTRL`` write through the register
+  window's decode on this layout, and a new route may need its change file retargeted.
+- The kit's extra DRC rules have not finished on the release 5.0 layout (last tile over
+  75 minutes).
+- Every item of Open at release 4.0 but the range, the scan clock's margin and the flow's SPEF
+  clock capacitance stays open: the split-net extraction case, ungated banks, glitch power,
+  density and the cell count over 105,000.
 
 Release 4.1
 -----------
