@@ -109,7 +109,12 @@ A clean clone of commit f5851ea with an empty ``build/`` and ``HOME`` ran ``make
     cell_area_um2=2.2974e+06 power_mw=87.088 period_ns=6.25 setup_slack_ns=0.20328
     hold_slack_ns=0.098194
 
-with the lock compared, and the project's own checks passed: scan shift (2,364 shifts, 16,465
+with the lock compared, in 67 minutes. ``make signoff-release`` in the same clone then gave
+``SIGNOFF PASS ortler_nbm: 30 passed`` (the record included) in 31 minutes, and ``make handoff``
+in a second clean clone of the commit wrote and read back the views in 11.3 minutes with
+``RELEASE`` naming release 5.0. ``make signoff-extra`` in the first clone passed every check that
+had ended when this record was written, while the last tile of the kit's extra DRC rules had run
+over 75 minutes. In ``make signoff`` the project's own checks passed: scan shift (2,364 shifts, 16,465
 flip-flops in 16 chains), reset, clock gates, clock trees on the flow's and the sign-off's
 parasitics, TopMetal2, capture latency, pins, the hand-off SPEF against the sign-off's
 parasitics, the gate enables and the timing at 7.8125 ns.
