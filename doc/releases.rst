@@ -137,9 +137,9 @@ development build (md5 3a0454ea). ``make signoff-release`` then gave ``SIGNOFF P
 ortler_nbm: 30 passed`` at the release bars, the lock and the record included, in 31 minutes.
 ``make handoff`` in a second clean clone of commit f5851ea rebuilt the layout and wrote the views
 in 11.3 minutes, with ``RELEASE`` naming release 5.0, commit f5851ea, ``REVISION`` 0x0000_0401
-and ``core_clk`` 6.25 ns, and read them back. ``make signoff-extra`` in the first clone passed
-every check that had ended by the time this release was recorded, but the DRC with the kit's
-extra rules had not finished its last tile after 75 minutes, so the extra rules stay open.
+and ``core_clk`` 6.25 ns, and read them back. ``make signoff-extra`` in the first clone gave
+``SIGNOFF PASS ortler_nbm: 30 passed`` in 103 minutes, 102 of them in the DRC with the kit's
+extra rules, which found nothing. Density was not checked.
 
 Closed in release 5.0
 ~~~~~~~~~~~~~~~~~~~~~
@@ -153,6 +153,8 @@ Closed in release 5.0
 - The project's timing within 1 ps of the sign-off on every register endpoint, and the output
   port slacks, which now agree within 0.002 ps.
 - The hand-off SPEF within 10 ps of the sign-off's parasitics at every clock sink.
+- The kit's extra DRC rules, clean on the release 5.0 layout, where release 2.1 was the last
+  layout that they had run on.
 - The design review's cases I1 to I5 of the release 5.0 plan, each with its test or run.
 
 Open at release 5.0
@@ -173,8 +175,6 @@ Open at release 5.0
   the gate enable slacks cover (setup +1.026 ns at the slow corner).
 - The trial change of the spare-cell stage finds the ``CTRL`` write through the register
   window's decode on this layout, and a new route may need its change file retargeted.
-- The kit's extra DRC rules have not finished on the release 5.0 layout (last tile over
-  75 minutes).
 - Every item of Open at release 4.0 but the range, the scan clock's margin and the flow's SPEF
   clock capacitance stays open: the split-net extraction case, ungated banks, glitch power,
   density and the cell count over 105,000.

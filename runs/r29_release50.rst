@@ -112,9 +112,10 @@ A clean clone of commit f5851ea with an empty ``build/`` and ``HOME`` ran ``make
 with the lock compared, in 67 minutes. ``make signoff-release`` in the same clone then gave
 ``SIGNOFF PASS ortler_nbm: 30 passed`` (the record included) in 31 minutes, and ``make handoff``
 in a second clean clone of the commit wrote and read back the views in 11.3 minutes with
-``RELEASE`` naming release 5.0. ``make signoff-extra`` in the first clone passed every check that
-had ended when this record was written, while the last tile of the kit's extra DRC rules had run
-over 75 minutes. In ``make signoff`` the project's own checks passed: scan shift (2,364 shifts, 16,465
+``RELEASE`` naming release 5.0. ``make signoff-extra`` in the first clone gave ``SIGNOFF PASS
+ortler_nbm: 30 passed`` in 103 minutes, its DRC with the kit's extra rules clean after 6,147 s,
+the longest of its tiles alone for the last 40 minutes. In ``make signoff`` the project's own
+checks passed: scan shift (2,364 shifts, 16,465
 flip-flops in 16 chains), reset, clock gates, clock trees on the flow's and the sign-off's
 parasitics, TopMetal2, capture latency, pins, the hand-off SPEF against the sign-off's
 parasitics, the gate enables and the timing at 7.8125 ns.

@@ -26,9 +26,8 @@ release 4.1's place. A clean clone of commit f5851ea with an empty `build/` and 
 passing, and its DEF was byte for byte that of the development build. In the same clone `make
 signoff-release` gave **SIGNOFF PASS** at the release bars (30 passed, the record included), and
 `make handoff`, in another clean clone of that commit, wrote the views with `RELEASE` naming
-release 5.0 and read them back. `make signoff-extra` in the first clone passed every check that had ended, but
-the kit's extra DRC rules had not finished their last tile after 75 minutes when this release
-was recorded, so they stay open. The figures below are those of the clean run.
+release 5.0 and read them back. `make signoff-extra` in the first clone gave **SIGNOFF PASS** (30 passed) with
+the kit's extra DRC rules clean. The figures below are those of the clean run.
 
 | Release | Commit | `core_clk` | What it is | Runs |
 | --- | --- | --- | --- | --- |
@@ -73,7 +72,7 @@ what each release changes for the chip.
 | Cells | about 105,000 planned | 119,604 synthesized; 142,279 placed with the spares | r29 sign-off |
 | Spare cells | a cluster within 200 um of every point of the rows | 86 clusters, 1,892 cells, farthest point 190.0 um | r29 floorplan check |
 | Router and DRC deck violations, LVS, antenna | 0, clean | 0, 0, clean, 0 | r29 sign-off |
-| Kit's extra DRC rules | clean | not finished: the last tile ran over 75 minutes (open); every other check of that run passed | r29 `make signoff-extra` |
+| Kit's extra DRC rules | clean | clean (SIGNOFF PASS, 30 passed; DRC 102 minutes) | r29 `make signoff-extra` |
 | Signal layers | Metal1 to Metal5, no TopMetal2 | met | r29 sign-off, TopMetal2 check |
 | Line and branch coverage | >= 90% | 99.61%, 98.95% | r29 sign-off |
 | Mutants caught, all and control | >= 85%, >= 70% | 90.0%, 75.0%; survivors 28 and 94 proved equal, 0, 12, 97 and 109 caught by the unit checks, 90 and 100 listed | r29 sign-off, mutant targets |
@@ -95,7 +94,8 @@ release 4.1's proves equal to outside the wake hold.
 - The whole sign-off of the release 5.0 layout, with the project's own checks: scan shift
   through every chain, reset, clock trees on the sign-off's parasitics, TopMetal2, floorplan,
   pins and spares, capture latency, the hand-off views and their SPEF, the routed netlist
-  proved equal to the RTL, and the timing at 7.8125 ns.
+  proved equal to the RTL, and the timing at 7.8125 ns; the release bars and the kit's extra
+  DRC rules.
 - Release 5.0: release 4.1's function in the sources, proved unit by unit against release 4.1's
   patched RTL; the wake hold on one clock with its blocked-edge and stop cases simulated; the
   four flip-flops of release 4.1 in scan; the placed timing fixed where it arose, in placement;
@@ -116,7 +116,6 @@ Each is given with its figures in the releases document (section Open at release
 - The sign-off's own bench counts no RTL assertion, so control mutant 97 survives it while the
   simulator and the peak port check catch it; 90 and 100 stay listed, 0, 12 and 109 are caught
   only by unit checks, 28 and 94 are proved equal.
-- The kit's extra DRC rules have not finished on the release 5.0 layout.
 - The sign-off's extraction can read a net in pieces where five shapes meet (the route stage
   routes such nets again). Some banks are not gated and synthesis's gating is off; glitch power
   and density are not checked; the cell count is over the requirements' 105,000.
