@@ -53,6 +53,7 @@ module ortler_nbm #(
     logic smp_rst_n_s;
     logic smp_in_reset;
     logic fab_rst_n_s;
+    logic fab_block_rst_n;
     logic gate_enable;
     logic stopping;
     logic resumed;
@@ -214,7 +215,8 @@ module ortler_nbm #(
         .core_reset_waiting (core_reset_waiting),
         .smp_rst_n_s        (smp_rst_n_s),
         .smp_in_reset       (smp_in_reset),
-        .fab_rst_n_s        (fab_rst_n_s)
+        .fab_rst_n_s        (fab_rst_n_s),
+        .fab_block_rst_n    (fab_block_rst_n)
     );
 
     stop_control #(
@@ -239,6 +241,7 @@ module ortler_nbm #(
     ahb_slave u_ahb_slave (
         .clk           (fab_root_clk),
         .rst_n         (fab_rst_n_s),
+        .bridge_rst_n  (fab_block_rst_n),
         .ahb_hsel      (ahb_hsel),
         .ahb_haddr     (ahb_haddr[19:0]),
         .ahb_htrans    (ahb_htrans),

@@ -1,6 +1,7 @@
 module ahb_slave (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        bridge_rst_n,
 
     input  logic        ahb_hsel,
     input  logic [19:0] ahb_haddr,
@@ -39,6 +40,11 @@ module ahb_slave (
     // an unanswered access ends in ERROR in the 16th cycle of its data phase
     localparam logic [3:0] TIMEOUT_COUNT = 4'd13;
 
+    // A held access is forwarded only up to these counts, so that the far end's answer still
+    // comes before the timeout (reset and clock-stop specification, section AHB timeout).
+    localparam logic [3:0] CORE_FORWARD_LAST = 4'd4;
+    localparam logic [3:0] SMP_FORWARD_LAST = 4'd1;
+
     typedef enum logic [2:0] {
         BUS_IDLE,
         BUS_HOLD_CORE,
@@ -50,6 +56,7 @@ module ahb_slave (
     } bus_state_t;
 
     bus_state_t bus_state;
+    logic       ready_out;
     logic [3:0] wait_count;
     logic [2:0] fresh_count;
 
@@ -59,28 +66,42 @@ module ahb_slave (
     logic core_ack_sync;
     logic smp_ack_sync;
 
-    logic start;
-    logic legal_size;
-    logic register_window;
-    logic uw_window;
-    logic hyp_window;
-    logic peak_window;
-    logic hist_window;
-    logic buffer_window;
-    logic status_window;
-    logic core_target;
-    logic smp_target;
-    logic fresh;
-    logic smp_open;
-    logic core_refused;
-    logic smp_refused;
-    logic core_ready;
-    logic smp_ready;
-    logic core_forward;
-    logic smp_forward;
-    logic core_answer;
-    logic smp_answer;
-    logic timeout;
+    logic        address_phase;
+    logic        replay_seen;
+    logic        replay;
+    logic        start;
+    logic        access;
+    logic        legal_size;
+    logic        register_window;
+    logic        uw_window;
+    logic        hyp_window;
+    logic        peak_window;
+    logic        hist_window;
+    logic        buffer_window;
+    logic        status_window;
+    logic        core_target;
+    logic        smp_target;
+    logic [19:0] phase_address;
+    logic        phase_write;
+    logic        phase_core;
+    logic        phase_smp;
+    logic [19:0] access_address;
+    logic        access_write;
+    logic        access_core;
+    logic        access_smp;
+    logic        fresh;
+    logic        smp_open;
+    logic        core_refused;
+    logic        smp_refused;
+    logic        core_ready;
+    logic        smp_ready;
+    logic        core_held_forward;
+    logic        smp_held_forward;
+    logic        core_forward;
+    logic        smp_forward;
+    logic        core_answer;
+    logic        smp_answer;
+    logic        timeout;
 
     // status and acknowledge synchronizers
     // These run through the fabric reset, so that the first access after it sees the
@@ -134,7 +155,8 @@ module ahb_slave (
     assign fresh = (fresh_count != 3'd0);
 
     // address phase decode
-    assign start = ahb_hsel && ahb_hready && ahb_htrans[1]
+    assign address_phase = ahb_hsel && ahb_hready && ahb_htrans[1];
+    assign start = rst_n && address_phase
                    && ((bus_state == BUS_IDLE) || (bus_state == BUS_ERROR_SECOND));
     assign legal_size = (ahb_hsize == 3'd2) && (ahb_haddr[1:0] == 2'd0);
 
@@ -152,32 +174,55 @@ module ahb_slave (
                          && (register_window || uw_window || hyp_window || peak_window || hist_window);
     assign smp_target = legal_size && (buffer_window || status_window);
 
+    // address phase register
+    // The synchronized fabric reset is released two edges after the pin, one edge after the
+    // master's first address phase. An address phase taken on the last edge in reset is served
+    // in the next cycle, with ahb_hreadyout held low meanwhile.
+    always_ff @(posedge clk) begin
+        if (start || (!rst_n && address_phase)) begin
+            phase_address <= ahb_haddr;
+            phase_write <= ahb_hwrite;
+            phase_core <= core_target;
+            phase_smp <= smp_target;
+        end
+        replay_seen <= !rst_n && address_phase;
+    end
+
+    assign replay = replay_seen && rst_n;
+    assign access = start || replay;
+
+    assign access_address = replay ? phase_address : ahb_haddr;
+    assign access_write = replay ? phase_write : ahb_hwrite;
+    assign access_core = replay ? phase_core : core_target;
+    assign access_smp = replay ? phase_smp : smp_target;
+
     // refusals at the address phase
-    // An unanswered core access refuses the next one. Once answered, the return of the core
-    // handshake to idle is waited for in BUS_HOLD_CORE, so that a row of accesses is served.
-    assign core_refused = stopped_sync || (core_reset_sync && !fresh) || core_req;
+    // An unanswered core access refuses the next one, except in the first cycles after the
+    // fabric reset, where the next one waits for the answer to an access that the reset cut.
+    assign core_refused = stopped_sync || ((core_reset_sync || core_req) && !fresh);
 
     // the sample bridge toggles, so an answered access leaves it idle at once
     assign smp_open = (smp_req != smp_ack_sync);
-    assign smp_refused = (smp_reset_sync && !fresh) || smp_open || ahb_hwrite;
+    assign smp_refused = (smp_reset_sync && !fresh) || smp_open || access_write;
 
     // forwarding
-    assign core_ready = !core_ack_sync && !core_reset_sync;
+    assign core_ready = !core_req && !core_ack_sync && !core_reset_sync;
     assign smp_ready = !smp_open && !smp_reset_sync;
-    assign core_forward = ((bus_state == BUS_HOLD_CORE) && core_ready)
-                          || (start && core_target && !core_refused && core_ready && !ahb_hwrite);
-    assign smp_forward = ((bus_state == BUS_HOLD_SMP) && smp_ready)
-                         || (start && smp_target && !smp_refused && smp_ready);
+    assign core_held_forward = (bus_state == BUS_HOLD_CORE) && core_ready && (wait_count <= CORE_FORWARD_LAST);
+    assign smp_held_forward = (bus_state == BUS_HOLD_SMP) && smp_ready && (wait_count <= SMP_FORWARD_LAST);
+    assign core_forward = core_held_forward
+                          || (access && access_core && !core_refused && core_ready && !access_write);
+    assign smp_forward = smp_held_forward || (access && access_smp && !smp_refused && smp_ready);
 
     assign core_answer = core_req && core_ack_sync && (core_ack_tag == core_tag);
     assign smp_answer = !smp_open && (smp_ack_tag == smp_tag);
-    assign timeout = (wait_count == TIMEOUT_COUNT);
+    assign timeout = (wait_count >= TIMEOUT_COUNT);
 
     // bus response
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bus_state <= BUS_IDLE;
-            ahb_hreadyout <= 1'b1;
+            ready_out <= 1'b1;
             ahb_hresp <= 1'b0;
             wait_count <= 4'd0;
         end else begin
@@ -185,15 +230,17 @@ module ahb_slave (
 
             case (bus_state)
                 BUS_IDLE, BUS_ERROR_SECOND: begin
-                    ahb_hreadyout <= 1'b1;
+                    ready_out <= 1'b1;
                     ahb_hresp <= 1'b0;
                     bus_state <= BUS_IDLE;
                     wait_count <= 4'd0;
-                    if (start) begin
-                        ahb_hreadyout <= 1'b0;
-                        if (core_target && !core_refused) begin
+                    if (access) begin
+                        ready_out <= 1'b0;
+                        // a replayed access had its address phase one cycle earlier
+                        wait_count <= replay ? 4'd1 : 4'd0;
+                        if (access_core && !core_refused) begin
                             bus_state <= core_forward ? BUS_WAIT_CORE : BUS_HOLD_CORE;
-                        end else if (smp_target && !smp_refused) begin
+                        end else if (access_smp && !smp_refused) begin
                             bus_state <= smp_forward ? BUS_WAIT_SMP : BUS_HOLD_SMP;
                         end else begin
                             ahb_hresp <= 1'b1;
@@ -203,7 +250,7 @@ module ahb_slave (
                 end
 
                 BUS_HOLD_CORE: begin
-                    if (core_forward) begin
+                    if (core_held_forward) begin
                         bus_state <= BUS_WAIT_CORE;
                     end else if (timeout) begin
                         ahb_hresp <= 1'b1;
@@ -212,7 +259,7 @@ module ahb_slave (
                 end
 
                 BUS_HOLD_SMP: begin
-                    if (smp_forward) begin
+                    if (smp_held_forward) begin
                         bus_state <= BUS_WAIT_SMP;
                     end else if (timeout) begin
                         ahb_hresp <= 1'b1;
@@ -222,7 +269,7 @@ module ahb_slave (
 
                 BUS_WAIT_CORE: begin
                     if (core_answer) begin
-                        ahb_hreadyout <= !core_error;
+                        ready_out <= !core_error;
                         ahb_hresp <= core_error;
                         bus_state <= core_error ? BUS_ERROR_FIRST : BUS_IDLE;
                     end else if (timeout) begin
@@ -233,7 +280,7 @@ module ahb_slave (
 
                 BUS_WAIT_SMP: begin
                     if (smp_answer) begin
-                        ahb_hreadyout <= !smp_error;
+                        ready_out <= !smp_error;
                         ahb_hresp <= smp_error;
                         bus_state <= smp_error ? BUS_ERROR_FIRST : BUS_IDLE;
                     end else if (timeout) begin
@@ -243,12 +290,14 @@ module ahb_slave (
                 end
 
                 default: begin
-                    ahb_hreadyout <= 1'b1;
+                    ready_out <= 1'b1;
                     bus_state <= BUS_ERROR_SECOND;
                 end
             endcase
         end
     end
+
+    assign ahb_hreadyout = ready_out && !replay;
 
     always_ff @(posedge clk) begin
         if ((bus_state == BUS_WAIT_CORE) && core_answer) begin
@@ -259,20 +308,20 @@ module ahb_slave (
     end
 
     // core bridge
-    // A write is forwarded from BUS_HOLD_CORE at the earliest one cycle after its address
-    // phase, when its data is on the bus.
+    // The fields load with the request and hold while it is high. A write is forwarded from
+    // BUS_HOLD_CORE at the earliest one cycle after its address phase, when its data is on the bus.
     always_ff @(posedge clk) begin
-        if (start && core_target && !core_refused) begin
-            core_write <= ahb_hwrite;
-            core_address <= ahb_haddr;
-        end
-        if (bus_state == BUS_HOLD_CORE) begin
+        if (core_forward) begin
+            core_write <= core_held_forward ? phase_write : access_write;
+            core_address <= core_held_forward ? phase_address : access_address;
             core_wdata <= ahb_hwdata;
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    // The bridge ends belong to the block reset, so that a fabric reset alone never cuts a
+    // handshake: an access in flight is answered and its tag stays until the next request.
+    always_ff @(posedge clk or negedge bridge_rst_n) begin
+        if (!bridge_rst_n) begin
             core_req <= 1'b0;
             core_tag <= 2'd0;
         end else if (core_req) begin
@@ -287,27 +336,18 @@ module ahb_slave (
 
     // sample bridge
     always_ff @(posedge clk) begin
-        if (start && smp_target && !smp_refused) begin
-            smp_address <= ahb_haddr;
+        if (smp_forward) begin
+            smp_address <= smp_held_forward ? phase_address : access_address;
         end
     end
 
-    // The request follows the acknowledge through a fabric reset instead of being cleared, so
-    // that the sample end sees no toggle that the fabric side did not make.
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            smp_req <= smp_ack_sync;
-        end else if (smp_forward) begin
-            smp_req <= !smp_req;
-        end
-    end
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge bridge_rst_n) begin
+        if (!bridge_rst_n) begin
+            smp_req <= 1'b0;
             smp_tag <= 2'd0;
         end else if (smp_forward) begin
-            // tag 0 is what the sample end answers with after its reset, so no access gets it
-            smp_tag <= (smp_tag == 2'd3) ? 2'd1 : smp_tag + 2'd1;
+            smp_req <= !smp_req;
+            smp_tag <= smp_tag + 2'd1;
         end
     end
 

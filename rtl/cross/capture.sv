@@ -67,6 +67,7 @@ module capture (
 
     logic        request_sync;
     logic        accept;
+    logic        answer_load;
     logic        status_access;
     logic        read_buffer;
     logic [1:0]  read_memory;
@@ -189,14 +190,14 @@ module capture (
     end
 
     // port A
-    // A software read enables the macro straight from the request synchronizer, to keep
-    // the answer well inside the fabric timeout. Buffer k is cap_mem 2k for the even samples
+    // A software read enables the macro on the edge that toggles the acknowledge, and the fabric
+    // side takes the data two fabric edges later at the earliest. Buffer k is cap_mem 2k for the even samples
     // and cap_mem 2k + 1 for the odd ones, so that the reader can alternate between them.
     assign status_access = smp_address[15];
     assign read_buffer = smp_address[13];
     assign read_memory = {smp_address[13], smp_address[2]};
     assign refuse = enable_sync || arm_sync[read_buffer] || (capturing && (capture_buffer == read_buffer));
-    assign read_now = accept && !status_access && !refuse;
+    assign read_now = answer_load && !status_access && !refuse;
 
     always_comb begin
         for (int m = 0; m < 4; m++) begin
@@ -224,28 +225,27 @@ module capture (
         if (!rst_n) begin
             answer_pending <= 1'b0;
             smp_ack <= 1'b0;
-            smp_ack_tag <= 2'd0;
-            smp_error <= 1'b0;
-            answer_status <= 1'b0;
-            answer_memory <= 2'd0;
         end else begin
             answer_pending <= accept;
-            if (accept) begin
-                smp_ack_tag <= smp_tag;
-                smp_error <= !status_access && refuse;
-                answer_status <= status_access;
-                answer_memory <= read_memory;
-            end
             if (answer_pending) begin
                 smp_ack <= !smp_ack;
             end
         end
     end
 
+    // answer fields
+    // The fields load on the edge that toggles smp_ack, enabled by a register without reset,
+    // and no reset clears them, so a sample reset never changes an answer that the fabric side
+    // may be taking.
     assign status_next = smp_address[2] ? STATUS_ID : {6'd0, sample_count, 11'd0, capturing, filled, arm_sync};
 
     always_ff @(posedge clk) begin
-        if (accept) begin
+        answer_load <= accept;
+        if (answer_load) begin
+            smp_ack_tag <= smp_tag;
+            smp_error <= !status_access && refuse;
+            answer_status <= status_access;
+            answer_memory <= read_memory;
             status_word.id <= smp_address[2];
             status_word.high <= status_next[25:16];
             status_word.low <= status_next[4:0];

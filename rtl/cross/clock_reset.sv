@@ -19,7 +19,8 @@ module clock_reset (
     output logic core_reset_waiting,
     output logic smp_rst_n_s,
     output logic smp_in_reset,
-    output logic fab_rst_n_s
+    output logic fab_rst_n_s,
+    output logic fab_block_rst_n
 );
 
     logic core_rst_n_sync;
@@ -123,6 +124,14 @@ module clock_reset (
     end
 
     assign block_rst_n = block_reg_n | test_mode;
+
+    // the block reset on the fabric clock, for the fabric ends of the bridges
+    reset_sync u_fab_block_reset (
+        .clk        (fab_root_clk),
+        .rst_n      (block_reg_n),
+        .test_mode  (test_mode),
+        .rst_n_sync (fab_block_rst_n)
+    );
 
     // core reset release
     // The release waits for two gated edges inside the reset, so that registers with a
