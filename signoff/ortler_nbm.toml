@@ -77,6 +77,12 @@ modes = ["func"]
 reason = "reset ports, asserted asynchronously and released by reset_sync on each clock. The block-reset detector samples each port by a synchronizer on the ungated core clock"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_clock_reset.block_reg_n"]
+modes = ["func"]
+reason = "the block reset, asserted asynchronously and released by its own reset_sync on the fabric clock for the fabric ends of the bridges"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["stop_req", "tune_ack"]
 reason = "asynchronous handshake inputs from the clock unit and the receiver"
@@ -99,12 +105,12 @@ reason = "four-phase request and acknowledge of the core and sample bridges"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.core_address", "u_ahb_slave.core_wdata", "u_ahb_slave.core_write", "u_ahb_slave.core_tag", "u_ahb_slave.smp_address", "u_ahb_slave.smp_tag"]
-reason = "bridge access fields, held by the fabric side while its request is high and taken by the target after the synchronized request"
+reason = "bridge access fields, loaded with the request and held while it is high, also through a fabric reset, since only the block reset clears the bridge ends; taken by the target after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_regs.core_rdata", "u_config_regs.core_ack_tag", "u_config_regs.core_error", "u_cap_mem*.a_rdata", "u_capture.answer_memory", "u_capture.answer_status", "u_capture.status_word", "u_capture.smp_ack_tag", "u_capture.smp_error"]
-reason = "bridge answers, held by the target while its acknowledge is high and taken by the fabric side after the synchronized acknowledge"
+reason = "bridge answers, held by the target while its acknowledge is high (core end) or from its toggle until the next request (sample end, whose fields no reset clears); taken by the fabric side after the synchronized acknowledge"
 
 # the outline of release 4.0, derived by flow/outline.py from the routed layout at 160 MHz (plan,
 # section Outline): 62% utilization at 1.6:1, with the fullest lane fence at 78.0%

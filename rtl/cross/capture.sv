@@ -68,6 +68,7 @@ module capture (
     logic        request_sync;
     logic        accept;
     logic        answer_load;
+    logic        answer_ready;
     logic        status_access;
     logic        read_buffer;
     logic [1:0]  read_memory;
@@ -190,8 +191,8 @@ module capture (
     end
 
     // port A
-    // A software read enables the macro on the edge that toggles the acknowledge, and the fabric
-    // side takes the data two fabric edges later at the earliest. Buffer k is cap_mem 2k for the even samples
+    // A software read enables the macro from a register, one edge ahead of the acknowledge.
+    // Buffer k is cap_mem 2k for the even samples
     // and cap_mem 2k + 1 for the odd ones, so that the reader can alternate between them.
     assign status_access = smp_address[15];
     assign read_buffer = smp_address[13];
@@ -219,24 +220,26 @@ module capture (
         .q     (request_sync)
     );
 
-    assign accept = (request_sync != smp_ack) && !answer_pending;
+    assign accept = (request_sync != smp_ack) && !answer_pending && !answer_ready;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             answer_pending <= 1'b0;
+            answer_ready <= 1'b0;
             smp_ack <= 1'b0;
         end else begin
             answer_pending <= accept;
-            if (answer_pending) begin
+            answer_ready <= answer_pending;
+            if (answer_ready) begin
                 smp_ack <= !smp_ack;
             end
         end
     end
 
     // answer fields
-    // The fields load on the edge that toggles smp_ack, enabled by a register without reset,
-    // and no reset clears them, so a sample reset never changes an answer that the fabric side
-    // may be taking.
+    // The fields and the macro read take one edge, enabled by a register without reset, and no
+    // reset clears the fields, so a sample reset never changes an answer that the fabric side may
+    // be taking. smp_ack toggles on the next edge, once the read data has settled.
     assign status_next = smp_address[2] ? STATUS_ID : {6'd0, sample_count, 11'd0, capturing, filled, arm_sync};
 
     always_ff @(posedge clk) begin

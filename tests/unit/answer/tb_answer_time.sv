@@ -33,6 +33,7 @@ module tb_answer_time;
     logic        smp_rst_n_s;
     logic        smp_in_reset;
     logic        fab_rst_n_s;
+    logic        fab_block_rst_n;
     logic        gate_enable;
     logic        stop_ack;
     logic        stopping;
@@ -143,7 +144,8 @@ module tb_answer_time;
         .core_reset_waiting (core_reset_waiting),
         .smp_rst_n_s        (smp_rst_n_s),
         .smp_in_reset       (smp_in_reset),
-        .fab_rst_n_s        (fab_rst_n_s)
+        .fab_rst_n_s        (fab_rst_n_s),
+        .fab_block_rst_n    (fab_block_rst_n)
     );
 
     stop_control #(
@@ -168,6 +170,7 @@ module tb_answer_time;
     ahb_slave u_ahb_slave (
         .clk           (fab_root_clk),
         .rst_n         (fab_rst_n_s),
+        .bridge_rst_n  (fab_block_rst_n),
         .ahb_hsel      (ahb_hsel),
         .ahb_haddr     (ahb_haddr),
         .ahb_htrans    (ahb_htrans),
