@@ -1022,18 +1022,17 @@ answer-time-check: $(RELEASE_41_SRC)/design.json
 	tests/answer/answer_time.sh $(ANSWER_TIME_DIR)/run $(ANSWER_TIME_DIR)/stop_control_40.sv \
 	    $(RELEASE_41_SRC)/rtl/cross/stop_control.sv $(SIMULATE)
 
-# Every unit of the head proved equal to release 4.1's patched RTL register by register, then the
-# top as a whole. The wake hold differs by design, so in both copies its term of the idle condition
-# becomes one free input of the top (tests/equiv_release/cut_hold.py). The hold's registers, which
-# nothing reads then, leave both references, and release 4.1's fifth bit goes with the gated clock
-# port that only it used. The equivalence check takes word-level cells
-# only in its golden, so Yosys lowers the head's reference to gate cells and ties its undefined bits
-# to 0. Those of release 4.1 stay free, so a proof holds whatever value they take.
+# Every unit that the bridge change of release 5.1 leaves alone proved equal to release 5.0's RTL
+# register by register. The AHB slave, the capture unit, the clock and reset unit and the top differ
+# by design. The equivalence check takes word-level cells only in its golden, so Yosys lowers the
+# head's reference to gate cells and ties its undefined bits to 0. Those of release 5.0 stay free,
+# so a proof holds whatever value they take.
+RELEASE_50 := f5851ea
 YOSYS ?= yosys
 RELEASE_EQUIV_DIR ?= $(BUILD)/release-equiv
 RELEASE_EQUIV_HEAD ?= rtl
-RELEASE_EQUIV_UNITS ?= clock_reset stop_control ahb_slave capture capture_reader search_control lane \
-    peak_merge history scheduler report_out config_regs $(TOP)
+RELEASE_EQUIV_UNITS ?= stop_control capture_reader search_control lane peak_merge history scheduler \
+    report_out config_regs
 
 # one unit: NAME, clock inputs, parameters as the top gives them. Synthesis's reference step runs
 # in the copy's folder, so the unit's paths are absolute.
@@ -1057,10 +1056,7 @@ release-equiv-$(1):
 	$(call equiv_verdict,$(RELEASE_EQUIV_WORK)/$(1)/run.log) || tail -20 $(RELEASE_EQUIV_WORK)/$(1)/run.log
 	test "$$$$(cat $(RELEASE_EQUIV_WORK)/$(1)/exit)" = 0
 endef
-$(eval $(call release_equiv_unit,clock_reset,$(CLOCK_PORTS),))
 $(eval $(call release_equiv_unit,stop_control,clk,BUSY_WIDTH=6))
-$(eval $(call release_equiv_unit,ahb_slave,clk,))
-$(eval $(call release_equiv_unit,capture,clk,))
 $(eval $(call release_equiv_unit,capture_reader,clk,MAX_PASSES=2))
 $(eval $(call release_equiv_unit,search_control,clk,$(PARAMETERS)))
 $(eval $(call release_equiv_unit,lane,clk,))
@@ -1069,30 +1065,22 @@ $(eval $(call release_equiv_unit,history,clk,))
 $(eval $(call release_equiv_unit,scheduler,clk,))
 $(eval $(call release_equiv_unit,report_out,clk,ZERO_FIRST=19 ZERO_BITS=3))
 $(eval $(call release_equiv_unit,config_regs,clk,$(PARAMETERS)))
-$(eval $(call release_equiv_unit,$(TOP),$(CLOCK_PORTS),$(PARAMETERS)))
 
 .PHONY: release-equiv release-equiv-tests
-release-equiv: $(RELEASE_41_SRC)/design.json
+release-equiv:
 	rm -rf $(RELEASE_EQUIV_DIR)
 	mkdir -p $(RELEASE_EQUIV_DIR)/release $(RELEASE_EQUIV_DIR)/head
-	cp -r $(RELEASE_41_SRC)/rtl $(RELEASE_EQUIV_DIR)/release/rtl
-	sed -i 's|^src/rtl/|rtl/|' $(RELEASE_EQUIV_DIR)/release/rtl/files.f
-	! grep -v '^rtl/' $(RELEASE_EQUIV_DIR)/release/rtl/files.f
+	git archive $(RELEASE_50) rtl | tar -x -C $(RELEASE_EQUIV_DIR)/release
 	cp -r $(RELEASE_EQUIV_HEAD) $(RELEASE_EQUIV_DIR)/head/rtl
-	$(PYTHON) tests/equiv_release/cut_hold.py --rtl $(RELEASE_EQUIV_DIR)/release/rtl
-	$(PYTHON) tests/equiv_release/cut_hold.py --rtl $(RELEASE_EQUIV_DIR)/head/rtl
 	$(MAKE) --no-print-directory -j 1 $(addprefix release-equiv-,$(RELEASE_EQUIV_UNITS))
 
 # The proof must fail on a spoilt copy of the head: the scheduler's watchdog compare made strict,
-# and the stop control's handshake waiting for three gated edges, as a unit and within the top.
-# Each case gives the spoilt file, the unit proved and the exit statuses allowed. A unit must end
-# with a difference (1). The top ends without an answer (2) instead, because 113 register bits of
-# release 4.1 that nothing reads stay unpaired there, and a difference beside unpaired registers
-# is not decided.
+# and the stop control's handshake waiting for three gated edges. Each case gives the spoilt file,
+# the unit proved and the exit statuses allowed, a difference (1).
 RELEASE_EQUIV_TEST_DIR := $(BUILD)/release-equiv-tests
-RELEASE_EQUIV_CASES := scheduler:scheduler:1 stop_control:stop_control:1 stop_control:$(TOP):1,2
+RELEASE_EQUIV_CASES := scheduler:scheduler:1 stop_control:stop_control:1
 
-release-equiv-tests: $(RELEASE_41_SRC)/design.json
+release-equiv-tests:
 	rm -rf $(RELEASE_EQUIV_TEST_DIR)
 	for case in $(RELEASE_EQUIV_CASES); do \
 	    IFS=: read -r spoilt unit allowed <<< "$$case"; \
