@@ -117,7 +117,8 @@ Tune handshake
 Four-phase. ``tune_req`` rises with ``tune_beam`` and ``tune_freq`` stable, and they stay
 stable while ``tune_req`` is high. The receiver raises ``tune_ack`` once tuned, the block lowers
 ``tune_req`` (at least two core cycles after the synchronized ``tune_ack``), and the receiver
-lowers ``tune_ack``. The next ``tune_req`` rises only after ``tune_ack`` has been seen low. The
+lowers ``tune_ack``. The buffer is granted in the cycle in which ``tune_req`` falls, before
+``tune_ack`` falls. The next ``tune_req`` rises only after ``tune_ack`` has been seen low. The
 tune request for a new search is issued only after the previous capture has completed, so the
 receiver is never retuned to another beam during a capture.
 
@@ -150,6 +151,8 @@ Stop handshake
 ``stop_req`` rises asynchronously. The block then offers no new report, waits until a report
 already on ``rpt_*`` has been taken and the AHB bridge holds no access, closes its core root
 gate and raises ``stop_ack``. The clock unit may stop ``core_clk`` while ``stop_ack`` is high.
+It keeps ``stop_req`` high until ``stop_ack`` has risen. A ``stop_req`` that falls earlier is
+seen late through its synchronizer and can still be answered by a short ``stop_ack`` pulse.
 An AHB access that reaches the core while ``stop_req`` is high and ``stop_ack`` is still low is
 completed or refused before ``stop_ack`` rises. Once ``stop_ack`` is high, no other event opens
 the gate. After ``core_clk`` runs again and ``stop_req`` falls, the block opens the gate, lowers
@@ -231,19 +234,25 @@ Offset   Name           Access  Reset        Fields
 0x1C     REVISION       RO      0x0000_0401  15:8 major release, 7:0 minor release (release 2.1)
 =======  =============  ======  ===========  ===================================================
 
+Bits outside the fields read 0, apart from the constant in ID bits 31:8, and are ignored on a
+write. A read of ``REQUEST`` answers OKAY with 0.
+
 Fields and registers marked with a release were added in it. Releases up to 2.0 read CTRL bit 8
 and STATUS bit 14 as 0, ignore CTRL bit 8 on a write, and answer offset 0x1C with ERROR like an
 unmapped offset. Releases up to 4.0 read CTRL bits 11:9 as 0 and ignore them on a write.
 
 BUFFERn codes: 0 free, 1 granted for capture, 2 full, 3 under search. A buffer whose capture
-is discarded reads 1 until its capture completes. TUNING is 1 during a repeated tune too. Writes to read-only
-registers end in ERROR with no effect. Every register is in the block-reset group: only the
-block reset sets it to its reset value. Clearing ``CTRL.ENABLE`` stops the scheduler from
+is discarded reads 1 until its capture completes. TUNING is 1 from the pop of a request, or the
+start of a repeated tune, until ``tune_ack`` is seen low at the end of the handshake.
+REPORT_COUNT is the number of reports queued, the one on ``rpt_*`` included (0 to 4). Writes to
+read-only registers end in ERROR with no effect. Every register is in the block-reset group:
+only the block reset sets it to its reset value. Clearing ``CTRL.ENABLE`` stops the scheduler from
 popping new requests. A search already popped runs to its report.
 
 The sample-domain status at 0x58000 holds 1:0 the granted buffers as the sample side sees
 them, 3:2 the filled flags, 4 CAPTURING, 25:16 the sample count of the capture in progress.
-0x58004 reads 0x534D_5000.
+In a withdrawal CAPTURING and the sample count fall one ``smp_clk`` cycle after the granted
+bit. 0x58004 reads 0x534D_5000.
 
 Withdrawn captures
 ~~~~~~~~~~~~~~~~~~
@@ -425,8 +434,9 @@ software and a unit on one SRAM             the unit gives software a cycle at l
 software reads a peak or history word       it reads the word before or after the update,
 during its update                           never a mix
 push to a full request queue                ERROR, no effect
-report ready while ``rpt_ready`` is low     the report waits; up to 4 reports queue, then
-                                            searches wait, then captures wait
+report ready while ``rpt_ready`` is low     the report waits; up to 4 reports queue, the
+                                            one on ``rpt_*`` included, then searches wait,
+                                            then captures wait
 both capture buffers full                   no new request is popped
 software writes the beam or hypothesis      free: the search uses the old or the new word,
 table of a beam under search                read once when the search starts
@@ -452,6 +462,9 @@ Reset alone   Effect
 core          drops the search being read, correlated, merged or filtered, before its
               report is queued: no report, DROPPED counts it, its buffer is freed.
               Queued requests, full buffers, queued reports, registers and tables stay.
+              Core accesses can end in ERROR until 5 ``core_clk`` cycles and 3
+              ``fab_clk`` cycles after ``core_rst_n`` rises, with ``core_clk``
+              running and no stop in progress. Later ones are served.
 sample        clears the capture being written; that capture starts again at the next
               idle slot under the same search number. Full buffers stay.
 fabric        clears the AHB slave and the fabric side of the bridges. No search is
