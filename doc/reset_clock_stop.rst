@@ -199,7 +199,7 @@ scheduler ignores ``filled[k]`` of that grant and takes these steps:
    0, no filled flag) and cleared ``filled[k]``.
 3. It repeats the tune handshake with the same ``tune_beam`` and ``tune_freq``, pops no request
    and takes no new search number.
-4. It raises ``arm[k]`` again at the end of the handshake, and the capture starts from the next
+4. It raises ``arm[k]`` again when it lowers ``tune_req``, and the capture starts from the next
    idle slot.
 
 The buffer stays in the granted state throughout, so no request is popped and the root gate
@@ -333,6 +333,10 @@ Rules that follow
   core not stopped, from the end of its search's last tune to its last sample.
 * A search keeps its number through any number of repeated tunes.
 * A stop or sample reset while no buffer is granted withdraws nothing.
+* A grant ends when the core has seen the capture's filled flag, which rises 2 ``smp_clk``
+  cycles after the edge that takes the last sample from ``iq_*`` and reaches the core through a
+  two-register synchronizer. BUFFERn of ``STATUS`` then reads 2. A stop that closes the gate, or
+  a sample reset, before then costs the capture.
 * Every stop handshake during a grant costs the capture, even when ``smp_clk`` ran through it.
   A chip that stops the core more often than once a capture (about 35 us with the tune and the
   wait for the slot) keeps a granted search from ever completing.
