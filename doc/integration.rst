@@ -596,8 +596,9 @@ block reset        all three low together for 4 ``core_clk`` cycles, each at lea
                    minimum, with every clock running
 =================  =========================================================================
 
-The chip clock unit must stop ``core_clk`` only while ``stop_ack`` is high, and lower
-``stop_req`` only after ``core_clk`` runs again. ``fab_clk`` may stop only while the AHB bus
+The chip clock unit must keep ``stop_req`` high until ``stop_ack`` has risen, stop ``core_clk``
+only while ``stop_ack`` is high, and lower ``stop_req`` only after ``core_clk`` runs again
+(interface manual, section Stop handshake). ``fab_clk`` may stop only while the AHB bus
 is idle. ``smp_clk`` may stop at any time; a stop that removes two rising edges or more is
 always seen by the block, and the capture that it splits is repeated.
 
