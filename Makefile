@@ -929,8 +929,8 @@ CI_LAYOUT_JOBS ?= 5
 # checks that read no netlist or layout, longest first
 CI_CHECKS := bench history-proof peak-proof lane-proof control-proof check-tests mutant-proofs release-equiv-tests \
     release-equiv bench-sim bench-sim-7.8125 bench-sim-6.25 bench-release search-path-check mutant-survivors edge-loss-check \
-    answer-time-check model unit sram-read-check capture-match peak-check control-check history-check \
-    watchdog-margins lane-check latency-check
+    answer-time-check ahb-reset-release model unit sram-read-check capture-match peak-check control-check \
+    history-check watchdog-margins lane-check latency-check
 CI_CHECK_JOBS ?= 4
 
 .PHONY: ci-lanes ci-layout ci-checks routed-netlist-checks routed-equiv
@@ -1021,6 +1021,18 @@ answer-time-check: $(RELEASE_41_SRC)/design.json
 	git show $(RELEASE_40):rtl/cross/stop_control.sv > $(ANSWER_TIME_DIR)/stop_control_40.sv
 	tests/answer/answer_time.sh $(ANSWER_TIME_DIR)/run $(ANSWER_TIME_DIR)/stop_control_40.sv \
 	    $(RELEASE_41_SRC)/rtl/cross/stop_control.sv $(SIMULATE)
+
+# the unit benches of the AHB port around domain resets on release 5.0's RTL, where each must fail
+# with every fault of that release that it is written to find
+AHB_RESET_RELEASE_DIR := $(BUILD)/ahb-reset-release
+RELEASE_50 := f5851ea
+
+.PHONY: ahb-reset-release
+ahb-reset-release:
+	rm -rf $(AHB_RESET_RELEASE_DIR)
+	mkdir -p $(AHB_RESET_RELEASE_DIR)
+	git archive $(RELEASE_50) rtl | tar -x -C $(AHB_RESET_RELEASE_DIR)
+	tests/unit/ahb_reset/release.sh $(AHB_RESET_RELEASE_DIR)/run $(AHB_RESET_RELEASE_DIR)/rtl $(SIMULATE)
 
 # Every unit of the head proved equal to release 4.1's patched RTL register by register, then the
 # top as a whole. The wake hold differs by design, so in both copies its term of the idle condition
