@@ -929,8 +929,8 @@ CI_LAYOUT_JOBS ?= 5
 # checks that read no netlist or layout, longest first
 CI_CHECKS := bench history-proof peak-proof lane-proof control-proof check-tests mutant-proofs release-equiv-tests \
     release-equiv bench-sim bench-sim-7.8125 bench-sim-6.25 bench-release search-path-check mutant-survivors edge-loss-check \
-    answer-time-check model unit sram-read-check capture-match peak-check control-check history-check \
-    watchdog-margins lane-check latency-check
+    answer-time-check ahb-reset-release model unit sram-read-check capture-match peak-check control-check \
+    history-check watchdog-margins lane-check latency-check
 CI_CHECK_JOBS ?= 4
 
 .PHONY: ci-lanes ci-layout ci-checks routed-netlist-checks routed-equiv
@@ -1022,12 +1022,23 @@ answer-time-check: $(RELEASE_41_SRC)/design.json
 	tests/answer/answer_time.sh $(ANSWER_TIME_DIR)/run $(ANSWER_TIME_DIR)/stop_control_40.sv \
 	    $(RELEASE_41_SRC)/rtl/cross/stop_control.sv $(SIMULATE)
 
+# the unit benches of the AHB port around domain resets on release 5.0's RTL, where each must fail
+# with every fault of that release that it is written to find
+AHB_RESET_RELEASE_DIR := $(BUILD)/ahb-reset-release
+RELEASE_50 := f5851ea
+
+.PHONY: ahb-reset-release
+ahb-reset-release:
+	rm -rf $(AHB_RESET_RELEASE_DIR)
+	mkdir -p $(AHB_RESET_RELEASE_DIR)
+	git archive $(RELEASE_50) rtl | tar -x -C $(AHB_RESET_RELEASE_DIR)
+	tests/unit/ahb_reset/release.sh $(AHB_RESET_RELEASE_DIR)/run $(AHB_RESET_RELEASE_DIR)/rtl $(SIMULATE)
+
 # Every unit that the bridge change of release 5.1 leaves alone proved equal to release 5.0's RTL
 # register by register. The AHB slave, the capture unit, the clock and reset unit and the top differ
 # by design. The equivalence check takes word-level cells only in its golden, so Yosys lowers the
 # head's reference to gate cells and ties its undefined bits to 0. Those of release 5.0 stay free,
 # so a proof holds whatever value they take.
-RELEASE_50 := f5851ea
 YOSYS ?= yosys
 RELEASE_EQUIV_DIR ?= $(BUILD)/release-equiv
 RELEASE_EQUIV_HEAD ?= rtl
