@@ -54,6 +54,7 @@ module ortler_nbm #(
     logic smp_in_reset;
     logic fab_rst_n_s;
     logic fab_block_rst_n;
+    logic smp_block_rst_n;
     logic gate_enable;
     logic stopping;
     logic resumed;
@@ -216,7 +217,8 @@ module ortler_nbm #(
         .smp_rst_n_s        (smp_rst_n_s),
         .smp_in_reset       (smp_in_reset),
         .fab_rst_n_s        (fab_rst_n_s),
-        .fab_block_rst_n    (fab_block_rst_n)
+        .fab_block_rst_n    (fab_block_rst_n),
+        .smp_block_rst_n    (smp_block_rst_n)
     );
 
     stop_control #(
@@ -276,6 +278,7 @@ module ortler_nbm #(
     capture u_capture (
         .clk            (smp_root_clk),
         .rst_n          (smp_rst_n_s),
+        .bridge_rst_n   (smp_block_rst_n),
         .iq_i           (iq_i),
         .iq_q           (iq_q),
         .iq_valid       (iq_valid),

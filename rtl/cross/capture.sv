@@ -1,6 +1,7 @@
 module capture (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        bridge_rst_n,
 
     input  logic [11:0] iq_i,
     input  logic [11:0] iq_q,
@@ -66,6 +67,7 @@ module capture (
     logic [1:0]  finishing;
 
     logic        request_sync;
+    logic [1:0]  settle;
     logic        accept;
     logic        answer_load;
     logic        answer_ready;
@@ -212,34 +214,48 @@ module capture (
     assign cap_a_wdata = {{4{write_i[11]}}, write_i, {4{write_q[11]}}, write_q};
 
     // sample end of the sample bridge
-    // The request and the acknowledge toggle, one change for each access.
+    // The request and the acknowledge toggle, one change for each access. Both belong to the block
+    // reset, so a sample reset never toggles the acknowledge. It drops an answer in preparation,
+    // which is taken again once the level synchronizers have refilled after the reset.
     sync_bit u_request_sync (
         .clk   (clk),
-        .rst_n (rst_n),
+        .rst_n (1'b1),
         .d     (smp_req),
         .q     (request_sync)
     );
 
-    assign accept = (request_sync != smp_ack) && !answer_pending && !answer_ready;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            settle <= 2'b11;
+        end else begin
+            settle <= {settle[0], 1'b0};
+        end
+    end
+
+    assign accept = (request_sync != smp_ack) && !answer_pending && !answer_ready && !settle[1];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             answer_pending <= 1'b0;
             answer_ready <= 1'b0;
-            smp_ack <= 1'b0;
         end else begin
             answer_pending <= accept;
             answer_ready <= answer_pending;
-            if (answer_ready) begin
-                smp_ack <= !smp_ack;
-            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge bridge_rst_n) begin
+        if (!bridge_rst_n) begin
+            smp_ack <= 1'b0;
+        end else if (answer_ready) begin
+            smp_ack <= !smp_ack;
         end
     end
 
     // answer fields
     // The fields and the macro read take one edge, enabled by a register without reset, and no
-    // reset clears the fields, so a sample reset never changes an answer that the fabric side may
-    // be taking. smp_ack toggles on the next edge, once the read data has settled.
+    // reset clears the fields, so an answer that the fabric side may be taking never changes.
+    // smp_ack toggles on the next edge, once the read data has settled.
     assign status_next = smp_address[2] ? STATUS_ID : {6'd0, sample_count, 11'd0, capturing, filled, arm_sync};
 
     always_ff @(posedge clk) begin

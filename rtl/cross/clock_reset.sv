@@ -20,7 +20,8 @@ module clock_reset (
     output logic smp_rst_n_s,
     output logic smp_in_reset,
     output logic fab_rst_n_s,
-    output logic fab_block_rst_n
+    output logic fab_block_rst_n,
+    output logic smp_block_rst_n
 );
 
     logic core_rst_n_sync;
@@ -125,12 +126,19 @@ module clock_reset (
 
     assign block_rst_n = block_reg_n | test_mode;
 
-    // the block reset on the fabric clock, for the fabric ends of the bridges
+    // the block reset on the fabric and sample clocks, for the ends of the bridges
     reset_sync u_fab_block_reset (
         .clk        (fab_root_clk),
         .rst_n      (block_reg_n),
         .test_mode  (test_mode),
         .rst_n_sync (fab_block_rst_n)
+    );
+
+    reset_sync u_smp_block_reset (
+        .clk        (smp_root_clk),
+        .rst_n      (block_reg_n),
+        .test_mode  (test_mode),
+        .rst_n_sync (smp_block_rst_n)
     );
 
     // core reset release

@@ -75,6 +75,7 @@ module tb_capture_match;
     capture u_capture (
         .clk            (smp_clk),
         .rst_n          (smp_rst_n),
+        .bridge_rst_n   (smp_rst_n),
         .iq_i           (iq_i),
         .iq_q           (iq_q),
         .iq_valid       (iq_valid),

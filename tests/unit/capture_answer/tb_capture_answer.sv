@@ -12,6 +12,7 @@ module tb_capture_answer;
     logic        clk = 1'b0;
     logic        fab_clk = 1'b0;
     logic        rst_n = 1'b0;
+    logic        bridge_rst_n = 1'b0;
     logic [1:0]  arm = 2'b00;
     logic [1:0]  filled;
     logic [1:0]  arm_echo;
@@ -37,6 +38,7 @@ module tb_capture_answer;
     capture dut (
         .clk            (clk),
         .rst_n          (rst_n),
+        .bridge_rst_n   (bridge_rst_n),
         .iq_i           (12'd0),
         .iq_q           (12'd0),
         .iq_valid       (1'b0),
@@ -260,9 +262,11 @@ module tb_capture_answer;
         $timeformat(-9, 1, " ns", 0);
         load_buffers();
         #100;
+        // the block reset, which alone clears the bridge's handshake
         rst_n = 1'b0;
         repeat (4) @(posedge clk);
         rst_n <= 1'b1;
+        bridge_rst_n <= 1'b1;
         repeat (4) @(posedge clk);
 
         // each case twice, so that the request toggles both ways
