@@ -180,6 +180,10 @@ ERROR is answered, with no effect, when
   16th cycle after the address phase (in practice a read of the sample window while
   ``smp_clk`` is stopped, because a running core answers in time, apart from the case of
   section Ports),
+* the access had to wait, for the previous access's handshake or after a fabric reset for its
+  domain, longer than leaves time for an answer: a core access waits up to its fifth data cycle,
+  a sample access only its first. Such an access is not forwarded and its ERROR response ends in
+  the 16th cycle,
 * a write to a read-only register, a push to a full request queue, or any access to a capture
   buffer while ``CTRL.ENABLE`` is 1 or the buffer is granted for capture.
 
@@ -443,7 +447,8 @@ table of a beam under search                read once when the search starts
 access to a stopped or reset domain         ERROR within 16 fabric cycles, no effect
 the domain stops or resets while an         a core access is answered from the core side's
 access is in flight                         result (OKAY if executed, else ERROR); a sample
-                                            read is answered ERROR after the timeout
+                                            read is answered if the sample side's answer
+                                            comes in time, else ERROR after the timeout
 two accesses to one domain                  the second ends in ERROR while the first is open
 ==========================================  ================================================
 
@@ -467,12 +472,13 @@ core          drops the search being read, correlated, merged or filtered, befor
               running and no stop in progress. Later ones are served.
 sample        clears the capture being written; that capture starts again at the next
               idle slot under the same search number. Full buffers stay.
-fabric        clears the AHB slave and the fabric side of the bridges. No search is
-              dropped.
+fabric        clears the AHB slave. No search is dropped. An access already passed to
+              a domain is completed there and its answer dropped.
 ============  ======================================================================
 
 No port accepts a transfer while the logic behind it is in reset: during the fabric reset
 ``ahb_hreadyout`` is high and ``ahb_hresp`` low (idle, as AHB-Lite requires), and every
-access in the first cycle after it is served normally; during a core reset ``rpt_valid``
+access in the first cycle after it (its address phase on the second ``fab_clk`` edge after
+``fab_rst_n`` rises) is served normally; during a core reset ``rpt_valid``
 holds a queued report (the report queue is in the block-reset group); during a sample reset
 ``iq_*`` is ignored.

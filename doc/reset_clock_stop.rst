@@ -17,13 +17,14 @@ core                ``core_rst_n``       capture reader, search control, lanes (
                                          ``core_arst_n``), peak merge and history in flight and
                                          every SRAM control of the core side (synchronous
                                          ``core_srst_n``)
-sample              ``smp_rst_n``        capture front end, the capture in progress, the sample
-                                         end of the sample bridge
-fabric              ``fab_rst_n``        AHB slave, the fabric ends of both bridges
+sample              ``smp_rst_n``        capture front end, the capture in progress, an answer
+                                         of the sample bridge in preparation
+fabric              ``fab_rst_n``        AHB slave
 block               all three together   configuration, request queue, scheduler (buffer
                                          ownership, search numbering, tune handshake), report
-                                         queue, core end of the AHB bridge, stop control, sweep
-                                         counters
+                                         queue, core end of the AHB bridge, the handshake ends
+                                         of both bridges on ``fab_clk`` and ``smp_clk`` (through
+                                         their own ``reset_sync``), stop control, sweep counters
 ==================  ===================  =====================================================
 
 The block reset is detected on the ungated core clock from synchronized copies of the three
@@ -47,12 +48,29 @@ Sample reset
     ``core_clk`` is stopped), and its search is tuned and captured again under the same search
     number, as described under Interrupted captures. A capture that the core has already seen
     filled stays full. Either way the search gives exactly one report. Full buffers and searches
-    are not touched.
+    are not touched. The sample end of the sample bridge keeps its acknowledge, which belongs to
+    the block reset, and its answer fields, which no reset clears, so an answer that the fabric
+    side may be taking does not change. An answer in preparation is dropped, and its request is
+    taken again two sample cycles after the reset, once the level synchronizers have refilled.
+    The read is then answered if the answer comes in time, and otherwise ends in ERROR at the
+    timeout.
 
 Fabric reset
-    Clears the AHB slave and the fabric ends of the bridges. No search is dropped. An access
-    that was in flight may or may not have taken effect, because the bus itself is reset. After
-    the reset the fabric side waits until both bridges are idle before it forwards again.
+    Clears the AHB slave. No search is dropped. An access that was in flight may or may not have
+    taken effect, because the bus itself is reset. The fabric ends of the bridges belong to the
+    block reset, so an access already forwarded keeps its request and fields and is answered by
+    the far end, and the answer is dropped.
+
+    After the reset a core access waits until the core end has answered an access that the reset
+    cut, and is then served, or ends in ERROR if it cannot be forwarded by its fifth data cycle
+    (section AHB timeout). A sample access ends in ERROR until the sample end has answered such
+    an access.
+
+    The AHB slave leaves its reset two ``fab_clk`` edges after ``fab_rst_n`` rises, one edge
+    after the master's first address phase. An address phase taken on that last edge in reset is
+    kept and served in the next cycle, with ``ahb_hreadyout`` low meanwhile, so the first access
+    after the reset gets its wait state, with ``fab_clk`` running or restarted. This holds when
+    ``fab_rst_n`` rises at least a setup time before the first edge.
 
 Block reset
     Clears every register. The peak table and the history are then swept to zero (512 and 256
@@ -556,3 +574,51 @@ on its way resolving late, is answered 208.44 ns after its address phase at 128 
 shorter keep it would be 224.06 ns, 4.06 ns after the 220 ns that the timeout leaves. A software
 access of the search control's or the peak merge's memory during a search still takes one slot
 of the search, only two cycles sooner.
+
+Release 5.1
+~~~~~~~~~~~
+
+An access that cannot be forwarded at its address phase waits in a hold state: a write for its
+data, any access for the return of the previous handshake, and in the first seven fabric cycles
+after a fabric reset one that finds its domain in reset or the previous request still open. The
+AHB slave forwards it only while the far end's answer can still reach the acknowledge
+synchronizer less than 11 ``F`` after the address phase, and otherwise ends it in ERROR at the
+timeout. Forwarded on the edge at which the wait count reads c, the access leaves (c + 1) ``F``
+after its address phase.
+
+Core end
+    A core access that waits for the previous handshake, or for the core reset to end, finds the
+    root gate open when it is forwarded, because the wake hold of 31 cycles runs from the previous
+    request, or from the core reset. The core end then answers at most 15 ``T`` after the forward
+    (section AHB timeout), so the forward must come by (c + 1) ``F`` + 15 ``T`` < 11 ``F``, that is
+    c at most 4 at 128 MHz. A write that waits only for its data, and an access forwarded at its
+    address phase, may find the gate closed and are answered at most 18 ``T`` after the forward,
+    which is at most ``F`` + 18 ``T`` after the address phase. The worst read of a row
+    (4 ``T`` + 3 ``F``) is forwarded by count 3, so a row of accesses is served as before.
+
+Sample end
+    The sample end toggles ``smp_ack`` at most 6 ``S`` after the forward: three cycles for its
+    request synchronizer, one to accept, one to load the answer and read the macro, and one to
+    toggle. 6 ``S`` is 195.31 ns, so a held sample access is forwarded only on its first data
+    cycle (count 0). This includes the access that the AHB slave takes on the last edge of its
+    reset, which is forwarded one cycle after its address phase.
+
+============================  ==============================================  ======  ======  ======
+Count of release 5.1          Bound                                           128     160     184.3
+                                                                              MHz     MHz     MHz
+============================  ==============================================  ======  ======  ======
+held core access forwarded    5 ``F`` + 15 ``T`` against 220 ns               2.81    26.25   38.61
+by count 4
+core access forwarded by      ``F`` + 18 ``T`` against 220 ns                 59.38   87.50   102.33
+count 0, gate closed
+held sample access forwarded  ``F`` + 6 ``S`` against 220 ns                  4.69    4.69    4.69
+by count 0
+sample access forwarded at    6 ``S`` against 220 ns                          24.69   24.69   24.69
+its address phase
+============================  ==============================================  ======  ======  ======
+
+Every other count of release 4.1 holds unchanged. A held access that is not forwarded by its
+count, and a forwarded one that is not answered in time, end in ERROR at the timeout, so every
+access still ends within 16 fabric cycles. A forwarded core access is answered before the
+timeout while ``core_clk`` runs at 128 MHz or more, so a core access that the timeout ends is
+one that a stop holds, and the core end refuses it.

@@ -8,22 +8,26 @@ the reference for every figure here. ``L`` is ``LANES``.
 Resets inside the core domain
 -----------------------------
 
-=================  ==========================================================================
-Signal             Use
-=================  ==========================================================================
-``core_arst_n``    core reset, asserted asynchronously, released on an ungated core edge.
-                   Resets the capture reader, the search control and the lanes.
-``core_srst_n``    the clocked copy: asserted on the first or second core edge after
-                   ``core_arst_n``, released on the same edge as ``core_arst_n``. Used as a
-                   synchronous reset by the peak merge, the history unit and every register
-                   that drives an SRAM enable or a signal into the block-reset group.
-``block_rst_n``    block reset, from a register on the ungated core clock. Asynchronous
-                   reset of the block-reset group: configuration, request queue, scheduler
-                   (buffer ownership, search numbering, tune handshake), report queue,
-                   the core end of the AHB bridge and the sweep counters.
-``smp_rst_n_s``    sample reset, synchronized to ``smp_clk``.
-``fab_rst_n_s``    fabric reset, synchronized to ``fab_clk``.
-=================  ==========================================================================
+====================  ==========================================================================
+Signal                Use
+====================  ==========================================================================
+``core_arst_n``       core reset, asserted asynchronously, released on an ungated core edge.
+                      Resets the capture reader, the search control and the lanes.
+``core_srst_n``       the clocked copy: asserted on the first or second core edge after
+                      ``core_arst_n``, released on the same edge as ``core_arst_n``. Used as a
+                      synchronous reset by the peak merge, the history unit and every register
+                      that drives an SRAM enable or a signal into the block-reset group.
+``block_rst_n``       block reset, from a register on the ungated core clock. Asynchronous
+                      reset of the block-reset group: configuration, request queue, scheduler
+                      (buffer ownership, search numbering, tune handshake), report queue,
+                      the core end of the AHB bridge and the sweep counters.
+``smp_rst_n_s``       sample reset, synchronized to ``smp_clk``.
+``fab_rst_n_s``       fabric reset, synchronized to ``fab_clk``.
+``fab_block_rst_n``   block reset, synchronized to ``fab_clk``: the request and tags of both
+                      bridges in ``ahb_slave``.
+``smp_block_rst_n``   block reset, synchronized to ``smp_clk``: the acknowledge of the sample
+                      bridge in ``capture``.
+====================  ==========================================================================
 
 Data that leaves asynchronously reset registers for the peak merge, the history unit, an SRAM
 write or the block-reset group passes two registers that ``core_srst_n`` resets before it is
@@ -575,11 +579,25 @@ ERROR at once. After an answered access, the next core access waits (wait states
 handshake has returned to idle. On the sample side an access that is not acknowledged leaves
 the toggles unequal, and every further sample access ends in ERROR at once until the
 acknowledge arrives. The timeout counts from the address phase, so that an unanswered access
-ends its ERROR response in the 16th data cycle. For 7 fabric cycles after a fabric reset the
-status levels read as in reset, and an access in that window waits for them to settle instead
-of ending in ERROR. An acknowledge whose tag or timing no longer matches an open bus
-access is dropped. The fabric side also takes synchronized status levels: ``core_stopped``
-(``stop_ack``), ``core_in_reset``, ``smp_in_reset``.
+ends its ERROR response in the 16th data cycle. A waiting access is forwarded only while its
+answer can still come in time, up to wait count 4 for the core and 0 for the sample end
+(reset and clock-stop specification, section Counts against other clocks), and otherwise ends
+in ERROR at the timeout. The access fields load when the access is forwarded, from the address
+phase register, which holds the address, direction and target of the access being served.
+
+The request, tag and acknowledge registers of both handshakes belong to the block reset, on
+each clock through its own ``reset_sync``. A fabric reset therefore cuts no handshake: an access
+already forwarded is answered and the answer dropped, and a sample reset never toggles
+``smp_ack``. For 7 fabric cycles after a fabric reset an access that finds its domain in reset,
+or the previous core request still open, waits instead of ending in ERROR. The AHB slave leaves
+its reset one edge after the master's first address phase, so an address phase that it sees on
+the last edge in reset is kept in the address phase register and served in the next cycle, with
+``ahb_hreadyout`` held low meanwhile. The sample end loads its answer fields, and reads the
+macro, one edge before it toggles ``smp_ack``, from a register that no reset clears. A sample
+reset drops an answer in preparation and takes the request again two sample cycles after its
+release, once the level synchronizers have refilled. An acknowledge whose tag or timing no
+longer matches an open bus access is dropped. The fabric side also takes synchronized status
+levels: ``core_stopped`` (``stop_ack``), ``core_in_reset``, ``smp_in_reset``.
 
 The core end refuses (``*_error``, no effect) every access that it sees while ``stopping`` is
 high. ``stopping`` rises with the synchronized ``stop_req`` and falls four core cycles after the

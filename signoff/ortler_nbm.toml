@@ -80,7 +80,7 @@ reason = "reset ports, asserted asynchronously and released by reset_sync on eac
 scheme = "reset"
 from = ["u_clock_reset.block_reg_n"]
 modes = ["func"]
-reason = "the block reset, asserted asynchronously and released by its own reset_sync on the fabric clock for the fabric ends of the bridges"
+reason = "the block reset, asserted asynchronously and released by its own reset_sync on the fabric and the sample clock, for the handshake ends of the bridges"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -105,7 +105,7 @@ reason = "four-phase request and acknowledge of the core and sample bridges"
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_slave.core_address", "u_ahb_slave.core_wdata", "u_ahb_slave.core_write", "u_ahb_slave.core_tag", "u_ahb_slave.smp_address", "u_ahb_slave.smp_tag"]
-reason = "bridge access fields, loaded with the request and held while it is high, also through a fabric reset, since only the block reset clears the bridge ends; taken by the target after the synchronized request"
+reason = "bridge access fields, loaded with the request and held until it is answered, also through a fabric reset, since only the block reset clears the bridge ends; taken by the target after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"

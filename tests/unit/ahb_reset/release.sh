@@ -76,9 +76,15 @@ for list in tests/unit/ahb_reset/*.f; do
     expect_faults "$bench" "$work/$bench.f" "${top_faults[@]}"
 done
 
+# release 5.0's sample end has no port for the block reset, which its sample reset stood for
 list=tests/unit/capture_answer/capture_answer.f
-sed "s|^rtl/|$rtl/|" "$list" > "$work/tb_capture_answer.f"
-grep -q "^$rtl/cross/capture.sv$" "$work/tb_capture_answer.f" && ! grep -q "^rtl/" "$work/tb_capture_answer.f" \
+bench_file=tests/unit/capture_answer/tb_capture_answer.sv
+sed '/^        \.bridge_rst_n   (bridge_rst_n),$/d' "$bench_file" > "$work/tb_capture_answer.sv"
+[[ $(diff "$bench_file" "$work/tb_capture_answer.sv" | grep -c '^<') -eq 1 ]] \
+    || fail "the block reset port is not connected once in $bench_file"
+sed -e "s|^rtl/|$rtl/|" -e "s|^$bench_file$|$work/tb_capture_answer.sv|" "$list" > "$work/tb_capture_answer.f"
+grep -q "^$rtl/cross/capture.sv$" "$work/tb_capture_answer.f" && grep -q "^$work/tb_capture_answer.sv$" "$work/tb_capture_answer.f" \
+    && ! grep -q "^rtl/\|^tests/" "$work/tb_capture_answer.f" \
     || fail "$work/tb_capture_answer.f does not point to release 5.0"
 expect_faults tb_capture_answer "$work/tb_capture_answer.f" "${capture_faults[@]}"
 
