@@ -5,6 +5,43 @@ These notes give what the chip needs to place, connect and time Ortler-NBM. The 
 their protocols are in the interface manual, the resets and stops in the reset and clock-stop
 specification.
 
+Changes in release 5.1
+----------------------
+
+Release 5.1 mends the AHB port around domain resets and is laid out anew on release 5.0's
+outline. The die, every pin, the SRAMs and their places, the port budgets, the register map and
+``REVISION`` (0x0000_0401) are release 5.0's. ``REVISION`` names the programming model, which
+has not changed, so ``build/handoff/RELEASE`` names release 5.1 for the chip's records.
+
+=====================================  =================================  =================================
+Case                                   Release 5.0                        Release 5.1
+=====================================  =================================  =================================
+access in the first fabric cycle       OKAY without a wait state and      a wait state, then served
+after ``fab_rst_n`` rises              without effect
+core access that waits for the         forwarded at any count, answered   forwarded by count 4, else ERROR
+previous handshake or a core reset     up to the 30th cycle, or ERROR     by the 16th cycle with no effect
+                                       although executed
+sample access that waits after a       forwarded at any count, open up    forwarded by count 0, else ERROR
+fabric reset                           to the 30th cycle                  by the 16th cycle
+fabric reset during a forwarded        request and tags cleared, the      request, fields and tags kept,
+access                                 far end may answer the next        the answer dropped
+                                       access with the cut one's
+sample reset while an answer is        answer fields cleared, the         acknowledge and answer fields
+held or in preparation                 acknowledge toggled by the reset   kept, an answer in preparation
+                                                                          taken again
+sample read, forward to acknowledge    at most 5 ``smp_clk`` cycles       at most 6 ``smp_clk`` cycles
+=====================================  =================================  =================================
+
+A chip that used release 5.0 changes the following:
+
+- It reads release 5.1's GDS, LEF, netlists, Liberty views, SPEF and SDC in place of release
+  5.0's. Pins and die are the same, so the block's place and the chip's routes to it stay.
+- It times the block with the new views again, since the trees and paths inside are new.
+- It generates its scan patterns again, since the chains' order and lengths changed.
+- Software needs no change. An access that release 5.0 answered late or lost is now answered
+  within the 16 cycles, and an access answered ERROR never takes effect, so a driver that
+  repeats such an access, a REQUEST push in particular, gets exactly one effect.
+
 Changes in release 5.0
 ----------------------
 
