@@ -601,3 +601,71 @@ below did not hold in its first form.
      - With the outline kept, those paths keep release 4.1's length. The closure record names
        the worst paths by class.
      - Run r29.
+
+Release 5.1 review
+------------------
+
+Release 5.1 mends the AHB port around domain resets. The cases below are faults of release 5.0
+(commit f5851ea), each with an input within the interface manual's rules, and one fault of the
+mend's first form. Each test named fails on release 5.0 (``make ahb-reset-release``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - J1
+     - The AHB slave leaves its synchronized reset two ``fab_clk`` edges after ``fab_rst_n``
+       rises, so an address phase on the second edge found the slave still in reset while
+       ``ahb_hreadyout`` read high. The access completed with OKAY, no wait state and no
+       effect, with ``fab_clk`` running or restarted.
+     - major
+     - An address phase on the last edge in reset is kept in an address phase register and
+       served in the next cycle, with ``ahb_hreadyout`` held low meanwhile, its wait count
+       started at 1.
+     - ``tb_ahb_reset``, first access after the fabric reset; ``ahb-reset-release``.
+   * - J2
+     - A held access was forwarded before the timeout was tested, so one whose domain left
+       its reset at count 13 entered the wait state at count 14, past the timeout's equality
+       compare. It then waited for the answer, and a sample read whose ``smp_clk`` stopped
+       stayed open until the count wrapped, about 30 cycles.
+     - major
+     - The timeout compares with at least 13. A held core access is forwarded only up to
+       count 4 and a held sample access only at count 0, where the far end's answer still
+       comes in time (reset and clock-stop specification, section Release 5.1).
+     - ``tb_ahb_reset``, core and sample reset sweeps and fabric reset inside a domain reset;
+       ``answer-time-check`` (rows of accesses still answered OKAY).
+   * - J3
+     - A core write held while the core was in reset was forwarded in its 10th or 12th cycle and timed
+       out in ERROR while the core end executed it. A REQUEST push in that place was queued
+       although answered ERROR, so software that repeats it gets two searches.
+     - major
+     - The forward limit of J2, derived so that the core end answers before the timeout at
+       every clock from 128 to 184.3 MHz. A timeout then ends only an access that a stop holds,
+       which the core end refuses.
+     - ``tb_ahb_reset``, core reset sweep with writes and pushes checked for their effect.
+   * - J4
+     - A sample reset cleared the sample end's answer while the fabric side took it through
+       unsynchronized paths, and a fabric reset cleared the bridge tags while the far ends took
+       them, against the reasons of the crossing entries. The next access after a fabric reset
+       could take the answer of the access that the reset cut.
+     - major
+     - The bridges' request, tag and acknowledge registers belong to the block reset, through
+       their own ``reset_sync`` on ``fab_clk`` and ``smp_clk``. The sample end's answer fields
+       have no reset and load from a register without reset.
+     - ``tb_capture_answer``; the sign-off's crossings check with the new entry.
+   * - J5
+     - The first form of the J4 fix still cleared ``smp_ack`` in a sample reset. A reset
+       between the accept and the acknowledge of a request that had toggled ``smp_req`` to 0
+       made the fields, loaded during the reset, look like an answer, with the read data of
+       the previous access or a refusal computed from the reset synchronizers.
+     - major
+     - The acknowledge belongs to the block reset, the request synchronizer runs through the
+       sample reset, and the sample reset drops an answer in preparation and takes its request
+       again two sample cycles after the release.
+     - ``tb_capture_answer`` and ``tb_ahb_reset``, sample reset cases, which failed on the
+       first form.

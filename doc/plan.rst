@@ -872,6 +872,27 @@ ideal clocks, the uncertainty and the 5% OCV, must be within 5% of the period (s
 The scan clock's insertion gets its margin from the tree's design, with at least 0.1 ns left on
 the sign-off's parasitics as the aim (section Clock trees).
 
+Release 5.1
+-----------
+
+Release 5.1 mends the AHB port around domain resets in the RTL of the AHB slave, the sample end
+of the sample bridge and the clock and reset unit, and lays the block out again with the flow of
+release 5.0 on the same outline, pins and limits. A metal-only change on the release 5.0
+database was not taken: the mend adds about 30 flip-flops on the fabric and sample clocks and a
+reset chain on each, while every spare flip-flop is on the core root clock, and a new layout of
+the whole block takes under ten minutes. Every other unit is proved equal to release 5.0's.
+
+========================  ===========================================================================
+Target                    What it shows
+========================  ===========================================================================
+``unit``                  ``tb_ahb_reset`` and ``tb_capture_answer``: every access ends by its 16th
+                          cycle with the effect of its answer, around fabric, core and sample resets
+``ahb-reset-release``     the same benches fail on release 5.0's RTL with each of its faults
+``release-equiv``         the nine units that the change leaves alone equal to release 5.0's
+``answer-time-check``     rows of accesses still answered within the timeout with the forward limit
+``pin-check``             die and pins as in release 4.1
+========================  ===========================================================================
+
 Power budget
 ------------
 

@@ -540,6 +540,109 @@ the sweep, which no search outlasts), the choice between two full buffers with n
 search, the default state of the tune sequence, and ``stop_req`` falling in the one cycle
 between the gate closing and ``stop_ack``, which the stop handshake does not define.
 
+Release 5.1
+-----------
+
+Release 5.1 changes the AHB slave, the sample end of the sample bridge and the clock and reset
+unit (interface manual, sections AHB-Lite and Resets; reset and clock-stop specification,
+sections Fabric reset, Sample reset and Release 5.1). Every other unit is release 5.0's, and
+every check of release 5.0 runs on release 5.1 as section Release 5.0 describes. Four checks are
+new or changed:
+
+=========================  =====================================================  ==========
+Target                     Runs                                                   ``make ci``
+=========================  =====================================================  ==========
+``unit``                   ``tb_ahb_reset`` at 128 and 160 MHz with 8 and 10      yes
+                           lanes, and ``tb_capture_answer``, beside the unit
+                           benches of section Model and unit benches
+``ahb-reset-release``      the same five benches on release 5.0's RTL,            yes
+                           ``tests/unit/ahb_reset/release.sh``
+``capture-match``          as in section Capture front end and reader, with the   yes
+                           answers compared where software takes them
+``release-equiv``          the nine units that the change leaves alone against    yes
+                           release 5.0's RTL (commit f5851ea)
+=========================  =====================================================  ==========
+
+AHB port around domain resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb_ahb_reset`` runs the top's RTL with the kit's SRAM models at ``fab_clk`` 50 MHz,
+``smp_clk`` 30.72 MHz and ``core_clk`` 128 MHz (``WATCHDOG`` 0) or 160 MHz (``WATCHDOG`` 1),
+with 8 or 10 lanes (file lists ``ahb_reset``, ``ahb_reset_fast``, ``ahb_reset_ten`` and
+``ahb_reset_ten_fast``). ``CTRL.ENABLE`` stays 0 and the capture buffers are preloaded in the
+SRAM models. A bus monitor checks that every transfer ends by the 16th data cycle, that an
+ERROR takes its two cycles and that the bus is idle during a fabric reset. Each answer is
+checked for its effect: the read data of an OKAY read, a written word read back with its new
+value after OKAY and its old one after ERROR, and ``QUEUE_COUNT`` rising by exactly the number
+of REQUEST pushes answered OKAY.
+
+=============================  ===============================================================
+Case                           Stimulus
+=============================  ===============================================================
+first access after the         ``fab_rst_n`` low for 84.6 ns and rising 9.1 ns before edge 1,
+fabric reset                   the address phase on edge 2 (a wait state required at edge 3)
+                               or on edge 3, with ``fab_clk`` running and stopped through the
+                               reset, for each of 11 kinds of access
+core reset across an access    ``core_rst_n`` low for 100, 130, 162, 190, 215, 233.8, 254.8,
+                               280, 320 and 700 ns, its fall stepped over every fabric cycle
+                               of the access at four phases: reads of ``REPORTED`` and
+                               ``hyp_mem``, writes of ``CTRL`` and ``uw_mem``, a REQUEST push,
+                               and a read followed at once by a write or a push
+sample reset across a read     ``smp_rst_n`` low for 130.2, 195.3, 260.4 and 700 ns across
+                               reads of 0x58000, 0x58004, a capture buffer, and 0x58004
+                               followed by a capture buffer
+fabric reset inside a domain   ``fab_rst_n`` low for 4 cycles inside a 700 ns core or sample
+reset                          reset, whose fall lies 20 to 760 ns before the address phase
+                               of an access 2 to 7 edges after ``fab_rst_n`` rises
+=============================  ===============================================================
+
+``tb_capture_answer`` holds ``capture`` alone with one ``sram_2p_512x32`` and the kit's model.
+It gives a sample reset before the accept (14 steps), between the accept and the acknowledge
+(8 phases) and while an answer is held (3 edges at 8 phases), for requests that toggle either
+way, on reads of 0x58000, 0x58004, two buffer words and a refused buffer read. Once the
+acknowledge has matched the request for 40 ns, when the fabric side can first take the answer,
+its tag, error and data must not change until the next request, and an answer that carries the
+request's tag must be correct.
+
+At commit 117c86e each of the four runs of ``tb_ahb_reset`` made 16,876 accesses, every one of
+which ended by its 16th cycle with the right effect, and ``tb_capture_answer`` took 470 answers
+and left no stale one untaken. ``make ahb-reset-release`` runs the five benches on release 5.0's
+RTL, built from commit f5851ea, where each must fail and report every fault that it is written
+to find:
+
+* the write on edge 2 after the fabric reset answered OKAY without a wait state and without
+  effect, with ``fab_clk`` running and stopped,
+* core accesses ending in their 17th to 21st cycle, and writes of ``CTRL`` (alone and after a
+  read) and REQUEST pushes answered ERROR although executed,
+* accesses ending in their 17th cycle and later after a fabric reset inside a core or sample
+  reset,
+* a held answer of the sample end cleared to tag 0 by a sample reset.
+
+Each top-level run failed with 256 to 263 failed checks there and ``tb_capture_answer`` with
+274, in 10 seconds for the five. The script refuses an RTL other than release 5.0's.
+
+Capture front end and reader
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sample end loads its answer one sample edge later than release 3.0 and keeps it through a
+sample reset, so ``tb_capture_match`` compares the acknowledge with release 3.0's of one edge
+earlier, and the tag, error and data where software takes them. A status word and a refusal are
+compared with release 3.0's status and refusal as they stand on the edge where the head takes
+them. A read that the head serves where release 3.0 refused one edge earlier has no release 3.0
+data to compare with and is counted apart. At commit 117c86e the six seeds compared 248, 419,
+316, 257, 518 and 327 software reads (134, 210, 144, 109, 246 and 162 refused), none counted
+apart, and each spoilt copy failed as before (capture writes by release 3.0's halves: 67
+software mismatches; software reads by release 3.0's halves: 47).
+
+Proof against release 5.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make release-equiv`` proves ``stop_control``, ``capture_reader``, ``search_control``,
+``lane``, ``peak_merge``, ``history``, ``scheduler``, ``report_out`` and ``config_regs`` equal to
+release 5.0's, register by register, in 11 seconds, and ``make release-equiv-tests`` sees the
+spoilt scheduler and stop control fail with a difference. The proof of every unit and the top
+against release 4.1 of section Proof against release 4.1 runs at commit f5851ea.
+
 Release 5.0
 -----------
 
