@@ -43,7 +43,7 @@ module ahb_slave (
     // A held access is forwarded only up to these counts, so that the far end's answer still
     // comes before the timeout (reset and clock-stop specification, section AHB timeout).
     localparam logic [3:0] CORE_FORWARD_LAST = 4'd4;
-    localparam logic [3:0] SMP_FORWARD_LAST = 4'd0;
+    localparam logic [3:0] SMP_FORWARD_LAST = 4'd1;
 
     typedef enum logic [2:0] {
         BUS_IDLE,

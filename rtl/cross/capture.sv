@@ -69,8 +69,6 @@ module capture (
     logic        request_sync;
     logic [1:0]  settle;
     logic        accept;
-    logic        answer_load;
-    logic        answer_ready;
     logic        status_access;
     logic        read_buffer;
     logic [1:0]  read_memory;
@@ -193,14 +191,14 @@ module capture (
     end
 
     // port A
-    // A software read enables the macro from a register, one edge ahead of the acknowledge.
-    // Buffer k is cap_mem 2k for the even samples
+    // A software read enables the macro straight from the request synchronizer, to keep
+    // the answer well inside the fabric timeout. Buffer k is cap_mem 2k for the even samples
     // and cap_mem 2k + 1 for the odd ones, so that the reader can alternate between them.
     assign status_access = smp_address[15];
     assign read_buffer = smp_address[13];
     assign read_memory = {smp_address[13], smp_address[2]};
     assign refuse = enable_sync || arm_sync[read_buffer] || (capturing && (capture_buffer == read_buffer));
-    assign read_now = answer_load && !status_access && !refuse;
+    assign read_now = accept && !status_access && !refuse;
 
     always_comb begin
         for (int m = 0; m < 4; m++) begin
@@ -232,35 +230,32 @@ module capture (
         end
     end
 
-    assign accept = (request_sync != smp_ack) && !answer_pending && !answer_ready && !settle[1];
+    assign accept = (request_sync != smp_ack) && !answer_pending && !settle[1];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             answer_pending <= 1'b0;
-            answer_ready <= 1'b0;
         end else begin
             answer_pending <= accept;
-            answer_ready <= answer_pending;
         end
     end
 
     always_ff @(posedge clk or negedge bridge_rst_n) begin
         if (!bridge_rst_n) begin
             smp_ack <= 1'b0;
-        end else if (answer_ready) begin
+        end else if (answer_pending) begin
             smp_ack <= !smp_ack;
         end
     end
 
     // answer fields
-    // The fields and the macro read take one edge, enabled by a register without reset, and no
-    // reset clears the fields, so an answer that the fabric side may be taking never changes.
-    // smp_ack toggles on the next edge, once the read data has settled.
+    // No reset clears them, and they load only with the accept of the next request, so an answer
+    // that the fabric side may be taking never changes. A sample reset can cut a load short only
+    // for a request that it then takes again.
     assign status_next = smp_address[2] ? STATUS_ID : {6'd0, sample_count, 11'd0, capturing, filled, arm_sync};
 
     always_ff @(posedge clk) begin
-        answer_load <= accept;
-        if (answer_load) begin
+        if (accept) begin
             smp_ack_tag <= smp_tag;
             smp_error <= !status_access && refuse;
             answer_status <= status_access;

@@ -233,7 +233,6 @@ module tb_capture_match;
     int  odd_pass_joins = 0;
     int  software_reads = 0;
     int  software_refused = 0;
-    int  software_uncompared = 0;
     bit  searches_done = 1'b0;
 
     function automatic bit report_error(ref int tally);
@@ -265,24 +264,20 @@ module tb_capture_match;
     end
 
     // the sample side's outputs of both sides agree after every sample clock edge
-    // The answer fields are compared where software reads take them, because the head loads them
-    // on the acknowledge edge and keeps them through a sample reset, where release 3.0 cleared them.
-    // The head's acknowledge comes one edge after release 3.0's.
-    logic release_ack_late = 1'b0;
-
+    // The answer's tag and error are compared where software reads take them, because the head
+    // has no reset on them, where release 3.0 cleared them.
     always @(posedge smp_clk) begin
         #(smp_period / 8.0);
         if (smp_rst_n) begin
             if (filled[NEW] !== filled[RELEASE] || arm_echo[NEW] !== arm_echo[RELEASE]
-                || heartbeat[NEW] !== heartbeat[RELEASE] || smp_ack[NEW] !== release_ack_late) begin
+                || heartbeat[NEW] !== heartbeat[RELEASE] || smp_ack[NEW] !== smp_ack[RELEASE]) begin
                 if (report_error(other_errors)) begin
                     $display("FAIL %0t: sample side differs: filled %b/%b echo %b/%b heartbeat %b/%b ack %b/%b",
                              $realtime, filled[NEW], filled[RELEASE], arm_echo[NEW], arm_echo[RELEASE], heartbeat[NEW],
-                             heartbeat[RELEASE], smp_ack[NEW], release_ack_late);
+                             heartbeat[RELEASE], smp_ack[NEW], smp_ack[RELEASE]);
                 end
             end
         end
-        release_ack_late = smp_rst_n ? smp_ack[RELEASE] : 1'b0;
     end
 
     // buffers: the bench grants them like the scheduler, one at a time
@@ -558,19 +553,6 @@ module tb_capture_match;
         return 20'h5_0000 | 20'($urandom_range(1) << 13) | 20'(sample << 2);
     endfunction
 
-    // The head takes the status word one sample edge after release 3.0, so it is compared with
-    // release 3.0's status as it stands on that edge.
-    // The refusal is taken on the same edge.
-    logic [31:0] release_status_taken;
-    logic        release_error_taken;
-
-    always @(posedge smp_clk) begin
-        if (u_capture.answer_load === 1'b1) begin
-            release_status_taken <= u_capture_release.status_next;
-            release_error_taken <= !u_capture_release.status_access && u_capture_release.refuse;
-        end
-    end
-
     task automatic run_software();
         void'($urandom(seed + 303));
         while (!searches_done) begin
@@ -607,22 +589,19 @@ module tb_capture_match;
                 end
                 break;
             end
-            if (smp_error[NEW] !== release_error_taken || smp_ack_tag[NEW] !== tag || smp_ack_tag[RELEASE] !== tag) begin
+            if (smp_error[NEW] !== smp_error[RELEASE] || smp_ack_tag[NEW] !== tag || smp_ack_tag[RELEASE] !== tag) begin
                 if (report_error(software_mismatches)) begin
-                    $display("FAIL %0t: software read of %h answers error %b tag %0d, release 3.0 error %b (%b on the head's edge) tag %0d, sent tag %0d",
+                    $display("FAIL %0t: software read of %h answers error %b tag %0d, release 3.0 error %b tag %0d, sent tag %0d",
                              $realtime, smp_address, smp_error[NEW], smp_ack_tag[NEW], smp_error[RELEASE],
-                             release_error_taken, smp_ack_tag[RELEASE], tag);
+                             smp_ack_tag[RELEASE], tag);
                 end
             end else if (smp_error[NEW]) begin
                 software_refused++;
-            end else if (smp_error[RELEASE] && !smp_address[15]) begin
-                // release 3.0 refused one edge earlier and read no data to compare with
-                software_uncompared++;
-            end else if (smp_rdata[NEW] !== (smp_address[15] ? release_status_taken : smp_rdata[RELEASE])
+            end else if (smp_rdata[NEW] !== smp_rdata[RELEASE]
                          || ($isunknown(smp_rdata[NEW]) && (smp_address[15] || captured[smp_address[13]]))) begin
                 if (report_error(software_mismatches)) begin
                     $display("FAIL %0t: software read of %h gives %h, release 3.0 %h", $realtime, smp_address,
-                             smp_rdata[NEW], smp_address[15] ? release_status_taken : smp_rdata[RELEASE]);
+                             smp_rdata[NEW], smp_rdata[RELEASE]);
                 end
             end
         end
@@ -654,8 +633,8 @@ module tb_capture_match;
         join
         idle(20);
 
-        $display("%0d samples compared in %0d reads, %0d joins of odd passes, %0d software reads (%0d refused, %0d served where release 3.0 refused one edge earlier and not compared)",
-                 compared, reads_done[NEW], odd_pass_joins, software_reads, software_refused, software_uncompared);
+        $display("%0d samples compared in %0d reads, %0d joins of odd passes, %0d software reads (%0d refused)",
+                 compared, reads_done[NEW], odd_pass_joins, software_reads, software_refused);
         if (stream[NEW].size() != 0 || stream[RELEASE].size() != 0 || reads_done[NEW] != reads_done[RELEASE]) begin
             void'(report_error(sample_mismatches));
             $display("FAIL streams of unequal length: %0d and %0d samples left, %0d and %0d reads",
