@@ -1,7 +1,8 @@
-# Cells join the placement group of a lane when every labelled neighbour over
-# nets of low fanout belongs to that group. Registers outside the lanes, macros,
-# members of other groups and cells that meet two groups are labelled shared
-# and stay outside the fences.
+# Cells join the placement group of a lane when every labelled driver and load over
+# nets of low fanout belongs to that group. Other loads of the same net are no
+# neighbours, so a lane register that also feeds shared logic keeps its own loads.
+# Registers outside the lanes, macros, members of other groups and cells that
+# meet two groups are labelled shared and stay outside the fences.
 # Labels spread one logic level a round from both sides, so a path between a
 # lane and shared logic is split near its middle. Once cells are placed, a cell
 # joins a lane only if it already lies within reach of the fence.
@@ -25,12 +26,20 @@ proc assign_lane_cells { block groups max_fanout { reach -1 } } {
         if { [llength $iterms] > $max_fanout } {
             continue
         }
-        set insts {}
+        set drivers {}
+        set loads {}
         foreach iterm $iterms {
-            lappend insts [$iterm getInst]
+            if { [$iterm isOutputSignal] } {
+                lappend drivers [$iterm getInst]
+            } else {
+                lappend loads [$iterm getInst]
+            }
         }
-        foreach inst $insts {
-            lappend neighbours($inst) {*}$insts
+        foreach inst $drivers {
+            lappend neighbours($inst) {*}$loads
+        }
+        foreach inst $loads {
+            lappend neighbours($inst) {*}$drivers
         }
     }
 
