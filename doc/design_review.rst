@@ -635,7 +635,7 @@ mend's first form. Each test named fails on release 5.0 (``make ahb-reset-releas
        stayed open until the count wrapped, about 30 cycles.
      - major
      - The timeout compares with at least 13. A held core access is forwarded only up to
-       count 4 and a held sample access only at count 0, where the far end's answer still
+       count 4 and a held sample access up to count 1, where the far end's answer still
        comes in time (reset and clock-stop specification, section Release 5.1).
      - ``tb_ahb_reset``, core and sample reset sweeps and fabric reset inside a domain reset;
        ``answer-time-check`` (rows of accesses still answered OKAY).

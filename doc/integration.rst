@@ -21,7 +21,7 @@ after ``fab_rst_n`` rises              without effect
 core access that waits for the         forwarded at any count, answered   forwarded by count 4, else ERROR
 previous handshake or a core reset     up to the 30th cycle, or ERROR     by the 16th cycle with no effect
                                        although executed
-sample access that waits after a       forwarded at any count, open up    forwarded by count 0, else ERROR
+sample access that waits after a       forwarded at any count, open up    forwarded by count 1, else ERROR
 fabric reset                           to the 30th cycle                  by the 16th cycle
 fabric reset during a forwarded        request and tags cleared, the      request, fields and tags kept,
 access                                 far end may answer the next        the answer dropped
@@ -29,7 +29,6 @@ access                                 far end may answer the next        the an
 sample reset while an answer is        answer fields cleared, the         acknowledge and answer fields
 held or in preparation                 acknowledge toggled by the reset   kept, an answer in preparation
                                                                           taken again
-sample read, forward to acknowledge    at most 5 ``smp_clk`` cycles       at most 6 ``smp_clk`` cycles
 =====================================  =================================  =================================
 
 A chip that used release 5.0 changes the following:

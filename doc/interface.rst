@@ -182,8 +182,8 @@ ERROR is answered, with no effect, when
   section Ports),
 * the access had to wait, for the previous access's handshake or after a fabric reset for its
   domain, longer than leaves time for an answer: a core access waits up to its fifth data cycle,
-  a sample access only its first. Such an access is not forwarded and its ERROR response ends in
-  the 16th cycle,
+  a sample access up to its second. Such an access is not forwarded and its ERROR response ends
+  in the 16th cycle,
 * a write to a read-only register, a push to a full request queue, or any access to a capture
   buffer while ``CTRL.ENABLE`` is 1 or the buffer is granted for capture.
 

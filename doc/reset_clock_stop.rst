@@ -597,11 +597,11 @@ Core end
     (4 ``T`` + 3 ``F``) is forwarded by count 3, so a row of accesses is served as before.
 
 Sample end
-    The sample end toggles ``smp_ack`` at most 6 ``S`` after the forward: three cycles for its
-    request synchronizer, one to accept, one to load the answer and read the macro, and one to
-    toggle. 6 ``S`` is 195.31 ns, so a held sample access is forwarded only on its first data
-    cycle (count 0). This includes the access that the AHB slave takes on the last edge of its
-    reset, which is forwarded one cycle after its address phase.
+    The sample end toggles ``smp_ack`` at most 5 ``S`` after the forward: three cycles for its
+    request synchronizer, one to accept, load the answer and read the macro, and one to toggle.
+    5 ``S`` is 162.76 ns, so a held sample access is forwarded only up to count 1. The access that
+    the AHB slave takes on the last edge of its reset is forwarded one cycle after its address
+    phase, like a held access at count 0.
 
 ============================  ==============================================  ======  ======  ======
 Count of release 5.1          Bound                                           128     160     184.3
@@ -611,9 +611,9 @@ held core access forwarded    5 ``F`` + 15 ``T`` against 220 ns               2.
 by count 4
 core access forwarded by      ``F`` + 18 ``T`` against 220 ns                 59.38   87.50   102.33
 count 0, gate closed
-held sample access forwarded  ``F`` + 6 ``S`` against 220 ns                  4.69    4.69    4.69
-by count 0
-sample access forwarded at    6 ``S`` against 220 ns                          24.69   24.69   24.69
+held sample access forwarded  2 ``F`` + 5 ``S`` against 220 ns                17.24   17.24   17.24
+by count 1
+sample access forwarded at    5 ``S`` against 220 ns                          57.24   57.24   57.24
 its address phase
 ============================  ==============================================  ======  ======  ======
 

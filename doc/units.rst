@@ -580,7 +580,7 @@ handshake has returned to idle. On the sample side an access that is not acknowl
 the toggles unequal, and every further sample access ends in ERROR at once until the
 acknowledge arrives. The timeout counts from the address phase, so that an unanswered access
 ends its ERROR response in the 16th data cycle. A waiting access is forwarded only while its
-answer can still come in time, up to wait count 4 for the core and 0 for the sample end
+answer can still come in time, up to wait count 4 for the core and 1 for the sample end
 (reset and clock-stop specification, section Counts against other clocks), and otherwise ends
 in ERROR at the timeout. The access fields load when the access is forwarded, from the address
 phase register, which holds the address, direction and target of the access being served.
@@ -592,9 +592,9 @@ already forwarded is answered and the answer dropped, and a sample reset never t
 or the previous core request still open, waits instead of ending in ERROR. The AHB slave leaves
 its reset one edge after the master's first address phase, so an address phase that it sees on
 the last edge in reset is kept in the address phase register and served in the next cycle, with
-``ahb_hreadyout`` held low meanwhile. The sample end loads its answer fields, and reads the
-macro, one edge before it toggles ``smp_ack``, from a register that no reset clears. A sample
-reset drops an answer in preparation and takes the request again two sample cycles after its
+``ahb_hreadyout`` held low meanwhile. The sample end loads its answer fields, which no reset
+clears, with the accept of a request and toggles ``smp_ack`` on the next edge. A sample reset
+drops an answer in preparation and takes the request again two sample cycles after its
 release, once the level synchronizers have refilled. An acknowledge whose tag or timing no
 longer matches an open bus access is dropped. The fabric side also takes synchronized status
 levels: ``core_stopped`` (``stop_ack``), ``core_in_reset``, ``smp_in_reset``.

@@ -619,27 +619,21 @@ to find:
 * a held answer of the sample end cleared to tag 0 by a sample reset.
 
 Each top-level run failed with 256 to 263 failed checks there and ``tb_capture_answer`` with
-274, in 10 seconds for the five. The script refuses an RTL other than release 5.0's.
+274, in 9 seconds for the five. The script refuses an RTL other than release 5.0's.
 
 Capture front end and reader
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sample end loads its answer one sample edge later than release 3.0 and keeps it through a
-sample reset, so ``tb_capture_match`` compares the acknowledge with release 3.0's of one edge
-earlier, and the tag, error and data where software takes them. A status word and a refusal are
-compared with release 3.0's status and refusal as they stand on the edge where the head takes
-them. A read that the head serves where release 3.0 refused one edge earlier has no release 3.0
-data to compare with and is counted apart. At commit 117c86e the six seeds compared 248, 419,
-316, 257, 518 and 327 software reads (134, 210, 144, 109, 246 and 162 refused), none counted
-apart, and each spoilt copy failed as before (capture writes by release 3.0's halves: 67
-software mismatches; software reads by release 3.0's halves: 47).
+The sample end keeps its answer's tag and error through a sample reset and has no reset on
+them, so ``tb_capture_match`` compares them where software takes them, and no longer after every
+sample edge. The acknowledge is still compared on every edge.
 
 Proof against release 5.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make release-equiv`` proves ``stop_control``, ``capture_reader``, ``search_control``,
 ``lane``, ``peak_merge``, ``history``, ``scheduler``, ``report_out`` and ``config_regs`` equal to
-release 5.0's, register by register, in 11 seconds, and ``make release-equiv-tests`` sees the
+release 5.0's, register by register, in 13 seconds, and ``make release-equiv-tests`` sees the
 spoilt scheduler and stop control fail with a difference. The proof of every unit and the top
 against release 4.1 of section Proof against release 4.1 runs at commit f5851ea.
 

@@ -189,7 +189,8 @@ proc read_registers { macro clock_pin } {
 # The clock pin of a one-cycle SRAM moves from its leaf net to the nearest earlier net of the
 # same polarity, one buffer or two inverters up the tree and three cells where an inverter
 # stands behind a buffer. This gives its read that delay from the setup slack of its inputs.
-# The read registers stay where the tree put them, so the latest sink does not move.
+# The read registers stay where the tree put them, so the latest sink does not move. Where no
+# such net lies within three cells, the pin stays and lead_sram_pins delays its read registers.
 proc advance_sram_pin { iterm scene clock } {
     global sram_clock_advance
     set inst [$iterm getInst]
@@ -205,7 +206,8 @@ proc advance_sram_pin { iterm scene clock } {
         set driver [$feed getFirstOutput]
         if { [llength $passed] == 3 || $driver eq "NULL"
                 || ![regexp {_(buf|inv)_} [[[$driver getInst] getMaster] getName] -> kind] } {
-            error "the clock pin $name has no earlier tree net of its polarity within three cells"
+            puts "$name stays: no earlier tree net of its polarity within three cells"
+            return
         }
         lappend passed [$driver getInst]
         set inverted [expr { $inverted ^ ($kind eq "inv") }]
