@@ -187,10 +187,11 @@ set gate_drive_reach 40.0
 set leaf_reach 250.0
 set balance_tolerance 0.1
 set gate_tolerance 0.15
-# The read registers of a core SRAM no longer lead: behind the gates the tree is about 0.5 ns
-# deeper, and a lead of 0.05 ns put the latest sink, and with it the scan clock's insertion, at the
-# limit of 2.7 ns. They still arrive no earlier than their SRAM's clock pin.
-set sram_clock_lead {core_clk 0.0 smp_clk 0.0}
+# The read registers of a core SRAM arrive at least 0.1 ns after its clock pin by the global
+# route's estimate. The routed tree came out up to 0.3 ns off that estimate near hist_mem2, where
+# no lead left its read at -0.053 ns, and a lead of 0.2 ns put the scan clock's insertion within
+# 0.02 ns of its limit of 2.7 ns.
+set sram_clock_lead {core_clk 0.1 smp_clk 0.0}
 # The 256-word SRAMs keep one-cycle reads at 160 MHz, where their read data comes 0.2 ns short
 # of the period at the slow corner (5.44 ns and more from the clock), so their clock pins are
 # taken one tree level earlier.
