@@ -165,7 +165,9 @@ AHB-Lite
 The block decodes ``ahb_haddr[19:0]``. Only single 32-bit transfers (``ahb_hsize`` = 2, word
 aligned) are served; a burst is served as a row of single transfers. Any other size, an
 unaligned address or an unmapped address ends in ERROR. ``ahb_hprot``, ``ahb_hburst`` and
-``ahb_hmastlock`` are ignored. Every transfer has at least one wait state.
+``ahb_hmastlock`` are ignored. Every transfer has at least one wait state. A register read of the
+idle, running block takes 4 to 6 data cycles at 160 MHz and 5 to 6 at 128 MHz, and a register
+write 6 to 7.
 
 Each access completes with OKAY and takes effect exactly once, or ends in ERROR within 16
 ``fab_clk`` cycles of its address phase and takes no effect. An ERROR takes the usual two

@@ -561,6 +561,8 @@ Target                     Runs                                                 
                            answers compared where software takes them
 ``release-equiv``          the nine units that the change leaves alone against    yes
                            release 5.0's RTL (commit f5851ea)
+``bench``                  the sign-off's bench with a second extra bench,        yes
+                           ``ahb_latency_tb``
 =========================  =====================================================  ==========
 
 AHB port around domain resets
@@ -620,6 +622,20 @@ to find:
 
 Each top-level run failed with 256 to 263 failed checks there and ``tb_capture_answer`` with
 274, in 9 seconds for the five. The script refuses an RTL other than release 5.0's.
+
+Register access latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/bench/ahb_latency_tb.sv`` is an extra bench of the sign-off (``signoff/ortler_nbm.toml``),
+so its run counts for the coverage and the mutants of ``make signoff``, though not at the release
+bars, which count the main bench alone. After a block reset it makes 96 single register accesses
+to the idle, running block, reads of ``ID`` and writes of ``CTRL`` in turn, each started a
+different number of fabric cycles after the last, so that the phase of ``fab_clk`` against
+``core_clk`` varies. It requires the fastest read to take 4 data cycles at 6.25 ns (5 at
+7.8125 ns), no read more than 6, and writes 6 to 7 (interface manual, section AHB-Lite). One
+more fabric cycle on every core access fails it: on copies of the RTL with the immediate forward
+of a read held back, or with the core answer taken one cycle late (``core_req`` inverted in
+``core_answer``), reads took 5 to 7 cycles at 6.25 ns and 6 at 7.8125 ns.
 
 Capture front end and reader
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
