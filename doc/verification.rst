@@ -606,7 +606,7 @@ acknowledge has matched the request for 40 ns, when the fabric side can first ta
 its tag, error and data must not change until the next request, and an answer that carries the
 request's tag must be correct.
 
-At commit 117c86e each of the four runs of ``tb_ahb_reset`` made 16,876 accesses, every one of
+At commit ff041c4 each of the four runs of ``tb_ahb_reset`` made 16,876 accesses, every one of
 which ended by its 16th cycle with the right effect, and ``tb_capture_answer`` took 470 answers
 and left no stale one untaken. ``make ahb-reset-release`` runs the five benches on release 5.0's
 RTL, built from commit f5851ea, where each must fail and report every fault that it is written
