@@ -78,6 +78,13 @@ r29     legalized before repair      placement     +0.073      0           --   
 r29     (same run)                   detail route  +0.131      0           +0.105       --          0      2.28
 r29     clock trees from the leaves  detail route  +0.201      0           +0.102       --          0      2.30
 r29     sign-off of release 5.0      extracted     +0.203      0           +0.098       --          0      2.30
+r30     AHB mend, second form        placement     -3.564      -110.6      --           --          --     2.19
+r30     (same run)                   detail route  +0.114      0           +0.093       --          0      2.29
+r30     lane labels by drivers       placement     +0.059      0           --           --          --     2.19
+r30     (same run)                   detail route  +0.084      0           +0.086       --          0      2.29
+r30     final RTL, SRAM pin stays    detail route  -0.053      -1.472      +0.065       --          0      2.28
+r30     read registers 0.1 ns late   detail route  +0.070      0           +0.073       --          0      2.28
+r30     sign-off of release 5.1      extracted     +0.067      0           +0.071       --          0      2.28
 ======  ===========================  ============  ==========  ==========  ===========  ==========  =====  ============
 
 The synthesis figure of r01 is the synthesis tool's own estimate of the layout. Runs r02 and r03
@@ -122,4 +129,5 @@ r26          `release 4.0, 160 MHz <r26_release40_160mhz.rst>`__
 r27          `release 4.1, one layout for 128 to 160 MHz <r27_release41_range.rst>`__
 r28          `the project's timing against the sign-off, endpoint by endpoint <r28_timing_agreement.rst>`__
 r29          `release 5.0, release 4.1 laid out anew on its outline <r29_release50.rst>`__
+r30          `release 5.1, the AHB port around domain resets <r30_release51.rst>`__
 ===========  ========================================================================================================
