@@ -36,7 +36,9 @@ A chip that used release 5.0 changes the following:
 - It reads release 5.1's GDS, LEF, netlists, Liberty views, SPEF and SDC in place of release
   5.0's. Pins and die are the same, so the block's place and the chip's routes to it stay.
 - It times the block with the new views again, since the trees and paths inside are new.
-- It generates its scan patterns again, since the chains' order and lengths changed.
+- It generates its scan patterns again, since the chains' order and lengths changed: the
+  sample chain holds 247 flip-flops (release 5.0: 244) and the fabric chain 153 (127), while
+  the 14 core chains keep 1,149 or 1,150.
 - Software needs no change. An access that release 5.0 answered late or lost is now answered
   within the 16 cycles, and an access answered ERROR never takes effect, so a driver that
   repeats such an access, a REQUEST push in particular, gets exactly one effect.

@@ -3,7 +3,7 @@ Ortler-NBM releases
 
 A release of Ortler-NBM is a routed layout of the block that was signed off from one commit,
 together with the hand-off views that ``make handoff`` writes from that layout's database.
-Releases 1.0, 2.0, 3.0, 4.0 and 5.0 were laid out afresh. Releases 1.1, 2.1 and 4.1 are metal-only
+Releases 1.0, 2.0, 3.0, 4.0, 5.0 and 5.1 were laid out afresh. Releases 1.1, 2.1 and 4.1 are metal-only
 changes of the layout before them, made by a scripted ECO stage on its routed database, and
 their RTL and bench changes stand as patches in ``eco/`` until the next derivative takes them
 into the sources. What each release changes for the chip is given in the integration notes,
@@ -64,6 +64,11 @@ Every release is rebuilt from its own commit in a clean checkout. Where a releas
      - 7.8125 to 6.25 ns (128 to 160 MHz)
      - r28, r29
      - ``git checkout f5851ea && make signoff signoff-release signoff-extra handoff``
+   * - 5.1
+     - fbcf3e5
+     - 7.8125 to 6.25 ns (128 to 160 MHz)
+     - r30
+     - ``git checkout fbcf3e5 && make signoff signoff-release handoff``
 
 A release is judged against the lock of its time. The testbench, its test cases and an open
 pending list were locked after release 1.1, and the bench of release 2.1 was locked with a
@@ -76,6 +81,87 @@ on the commits of releases 1.0, 1.1, 2.0 and 2.1, because their ``tb/`` holds an
 releases 4.0 and 4.1 are judged against the lock of their time too: ``signoff lock`` on the
 checkout of commit b4b23e4 or 12578b4 fails on ``tb/ortler_nbm_tb.sv`` alone, since release 4.0's
 bench stands in ``tb/`` there.
+
+Release 5.1
+-----------
+
+Release 5.1 (run r30) mends the AHB port around domain resets and is laid out anew on release
+5.0's outline and pins. The die, the pins, the SRAM places, the register map and ``REVISION``
+(0x0000_0401) are release 5.0's. It is signed off at 6.25 ns and timed at 7.8125 ns. The release
+bars are not met: they count the locked bench alone for the mutants (section Open at release
+5.1).
+
+Changes
+~~~~~~~
+
+- The access in the first fabric cycle after ``fab_rst_n`` rises is served with its wait state,
+  with ``fab_clk`` running or restarted: the AHB slave keeps an address phase taken on the last
+  edge of its reset and serves it in the next cycle.
+- A held access is forwarded only while the far end's answer can come before the timeout (core
+  up to count 4, sample up to count 1, derived in the reset and clock-stop specification), and
+  the timeout compares with at least 13, so every access ends by its 16th cycle and an access
+  answered ERROR takes no effect.
+- The request, tag and acknowledge registers of both bridges belong to the block reset, through
+  their own ``reset_sync`` on ``fab_clk`` and ``smp_clk``. A fabric reset cuts no handshake, and a
+  sample reset never toggles the acknowledge; the sample end's answer fields have no reset, and
+  a sample reset drops an answer in preparation and takes its request again.
+- The unit benches ``tb_ahb_reset`` and ``tb_capture_answer`` test each case, and ``make
+  ahb-reset-release`` sees them fail on release 5.0's RTL. ``make release-equiv`` proves the
+  nine units that the change leaves alone equal to release 5.0's.
+- The extra bench ``ahb_latency_tb`` bounds the latency of a register access to the idle block.
+- The lanes' placement groups take a cell by its drivers and loads only, which keeps a lane's
+  best-metric compare inside its fence (placed +0.140 ns). A one-cycle SRAM's clock pin stays on
+  its leaf where no earlier tree net of its polarity lies within three cells, and the read
+  registers of a core SRAM arrive 0.1 ns after its clock pin by the global route's estimate.
+
+Clean checkout
+~~~~~~~~~~~~~~
+
+A clean clone of commit fbcf3e5, with an empty ``build/`` and ``HOME``, ran ``make signoff``
+with ``--record`` in 33 minutes and gave::
+
+    SIGNOFF PASS ortler_nbm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with the lock compared and the DEF byte for byte that of the development build (md5 2ffba5a1).
+The project's own checks passed up to the hand-off parasitics, which failed on their aim
+(section Open at release 5.1) and ended the recipe; the gate paths and the timing range that
+follow it passed when run by hand in the same clone. ``make signoff-release`` then gave::
+
+    SIGNOFF FAIL ortler_nbm (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+in 20 minutes, the record included, with 13 of 20 control mutants caught by the locked bench.
+``make handoff`` in the clean clone that ran ``make ci`` (commit aafaf80, the same DEF) wrote the
+views and read them back, with ``RELEASE`` naming release 5.1 and ``REVISION`` 0x0000_0401.
+
+Closed in release 5.1
+~~~~~~~~~~~~~~~~~~~~~
+
+- The four faults of release 5.0 around domain resets (design review, cases J1 to J4) and the
+  fault of the mend's first form (J5), each with a test that fails on release 5.0.
+- The placed timing within 5% of the period with the lane compare inside its fence.
+
+Open at release 5.1
+~~~~~~~~~~~~~~~~~~~
+
+- The release bars: the locked bench catches 13 of 20 control mutants of release 5.1's draw
+  (65%, bar 70%). Survivors 92 (the sample tag compare held true), 97 (a read's forward at its
+  address phase held back) and 100 (the core answer taken one cycle late) are new. 92 no longer
+  changes an answer, and 97 and 100 add one fabric cycle to core accesses, which the locked bench
+  does not bound; ``ahb_latency_tb`` catches them, and ``make signoff`` counts 75%, but a release
+  counts the locked bench alone. 480 runs of the locked bench's ten tests with seeds 1 to 6 at
+  both clocks caught none of the four survivors in the AHB slave and the capture unit.
+- The hand-off SPEF's clock arrivals lie within -5.9 and +10.6 ps of the sign-off's parasitics
+  at the slow corner, over the aim of 10 ps at 23 of 33,534 sinks, so ``make parasitics-check``
+  fails and ``make signoff`` ends in an error after the sign-off has passed.
+- The kit's extra DRC rules were not run on the release 5.1 layout.
+- A sample reset that asserts within a register's setup window of the sample end's accept can
+  load a status word or refusal from both sides of the reset, for a read that is then taken
+  again. The sign-off does not judge reset-domain crossings.
+- From release 5.0: the answer-time bench's row spacings stay within release 4.0's hold at
+  128 MHz; mutant 98 (``sw_hold`` held at 0) survives the sign-off's bench, which counts no RTL
+  assertion; the bank gates' long enable wires; the trial change of the spare-cell stage may need
+  retargeting on a new route; the split-net extraction case, ungated banks, glitch power,
+  density and the cell count over 105,000. Other placer seeds were not measured.
 
 Release 5.0
 -----------
