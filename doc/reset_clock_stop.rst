@@ -61,10 +61,10 @@ Fabric reset
     block reset, so an access already forwarded keeps its request and fields and is answered by
     the far end, and the answer is dropped.
 
-    After the reset a core access waits until the core end has answered an access that the reset
-    cut, and is then served, or ends in ERROR if it cannot be forwarded by its fifth data cycle
-    (section AHB timeout). A sample access ends in ERROR until the sample end has answered such
-    an access.
+    After the reset a core access in the first seven fabric cycles waits until the core end has
+    answered an access that was in flight, and is then served, or ends in ERROR if it cannot be
+    forwarded by its fifth data cycle (section Release 5.1). A later core access, and every
+    sample access, ends in ERROR at once while such an answer is outstanding.
 
     The AHB slave leaves its reset two ``fab_clk`` edges after ``fab_rst_n`` rises, one edge
     after the master's first address phase. An address phase taken on that last edge in reset is

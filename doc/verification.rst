@@ -546,7 +546,7 @@ Release 5.1
 Release 5.1 changes the AHB slave, the sample end of the sample bridge and the clock and reset
 unit (interface manual, sections AHB-Lite and Resets; reset and clock-stop specification,
 sections Fabric reset, Sample reset and Release 5.1). Every other unit is release 5.0's, and
-every check of release 5.0 runs on release 5.1 as section Release 5.0 describes. Four checks are
+every check of release 5.0 runs on release 5.1 as section Release 5.0 describes. Five checks are
 new or changed:
 
 =========================  =====================================================  ==========
