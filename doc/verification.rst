@@ -635,7 +635,9 @@ different number of fabric cycles after the last, so that the phase of ``fab_clk
 7.8125 ns), no read more than 6, and writes 6 to 7 (interface manual, section AHB-Lite). One
 more fabric cycle on every core access fails it: on copies of the RTL with the immediate forward
 of a read held back, or with the core answer taken one cycle late (``core_req`` inverted in
-``core_answer``), reads took 5 to 7 cycles at 6.25 ns and 6 at 7.8125 ns.
+``core_answer``), reads took 5 to 7 cycles at 6.25 ns and 6 at 7.8125 ns. In the clean
+checkout's sign-off it caught those two mutants of the draw (97 and 100), which the main bench
+leaves alive.
 
 Capture front end and reader
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
