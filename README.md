@@ -113,8 +113,8 @@ Each is given with its figures in the releases document (section Open at release
   draw (65%, bar 70%). The tag compare of the sample bridge no longer changes an answer (92), and
   two mutants add one fabric cycle to core accesses (97, 100), which the locked bench does not
   bound; the extra bench `ahb_latency_tb` catches those two, but a release counts the locked
-  bench alone. None of the four new survivors was caught by the locked bench in 480 runs of its
-  tests with other seeds.
+  bench alone. None of the four survivors in the AHB slave and the capture unit (90, 92, 97,
+  100) was caught by the locked bench in 480 runs of its tests with other seeds.
 - The hand-off SPEF's clock arrivals lie within -5.9 and +10.6 ps of the sign-off's
   parasitics, over the aim of 10 ps at 23 sinks, so `make parasitics-check` and with it `make
   signoff` end in an error after the sign-off.
