@@ -68,7 +68,7 @@ Every release is rebuilt from its own commit in a clean checkout. Where a releas
      - fbcf3e5
      - 7.8125 to 6.25 ns (128 to 160 MHz)
      - r30
-     - ``git checkout fbcf3e5 && make signoff signoff-release handoff``
+     - ``git checkout fbcf3e5 && make signoff signoff-release signoff-extra handoff``
 
 A release is judged against the lock of its time. The testbench, its test cases and an open
 pending list were locked after release 1.1, and the bench of release 2.1 was locked with a
@@ -130,6 +130,8 @@ follow it passed when run by hand in the same clone. ``make signoff-release`` th
     SIGNOFF FAIL ortler_nbm (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
 
 in 20 minutes, the record included, with 13 of 20 control mutants caught by the locked bench.
+``make signoff-extra`` in the first clone gave ``SIGNOFF PASS ortler_nbm: 30 passed`` in 73
+minutes with the kit's extra DRC rules clean; density was not checked.
 ``make handoff`` in the clean clone that ran ``make ci`` (commit aafaf80, the same DEF) wrote the
 views and read them back, with ``RELEASE`` naming release 5.1 and ``REVISION`` 0x0000_0401.
 
@@ -153,7 +155,6 @@ Open at release 5.1
 - The hand-off SPEF's clock arrivals lie within -5.9 and +10.6 ps of the sign-off's parasitics
   at the slow corner, over the aim of 10 ps at 23 of 33,534 sinks, so ``make parasitics-check``
   fails and ``make signoff`` ends in an error after the sign-off has passed.
-- The kit's extra DRC rules were not run on the release 5.1 layout.
 - A sample reset that asserts within a register's setup window of the sample end's accept can
   load a status word or refusal from both sides of the reset, for a read that is then taken
   again. The sign-off does not judge reset-domain crossings.

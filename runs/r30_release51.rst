@@ -138,3 +138,6 @@ clone read the views back with ``RELEASE`` naming release 5.1 and ``REVISION`` 0
 ``make signoff-release`` in the clean clone gave ``SIGNOFF FAIL ortler_nbm (not signed off): 29
 passed; failed: mutants`` in 20 minutes: 13 of 20 control mutants caught by the locked bench
 (65%, bar 70%), every other bar met, the record of ``runs/signoff.csv`` included.
+
+``make signoff-extra`` in the same clone gave ``SIGNOFF PASS ortler_nbm: 30 passed`` in 73
+minutes, the kit's extra DRC rules clean, the record included.

@@ -22,7 +22,9 @@ regions between them, cells coloured by unit, spare-cell clusters as black dots,
 The head release is **5.1**, commit fbcf3e5 (run r30): release 5.0 with the AHB port mended
 around domain resets, laid out anew on the same outline and pins. A clean clone of that commit
 with an empty `build/` and `HOME` gave **SIGNOFF PASS** by `make signoff` (29 passed, the lock
-included), with a DEF byte for byte that of the development build. The release bars do not pass:
+included), with a DEF byte for byte that of the development build, and `make signoff-extra` in
+the same clone gave **SIGNOFF PASS** (30 passed) with the kit's extra DRC rules clean. The
+release bars do not pass:
 `make signoff-release` counts the locked bench alone, which catches 13 of the 20 control mutants
 of release 5.1's draw (65%, bar 70%), since three new ones (a redundant tag compare and two that
 add one fabric cycle to core accesses) lie where that bench cannot reach. The project's own
@@ -74,6 +76,7 @@ what each release changes for the chip.
 | Cell area, utilization, outline | <= 6% over release 3.0; 62%; release 4.1's die and pins | 2,284,315 um2 (+2.2%); 62.2%; 3,126 x 1,954 um, 6.108 mm2, all 283 pins as in release 4.1 | r30 sign-off, pin check |
 | Cells | about 105,000 planned | 119,394 synthesized; 140,451 placed with the spares | r30 sign-off |
 | Router and DRC deck violations, LVS, antenna | 0, clean | 0, 0, clean, 0 | r30 sign-off |
+| Kit's extra DRC rules | clean | clean (SIGNOFF PASS, 30 passed; 73 minutes) | r30 `make signoff-extra` |
 | Signal layers | Metal1 to Metal5, no TopMetal2 | met | r30 sign-off, TopMetal2 check |
 | Line and branch coverage | >= 90% | 99.49%, 97.93% | r30 sign-off |
 | Mutants caught, all and control | >= 85%, >= 70% | 90.0%, 75.0% with the extra bench; 65.0% control by the locked bench alone, which the release bars count (open) | r30 sign-off |
@@ -94,7 +97,8 @@ specification.
 - The whole sign-off of the release 5.1 layout (SIGNOFF PASS) with the project's own checks
   but the hand-off SPEF's aim: scan shift through every chain, reset, clock trees on the
   sign-off's parasitics, TopMetal2, floorplan, pins and spares, capture latency, gate enables,
-  the routed netlist proved equal to the RTL, and the timing at 7.8125 ns.
+  the routed netlist proved equal to the RTL, and the timing at 7.8125 ns; the kit's extra DRC
+  rules.
 - Release 5.1: the access in the first fabric cycle after `fab_rst_n` rises served with its
   wait state, fabric clock running or restarted; a held access forwarded only while its answer
   can come before the timeout, so every access ends by its 16th cycle and an access answered
@@ -118,7 +122,6 @@ Each is given with its figures in the releases document (section Open at release
 - The hand-off SPEF's clock arrivals lie within -5.9 and +10.6 ps of the sign-off's
   parasitics, over the aim of 10 ps at 23 sinks, so `make parasitics-check` and with it `make
   signoff` end in an error after the sign-off.
-- The extra DRC rules of the kit were not run on the release 5.1 layout.
 - The answer-time bench reaches row spacings of 12 to 13 cycles at 128 MHz, inside release
   4.0's hold, so the need for the wake hold and the memory keep rests on the derived counts.
 - The sign-off's own bench counts no RTL assertion, so control mutant 98 (`sw_hold` held at 0)
