@@ -96,8 +96,8 @@ reason = "asynchronous handshake inputs from the clock unit and the receiver"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_scheduler.arm", "u_capture.filled", "u_config_regs.enable", "u_stop_control.stop_ack", "u_clock_reset.srst_reg_n", "u_clock_reset.u_smp_reset.held_n"]
-reason = "levels between domains: buffer grants and filled flags, the synchronized enable, and the stop and reset status that the fabric side reads"
+from = ["u_scheduler.arm", "u_capture.filled", "u_config_regs.enable", "u_stop_control.stop_ack", "u_clock_reset.srst_reg_n", "u_clock_reset.smp_bridge_ready"]
+reason = "levels between domains: buffer grants and filled flags, the synchronized enable, and the stop and reset status that the fabric side reads, in which each far domain reports itself in reset while the block reset holds its end of the bridge"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -117,7 +117,7 @@ reason = "bridge access fields, loaded with the request and held until it is ans
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_regs.core_rdata", "u_config_regs.core_ack_tag", "u_config_regs.core_error", "u_cap_mem*.a_rdata", "u_capture.answer_memory", "u_capture.answer_status", "u_capture.status_word", "u_capture.smp_ack_tag", "u_capture.smp_error"]
-reason = "bridge answers, held by the target while its acknowledge is high (core end) or from its toggle until the next request (sample end, whose fields no reset clears); taken by the fabric side after the synchronized acknowledge"
+reason = "bridge answers, held by the target while its acknowledge is high (core end) or from its toggle until the next request (sample end, whose fields no reset clears); taken by the fabric side only after the synchronized acknowledge of its own request, since it forwards no access while either end of the bridge is held in reset"
 
 # the outline of release 4.0, derived by flow/outline.py from the routed layout at 160 MHz (plan,
 # section Outline): 62% utilization at 1.6:1, with the fullest lane fence at 78.0%

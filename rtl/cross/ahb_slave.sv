@@ -199,15 +199,20 @@ module ahb_slave (
     // refusals at the address phase
     // An unanswered core access refuses the next one, except in the first cycles after the
     // fabric reset, where the next one waits for the answer to an access that the reset cut.
-    assign core_refused = stopped_sync || ((core_reset_sync || core_req) && !fresh);
+    // While the block reset holds the bridge ends, the far domains report themselves in reset
+    // (the core until its release, the sample side until its bridge end is released), and the
+    // fabric side's own ends are held by bridge_rst_n.
+    assign core_refused = stopped_sync || ((core_reset_sync || !bridge_rst_n || core_req) && !fresh);
 
     // the sample bridge toggles, so an answered access leaves it idle at once
     assign smp_open = (smp_req != smp_ack_sync);
-    assign smp_refused = (smp_reset_sync && !fresh) || smp_open || access_write;
+    assign smp_refused = ((smp_reset_sync || !bridge_rst_n) && !fresh) || smp_open || access_write;
 
     // forwarding
-    assign core_ready = !core_req && !core_ack_sync && !core_reset_sync;
-    assign smp_ready = !smp_open && !smp_reset_sync;
+    // An access is forwarded only when both ends of its bridge are out of reset, so that the
+    // request always changes and only the acknowledge of that request answers it.
+    assign core_ready = bridge_rst_n && !core_req && !core_ack_sync && !core_reset_sync;
+    assign smp_ready = bridge_rst_n && !smp_open && !smp_reset_sync;
     assign core_held_forward = (bus_state == BUS_HOLD_CORE) && core_ready && (wait_count <= CORE_FORWARD_LAST);
     assign smp_held_forward = (bus_state == BUS_HOLD_SMP) && smp_ready && (wait_count <= SMP_FORWARD_LAST);
     assign core_forward = core_held_forward

@@ -36,6 +36,7 @@ module clock_reset (
     logic srst_reg_n;
     logic [1:0] open_cycles;
     logic release_core;
+    logic smp_bridge_ready;
 
     // root clocks
     clock_mux u_core_mux (
@@ -88,8 +89,6 @@ module clock_reset (
         .rst_n_sync (core_rst_n_sync)
     );
 
-    assign smp_in_reset = ~smp_rst_n_s;
-
     // block reset detector
     sync_bit u_core_port (
         .clk   (core_root_clk),
@@ -140,6 +139,19 @@ module clock_reset (
         .test_mode  (test_mode),
         .rst_n_sync (smp_block_rst_n)
     );
+
+    // The sample status that the fabric side reads: in reset until both the sample domain and
+    // the sample end of the bridge are out of reset. A block reset holds the sample end after the
+    // sample domain has left its own reset, until all three ports are seen high.
+    always_ff @(posedge smp_root_clk or negedge smp_rst_n_s) begin
+        if (!smp_rst_n_s) begin
+            smp_bridge_ready <= 1'b0;
+        end else begin
+            smp_bridge_ready <= smp_block_rst_n;
+        end
+    end
+
+    assign smp_in_reset = ~smp_bridge_ready;
 
     // core reset release
     // The release waits for two gated edges inside the reset, so that registers with a
