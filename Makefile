@@ -929,7 +929,7 @@ CI_LAYOUT_JOBS ?= 5
 # checks that read no netlist or layout, longest first
 CI_CHECKS := bench history-proof peak-proof lane-proof control-proof check-tests mutant-proofs release-equiv-tests \
     release-equiv bench-sim bench-sim-7.8125 bench-sim-6.25 bench-release search-path-check mutant-survivors edge-loss-check \
-    answer-time-check ahb-reset-release model unit sram-read-check capture-match peak-check control-check \
+    answer-time-check ahb-reset-release block-reset-release model unit sram-read-check capture-match peak-check control-check \
     history-check watchdog-margins lane-check latency-check
 CI_CHECK_JOBS ?= 4
 
@@ -1039,6 +1039,18 @@ ahb-reset-release:
 	mkdir -p $(AHB_RESET_RELEASE_DIR)
 	git archive $(RELEASE_50) rtl | tar -x -C $(AHB_RESET_RELEASE_DIR)
 	tests/unit/ahb_reset/release.sh $(AHB_RESET_RELEASE_DIR)/run $(AHB_RESET_RELEASE_DIR)/rtl $(SIMULATE)
+
+# the block reset benches must fail on release 5.1, whose fabric side forwarded sample accesses
+# while the block reset still held the bridge ends
+BLOCK_RESET_RELEASE_DIR := $(BUILD)/block-reset-release
+RELEASE_51 := fbcf3e5
+
+.PHONY: block-reset-release
+block-reset-release:
+	rm -rf $(BLOCK_RESET_RELEASE_DIR)
+	mkdir -p $(BLOCK_RESET_RELEASE_DIR)
+	git archive $(RELEASE_51) rtl | tar -x -C $(BLOCK_RESET_RELEASE_DIR)
+	tests/unit/block_reset/release.sh $(BLOCK_RESET_RELEASE_DIR)/run $(BLOCK_RESET_RELEASE_DIR)/rtl $(SIMULATE)
 
 # Every unit that the bridge change of release 5.1 leaves alone proved equal to release 5.0's RTL
 # register by register. The AHB slave, the capture unit, the clock and reset unit and the top differ
