@@ -167,7 +167,9 @@ aligned) are served; a burst is served as a row of single transfers. Any other s
 unaligned address or an unmapped address ends in ERROR. ``ahb_hprot``, ``ahb_hburst`` and
 ``ahb_hmastlock`` are ignored. Every transfer has at least one wait state. A register read of the
 idle, running block takes 4 to 6 data cycles at 160 MHz and 5 to 6 at 128 MHz, and a register
-write 6 to 7.
+write 5 to 7 at 160 MHz and 6 to 7 at 128 MHz, while no synchronizer on the way resolves late.
+Late synchronizers can add one data cycle at 160 MHz and two at 128 MHz (reset and clock-stop
+specification, section Counts against other clocks).
 
 Each access completes with OKAY and takes effect exactly once, or ends in ERROR within 16
 ``fab_clk`` cycles of its address phase and takes no effect. An ERROR takes the usual two

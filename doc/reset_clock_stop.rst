@@ -603,6 +603,31 @@ Sample end
     the AHB slave takes on the last edge of its reset is forwarded one cycle after its address
     phase, like a held access at count 0.
 
+Register access
+    A register read of the idle block is forwarded at its address phase, a write one edge later
+    with its data. With the root gate open, the core end's request synchronizer shows the request
+    on the second core edge after the forward, the bridge takes it on the third and raises
+    ``core_ack`` on the fourth, more than 3 ``T`` and at most 4 ``T`` after the forward. With the
+    gate closed, the stop control sees the request on the second edge and raises the gate's
+    enable on the third, and the request synchronizer, whose input is stable by then, takes the
+    fourth and fifth edges, which puts ``core_ack`` on the seventh, at most 7 ``T`` after the
+    forward. A gate that closes while the request arrives gives a time in between. The fabric's
+    acknowledge synchronizer shows ``core_ack`` on the second fabric edge after it rises, the AHB
+    slave raises ``ahb_hreadyout`` on the next, and the transfer ends one cycle later. With
+    ``core_ack`` more than 3 ``T`` and at most 7 ``T`` after the address phase, 18.75 to 43.75 ns
+    at 160 MHz and 23.44 to 54.69 ns at 128 MHz, a read ends in its 4th to 6th data cycle at
+    160 MHz and in its 5th or 6th at 128 MHz, and a write one cycle later, over every phase of
+    ``fab_clk`` against ``core_clk``.
+
+    A late acknowledge synchronizer adds one fabric cycle. The core end's request synchronizer
+    samples a changing request only on an edge that the gate passes. Resolving late, it puts
+    ``core_ack`` at most 5 ``T`` after the forward with the gate open, and no later than a closed
+    gate does if the gate closes behind that edge, so it adds nothing to the bound. A late request
+    synchronizer in the stop control opens a closed gate one edge later, with ``core_ack`` at most
+    8 ``T`` after the forward: 50 ns at 160 MHz, still within the third fabric cycle, and
+    62.50 ns at 128 MHz, within the fourth. With every synchronizer late, a read takes up to
+    7 data cycles at 160 MHz and 8 at 128 MHz, and a write one more.
+
 ============================  ==============================================  ======  ======  ======
 Count of release 5.1          Bound                                           128     160     184.3
                                                                               MHz     MHz     MHz
