@@ -627,17 +627,23 @@ Register access latency
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``tests/bench/ahb_latency_tb.sv`` is an extra bench of the sign-off (``signoff/ortler_nbm.toml``),
-so its run counts for the coverage and the mutants of ``make signoff``, though not at the release
-bars, which count the main bench alone. After a block reset it makes 96 single register accesses
-to the idle, running block, reads of ``ID`` and writes of ``CTRL`` in turn, each started a
-different number of fabric cycles after the last, so that the phase of ``fab_clk`` against
-``core_clk`` varies. It requires the fastest read to take 4 data cycles at 6.25 ns (5 at
-7.8125 ns), no read more than 6, and writes 6 to 7 (interface manual, section AHB-Lite). One
-more fabric cycle on every core access fails it: on copies of the RTL with the immediate forward
-of a read held back, or with the core answer taken one cycle late (``core_req`` inverted in
-``core_answer``), reads took 5 to 7 cycles at 6.25 ns and 6 at 7.8125 ns. In the clean
-checkout's sign-off it caught those two mutants of the draw (97 and 100), which the main bench
-leaves alive.
+run at 6.25 and 7.8125 ns, so its runs count for the coverage and the mutants of ``make signoff``,
+though not at the release bars, which count the main bench alone. After a block reset it makes
+60 single register accesses to the idle, running block, reads of ``ID``, writes of ``CTRL`` and
+reads of ``CTRL`` in turn. Half of them follow the last access after 2 to 6 idle fabric cycles,
+with the core's root gate still open, and half after 20 to 24, when it has closed. The idle
+cycles put each address phase on a chosen one of the five phases of ``fab_clk`` against
+``core_clk`` at 6.25 ns. The bench requires the fastest and the slowest read and write to take
+exactly the data cycles of the interface manual (section AHB-Lite) and every ``CTRL`` read to
+return the last word written. At 6.25 ns the reads took 4 data cycles (4 of 40), 5 (24) and 6
+(12), the writes 5 (2 of 20), 6 (12) and 7 (6). At 7.8125 ns the reads took 5 and 6 (20 each) and
+the writes 6 and 7 (10 each).
+
+One more fabric cycle on every core access fails it. On copies of the RTL with the immediate
+forward of a read held back, or with the core answer taken one cycle late (``core_req`` inverted
+in ``core_answer``, or ``core_answer`` registered), reads took 5 to 7 data cycles at 6.25 ns and
+6 to 7 at 7.8125 ns. The first two are mutants 97 and 100 of the sign-off's draw, which the main
+bench leaves alive.
 
 Capture front end and reader
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -49,12 +49,13 @@ top = "ortler_nbm_tb"
 files = ["tb/bench_pkg.sv", "tb/ahb_master.sv", "tb/neighbor.sv", "tb/receiver.sv", "tb/ortler_nbm_tb.sv", "tb/sram_rules.sv"]
 plusargs = ["+test=mem_access +watchdog=1", "+test=sram_reset +watchdog=1"]
 
-# the latency of a register access to the idle block, which the main bench does not bound: one
-# more fabric cycle on every core access (a forward held back, an answer taken late) fails it
+# the latency of a register access to the idle block at both core clocks, which the main bench
+# does not bound: one more fabric cycle on every core access (a forward held back, an answer taken
+# late) fails it
 [[extra_bench]]
 top = "ahb_latency_tb"
 files = ["tests/bench/ahb_latency_tb.sv"]
-plusargs = ["+test=latency"]
+plusargs = ["+test=latency", "+test=latency +period_ns=7.8125"]
 
 [[inserted]]
 hold = { scan_en = 0 }

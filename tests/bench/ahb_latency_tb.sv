@@ -7,15 +7,20 @@ module ahb_latency_tb;
     localparam real SCAN_PERIOD = 40.0;
     localparam logic [31:0] CTRL = 32'h0000_0000;
     localparam logic [31:0] ID = 32'h0000_0018;
-    localparam int ACCESSES = 96;
+    localparam int ROUNDS = 2;
 
-    // data cycles of a single register access to the idle, running block, over the phases of
-    // fab_clk against core_clk that the accesses' spacing gives (interface manual, section AHB-Lite)
+    // data cycles of a single register access to the idle, running block with no synchronizer
+    // resolving late (interface manual, section AHB-Lite)
     localparam int READ_FASTEST_160 = 4;
     localparam int READ_FASTEST_128 = 5;
     localparam int READ_SLOWEST = 6;
-    localparam int WRITE_FASTEST = 6;
+    localparam int WRITE_FASTEST_160 = 5;
+    localparam int WRITE_FASTEST_128 = 6;
     localparam int WRITE_SLOWEST = 7;
+
+    // idle cycles before an access that finds the core's root gate open, or closed again
+    localparam int IDLE_OPEN = 2;
+    localparam int IDLE_CLOSED = 20;
 
     real core_period = 6.25;
 
@@ -43,11 +48,14 @@ module ahb_latency_tb;
     logic [15:0] scan_out;
 
     int errors = 0;
+    int edges = 0;
 
     always #(core_period / 2.0) core_clk = ~core_clk;
     always #(SMP_PERIOD / 2.0) smp_clk = ~smp_clk;
     always #(FAB_PERIOD / 2.0) fab_clk = ~fab_clk;
     always #(SCAN_PERIOD / 2.0) scan_clk = ~scan_clk;
+
+    always @(posedge fab_clk) edges <= edges + 1;
 
     ortler_nbm dut (
         .core_clk      (core_clk),
@@ -89,10 +97,13 @@ module ahb_latency_tb;
         .scan_out      (scan_out)
     );
 
-    // one single transfer; returns its data cycles and whether it ended in ERROR
+    // one single transfer after at least idle cycles, with its address phase on a fabric edge
+    // whose number leaves residue modulo 5; returns its data cycles
     task automatic access(input bit write, input logic [31:0] address, input logic [31:0] data,
-                          output int cycles, output bit error, output logic [31:0] rdata);
-        @(posedge fab_clk);
+                          input int idle, input int residue, output int cycles, output bit error,
+                          output logic [31:0] rdata);
+        #1;
+        repeat (idle + (residue - (edges + idle + 1) % 5 + 5) % 5) @(posedge fab_clk);
         #1;
         ahb_hsel = 1'b1;
         ahb_haddr = address;
@@ -125,10 +136,16 @@ module ahb_latency_tb;
     task automatic check(input string what, input int fastest, input int slowest, input int low,
                          input int high);
         $display("%s: %0d to %0d data cycles (expected %0d to %0d)", what, fastest, slowest, low, high);
-        if (fastest != low || slowest > high) begin
+        if (fastest != low || slowest != high) begin
             $display("BENCH FAIL: %s took %0d to %0d data cycles, not %0d to %0d", what, fastest,
                      slowest, low, high);
             errors++;
+        end
+    endtask
+
+    task automatic note(input string what, input int count, input int cycles);
+        if (count > 0) begin
+            $display("%s: %0d in %0d data cycles", what, count, cycles);
         end
     endtask
 
@@ -136,45 +153,80 @@ module ahb_latency_tb;
         int cycles;
         bit error;
         logic [31:0] rdata;
-        int read_fastest = 99;
-        int read_slowest = 0;
-        int write_fastest = 99;
-        int write_slowest = 0;
+        logic [31:0] written;
+        logic [2:0] watchdog;
+        int read_fastest;
+        int read_slowest;
+        int write_fastest;
+        int write_slowest;
+        int read_count[21];
+        int write_count[21];
+        bit fast;
 
         void'($value$plusargs("period_ns=%f", core_period));
+        fast = (core_period < 7.0);
+        watchdog = fast ? 3'd1 : 3'd0;
+        written = 32'd0;
+        read_fastest = 99;
+        read_slowest = 0;
+        write_fastest = 99;
+        write_slowest = 0;
+        read_count = '{default: 0};
+        write_count = '{default: 0};
         #(200.0);
         core_rst_n = 1'b1;
         smp_rst_n = 1'b1;
         fab_rst_n = 1'b1;
         repeat (40) @(posedge fab_clk);
 
-        // each access starts a different number of core periods after the last, so the
-        // phase of fab_clk against core_clk steps across a core period
-        for (int index = 0; index < ACCESSES; index++) begin
-            #(index * 0.37);
-            if (index % 2 == 0) begin
-                access(1'b0, ID, 32'd0, cycles, error, rdata);
-                if (error || rdata[31:8] != 24'h4E_424D) begin
-                    $display("BENCH FAIL: ID read %0d ends in %s with %h", index, error ? "ERROR" : "OKAY", rdata);
-                    errors++;
+        // every phase of fab_clk against core_clk at 160 MHz, which repeats every five fabric
+        // cycles, with the root gate open and closed
+        for (int round = 0; round < ROUNDS; round++) begin
+            for (int gate = 0; gate < 2; gate++) begin
+                for (int residue = 0; residue < 5; residue++) begin
+                    for (int kind = 0; kind < 3; kind++) begin
+                        int idle;
+                        idle = (gate == 0) ? IDLE_OPEN : IDLE_CLOSED;
+                        if (kind == 1) begin
+                            written = {20'd0, watchdog, 2'd0, 3'(residue + round), 4'd0};
+                            access(1'b1, CTRL, written, idle, residue, cycles, error, rdata);
+                            write_count[cycles]++;
+                            write_fastest = (cycles < write_fastest) ? cycles : write_fastest;
+                            write_slowest = (cycles > write_slowest) ? cycles : write_slowest;
+                            if (error) begin
+                                $display("BENCH FAIL: CTRL write ends in ERROR");
+                                errors++;
+                            end
+                        end else begin
+                            access(1'b0, (kind == 0) ? ID : CTRL, 32'd0, idle, residue, cycles,
+                                   error, rdata);
+                            read_count[cycles]++;
+                            read_fastest = (cycles < read_fastest) ? cycles : read_fastest;
+                            read_slowest = (cycles > read_slowest) ? cycles : read_slowest;
+                            if (kind == 0 && (error || rdata[31:8] != 24'h4E_424D)) begin
+                                $display("BENCH FAIL: ID read ends in %s with %h",
+                                         error ? "ERROR" : "OKAY", rdata);
+                                errors++;
+                            end
+                            if (kind == 2 && (error || rdata != written)) begin
+                                $display("BENCH FAIL: CTRL read ends in %s with %h, not %h",
+                                         error ? "ERROR" : "OKAY", rdata, written);
+                                errors++;
+                            end
+                        end
+                    end
                 end
-                read_fastest = (cycles < read_fastest) ? cycles : read_fastest;
-                read_slowest = (cycles > read_slowest) ? cycles : read_slowest;
-            end else begin
-                access(1'b1, CTRL, 32'h0000_0030 | ((index % 8) << 4), cycles, error, rdata);
-                if (error) begin
-                    $display("BENCH FAIL: CTRL write %0d ends in ERROR", index);
-                    errors++;
-                end
-                write_fastest = (cycles < write_fastest) ? cycles : write_fastest;
-                write_slowest = (cycles > write_slowest) ? cycles : write_slowest;
             end
-            repeat (3 + index % 5) @(posedge fab_clk);
         end
 
+        for (int cycles_seen = 1; cycles_seen <= 20; cycles_seen++) begin
+            note("register reads", read_count[cycles_seen], cycles_seen);
+            note("register writes", write_count[cycles_seen], cycles_seen);
+        end
         check("register read", read_fastest, read_slowest,
-              (core_period < 7.0) ? READ_FASTEST_160 : READ_FASTEST_128, READ_SLOWEST);
-        check("register write", write_fastest, write_slowest, WRITE_FASTEST, WRITE_SLOWEST);
+              fast ? READ_FASTEST_160 : READ_FASTEST_128, READ_SLOWEST);
+        check("register write", write_fastest, write_slowest,
+              fast ? WRITE_FASTEST_160 : WRITE_FASTEST_128, WRITE_SLOWEST);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
