@@ -669,3 +669,34 @@ mend's first form. Each test named fails on release 5.0 (``make ahb-reset-releas
        again two sample cycles after the release.
      - ``tb_capture_answer`` and ``tb_ahb_reset``, sample reset cases, which failed on the
        first form.
+
+Release 5.2 review
+------------------
+
+Release 5.2 mends one fault of release 5.1 (commit fbcf3e5), with an input within the interface
+manual's rules. The test named fails on release 5.1 (``make block-reset-release``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - K1
+     - In a block reset whose ports rise in steps, the fabric side saw the sample domain out of
+       its own reset while the block reset still held the request and tag of the sample bridge.
+       It forwarded a sample read that never changed the request, and took the sample end's
+       answer fields as the answer whenever their tag matched the held tag of 0. After four
+       sample reads since the previous block reset, a read of the sample status ended OKAY with
+       0x534D_5000, the answer of the fourth read. A core access in that window was held only by
+       the core's own reset status.
+     - major
+     - The sample domain reports itself in reset until its end of the bridge is released (a
+       register on ``smp_clk`` behind both resets), and the AHB slave forwards no access while
+       its own bridge ends are held. The crossing reasons say so.
+     - ``tb_block_reset`` at 128 and 160 MHz with 8 and 10 lanes: every order of the port rises,
+       one to four sample reads before, reads from the first fabric cycle after ``fab_rst_n``
+       rises; ``block-reset-release``.

@@ -5,6 +5,34 @@ These notes give what the chip needs to place, connect and time Ortler-NBM. The 
 their protocols are in the interface manual, the resets and stops in the reset and clock-stop
 specification.
 
+Changes in release 5.2
+----------------------
+
+Release 5.2 mends the AHB port during a block reset whose ports rise in steps, and is laid out
+anew on release 5.1's outline. The die, every pin, the SRAMs and their places, the port budgets,
+the register map and ``REVISION`` (0x0000_0401) are release 5.1's, and ``build/handoff/RELEASE``
+names release 5.2.
+
+=====================================  =================================  =================================
+Case                                   Release 5.1                        Release 5.2
+=====================================  =================================  =================================
+sample read while the block reset      OKAY with the answer of an         ERROR with no effect, or served
+still holds after ``fab_rst_n`` and    earlier read when the tags          once the block reset has ended
+``smp_rst_n`` have risen               matched, else ERROR
+core access in the same window         held by the core's reset status    held by that status and by the
+                                       alone                              fabric ends' block reset
+=====================================  =================================  =================================
+
+A chip that used release 5.1 changes the following:
+
+- It reads release 5.2's GDS, LEF, netlists, Liberty views, SPEF and SDC in place of release
+  5.1's. Pins and die are the same, so the block's place and the chip's routes to it stay.
+- It times the block with the new views again, since the trees and paths inside are new.
+- It generates its scan patterns again: the sample chain holds 248 flip-flops (release 5.1:
+  247), the fabric chain 153 and the 14 core chains 1,149 or 1,150.
+- Software needs no change. A read made while the block reset still holds ends in ERROR and is
+  repeated as after any other reset.
+
 Changes in release 5.1
 ----------------------
 

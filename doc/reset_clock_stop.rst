@@ -29,8 +29,14 @@ block               all three together   configuration, request queue, scheduler
 
 The block reset is detected on the ungated core clock from synchronized copies of the three
 reset ports. It asserts once all three have been seen low for 4 consecutive core cycles and is
-held until all three are seen high again. A reset of one domain alone therefore never clears
-the configuration or the bookkeeping of searches.
+held until all three are seen high again. While it still holds after the fabric and sample
+resets have ended, the fabric side sees both the core and the sample domain in reset, because
+each reports itself in reset until its end of the bridge is released, and it forwards no
+access into a bridge whose fabric end is still held. A core or sample access then ends in ERROR
+with no effect, at once, or in the first seven fabric cycles after the fabric reset at the
+latest in its 16th cycle unless the block reset ends in time for it to be forwarded and served
+(section Release 5.1). A reset of one domain alone never clears the configuration or the
+bookkeeping of searches.
 
 What each reset does alone
 --------------------------

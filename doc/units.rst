@@ -22,6 +22,8 @@ Signal                Use
                       (buffer ownership, search numbering, tune handshake), report queue,
                       the core end of the AHB bridge and the sweep counters.
 ``smp_rst_n_s``       sample reset, synchronized to ``smp_clk``.
+``smp_in_reset``      sample status for the fabric side, from a register on ``smp_clk``: high
+                      while the sample reset or ``smp_block_rst_n`` holds the sample end.
 ``fab_rst_n_s``       fabric reset, synchronized to ``fab_clk``.
 ``fab_block_rst_n``   block reset, synchronized to ``fab_clk``: the request and tags of both
                       bridges in ``ahb_slave``.
@@ -588,7 +590,9 @@ phase register, which holds the address, direction and target of the access bein
 The request, tag and acknowledge registers of both handshakes belong to the block reset, on
 each clock through its own ``reset_sync``. A fabric reset therefore cuts no handshake: an access
 already forwarded is answered and the answer dropped, and a sample reset never toggles
-``smp_ack``. For 7 fabric cycles after a fabric reset an access that finds its domain in reset,
+``smp_ack``. An access is forwarded only while ``fab_block_rst_n`` is high and the far domain is
+seen out of reset, so each forward changes the request and only the acknowledge of that request
+answers it. For 7 fabric cycles after a fabric reset an access that finds its domain in reset,
 or the previous core request still open, waits instead of ending in ERROR. The AHB slave leaves
 its reset one edge after the master's first address phase, so an address phase that it sees on
 the last edge in reset is kept in the address phase register and served in the next cycle, with

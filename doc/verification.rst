@@ -540,6 +540,64 @@ the sweep, which no search outlasts), the choice between two full buffers with n
 search, the default state of the tune sequence, and ``stop_req`` falling in the one cycle
 between the gate closing and ``stop_ack``, which the stop handshake does not define.
 
+Release 5.2
+-----------
+
+Release 5.2 changes the AHB slave and the clock and reset unit (reset and clock-stop
+specification, section Reset groups). Every other unit is release 5.1's, and every check of
+release 5.1 runs on release 5.2 as section Release 5.1 describes. Two checks are new:
+
+=========================  =====================================================  ==========
+Target                     Runs                                                   ``make ci``
+=========================  =====================================================  ==========
+``unit``                   ``tb_block_reset`` at 128 and 160 MHz with 8 and 10    yes
+                           lanes, beside the benches of section Release 5.1
+``block-reset-release``    the same four benches on release 5.1's RTL,            yes
+                           ``tests/unit/block_reset/release.sh``
+=========================  =====================================================  ==========
+
+Block reset in steps
+~~~~~~~~~~~~~~~~~~~~
+
+``tb_block_reset`` runs the top's RTL with the kit's SRAM models at ``fab_clk`` 50 MHz,
+``smp_clk`` 30.72 MHz and ``core_clk`` 128 or 160 MHz, with 8 or 10 lanes (file lists
+``block_reset``, ``block_reset_fast``, ``block_reset_ten`` and ``block_reset_ten_fast``), and
+the bus monitor of ``tb_ahb_reset``. Each case gives a block reset with the three ports together
+and then one to four reads of 0x58004, each of which must end OKAY, so that the bridge tags
+stand at that count. A second block reset follows, whose ports fall together for 300 ns and rise
+in steps. From the fabric edge given after ``fab_rst_n`` rises, a stream of reads runs in rows of
+eight until 1.5 us after the last port has risen. Every read must end by its 16th data cycle, in
+ERROR or OKAY with the register's value: 0 for the sample status of a block that nothing has
+armed, 0x534D_5000 for 0x58004, the identifier for ``ID`` and 0x0000_0030 for ``CTRL``.
+
+=============================  ===============================================================
+Case                           Stimulus
+=============================  ===============================================================
+fabric and sample ports first  ``core_rst_n`` 6.1, 13.7, 24.9, 38.3, 57.1, 72.0, 96.5, 131.2,
+                               187.9, 263.3, 410.6, 780.4, 1,530 or 3,010 ns later, the
+                               stream from fabric edge 2, 3, 4, 5, 6, 7 or 8
+every other order              all three together, the six orders of three steps and the five
+                               orders with two ports together, with steps of 17.3, 71.9,
+                               390.2 and 1,410.7 ns, the stream from edge 2, 5 or 8
+streams                        sample reads (0x58000 and 0x58004 in turn), core reads (``ID``
+                               and ``CTRL``) and both mixed
+=============================  ===============================================================
+
+Each run has 2,904 cases. At commit 000e441 the runs at 128 MHz made 54,480 reads (36,995
+OKAY) and those at 160 MHz 54,584 (37,204 OKAY), with no failed check. ``make
+block-reset-release`` runs the four benches on release 5.1's RTL, built from commit fbcf3e5,
+where each must fail and report a read of 0x58000 answered OKAY with 0x534D_5000 after four
+sample reads. They failed there with 801 (128 MHz) and 792 (160 MHz) failed checks, all on read
+data and every one printed a stale answer, in the orders where ``smp_rst_n`` rises before the
+block reset ends. The script
+refuses an RTL other than release 5.1's. With one to three reads before, the same reads of
+release 5.1 end in ERROR by the 16th cycle and pass, as the stale tag then differs.
+
+The core side of the fix (no forward while ``fab_block_rst_n`` holds the fabric ends) changes no
+simulated case: the core reports itself in reset until after the block reset, and a two-register
+synchronizer shows it no earlier than ``fab_block_rst_n`` rises unless a synchronizer resolves
+late, which the simulator does not model.
+
 Release 5.1
 -----------
 
