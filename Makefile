@@ -847,9 +847,15 @@ $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT).gds
 
 # every corner's SPEF from one extraction of the routed DEF, which leaves out the router's pin
 # access patches as the sign-off's extraction does
+# The extraction runs in OpenROAD, the sign-off's own extractor, and not in the router. On release
+# 5.1 the router's extraction put 7.8% more capacitance on the median clock net than the sign-off's,
+# and clock sinks arrived up to 10.6 ps later at the slow corner. OpenROAD writes the sign-off's
+# SPEF net for net, in about a minute against ten seconds.
+EXTRACT_THREADS := 4
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) &: $(HANDOFF_LAYOUT).def \
     flow/handoff_extract.tcl flow/parasitics.tcl $(PNR_COMMON) | $(HANDOFF_LOG_DIR)
-	$(call handoff_run,extract,handoff_extract)
+	$(HANDOFF_ENV) $(OPENROAD) -threads $(EXTRACT_THREADS) -no_splash -exit flow/handoff_extract.tcl \
+	    > $(HANDOFF_LOG_DIR)/extract.log 2>&1 || { tail -20 $(HANDOFF_LOG_DIR)/extract.log; exit 1; }
 	grep -h "^hand-off extraction:" $(HANDOFF_LOG_DIR)/extract.log
 
 $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_LAYOUT).odb flow/handoff_abstract.tcl $(PNR_COMMON) | $(HANDOFF_LOG_DIR)

@@ -409,6 +409,13 @@ The check fails by 1.0 ps on 8 of 33,462 arrivals, all late arrivals at register
 control, the worst behind its software gate (``u_sw_gate``). Where these margins count, the chip should extract the block from its GDS with the kit's
 rules.
 
+The extraction runs in OpenROAD, which the sign-off also extracts with, and not in the router.
+The router's extraction, which wrote release 5.1's hand-off SPEF, had put 7.8% more capacitance on
+the median clock net of that layout than the sign-off's (35% of it as coupling, against 3%), and
+the check failed with late arrivals up to 10.6 ps above the sign-off's. From the same DEF, rules
+and cut resistance, OpenROAD writes every net exactly as the sign-off's SPEF does, and no arrival
+differs. The extraction takes about a minute, against ten seconds in the router.
+
 Timing models and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
