@@ -36,9 +36,96 @@ if { [llength $split] > 0 } {
     detailed_route -output_drc $out_dir/reports/route_drc.rpt -first_nets $reroute -no_timing
     puts "routed again: [join $reroute {, }]"
 
-    # A net whose pins stay in pieces stops the stage. Where the second route draws the same
-    # point of five shapes again, as net16651 of release 4.0's first route, the net is left to
-    # the sign-off's parasitics check, which fails on a net that its extraction reads in pieces.
+    # Where the second route draws the same point of five shapes again on a pin of a spare cell,
+    # as on the tie net of a spare cluster, that cell moves by the fewest sites that leave it in
+    # free space of its row, or is mirrored in its place where the row is full, and its nets are
+    # routed again, so that its pins are reached another way. Spare gates drive nothing, and the fill comes later. A spare flip-flop stays on its clock.
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set moved {}
+    set reroute {}
+    foreach finding [split_nets $block] {
+        lassign $finding name reason
+        foreach {match x y} [regexp -all -inline {meet at \S+ \(([-0-9.]+), ([-0-9.]+)\)} $reason] {
+            set x [expr { round($x * $dbu) }]
+            set y [expr { round($y * $dbu) }]
+            foreach iterm [[$block findNet $name] getITerms] {
+                set inst [$iterm getInst]
+                set box [$inst getBBox]
+                if { ![string match spare_* [$inst getName]] || $inst in $moved
+                     || $x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax] } {
+                    continue
+                }
+                set clocked 0
+                foreach pin [$inst getITerms] {
+                    if { [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK" } {
+                        set clocked 1
+                    }
+                }
+                if { $clocked } {
+                    continue
+                }
+                set step [[[lindex [$block getRows] 0] getSite] getWidth]
+                set core [$block getCoreArea]
+                lassign [$inst getLocation] x0 y0
+                set width [expr { [$box xMax] - [$box xMin] }]
+                set row_cells {}
+                foreach other [$block getInsts] {
+                    set other_box [$other getBBox]
+                    if { $other ne $inst && [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin] } {
+                        lappend row_cells [list [$other_box xMin] [$other_box xMax]]
+                    }
+                }
+                set place ""
+                for { set distance 1 } { $distance <= 40 && $place eq "" } { incr distance } {
+                    foreach sites [list $distance -$distance] {
+                        set x1 [expr { [$box xMin] + $sites * $step }]
+                        if { $x1 < [$core xMin] || $x1 + $width > [$core xMax] } {
+                            continue
+                        }
+                        set free 1
+                        foreach span $row_cells {
+                            if { [lindex $span 0] < $x1 + $width && [lindex $span 1] > $x1 } {
+                                set free 0
+                                break
+                            }
+                        }
+                        if { $free } {
+                            set place [expr { $x0 + $sites * $step }]
+                            break
+                        }
+                    }
+                }
+                lappend moved $inst
+                if { $place ne "" } {
+                    $inst setLocation $place $y0
+                    puts "split net $name: [$inst getName] moved by [expr { ($place - $x0) / $step }] sites"
+                } else {
+                    set mirror [dict get {R0 MY MY R0 R180 MX MX R180} [$inst getOrient]]
+                    $inst setOrient $mirror
+                    $inst setLocation $x0 $y0
+                    puts "split net $name: [$inst getName] mirrored in its place, no free sites within 40"
+                }
+                foreach pin [$inst getITerms] {
+                    set net [$pin getNet]
+                    if { $net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getName] ni $reroute } {
+                        if { [$net getWire] ne "NULL" } {
+                            odb::dbWire_destroy [$net getWire]
+                        }
+                        lappend reroute [$net getName]
+                    }
+                }
+            }
+        }
+    }
+    if { [llength $reroute] > 0 } {
+        detailed_route -output_drc $out_dir/reports/route_drc.rpt -first_nets $reroute -no_timing
+        puts "routed a third time: [join $reroute {, }]"
+    }
+
+    # A net whose pins stay in pieces stops the stage. A net that draws a point of five shapes
+    # even then is left to the sign-off's parasitics check, which fails on a net that its
+    # extraction reads in pieces.
     set split [split_nets [ord::get_db_block]]
     set opens 0
     foreach finding $split {
