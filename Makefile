@@ -827,7 +827,7 @@ $(HANDOFF_LOG_DIR):
 # The views keep the block's names from release to release. RELEASE names the release, the
 # commit that the views were built from, the programming model that REVISION reads in the RTL and
 # the core clock period of design.json, which the views are timed at.
-RELEASE := 5.1
+RELEASE := 5.2
 REVISION := 0x0000_0401
 
 $(HANDOFF_DIR)/RELEASE: $(HANDOFF_LAYOUT).gds rtl/core/config_regs.sv design.json
