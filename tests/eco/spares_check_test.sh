@@ -72,7 +72,8 @@ expect_refusal "read data from bit 13's next state" "$changed_synth" "$work/read
 # a hold buffer that feeds only a scan input rewired: neither the random patterns nor the proof of
 # register inputs see it, so only the search for the inputs that the change reaches does. The
 # buffer is taken from the layout: one whose register's own net is full, so that the stage finds
-# the signal on the buffer's output, rewired to a register whose net has room
+# the signal on the buffer's output, or the fullest where a route has none (release 5.2's has 7
+# loads at most), rewired to another register whose net has room
 start=""
 for ((index = 0; index < ${#common[@]}; index++)); do
     [[ ${common[index]} == --start ]] && start=${common[index + 1]:-}
@@ -111,11 +112,14 @@ for net, (driver, _) in sorted(drivers.items()):
     if source is None or drivers.get(source, ("", ""))[1] != "Q":
         continue
     entry = (masters[driver], register(drivers[source][0]), register(loads[net][0][0]))
-    (cases if len(loads[source]) >= 8 else spare).append(entry)
-if not cases or not spare:
-    sys.exit("no hold buffer on a scan input of a full net")
-gate, source, target = cases[0]
-print(gate, source, spare[0][1], target)
+    (cases if len(loads[source]) >= 8 else spare).append((len(loads[source]), entry))
+if not spare:
+    sys.exit("no hold buffer on a scan input")
+if not cases:
+    cases = [max(spare, key=lambda case: case[0])]
+gate, source, target = cases[0][1]
+other = next(entry[1] for _, entry in spare if entry[1] != source)
+print(gate, source, other, target)
 PYTHON
 ) || { echo "FAIL no hold buffer of a scan input found in $start"; exit 1; }
 spoil scan 'output = "rdata12_next"' "output = \"rdata12_next\"
