@@ -847,9 +847,8 @@ $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT).gds
 
 # every corner's SPEF from one extraction of the routed DEF, which leaves out the router's pin
 # access patches as the sign-off's extraction does
-# The extraction runs in OpenROAD, the sign-off's own extractor, and not in the router. On release
-# 5.1 the router's extraction put 7.8% more capacitance on the median clock net than the sign-off's,
-# and clock sinks arrived up to 10.6 ps later at the slow corner. OpenROAD writes the sign-off's
+# The extraction runs in OpenROAD, the sign-off's own extractor, and not in the router, whose
+# extraction puts about 8% more capacitance on the median clock net. OpenROAD writes the sign-off's
 # SPEF net for net, in about a minute against ten seconds.
 EXTRACT_THREADS := 4
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef) &: $(HANDOFF_LAYOUT).def \

@@ -414,35 +414,16 @@ take the nominal extraction with its capacitance unit scaled by 1.12 and 0.88, a
 timing does. Resistance is nominal at every corner. The typical SPEF is the extraction unchanged.
 
 Each via counts with the cut resistance of the kit's LEF (20 ohm on Via1 to Via4), as in the
-sign-off's extraction. The router's pin access patches are left out of the extracted copy of the
-DEF, as the sign-off's extraction drops them. With them the clock nets of release 4.1 carried
-5.8% more capacitance than the sign-off's, and 4.3% without. The route stage's own SPEF still
-counts them.
+sign-off's extraction. The extraction runs in OpenROAD, the sign-off's own extractor, on a copy
+of the DEF without the router's pin access patches, so the hand-off SPEF is the sign-off's
+parasitics net for net. The route stage's own estimates come from the router's extraction, which
+puts about 8% more capacitance on the median clock net and a third of the clock capacitance
+into coupling, against a few percent in the sign-off's.
 
 ``make parasitics-check`` times the layout alike on the hand-off SPEF and on the sign-off's
 parasitics at the slow corner, and fails where a clock pin's early or late arrival differs by
-more than 10 ps. On release 4.1's ECO layout (run r28) resistance agrees within 0.4%, and the
-hand-off SPEF has 4.3% more capacitance on the 3,149 clock nets and 0.9% more over all nets. The
-hand-off SPEF's figure minus the sign-off's, slow corner, in ps:
-
-=====  ================  =================  ===============  ===============  ==========
-Mode   Clock pin         Median clock pin   Clock insertion  Worst setup      Worst hold
-       arrival           arrival
-=====  ================  =================  ===============  ===============  ==========
-func   -11.0 to +6.4     +1.7               -5               -13.4            +8.7
-shift  -10.1 to +8.4     +2.7               -4               -33.4            +8.7
-=====  ================  =================  ===============  ===============  ==========
-
-The check fails by 1.0 ps on 8 of 33,462 arrivals, all late arrivals at registers of the search
-control, the worst behind its software gate (``u_sw_gate``). Where these margins count, the chip should extract the block from its GDS with the kit's
-rules.
-
-The extraction runs in OpenROAD, which the sign-off also extracts with, and not in the router.
-The router's extraction, which wrote release 5.1's hand-off SPEF, had put 7.8% more capacitance on
-the median clock net of that layout than the sign-off's (35% of it as coupling, against 3%), and
-the check failed with late arrivals up to 10.6 ps above the sign-off's. From the same DEF, rules
-and cut resistance, OpenROAD writes every net exactly as the sign-off's SPEF does, and no arrival
-differs. The extraction takes about a minute, against ten seconds in the router.
+more than 10 ps. On release 5.2 the capacitance of the 3,475 clock nets and of every signal net
+agrees exactly, and no arrival of the 33,536 in either mode differs.
 
 Timing models and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
