@@ -545,7 +545,9 @@ Release 5.2
 
 Release 5.2 changes the AHB slave and the clock and reset unit (reset and clock-stop
 specification, section Reset groups). Every other unit is release 5.1's, and every check of
-release 5.1 runs on release 5.2 as section Release 5.1 describes. Two checks are new:
+release 5.1 runs on release 5.2 as section Release 5.1 describes, the hand-off parasitics, the
+route stage's split nets and one refusal of the spare-cell stage as changed below. Two checks are
+new:
 
 =========================  =====================================================  ==========
 Target                     Runs                                                   ``make ci``
@@ -597,6 +599,27 @@ The core side of the fix (no forward while ``fab_block_rst_n`` holds the fabric 
 simulated case: the core reports itself in reset until after the block reset, and a two-register
 synchronizer shows it no earlier than ``fab_block_rst_n`` rises unless a synchronizer resolves
 late, which the simulator does not model.
+
+Layout checks of release 5.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off SPEF is now extracted by OpenROAD (integration notes, section Corners and
+parasitics). On release 5.1's layout ``make parasitics-check`` then found every clock arrival
+equal to the sign-off's, where the router's extraction had put late arrivals 10.6 ps off, and on
+release 5.2's layout it passes in the same way.
+
+The first sign-off of release 5.2's route failed its parasitics check on one net,
+``spare_46_tielo3_net``, which the sign-off's extraction read in pieces at a point of five
+shapes on Metal2 that the route stage's second route had drawn again. The route stage now moves
+such a spare cell by a few sites, or mirrors it in place where its row is full, and routes its
+nets a third time. An extraction of the new route in OpenROAD left no net partly annotated,
+where the same extraction of the first route showed ``spare_46_tielo3``, and the second sign-off
+passed its parasitics check. The stage's split-net check still judges only the geometry.
+
+The spare-cell stage's scan-input refusal took its hold buffer from a register net of 8 loads,
+which release 5.2's route does not have (7 at most). It now takes the fullest such net where
+none is full, and the rewired buffer is still refused for an input that the patched synthesis
+lacks.
 
 Release 5.1
 -----------
