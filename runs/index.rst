@@ -85,6 +85,11 @@ r30     (same run)                   detail route  +0.084      0           +0.08
 r30     final RTL, SRAM pin stays    detail route  -0.053      -1.472      +0.065       --          0      2.28
 r30     read registers 0.1 ns late   detail route  +0.070      0           +0.073       --          0      2.28
 r30     sign-off of release 5.1      extracted     +0.067      0           +0.071       --          0      2.28
+r31     block reset mend             placement     -0.382      -0.858      --           --          --     2.19
+r31     (same run)                   global route  -0.217      -7.294      -0.058       1,207 adj.  --     2.26
+r31     (same run)                   detail route  +0.106      0           +0.076       --          0      2.28
+r31     spare tie net, third route   detail route  +0.106      0           +0.076       --          0      2.28
+r31     sign-off of release 5.2      extracted     +0.107      0           +0.070       --          0      2.28
 ======  ===========================  ============  ==========  ==========  ===========  ==========  =====  ============
 
 The synthesis figure of r01 is the synthesis tool's own estimate of the layout. Runs r02 and r03
@@ -130,4 +135,5 @@ r27          `release 4.1, one layout for 128 to 160 MHz <r27_release41_range.rs
 r28          `the project's timing against the sign-off, endpoint by endpoint <r28_timing_agreement.rst>`__
 r29          `release 5.0, release 4.1 laid out anew on its outline <r29_release50.rst>`__
 r30          `release 5.1, the AHB port around domain resets <r30_release51.rst>`__
+r31          `release 5.2, the AHB port during a block reset in steps <r31_release52.rst>`__
 ===========  ========================================================================================================
