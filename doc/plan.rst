@@ -893,6 +893,25 @@ Target                    What it shows
 ``pin-check``             die and pins as in release 4.1
 ========================  ===========================================================================
 
+Release 5.2
+-----------
+
+Release 5.2 mends the AHB port during a block reset whose ports rise in steps, in the AHB slave
+and the clock and reset unit, and lays the block out again with the flow of release 5.1 on the
+same outline, pins and limits. A metal-only change on the spare cells of the capture region's
+cluster was possible but not taken, because a new layout takes under ten minutes and leaves no
+patch beside the sources.
+
+============================  =======================================================================
+Target                        What it shows
+============================  =======================================================================
+``unit``                      ``tb_block_reset``: every read during a block reset in steps ends by
+                              its 16th cycle in ERROR or with the register's value
+``block-reset-release``       the same benches fail on release 5.1's RTL with the stale answer
+``parasitics-check``          the hand-off SPEF equal to the sign-off's parasitics
+``pin-check``                 die and pins as in release 4.1
+============================  =======================================================================
+
 Power budget
 ------------
 
