@@ -3,7 +3,7 @@ Ortler-NBM releases
 
 A release of Ortler-NBM is a routed layout of the block that was signed off from one commit,
 together with the hand-off views that ``make handoff`` writes from that layout's database.
-Releases 1.0, 2.0, 3.0, 4.0, 5.0 and 5.1 were laid out afresh. Releases 1.1, 2.1 and 4.1 are metal-only
+Releases 1.0, 2.0, 3.0, 4.0, 5.0, 5.1 and 5.2 were laid out afresh. Releases 1.1, 2.1 and 4.1 are metal-only
 changes of the layout before them, made by a scripted ECO stage on its routed database, and
 their RTL and bench changes stand as patches in ``eco/`` until the next derivative takes them
 into the sources. What each release changes for the chip is given in the integration notes,
@@ -69,6 +69,11 @@ Every release is rebuilt from its own commit in a clean checkout. Where a releas
      - 7.8125 to 6.25 ns (128 to 160 MHz)
      - r30
      - ``git checkout fbcf3e5 && make signoff signoff-release signoff-extra handoff``
+   * - 5.2
+     - 4141746
+     - 7.8125 to 6.25 ns (128 to 160 MHz)
+     - r31
+     - ``git checkout 4141746 && make signoff signoff-release handoff``
 
 A release is judged against the lock of its time. The testbench, its test cases and an open
 pending list were locked after release 1.1, and the bench of release 2.1 was locked with a
@@ -81,6 +86,86 @@ on the commits of releases 1.0, 1.1, 2.0 and 2.1, because their ``tb/`` holds an
 releases 4.0 and 4.1 are judged against the lock of their time too: ``signoff lock`` on the
 checkout of commit b4b23e4 or 12578b4 fails on ``tb/ortler_nbm_tb.sv`` alone, since release 4.0's
 bench stands in ``tb/`` there.
+
+Release 5.2
+-----------
+
+Release 5.2 (run r31) mends the AHB port during a block reset whose ports rise in steps and is
+laid out anew on release 5.1's outline and pins. The die, the pins, the SRAM places, the register
+map and ``REVISION`` (0x0000_0401) are release 5.1's. It is signed off at 6.25 ns and timed at
+7.8125 ns. The release bars are not met: they count the locked bench alone for the mutants
+(section Open at release 5.2).
+
+Changes
+~~~~~~~
+
+- No AHB access is forwarded into a bridge end that the block reset still holds: the sample
+  domain reports itself in reset until its end of the bridge is released, and the AHB slave holds
+  or refuses an access while its own bridge ends are held. A sample read in that window ends in
+  ERROR with no effect, where release 5.1 could answer OKAY with an earlier read's answer
+  (design review, case K1). The unit bench ``tb_block_reset`` tests every order of the port
+  rises, and ``make block-reset-release`` sees it fail on release 5.1's RTL.
+- The interface manual gives the register access latency that the design has: a write takes 5
+  to 7 data cycles at 160 MHz and 6 to 7 at 128 MHz when no synchronizer resolves late, and
+  late synchronizers can add one cycle at 160 MHz and two at 128 MHz, as derived in the reset and
+  clock-stop specification. ``ahb_latency_tb`` runs at both clocks.
+- The hand-off SPEF is extracted by OpenROAD, as the sign-off extracts, and equals the sign-off's
+  parasitics net for net, so ``make parasitics-check`` passes with every clock arrival equal.
+- The route stage moves or mirrors a spare cell whose pin holds a point of five shapes that a
+  second route drew again, and routes its nets a third time.
+
+Clean checkout
+~~~~~~~~~~~~~~
+
+A clean clone of commit 4141746, with an empty ``build/`` and ``HOME``, ran ``make signoff``
+with ``--record`` in 45 minutes, beside ``make ci`` in a second clone, and gave::
+
+    SIGNOFF PASS ortler_nbm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+with the lock compared and the DEF byte for byte that of the development build and of the
+second clone (md5 f94757cb). Every project's own check passed, the clock check, the hand-off
+parasitics, the gate paths and the timing range at the end of the recipe included. ``make
+signoff-release`` then gave::
+
+    SIGNOFF FAIL ortler_nbm (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
+
+in 21 minutes, the record included, with 13 of 20 control mutants caught by the locked bench.
+``make signoff-extra`` was not run on release 5.2.
+``make ci`` passed in the second clone with an empty ``HOME`` in 16.8 minutes, and ``make
+handoff`` there read the views back, with ``RELEASE`` naming release 5.2, commit 4141746 and
+``REVISION`` 0x0000_0401.
+
+Closed in release 5.2
+~~~~~~~~~~~~~~~~~~~~~
+
+- The stale sample answer during a block reset in steps (K1), with a test that fails on release
+  5.1.
+- The register access latency in the interface manual, derived and bounded by the extra bench at
+  both clocks.
+- The hand-off SPEF's aim: every clock arrival equal to the sign-off's, and ``make signoff``
+  runs its own checks to the end.
+- The split-net extraction case, for spare cells: the sign-off's extraction read a spare tie net
+  in pieces, and the route stage now draws such a point another way.
+
+Open at release 5.2
+~~~~~~~~~~~~~~~~~~~
+
+- The release bars: the locked bench catches 13 of 20 control mutants of the draw (65%, bar
+  70%), with the survivors of release 5.1 (90, 92, 94, 97, 98, 100, 109). ``ahb_latency_tb``
+  catches 97 and 100, so ``make signoff`` counts 75%, but a release counts the locked bench
+  alone. The draw, the design and the bench were not changed to remove a mutant.
+- The placed layout reads -0.382 ns on the search control's count compare, past the 5% target
+  (-0.31 ns); the repair after the tree closes it, and ``flow/slack_pending`` lists it.
+- The route stage's third route handles a crowded point on a spare cell only. A functional net
+  that a second route draws with five shapes at one point again is left to the sign-off's
+  parasitics check, as before.
+- The core's bridge end relies on the core's own reset status during a block reset in steps,
+  and the added block-reset term on the fabric side changes no case that the simulator can show,
+  since it models no late synchronizer.
+- From release 5.1: a sample reset within a register's setup window of the sample end's accept;
+  the answer-time bench's row spacings at 128 MHz; mutant 98; the bank gates' long enable wires;
+  the trial change of the spare-cell stage may need retargeting on a new route; ungated banks,
+  glitch power, density and the cell count over 105,000.
 
 Release 5.1
 -----------

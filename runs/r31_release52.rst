@@ -108,6 +108,17 @@ the excepted endpoints alone (1,087 against 1,088). Every other check passed, an
 project's checks after the sign-off: clock trees, hand-off parasitics, gate paths and the timing
 range (413,160 register endpoint figures within 0.004 ps of the sign-off).
 
+A clean clone of commit 4141746 with an empty ``build/`` and ``HOME`` rebuilt the layout byte
+for byte (DEF md5 f94757cb, as the development build and ``make ci``'s clone) and gave, with
+``--record``, in 45 minutes beside ``make ci``::
+
+    SIGNOFF PASS ortler_nbm: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+and every project's check after it passed. ``make signoff-release`` in that clone gave ``SIGNOFF
+FAIL ortler_nbm (not signed off): 29 passed; failed: mutants`` in 21 minutes. ``make ci`` passed
+in the second clean clone with an empty ``HOME`` in 16.8 minutes (layout lane 15.0, checks lane
+16.7), and ``make handoff`` there read the views back with ``RELEASE`` naming release 5.2.
+
 =================================  ==================  ==================================
 Figure                             Release 5.1 (r30)   Release 5.2
 =================================  ==================  ==================================
