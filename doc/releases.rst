@@ -73,7 +73,7 @@ Every release is rebuilt from its own commit in a clean checkout. Where a releas
      - 4141746
      - 7.8125 to 6.25 ns (128 to 160 MHz)
      - r31
-     - ``git checkout 4141746 && make signoff signoff-release handoff``
+     - ``git checkout 4141746 && make signoff signoff-release signoff-extra handoff``
 
 A release is judged against the lock of its time. The testbench, its test cases and an open
 pending list were locked after release 1.1, and the bench of release 2.1 was locked with a
@@ -130,7 +130,8 @@ signoff-release`` then gave::
     SIGNOFF FAIL ortler_nbm (not signed off): 29 passed; failed: mutants; not applicable: frozen, rebuilt, levels, faults
 
 in 21 minutes, the record included, with 13 of 20 control mutants caught by the locked bench.
-``make signoff-extra`` was not run on release 5.2.
+``make signoff-extra`` in the first clone gave ``SIGNOFF PASS ortler_nbm: 30 passed`` in 91
+minutes with the kit's extra DRC rules clean, the record included; density was not checked.
 ``make ci`` passed in the second clone with an empty ``HOME`` in 16.8 minutes, and ``make
 handoff`` there read the views back, with ``RELEASE`` naming release 5.2, commit 4141746 and
 ``REVISION`` 0x0000_0401.

@@ -118,6 +118,9 @@ and every project's check after it passed. ``make signoff-release`` in that clon
 FAIL ortler_nbm (not signed off): 29 passed; failed: mutants`` in 21 minutes. ``make ci`` passed
 in the second clean clone with an empty ``HOME`` in 16.8 minutes (layout lane 15.0, checks lane
 16.7), and ``make handoff`` there read the views back with ``RELEASE`` naming release 5.2.
+``make signoff-extra`` in the first clone gave ``SIGNOFF PASS ortler_nbm: 30 passed`` in 91
+minutes, the kit's extra DRC rules clean. ``make ci`` passed again on commit ebe5020, which
+changes documents, records and a Makefile comment, in 22.2 minutes beside it.
 
 =================================  ==================  ==================================
 Figure                             Release 5.1 (r30)   Release 5.2

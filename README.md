@@ -75,7 +75,7 @@ what each release changes for the chip.
 | Cell area, utilization, outline | <= 6% over release 3.0; 62%; release 4.1's die and pins | 2,278,828 um2 (+2.0%); 62.2%; 3,126 x 1,954 um, 6.108 mm2, all 283 pins as in release 4.1 | r31 sign-off, pin check |
 | Cells | about 105,000 planned | 119,775 synthesized; 140,211 placed with the spares | r31 sign-off |
 | Router and DRC deck violations, LVS, antenna | 0, clean | 0, 0, clean, 0 | r31 sign-off |
-| Kit's extra DRC rules | clean | not run on release 5.2 (release 5.1: clean) | `make signoff-extra` |
+| Kit's extra DRC rules | clean | clean (SIGNOFF PASS, 30 passed; 91 minutes) | r31 `make signoff-extra` |
 | Signal layers | Metal1 to Metal5, no TopMetal2 | met | r31 sign-off, TopMetal2 check |
 | Line and branch coverage | >= 90% | 99.49%, 97.94% | r31 sign-off |
 | Mutants caught, all and control | >= 85%, >= 70% | 90.0%, 75.0% with the extra bench; 65.0% control by the locked bench alone, which the release bars count (open) | r31 sign-off |
@@ -96,7 +96,7 @@ specification.
 - The whole sign-off of the release 5.2 layout (SIGNOFF PASS) with every project's own check:
   scan shift through every chain, reset, clock trees and hand-off parasitics on the sign-off's
   parasitics, TopMetal2, floorplan, pins and spares, capture latency, gate enables, the routed
-  netlist proved equal to the RTL, and the timing at 7.8125 ns.
+  netlist proved equal to the RTL, and the timing at 7.8125 ns; the kit's extra DRC rules.
 - Release 5.2: no AHB access is forwarded into a bridge end that the block reset still holds, so
   a read made while the block reset holds after the fabric and sample resets have ended ends in
   ERROR or is served with the register's value (`tb_block_reset`, which fails on release 5.1);
